@@ -1,0 +1,3 @@
+# Partition, flow mode
+set constraints_mode flow
+source [file join [file dirname [info script]] cdu_partition.sdc]

@@ -1,0 +1,56 @@
+# Partition constraints, sourced by each mode's file
+
+set constraints_folder [file dirname [info script]]
+source [file join $constraints_folder cdu_clocks.sdc]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+set bx [at_mean_arrival clk_bx]
+
+# Hit port on clk_bx (south)
+set hit_inputs [get_ports {hit_valid hit_data[*]}]
+set_input_delay {*}$bx -max 11.00 $hit_inputs
+set_input_delay {*}$bx -min 0.00 $hit_inputs
+
+# Cluster stream and register bus on clk_core (north)
+set top_inputs [get_ports {clu_ready cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
+set top_outputs [get_ports {clu_valid clu_data[*] clu_bx[*] clu_last cfg_rdata[*] cfg_ack}]
+set_input_delay {*}$core -max 2.60 $top_inputs
+set_input_delay {*}$core -min 0.00 $top_inputs
+set_output_delay {*}$core -max 2.60 $top_outputs
+set_output_delay {*}$core -min 0.00 $top_outputs
+
+# Scan ports
+# Chain 0 holds the clk_bx flops and the other chains the clk_core flops.
+# Outside shift the scan ports take the budget of the register bus.
+if {$constraints_mode eq "shift"} {
+    set scan_budget 20.00
+} else {
+    set scan_budget 2.60
+}
+set bx_scan_inputs [get_ports {scan_in[0]}]
+set bx_scan_outputs [get_ports {scan_out[0]}]
+set_input_delay {*}$bx -max $scan_budget $bx_scan_inputs
+set_input_delay {*}$bx -min 0.00 $bx_scan_inputs
+set_output_delay {*}$bx -max $scan_budget $bx_scan_outputs
+set_output_delay {*}$bx -min 0.00 $bx_scan_outputs
+for {set chain 1} {$chain < 16} {incr chain} {
+    set_input_delay {*}$core -max $scan_budget [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$core -min 0.00 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$core -max $scan_budget [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$core -min 0.00 [get_ports "scan_out\[$chain\]"]
+}
+
+# Test controls in the layout flow
+# Left free there, scan_en and test_mode reach flops of both clocks, so they
+# are bounded like the resets rather than timed against either clock.
+if {$constraints_mode eq "flow"} {
+    set_max_delay 4.35 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
+}
+
+# Resets
+# Both resets are asserted asynchronously and released through synchronizers,
+# so only their delay to the flops is bounded, within one core period.
+set_max_delay 8.70 -ignore_clock_latency -from [get_ports {rst_core_n rst_bx_n}]
+# Removal is left to the synchronizers, which release the flops on a clock edge.
+set_false_path -hold -from [get_ports {rst_core_n rst_bx_n}]

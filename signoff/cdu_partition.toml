@@ -1,0 +1,58 @@
+include = "signoff/cdu_partition.limits.toml"
+design = "designs/cdu_partition.json"
+
+[files]
+synth = "build/flow/cdu_partition/synth.v"
+def = "build/flow/cdu_partition/final.def"
+gds = "build/flow/cdu_partition/final.gds"
+
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "build/cells/sg13g2_stdcell_slow_1p08V_125C.lib"
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "build/cells/sg13g2_stdcell_typ_1p20V_25C.lib"
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "build/cells/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cdu_partition.func.sdc"]
+[[mode]]
+name = "shift"
+sdc = ["constraints/cdu_partition.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# Port budgets, derived from the top's in the integration notes
+[[timing.port]]
+name = ["hit_*"]
+input_ns = [0.0, 11.0]
+
+[[timing.port]]
+name = ["clu_*", "cfg_*"]
+input_ns = [0.0, 2.6]
+output_ns = [0.0, 2.6]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 2.6]
+output_ns = [0.0, 2.6]
+
+[[timing.port]]
+name = ["clk_*"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20
