@@ -42,9 +42,10 @@ for {set chain 1} {$chain < 16} {incr chain} {
 }
 
 # Test controls in the layout flow
-# Left free there, scan_en and test_mode reach flops of both clocks, so they
-# are bounded like the resets rather than timed against either clock.
 if {$constraints_mode eq "flow"} {
+    # Left free in the flow, scan_en and test_mode reach flops of both
+    # clocks, so they are bounded like the resets instead of being timed
+    # against either clock.
     set_max_delay 4.35 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
 }
 

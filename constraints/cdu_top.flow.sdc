@@ -1,0 +1,3 @@
+# Top, layout flow
+set constraints_mode flow
+source [file join [file dirname [info script]] cdu_top.sdc]

@@ -1,0 +1,59 @@
+include = "signoff/cdu_top.limits.toml"
+design = "designs/cdu_top.json"
+
+[files]
+synth = "build/flow/cdu_top/synth.v"
+def = "build/flow/cdu_top/final.def"
+gds = "build/flow/cdu_top/final.gds"
+
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "build/cells/sg13g2_stdcell_slow_1p08V_125C.lib"
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "build/cells/sg13g2_stdcell_typ_1p20V_25C.lib"
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "build/cells/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cdu_top.func.sdc"]
+[[mode]]
+name = "shift"
+sdc = ["constraints/cdu_top.shift.sdc"]
+
+# Port budgets in the other mode than the specification's, which the
+# integration notes derive
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["hit_*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["seed_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.65]
+output_ns = [0.0, 5.65]
+
+[[timing.port]]
+name = ["road_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.35]
+output_ns = [0.0, 4.35]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+[[macro]]
+name = "cdu_partition"
+lef = "build/flow/cdu_partition/cdu_partition.lef"
+gds = "build/flow/cdu_partition/final.gds"
+lib = { slow = "build/flow/cdu_partition/cdu_partition_slow.lib", typical = "build/flow/cdu_partition/cdu_partition_typ.lib", fast = "build/flow/cdu_partition/cdu_partition_fast.lib" }
