@@ -2,19 +2,19 @@ include = "signoff/cdu_partition.limits.toml"
 design = "designs/cdu_partition.json"
 
 [files]
-synth = "build/flow/cdu_partition/synth.v"
+synth = "build/flow/cdu_partition/synth/synth.v"
 def = "build/flow/cdu_partition/final.def"
 gds = "build/flow/cdu_partition/final.gds"
 
 [[corner]]
 name = "slow_1p08V_125C"
-lib = "build/cells/sg13g2_stdcell_slow_1p08V_125C.lib"
+lib = "build/flow/cells/sg13g2_stdcell_slow_1p08V_125C.lib"
 [[corner]]
 name = "typ_1p20V_25C"
-lib = "build/cells/sg13g2_stdcell_typ_1p20V_25C.lib"
+lib = "build/flow/cells/sg13g2_stdcell_typ_1p20V_25C.lib"
 [[corner]]
 name = "fast_1p32V_m40C"
-lib = "build/cells/sg13g2_stdcell_fast_1p32V_m40C.lib"
+lib = "build/flow/cells/sg13g2_stdcell_fast_1p32V_m40C.lib"
 
 [[mode]]
 name = "func"
