@@ -1,0 +1,19 @@
+# Tool commands of the flow; the Makefile names only these variables
+
+SYNTH_TOOL ?= gatesyn
+PNR_TOOL ?= laypnr
+EQUIV_TOOL ?= eqcheck
+
+# Synthesis: a Tcl script that reads its settings from SYNTH_* in the environment
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_CMD = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+
+# Place and route: OpenROAD commands from flow/, run in batch
+PNR_CMD = $(PNR_TOOL) -exit -no_splash -no_init -threads $(NUM_THREADS)
+
+# Timer warnings that mean a constraint named nothing (a regular expression)
+PNR_UNMATCHED_PATTERN := \[WARNING STA-[0-9]+\] .*(not found|does nothing)
+
+# Equivalence: a word-level reference of the RTL and a job file, run in a real folder
+EQUIV_REF_CMD = $(SYNTH_TOOL) ref
+EQUIV_CMD = $(EQUIV_TOOL) --config
