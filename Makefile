@@ -1,0 +1,145 @@
+# Parsnip-CDU implementation flow: restricted views, synthesis, floorplan,
+# power grid and placement of the partition and the top
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := help
+
+NUM_THREADS ?= 8
+LEVEL ?= cdu_partition
+PYTHON ?= python3
+
+include tools/tools.mk
+
+BUILD := build/flow
+CELLS := $(BUILD)/cells
+STAGE = $(PYTHON) scripts/flow_stage.py
+
+# Kit views
+KIT_SC := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TECH_LEF := $(KIT_SC)/lef/sg13g2_tech.lef
+CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+CELL_LIBS := $(foreach corner,$(CORNERS),$(CELLS)/sg13g2_stdcell_$(corner).lib)
+CELL_LEF := $(CELLS)/sg13g2_stdcell.lef
+# The SRAM views have their fast corner at -55 C
+sram_lib = $(KIT_SRAM)/lib/$(1)_$(subst fast_1p32V_m40C,fast_1p32V_m55C,$(2)).lib
+
+HIST_MACRO := RM_IHPSG13_2P_256x16_c2_bm_bist
+STORE_MACRO := RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# RTL, package first
+RTL_FILES ?= rtl/cdu_pkg.sv $(filter-out rtl/cdu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# Flow constraints: the committed file, or a local one in the build folder until it lands
+flow_sdc = $(firstword $(wildcard constraints/$(1).flow.sdc) $(BUILD)/sdc/$(1).flow.sdc)
+
+# Level settings
+include flow/cdu_partition.mk
+include flow/cdu_top.mk
+
+# Macros of each level
+MACROS_cdu_partition := $(HIST_MACRO)
+MACROS_cdu_top := $(STORE_MACRO)
+HARD_cdu_top := cdu_partition
+ABSTRACT := $(BUILD)/cdu_partition/abstract
+
+macro_lefs = $(foreach macro,$(MACROS_$(1)),$(KIT_SRAM)/lef/$(macro).lef) \
+	$(foreach block,$(HARD_$(1)),$(ABSTRACT)/$(block).lef)
+macro_libs = $(foreach macro,$(MACROS_$(1)),$(call sram_lib,$(macro),$(2))) \
+	$(foreach block,$(HARD_$(1)),$(ABSTRACT)/$(block)_$(2).lib)
+
+.PHONY: help
+help:
+	@echo "make cells                      restricted Liberty and LEF"
+	@echo "make synth|floorplan|pdn|place  one stage of LEVEL=$(LEVEL) (cdu_partition or cdu_top)"
+	@echo "make partition-STAGE, top-STAGE the same stage of one level"
+	@echo "make abstract                   the partition's LEF and Liberty for the top"
+	@echo "make ci-flow                    partition through global placement, checks and equivalence"
+	@echo "make early                      sign-off's early run on the placed DEF of LEVEL"
+	@echo "make test-cell-list             the excluded-cell report on its test cases"
+
+# Restricted views
+
+.PHONY: cells
+cells:
+	@$(STAGE) --name cells --stamp $(BUILD)/stamps/cells \
+	  --inputs scripts/cell_list.py $(foreach corner,$(CORNERS),$(KIT_SC)/lib/sg13g2_stdcell_$(corner).lib) $(KIT_SC)/lef/sg13g2_stdcell.lef \
+	  --outputs $(CELL_LIBS) $(CELL_LEF) \
+	  -- $(PYTHON) scripts/cell_list.py views --out $(CELLS)
+
+# Excluded-cell report
+
+.PHONY: test-cell-list
+test-cell-list:
+	@for case in excluded_nand4 weak_clock_buffer; do \
+	  if $(PYTHON) scripts/cell_list.py check tests/cases/$$case.v >/dev/null; then \
+	    echo "test-cell-list: $$case passed the report but must fail"; exit 1; \
+	  else echo "test-cell-list: $$case fails the report, as it must"; fi; \
+	done
+	@$(PYTHON) scripts/cell_list.py check tests/cases/clean_clock.v >/dev/null && \
+	  echo "test-cell-list: clean_clock passes the report, as it must"
+
+# Stages of one level; $(1) is the level
+
+define level_rules
+
+$(1)_DIR := $(BUILD)/$(1)
+$(1)_SDC = $$(call flow_sdc,$(1))
+$(1)_NETLIST := $(BUILD)/$(1)/synth.v
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-excluded
+
+$(1)-synth: cells $$(if $$(HARD_$(1)),abstract)
+	@$$(STAGE) --name $(1)-synth --stamp $$($(1)_DIR)/stamps/synth \
+	  --inputs $$(RTL_FILES) $$($(1)_SDC) $$(SYNTH_SCRIPT) $$(CELLS) $$(call macro_libs,$(1),slow_1p08V_125C) $$(call macro_lefs,$(1)) \
+	  --settings "$$(NUM_THREADS) $$(SYNTH_SETTINGS_$(1))" \
+	  --outputs $$($(1)_NETLIST) --log $$($(1)_DIR)/logs/synth.log \
+	  -- env SYNTH_TOP=$(1) SYNTH_OUT=$$($(1)_DIR)/synth SYNTH_NETLIST=$$($(1)_NETLIST) SYNTH_THREADS=$$(NUM_THREADS) \
+	     SYNTH_RTL="$$(RTL_FILES)" SYNTH_SDC=$$($(1)_SDC) \
+	     SYNTH_CELL_LIB=$$(CELLS)/sg13g2_stdcell_slow_1p08V_125C.lib SYNTH_CELL_LEF=$$(CELL_LEF) SYNTH_TECH_LEF=$$(TECH_LEF) \
+	     SYNTH_MACRO_LIBS="$$(call macro_libs,$(1),slow_1p08V_125C)" SYNTH_MACRO_LEFS="$$(call macro_lefs,$(1))" \
+	     SYNTH_BLACKBOXES="$$(MACROS_$(1)) $$(HARD_$(1))" SYNTH_DONT_USE="$$(SYNTH_DONT_USE)" \
+	     $$(SYNTH_SETTINGS_$(1)) \
+	     $$(SYNTH_CMD)
+	@$$(PYTHON) scripts/cell_list.py check $$($(1)_NETLIST) --top $(1) --report $$($(1)_DIR)/reports/excluded_synth.rpt
+
+$(1)-floorplan: $(1)-synth
+	@$$(call pnr_stage,$(1),floorplan,$$($(1)_NETLIST),flow/floorplan.tcl flow/floorplan_$(1).tcl flow/scan_swap.tcl)
+
+$(1)-pdn: $(1)-floorplan
+	@$$(call pnr_stage,$(1),pdn,$$($(1)_DIR)/1_floorplan.odb,flow/pdn.tcl)
+
+$(1)-place: $(1)-pdn
+	@$$(call pnr_stage,$(1),place,$$($(1)_DIR)/2_pdn.odb,flow/place.tcl flow/scan_stitch.tcl)
+	@$$(PYTHON) scripts/cell_list.py check $$($(1)_DIR)/3_place.def --report $$($(1)_DIR)/reports/excluded_place.rpt
+
+endef
+
+# One laypnr stage: $(1) level, $(2) stage, $(3) input database, $(4) scripts
+STAGE_NUMBER_floorplan := 1
+STAGE_NUMBER_pdn := 2
+STAGE_NUMBER_place := 3
+
+pnr_stage = $(STAGE) --name $(1)-$(2) --stamp $(BUILD)/$(1)/stamps/$(2) \
+	  --inputs $(3) $(4) flow/views.tcl flow/$(1).mk $(call flow_sdc,$(1)) $(CELLS) $(call macro_lefs,$(1)) $(call macro_libs,$(1),slow_1p08V_125C) \
+	  --settings "$(NUM_THREADS) $(FLOW_SETTINGS_$(1))" \
+	  --outputs $(BUILD)/$(1)/$(STAGE_NUMBER_$(2))_$(2).odb $(BUILD)/$(1)/$(STAGE_NUMBER_$(2))_$(2).def \
+	  --log $(BUILD)/$(1)/logs/$(2).log \
+	  -- env LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(BUILD)/$(1) INPUT=$(3) OUTPUT=$(BUILD)/$(1)/$(STAGE_NUMBER_$(2))_$(2) \
+	     FLOW_SDC=$(call flow_sdc,$(1)) CELL_DIR=$(CELLS) TECH_LEF=$(TECH_LEF) \
+	     MACRO_LEFS="$(call macro_lefs,$(1))" MACRO_LIBS_SLOW="$(call macro_libs,$(1),slow_1p08V_125C)" \
+	     MACRO_LIBS_TYP="$(call macro_libs,$(1),typ_1p20V_25C)" MACRO_LIBS_FAST="$(call macro_libs,$(1),fast_1p32V_m40C)" \
+	     PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	     $(FLOW_SETTINGS_$(1)) \
+	     $(PNR_CMD) flow/$(2).tcl
+
+$(eval $(call level_rules,cdu_partition))
+$(eval $(call level_rules,cdu_top))
+
+# Short names
+partition-%: cdu_partition-% ;
+top-%: cdu_top-% ;
+
+.PHONY: synth floorplan pdn place
+synth floorplan pdn place: %: $(LEVEL)-%

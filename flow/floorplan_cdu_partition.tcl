@@ -1,0 +1,46 @@
+# Partition: four history banks in the southern half around one pin channel
+
+set bank_master [setting HIST_MACRO]
+set banks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $bank_master} {
+        lappend banks [$inst getName]
+    }
+}
+set banks [lsort -dictionary $banks]
+if {[llength $banks] != 4 && [llength $banks] != 0} {
+    error "expected four history banks, found [llength $banks]"
+}
+
+# Lower row in MX and upper row in R0, so both rows face the channel.
+# Columns sit on the west and east core edges, leaving a gap up the middle
+# through which the hit path reaches the channel.
+set bank_width 419.95
+set bank_height 136.97
+set channel [setting BANK_CHANNEL]
+set west_x [snap $core_llx 0.48]
+set east_x [snap [expr {$core_urx - $bank_width}] 0.48]
+if {$east_x + $bank_width > $core_urx} { set east_x [expr {$east_x - 0.48}] }
+set lower_y $core_lly
+set upper_y [expr {$core_lly + [snap [expr {$bank_height + $channel}] 3.78]}]
+
+set places [list \
+    [list $west_x $lower_y MX] [list $east_x $lower_y MX] \
+    [list $west_x $upper_y R0] [list $east_x $upper_y R0]]
+foreach bank $banks place $places {
+    lassign $place x y orientation
+    place_macro -macro_name $bank -location [list $x $y] -orientation $orientation -exact
+    [$block findInst $bank] setPlacementStatus FIRM
+}
+
+# Hit pins on the south edge under the middle gap, all others on the north edge
+set gap_begin [expr {$west_x + $bank_width + 20}]
+set gap_end [expr {$east_x - 20}]
+set south_pins [get_ports {hit_valid hit_data[*]}]
+set north_pins {}
+foreach port [get_ports *] {
+    if {[lsearch -exact $south_pins $port] < 0} { lappend north_pins $port }
+}
+set_io_pin_constraint -pin_names $south_pins -region bottom:${gap_begin}-${gap_end}
+set_io_pin_constraint -pin_names $north_pins -region top:*
+place_pins -hor_layers Metal3 -ver_layers Metal4 -corner_avoidance 20 -min_distance 2

@@ -1,0 +1,45 @@
+# Power grid: Metal1 rails, horizontal Metal5 straps, vertical TopMetal1 straps as supply pins
+
+source flow/views.tcl
+read_design
+
+# Supply nets, with the macros' array and periphery supplies on VDD
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and TopMetal1 straps
+set top_layer [setting PDN_TOP_LAYER]
+set top_pitch [setting TOP_STRAP_PITCH]
+define_pdn_grid -name rails -voltage_domains CORE -pins [setting PDN_PIN_LAYERS]
+add_pdn_stripe -grid rails -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid rails -layer $top_layer -width [setting TOP_STRAP_WIDTH] -pitch $top_pitch \
+    -offset [setting TOP_STRAP_OFFSET]
+add_pdn_connect -grid rails -layers [list Metal1 $top_layer]
+pdngen
+
+# Metal5 straps and the macros
+# Metal5 runs alongside the rails, which the grid builder takes for an
+# unconnected channel, so the straps are built in a second pass over the
+# grid that now exists. They lie between rails, off the rail pitch.
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name existing -existing
+define_pdn_grid -name straps -voltage_domains CORE
+add_pdn_stripe -grid straps -layer Metal5 -width [setting METAL5_WIDTH] -pitch [setting METAL5_PITCH] \
+    -offset [setting METAL5_OFFSET]
+add_pdn_connect -grid straps -layers [list Metal5 $top_layer]
+if {[llength [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*"]] > 0} {
+    define_pdn_grid -macro -name macros -cells {RM_IHPSG13_.*} -voltage_domains CORE -halo {1 1 1 1}
+    add_pdn_connect -grid macros -layers {Metal4 Metal5}
+}
+pdngen
+
+foreach net {VDD VSS} {
+    check_power_grid -net $net -floorplanning
+}
+save_stage
