@@ -22,11 +22,11 @@ set_output_delay {*}$core -min 0.00 $top_outputs
 
 # Scan ports
 # Chain 0 holds the clk_bx flops and the other chains the clk_core flops.
-# Outside shift the scan ports take the budget of the register bus.
+# The top's scan budgets pass straight through its buffers to these pins.
 if {$constraints_mode eq "shift"} {
-    set scan_budget 20.00
+    set scan_budget 21.00
 } else {
-    set scan_budget 2.60
+    set scan_budget 3.00
 }
 set bx_scan_inputs [get_ports {scan_in[0]}]
 set bx_scan_outputs [get_ports {scan_out[0]}]

@@ -39,14 +39,14 @@ output_ns = [0.0, 2.6]
 [[timing.port]]
 name = ["scan_*"]
 modes = ["shift"]
-input_ns = [0.0, 20.0]
-output_ns = [0.0, 20.0]
+input_ns = [0.0, 21.0]
+output_ns = [0.0, 21.0]
 
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 2.6]
-output_ns = [0.0, 2.6]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
 
 [[timing.port]]
 name = ["clk_*"]
