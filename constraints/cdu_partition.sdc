@@ -42,7 +42,13 @@ for {set chain 1} {$chain < 16} {incr chain} {
 }
 
 # Test controls in the layout flow
+# The flow leaves scan_en and test_mode free and checks that every endpoint
+# is constrained, which a bound from an unclocked port does not satisfy.
+# There the test controls and resets get a zero input delay on a clock, and
+# the maximum delays below still decide their paths.
 if {$constraints_mode eq "flow"} {
+    set_input_delay 0.00 -clock clk_core [get_ports {scan_en test_mode rst_core_n}]
+    set_input_delay 0.00 -clock clk_bx [get_ports rst_bx_n]
     # Left free in the flow, scan_en and test_mode reach flops of both
     # clocks, so they are bounded like the resets instead of being timed
     # against either clock.
