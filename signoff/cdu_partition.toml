@@ -56,3 +56,10 @@ driver = "sg13g2_buf_8"
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "mux-scan flops replace the plain ones after the floorplan and are stitched after the first global placement; the RTL ties the scan outputs low"

@@ -57,3 +57,10 @@ name = "cdu_partition"
 lef = "build/flow/cdu_partition/cdu_partition.lef"
 gds = "build/flow/cdu_partition/final.gds"
 lib = { slow = "build/flow/cdu_partition/cdu_partition_slow.lib", typical = "build/flow/cdu_partition/cdu_partition_typ.lib", fast = "build/flow/cdu_partition/cdu_partition_fast.lib" }
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "mux-scan flops replace the plain ones after the floorplan and are stitched after the first global placement; the RTL ties the scan outputs low"
