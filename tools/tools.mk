@@ -14,6 +14,8 @@ PNR_CMD = $(PNR_TOOL) -exit -no_splash -no_init -threads $(NUM_THREADS)
 # Timer warnings that mean a constraint named nothing (a regular expression)
 PNR_UNMATCHED_PATTERN := \[WARNING STA-[0-9]+\] .*(not found|does nothing)
 
-# Equivalence: a word-level reference of the RTL and a job file, run in a real folder
-EQUIV_REF_CMD = $(SYNTH_TOOL) ref
-EQUIV_CMD = $(EQUIV_TOOL) --config
+# Equivalence: a word-level reference of the RTL, a job file and the checker,
+# run by a hook in a real folder
+EQUIV_SCRIPT := tools/equiv.sh
+EQUIV_CMD = env EQUIV_THREADS=$(NUM_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) $(EQUIV_SCRIPT)
+EQUIV_WALL_S ?= 1800
