@@ -25,6 +25,7 @@ CELL_LEF := $(CELLS)/sg13g2_stdcell.lef
 # The SRAM views have their fast corner at -55 C
 sram_lib = $(KIT_SRAM)/lib/$(1)_$(subst fast_1p32V_m40C,fast_1p32V_m55C,$(2)).lib
 
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 HIST_MACRO := RM_IHPSG13_2P_256x16_c2_bm_bist
 STORE_MACRO := RM_IHPSG13_2P_512x32_c2_bm_bist
 
@@ -42,12 +43,15 @@ include flow/cdu_top.mk
 MACROS_cdu_partition := $(HIST_MACRO)
 MACROS_cdu_top := $(STORE_MACRO)
 HARD_cdu_top := cdu_partition
-ABSTRACT := $(BUILD)/cdu_partition/abstract
+ABSTRACT := $(BUILD)/cdu_partition
+ROLE_slow_1p08V_125C := slow
+ROLE_typ_1p20V_25C := typ
+ROLE_fast_1p32V_m40C := fast
 
 macro_lefs = $(foreach macro,$(MACROS_$(1)),$(KIT_SRAM)/lef/$(macro).lef) \
 	$(foreach block,$(HARD_$(1)),$(ABSTRACT)/$(block).lef)
 macro_libs = $(foreach macro,$(MACROS_$(1)),$(call sram_lib,$(macro),$(2))) \
-	$(foreach block,$(HARD_$(1)),$(ABSTRACT)/$(block)_$(2).lib)
+	$(foreach block,$(HARD_$(1)),$(ABSTRACT)/$(block)_$(ROLE_$(2)).lib)
 
 .PHONY: help
 help:
@@ -86,7 +90,7 @@ define level_rules
 
 $(1)_DIR := $(BUILD)/$(1)
 $(1)_SDC = $$(call flow_sdc,$(1))
-$(1)_NETLIST := $(BUILD)/$(1)/synth.v
+$(1)_NETLIST := $(BUILD)/$(1)/synth/synth.v
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-excluded
 
@@ -114,6 +118,24 @@ $(1)-place: $(1)-pdn
 	@$$(call pnr_stage,$(1),place,$$($(1)_DIR)/2_pdn.odb,flow/place.tcl flow/scan_stitch.tcl)
 	@$$(PYTHON) scripts/cell_list.py check $$($(1)_DIR)/3_place.def --report $$($(1)_DIR)/reports/excluded_place.rpt
 
+$(1)-check: $(1)-place
+	@$$(STAGE) --name $(1)-check --stamp $$($(1)_DIR)/stamps/check \
+	  --inputs $$($(1)_DIR)/3_place.odb flow/checks.tcl flow/views.tcl $$($(1)_SDC) \
+	  --outputs $$($(1)_DIR)/reports/checks.rpt --log $$($(1)_DIR)/logs/check.log \
+	  -- env LEVEL=$(1) BUILD_DIR=$$($(1)_DIR) INPUT=$$($(1)_DIR)/3_place.odb FLOW_SDC=$$($(1)_SDC) \
+	     CELL_DIR=$$(CELLS) MACRO_LIBS_SLOW="$$(call macro_libs,$(1),slow_1p08V_125C)" \
+	     PLATFORM_DIR=$$(PLATFORM_DIR) $$(PNR_CMD) flow/checks.tcl
+	@if grep -E "$$(PNR_UNMATCHED_PATTERN)" $$($(1)_DIR)/logs/check.log; then \
+	  echo "$(1)-check: the constraints name objects that do not exist"; exit 1; fi
+	@echo "$(1)-check: endpoints constrained, every constraint matched, macros legal, supplies connected"
+
+$(1)-equiv: $(1)-place
+	@$$(STAGE) --name $(1)-equiv --stamp $$($(1)_DIR)/stamps/equiv \
+	  --inputs $$($(1)_DIR)/3_place.v $$(RTL_FILES) $$($(1)_DIR)/synth/stages $$(EQUIV_SCRIPT) scripts/flow_strip_ports.py \
+	  --settings "$$(NUM_THREADS) $$(EQUIV_WALL_S)" --log $$($(1)_DIR)/logs/equiv.log \
+	  -- $$(EQUIV_CMD) $(1) $$($(1)_DIR)/3_place.v $$($(1)_DIR)/synth/stages $$($(1)_DIR)/equiv \
+	     $$(CELLS)/sg13g2_stdcell_slow_1p08V_125C.lib "$$(call macro_libs,$(1),slow_1p08V_125C)" "$$(HARD_$(1))" $$(RTL_FILES)
+
 endef
 
 # One laypnr stage: $(1) level, $(2) stage, $(3) input database, $(4) scripts
@@ -130,7 +152,7 @@ pnr_stage = $(STAGE) --name $(1)-$(2) --stamp $(BUILD)/$(1)/stamps/$(2) \
 	     FLOW_SDC=$(call flow_sdc,$(1)) CELL_DIR=$(CELLS) TECH_LEF=$(TECH_LEF) \
 	     MACRO_LEFS="$(call macro_lefs,$(1))" MACRO_LIBS_SLOW="$(call macro_libs,$(1),slow_1p08V_125C)" \
 	     MACRO_LIBS_TYP="$(call macro_libs,$(1),typ_1p20V_25C)" MACRO_LIBS_FAST="$(call macro_libs,$(1),fast_1p32V_m40C)" \
-	     PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	     PLATFORM_DIR=$(PLATFORM_DIR) \
 	     $(FLOW_SETTINGS_$(1)) \
 	     $(PNR_CMD) flow/$(2).tcl
 
@@ -141,5 +163,35 @@ $(eval $(call level_rules,cdu_top))
 partition-%: cdu_partition-% ;
 top-%: cdu_top-% ;
 
-.PHONY: synth floorplan pdn place
-synth floorplan pdn place: %: $(LEVEL)-%
+.PHONY: synth floorplan pdn place check equiv
+synth floorplan pdn place check equiv: %: $(LEVEL)-%
+
+# Partition views for the top: abstract LEF, and Liberty of each corner in a session of its own
+ABSTRACT_SOURCE ?= $(BUILD)/cdu_partition/3_place.odb
+
+.PHONY: abstract
+abstract: cdu_partition-place
+	@$(STAGE) --name abstract --stamp $(ABSTRACT)/stamps/abstract \
+	  --inputs $(ABSTRACT_SOURCE) flow/abstract.tcl flow/views.tcl $(call flow_sdc,cdu_partition) $(CELLS) \
+	  --outputs $(ABSTRACT)/cdu_partition.lef $(foreach corner,$(CORNERS),$(ABSTRACT)/cdu_partition_$(ROLE_$(corner)).lib) \
+	  --log $(ABSTRACT)/logs/abstract.log \
+	  -- bash -c 'set -e; for corner in lef $(CORNERS); do \
+	     env LEVEL=cdu_partition BUILD_DIR=$(ABSTRACT) INPUT=$(ABSTRACT_SOURCE) FLOW_SDC=$(call flow_sdc,cdu_partition) \
+	       CELL_DIR=$(CELLS) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$$corner \
+	       MACRO_LIBS_SLOW="$(call macro_libs,cdu_partition,slow_1p08V_125C)" \
+	       MACRO_LIBS_TYP="$(call macro_libs,cdu_partition,typ_1p20V_25C)" \
+	       MACRO_LIBS_FAST="$(call macro_libs,cdu_partition,fast_1p32V_m40C)" \
+	       $(PNR_CMD) flow/abstract.tcl; done'
+
+# Continuous integration: the partition through global placement, its checks and equivalence
+.PHONY: ci-flow
+ci-flow: test-cell-list cdu_partition-check cdu_partition-equiv
+	@echo "ci-flow: PASS"
+
+# Sign-off's early run on the placed DEF, or the synthesized netlist where the level is not placed
+EARLY_INPUT ?= $(firstword $(wildcard $(BUILD)/$(LEVEL)/3_place.def) $(BUILD)/$(LEVEL)/synth/synth.v)
+EARLY_OUT ?= build/signoff-early/$(LEVEL)
+
+.PHONY: early
+early:
+	signoff run signoff/$(LEVEL).toml --early $(EARLY_INPUT) --out $(EARLY_OUT)

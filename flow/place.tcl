@@ -18,6 +18,7 @@ repair_design
 repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement -verbose
+global_connect
 
 # Reports at the slow corner
 estimate_parasitics -placement

@@ -7,7 +7,9 @@ proc read_corner_views {corner} {
 }
 
 # Setup is judged at the slow corner alone until the clock tree is built
-read_corner_views slow_1p08V_125C
+set view_corner slow_1p08V_125C
+if {[info exists ::env(VIEW_CORNER)]} { set view_corner $::env(VIEW_CORNER) }
+if {$view_corner ne "lef"} { read_corner_views $view_corner }
 
 proc read_design {} {
     if {[string match *.odb $::env(INPUT)]} {

@@ -1,0 +1,16 @@
+# Partition views for the top: the abstract LEF, or the Liberty of one corner
+
+# The views leave out the driving cell of the slow library, which would
+# otherwise be counted into every arc of every corner.
+set constraints_views 1
+source flow/views.tcl
+read_design
+
+if {$view_corner eq "lef"} {
+    write_abstract_lef -bloat_occupied_layers $::env(BUILD_DIR)/$::env(LEVEL).lef
+} else {
+    set role [lindex [split $view_corner _] 0]
+    estimate_parasitics -placement
+    write_timing_model -library_name $::env(LEVEL)_$role -cell_name $::env(LEVEL) \
+        $::env(BUILD_DIR)/$::env(LEVEL)_$role.lib
+}
