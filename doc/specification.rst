@@ -1,0 +1,724 @@
+Parsnip-CDU specification
+=========================
+
+Parsnip-CDU is the cluster deconvolution core of the second-stage muon
+trigger. It takes one hit word per bunch crossing from each of four TDC
+groups, rejects after-pulses, delta rays and hits with no partner in an
+adjacent layer, groups the surviving hits into clusters, files them by the
+bunch crossing of the collision, and answers each first-stage seed with a
+fixed eight-beat road packet. It is built on IHP SG13G2 with the restricted
+cell list and runs at 115 MHz.
+
+The core has two levels. The partition ``cdu_partition`` serves 128 tubes
+(four layers of 32). It is hardened once and placed four times as
+``u_part0`` to ``u_part3``, west to east. The top ``cdu_top`` merges the
+four cluster streams, files the words in two store macros and runs the seed
+and road ports. Word formats, handshakes, registers and the outcome of
+every conflict are in the *Parsnip-CDU interface*, and this document
+refers to it rather than repeating them. Here we describe how the design
+works, and derive its main sizes and margins. A case number in
+parentheses (C1, R10) names the failing case in the *Parsnip-CDU design
+review* that a rule answers.
+
+A few unit conversions are used throughout. A bunch crossing (BX) is
+24.95 ns and a core cycle is 8.70 ns, so one BX is 2.87 core cycles. Times
+are counted in bins of 0.78125 ns, 32 to a crossing. The 11-bit drift time
+kept in the history banks wraps after 2,048 bins (64 crossings, 1.6 us),
+and the 16-bit leading time wraps after 65,536 bins (2,048 crossings,
+51.2 us).
+
+
+Levels, clocks and modes
+------------------------
+
+=================== ====================================================
+Level               Contents
+=================== ====================================================
+``cdu_partition``   hit port and crossing, arrival stage, four history
+                    banks, ``LANES`` filter lanes, cluster builder,
+                    register bus target
+``cdu_top``         four partitions, merge, filer, two store banks, seed
+                    port, road extractor, road port, configuration
+=================== ====================================================
+
+=============== ========== ============== =================================
+Clock           Period     Setup / hold   Reaches
+                           uncertainty
+=============== ========== ============== =================================
+``clk_core``    8.70 ns    0.26 / 0.05 ns everything behind the hit FIFOs
+``clk_bx``      24.95 ns   0.75 / 0.05 ns hit port registers and the FIFO
+                                          write sides
+=============== ========== ============== =================================
+
+The two clocks are asynchronous and meet only in the hit FIFOs. The Gray
+pointers, the reset flags and the FIFO reset handshake cross through
+two-flop synchronizers behind the ``cdu_sync`` wrapper. The FIFO data is
+written on ``clk_bx`` and read on ``clk_core`` only after the pointer that
+announces it has been synchronized. Every crossing path is
+bounded to one core period (8.70 ns), so the bits of a Gray pointer can
+never be seen a whole destination cycle apart.
+
+There are two modes. In ``func`` both ``scan_en`` and ``test_mode`` are 0.
+In ``shift`` both are 1, both clocks run at 50 ns (20 MHz) and the scan
+ports have 20 ns each way.
+
+
+Partition data path
+-------------------
+
+A hit goes through the partition in this order:
+
+==================== =========================================================
+Unit                 Work
+==================== =========================================================
+``cdu_hit_cdc``      ``clk_bx`` port register and 8-entry asynchronous FIFO
+                     into ``clk_core``
+``cdu_arrival``      parity check, ring state of 128 tubes, after-pulse test,
+                     history bank access, lane allocation
+``cdu_hist_bank``    one 256 x 16 two-port macro per layer, address
+                     {tube, slot}
+``cdu_lane``         ``DEPTH`` = 12 pending hits with their comparators,
+                     retirement and judgement (``LANES`` instances)
+``cdu_retire_merge`` round-robin over the lanes' retiring survivors, in
+                     arrival order
+``cdu_cluster``      four open clusters, mean-timer, output register slice
+``cdu_part_regs``    configuration, threshold table, counters, bank read-back
+==================== =========================================================
+
+Hit crossing
+~~~~~~~~~~~~
+
+The TDC group sends at most one word per crossing and cannot be stalled, so
+the hit port has no ready. The port register samples ``hit_valid`` and
+``hit_data`` on ``clk_bx`` and writes the word into an 8-entry FIFO with
+Gray-coded pointers. The read side drains it far faster than it fills (one
+word per two core cycles against one per 2.87), so in running the FIFO
+holds at most two or three words. Eight entries keep the Gray counter a
+power of two and leave room for the synchronizer delay on both pointers.
+
+Arrival stage and after-pulse test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The arrival stage keeps, in flops, a ring state for each tube: the slot of
+the newest hit, a newest-valid bit, and bits [15:11] of the newest hit's
+leading time (9 bits, 1,152 flops for 128 tubes). The history bank keeps
+only the 11-bit time, so these five bits complete the newest hit's 16-bit
+time for the test.
+
+A word with bad parity is dropped and counted before it touches a bank.
+A good hit is handled in two core cycles, which is why the stage takes at most
+one hit every second cycle. In the first cycle the stage reads the tube's
+newest slot ``n`` on port B and writes the new hit into slot ``n+1`` on
+port A, so the two ports never meet on one address. The read data is
+registered next to the macro. In the second cycle the two 16-bit times are
+compared, the newest pointer advances if the hit passes, and the result is
+forwarded to the next hit, which may be on the same tube. An after-pulse
+is dropped there and never reaches a lane. Because the write happens before
+the result is known, an after-pulse's word stays in slot ``n+1`` until the
+next passing hit on the tube overwrites it. A ``BANK_DATA`` read can show
+it.
+
+The stage's rate is one hit per 2 cycles against one arrival per 2.87, so
+it runs 1.4 times faster than the hits come and never holds the FIFO back.
+A ``BANK_DATA`` read uses port B only in a cycle that the stage leaves
+free, and at this rate at least every second cycle is free.
+
+The test uses 16-bit times so that it cannot alias on the 1.6 us wrap of
+the 11-bit time. As an example, take a tube whose last hit was at BX 100,
+fine time 0 (time 3,200), and a new hit 1.63 us later at BX 165, fine
+time 10 (time 5,290). In 11 bits the two times are 1,152 and 1,194, only
+42 bins apart, and the new hit would be taken for an after-pulse. In 16
+bits they are 2,090 bins apart and the hit passes.
+
+A 16-bit difference misreads only when the newest hit is 65,536 minus
+``DEAD_TIME`` bins old (at least 64,512 bins, 2,016 crossings). Two
+mechanisms keep every newest hit far younger than that:
+
+* A sweep visits one tube per core cycle and clears the newest-valid bit
+  of a tube whose newest hit is 64 or more crossings behind the latest
+  arrival in the partition. A round takes 128 cycles (45 crossings), so
+  while hits arrive no newest hit is older than about 109 crossings.
+* An idle timer clears every newest-valid bit after 1,024 core cycles
+  (8.9 us, 357 crossings) with no arrival at all. Without it a quiet
+  period would stop the sweep's reference, and a hit 2,050 crossings
+  after its tube's last one would look like an after-pulse.
+
+With both, a newest hit is at most about 64 + 45 + 357 = 466 crossings old
+when a new hit is tested, a quarter of the 2,016 at which the test would
+misread. ``DEAD_TIME`` is limited to 800 ns (1,024 bins), the longest dead
+time the chambers need.
+
+Filter lanes
+~~~~~~~~~~~~
+
+A hit that passes goes to the next lane in turn that has a free entry, so
+the lanes together hold ``LANES`` x ``DEPTH`` pending hits whatever their
+layers. Lanes tied to layers were rejected because a burst in one layer
+would fill its lane while the others stand empty. Each hit leaving the
+arrival stage is broadcast to every lane, and each lane compares it with
+all of its valid entries in the same cycle. The partner and delta-ray rules
+are in the *Parsnip-CDU interface*, section Filtering. A new hit's flags
+are the OR of the match results of every entry in every lane, twelve from
+each lane and 48 in all at ``LANES`` = 4. Without four-input gates a
+12-input OR takes three levels of three-input gates instead of two, and
+the 48-input OR four instead of three. These trees, behind the time
+comparators, are the partition's longest paths.
+
+An entry retires after ``RETIRE_WAIT`` core cycles. The wait must cover
+the longest time between two partners' arrivals. A partner's word leaves
+the TDC group only after its trailing edge, so the wait covers the maximum
+drift time (800 ns), the largest time-over-threshold (200 ns), the TDC
+group's readout queue and the crossing into the core clock. The default of
+127 cycles is 1,105 ns. Drift and ToT take 1,000 ns of it, and the
+remaining 105 ns cover the crossing (about 50 ns) and two crossings of
+readout queue.
+
+The lanes must hold every hit for the whole wait at the full rate of one
+hit per crossing. A wait of ``W`` cycles holds ``W`` / 2.87 hits, so the
+longest wait the lanes can hold is
+
+    ``LANES`` x ``DEPTH`` x 2.87 cycles,
+
+which is 48 x 2.87 = 137 cycles (1.19 us) at ``LANES`` = 4. At the default
+wait about 45 of the 48 entries are in use, and the wait can grow by 10
+cycles (87 ns) before hits are lost. A hit that finds every entry taken
+is dropped and counted in ``HITS_LOST``. Each lane tests one hit per core
+cycle and the stage sends at most one per two, so a lane never stalls the
+arrival stage.
+
+Retirement and judgement
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At retirement a hit is rejected as a delta ray, or rejected for having no
+partner, or it survives. An entry keeps the leading time of its first
+partner, which the cluster builder needs for the mean-timer. The retire
+merge takes the lanes' survivors round-robin, and since hits were dealt
+to the lanes in arrival order and all wait equally long, survivors leave
+in arrival order.
+
+Cluster builder
+~~~~~~~~~~~~~~~
+
+The builder keeps four open clusters. For each it holds only what the join
+test and the words need: the tube range, the opening hit's leading time,
+the filing crossing, the hit count, the cluster number and an idle
+counter. A survivor joins the first open cluster that matches (the rule is
+in the *Parsnip-CDU interface*, section Clusters) or opens a new one,
+closing the oldest if four are open.
+
+A cluster is filed under the collision's bunch crossing, not under the
+crossing of its hits, because a seed names the collision and the leading
+edges of a track's hits spread over up to 32 crossings after it. The
+mean-timer gives the collision time from the opening hit ``a`` and its
+first partner ``b``::
+
+    t0 = t_a + (signed16(t_b - t_a) - T_max) / 2
+    clu_bx = t0[15:5]
+
+For a track crossing two adjacent layers the two drift times add up to
+about ``T_max``. As an example, a collision at BX 100 (time 3,200) with
+drifts of 300 and 660 bins gives ``t_a`` = 3,500 and ``t_b`` = 3,860. With
+the default ``T_max`` of 960 bins, ``t0`` = 3,500 + (360 - 960) / 2 =
+3,200, which is BX 100.
+
+The difference is taken as a signed 16-bit number so that a pair
+straddling the wrap of the leading time is still right. With ``t_a`` =
+65,500, ``t_b`` = 100 and ``T_max`` = 1,024, the signed difference is 136,
+``t0`` = 65,500 - 444 = 65,056 and the crossing is 2,033. The plain sum
+``(t_a + t_b - T_max) / 2`` in 16 bits gives crossing 1,009 instead. The
+filer would take that for about 1,017 crossings newer than the newest, and
+its sweep would clear the whole table for about 25 us (case C1).
+
+Each survivor is sent to the top as one cluster word at the moment it joins
+or opens its cluster, under that cluster's crossing. Sending at once keeps
+the spread of filing times short, which the top's 64-crossing window needs
+(see Filing window below). The output register slice holds one word and
+waits on ``clu_ready``.
+
+Registers
+~~~~~~~~~
+
+``cdu_part_regs`` answers the register bus from the top with one access
+outstanding. It holds the filter parameters, the 32-entry ToT threshold
+table, the counters and the bank read-back. The map is in the
+*Parsnip-CDU interface*, section Partition registers.
+
+
+Top data path
+-------------
+
+=================== ==========================================================
+Unit                Work
+=================== ==========================================================
+``cdu_merge``       4-entry FIFO per partition, round-robin granting up to two
+                    partitions per cycle, partition index into bits 31:30
+``cdu_filer``       64-slot descriptor table in flops, sweep, idle timer,
+                    writes of up to two words per cycle into the store
+``cdu_store_bank``  two 512 x 32 two-port macros, entry ``e`` of slot ``s`` in
+                    macro ``e[0]`` at address {s, e[3:1]}
+``cdu_seed_port``   west port registers, ``seed_ready`` credit, transport
+                    stage, 2-entry seed queue
+``cdu_road``        road extractor: descriptor read, header, seven store
+                    reads, eight-beat packet buffer
+``cdu_road_port``   transport stage, two-entry skid buffer, east port
+                    registers
+``cdu_cfg``         configuration decode, top registers and counters, register
+                    bus to each partition, answers
+=================== ==========================================================
+
+Filing
+~~~~~~
+
+The filer writes each cluster word into the slot of its crossing, slot
+``clu_bx[5:0]`` tagged with ``clu_bx[10:6]``, as entry ``count`` of that
+slot. The outcomes for old, new, full and restarted slots are listed in
+the *Parsnip-CDU interface*, section Filing at the top. Two entries of one
+slot lie in different macros when their numbers differ in bit 0, so a road
+beat reads one word from each macro in one cycle. Two words for the same
+macro in one cycle are written in consecutive cycles.
+
+The store holds 64 slots of 16 words (1,024 words, two macros of 512). A
+road carries at most 14 of them, seven beats of two words. A crossing with
+more than 14 words gets a truncated road, and words beyond 16 are dropped
+and flagged.
+
+Filing window
+~~~~~~~~~~~~~
+
+The filer judges a word's crossing against the newest crossing it has seen.
+What matters is the spread of filing delays, because the newest crossing
+comes from the words with the shortest delay and an old crossing's last
+word comes with the longest. A word's delay from its collision is the sum
+of its drift, its ToT, the readout queue, the crossing into the core, the
+lane wait and the cluster path. The lane wait and the fixed pipeline
+stages are the same for every word, so they cancel, and the spread is:
+
+=============================== =============
+Part                            Crossings
+=============================== =============
+drift time (800 ns)             32
+time-over-threshold (200 ns)    8
+readout queue, crossing, merge  about 2
+**spread**                      **about 42**
+=============================== =============
+
+The descriptor table covers 64 crossings, so 22 crossings are left for the
+error of the mean-timer estimate and for queueing in the merge. Before
+survivors were sent one by one, a cluster's words left only when it closed,
+up to a full retire wait after its last hit, and the spread grew past 64
+(case C2).
+
+A sweep visits one slot per core cycle, so a round takes 64 cycles (22
+crossings), and it clears a slot 64 or more crossings behind the newest.
+Like the tube sweep, it needs new words to move its reference. An idle
+timer therefore clears every slot after 1,024 core cycles (357 crossings)
+with no word filed, and the first word after that, or after reset, sets
+the newest crossing. With words at least every 357 crossings, a genuinely
+new crossing is at most 357 + 42 crossings ahead of the newest, well
+inside the 1,023 that the 11-bit comparison reads as newer. Without the
+timer, a word 1,200 crossings after a quiet period is read as 848
+crossings old and dropped (case C3). Clearing on expiry loses nothing a
+seed could still ask for, because every seed window has closed by then.
+
+Seed window
+~~~~~~~~~~~
+
+A seed for crossing ``X`` finds all of its words from the time the newest
+crossing reaches about ``X`` + 42 until it passes ``X`` + 63. In time after
+the collision, the window opens when the longest-delayed word is filed and
+closes when the words with the shortest delay reach crossing ``X`` + 64.
+At the default wait the shortest delay is about 47 crossings (lane wait 44,
+crossing and pipeline 3) and the longest about 87, so a seed should arrive
+between about 2.2 us and 2.8 us after its collision. An earlier seed gets
+the words filed so far, and its count says how many. A later seed gets a
+stale road once its slot is cleared or restarted. The window moves with
+``RETIRE_WAIT``, one crossing for every 2.87 cycles.
+
+Road extractor and latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A road seed passes these registers, counted from the edge at which it is
+accepted:
+
+===== ================================================= =================
+Edge  Register loaded                                   Unit
+===== ================================================= =================
+0     west port register (acceptance)                   ``cdu_seed_port``
+1     transport stage along the strip                   ``cdu_seed_port``
+2     seed queue                                        ``cdu_seed_port``
+3     descriptor read, slot locked                      ``cdu_road``
+4     header into the packet buffer, first store read   ``cdu_road``
+5     transport stage along the strip                   ``cdu_road_port``
+6     east port register, first beat on the port        ``cdu_road_port``
+===== ================================================= =================
+
+The first beat is on the port six cycles after acceptance, against the
+limit of eight, when nothing is ahead of the seed. The two spare cycles
+are spent when the port is still sending an earlier packet. The seven hit
+beats follow at one per cycle, each a read of both store macros.
+
+The port sends one beat per cycle, so one packet leaves every eight cycles
+while ``road_ready`` is high. The extractor reads the next descriptor
+eight cycles after the previous one, while the current packet is still
+streaming, so the next header follows the last beat without a gap.
+
+``seed_ready`` is a registered credit and is 1 only when a seed accepted at
+that edge can meet the limit. A seed accepted with ``b`` beats still to be
+sent ahead of it has its header on the port at edge max(6, ``b`` + 1), so
+``seed_ready`` requires ``b`` to be at most seven. It also requires that no
+configuration access is outstanding and that the seed queue has room.
+Because ``seed_ready`` is registered at the west edge while the beat count
+lives at the east end, the count it uses may be up to two cycles old and
+treats every beat that was unsent then as still unsent. That makes the
+credit safe, and it still accepts early enough for the packets to follow
+each other without a gap. A credit of one acceptance every eight cycles,
+as first planned, let the first seed after a ``road_ready`` stall find up
+to nine beats ahead of it and reach ten cycles (case C5).
+
+Slot lock and packet buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A road reads its slot's count at the descriptor read and then reads the
+store for up to seven cycles. If the filer restarted the slot in between,
+the road would carry another crossing's words under this crossing's count.
+The extractor therefore locks the slot from its descriptor read to its
+last store read, and the filer waits before restarting a locked slot.
+Appends to a locked slot go on, because they land beyond the count that was
+read (*Parsnip-CDU interface*, section Where requests meet).
+
+To keep the lock short whatever ``road_ready`` does, the packet goes into
+an eight-beat buffer before the road port, and the extractor reads a
+descriptor only when that buffer can take the whole packet. The buffer's
+view of ``road_ready`` comes back from the east port through two
+registers, so it knows two cycles ahead which of its beats will leave, and
+counts those as free. If ``road_ready`` falls meanwhile, the two beats
+land in the port's skid buffer. In steady running two beats of the
+previous packet are still in or entering the buffer at the next descriptor
+read, and both are known to leave, so eight entries suffice for one packet
+every eight cycles. A store read is then never held up, the lock lasts at
+most eight cycles, and the filer never waits longer than that. Before the
+buffer, a descriptor read ahead of a stalled road left its slot open to a
+restart (case C4).
+
+Configuration
+~~~~~~~~~~~~~
+
+Configuration packets come in on the seed stream and are answered in seed
+order on the road stream. ``cdu_cfg`` decodes them, serves the top's
+registers and runs one access at a time on the register bus of the
+addressed partition. ``seed_ready`` stays low while a partition access is
+open, so an access never delays a road seed already accepted.
+
+
+Resets
+------
+
+Each level has its own two-flop synchronizer for each reset, so the
+levels leave a reset within a cycle of each other. In normal running both
+resets are asserted and released together, and every port comes up idle.
+While the top's core domain is in reset, ``seed_ready`` and ``road_valid``
+stay low and the top holds ``clu_ready`` low. A partition in reset holds
+``clu_valid`` and ``cfg_ack`` low. So no port accepts a transfer while the
+logic behind it is in reset. The first seed can be accepted at the fourth
+core edge after release, and by then every partition has left reset, so
+the first register access finds its target running.
+
+A reset of one domain alone is a special case, and the hit FIFO is the
+only place where the two domains meet. The rules are:
+
+* **Core reset alone.** Every core register at both levels returns to its
+  reset value. The FIFO's read side empties, and a request and acknowledge
+  handshake clears the write pointer on the BX side. The request is set by
+  the reset itself and held in a flop until acknowledged, so even a 10 ns
+  core reset, shorter than one BX period, reaches the BX side. The core
+  side's FIFO stays in reset until the acknowledge comes back, so it never
+  reads a pointer from before the reset. Hits arriving meanwhile are
+  dropped.
+* **BX reset alone.** The hit port register and the FIFO's write pointer
+  are cleared. The BX reset reaches the core side's flag asynchronously
+  and is released through that side's synchronizer, so the core side
+  stops reading before the cleared pointer can reach it through the
+  pointer synchronizer. It empties its read pointer and reads again only
+  once the synchronized write pointer is back at zero. Hits already read
+  from the FIFO finish normally, and seeds and roads are not disturbed.
+
+Without these rules old FIFO words could be replayed in two ways. The
+pointer and the reset flag of a BX reset could resolve a cycle apart, and
+a core reset shorter than a BX period could be missed by the BX side
+(case C6).
+
+In ``test_mode`` the synchronizers are bypassed and the reset ports drive
+the flops directly, so that scan controls every reset.
+
+
+Memories
+--------
+
+Both macros have their signal pins on Metal2 along the bottom edge, supply
+pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) as vertical Metal4 stripes, and
+block Metal1 to Metal4. The wrappers tie the BIST inputs inactive and
+``A_DLY`` and ``B_DLY`` to 1. Only orientations R0 and MX are used, so the
+supply stripes stay vertical.
+
+====================================== ===== ================== ============
+Macro                                  Count Size (um)          Clock to
+                                                                output, slow
+====================================== ===== ================== ============
+``RM_IHPSG13_2P_256x16_c2_bm_bist``    16    419.95 x 136.97    5.07 ns
+``RM_IHPSG13_2P_512x32_c2_bm_bist``    2     685.49 x 219.77    6.56 ns
+====================================== ===== ================== ============
+
+The read paths set the rule that read data goes straight into a register
+next to the macro. Of the 8.70 ns period, 0.26 ns is setup uncertainty,
+and the 5% late derate adds to the macro's own delay:
+
+================== ============ ============ =================
+Macro              Clock to     with 5%      Left for wire,
+                   output       derate       setup and skew
+================== ============ ============ =================
+history bank       5.07 ns      5.32 ns      3.12 ns
+store bank         6.56 ns      6.89 ns      1.55 ns
+================== ============ ============ =================
+
+The store's 1.55 ns leaves no room for logic. It must also cover any
+lateness of the macro's clock against its data register's, so the store
+macros are clocked no later than the registers that take their data. The
+slack at the slow corner is to be measured on the routed top.
+
+
+Ports and pin sides
+-------------------
+
+Every top port is registered at the first level it enters, and every
+partition port except clocks, resets and test controls is registered
+inside the partition. No path runs through logic on both sides of a
+partition boundary.
+
+================================================= ==== ====== =============
+Top ports                                         Pins Side   Budget
+================================================= ==== ====== =============
+``hit_valid[3:0]``, ``hit_data[127:0]``           132  south  10 ns input
+                                                              on ``clk_bx``
+``seed_valid``, ``seed_data[31:0]``               33   west   5.65 ns input
+``seed_ready``                                    1    west   5.65 ns output
+``road_valid``, ``road_first``,                   66   east   4.35 ns output
+``road_data[63:0]``
+``road_ready``                                    1    east   4.35 ns input
+clocks, resets, ``test_mode``, ``scan_en``,       150  north  scan 20 ns
+``scan_in[71:0]``, ``scan_out[71:0]``                         in ``shift``
+================================================= ==== ====== =============
+
+Each partition has its 33 hit pins on its south edge and its other 127
+pins on its north edge: clocks, resets and test controls (6), scan (32),
+the cluster stream (46) and the register bus (43). At 1.1 mm that is one
+pin per 8.7 um, on Metal4. The hit pins sit under the gap
+between the bank columns, straight above the top's south pins.
+
+Port budgets count from the mean clock arrival at the port registers. What
+is left inside for each top port is:
+
+=================== =========================== ===============================
+Port                Left of the period           After setup uncertainty
+=================== =========================== ===============================
+seed inputs         8.70 - 5.65 = 3.05 ns        2.79 ns
+``seed_ready``      8.70 - 5.65 = 3.05 ns        2.79 ns
+road outputs        8.70 - 4.35 = 4.35 ns        4.09 ns
+``road_ready``      8.70 - 4.35 = 4.35 ns        4.09 ns
+hit inputs          24.95 - 10.00 = 14.95 ns     14.20 ns
+=================== =========================== ===============================
+
+The seed ports are the tight ones, because the neighbour across the die
+drives an unregistered seed mux. The seed inputs and ``seed_ready`` go
+straight between the pin and a flop placed at the west edge, with one
+buffer at most. For ``seed_ready`` the 2.79 ns must hold the flop's
+clock-to-output and the buffer and wire to the pin, plus whatever the
+flop's clock arrives after the mean. The input side must hold the buffer,
+the wire and the setup time, minus that same lateness. A clock on time at
+the port flops serves both, which is why they are clocked at the mean
+arrival through a tree of drive-2 and larger buffers. The measured slack is
+to be taken from the routed top.
+
+The hit inputs pass from the south pins through one buffer in the channel
+to the partition's port register. The partition's constraints give the
+top 1 ns of that path, so a partition sees its hit inputs 11 ns into the
+BX period. The cluster stream and register bus are registered on both
+sides of the 25 um channel, and the partition's constraints give the top
+2.60 ns of each period on these pins.
+
+
+Scan and clock gating
+---------------------
+
+Scan uses mux-scan flops in chains of at most 500 flops, each chain in one
+clock domain, because the restricted list has no lock-up latch. Chain
+``16p + c`` is chain ``c`` of partition ``p``, and chains 64 to 71 are the
+top's. A partition's chain 0 holds its ``clk_bx`` flops (the hit port
+register, the FIFO's 256 data bits and the write-side pointers and flags,
+about 300 flops). Its other 15 chains hold up to 7,500 core flops. The
+top has no ``clk_bx`` flops, and its eight chains hold up to 4,000 core
+flops against an estimate of 2,300. No chain ends on the first stage of a
+synchronizer.
+
+Clock gates are ``sg13g2_slgcp_1`` behind ``cdu_clock_gate``, with the
+test enable on ``scan_en``. Every register group with a load enable is
+gated: lane entries, ring state (one gate per tube), FIFO entries,
+descriptor entries, configuration and counters. At least three quarters of
+the flops sit behind a gate.
+
+Without delay cells, hold on scan and crossing paths is fixed with plain
+buffers, and hold buffers must stay under 10% of cell area. For a
+partition of about 550,000 um2 of cells (see Partition outline) that is
+55,000 um2, or about 7,600 ``sg13g2_buf_1`` at 7.26 um2, 1.3 for each
+flop. A scan hop between neighbouring flops on one gate needs none at
+the fast corner, so the budget is spent on the hops that cross between
+clock-gate branches and on the crossing paths. Chains are stitched
+by location after the first placement to keep the hops short.
+
+
+Floorplan
+---------
+
+The die is a row of the four partitions along its south edge with the top
+strip along its north edge. Hits enter each partition from the south,
+clusters leave it northward into the strip, seeds enter the strip at its
+west end and roads leave at its east end. No signal runs along a channel,
+because every pin faces the logic it talks to. Channels between
+partitions, between the row and the strip and at the die edges are 25 um,
+which holds six rows of the top's port buffers (3.78 um rows) and the
+power straps.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The outline is sized for 52% utilization at final, counting standard cells
+and macros over the core area. The estimate, from the planned counts at
+``LANES`` = 4, is:
+
+=============================== ========================= ============
+Part                            Basis                     Area (um2)
+=============================== ========================= ============
+flops (``sg13g2_sdfrbpq_1``)    5,800 x 63.50             368,300
+other cells                     11,200 x about 10         112,000
+clock tree, hold and repair     about 15%                 72,000
+history banks                   4 x 57,520                230,100
+**total**                                                 **782,400**
+=============================== ========================= ============
+
+At 52% this needs 1.50 mm2, and the outline is 1.1 x 1.4 mm (1.54 mm2).
+The width is set by the two bank columns (2 x 419.95 um) and the gap of
+about 260 um between them that carries the hit path north. The outline is
+fixed at RTL freeze from the synthesized area, which is to be measured.
+
+The banks sit in the southern part in two rows of two, the lower row in MX
+and the upper in R0, so that both rows face one pin channel where the
+arrival stage and its ring-state flops sit. The arrival stage is about
+100,000 um2 of cells. Over the 840 um where the banks face each other, a
+250 um channel offers 210,000 um2 and is filled to about 48%, close to the
+partition's own 52%. A 140 um channel would be filled to 82% (case R10).
+The banks and channel take the southern 524 um. The CDC and hit port flops
+are at the south edge under the gap, the lanes fill the northern part, and
+the cluster builder and register bus sit at the north edge under their
+pins.
+
+Die and strip
+~~~~~~~~~~~~~
+
+Four partitions and five channels give a width of 4 x 1.1 + 5 x 0.025 =
+4.53 mm. The height is 1.4 mm of partition, three channels and the strip.
+The strip must hold the store macros (219.77 um tall) with room for the
+merge, filer and extractor below them, and 325 um does that, which gives a
+die of about 4.5 x 1.8 mm (2.5:1). The strip then offers 1.45 mm2 for
+about 290,000 um2 of estimated cells and 301,300 um2 of store macros, about
+41%. The two store macros sit side by side at the middle of the strip's
+north edge in R0, pins facing the logic between them and the partitions.
+The seed port flops are at the west end and the road port flops at the east
+end, each joined to the middle by one transport stage.
+
+
+Power grid and IR-drop split
+----------------------------
+
+Partitions route on Metal1 to Metal5 and TopMetal1, the top on all seven
+layers. A partition's grid has Metal1 rails, horizontal Metal5 straps over
+the whole core (crossing the banks' vertical Metal4 supply stripes), and
+vertical TopMetal1 straps that are its supply pins. The top adds
+horizontal TopMetal2 straps across the die that meet every partition's
+TopMetal1 pins, and its own Metal1, Metal5 and TopMetal1 grid in the
+strip.
+
+A cell in a partition sees the drop in its partition's grid added to the
+drop in the top's grid up to that partition's pins. The 3% limit per rail
+is therefore split into 1.5% for each level. Each level's drop is measured
+from its own supply pins, and the top's includes the current of all four
+partitions.
+
+
+Clock structure and skew budget
+-------------------------------
+
+``clk_core`` and ``clk_bx`` enter at the middle of the north edge. The
+top's tree drives the four partition clock pins, the store macros and the
+top's own flops. Clock trees use ``sg13g2_buf_2`` and larger only. A
+partition's internal insertion delay is given by its timing views, and the
+top delays its own flops and the store macros by the same amount, so all
+core flops are clocked around one mean arrival.
+
+Core-clock skew across the hierarchy must stay within 0.7 ns. A partition's
+flops spread around their clock pin's arrival, and the four pins may
+differ, so the two add. The top's flops are centred on the same mean and
+do not add to them. We share the 0.7 ns as:
+
+=========================================== ========
+Share                                       Budget
+=========================================== ========
+spread inside a partition, as hardened      0.40 ns
+spread between the four partition clock     0.10 ns
+pins at the top
+difference between hardened views and flat  0.10 ns
+timing, including derate on the shared tree
+reserve                                     0.10 ns
+=========================================== ========
+
+The skew across the hierarchy is measured by flat timing of the routed
+top, and is to be measured. ``clk_bx`` reaches only the hit ports and the
+FIFO write sides of each partition and has no skew limit across
+partitions, because the four hit ports are independent.
+
+
+Size and the LANES parameter
+----------------------------
+
+======================= ================================ ===========
+Level                   Planned size                     Flops
+======================= ================================ ===========
+``cdu_partition``       17,000 cells at ``LANES`` = 4    about 5,800
+``cdu_top`` (own logic) 13,000 cells                     about 2,300
+======================= ================================ ===========
+
+``LANES`` is the sizing parameter and ``DEPTH`` stays at 12. Cells are
+counted at the first synthesis, and ``LANES`` is then set to come nearest
+the estimate. It has a floor, because the lanes must hold the retire wait
+at the full hit rate:
+
+=========== ============ ======================
+``LANES``   Entries      Longest wait (cycles)
+=========== ============ ======================
+2           24           68
+3           36           103
+4           48           137
+5           60           172
+6           72           206
+7           84           240
+8           96           275 (register max 255)
+=========== ============ ======================
+
+The wait needs 127 cycles to cover drift, ToT, readout and crossing, so
+``LANES`` must be at least 4 even if fewer would come nearer the cell
+estimate. A larger ``LANES`` only allows a longer wait.
+
+The cluster builder no longer stores whole clusters, since each word
+leaves as it joins, so by our estimate the partition's flops come out
+about 800 below the planned 5,800, which leaves room for more lanes. The
+15 core chains allow ``LANES`` up to the point where the core flops reach
+7,500. The flops of one lane are to be measured at the first synthesis,
+and the chain limit for the chosen ``LANES`` is checked then.
