@@ -419,9 +419,9 @@ resets are asserted and released together, and every port comes up idle.
 While the top's core domain is in reset, ``seed_ready`` and ``road_valid``
 stay low and the top holds ``clu_ready`` low. A partition in reset holds
 ``clu_valid`` and ``cfg_ack`` low. So no port accepts a transfer while the
-logic behind it is in reset. The first seed can be accepted at the fourth
-core edge after release, and by then every partition has left reset, so
-the first register access finds its target running.
+logic behind it is in reset. The first seed can be accepted no earlier
+than the fourth core edge after release, and by then every partition has
+left reset, so the first register access finds its target running.
 
 A reset of one domain alone is a special case, and the hit FIFO is the
 only place where the two domains meet. The rules are:
@@ -539,11 +539,10 @@ arrival through a tree of drive-2 and larger buffers. The measured slack is
 to be taken from the routed top.
 
 The hit inputs pass from the south pins through one buffer in the channel
-to the partition's port register. The partition's constraints give the
-top 1 ns of that path, so a partition sees its hit inputs 11 ns into the
-BX period. The cluster stream and register bus are registered on both
-sides of the 25 um channel, and the partition's constraints give the top
-2.60 ns of each period on these pins.
+to the partition's port register. The cluster stream and register bus are
+registered on both sides of the 25 um channel. How the period is shared
+across the partition boundary on these pins is derived in the
+*Parsnip-CDU integration notes*, section Partition ports.
 
 
 Scan and clock gating

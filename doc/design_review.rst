@@ -1,0 +1,194 @@
+Parsnip-CDU design review
+=========================
+
+Before design work the architecture plan was reviewed against the block
+requirements by working concrete cases through it step by step: area and
+pin counts against the floorplan, timing budgets across boundaries and
+corners, the clock and power plans, and the design's own hazards. Only
+faults that could be shown with a failing case were kept. The first review
+found R1 to R10. The plan was fixed, and a second review of the fixed plan
+found C1 to C6. Every fix is now in the *Parsnip-CDU specification*, and
+where it changes what is seen at the ports, in the *Parsnip-CDU
+interface*. No requirement was eased.
+
+A case is high when it corrupts data or misses a requirement in normal
+running, and medium when it needs an unusual input or only breaks a budget.
+The column "Covered by" names the testbench run or flow run that shows
+the fix, and the last column the section of the *Parsnip-CDU
+specification* that carries it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 26 16 13
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Fixed in the specification, section
+   * - R1
+     - A 4-entry seed queue breaks the road latency. Seeds accepted at edges
+       0 and 1 put the second header on the port at edge 14, 13 cycles after
+       its acceptance, and four queued seeds reach 27. A partition register
+       read ahead of a seed adds more.
+     - high
+     - ``seed_ready`` became a registered credit that stays low during a
+       configuration access, and the queue was cut to two entries.
+       Refined by C5.
+     - bench runs ``latency`` and ``workload`` (every accepted seed at most
+       8 cycles to its first beat)
+     - Road extractor and latency
+   * - R2
+     - The after-pulse test aliases on the 11-bit time. With a 400 ns dead
+       time, a hit at BX 100 followed 1.63 us later by one at BX 165, fine
+       time 10, looks 42 bins old and is rejected. About a quarter of the
+       hits after long gaps are lost.
+     - high
+     - The ring state keeps leading-time bits [15:11], the test uses
+       16-bit times, a sweep ends a tube's newest hit after 64 crossings,
+       and the dead time is limited to 800 ns.
+     - bench run ``filter`` (one tube hit 1.6 to 1.8 us apart, and more
+       than 51 us apart)
+     - Arrival stage and after-pulse test
+   * - R3
+     - Counting dead time from a stored primary leaks hits. A tube ringing
+       every crossing wraps its ring onto the primary at the ninth hit. The
+       train 0, 390, 410 ns with a 400 ns dead time accepts the third hit,
+       20 ns after the second.
+     - medium
+     - Each hit is compared with its tube's newest slot, read on port B
+       while port A writes the next slot.
+     - bench run ``filter`` (the 0/390/410 ns train and a tube ringing every
+       crossing)
+     - Arrival stage and after-pulse test
+   * - R4
+     - Per-layer lanes of 16 fill in 46 cycles at one arrival per 2.9, so a
+       burst in one layer with 750 ns drift loses half its hits, and spread
+       traffic overflows a lane about 0.2% of the time.
+     - high
+     - Hits are dealt to the lanes in turn. Four lanes of 12 hold a wait of
+       up to 137 cycles at the full rate.
+     - bench run ``workload`` (no hit lost at one hit per crossing in every
+       partition) and ``filter`` (one-layer burst)
+     - Filter lanes
+   * - R5
+     - The retire wait ignores readout. A partner with drift T_max - 30 ns
+       and ToT 150 ns arrives T_max + 60 ns after its early partner, which
+       has already retired alone.
+     - high
+     - The wait covers drift, ToT, readout queue and crossing, 127 cycles
+       by default, and an entry keeps its first partner's time.
+     - bench run ``filter`` (the late-trailing pair in layers 0 and 1)
+     - Filter lanes
+   * - R6
+     - One open cluster splits tracks. Track A on four layers and a pair B
+       15 tubes away, retiring as A0 B0 A1 B1 A2 A3, give five clusters
+       instead of two.
+     - medium
+     - Four open clusters, each closing on its own timer or at eight hits.
+     - bench run ``clusters``
+     - Cluster builder
+   * - R7
+     - Filing by the earliest leading edge misses the seed. A muon from
+       BX 1000 with drifts of 95 to 650 ns is filed under BX 1003, and the
+       seed for BX 1000 gets a stale road.
+     - high
+     - Clusters are filed under the mean-timer estimate from their first
+       adjacent-layer pair.
+     - bench run ``clusters`` (drift spread over 20 crossings or more)
+     - Cluster builder
+   * - R8
+     - Descriptor tags alias after 2,048 crossings. A slot filed at BX 10
+       answers the seed for BX 2058 with 51 us old words and no stale flag,
+       and a late word with an older tag wipes a newer slot.
+     - medium
+     - A valid bit per slot, cleared by a sweep 64 crossings behind the
+       newest. A slot restarts only for a newer crossing, and older words
+       are dropped and counted.
+     - bench run ``filing``
+     - Filing window
+   * - R9
+     - Twelve scan chains per partition hold 5,500 core flops, which
+       ``LANES`` of 7 or more exceeds.
+     - medium
+     - Sixteen chains per partition and 72 scan ports at the top.
+     - placed-level target check (chain lengths and domains) and the scan
+       shift simulation through every chain
+     - Scan and clock gating
+   * - R10
+     - The arrival stage does not fit a 140 um bank pin channel. It needs
+       about 97,000 um2 of the channel's 117,600 um2 (82%).
+     - medium
+     - The channel is widened to about 250 um.
+     - first placement of the partition (channel density and congestion in
+       its run record)
+     - Partition outline
+   * - C1
+     - The mean-timer is wrong across the wrap of the 16-bit time. With
+       t_a = 65,500, t_b = 100 and T_max = 1,024 the collision is at
+       65,056 (crossing 2,033), but the plain formula gives crossing 1,009.
+       The filer takes it for 1,017 crossings newer, and the sweep clears
+       the table for about 25 us.
+     - high
+     - t0 = t_a + (signed16(t_b - t_a) - T_max) / 2.
+     - bench run ``clusters`` (a pair across the wrap)
+     - Cluster builder
+   * - C2
+     - Clusters filed when they close spread their words over more than 64
+       crossings, so the late words are dropped as older.
+     - high
+     - Each survivor leaves as one word when it joins its cluster, under the
+       cluster's crossing, which keeps the spread near 42 crossings. The
+       seed window is stated.
+     - bench run ``spread``
+     - Cluster builder, Filing window, Seed window
+   * - C3
+     - After a quiet period both sweeps misjudge age. A crossing 1,200
+       later is read as older by the filer, and a tube hit 2,050 crossings
+       after the last one is read as an after-pulse.
+     - medium
+     - An idle timer of 1,024 core cycles at each level clears every valid
+       bit, and the first crossing after expiry or reset becomes the
+       newest.
+     - bench run ``filing`` (1,200 quiet crossings, then the tube hit)
+     - Arrival stage and after-pulse test, Filing window
+   * - C4
+     - During a road stall the filer can restart the slot of a descriptor
+       already read ahead, and the road then carries another crossing's
+       words.
+     - high
+     - An eight-beat buffer before the road port. A descriptor is read only
+       when the buffer can take the packet, and its slot is locked from that
+       read to the last store read.
+     - bench run ``filing`` (a restart for crossing N + 64 while
+       ``road_ready`` is low)
+     - Slot lock and packet buffer
+   * - C5
+     - The first seed accepted after a ``road_ready`` stall reaches its
+       first beat after 10 cycles.
+     - high
+     - ``seed_ready`` is derived from the beats still to be sent, at most
+       seven.
+     - bench run ``latency`` (a long stall, then stalls of 1 to 12 cycles)
+     - Road extractor and latency
+   * - C6
+     - A reset of one domain alone can replay old hits from the FIFO. The
+       pointer and the reset flag of a BX reset resolve a cycle apart, and
+       the BX side misses a 10 ns core reset.
+     - medium
+     - The core side sees a BX reset before any pointer change and reads
+       again only once the synchronized write pointer is back at zero. A
+       request and acknowledge handshake holds the core side's FIFO in
+       reset until the write side has cleared its pointer.
+     - bench runs ``cdc`` (BX reset at pointer 5, a 10 ns core reset) and
+       ``resets`` (each reset alone in mid-traffic)
+     - Resets
+
+The first review found no fault in the SRAM read paths at the slow corner,
+the seed and road port budgets, the hold-buffer share, the IR-drop split
+or the edge pin counts. It found none in the resets at the hit FIFO
+either, which C6 later showed wrong. The derivations of those budgets are
+in the *Parsnip-CDU specification*.
+
+Whether each run passes is recorded with the runs, not here.
