@@ -20,12 +20,12 @@ works, and derive its main sizes and margins. A case number in
 parentheses (C1, R10) names the failing case in the *Parsnip-CDU design
 review* that a rule answers.
 
-A few unit conversions are used throughout. A bunch crossing (BX) is
-24.95 ns and a core cycle is 8.70 ns, so one BX is 2.87 core cycles. Times
+A few unit conversions are used throughout. A bunch crossing (BX) is 24.95
+ns and a core cycle is 8.70 ns, which makes one BX 2.87 core cycles. Times
 are counted in bins of 0.78125 ns, 32 to a crossing. The 11-bit drift time
 kept in the history banks wraps after 2,048 bins (64 crossings, 1.6 us),
-and the 16-bit leading time wraps after 65,536 bins (2,048 crossings,
-51.2 us).
+and the 16-bit leading time wraps after 65,536 bins (2,048 crossings, 51.2
+us).
 
 
 Levels, clocks and modes
@@ -54,9 +54,9 @@ The two clocks are asynchronous and meet only in the hit FIFOs. The Gray
 pointers, the reset flags and the FIFO reset handshake cross through
 two-flop synchronizers behind the ``cdu_sync`` wrapper. The FIFO data is
 written on ``clk_bx`` and read on ``clk_core`` only after the pointer that
-announces it has been synchronized. Every crossing path is
-bounded to one core period (8.70 ns), so the bits of a Gray pointer can
-never be seen a whole destination cycle apart.
+announces it has been synchronized. Each crossing path is
+bounded to one core period (8.70 ns). The bits of a Gray pointer then
+cannot be seen a whole destination cycle apart.
 
 There are two modes. In ``func`` both ``scan_en`` and ``test_mode`` are 0.
 In ``shift`` both are 1, both clocks run at 50 ns (20 MHz) and the scan
@@ -92,8 +92,8 @@ The TDC group sends at most one word per crossing and cannot be stalled, so
 the hit port has no ready. The port register samples ``hit_valid`` and
 ``hit_data`` on ``clk_bx`` and writes the word into an 8-entry FIFO with
 Gray-coded pointers. The read side drains it far faster than it fills (one
-word per two core cycles against one per 2.87), so in running the FIFO
-holds at most two or three words. Eight entries keep the Gray counter a
+word per two core cycles against one per 2.87). In running the FIFO
+holds two or three words at most. Eight entries keep the Gray counter a
 power of two and leave room for the synchronizer delay on both pointers.
 
 Arrival stage and after-pulse test
@@ -102,8 +102,8 @@ Arrival stage and after-pulse test
 The arrival stage keeps, in flops, a ring state for each tube: the slot of
 the newest hit, a newest-valid bit, and bits [15:11] of the newest hit's
 leading time (9 bits, 1,152 flops for 128 tubes). The history bank keeps
-only the 11-bit time, so these five bits complete the newest hit's 16-bit
-time for the test.
+only the 11-bit time, and these five bits complete the newest hit's
+16-bit time for the test.
 
 A word with bad parity is dropped and counted before it touches a bank.
 A good hit is handled in two core cycles, which is why the stage takes at most
@@ -132,13 +132,13 @@ bits they are 2,090 bins apart and the hit passes.
 
 A 16-bit difference misreads only when the newest hit is 65,536 minus
 ``DEAD_TIME`` bins old (at least 64,512 bins, 2,016 crossings). Two
-mechanisms keep every newest hit far younger than that:
+mechanisms keep each newest hit far younger than that:
 
 * A sweep visits one tube per core cycle and clears the newest-valid bit
   of a tube whose newest hit is 64 or more crossings behind the latest
   arrival in the partition. A round takes 128 cycles (45 crossings), so
   while hits arrive no newest hit is older than about 109 crossings.
-* An idle timer clears every newest-valid bit after 1,024 core cycles
+* An idle timer clears all newest-valid bits after 1,024 core cycles
   (8.9 us, 357 crossings) with no arrival at all. Without it a quiet
   period would stop the sweep's reference, and a hit 2,050 crossings
   after its tube's last one would look like an after-pulse.
@@ -155,10 +155,10 @@ A hit that passes goes to the next lane in turn that has a free entry, so
 the lanes together hold ``LANES`` x ``DEPTH`` pending hits whatever their
 layers. Lanes tied to layers were rejected because a burst in one layer
 would fill its lane while the others stand empty. Each hit leaving the
-arrival stage is broadcast to every lane, and each lane compares it with
+arrival stage is broadcast to all lanes, and each lane compares it with
 all of its valid entries in the same cycle. The partner and delta-ray rules
 are in the *Parsnip-CDU interface*, section Filtering. A new hit's flags
-are the OR of the match results of every entry in every lane, twelve from
+are the OR of the match results of all entries in all lanes, twelve from
 each lane and 48 in all at ``LANES`` = 4. Without four-input gates a
 12-input OR takes three levels of three-input gates instead of two, and
 the 48-input OR four instead of three. These trees, behind the time
@@ -166,14 +166,14 @@ comparators, are the partition's longest paths.
 
 An entry retires after ``RETIRE_WAIT`` core cycles. The wait must cover
 the longest time between two partners' arrivals. A partner's word leaves
-the TDC group only after its trailing edge, so the wait covers the maximum
+the TDC group only after its trailing edge, and the wait covers the maximum
 drift time (800 ns), the largest time-over-threshold (200 ns), the TDC
 group's readout queue and the crossing into the core clock. The default of
 127 cycles is 1,105 ns. Drift and ToT take 1,000 ns of it, and the
 remaining 105 ns cover the crossing (about 50 ns) and two crossings of
 readout queue.
 
-The lanes must hold every hit for the whole wait at the full rate of one
+The lanes must hold each hit for the whole wait at the full rate of one
 hit per crossing. A wait of ``W`` cycles holds ``W`` / 2.87 hits, so the
 longest wait the lanes can hold is
 
@@ -181,10 +181,10 @@ longest wait the lanes can hold is
 
 which is 48 x 2.87 = 137 cycles (1.19 us) at ``LANES`` = 4. At the default
 wait about 45 of the 48 entries are in use, and the wait can grow by 10
-cycles (87 ns) before hits are lost. A hit that finds every entry taken
+cycles (87 ns) before hits are lost. A hit that finds all entries taken
 is dropped and counted in ``HITS_LOST``. Each lane tests one hit per core
-cycle and the stage sends at most one per two, so a lane never stalls the
-arrival stage.
+cycle and the stage sends at most one per two. A lane therefore cannot
+stall the arrival stage.
 
 Retirement and judgement
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -273,7 +273,7 @@ The filer writes each cluster word into the slot of its crossing, slot
 ``clu_bx[5:0]`` tagged with ``clu_bx[10:6]``, as entry ``count`` of that
 slot. The outcomes for old, new, full and restarted slots are listed in
 the *Parsnip-CDU interface*, section Filing at the top. Two entries of one
-slot lie in different macros when their numbers differ in bit 0, so a road
+slot lie in different macros when their numbers differ in bit 0. A road
 beat reads one word from each macro in one cycle. Two words for the same
 macro in one cycle are written in consecutive cycles.
 
@@ -302,7 +302,7 @@ readout queue, crossing, merge  about 2
 **spread**                      **about 42**
 =============================== =============
 
-The descriptor table covers 64 crossings, so 22 crossings are left for the
+The descriptor table covers 64 crossings, which leaves 22 crossings for the
 error of the mean-timer estimate and for queueing in the merge. Before
 survivors were sent one by one, a cluster's words left only when it closed,
 up to a full retire wait after its last hit, and the spread grew past 64
@@ -311,14 +311,14 @@ up to a full retire wait after its last hit, and the spread grew past 64
 A sweep visits one slot per core cycle, so a round takes 64 cycles (22
 crossings), and it clears a slot 64 or more crossings behind the newest.
 Like the tube sweep, it needs new words to move its reference. An idle
-timer therefore clears every slot after 1,024 core cycles (357 crossings)
+timer therefore clears all slots after 1,024 core cycles (357 crossings)
 with no word filed, and the first word after that, or after reset, sets
 the newest crossing. With words at least every 357 crossings, a genuinely
 new crossing is at most 357 + 42 crossings ahead of the newest, well
 inside the 1,023 that the 11-bit comparison reads as newer. Without the
 timer, a word 1,200 crossings after a quiet period is read as 848
 crossings old and dropped (case C3). Clearing on expiry loses nothing a
-seed could still ask for, because every seed window has closed by then.
+seed could still ask for, because all seed windows have closed by then.
 
 Seed window
 ~~~~~~~~~~~
@@ -357,10 +357,10 @@ limit of eight, when nothing is ahead of the seed. The two spare cycles
 are spent when the port is still sending an earlier packet. The seven hit
 beats follow at one per cycle, each a read of both store macros.
 
-The port sends one beat per cycle, so one packet leaves every eight cycles
-while ``road_ready`` is high. The extractor reads the next descriptor
-eight cycles after the previous one, while the current packet is still
-streaming, so the next header follows the last beat without a gap.
+At one beat per cycle, the port sends a packet in eight cycles while
+``road_ready`` is high. The extractor reads the next descriptor eight
+cycles after the previous one, while the current packet is still
+streaming. The next header then follows the last beat without a gap.
 
 ``seed_ready`` is a registered credit and is 1 only when a seed accepted at
 that edge can meet the limit. A seed accepted with ``b`` beats still to be
@@ -369,7 +369,7 @@ sent ahead of it has its header on the port at edge max(6, ``b`` + 1), so
 configuration access is outstanding and that the seed queue has room.
 Because ``seed_ready`` is registered at the west edge while the beat count
 lives at the east end, the count it uses may be up to two cycles old and
-treats every beat that was unsent then as still unsent. That makes the
+treats each beat that was unsent then as still unsent. That makes the
 credit safe, and it still accepts early enough for the packets to follow
 each other without a gap. A credit of one acceptance every eight cycles,
 as first planned, let the first seed after a ``road_ready`` stall find up
@@ -407,33 +407,33 @@ Configuration packets come in on the seed stream and are answered in seed
 order on the road stream. ``cdu_cfg`` decodes them, serves the top's
 registers and runs one access at a time on the register bus of the
 addressed partition. ``seed_ready`` stays low while a partition access is
-open, so an access never delays a road seed already accepted.
+open. An access therefore cannot delay a road seed already accepted.
 
 
 Resets
 ------
 
-Each level has its own two-flop synchronizer for each reset, so the
-levels leave a reset within a cycle of each other. In normal running both
-resets are asserted and released together, and every port comes up idle.
+Each level has a two-flop synchronizer for each reset, and the levels
+leave a reset within a cycle of each other. In normal running both
+resets are asserted and released together, and all ports come up idle.
 While the top's core domain is in reset, ``seed_ready`` and ``road_valid``
 stay low and the top holds ``clu_ready`` low. A partition in reset holds
 ``clu_valid`` and ``cfg_ack`` low. So no port accepts a transfer while the
 logic behind it is in reset. The first seed can be accepted no earlier
-than the fourth core edge after release, and by then every partition has
-left reset, so the first register access finds its target running.
+than the fourth core edge after release, and by then all partitions have
+left reset. The first register access finds its target running.
 
 A reset of one domain alone is a special case, and the hit FIFO is the
 only place where the two domains meet. The rules are:
 
-* **Core reset alone.** Every core register at both levels returns to its
-  reset value. The FIFO's read side empties, and a request and acknowledge
-  handshake clears the write pointer on the BX side. The request is set by
-  the reset itself and held in a flop until acknowledged, so even a 10 ns
-  core reset, shorter than one BX period, reaches the BX side. The core
-  side's FIFO stays in reset until the acknowledge comes back, so it never
-  reads a pointer from before the reset. Hits arriving meanwhile are
-  dropped.
+* **Core reset alone.** All core registers at both levels return to their
+  reset values. The FIFO's read side empties, and a request and
+  acknowledge handshake clears the write pointer on the BX side. The
+  request is set by the reset itself and held in a flop until
+  acknowledged, so even a 10 ns core reset, shorter than one BX period,
+  reaches the BX side. The core side's FIFO stays in reset until the
+  acknowledge comes back, and cannot read a pointer from before the reset.
+  Hits arriving meanwhile are dropped.
 * **BX reset alone.** The hit port register and the FIFO's write pointer
   are cleared. The BX reset reaches the core side's flag asynchronously
   and is released through that side's synchronizer, so the core side
@@ -448,7 +448,7 @@ a core reset shorter than a BX period could be missed by the BX side
 (case C6).
 
 In ``test_mode`` the synchronizers are bypassed and the reset ports drive
-the flops directly, so that scan controls every reset.
+the flops directly. Scan then controls all resets.
 
 
 Memories
@@ -457,8 +457,8 @@ Memories
 Both macros have their signal pins on Metal2 along the bottom edge, supply
 pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) as vertical Metal4 stripes, and
 block Metal1 to Metal4. The wrappers tie the BIST inputs inactive and
-``A_DLY`` and ``B_DLY`` to 1. Only orientations R0 and MX are used, so the
-supply stripes stay vertical.
+``A_DLY`` and ``B_DLY`` to 1. Only orientations R0 and MX are used, which
+keeps the supply stripes vertical.
 
 ====================================== ===== ================== ============
 Macro                                  Count Size (um)          Clock to
@@ -481,15 +481,16 @@ store bank         6.56 ns      6.89 ns      1.55 ns
 ================== ============ ============ =================
 
 The store's 1.55 ns leaves no room for logic. It must also cover any
-lateness of the macro's clock against its data register's, so the store
-macros are clocked no later than the registers that take their data. The
+lateness of the macro's clock against its data register's. The store
+macros are therefore clocked no later than the registers that take their
+data. The
 slack at the slow corner is to be measured on the routed top.
 
 
 Ports and pin sides
 -------------------
 
-Every top port is registered at the first level it enters, and every
+Each top port is registered at the first level it enters, and each
 partition port except clocks, resets and test controls is registered
 inside the partition. No path runs through logic on both sides of a
 partition boundary.
@@ -559,7 +560,7 @@ flops against an estimate of 2,300. No chain ends on the first stage of a
 synchronizer.
 
 Clock gates are ``sg13g2_slgcp_1`` behind ``cdu_clock_gate``, with the
-test enable on ``scan_en``. Every register group with a load enable is
+test enable on ``scan_en``. Each register group with a load enable is
 gated: lane entries, ring state (one gate per tube), FIFO entries,
 descriptor entries, configuration and counters. At least three quarters of
 the flops sit behind a gate.
@@ -569,7 +570,7 @@ buffers, and hold buffers must stay under 10% of cell area. For a
 partition of about 550,000 um2 of cells (see Partition outline) that is
 55,000 um2, or about 7,600 ``sg13g2_buf_1`` at 7.26 um2, 1.3 for each
 flop. A scan hop between neighbouring flops on one gate needs none at
-the fast corner, so the budget is spent on the hops that cross between
+the fast corner. The budget is spent on the hops that cross between
 clock-gate branches and on the crossing paths. Chains are stitched
 by location after the first placement to keep the hops short.
 
@@ -641,7 +642,7 @@ Partitions route on Metal1 to Metal5 and TopMetal1, the top on all seven
 layers. A partition's grid has Metal1 rails, horizontal Metal5 straps over
 the whole core (crossing the banks' vertical Metal4 supply stripes), and
 vertical TopMetal1 straps that are its supply pins. The top adds
-horizontal TopMetal2 straps across the die that meet every partition's
+horizontal TopMetal2 straps across the die that meet each partition's
 TopMetal1 pins, and its own Metal1, Metal5 and TopMetal1 grid in the
 strip.
 
@@ -659,8 +660,8 @@ Clock structure and skew budget
 top's tree drives the four partition clock pins, the store macros and the
 top's own flops. Clock trees use ``sg13g2_buf_2`` and larger only. A
 partition's internal insertion delay is given by its timing views, and the
-top delays its own flops and the store macros by the same amount, so all
-core flops are clocked around one mean arrival.
+top delays its flops and the store macros by the same amount. All core
+flops are then clocked around one mean arrival.
 
 Core-clock skew across the hierarchy must stay within 0.7 ns. A partition's
 flops spread around their clock pin's arrival, and the four pins may
