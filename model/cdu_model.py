@@ -1,0 +1,561 @@
+"""Reference model of Parsnip-CDU: partition filter, cluster builder, top
+filing and road extraction.
+
+The model steps in core cycles. Where the interface leaves a latency open
+(hit crossing, lane retirement, cluster path, seed decode) it takes the
+values of a Timing object, so a caller can run one stimulus under an early
+and a late timing and treat any difference in the results as a case that
+the stimulus must avoid or accept both ways.
+"""
+
+from dataclasses import dataclass, field
+import heapq
+import math
+
+CORE_NS = 8.70
+BX_NS = 24.95
+CORE_PHASE_NS = CORE_NS / 2
+BX_PHASE_NS = 3.1
+
+TUBES = 128
+LANE_ENTRIES = 48
+OPEN_CLUSTERS = 4
+CLUSTER_HITS = 8
+SLOTS = 64
+SLOT_ENTRIES = 16
+ROAD_ENTRIES = 14
+IDLE_LIMIT = 1024
+
+PART_DEFAULTS = {0x01: 512, 0x02: 960, 0x03: 64, 0x04: 127, 0x05: 0}
+PART_WIDTHS = {0x01: 11, 0x02: 11, 0x03: 11, 0x04: 8, 0x05: 10}
+PART_COUNTERS = {
+    0x10: "HITS_RECEIVED", 0x11: "PARITY_ERRORS", 0x12: "AFTERPULSES",
+    0x13: "DELTA_RAYS", 0x14: "NO_PARTNER", 0x15: "HITS_LOST",
+    0x16: "SURVIVORS",
+}
+TOP_COUNTERS = {
+    0x10: "SEEDS_ACCEPTED", 0x11: "STALE_ANSWERS", 0x12: "WORDS_FILED",
+    0x13: "WORDS_OLD", 0x14: "WORDS_OVERFLOW", 0x15: "CONFIG_ERRORS",
+}
+
+ANSWER_ROAD, ANSWER_WRITE, ANSWER_READ, ANSWER_ERROR = 0, 1, 2, 3
+
+
+# word formats
+
+def parity_bit(word31):
+    return bin(word31 & 0x7FFFFFFF).count("1") & 1
+
+
+def hit_word(layer, tube, time, tot, bad_parity=False):
+    word = (layer & 3) << 29 | (tube & 31) << 24 | (time & 0xFFFF) << 8 | (tot & 0xFF)
+    parity = parity_bit(word) ^ (1 if bad_parity else 0)
+    return word | parity << 31
+
+
+def seed_road(bx, tag=0, road=0):
+    return (tag & 63) << 24 | (bx & 2047) << 13 | (road & 0x1FFF)
+
+
+def seed_config(kind, target, addr, data=0):
+    return (kind & 3) << 30 | (target & 7) << 27 | (addr & 0xFF) << 19 | (data & 0xFFFF)
+
+
+def signed16(value):
+    value &= 0xFFFF
+    return value - 0x10000 if value & 0x8000 else value
+
+
+def signed11(value):
+    value &= 0x7FF
+    return value - 0x800 if value & 0x400 else value
+
+
+def mean_timer(time_a, time_b, max_drift):
+    t0 = (time_a + ((signed16(time_b - time_a) - max_drift) >> 1)) & 0xFFFF
+    return t0 >> 5
+
+
+def cluster_word(part, number, layer, tube, time, clu_bx, code, index):
+    drift = (time - 32 * clu_bx) & 0x7FF
+    return ((part & 3) << 30 | (number & 15) << 26 | (layer & 3) << 24
+            | (tube & 31) << 19 | drift << 8 | (code & 31) << 3 | (index & 7))
+
+
+# timing
+
+@dataclass
+class Timing:
+    """Latencies in core cycles that the interface leaves open."""
+    name: str = "early"
+    hit_cdc: int = 3          # clk_bx sampling edge to the arrival stage
+    retire_extra: int = 0     # beyond RETIRE_WAIT
+    cluster_path: int = 2     # survivor to the filer
+    seed_decode: int = 3      # offer to descriptor read or register access
+    config_extra: int = 2     # register bus, beyond the decode
+    bx_reset_sync: int = 2    # BX edges ignored after rst_bx_n rises
+    core_handshake_bx: int = 2  # BX edges after a core reset that drop hits
+    road_gap: int = 8         # cycles from one road seed's acceptance to the next
+    config_gap: int = 8       # the same after a register access
+    release_ready: int = 4    # seed_ready after rst_core_n rises
+
+
+EARLY = Timing()
+LATE = Timing(name="late", hit_cdc=8, retire_extra=3, cluster_path=14,
+              seed_decode=10, config_extra=14, core_handshake_bx=6,
+              road_gap=9, config_gap=28, release_ready=8)
+
+
+def seed_times(stim, timing):
+    """Cycle at which each seed is decoded, with each seed waiting for the
+    one before it and for the end of any core reset."""
+    windows = []
+    for cycle, offset, length in stim.core_resets:
+        windows.append((cycle, cycle + math.ceil((offset + length) / CORE_NS) + timing.release_ready))
+    times = []
+    free = 0
+    for cycle, word, flags in stim.seeds:
+        start = max(cycle, free)
+        for low, high in windows:
+            if low <= start < high:
+                start = high
+        times.append(start + timing.seed_decode)
+        gap = timing.road_gap if word >> 30 == 0 else timing.config_gap
+        free = start + gap
+    return times
+
+
+def bx_edge_cycle(bx):
+    """First core edge at or after the clk_bx edge of index bx."""
+    t = bx * BX_NS + BX_PHASE_NS
+    return math.ceil((t - CORE_PHASE_NS) / CORE_NS)
+
+
+def bx_at_cycle(cycle):
+    """Index of the last clk_bx edge before core edge `cycle`."""
+    t = cycle * CORE_NS + CORE_PHASE_NS
+    return math.floor((t - BX_PHASE_NS) / BX_NS)
+
+
+# partition
+
+@dataclass
+class Entry:
+    arrival: int
+    order: int
+    layer: int
+    tube: int
+    time: int
+    code: int
+    threshold: int
+    partnered: bool = False
+    delta: bool = False
+    first_partner: int = None
+    ambiguous: bool = False
+
+
+@dataclass
+class Cluster:
+    number: int
+    first_time: int
+    tube_low: int
+    tube_high: int
+    count: int
+    last_join: int
+    clu_bx: int
+
+
+class Partition:
+    def __init__(self, index, timing, notes):
+        self.index = index
+        self.timing = timing
+        self.notes = notes
+        self.reset()
+
+    def reset(self):
+        self.regs = dict(PART_DEFAULTS)
+        self.threshold = [8] * 32
+        self.counters = {name: 0 for name in PART_COUNTERS.values()}
+        self.newest = [None] * TUBES          # (time, arrival cycle)
+        self.latest_time = None
+        self.last_arrival = None
+        self.pending = []
+        self.order = 0
+        self.clusters = []
+        self.opened = 0
+        self.history = [[] for _ in range(TUBES)]
+
+    def count(self, name, amount=1):
+        self.counters[name] = min(0xFFFF, self.counters[name] + amount)
+
+    def note(self, cycle, text):
+        self.notes.append((cycle, f"part{self.index}: {text}"))
+
+    def read(self, addr):
+        if addr in self.regs and addr != 0x05:
+            return self.regs[addr]
+        if addr == 0x05:
+            return self.regs[0x05]
+        if addr in PART_COUNTERS:
+            return self.counters[PART_COUNTERS[addr]]
+        if 0x20 <= addr <= 0x3F:
+            return self.threshold[addr - 0x20]
+        if addr == 0x06:
+            bank = self.regs[0x05]
+            layer, tube, slot = bank >> 8 & 3, bank >> 3 & 31, bank & 7
+            return ("bank", layer * 32 + tube, slot)
+        return 0
+
+    def write(self, addr, data):
+        if addr in PART_WIDTHS:
+            self.regs[addr] = data & ((1 << PART_WIDTHS[addr]) - 1)
+        elif addr in PART_COUNTERS:
+            self.counters[PART_COUNTERS[addr]] = 0
+        elif 0x20 <= addr <= 0x3F:
+            self.threshold[addr - 0x20] = data & 31
+
+    # after-pulse state ages out through the sweep and the idle clear
+    def age_out(self, cycle):
+        if self.last_arrival is not None and cycle - self.last_arrival >= IDLE_LIMIT:
+            if any(n is not None for n in self.newest):
+                if abs(cycle - self.last_arrival - IDLE_LIMIT) < 40:
+                    self.note(cycle, "idle clear near an arrival")
+            self.newest = [None] * TUBES
+
+    def arrive(self, cycle, word, emit):
+        self.age_out(cycle)
+        self.count("HITS_RECEIVED")
+        if parity_bit(word) != (word >> 31 & 1):
+            self.count("PARITY_ERRORS")
+            self.last_arrival = cycle
+            return
+        layer = word >> 29 & 3
+        tube = word >> 24 & 31
+        time = word >> 8 & 0xFFFF
+        code = word >> 3 & 31
+        key = layer * 32 + tube
+        self.last_arrival = cycle
+
+        # A sweep clears a newest hit 64 crossings behind the latest arrival
+        # within one round of 128 cycles, so a test in that round is open.
+        self.latest_time = time
+        for other in range(TUBES):
+            newest = self.newest[other]
+            if newest is not None and newest[1] is None:
+                behind = (time - newest[0]) & 0xFFFF
+                if 2048 <= behind < 32768:
+                    self.newest[other] = (newest[0], cycle)
+        newest = self.newest[key]
+        if newest is not None and newest[1] is not None and cycle - newest[1] > 2 * TUBES + 8:
+            newest = None
+        if newest is not None:
+            afterpulse = (time - newest[0]) & 0xFFFF < self.regs[0x01]
+            if afterpulse and newest[1] is not None:
+                self.note(cycle, f"tube {key} may be swept, after-pulse test open")
+            if afterpulse:
+                self.count("AFTERPULSES")
+                return
+        self.newest[key] = (time, None)
+        self.history[key].append((time & 0x7FF) << 5 | code)
+
+        wait = self.regs[0x04]
+        live = [e for e in self.pending if cycle - e.arrival < wait]
+        for e in self.pending:
+            if abs(cycle - e.arrival - wait) <= 6:
+                if self.pair_matters(e, layer, tube, time):
+                    self.note(cycle, f"hit {key} meets an entry at its retire edge")
+        if len(self.pending) >= LANE_ENTRIES:
+            self.count("HITS_LOST")
+            return
+
+        entry = Entry(cycle, self.order, layer, tube, time, code, self.threshold[tube])
+        self.order += 1
+        max_drift = self.regs[0x02]
+        window = self.regs[0x03]
+        partners = []
+        for e in live:
+            dt = abs(signed16(time - e.time))
+            if abs(e.layer - layer) == 1 and abs(e.tube - tube) <= 1 and dt <= max_drift:
+                partners.append(e)
+                e.partnered = True
+                if e.first_partner is None:
+                    e.first_partner = time
+            if e.layer == layer and abs(e.tube - tube) == 1 and abs(signed16(time - e.time)) <= window:
+                if e.code >= e.threshold and code < entry.threshold:
+                    entry.delta = True
+                if code >= entry.threshold and e.code < e.threshold:
+                    e.delta = True
+        if partners:
+            entry.partnered = True
+            entry.first_partner = partners[0].time
+            if len({p.time for p in partners}) > 1:
+                entry.ambiguous = True
+                self.note(cycle, f"hit {key} partners several pending hits")
+        self.pending.append(entry)
+
+    def pair_matters(self, e, layer, tube, time):
+        dt = abs(signed16(time - e.time))
+        partner = abs(e.layer - layer) == 1 and abs(e.tube - tube) <= 1 and dt <= self.regs[0x02] + 8
+        delta = e.layer == layer and abs(e.tube - tube) == 1 and dt <= self.regs[0x03] + 8
+        return partner or delta
+
+    def step(self, cycle, emit):
+        """Retire entries and age clusters at this cycle."""
+        wait = self.regs[0x04]
+        ready = [e for e in self.pending if cycle >= e.arrival + wait + self.timing.retire_extra]
+        if ready:
+            self.pending = [e for e in self.pending if e not in ready]
+        for e in sorted(ready, key=lambda x: x.order):
+            if e.delta:
+                self.count("DELTA_RAYS")
+            elif not e.partnered:
+                self.count("NO_PARTNER")
+            else:
+                self.survivor(cycle, e, emit)
+        self.close_idle(cycle)
+
+    def close_idle(self, cycle):
+        wait = self.regs[0x04]
+        kept = []
+        for c in self.clusters:
+            if cycle - c.last_join >= wait:
+                continue
+            kept.append(c)
+        self.clusters = kept
+
+    def survivor(self, cycle, e, emit):
+        self.close_idle(cycle)
+        wait = self.regs[0x04]
+        max_drift = self.regs[0x02]
+        for c in self.clusters:
+            if abs(cycle - c.last_join - wait) <= 6:
+                self.note(cycle, "survivor near a cluster's closing edge")
+        self.count("SURVIVORS")
+        for c in self.clusters:
+            if c.tube_low - 2 <= e.tube <= c.tube_high + 2 and abs(signed16(e.time - c.first_time)) <= max_drift:
+                index = c.count
+                c.count += 1
+                c.tube_low = min(c.tube_low, e.tube)
+                c.tube_high = max(c.tube_high, e.tube)
+                c.last_join = cycle
+                emit(cycle, c.clu_bx, cluster_word(0, c.number, e.layer, e.tube, e.time, c.clu_bx, e.code, index))
+                if c.count == CLUSTER_HITS:
+                    self.clusters.remove(c)
+                return
+        if len(self.clusters) == OPEN_CLUSTERS:
+            self.clusters.pop(0)
+        clu_bx = mean_timer(e.time, e.first_partner, max_drift)
+        c = Cluster(self.opened & 15, e.time, e.tube, e.tube, 1, cycle, clu_bx)
+        self.opened += 1
+        self.clusters.append(c)
+        emit(cycle, clu_bx, cluster_word(0, c.number, e.layer, e.tube, e.time, clu_bx, e.code, 0))
+
+
+# top
+
+class Top:
+    def __init__(self, timing, notes):
+        self.timing = timing
+        self.notes = notes
+        self.reset()
+
+    def reset(self):
+        self.counters = {name: 0 for name in TOP_COUNTERS.values()}
+        self.newest = None
+        self.slots = [None] * SLOTS      # dict(bx, count, overflow, entries)
+        self.last_filed = None
+        self.slot_log = [[] for _ in range(SLOTS)]
+
+    def count(self, name, amount=1):
+        self.counters[name] = min(0xFFFF, self.counters[name] + amount)
+
+    def sweep(self, cycle):
+        if self.last_filed is not None and cycle - self.last_filed >= IDLE_LIMIT:
+            self.slots = [None] * SLOTS
+            self.newest = None
+            self.last_filed = None
+            for s in range(SLOTS):
+                self.slot_log[s].append((cycle, None))
+        if self.newest is None:
+            return
+        for s in range(SLOTS):
+            slot = self.slots[s]
+            if slot is not None and 64 <= (self.newest - slot["bx"]) & 0x7FF <= 1023:
+                self.slots[s] = None
+                self.slot_log[s].append((cycle, None))
+
+    def file(self, cycle, clu_bx, word):
+        if self.newest is None:
+            self.newest = clu_bx
+        behind = (self.newest - clu_bx) & 0x7FF
+        if 64 <= behind <= 1023:
+            self.count("WORDS_OLD")
+            return
+        if behind >= 1024:
+            self.newest = clu_bx
+        self.sweep(cycle)
+        s = clu_bx & 63
+        slot = self.slots[s]
+        if slot is not None and slot["bx"] == clu_bx:
+            if slot["count"] < SLOT_ENTRIES:
+                slot["entries"].append(word)
+                slot["count"] += 1
+                self.count("WORDS_FILED")
+                self.last_filed = cycle
+            else:
+                slot["overflow"] = True
+                slot["dropped"].append(word)
+                self.count("WORDS_OVERFLOW")
+        elif slot is None or signed11(slot["bx"] - clu_bx) < 0:
+            self.slots[s] = {"bx": clu_bx, "count": 1, "overflow": False, "entries": [word], "dropped": []}
+            self.count("WORDS_FILED")
+            self.last_filed = cycle
+        else:
+            self.count("WORDS_OLD")
+            return
+        self.slot_log[s].append((cycle, dict(self.slots[s], entries=list(self.slots[s]["entries"]),
+                                             dropped=list(self.slots[s]["dropped"]))))
+
+    def road(self, bx):
+        slot = self.slots[bx & 63]
+        if slot is None or slot["bx"] != bx:
+            self.count("STALE_ANSWERS")
+            return {"stale": True, "count": 0, "overflow": False, "entries": [], "dropped": []}
+        return {"stale": False, "count": slot["count"], "overflow": slot["overflow"],
+                "entries": list(slot["entries"]), "dropped": list(slot["dropped"])}
+
+
+# whole design
+
+@dataclass
+class Stimulus:
+    hits: list = field(default_factory=list)        # (bx, part, word)
+    seeds: list = field(default_factory=list)       # (cycle, word, flags)
+    bx_resets: list = field(default_factory=list)   # (bx, edges)
+    core_resets: list = field(default_factory=list)  # (cycle, offset_ns, length_ns)
+    end_cycle: int = 0
+
+
+class Design:
+    """Runs a stimulus and returns the answers in seed order."""
+
+    def __init__(self, timing=EARLY):
+        self.timing = timing
+        self.notes = []
+        self.parts = [Partition(p, timing, self.notes) for p in range(4)]
+        self.top = Top(timing, self.notes)
+        self.answers = []
+        self.in_flight = []
+        self.word_log = []
+
+    def run(self, stim, auto_seed=None):
+        t = self.timing
+        events = []
+
+        # hits at their arrival cycle, unless a reset drops them
+        bx_reset_windows = []
+        for bx, edges in stim.bx_resets:
+            bx_reset_windows.append((bx, bx + edges + t.bx_reset_sync))
+        core_windows = []
+        for cycle, offset, length in stim.core_resets:
+            start = cycle
+            stop = cycle + math.ceil((offset + length) / CORE_NS) + 1
+            core_windows.append((start, stop))
+        for bx, part, word in stim.hits:
+            if any(lo <= bx < hi for lo, hi in bx_reset_windows):
+                continue
+            edge = bx_edge_cycle(bx)
+            dropped = False
+            for start, stop in core_windows:
+                if bx_at_cycle(start) - 1 <= bx <= bx_at_cycle(stop) + t.core_handshake_bx:
+                    dropped = True
+            if dropped:
+                continue
+            events.append((edge + t.hit_cdc, 1, part, word))
+        for cycle, offset, length in stim.core_resets:
+            events.append((cycle, 0, -1, None))
+        for index, when in enumerate(seed_times(stim, t)):
+            events.append((when, 3, index, stim.seeds[index][1]))
+        events.sort(key=lambda e: (e[0], e[1], e[2]))
+
+        pending_words = []
+        end = max([e[0] for e in events] + [stim.end_cycle]) + 600
+        ei = 0
+        config_busy_until = -1
+        for cycle in range(0, end):
+            while ei < len(events) and events[ei][0] <= cycle:
+                when, kind, index, word = events[ei]
+                ei += 1
+                if kind == 0:
+                    for p in self.parts:
+                        p.reset()
+                    self.top.reset()
+                    pending_words = []
+                    self.answers.append(("reset", cycle))
+                elif kind == 1:
+                    self.parts[index].arrive(cycle, word, None)
+                elif kind == 3:
+                    self.seed(cycle, word, stim.seeds[index][2], index)
+
+            for p in self.parts:
+                def emit(c, clu_bx, w, part=p.index):
+                    heapq.heappush(pending_words, (c + t.cluster_path, part, len(self.word_log), clu_bx,
+                                                   w | part << 30))
+                    self.word_log.append((c, part, clu_bx, w | part << 30))
+                p.step(cycle, emit)
+            while pending_words and pending_words[0][0] <= cycle:
+                _, part, _, clu_bx, w = heapq.heappop(pending_words)
+                self.top.file(cycle, clu_bx, w)
+            self.top.sweep(cycle)
+        return self.answers
+
+    def seed(self, cycle, word, flags, index):
+        kind = word >> 30 & 3
+        if kind == 0:
+            bx = word >> 13 & 2047
+            self.top.count("SEEDS_ACCEPTED")
+            if flags & 1:
+                self.answers.append(("auto", index, word, None, cycle))
+                return
+            road = self.top.road(bx)
+            self.answers.append(("road", index, word, road, cycle))
+            return
+        target = word >> 27 & 7
+        addr = word >> 19 & 0xFF
+        data = word & 0xFFFF
+        if kind == 3 or target > 4:
+            self.top.count("CONFIG_ERRORS")
+            self.answers.append(("error", index, word, None, cycle))
+            return
+        if kind == 1:
+            if target == 4:
+                if addr in TOP_COUNTERS:
+                    self.top.counters[TOP_COUNTERS[addr]] = 0
+            else:
+                self.parts[target].write(addr, data)
+            self.answers.append(("write", index, word, None, cycle))
+            return
+        if target == 4:
+            value = self.top.counters[TOP_COUNTERS[addr]] if addr in TOP_COUNTERS else 0
+        else:
+            value = self.parts[target].read(addr)
+            if isinstance(value, tuple):
+                value = self.bank_value(target, value[1], value[2])
+        self.answers.append(("read", index, word, value, cycle))
+
+    def bank_value(self, part, key, slot):
+        history = self.parts[part].history[key]
+        return ("bank", list(history))
+
+
+def header(seed, answer, road=None, rdata=0):
+    """Road packet header as a 64-bit integer."""
+    value = seed << 32 | answer << 30 | (rdata & 0xFFFF)
+    if road is not None and answer == ANSWER_ROAD:
+        count = road["count"]
+        stale = 1 if road["stale"] else 0
+        truncated = 1 if count > ROAD_ENTRIES else 0
+        overflow = 1 if road["overflow"] else 0
+        carried = min(count, ROAD_ENTRIES)
+        value |= stale << 29 | truncated << 28 | overflow << 27 | count << 22 | carried << 18
+    return value

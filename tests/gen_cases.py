@@ -1,0 +1,857 @@
+#!/usr/bin/env python3
+"""Writes the testbench's stimulus and expected road packets to tests/cases/."""
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
+import cdu_model as m  # noqa: E402
+
+COMMAND = "python3 tests/gen_cases.py"
+OUT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
+
+# seed flags, as the testbench reads them
+AUTO = 0x01
+LOST_FIGURE = 0x02
+MEASURE = 0x04
+
+# record flags
+REC_ALT = 0x01
+REC_LOOSE = 0x02
+REC_RANGE = 0x04
+REC_SET = 0x08
+
+# control operations
+OP_READY_LOW = 1
+OP_CORE_RESET = 2
+OP_READY_RANDOM = 3
+OP_END = 4
+OP_NOTE = 5
+OP_READY_LOW_AFTER = 7
+
+WORKLOAD_LAG = 118
+BX = m.BX_NS / m.CORE_NS
+
+
+def cycle_of(bx):
+    return m.bx_edge_cycle(bx)
+
+
+class Run:
+    def __init__(self, name):
+        self.name = name
+        self.stim = m.Stimulus()
+        self.ctrl = []
+        self.alternatives = {}     # seed index -> list of extra answers
+        self.loose = set()
+        self.ranges = {}           # seed index -> (min, max)
+        self.labels = {}           # seed index -> case label
+        self.expect_fail = {}      # seed index -> answer that the requirement asks for
+        self.auto = None
+        self.case = ""
+
+    # stimulus helpers
+    def hit(self, bx, part, layer, tube, time, tot, bad_parity=False):
+        self.stim.hits.append((bx, part, m.hit_word(layer, tube, time, tot, bad_parity)))
+
+    def seed(self, cycle, word, flags=0):
+        self.stim.seeds.append((cycle, word, flags))
+        index = len(self.stim.seeds) - 1
+        self.labels[index] = self.case
+        return index
+
+    def read(self, cycle, target, addr):
+        return self.seed(cycle, m.seed_config(2, target, addr))
+
+    def write(self, cycle, target, addr, data):
+        return self.seed(cycle, m.seed_config(1, target, addr, data))
+
+    def road(self, cycle, bx, tag=0, road=0):
+        return self.seed(cycle, m.seed_road(bx, tag, road))
+
+    def quiet(self, margin=50):
+        """Cycle by which every seed so far is answered, at the late pacing."""
+        times = m.seed_times(self.stim, m.LATE)
+        return (times[-1] + 40 + margin) if times else margin
+
+    def control(self, cycle, op, arg=0):
+        self.ctrl.append((cycle, op, arg))
+
+    def track(self, part, send, crossing, column, drifts, tots, layers=(0, 1, 2, 3), tubes=None, gap=1):
+        """Hits of one track, sent one per crossing from `send`."""
+        for k, layer in enumerate(layers):
+            tube = column if tubes is None else tubes[k]
+            time = (32 * crossing + drifts[k]) & 0xFFFF
+            self.hit(send + k * gap, part, layer, tube, time, tots[k])
+
+
+def track_drifts(rng, margin=None):
+    """Drifts of four layers whose pairs mean-time into their crossing."""
+    max_drift = 960
+    out = []
+    for _ in range(2):
+        extra = margin if margin is not None else rng.randint(8, 40)
+        first = rng.randint(extra + 20, max_drift - 20)
+        out += [first, max_drift + extra - first]
+    return out
+
+
+# model runs
+
+def run_model(run, timing):
+    design = m.Design(timing)
+    answers = design.run(run.stim)
+    return design, answers
+
+
+def answer_record(run, index, answer, design):
+    """Expected record of one answer."""
+    kind = answer[0]
+    seed = run.stim.seeds[index][1]
+    if kind == "road":
+        road = answer[3]
+        head = m.header(seed, m.ANSWER_ROAD, road)
+        entries = road["entries"] + road["dropped"]
+        return {"header": head, "mask": 0xFFFFFFFF, "entries": entries, "flags": 0}
+    if kind == "write":
+        return {"header": m.header(seed, m.ANSWER_WRITE), "mask": 0xFFFFFFFF, "entries": [], "flags": 0}
+    if kind == "error":
+        return {"header": m.header(seed, m.ANSWER_ERROR), "mask": 0xFFFFFFFF, "entries": [], "flags": 0}
+    value = answer[3]
+    if isinstance(value, tuple):
+        allowed = value[1][-8:]
+        return {"header": m.header(seed, m.ANSWER_READ), "mask": 0xFFFF0000, "entries": allowed,
+                "flags": REC_SET}
+    return {"header": m.header(seed, m.ANSWER_READ, rdata=value), "mask": 0xFFFFFFFF, "entries": [],
+            "flags": 0, "value": value}
+
+
+NUMBER_MASK = 0xFFFFFFFF & ~(0xF << 26)
+
+
+def same_record(a, b, entry_mask=0xFFFFFFFF):
+    if a["flags"] & REC_SET and b["flags"] & REC_SET:
+        return a["header"] == b["header"] and set(a["entries"]) == set(b["entries"])
+    if a["header"] != b["header"] or a["mask"] != b["mask"] or a["flags"] != b["flags"]:
+        return False
+    split_a = [[w & entry_mask for w in a["entries"] if w >> 30 == p] for p in range(4)]
+    split_b = [[w & entry_mask for w in b["entries"] if w >> 30 == p] for p in range(4)]
+    return split_a == split_b
+
+
+def build(run, problems):
+    early_design, early = run_model(run, m.EARLY)
+    late_design, late = run_model(run, m.LATE)
+    early = [a for a in early if a[0] != "reset"]
+    late = [a for a in late if a[0] != "reset"]
+    if len(early) != len(run.stim.seeds) or len(late) != len(run.stim.seeds):
+        problems.append(f"{run.name}: {len(early)} answers for {len(run.stim.seeds)} seeds")
+    records = []
+    for index in range(len(run.stim.seeds)):
+        if run.stim.seeds[index][2] & AUTO:
+            continue
+        first = answer_record(run, index, early[index], early_design)
+        second = answer_record(run, index, late[index], late_design)
+        if index in run.ranges:
+            low, high = run.ranges[index]
+            first["flags"] |= REC_RANGE
+            first["range"] = (low, high)
+            first["mask"] &= 0xFFFF0000
+        elif "value" in first and "value" in second and first["value"] != second["value"]:
+            low, high = sorted((first["value"], second["value"]))
+            first["flags"] |= REC_RANGE
+            first["range"] = (low, high)
+            first["mask"] &= 0xFFFF0000
+            problems.append(f"{run.name}: seed {index} ({run.labels[index]}) read depends on timing: {low}..{high}")
+        elif not same_record(first, second):
+            if same_record(first, second, NUMBER_MASK):
+                first["entry_mask"] = NUMBER_MASK
+            elif index in run.alternatives:
+                pass
+            else:
+                problems.append(f"{run.name}: seed {index} ({run.labels[index]}) answer depends on timing")
+                second["flags"] |= 0
+                first["alt"] = second
+        if index in run.loose:
+            first["flags"] |= REC_LOOSE
+        for extra in run.alternatives.get(index, []):
+            first.setdefault("alts", []).append(extra(first))
+        if index in run.expect_fail:
+            wanted = run.expect_fail[index](first)
+            wanted["model"] = first
+            first = wanted
+        records.append(first)
+    for cycle, text in early_design.notes + late_design.notes:
+        if "partners several" in text:
+            continue
+        problems.append(f"{run.name}: note at cycle {cycle}: {text}")
+    return records, early_design
+
+
+# file writers
+
+def header_line(path):
+    rel = os.path.relpath(path, os.path.join(OUT, "..", ".."))
+    return f"// generated by {COMMAND}; do not edit ({rel})\n"
+
+
+def write_lines(path, lines):
+    with open(path, "w") as f:
+        f.write(header_line(path))
+        for line in lines:
+            f.write(line + "\n")
+
+
+def record_lines(rec, alt_follows=False):
+    flags = rec["flags"] | (REC_ALT if alt_follows else 0)
+    low, high = rec.get("range", (0, 0))
+    entries = rec["entries"]
+    lines = [f"a5{flags:02x}{len(entries):04x}{high:04x}{low:04x}",
+             f"{rec['header'] & 0xFFFFFFFF:016x}",
+             f"{rec['mask']:016x}",
+             f"{rec.get('entry_mask', 0xFFFFFFFF):016x}"]
+    lines += [f"{w:016x}" for w in entries]
+    return lines
+
+
+def write_run(run, records, xtab=None):
+    folder = os.path.join(OUT, run.name)
+    os.makedirs(folder, exist_ok=True)
+
+    hits = []
+    for bx, part, word in sorted(run.stim.hits, key=lambda h: (h[0], h[1])):
+        hits.append(f"{bx:06x}0{part:01x}{word:08x}")
+    for bx, edges in run.stim.bx_resets:
+        hits.append(f"{bx:06x}1{0:01x}{edges:08x}")
+    hits.sort(key=lambda line: (int(line[:6], 16), line[6]))
+    hits.append("f" * 16)
+    write_lines(os.path.join(folder, "hits.hex"), hits)
+
+    seeds = [f"{cycle:06x}{flags:02x}{word:08x}" for cycle, word, flags in run.stim.seeds]
+    seeds.append("f" * 16)
+    write_lines(os.path.join(folder, "seeds.hex"), seeds)
+
+    ctrl = []
+    for cycle, offset, length in run.stim.core_resets:
+        ctrl.append((cycle, OP_CORE_RESET, int(round(offset * 10)) << 16 | int(round(length * 10))))
+    ctrl += run.ctrl
+    ctrl.append((run.stim.end_cycle, OP_END, 0))
+    ctrl.sort(key=lambda c: c[0])
+    write_lines(os.path.join(folder, "ctrl.hex"), [f"{c:06x}{op:02x}{arg:08x}" for c, op, arg in ctrl])
+
+    lines = []
+    for rec in records:
+        alts = ([rec["alt"]] if "alt" in rec else []) + rec.get("alts", [])
+        lines += record_lines(rec, bool(alts))
+        for k, alt in enumerate(alts):
+            lines += record_lines(alt, k + 1 < len(alts))
+    lines.append("f" * 16)
+    write_lines(os.path.join(folder, "expect.hex"), lines)
+
+    if xtab is not None:
+        index = []
+        lines = []
+        for bx in range(2048):
+            rec = xtab.get(bx)
+            if rec is None:
+                index.append("ffffffff")
+                continue
+            index.append(f"{len(lines):08x}")
+            lines += record_lines(rec)
+        lines.append("f" * 16)
+        write_lines(os.path.join(folder, "xindex.hex"), index)
+        write_lines(os.path.join(folder, "xtab.hex"), lines)
+
+
+# shared traffic
+
+def tracks_and_noise(run, rng, first_bx, last_bx, parts=(0, 1, 2, 3), offset=0, tot_low=70):
+    """One hit per crossing in every partition: a track every eight
+    crossings on one of eight columns, and lone hits between them."""
+    for part in parts:
+        column = 0
+        noise_tube = [0] * 4
+        for send in range(first_bx + 2 * part, last_bx - 8, 8):
+            crossing = (send - 40 + offset) & 0x7FF
+            drifts = track_drifts(rng)
+            tots = [rng.randint(tot_low, 250) for _ in range(4)]
+            run.track(part, send, crossing, 4 * column, drifts, tots)
+            column = (column + 1) % 8
+            for k in range(4):
+                layer = (k & 1) * 2
+                tube = 4 * rng.randrange(8) + 2
+                time = (32 * (send + 4 + k - 30 + offset) + rng.randrange(32)) & 0xFFFF
+                run.hit(send + 4 + k, part, layer, tube, time, rng.randint(8, 250))
+        del noise_tube
+
+
+# runs
+
+def workload(rng):
+    run = Run("workload")
+    run.case = "workload"
+    start, stop = 20, 1620
+    tracks_and_noise(run, rng, start, stop)
+
+    # sustained seeds, then seeds with register reads mixed in
+    first = cycle_of(start + 150)
+    for i in range(420):
+        run.seed(first, m.seed_road(WORKLOAD_LAG, i & 63, i), AUTO | MEASURE)
+    mixed = first + 420 * 8 + 40
+    run.case = "R1 reads mixed in"
+    for i in range(150):
+        if i % 6 == 5:
+            part = rng.randrange(4)
+            addr = rng.choice([0x01, 0x02, 0x03, 0x04, 0x20 + rng.randrange(32)])
+            run.read(mixed, part, addr)
+        else:
+            run.seed(mixed, m.seed_road(WORKLOAD_LAG, i & 63, 1000 + i), AUTO)
+
+    # counters once the traffic has drained
+    run.case = "workload counters"
+    done = cycle_of(stop) + 700
+    for part in range(4):
+        run.seed(done, m.seed_config(2, part, 0x15), LOST_FIGURE)
+        for addr in (0x10, 0x11, 0x12, 0x13, 0x14, 0x16):
+            run.read(done, part, addr)
+    for addr in (0x12, 0x13, 0x14):
+        run.read(done, 4, addr)
+    run.stim.end_cycle = done + 400
+    return run
+
+
+def workload_table(run, problems):
+    """Expected slot content for every crossing that an automatic seed can name."""
+    tables = []
+    for timing in (m.EARLY, m.LATE):
+        design = m.Design(timing)
+        stim = m.Stimulus(hits=run.stim.hits, seeds=[s for s in run.stim.seeds if not s[2] & AUTO],
+                          end_cycle=run.stim.end_cycle)
+        design.run(stim)
+        table = {}
+        for bx_wall in range(0, 1700):
+            crossing = (bx_wall - WORKLOAD_LAG) & 0x7FF
+            views = []
+            for when in (cycle_of(bx_wall) - 6, cycle_of(bx_wall + 4) + 20):
+                views.append(slot_at(design.top.slot_log[crossing & 63], crossing, when))
+            table[crossing] = views
+        tables.append(table)
+    xtab = {}
+    for crossing in tables[0]:
+        views = tables[0][crossing] + tables[1][crossing]
+        road = views[0]
+        if any(v != road for v in views):
+            problems.append(f"workload: crossing {crossing} changes inside its seed window")
+            rec_flags = REC_LOOSE
+        else:
+            rec_flags = 0
+        head = m.header(0, m.ANSWER_ROAD, road)
+        xtab[crossing] = {"header": head, "mask": 0xFFFFFFFF, "flags": rec_flags,
+                          "entries": road["entries"] + road["dropped"]}
+    return xtab
+
+
+def slot_at(log, crossing, cycle):
+    state = None
+    for when, content in log:
+        if when > cycle:
+            break
+        state = content
+    if state is None or state["bx"] != crossing:
+        return {"stale": True, "count": 0, "overflow": False, "entries": [], "dropped": []}
+    return {"stale": False, "count": state["count"], "overflow": state["overflow"],
+            "entries": list(state["entries"]), "dropped": list(state["dropped"])}
+
+
+def config(rng):
+    run = Run("config")
+    c = 40
+
+    run.case = "defaults"
+    addrs = [0x00, 0x01, 0x02, 0x03, 0x04, 0x05, 0x07, 0x0F] + list(range(0x10, 0x18)) + list(range(0x20, 0x40)) + [0x40, 0xFF]
+    for part in range(4):
+        for addr in addrs:
+            run.read(c, part, addr)
+    for addr in [0x00, 0x0F] + list(range(0x10, 0x17)) + [0x20, 0xFF]:
+        run.read(c, 4, addr)
+
+    run.case = "write and read back"
+    c = run.quiet()
+    for part in range(4):
+        for addr in (0x01, 0x02, 0x03, 0x04, 0x05):
+            for value in (0xFFFF, rng.randrange(0x10000), 0):
+                run.write(c, part, addr, value)
+                run.read(c, part, addr)
+        for addr in range(0x20, 0x40):
+            run.write(c, part, addr, rng.randrange(0x10000))
+        for addr in range(0x20, 0x40):
+            run.read(c, part, addr)
+        for addr in (0x07, 0x0F, 0x17, 0x1F, 0x40, 0x80, 0xFF):
+            run.write(c, part, addr, 0xFFFF)
+            run.read(c, part, addr)
+    for addr in (0x00, 0x16, 0x20, 0xFF):
+        run.write(c, 4, addr, 0xFFFF)
+        run.read(c, 4, addr)
+    for part in range(4):
+        for addr in range(0x20, 0x40):
+            run.write(c, part, addr, 8)
+        for addr, value in ((0x01, 512), (0x02, 960), (0x03, 64), (0x04, 127), (0x05, 0)):
+            run.write(c, part, addr, value)
+
+    # counters made to move: parity errors, after-pulses, lone hits, a delta ray
+    run.case = "counters"
+    base = m.bx_at_cycle(run.quiet()) + 10
+    for part in range(4):
+        send = base + 3 * part
+        run.hit(send, part, 0, 3, 32 * (send - 20), 100, bad_parity=True)
+        run.hit(send + 12, part, 1, 9, 32 * (send - 20) + 5, 100)
+        run.hit(send + 13, part, 1, 9, 32 * (send - 20) + 40, 100)
+        run.hit(send + 24, part, 2, 20, 32 * (send - 10), 200)
+        run.hit(send + 25, part, 2, 21, 32 * (send - 10) + 10, 20)
+        run.hit(send + 26, part, 3, 20, 32 * (send - 10) + 300, 200)
+    c2 = cycle_of(base + 200)
+    for part in range(4):
+        for addr in range(0x10, 0x17):
+            run.read(c2, part, addr)
+        for addr in range(0x10, 0x17):
+            run.write(c2, part, addr, rng.randrange(0x10000))
+            run.read(c2, part, addr)
+
+    # history bank: ten hits on one tube with no dead time, then every slot
+    run.case = "bank read-back"
+    base = m.bx_at_cycle(run.quiet()) + 30
+    run.write(cycle_of(base - 20), 1, 0x01, 0)
+    for k in range(10):
+        run.hit(base + k, 1, 2, 7, (32 * (base - 20 + k) + 3 * k) & 0xFFFF, 16 + 8 * k)
+    c3 = cycle_of(base + 80)
+    for slot in range(8):
+        run.write(c3, 1, 0x05, 2 << 8 | 7 << 3 | slot)
+        run.read(c3, 1, 0x06)
+    run.write(c3, 1, 0x01, 512)
+
+    # error answers
+    run.case = "error answers"
+    c4 = run.quiet()
+    for target in (5, 6, 7):
+        run.read(c4, target, 0x10)
+        run.write(c4, target, 0x01, 0x55)
+    for k in range(3):
+        run.seed(c4, 3 << 30 | rng.randrange(1 << 30))
+    run.read(c4, 4, 0x15)
+    run.write(c4, 4, 0x15, 0)
+    run.read(c4, 4, 0x15)
+
+    # top counters after roads
+    run.case = "top counters"
+    c5 = run.quiet()
+    for k in range(5):
+        run.road(c5, 100 + k, k, k)
+    c5 = run.quiet()
+    for addr in range(0x10, 0x16):
+        run.read(c5, 4, addr)
+    for addr in range(0x10, 0x16):
+        run.write(c5, 4, addr, 0xFFFF)
+        run.read(c5, 4, addr)
+    run.stim.end_cycle = run.quiet()
+    return run
+
+
+def errors(rng):
+    run = Run("errors")
+
+    # parity: the pair's second word is dropped, so the first has no partner
+    run.case = "parity"
+    base = 30
+    run.hit(base, 0, 0, 4, 32 * 100 + 500, 120)
+    run.hit(base + 1, 0, 1, 4, 32 * 100 + 480, 120, bad_parity=True)
+    run.track(1, base, 100 + 2, 8, [500, 480, 470, 510], [120] * 4)
+    run.hit(base + 5, 1, 1, 8, 32 * 102 + 400, 120, bad_parity=True)
+    c = cycle_of(base + 80)
+    run.road(c, 100, 1, 1)
+    run.road(c, 102, 2, 2)
+    for part in (0, 1):
+        run.read(c, part, 0x11)
+        run.read(c, part, 0x10)
+
+    # stale seeds: never filed, and swept after the newest moved on
+    run.case = "stale"
+    run.road(c + 40, 101, 3, 3)
+    run.road(c + 40, 102 + 64, 4, 4)
+    base = 130
+    run.track(2, base, 102 + 70, 4, [500, 480, 470, 510], [120] * 4)
+    run.road(cycle_of(base + 70), 102, 5, 5)
+    run.road(cycle_of(base + 70), 102 + 70, 6, 6)
+
+    # 14, 15, 16 and 20 words in one slot
+    run.case = "slot fill"
+    base = 300
+    for crossing, per_part in ((300, (4, 5, 5, 0)), (302, (5, 5, 5, 0)), (304, (4, 4, 4, 4)), (306, (5, 5, 5, 5))):
+        for part in range(4):
+            count = per_part[part]
+            if count == 0:
+                continue
+            send = base + (crossing - 300) * 2 + part * 10
+            run.track(part, send, crossing, 4 + (crossing - 300) * 3, [500, 480, 470, 510], [120] * 4)
+            if count == 5:
+                col = 4 + (crossing - 300) * 3
+                run.hit(send + 5, part, 3, col + 1, 32 * crossing + 700, 120)
+    c = cycle_of(base + 130)
+    for k, crossing in enumerate((300, 302, 304, 306)):
+        run.road(c, crossing, 10 + k, crossing)
+    run.read(c, 4, 0x14)
+    run.read(c, 4, 0x12)
+
+    # reserved kind
+    run.case = "reserved kind"
+    run.seed(c + 60, 3 << 30 | 0x12345)
+    run.seed(c + 60, 3 << 30 | 0x3FFFFFFF)
+
+    # back-pressure: road_ready toggles at random under a stream of seeds
+    run.case = "back-pressure"
+    c2 = c + 200
+    run.control(c2, OP_READY_RANDOM, 600)
+    for k in range(60):
+        crossing = (300, 302, 304, 306, 301)[k % 5]
+        run.road(c2, crossing, k & 63, 2000 + k)
+    run.stim.end_cycle = c2 + 1500
+    return run
+
+
+def filters(rng):
+    run = Run("filter")
+
+    # R2: one tube 1.6 to 1.8 us apart, then 2060 crossings later
+    run.case = "R2 short gap"
+    base = 30
+    for k, gap in enumerate((0, 66, 70, 72)):
+        send = base + sum((0, 66, 70, 72)[:k + 1])
+        crossing = send - 30
+        run.track(0, send, crossing, 12, [400, 580], [120, 120], layers=(0, 1))
+        run.road(cycle_of(send + 80), crossing, k, k)
+    last = base + 208
+    run.case = "R2 long gap"
+    for k in range(22):
+        send = last + 100 * (k + 1)
+        run.hit(send, 0, 0, 30 - (k % 4) * 2, (32 * (send - 30)) & 0xFFFF, 100)
+    send = last + 2060
+    crossing = (send - 30) & 0x7FF
+    run.track(0, send, crossing, 12, [400, 580], [120, 120], layers=(0, 1))
+    run.road(cycle_of(send + 80), crossing, 9, 9)
+    c = cycle_of(send + 120)
+    run.read(c, 0, 0x12)
+    run.write(c, 0, 0x12, 0)
+
+    # R3: the 0/390/410 ns train, and a tube ringing every crossing
+    run.case = "R3 train"
+    base = send + 500
+    crossing = base - 30
+    t = 32 * crossing + 100
+    run.hit(base, 1, 0, 5, t, 100)
+    run.hit(base + 1, 1, 1, 5, t + 300, 100)
+    run.hit(base + 2, 1, 0, 5, t + 499, 100)
+    run.hit(base + 3, 1, 0, 5, t + 525, 100)
+    clu = m.mean_timer(t, t + 300, 960)
+    run.road(cycle_of(base + 80), clu, 20, 20)
+    run.case = "R3 ringing"
+    base2 = base + 40
+    crossing2 = base2 - 30
+    t2 = 32 * crossing2 + 50
+    run.hit(base2, 1, 2, 17, t2 + 700, 100)
+    for k in range(12):
+        run.hit(base2 + 1 + k, 1, 3, 17, t2 + 32 * k, 100)
+    clu2 = m.mean_timer(t2 + 700, t2, 960)
+    c = cycle_of(base2 + 90)
+    run.road(c, clu2, 21, 21)
+    run.read(c, 1, 0x12)
+
+    # R4: a burst in one layer fills the lanes beyond one layer's share
+    run.case = "R4 one-layer burst"
+    base = base2 + 150
+    for k in range(60):
+        tube = k % 32
+        run.hit(base + k, 2, 1, tube, (32 * (base + k - 20)) & 0xFFFF, 200)
+    c = cycle_of(base + 140)
+    for addr in (0x10, 0x14, 0x15, 0x16):
+        run.read(c, 2, addr)
+
+    # R5: partner with long drift and long ToT arrives Tmax + 60 ns late
+    run.case = "R5 late-trailing pair"
+    base = base + 200
+    crossing = base - 2
+    run.hit(base, 3, 0, 22, 32 * crossing + 58, 30)
+    run.hit(base + 37, 3, 1, 22, 32 * crossing + 922, 192)
+    run.road(cycle_of(base + 120), crossing, 30, 30)
+    c = cycle_of(base + 130)
+    run.read(c, 3, 0x16)
+    run.read(c, 3, 0x14)
+    run.stim.end_cycle = c + 300
+    return run
+
+
+def clusters(rng):
+    run = Run("clusters")
+
+    # R6: track A on four layers and pair B fifteen tubes away, interleaved
+    run.case = "R6 interleaved tracks"
+    base = 30
+    cross_a, cross_b = 200, 202
+    a = [32 * cross_a + d for d in (300, 680, 350, 630)]
+    b = [32 * cross_b + d for d in (200, 790)]
+    order = [("a", 0), ("b", 0), ("a", 1), ("b", 1), ("a", 2), ("a", 3)]
+    for k, (name, layer) in enumerate(order):
+        if name == "a":
+            run.hit(base + k, 0, layer, 6, a[layer], 120)
+        else:
+            run.hit(base + k, 0, layer, 21, b[layer], 120)
+    c = cycle_of(base + 80)
+    run.road(c, cross_a, 1, 1)
+    run.road(c, cross_b, 2, 2)
+
+    # R7: drift spread over more than twenty crossings, found by the collision
+    run.case = "R7 drift spread"
+    base = 200
+    crossing = 400
+    drifts = [100, 900, 150, 850]
+    for layer in range(4):
+        run.hit(base + layer * 8, 1, layer, 14, 32 * crossing + drifts[layer], 150)
+    c = cycle_of(base + 100)
+    run.road(c, crossing, 3, 3)
+    run.road(c, crossing + 3, 4, 4)
+    run.road(c, crossing + 28, 5, 5)
+
+    # C1: mean-timer pair across the wrap of the leading time, T_max 1024
+    run.case = "C1 time wrap"
+    base = 700
+    run.write(cycle_of(base - 30), 2, 0x02, 1024)
+    run.hit(base, 2, 0, 9, 65500, 100)
+    run.hit(base + 2, 2, 1, 9, 100, 100)
+    run.hit(base + 3, 2, 2, 9, 400, 100)
+    c = cycle_of(base + 80)
+    run.road(c, 2033, 6, 6)
+    run.road(c, 2046, 7, 7)
+    run.write(c, 2, 0x02, 960)
+    run.stim.end_cycle = c + 300
+    return run
+
+
+def filing(rng):
+    run = Run("filing")
+
+    # R8: a slot filed at crossing X is stale for the seed 2048 crossings later
+    run.case = "R8 tag alias"
+    base = 30
+    first = 100
+    run.track(0, base, first, 10, [400, 580], [120, 120], layers=(0, 1))
+    run.road(cycle_of(base + 70), first, 1, 1)
+    for k in range(1, 8):
+        send = base + 290 * k
+        crossing = (first + 290 * k) & 0x7FF
+        run.track(1, send, crossing, 10, [400, 580], [120, 120], layers=(0, 1))
+        run.road(cycle_of(send + 70), crossing, 1 + k, 1 + k)
+    send = base + 2048
+    run.track(1, send, (first + 2048 + 5) & 0x7FF, 10, [400, 580], [120, 120], layers=(0, 1))
+    run.road(cycle_of(send + 70), first, 9, 9)
+
+    # R8: a late cluster for crossing N leaves slot N+64 intact
+    run.case = "R8 late cluster"
+    base = send + 200
+    late = 500
+    run.track(2, base, late + 64, 5, [400, 580], [120, 120], layers=(0, 1))
+    run.track(3, base + 12, late, 5, [400, 580], [120, 120], layers=(0, 1))
+    c = cycle_of(base + 80)
+    run.road(c, late + 64, 10, 10)
+    run.road(c, late, 11, 11)
+    run.read(c, 4, 0x13)
+    run.write(c, 4, 0x13, 0)
+
+    # C3: 1200 quiet crossings, then a tube hit 2050 crossings after its last hit
+    run.case = "C3 quiet period"
+    base = base + 400
+    q = 700
+    run.track(3, base, q, 25, [400, 580], [120, 120], layers=(0, 1))
+    run.road(cycle_of(base + 70), q, 12, 12)
+    run.track(2, base + 1200, q + 1200, 25, [400, 580], [120, 120], layers=(0, 1))
+    run.road(cycle_of(base + 1270), (q + 1200) & 0x7FF, 13, 13)
+    run.track(3, base + 2050, (q + 2050) & 0x7FF, 25, [400, 580], [120, 120], layers=(0, 1))
+    c = cycle_of(base + 2120)
+    run.road(c, (q + 2050) & 0x7FF, 14, 14)
+    run.read(c, 3, 0x12)
+    run.read(c, 4, 0x13)
+
+    # C4: road_ready low while a read-ahead descriptor's slot restarts for N+64
+    run.case = "C4 restart under a held slot"
+    base = base + 2400
+    n = 1000
+    run.track(0, base, n, 3, [400, 580, 450, 530], [120] * 4)
+    run.track(1, base + 2, n + 1, 20, [400, 580], [120, 120], layers=(0, 1))
+    s = cycle_of(base + 70)
+    a = run.road(s, n + 1, 20, 20)
+    b = run.road(s + 1, n, 21, 21)
+    run.control(0, OP_READY_LOW_AFTER, 400 << 16 | b)
+    send = base + 70 + 20
+    run.track(2, send, n + 64, 30, [400, 580], [120, 120], layers=(0, 1))
+    run.alternatives[b] = [lambda rec: {"header": m.header(0, m.ANSWER_ROAD, {"stale": True, "count": 0, "overflow": False}),
+                                        "mask": 0xFFFFFFFF, "entries": [], "flags": 0}]
+    c = s + 600
+    run.road(c, n + 64, 22, 22)
+    run.road(c, n, 23, 23)
+    del a
+    run.stim.end_cycle = c + 300
+    return run
+
+
+def latency(rng):
+    run = Run("latency")
+    base = 30
+    run.track(0, base, 100, 3, [400, 580, 450, 530], [120] * 4)
+    run.track(1, base + 4, 102, 7, [400, 580, 450, 530], [120] * 4)
+
+    # C5: A at 0, B at 8, road_ready low from 9 to 99, then more seeds
+    run.case = "C5 stall before acceptance"
+    s = cycle_of(base + 80)
+    run.road(s, 100, 1, 1)
+    run.road(s + 8, 102, 2, 2)
+    run.control(s + 9, OP_READY_LOW, 91)
+    for k in range(12):
+        run.road(s + 9, (100, 102, 101)[k % 3], 3 + k, 3 + k)
+
+    # stalls of every length from one to twelve cycles between seeds
+    run.case = "short stalls"
+    c = s + 300
+    for k in range(1, 13):
+        run.control(c + 20 * k, OP_READY_LOW, k)
+    for k in range(30):
+        run.road(c, (100, 102)[k & 1], k & 63, 100 + k)
+    run.stim.end_cycle = c + 700
+    return run
+
+
+def resets(rng):
+    run = Run("resets")
+    start, stop = 20, 900
+    tracks_and_noise(run, rng, start, stop)
+    run.write(cycle_of(start), 0, 0x01, 300)
+    run.write(cycle_of(start), 4, 0x10, 0)
+
+    # core reset alone in mid-traffic, a seed held from the first cycle after
+    run.case = "core reset"
+    r = cycle_of(300)
+    run.stim.core_resets.append((r, 3.3, 40.0))
+    run.read(r, 0, 0x01)
+    run.read(r, 4, 0x10)
+    after = 300 + 30
+    for bx in range(after + 150, after + 200, 2):
+        crossing = (bx - 40) & 0x7FF
+        if crossing % 2 == 0:
+            run.road(cycle_of(bx + 118 - 40) if False else cycle_of(bx), (bx - 118) & 0x7FF, 1, bx)
+
+    # BX reset alone in mid-traffic; seeds and roads carry on
+    run.case = "BX reset"
+    bxr = 600
+    run.stim.bx_resets.append((bxr, 3))
+    for bx in range(bxr - 60, bxr + 200, 5):
+        run.road(cycle_of(bx), (bx - 118) & 0x7FF, 2, bx)
+    run.read(cycle_of(bxr + 10), 0, 0x01)
+    run.stim.end_cycle = cycle_of(stop) + 600
+    return run
+
+
+def cdc(rng):
+    run = Run("cdc")
+
+    # C6: BX reset with the FIFO empty at pointer 5
+    run.case = "C6 BX reset at pointer 5"
+    base = 30
+    for part, count in ((0, 5), (1, 3), (2, 7), (3, 0)):
+        for k in range(count):
+            run.hit(base + k, part, k & 1, 4 * k + 1, (32 * (base + k) + 7) & 0xFFFF, 100)
+    run.stim.bx_resets.append((base + 40, 2))
+    later = base + 60
+    run.track(0, later, later - 30, 12, [400, 580, 450, 530], [120] * 4)
+    c = cycle_of(later + 80)
+    run.road(c, later - 30, 1, 1)
+    for part in range(4):
+        run.read(c, part, 0x10)
+
+    # C6: a 10 ns core reset between clk_bx edges
+    run.case = "C6 short core reset"
+    base = later + 150
+    for part, count in ((0, 3), (1, 6), (2, 1), (3, 4)):
+        for k in range(count):
+            run.hit(base + k, part, k & 1, 4 * k + 1, (32 * (base + k) + 7) & 0xFFFF, 100)
+    r = cycle_of(base + 30)
+    run.stim.core_resets.append((r, 4.0, 10.0))
+    later = base + 60
+    run.track(1, later, later - 30, 16, [400, 580, 450, 530], [120] * 4)
+    c = cycle_of(later + 80)
+    run.road(c, later - 30, 2, 2)
+    for part in range(4):
+        run.read(c, part, 0x10)
+    run.read(c, 4, 0x12)
+    run.stim.end_cycle = c + 300
+    return run
+
+
+def spread(rng):
+    run = Run("spread")
+
+    # C2: a long-drift, long-ToT cluster in partition 0 while partition 1
+    # files crossing X+64
+    run.case = "C2 spread over 64 crossings"
+    x = 300
+    base = 30 - x + 300
+    w = lambda bx: bx - x + base  # noqa: E731
+    run.hit(w(x + 31), 0, 1, 10, 32 * x + 950, 30)
+    run.hit(w(x + 32), 0, 0, 10, 32 * x + 30, 255)
+    run.hit(w(x + 70), 0, 2, 10, 32 * x + 1890, 255)
+    run.hit(w(x + 71), 0, 3, 10, 32 * x + 1900, 255)
+    run.hit(w(x + 80), 1, 0, 20, 32 * (x + 64) + 490, 10)
+    run.hit(w(x + 81), 1, 1, 20, 32 * (x + 64) + 490, 10)
+    s = run.road(cycle_of(w(x + 121)), x, 1, 1)
+    run.road(cycle_of(w(x + 180)), x + 64, 2, 2)
+    c = cycle_of(w(x + 190))
+    run.read(c, 4, 0x13)
+
+    def every_word(rec):
+        model = rec
+        if model["header"] >> 22 & 31 == 4:
+            return dict(model)
+        words = []
+        for name, layer, tube, time, tot, index in (("a", 1, 10, 32 * x + 950, 30, 0), ("b", 0, 10, 32 * x + 30, 255, 1),
+                                                  ("c", 2, 10, 32 * x + 1890, 255, 2), ("d", 3, 10, 32 * x + 1900, 255, 3)):
+            words.append(m.cluster_word(0, 0, layer, tube, time, x, tot >> 3, index))
+        road = {"stale": False, "count": 4, "overflow": False}
+        return {"header": m.header(0, m.ANSWER_ROAD, road), "mask": 0xFFFFFFFF, "entries": words, "flags": 0}
+    run.expect_fail[s] = every_word
+    run.stim.end_cycle = c + 300
+    return run
+
+
+RUNS = [workload, resets, config, errors, filters, clusters, filing, latency, cdc, spread]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--seed", type=int, default=7)
+    parser.add_argument("--strict", action="store_true", help="fail on any timing-dependent answer")
+    args = parser.parse_args()
+
+    problems = []
+    for maker in RUNS:
+        rng = random.Random(args.seed)
+        run = maker(rng)
+        records, design = build(run, problems)
+        xtab = workload_table(run, problems) if run.name == "workload" else None
+        write_run(run, records, xtab)
+        print(f"{run.name}: {len(run.stim.hits)} hits, {len(run.stim.seeds)} seeds, "
+              f"{run.stim.end_cycle} cycles")
+    for line in problems:
+        print("warning:", line)
+    if problems and args.strict:
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
