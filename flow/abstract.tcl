@@ -4,11 +4,12 @@
 # otherwise be counted into every arc of every corner.
 set constraints_views 1
 source flow/views.tcl
-read_design
 
 if {$view_corner eq "lef"} {
-    write_abstract_lef -bloat_occupied_layers $::env(BUILD_DIR)/$::env(LEVEL).lef
+    read_db $::env(INPUT)
+    write_abstract_lef $::env(BUILD_DIR)/$::env(LEVEL).lef
 } else {
+    read_design
     set role [lindex [split $view_corner _] 0]
     estimate_parasitics -placement
     write_timing_model -library_name $::env(LEVEL)_$role -cell_name $::env(LEVEL) \

@@ -1,4 +1,22 @@
 # Top settings, by stage
 
+# Synthesis
 SYNTH_SETTINGS_cdu_top :=
-FLOW_SETTINGS_cdu_top :=
+
+# Floorplan: four partitions 20.16 um apart and from the die edges, and the strip above
+FLOW_SETTINGS_cdu_top += DIE_WIDTH=4501.44 DIE_HEIGHT=1800.54 CORE_MARGIN=7.56
+FLOW_SETTINGS_cdu_top += PARTITION_MASTER=cdu_partition PARTITION_CHANNEL=20.16
+FLOW_SETTINGS_cdu_top += STORE_MACRO=$(STORE_MACRO) STORE_GAP=20
+# Channels are left without rows, since no grid strap of the top reaches into them
+FLOW_SETTINGS_cdu_top += MACRO_HALO_X=10.08 MACRO_HALO_Y=12
+
+# Power grid
+FLOW_SETTINGS_cdu_top += PDN_TOP_LAYER=TopMetal1 PDN_PIN_LAYERS=TopMetal2 PDN_UPPER_LAYER=TopMetal2
+FLOW_SETTINGS_cdu_top += TOP_STRAP_WIDTH=4.0 TOP_STRAP_PITCH=75.6 TOP_STRAP_OFFSET=18.9
+FLOW_SETTINGS_cdu_top += UPPER_STRAP_WIDTH=6.0 UPPER_STRAP_PITCH=60.48 UPPER_STRAP_OFFSET=15.12
+FLOW_SETTINGS_cdu_top += METAL5_WIDTH=2.0 METAL5_PITCH=30.24 METAL5_OFFSET=4.67
+
+# Placement
+FLOW_SETTINGS_cdu_top += PLACE_DENSITY=0.60
+FLOW_SETTINGS_cdu_top += SCAN_FIRST_CHAIN=64 SCAN_CHAINS=8 SCAN_MAX_LENGTH=500 SCAN_BX_CHAIN=64
+FLOW_SETTINGS_cdu_top += SIGNAL_LAYERS=Metal2-TopMetal2

@@ -33,7 +33,7 @@ proc snap {value step} {
 source flow/floorplan_$::env(LEVEL).tcl
 
 # Rows are cut around the macros and their halo
-cut_rows -halo_width_x [setting MACRO_HALO] -halo_width_y [setting MACRO_HALO]
+cut_rows -halo_width_x [setting MACRO_HALO_X] -halo_width_y [setting MACRO_HALO_Y]
 
 source flow/scan_swap.tcl
 

@@ -15,11 +15,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails and TopMetal1 straps
 set top_layer [setting PDN_TOP_LAYER]
 set top_pitch [setting TOP_STRAP_PITCH]
-define_pdn_grid -name rails -voltage_domains CORE -pins [setting PDN_PIN_LAYERS]
+set pin_layers [setting PDN_PIN_LAYERS]
+set upper_layer [setting PDN_UPPER_LAYER none]
+# The rails grid always makes pins: the second pass joins only to pin shapes
+define_pdn_grid -name rails -voltage_domains CORE -pins $top_layer
 add_pdn_stripe -grid rails -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid rails -layer $top_layer -width [setting TOP_STRAP_WIDTH] -pitch $top_pitch \
     -offset [setting TOP_STRAP_OFFSET]
 add_pdn_connect -grid rails -layers [list Metal1 $top_layer]
+
 pdngen
 
 # Metal5 straps and the macros
@@ -29,17 +33,31 @@ pdngen
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name existing -existing
-define_pdn_grid -name straps -voltage_domains CORE
+define_pdn_grid -name straps -voltage_domains CORE -pins [lsearch -all -inline -exact $pin_layers $upper_layer]
 add_pdn_stripe -grid straps -layer Metal5 -width [setting METAL5_WIDTH] -pitch [setting METAL5_PITCH] \
     -offset [setting METAL5_OFFSET]
 add_pdn_connect -grid straps -layers [list Metal5 $top_layer]
+
+# The top's TopMetal2 straps cross the die and meet every partition's TopMetal1 pins
+if {$upper_layer ne "none"} {
+    add_pdn_stripe -grid straps -layer $upper_layer -width [setting UPPER_STRAP_WIDTH] \
+        -pitch [setting UPPER_STRAP_PITCH] -offset [setting UPPER_STRAP_OFFSET]
+    add_pdn_connect -grid straps -layers [list $top_layer $upper_layer]
+    define_pdn_grid -macro -name partitions -cells [setting PARTITION_MASTER] -voltage_domains CORE -halo {1 1 1 1}
+    add_pdn_connect -grid partitions -layers [list $top_layer $upper_layer]
+}
 if {[llength [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*"]] > 0} {
     define_pdn_grid -macro -name macros -cells {RM_IHPSG13_.*} -voltage_domains CORE -halo {1 1 1 1}
     add_pdn_connect -grid macros -layers {Metal4 Metal5}
 }
 pdngen
 
+file mkdir $::env(BUILD_DIR)/reports
 foreach net {VDD VSS} {
-    check_power_grid -net $net -floorplanning
+    file delete $::env(BUILD_DIR)/reports/pdn_$net.rpt
+    check_power_grid -net $net -floorplanning -error_file $::env(BUILD_DIR)/reports/pdn_$net.rpt
+    if {[file exists $::env(BUILD_DIR)/reports/pdn_$net.rpt]} {
+        error "supply net $net has unconnected shapes, see reports/pdn_$net.rpt"
+    }
 }
 save_stage
