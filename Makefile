@@ -183,9 +183,23 @@ abstract: cdu_partition-place
 	       MACRO_LIBS_FAST="$(call macro_libs,cdu_partition,fast_1p32V_m40C)" \
 	       $(PNR_CMD) flow/abstract.tcl; done'
 
+# The placed-level checks on constraints that must fail them
+.PHONY: test-flow-checks
+test-flow-checks: cdu_partition-place
+	@for case in unmatched unconstrained; do \
+	  folder=$(BUILD)/tests/flow_$$case; mkdir -p $$folder/reports; \
+	  env LEVEL=cdu_partition BUILD_DIR=$$folder INPUT=$(BUILD)/cdu_partition/3_place.odb \
+	    FLOW_SDC=tests/cases/flow_$$case.sdc CELL_DIR=$(CELLS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    MACRO_LIBS_SLOW="$(call macro_libs,cdu_partition,slow_1p08V_125C)" \
+	    $(PNR_CMD) flow/checks.tcl > $$folder/check.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && ! grep -qE "$(PNR_UNMATCHED_PATTERN)" $$folder/check.log; then \
+	    echo "test-flow-checks: flow_$$case passed the checks but must fail"; exit 1; \
+	  else echo "test-flow-checks: flow_$$case fails the checks, as it must"; fi; \
+	done
+
 # Continuous integration: the partition through global placement, its checks and equivalence
 .PHONY: ci-flow
-ci-flow: test-cell-list cdu_partition-check cdu_partition-equiv
+ci-flow: test-cell-list test-flow-checks cdu_partition-check cdu_partition-equiv
 	@echo "ci-flow: PASS"
 
 # Sign-off's early run on the placed DEF, or the synthesized netlist where the level is not placed

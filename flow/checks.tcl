@@ -12,7 +12,6 @@ check_setup -verbose -unconstrained_endpoints > $report
 set handle [open $report]
 set setup_text [read $handle]
 close $handle
-set unconstrained [regexp -all -line {^\s*\S+/\S+\s*$|^\s*[A-Za-z_][^\s/]*\s*$} $setup_text]
 if {[regexp {unconstrained endpoints} $setup_text]} {
     lappend failures "unconstrained endpoints, see $report"
 }
