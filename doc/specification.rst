@@ -71,16 +71,16 @@ A hit goes through the partition in this order:
 ==================== =========================================================
 Unit                 Work
 ==================== =========================================================
-``cdu_hit_cdc``      ``clk_bx`` port register and 8-entry asynchronous FIFO
-                     into ``clk_core``
-``cdu_arrival``      parity check, ring state of 128 tubes, after-pulse test,
-                     history bank access, lane allocation
+``cdu_hit_cdc``      ``clk_bx`` port register, parity check and 8-entry
+                     asynchronous FIFO into ``clk_core``
+``cdu_arrival``      ring state of 128 tubes, after-pulse test, history bank
+                     access, broadcast to the lanes
 ``cdu_hist_bank``    one 256 x 16 two-port macro per layer, address
                      {tube, slot}
-``cdu_lane``         ``DEPTH`` = 12 pending hits with their comparators,
-                     retirement and judgement (``LANES`` instances)
-``cdu_retire_merge`` round-robin over the lanes' retiring survivors, in
-                     arrival order
+``cdu_lane``         ``DEPTH`` = 12 pending hits with their comparators
+                     (``LANES`` instances)
+``cdu_retire_merge`` lane allocation in turn, retirement in arrival order,
+                     judgement
 ``cdu_cluster``      four open clusters, mean-timer, output register slice
 ``cdu_part_regs``    configuration, threshold table, counters, bank read-back
 ==================== =========================================================
@@ -88,13 +88,14 @@ Unit                 Work
 Hit crossing
 ~~~~~~~~~~~~
 
-The TDC group sends at most one word per crossing and cannot be stalled, so
-the hit port has no ready. The port register samples ``hit_valid`` and
-``hit_data`` on ``clk_bx`` and writes the word into an 8-entry FIFO with
-Gray-coded pointers. The read side drains it far faster than it fills (one
-word per two core cycles against one per 2.87). In running the FIFO
-holds two or three words at most. Eight entries keep the Gray counter a
-power of two and leave room for the synchronizer delay on both pointers.
+The TDC group sends at most one word per crossing and cannot be stalled,
+so the hit port has no ready. The port register samples ``hit_valid`` and
+``hit_data`` on ``clk_bx``, the parity is checked on that side, and the
+decoded word goes into an 8-entry FIFO with Gray-coded pointers. The read
+side drains it far faster than it fills (one word per two core cycles
+against one per 2.87). In running the FIFO holds two or three words at
+most. Eight entries keep the Gray counter a power of two and leave room
+for the synchronizer delay on both pointers.
 
 Arrival stage and after-pulse test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -105,18 +106,25 @@ leading time (9 bits, 1,152 flops for 128 tubes). The history bank keeps
 only the 11-bit time, and these five bits complete the newest hit's
 16-bit time for the test.
 
-A word with bad parity is dropped and counted before it touches a bank.
-A good hit is handled in two core cycles, which is why the stage takes at most
-one hit every second cycle. In the first cycle the stage reads the tube's
-newest slot ``n`` on port B and writes the new hit into slot ``n+1`` on
-port A, so the two ports never meet on one address. The read data is
-registered next to the macro. In the second cycle the two 16-bit times are
-compared, the newest pointer advances if the hit passes, and the result is
-forwarded to the next hit, which may be on the same tube. An after-pulse
-is dropped there and never reaches a lane. Because the write happens before
-the result is known, an after-pulse's word stays in slot ``n+1`` until the
-next passing hit on the tube overwrites it. A ``BANK_DATA`` read can show
-it.
+A word with bad parity is dropped and counted before it reaches the
+stage. A good hit passes four stages, and a new hit can enter every second
+cycle:
+
+* Stage 0 looks up the tube's ring state and reads its newest slot ``n``
+  on port B.
+* Stage 1 registers the read data next to the macro and takes in, by
+  forwarding, the result of a hit ahead of it on the same tube.
+* Stage 2 compares the two 16-bit leading times.
+* Stage 3 writes a passing hit into slot ``n+1`` on port A, advances the
+  ring state and broadcasts the hit to the lanes.
+
+An after-pulse is dropped at stage 3 and never reaches a bank or a lane,
+so each tube's eight slots hold its last eight passing hits. A read and a
+write on one tube only ever meet as slot ``n`` and slot ``n+1``, and the
+two ports never share an address. The two-cycle cadence is what makes the
+forwarding fit. A hit that follows two cycles later on the same tube is in
+stage 1 when its leader's result is ready in stage 3, and it takes the
+leader's time and slot from there instead of the stale read.
 
 The stage's rate is one hit per 2 cycles against one arrival per 2.87, so
 it runs 1.4 times faster than the hits come and never holds the FIFO back.
@@ -156,13 +164,14 @@ the lanes together hold ``LANES`` x ``DEPTH`` pending hits whatever their
 layers. Lanes tied to layers were rejected because a burst in one layer
 would fill its lane while the others stand empty. Each hit leaving the
 arrival stage is broadcast to all lanes, and each lane compares it with
-all of its valid entries in the same cycle. The partner and delta-ray rules
-are in the *Parsnip-CDU interface*, section Filtering. A new hit's flags
-are the OR of the match results of all entries in all lanes, twelve from
-each lane and 48 in all at ``LANES`` = 4. Without four-input gates a
+all of its valid entries in the same cycle. The partner and delta-ray
+rules are in the *Parsnip-CDU interface*, section Filtering. A new hit's
+flags are the OR of the match results of all entries in all lanes, twelve
+from each lane and 48 in all at ``LANES`` = 4. Without four-input gates a
 12-input OR takes three levels of three-input gates instead of two, and
-the 48-input OR four instead of three. These trees, behind the time
-comparators, are the partition's longest paths.
+the 48-input OR four instead of three. The match bits are therefore
+registered before they are reduced, each lane reduces its twelve in the
+next cycle, and the lanes' shares are combined in the cycle after that.
 
 An entry retires after ``RETIRE_WAIT`` core cycles. The wait must cover
 the longest time between two partners' arrivals. A partner's word leaves
@@ -553,10 +562,11 @@ Scan uses mux-scan flops in chains of at most 500 flops, each chain in one
 clock domain, because the restricted list has no lock-up latch. Chain
 ``16p + c`` is chain ``c`` of partition ``p``, and chains 64 to 71 are the
 top's. A partition's chain 0 holds its ``clk_bx`` flops (the hit port
-register, the FIFO's 256 data bits and the write-side pointers and flags,
-about 300 flops). Its other 15 chains hold up to 7,500 core flops. The
-top has no ``clk_bx`` flops, and its eight chains hold up to 4,000 core
-flops against an estimate of 2,300. No chain ends on the first stage of a
+register, the FIFO's eight words and the write-side pointers and flags,
+under 300 flops). Its other 15 chains hold up to 7,500 core flops. The
+top's eight chains hold up to 4,000 flops against an estimate of 2,300,
+which leaves a chain of its own for any ``clk_bx`` flops of the top (its
+BX reset synchronizer). No chain ends on the first stage of a
 synchronizer.
 
 Clock gates are ``sg13g2_slgcp_1`` behind ``cdu_clock_gate``, with the
