@@ -57,8 +57,8 @@ specification* that carries it.
        train 0, 390, 410 ns with a 400 ns dead time accepts the third hit,
        20 ns after the second.
      - medium
-     - Each hit is compared with its tube's newest slot, read on port B
-       while port A writes the next slot.
+     - Each hit is compared with its tube's newest slot, read on port B,
+       and a passing hit is written into the next slot on port A.
      - bench run ``filter`` (the 0/390/410 ns train and a tube ringing every
        crossing)
      - Arrival stage and after-pulse test
