@@ -571,9 +571,15 @@ def check(arguments):
     unknown = sorted({cell for cell in graph.cells.values()
                       if cell.startswith("sg13g2_") and cell not in directions})
 
+    cells = list(graph.cells.values())
+    buffers = sum(1 for cell in cells if fnmatch.fnmatchcase(cell, "sg13g2_buf_*"))
+    ties = sum(1 for cell in cells if fnmatch.fnmatchcase(cell, "sg13g2_tie*"))
+    flops = sum(1 for cell in cells if fnmatch.fnmatchcase(cell, "sg13g2_*df*"))
+    blocks = sum(1 for cell in cells if not cell.startswith("sg13g2_"))
     lines = [
         f"excluded-cell report: {path} ({kind}, top {top})",
-        f"instances: {len(graph.cells)}",
+        f"instances: {len(graph.cells)} ({len(graph.cells) - buffers - ties} without buffers and ties, "
+        f"{buffers} buffers, {ties} ties, {flops} flops, {blocks} macros)",
         f"clock ports: {' '.join(clock_ports)}",
         f"clock nets traced: {len(clock_nets)}",
         f"excluded instances: {len(excluded)}",
