@@ -176,6 +176,7 @@ class Partition:
         self.regs = dict(PART_DEFAULTS)
         self.threshold = [8] * 32
         self.counters = {name: 0 for name in PART_COUNTERS.values()}
+        self.parity_since_clear = 0
         self.newest = [None] * TUBES          # (time, arrival cycle)
         self.latest_time = None
         self.last_arrival = None
@@ -196,6 +197,10 @@ class Partition:
             return self.regs[addr]
         if addr == 0x05:
             return self.regs[0x05]
+        if addr == 0x10 and self.parity_since_clear:
+            # A word dropped for parity may or may not count as received.
+            high = self.counters["HITS_RECEIVED"]
+            return ("range", max(0, high - self.parity_since_clear), high)
         if addr in PART_COUNTERS:
             return self.counters[PART_COUNTERS[addr]]
         if 0x20 <= addr <= 0x3F:
@@ -211,6 +216,8 @@ class Partition:
             self.regs[addr] = data & ((1 << PART_WIDTHS[addr]) - 1)
         elif addr in PART_COUNTERS:
             self.counters[PART_COUNTERS[addr]] = 0
+            if addr == 0x10:
+                self.parity_since_clear = 0
         elif 0x20 <= addr <= 0x3F:
             self.threshold[addr - 0x20] = data & 31
 
@@ -227,6 +234,7 @@ class Partition:
         self.count("HITS_RECEIVED")
         if parity_bit(word) != (word >> 31 & 1):
             self.count("PARITY_ERRORS")
+            self.parity_since_clear += 1
             self.last_arrival = cycle
             return
         layer = word >> 29 & 3
@@ -539,7 +547,7 @@ class Design:
             value = self.top.counters[TOP_COUNTERS[addr]] if addr in TOP_COUNTERS else 0
         else:
             value = self.parts[target].read(addr)
-            if isinstance(value, tuple):
+            if isinstance(value, tuple) and value[0] == "bank":
                 value = self.bank_value(target, value[1], value[2])
         self.answers.append(("read", index, word, value, cycle))
 

@@ -120,6 +120,9 @@ def answer_record(run, index, answer, design):
     if kind == "error":
         return {"header": m.header(seed, m.ANSWER_ERROR), "mask": 0xFFFFFFFF, "entries": [], "flags": 0}
     value = answer[3]
+    if isinstance(value, tuple) and value[0] == "range":
+        return {"header": m.header(seed, m.ANSWER_READ), "mask": 0xFFFF0000, "entries": [],
+                "flags": REC_RANGE, "range": (value[1], value[2]), "value": value}
     if isinstance(value, tuple):
         allowed = value[1][-8:]
         return {"header": m.header(seed, m.ANSWER_READ), "mask": 0xFFFF0000, "entries": allowed,
@@ -154,7 +157,10 @@ def build(run, problems):
             continue
         first = answer_record(run, index, early[index], early_design)
         second = answer_record(run, index, late[index], late_design)
-        if index in run.ranges:
+        if first["flags"] & REC_RANGE:
+            if first != second:
+                problems.append(f"{run.name}: seed {index} ({run.labels[index]}) read range depends on timing")
+        elif index in run.ranges:
             low, high = run.ranges[index]
             first["flags"] |= REC_RANGE
             first["range"] = (low, high)

@@ -1,0 +1,191 @@
+Parsnip-CDU verification
+========================
+
+The design is verified at the top level by one self-checking testbench,
+``tb/cdu_tb.sv``, written from the *Parsnip-CDU interface* and not from the
+RTL. It drives the four hit ports on ``clk_bx``, offers seeds and register
+packets on the seed port, and checks every road packet against an expected
+packet. The partition is tested where it stands in this testbench (instance
+``dut.u_part0``), so both levels share the runs below.
+
+Reference model and cases
+-------------------------
+
+``model/cdu_model.py`` is a cycle-stepped Python model of the partition
+filter, the cluster builder, the top's filing and the road extractor. The
+interface leaves several latencies open: the hit crossing into the core
+clock, the cluster path, the seed decode and the register bus. The model
+takes them from a timing set, and every stimulus is run twice, once with the
+shortest and once with the longest latencies we expect. An answer that
+differs between the two runs is reported by the generator, and the case is
+changed until it no longer depends on timing. Where the specification itself
+allows two outcomes, the generator writes both and the testbench accepts
+either. Cluster numbers after a reset depend on which hits the reset
+dropped, so the testbench masks that field in those answers.
+
+``tests/gen_cases.py`` builds the stimulus of every run and writes it to
+``tests/cases/RUN/``:
+
+============== ============================================================
+File           Content
+============== ============================================================
+``hits.hex``   hit words and BX resets by ``clk_bx`` edge
+``seeds.hex``  seed words with the earliest cycle at which each is offered
+``ctrl.hex``   ``road_ready`` stalls, core resets and the end of the run
+``expect.hex`` one record per accepted seed, with its alternatives
+``xtab.hex``   workload only: expected road of every crossing
+============== ============================================================
+
+Each file names the command that wrote it in its first line. The cases are
+committed with the generator, and ``python3 tests/gen_cases.py`` rewrites
+them exactly.
+
+How a packet is checked
+-----------------------
+
+Seeds are offered in file order, each from its own cycle until it is
+accepted. Every accepted seed queues one expected record, and packets must
+come back in acceptance order. The header is compared bit for bit with the
+seed word, answer, flags, count and carried fields. Entries beyond
+``carried`` must be zero, and so must all seven beats of a stale road or a
+register answer.
+
+The order of words from different partitions in a slot is free, and a
+partition's own words keep their order. The testbench therefore splits the
+carried entries by their partition field and requires each partition's
+words to be a prefix of that partition's expected list. When the slot
+holds 14 words or fewer, the prefixes must be the whole lists. The same
+rule covers truncation and overflow, because the words that are stored,
+and those that are carried, are always the first ones of each partition.
+
+In directed cases every arrival has exactly one pending partner, so the
+first-partner choice that the interface leaves free never arises. The
+workload is built so that each track meets only its own hits, which makes
+its filing crossings exact as well.
+
+The following are checked in every run:
+
+* ``seed_ready`` and ``road_valid`` are low during a core reset, and
+  ``seed_ready`` is low at the first four ``clk_core`` edges after
+  ``rst_core_n`` rises.
+* Every accepted road seed has its first beat on the port within 8 cycles
+  of acceptance, plus one cycle for every cycle of ``road_ready`` low
+  between acceptance and that beat. Register answers are exempt.
+* While ``road_valid`` is high and ``road_ready`` low, the beat and its
+  flags hold.
+* ``road_first`` is on the first beat of each packet only, and a packet is
+  exactly eight beats.
+
+A run passes when its last line is ``BENCH PASS``. A mismatch prints the
+seed with the expected and seen fields, the run carries on, and it ends
+with ``BENCH FAIL``. A watchdog ends the run 4,000 cycles after its last
+scheduled event if seeds are still waiting for packets.
+
+Runs
+----
+
+Each run is selected with ``+test=NAME``. The sign-off command runs all
+ten in the simulator, and ``tb/sim.sh`` does the same for our own runs.
+
+============ ===============================================================
+Run          What it checks
+============ ===============================================================
+workload     one hit per crossing in every partition (a four-layer track
+             every eight crossings and lone hits between them) for 1,600
+             crossings; 420 seeds offered every cycle with ``road_ready``
+             high, then 150 seeds with register reads mixed in; every road
+             against the model; all counters at the end
+resets       a core reset alone and a BX reset alone in mid-traffic, each
+             with an access in the first cycle after it ends
+config       every register: defaults, write and read-back, counters cleared
+             by a write, bank read-back, reserved addresses, error answers
+errors       parity errors, stale seeds, slots of 14, 15, 16 and 20 words,
+             the reserved kind, random ``road_ready`` back-pressure
+filter       after-pulse aliasing, the 0/390/410 ns train, a ringing tube,
+             a one-layer burst, the late-trailing pair
+clusters     interleaved tracks, drift spread over 20 crossings, the
+             mean-timer across the time wrap
+filing       tag aliasing after 2,048 crossings, a late cluster, a quiet
+             period of 1,200 crossings, a restart under a held slot
+latency      a long stall before acceptance, then stalls of 1 to 12 cycles
+cdc          a BX reset with the FIFO empty at pointer 5, a 10 ns core
+             reset between ``clk_bx`` edges
+spread       a long-drift, long-ToT cluster while another partition files
+             64 crossings later
+============ ===============================================================
+
+The workload prints the three figures that the limits bound:
+
+========================== ==================================================
+Figure                     How it is measured
+========================== ==================================================
+``road_cycles_per_packet`` cycles between the last beats of the first and the
+                           last of the 420 sustained packets, divided by 419
+``road_latency_cycles``    worst cycles from acceptance to the first beat
+                           over the accepted road seeds with no stall
+``hits_lost``              sum of the four partitions' ``HITS_LOST``, read
+                           over the register path after the traffic
+========================== ==================================================
+
+The workload run is also the activity for power.
+
+Review cases
+------------
+
+============ ============ ===================================================
+Case         Run          Stimulus and expected outcome
+============ ============ ===================================================
+R1           workload     seeds every cycle with register reads of four
+                          partitions mixed in; every road within 8 cycles
+R2           filter       one tube hit four times 66 to 72 crossings apart,
+                          then 2,060 crossings later with other tubes of the
+                          partition hit every 100 crossings; no after-pulse
+R3           filter       hits at 0, 499 and 525 bins on one tube (dead time
+                          512 bins), and a tube hit on twelve crossings in a
+                          row; after-pulses as the interface defines them
+R4           workload,    no hit lost at one hit per crossing; 60 hits in
+             filter       one layer, none lost
+R5           filter       partners with drift 58 and 922 bins, the second
+                          with 150 ns ToT and sent 37 crossings later; both
+                          kept
+R6           clusters     track A on four layers and pair B 15 tubes away,
+                          arriving A0 B0 A1 B1 A2 A3; one cluster each
+R7           clusters     drifts of 100 to 900 bins (28 crossings); the seed
+                          for the collision finds all four words
+R8           filing       a seed 2,048 crossings after a filing is stale;
+                          a late pair for crossing N leaves N + 64 intact
+C1           clusters     ``T_max`` = 1,024, ``t_a`` = 65,500 and ``t_b`` =
+                          100; filed under crossing 2,033
+C2           spread       a pair with drifts 950 and 30 bins joined by two
+                          hits 940 bins later with 199 ns ToT, while another
+                          partition files crossing X + 64; the seed for X
+                          must find all four words
+C3           filing       1,200 quiet crossings, then a filing and a tube hit
+                          2,050 crossings after its last hit; no word
+                          dropped, no after-pulse
+C4           filing       ``road_ready`` low for 400 cycles once the seed
+                          for N is accepted behind another packet, while
+                          crossing N + 64 restarts its slot; the packet
+                          carries N's words or is stale, never a mix
+C5           latency      seed A at 0, B at 8, ``road_ready`` low from 9 to
+                          99; every later seed meets the latency limit
+C6           cdc, resets  BX reset at FIFO pointer 5 and a 10 ns core
+                          reset; ``HITS_RECEIVED`` counts no replayed word
+============ ============ ===================================================
+
+For R3 the interface decides the outcome: an after-pulse never becomes its
+tube's newest hit, so the hit at 525 bins is compared with the one at 0 and
+passes.
+
+Limits of RTL simulation
+------------------------
+
+* The two reset synchronizers of one domain resolve on the same edge in
+  simulation. The case of C6 in which they resolve a cycle apart cannot be
+  made without forcing signals inside the design, so it rests on the
+  crossing check and on review.
+* The counters' saturation at 0xFFFF is not reached in any run.
+* Hits within a few crossings of a reset edge are treated as lost or kept,
+  either way, and the runs check only what follows from both.
+* The lane capacity is taken at ``LANES`` = 4 and ``DEPTH`` = 12, the RTL's
+  defaults, which the testbench does not override.
