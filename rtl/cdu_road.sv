@@ -1,0 +1,314 @@
+// Road extractor. A road seed at the head of the seed queue reads its slot's
+// descriptor and holds the slot against restarts; the header and seven beats
+// of store words then follow one per cycle, and the next packet can start in
+// the cycle of the last beat read. A configuration word waits for its access
+// and gets an eight-beat answer in the same order. A packet starts only when
+// the road buffer can take all eight beats, counting those not yet seen leaving
+// the port.
+module cdu_road #(
+  parameter int BUFFER_DEPTH = 12
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // seed queue head
+  input  logic        head_valid,
+  input  logic [31:0] head_word,
+  output logic        head_pop,
+
+  // descriptor of the head's slot
+  output logic [5:0]  table_slot,
+  input  logic        table_valid,
+  input  logic [4:0]  table_tag,
+  input  logic [4:0]  table_count,
+  input  logic        table_overflow,
+
+  // slot held from its descriptor read to its last store read
+  output logic        hold_valid,
+  output logic [5:0]  hold_slot,
+
+  // store reads
+  output logic        read_enable_low,
+  output logic        read_enable_high,
+  output logic [8:0]  read_address,
+  input  logic [31:0] read_data_low,
+  input  logic [31:0] read_data_high,
+
+  // configuration access
+  output logic        config_request,
+  output logic [28:0] config_word,
+  input  logic        config_done,
+  input  logic [1:0]  config_answer,
+  input  logic [15:0] config_rdata,
+  output logic        config_issue,
+
+  // events of the last edge
+  output logic        seed_taken,
+  output logic        stale_answer,
+  output logic        answer_started,
+
+  // road port outcome, and a copy one edge later
+  input  logic        beat_sent,
+  input  logic        beat_held,
+  output logic        port_held,
+
+  // beats to the road port
+  output logic        beat_valid,
+  output logic        beat_first,
+  output logic [63:0] beat_data
+);
+
+  import cdu_pkg::*;
+
+  // A packet may start while at most this many beats are still unseen.
+  localparam logic [4:0] START_LIMIT = 5'(BUFFER_DEPTH + 1 - 8);
+  localparam logic [4:0] PACKET_BEATS = 5'd8;
+  localparam logic [4:0] MOST_CARRIED = 5'd14;
+
+  // road port outcome, one edge later
+  logic port_sent;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_sent <= 1'b0;
+      port_held <= 1'b0;
+    end else begin
+      port_sent <= beat_sent;
+      port_held <= beat_held;
+    end
+  end
+
+  // beats started and not yet seen leaving
+  logic [4:0] outstanding;
+  logic [4:0] unseen;
+  logic       room;
+
+  assign unseen = outstanding - {4'd0, port_sent};
+  assign room = unseen <= START_LIMIT;
+
+  // packet start
+  logic       active;
+  logic [2:0] phase;
+  logic       free;
+  logic       head_road;
+  logic       start_road;
+  logic       start_answer;
+  logic       start;
+  logic       requested;
+
+  assign free = !active || phase == 3'd7;
+  assign head_road = head_word[31:30] == KIND_ROAD;
+  assign start_road = head_valid && head_road && free && room;
+  assign start_answer = head_valid && !head_road && config_done && free && room;
+  assign start = start_road || start_answer;
+  assign head_pop = start;
+
+  assign config_request = head_valid && !head_road && !requested;
+  assign config_word = {head_word[31:19], head_word[15:0]};
+  assign config_issue = start_answer;
+
+  // descriptor
+  logic       stale;
+  logic [4:0] count;
+  logic       truncated;
+  logic [3:0] carried;
+
+  assign table_slot = head_word[18:13];
+  assign stale = !table_valid || table_tag != head_word[23:19];
+  assign count = stale ? 5'd0 : table_count;
+  assign truncated = count > MOST_CARRIED;
+  assign carried = truncated ? MOST_CARRIED[3:0] : count[3:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      outstanding <= '0;
+      active <= 1'b0;
+      phase <= '0;
+      requested <= 1'b0;
+      seed_taken <= 1'b0;
+      stale_answer <= 1'b0;
+      answer_started <= 1'b0;
+    end else begin
+      outstanding <= unseen + (start ? PACKET_BEATS : 5'd0);
+      active <= start || (active && phase != 3'd7);
+      phase <= start ? 3'd0 : phase + 3'd1;
+      requested <= config_request || (requested && !start_answer);
+      seed_taken <= start_road;
+      stale_answer <= start_road && stale;
+      answer_started <= start_answer;
+    end
+  end
+
+  // packet registers
+  logic        packet_clk;
+  logic [31:0] seed_word;
+  logic [1:0]  answer;
+  logic        answer_stale;
+  logic        answer_truncated;
+  logic        answer_overflow;
+  logic [4:0]  answer_count;
+  logic [3:0]  answer_carried;
+  logic [15:0] answer_rdata;
+
+  cdu_clock_gate u_gate_packet (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (packet_clk)
+  );
+
+  always_ff @(posedge packet_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seed_word <= '0;
+      answer <= '0;
+      answer_stale <= 1'b0;
+      answer_truncated <= 1'b0;
+      answer_overflow <= 1'b0;
+      answer_count <= '0;
+      answer_carried <= '0;
+      answer_rdata <= '0;
+    end else if (head_road) begin
+      seed_word <= head_word;
+      answer <= ANSWER_ROAD;
+      answer_stale <= stale;
+      answer_truncated <= truncated;
+      answer_overflow <= !stale && table_overflow;
+      answer_count <= count;
+      answer_carried <= carried;
+      answer_rdata <= '0;
+    end else begin
+      seed_word <= head_word;
+      answer <= config_answer;
+      answer_stale <= 1'b0;
+      answer_truncated <= 1'b0;
+      answer_overflow <= 1'b0;
+      answer_count <= '0;
+      answer_carried <= '0;
+      answer_rdata <= config_rdata;
+    end
+  end
+
+  // slot hold
+  // The hold covers the start cycle itself, so the filer cannot restart the
+  // slot at the edge that samples its descriptor.
+  logic locked;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      locked <= 1'b0;
+    end else begin
+      locked <= start_road || (locked && phase != 3'd6);
+    end
+  end
+
+  assign hold_valid = locked || start_road;
+  assign hold_slot = locked ? seed_word[18:13] : head_word[18:13];
+
+  // store reads, only of entries that the packet carries
+  assign read_enable_low = active && {phase, 1'b0} < answer_carried;
+  assign read_enable_high = active && {phase, 1'b1} < answer_carried;
+  assign read_address = {seed_word[18:13], phase};
+
+  // read data
+  logic        header_due;
+  logic        beat_read;
+  logic        read_low;
+  logic        read_high;
+  logic        data_due;
+  logic        keep_low;
+  logic        keep_high;
+  logic [31:0] data_low;
+  logic [31:0] data_high;
+  logic        low_clk;
+  logic        high_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_due <= 1'b0;
+      beat_read <= 1'b0;
+      read_low <= 1'b0;
+      read_high <= 1'b0;
+      data_due <= 1'b0;
+      keep_low <= 1'b0;
+      keep_high <= 1'b0;
+    end else begin
+      header_due <= active && phase == 3'd0;
+      beat_read <= active && phase != 3'd7;
+      read_low <= read_enable_low;
+      read_high <= read_enable_high;
+      data_due <= beat_read;
+      keep_low <= read_low;
+      keep_high <= read_high;
+    end
+  end
+
+  cdu_clock_gate u_gate_low (
+    .clk         (clk),
+    .enable      (read_low),
+    .test_enable (scan_en),
+    .gated_clk   (low_clk)
+  );
+
+  cdu_clock_gate u_gate_high (
+    .clk         (clk),
+    .enable      (read_high),
+    .test_enable (scan_en),
+    .gated_clk   (high_clk)
+  );
+
+  // Store read data goes straight into these registers: the macro's
+  // clock-to-output leaves no room for logic in front of them.
+  always_ff @(posedge low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_low <= '0;
+    end else begin
+      data_low <= read_data_low;
+    end
+  end
+
+  always_ff @(posedge high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_high <= '0;
+    end else begin
+      data_high <= read_data_high;
+    end
+  end
+
+  // transport to the road port
+  logic [63:0] header;
+  logic        beat_clk;
+
+  assign header = {seed_word, answer, answer_stale, answer_truncated, answer_overflow,
+                   answer_count, answer_carried, 2'b00, answer_rdata};
+
+  cdu_clock_gate u_gate_beat (
+    .clk         (clk),
+    .enable      (header_due || data_due),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_first <= 1'b0;
+      beat_data <= '0;
+    end else if (header_due) begin
+      beat_first <= 1'b1;
+      beat_data <= header;
+    end else begin
+      beat_first <= 1'b0;
+      beat_data[63:32] <= keep_high ? data_high : 32'd0;
+      beat_data[31:0] <= keep_low ? data_low : 32'd0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= header_due || data_due;
+    end
+  end
+
+endmodule
