@@ -55,7 +55,7 @@ if {$constraints_mode eq "flow"} {
     # Left free in the flow, scan_en and test_mode reach flops of both
     # clocks, so they are bounded like the resets instead of being timed
     # against either clock.
-    set_max_delay 4.35 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
+    set_max_delay 8.70 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
 }
 
 # Resets

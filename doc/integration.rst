@@ -35,8 +35,9 @@ for what both levels share. The layout flow reads ``cdu_partition.flow.sdc``
 and ``cdu_top.flow.sdc``. These have the functional clocks and budgets but
 no case analysis, so that the shift paths are timed and get hold repair in
 the flow. Because ``scan_en`` and ``test_mode`` then reach flops of both
-clocks, the flow files bound them with a maximum delay of 4.35 ns instead
-of an input delay on either clock.
+clocks, the flow files bound them like the resets, with a maximum delay of
+one core period, and give them a zero input delay on ``clk_core`` only so
+that the flow's check finds every endpoint constrained.
 
 Port budgets count from the mean clock arrival at the level's registers.
 Each level file sources the sign-off helper ``/opt/signoff/sdc.tcl`` and
@@ -163,7 +164,7 @@ case analysis                     ``scan_en``, ``test_mode``     func, shift Set
                                   ``rst_bx_n``                               two-flop synchronizers, so only the delay is bounded.
 ``set_false_path -hold``          from ``rst_core_n``,           all         Removal is left to the synchronizers.
                                   ``rst_bx_n``
-``set_max_delay 4.35``            from ``scan_en``,              flow only   Left free in the flow, they reach flops of both
+``set_max_delay 8.70``            from ``scan_en``,              flow only   Left free in the flow, they reach flops of both
                                   ``test_mode``                              clocks.
 ================================= ============================== =========== ======================================================
 

@@ -63,3 +63,37 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "mux-scan flops replace the plain ones after the floorplan and are stitched after the first global placement; the RTL ties the scan outputs low"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_bx_n"]
+modes = ["func"]
+reason = "asynchronous resets of the two domains, each released through a two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_bx_n"]
+modes = ["shift"]
+reason = "with test_mode at 1 the reset synchronizers are bypassed and the ports drive the flops directly; the tester holds them inactive while the chains shift"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync_bx.held*"]
+modes = ["func"]
+reason = "the BX domain's released reset clears the hit FIFO's core side through a reset synchronizer of its own"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_hit_cdc.write_gray*", "u_hit_cdc.read_gray*"]
+reason = "Gray pointers of the hit FIFO, one bit changing per write or read"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_hit_cdc.request*", "u_hit_cdc.u_sync_clear_request.stage[1]*"]
+reason = "the core side's clear request and the BX side's answer, each a level held until the other side has seen it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_hit_cdc.gen_entry*stored*"]
+reason = "FIFO words, written before the write pointer that covers them moves, and read only through the synchronized pointer that enables the word register's clock gate"
