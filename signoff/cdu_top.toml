@@ -64,3 +64,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "mux-scan flops replace the plain ones after the floorplan and are stitched after the first global placement; the RTL ties the scan outputs low"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_bx_n"]
+modes = ["func"]
+reason = "asynchronous resets, released through the top's core reset synchronizer and, inside each partition, through one for each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_bx_n"]
+modes = ["shift"]
+reason = "with test_mode at 1 the reset synchronizers are bypassed and the ports drive the flops directly; the tester holds them inactive while the chains shift"
