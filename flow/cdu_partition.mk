@@ -5,7 +5,9 @@ SYNTH_DONT_USE := sg13g2_sdf* sg13g2_sighold sg13g2_lgcp_1 sg13g2_antennanp sg13
 SYNTH_SETTINGS_cdu_partition :=
 
 # Floorplan
-FLOW_SETTINGS_cdu_partition += DIE_WIDTH=1100.16 DIE_HEIGHT=1398.6 CORE_MARGIN=7.56
+# Sized from the first synthesis (577,000 um2 of cells at LANES = 4), 20% growth
+# for scan, tree and repair, and the banks, at 52% of the core
+FLOW_SETTINGS_cdu_partition += DIE_WIDTH=1196.16 DIE_HEIGHT=1515.78 CORE_MARGIN=7.56
 FLOW_SETTINGS_cdu_partition += HIST_MACRO=$(HIST_MACRO) BANK_CHANNEL=250 MACRO_HALO_X=10 MACRO_HALO_Y=10
 
 # Power grid

@@ -4,7 +4,7 @@
 SYNTH_SETTINGS_cdu_top :=
 
 # Floorplan: four partitions 20.16 um apart and from the die edges, and the strip above
-FLOW_SETTINGS_cdu_top += DIE_WIDTH=4501.44 DIE_HEIGHT=1800.54 CORE_MARGIN=7.56
+FLOW_SETTINGS_cdu_top += DIE_WIDTH=4885.44 DIE_HEIGHT=1954.26 CORE_MARGIN=7.56
 FLOW_SETTINGS_cdu_top += PARTITION_MASTER=cdu_partition PARTITION_CHANNEL=20.16
 FLOW_SETTINGS_cdu_top += STORE_MACRO=$(STORE_MACRO) STORE_GAP=20
 # Channels are left without rows, since no grid strap of the top reaches into them

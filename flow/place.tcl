@@ -29,12 +29,24 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > 
 report_worst_slack -max > $report.summary.rpt
 report_tns >> $report.summary.rpt
 report_worst_slack -min >> $report.summary.rpt
-foreach clock {clk_core clk_bx} {
-    set paths [find_timing_paths -path_delay max -group_path_count 1 -to [all_registers -clock $clock -data_pins]]
-    foreach path $paths {
-        puts "worst $clock slack [format %.3f [get_property $path slack]]"
+
+# Worst setup slack inside each clock and between the clocks
+set handle [open $report.clocks.rpt w]
+foreach from {clk_core clk_bx} {
+    foreach to {clk_core clk_bx} {
+        set slack ""
+        foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max -group_path_count 1] {
+            set value [get_property $path slack]
+            if {$slack eq "" || $value < $slack} { set slack $value }
+        }
+        if {$slack ne ""} {
+            puts $handle [format "setup %-8s to %-8s worst slack %.3f" $from $to $slack]
+        }
     }
 }
+close $handle
+report_checks -from [get_clocks clk_core] -to [get_clocks clk_core] -path_delay max -group_path_count 10 \
+    -format full_clock_expanded -fields {slew cap fanout} > $report.setup_clk_core.rpt
 report_design_area >> $report.summary.rpt
 report_design_area
 
