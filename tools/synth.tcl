@@ -23,9 +23,11 @@ set_keep_registers
 set_design_rules -same_polarity -keep_macros
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 
+set parameters {}
+foreach parameter [env_list SYNTH_PARAMETERS] { lappend parameters -parameter $parameter }
 set blackboxes {}
 foreach box [env_list SYNTH_BLACKBOXES] { lappend blackboxes -blackbox $box }
-read_rtl -top $top {*}$blackboxes {*}[env_list SYNTH_RTL]
+read_rtl -top $top {*}$parameters {*}$blackboxes {*}[env_list SYNTH_RTL]
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # The wrapper's gate cells stay, including one whose enable is constant
