@@ -22,11 +22,13 @@ TARGETS = {
     "cdu_partition": {
         "utilization_pct": 52.0,
         "top_layer": "TopMetal1",
+        "bx_chains": [0],
         "sides": [("south", ["hit_valid", "hit_data[*"]), ("north", ["*"])],
     },
     "cdu_top": {
         "utilization_pct": None,
         "top_layer": "TopMetal2",
+        "bx_chains": [],
         "sides": [("south", ["hit_*"]), ("west", ["seed_*"]), ("east", ["road_*"]), ("north", ["*"])],
     },
 }
@@ -440,9 +442,11 @@ def check_chains(design, masters, level, report):
             continue
         if f"scan_out[{index}]" not in ends:
             faults.append(f"chain {index} does not end at scan_out[{index}]")
+        # The constraints time each scan port on its chain's clock by this rule
+        expected = "clk_bx" if int(index) in TARGETS[level]["bx_chains"] else "clk_core"
         roots = {clock_root(design, masters, net_of, drivers, flop) for flop in chain}
-        if len(roots) != 1 or not roots <= set(CLOCK_PORTS):
-            faults.append(f"chain {index} clocked by {', '.join(sorted(roots))}")
+        if roots != {expected}:
+            faults.append(f"chain {index} clocked by {', '.join(sorted(roots))}, not {expected}")
         if len(chain) > CHAIN_FLOPS:
             faults.append(f"chain {index} holds {len(chain)} flops")
         lengths.append(len(chain))

@@ -6,6 +6,11 @@ synth = "build/flow/cdu_top/synth/synth.v"
 def = "build/flow/cdu_top/final.def"
 gds = "build/flow/cdu_top/final.gds"
 
+# The flow lays out with the kit's technology LEF, whose via rules the DEF
+# names, and with the restricted cell LEF.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "build/flow/cells/sg13g2_stdcell.lef"]
+
 [[corner]]
 name = "slow_1p08V_125C"
 lib = "build/flow/cells/sg13g2_stdcell_slow_1p08V_125C.lib"

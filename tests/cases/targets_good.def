@@ -27,8 +27,8 @@ PINS 6 ;
       + PORT + LAYER Metal4 ( -100 -360 ) ( 100 360 ) + PLACED ( 590400 360 ) N ;
 END PINS
 NETS 6 ;
-    - clk_core ( PIN clk_core ) ( chain_first CLK ) ( chain_second CLK ) + USE SIGNAL ;
-    - clk_bx ( PIN clk_bx ) + USE SIGNAL ;
+    - clk_core ( PIN clk_core ) + USE SIGNAL ;
+    - clk_bx ( PIN clk_bx ) ( chain_first CLK ) ( chain_second CLK ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( chain_first SCD ) + USE SIGNAL ;
     - chain_link ( chain_first Q ) ( scan_buffer A ) + USE SIGNAL ;
     - chain_link_buffered ( scan_buffer X ) ( chain_second SCD ) + USE SIGNAL ;
