@@ -40,6 +40,16 @@ module cdu_arrival
   output logic        readback_done,
   output logic [15:0] readback_data,
 
+  // hit in stage 2, for the lanes' geometry
+  output logic        next_valid,
+  output logic [3:0]  next_adjacent_layers,
+  output logic [3:0]  next_same_layer,
+  output logic [4:0]  next_tube,
+  output logic [4:0]  next_tube_up,
+  output logic        next_has_up,
+  output logic [4:0]  next_tube_down,
+  output logic        next_has_down,
+
   // passing hit to the lanes
   output logic        hit_valid,
   output logic [1:0]  hit_layer,
@@ -47,12 +57,6 @@ module cdu_arrival
   output logic [15:0] hit_time,
   output logic [4:0]  hit_tot,
   output logic        hit_above,
-  output logic [3:0]  hit_adjacent_layers,
-  output logic [3:0]  hit_same_layer,
-  output logic [4:0]  hit_tube_up,
-  output logic        hit_has_up,
-  output logic [4:0]  hit_tube_down,
-  output logic        hit_has_down,
   output logic [15:0] partner_low,
   output logic [15:0] partner_high,
   output logic        partner_wrap,
@@ -77,11 +81,16 @@ module cdu_arrival
   logic       lookup_valid;
   logic [4:0] lookup_high;
 
+  // The sweep uses the lookup in cycles without an arrival.
+  logic [6:0] sweep_index;
+  logic [6:0] lookup_index;
+
   assign arrival = word_valid && word_parity_ok;
   assign word_index = {word_layer, word_tube};
-  assign lookup_slot = ring_slot[word_index];
-  assign lookup_valid = ring_valid[word_index];
-  assign lookup_high = ring_high[word_index];
+  assign lookup_index = arrival ? word_index : sweep_index;
+  assign lookup_slot = ring_slot[lookup_index];
+  assign lookup_valid = ring_valid[lookup_index];
+  assign lookup_high = ring_high[lookup_index];
 
   // stage 3 registers, declared early for forwarding and the write port
   logic        s3_valid;
@@ -399,15 +408,19 @@ module cdu_arrival
   assign hit_time = s3_time;
   assign hit_tot = s3_tot;
   assign hit_above = s3_above;
-  assign hit_tube_up = s3_tube + 1'b1;
-  assign hit_has_up = s3_tube != 5'd31;
-  assign hit_tube_down = s3_tube - 1'b1;
-  assign hit_has_down = s3_tube != 5'd0;
+
+  // geometry one cycle ahead
+  assign next_valid = s2_valid;
+  assign next_tube = s2_tube;
+  assign next_tube_up = s2_tube + 1'b1;
+  assign next_has_up = s2_tube != 5'd31;
+  assign next_tube_down = s2_tube - 1'b1;
+  assign next_has_down = s2_tube != 5'd0;
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      hit_same_layer[l] = s3_layer == 2'(l);
-      hit_adjacent_layers[l] = s3_layer == 2'(l + 1) && l != 3 || s3_layer == 2'(l - 1) && l != 0;
+      next_same_layer[l] = s2_layer == 2'(l);
+      next_adjacent_layers[l] = (s2_layer == 2'(l + 1) && l != 3) || (s2_layer == 2'(l - 1) && l != 0);
     end
   end
 
@@ -436,8 +449,6 @@ module cdu_arrival
   logic [4:0] latest_high;
   logic [9:0] idle_count;
   logic       idle_expired;
-  logic [6:0] sweep_index;
-  logic [4:0] sweep_high;
   logic       sweep_stale;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -454,7 +465,9 @@ module cdu_arrival
       end else begin
         idle_count <= idle_count + 1'b1;
       end
-      sweep_index <= sweep_index + 1'b1;
+      if (!arrival) begin
+        sweep_index <= sweep_index + 1'b1;
+      end
     end
   end
 
@@ -462,40 +475,42 @@ module cdu_arrival
 
   // The ring keeps only bits [15:11] of the newest time, so a tube counts
   // as old once its newest hit lies two 64-crossing periods behind.
-  assign sweep_high = ring_high[sweep_index];
-  assign sweep_stale = ring_valid[sweep_index] && sweep_high != latest_high && sweep_high != latest_high - 1'b1;
+  assign sweep_stale = !arrival && lookup_valid && lookup_high != latest_high && lookup_high != latest_high - 1'b1;
 
-  // ring state, one gated group per tube
+  // ring state per tube; slot and high bits change only with a new newest hit
   for (genvar t = 0; t < 128; t++) begin : gen_ring
-    logic update;
-    logic clear;
-    logic clk_ring;
+    logic       update;
+    logic       clear;
+    logic [2:0] slot;
+    logic       valid;
+    logic [4:0] high;
+    logic       clk_ring;
 
     assign update = s3_write && {s3_layer, s3_tube} == 7'(t);
     assign clear = idle_expired || (sweep_stale && sweep_index == 7'(t));
 
     cdu_clock_gate u_gate_ring (
       .clk         (clk),
-      .enable      (update || clear),
+      .enable      (update),
       .test_enable (scan_en),
       .gated_clk   (clk_ring)
     );
 
-    logic [2:0] slot;
-    logic       valid;
-    logic [4:0] high;
-
     always_ff @(posedge clk_ring or negedge rst_n) begin
       if (!rst_n) begin
         slot <= '0;
-        valid <= 1'b0;
         high <= '0;
-      end else if (update) begin
-        slot <= s3_slot;
-        valid <= 1'b1;
-        high <= s3_time[15:11];
       end else begin
+        slot <= s3_slot;
+        high <= s3_time[15:11];
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
         valid <= 1'b0;
+      end else begin
+        valid <= update || (valid && !clear);
       end
     end
 

@@ -12,6 +12,16 @@ module cdu_lane #(
   input  logic        rst_n,
   input  logic        scan_en,
 
+  // hit one cycle ahead of the broadcast, for the geometry
+  input  logic        next_valid,
+  input  logic [3:0]  next_adjacent_layers,
+  input  logic [3:0]  next_same_layer,
+  input  logic [4:0]  next_tube,
+  input  logic [4:0]  next_tube_up,
+  input  logic        next_has_up,
+  input  logic [4:0]  next_tube_down,
+  input  logic        next_has_down,
+
   // broadcast hit
   input  logic        hit_valid,
   input  logic [1:0]  hit_layer,
@@ -19,12 +29,6 @@ module cdu_lane #(
   input  logic [15:0] hit_time,
   input  logic [4:0]  hit_tot,
   input  logic        hit_above,
-  input  logic [3:0]  hit_adjacent_layers,
-  input  logic [3:0]  hit_same_layer,
-  input  logic [4:0]  hit_tube_up,
-  input  logic        hit_has_up,
-  input  logic [4:0]  hit_tube_down,
-  input  logic        hit_has_down,
   input  logic [15:0] partner_low,
   input  logic [15:0] partner_high,
   input  logic        partner_wrap,
@@ -89,6 +93,40 @@ module cdu_lane #(
   slot_t            tail;
   logic [SLOT_BITS:0] count;
 
+  // Geometry of every entry against the next hit, registered one cycle
+  // ahead of the broadcast. Entries are written at least two cycles apart,
+  // so none changes between this cycle and the compare.
+  logic [DEPTH-1:0] same_layer;
+  logic [DEPTH-1:0] partner_geometry;
+  logic [DEPTH-1:0] delta_geometry;
+  logic             clk_geometry;
+
+  cdu_clock_gate u_gate_geometry (
+    .clk         (clk),
+    .enable      (next_valid),
+    .test_enable (scan_en),
+    .gated_clk   (clk_geometry)
+  );
+
+  always_ff @(posedge clk_geometry or negedge rst_n) begin
+    if (!rst_n) begin
+      same_layer <= '0;
+      partner_geometry <= '0;
+      delta_geometry <= '0;
+    end else begin
+      for (int e = 0; e < DEPTH; e++) begin
+        logic tube_same;
+        logic tube_neighbour;
+
+        tube_same = entry_tube[e] == next_tube;
+        tube_neighbour = (next_has_up && entry_tube[e] == next_tube_up) || (next_has_down && entry_tube[e] == next_tube_down);
+        same_layer[e] <= next_same_layer[entry_layer[e]];
+        partner_geometry[e] <= next_adjacent_layers[entry_layer[e]] && (tube_same || tube_neighbour);
+        delta_geometry[e] <= next_same_layer[entry_layer[e]] && tube_neighbour;
+      end
+    end
+  end
+
   // compare stage
   logic [DEPTH-1:0] match_partner;
   logic [DEPTH-1:0] match_delta_entry;
@@ -96,10 +134,6 @@ module cdu_lane #(
 
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
-      logic layer_adjacent;
-      logic layer_same;
-      logic tube_same;
-      logic tube_neighbour;
       logic [15:0] low;
       logic [15:0] high;
       logic wrap;
@@ -108,24 +142,19 @@ module cdu_lane #(
       logic in_window;
       logic candidate;
 
-      layer_adjacent = hit_adjacent_layers[entry_layer[e]];
-      layer_same = hit_same_layer[entry_layer[e]];
-      tube_same = entry_tube[e] == hit_tube;
-      tube_neighbour = (hit_has_up && entry_tube[e] == hit_tube_up) || (hit_has_down && entry_tube[e] == hit_tube_down);
-
       // The window is picked by the layer relation, since a pair is either
       // a partner candidate or a delta candidate, never both.
-      low = layer_same ? delta_low : partner_low;
-      high = layer_same ? delta_high : partner_high;
-      wrap = layer_same ? delta_wrap : partner_wrap;
+      low = same_layer[e] ? delta_low : partner_low;
+      high = same_layer[e] ? delta_high : partner_high;
+      wrap = same_layer[e] ? delta_wrap : partner_wrap;
       above_low = entry_time[e] >= low;
       below_high = entry_time[e] <= high;
       in_window = wrap ? (above_low || below_high) : (above_low && below_high);
 
       candidate = hit_valid && entry_valid[e] && in_window;
-      match_partner[e] = candidate && layer_adjacent && (tube_same || tube_neighbour);
-      match_delta_entry[e] = candidate && layer_same && tube_neighbour && hit_above && !entry_above[e];
-      match_delta_new[e] = candidate && layer_same && tube_neighbour && entry_above[e] && !hit_above;
+      match_partner[e] = candidate && partner_geometry[e];
+      match_delta_entry[e] = candidate && delta_geometry[e] && hit_above && !entry_above[e];
+      match_delta_new[e] = candidate && delta_geometry[e] && entry_above[e] && !hit_above;
     end
   end
 
@@ -295,19 +324,15 @@ module cdu_lane #(
       .gated_clk   (clk_flags)
     );
 
-    logic        valid;
-    logic        partner;
-    logic [15:0] partner_time;
-    logic        delta;
-    logic        settled;
+    logic valid;
+    logic partner;
+    logic delta;
+    logic settled;
 
-    // Own flags come first: a partner found at the hit's own arrival is its
-    // first partner even when a later hit matches in the same cycle.
     always_ff @(posedge clk_flags or negedge rst_n) begin
       if (!rst_n) begin
         valid <= 1'b0;
         partner <= 1'b0;
-        partner_time <= '0;
         delta <= 1'b0;
         settled <= 1'b0;
       end else if (allocate_entry) begin
@@ -318,13 +343,28 @@ module cdu_lane #(
       end else begin
         valid <= valid && !retire_entry;
         partner <= partner || own_entry_partner || partner_q[e];
-        if (!partner && own_entry_partner) begin
-          partner_time <= own_partner_time;
-        end else if (!partner && partner_q[e]) begin
-          partner_time <= compare_time;
-        end
         delta <= delta || (own_entry && own_delta) || delta_entry_q[e];
         settled <= settled || own_entry;
+      end
+    end
+
+    // Own flags come first: a partner found at the hit's own arrival is its
+    // first partner even when a later hit matches in the same cycle.
+    logic [15:0] partner_time;
+    logic        clk_partner_time;
+
+    cdu_clock_gate u_gate_partner_time (
+      .clk         (clk),
+      .enable      (!partner && (own_entry_partner || partner_q[e])),
+      .test_enable (scan_en),
+      .gated_clk   (clk_partner_time)
+    );
+
+    always_ff @(posedge clk_partner_time or negedge rst_n) begin
+      if (!rst_n) begin
+        partner_time <= '0;
+      end else begin
+        partner_time <= own_entry_partner ? own_partner_time : compare_time;
       end
     end
 

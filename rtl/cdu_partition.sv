@@ -126,18 +126,20 @@ module cdu_partition #(
   logic [7:0]  bank_read_addr;
   logic [63:0] bank_read_data;
 
+  logic        next_valid;
+  logic [3:0]  next_adjacent_layers;
+  logic [3:0]  next_same_layer;
+  logic [4:0]  next_tube;
+  logic [4:0]  next_tube_up;
+  logic        next_has_up;
+  logic [4:0]  next_tube_down;
+  logic        next_has_down;
   logic        hit_valid_core;
   logic [1:0]  hit_layer;
   logic [4:0]  hit_tube;
   logic [15:0] hit_time;
   logic [4:0]  hit_tot;
   logic        hit_above;
-  logic [3:0]  hit_adjacent_layers;
-  logic [3:0]  hit_same_layer;
-  logic [4:0]  hit_tube_up;
-  logic        hit_has_up;
-  logic [4:0]  hit_tube_down;
-  logic        hit_has_down;
   logic [15:0] partner_low;
   logic [15:0] partner_high;
   logic        partner_wrap;
@@ -146,50 +148,52 @@ module cdu_partition #(
   logic        delta_wrap;
 
   cdu_arrival u_arrival (
-    .clk                 (clk_core),
-    .rst_n               (rst_core_sync_n),
-    .scan_en             (scan_en),
-    .word_valid          (word_valid),
-    .word_parity_ok      (word_parity_ok),
-    .word_layer          (word_layer),
-    .word_tube           (word_tube),
-    .word_time           (word_time),
-    .word_tot            (word_tot),
-    .dead_time           (dead_time),
-    .max_drift           (max_drift),
-    .delta_window        (delta_window),
-    .threshold_index     (threshold_index),
-    .threshold           (threshold),
-    .bank_write_enable   (bank_write_enable),
-    .bank_write_addr     (bank_write_addr),
-    .bank_write_data     (bank_write_data),
-    .bank_read_enable    (bank_read_enable),
-    .bank_read_addr      (bank_read_addr),
-    .bank_read_data      (bank_read_data),
-    .readback_request    (readback_request),
-    .readback_addr       (readback_addr),
-    .readback_done       (readback_done),
-    .readback_data       (readback_data),
-    .hit_valid           (hit_valid_core),
-    .hit_layer           (hit_layer),
-    .hit_tube            (hit_tube),
-    .hit_time            (hit_time),
-    .hit_tot             (hit_tot),
-    .hit_above           (hit_above),
-    .hit_adjacent_layers (hit_adjacent_layers),
-    .hit_same_layer      (hit_same_layer),
-    .hit_tube_up         (hit_tube_up),
-    .hit_has_up          (hit_has_up),
-    .hit_tube_down       (hit_tube_down),
-    .hit_has_down        (hit_has_down),
-    .partner_low         (partner_low),
-    .partner_high        (partner_high),
-    .partner_wrap        (partner_wrap),
-    .delta_low           (delta_low),
-    .delta_high          (delta_high),
-    .delta_wrap          (delta_wrap),
-    .parity_error        (parity_error),
-    .afterpulse          (afterpulse)
+    .clk                  (clk_core),
+    .rst_n                (rst_core_sync_n),
+    .scan_en              (scan_en),
+    .word_valid           (word_valid),
+    .word_parity_ok       (word_parity_ok),
+    .word_layer           (word_layer),
+    .word_tube            (word_tube),
+    .word_time            (word_time),
+    .word_tot             (word_tot),
+    .dead_time            (dead_time),
+    .max_drift            (max_drift),
+    .delta_window         (delta_window),
+    .threshold_index      (threshold_index),
+    .threshold            (threshold),
+    .bank_write_enable    (bank_write_enable),
+    .bank_write_addr      (bank_write_addr),
+    .bank_write_data      (bank_write_data),
+    .bank_read_enable     (bank_read_enable),
+    .bank_read_addr       (bank_read_addr),
+    .bank_read_data       (bank_read_data),
+    .readback_request     (readback_request),
+    .readback_addr        (readback_addr),
+    .readback_done        (readback_done),
+    .readback_data        (readback_data),
+    .next_valid           (next_valid),
+    .next_adjacent_layers (next_adjacent_layers),
+    .next_same_layer      (next_same_layer),
+    .next_tube            (next_tube),
+    .next_tube_up         (next_tube_up),
+    .next_has_up          (next_has_up),
+    .next_tube_down       (next_tube_down),
+    .next_has_down        (next_has_down),
+    .hit_valid            (hit_valid_core),
+    .hit_layer            (hit_layer),
+    .hit_tube             (hit_tube),
+    .hit_time             (hit_time),
+    .hit_tot              (hit_tot),
+    .hit_above            (hit_above),
+    .partner_low          (partner_low),
+    .partner_high         (partner_high),
+    .partner_wrap         (partner_wrap),
+    .delta_low            (delta_low),
+    .delta_high           (delta_high),
+    .delta_wrap           (delta_wrap),
+    .parity_error         (parity_error),
+    .afterpulse           (afterpulse)
   );
 
   cdu_hist_bank u_bank_0 (
@@ -262,18 +266,20 @@ module cdu_partition #(
       .clk                  (clk_core),
       .rst_n                (rst_core_sync_n),
       .scan_en              (scan_en),
+      .next_valid           (next_valid),
+      .next_adjacent_layers (next_adjacent_layers),
+      .next_same_layer      (next_same_layer),
+      .next_tube            (next_tube),
+      .next_tube_up         (next_tube_up),
+      .next_has_up          (next_has_up),
+      .next_tube_down       (next_tube_down),
+      .next_has_down        (next_has_down),
       .hit_valid            (hit_dispatched),
       .hit_layer            (hit_layer),
       .hit_tube             (hit_tube),
       .hit_time             (hit_time),
       .hit_tot              (hit_tot),
       .hit_above            (hit_above),
-      .hit_adjacent_layers  (hit_adjacent_layers),
-      .hit_same_layer       (hit_same_layer),
-      .hit_tube_up          (hit_tube_up),
-      .hit_has_up           (hit_has_up),
-      .hit_tube_down        (hit_tube_down),
-      .hit_has_down         (hit_has_down),
       .partner_low          (partner_low),
       .partner_high         (partner_high),
       .partner_wrap         (partner_wrap),
