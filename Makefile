@@ -16,16 +16,17 @@ CELLS := $(BUILD)/cells
 STAGE = $(PYTHON) scripts/flow_stage.py
 
 # Kit views
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_SC := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-TECH_LEF := $(KIT_SC)/lef/sg13g2_tech.lef
+# The technology LEF of the open flow, whose via rule names sign-off reads back
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 CELL_LIBS := $(foreach corner,$(CORNERS),$(CELLS)/sg13g2_stdcell_$(corner).lib)
 CELL_LEF := $(CELLS)/sg13g2_stdcell.lef
 # The SRAM views have their fast corner at -55 C
 sram_lib = $(KIT_SRAM)/lib/$(1)_$(subst fast_1p32V_m40C,fast_1p32V_m55C,$(2)).lib
 
-PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 HIST_MACRO := RM_IHPSG13_2P_256x16_c2_bm_bist
 STORE_MACRO := RM_IHPSG13_2P_512x32_c2_bm_bist
 
@@ -96,7 +97,7 @@ $(1)_NETLIST := $(BUILD)/$(1)/synth/synth.v
 
 $(1)-synth: cells $$(if $$(HARD_$(1)),abstract)
 	@$$(STAGE) --name $(1)-synth --stamp $$($(1)_DIR)/stamps/synth \
-	  --inputs $$(RTL_FILES) $$($(1)_SDC) $$(SYNTH_SCRIPT) $$(CELLS) $$(call macro_libs,$(1),slow_1p08V_125C) $$(call macro_lefs,$(1)) \
+	  --inputs $$(RTL_FILES) $$($(1)_SDC) $$(SYNTH_SCRIPT) $$(CELLS) $$(TECH_LEF) $$(call macro_libs,$(1),slow_1p08V_125C) $$(call macro_lefs,$(1)) \
 	  --settings "$$(NUM_THREADS) $$(SYNTH_SETTINGS_$(1))" \
 	  --outputs $$($(1)_NETLIST) --log $$($(1)_DIR)/logs/synth.log \
 	  -- env SYNTH_TOP=$(1) SYNTH_OUT=$$($(1)_DIR)/synth SYNTH_NETLIST=$$($(1)_NETLIST) SYNTH_THREADS=$$(NUM_THREADS) \
@@ -144,7 +145,7 @@ STAGE_NUMBER_pdn := 2
 STAGE_NUMBER_place := 3
 
 pnr_stage = $(STAGE) --name $(1)-$(2) --stamp $(BUILD)/$(1)/stamps/$(2) \
-	  --inputs $(3) $(4) flow/views.tcl flow/$(1).mk $(call flow_sdc,$(1)) $(CELLS) $(call macro_lefs,$(1)) $(call macro_libs,$(1),slow_1p08V_125C) \
+	  --inputs $(3) $(4) flow/views.tcl scripts/flow_def_vias.py flow/$(1).mk $(TECH_LEF) $(call flow_sdc,$(1)) $(CELLS) $(call macro_lefs,$(1)) $(call macro_libs,$(1),slow_1p08V_125C) \
 	  --settings "$(NUM_THREADS) $(FLOW_SETTINGS_$(1))" \
 	  --outputs $(BUILD)/$(1)/$(STAGE_NUMBER_$(2))_$(2).odb $(BUILD)/$(1)/$(STAGE_NUMBER_$(2))_$(2).def \
 	  --log $(BUILD)/$(1)/logs/$(2).log \

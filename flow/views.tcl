@@ -32,6 +32,7 @@ proc read_design {} {
 proc save_stage {} {
     write_db $::env(OUTPUT).odb
     write_def $::env(OUTPUT).def
+    puts [exec python3 scripts/flow_def_vias.py $::env(OUTPUT).def]
 }
 
 proc setting {name {default ""}} {
