@@ -3,13 +3,21 @@
   "files": [
     "rtl/cdu_pkg.sv",
     "rtl/cdu_arrival.sv",
+    "rtl/cdu_cfg.sv",
     "rtl/cdu_clock_gate.sv",
+    "rtl/cdu_cluster.sv",
+    "rtl/cdu_filer.sv",
     "rtl/cdu_hist_bank.sv",
     "rtl/cdu_hit_cdc.sv",
     "rtl/cdu_lane.sv",
+    "rtl/cdu_merge.sv",
+    "rtl/cdu_part_regs.sv",
     "rtl/cdu_partition.sv",
     "rtl/cdu_reset_sync.sv",
     "rtl/cdu_retire_merge.sv",
+    "rtl/cdu_road.sv",
+    "rtl/cdu_road_port.sv",
+    "rtl/cdu_seed_port.sv",
     "rtl/cdu_store_bank.sv",
     "rtl/cdu_sync.sv",
     "rtl/cdu_top.sv"

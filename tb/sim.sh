@@ -21,7 +21,7 @@ for run in $runs; do
   start=$(date +%s.%N)
   "$out/obj/cdu_tb" +test=$run +period_ns=8.70 > "$out/$run.log" 2>&1 || true
   took=$(echo "$(date +%s.%N) - $start" | bc)
-  last=$(tail -1 "$out/$run.log")
+  last=$(grep -E "^BENCH (PASS|FAIL)" "$out/$run.log" | tail -1)
   printf '%-10s %6.1f s  %s\n' "$run" "$took" "$last"
   [ "$last" = "BENCH PASS" ] || status=1
 done

@@ -51,9 +51,14 @@ class Run:
         self.expect_fail = {}      # seed index -> answer that the requirement asks for
         self.auto = None
         self.case = ""
+        self.number_free_after = None
+        self.used = set()
 
     # stimulus helpers
     def hit(self, bx, part, layer, tube, time, tot, bad_parity=False):
+        if (bx, part) in self.used:
+            raise ValueError(f"{self.name}: two hits for partition {part} at crossing edge {bx}")
+        self.used.add((bx, part))
         self.stim.hits.append((bx, part, m.hit_word(layer, tube, time, tot, bad_parity)))
 
     def seed(self, cycle, word, flags=0):
@@ -182,6 +187,8 @@ def build(run, problems):
                 first["alt"] = second
         if index in run.loose:
             first["flags"] |= REC_LOOSE
+        if run.number_free_after is not None and run.stim.seeds[index][0] >= run.number_free_after:
+            first["entry_mask"] = NUMBER_MASK
         for extra in run.alternatives.get(index, []):
             first.setdefault("alts", []).append(extra(first))
         if index in run.expect_fail:
@@ -337,7 +344,7 @@ def workload_table(run, problems):
                           end_cycle=run.stim.end_cycle)
         design.run(stim)
         table = {}
-        for bx_wall in range(0, 1700):
+        for bx_wall in range(0, m.bx_at_cycle(run.stim.end_cycle) + 40):
             crossing = (bx_wall - WORKLOAD_LAG) & 0x7FF
             views = []
             for when in (cycle_of(bx_wall) - 6, cycle_of(bx_wall + 4) + 20):
@@ -498,12 +505,12 @@ def errors(rng):
             count = per_part[part]
             if count == 0:
                 continue
-            send = base + (crossing - 300) * 2 + part * 10
+            send = base + (crossing - 300) * 3 + part * 30
             run.track(part, send, crossing, 4 + (crossing - 300) * 3, [500, 480, 470, 510], [120] * 4)
             if count == 5:
                 col = 4 + (crossing - 300) * 3
                 run.hit(send + 5, part, 3, col + 1, 32 * crossing + 700, 120)
-    c = cycle_of(base + 130)
+    c = cycle_of(base + 200)
     for k, crossing in enumerate((300, 302, 304, 306)):
         run.road(c, crossing, 10 + k, crossing)
     run.read(c, 4, 0x14)
@@ -741,9 +748,11 @@ def resets(rng):
     run.write(cycle_of(start), 0, 0x01, 300)
     run.write(cycle_of(start), 4, 0x10, 0)
 
-    # core reset alone in mid-traffic, a seed held from the first cycle after
+    # core reset alone in mid-traffic, a seed held from the first cycle after;
+    # which hits a reset drops is open, and with them the cluster numbers
     run.case = "core reset"
     r = cycle_of(300)
+    run.number_free_after = r
     run.stim.core_resets.append((r, 3.3, 40.0))
     run.read(r, 0, 0x01)
     run.read(r, 4, 0x10)
@@ -815,10 +824,15 @@ def spread(rng):
     run.hit(w(x + 71), 0, 3, 10, 32 * x + 1900, 255)
     run.hit(w(x + 80), 1, 0, 20, 32 * (x + 64) + 490, 10)
     run.hit(w(x + 81), 1, 1, 20, 32 * (x + 64) + 490, 10)
-    s = run.road(cycle_of(w(x + 121)), x, 1, 1)
+    # The window for X lies between the last word of X and the first of
+    # X+64; on the RTL that is cycles 436 to 462, so the seed goes at 448.
+    s = run.road(cycle_of(w(x + 126)), x, 1, 1)
     run.road(cycle_of(w(x + 180)), x + 64, 2, 2)
+    run.road(cycle_of(w(x + 180)), x + 29, 3, 3)
     c = cycle_of(w(x + 190))
     run.read(c, 4, 0x13)
+    for addr in (0x10, 0x14, 0x16):
+        run.read(c, 0, addr)
 
     def every_word(rec):
         model = rec

@@ -6,11 +6,12 @@ module sg13g2_slgcp_1 (
   input  SCE
 );
 
-  reg enable;
+  // The enable is taken at the falling edge, where the kit's latch closes.
+  // A transparent latch in front of the AND lets Verilator see the new
+  // enable at the same rising edge.
+  reg enable = 1'b0;
 
-  always_latch begin
-    if (!CLK) enable = GATE | SCE;
-  end
+  always @(negedge CLK) enable <= GATE | SCE;
 
   assign GCLK = CLK & enable;
 
