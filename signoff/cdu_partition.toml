@@ -30,6 +30,10 @@ sdc = ["constraints/cdu_partition.shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+# The partition is tested where it stands in the top's testbench, whose
+# store banks need their model.
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 # Port budgets, derived from the top's in the integration notes
 [[timing.port]]
