@@ -248,6 +248,7 @@ module cdu_arrival
   // stage 2
   logic        s2_valid;
   logic [1:0]  s2_layer;
+  logic [3:0]  s2_bank;
   logic [4:0]  s2_tube;
   logic [15:0] s2_time;
   logic [4:0]  s2_tot;
@@ -271,6 +272,7 @@ module cdu_arrival
   always_ff @(posedge clk_s2 or negedge rst_n) begin
     if (!rst_n) begin
       s2_layer <= '0;
+      s2_bank <= '0;
       s2_tube <= '0;
       s2_time <= '0;
       s2_tot <= '0;
@@ -284,6 +286,7 @@ module cdu_arrival
       s2_dead_wrap <= 1'b0;
     end else begin
       s2_layer <= s1_layer;
+      s2_bank <= 4'b0001 << s1_layer;
       s2_tube <= s1_tube;
       s2_time <= s1_time;
       s2_tot <= s1_tot;
@@ -305,7 +308,16 @@ module cdu_arrival
   logic        up_to_time;
   logic        in_dead_time;
 
-  assign bank_time = read_word[s2_layer][15:5];
+  // The bank is picked by its own one-hot register, since s2_layer also
+  // drives the geometry of every lane entry.
+  always_comb begin
+    bank_time = '0;
+    for (int b = 0; b < 4; b++) begin
+      if (s2_bank[b]) begin
+        bank_time = bank_time | read_word[b][15:5];
+      end
+    end
+  end
   assign reference = s2_forward ? s2_forward_time : {s2_high, bank_time};
   assign after_start = reference > s2_dead_start;
   assign up_to_time = reference <= s2_time;
@@ -450,6 +462,8 @@ module cdu_arrival
   logic [9:0] idle_count;
   logic       idle_expired;
   logic       sweep_stale;
+  logic       sweep_clear;
+  logic [6:0] sweep_target;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -477,6 +491,18 @@ module cdu_arrival
   // as old once its newest hit lies two 64-crossing periods behind.
   assign sweep_stale = !arrival && lookup_valid && lookup_high != latest_high && lookup_high != latest_high - 1'b1;
 
+  // The clear lands a cycle after the lookup, so a tube that stage 3 gives a
+  // new newest hit in the lookup cycle is left alone.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_clear <= 1'b0;
+      sweep_target <= '0;
+    end else begin
+      sweep_clear <= sweep_stale && !(s3_write && {s3_layer, s3_tube} == sweep_index);
+      sweep_target <= sweep_index;
+    end
+  end
+
   // ring state per tube; slot and high bits change only with a new newest hit
   for (genvar t = 0; t < 128; t++) begin : gen_ring
     logic       update;
@@ -487,7 +513,7 @@ module cdu_arrival
     logic       clk_ring;
 
     assign update = s3_write && {s3_layer, s3_tube} == 7'(t);
-    assign clear = idle_expired || (sweep_stale && sweep_index == 7'(t));
+    assign clear = idle_expired || (sweep_clear && sweep_target == 7'(t));
 
     cdu_clock_gate u_gate_ring (
       .clk         (clk),

@@ -70,27 +70,16 @@ module cdu_hit_cdc
     .q     (clearing)
   );
 
-  // BX side: write pointer and entries
-  logic [3:0]           read_gray;
-  logic [3:0]           read_gray_bx;
+  // BX side: write pointer and entries. The FIFO never fills: the core side
+  // takes a word every second core cycle, faster than one per crossing, and
+  // is closed only while this side clears or is in reset.
   logic [3:0]           write_count;
   logic [3:0]           write_gray;
-  logic                 full;
   logic                 write;
   logic [WORD_BITS-1:0] write_word;
   logic [WORD_BITS-1:0] entry [8];
 
-  cdu_sync #(
-    .WIDTH (4)
-  ) u_sync_read_pointer (
-    .clk   (clk_bx),
-    .rst_n (rst_bx_n),
-    .d     (read_gray),
-    .q     (read_gray_bx)
-  );
-
-  assign full = write_gray == {~read_gray_bx[3:2], read_gray_bx[1:0]};
-  assign write = port_valid && !clearing && !full;
+  assign write = port_valid && !clearing;
   assign write_word = {~^port_data, port_data[HIT_LAYER_HI:HIT_TIME_LO], port_data[HIT_TOT_HI:HIT_TOT_HI-4]};
 
   // The pointer is zeroed one clk_bx edge after the acknowledge rises, so
@@ -201,20 +190,17 @@ module cdu_hit_cdc
   logic [3:0] read_count;
   logic       read;
 
-  assign read = read_open && bx_running && !word_valid && read_gray != write_gray_core;
+  assign read = read_open && bx_running && !word_valid && to_gray(read_count) != write_gray_core;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       read_count <= '0;
-      read_gray <= '0;
       word_valid <= 1'b0;
     end else begin
       if (!read_open) begin
         read_count <= '0;
-        read_gray <= '0;
       end else if (read) begin
         read_count <= read_count + 1'b1;
-        read_gray <= to_gray(read_count + 1'b1);
       end
       word_valid <= read;
     end
