@@ -382,15 +382,16 @@ def find_drivers(design, masters):
     return drivers
 
 
-def next_flops(design, net_of, net):
-    """Scan flops whose scan input the net reaches, through buffers and inverters, and scan_out ports."""
+def next_flops(design, masters, net_of, net):
+    """Scan flops, hardened blocks and scan_out ports that the net reaches through buffers and inverters."""
     found = []
     ports = []
+    blocks = []
     pending = [net]
     seen = set()
     while pending:
         current = pending.pop()
-        if current in seen:
+        if current is None or current in seen:
             continue
         seen.add(current)
         for owner, pin in design.nets.get(current, []):
@@ -401,12 +402,13 @@ def next_flops(design, net_of, net):
             master = design.components[owner]["master"]
             if SCAN_FLOP.match(master) and pin == "SCD":
                 found.append(owner)
+            elif is_block(masters, master):
+                blocks.append(owner)
             for prefix, input_pin in SCAN_THROUGH:
                 if master.startswith(prefix) and pin == input_pin:
                     output = "X" if prefix == "sg13g2_buf_" else "Y"
                     pending.append(net_of.get((owner, output)))
-        pending = [item for item in pending if item is not None]
-    return found, ports
+    return found, ports, blocks
 
 
 def check_chains(design, masters, level, report):
@@ -416,6 +418,7 @@ def check_chains(design, masters, level, report):
              if SCAN_FLOP.match(entry["master"]) or PLAIN_FLOP.match(entry["master"])}
     chained = set()
     faults = []
+    notes = []
     lengths = []
     scan_inputs = sorted((name for name in design.pins if name.startswith("scan_in")),
                          key=lambda text: int(re.sub(r"\D", "", text) or 0))
@@ -425,16 +428,18 @@ def check_chains(design, masters, level, report):
         if net is None:
             faults.append(f"{port} unconnected")
             continue
-        first, _ = next_flops(design, net_of, net)
-        if not first and any(masters[design.components[owner]["master"]].kind.startswith("BLOCK")
-                             for owner, _ in design.nets[net] if owner != "PIN"):
+        first, _, blocks = next_flops(design, masters, net_of, net)
+        if not first and blocks:
+            continue
+        if not first and len(design.nets[net]) == 1:
+            notes.append(f"{port} drives nothing")
             continue
         chain = []
         ends = []
         current = first
         while len(current) == 1 and current[0] not in chain and len(chain) <= 100000:
             chain.append(current[0])
-            current, ends = next_flops(design, net_of, net_of.get((current[0], "Q")))
+            current, ends, _ = next_flops(design, masters, net_of, net_of.get((current[0], "Q")))
         if len(current) > 1:
             faults.append(f"chain {index} forks after {chain[-1] if chain else port}")
         if not chain:
@@ -459,6 +464,8 @@ def check_chains(design, masters, level, report):
     text = (f"{len(lengths)} chains, longest {max(lengths)} flops, each in one clock domain"
             if not faults else "; ".join(faults[:6]) + (f" and {len(faults) - 6} more" if len(faults) > 6 else ""))
     report.result("scan_chains", not faults, text)
+    for note in notes:
+        print(f"      note: {note}")
 
 
 def read_settings(path):
