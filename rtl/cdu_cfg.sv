@@ -128,6 +128,7 @@ module cdu_cfg (
   logic [1:0]  increment [COUNTERS];
   logic [7:0]  counter_offset;
   logic        top_write;
+  logic        error_answered;
   logic [15:0] top_data;
 
   assign increment[0] = {1'b0, seed_taken};
@@ -135,10 +136,21 @@ module cdu_cfg (
   assign increment[2] = words_filed;
   assign increment[3] = words_old;
   assign increment[4] = words_overflow;
-  assign increment[5] = {1'b0, issue && answer == ANSWER_ERROR};
+  assign increment[5] = {1'b0, error_answered};
 
   assign counter_offset = access_address - FIRST_COUNTER;
-  assign top_write = issue && access_top && answer == ANSWER_WRITE;
+
+  // The answer's start is late in its cycle, so its effects on the counters
+  // are registered first; no seed can be taken before they land.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      top_write <= 1'b0;
+      error_answered <= 1'b0;
+    end else begin
+      top_write <= issue && access_top && answer == ANSWER_WRITE;
+      error_answered <= issue && answer == ANSWER_ERROR;
+    end
+  end
   always_comb begin
     top_data = 16'd0;
     for (int i = 0; i < COUNTERS; i++) begin

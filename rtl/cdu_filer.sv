@@ -50,7 +50,6 @@ module cdu_filer (
   // input queue
   logic [42:0] queue [QUEUE];
   logic [2:0]  fill;
-  logic [1:0]  taken;
 
   assign space = 3'(QUEUE) - fill;
 
@@ -107,11 +106,10 @@ module cdu_filer (
   end
 
   // age against the newest crossing; the second word sees the first as newest
-  // when the first is newer
+  // when the first is newer, and both cases are judged side by side
   logic [10:0] age_first;
   logic [10:0] age_second;
   logic [10:0] gap;
-  logic [10:0] age_second_seen;
   logic        newer [2];
 
   assign age_first = newest - bx[0];
@@ -119,9 +117,8 @@ module cdu_filer (
   assign gap = bx[0] - bx[1];
   assign newer[0] = !newest_valid || (age_first[10] && age_first[9:0] != 10'd0);
   assign old[0] = newest_valid && !age_first[10] && age_first[9:6] != 4'd0;
-  assign age_second_seen = newer[0] ? gap : age_second;
-  assign newer[1] = age_second_seen[10] && age_second_seen[9:0] != 10'd0;
-  assign old[1] = !age_second_seen[10] && age_second_seen[9:6] != 4'd0;
+  assign newer[1] = newer[0] ? gap[10] && gap[9:0] != 10'd0 : age_second[10] && age_second[9:0] != 10'd0;
+  assign old[1] = newer[0] ? !gap[10] && gap[9:6] != 4'd0 : !age_second[10] && age_second[9:6] != 4'd0;
 
   // outcome of each word
   always_comb begin
@@ -147,7 +144,6 @@ module cdu_filer (
   assign go[0] = fill != 3'd0 && !expire && !(restart[0] && held[0]);
   assign go[1] = go[0] && fill > 3'd1 && slot[1] != slot[0] && !(restart[1] && held[1])
                && !(write[0] && write[1] && entry[0][0] == entry[1][0]);
-  assign taken = {1'b0, go[0]} + {1'b0, go[1]};
 
   // input queue update
   logic [42:0] push_word [2];
@@ -171,12 +167,12 @@ module cdu_filer (
       end
     end
     for (int i = 0; i < QUEUE; i++) begin
-      if (taken == 2'd0) begin
-        queue_next[i] = candidate[0][i];
-      end else if (taken == 2'd1) begin
+      if (go[1]) begin
+        queue_next[i] = candidate[2][i];
+      end else if (go[0]) begin
         queue_next[i] = candidate[1][i];
       end else begin
-        queue_next[i] = candidate[2][i];
+        queue_next[i] = candidate[0][i];
       end
     end
   end
@@ -200,11 +196,20 @@ module cdu_filer (
     end
   end
 
+  // The words taken select among precomputed fills, since they settle last.
+  logic [2:0] fill_pushed;
+
+  assign fill_pushed = fill + {1'b0, push_count};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill <= '0;
+    end else if (go[1]) begin
+      fill <= fill_pushed - 3'd2;
+    end else if (go[0]) begin
+      fill <= fill_pushed - 3'd1;
     end else begin
-      fill <= fill - {1'b0, taken} + {1'b0, push_count};
+      fill <= fill_pushed;
     end
   end
 
@@ -296,8 +301,8 @@ module cdu_filer (
   logic        high_second;
   logic [8:0]  address [2];
 
-  assign low_second = !(go[0] && write[0] && !entry[0][0]);
-  assign high_second = !(go[0] && write[0] && entry[0][0]);
+  assign low_second = !(write[0] && !entry[0][0]);
+  assign high_second = !(write[0] && entry[0][0]);
   assign address[0] = {slot[0], entry[0][3:1]};
   assign address[1] = {slot[1], entry[1][3:1]};
 

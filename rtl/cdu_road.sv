@@ -108,17 +108,7 @@ module cdu_road #(
   assign config_word = {head_word[31:19], head_word[15:0]};
   assign config_issue = start_answer;
 
-  // descriptor
-  logic       stale;
-  logic [4:0] count;
-  logic       truncated;
-  logic [3:0] carried;
-
   assign table_slot = head_word[18:13];
-  assign stale = !table_valid || table_tag != head_word[23:19];
-  assign count = stale ? 5'd0 : table_count;
-  assign truncated = count > MOST_CARRIED;
-  assign carried = truncated ? MOST_CARRIED[3:0] : count[3:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -127,7 +117,6 @@ module cdu_road #(
       phase <= '0;
       requested <= 1'b0;
       seed_taken <= 1'b0;
-      stale_answer <= 1'b0;
       answer_started <= 1'b0;
     end else begin
       outstanding <= unseen + (start ? PACKET_BEATS : 5'd0);
@@ -135,21 +124,21 @@ module cdu_road #(
       phase <= start ? 3'd0 : phase + 3'd1;
       requested <= config_request || (requested && !start_answer);
       seed_taken <= start_road;
-      stale_answer <= start_road && stale;
       answer_started <= start_answer;
     end
   end
 
   // packet registers
+  // The descriptor is kept as read and judged in the next cycle, to keep the
+  // table read short.
   logic        packet_clk;
   logic [31:0] seed_word;
   logic [1:0]  answer;
-  logic        answer_stale;
-  logic        answer_truncated;
-  logic        answer_overflow;
-  logic [4:0]  answer_count;
-  logic [3:0]  answer_carried;
   logic [15:0] answer_rdata;
+  logic        found_valid;
+  logic [4:0]  found_tag;
+  logic [4:0]  found_count;
+  logic        found_overflow;
 
   cdu_clock_gate u_gate_packet (
     .clk         (clk),
@@ -162,30 +151,42 @@ module cdu_road #(
     if (!rst_n) begin
       seed_word <= '0;
       answer <= '0;
-      answer_stale <= 1'b0;
-      answer_truncated <= 1'b0;
-      answer_overflow <= 1'b0;
-      answer_count <= '0;
-      answer_carried <= '0;
       answer_rdata <= '0;
-    end else if (head_road) begin
-      seed_word <= head_word;
-      answer <= ANSWER_ROAD;
-      answer_stale <= stale;
-      answer_truncated <= truncated;
-      answer_overflow <= !stale && table_overflow;
-      answer_count <= count;
-      answer_carried <= carried;
-      answer_rdata <= '0;
+      found_valid <= 1'b0;
+      found_tag <= '0;
+      found_count <= '0;
+      found_overflow <= 1'b0;
     end else begin
       seed_word <= head_word;
-      answer <= config_answer;
-      answer_stale <= 1'b0;
-      answer_truncated <= 1'b0;
-      answer_overflow <= 1'b0;
-      answer_count <= '0;
-      answer_carried <= '0;
-      answer_rdata <= config_rdata;
+      answer <= head_road ? ANSWER_ROAD : config_answer;
+      answer_rdata <= head_road ? 16'd0 : config_rdata;
+      found_valid <= head_road && table_valid;
+      found_tag <= table_tag;
+      found_count <= table_count;
+      found_overflow <= table_overflow;
+    end
+  end
+
+  // header fields
+  logic       road;
+  logic       stale;
+  logic [4:0] count;
+  logic       truncated;
+  logic [3:0] carried;
+  logic       overflow;
+
+  assign road = answer == ANSWER_ROAD;
+  assign stale = road && (!found_valid || found_tag != seed_word[23:19]);
+  assign count = (found_valid && !stale) ? found_count : 5'd0;
+  assign truncated = count > MOST_CARRIED;
+  assign carried = truncated ? MOST_CARRIED[3:0] : count[3:0];
+  assign overflow = found_valid && !stale && found_overflow;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stale_answer <= 1'b0;
+    end else begin
+      stale_answer <= active && phase == 3'd0 && stale;
     end
   end
 
@@ -206,8 +207,8 @@ module cdu_road #(
   assign hold_slot = locked ? seed_word[18:13] : head_word[18:13];
 
   // store reads, only of entries that the packet carries
-  assign read_enable_low = active && {phase, 1'b0} < answer_carried;
-  assign read_enable_high = active && {phase, 1'b1} < answer_carried;
+  assign read_enable_low = active && {phase, 1'b0} < carried;
+  assign read_enable_high = active && {phase, 1'b1} < carried;
   assign read_address = {seed_word[18:13], phase};
 
   // read data
@@ -279,8 +280,7 @@ module cdu_road #(
   logic [63:0] header;
   logic        beat_clk;
 
-  assign header = {seed_word, answer, answer_stale, answer_truncated, answer_overflow,
-                   answer_count, answer_carried, 2'b00, answer_rdata};
+  assign header = {seed_word, answer, stale, truncated, overflow, count, carried, 2'b00, answer_rdata};
 
   cdu_clock_gate u_gate_beat (
     .clk         (clk),

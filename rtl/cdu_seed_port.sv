@@ -76,61 +76,70 @@ module cdu_seed_port (
 
   // The port can take at most one seed per two edges, because the flop is
   // loaded before the neighbour's valid of the same edge is known.
-  assign offer_next = !seed_ready && !accepted && !config_open && seen <= READY_LIMIT;
+  // The first cycle after reset offers nothing, so seed_ready rises no
+  // earlier than the fourth edge after rst_core_n.
+  logic started;
+
+  assign offer_next = started && !seed_ready && !accepted && !config_open && seen <= READY_LIMIT;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      started <= 1'b0;
       countdown <= '0;
       config_open <= 1'b0;
       seed_ready <= 1'b0;
     end else begin
+      started <= 1'b1;
       countdown <= countdown_next;
       config_open <= accepted_config || (config_open && !answer_started);
       seed_ready <= offer_next;
     end
   end
 
-  // seed queue
-  logic [31:0] queue_word [2];
-  logic        write_index;
-  logic        read_index;
+  // seed queue, the oldest word in the head register
+  logic [31:0] tail_word;
   logic [1:0]  queue_fill;
+  logic        head_clk;
+  logic        tail_clk;
 
-  for (genvar i = 0; i < 2; i++) begin : g_entry
-    logic        entry_clk;
-    logic [31:0] word;
+  assign head_valid = queue_fill != 2'd0;
 
-    cdu_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (accepted && write_index == 1'(i)),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
+  cdu_clock_gate u_gate_head (
+    .clk         (clk),
+    .enable      (head_pop || (accepted && !head_valid)),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
 
-    always_ff @(posedge entry_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        word <= '0;
-      end else begin
-        word <= offer_word;
-      end
+  cdu_clock_gate u_gate_tail (
+    .clk         (clk),
+    .enable      (accepted),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_word <= '0;
+    end else begin
+      head_word <= queue_fill[1] ? tail_word : offer_word;
     end
+  end
 
-    assign queue_word[i] = word;
+  always_ff @(posedge tail_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_word <= '0;
+    end else begin
+      tail_word <= offer_word;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_index <= 1'b0;
-      read_index <= 1'b0;
       queue_fill <= '0;
     end else begin
-      write_index <= write_index ^ accepted;
-      read_index <= read_index ^ head_pop;
       queue_fill <= queue_fill + {1'b0, accepted} - {1'b0, head_pop};
     end
   end
-
-  assign head_valid = queue_fill != 2'd0;
-  assign head_word = queue_word[read_index];
 
 endmodule
