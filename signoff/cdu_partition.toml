@@ -94,8 +94,8 @@ reason = "the BX domain's released reset clears the hit FIFO's core side through
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_hit_cdc.write_gray*", "u_hit_cdc.read_gray*"]
-reason = "Gray pointers of the hit FIFO, one bit changing per write or read"
+from = ["u_hit_cdc.write_gray*"]
+reason = "Gray write pointer of the hit FIFO, one bit changing per write"
 
 [[crossing]]
 scheme = "synchroniser"
