@@ -5,3 +5,4 @@ lanes-count,cdu_partition,synth,-1.42,,,,,1148973,"LANES = 8: 53,557 cells (48,3
 pdn-parallel-straps,cdu_partition,pdn,,,,,,,"one grid with Metal5 straps stopped at PDN-0179; two passes build and connect"
 partition-place-1,cdu_partition,place,2.667,0.00,-0.16,0.099,,904685,"landed RTL (19eff68), LANES = 4; 29,078 cells at synthesis, 33,815 placed; 51% utilization; ideal clocks"
 top-place-1,cdu_top,place,-0.231,-0.29,-0.37,0.100,,7882704,"scan_en max_delay into u_part3; worst clk_core register path +0.20 (store read into u_road); partition abstract from its placed database"
+top-place-2,cdu_top,place,0.681,0.00,-0.36,,,7883375,"open flow technology LEF, abstract of partition-place-1; setup met everywhere before the tree"

@@ -38,3 +38,11 @@ Open points
   of the grid joins only to pin shapes of the first.
 - The partition's timing views come from its placed database, with ideal
   clocks and no tree latency.
+
+Second run
+----------
+
+After the flow moved to the open flow's technology LEF and the partition's
+views were written again from ``partition-place-1``, the top placed with a
+worst setup slack of +0.681 ns and no negative slack (``top-place-2``). Hold
+before the tree reads -0.36 ns.
