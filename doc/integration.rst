@@ -75,7 +75,7 @@ Partition ``p`` takes ``hit_valid[p]`` and ``hit_data[32p+31:32p]``, and
 top chain ``16p + c`` is chain ``c`` of partition ``p``. Chain 0 of each
 partition holds its ``clk_bx`` flops, so top chains 0, 16, 32 and 48 are
 timed on ``clk_bx`` and every other chain on ``clk_core``. Chains 64 to 71
-are the top's own.
+are the top's own, all on ``clk_core``.
 
 The limits give scan budgets only for ``shift`` and data budgets only for
 ``func``. In the other mode we keep the data budgets as they are and give
@@ -152,28 +152,50 @@ Timing exceptions
 
 There are no clock groups and no false or multicycle paths inside one
 clock. Paths between the clocks and from the asynchronous inputs carry a
-maximum delay of at most one core period (8.70 ns), counted without clock
-latency, and their hold checks are removed. Each exception in the SDC has
-its reason in a comment above it.
+maximum delay of one core period (8.70 ns, the specification's limit),
+counted without clock latency, and their hold checks are removed. Each
+exception in the SDC has its reason in a comment above it, and each names
+its objects by query on ports, leaf cells and leaf pins, because sign-off
+reads the layout flat.
 
-================================= ============================== =========== ======================================================
-Exception                         Paths                          Modes       Reason
-================================= ============================== =========== ======================================================
-case analysis                     ``scan_en``, ``test_mode``     func, shift Sets the mode.
-``set_max_delay 8.70``            from ``rst_core_n``,           all         Asserted asynchronously and released through
-                                  ``rst_bx_n``                               two-flop synchronizers, so only the delay is bounded.
-``set_false_path -hold``          from ``rst_core_n``,           all         Removal is left to the synchronizers.
-                                  ``rst_bx_n``
-``set_max_delay 8.70``            from ``scan_en``,              flow only   Left free in the flow, they reach flops of both
-                                  ``test_mode``                              clocks.
-================================= ============================== =========== ======================================================
+=============================== =========================================== ========== ================================================
+Exception                       Paths                                       Level      Reason
+=============================== =========================================== ========== ================================================
+case analysis                   ``scan_en``, ``test_mode``                  both       Sets the mode (0 in ``func``, 1 in ``shift``).
+maximum delay, no hold          from ``rst_core_n``, ``rst_bx_n``           both       Asserted asynchronously and released through
+                                                                                       two-flop reset synchronizers.
+maximum delay, no hold          to the first stage of each ``cdu_sync``     partition  Gray write pointer into ``clk_core``, the clear
+                                in ``u_hit_cdc``                                       request into ``clk_bx`` and its answer back.
+maximum delay, no hold          from the FIFO entries                       partition  Words are read only after the synchronized
+                                (``u_hit_cdc.gen_entry*.stored``) to                   pointer shows them written, so they are stable.
+                                ``clk_core``
+maximum delay, no hold          from ``clk_bx`` to the reset pins of        partition  The BX domain's released reset clears the
+                                ``u_hit_cdc.u_reset_sync_bx_core``                     FIFO's core side through its own synchronizer.
+maximum delay                   from ``scan_en``, ``test_mode``             both, flow Left free in the flow, they reach flops of both
+                                                                            files only clocks.
+=============================== =========================================== ========== ================================================
+
+The bound on the Gray pointer keeps its bits within one sample of each
+other at the synchronizer. The crossings themselves are listed in each
+level's sign-off configuration with their schemes: the reset ports and the
+BX reset's core-side copy as resets, the pointer and the handshake as
+synchronizers, and the FIFO words as qualified data. In ``shift`` the reset
+synchronizers are bypassed, so the reset ports are listed there with the
+scheme ``other``.
+
+The top has no ``clk_bx`` register of its own, so its only exceptions are
+those of the reset ports and the flow's test controls. Its chain 64, which
+the flow reserves for ``clk_bx`` flops, stays empty.
 
 Views and power
 ---------------
 
-The partition's flow writes its GDS, LEF and one Liberty view for each
-corner into ``build/flow/cdu_partition/``, each view in a session with one
-corner loaded. The top's sign-off configuration names these under the
+The partition's flow writes its LEF (``cdu_partition.lef``) and one Liberty
+view for each corner (``cdu_partition_slow.lib``, ``cdu_partition_typ.lib``,
+``cdu_partition_fast.lib``) into ``build/flow/cdu_partition/``, each view in
+a session with one corner loaded, and its GDS beside them. Until the
+partition is routed these views come from its placed database, so the top's
+timing across the boundary is an estimate. The top's sign-off configuration names these under the
 partition's ``[[macro]]`` entry, beside the two SRAM macros. The SRAM
 ``RM_IHPSG13_2P_256x16_c2_bm_bist`` is listed at both levels because the
 top reads the partition's GDS, which contains it.
@@ -182,7 +204,8 @@ A partition's supply pins are its vertical TopMetal1 straps (``VDD`` and
 ``VSS``). The top crosses them with horizontal TopMetal2 straps and joins
 them by vias only, so the partitions need no supply pins at their edges.
 The SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` stripes on Metal4 are
-crossed by horizontal Metal5 straps at both levels. Each level may drop at
+crossed by horizontal Metal5 straps at both levels, and ``VDD!`` and
+``VDDARRAY!`` both join ``VDD``. Each level may drop at
 most 1.5% of the supply, half of the specification's 3%, because the drops
 of the two levels add.
 
@@ -195,9 +218,11 @@ settings to the floorplan and scan targets: 52% utilization in a partition
 channels and macro halos of at most 25 um at the top, pin sides as in the
 tables above, macros in R0 or MX only, chains of at most 500 flops that
 each stay in one clock domain with every flop on a chain, and the routing
-layers (Metal1 to TopMetal1 in a partition, all seven at the top). The
-channel between the partition row and the strip is not measured, because
-the strip is no object in the DEF.
+layers (Metal1 to TopMetal1 in a partition, all seven at the top). It also
+holds chain 0 of a partition to ``clk_bx`` and every other chain to
+``clk_core``, which the scan budgets above assume. The channel between the
+partition row and the strip is not measured, because the strip is no object
+in the DEF.
 
 .. code-block:: sh
 
@@ -207,5 +232,22 @@ the strip is no object in the DEF.
        --settings flow/cdu_top.mk --lef build/flow/cdu_partition/cdu_partition.lef
 
 ``tests/cases/targets_bad.def`` (with ``targets_bad.mk``) and
-``tests/cases/targets_top_bad.def`` fail on each target, and
+``tests/cases/targets_top_bad.def`` (with ``targets_top_bad.mk`` and
+``targets_partition.lef``) fail on each target, and
 ``tests/cases/targets_good.def`` passes.
+
+What has been checked
+---------------------
+
+The flow so far reaches placement at both levels, so sign-off has judged
+the constraints only in its early runs. These pass (sdc, constrained and
+exceptions, in ``func`` and ``shift``) on the partition's placed DEF
+(``build/flow/cdu_partition/3_place.def``) and on the top's, with the
+partition's views loaded. The crossings check passes on a synthesis of the
+current partition RTL made with the flow's synthesis script. Slack, clock
+skew at the port registers and the budgets' reference pins are judged only
+by a whole run on a routed layout, which has not been made yet.
+
+The target check passes at both levels on those placed DEFs except for the
+partition's utilization, which is 52.6% at placement, before the clock tree
+and repair, against 52% at final.
