@@ -6,12 +6,11 @@ module sg13g2_slgcp_1 (
   input  SCE
 );
 
-  // The enable is taken at the falling edge, where the kit's latch closes.
-  // A transparent latch in front of the AND lets Verilator see the new
-  // enable at the same rising edge.
-  reg enable = 1'b0;
+  reg enable;
 
-  always @(negedge CLK) enable <= GATE | SCE;
+  always_latch begin
+    if (!CLK) enable = GATE | SCE;
+  end
 
   assign GCLK = CLK & enable;
 
