@@ -65,56 +65,66 @@ module cdu_retire_merge #(
   typedef logic [LANE_BITS-1:0]  lane_t;
   typedef logic [ORDER_BITS-1:0] order_t;
 
-  // core-cycle count for the retire deadlines
+  // core-cycle count and the deadline of a hit allocated in this cycle,
+  // registered since it reaches every lane entry
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       now <= '0;
+      deadline <= '0;
     end else begin
       now <= now + 1'b1;
+      deadline <= now + 9'd1 + {1'b0, retire_wait};
     end
   end
 
-  assign deadline = now + {1'b0, retire_wait};
-
-  // dispatch: first lane with room, counting from the turn pointer
-  lane_t turn;
-  lane_t chosen;
-  logic  room;
+  // dispatch: first lane with room, counting from the turn pointer. The
+  // choice is registered a cycle ahead, since hits are at least two cycles
+  // apart; a lane that frees an entry in that cycle is seen one cycle later.
+  lane_t            turn;
+  lane_t            first_free;
+  logic             any_free;
+  logic [LANES-1:0] chosen;
+  logic             room;
 
   // Lanes at or after the turn pointer take precedence over those before it.
   always_comb begin
-    room = 1'b0;
-    chosen = turn;
+    any_free = 1'b0;
+    first_free = turn;
     for (int l = LANES - 1; l >= 0; l--) begin
       if (!lane_full[l] && lane_t'(l) < turn) begin
-        room = 1'b1;
-        chosen = lane_t'(l);
+        any_free = 1'b1;
+        first_free = lane_t'(l);
       end
     end
     for (int l = LANES - 1; l >= 0; l--) begin
       if (!lane_full[l] && lane_t'(l) >= turn) begin
-        room = 1'b1;
-        chosen = lane_t'(l);
+        any_free = 1'b1;
+        first_free = lane_t'(l);
       end
     end
   end
 
   assign hit_dispatched = hit_valid && room;
-
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      allocate[l] = hit_dispatched && chosen == lane_t'(l);
-    end
-  end
+  assign allocate = hit_valid ? chosen : '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       turn <= '0;
+      chosen <= '0;
+      room <= 1'b0;
       hit_lost <= 1'b0;
     end else begin
       if (hit_dispatched) begin
-        turn <= (chosen == lane_t'(LANES - 1)) ? '0 : chosen + 1'b1;
+        for (int l = 0; l < LANES; l++) begin
+          if (chosen[l]) begin
+            turn <= (l == LANES - 1) ? '0 : lane_t'(l + 1);
+          end
+        end
       end
+      for (int l = 0; l < LANES; l++) begin
+        chosen[l] <= any_free && !hit_dispatched && first_free == lane_t'(l);
+      end
+      room <= any_free && !hit_dispatched;
       hit_lost <= hit_valid && !room;
     end
   end
@@ -134,9 +144,19 @@ module cdu_retire_merge #(
 
   // order queue, one lane number per pending hit; it cannot overflow since
   // every queued hit holds a lane entry
+  lane_t  chosen_lane;
   order_t order_write;
   order_t order_read;
   lane_t  order_lane [ORDER_DEPTH];
+
+  always_comb begin
+    chosen_lane = '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (chosen[l]) begin
+        chosen_lane = lane_t'(l);
+      end
+    end
+  end
 
   function automatic order_t next_order(order_t position);
     if (position == order_t'(ORDER_DEPTH - 1)) begin
@@ -161,7 +181,7 @@ module cdu_retire_merge #(
       if (!rst_n) begin
         stored <= '0;
       end else begin
-        stored <= chosen;
+        stored <= chosen_lane;
       end
     end
 
