@@ -77,7 +77,8 @@ Bits    Field    Meaning
 7:0     tot      time over threshold in bins (up to 199 ns)
 ======= ======== ===========================================================
 
-A word with bad parity is dropped and counted (``PARITY_ERRORS``). The
+A word with bad parity is dropped at the BX-side port register and counted
+(``PARITY_ERRORS``); it never enters the FIFO. The
 history bank keeps the 11-bit time (leading time modulo 2048) and the 5-bit
 ToT code, ``tot[7:3]``.
 
@@ -94,9 +95,15 @@ After-pulse
   ``(t - t_newest) mod 2^16 < DEAD_TIME``. The newest hit is the last hit on
   that tube that passed this test (after-pulses do not become newest). A
   tube has no newest hit after a core reset, once a sweep finds its newest
-  hit 64 or more crossings behind the latest arrival in the partition, and
-  after 1,024 core cycles with no arrival at all in the partition, which
-  clears every tube. After-pulses are dropped and counted (``AFTERPULSES``)
+  hit's leading-time bits [15:11] two or more (modulo 32) behind those of
+  the latest arrival in the partition (between 65 and 128 crossings behind),
+  and after 1,024 core cycles with no arrival at all in the partition, which
+  clears every tube and repeats every 1,024 idle cycles. An arrival here is
+  any word with good parity, after-pulses included. The sweep visits one
+  tube in each cycle without an arrival, so a full pass takes at most 256
+  cycles. For hits in time order this gives the same outcome as a
+  64-crossing rule; it differs only for hits that arrive 64 to 128
+  crossings out of order. After-pulses are dropped and counted (``AFTERPULSES``)
   and never reach a lane. A hit that arrives out of time order (an earlier
   leading time than its tube's newest hit) has a large modular difference
   and passes. The stage takes at most one hit every second core cycle.
@@ -104,8 +111,13 @@ After-pulse
 Lanes
   A hit that passes goes to the next lane in turn that has a free entry. If
   every entry of every lane is taken, the hit is lost and counted
-  (``HITS_LOST``). An entry waits ``RETIRE_WAIT`` core cycles and then
-  retires. A new hit is compared with every hit pending in any lane at its
+  (``HITS_LOST``). The lane is chosen a cycle ahead, so an entry freed in
+  that cycle is seen one cycle later. An entry retires ``RETIRE_WAIT`` + 2
+  core cycles after it entered its lane (the wait in force at entry), never
+  before its own flags are set, and never before an older hit: after
+  ``RETIRE_WAIT`` is lowered, a due hit still waits for older ones. A hit
+  retiring in the same cycle as a new arrival's compare still receives
+  that match. A new hit is compared with every hit pending in any lane at its
   arrival, which is every hit that arrived less than ``RETIRE_WAIT`` core
   cycles before it (about 44 crossings at the default). Lost hits and
   after-pulses are compared with nothing.
@@ -127,7 +139,15 @@ Delta ray
 Judgement at retirement
   A delta ray is rejected (``DELTA_RAYS``). Otherwise a hit with no partner
   is rejected (``NO_PARTNER``). Otherwise it survives (``SURVIVORS``).
-  Survivors leave the lanes in arrival order.
+  Survivors leave the lanes in arrival order. Back-pressure on the
+  cluster stream stops retirement once the survivor and output queues (four
+  words each) are full; the lanes then fill and further hits count as
+  ``HITS_LOST``. No word is dropped silently.
+
+History bank
+  Only hits that pass the after-pulse test are written, into the slot after
+  the tube's newest, and that slot becomes the newest. The slot pointer
+  keeps moving after the newest-valid bit has been cleared.
 
 Clusters
 --------
@@ -137,7 +157,8 @@ open cluster (in order of opening) whose tube range, widened by two on each
 side, contains its tube (layers are not compared), and whose first hit's
 leading time is within T_max of its own. Otherwise it opens a new cluster; if four are open, the
 oldest is closed first. A cluster closes after its eighth hit, or when no
-survivor has joined it for ``RETIRE_WAIT`` core cycles.
+survivor has joined it for ``RETIRE_WAIT`` core cycles (a timer reloaded on
+opening and on each join, closing the cluster when it reaches zero).
 
 A cluster is filed under the collision's bunch crossing, from the mean-timer
 on its opening hit ``a`` and that hit's first partner ``b``::
@@ -183,9 +204,11 @@ Register bus (partition north edge)
 The top starts an access with a one-cycle pulse of ``cfg_valid`` with
 ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``. The partition answers with a
 one-cycle pulse of ``cfg_ack`` and, for a read, ``cfg_rdata`` in the same
-cycle; for a write ``cfg_rdata`` is 0. Only one access is outstanding. An
-access takes effect at most 16 core cycles after ``cfg_valid`` (a bank read
-waits for a free read port).
+cycle; for a write ``cfg_rdata`` is 0, and between acknowledges it holds
+the last answer. Only one access is outstanding. An access is acknowledged
+at the second ``clk_core`` edge after the one that sampled ``cfg_valid``; a
+BANK_DATA read takes at least one cycle more, waits for a free read port,
+and is acknowledged within 16 cycles.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
@@ -210,7 +233,9 @@ Address     Name            Access Reset   Meaning
 =========== =============== ====== ======= =================================
 
 RW fields read back as written, with unused bits 0. RC counters are 16 bits,
-saturate at 0xFFFF, and a write of any value clears them. Other addresses
+saturate at 0xFFFF, and a write of any value clears them; a clearing write
+in the same cycle as an event leaves the counter at 1. ``SURVIVORS`` counts
+words accepted on the cluster stream. Other addresses
 read 0 and ignore writes. A write to a parameter applies to hits that reach
 the arrival stage after the write's ``cfg_ack``; a hit already pending keeps
 the threshold it took when it entered its lane. The history word is
