@@ -66,6 +66,17 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# Ports that the interface fixes wider than the partition uses
+[[allow]]
+what = "constant_output"
+names = ["clu_data[30]", "clu_data[31]", "clu_last"]
+reason = "bits 31:30 of a cluster word are 0 because the top writes the partition index there, and clu_last is 1 on every word"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]"]
+reason = "the widest partition register holds 11 bits and counters clear on a write of any value"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

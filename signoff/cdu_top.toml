@@ -63,6 +63,17 @@ lef = "build/flow/cdu_partition/cdu_partition.lef"
 gds = "build/flow/cdu_partition/final.gds"
 lib = { slow = "build/flow/cdu_partition/cdu_partition_slow.lib", typical = "build/flow/cdu_partition/cdu_partition_typ.lib", fast = "build/flow/cdu_partition/cdu_partition_fast.lib" }
 
+# Scan chain 64 is kept for clk_bx flops, of which the top has none
+[[allow]]
+what = "unread_input"
+names = ["scan_in[64]"]
+reason = "the top has no clk_bx flop, so chain 64, which holds them, is empty"
+
+[[allow]]
+what = "constant_output"
+names = ["scan_out[64]"]
+reason = "the top has no clk_bx flop, so chain 64, which holds them, is empty and its output is tied low"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
@@ -72,10 +83,17 @@ reason = "mux-scan flops replace the plain ones after the floorplan and are stit
 
 # Crossings
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["rst_core_n", "rst_bx_n"]
+to = ["u_part*"]
 modes = ["func"]
-reason = "asynchronous resets, released through the top's core reset synchronizer and, inside each partition, through one for each domain"
+reason = "each partition takes both raw resets and releases them through its own reset synchronizers, which the partition's sign-off run checks"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "asynchronous core reset, released through the top's own reset synchronizer"
 
 [[crossing]]
 scheme = "other"
