@@ -105,6 +105,12 @@ Ports                                                           Side   Clock    
 ``test_mode``, ``scan_en``
 =============================================================== ====== ========= ============= =============
 
+Some partition ports are wider than the partition uses, as the interface
+fixes them. ``clu_data[31:30]`` are 0 because the top writes the partition
+index there, ``clu_last`` is 1 on every word, and ``cfg_wdata[15:11]`` are
+not read, since the widest register holds 11 bits. The sign-off
+configuration lists these as allowed constant outputs and unread inputs.
+
 Every minimum delay is 0. Hold across the boundary is closed at the top,
 which times the partition by its Liberty views and sees the real skew
 between its own flops and the partitions' (see below).
@@ -184,8 +190,11 @@ synchronizers are bypassed, so the reset ports are listed there with the
 scheme ``other``.
 
 The top has no ``clk_bx`` register of its own, so its only exceptions are
-those of the reset ports and the flow's test controls. Its chain 64, which
-the flow reserves for ``clk_bx`` flops, stays empty.
+those of the reset ports and the flow's test controls. Both raw resets go
+on to the partitions' pins, whose own synchronizers release them, and the
+top's configuration lists that crossing with the scheme ``other``. The
+top's chain 64, which the flow reserves for ``clk_bx`` flops, stays empty,
+so ``scan_in[64]`` is unread and ``scan_out[64]`` is tied low.
 
 Views and power
 ---------------
@@ -244,10 +253,12 @@ the constraints only in its early runs. These pass (sdc, constrained and
 exceptions, in ``func`` and ``shift``) on the partition's placed DEF
 (``build/flow/cdu_partition/3_place.def``) and on the top's, with the
 partition's views loaded. The crossings check passes on a synthesis of the
-current partition RTL made with the flow's synthesis script. Slack, clock
+current partition RTL made with the flow's synthesis script, and crossings
+and structure pass at both levels on the placed DEFs. Slack, clock
 skew at the port registers and the budgets' reference pins are judged only
 by a whole run on a routed layout, which has not been made yet.
 
-The target check passes at both levels on those placed DEFs except for the
-partition's utilization, which is 52.6% at placement, before the clock tree
-and repair, against 52% at final.
+The target check passes at both levels on those placed DEFs. The
+partition's utilization there is 51.0%, before the clock tree and repair,
+so it will end above the 52% target unless the outline grows (an earlier
+placement of the same outline gave 52.6%).
