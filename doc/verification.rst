@@ -177,6 +177,52 @@ For R3 the interface decides the outcome: an after-pulse never becomes its
 tube's newest hit, so the hit at 525 bins is compared with the one at 0 and
 passes.
 
+Results
+-------
+
+All ten runs pass in the simulator on the RTL of the commit "Shorten the
+top's longest paths and hold seed_ready until the fourth edge after reset",
+both under the sign-off command and in the four-state simulator for the runs
+tried there (workload, clusters, spread). Together they take 25 s.
+
+========================== ======== ==========================================
+Figure (run ``workload``)  Value    Limit
+========================== ======== ==========================================
+``road_cycles_per_packet`` 8.00     at most 8
+``road_latency_cycles``    5        at most 8
+``hits_lost``              0        0
+========================== ======== ==========================================
+
+Each review case of the second review was run on the design as it stood:
+
+==== ======== ==================================================================
+Case Result   Detail
+==== ======== ==================================================================
+C1   pass     the pair across the wrap is filed under crossing 2,033
+C2   pass     partition 0 sends its last word for X at cycle 436 and
+              partition 1 its first word for X + 64 at cycle 462, so the seed
+              window is 26 cycles (9 crossings) wide; the seed at cycle 448
+              finds all four words
+C3   pass     no word dropped and no after-pulse after 1,200 and 2,050 quiet
+              crossings
+C4   pass     the held road carries crossing N's four words
+C5   pass     no accepted seed exceeds 8 cycles plus its own stall cycles
+C6   pass     ``HITS_RECEIVED`` counts no replayed word after either reset
+==== ======== ==================================================================
+
+The checks were seen to fail on bad input. On the first RTL that landed,
+``seed_ready`` rose at the third ``clk_core`` edge after ``rst_core_n`` rose,
+and the ``resets`` and ``cdc`` runs failed on it until the RTL was changed.
+A clock-gate model of our own that sampled its enable at the falling edge
+missed ``road_ready`` changes and made the beat-hold check fire in the
+``errors`` and ``latency`` runs; with a latch like the kit's they pass.
+
+The testbench asserts both resets only after each clock has run for a few
+edges. A two-state simulator starts every flop at zero, so a reset that is
+low from time zero gives the synchronizers' outputs no falling edge, and
+flops with an asynchronous reset behind a clock gate then keep their
+initial value.
+
 Limits of RTL simulation
 ------------------------
 

@@ -71,6 +71,7 @@ module cdu_tb;
   bit in_core_reset = 1;
   bit started = 0;
   bit check_release = 0;
+  bit verbose = 0;
   longint release_cycle = 0;
   int seeds_total = 0;
   int seeds_accepted = 0;
@@ -130,6 +131,7 @@ module cdu_tb;
     string folder;
     void'($value$plusargs("test=%s", test_name));
     check_release = test_name == "resets" || test_name == "cdc";
+    verbose = $test$plusargs("verbose");
     folder = {"tests/cases/", test_name, "/"};
     for (int i = 0; i < HIT_LINES; i++) hits_mem[i] = END;
     for (int i = 0; i < SEED_LINES; i++) seeds_mem[i] = END;
@@ -412,6 +414,7 @@ module cdu_tb;
       lost_reads++;
       lost_total += int'(beats[0][15:0]);
     end
+    if (verbose) $display("[%0d] packet %0d header %016h", core_cycle, packets_done, beats[0]);
     check_packet(queue_seed[slot], queue_record[slot], queue_flags[slot]);
   endtask
 
