@@ -26,7 +26,7 @@ set_output_delay {*}$core -min 0.00 [get_ports {road_valid road_first road_data[
 
 # Scan ports (north)
 # Chain 16p + c is chain c of partition p, whose chain 0 holds its clk_bx
-# flops; chains 64 to 71 are the top's own, all on clk_core.
+# flops. Chains 64 to 71 are the top's own, all on clk_core.
 if {$constraints_mode eq "shift"} {
     set scan_budget 20.00
 } else {
