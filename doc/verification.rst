@@ -102,7 +102,8 @@ config       every register: defaults, write and read-back, counters cleared
 errors       parity errors, stale seeds, slots of 14, 15, 16 and 20 words,
              the reserved kind, random ``road_ready`` back-pressure
 filter       after-pulse aliasing, the 0/390/410 ns train, a ringing tube,
-             a one-layer burst, the late-trailing pair
+             a one-layer burst, the late-trailing pair, and full lanes
+             (a 255-cycle wait at one hit per crossing: 54 of 150 hits lost)
 clusters     interleaved tracks, drift spread over 20 crossings, the
              mean-timer across the time wrap
 filing       tag aliasing after 2,048 crossings, a late cluster, a quiet

@@ -599,7 +599,21 @@ def filters(rng):
     c = cycle_of(base + 130)
     run.read(c, 3, 0x16)
     run.read(c, 3, 0x14)
-    run.stim.end_cycle = c + 300
+
+    # lanes full: a retire wait of 255 cycles holds 89 hits at one per
+    # crossing, beyond the 48 entries
+    run.case = "lanes full"
+    c = run.quiet()
+    run.write(c, 3, 0x04, 255)
+    base = m.bx_at_cycle(run.quiet()) + 10
+    for k in range(150):
+        layer = (k // 32) % 2 * 2
+        run.hit(base + k, 3, layer, k % 32, (32 * (base + k - 20)) & 0xFFFF, 200)
+    c = cycle_of(base + 260)
+    for addr in (0x10, 0x14, 0x15):
+        run.read(c, 3, addr)
+    run.write(c, 3, 0x04, 127)
+    run.stim.end_cycle = run.quiet()
     return run
 
 
