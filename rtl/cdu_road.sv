@@ -190,16 +190,19 @@ module cdu_road #(
     end
   end
 
-  // slot hold
+  // slot hold, until the last store read that the packet needs
   // The hold covers the start cycle itself, so the filer cannot restart the
   // slot at the edge that samples its descriptor.
   logic locked;
+  logic reads_left;
+
+  assign reads_left = {phase + 3'd1, 1'b0} < carried;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       locked <= 1'b0;
     end else begin
-      locked <= start_road || (locked && phase != 3'd6);
+      locked <= start_road || (locked && reads_left);
     end
   end
 
