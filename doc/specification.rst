@@ -81,7 +81,7 @@ Unit                 Work
                      (``LANES`` instances)
 ``cdu_retire_merge`` lane allocation in turn, retirement in arrival order,
                      judgement
-``cdu_cluster``      four open clusters, mean-timer, output register slice
+``cdu_cluster``      four open clusters, mean-timer, four-word output queue
 ``cdu_part_regs``    configuration, threshold table, counters, bank read-back
 ==================== =========================================================
 
@@ -90,12 +90,19 @@ Hit crossing
 
 The TDC group sends at most one word per crossing and cannot be stalled,
 so the hit port has no ready. The port register samples ``hit_valid`` and
-``hit_data`` on ``clk_bx``, the parity is checked on that side, and the
-decoded word goes into an 8-entry FIFO with Gray-coded pointers. The read
-side drains it far faster than it fills (one word per two core cycles
-against one per 2.87). In running the FIFO holds two or three words at
-most. Eight entries keep the Gray counter a power of two and leave room
-for the synchronizer delay on both pointers.
+``hit_data`` on ``clk_bx``, and the parity is checked from that register.
+The word goes into an 8-entry FIFO with Gray-coded pointers, with the
+parity result in place of the parity bit and the ToT cut to its 5-bit
+code. A word with bad parity therefore crosses like any other, and the
+arrival stage drops and counts it.
+
+The read side takes one word every second core cycle (57.5 MHz), which is
+faster than the one word per crossing (40.08 MHz) that can be written. The
+FIFO cannot fill, so the write side has no full check. In running it holds
+two or three words at most. Eight entries keep the Gray counter a power of
+two and leave room for the synchronizer delay on both pointers. The read
+side is closed while a reset of either domain is being cleared (see
+Resets).
 
 Arrival stage and after-pulse test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -106,30 +113,37 @@ leading time (9 bits, 1,152 flops for 128 tubes). The history bank keeps
 only the 11-bit time, and these five bits complete the newest hit's
 16-bit time for the test.
 
-A word with bad parity is dropped and counted before it reaches the
-stage. A good hit passes four stages, and a new hit can enter every second
-cycle:
+A word with bad parity is dropped and counted as it enters the stage. A
+good hit passes a four-stage pipeline, and a new hit can enter every
+second cycle:
 
 * Stage 0 looks up the tube's ring state and reads its newest slot ``n``
   on port B.
-* Stage 1 registers the read data next to the macro and takes in, by
-  forwarding, the result of a hit ahead of it on the same tube.
-* Stage 2 compares the two 16-bit leading times.
+* Stage 1 takes in, by forwarding, the result of a hit on the same tube
+  two or three cycles ahead of it, while the macro's read data settles.
+* Stage 2 registers the read data next to the macro at its start and
+  compares the two 16-bit leading times.
 * Stage 3 writes a passing hit into slot ``n+1`` on port A, advances the
   ring state and broadcasts the hit to the lanes.
 
 An after-pulse is dropped at stage 3 and never reaches a bank or a lane,
 so each tube's eight slots hold its last eight passing hits. A read and a
 write on one tube only ever meet as slot ``n`` and slot ``n+1``, and the
-two ports never share an address. The two-cycle cadence is what makes the
-forwarding fit. A hit that follows two cycles later on the same tube is in
-stage 1 when its leader's result is ready in stage 3, and it takes the
-leader's time and slot from there instead of the stale read.
+two ports never share an address.
+
+A hit looks up its tube in stage 0 before the hits ahead of it have
+updated the ring. A leader two cycles ahead is in stage 3 when the
+follower is in stage 1, and a leader three cycles ahead has just written
+the ring at the edge that the follower's lookup used. In both cases the
+follower takes the leader's time and slot instead of the stale lookup and
+read. A leader one cycle ahead cannot occur, since hits enter at most every
+second cycle.
 
 The stage's rate is one hit per 2 cycles against one arrival per 2.87, so
 it runs 1.4 times faster than the hits come and never holds the FIFO back.
 A ``BANK_DATA`` read uses port B only in a cycle that the stage leaves
-free, and at this rate at least every second cycle is free.
+free, and never on the address that port A writes at the same edge. At
+this rate at least every second cycle is free.
 
 The test uses 16-bit times so that it cannot alias on the 1.6 us wrap of
 the 11-bit time. As an example, take a tube whose last hit was at BX 100,
@@ -142,26 +156,35 @@ A 16-bit difference misreads only when the newest hit is 65,536 minus
 ``DEAD_TIME`` bins old (at least 64,512 bins, 2,016 crossings). Two
 mechanisms keep each newest hit far younger than that:
 
-* A sweep visits one tube per core cycle and clears the newest-valid bit
-  of a tube whose newest hit is 64 or more crossings behind the latest
-  arrival in the partition. A round takes 128 cycles (45 crossings), so
-  while hits arrive no newest hit is older than about 109 crossings.
+* A sweep uses the ring lookup in every cycle without an arrival and
+  visits one tube in each such cycle. It clears the newest-valid bit of a
+  tube whose leading-time bits [15:11] are neither those of the latest
+  arrival in the partition nor one less. The ring keeps only these five
+  bits, so a newest hit is cleared somewhere between 65 and 128 crossings
+  behind the latest arrival. Since at most every second cycle carries an
+  arrival, a round of 128 tubes takes at most 256 cycles (89 crossings),
+  and while hits arrive no newest hit is older than about 128 + 89 = 217
+  crossings behind the latest arrival.
 * An idle timer clears all newest-valid bits after 1,024 core cycles
-  (8.9 us, 357 crossings) with no arrival at all. Without it a quiet
-  period would stop the sweep's reference, and a hit 2,050 crossings
-  after its tube's last one would look like an after-pulse.
+  (8.9 us, 357 crossings) with no arrival at all, and again after every
+  further 1,024. Without it a quiet period would stop the sweep's
+  reference, and a hit 2,050 crossings after its tube's last one would
+  look like an after-pulse.
 
-With both, a newest hit is at most about 64 + 45 + 357 = 466 crossings old
-when a new hit is tested, a quarter of the 2,016 at which the test would
-misread. ``DEAD_TIME`` is limited to 800 ns (1,024 bins), the longest dead
-time the chambers need.
+An arrival here is any word with good parity, after-pulses included. With
+both mechanisms, a newest hit is at most about 217 + 357 = 574 crossings
+old when a new hit is tested, under a third of the 2,016 at which the test
+would misread. ``DEAD_TIME`` is limited to 800 ns (1,024 bins), the
+longest dead time the chambers need.
 
 Filter lanes
 ~~~~~~~~~~~~
 
 A hit that passes goes to the next lane in turn that has a free entry, so
 the lanes together hold ``LANES`` x ``DEPTH`` pending hits whatever their
-layers. Lanes tied to layers were rejected because a burst in one layer
+layers. The lane is chosen in the cycle before the hit arrives, which the
+two-cycle spacing of hits allows, so an entry freed in that cycle is seen
+one cycle later. Lanes tied to layers were rejected because a burst in one layer
 would fill its lane while the others stand empty. Each hit leaving the
 arrival stage is broadcast to all lanes, and each lane compares it with
 all of its valid entries in the same cycle. The partner and delta-ray
@@ -173,7 +196,8 @@ the 48-input OR four instead of three. The match bits are therefore
 registered before they are reduced, each lane reduces its twelve in the
 next cycle, and the lanes' shares are combined in the cycle after that.
 
-An entry retires after ``RETIRE_WAIT`` core cycles. The wait must cover
+An entry retires ``RETIRE_WAIT`` + 2 core cycles after it entered its
+lane, with the wait in force at its entry. The wait must cover
 the longest time between two partners' arrivals. A partner's word leaves
 the TDC group only after its trailing edge, and the wait covers the maximum
 drift time (800 ns), the largest time-over-threshold (200 ns), the TDC
@@ -183,17 +207,20 @@ remaining 105 ns cover the crossing (about 50 ns) and two crossings of
 readout queue.
 
 The lanes must hold each hit for the whole wait at the full rate of one
-hit per crossing. A wait of ``W`` cycles holds ``W`` / 2.87 hits, so the
-longest wait the lanes can hold is
+hit per crossing. With a wait of ``W`` cycles a hit takes its entry for
+``W`` + 2 cycles, and the entry is seen free one cycle after it is
+released, so each hit uses an entry for ``W`` + 3 cycles and the lanes
+hold (``W`` + 3) / 2.87 hits. The longest wait the lanes can hold is
+therefore
 
-    ``LANES`` x ``DEPTH`` x 2.87 cycles,
+    ``LANES`` x ``DEPTH`` x 2.87 - 3 cycles,
 
-which is 48 x 2.87 = 137 cycles (1.19 us) at ``LANES`` = 4. At the default
-wait about 45 of the 48 entries are in use, and the wait can grow by 10
-cycles (87 ns) before hits are lost. A hit that finds all entries taken
-is dropped and counted in ``HITS_LOST``. Each lane tests one hit per core
-cycle and the stage sends at most one per two. A lane therefore cannot
-stall the arrival stage.
+which is 48 x 2.87 - 3 = 134 cycles (1.17 us) at ``LANES`` = 4. At the
+default wait about 45 of the 48 entries are in use, and the wait can grow
+by 7 cycles (61 ns) before hits are lost. A hit that finds all entries
+taken is dropped and counted in ``HITS_LOST``. Each lane tests one hit per
+core cycle and the stage sends at most one per two. A lane therefore
+cannot stall the arrival stage.
 
 Retirement and judgement
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -201,9 +228,15 @@ Retirement and judgement
 At retirement a hit is rejected as a delta ray, or rejected for having no
 partner, or it survives. An entry keeps the leading time of its first
 partner, which the cluster builder needs for the mean-timer. The retire
-merge takes the lanes' survivors round-robin, and since hits were dealt
-to the lanes in arrival order and all wait equally long, survivors leave
-in arrival order.
+merge keeps the lane number of every pending hit in an order queue of
+``LANES`` x ``DEPTH`` entries and retires only the head of that queue, so
+hits leave in arrival order even after ``RETIRE_WAIT`` has been lowered.
+Survivors wait in a four-word queue for the cluster builder, and the
+builder's output queue holds another four words. A hit is retired only
+when its survivor would find room. Back-pressure on ``clu_ready`` that
+fills both queues therefore stops retirement, the lanes fill, and further
+hits are counted in ``HITS_LOST``. No word is dropped without being
+counted.
 
 Cluster builder
 ~~~~~~~~~~~~~~~
@@ -241,16 +274,20 @@ its sweep would clear the whole table for about 25 us (case C1).
 Each survivor is sent to the top as one cluster word at the moment it joins
 or opens its cluster, under that cluster's crossing. Sending at once keeps
 the spread of filing times short, which the top's 64-crossing window needs
-(see Filing window below). The output register slice holds one word and
-waits on ``clu_ready``.
+(see Filing window below). The words wait in a four-word output queue
+behind the registered ``clu_valid``. Every word is sent with ``clu_last``
+high, so the top grants word by word and does not read ``clu_last``.
 
 Registers
 ~~~~~~~~~
 
 ``cdu_part_regs`` answers the register bus from the top with one access
 outstanding. It holds the filter parameters, the 32-entry ToT threshold
-table, the counters and the bank read-back. The map is in the
-*Parsnip-CDU interface*, section Partition registers.
+table, the counters and the bank read-back. Every bus input is registered
+at the partition's edge, and an access is answered one cycle after that
+register. A ``BANK_DATA`` read waits until the arrival stage leaves port B
+free. The map and the timing are in the *Parsnip-CDU interface*, sections
+Register bus and Partition registers.
 
 
 Top data path
@@ -261,16 +298,16 @@ Unit                Work
 =================== ==========================================================
 ``cdu_merge``       4-entry FIFO per partition, round-robin granting up to two
                     partitions per cycle, partition index into bits 31:30
-``cdu_filer``       64-slot descriptor table in flops, sweep, idle timer,
-                    writes of up to two words per cycle into the store
+``cdu_filer``       four-word input queue, 64-slot descriptor table in flops,
+                    sweep, idle timer, writes of up to two words per cycle
+                    into the store
 ``cdu_store_bank``  two 512 x 32 two-port macros, entry ``e`` of slot ``s`` in
                     macro ``e[0]`` at address {s, e[3:1]}
-``cdu_seed_port``   west port registers, ``seed_ready`` credit, transport
-                    stage, 2-entry seed queue
-``cdu_road``        road extractor: descriptor read, header, seven store
-                    reads, eight-beat packet buffer
-``cdu_road_port``   transport stage, two-entry skid buffer, east port
-                    registers
+``cdu_seed_port``   west port registers, ``seed_ready`` credit, 2-entry seed
+                    queue
+``cdu_road``        road extractor: descriptor read, slot hold, header, seven
+                    store reads, beat register
+``cdu_road_port``   12-entry road buffer and east port registers
 ``cdu_cfg``         configuration decode, top registers and counters, register
                     bus to each partition, answers
 =================== ==========================================================
@@ -278,13 +315,27 @@ Unit                Work
 Filing
 ~~~~~~
 
-The filer writes each cluster word into the slot of its crossing, slot
-``clu_bx[5:0]`` tagged with ``clu_bx[10:6]``, as entry ``count`` of that
-slot. The outcomes for old, new, full and restarted slots are listed in
-the *Parsnip-CDU interface*, section Filing at the top. Two entries of one
-slot lie in different macros when their numbers differ in bit 0. A road
-beat reads one word from each macro in one cycle. Two words for the same
-macro in one cycle are written in consecutive cycles.
+The merge passes up to two words a cycle, as many as the filer's
+four-word input queue has room for. The filer writes each cluster word
+into the slot of its crossing, slot ``clu_bx[5:0]`` tagged with
+``clu_bx[10:6]``, as entry ``count`` of that slot. The outcomes for old,
+new, full and restarted slots are listed in the *Parsnip-CDU interface*,
+section Filing at the top. Two entries of one slot lie in different macros
+when their numbers differ in bit 0. A road beat reads one word from each
+macro in one cycle.
+
+Each cycle the filer judges the two oldest words of its queue side by side
+and takes them in order. The second word waits a cycle when it names the
+first one's slot or would be written into the same store half, because one
+descriptor and one write port can serve only one word a cycle. When the
+first word is newer than the newest crossing, the second word's age is
+judged against the first word, so that the pair behaves as if filed one
+after the other. A word that would restart the slot held by the road
+extractor waits (see Slot lock and packet buffer), and since the queue is
+taken in order, every word behind it waits too. A word's update
+of its slot wins over the sweep's clear in the same cycle, since the word
+makes the slot current again. The store write is registered and lands
+one edge after the word's descriptor update.
 
 The store holds 64 slots of 16 words (1,024 words, two macros of 512). A
 road carries at most 14 of them, seven beats of two words. A crossing with
@@ -320,9 +371,10 @@ up to a full retire wait after its last hit, and the spread grew past 64
 A sweep visits one slot per core cycle, so a round takes 64 cycles (22
 crossings), and it clears a slot 64 or more crossings behind the newest.
 Like the tube sweep, it needs new words to move its reference. An idle
-timer therefore clears all slots after 1,024 core cycles (357 crossings)
-with no word filed, and the first word after that, or after reset, sets
-the newest crossing. With words at least every 357 crossings, a genuinely
+timer therefore counts the cycles in which no word is written to the
+store, and clears all slots after 1,024 of them (357 crossings). The filer
+takes no word in the cycle that clears the table, and the first word taken
+after that, or after reset, sets the newest crossing. With words at least every 357 crossings, a genuinely
 new crossing is at most 357 + 42 crossings ahead of the newest, well
 inside the 1,023 that the 11-bit comparison reads as newer. Without the
 timer, a word 1,200 crossings after a quiet period is read as 848
@@ -353,36 +405,56 @@ accepted:
 Edge  Register loaded                                   Unit
 ===== ================================================= =================
 0     west port register (acceptance)                   ``cdu_seed_port``
-1     transport stage along the strip                   ``cdu_seed_port``
-2     seed queue                                        ``cdu_seed_port``
-3     descriptor read, slot locked                      ``cdu_road``
-4     header into the packet buffer, first store read   ``cdu_road``
-5     transport stage along the strip                   ``cdu_road_port``
-6     east port register, first beat on the port        ``cdu_road_port``
+1     seed queue head                                   ``cdu_seed_port``
+2     seed word and descriptor, slot held               ``cdu_road``
+3     first read of both store macros                   ``cdu_road``
+4     header into the beat register, store data         ``cdu_road``
+      registered next to the macros
+5     east port register, header on ``road_data``       ``cdu_road_port``
+6     header taken at the port                          link
 ===== ================================================= =================
 
-The first beat is on the port six cycles after acceptance, against the
-limit of eight, when nothing is ahead of the seed. The two spare cycles
-are spent when the port is still sending an earlier packet. The seven hit
-beats follow at one per cycle, each a read of both store macros.
+The header is taken six edges after acceptance, against the limit of
+eight, when nothing is ahead of the seed and ``road_ready`` is high. The
+descriptor is registered as read and judged in the next cycle, which keeps
+the table read short. The seven hit beats follow the header one per cycle,
+each from one read of both store macros. The extractor starts the next
+packet eight cycles after the previous one, in the cycle after its last
+store read, so the next header follows the last beat without a gap and one
+packet leaves every eight cycles while ``road_ready`` is high.
 
-At one beat per cycle, the port sends a packet in eight cycles while
-``road_ready`` is high. The extractor reads the next descriptor eight
-cycles after the previous one, while the current packet is still
-streaming. The next header then follows the last beat without a gap.
+``seed_ready`` is a registered credit. The seed port keeps a countdown of
+the edges until the last beat of every accepted packet has been taken at
+the east port, assuming that ``road_ready`` stays high. An accepted road
+seed sets it to the edge of its own last beat. Its header comes six edges
+after acceptance, or one edge after the last beat ahead of it if that is
+later, and seven beats follow. A configuration answer sets it in the same
+way from the cycle in which the answer starts, four edges before its
+header. The countdown stands still for each edge at which the port was
+seen holding a beat. The port's outcome reaches the seed port through two
+flops, so the countdown lags the port by two edges.
 
-``seed_ready`` is a registered credit and is 1 only when a seed accepted at
-that edge can meet the limit. A seed accepted with ``b`` beats still to be
-sent ahead of it has its header on the port at edge max(6, ``b`` + 1), so
-``seed_ready`` requires ``b`` to be at most seven. It also requires that no
-configuration access is outstanding and that the seed queue has room.
-Because ``seed_ready`` is registered at the west edge while the beat count
-lives at the east end, the count it uses may be up to two cycles old and
-treats each beat that was unsent then as still unsent. That makes the
-credit safe, and it still accepts early enough for the packets to follow
-each other without a gap. A credit of one acceptance every eight cycles,
-as first planned, let the first seed after a ``road_ready`` stall find up
-to nine beats ahead of it and reach ten cycles (case C5).
+A seed is offered only when the countdown, with the holds seen so far, is
+seven or less. The decision is made in the cycle before ``seed_ready``
+rises, that is two edges before an acceptance at edge 0. A countdown of
+seven there puts the last beat ahead at edge 5 and the new header at edge
+6. The holds not yet seen at that time are those at edges -2 and -1, and
+each delays the header by one edge, so the worst case is exactly edge 8.
+Holds from edge 0 on come after acceptance and delay the packet cycle for
+cycle, which the limit allows. A credit of one acceptance every eight
+cycles, as first planned, let the first seed after a ``road_ready`` stall
+find up to nine beats ahead of it and reach ten cycles (case C5).
+
+The port flop samples ``seed_valid`` at the same edge at which
+``seed_ready`` must already be decided for the next cycle, so the credit
+logic learns of an acceptance one cycle late. It therefore lowers
+``seed_ready`` after every cycle in which it was high, which makes it high
+at most every second cycle. With seeds offered every cycle, one is accepted
+every eight cycles. When the countdown allows a seed, at most one earlier
+packet has not started, so the two-entry seed queue always has room and
+needs no check of its own. ``seed_ready`` also stays
+low from the acceptance of a configuration word until its answer starts,
+and first rises at the fourth edge after reset (see Resets).
 
 Slot lock and packet buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -390,33 +462,68 @@ Slot lock and packet buffer
 A road reads its slot's count at the descriptor read and then reads the
 store for up to seven cycles. If the filer restarted the slot in between,
 the road would carry another crossing's words under this crossing's count.
-The extractor therefore locks the slot from its descriptor read to its
-last store read, and the filer waits before restarting a locked slot.
-Appends to a locked slot go on, because they land beyond the count that was
-read (*Parsnip-CDU interface*, section Where requests meet).
+The extractor therefore holds the slot from the cycle of its descriptor
+read to the last store read that the packet needs, and the filer waits
+before restarting a held slot. A stale road reads nothing and holds its
+slot for the descriptor cycle and the one after it. Appends to a held slot
+go on, because they land beyond the count that was read (*Parsnip-CDU
+interface*, section Where requests meet).
 
-To keep the lock short whatever ``road_ready`` does, the packet goes into
-an eight-beat buffer before the road port, and the extractor reads a
-descriptor only when that buffer can take the whole packet. The buffer's
-view of ``road_ready`` comes back from the east port through two
-registers, so it knows two cycles ahead which of its beats will leave, and
-counts those as free. If ``road_ready`` falls meanwhile, the two beats
-land in the port's skid buffer. In steady running two beats of the
-previous packet are still in or entering the buffer at the next descriptor
-read, and both are known to leave, so eight entries suffice for one packet
-every eight cycles. A store read is then never held up, the lock lasts at
-most eight cycles, and the filer never waits longer than that. Before the
-buffer, a descriptor read ahead of a stalled road left its slot open to a
-restart (case C4).
+To keep the hold short whatever ``road_ready`` does, the store reads never
+wait. The packet goes through a 12-entry road buffer in front of the east
+port register, and the extractor starts a packet only when the buffer can
+take all eight beats. ``road_ready`` acts directly only at the east edge,
+on the load of the port register and the read side of the buffer, so a
+beat holds in the cycle in which ``road_ready`` is low. Everything else
+sees ``road_ready`` through two flops, as the outcome (beat taken or beat
+held) that the port registers at each edge and the extractor and the seed
+port register again.
+
+The extractor counts the beats it has started and not yet seen leaving,
+and starts a packet only when at most five are unseen. In steady running
+the next start comes eight cycles after the previous one. By then the
+previous header and two hit beats have been seen leaving, so five beats
+are unseen. If ``road_ready`` falls at that moment, none of the five
+leaves. One of them stands in the port register and the rest in the
+buffer, and the new packet adds eight, so the buffer needs
+
+    8 + 5 - 1 = 12 entries.
+
+An eight-entry buffer would allow a start only with one beat unseen, four
+cycles later, and the port would idle for four cycles in every twelve.
+With twelve, a store read never waits, the hold lasts at most eight cycles
+(the descriptor cycle and seven reads), and the filer never waits longer
+than that for one road. Before the buffer, a descriptor read ahead of a
+stalled road left its slot open to a restart (case C4).
+
+The hold has a known limitation. Seeds that name one slot back to back
+keep it held for as long as they last, because each road holds the slot
+from its own descriptor cycle, which follows the previous road's last
+read. A word that would restart that slot waits for the whole run of
+seeds, and all filing behind it waits too. The filer's queue, the merge
+FIFOs and the partitions' output queues then fill, ``clu_ready`` stays
+low, and once the lanes are full further hits are lost and counted in
+``HITS_LOST``.
 
 Configuration
 ~~~~~~~~~~~~~
 
-Configuration packets come in on the seed stream and are answered in seed
+Configuration words come in on the seed stream and are answered in seed
 order on the road stream. ``cdu_cfg`` decodes them, serves the top's
 registers and runs one access at a time on the register bus of the
-addressed partition. ``seed_ready`` stays low while a partition access is
-open. An access therefore cannot delay a road seed already accepted.
+addressed partition. A partition access starts when its word reaches the
+head of the seed queue, which may be while the packet ahead of it is
+still streaming, and its answer starts once the acknowledge is back and
+the extractor is free. A top access or an error answer is ready at once.
+Because ``seed_ready`` stays low from the acceptance of a configuration
+word until its answer starts, an open access never delays a road seed
+that has already been accepted.
+
+Top registers are read, or cleared, when the answer starts. A road seed
+is counted at its descriptor read and a stale answer one cycle after it,
+and every earlier packet started at least eight cycles before the answer,
+so every earlier seed has been counted by then. The outcomes are in the
+*Parsnip-CDU interface*, section Top registers.
 
 
 Resets
@@ -438,18 +545,27 @@ only place where the two domains meet. The rules are:
 * **Core reset alone.** All core registers at both levels return to their
   reset values. The FIFO's read side empties, and a request and
   acknowledge handshake clears the write pointer on the BX side. The
-  request is set by the reset itself and held in a flop until
-  acknowledged, so even a 10 ns core reset, shorter than one BX period,
-  reaches the BX side. The core side's FIFO stays in reset until the
-  acknowledge comes back, and cannot read a pointer from before the reset.
-  Hits arriving meanwhile are dropped.
+  request is set by the reset itself and held in a flop until the core
+  side sees the acknowledge with the synchronized write pointer at zero,
+  so even a 10 ns core reset, shorter than one BX period, reaches the BX
+  side. The BX side zeroes its pointer one ``clk_bx`` edge after it
+  raises the acknowledge, and writes nothing while the request stands.
+  The read side stays closed until the handshake is done, and cannot read
+  a pointer from before the reset. Hits arriving meanwhile are dropped
+  without being counted.
+* **Late acknowledge.** An acknowledge that rises while reading is open
+  answers a clear request from before a short core reset. The read side
+  then closes and raises the request again, and the BX side clears its
+  pointer once more. The words in the FIFO at that time are dropped
+  without being counted.
 * **BX reset alone.** The hit port register and the FIFO's write pointer
-  are cleared. The BX reset reaches the core side's flag asynchronously
-  and is released through that side's synchronizer, so the core side
-  stops reading before the cleared pointer can reach it through the
-  pointer synchronizer. It empties its read pointer and reads again only
-  once the synchronized write pointer is back at zero. Hits already read
-  from the FIFO finish normally, and seeds and roads are not disturbed.
+  are cleared. The BX reset reaches the core side through a reset
+  synchronizer of its own, which asserts at once and releases on
+  ``clk_core``. The read side closes at once, before the cleared pointer
+  can reach it through the pointer synchronizer, empties its read pointer,
+  and reopens only once the synchronized write pointer is back at zero.
+  Hits already read from the FIFO finish normally, and seeds and roads are
+  not disturbed.
 
 Without these rules old FIFO words could be replayed in two ways. The
 pointer and the reset flag of a BX reset could resolve a cycle apart, and
@@ -564,10 +680,10 @@ clock domain, because the restricted list has no lock-up latch. Chain
 top's. A partition's chain 0 holds its ``clk_bx`` flops (the hit port
 register, the FIFO's eight words and the write-side pointers and flags,
 under 300 flops). Its other 15 chains hold up to 7,500 core flops. The
-top's eight chains hold up to 4,000 flops against an estimate of 2,300,
-which leaves a chain of its own for any ``clk_bx`` flops of the top (its
-BX reset synchronizer). No chain ends on the first stage of a
-synchronizer.
+top's eight chains hold up to 4,000 flops. The top has no ``clk_bx`` flops
+of its own, so chain 64 stays tied low and the other seven hold its 3,094
+core flops, 442 each (run ``top-place-1``). No chain ends on the first
+stage of a synchronizer.
 
 Clock gates are ``sg13g2_slgcp_1`` behind ``cdu_clock_gate``, with the
 test enable on ``scan_en``. Each register group with a load enable is
@@ -614,10 +730,17 @@ history banks                   4 x 57,520                230,100
 **total**                                                 **782,400**
 =============================== ========================= ============
 
-At 52% this needs 1.50 mm2, and the outline is 1.1 x 1.4 mm (1.54 mm2).
+At 52% this needs 1.50 mm2, or an outline of 1.1 x 1.4 mm (1.54 mm2).
 The width is set by the two bank columns (2 x 419.95 um) and the gap of
-about 260 um between them that carries the hit path north. The outline is
-fixed at RTL freeze from the synthesized area, which is to be measured.
+about 260 um between them that carries the hit path north.
+
+The synthesized partition came out larger than planned (see Size and the
+LANES parameter), so the outline was set from run ``first-synthesis`` at
+``LANES`` = 4: 577,000 um2 of cells, 20% for scan, clock tree and repair,
+and the four banks, at 52% of the core. That gives a core of 1,180.8 x
+1,500.7 um and a partition of 1,196.16 x 1,515.78 um, in the planned
+shape. The placed partition stands at 51% before the clock tree (run
+``partition-place-1``).
 
 The banks sit in the southern part in two rows of two, the lower row in MX
 and the upper in R0, so that both rows face one pin channel where the
@@ -633,16 +756,21 @@ pins.
 Die and strip
 ~~~~~~~~~~~~~
 
-Four partitions and five channels give a width of 4 x 1.1 + 5 x 0.025 =
-4.53 mm. The height is 1.4 mm of partition, three channels and the strip.
-The strip must hold the store macros (219.77 um tall) with room for the
-merge, filer and extractor below them, and 325 um does that, which gives a
-die of about 4.5 x 1.8 mm (2.5:1). The strip then offers 1.45 mm2 for
+Four partitions and five channels of the plan give a width of 4 x 1.1 +
+5 x 0.025 = 4.53 mm. The height is 1.4 mm of partition, three channels and
+the strip. The strip must hold the store macros (219.77 um tall) with room
+for the merge, filer and extractor below them, and 325 um does that, which
+gives a die of about 4.5 x 1.8 mm (2.5:1). With the measured partition
+outline and channels of 20.16 um, the die is 4,885.44 x 1,954.26 um, still
+2.5:1 (run ``top-place-1``). The strip then offers 1.45 mm2 for
 about 290,000 um2 of estimated cells and 301,300 um2 of store macros, about
 41%. The two store macros sit side by side at the middle of the strip's
 north edge in R0, pins facing the logic between them and the partitions.
-The seed port flops are at the west end and the road port flops at the east
-end, each joined to the middle by one transport stage.
+The seed port flops are at the west end and the road port register at the
+east end. Neither has a transport stage of its own. A seed goes from the
+port flop to the seed queue's head in one cycle, and a beat goes from the
+extractor's beat register into the road buffer, or straight into the port
+register when the buffer is empty, in one cycle.
 
 
 Power grid and IR-drop split
@@ -698,37 +826,51 @@ partitions, because the four hit ports are independent.
 Size and the LANES parameter
 ----------------------------
 
-======================= ================================ ===========
-Level                   Planned size                     Flops
-======================= ================================ ===========
-``cdu_partition``       17,000 cells at ``LANES`` = 4    about 5,800
-``cdu_top`` (own logic) 13,000 cells                     about 2,300
-======================= ================================ ===========
+======================= ===================== ================================ =========================
+Level                   Planned               Synthesized                      Run
+======================= ===================== ================================ =========================
+``cdu_partition``       17,000 cells,         29,078 cells, 6,710 flops        ``first-synthesis``,
+                        about 5,800 flops     (``LANES`` = 4)                  ``partition-place-1``
+``cdu_top`` (own logic) 13,000 cells,         13,807 cells (13,140 without     ``top-place-1``
+                        about 2,300 flops     buffers and ties), 3,094 flops
+======================= ===================== ================================ =========================
 
-``LANES`` is the sizing parameter and ``DEPTH`` stays at 12. Cells are
-counted at the first synthesis, and ``LANES`` is then set to come nearest
-the estimate. It has a floor, because the lanes must hold the retire wait
-at the full hit rate:
+``LANES`` is the sizing parameter and ``DEPTH`` stays at 12. The plan sets
+``LANES`` to the count that comes nearest the cell estimate, but the lanes
+must also hold the retire wait at the full hit rate (see Filter lanes):
 
-=========== ============ ======================
-``LANES``   Entries      Longest wait (cycles)
-=========== ============ ======================
-2           24           68
-3           36           103
-4           48           137
-5           60           172
-6           72           206
-7           84           240
-8           96           275 (register max 255)
-=========== ============ ======================
+=========== ======== ====================== ========= ============== ========
+``LANES``   Entries  Longest wait (cycles)  Cells     Without        Flops
+                                                      buffers, ties
+=========== ======== ====================== ========= ============== ========
+2           24       65                     22,628    20,641         4,807
+3           36       100                    --        --             --
+4           48       134                    33,191    30,057         6,566
+5           60       169                    --        --             --
+6           72       203                    --        --             --
+7           84       238                    --        --             --
+8           96       272 (register max 255) 53,557    48,328         10,129
+=========== ======== ====================== ========= ============== ========
 
-The wait needs 127 cycles to cover drift, ToT, readout and crossing, so
-``LANES`` must be at least 4 even if fewer would come nearer the cell
-estimate. A larger ``LANES`` only allows a longer wait.
+The cell and flop counts are those of runs ``first-synthesis`` (``LANES`` =
+4) and ``lanes-count`` (2 and 8), made on the RTL before it landed with
+only ``LANES`` changed. The RTL as landed gives 29,078 cells and 6,710
+flops at ``LANES`` = 4. Counts for 3, 5, 6 and 7 were not made. Each lane
+costs about 5,300 cells and 890 flops, and the rest of the partition about
+12,000 cells.
 
-The cluster builder no longer stores whole clusters, since each word
-leaves as it joins, so by our estimate the partition's flops come out
-about 800 below the planned 5,800, which leaves room for more lanes. The
-15 core chains allow ``LANES`` up to the point where the core flops reach
-7,500. The flops of one lane are to be measured at the first synthesis,
-and the chain limit for the chosen ``LANES`` is checked then.
+We chose ``LANES`` = 4. ``LANES`` = 2 comes nearest the 17,000 estimate,
+at 20,641 to 22,628 cells, but its 24 entries hold a wait of only about
+65 cycles at one hit per crossing. That is far short of the default
+``RETIRE_WAIT`` of 127 cycles, which the drift, ToT, readout and crossing
+need, so hits would be lost. ``LANES`` = 3 holds 100 cycles, still short.
+``LANES`` = 4 is the smallest count that holds the default wait, and at
+29,078 cells it stays within the partition's cell limit of 34,000. A
+larger ``LANES`` would only allow a longer wait.
+
+The scan chains bound ``LANES`` from above. At ``LANES`` = 4 chain 0
+holds 285 ``clk_bx`` flops and each of the fifteen ``clk_core`` chains
+about 419 (run ``first-synthesis``). With 890 more flops per lane, the
+fifteen core chains of at most 500 flops take at most five lanes, so
+sixteen chains per partition do not leave room for ``LANES`` = 8 with
+this RTL.
