@@ -36,9 +36,13 @@ Core reset alone
   configuration (back to the defaults below). While the core domain of the
   top is in reset, ``seed_ready`` and ``road_valid`` are low. Each hit FIFO
   empties its read side and, through a request and acknowledge handshake
-  with the BX side, clears its write pointer. Hits that arrive during the
-  core reset and the handshake are dropped without being counted (the
-  counters are in reset). ``seed_ready`` rises at the fourth ``clk_core``
+  with the BX side, clears its write pointer. The core side holds the
+  request until it sees the acknowledge with the write pointer at zero, and
+  only then reads. Hits that arrive during the core reset and the handshake
+  are dropped without being counted (the counters are in reset). An
+  acknowledge that rises while reading is open stops reading and repeats
+  the handshake, and the words then in the FIFO are dropped without being
+  counted. ``seed_ready`` rises at the fourth ``clk_core``
   edge after ``rst_core_n`` rises, or later, and a seed held valid from the
   first cycle after the release is accepted at the first edge at which
   ``seed_ready`` is high.
@@ -47,9 +51,10 @@ BX reset alone
   The hit port register and the FIFO's write side are cleared. A hit
   presented at a ``clk_bx`` edge while the partition's BX domain is in reset,
   which includes the two edges after ``rst_bx_n`` rises, is ignored. The
-  core side sees the BX reset through its own synchronizer before it can see
-  the write pointer change, stops reading, and empties its read pointer; it
-  reads again only once the synchronized write pointer has returned to zero.
+  core side sees the BX reset through its own reset synchronizer, which
+  stops reading at once, before the write pointer change can arrive, and
+  empties its read pointer; it reads again only once the synchronized write
+  pointer has returned to zero.
   So a BX reset never replays an old FIFO word. Hits already read from the
   FIFO (in the arrival stage, the lanes or the cluster builder) finish
   normally, and seeds and roads are not disturbed.
@@ -77,9 +82,10 @@ Bits    Field    Meaning
 7:0     tot      time over threshold in bins (up to 199 ns)
 ======= ======== ===========================================================
 
-A word with bad parity is dropped at the BX-side port register and counted
-(``PARITY_ERRORS``); it never enters the FIFO. The
-history bank keeps the 11-bit time (leading time modulo 2048) and the 5-bit
+Parity is checked at the BX-side port register, and the result travels
+with the word through the FIFO. A word with bad parity is counted as read
+(``HITS_RECEIVED``), then dropped and counted (``PARITY_ERRORS``); it never
+reaches the arrival test or a bank. The history bank keeps the 11-bit time (leading time modulo 2048) and the 5-bit
 ToT code, ``tot[7:3]``.
 
 Filtering
@@ -182,7 +188,8 @@ Cluster stream (partition north edge)
 ``clu_valid``, ``clu_ready``, ``clu_data[31:0]``, ``clu_bx[10:0]`` and
 ``clu_last`` form a valid/ready stream on ``clk_core``: a word moves at an
 edge where ``clu_valid`` and ``clu_ready`` are both high, and ``clu_valid``
-and the data hold until then. ``clu_last`` is 1 on every word.
+and the data hold until then. ``clu_last`` is 1 on every word, and the
+top does not read it.
 
 ======= ======== ===========================================================
 Bits    Field    Meaning
@@ -246,7 +253,7 @@ Seed port (top, west)
 
 ``seed_valid``, ``seed_data[31:0]`` and ``seed_ready`` form a valid/ready
 stream on ``clk_core``; a seed is accepted at an edge where both are high.
-``seed_ready`` is a registered credit (see Road latency).
+``seed_ready`` is a registered credit (see Road latency and rate).
 
 ======= ======== ===========================================================
 Bits    Field    Meaning
@@ -297,13 +304,20 @@ Road latency and rate
 
 For a road seed accepted at ``clk_core`` edge 0, the first beat is on the
 port (``road_valid`` and ``road_first`` high) at edge 8 or earlier, provided
-``road_ready`` has been high from edge 0 on. Back-pressure after acceptance
-delays the packet cycle for cycle. With seeds offered every cycle and
-``road_ready`` high, one packet leaves every eight cycles.
+``road_ready`` has been high from edge 0 on. With nothing ahead of the seed
+it is there at edge 6. Back-pressure after acceptance delays the packet
+cycle for cycle. With seeds offered every cycle and ``road_ready`` high, one
+seed is accepted and one packet leaves every eight cycles.
 
-``seed_ready`` is 1 only when a seed accepted at that edge can meet the
-latency limit: no configuration access is outstanding, the seed queue has
-room, and at most seven beats of packets already accepted remain to be sent.
+``seed_ready`` follows a countdown of the edges until the last beat of the
+accepted packets has been taken, assuming ``road_ready`` stays high, which
+stands still for each edge at which the port was seen holding a beat
+(``road_ready`` low with ``road_valid`` high). It is high only when that
+countdown is seven or less, and never in two consecutive cycles. Holds at
+the two edges before an acceptance are not yet seen, so such a seed can
+take exactly eight cycles to its first beat. ``seed_ready`` is low from the
+acceptance of a configuration word (kinds 1 to 3) until its answer starts,
+and first rises at the fourth ``clk_core`` edge after ``rst_core_n`` rises.
 Configuration answers are exempt from the eight-cycle limit; a partition
 access is answered within 24 cycles while ``road_ready`` is high.
 
@@ -311,17 +325,20 @@ Filing at the top
 -----------------
 
 The merge takes cluster words from the four partitions (round-robin, up to
-two words a cycle), writes the partition index into bits 31:30 and passes
-them to the filer. The descriptor table has 64 slots, slot ``s`` =
+two words a cycle, as many as the filer's four-word queue has room for),
+writes the partition index into bits 31:30 and passes them to the filer,
+which takes them in that order. The descriptor table has 64 slots, slot ``s`` =
 ``clu_bx[5:0]``, tagged with ``clu_bx[10:6]``; each holds a valid bit, a
 count (0 to 16) and an overflow flag. The newest crossing is the largest
-``clu_bx`` seen (compared as an 11-bit signed difference); after a core
-reset or an idle expiry the first word's crossing becomes the newest.
+``clu_bx`` seen: a word is newer when ``(X - N) mod 2048`` is 1 to 1023.
+After a core reset or an idle expiry the first word's crossing becomes the
+newest. Of two words taken in one cycle, the second is judged against the
+first when the first is newer than ``N``.
 
 =============================================== ===========================
 Word for crossing X, with newest crossing N     Outcome
 =============================================== ===========================
-``(N - X) mod 2048`` in 64..1023 (too old)       dropped, ``WORDS_OLD``
+``(N - X) mod 2048`` in 64..1023 (too old)      dropped, ``WORDS_OLD``
 slot valid, tag equal, count < 16                entry ``count`` written
 slot valid, tag equal, count = 16                dropped, overflow set
 slot invalid, or its crossing older than X       slot restarts with this word
@@ -331,8 +348,9 @@ slot crossing newer than X                       dropped, ``WORDS_OLD``
 Entry ``e`` of slot ``s`` is stored in store half ``e[0]`` at address
 ``{s, e[3:1]}``. A sweep visits one slot per core cycle and clears the valid
 bit of a slot whose crossing is 64 or more behind the newest. After 1,024
-core cycles with no word filed, every slot is cleared (idle expiry), so that
-a crossing number seen after a long gap is never misread as old.
+core cycles in which no word is written to the store, every slot is cleared
+(idle expiry), so that a crossing number seen after a long gap is never
+misread as old. No word is taken in the cycle of the expiry.
 
 A seed for crossing X reads its slot; the seed window is therefore from the
 time all words of X are filed (about 42 crossings after X) until the newest
@@ -346,20 +364,26 @@ Requests                                Outcome
 ======================================= ====================================
 filer restart of slot s while a road    the filer waits until the road's
 holds slot s (from its descriptor read  last store read, then restarts;
-to its last store read)                 the road sees the old crossing
+to its last store read)                 the road sees the old crossing;
+                                        every word behind the waiting one
+                                        waits too
 filer append to slot s while a road     the road carries the count read at
 holds slot s                            its descriptor read; later words
                                         are not in the packet
 sweep or idle expiry on a held slot     the road completes with its data
-two words for one store half in one     written in consecutive cycles, in
-cycle                                   merge order
+sweep clear and a word's update of      the update wins; the slot stays
+one slot in one cycle                   valid
+two words for one slot, or for one      the second is taken a cycle later,
+store half, in one cycle                in merge order
 store write and read on one address     cannot happen: a held slot is never
                                         restarted, and appends go to entries
                                         beyond the count that was read
 order of words from different           free; words of one partition keep
 partitions within a slot                their order
 configuration access and roads          answered in seed order; seed_ready
-                                        stays low while the access is open
+                                        stays low from the configuration
+                                        word's acceptance until its answer
+                                        starts
 arrival read (port B) and BANK_DATA      the arrival stage first; the
 read of a history bank                  register read waits for a free cycle
 arrival write (port A) and read         never one address: slot n is read
@@ -375,13 +399,22 @@ Address   Name              Access Reset Meaning
 0x10      SEEDS_ACCEPTED    RC     0     road seeds accepted
 0x11      STALE_ANSWERS     RC     0     roads answered stale
 0x12      WORDS_FILED       RC     0     cluster words written to the store
-0x13      WORDS_OLD         RC     0     words dropped as too old
+0x13      WORDS_OLD         RC     0     words dropped as too old or
+                                         older than their slot
 0x14      WORDS_OVERFLOW    RC     0     words dropped from full slots
 0x15      CONFIG_ERRORS     RC     0     error answers
 ========= ================= ====== ===== ==================================
 
-Counters are 16 bits, saturate, and are cleared by a write. Other addresses
-read 0 and ignore writes.
+Counters are 16 bits, saturate, and are cleared by a write. A top access
+takes effect when its answer starts, after every earlier seed has been
+counted. The answer starts four edges before its header is taken at the
+port while ``road_ready`` is high. A read carries the value held just
+before that edge, and a write clears the counter at the edge after it. An
+event counted at the clearing edge is lost, because the clear wins (unlike
+the partition counters).
+``SEEDS_ACCEPTED`` counts a road seed at its descriptor read, not at its
+acceptance, and ``CONFIG_ERRORS`` counts when the error answer starts.
+Other addresses read 0 and ignore writes.
 
 Scan
 ----
