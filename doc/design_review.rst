@@ -36,8 +36,8 @@ specification* that carries it.
      - ``seed_ready`` became a registered credit that stays low during a
        configuration access, and the queue was cut to two entries.
        Refined by C5.
-     - bench runs ``latency`` and ``workload`` (every accepted seed at most
-       8 cycles to its first beat)
+     - bench run ``workload`` (seeds every cycle with register reads mixed
+       in, every accepted seed at most 8 cycles to its first beat)
      - Road extractor and latency
    * - R2
      - The after-pulse test aliases on the 11-bit time. With a 400 ns dead
