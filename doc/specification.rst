@@ -121,7 +121,7 @@ second cycle:
   on port B.
 * Stage 1 takes in, by forwarding, the result of a hit on the same tube
   two or three cycles ahead of it, while the macro's read data settles.
-* Stage 2 registers the read data next to the macro at its start and
+* Stage 2 starts with the read data registered next to the macro and
   compares the two 16-bit leading times.
 * Stage 3 writes a passing hit into slot ``n+1`` on port A, advances the
   ring state and broadcasts the hit to the lanes.
@@ -160,8 +160,8 @@ mechanisms keep each newest hit far younger than that:
   visits one tube in each such cycle. It clears the newest-valid bit of a
   tube whose leading-time bits [15:11] are neither those of the latest
   arrival in the partition nor one less. The ring keeps only these five
-  bits, so a newest hit is cleared somewhere between 65 and 128 crossings
-  behind the latest arrival. Since at most every second cycle carries an
+  bits, so a newest hit is judged stale once it is somewhere between 65
+  and 128 crossings behind the latest arrival. Since at most every second cycle carries an
   arrival, a round of 128 tubes takes at most 256 cycles (89 crossings),
   and while hits arrive no newest hit is older than about 128 + 89 = 217
   crossings behind the latest arrival.
@@ -184,8 +184,9 @@ A hit that passes goes to the next lane in turn that has a free entry, so
 the lanes together hold ``LANES`` x ``DEPTH`` pending hits whatever their
 layers. The lane is chosen in the cycle before the hit arrives, which the
 two-cycle spacing of hits allows, so an entry freed in that cycle is seen
-one cycle later. Lanes tied to layers were rejected because a burst in one layer
-would fill its lane while the others stand empty. Each hit leaving the
+one cycle later. Lanes tied to layers were rejected because a burst in
+one layer would fill its lane while the others stand empty. Each hit
+leaving the
 arrival stage is broadcast to all lanes, and each lane compares it with
 all of its valid entries in the same cycle. The partner and delta-ray
 rules are in the *Parsnip-CDU interface*, section Filtering. A new hit's
@@ -197,8 +198,8 @@ registered before they are reduced, each lane reduces its twelve in the
 next cycle, and the lanes' shares are combined in the cycle after that.
 
 An entry retires ``RETIRE_WAIT`` + 2 core cycles after it entered its
-lane, with the wait in force at its entry. The wait must cover
-the longest time between two partners' arrivals. A partner's word leaves
+lane, with the wait in force at its entry. The wait must cover the longest
+time between two partners' arrivals. A partner's word leaves
 the TDC group only after its trailing edge, and the wait covers the maximum
 drift time (800 ns), the largest time-over-threshold (200 ns), the TDC
 group's readout queue and the crossing into the core clock. The default of
