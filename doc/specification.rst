@@ -665,9 +665,11 @@ the port flops serves both, which is why they are clocked at the mean
 arrival through a tree of drive-2 and larger buffers. The measured slack is
 to be taken from the routed top.
 
-The hit inputs pass from the south pins through one buffer in the channel
-to the partition's port register. The cluster stream and register bus are
-registered on both sides of the 25 um channel. How the period is shared
+The hit inputs pass from the south pins to the partition's port
+register. The plan put one buffer in the channel, but the channels as
+built have no placement rows, so the top has no buffer on these pins (run
+``top-place-1``). The cluster stream and register bus are registered on
+both sides of the channel. How the period is shared
 across the partition boundary on these pins is derived in the
 *Parsnip-CDU integration notes*, section Partition ports.
 
@@ -709,10 +711,11 @@ The die is a row of the four partitions along its south edge with the top
 strip along its north edge. Hits enter each partition from the south,
 clusters leave it northward into the strip, seeds enter the strip at its
 west end and roads leave at its east end. No signal runs along a channel,
-because every pin faces the logic it talks to. Channels between
-partitions, between the row and the strip and at the die edges are 25 um,
-which holds six rows of the top's port buffers (3.78 um rows) and the
-power straps.
+because every pin faces the logic it talks to. The plan allowed channels
+of 25 um between partitions, between the row and the strip and at the die
+edges, for the top's port buffers and the power straps. As built they are
+20.16 um and hold only routing and power, since the grid builder could not
+reach placement rows that narrow (run ``top-place-1``).
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
