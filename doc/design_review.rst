@@ -158,9 +158,10 @@ specification* that carries it.
        already read ahead, and the road then carries another crossing's
        words.
      - high
-     - An eight-beat buffer before the road port. A descriptor is read only
-       when the buffer can take the packet, and its slot is locked from that
-       read to the last store read.
+     - A packet buffer before the road port (12 beats, so that one packet
+       still leaves every eight cycles). A descriptor is read only when the
+       buffer can take the whole packet, and its slot is locked from that
+       read to the last store read the packet needs.
      - bench run ``filing`` (a restart for crossing N + 64 while
        ``road_ready`` is low)
      - Slot lock and packet buffer
@@ -168,8 +169,8 @@ specification* that carries it.
      - The first seed accepted after a ``road_ready`` stall reaches its
        first beat after 10 cycles.
      - high
-     - ``seed_ready`` is derived from the beats still to be sent, at most
-       seven.
+     - ``seed_ready`` is a countdown credit of the cycles until the last
+       accepted beat leaves, offered only at seven or less.
      - bench run ``latency`` (a long stall, then stalls of 1 to 12 cycles)
      - Road extractor and latency
    * - C6
