@@ -19,3 +19,8 @@ PNR_UNMATCHED_PATTERN := \[WARNING STA-[0-9]+\] .*(not found|does nothing)
 EQUIV_SCRIPT := tools/equiv.sh
 EQUIV_CMD = env EQUIV_THREADS=$(NUM_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) $(EQUIV_SCRIPT)
 EQUIV_WALL_S ?= 1800
+
+# Clock tree options of the place-and-route tool beyond OpenROAD's: a bound on
+# skew, a slew aim at the registers, no inverters and no copies of the clock
+# gates; the values are the level's (flow/LEVEL.mk)
+pnr_tool_args = CTS_TOOL_ARGS='-max_skew $(CTS_MAX_SKEW_$(1)) -max_slew $(CTS_MAX_SLEW_$(1)) -no_inverters -no_gate_clones'
