@@ -1,5 +1,6 @@
 # Parsnip-CDU implementation flow: restricted views, synthesis, floorplan,
-# power grid and placement of the partition and the top
+# power grid, placement, clock tree, routing, ECO and GDS of the partition
+# and the top, the partition's views for the top, hand-off and sign-off
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -8,6 +9,8 @@ SHELL := /bin/bash
 NUM_THREADS ?= 8
 LEVEL ?= cdu_partition
 PYTHON ?= python3
+# A Python with KLayout's module, for the GDS merge
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 include tools/tools.mk
 
@@ -59,7 +62,10 @@ help:
 	@echo "make cells                      restricted Liberty and LEF"
 	@echo "make synth|floorplan|pdn|place  one stage of LEVEL=$(LEVEL) (cdu_partition or cdu_top)"
 	@echo "make partition-STAGE, top-STAGE the same stage of one level"
-	@echo "make abstract                   the partition's LEF and Liberty for the top"
+	@echo "make cts|grt|route|eco|gds      later stages of LEVEL; eco writes final.odb, final.def, final.v, final.spef"
+	@echo "make abstract                   the partition's LEF and Liberty for the top, from its routed database"
+	@echo "make handoff                    GDS, netlist, SPEF and SDCs of both levels, the partition's LEF and Liberty"
+	@echo "make signoff                    both levels to GDS, sign-off of each and the project's checks"
 	@echo "make ci-flow                    partition through global placement, checks and equivalence"
 	@echo "make early                      sign-off's early run on the placed DEF of LEVEL"
 	@echo "make test-cell-list             the excluded-cell report on its test cases"
@@ -93,7 +99,7 @@ $(1)_DIR := $(BUILD)/$(1)
 $(1)_SDC = $$(call flow_sdc,$(1))
 $(1)_NETLIST := $(BUILD)/$(1)/synth/synth.v
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-excluded
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-gds $(1)-excluded
 
 $(1)-synth: cells $$(if $$(HARD_$(1)),abstract)
 	@$$(STAGE) --name $(1)-synth --stamp $$($(1)_DIR)/stamps/synth \
@@ -119,6 +125,29 @@ $(1)-place: $(1)-pdn
 	@$$(call pnr_stage,$(1),place,$$($(1)_DIR)/2_pdn.odb,flow/place.tcl flow/scan_stitch.tcl)
 	@$$(PYTHON) scripts/cell_list.py check $$($(1)_DIR)/3_place.def --report $$($(1)_DIR)/reports/excluded_place.rpt
 
+$(1)-cts: $(1)-place
+	@$$(call pnr_stage,$(1),cts,$$($(1)_DIR)/3_place.odb,flow/cts.tcl)
+	@$$(PYTHON) scripts/cell_list.py check $$($(1)_DIR)/4_cts.def --report $$($(1)_DIR)/reports/excluded_cts.rpt
+
+$(1)-grt: $(1)-cts
+	@$$(call pnr_stage,$(1),grt,$$($(1)_DIR)/4_cts.odb,flow/grt.tcl)
+
+$(1)-route: $(1)-grt
+	@$$(call pnr_stage,$(1),route,$$($(1)_DIR)/5_1_grt.odb,flow/route.tcl)
+	@$$(PYTHON) scripts/cell_list.py check $$($(1)_DIR)/5_2_route.def --report $$($(1)_DIR)/reports/excluded_route.rpt
+
+$(1)-eco: $(1)-route
+	@$$(call pnr_stage,$(1),eco,$$($(1)_DIR)/5_2_route.odb,flow/eco.tcl)
+	@$$(PYTHON) scripts/cell_list.py check $$($(1)_DIR)/final.def --report $$($(1)_DIR)/reports/excluded_final.rpt
+
+$(1)-gds: $(1)-eco $$(if $$(HARD_$(1)),cdu_partition-gds)
+	@$$(STAGE) --name $(1)-gds --stamp $$($(1)_DIR)/stamps/gds \
+	  --inputs $$($(1)_DIR)/final.def scripts/flow_gds.py $$(TECH_LEF) $$(CELL_LEF) $$(call macro_lefs,$(1)) $$(call level_gds,$(1)) $$(PLATFORM_DIR)/sg13g2.map \
+	  --outputs $$($(1)_DIR)/final.gds --log $$($(1)_DIR)/logs/gds.log \
+	  -- $$(KLAYOUT_PYTHON) scripts/flow_gds.py --def $$($(1)_DIR)/final.def --map $$(PLATFORM_DIR)/sg13g2.map \
+	     $$(foreach lef,$$(TECH_LEF) $$(CELL_LEF) $$(call macro_lefs,$(1)),--lef $$(lef)) \
+	     $$(foreach gds,$$(call level_gds,$(1)),--gds $$(gds)) --out $$($(1)_DIR)/final.gds
+
 $(1)-check: $(1)-place
 	@$$(STAGE) --name $(1)-check --stamp $$($(1)_DIR)/stamps/check \
 	  --inputs $$($(1)_DIR)/3_place.odb flow/checks.tcl flow/views.tcl $$($(1)_SDC) \
@@ -140,16 +169,34 @@ $(1)-equiv: $(1)-place
 endef
 
 # One laypnr stage: $(1) level, $(2) stage, $(3) input database, $(4) scripts
-STAGE_NUMBER_floorplan := 1
-STAGE_NUMBER_pdn := 2
-STAGE_NUMBER_place := 3
+STAGE_FILE_floorplan := 1_floorplan
+STAGE_FILE_pdn := 2_pdn
+STAGE_FILE_place := 3_place
+STAGE_FILE_cts := 4_cts
+STAGE_FILE_grt := 5_1_grt
+STAGE_FILE_route := 5_2_route
+STAGE_FILE_eco := final
+
+# From the clock tree on, the slow and fast corners are loaded together
+ROUTED_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+VIEW_CORNERS_cts := $(ROUTED_CORNERS)
+VIEW_CORNERS_grt := $(ROUTED_CORNERS)
+VIEW_CORNERS_route := $(ROUTED_CORNERS)
+VIEW_CORNERS_eco := $(ROUTED_CORNERS)
+
+# Layouts that the GDS of a level is merged from, blocks first
+KIT_GDS := $(KIT_SC)/gds/sg13g2_stdcell.gds
+level_gds = $(foreach block,$(HARD_$(1)),$(BUILD)/$(block)/final.gds) $(KIT_GDS) \
+	$(foreach macro,$(MACROS_$(1)),$(KIT_SRAM)/gds/$(macro).gds)
 
 pnr_stage = $(STAGE) --name $(1)-$(2) --stamp $(BUILD)/$(1)/stamps/$(2) \
-	  --inputs $(3) $(4) flow/views.tcl scripts/flow_def_vias.py flow/$(1).mk $(TECH_LEF) $(call flow_sdc,$(1)) $(CELLS) $(call macro_lefs,$(1)) $(call macro_libs,$(1),slow_1p08V_125C) \
-	  --settings "$(NUM_THREADS) $(FLOW_SETTINGS_$(1))" \
-	  --outputs $(BUILD)/$(1)/$(STAGE_NUMBER_$(2))_$(2).odb $(BUILD)/$(1)/$(STAGE_NUMBER_$(2))_$(2).def \
+	  --inputs $(3) $(4) flow/views.tcl scripts/flow_def_vias.py flow/$(1).mk $(TECH_LEF) $(call flow_sdc,$(1)) $(CELLS) $(call macro_lefs,$(1)) \
+	     $(call macro_libs,$(1),slow_1p08V_125C) $(call macro_libs,$(1),fast_1p32V_m40C) \
+	  --settings "$(NUM_THREADS) $(FLOW_SETTINGS_$(1)) $(call pnr_tool_args,$(1))" \
+	  --outputs $(BUILD)/$(1)/$(STAGE_FILE_$(2)).odb $(BUILD)/$(1)/$(STAGE_FILE_$(2)).def \
 	  --log $(BUILD)/$(1)/logs/$(2).log \
-	  -- env LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(BUILD)/$(1) INPUT=$(3) OUTPUT=$(BUILD)/$(1)/$(STAGE_NUMBER_$(2))_$(2) \
+	  -- env LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(BUILD)/$(1) INPUT=$(3) OUTPUT=$(BUILD)/$(1)/$(STAGE_FILE_$(2)) \
+	     VIEW_CORNERS="$(VIEW_CORNERS_$(2))" $(call pnr_tool_args,$(1)) \
 	     FLOW_SDC=$(call flow_sdc,$(1)) CELL_DIR=$(CELLS) TECH_LEF=$(TECH_LEF) \
 	     MACRO_LEFS="$(call macro_lefs,$(1))" MACRO_LIBS_SLOW="$(call macro_libs,$(1),slow_1p08V_125C)" \
 	     MACRO_LIBS_TYP="$(call macro_libs,$(1),typ_1p20V_25C)" MACRO_LIBS_FAST="$(call macro_libs,$(1),fast_1p32V_m40C)" \
@@ -164,25 +211,60 @@ $(eval $(call level_rules,cdu_top))
 partition-%: cdu_partition-% ;
 top-%: cdu_top-% ;
 
-.PHONY: synth floorplan pdn place check equiv
-synth floorplan pdn place check equiv: %: $(LEVEL)-%
+.PHONY: synth floorplan pdn place cts grt route eco gds check equiv
+synth floorplan pdn place cts grt route eco gds check equiv: %: $(LEVEL)-%
 
-# Partition views for the top: abstract LEF, and Liberty of each corner in a session of its own
-ABSTRACT_SOURCE ?= $(BUILD)/cdu_partition/3_place.odb
+# Partition views for the top, from the routed partition and its extracted
+# wires: abstract LEF, and Liberty of each corner in a session of its own
+ABSTRACT_SOURCE ?= $(BUILD)/cdu_partition/final.odb
+ABSTRACT_SPEF ?= $(BUILD)/cdu_partition/final.spef
 
 .PHONY: abstract
-abstract: cdu_partition-place
+abstract: cdu_partition-eco
 	@$(STAGE) --name abstract --stamp $(ABSTRACT)/stamps/abstract \
-	  --inputs $(ABSTRACT_SOURCE) flow/abstract.tcl flow/views.tcl $(call flow_sdc,cdu_partition) $(CELLS) \
+	  --inputs $(ABSTRACT_SOURCE) $(ABSTRACT_SPEF) flow/abstract.tcl flow/views.tcl $(call flow_sdc,cdu_partition) $(CELLS) \
 	  --outputs $(ABSTRACT)/cdu_partition.lef $(foreach corner,$(CORNERS),$(ABSTRACT)/cdu_partition_$(ROLE_$(corner)).lib) \
 	  --log $(ABSTRACT)/logs/abstract.log \
 	  -- bash -c 'set -e; for corner in lef $(CORNERS); do \
-	     env LEVEL=cdu_partition BUILD_DIR=$(ABSTRACT) INPUT=$(ABSTRACT_SOURCE) FLOW_SDC=$(call flow_sdc,cdu_partition) \
+	     env LEVEL=cdu_partition BUILD_DIR=$(ABSTRACT) INPUT=$(ABSTRACT_SOURCE) SPEF=$(ABSTRACT_SPEF) FLOW_SDC=$(call flow_sdc,cdu_partition) \
 	       CELL_DIR=$(CELLS) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$$corner \
 	       MACRO_LIBS_SLOW="$(call macro_libs,cdu_partition,slow_1p08V_125C)" \
 	       MACRO_LIBS_TYP="$(call macro_libs,cdu_partition,typ_1p20V_25C)" \
 	       MACRO_LIBS_FAST="$(call macro_libs,cdu_partition,fast_1p32V_m40C)" \
 	       $(PNR_CMD) flow/abstract.tcl; done'
+
+# Hand-off views of both levels: GDS, netlist, SPEF and the sign-off SDCs by
+# mode, and the partition's LEF and Liberty
+HANDOFF := $(BUILD)/handoff
+LEVELS := cdu_partition cdu_top
+
+.PHONY: handoff
+handoff: cdu_partition-gds cdu_top-gds abstract
+	@set -e; for level in $(LEVELS); do \
+	  folder=$(HANDOFF)/$$level; rm -rf $$folder; mkdir -p $$folder; \
+	  cp $(BUILD)/$$level/final.gds $$folder/$$level.gds; \
+	  cp $(BUILD)/$$level/final.v $$folder/$$level.v; \
+	  cp $(BUILD)/$$level/final.spef $$folder/$$level.spef; \
+	  cp constraints/cdu_clocks.sdc constraints/$$level.sdc constraints/$$level.func.sdc constraints/$$level.shift.sdc $$folder/; \
+	done
+	@cp $(ABSTRACT)/cdu_partition.lef $(foreach corner,$(CORNERS),$(ABSTRACT)/cdu_partition_$(ROLE_$(corner)).lib) $(HANDOFF)/cdu_partition/
+	@echo "handoff: views of $(LEVELS) in $(HANDOFF)"
+
+# Sign-off: every level rebuilt to GDS, then the sign-off command on each
+# level, partition first, and the project's own checks on the final layouts
+SIGNOFF_OUT := build/signoff
+
+.PHONY: signoff
+signoff: handoff
+	@status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
+	done; \
+	$(PYTHON) scripts/check_targets.py --level cdu_partition --def $(BUILD)/cdu_partition/final.def \
+	  --settings flow/cdu_partition.mk --stage final || status=1; \
+	$(PYTHON) scripts/check_targets.py --level cdu_top --def $(BUILD)/cdu_top/final.def \
+	  --settings flow/cdu_top.mk --lef $(ABSTRACT)/cdu_partition.lef --stage final || status=1; \
+	exit $$status
 
 # The placed-level checks on constraints that must fail them
 .PHONY: test-flow-checks

@@ -3,6 +3,7 @@
 # The views leave out the driving cell of the slow library, which would
 # otherwise be counted into every arc of every corner.
 set constraints_views 1
+set ::clock_tree_built 1
 source flow/views.tcl
 
 if {$view_corner eq "lef"} {
@@ -11,7 +12,7 @@ if {$view_corner eq "lef"} {
 } else {
     read_design
     set role [lindex [split $view_corner _] 0]
-    estimate_parasitics -placement
+    read_spef $::env(SPEF)
     write_timing_model -library_name $::env(LEVEL)_$role -cell_name $::env(LEVEL) \
         $::env(BUILD_DIR)/$::env(LEVEL)_$role.lib
 }

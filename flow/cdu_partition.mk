@@ -6,9 +6,10 @@ SYNTH_SETTINGS_cdu_partition :=
 
 # Floorplan
 # Sized from the first synthesis (577,000 um2 of cells at LANES = 4), 20% growth
-# for scan, tree and repair, and the banks, at 52% of the core
-FLOW_SETTINGS_cdu_partition += DIE_WIDTH=1196.16 DIE_HEIGHT=1515.78 CORE_MARGIN=7.56
-FLOW_SETTINGS_cdu_partition += HIST_MACRO=$(HIST_MACRO) BANK_CHANNEL=250 MACRO_HALO_X=10 MACRO_HALO_Y=10
+# for scan, tree and repair, and the banks, at 52% of the core. Five rows were
+# added once the routed partition measured 52.5% (partition-route-2).
+FLOW_SETTINGS_cdu_partition += DIE_WIDTH=1196.16 DIE_HEIGHT=1534.68 CORE_MARGIN=7.56
+FLOW_SETTINGS_cdu_partition += HIST_MACRO=$(HIST_MACRO) BANK_CHANNEL=250 MACRO_HALO_X=15 MACRO_HALO_Y=10
 
 # Power grid
 FLOW_SETTINGS_cdu_partition += PDN_TOP_LAYER=TopMetal1 PDN_PIN_LAYERS=TopMetal1 PDN_UPPER_LAYER=none
@@ -19,3 +20,17 @@ FLOW_SETTINGS_cdu_partition += METAL5_WIDTH=2.0 METAL5_PITCH=30.24 METAL5_OFFSET
 FLOW_SETTINGS_cdu_partition += PLACE_DENSITY=0.60
 FLOW_SETTINGS_cdu_partition += SCAN_FIRST_CHAIN=0 SCAN_CHAINS=16 SCAN_MAX_LENGTH=500 SCAN_BX_CHAIN=0
 FLOW_SETTINGS_cdu_partition += SIGNAL_LAYERS=Metal2-TopMetal1
+
+# Clock tree and the repairs behind it
+CTS_MAX_SKEW_cdu_partition := 0.20
+CTS_MAX_SLEW_cdu_partition := 0.20
+FLOW_SETTINGS_cdu_partition += CTS_BUF_LIST='sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16' CTS_ROOT_BUF=sg13g2_buf_16 CTS_CLUSTER_SIZE=8
+FLOW_SETTINGS_cdu_partition += HOLD_MARGIN=0.03 MACRO_HOLD_MARGIN=0.10
+
+# Routing
+FLOW_SETTINGS_cdu_partition += CLOCK_LAYERS=Metal2-Metal5
+# Metal2 keeps 40% of its tracks: at 35% one edge beside the west bank column
+# stayed over capacity (partition-route-1)
+FLOW_SETTINGS_cdu_partition += ROUTE_ADJUSTMENTS='Metal2 0.60 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15'
+FLOW_SETTINGS_cdu_partition += DIODE_CELL=sg13g2_antennanp ANTENNA_MARGIN=30 GRT_SLACK_LIMIT=0.30
+FLOW_SETTINGS_cdu_partition += FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8'

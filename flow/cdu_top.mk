@@ -4,15 +4,21 @@
 SYNTH_SETTINGS_cdu_top :=
 
 # Floorplan: four partitions 20.16 um apart and from the die edges, and the strip above
-FLOW_SETTINGS_cdu_top += DIE_WIDTH=4885.44 DIE_HEIGHT=1954.26 CORE_MARGIN=7.56
+# The die grew with the partition's height, so that the strip kept its size
+FLOW_SETTINGS_cdu_top += DIE_WIDTH=4885.44 DIE_HEIGHT=1973.16 CORE_MARGIN=7.56
 FLOW_SETTINGS_cdu_top += PARTITION_MASTER=cdu_partition PARTITION_CHANNEL=20.16
 FLOW_SETTINGS_cdu_top += STORE_MACRO=$(STORE_MACRO) STORE_GAP=20
-# Channels are left without rows, since no grid strap of the top reaches into them
-FLOW_SETTINGS_cdu_top += MACRO_HALO_X=10.08 MACRO_HALO_Y=12
+# The channel under the partitions gets rows for the hit port buffers, and so
+# does the one between the partitions and the strip. The channels between
+# partitions carry routing and supply straps only.
+FLOW_SETTINGS_cdu_top += MACRO_HALO_X=10.08 MACRO_HALO_Y=1.0
 
 # Power grid
 FLOW_SETTINGS_cdu_top += PDN_TOP_LAYER=TopMetal1 PDN_PIN_LAYERS=TopMetal2 PDN_UPPER_LAYER=TopMetal2
-FLOW_SETTINGS_cdu_top += TOP_STRAP_WIDTH=4.0 TOP_STRAP_PITCH=75.6 TOP_STRAP_OFFSET=18.9
+# TopMetal1 pairs repeat 16 times over the partition pitch of 1,216.32 um, so
+# that one VSS and VDD pair runs up each channel between partitions and joins
+# the rails of the south channel to the strip's grid.
+FLOW_SETTINGS_cdu_top += TOP_STRAP_WIDTH=4.0 TOP_STRAP_PITCH=76.02 TOP_STRAP_SPACING=4.0 TOP_STRAP_OFFSET=74.4
 FLOW_SETTINGS_cdu_top += UPPER_STRAP_WIDTH=6.0 UPPER_STRAP_PITCH=60.48 UPPER_STRAP_OFFSET=15.12
 FLOW_SETTINGS_cdu_top += METAL5_WIDTH=2.0 METAL5_PITCH=30.24 METAL5_OFFSET=4.67
 
@@ -20,3 +26,15 @@ FLOW_SETTINGS_cdu_top += METAL5_WIDTH=2.0 METAL5_PITCH=30.24 METAL5_OFFSET=4.67
 FLOW_SETTINGS_cdu_top += PLACE_DENSITY=0.60
 FLOW_SETTINGS_cdu_top += SCAN_FIRST_CHAIN=64 SCAN_CHAINS=8 SCAN_MAX_LENGTH=500 SCAN_BX_CHAIN=64
 FLOW_SETTINGS_cdu_top += SIGNAL_LAYERS=Metal2-TopMetal2
+
+# Clock tree and the repairs behind it
+CTS_MAX_SKEW_cdu_top := 0.15
+CTS_MAX_SLEW_cdu_top := 0.20
+FLOW_SETTINGS_cdu_top += CTS_BUF_LIST='sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16' CTS_ROOT_BUF=sg13g2_buf_16 CTS_CLUSTER_SIZE=8
+FLOW_SETTINGS_cdu_top += HOLD_MARGIN=0.03 MACRO_HOLD_MARGIN=0.10
+
+# Routing
+FLOW_SETTINGS_cdu_top += CLOCK_LAYERS=Metal2-Metal5
+FLOW_SETTINGS_cdu_top += ROUTE_ADJUSTMENTS='Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15'
+FLOW_SETTINGS_cdu_top += DIODE_CELL=sg13g2_antennanp ANTENNA_MARGIN=30 GRT_SLACK_LIMIT=0.30
+FLOW_SETTINGS_cdu_top += FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8'

@@ -21,7 +21,7 @@ set upper_layer [setting PDN_UPPER_LAYER none]
 define_pdn_grid -name rails -voltage_domains CORE -pins $top_layer
 add_pdn_stripe -grid rails -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid rails -layer $top_layer -width [setting TOP_STRAP_WIDTH] -pitch $top_pitch \
-    -offset [setting TOP_STRAP_OFFSET]
+    -spacing [setting TOP_STRAP_SPACING 0] -offset [setting TOP_STRAP_OFFSET]
 add_pdn_connect -grid rails -layers [list Metal1 $top_layer]
 
 pdngen

@@ -13,7 +13,8 @@ source flow/scan_stitch.tcl
 global_placement -density $density -timing_driven -skip_initial_place
 estimate_parasitics -placement
 
-# Electrical and timing repair
+# A buffer at each port, then electrical and timing repair
+buffer_ports -inputs -outputs
 repair_design
 repair_timing -setup -setup_margin 0
 detailed_placement

@@ -6,10 +6,24 @@ proc read_corner_views {corner} {
     foreach lib $::env(MACRO_LIBS_$key) { read_liberty $lib }
 }
 
-# Setup is judged at the slow corner alone until the clock tree is built
+# Setup is judged at the slow corner alone until the clock tree is built.
+# From the tree on, VIEW_CORNERS loads the slow and fast corners together, so
+# that repairs see hold at both.
 set view_corner slow_1p08V_125C
 if {[info exists ::env(VIEW_CORNER)]} { set view_corner $::env(VIEW_CORNER) }
-if {$view_corner ne "lef"} { read_corner_views $view_corner }
+set view_corners {}
+if {[info exists ::env(VIEW_CORNERS)]} { set view_corners $::env(VIEW_CORNERS) }
+if {[llength $view_corners] > 1} {
+    define_corners {*}[lmap corner $view_corners { lindex [split $corner _] 0 }]
+    foreach corner $view_corners {
+        set role [lindex [split $corner _] 0]
+        read_liberty -corner $role $::env(CELL_DIR)/sg13g2_stdcell_${corner}.lib
+        foreach lib $::env(MACRO_LIBS_[string toupper $role]) { read_liberty -corner $role $lib }
+    }
+    set view_corner [lindex $view_corners 0]
+} elseif {$view_corner ne "lef"} {
+    read_corner_views $view_corner
+}
 
 proc read_design {} {
     if {[string match *.odb $::env(INPUT)]} {
@@ -39,4 +53,19 @@ proc setting {name {default ""}} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
     if {$default ne ""} { return $default }
     error "setting $name is not given"
+}
+
+# Worst slack and total negative slack of each loaded corner
+proc corner_summary {file} {
+    set handle [open $file w]
+    foreach scene [sta::scenes] {
+        set line [format "%-5s" [$scene name]]
+        foreach {kind label} {max setup min hold} {
+            append line [format "  %s worst %.3f tns %.3f" $label \
+                [sta::time_sta_ui [sta::worst_slack_scene $scene $kind]] \
+                [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $kind]]]
+        }
+        puts $handle $line
+    }
+    close $handle
 }

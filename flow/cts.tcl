@@ -1,0 +1,88 @@
+# Clock tree, timing repair behind it, detailed placement
+
+source flow/views.tcl
+read_design
+set_routing_layers -signal [setting SIGNAL_LAYERS]
+set block [ord::get_db_block]
+file mkdir $::env(BUILD_DIR)/reports
+set report $::env(BUILD_DIR)/reports/cts
+
+# Clock gates stay as the RTL instantiates them
+set clock_gates [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp_*"]
+if {[llength $clock_gates] > 0} { set_dont_touch $clock_gates }
+
+# Tree cells: drive 2 and up
+set tree_cells [setting CTS_BUF_LIST]
+set_dont_use {sg13g2_buf_1 sg13g2_inv_1}
+
+# Clock tree
+# The kit's fanout limit of 8 holds on clock nets too, so clusters stay at 8.
+# The skew bound keeps the builder from trading skew for slack, which would
+# move the port flops away from the mean arrival.
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $tree_cells -root_buf [setting CTS_ROOT_BUF] \
+    -sink_clustering_size [setting CTS_CLUSTER_SIZE] {*}[setting CTS_TOOL_ARGS ""]
+unset_dont_use {sg13g2_buf_1 sg13g2_inv_1}
+
+# Constraints again, now with propagated clocks and the port budgets at the
+# register nearest the mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_max_fanout 8 [current_design]
+estimate_parasitics -placement
+report_clock_skew > $report.skew_tree.rpt
+
+# Setup and slew repair
+repair_design
+repair_timing -setup -setup_margin [setting SETUP_MARGIN 0]
+
+# Hold repair with plain buffers
+# Hold into the SRAMs gets a wider margin than the rest, by more hold
+# uncertainty on their clock pins while the repair runs.
+set hold_margin [setting HOLD_MARGIN]
+set macro_clock_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*"] -filter "is_clock == 1"]
+if {[llength $macro_clock_pins] > 0} {
+    set_clock_uncertainty -hold [expr {0.05 + [setting MACRO_HOLD_MARGIN] - $hold_margin}] $macro_clock_pins
+}
+set before [dict create]
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+repair_timing -hold -hold_margin $hold_margin
+read_sdc $::env(FLOW_SDC)
+set_max_fanout 8 [current_design]
+
+# Hold buffer area against all standard-cell area
+set hold_area 0.0
+set hold_count 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} { continue }
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {![dict exists $before [$inst getName]] && [string match sg13g2_buf_* [$master getName]]} {
+        set hold_area [expr {$hold_area + $area}]
+        incr hold_count
+    }
+}
+set handle [open $report.hold_buffers.rpt w]
+puts $handle [format "hold buffers %d, area %.1f um2 of %.1f um2 standard cells (%.2f%%)" \
+    $hold_count $hold_area $cell_area [expr {100.0 * $hold_area / $cell_area}]]
+close $handle
+puts [format "hold buffers: %d, %.2f%% of cell area" $hold_count [expr {100.0 * $hold_area / $cell_area}]]
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Reports at both corners
+estimate_parasitics -placement
+report_clock_skew > $report.skew.rpt
+report_clock_skew -hold >> $report.skew.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $report.setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $report.hold.rpt
+corner_summary $report.summary.rpt
+report_design_area >> $report.summary.rpt
+puts [exec cat $report.summary.rpt]
+
+save_stage
+write_verilog $::env(OUTPUT).v

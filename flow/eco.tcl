@@ -1,0 +1,83 @@
+# ECO on the routed database: incremental repair of what extraction shows
+
+set ::clock_tree_built 1
+source flow/views.tcl
+read_design
+set block [ord::get_db_block]
+file mkdir $::env(BUILD_DIR)/reports
+set report $::env(BUILD_DIR)/reports/eco
+set_routing_layers -signal [setting SIGNAL_LAYERS] -clock [setting CLOCK_LAYERS]
+foreach {layer adjustment} [setting ROUTE_ADJUSTMENTS] {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_max_fanout 8 [current_design]
+set spef $::env(BUILD_DIR)/eco.spef
+
+proc extract_and_read {spef} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    foreach corner [lmap scene [sta::scenes] { $scene name }] {
+        read_spef -corner $corner $spef
+    }
+}
+
+# Misses on the routed wires
+proc misses {} {
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+    set electrical [regexp -all {VIOLATED} $text]
+    return [list $setup $hold $electrical]
+}
+extract_and_read $spef
+lassign [misses] setup_before hold_before electrical_before
+corner_summary $report.before.rpt
+puts "before: setup $setup_before, hold $hold_before, electrical misses $electrical_before"
+
+# One round of repair where anything misses
+# Hold into the SRAMs keeps the wider margin of the clock tree stage.
+set hold_margin [setting HOLD_MARGIN]
+if {$setup_before < 0 || $hold_before < 0 || $electrical_before > 0} {
+    remove_fillers
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin 0
+    set macro_clock_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*"] -filter "is_clock == 1"]
+    if {[llength $macro_clock_pins] > 0} {
+        set_clock_uncertainty -hold [expr {0.05 + [setting MACRO_HOLD_MARGIN] - $hold_margin}] $macro_clock_pins
+    }
+    repair_timing -hold -hold_margin $hold_margin
+    read_sdc $::env(FLOW_SDC)
+    set_max_fanout 8 [current_design]
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $report.drc.rpt -droute_end_iter [setting DROUTE_END_ITER 64] \
+        -bottom_routing_layer [lindex [split [setting SIGNAL_LAYERS] -] 0] \
+        -top_routing_layer [lindex [split [setting SIGNAL_LAYERS] -] 1] -verbose 1
+    filler_placement [setting FILL_CELLS]
+    global_connect
+    check_placement -verbose
+} else {
+    puts "eco: nothing misses on the routed wires, the database is kept as routed"
+}
+
+# The database goes out before extraction, which drops the router's patches
+save_stage
+write_verilog $::env(OUTPUT).v
+
+# Final reports on extracted wires
+extract_and_read $::env(OUTPUT).spef
+file delete $spef
+set antenna_count [check_antennas -report_file $report.antenna.rpt]
+corner_summary $report.summary.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $report.setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $report.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.electrical.rpt
+report_clock_skew > $report.skew.rpt
+report_clock_skew -hold >> $report.skew.rpt
+report_design_area >> $report.summary.rpt
+set handle [open $report.summary.rpt a]
+puts $handle "antenna violations: $antenna_count"
+puts $handle "before the ECO: setup $setup_before, hold $hold_before"
+close $handle
+puts [exec cat $report.summary.rpt]
