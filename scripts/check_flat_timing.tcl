@@ -63,7 +63,6 @@ if {$parasitics ne "none"} {
     }
 }
 
-
 # Sign-off constraints of the top, with clocks through the built tree
 set ::clock_tree_built 1
 read_sdc [need_file [setting FLAT_SDC]]
@@ -86,6 +85,7 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > 
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $stem.hold.rpt
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {abs($setup) > 1e6 || abs($hold) > 1e6} { error "flat timing: no constrained path (setup $setup, hold $hold)" }
 
 # Core-clock arrival at every flop and macro clock pin of both levels
 set sinks [all_registers -clock $clock_name -clock_pins -edge_triggered]
