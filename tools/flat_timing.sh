@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # Flat timing across the hierarchy in laypnr, one session for each corner.
-# With --placed it reads the flow's placed netlists without parasitics.
+# With --placed it reads the flow's placed netlists without parasitics; any
+# netlist or parasitics file can be named in the environment while the levels
+# are not yet routed (none for no parasitics).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -19,11 +21,11 @@ macros="RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist"
 placed=0
 [ "${1:-}" = "--placed" ] && placed=1
 if [ $placed = 1 ]; then
-  partition_netlist=build/flow/cdu_partition/3_place.v
-  top_netlist=build/flow/cdu_top/3_place.v
+  partition_netlist=${PARTITION_NETLIST:-build/flow/cdu_partition/3_place.v}
+  top_netlist=${TOP_NETLIST:-build/flow/cdu_top/3_place.v}
 else
-  partition_netlist=$PARTITION_OUT/layout/final.v
-  top_netlist=$TOP_OUT/layout/final.v
+  partition_netlist=${PARTITION_NETLIST:-$PARTITION_OUT/layout/final.v}
+  top_netlist=${TOP_NETLIST:-$TOP_OUT/layout/final.v}
 fi
 
 lefs="$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $cells/sg13g2_stdcell.lef"
@@ -37,11 +39,11 @@ for corner in slow_1p08V_125C fast_1p32V_m40C; do
   libs=$cells/sg13g2_stdcell_$corner.lib
   for macro in $macros; do libs="$libs $sram/lib/${macro}_$sram_corner.lib"; done
   if [ $placed = 1 ]; then
-    partition_spef=none
-    top_spef=none
+    partition_spef=${PARTITION_SPEF:-none}
+    top_spef=${TOP_SPEF:-none}
   else
-    partition_spef=$PARTITION_OUT/parasitics/$corner.spef
-    top_spef=$TOP_OUT/parasitics/$corner.spef
+    partition_spef=${PARTITION_SPEF:-$PARTITION_OUT/parasitics/$corner.spef}
+    top_spef=${TOP_SPEF:-$TOP_OUT/parasitics/$corner.spef}
   fi
 
   log=$REPORT_DIR/$corner.log
@@ -57,12 +59,14 @@ for corner in slow_1p08V_125C fast_1p32V_m40C; do
   code=$?
   grep -E "^flat timing $corner:" "$log"
 
-  # A constraint that matches nothing, or parasitics that name an unknown
-  # pin or net, would leave paths timed too kindly.
-  unmatched=$(grep -cE "\[WARNING STA-[0-9]+\] .*(not found|does nothing)" "$log")
+  # A constraint that matches nothing, parasitics that name an unknown pin or
+  # net, or loads that the two levels' files leave unjoined would all leave
+  # paths timed too kindly.
+  pattern="\[WARNING STA-[0-9]+\] .*(not found|does nothing|not joined to their drivers)"
+  unmatched=$(grep -cE "$pattern" "$log")
   if [ "$unmatched" -gt 0 ]; then
-    echo "flat timing $corner: FAIL ($unmatched constraint or parasitics lines match nothing)"
-    grep -E "\[WARNING STA-[0-9]+\] .*(not found|does nothing)" "$log" | head -5
+    echo "flat timing $corner: FAIL ($unmatched warnings of unmatched constraints or parasitics)"
+    grep -E "$pattern" "$log" | head -5
     status=1
   fi
   if [ $code -ne 0 ] || ! grep -qx "flat timing $corner: PASS" "$log"; then
