@@ -28,23 +28,26 @@ foreach instance $instances {
 }
 
 # Parasitics: the top's file, and the partition's once for each instance
-set partition_spef [setting FLAT_PARTITION_SPEF]
 set top_spef [setting FLAT_TOP_SPEF]
-if {$partition_spef eq "none" && $top_spef eq "none"} {
-    set parasitics "none"
-} else {
+set partition_spef [setting FLAT_PARTITION_SPEF]
+set parasitics {}
+if {$top_spef ne "none"} {
     read_spef [need_file $top_spef]
+    lappend parasitics top
+}
+if {$partition_spef ne "none"} {
     foreach instance $instances {
         read_spef -path $instance [need_file $partition_spef]
     }
-    set parasitics "extracted"
+    lappend parasitics partition
 }
+set parasitics [expr {[llength $parasitics] ? [join $parasitics " and "] : "none"}]
 
 # Every driver inside both levels carries parasitics, boundary nets included
 set report_dir [setting FLAT_REPORT_DIR]
 file mkdir $report_dir
 set stem $report_dir/$corner
-if {$parasitics ne "none"} {
+if {$parasitics eq "top and partition"} {
     report_parasitic_annotation -report_unannotated > $stem.annotation.rpt
     set handle [open $stem.annotation.rpt]
     set missing {}
