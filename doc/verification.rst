@@ -103,14 +103,15 @@ errors       parity errors, stale seeds, slots of 14, 15, 16 and 20 words,
              the reserved kind, random ``road_ready`` back-pressure
 filter       after-pulse aliasing, the 0/390/410 ns train, a ringing tube,
              a one-layer burst, the late-trailing pair, and full lanes
-             (a 255-cycle wait at one hit per crossing: 54 of 150 hits lost)
-clusters     interleaved tracks, drift spread over 20 crossings, the
-             mean-timer across the time wrap
+             in every partition (a 255-cycle wait at one hit per crossing)
+clusters     interleaved tracks, drift spread over 20 crossings, diagonal
+             tracks, a cluster kept open 30 crossings and closed after 80,
+             the mean-timer across the time wrap
 filing       tag aliasing after 2,048 crossings, a late cluster, a quiet
              period of 1,200 crossings, a restart under a held slot
 latency      a long stall before acceptance, then stalls of 1 to 12 cycles
 cdc          a BX reset with the FIFO empty at pointer 5, a 10 ns core
-             reset between ``clk_bx`` edges
+             reset between ``clk_bx`` edges while a packet is on the port
 spread       a long-drift, long-ToT cluster while another partition files
              64 crossings later
 ============ ===============================================================
@@ -234,5 +235,12 @@ Limits of RTL simulation
 * The counters' saturation at 0xFFFF is not reached in any run.
 * Hits within a few crossings of a reset edge are treated as lost or kept,
   either way, and the runs check only what follows from both.
+* Mutants (sign-off, before the diagonal, timeout, full-lane and
+  reset-during-packet cases were added): 25 of 30 caught over all modules
+  and 12 of 20 in control logic, against bars of 26 and 14. Survivors sit
+  in the cluster join range and idle counters, lane occupancy and
+  delta-ray entries, the road slot lock and two flops without reset.
+  The workload has no delta rays, and no run restarts a slot during a
+  packet's store reads, so those survivors are expected to remain.
 * The lane capacity is taken at ``LANES`` = 4 and ``DEPTH`` = 12, the RTL's
   defaults, which the testbench does not override.

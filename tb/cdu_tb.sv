@@ -244,6 +244,7 @@ module cdu_tb;
     rst_core_n = 1'b0;
     in_core_reset = 1;
     queue_head = queue_tail;
+    beat = 0;
     #(length * 0.1);
     rst_core_n = 1'b1;
     release_cycle = core_cycle;

@@ -604,15 +604,18 @@ def filters(rng):
     # crossing, beyond the 48 entries
     run.case = "lanes full"
     c = run.quiet()
-    run.write(c, 3, 0x04, 255)
+    for part in range(4):
+        run.write(c, part, 0x04, 255)
     base = m.bx_at_cycle(run.quiet()) + 10
-    for k in range(150):
-        layer = (k // 32) % 2 * 2
-        run.hit(base + k, 3, layer, k % 32, (32 * (base + k - 20)) & 0xFFFF, 200)
+    for part in range(4):
+        for k in range(150 - 20 * part):
+            layer = (k // 32) % 2 * 2
+            run.hit(base + k, part, layer, k % 32, (32 * (base + k - 20)) & 0xFFFF, 200)
     c = cycle_of(base + 260)
-    for addr in (0x10, 0x14, 0x15):
-        run.read(c, 3, addr)
-    run.write(c, 3, 0x04, 127)
+    for part in range(4):
+        for addr in (0x10, 0x14, 0x15):
+            run.read(c, part, addr)
+        run.write(c, part, 0x04, 127)
     run.stim.end_cycle = run.quiet()
     return run
 
@@ -648,9 +651,33 @@ def clusters(rng):
     run.road(c, crossing + 3, 4, 4)
     run.road(c, crossing + 28, 5, 5)
 
+    # a diagonal track joins through the widened tube range
+    run.case = "diagonal tracks"
+    base = 300
+    run.track(3, base, 600, 0, [300, 680, 350, 630], [120] * 4, tubes=(5, 6, 7, 8))
+    run.track(3, base + 6, 604, 0, [300, 680, 350, 630], [120] * 4, tubes=(27, 26, 25, 24))
+    c = cycle_of(base + 80)
+    run.road(c, 600, 8, 8)
+    run.road(c, 604, 9, 9)
+
+    # a cluster stays open for a join 30 crossings later and closes
+    # after 80 quiet crossings
+    run.case = "cluster timeout"
+    base = 450
+    crossing = 650
+    run.hit(base, 0, 0, 10, 32 * crossing + 300, 120)
+    run.hit(base + 1, 0, 1, 10, 32 * crossing + 680, 120)
+    run.hit(base + 30, 0, 2, 10, 32 * crossing + 700, 120)
+    run.hit(base + 31, 0, 3, 10, 32 * crossing + 720, 120)
+    run.hit(base + 110, 0, 0, 11, 32 * crossing + 900, 120)
+    run.hit(base + 111, 0, 1, 11, 32 * crossing + 1000, 120)
+    c = cycle_of(base + 200)
+    run.road(c, crossing, 10, 10)
+    run.road(c, m.mean_timer(32 * crossing + 900, 32 * crossing + 1000, 960), 11, 11)
+
     # C1: mean-timer pair across the wrap of the leading time, T_max 1024
     run.case = "C1 time wrap"
-    base = 700
+    base = 800
     run.write(cycle_of(base - 30), 2, 0x02, 1024)
     run.hit(base, 2, 0, 9, 65500, 100)
     run.hit(base + 2, 2, 1, 9, 100, 100)
@@ -811,6 +838,7 @@ def cdc(rng):
         for k in range(count):
             run.hit(base + k, part, k & 1, 4 * k + 1, (32 * (base + k) + 7) & 0xFFFF, 100)
     r = cycle_of(base + 30)
+    run.road(r - 7, 5, 3, 3)
     run.stim.core_resets.append((r, 4.0, 10.0))
     later = base + 60
     run.track(1, later, later - 30, 16, [400, 580, 450, 530], [120] * 4)
