@@ -235,8 +235,8 @@ Limits of RTL simulation
 * The counters' saturation at 0xFFFF is not reached in any run.
 * Hits within a few crossings of a reset edge are treated as lost or kept,
   either way, and the runs check only what follows from both.
-* Mutants (sign-off, before the diagonal, timeout, full-lane and
-  reset-during-packet cases were added): 25 of 30 caught over all modules
+* Mutants (sign-off, both before and after the diagonal, timeout,
+  full-lane and reset-during-packet cases were added): 25 of 30 caught over all modules
   and 12 of 20 in control logic, against bars of 26 and 14. Survivors sit
   in the cluster join range and idle counters, lane occupancy and
   delta-ray entries, the road slot lock and two flops without reset.
