@@ -68,13 +68,25 @@ The following are checked in every run:
 * ``seed_ready`` and ``road_valid`` are low during a core reset, and
   ``seed_ready`` is low at the first four ``clk_core`` edges after
   ``rst_core_n`` rises.
-* Every accepted road seed has its first beat on the port within 8 cycles
-  of acceptance, plus one cycle for every cycle of ``road_ready`` low
-  between acceptance and that beat. Register answers are exempt.
+* Every accepted road seed has its first beat on the port within 8 edges
+  of acceptance, plus one for every edge with ``road_ready`` low from the
+  accepting edge to the one before the first beat. A seed accepted with
+  nothing ahead of it and no stall must show its first beat at exactly 6
+  edges. Register answers are exempt.
 * While ``road_valid`` is high and ``road_ready`` low, the beat and its
   flags hold.
 * ``road_first`` is on the first beat of each packet only, and a packet is
   exactly eight beats.
+
+The testbench samples every port at the rising edge of ``clk_core``, before
+that edge's own updates. A seed is accepted at the edge at which it samples
+``seed_valid`` and ``seed_ready`` high (edge 0), and the latency is the
+number of edges from there to the first edge at which it samples
+``road_valid`` and ``road_first`` high. The east port register is loaded at
+edge 5, so the beat is on the port at edge 6, as the plan's six stages
+give. In the ``latency`` run, for example, the seed of the first short
+stall is sampled accepted at edge 316 and its header at edge 322. A
+latency of 9 fails.
 
 A run passes when its last line is ``BENCH PASS``. A mismatch prints the
 seed with the expected and seen fields, the run carries on, and it ends
@@ -123,8 +135,9 @@ Figure                     How it is measured
 ========================== ==================================================
 ``road_cycles_per_packet`` cycles between the last beats of the first and the
                            last of the 420 sustained packets, divided by 419
-``road_latency_cycles``    worst cycles from acceptance to the first beat
-                           over the accepted road seeds with no stall
+``road_latency_cycles``    worst edges from acceptance to the first beat,
+                           as counted above, over the accepted road seeds
+                           with no stall
 ``hits_lost``              sum of the four partitions' ``HITS_LOST``, read
                            over the register path after the traffic
 ========================== ==================================================
@@ -191,7 +204,7 @@ tried there (workload, clusters, spread). Together they take 25 s.
 Figure (run ``workload``)  Value    Limit
 ========================== ======== ==========================================
 ``road_cycles_per_packet`` 8.00     at most 8
-``road_latency_cycles``    5        at most 8
+``road_latency_cycles``    6        at most 8
 ``hits_lost``              0        0
 ========================== ======== ==========================================
 

@@ -83,6 +83,7 @@ module cdu_tb;
   longint queue_accept [QUEUE];
   int queue_record [QUEUE];
   int queue_stall [QUEUE];
+  bit queue_idle [QUEUE];
   bit queue_started [QUEUE];
   logic [7:0] queue_flags [QUEUE];
   int queue_head = 0;
@@ -321,7 +322,8 @@ module cdu_tb;
     queue_seed[slot] = seed_data;
     queue_accept[slot] = core_cycle;
     queue_record[slot] = record;
-    queue_stall[slot] = 0;
+    queue_stall[slot] = road_ready ? 0 : 1;
+    queue_idle[slot] = queue_head == queue_tail && !road_valid;
     queue_started[slot] = 0;
     queue_flags[slot] = flags;
     queue_tail++;
@@ -352,12 +354,11 @@ module cdu_tb;
   logic [63:0] held_data = '0;
   logic held_stalled = 0;
 
+  // Latency is counted between the edge at which the seed is sampled
+  // accepted and the first edge at which road_valid and road_first are
+  // sampled high. Edges with road_ready low from the accepting edge up to
+  // the one before the first beat count as stalls.
   always @(posedge clk_core) begin
-    // stall accounting for latency
-    for (int q = queue_head; q < queue_tail; q++) begin
-      if (!queue_started[q % QUEUE] && !road_ready) queue_stall[q % QUEUE]++;
-    end
-
     if (held_stalled && !in_core_reset) begin
       if (!road_valid || road_first != held_first || road_data != held_data) begin
         fail("road beat changed while road_ready was low");
@@ -378,11 +379,15 @@ module cdu_tb;
         int latency;
         slot = queue_head % QUEUE;
         queue_started[slot] = 1;
-        latency = int'(core_cycle - queue_accept[slot]) - 1;
+        latency = int'(core_cycle - queue_accept[slot]);
         if (queue_seed[slot][31:30] == 2'd0) begin
           if (latency - queue_stall[slot] > 8) begin
-            fail($sformatf("seed %08h: first beat %0d cycles after acceptance with %0d stalled",
+            fail($sformatf("seed %08h: first beat %0d edges after acceptance with %0d stalled",
                            queue_seed[slot], latency, queue_stall[slot]));
+          end
+          if (queue_idle[slot] && queue_stall[slot] == 0 && latency != 6) begin
+            fail($sformatf("seed %08h: first beat %0d edges after acceptance at an idle port, expected 6",
+                           queue_seed[slot], latency));
           end
           if (queue_stall[slot] == 0 && latency > worst_latency) worst_latency = latency;
         end
@@ -394,6 +399,12 @@ module cdu_tb;
           finish_packet();
           beat = 0;
         end
+      end
+    end
+
+    for (int q = queue_head; q < queue_tail; q++) begin
+      if (!queue_started[q % QUEUE] && queue_accept[q % QUEUE] != core_cycle && !road_ready) begin
+        queue_stall[q % QUEUE]++;
       end
     end
   end

@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/tb/verilator
+out=${TB_OUT:-build/tb/verilator}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 runs=${*:-workload resets config errors filter clusters filing latency cdc spread}
 
