@@ -248,17 +248,18 @@ in the DEF.
 What has been checked
 ---------------------
 
-The flow so far reaches placement at both levels, so sign-off has judged
-the constraints only in its early runs. These pass (sdc, constrained and
-exceptions, in ``func`` and ``shift``) on the partition's placed DEF
-(``build/flow/cdu_partition/3_place.def``) and on the top's, with the
-partition's views loaded. The crossings check passes on a synthesis of the
-current partition RTL made with the flow's synthesis script, and crossings
-and structure pass at both levels on the placed DEFs. Slack, clock
-skew at the port registers and the budgets' reference pins are judged only
-by a whole run on a routed layout, which has not been made yet.
+The partition is routed (``build/flow/cdu_partition/final.def``). A sign-off
+run of its timing group on that layout passes sdc, constrained, exceptions,
+clocks, electrical, corners and parasitics in both modes, so the budgets,
+derates and exceptions above hold with the built tree and extracted
+parasitics. Its slack is 1.87 ns for setup at the slow corner, and hold
+misses by 0.035 ns at the fast corner at one endpoint, a history bank's
+data input. The logic and layout groups pass on the same layout, crossings
+and structure included. The target check passes on it, with 52.0%
+utilization.
 
-The target check passes at both levels on those placed DEFs. The
-partition's utilization there is 51.0%, before the clock tree and repair,
-so it will end above the 52% target unless the outline grows (an earlier
-placement of the same outline gave 52.6%).
+The top reaches placement so far. The early run passes on its placed DEF
+(``build/flow/cdu_top/3_place.def``) with the partition's views loaded, as
+do crossings and structure, and so does the target check. Slack at the
+top, and hence the budgets across the boundary, are not judged until the
+top is routed against the routed partition's views.
