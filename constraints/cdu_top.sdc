@@ -56,6 +56,10 @@ if {$constraints_mode eq "flow"} {
     # clocks, so they are bounded like the resets instead of being timed
     # against either clock.
     set_max_delay 8.70 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
+    # Every sign-off mode holds scan_en and test_mode by case analysis, so
+    # their own hold and removal checks never occur. Left in, they asked the
+    # flow for thousands of hold buffers against the top's tree latency.
+    set_false_path -hold -from [get_ports {scan_en test_mode}]
 }
 
 # Resets
