@@ -7,8 +7,11 @@ set ::clock_tree_built 1
 source flow/views.tcl
 
 if {$view_corner eq "lef"} {
+    # Every layer that the partition uses is blocked over its whole outline,
+    # so that the top routes across it on TopMetal2 alone and never through
+    # gaps between grown shapes
     read_db $::env(INPUT)
-    write_abstract_lef $::env(BUILD_DIR)/$::env(LEVEL).lef
+    write_abstract_lef -bloat_occupied_layers $::env(BUILD_DIR)/$::env(LEVEL).lef
 } else {
     read_design
     set role [lindex [split $view_corner _] 0]

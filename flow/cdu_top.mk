@@ -4,10 +4,12 @@
 SYNTH_SETTINGS_cdu_top :=
 
 # Floorplan: four partitions 20.16 um apart and from the die edges, and the strip above
-# The die grew with the partition's height, so that the strip kept its size
-FLOW_SETTINGS_cdu_top += DIE_WIDTH=4885.44 DIE_HEIGHT=1973.16 CORE_MARGIN=7.56
+# The die grew with the partition's height, and by 20 rows more once the band
+# under the store macros overflowed horizontally in global routing (top-route-3)
+FLOW_SETTINGS_cdu_top += DIE_WIDTH=4885.44 DIE_HEIGHT=2048.76 CORE_MARGIN=7.56
 FLOW_SETTINGS_cdu_top += PARTITION_MASTER=cdu_partition PARTITION_CHANNEL=20.16
-FLOW_SETTINGS_cdu_top += STORE_MACRO=$(STORE_MACRO) STORE_GAP=20
+FLOW_SETTINGS_cdu_top += STORE_MACRO=$(STORE_MACRO) STORE_GAP=60 STORE_PIN_KEEPOUT=15
+FLOW_SETTINGS_cdu_top += ROUTE_GCELL=7.2 PIN_EDGE_OFFSET=1.0
 # The channel under the partitions gets rows for the hit port buffers, and so
 # does the one between the partitions and the strip. The channels between
 # partitions carry routing and supply straps only.
@@ -17,13 +19,18 @@ FLOW_SETTINGS_cdu_top += MACRO_HALO_X=10.08 MACRO_HALO_Y=1.0
 FLOW_SETTINGS_cdu_top += PDN_TOP_LAYER=TopMetal1 PDN_PIN_LAYERS=TopMetal2 PDN_UPPER_LAYER=TopMetal2
 # TopMetal1 pairs repeat 16 times over the partition pitch of 1,216.32 um, so
 # that one VSS and VDD pair runs up each channel between partitions and joins
-# the rails of the south channel to the strip's grid.
-FLOW_SETTINGS_cdu_top += TOP_STRAP_WIDTH=4.0 TOP_STRAP_PITCH=76.02 TOP_STRAP_SPACING=4.0 TOP_STRAP_OFFSET=74.4
+# the rails of the south channel to the strip's grid. Their via stacks down to
+# the rails take horizontal tracks, which decided the last overflows under the
+# stores at 4 um (top-route-13), so they are 3 um wide.
+FLOW_SETTINGS_cdu_top += TOP_STRAP_WIDTH=3.0 TOP_STRAP_PITCH=76.02 TOP_STRAP_SPACING=4.0 TOP_STRAP_OFFSET=74.9
 FLOW_SETTINGS_cdu_top += UPPER_STRAP_WIDTH=6.0 UPPER_STRAP_PITCH=60.48 UPPER_STRAP_OFFSET=15.12
 FLOW_SETTINGS_cdu_top += METAL5_WIDTH=2.0 METAL5_PITCH=30.24 METAL5_OFFSET=4.67
 
 # Placement
-FLOW_SETTINGS_cdu_top += PLACE_DENSITY=0.60
+# The strip is about a fifth full. Its descriptor table's read multiplexers
+# crowded the horizontal tracks under the stores at 60% and 45% (top-route-4
+# and top-route-7), so its logic is spread into the strip's wings.
+FLOW_SETTINGS_cdu_top += PLACE_DENSITY=0.35
 FLOW_SETTINGS_cdu_top += SCAN_FIRST_CHAIN=64 SCAN_CHAINS=8 SCAN_MAX_LENGTH=500 SCAN_BX_CHAIN=64
 FLOW_SETTINGS_cdu_top += SIGNAL_LAYERS=Metal2-TopMetal2
 
@@ -35,6 +42,9 @@ FLOW_SETTINGS_cdu_top += HOLD_MARGIN=0.03 MACRO_HOLD_MARGIN=0.10
 
 # Routing
 FLOW_SETTINGS_cdu_top += CLOCK_LAYERS=Metal2-Metal5
-FLOW_SETTINGS_cdu_top += ROUTE_ADJUSTMENTS='Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15'
+# The strip's cells are sparse, so the partition's derating for pin access
+# would only take tracks from the long horizontal runs to the middle. Over
+# the stores TopMetal1 is the only vertical layer and keeps all its tracks.
+FLOW_SETTINGS_cdu_top += ROUTE_ADJUSTMENTS='Metal2 0.3 Metal3 0.05 Metal4 0.1 Metal5 0.0 TopMetal1 0.0 TopMetal2 0.1'
 FLOW_SETTINGS_cdu_top += DIODE_CELL=sg13g2_antennanp ANTENNA_MARGIN=30 GRT_SLACK_LIMIT=0.30
 FLOW_SETTINGS_cdu_top += FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8'

@@ -35,20 +35,12 @@ corner_summary $report.before.rpt
 puts "before: setup $setup_before, hold $hold_before, electrical misses $electrical_before"
 
 # One round of repair where anything misses
-# Hold into the SRAMs keeps the wider margin of the clock tree stage.
-set hold_margin [setting HOLD_MARGIN]
 if {$setup_before < 0 || $hold_before < 0 || $electrical_before > 0} {
     remove_fillers
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin 0
-    set macro_clock_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*"] -filter "is_clock == 1"]
-    if {[llength $macro_clock_pins] > 0} {
-        set_clock_uncertainty -hold [expr {0.05 + [setting MACRO_HOLD_MARGIN] - $hold_margin}] $macro_clock_pins
-    }
-    repair_timing -hold -hold_margin $hold_margin
-    read_sdc $::env(FLOW_SDC)
-    set_max_fanout 8 [current_design]
+    repair_hold $report.hold_buffers.rpt
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $report.drc.rpt -droute_end_iter [setting DROUTE_END_ITER 64] \
@@ -76,7 +68,18 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.e
 report_clock_skew > $report.skew.rpt
 report_clock_skew -hold >> $report.skew.rpt
 report_design_area >> $report.summary.rpt
+# Hold buffers of all stages, which the repairs name hold*
+set hold_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} { continue }
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match hold* [$inst getName]]} { set hold_area [expr {$hold_area + $area}] }
+}
 set handle [open $report.summary.rpt a]
+puts $handle [format "hold buffers: %.1f um2 of %.1f um2 standard cells (%.2f%%)" $hold_area $cell_area [expr {100.0 * $hold_area / $cell_area}]]
 puts $handle "antenna violations: $antenna_count"
 puts $handle "before the ECO: setup $setup_before, hold $hold_before"
 close $handle

@@ -20,7 +20,14 @@ set master [[ord::get_db] findMaster $partition_master]
 set partition_width [ord::dbu_to_microns [$master getWidth]]
 set partition_height [ord::dbu_to_microns [$master getHeight]]
 set channel [setting PARTITION_CHANNEL]
-set row_y [expr {$core_lly + [snap [expr {$channel - $core_lly}] 3.78]}]
+# The global router's cells are ROUTE_GCELL square from the origin. A pin
+# edge that lies just inside a row of them leaves that row almost no capacity
+# for the pins it holds, so each partition's north edge is set a little above
+# a cell line and each store's south edge a little below one.
+set gcell [setting ROUTE_GCELL]
+set pin_edge [setting PIN_EDGE_OFFSET]
+set row_y [expr {$channel - $core_lly + $core_lly + $partition_height}]
+set row_y [expr {ceil($row_y / $gcell) * $gcell + $pin_edge - $partition_height}]
 set hit_regions {}
 foreach partition $partitions index {0 1 2 3} {
     set x [snap [expr {$channel + $index * ($partition_width + $channel)}] 0.48]
@@ -46,14 +53,26 @@ set store_width 685.49
 set store_height 219.77
 set store_gap [setting STORE_GAP]
 set middle [expr {($core_llx + $core_urx) / 2}]
-set store_y [expr {$core_lly + [snap [expr {$core_ury - $store_height - $core_lly}] 3.78]}]
-if {$store_y + $store_height > $core_ury} { set store_y [expr {$store_y - 3.78}] }
+set store_y [expr {floor(($core_ury - $store_height) / $gcell) * $gcell - $pin_edge}]
 set west_store_x [snap [expr {$middle - $store_gap / 2 - $store_width}] 0.48]
 set east_store_x [snap [expr {$middle + $store_gap / 2}] 0.48]
+set keepout [setting STORE_PIN_KEEPOUT]
 foreach store $stores x [list $west_store_x $east_store_x] {
     place_macro -macro_name $store -location [list $x $store_y] -orientation R0 -exact
     [$block findInst $store] setPlacementStatus FIRM
+
+    # The rows keep a small halo for the channels' sake, so the band under
+    # the store's pin edge is kept free of cells here for the pins' escape.
+    odb::dbBlockage_create $block [ord::microns_to_dbu $x] [ord::microns_to_dbu [expr {$store_y - $keepout}]] \
+        [ord::microns_to_dbu [expr {$x + $store_width}]] [ord::microns_to_dbu $store_y]
 }
+
+# The gap between the stores and the row left above them are kept empty.
+# Cells there, clock gates and tree buffers among them, were wired down
+# across the stores and through the gap's mouth (top-route-8, top-route-12),
+# which now carries only the clocks from their pins.
+odb::dbBlockage_create $block [ord::microns_to_dbu $west_store_x] [ord::microns_to_dbu $store_y] \
+    [ord::microns_to_dbu [expr {$east_store_x + $store_width}]] [ord::microns_to_dbu $core_ury]
 
 # Pins: hits above each partition, seeds west and roads east at the strip,
 # clocks, resets, test and scan on the north edge
@@ -68,11 +87,26 @@ foreach index {0 1 2 3} {
 set die_top [ord::dbu_to_microns [[$block getDieArea] yMax]]
 set_io_pin_constraint -pin_names [get_ports {seed_*}] -region left:${strip_y}-${die_top}
 set_io_pin_constraint -pin_names [get_ports {road_*}] -region right:${strip_y}-${die_top}
-set north_pins {}
+# The stores block Metal1 to Metal4 under the north edge's middle, so the
+# north pins stand beside them: the clocks in the gap between the stores,
+# the first two partitions' chains and the controls west of them, the rest
+# east of them.
+set west_pins {}
+set east_pins {}
 foreach port [get_ports *] {
-    if {![string match hit_* [get_name $port]] && ![string match seed_* [get_name $port]] && ![string match road_* [get_name $port]]} {
-        lappend north_pins $port
+    set name [get_name $port]
+    if {[string match hit_* $name] || [string match seed_* $name] || [string match road_* $name] || $name in {clk_core clk_bx}} {
+        continue
+    }
+    if {[regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> direction chain] && $chain >= 32} {
+        lappend east_pins $port
+    } else {
+        lappend west_pins $port
     }
 }
-set_io_pin_constraint -pin_names $north_pins -region top:*
+set west_store_end [expr {$west_store_x - 10}]
+set east_store_end [expr {$east_store_x + $store_width + 10}]
+set_io_pin_constraint -pin_names [get_ports {clk_core clk_bx}] -region top:[expr {$middle - 5}]-[expr {$middle + 5}]
+set_io_pin_constraint -pin_names $west_pins -region top:${core_llx}-${west_store_end}
+set_io_pin_constraint -pin_names $east_pins -region top:${east_store_end}-${core_urx}
 place_pins -hor_layers Metal3 -ver_layers Metal4 -corner_avoidance 20 -min_distance 2

@@ -1,4 +1,4 @@
-# Global route, antenna repair, fill, and the judgement before detailed routing
+# Global route, repairs on its parasitics, antennas, and the judgement before detailed routing
 
 set ::clock_tree_built 1
 source flow/views.tcl
@@ -57,12 +57,31 @@ global_route -congestion_report_file $report.congestion.rpt -congestion_iteratio
 if {[file exists $report.congestion.rpt] && [file size $report.congestion.rpt] > 0} {
     error "global route ends with overflow, see $report.congestion.rpt"
 }
+
+# Repair on the global routes
+# Setup, hold and slew are repaired once more on the routes' parasitics,
+# which read longer than the estimates behind the tree.
+estimate_parasitics -global_routing
+set_max_fanout 8 [current_design]
+corner_summary $report.before_repair.rpt
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin [setting SETUP_MARGIN 0]
+repair_hold $report.hold_buffers.rpt
+detailed_placement
+global_route -end_incremental -congestion_report_file $report.congestion_repair.rpt
+
 repair_antennas [setting DIODE_CELL] -ratio_margin [setting ANTENNA_MARGIN]
 set antenna_count [check_antennas -report_file $report.antenna.rpt]
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $report.congestion_final.rpt
+foreach name {congestion_repair congestion_final} {
+    if {[file exists $report.$name.rpt] && [file size $report.$name.rpt] > 0} {
+        error "global route ends with overflow after the repairs, see $report.$name.rpt"
+    }
+}
 
 # Judgement at global route
 # Setup reads worse here than after extraction, so the stage stops only on a
@@ -77,7 +96,7 @@ puts $handle "antenna violations after repair: $antenna_count"
 close $handle
 puts [exec cat $report.summary.rpt]
 
-set worst [get_property [lindex [find_timing_paths -path_delay max -group_path_count 1] 0] slack]
+set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 if {$worst < -[setting GRT_SLACK_LIMIT]} {
     error "setup misses by [format %.3f $worst] ns at global route, beyond the limit of [setting GRT_SLACK_LIMIT] ns"
 }

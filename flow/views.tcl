@@ -69,3 +69,39 @@ proc corner_summary {file} {
     }
     close $handle
 }
+
+# Hold repair with plain buffers, and their area against all standard cells
+# Hold into the SRAMs gets a wider margin than the rest, by more hold
+# uncertainty on their clock pins while the repair runs.
+proc repair_hold {report} {
+    set block [ord::get_db_block]
+    set hold_margin [setting HOLD_MARGIN]
+    set macro_clock_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*"] -filter "is_clock == 1"]
+    if {[llength $macro_clock_pins] > 0} {
+        set_clock_uncertainty -hold [expr {0.05 + [setting MACRO_HOLD_MARGIN] - $hold_margin}] $macro_clock_pins
+    }
+    set before [dict create]
+    foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+    repair_timing -hold -hold_margin $hold_margin
+    read_sdc $::env(FLOW_SDC)
+    set_max_fanout 8 [current_design]
+
+    set hold_area 0.0
+    set hold_count 0
+    set cell_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller]} { continue }
+        set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        set cell_area [expr {$cell_area + $area}]
+        if {![dict exists $before [$inst getName]] && [string match sg13g2_buf_* [$master getName]]} {
+            set hold_area [expr {$hold_area + $area}]
+            incr hold_count
+        }
+    }
+    set handle [open $report w]
+    puts $handle [format "hold buffers %d, area %.1f um2 of %.1f um2 standard cells (%.2f%%)" \
+        $hold_count $hold_area $cell_area [expr {100.0 * $hold_area / $cell_area}]]
+    close $handle
+    puts [exec cat $report]
+}
