@@ -33,6 +33,8 @@ TARGETS = {
     },
 }
 
+SITE_WIDTH = 0.48
+SITE_HEIGHT = 3.78
 CHANNEL_UM = 25.0
 UTILIZATION_BAND_PCT = 2.0
 CHAIN_FLOPS = 500
@@ -222,14 +224,12 @@ def component_box(design, masters, entry):
     return x, y, x + width, y + height
 
 
-def row_box(design, masters, words):
-    site_width = 0.48
-    site_height = 3.78
+def row_box(design, words):
     x, y = float(words[3]), float(words[4])
     count_x = int(words[7]) if len(words) > 7 and words[6] == "DO" else 1
-    step_x = float(words[11]) if len(words) > 11 and words[10] == "STEP" else site_width * design.units
+    step_x = float(words[11]) if len(words) > 11 and words[10] == "STEP" else SITE_WIDTH * design.units
     left, bottom = microns(design, x), microns(design, y)
-    return left, bottom, left + microns(design, step_x) * count_x, bottom + site_height
+    return left, bottom, left + microns(design, step_x) * count_x, bottom + SITE_HEIGHT
 
 
 def is_block(masters, name):
@@ -250,7 +250,7 @@ def check_utilization(design, masters, level, stage, report):
     if not design.rows:
         report.result("utilization", False, "the DEF has no rows, so there is no core area")
         return
-    boxes = [row_box(design, masters, words) for words in design.rows]
+    boxes = [row_box(design, words) for words in design.rows]
     left = min(box[0] for box in boxes)
     bottom = min(box[1] for box in boxes)
     right = max(box[2] for box in boxes)
@@ -293,7 +293,7 @@ def check_channels(design, masters, level, report):
                   f"widest {widest:.1f} um, at most {CHANNEL_UM:.0f}" if not wide else "; ".join(wide))
 
 
-def check_keepouts(design, masters, report):
+def check_keepouts(design, report):
     wide = []
     for name, entry in design.components.items():
         if entry["halo"] and max(microns(design, value) for value in entry["halo"]) > CHANNEL_UM:
@@ -349,7 +349,7 @@ def net_index(design):
     return net_of
 
 
-def clock_root(design, masters, net_of, drivers, instance):
+def clock_root(design, net_of, drivers, instance):
     net = net_of.get((instance, "CLK"))
     for _ in range(64):
         if net is None:
@@ -449,7 +449,7 @@ def check_chains(design, masters, level, report):
             faults.append(f"chain {index} does not end at scan_out[{index}]")
         # The constraints time each scan port on its chain's clock by this rule
         expected = "clk_bx" if int(index) in TARGETS[level]["bx_chains"] else "clk_core"
-        roots = {clock_root(design, masters, net_of, drivers, flop) for flop in chain}
+        roots = {clock_root(design, net_of, drivers, flop) for flop in chain}
         if roots != {expected}:
             faults.append(f"chain {index} clocked by {', '.join(sorted(roots))}, not {expected}")
         if len(chain) > CHAIN_FLOPS:
@@ -527,7 +527,7 @@ def main():
     if check_masters(design, masters, report):
         check_utilization(design, masters, arguments.level, arguments.stage, report)
         check_channels(design, masters, arguments.level, report)
-        check_keepouts(design, masters, report)
+        check_keepouts(design, report)
         check_orientation(design, masters, report)
         check_chains(design, masters, arguments.level, report)
     check_pin_sides(design, arguments.level, report)
