@@ -65,6 +65,7 @@ help:
 	@echo "make cts|grt|route|eco|gds      later stages of LEVEL; eco writes final.odb, final.def, final.v, final.spef"
 	@echo "make abstract                   the partition's LEF and Liberty for the top, from its routed database"
 	@echo "make handoff                    GDS, netlist, SPEF and SDCs of both levels, the partition's LEF and Liberty"
+	@echo "make images                     pictures of both routed levels in doc/images"
 	@echo "make signoff                    both levels to GDS, sign-off of each and the project's checks"
 	@echo "make ci-flow                    partition through global placement, checks and equivalence"
 	@echo "make early                      sign-off's early run on the placed DEF of LEVEL"
@@ -249,6 +250,18 @@ handoff: cdu_partition-gds cdu_top-gds abstract
 	done
 	@cp $(ABSTRACT)/cdu_partition.lef $(foreach corner,$(CORNERS),$(ABSTRACT)/cdu_partition_$(ROLE_$(corner)).lib) $(HANDOFF)/cdu_partition/
 	@echo "handoff: views of $(LEVELS) in $(HANDOFF)"
+
+# Layout pictures of the routed levels for the documents
+IMAGES := doc/images
+
+.PHONY: images
+images: cdu_partition-gds cdu_top-gds
+	@mkdir -p $(IMAGES)
+	@for level in $(LEVELS); do \
+	  $(KLAYOUT_PYTHON) scripts/flow_image.py --def $(BUILD)/$$level/final.def --map $(PLATFORM_DIR)/sg13g2.map \
+	    --out $(IMAGES)/$$level.png --width 700 \
+	    $$(for lef in $(TECH_LEF) $(CELL_LEF) $$(if [ $$level = cdu_top ]; then echo "$(call macro_lefs,cdu_top)"; else echo "$(call macro_lefs,cdu_partition)"; fi); do echo --lef $$lef; done); \
+	done
 
 # Sign-off: every level rebuilt to GDS, then the sign-off command on each
 # level, partition first, and the project's own checks on the final layouts

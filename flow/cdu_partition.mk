@@ -6,15 +6,17 @@ SYNTH_SETTINGS_cdu_partition :=
 
 # Floorplan
 # Sized from the first synthesis (577,000 um2 of cells at LANES = 4), 20% growth
-# for scan, tree and repair, and the banks, at 52% of the core. Five rows were
-# added once the routed partition measured 52.5% (partition-route-2).
-FLOW_SETTINGS_cdu_partition += DIE_WIDTH=1196.16 DIE_HEIGHT=1534.68 CORE_MARGIN=7.56
+# for scan, tree and repair, and the banks, at 52% of the core. Twelve rows
+# were added once the routed partition measured 52.5% and then, with repair on
+# the global routes, 52.6% (partition-route-2, partition-route-5).
+FLOW_SETTINGS_cdu_partition += DIE_WIDTH=1196.16 DIE_HEIGHT=1561.14 CORE_MARGIN=7.56
 FLOW_SETTINGS_cdu_partition += HIST_MACRO=$(HIST_MACRO) BANK_CHANNEL=250 MACRO_HALO_X=15 MACRO_HALO_Y=10
 
 # Power grid
 FLOW_SETTINGS_cdu_partition += PDN_TOP_LAYER=TopMetal1 PDN_PIN_LAYERS=TopMetal1 PDN_UPPER_LAYER=none
 FLOW_SETTINGS_cdu_partition += TOP_STRAP_WIDTH=4.0 TOP_STRAP_PITCH=75.6 TOP_STRAP_OFFSET=18.9
 FLOW_SETTINGS_cdu_partition += METAL5_WIDTH=2.0 METAL5_PITCH=30.24 METAL5_OFFSET=4.67
+FLOW_SETTINGS_cdu_partition += RAIL_VIA_COLUMNS=2
 
 # Placement
 FLOW_SETTINGS_cdu_partition += PLACE_DENSITY=0.60

@@ -6,7 +6,7 @@ SYNTH_SETTINGS_cdu_top :=
 # Floorplan: four partitions 20.16 um apart and from the die edges, and the strip above
 # The die grew with the partition's height, and by 20 rows more once the band
 # under the store macros overflowed horizontally in global routing (top-route-3)
-FLOW_SETTINGS_cdu_top += DIE_WIDTH=4885.44 DIE_HEIGHT=2048.76 CORE_MARGIN=7.56
+FLOW_SETTINGS_cdu_top += DIE_WIDTH=4885.44 DIE_HEIGHT=2075.22 CORE_MARGIN=7.56
 FLOW_SETTINGS_cdu_top += PARTITION_MASTER=cdu_partition PARTITION_CHANNEL=20.16
 FLOW_SETTINGS_cdu_top += STORE_MACRO=$(STORE_MACRO) STORE_GAP=60 STORE_PIN_KEEPOUT=15
 FLOW_SETTINGS_cdu_top += ROUTE_GCELL=7.2 PIN_EDGE_OFFSET=1.0
@@ -25,6 +25,7 @@ FLOW_SETTINGS_cdu_top += PDN_TOP_LAYER=TopMetal1 PDN_PIN_LAYERS=TopMetal2 PDN_UP
 FLOW_SETTINGS_cdu_top += TOP_STRAP_WIDTH=3.0 TOP_STRAP_PITCH=76.02 TOP_STRAP_SPACING=4.0 TOP_STRAP_OFFSET=74.9
 FLOW_SETTINGS_cdu_top += UPPER_STRAP_WIDTH=6.0 UPPER_STRAP_PITCH=60.48 UPPER_STRAP_OFFSET=15.12
 FLOW_SETTINGS_cdu_top += METAL5_WIDTH=2.0 METAL5_PITCH=30.24 METAL5_OFFSET=4.67
+FLOW_SETTINGS_cdu_top += RAIL_VIA_COLUMNS=2
 
 # Placement
 # The strip is about a fifth full. Its descriptor table's read multiplexers

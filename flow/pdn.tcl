@@ -22,7 +22,10 @@ define_pdn_grid -name rails -voltage_domains CORE -pins $top_layer
 add_pdn_stripe -grid rails -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid rails -layer $top_layer -width [setting TOP_STRAP_WIDTH] -pitch $top_pitch \
     -spacing [setting TOP_STRAP_SPACING 0] -offset [setting TOP_STRAP_OFFSET]
-add_pdn_connect -grid rails -layers [list Metal1 $top_layer]
+# The stacks from the rails to the straps are kept to a few cuts across:
+# at the straps' full width they closed the Metal2 and Metal4 tracks under
+# every strap, where single global routing edges stayed over capacity.
+add_pdn_connect -grid rails -layers [list Metal1 $top_layer] -max_columns [setting RAIL_VIA_COLUMNS]
 
 pdngen
 
