@@ -176,7 +176,6 @@ class Partition:
         self.regs = dict(PART_DEFAULTS)
         self.threshold = [8] * 32
         self.counters = {name: 0 for name in PART_COUNTERS.values()}
-        self.parity_since_clear = 0
         self.newest = [None] * TUBES          # (time, arrival cycle)
         self.latest_time = None
         self.last_arrival = None
@@ -197,10 +196,6 @@ class Partition:
             return self.regs[addr]
         if addr == 0x05:
             return self.regs[0x05]
-        if addr == 0x10 and self.parity_since_clear:
-            # A word dropped for parity may or may not count as received.
-            high = self.counters["HITS_RECEIVED"]
-            return ("range", max(0, high - self.parity_since_clear), high)
         if addr in PART_COUNTERS:
             return self.counters[PART_COUNTERS[addr]]
         if 0x20 <= addr <= 0x3F:
@@ -216,8 +211,6 @@ class Partition:
             self.regs[addr] = data & ((1 << PART_WIDTHS[addr]) - 1)
         elif addr in PART_COUNTERS:
             self.counters[PART_COUNTERS[addr]] = 0
-            if addr == 0x10:
-                self.parity_since_clear = 0
         elif 0x20 <= addr <= 0x3F:
             self.threshold[addr - 0x20] = data & 31
 
@@ -234,7 +227,6 @@ class Partition:
         self.count("HITS_RECEIVED")
         if parity_bit(word) != (word >> 31 & 1):
             self.count("PARITY_ERRORS")
-            self.parity_since_clear += 1
             self.last_arrival = cycle
             return
         layer = word >> 29 & 3
@@ -244,14 +236,16 @@ class Partition:
         key = layer * 32 + tube
         self.last_arrival = cycle
 
-        # A sweep clears a newest hit 64 crossings behind the latest arrival
-        # within one round of 128 cycles, so a test in that round is open.
+        # A sweep clears a newest hit whose leading-time bits [15:11] are two
+        # or more behind the latest arrival's, modulo 32. That includes a
+        # newest hit one group ahead of an arrival that is out of time order.
+        # The sweep reaches the tube within a round, so a test in that round
+        # is open.
         self.latest_time = time
         for other in range(TUBES):
             newest = self.newest[other]
             if newest is not None and newest[1] is None:
-                behind = (time - newest[0]) & 0xFFFF
-                if 2048 <= behind < 32768:
+                if ((time >> 11) - (newest[0] >> 11)) & 31 >= 2:
                     self.newest[other] = (newest[0], cycle)
         newest = self.newest[key]
         if newest is not None and newest[1] is not None and cycle - newest[1] > 2 * TUBES + 8:

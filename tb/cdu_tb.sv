@@ -84,6 +84,7 @@ module cdu_tb;
   int queue_record [QUEUE];
   int queue_stall [QUEUE];
   bit queue_idle [QUEUE];
+  bit queue_late [QUEUE];
   bit queue_started [QUEUE];
   logic [7:0] queue_flags [QUEUE];
   int queue_head = 0;
@@ -235,6 +236,7 @@ module cdu_tb;
         ready_after_seed = int'(arg[15:0]);
         ready_after_length = int'(arg[31:16]);
       end
+      8'd8: fork reset_after_seed(int'(arg[15:0]), int'(arg[23:16]), arg[31:24]); join_none
       default: ;
     endcase
   endtask
@@ -250,6 +252,14 @@ module cdu_tb;
     rst_core_n = 1'b1;
     release_cycle = core_cycle;
     in_core_reset = 0;
+  endtask
+
+  // A core reset a number of edges after a given seed's acceptance, to
+  // land on each stage of its packet in turn.
+  task automatic reset_after_seed(input int index, input int edges, input logic [7:0] length);
+    wait (seeds_accepted > index);
+    repeat (edges) @(posedge clk_core);
+    core_reset(16'd20, 16'(length) * 16'd10);
   endtask
 
   always @(negedge clk_core) begin
@@ -324,6 +334,7 @@ module cdu_tb;
     queue_record[slot] = record;
     queue_stall[slot] = road_ready ? 0 : 1;
     queue_idle[slot] = queue_head == queue_tail && !road_valid;
+    queue_late[slot] = 0;
     queue_started[slot] = 0;
     queue_flags[slot] = flags;
     queue_tail++;
@@ -374,6 +385,7 @@ module cdu_tb;
         beat = 0;
       end
       if (!road_first && beat == 0) fail("packet starts without road_first");
+      if (road_first && beat == 0 && queue_head == queue_tail) fail("first beat with no accepted seed waiting");
       if (beat == 0 && road_first && queue_head < queue_tail && !queue_started[queue_head % QUEUE]) begin
         int slot;
         int latency;
@@ -399,6 +411,18 @@ module cdu_tb;
           finish_packet();
           beat = 0;
         end
+      end
+    end
+
+    // a first beat still missing once the limit has passed
+    if (queue_head < queue_tail && !in_core_reset) begin
+      int slot;
+      slot = queue_head % QUEUE;
+      if (!queue_started[slot] && !queue_late[slot] && queue_seed[slot][31:30] == 2'd0
+          && core_cycle - queue_accept[slot] - queue_stall[slot] > 8) begin
+        queue_late[slot] = 1;
+        fail($sformatf("seed %08h: no first beat %0d edges after acceptance with %0d stalled",
+                       queue_seed[slot], core_cycle - queue_accept[slot], queue_stall[slot]));
       end
     end
 

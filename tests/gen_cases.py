@@ -30,6 +30,7 @@ OP_READY_RANDOM = 3
 OP_END = 4
 OP_NOTE = 5
 OP_READY_LOW_AFTER = 7
+OP_RESET_AFTER_SEED = 8
 
 WORKLOAD_LAG = 118
 BX = m.BX_NS / m.CORE_NS
@@ -53,6 +54,8 @@ class Run:
         self.case = ""
         self.number_free_after = None
         self.used = set()
+        self.seed_resets = []       # core resets placed by the testbench after a seed
+        self.cut = set()            # seeds whose packet a core reset may cut
 
     # stimulus helpers
     def hit(self, bx, part, layer, tube, time, tot, bad_parity=False):
@@ -83,6 +86,15 @@ class Run:
 
     def control(self, cycle, op, arg=0):
         self.ctrl.append((cycle, op, arg))
+
+    def reset_after_seed(self, index, edges, length_ns):
+        """Core reset `edges` edges after the acceptance of seed `index`. The
+        model places it at the cycle that acceptance at the offer gives."""
+        cycle = self.stim.seeds[index][0] + edges + 1
+        self.stim.core_resets.append((cycle, 2.0, float(length_ns)))
+        self.seed_resets.append(len(self.stim.core_resets) - 1)
+        self.cut.add(index)
+        self.control(self.stim.seeds[index][0], OP_RESET_AFTER_SEED, length_ns << 24 | edges << 16 | index)
 
     def track(self, part, send, crossing, column, drifts, tots, layers=(0, 1, 2, 3), tubes=None, gap=1):
         """Hits of one track, sent one per crossing from `send`."""
@@ -176,7 +188,7 @@ def build(run, problems):
             first["range"] = (low, high)
             first["mask"] &= 0xFFFF0000
             problems.append(f"{run.name}: seed {index} ({run.labels[index]}) read depends on timing: {low}..{high}")
-        elif not same_record(first, second):
+        elif not same_record(first, second) and index not in run.cut:
             if same_record(first, second, NUMBER_MASK):
                 first["entry_mask"] = NUMBER_MASK
             elif index in run.alternatives:
@@ -247,8 +259,9 @@ def write_run(run, records, xtab=None):
     write_lines(os.path.join(folder, "seeds.hex"), seeds)
 
     ctrl = []
-    for cycle, offset, length in run.stim.core_resets:
-        ctrl.append((cycle, OP_CORE_RESET, int(round(offset * 10)) << 16 | int(round(length * 10))))
+    for k, (cycle, offset, length) in enumerate(run.stim.core_resets):
+        if k not in run.seed_resets:
+            ctrl.append((cycle, OP_CORE_RESET, int(round(offset * 10)) << 16 | int(round(length * 10))))
     ctrl += run.ctrl
     ctrl.append((run.stim.end_cycle, OP_END, 0))
     ctrl.sort(key=lambda c: c[0])
@@ -280,24 +293,61 @@ def write_run(run, records, xtab=None):
 
 # shared traffic
 
-def tracks_and_noise(run, rng, first_bx, last_bx, parts=(0, 1, 2, 3), offset=0, tot_low=70):
+def tracks_and_noise(run, rng, first_bx, last_bx, parts=(0, 1, 2, 3), offset=0, tot_low=70,
+                     swap=False, deltas=None):
     """One hit per crossing in every partition: a track every eight
-    crossings on one of eight columns, and lone hits between them."""
-    for part in parts:
+    crossings on one of eight columns, and lone hits between them. With
+    `swap`, odd periods send the lone hits first, so that track hits and
+    lone hits take turns in every lane entry. Within the `deltas` span of
+    crossings a delta-ray group replaces the track, with 48 quiet crossings
+    on either side so that no track hit is pending beside a group."""
+    for part in range(4):
+        if part not in parts:
+            continue
         column = 0
-        noise_tube = [0] * 4
-        for send in range(first_bx + 2 * part, last_bx - 8, 8):
+        for period, send in enumerate(range(first_bx + 2 * part, last_bx - 8, 8)):
             crossing = (send - 40 + offset) & 0x7FF
+            track_at, lone_at = (send + 4, send) if swap and period % 2 else (send, send + 4)
+            if deltas is not None and deltas[0] <= send < deltas[1]:
+                delta_group(run, rng, part, send, track_at, lone_at, crossing, period, offset)
+                continue
+            if deltas is not None and (deltas[0] - 48 <= send < deltas[0] or deltas[1] <= send < deltas[1] + 48):
+                continue
             drifts = track_drifts(rng)
             tots = [rng.randint(tot_low, 250) for _ in range(4)]
-            run.track(part, send, crossing, 4 * column, drifts, tots)
+            run.track(part, track_at, crossing, 4 * column, drifts, tots)
             column = (column + 1) % 8
+            # Lone hits carry leading times older than every track hit. An
+            # arrival older than a tube's newest hit lets the sweep clear that
+            # tube at a time that the interface leaves open, and lone tubes
+            # are the ones that see after-pulses.
             for k in range(4):
                 layer = (k & 1) * 2
                 tube = 4 * rng.randrange(8) + 2
-                time = (32 * (send + 4 + k - 30 + offset) + rng.randrange(32)) & 0xFFFF
-                run.hit(send + 4 + k, part, layer, tube, time, rng.randint(8, 250))
-        del noise_tube
+                time = (32 * (send + 4 + k - 48 + offset) + rng.randrange(32)) & 0xFFFF
+                run.hit(lone_at + k, part, layer, tube, time, rng.randint(8, 250))
+
+
+def delta_group(run, rng, part, send, group_at, lone_at, crossing, period, offset):
+    """A primary P with a delta ray D beside it in layer 0, a hit N in
+    layer 1 that partners only D, and M in layer 2 behind N. P has no
+    partner, D is a delta ray, and N opens a cluster whose first partner
+    is D, with M joining it. The drifts vary little, so that groups on one
+    column, 32 crossings apart, stay more than T_max apart."""
+    column = 8 * (period % 4)
+    extra = rng.randint(8, 20)
+    d_drift = 300 + rng.randint(0, 20)
+    n_drift = 960 + 2 * extra - d_drift
+    base = 32 * crossing
+    hits = [(0, column, base + d_drift - rng.randint(0, 40), rng.randint(64, 250)),
+            (0, column + 1, base + d_drift, rng.randint(8, 63)),
+            (1, column + 2, base + n_drift, rng.randint(64, 250)),
+            (2, column + 2, base + n_drift - rng.randint(0, 150), rng.randint(64, 250))]
+    for k, (layer, tube, time, tot) in enumerate(hits):
+        run.hit(group_at + k, part, layer, tube, time & 0xFFFF, tot)
+    for k, (layer, tube) in enumerate(((3, column + 5), (0, column + 5), (3, column + 7), (0, column + 7))):
+        time = (32 * (send + 4 + k - 48 + offset) + rng.randrange(32)) & 0xFFFF
+        run.hit(lone_at + k, part, layer, tube, time, rng.randint(8, 250))
 
 
 # runs
@@ -306,7 +356,7 @@ def workload(rng):
     run = Run("workload")
     run.case = "workload"
     start, stop = 20, 1620
-    tracks_and_noise(run, rng, start, stop)
+    tracks_and_noise(run, rng, start, stop, swap=True, deltas=(700, 900))
 
     # sustained seeds, then seeds with register reads mixed in
     first = cycle_of(start + 150)
@@ -616,6 +666,21 @@ def filters(rng):
         for addr in (0x10, 0x14, 0x15):
             run.read(c, part, addr)
         run.write(c, part, 0x04, 127)
+
+    # partners that arrive after the first hit has retired: 47 crossings
+    # (134 cycles) apart, beyond the 129 cycles that an entry stays, so every
+    # lane entry is passed through and no hit finds a partner
+    run.case = "partner after retirement"
+    base = m.bx_at_cycle(run.quiet()) + 60
+    for part in range(4):
+        for k in range(48):
+            time = (32 * (base - 20) + 992 * k) & 0xFFFF
+            run.hit(base + 2 * k, part, 0, k % 32, time, 100)
+            run.hit(base + 2 * k + 47, part, 1, k % 32, (time + 10) & 0xFFFF, 100)
+    c = cycle_of(base + 200)
+    for part in range(4):
+        for addr in (0x14, 0x16):
+            run.read(c, part, addr)
     run.stim.end_cycle = run.quiet()
     return run
 
@@ -686,6 +751,39 @@ def clusters(rng):
     run.road(c, 2033, 6, 6)
     run.road(c, 2046, 7, 7)
     run.write(c, 2, 0x02, 960)
+
+    # In every partition and with each of the four cluster registers taking
+    # the cluster: a pair opens it with 0 to 3 other clusters open, a second
+    # pair joins 30 crossings later at the edge of the widened tube range,
+    # and a late pair within T_max of the first hit finds it closed by its
+    # timer. The first other cluster lies three tubes beyond the range.
+    run.case = "cluster registers"
+    start = 1000
+    for register in range(4):
+        first = start + 250 * register
+        for part in range(4):
+            x = first - 30 + 15 * part
+            for other in range(register):
+                tube = (15, 22, 28)[other]
+                run.hit(first + 2 * other, part, 0, tube, 32 * x + 600 + 40 * other, 120)
+                run.hit(first + 2 * other + 1, part, 1, tube, 32 * x + 700 + 40 * other, 120)
+            edge = 12 if (register + part) % 2 == 0 else 8
+            run.hit(first + 6, part, 0, 10, 32 * x + 300, 120)
+            run.hit(first + 7, part, 1, 10, 32 * x + 680, 120)
+            run.hit(first + 36, part, 2, edge, 32 * x + 700, 120)
+            run.hit(first + 37, part, 3, edge, 32 * x + 720, 120)
+            run.hit(first + 147, part, 0, 11, 32 * x + 900, 120)
+            run.hit(first + 148, part, 1, 11, 32 * x + 1000, 120)
+        c = cycle_of(first + 210)
+        for part in range(4):
+            x = first - 30 + 15 * part
+            run.road(c, x, 16 + register, part)
+            run.road(c, x + 5, 20 + register, part)
+            run.road(c, m.mean_timer(32 * x + 900, 32 * x + 1000, 960), 24 + register, part)
+    c = cycle_of(start + 1000)
+    for part in range(4):
+        for addr in (0x14, 0x16):
+            run.read(c, part, addr)
     run.stim.end_cycle = c + 300
     return run
 
@@ -847,6 +945,21 @@ def cdc(rng):
     for part in range(4):
         run.read(c, part, 0x10)
     run.read(c, 4, 0x12)
+
+    # a core reset at each edge of a packet, from its acceptance to its
+    # last beat; the next seed after each reset finds an empty table
+    run.case = "core reset at each packet edge"
+    base = m.bx_at_cycle(c) + 60
+    for k in range(1, 15):
+        part = k % 4
+        run.track(part, base, base - 30, 4 + k, [400, 580, 450, 530], [120] * 4)
+        s = cycle_of(base + 60)
+        index = run.road(s, base - 30, 40 + k, k)
+        run.reset_after_seed(index, k, 20)
+        run.road(s + 40, base - 30, 60 + k, k)
+        base += 80
+    c = cycle_of(base)
+    run.read(c, 4, 0x10)
     run.stim.end_cycle = c + 300
     return run
 
