@@ -251,6 +251,18 @@ handoff: cdu_partition-gds cdu_top-gds abstract
 	@cp $(ABSTRACT)/cdu_partition.lef $(foreach corner,$(CORNERS),$(ABSTRACT)/cdu_partition_$(ROLE_$(corner)).lib) $(HANDOFF)/cdu_partition/
 	@echo "handoff: views of $(LEVELS) in $(HANDOFF)"
 
+# Core-clock arrival over the whole hierarchy, flat, at the slow and fast corners
+.PHONY: flat-skew
+flat-skew: cdu_partition-eco cdu_top-eco
+	@set -e; $(foreach corner,$(ROUTED_CORNERS), \
+	  env CELL_DIR=$(CELLS) FLAT_CORNER=$(corner) \
+	    FLAT_MACRO_LIBS="$(call sram_lib,$(HIST_MACRO),$(corner)) $(call sram_lib,$(STORE_MACRO),$(corner))" \
+	    PARTITION_NETLIST=$(BUILD)/cdu_partition/final.v TOP_NETLIST=$(BUILD)/cdu_top/final.v \
+	    PARTITION_SPEF=$(BUILD)/cdu_partition/final.spef TOP_SPEF=$(BUILD)/cdu_top/final.spef \
+	    FLOW_SDC=$(call flow_sdc,cdu_top) REPORT=$(BUILD)/cdu_top/reports/flat_skew_$(corner).rpt \
+	    $(PNR_CMD) flow/flat_skew.tcl > $(BUILD)/cdu_top/logs/flat_skew_$(corner).log 2>&1; \
+	  cat $(BUILD)/cdu_top/reports/flat_skew_$(corner).rpt;)
+
 # Layout pictures of the routed levels for the documents
 IMAGES := doc/images
 

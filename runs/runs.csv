@@ -6,3 +6,18 @@ pdn-parallel-straps,cdu_partition,pdn,,,,,,,"one grid with Metal5 straps stopped
 partition-place-1,cdu_partition,place,2.667,0.00,-0.16,0.099,,904685,"landed RTL (19eff68), LANES = 4; 29,078 cells at synthesis, 33,815 placed; 51% utilization; ideal clocks"
 top-place-1,cdu_top,place,-0.231,-0.29,-0.37,0.100,,7882704,"scan_en max_delay into u_part3; worst clk_core register path +0.20 (store read into u_road); partition abstract from its placed database"
 top-place-2,cdu_top,place,0.681,0.00,-0.36,,,7883375,"open flow technology LEF, abstract of partition-place-1; setup met everywhere before the tree"
+partition-route-1,cdu_partition,route,2.160,0.00,0.020,1,0,930660,"first pass to detailed route; one global-route edge over capacity at the west bank column; 52.5% utilization"
+partition-route-2,cdu_partition,gds,2.386,0.00,0.021,0,0,930660,"Metal2 adjustment 0.60; 52.5% utilization, over the 52% target"
+partition-route-3,cdu_partition,grt,,,,1,,,"five rows more; one edge over capacity at the west bank column again"
+partition-route-4,cdu_partition,gds,1.672,0.00,0.038,0,0,932260,"bank halo 15 um; 51.9% utilization"
+partition-route-5,cdu_partition,gds,2.197,0.00,0.044,0,0,944408,"repair on the global routes; 52.6% utilization"
+partition-route-6,cdu_partition,grt,,,,1,,,"seven rows more; one edge over capacity under a TopMetal1 strap"
+partition-route-7,cdu_partition,gds,2.042,0.00,0.030,0,0,943207,"rail via stacks two cuts across; 51.7% utilization; hold buffers 0.25% of cell area"
+top-route-1,cdu_top,grt,,,,22656,,,"rows in the channels; strip logic packed against the stores' pin edge"
+top-route-3,cdu_top,grt,,,,9161,,,"store and partition pin edges set off the router's cell lines"
+top-route-4,cdu_top,grt,,,,837,,,"die 20 rows taller"
+top-route-5,cdu_top,grt,,,,51,,,"north pins beside the stores; density 0.45"
+top-route-15,cdu_top,grt,,,,0,,,"stores' gap and tops kept free of cells, narrower TopMetal1 straps; 3,800 hold buffers (8.7%) from the test controls"
+top-route-16,cdu_top,grt,-0.846,-8.83,-0.429,0,,,"test controls without hold checks; reset recovery misses at global route"
+top-route-19,cdu_top,grt,0.657,0.00,0.045,0,,,"repair on the global routes"
+top-route-22,cdu_top,gds,0.839,0.00,0.090,0,0,8163371,"ECO mended 3 hold misses and 1 capacitance violation; hold buffers 8.92% of the top's cell area; flat core-clock spread 0.387 ns slow, 0.195 ns fast"

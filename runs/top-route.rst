@@ -1,0 +1,114 @@
+Top from the floorplan to GDS
+=============================
+
+The top went through its clock tree, global route, detailed route, the ECO
+stage and GDS on the partition's views from its routed database. Most of the
+work was in global routing, which overflowed in the strip under the store
+macros. Every run below ended in global routing, and the figures are the
+router's final congestion total (tracks over capacity) and wire length.
+
+Floorplan changes before routing
+--------------------------------
+
+The channel under the partitions had no rows, so the hit inputs had no port
+buffer. The macro halo went from 12 um to 1 um in y, which gives that channel
+three rows and the channel above the partitions three more. The channels
+between partitions keep no rows. The top's TopMetal1 straps now repeat 16
+times over the partition pitch of 1,216.32 um, so that one VSS and VDD pair
+runs up each channel between partitions and joins the south channel's rails
+to the strip's grid. Every port now gets a buffer at placement.
+
+Global routing runs
+-------------------
+
+======== ======== ========== ====================================================
+Run      Overflow Wire (mm)  Change before the run
+======== ======== ========== ====================================================
+top-1    22,656   3,963      rows in the channels (halo 1 um in y)
+top-2    20,818   5,625      15 um keep-out under the stores' pins, density 0.45,
+                             lower layer adjustments
+top-3    9,161    3,594      pin edges set off the router's cell lines, density 0.60
+top-4    837      3,089      die 20 rows taller, Metal3 adjustment 0.15
+top-5    51       3,634      north pins beside the stores, density 0.45
+top-6    866      3,627      adjustments 0.2 and less (taken back)
+top-7    789      3,346      partition abstract blocks its whole outline
+top-8    110      4,069      density 0.35
+top-9    245      4,182      row above the stores kept empty
+top-10   106      3,831      pin edges 2.0 um off the cell lines
+top-11   24       3,785      TopMetal1 keeps all its tracks
+top-12   28       3,881      60 um between the stores, Metal2 0.3
+top-13   34       3,935      the gap between the stores kept empty
+top-14   7        4,050      TopMetal1 straps 3 um wide
+top-15   0        (n/a)      Metal3 and Metal5 adjustments 0.05
+top-16   0        (n/a)      no hold checks from the test controls; setup -0.846 ns
+                             at global route, so repair on the global routes added
+top-17   1        3,138      repair on the global routes
+top-18   2        3,099      pin edges 1.0 um off the cell lines
+top-19   0        (n/a)      Metal5 adjustment 0
+top-22   0        (n/a)      rail via stacks two cuts across, partition grown
+======== ======== ========== ====================================================
+
+The first runs crowded the band under the two store macros. Its logic (the
+merge, the filer's 64-entry descriptor table and the road extractor) was
+packed against the stores' pin edge, and all four partitions' streams run
+along the strip to it. In the first floorplan the band was about 186 um high.
+Two findings changed the approach. The stores' pin edge lay 0.18 um above a
+line of the router's 7.2 um cells, so the pins sat in a row of cells almost
+entirely inside the store, with almost no capacity. Setting each store's
+south edge 1 um below a cell line and each partition's north edge 1 um above
+one (the partition pins are 0.72 um long) took the overflow from 20,818 to
+9,161. The die then grew by 20 rows, to give the band 258 um.
+
+The remaining overflow was read off the congestion report net by net. It
+came from cells placed where their wires had to cross the stores: in the row
+left above the stores, in the gap between them, and at the north pins over
+them, where Metal4 pins cannot go down through the stores' Metal1 to Metal4
+blockage. The pins now stand beside the stores (the clocks in the gap), and
+the gap and the row above are placement blockages. The last edges lay under
+the TopMetal1 straps, whose via stacks to the rails close horizontal tracks,
+and in the descriptor table's multiplexers, so the straps are narrower and the
+strip's logic is spread at a density of 0.35 (it is about a fifth full).
+
+Hold and the clock tree
+-----------------------
+
+The tree delays the top's flops by the partitions' internal insertion
+(latency 0.88 to 2.44 ns at the slow corner, the early end being the
+partitions' clock pins). Hold repair then starts at -1.62 ns on the hit inputs::
+
+    0 |  0 |  0 |  0 | +0.0% | -1.625 | -213.532 | u_part3/hit_data[18]
+
+The hit ports count their minimum input delay of 0 from the ideal clock,
+because the top has no ``clk_bx`` register of its own to take the mean
+arrival from, while the partitions' hit port registers see the whole tree.
+These 132 inputs take most of the hold buffers, which sit in the channel under
+the partitions. A second cause was the flow's zero input delay on ``scan_en``
+and ``test_mode``, whose removal checks against the reset pins asked for
+about 3,800 buffers (8.7% of cell area) and still missed hold by 0.5 ns at
+global route. Every sign-off mode holds these two ports by case analysis, so
+the top's flow constraints now drop their hold checks.
+
+Result
+------
+
+With the rails' via stacks cut to two cuts across (see the partition's
+record), the top routed with no overflow on the first try and no router
+marker. The ECO stage found one capacitance violation and three hold misses
+on the extracted wires (-0.161 ns), repaired them with 54 buffers, and routed
+them clean::
+
+    slow   setup worst 0.839 tns 0.000  hold worst 0.299 tns 0.000
+    fast   setup worst 2.132 tns 0.000  hold worst 0.090 tns 0.000
+    Design area 8163371 um^2 81% utilization.
+    hold buffers: 35007.0 um2 of 392578.1 um2 standard cells (8.92%)
+    antenna violations: 0
+
+Flat timing of the routed hierarchy (``make flat-skew``) reads the core clock
+at all 28,919 registers::
+
+    corner slow_1p08V_125C: 28919 core registers, latency 2.021 to 2.408 ns, spread 0.387 ns
+    corner fast_1p32V_m40C: 28919 core registers, latency 0.894 to 1.089 ns, spread 0.195 ns
+
+The hold buffers take 8.92% of the top's own cell area, close to the 10%
+limit, almost all of them on the hit inputs. The die is now 4,885.44 x
+2,075.22 um (2.35 : 1).
