@@ -56,6 +56,7 @@ class Run:
         self.used = set()
         self.seed_resets = []       # core resets placed by the testbench after a seed
         self.cut = set()            # seeds whose packet a core reset may cut
+        self.meant = []             # (first cycle, last cycle, note) that a case sets out to make
 
     # stimulus helpers
     def hit(self, bx, part, layer, tube, time, tot, bad_parity=False):
@@ -211,6 +212,8 @@ def build(run, problems):
     for cycle, text in early_design.notes + late_design.notes:
         if "partners several" in text:
             continue
+        if any(low <= cycle <= high and note in text for low, high, note in run.meant):
+            continue
         problems.append(f"{run.name}: note at cycle {cycle}: {text}")
     return records, early_design
 
@@ -345,7 +348,9 @@ def delta_group(run, rng, part, send, group_at, lone_at, crossing, period, offse
             (2, column + 2, base + n_drift - rng.randint(0, 150), rng.randint(64, 250))]
     for k, (layer, tube, time, tot) in enumerate(hits):
         run.hit(group_at + k, part, layer, tube, time & 0xFFFF, tot)
-    for k, (layer, tube) in enumerate(((3, column + 5), (0, column + 5), (3, column + 7), (0, column + 7))):
+    # Three lone hits, not four, so that the group's hits move on by one
+    # lane each period.
+    for k, (layer, tube) in enumerate(((3, column + 5), (0, column + 5), (3, column + 7))):
         time = (32 * (send + 4 + k - 48 + offset) + rng.randrange(32)) & 0xFFFF
         run.hit(lone_at + k, part, layer, tube, time, rng.randint(8, 250))
 
@@ -606,9 +611,31 @@ def filters(rng):
     run.read(c, 0, 0x12)
     run.write(c, 0, 0x12, 0)
 
+    # Every tube of every partition: a hit and its after-pulse, then, with
+    # another tube keeping the partition busy, a hit 2,308 crossings later
+    # whose leading time is 200 bins after the first modulo 2^16. The sweep
+    # must have cleared every newest hit, so only the first after-pulses
+    # count. Tube 127 keeps the partitions busy.
+    run.case = "every tube swept"
+    start = send + 150
+    final = start + 2048 + 260
+    for part in range(4):
+        for key in range(127):
+            layer, tube = key >> 5, key & 31
+            time = (32 * (start + 2 * key - 20)) & 0xFFFF
+            run.hit(start + 2 * key, part, layer, tube, time, 100)
+            run.hit(start + 2 * key + 1, part, layer, tube, (time + 100) & 0xFFFF, 100)
+            run.hit(final + 2 * key, part, layer, tube, (time + 200) & 0xFFFF, 100)
+        for send in range(start + 300, final - 50, 100):
+            run.hit(send, part, 3, 31, (32 * (send - 20)) & 0xFFFF, 100)
+    c = cycle_of(final + 300)
+    for part in range(4):
+        run.read(c, part, 0x12)
+        run.write(c, part, 0x12, 0)
+
     # R3: the 0/390/410 ns train, and a tube ringing every crossing
     run.case = "R3 train"
-    base = send + 500
+    base = final + 600
     crossing = base - 30
     t = 32 * crossing + 100
     run.hit(base, 1, 0, 5, t, 100)
@@ -681,6 +708,40 @@ def filters(rng):
     for part in range(4):
         for addr in (0x14, 0x16):
             run.read(c, part, addr)
+
+    # A delta ray made by a hit that arrives 1 to 4 cycles before the
+    # pending hit's wait runs out, so that the match meets the pending hit
+    # as it retires. Waits of 126 to 129 cycles with arrivals 43 or 44
+    # crossings apart give those spacings.
+    run.case = "delta at retirement"
+    for wait in (126, 127, 128, 129):
+        c = run.quiet()
+        for part in range(4):
+            run.write(c, part, 0x04, wait)
+            run.write(c, part, 0x13, 0)
+            run.write(c, part, 0x14, 0)
+        base = m.bx_at_cycle(run.quiet()) + 10
+        first = cycle_of(base) + 60
+        for j in range(16):
+            for gap in (43, 44):
+                spacing = cycle_of(base + 3 * j + gap) - cycle_of(base + 3 * j)
+                if wait - 4 <= spacing < wait:
+                    break
+            else:
+                continue
+            tube = (2 * j) % 30
+            time = (32 * (base - 20) + 1500 * j) & 0xFFFF
+            for part in range(4):
+                run.hit(base + 3 * j, part, 2, tube, time, 20)
+                run.hit(base + 3 * j + gap, part, 2, tube + 1, (time + 30) & 0xFFFF, 200)
+        c = cycle_of(base + 150)
+        run.meant.append((first, c, "meets an entry at its retire edge"))
+        for part in range(4):
+            for addr in (0x13, 0x14):
+                run.read(c, part, addr)
+    c = run.quiet()
+    for part in range(4):
+        run.write(c, part, 0x04, 127)
     run.stim.end_cycle = run.quiet()
     return run
 
