@@ -65,6 +65,7 @@ help:
 	@echo "make cts|grt|route|eco|gds      later stages of LEVEL; eco writes final.odb, final.def, final.v, final.spef"
 	@echo "make abstract                   the partition's LEF and Liberty for the top, from its routed database"
 	@echo "make handoff                    GDS, netlist, SPEF and SDCs of both levels, the partition's LEF and Liberty"
+	@echo "make flat-skew                  core-clock arrival at every register of the routed hierarchy"
 	@echo "make images                     pictures of both routed levels in doc/images"
 	@echo "make signoff                    both levels to GDS, sign-off of each and the project's checks"
 	@echo "make ci-flow                    partition through global placement, checks and equivalence"
