@@ -258,8 +258,14 @@ data input. The logic and layout groups pass on the same layout, crossings
 and structure included. The target check passes on it, with 52.0%
 utilization.
 
-The top reaches placement so far. The early run passes on its placed DEF
-(``build/flow/cdu_top/3_place.def``) with the partition's views loaded, as
-do crossings and structure, and so does the target check. Slack at the
-top, and hence the budgets across the boundary, are not judged until the
-top is routed against the routed partition's views.
+The top is routed too (``build/flow/cdu_top/final.def``) and is timed with
+the partition's Liberty views. Its timing group passes in both modes, with
+0.61 ns of setup slack and 0.075 ns of hold slack, so the partition budgets
+above are consistent with the top's as far as those views show. Flat timing
+across both levels has not been judged here. Its logic and layout groups
+pass but for 24 spacing faults on TopMetal2 between the supply straps and
+signal wires. The target check passes on the routed top as well.
+
+Figures above come from sign-off runs of the timing, logic and layout
+groups (and for the partition the decks) on the layouts in ``build/flow``
+at the time of writing; ``signoff/pending`` lists what is still open.
