@@ -611,7 +611,9 @@ def filters(rng):
     run.read(c, 0, 0x12)
     run.write(c, 0, 0x12, 0)
 
-    # Every tube of every partition: a hit and its after-pulse, then, with
+    # Every tube of every partition: a hit and, nine crossings later and so
+    # past the arrival stage's forwarding, its after-pulse, whose leading
+    # time keeps the arrivals in time order; then, with
     # another tube keeping the partition busy, a hit 2,308 crossings later
     # whose leading time is 200 bins after the first modulo 2^16. The sweep
     # must have cleared every newest hit, so only the first after-pulses
@@ -624,7 +626,7 @@ def filters(rng):
             layer, tube = key >> 5, key & 31
             time = (32 * (start + 2 * key - 20)) & 0xFFFF
             run.hit(start + 2 * key, part, layer, tube, time, 100)
-            run.hit(start + 2 * key + 1, part, layer, tube, (time + 100) & 0xFFFF, 100)
+            run.hit(start + 2 * key + 9, part, layer, tube, (time + 300) & 0xFFFF, 100)
             run.hit(final + 2 * key, part, layer, tube, (time + 200) & 0xFFFF, 100)
         for send in range(start + 300, final - 50, 100):
             run.hit(send, part, 3, 31, (32 * (send - 20)) & 0xFFFF, 100)
