@@ -5,9 +5,7 @@ Parsnip-CDU is hardened in two levels. The partition ``cdu_partition`` is
 laid out once and placed four times at the top ``cdu_top``, as instances
 ``u_part0`` to ``u_part3`` from west to east along the south edge of the
 die. The top's own logic (merge, filer, store macros, seed and road ports,
-configuration) sits in a strip along the north edge. These notes give what
-an integrator needs at each boundary: pin sides, views, power, clocks and
-modes, port budgets and every timing exception with its reason.
+configuration) sits in a strip along the north edge.
 
 Clocks and modes
 ----------------
