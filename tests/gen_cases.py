@@ -613,11 +613,12 @@ def filters(rng):
 
     # Every tube of every partition: a hit and, nine crossings later and so
     # past the arrival stage's forwarding, its after-pulse, whose leading
-    # time keeps the arrivals in time order; then, with
-    # another tube keeping the partition busy, a hit 2,308 crossings later
-    # whose leading time is 200 bins after the first modulo 2^16. The sweep
-    # must have cleared every newest hit, so only the first after-pulses
-    # count. Tube 127 keeps the partitions busy.
+    # time keeps the arrivals in time order. Then a hit 2,308 crossings
+    # later whose leading time is 200 bins after the first modulo 2^16: the
+    # sweep must have cleared the newest hit, so it is no after-pulse. In
+    # between, the tubes of layers 0 and 2 with bit 1 of their number set
+    # are hit in turn, one every crossing, so that they stay fresh while
+    # their neighbours two tubes away go stale.
     run.case = "every tube swept"
     start = send + 150
     final = start + 2048 + 260
@@ -628,8 +629,10 @@ def filters(rng):
             run.hit(start + 2 * key, part, layer, tube, time, 100)
             run.hit(start + 2 * key + 9, part, layer, tube, (time + 300) & 0xFFFF, 100)
             run.hit(final + 2 * key, part, layer, tube, (time + 200) & 0xFFFF, 100)
-        for send in range(start + 300, final - 50, 100):
-            run.hit(send, part, 3, 31, (32 * (send - 20)) & 0xFFFF, 100)
+        for k, send in enumerate(range(start + 300, final - 50)):
+            layer = 2 * (k & 1)
+            tube = 4 * (k >> 1 & 7) + 2 + (k >> 4 & 1)
+            run.hit(send, part, layer, tube, (32 * (send - 20)) & 0xFFFF, 100)
     c = cycle_of(final + 300)
     for part in range(4):
         run.read(c, part, 0x12)
@@ -710,6 +713,52 @@ def filters(rng):
     for part in range(4):
         for addr in (0x14, 0x16):
             run.read(c, part, addr)
+
+    # Delta rays through every lane entry: in each group a low hit, a high
+    # hit beside it and a second low hit beside that, all in layer 1. The
+    # first low hit is made a delta ray by a later hit, the second by a
+    # pending one, and three hits a group move each role on by one lane.
+    run.case = "delta rays in every entry"
+    c = run.quiet()
+    for part in range(4):
+        run.write(c, part, 0x13, 0)
+        run.write(c, part, 0x14, 0)
+    base = m.bx_at_cycle(run.quiet()) + 10
+    for part in range(4):
+        for j in range(64):
+            tube = 1 + 3 * (j % 10)
+            time = 32 * (base - 20) + 2000 * j
+            for k, (offset, tot) in enumerate(((-1, 20), (0, 200), (1, 20))):
+                run.hit(base + 3 * j + k, part, 1, tube + offset, (time + 10 * k) & 0xFFFF, tot)
+    c = cycle_of(base + 192 + 60)
+    for part in range(4):
+        for addr in (0x13, 0x14):
+            run.read(c, part, addr)
+
+    # History reads of layer 3 while a tube of layer 3 rings every crossing,
+    # so that register reads wait for the arrival reads on port B: every
+    # after-pulse must still be found, and each read gives a word of its
+    # tube
+    run.case = "bank reads under traffic"
+    c = run.quiet()
+    for part in range(4):
+        run.write(c, part, 0x12, 0)
+    base = m.bx_at_cycle(run.quiet()) + 10
+    for part in range(4):
+        for k in range(8):
+            run.hit(base + 20 * k, part, 3, 5, (32 * (base - 20) + 640 * k) & 0xFFFF, 100 + k)
+    ring = base + 200
+    for part in range(4):
+        for k in range(240):
+            run.hit(ring + k, part, 3, 20, (32 * (ring - 20) + 10 * k) & 0xFFFF, 100)
+    c = cycle_of(ring + 2)
+    for round_ in range(4):
+        for part in range(4):
+            run.write(c, part, 0x05, 3 << 8 | 5 << 3 | (2 * round_ + part) % 8)
+            run.read(c, part, 0x06)
+    c = cycle_of(ring + 300)
+    for part in range(4):
+        run.read(c, part, 0x12)
 
     # A delta ray made by a hit that arrives 1 to 4 cycles before the
     # pending hit's wait runs out, so that the match meets the pending hit
@@ -847,7 +896,40 @@ def clusters(rng):
     for part in range(4):
         for addr in (0x14, 0x16):
             run.read(c, part, addr)
-    run.stim.end_cycle = c + 300
+
+    # The cluster timer at a wait of 116 cycles, in each cluster register:
+    # a pair opens a cluster, and a second pair two tubes away retires 118
+    # cycles after the first pair's last hit, after the cluster has closed,
+    # so it opens a cluster of its own.
+    run.case = "cluster timer"
+    wait = 116
+    c = run.quiet()
+    for part in range(4):
+        run.write(c, part, 0x04, wait)
+    first = m.bx_at_cycle(run.quiet()) + 10
+    for register in range(4):
+        while cycle_of(first + 6 + 41) - cycle_of(first + 6) != wait + 2:
+            first += 1
+        for part in range(4):
+            x = first - 30 + 15 * part
+            for other in range(register):
+                tube = (20, 24, 28)[other]
+                run.hit(first + other - 4, part, 0, tube, 32 * x + 600 + 40 * other, 120)
+                run.hit(first + other - 1, part, 1, tube, 32 * x + 700 + 40 * other, 120)
+            run.hit(first + 5, part, 0, 10, 32 * x + 300, 120)
+            run.hit(first + 6, part, 1, 10, 32 * x + 680, 120)
+            run.hit(first + 47, part, 2, 12, 32 * x + 700, 120)
+            run.hit(first + 48, part, 3, 12, 32 * x + 720, 120)
+        c = cycle_of(first + 120)
+        for part in range(4):
+            x = first - 30 + 15 * part
+            run.road(c, m.mean_timer(32 * x + 300, 32 * x + 680, 960), 28 + register, part)
+            run.road(c, m.mean_timer(32 * x + 700, 32 * x + 720, 960), 32 + register, part)
+        first += 250
+    c = run.quiet()
+    for part in range(4):
+        run.write(c, part, 0x04, 127)
+    run.stim.end_cycle = run.quiet()
     return run
 
 
