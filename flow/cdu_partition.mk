@@ -8,9 +8,11 @@ SYNTH_SETTINGS_cdu_partition :=
 # Sized from the first synthesis (577,000 um2 of cells at LANES = 4), 20% growth
 # for scan, tree and repair, and the banks, at 52% of the core. Twelve rows
 # were added once the routed partition measured 52.5% and then, with repair on
-# the global routes, 52.6% (partition-route-2, partition-route-5).
-FLOW_SETTINGS_cdu_partition += DIE_WIDTH=1196.16 DIE_HEIGHT=1561.14 CORE_MARGIN=7.56
-FLOW_SETTINGS_cdu_partition += HIST_MACRO=$(HIST_MACRO) BANK_CHANNEL=250 MACRO_HALO_X=15 MACRO_HALO_Y=10
+# the global routes, 52.6% (partition-route-2, partition-route-5). One more
+# makes the height 2.52 um over a multiple of the router's 7.2 um cells, so
+# that the top can set both pin edges just outside a row of them.
+FLOW_SETTINGS_cdu_partition += DIE_WIDTH=1196.16 DIE_HEIGHT=1564.92 CORE_MARGIN=7.56
+FLOW_SETTINGS_cdu_partition += HIST_MACRO=$(HIST_MACRO) BANK_CHANNEL=250 MACRO_HALO_X=15 MACRO_HALO_Y=10 PIN_MIN_DISTANCE=8
 
 # Power grid
 FLOW_SETTINGS_cdu_partition += PDN_TOP_LAYER=TopMetal1 PDN_PIN_LAYERS=TopMetal1 PDN_UPPER_LAYER=none

@@ -6,10 +6,14 @@ SYNTH_SETTINGS_cdu_top :=
 # Floorplan: four partitions 20.16 um apart and from the die edges, and the strip above
 # The die grew with the partition's height, and by 20 rows more once the band
 # under the store macros overflowed horizontally in global routing (top-route-3)
-FLOW_SETTINGS_cdu_top += DIE_WIDTH=4885.44 DIE_HEIGHT=2075.22 CORE_MARGIN=7.56
+FLOW_SETTINGS_cdu_top += DIE_WIDTH=4885.44 DIE_HEIGHT=2079.00 CORE_MARGIN=7.56
+# Rows reach to one row height from the south edge, so that the channel under
+# the partitions holds four rows for the hit inputs' port and hold buffers
+# (top-route-24) and the pins keep a free row to leave by (top-route-26)
+FLOW_SETTINGS_cdu_top += CORE_MARGIN_BOTTOM=3.78
 FLOW_SETTINGS_cdu_top += PARTITION_MASTER=cdu_partition PARTITION_CHANNEL=20.16
 FLOW_SETTINGS_cdu_top += STORE_MACRO=$(STORE_MACRO) STORE_GAP=60 STORE_PIN_KEEPOUT=15
-FLOW_SETTINGS_cdu_top += ROUTE_GCELL=7.2 PIN_EDGE_OFFSET=1.0
+FLOW_SETTINGS_cdu_top += ROUTE_GCELL=7.2 PIN_EDGE_OFFSET=1.26
 # The channel under the partitions gets rows for the hit port buffers, and so
 # does the one between the partitions and the strip. The channels between
 # partitions carry routing and supply straps only.
@@ -23,7 +27,9 @@ FLOW_SETTINGS_cdu_top += PDN_TOP_LAYER=TopMetal1 PDN_PIN_LAYERS=TopMetal2 PDN_UP
 # the rails take horizontal tracks, which decided the last overflows under the
 # stores at 4 um (top-route-13), so they are 3 um wide.
 FLOW_SETTINGS_cdu_top += TOP_STRAP_WIDTH=3.0 TOP_STRAP_PITCH=76.02 TOP_STRAP_SPACING=4.0 TOP_STRAP_OFFSET=74.9
-FLOW_SETTINGS_cdu_top += UPPER_STRAP_WIDTH=6.0 UPPER_STRAP_PITCH=60.48 UPPER_STRAP_OFFSET=15.12
+# The first TopMetal2 strap lies over the partitions, not over the channel
+# under them, whose hold buffers need every horizontal track (top-route-23)
+FLOW_SETTINGS_cdu_top += UPPER_STRAP_WIDTH=6.0 UPPER_STRAP_PITCH=60.48 UPPER_STRAP_OFFSET=25.12
 FLOW_SETTINGS_cdu_top += METAL5_WIDTH=2.0 METAL5_PITCH=30.24 METAL5_OFFSET=4.67
 FLOW_SETTINGS_cdu_top += RAIL_VIA_COLUMNS=2
 
@@ -46,6 +52,8 @@ FLOW_SETTINGS_cdu_top += CLOCK_LAYERS=Metal2-Metal5
 # The strip's cells are sparse, so the partition's derating for pin access
 # would only take tracks from the long horizontal runs to the middle. Over
 # the stores TopMetal1 is the only vertical layer and keeps all its tracks.
-FLOW_SETTINGS_cdu_top += ROUTE_ADJUSTMENTS='Metal2 0.3 Metal3 0.05 Metal4 0.1 Metal5 0.0 TopMetal1 0.0 TopMetal2 0.1'
+FLOW_SETTINGS_cdu_top += ROUTE_ADJUSTMENTS='Metal2 0.25 Metal3 0.0 Metal4 0.05 Metal5 0.0 TopMetal1 0.0 TopMetal2 0.1'
+# TopMetal2 straps are 6 um wide, so wires beside them keep the kit's 5 um
+FLOW_SETTINGS_cdu_top += STRAP_KEEPOUT='TopMetal2 5.0 3.0'
 FLOW_SETTINGS_cdu_top += DIODE_CELL=sg13g2_antennanp ANTENNA_MARGIN=30 GRT_SLACK_LIMIT=0.30
 FLOW_SETTINGS_cdu_top += FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8'

@@ -35,7 +35,9 @@ corner_summary $report.before.rpt
 puts "before: setup $setup_before, hold $hold_before, electrical misses $electrical_before"
 
 # One round of repair where anything misses
+source flow/keepout.tcl
 if {$setup_before < 0 || $hold_before < 0 || $electrical_before > 0} {
+    strap_keepouts create
     remove_fillers
     global_route -start_incremental
     repair_design
@@ -49,6 +51,7 @@ if {$setup_before < 0 || $hold_before < 0 || $electrical_before > 0} {
     filler_placement [setting FILL_CELLS]
     global_connect
     check_placement -verbose
+    strap_keepouts remove
 } else {
     puts "eco: nothing misses on the routed wires, the database is kept as routed"
 }

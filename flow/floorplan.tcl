@@ -7,9 +7,10 @@ read_design
 set die_width [setting DIE_WIDTH]
 set die_height [setting DIE_HEIGHT]
 set margin [setting CORE_MARGIN]
+set bottom_margin [setting CORE_MARGIN_BOTTOM $margin]
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+    -core_area [list $margin $bottom_margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 
 # Tracks on the cells' grid: 0.48 um across, 0.42 um up
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {

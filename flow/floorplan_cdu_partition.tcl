@@ -43,4 +43,6 @@ foreach port [get_ports *] {
 }
 set_io_pin_constraint -pin_names $south_pins -region bottom:${gap_begin}-${gap_end}
 set_io_pin_constraint -pin_names $north_pins -region top:*
-place_pins -hor_layers Metal3 -ver_layers Metal4 -corner_avoidance 20 -min_distance 2
+# Pins at least 8 um apart spread the hit pins over the gap, so that the
+# top's port and hold buffers in the channel below need no long sideways runs
+place_pins -hor_layers Metal3 -ver_layers Metal4 -corner_avoidance 20 -min_distance [setting PIN_MIN_DISTANCE]

@@ -23,11 +23,11 @@ set channel [setting PARTITION_CHANNEL]
 # The global router's cells are ROUTE_GCELL square from the origin. A pin
 # edge that lies just inside a row of them leaves that row almost no capacity
 # for the pins it holds, so each partition's north edge is set a little above
-# a cell line and each store's south edge a little below one.
+# a cell line, and its south edge and each store's a little below one. The
+# partition's height is chosen so that both of its edges can be.
 set gcell [setting ROUTE_GCELL]
 set pin_edge [setting PIN_EDGE_OFFSET]
-set row_y [expr {$channel - $core_lly + $core_lly + $partition_height}]
-set row_y [expr {ceil($row_y / $gcell) * $gcell + $pin_edge - $partition_height}]
+set row_y [expr {floor(($channel + $partition_height) / $gcell) * $gcell + $pin_edge - $partition_height}]
 set hit_regions {}
 foreach partition $partitions index {0 1 2 3} {
     set x [snap [expr {$channel + $index * ($partition_width + $channel)}] 0.48]

@@ -49,25 +49,29 @@ if {$diodes > 0} {
     detailed_placement
 }
 
+source flow/keepout.tcl
+strap_keepouts create
+
 # Global route and antennas
 # An edge left over capacity is written to the congestion report, and any
 # entry there stops the stage before detailed routing.
-file delete $report.congestion.rpt $report.congestion_final.rpt
+file delete $report.congestion.rpt $report.congestion_repair.rpt $report.congestion_final.rpt
 global_route -congestion_report_file $report.congestion.rpt -congestion_iterations 100 -verbose
 if {[file exists $report.congestion.rpt] && [file size $report.congestion.rpt] > 0} {
     error "global route ends with overflow, see $report.congestion.rpt"
 }
 
 # Repair on the global routes
-# Setup, hold and slew are repaired once more on the routes' parasitics,
-# which read longer than the estimates behind the tree.
+# Setup and slew are repaired once more on the routes' parasitics, which read
+# longer than the estimates behind the tree. Hold is left to the ECO stage on
+# extracted wires: repaired here, it put hundreds of buffers more into the
+# channel under the partitions and overflowed it (top-route-27, top-route-28).
 estimate_parasitics -global_routing
 set_max_fanout 8 [current_design]
 corner_summary $report.before_repair.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin [setting SETUP_MARGIN 0]
-repair_hold $report.hold_buffers.rpt
 detailed_placement
 global_route -end_incremental -congestion_report_file $report.congestion_repair.rpt
 

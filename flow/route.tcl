@@ -22,6 +22,8 @@ detailed_route -output_drc $report.drc.rpt -droute_end_iter [setting DROUTE_END_
     -bottom_routing_layer [lindex [split [setting SIGNAL_LAYERS] -] 0] \
     -top_routing_layer [lindex [split [setting SIGNAL_LAYERS] -] 1] -verbose 1
 set antenna_count [check_antennas -report_file $report.antenna.rpt]
+source flow/keepout.tcl
+strap_keepouts remove
 
 # The database goes out before extraction, which drops the router's patches
 save_stage
