@@ -34,6 +34,10 @@ route-4      0        0        +1.672    +0.038    51.9  0.23%   bank halo 10 to
 route-5      0        0        +2.197    +0.044    52.6  0.43%   repair on the global routes
 route-6      1        (none)   (none)    (none)    51.7  (none)  seven rows more
 route-7      0        0        +2.042    +0.030    51.7  0.25%   two cuts across in rail stacks
+route-9      0        0        +2.370    +0.063    51.1  0.28%   one row more, for the top's
+                                                                 pin edges
+route-12     0        0        +2.172    +0.051    51.5  0.25%   hit pins 8 um apart, hold left
+                                                                 to the ECO stage
 ============ ======== ======== ========= ========= ===== ======= =============================
 
 Runs 1, 3 and 6 each ended global routing with one vertical edge over
@@ -58,16 +62,25 @@ and repairs took it from 51% at placement to 52.5%, so the outline grew by
 five rows, and after repair on the global routes was added (run 5) by seven
 more, to 1,196.16 x 1,561.14 um.
 
+Runs 9 and 12 came from the top. The partition grew by one row to 1,564.92
+um, which is 2.52 um over a multiple of the global router's 7.2 um cells, so
+that the top can set both pin edges just outside a row of them. Its hit pins
+now stand at least 8 um apart across the gap between the bank columns, where
+they were packed into 77 um, so that the top's hold buffers for them spread
+less along the channel under the partitions.
+
 Result
 ------
 
-Run 7 is the partition at GDS::
+Run 12 is the partition at GDS::
 
-    slow   setup worst 2.042 tns 0.000  hold worst 0.155 tns 0.000
-    fast   setup worst 4.680 tns 0.000  hold worst 0.030 tns 0.000
-    Design area 943207 um^2 52% utilization.
-    hold buffers: 1812.6 um2 of 713124.5 um2 standard cells (0.25%)
+    slow   setup worst 2.172 tns 0.000  hold worst 0.239 tns 0.000
+    fast   setup worst 4.671 tns 0.000  hold worst 0.051 tns 0.000
+    Design area 943477 um^2 52% utilization.
+    hold buffers: 1760.0 um2 of 713394.9 um2 standard cells (0.25%)
     antenna violations: 0
+
+The outline is 1,196.16 x 1,564.92 um, and utilization 51.5% of the core.
 
 The ECO stage found nothing to repair on the extracted wires and kept the
 database as routed. Slew, capacitance and fanout show no violation, and the

@@ -21,3 +21,7 @@ top-route-15,cdu_top,grt,,,,0,,,"stores' gap and tops kept free of cells, narrow
 top-route-16,cdu_top,grt,-0.846,-8.83,-0.429,0,,,"test controls without hold checks; reset recovery misses at global route"
 top-route-19,cdu_top,grt,0.657,0.00,0.045,0,,,"repair on the global routes"
 top-route-22,cdu_top,gds,0.839,0.00,0.090,0,0,8163371,"ECO mended 3 hold misses and 1 capacitance violation; hold buffers 8.92% of the top's cell area; flat core-clock spread 0.387 ns slow, 0.195 ns fast"
+partition-route-12,cdu_partition,gds,2.172,0.00,0.051,0,0,943477,"one row taller for the top's pin edges, hit pins 8 um apart, hold left to the ECO; 51.5% utilization; hold buffers 0.25%"
+top-route-23,cdu_top,grt,,,,14,,,"keep-outs along the TopMetal2 straps took the channel's top tracks"
+top-route-27,cdu_top,grt,,,,11,,,"rows to 3.78 um from the south edge; overflow after the hold repair at global route"
+top-route-31,cdu_top,gds,0.585,0.00,0.097,0,0,8182268,"final: ECO mended hold of -0.166 ns; hold buffers 7.73% of the top's cell area"

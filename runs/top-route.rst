@@ -46,6 +46,14 @@ top-17   1        3,138      repair on the global routes
 top-18   2        3,099      pin edges 1.0 um off the cell lines
 top-19   0        (n/a)      Metal5 adjustment 0
 top-22   0        (n/a)      rail via stacks two cuts across, partition grown
+top-23   14       (n/a)      keep-out along the TopMetal2 straps (see below)
+top-24   5        (n/a)      first TopMetal2 strap moved over the partitions
+top-26   119      (n/a)      rows down to the south edge (taken back)
+top-27   11       (n/a)      rows to one row height from the south edge
+top-28   20       (n/a)      all nets routed again after the repairs
+top-29   20       (n/a)      no hold repair at global route
+top-30   1        (n/a)      partition one row taller, hit pins 8 um apart
+top-31   0        (n/a)      Metal2 0.25, Metal3 0, Metal4 0.05
 ======== ======== ========== ====================================================
 
 The first runs crowded the band under the two store macros. Its logic (the
@@ -88,27 +96,47 @@ about 3,800 buffers (8.7% of cell area) and still missed hold by 0.5 ns at
 global route. Every sign-off mode holds these two ports by case analysis, so
 the top's flow constraints now drop their hold checks.
 
+TopMetal2 spacing
+-----------------
+
+Sign-off's routing check of top-22 found 24 spacing faults on TopMetal2, each
+a signal wire running beside a supply strap::
+
+    Metal Spacing/TopMetal2: VSS and net5782 at 1563.260 1772.300 um
+    bbox = (1131.3400, 1771.0000) - (1995.1800, 1773.6000) on Layer TopMetal2
+
+The wire lay 2.6 um from a 6 um strap over 864 um. The kit's technology LEF,
+which sign-off reads, asks 5 um beside a wire of 5 um or more over a run of
+50 um (a spacing table), while the router's LEF has the plain 2 um. Routing
+blockages 3 um wide now run along every TopMetal2 strap while the router
+works and are taken out before the database is written.
+
+The blockage over the first strap took the top tracks of the channel under
+the partitions, so that strap moved up over the partitions (top-24). The
+channel itself then overflowed where the hit inputs' hold buffers crowd it.
+Rows now reach to 3.78 um from the south edge, giving the channel four rows,
+and the partition's hit pins are spread so that the buffers lie under them
+(top-30). Hold repair at global route added several hundred buffers more
+there, so hold is now repaired behind the tree and in the ECO stage only.
+
 Result
 ------
 
-With the rails' via stacks cut to two cuts across (see the partition's
-record), the top routed with no overflow on the first try and no router
-marker. The ECO stage found one capacitance violation and three hold misses
-on the extracted wires (-0.161 ns), repaired them with 54 buffers, and routed
-them clean::
+Top-31 routed with no overflow before or after the global-route repairs and
+no router marker. The ECO stage found the hold misses on the extracted wires
+(-0.166 ns), repaired them, and routed them clean::
 
-    slow   setup worst 0.839 tns 0.000  hold worst 0.299 tns 0.000
-    fast   setup worst 2.132 tns 0.000  hold worst 0.090 tns 0.000
-    Design area 8163371 um^2 81% utilization.
-    hold buffers: 35007.0 um2 of 392578.1 um2 standard cells (8.92%)
+    slow   setup worst 0.585 tns 0.000  hold worst 0.322 tns 0.000
+    fast   setup worst 1.864 tns 0.000  hold worst 0.097 tns 0.000
+    Design area 8182268 um^2 81% utilization.
+    hold buffers: 30418.4 um2 of 393389.1 um2 standard cells (7.73%)
     antenna violations: 0
 
-Flat timing of the routed hierarchy (``make flat-skew``) reads the core clock
-at all 28,919 registers::
+Flat timing of the routed hierarchy of top-22 (``make flat-skew``) read the
+core clock at all 28,919 registers::
 
     corner slow_1p08V_125C: 28919 core registers, latency 2.021 to 2.408 ns, spread 0.387 ns
     corner fast_1p32V_m40C: 28919 core registers, latency 0.894 to 1.089 ns, spread 0.195 ns
 
-The hold buffers take 8.92% of the top's own cell area, close to the 10%
-limit, almost all of them on the hit inputs. The die is now 4,885.44 x
-2,075.22 um (2.35 : 1).
+The hold buffers take 7.73% of the top's own cell area, almost all of them on
+the hit inputs. The die is now 4,885.44 x 2,079.00 um (2.35 : 1).
