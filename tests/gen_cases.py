@@ -717,7 +717,9 @@ def filters(rng):
     # Delta rays through every lane entry: in each group a low hit, a high
     # hit beside it and a second low hit beside that, all in layer 1. The
     # first low hit is made a delta ray by a later hit, the second by a
-    # pending one, and three hits a group move each role on by one lane.
+    # pending one. Every second group adds a lone hit in layer 3, so that
+    # groups of three and four hits take each role through every entry of
+    # every lane.
     run.case = "delta rays in every entry"
     c = run.quiet()
     for part in range(4):
@@ -725,12 +727,17 @@ def filters(rng):
         run.write(c, part, 0x14, 0)
     base = m.bx_at_cycle(run.quiet()) + 10
     for part in range(4):
+        send = base
         for j in range(64):
             tube = 1 + 3 * (j % 10)
             time = 32 * (base - 20) + 2000 * j
             for k, (offset, tot) in enumerate(((-1, 20), (0, 200), (1, 20))):
-                run.hit(base + 3 * j + k, part, 1, tube + offset, (time + 10 * k) & 0xFFFF, tot)
-    c = cycle_of(base + 192 + 60)
+                run.hit(send + k, part, 1, tube + offset, (time + 10 * k) & 0xFFFF, tot)
+            send += 3
+            if j % 2:
+                run.hit(send, part, 3, 31, (time + 500) & 0xFFFF, 100)
+                send += 1
+    c = cycle_of(send + 60)
     for part in range(4):
         for addr in (0x13, 0x14):
             run.read(c, part, addr)
