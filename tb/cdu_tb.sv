@@ -3,7 +3,7 @@
 
 module cdu_tb;
 
-  localparam int HIT_LINES = 16384;
+  localparam int HIT_LINES = 32768;
   localparam int SEED_LINES = 4096;
   localparam int CTRL_LINES = 256;
   localparam int EXPECT_LINES = 32768;

@@ -638,9 +638,42 @@ def filters(rng):
         run.read(c, part, 0x12)
         run.write(c, part, 0x12, 0)
 
+    # The sweep clears a stale tube while the tubes beside it stay fresh.
+    # For bit b of the tube number, the tubes with b clear are hit late in
+    # one group of 64 crossings and the others in the next group; hits on
+    # tube 127 in the group after that make the first set two groups
+    # behind and leave the second fresh. A hit 300 bins after each first
+    # one must then pass. T_max is cut to 2 bins so that no pair partners.
+    run.case = "sweep beside fresh tubes"
+    c = cycle_of(final + 320)
+    for part in range(4):
+        run.write(c, part, 0x02, 2)
+    base = final + 400
+    group = (base >> 6) + 1
+    for bit in range(4):
+        stale = [k for k in range(127) if not k >> bit & 1]
+        fresh = [k for k in range(127) if k >> bit & 1]
+        for part in range(4):
+            for i, key in enumerate(stale):
+                time = (2048 * group + 1748 + 4 * i) & 0xFFFF
+                run.hit(base + i, part, key >> 5, key & 31, time, 100)
+                run.hit(base + 300 + 2 * i, part, key >> 5, key & 31, (time + 300) & 0xFFFF, 100)
+            for i, key in enumerate(fresh):
+                time = (2048 * (group + 1) + 1000 + 4 * i) & 0xFFFF
+                run.hit(base + 70 + i, part, key >> 5, key & 31, time, 100)
+            for j in range(120):
+                time = (2048 * (group + 2) + 1000 + 4 * j) & 0xFFFF
+                run.hit(base + 150 + j, part, 3, 31, time, 100)
+        base += 460
+        group += 4
+    c = cycle_of(base)
+    for part in range(4):
+        run.read(c, part, 0x12)
+        run.write(c, part, 0x02, 960)
+
     # R3: the 0/390/410 ns train, and a tube ringing every crossing
     run.case = "R3 train"
-    base = final + 600
+    base = base + 100
     crossing = base - 30
     t = 32 * crossing + 100
     run.hit(base, 1, 0, 5, t, 100)
