@@ -77,6 +77,10 @@ The following are checked in every run:
   flags hold.
 * ``road_first`` is on the first beat of each packet only, and a packet is
   exactly eight beats.
+* A first beat comes only while an accepted seed waits for it, and a road
+  seed whose first beat is still missing once its limit has passed fails
+  at that edge, so a packet that never comes is caught before a later reset
+  empties the queue.
 
 The testbench samples every port at the rising edge of ``clk_core``, before
 that edge's own updates. A seed is accepted at the edge at which it samples
@@ -103,27 +107,45 @@ ten in the simulator, and ``tb/sim.sh`` does the same for our own runs.
 Run          What it checks
 ============ ===============================================================
 workload     one hit per crossing in every partition (a four-layer track
-             every eight crossings and lone hits between them) for 1,600
-             crossings; 420 seeds offered every cycle with ``road_ready``
-             high, then 150 seeds with register reads mixed in; every road
-             against the model; all counters at the end
+             every eight crossings and lone hits between them, the two in
+             turn first, so that both pass through every lane entry) for
+             1,600 crossings, with delta-ray groups in place of the tracks
+             for 200 crossings; 420 seeds offered every cycle with
+             ``road_ready`` high, then 150 seeds with register reads mixed
+             in; every road against the model; all counters at the end
 resets       a core reset alone and a BX reset alone in mid-traffic, each
              with an access in the first cycle after it ends
 config       every register: defaults, write and read-back, counters cleared
              by a write, bank read-back, reserved addresses, error answers
 errors       parity errors, stale seeds, slots of 14, 15, 16 and 20 words,
              the reserved kind, random ``road_ready`` back-pressure
-filter       after-pulse aliasing, the 0/390/410 ns train, a ringing tube,
-             a one-layer burst, the late-trailing pair, and full lanes
-             in every partition (a 255-cycle wait at one hit per crossing)
+filter       after-pulse aliasing, every tube of every partition with an
+             after-pulse and a hit 2,308 crossings later that only the sweep
+             keeps from being one, the sweep clearing stale tubes while the
+             tubes that differ from them in one bit of their number stay
+             fresh, the 0/390/410 ns train, a ringing tube,
+             a one-layer burst, the late-trailing pair, full lanes in every
+             partition (a 255-cycle wait at one hit per crossing), 48 pairs
+             in every partition whose second hit arrives 134 cycles after
+             the first, after it has retired, delta rays made 1 to 4
+             cycles before the pending hit's wait of 126 to 129 cycles ends,
+             delta rays in both roles through every lane entry, and history
+             reads of layer 3 while a tube of layer 3 rings every crossing
 clusters     interleaved tracks, drift spread over 20 crossings, diagonal
              tracks, a cluster kept open 30 crossings and closed after 80,
-             the mean-timer across the time wrap
+             the mean-timer across the time wrap, and in every partition
+             a cluster in each of the four cluster registers, joined at
+             two tubes beyond its range, not joined by an open cluster
+             three tubes away, and closed by its timer, both at the
+             default wait and at a wait of 116 cycles with the next
+             survivor 118 cycles after the last join
 filing       tag aliasing after 2,048 crossings, a late cluster, a quiet
              period of 1,200 crossings, a restart under a held slot
 latency      a long stall before acceptance, then stalls of 1 to 12 cycles
 cdc          a BX reset with the FIFO empty at pointer 5, a 10 ns core
-             reset between ``clk_bx`` edges while a packet is on the port
+             reset between ``clk_bx`` edges while a packet is on the port,
+             and a core reset 1 to 14 edges after a seed's acceptance, each
+             followed by a seed that must find an empty table
 spread       a long-drift, long-ToT cluster while another partition files
              64 crossings later
 ============ ===============================================================
@@ -195,10 +217,10 @@ passes.
 Results
 -------
 
-All ten runs pass in the simulator on the RTL of the commit "Shorten the
-top's longest paths and hold seed_ready until the fourth edge after reset",
-both under the sign-off command and in the four-state simulator for the runs
-tried there (workload, clusters, spread). Together they take 25 s.
+All ten runs pass in the simulator (``tb/sim.sh``) on the current RTL, and
+together take about 21 s. The figures below are from the ``workload`` run
+of the commit "Cases: the sweep clears a stale tube while the tubes that
+differ from it in one bit of their number stay fresh".
 
 ========================== ======== ==========================================
 Figure (run ``workload``)  Value    Limit
@@ -207,6 +229,79 @@ Figure (run ``workload``)  Value    Limit
 ``road_latency_cycles``    6        at most 8
 ``hits_lost``              0        0
 ========================== ======== ==========================================
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+Both are measured by the sign-off command over the ten runs, on the
+commit "Cases: the sweep clears a stale tube while the tubes that differ
+from it in one bit of their number stay fresh", with no coverage
+exclusion.
+
+================= ========= ========= ========================================
+Level             Lines     Branches  Not reached
+================= ========= ========= ========================================
+``cdu_top``       99.7 %    99.1 %    counter saturation in the top
+                                      registers, an acknowledge rising while
+                                      the FIFO read is open, the
+                                      ``test_mode`` bypass of a reset
+                                      synchronizer, a full two-entry seed
+                                      queue
+``cdu_partition`` 99.8 %    99.3 %    the acknowledge rising while reading,
+                                      the ``test_mode`` bypass
+================= ========= ========= ========================================
+
+Mutants were drawn with the sign-off command's default seed.
+
+================= =============== =============== ==========================
+Level             All modules     Control logic   Bars
+================= =============== =============== ==========================
+``cdu_top``       27 of 30        15 of 20        26 of 30 and 14 of 20
+``cdu_partition`` 25 of 30        18 of 20        26 of 30 and 14 of 20
+================= =============== =============== ==========================
+
+The top's survivors are 5, 13, 33 (all modules) and 91, 95, 99, 100, 107
+(control). Mutants 100 and 107 sit in one entry or lane of one
+partition: entry 10 of lane 2 held at "own flags" is caught when every
+lane has it, but not in lane 2 of partition 0 alone, and the head entry's
+late delta match needs a compare ``RETIRE_WAIT`` + 1 or + 2 cycles after
+the pending hit, which the interface leaves open (see below). Mutant 91
+counts a lane entry twice when a hit enters and leaves one lane in the
+same cycle, which no run makes happen.
+
+The partition misses its bar by one mutant. Its survivors are 7, 8, 13,
+15 and 22 (all modules) and 90 and 93 (control). Mutants 15, 90 and 93
+drop a delta match that reaches the head entry as it retires, or just
+after. On time that takes a compare ``RETIRE_WAIT`` + 1 or + 2 cycles after
+the pending hit arrived, and later it takes a retirement held back by an
+older hit or by back-pressure. The interface fixes neither, so no run
+demands an outcome there (see the compare window below).
+
+The survivors below no bench input can show at the top's ports, so no test
+is written for them:
+
+* The road extractor's header flag without reset (top mutant 99). It is
+  loaded at every edge from the extractor's state, which a reset holds idle
+  for the two or more edges of the synchronizer's release.
+* The retirement order entries 16 and 28 with bit 0 held at 0 (partition
+  mutants 13 and 22). Hits go to the lanes in turn and leave in arrival
+  order, so the lane next in turn is full only when every lane is, no lane
+  is ever skipped, and order entry ``e`` always names lane ``e`` modulo 4,
+  which is even for both.
+* ``c_match`` of the cluster builder without reset (top mutant 33). It is
+  read only through ``c_valid``, and ``c_valid`` is never high before the
+  register has been loaded from stage B.
+* The road's slot hold released after its first cycle (``reads_left``
+  stuck at 0, top mutant 95). The store reads go two entries a cycle from
+  entry 0, and a restart writes at most two entries a cycle from entry 0
+  in a later cycle, so no entry is overwritten before the road reads it.
+* The read-back grant allowed in two cycles in a row (top mutant 5). The
+  second read is of the same address, and its extra ``cfg_ack`` comes when
+  the top no longer waits for one.
+* ``test_mode`` inverted in the core-side BX reset synchronizer (top mutant
+  13), and its flops without reset (partition mutants 7 and 8). They move
+  the core side's view of a BX reset by a cycle, and the interface leaves
+  the fate of hits that near a reset edge open.
 
 Each review case of the second review was run on the design as it stood:
 
@@ -224,6 +319,13 @@ C4   pass     the held road carries crossing N's four words
 C5   pass     no accepted seed exceeds 8 cycles plus its own stall cycles
 C6   pass     ``HITS_RECEIVED`` counts no replayed word after either reset
 ==== ======== ==================================================================
+
+The latency check was seen to fail: with its bound lowered to 5 edges,
+every road seed of the ``latency`` and ``workload`` runs fails it. The
+check on a missing first beat was seen to fail on a copy of the RTL in which
+the road extractor's header flag keeps its value through a core reset
+(sign-off mutant 99 of the top): the core reset 3 edges after acceptance
+leaves a stray header on the port and the next seed gets no packet.
 
 The checks were seen to fail on bad input. On the first RTL that landed,
 ``seed_ready`` rose at the third ``clk_core`` edge after ``rst_core_n`` rose,
@@ -245,15 +347,39 @@ Limits of RTL simulation
   simulation. The case of C6 in which they resolve a cycle apart cannot be
   made without forcing signals inside the design, so it rests on the
   crossing check and on review.
-* The counters' saturation at 0xFFFF is not reached in any run.
+* The counters' saturation at 0xFFFF is not reached in any run: the
+  fastest counter moves once per crossing, so 65,535 events take about
+  190,000 cycles, far beyond the time the runs may take.
 * Hits within a few crossings of a reset edge are treated as lost or kept,
   either way, and the runs check only what follows from both.
-* Mutants (sign-off, both before and after the diagonal, timeout,
-  full-lane and reset-during-packet cases were added): 25 of 30 caught over all modules
-  and 12 of 20 in control logic, against bars of 26 and 14. Survivors sit
-  in the cluster join range and idle counters, lane occupancy and
-  delta-ray entries, the road slot lock and two flops without reset.
-  The workload has no delta rays, and no run restarts a slot during a
-  packet's store reads, so those survivors are expected to remain.
+* The lane's compare window is tested only below ``RETIRE_WAIT``. A probe
+  with arrivals ``RETIRE_WAIT`` and ``RETIRE_WAIT`` + 1 cycles apart (a
+  wait of 126 cycles, pairs 44 crossings apart) found every such pending
+  hit still compared: 16 delta rays where the interface's "every hit that
+  arrived less than ``RETIRE_WAIT`` core cycles before it" gives none, and
+  at ``RETIRE_WAIT`` + 2 none. The interface also says that an entry
+  retires ``RETIRE_WAIT`` + 2 cycles after entering its lane and that a
+  hit retiring in the cycle of a compare still gets the match, so the
+  window's end is not fixed by it. The probe is not among the runs until
+  the interface settles it.
+* The cluster timer is tested two cycles past its wait. A probe at a wait
+  of 120 cycles with the next survivor 121 cycles after the last join found
+  it joining the old cluster (the packet for that crossing carried 4 words
+  where the interface's "no survivor has joined it for ``RETIRE_WAIT``
+  core cycles" gives 2, and the later pair's own crossing was stale). The
+  text leaves open whether the timer closes the cluster at the edge at
+  which it reaches zero or at the next one, so that cycle is not in the
+  runs.
+* The sweep rule takes bits [15:11] "two or more (modulo 32) behind" the
+  latest arrival. The RTL applies it literally, so a tube whose newest hit
+  lies one group of 64 crossings ahead of an arrival that is out of time
+  order is cleared too. Ordinary traffic does this, because hit words are
+  sent after their trailing edge: in the workload an after-pulse 257 bins
+  after its primary on layer 0 tube 6 of partition 1 passed, and
+  ``AFTERPULSES`` read 196 where the 64-crossing reading gives 197. The
+  interface's remark that the rule differs from a 64-crossing rule only
+  for hits 64 to 128 crossings out of order does not hold there. The model
+  follows the literal rule and reports such tests as open, and the lone
+  hits of the workload now carry older leading times so that none is open.
 * The lane capacity is taken at ``LANES`` = 4 and ``DEPTH`` = 12, the RTL's
   defaults, which the testbench does not override.
