@@ -132,14 +132,14 @@ $(1)-cts: $(1)-place
 	@$$(PYTHON) scripts/cell_list.py check $$($(1)_DIR)/4_cts.def --report $$($(1)_DIR)/reports/excluded_cts.rpt
 
 $(1)-grt: $(1)-cts
-	@$$(call pnr_stage,$(1),grt,$$($(1)_DIR)/4_cts.odb,flow/grt.tcl)
+	@$$(call pnr_stage,$(1),grt,$$($(1)_DIR)/4_cts.odb,flow/grt.tcl flow/keepout.tcl)
 
 $(1)-route: $(1)-grt
-	@$$(call pnr_stage,$(1),route,$$($(1)_DIR)/5_1_grt.odb,flow/route.tcl)
+	@$$(call pnr_stage,$(1),route,$$($(1)_DIR)/5_1_grt.odb,flow/route.tcl flow/keepout.tcl)
 	@$$(PYTHON) scripts/cell_list.py check $$($(1)_DIR)/5_2_route.def --report $$($(1)_DIR)/reports/excluded_route.rpt
 
 $(1)-eco: $(1)-route
-	@$$(call pnr_stage,$(1),eco,$$($(1)_DIR)/5_2_route.odb,flow/eco.tcl)
+	@$$(call pnr_stage,$(1),eco,$$($(1)_DIR)/5_2_route.odb,flow/eco.tcl flow/keepout.tcl)
 	@$$(PYTHON) scripts/cell_list.py check $$($(1)_DIR)/final.def --report $$($(1)_DIR)/reports/excluded_final.rpt
 
 $(1)-gds: $(1)-eco $$(if $$(HARD_$(1)),cdu_partition-gds)
