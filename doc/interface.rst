@@ -101,15 +101,16 @@ After-pulse
   ``(t - t_newest) mod 2^16 < DEAD_TIME``. The newest hit is the last hit on
   that tube that passed this test (after-pulses do not become newest). A
   tube has no newest hit after a core reset, once a sweep finds its newest
-  hit's leading-time bits [15:11] two or more (modulo 32) behind those of
-  the latest arrival in the partition (between 65 and 128 crossings behind),
+  hit's leading-time bits [15:11] between two and fifteen (modulo 32)
+  behind those of the latest arrival in the partition (at least 65
+  crossings behind),
   and after 1,024 core cycles with no arrival at all in the partition, which
   clears every tube and repeats every 1,024 idle cycles. An arrival here is
   any word with good parity, after-pulses included. The sweep visits one
   tube in each cycle without an arrival, so a full pass takes at most 256
-  cycles. For hits in time order this gives the same outcome as a
-  64-crossing rule; it differs only for hits that arrive 64 to 128
-  crossings out of order. After-pulses are dropped and counted (``AFTERPULSES``)
+  cycles. A newest hit in the same or a later 64-crossing period than the
+  latest arrival is never cleared, since hit words can arrive out of time
+  order by up to the longest ToT. After-pulses are dropped and counted (``AFTERPULSES``)
   and never reach a lane. A hit that arrives out of time order (an earlier
   leading time than its tube's newest hit) has a large modular difference
   and passes. The stage takes at most one hit every second core cycle.
@@ -124,7 +125,7 @@ Lanes
   ``RETIRE_WAIT`` is lowered, a due hit still waits for older ones. A hit
   retiring in the same cycle as a new arrival's compare still receives
   that match. A new hit is compared with every hit pending in any lane at its
-  arrival, which is every hit that arrived less than ``RETIRE_WAIT`` core
+  arrival, which is every hit that arrived at most ``RETIRE_WAIT`` + 1 core
   cycles before it (about 44 crossings at the default). Lost hits and
   after-pulses are compared with nothing.
 
@@ -163,8 +164,11 @@ open cluster (in order of opening) whose tube range, widened by two on each
 side, contains its tube (layers are not compared), and whose first hit's
 leading time is within T_max of its own. Otherwise it opens a new cluster; if four are open, the
 oldest is closed first. A cluster closes after its eighth hit, or when no
-survivor has joined it for ``RETIRE_WAIT`` core cycles (a timer reloaded on
-opening and on each join, closing the cluster when it reaches zero).
+survivor has joined it for ``RETIRE_WAIT`` + 1 core cycles: a timer is
+loaded with ``RETIRE_WAIT`` on opening and on each join and counts down,
+so a survivor that reaches the builder at most ``RETIRE_WAIT`` + 1 cycles
+after the cluster's last join still joins it, and one that comes a cycle
+later opens a new cluster.
 
 A cluster is filed under the collision's bunch crossing, from the mean-timer
 on its opening hit ``a`` and that hit's first partner ``b``::

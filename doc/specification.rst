@@ -158,10 +158,15 @@ mechanisms keep each newest hit far younger than that:
 
 * A sweep uses the ring lookup in every cycle without an arrival and
   visits one tube in each such cycle. It clears the newest-valid bit of a
-  tube whose leading-time bits [15:11] are neither those of the latest
-  arrival in the partition nor one less. The ring keeps only these five
-  bits, so a newest hit is judged stale once it is somewhere between 65
-  and 128 crossings behind the latest arrival. Since at most every second cycle carries an
+  tube whose leading-time bits [15:11] lie two to fifteen (modulo 32)
+  behind those of the latest arrival in the partition. The ring keeps only
+  these five bits, so a newest hit is judged stale once it is somewhere
+  between 65 and 128 crossings behind the latest arrival. A newest hit in
+  the latest arrival's period or a later one is left alone, because hit
+  words leave the TDC group after their trailing edge and can arrive out
+  of time order by up to 8 crossings; an earlier rule that cleared every
+  tube outside the latest two periods also cleared tubes one period ahead
+  of such a late word, and let their next after-pulse through. Since at most every second cycle carries an
   arrival, a round of 128 tubes takes at most 256 cycles (89 crossings),
   and while hits arrive no newest hit is older than about 128 + 89 = 217
   crossings behind the latest arrival.

@@ -488,8 +488,14 @@ module cdu_arrival
   assign idle_expired = idle_count == 10'(IDLE_LIMIT - 1);
 
   // The ring keeps only bits [15:11] of the newest time, so a tube counts
-  // as old once its newest hit lies two 64-crossing periods behind.
-  assign sweep_stale = !arrival && lookup_valid && lookup_high != latest_high && lookup_high != latest_high - 1'b1;
+  // as old once its newest hit lies two to fifteen 64-crossing periods
+  // behind the latest arrival. A newest hit ahead of the latest arrival is
+  // left alone, because hit words come out of time order by up to the
+  // longest ToT, and such a word can fall into the previous period.
+  logic [4:0] sweep_age;
+
+  assign sweep_age = latest_high - lookup_high;
+  assign sweep_stale = !arrival && lookup_valid && sweep_age >= 5'd2 && !sweep_age[4];
 
   // The clear lands a cycle after the lookup, so a tube that stage 3 gives a
   // new newest hit in the lookup cycle is left alone.
