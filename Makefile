@@ -139,7 +139,7 @@ $(1)-route: $(1)-grt
 	@$$(PYTHON) scripts/cell_list.py check $$($(1)_DIR)/5_2_route.def --report $$($(1)_DIR)/reports/excluded_route.rpt
 
 $(1)-eco: $(1)-route
-	@$$(call pnr_stage,$(1),eco,$$($(1)_DIR)/5_2_route.odb,flow/eco.tcl flow/keepout.tcl)
+	@$$(call pnr_stage,$(1),eco,$$($(1)_DIR)/5_2_route.odb,flow/eco.tcl flow/keepout.tcl scripts/flow_spef_corner.py)
 	@$$(PYTHON) scripts/cell_list.py check $$($(1)_DIR)/final.def --report $$($(1)_DIR)/reports/excluded_final.rpt
 
 $(1)-gds: $(1)-eco $$(if $$(HARD_$(1)),cdu_partition-gds)

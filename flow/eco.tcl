@@ -13,11 +13,18 @@ foreach {layer adjustment} [setting ROUTE_ADJUSTMENTS] {
 set_max_fanout 8 [current_design]
 set spef $::env(BUILD_DIR)/eco.spef
 
+# Extraction, read at each corner with sign-off's scale on capacitance
+# The rules are nominal, and sign-off times the slow corner with 12% more
+# capacitance and the fast one with 12% less. Read nominal, the top met
+# setup by 0.59 ns here and missed it by 0.08 ns at sign-off.
 proc extract_and_read {spef} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $spef
     foreach corner [lmap scene [sta::scenes] { $scene name }] {
-        read_spef -corner $corner $spef
+        set scale [setting SPEF_SCALE_[string toupper $corner] [dict get {slow 1.12 fast 0.88 typ 1.0} $corner]]
+        puts [exec python3 scripts/flow_spef_corner.py $spef $scale $spef.$corner]
+        read_spef -corner $corner $spef.$corner
+        file delete $spef.$corner
     }
 }
 
@@ -41,7 +48,7 @@ if {$setup_before < 0 || $hold_before < 0 || $electrical_before > 0} {
     remove_fillers
     global_route -start_incremental
     repair_design
-    repair_timing -setup -setup_margin 0
+    repair_timing -setup -setup_margin [setting ECO_SETUP_MARGIN 0.05]
     repair_hold $report.hold_buffers.rpt
     detailed_placement
     global_route -end_incremental

@@ -132,11 +132,15 @@ no router marker. The ECO stage found the hold misses on the extracted wires
     hold buffers: 30418.4 um2 of 393389.1 um2 standard cells (7.73%)
     antenna violations: 0
 
-Flat timing of the routed hierarchy of top-22 (``make flat-skew``) read the
-core clock at all 28,919 registers::
+Flat timing of the routed hierarchy (``make flat-skew``) reads the core
+clock at all 28,919 registers, against the limit of 0.7 ns::
 
-    corner slow_1p08V_125C: 28919 core registers, latency 2.021 to 2.408 ns, spread 0.387 ns
-    corner fast_1p32V_m40C: 28919 core registers, latency 0.894 to 1.089 ns, spread 0.195 ns
+    corner slow_1p08V_125C: 28919 core registers, latency 1.910 to 2.347 ns, spread 0.437 ns
+    top       3099 registers, latency 2.033 to 2.347 ns, mean 2.157 ns
+    u_part0   6455 registers, latency 1.910 to 2.170 ns, mean 2.056 ns
+    corner fast_1p32V_m40C: 28919 core registers, latency 0.881 to 1.067 ns, spread 0.186 ns
+
+Top-22 read 0.387 and 0.195 ns.
 
 The hold buffers take 7.73% of the top's own cell area, almost all of them on
 the hit inputs. The die is now 4,885.44 x 2,079.00 um (2.35 : 1).
