@@ -25,6 +25,7 @@ SLOTS = 64
 SLOT_ENTRIES = 16
 ROAD_ENTRIES = 14
 IDLE_LIMIT = 1024
+SWEEP_ROUND = 2 * TUBES + 8
 
 PART_DEFAULTS = {0x01: 512, 0x02: 960, 0x03: 64, 0x04: 127, 0x05: 0}
 PART_WIDTHS = {0x01: 11, 0x02: 11, 0x03: 11, 0x04: 8, 0x05: 10}
@@ -89,7 +90,7 @@ class Timing:
     """Latencies in core cycles that the interface leaves open."""
     name: str = "early"
     hit_cdc: int = 3          # clk_bx sampling edge to the arrival stage
-    retire_extra: int = 0     # beyond RETIRE_WAIT
+    retire_extra: int = 0     # beyond RETIRE_WAIT + 2
     cluster_path: int = 2     # survivor to the filer
     seed_decode: int = 3      # offer to descriptor read or register access
     config_extra: int = 2     # register bus, beyond the decode
@@ -140,6 +141,13 @@ def bx_at_cycle(cycle):
 # partition
 
 @dataclass
+class Newest:
+    time: int
+    stale_since: int = None
+    maybe_cleared: bool = False
+
+
+@dataclass
 class Entry:
     arrival: int
     order: int
@@ -176,7 +184,7 @@ class Partition:
         self.regs = dict(PART_DEFAULTS)
         self.threshold = [8] * 32
         self.counters = {name: 0 for name in PART_COUNTERS.values()}
-        self.newest = [None] * TUBES          # (time, arrival cycle)
+        self.newest = [None] * TUBES
         self.latest_time = None
         self.last_arrival = None
         self.pending = []
@@ -236,36 +244,44 @@ class Partition:
         key = layer * 32 + tube
         self.last_arrival = cycle
 
-        # A sweep clears a newest hit whose leading-time bits [15:11] are two
-        # or more behind the latest arrival's, modulo 32. That includes a
-        # newest hit one group ahead of an arrival that is out of time order.
-        # The sweep reaches the tube within a round, so a test in that round
-        # is open.
+        # The sweep clears a newest hit whose leading-time bits [15:11] lie two
+        # to fifteen periods behind the latest arrival's, modulo 32. Between
+        # arrivals that test is fixed, so each tube keeps the cycle from which
+        # it has held. Once it has held for a whole round the tube is cleared;
+        # a shorter spell leaves the tube cleared or not, and an after-pulse
+        # test that depends on it is open.
+        newest = self.newest[key]
+        if newest is not None and newest.stale_since is not None and cycle - newest.stale_since > SWEEP_ROUND:
+            newest = None
+        afterpulse = newest is not None and (time - newest.time) & 0xFFFF < self.regs[0x01]
+        if afterpulse and (newest.stale_since is not None or newest.maybe_cleared):
+            self.note(cycle, f"tube {key} may be swept, after-pulse test open")
+        if not afterpulse:
+            self.newest[key] = Newest(time)
         self.latest_time = time
         for other in range(TUBES):
-            newest = self.newest[other]
-            if newest is not None and newest[1] is None:
-                if ((time >> 11) - (newest[0] >> 11)) & 31 >= 2:
-                    self.newest[other] = (newest[0], cycle)
-        newest = self.newest[key]
-        if newest is not None and newest[1] is not None and cycle - newest[1] > 2 * TUBES + 8:
-            newest = None
-        if newest is not None:
-            afterpulse = (time - newest[0]) & 0xFFFF < self.regs[0x01]
-            if afterpulse and newest[1] is not None:
-                self.note(cycle, f"tube {key} may be swept, after-pulse test open")
-            if afterpulse:
-                self.count("AFTERPULSES")
-                return
-        self.newest[key] = (time, None)
+            entry = self.newest[other]
+            if entry is None:
+                continue
+            stale = 2 <= ((time >> 11) - (entry.time >> 11)) & 31 <= 15
+            if stale and entry.stale_since is None:
+                entry.stale_since = cycle
+            elif not stale and entry.stale_since is not None:
+                if cycle - entry.stale_since > SWEEP_ROUND:
+                    self.newest[other] = None
+                else:
+                    entry.stale_since = None
+                    entry.maybe_cleared = True
+        if afterpulse:
+            self.count("AFTERPULSES")
+            return
         self.history[key].append((time & 0x7FF) << 5 | code)
 
         wait = self.regs[0x04]
-        live = [e for e in self.pending if cycle - e.arrival < wait]
+        live = [e for e in self.pending if cycle - e.arrival <= wait + 1]
         for e in self.pending:
-            if abs(cycle - e.arrival - wait) <= 6:
-                if self.pair_matters(e, layer, tube, time):
-                    self.note(cycle, f"hit {key} meets an entry at its retire edge")
+            if cycle - e.arrival in (wait + 1, wait + 2) and self.pair_matters(e, layer, tube, time):
+                self.note(cycle, f"hit {key} meets an entry at the edge of the compare window")
         if len(self.pending) >= LANE_ENTRIES:
             self.count("HITS_LOST")
             return
@@ -304,7 +320,7 @@ class Partition:
     def step(self, cycle, emit):
         """Retire entries and age clusters at this cycle."""
         wait = self.regs[0x04]
-        ready = [e for e in self.pending if cycle >= e.arrival + wait + self.timing.retire_extra]
+        ready = [e for e in self.pending if cycle >= e.arrival + wait + 2 + self.timing.retire_extra]
         if ready:
             self.pending = [e for e in self.pending if e not in ready]
         for e in sorted(ready, key=lambda x: x.order):
@@ -320,7 +336,7 @@ class Partition:
         wait = self.regs[0x04]
         kept = []
         for c in self.clusters:
-            if cycle - c.last_join >= wait:
+            if cycle - c.last_join >= wait + 2:
                 continue
             kept.append(c)
         self.clusters = kept
@@ -330,8 +346,8 @@ class Partition:
         wait = self.regs[0x04]
         max_drift = self.regs[0x02]
         for c in self.clusters:
-            if abs(cycle - c.last_join - wait) <= 6:
-                self.note(cycle, "survivor near a cluster's closing edge")
+            if cycle - c.last_join in (wait + 1, wait + 2):
+                self.note(cycle, "survivor at a cluster's closing edge")
         self.count("SURVIVORS")
         for c in self.clusters:
             if c.tube_low - 2 <= e.tube <= c.tube_high + 2 and abs(signed16(e.time - c.first_time)) <= max_drift:
