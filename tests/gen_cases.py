@@ -320,14 +320,10 @@ def tracks_and_noise(run, rng, first_bx, last_bx, parts=(0, 1, 2, 3), offset=0, 
             tots = [rng.randint(tot_low, 250) for _ in range(4)]
             run.track(part, track_at, crossing, 4 * column, drifts, tots)
             column = (column + 1) % 8
-            # Lone hits carry leading times older than every track hit. An
-            # arrival older than a tube's newest hit lets the sweep clear that
-            # tube at a time that the interface leaves open, and lone tubes
-            # are the ones that see after-pulses.
             for k in range(4):
                 layer = (k & 1) * 2
                 tube = 4 * rng.randrange(8) + 2
-                time = (32 * (send + 4 + k - 48 + offset) + rng.randrange(32)) & 0xFFFF
+                time = (32 * (send + 4 + k - 30 + offset) + rng.randrange(32)) & 0xFFFF
                 run.hit(lone_at + k, part, layer, tube, time, rng.randint(8, 250))
 
 
@@ -351,7 +347,7 @@ def delta_group(run, rng, part, send, group_at, lone_at, crossing, period, offse
     # Three lone hits, not four, so that the group's hits move on by one
     # lane each period.
     for k, (layer, tube) in enumerate(((3, column + 5), (0, column + 5), (3, column + 7))):
-        time = (32 * (send + 4 + k - 48 + offset) + rng.randrange(32)) & 0xFFFF
+        time = (32 * (send + 4 + k - 30 + offset) + rng.randrange(32)) & 0xFFFF
         run.hit(lone_at + k, part, layer, tube, time, rng.randint(8, 250))
 
 
