@@ -318,3 +318,4 @@ EARLY_OUT ?= build/signoff-early/$(LEVEL)
 .PHONY: early
 early:
 	signoff run signoff/$(LEVEL).toml --early $(EARLY_INPUT) --out $(EARLY_OUT)
+include ci.mk

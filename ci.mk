@@ -1,0 +1,75 @@
+# Continuous integration and the project's own sign-off checks. Included by
+# the Makefile, after the flow's rules.
+
+CI_OUT := build/ci
+
+# Own checks on the final layouts, after the whole sign-off runs
+
+.PHONY: own-checks
+own-checks:
+	@status=0; \
+	PARTITION_OUT=$(SIGNOFF_OUT)/cdu_partition TOP_OUT=$(SIGNOFF_OUT)/cdu_top \
+	  REPORT_DIR=$(BUILD)/checks/flat_timing tools/flat_timing.sh || status=1; \
+	$(PYTHON) scripts/check_hold_buffers.py --def $(BUILD)/cdu_partition/final.def \
+	  --lef $(CELL_LEF) --lef $(KIT_SRAM)/lef/$(HIST_MACRO).lef || status=1; \
+	$(PYTHON) scripts/check_hold_buffers.py --def $(BUILD)/cdu_top/final.def \
+	  --lef $(CELL_LEF) --lef $(KIT_SRAM)/lef/$(STORE_MACRO).lef --lef $(ABSTRACT)/cdu_partition.lef || status=1; \
+	$(PYTHON) scripts/check_ir_split.py --partition $(SIGNOFF_OUT)/cdu_partition/report.json \
+	  --top $(SIGNOFF_OUT)/cdu_top/report.json || status=1; \
+	PARTITION_NETLIST=$(BUILD)/cdu_partition/final.v tools/scan_shift.sh cdu_partition || status=1; \
+	PARTITION_NETLIST=$(BUILD)/cdu_partition/final.v TOP_NETLIST=$(BUILD)/cdu_top/final.v \
+	  tools/scan_shift.sh cdu_top || status=1; \
+	tools/xcheck.sh || status=1; \
+	tools/xcheck.sh --netlist || status=1; \
+	$(PYTHON) scripts/cell_list.py check $(BUILD)/cdu_partition/final.def \
+	  --report $(BUILD)/cdu_partition/reports/excluded_final.rpt || status=1; \
+	$(PYTHON) scripts/cell_list.py check $(BUILD)/cdu_top/final.def \
+	  --report $(BUILD)/cdu_top/reports/excluded_final.rpt || status=1; \
+	if [ $$status = 0 ]; then echo "own-checks: PASS"; else echo "own-checks: FAIL"; fi; \
+	exit $$status
+
+# The own checks, each on inputs that must fail it
+.PHONY: test-checks
+test-checks:
+	@for test in tests/test_flat_timing.sh tests/test_hold_buffers.sh tests/test_ir_split.sh \
+	  tests/test_scan_shift.sh tests/test_xcheck.sh; do \
+	  bash $$test || exit 1; \
+	done
+
+# CI: the function checks of both levels next to the partition's flow
+# through placement, then the early runs and the target checks. Each step
+# is counted, and the summary line gives the totals.
+CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants,goals
+
+.PHONY: ci ci-function ci-layout
+ci:
+	@mkdir -p $(CI_OUT)
+	@rm -f $(CI_OUT)/*.result
+	@$(MAKE) --no-print-directory ci-function > $(CI_OUT)/function.log 2>&1 & function_pid=$$!; \
+	$(MAKE) --no-print-directory ci-layout > $(CI_OUT)/layout.log 2>&1; \
+	wait $$function_pid; \
+	cat $(CI_OUT)/function.log $(CI_OUT)/layout.log; \
+	passed=$$(cat $(CI_OUT)/*.result 2>/dev/null | grep -c '^pass'); \
+	failed=$$(cat $(CI_OUT)/*.result 2>/dev/null | grep -c '^fail'); \
+	expected=9; \
+	counted=$$((passed + failed)); \
+	if [ $$counted -ne $$expected ]; then \
+	  echo "ci: $$counted of $$expected steps reported"; failed=$$((failed + expected - counted)); fi; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci_step = if $(2); then echo pass > $(CI_OUT)/$(1).result; echo "ci step $(1): pass"; \
+	else echo fail > $(CI_OUT)/$(1).result; echo "ci step $(1): FAIL"; fi
+
+ci-function:
+	@$(call ci_step,function-cdu_partition,signoff run signoff/cdu_partition.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function-cdu_partition)
+	@$(call ci_step,function-cdu_top,signoff run signoff/cdu_top.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function-cdu_top)
+	@$(call ci_step,test-checks,$(MAKE) --no-print-directory test-checks)
+
+ci-layout:
+	@$(call ci_step,flow,$(MAKE) --no-print-directory ci-flow)
+	@$(call ci_step,early-cdu_partition,signoff run signoff/cdu_partition.toml --early $(BUILD)/cdu_partition/3_place.def --out $(CI_OUT)/early-cdu_partition)
+	@$(call ci_step,targets-cdu_partition,$(PYTHON) scripts/check_targets.py --level cdu_partition --def $(BUILD)/cdu_partition/3_place.def --settings flow/cdu_partition.mk --stage placed)
+	@$(call ci_step,top-place,$(MAKE) --no-print-directory cdu_top-place)
+	@$(call ci_step,early-cdu_top,signoff run signoff/cdu_top.toml --early $(BUILD)/cdu_top/3_place.def --out $(CI_OUT)/early-cdu_top)
+	@$(call ci_step,targets-cdu_top,$(PYTHON) scripts/check_targets.py --level cdu_top --def $(BUILD)/cdu_top/3_place.def --settings flow/cdu_top.mk --lef $(ABSTRACT)/cdu_partition.lef --stage placed)
