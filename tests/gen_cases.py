@@ -40,6 +40,28 @@ def cycle_of(bx):
     return m.bx_edge_cycle(bx)
 
 
+def arrival_spacing(first, second):
+    """Core cycles between the arrivals of hits sent at two clk_bx edges, or
+    None when that depends on the crossing's latency.
+
+    The hit reaches the core at the first core edge after some later clk_bx
+    edge, and the interface leaves open which one, so the spacing must come
+    out equal for each of the next four edges. A clk_bx edge that meets a
+    core edge exactly may be seen at either."""
+    seen = set()
+    for k in range(4):
+        for late_first in (0, 1):
+            for late_second in (0, 1):
+                a = cycle_of(first + k) + (late_first if coincident(first + k) else 0)
+                b = cycle_of(second + k) + (late_second if coincident(second + k) else 0)
+                seen.add(b - a)
+    return seen.pop() if len(seen) == 1 else None
+
+
+def coincident(bx):
+    return round(bx * m.BX_NS * 1000 + m.BX_PHASE_NS * 1000 - m.CORE_PHASE_NS * 1000) % round(m.CORE_NS * 1000) == 0
+
+
 class Run:
     def __init__(self, name):
         self.name = name
@@ -822,10 +844,98 @@ def filters(rng):
                 run.hit(base + 3 * j, part, 2, tube, time, 20)
                 run.hit(base + 3 * j + gap, part, 2, tube + 1, (time + 30) & 0xFFFF, 200)
         c = cycle_of(base + 150)
-        run.meant.append((first, c, "meets an entry at its retire edge"))
         for part in range(4):
             for addr in (0x13, 0x14):
                 run.read(c, part, addr)
+
+    # The compare window's edge: a hit is compared with one that arrived
+    # RETIRE_WAIT or RETIRE_WAIT + 1 cycles before it, and not with one that
+    # arrived RETIRE_WAIT + 2 cycles before. Pairs 45 crossings apart (129
+    # cycles) meet at waits of 127 to 129. Pairs start three or more
+    # crossings apart, only where their spacing does not depend on the
+    # crossing's latency and preferably on a lane entry still to be met, with
+    # a lone hit after every third, until the first hits have met every lane
+    # entry in both roles: the low hit that the
+    # later one makes a delta ray, and the high hit that makes the later one
+    # a delta ray. Both roles are judged as the first hit retires.
+    run.case = "compare window edge"
+    for wait in (128, 127, 129):
+        c = run.quiet()
+        for part in range(4):
+            run.write(c, part, 0x04, wait)
+            run.write(c, part, 0x13, 0)
+            run.write(c, part, 0x14, 0)
+        base = m.bx_at_cycle(run.quiet()) + 10
+        first = cycle_of(base)
+        sent = set()
+        met = (set(), set())
+        send = base
+        pairs = 0
+        while min(len(met[0]), len(met[1])) < m.LANE_ENTRIES and pairs < 240:
+            skips = 0
+            while True:
+                if send in sent or send + 45 in sent or arrival_spacing(send, send + 45) is None:
+                    send += 1
+                    continue
+                entry = sum(1 for x in sent if x < send) % m.LANE_ENTRIES
+                if entry in met[0] and entry in met[1] and skips < 2:
+                    skips += 1
+                    send += 1
+                    continue
+                break
+            role = pairs % 2
+            if entry in met[role] and entry not in met[1 - role]:
+                role = 1 - role
+            met[role].add(entry)
+            tube = 2 * (pairs % 15)
+            time = 32 * (base - 20) + 560 * pairs
+            tots = ((20, 200), (200, 20))[role]
+            sent |= {send, send + 45}
+            for part in range(4):
+                run.hit(send, part, 2, tube, time & 0xFFFF, tots[0])
+                run.hit(send + 45, part, 2, tube + 1, (time + 30) & 0xFFFF, tots[1])
+            if pairs % 3 == 2 and send + 1 not in sent:
+                sent.add(send + 1)
+                for part in range(4):
+                    run.hit(send + 1, part, 0, 31, (time + 300) & 0xFFFF, 100)
+            pairs += 1
+            send += 3
+        if min(len(met[0]), len(met[1])) < m.LANE_ENTRIES:
+            print(f"filter: compare window edge at a wait of {wait} meets {len(met[0])} and {len(met[1])} lane entries")
+        c = cycle_of(max(sent) + 60)
+        run.meant.append((first, c, "edge of the compare window"))
+        for part in range(4):
+            for addr in (0x13, 0x14):
+                run.read(c, part, addr)
+
+    # The sweep leaves a tube alone while its newest hit lies in the latest
+    # arrival's period or up to sixteen periods ahead of it, and clears it
+    # two to fifteen periods behind. In each phase a tube is hit in period P,
+    # a word on another tube arrives in period P + age (modulo 32), and
+    # after 100 quiet crossings, past a whole sweep, the tube is hit 257 bins
+    # after its first hit: an after-pulse unless the sweep cleared it. The
+    # first phase is the late word of the period before, as a hit word sent
+    # after its trailing edge brings it.
+    run.case = "sweep across a late word"
+    c = run.quiet()
+    for part in range(4):
+        run.write(c, part, 0x12, 0)
+    base = max(m.bx_at_cycle(run.quiet()), max(bx for bx, _, _ in run.stim.hits)) + 450
+    first = cycle_of(base)
+    for phase, age in enumerate((31, 1, 2, 15, 16)):
+        period = 9 + 3 * phase
+        time = 2048 * period + 206
+        late = 2048 * ((period + age) % 32) + 1968
+        for part in range(4):
+            run.hit(base, part, 0, 6 + 4 * phase, time, 100)
+            run.hit(base + 2, part, 3, 6 + 4 * phase, late, 100)
+            run.hit(base + 100, part, 0, 6 + 4 * phase, time + 257, 100)
+        base += 130
+    c = cycle_of(base)
+    run.meant.append((first, c, "may be swept"))
+    for part in range(4):
+        run.read(c, part, 0x12)
+
     c = run.quiet()
     for part in range(4):
         run.write(c, part, 0x04, 127)
@@ -936,15 +1046,17 @@ def clusters(rng):
     # The cluster timer at a wait of 116 cycles, in each cluster register:
     # a pair opens a cluster, and a second pair two tubes away retires 118
     # cycles after the first pair's last hit, after the cluster has closed,
-    # so it opens a cluster of its own.
+    # so it opens a cluster of its own. Then the same with the second pair
+    # 117 cycles after, which still joins.
     run.case = "cluster timer"
     wait = 116
     c = run.quiet()
     for part in range(4):
         run.write(c, part, 0x04, wait)
     first = m.bx_at_cycle(run.quiet()) + 10
-    for register in range(4):
-        while cycle_of(first + 6 + 41) - cycle_of(first + 6) != wait + 2:
+    start = cycle_of(first)
+    for register, spacing in [(r, wait + 2) for r in range(4)] + [(r, wait + 1) for r in range(4)]:
+        while arrival_spacing(first + 6, first + 47) != spacing:
             first += 1
         for part in range(4):
             x = first - 30 + 15 * part
@@ -962,6 +1074,7 @@ def clusters(rng):
             run.road(c, m.mean_timer(32 * x + 300, 32 * x + 680, 960), 28 + register, part)
             run.road(c, m.mean_timer(32 * x + 700, 32 * x + 720, 960), 32 + register, part)
         first += 250
+    run.meant.append((start, cycle_of(first), "closing edge"))
     c = run.quiet()
     for part in range(4):
         run.write(c, part, 0x04, 127)
