@@ -45,6 +45,7 @@ CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants,goals
 ci:
 	@mkdir -p $(CI_OUT)
 	@rm -f $(CI_OUT)/*.result
+	@$(MAKE) --no-print-directory cells
 	@$(MAKE) --no-print-directory ci-function > $(CI_OUT)/function.log 2>&1 & function_pid=$$!; \
 	$(MAKE) --no-print-directory ci-layout > $(CI_OUT)/layout.log 2>&1; \
 	wait $$function_pid; \
