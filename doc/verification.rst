@@ -129,8 +129,10 @@ filter       after-pulse aliasing, every tube of every partition with an
              in every partition whose second hit arrives 134 cycles after
              the first, after it has retired, delta rays made 1 to 4
              cycles before the pending hit's wait of 126 to 129 cycles ends,
-             delta rays in both roles through every lane entry, and history
-             reads of layer 3 while a tube of layer 3 rings every crossing
+             delta rays in both roles through every lane entry, history
+             reads of layer 3 while a tube of layer 3 rings every crossing,
+             the compare window's edge in every lane entry, and the sweep
+             across a late word of the previous period
 clusters     interleaved tracks, drift spread over 20 crossings, diagonal
              tracks, a cluster kept open 30 crossings and closed after 80,
              the mean-timer across the time wrap, and in every partition
@@ -138,7 +140,8 @@ clusters     interleaved tracks, drift spread over 20 crossings, diagonal
              two tubes beyond its range, not joined by an open cluster
              three tubes away, and closed by its timer, both at the
              default wait and at a wait of 116 cycles with the next
-             survivor 118 cycles after the last join
+             survivor 117 cycles (joins) and 118 cycles (opens a cluster)
+             after the last join
 filing       tag aliasing after 2,048 crossings, a late cluster, a quiet
              period of 1,200 crossings, a restart under a held slot
 latency      a long stall before acceptance, then stalls of 1 to 12 cycles
@@ -218,9 +221,9 @@ Results
 -------
 
 All ten runs pass in the simulator (``tb/sim.sh``) on the current RTL, and
-together take about 21 s. The figures below are from the ``workload`` run
-of the commit "Cases: the sweep clears a stale tube while the tubes that
-differ from it in one bit of their number stay fresh".
+together take about 24 s (``filter`` 8.4 s, ``config`` 5.0 s). The figures
+below are from the ``workload`` run of the commit "Cases: the compare
+window's edge at waits of 127 to 129 through every lane entry".
 
 ========================== ======== ==========================================
 Figure (run ``workload``)  Value    Limit
@@ -269,13 +272,10 @@ the pending hit, which the interface leaves open (see below). Mutant 91
 counts a lane entry twice when a hit enters and leaves one lane in the
 same cycle, which no run makes happen.
 
-The partition misses its bar by one mutant. Its survivors are 7, 8, 13,
-15 and 22 (all modules) and 90 and 93 (control). Mutants 15, 90 and 93
-drop a delta match that reaches the head entry as it retires, or just
-after. On time that takes a compare ``RETIRE_WAIT`` + 1 or + 2 cycles after
-the pending hit arrived, and later it takes a retirement held back by an
-older hit or by back-pressure. The interface fixes neither, so no run
-demands an outcome there (see the compare window below).
+The partition now meets its bars. Mutants 15, 90 and 93, which drop a
+delta match that reaches the head entry as it retires, are caught by the
+``filter`` run's compare window case. Its survivors are 7, 8, 13 and 22,
+all four explained below.
 
 The survivors below no bench input can show at the top's ports, so no test
 is written for them:
@@ -340,6 +340,56 @@ low from time zero gives the synchronizers' outputs no falling edge, and
 flops with an asynchronous reset behind a clock gate then keep their
 initial value.
 
+Settled probes
+--------------
+
+Three probes found the RTL doing something that the interface did not
+decide. The interface now fixes each outcome as built, and a run demands it.
+
+Sweep across a late word
+  Hit words leave the TDC after their trailing edge, so a word can reach the
+  partition after one from the next 64-crossing period. The old rule ("two
+  or more periods behind, modulo 32") then cleared every tube whose newest
+  hit lay one period ahead of the latest arrival. In the workload this let
+  an after-pulse through on layer 0 tube 6 of partition 1 (a hit at 18,895
+  bins, 257 bins after its primary at 18,638, with a late word from the
+  period before in between). The sweep now clears a tube only two to
+  fifteen periods behind. The ``filter`` run demands this in every
+  partition with that tube and those times, and with latest arrivals 1, 2,
+  15 and 16 periods ahead of a tube's newest hit: three after-pulses where
+  the old rule gives one. The workload's lone hits again carry leading
+  times 14 to 17 crossings after the tracks' own crossing, as first
+  written, and its ``AFTERPULSES`` reads are demanded too. On a copy of the
+  RTL with the old rule, ``filter`` fails with 18 errors and ``workload``
+  with 6.
+
+Lane compare window
+  A new hit is compared with every hit that arrived at most
+  ``RETIRE_WAIT`` + 1 cycles before it. The ``filter`` run ("compare window
+  edge") sends pairs 129 cycles apart at waits of 129, 128 and 127 cycles,
+  so the spacing is ``RETIRE_WAIT``, + 1 and + 2. The pairs are placed until
+  their first hits have sat in every entry of every lane in both roles, as
+  the low hit that the later one makes a delta ray and as the high hit that
+  makes the later one a delta ray. Each partition must count one delta ray
+  per pair at 129 and 128 and none at 127.
+
+Cluster timer
+  A survivor that reaches the builder at most ``RETIRE_WAIT`` + 1 cycles
+  after the cluster's last join still joins it. The ``clusters`` run
+  ("cluster timer") sends, at a wait of 116 cycles and in each of the four
+  cluster registers, a second pair 117 cycles after the last join, whose
+  words must be filed under the first pair's crossing, and one 118 cycles
+  after, which must open a cluster of its own.
+
+The spacing of two arrivals in core cycles depends on the ``clk_bx`` edge
+at which the crossing hands a hit over, which the interface leaves open.
+The generator therefore places these pairs only where the spacing comes out
+the same for each of the next four ``clk_bx`` edges, and treats an edge
+that meets a core edge exactly as either. A first version of the compare
+window case that ignored this expected 106 delta rays at a wait of 128 and
+the RTL gave 107, from one pair whose spacing was 130 cycles by the model's
+edge and 129 by the RTL's.
+
 Limits of RTL simulation
 ------------------------
 
@@ -352,34 +402,5 @@ Limits of RTL simulation
   190,000 cycles, far beyond the time the runs may take.
 * Hits within a few crossings of a reset edge are treated as lost or kept,
   either way, and the runs check only what follows from both.
-* The lane's compare window is tested only below ``RETIRE_WAIT``. A probe
-  with arrivals ``RETIRE_WAIT`` and ``RETIRE_WAIT`` + 1 cycles apart (a
-  wait of 126 cycles, pairs 44 crossings apart) found every such pending
-  hit still compared: 16 delta rays where the interface's "every hit that
-  arrived less than ``RETIRE_WAIT`` core cycles before it" gives none, and
-  at ``RETIRE_WAIT`` + 2 none. The interface also says that an entry
-  retires ``RETIRE_WAIT`` + 2 cycles after entering its lane and that a
-  hit retiring in the cycle of a compare still gets the match, so the
-  window's end is not fixed by it. The probe is not among the runs until
-  the interface settles it.
-* The cluster timer is tested two cycles past its wait. A probe at a wait
-  of 120 cycles with the next survivor 121 cycles after the last join found
-  it joining the old cluster (the packet for that crossing carried 4 words
-  where the interface's "no survivor has joined it for ``RETIRE_WAIT``
-  core cycles" gives 2, and the later pair's own crossing was stale). The
-  text leaves open whether the timer closes the cluster at the edge at
-  which it reaches zero or at the next one, so that cycle is not in the
-  runs.
-* The sweep rule takes bits [15:11] "two or more (modulo 32) behind" the
-  latest arrival. The RTL applies it literally, so a tube whose newest hit
-  lies one group of 64 crossings ahead of an arrival that is out of time
-  order is cleared too. Ordinary traffic does this, because hit words are
-  sent after their trailing edge: in the workload an after-pulse 257 bins
-  after its primary on layer 0 tube 6 of partition 1 passed, and
-  ``AFTERPULSES`` read 196 where the 64-crossing reading gives 197. The
-  interface's remark that the rule differs from a 64-crossing rule only
-  for hits 64 to 128 crossings out of order does not hold there. The model
-  follows the literal rule and reports such tests as open, and the lone
-  hits of the workload now carry older leading times so that none is open.
 * The lane capacity is taken at ``LANES`` = 4 and ``DEPTH`` = 12, the RTL's
   defaults, which the testbench does not override.
