@@ -254,21 +254,23 @@ Level             Lines     Branches  Not reached
                                       the ``test_mode`` bypass
 ================= ========= ========= ========================================
 
-Mutants were drawn with the sign-off command's default seed.
+Mutants were drawn with the sign-off command's default seed, on the commit
+"Cases: the compare window's edge at waits of 127 to 129 through every lane
+entry" (runs ``mutants`` of both levels).
 
 ================= =============== =============== ==========================
 Level             All modules     Control logic   Bars
 ================= =============== =============== ==========================
-``cdu_top``       27 of 30        15 of 20        26 of 30 and 14 of 20
-``cdu_partition`` 25 of 30        18 of 20        26 of 30 and 14 of 20
+``cdu_top``       27 of 30        16 of 20        26 of 30 and 14 of 20
+``cdu_partition`` 26 of 30        20 of 20        26 of 30 and 14 of 20
 ================= =============== =============== ==========================
 
-The top's survivors are 5, 13, 33 (all modules) and 91, 95, 99, 100, 107
-(control). Mutants 100 and 107 sit in one entry or lane of one
-partition: entry 10 of lane 2 held at "own flags" is caught when every
-lane has it, but not in lane 2 of partition 0 alone, and the head entry's
-late delta match needs a compare ``RETIRE_WAIT`` + 1 or + 2 cycles after
-the pending hit, which the interface leaves open (see below). Mutant 91
+The top's survivors are 5, 13, 33 (all modules) and 91, 95, 99, 100
+(control). Mutant 107, the head entry's late delta match, is now caught
+by the ``filter`` run's compare window case. Mutant 100 sits in one entry
+of one lane of one partition: entry 10 of lane 2 held at "own flags" is
+caught when every lane has it, but not in lane 2 of partition 0 alone.
+Mutant 91
 counts a lane entry twice when a hit enters and leaves one lane in the
 same cycle, which no run makes happen.
 
