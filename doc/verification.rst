@@ -236,10 +236,11 @@ Figure (run ``workload``)  Value    Limit
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-Both are measured by the sign-off command over the ten runs, on the
-commit "Cases: the sweep clears a stale tube while the tubes that differ
-from it in one bit of their number stay fresh", with no coverage
-exclusion.
+Both are measured by the sign-off command over the ten runs, with no
+coverage exclusion. The coverage below is from the commit "Cases: the
+sweep clears a stale tube while the tubes that differ from it in one bit of
+their number stay fresh" and has not been measured again on the current
+cases, which only add stimulus.
 
 ================= ========= ========= ========================================
 Level             Lines     Branches  Not reached
