@@ -25,3 +25,5 @@ partition-route-12,cdu_partition,gds,2.172,0.00,0.051,0,0,943477,"one row taller
 top-route-23,cdu_top,grt,,,,14,,,"keep-outs along the TopMetal2 straps took the channel's top tracks"
 top-route-27,cdu_top,grt,,,,11,,,"rows to 3.78 um from the south edge; overflow after the hold repair at global route"
 top-route-31,cdu_top,gds,0.585,0.00,0.097,0,0,8182268,"final: ECO mended hold of -0.166 ns; hold buffers 7.73% of the top's cell area"
+signoff-1,cdu_partition,signoff,2.092,,0.018,0,0,713395,"SIGNOFF FAIL: gatesim test=filter (case file beyond the netlist bench's array), mutants open; drc, lvs, slack pass"
+signoff-1,cdu_top,signoff,-0.076,,0.048,0,0,393390,"SIGNOFF FAIL: slack -0.076 ns at func slow (2 endpoints, 12% more capacitance than the flow read), bench test=filter on the RTL; drc, lvs, routing pass"

@@ -15,3 +15,19 @@ cdu_partition,setup_slack_ns,2.09173
 cdu_partition,synth_cells,29025
 cdu_partition,timed_endpoints,41625
 cdu_partition,wire_length_um,2.13101e+06
+cdu_top,bench_hits_lost,0
+cdu_top,bench_road_cycles_per_packet,8
+cdu_top,bench_road_latency_cycles,6
+cdu_top,cell_area_um2,393389
+cdu_top,core_area_um2,1.00697e+07
+cdu_top,die_area_um2,1.01568e+07
+cdu_top,excepted_endpoints,6260
+cdu_top,exceptions,4
+cdu_top,hold_slack_ns,0.048156
+cdu_top,max_delays_ns,8.7
+cdu_top,period_ns,8.7
+cdu_top,power_mw,63.9605
+cdu_top,setup_slack_ns,-0.075954
+cdu_top,synth_cells,14500
+cdu_top,timed_endpoints,19877
+cdu_top,wire_length_um,2.94672e+06
