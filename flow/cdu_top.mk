@@ -5,14 +5,16 @@ SYNTH_SETTINGS_cdu_top :=
 
 # Floorplan: four partitions 20.16 um apart and from the die edges, and the strip above
 # The die grew with the partition's height, and by 20 rows more once the band
-# under the store macros overflowed horizontally in global routing (top-route-3)
-FLOW_SETTINGS_cdu_top += DIE_WIDTH=4885.44 DIE_HEIGHT=2079.00 CORE_MARGIN=7.56
+# under the store macros overflowed horizontally in global routing (top-route-3).
+# Ten rows more gave that band the tracks that the rebuilt partition's top
+# needed (top-route-38).
+FLOW_SETTINGS_cdu_top += DIE_WIDTH=4885.44 DIE_HEIGHT=2116.80 CORE_MARGIN=7.56
 # Rows reach to one row height from the south edge, so that the channel under
 # the partitions holds four rows for the hit inputs' port and hold buffers
 # (top-route-24) and the pins keep a free row to leave by (top-route-26)
 FLOW_SETTINGS_cdu_top += CORE_MARGIN_BOTTOM=3.78
 FLOW_SETTINGS_cdu_top += PARTITION_MASTER=cdu_partition PARTITION_CHANNEL=20.16
-FLOW_SETTINGS_cdu_top += STORE_MACRO=$(STORE_MACRO) STORE_GAP=60 STORE_PIN_KEEPOUT=15
+FLOW_SETTINGS_cdu_top += STORE_MACRO=$(STORE_MACRO) STORE_GAP=60 STORE_PIN_KEEPOUT=30
 FLOW_SETTINGS_cdu_top += ROUTE_GCELL=7.2 PIN_EDGE_OFFSET=1.26
 # The channel under the partitions gets rows for the hit port buffers, and so
 # does the one between the partitions and the strip. The channels between
@@ -48,12 +50,19 @@ FLOW_SETTINGS_cdu_top += CTS_BUF_LIST='sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg
 FLOW_SETTINGS_cdu_top += HOLD_MARGIN=0.03 MACRO_HOLD_MARGIN=0.10
 
 # Routing
-FLOW_SETTINGS_cdu_top += CLOCK_LAYERS=Metal2-Metal5
+# Clock nets stay below Metal5, so that they cannot enter the stores' area,
+# where only Metal5 is free and they ran on it against its direction and
+# shorted (top-route-35)
+FLOW_SETTINGS_cdu_top += CLOCK_LAYERS=Metal2-Metal4
 # The strip's cells are sparse, so the partition's derating for pin access
 # would only take tracks from the long horizontal runs to the middle. Over
 # the stores TopMetal1 is the only vertical layer and keeps all its tracks.
-FLOW_SETTINGS_cdu_top += ROUTE_ADJUSTMENTS='Metal2 0.25 Metal3 0.0 Metal4 0.05 Metal5 0.0 TopMetal1 0.0 TopMetal2 0.1'
+# TopMetal2 keeps all its tracks too, since the keep-outs below already take
+# those beside its straps (top-route-33).
+FLOW_SETTINGS_cdu_top += ROUTE_ADJUSTMENTS='Metal2 0.25 Metal3 0.0 Metal4 0.05 Metal5 0.0 TopMetal1 0.0 TopMetal2 0.0'
 # TopMetal2 straps are 6 um wide, so wires beside them keep the kit's 5 um
 FLOW_SETTINGS_cdu_top += STRAP_KEEPOUT='TopMetal2 5.0 3.0'
+# The stores' own shapes leave Metal2 and Metal4 only partly usable over them
+FLOW_SETTINGS_cdu_top += MACRO_KEEPOUT='$(STORE_MACRO) 1.0 Metal2 Metal4'
 FLOW_SETTINGS_cdu_top += DIODE_CELL=sg13g2_antennanp ANTENNA_MARGIN=30 GRT_SLACK_LIMIT=0.30
 FLOW_SETTINGS_cdu_top += FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8'

@@ -45,6 +45,7 @@ puts "before: setup $setup_before, hold $hold_before, electrical misses $electri
 source flow/keepout.tcl
 if {$setup_before < 0 || $hold_before < 0 || $electrical_before > 0} {
     strap_keepouts create
+    macro_keepouts create
     remove_fillers
     global_route -start_incremental
     repair_design
@@ -59,6 +60,7 @@ if {$setup_before < 0 || $hold_before < 0 || $electrical_before > 0} {
     global_connect
     check_placement -verbose
     strap_keepouts remove
+    macro_keepouts remove
 } else {
     puts "eco: nothing misses on the routed wires, the database is kept as routed"
 }

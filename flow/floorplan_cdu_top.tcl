@@ -104,9 +104,12 @@ foreach port [get_ports *] {
         lappend west_pins $port
     }
 }
-set west_store_end [expr {$west_store_x - 10}]
-set east_store_end [expr {$east_store_x + $store_width + 10}]
+# The north pins end 40 um short of the stores and stand 5 um apart, since
+# packed against a store's corner they overflowed the vertical tracks
+# beside it (top-route-34)
+set west_store_end [expr {$west_store_x - 40}]
+set east_store_end [expr {$east_store_x + $store_width + 40}]
 set_io_pin_constraint -pin_names [get_ports {clk_core clk_bx}] -region top:[expr {$middle - 5}]-[expr {$middle + 5}]
 set_io_pin_constraint -pin_names $west_pins -region top:${core_llx}-${west_store_end}
 set_io_pin_constraint -pin_names $east_pins -region top:${east_store_end}-${core_urx}
-place_pins -hor_layers Metal3 -ver_layers Metal4 -corner_avoidance 20 -min_distance 2
+place_pins -hor_layers Metal3 -ver_layers Metal4 -corner_avoidance 20 -min_distance 5

@@ -51,6 +51,7 @@ if {$diodes > 0} {
 
 source flow/keepout.tcl
 strap_keepouts create
+macro_keepouts create
 
 # Global route and antennas
 # An edge left over capacity is written to the congestion report, and any

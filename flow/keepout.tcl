@@ -47,3 +47,49 @@ proc strap_keepouts {action} {
     }
     puts "strap keep-outs on $layer_name: $created"
 }
+
+# Keep-outs over the store macros
+# A store leaves Metal2 and Metal4 partly open between its own shapes, so the
+# global router counts tracks there that the detailed router cannot use, and
+# clock nets, which stop at Metal5, then ran wrong-way on Metal5 over a store
+# and shorted. Blockages over each store on those layers, from just above its
+# pin edge, make the global router see what is really free.
+proc macro_keepouts {action} {
+    set block [ord::get_db_block]
+    set setting [setting MACRO_KEEPOUT none]
+    if {$setting eq "none"} { return }
+    lassign $setting master_name pin_clearance
+    set layer_names [lrange $setting 2 end]
+    set layers {}
+    foreach name $layer_names { lappend layers [[ord::get_db_tech] findLayer $name] }
+
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name} { continue }
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [expr {[$box yMin] + [ord::microns_to_dbu $pin_clearance]}] [$box xMax] [$box yMax]]
+    }
+
+    if {$action eq "remove"} {
+        set removed 0
+        foreach obstruction [$block getObstructions] {
+            set box [$obstruction getBBox]
+            if {[lsearch -exact $layers [$box getTechLayer]] < 0} { continue }
+            if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $boxes} {
+                odb::dbObstruction_destroy $obstruction
+                incr removed
+            }
+        }
+        puts "macro keep-outs removed: $removed"
+        return
+    }
+
+    set created 0
+    foreach box $boxes {
+        foreach layer $layers {
+            odb::dbObstruction_create $block $layer {*}$box
+            incr created
+        }
+    }
+    puts "macro keep-outs on $layer_names: $created"
+}

@@ -24,6 +24,7 @@ detailed_route -output_drc $report.drc.rpt -droute_end_iter [setting DROUTE_END_
 set antenna_count [check_antennas -report_file $report.antenna.rpt]
 source flow/keepout.tcl
 strap_keepouts remove
+macro_keepouts remove
 
 # The database goes out before extraction, which drops the router's patches
 save_stage

@@ -27,3 +27,10 @@ top-route-27,cdu_top,grt,,,,11,,,"rows to 3.78 um from the south edge; overflow 
 top-route-31,cdu_top,gds,0.585,0.00,0.097,0,0,8182268,"final: ECO mended hold of -0.166 ns; hold buffers 7.73% of the top's cell area"
 signoff-1,cdu_partition,signoff,2.092,,0.018,0,0,713395,"SIGNOFF FAIL: gatesim test=filter (case file beyond the netlist bench's array), mutants open; drc, lvs, slack pass"
 signoff-1,cdu_top,signoff,-0.076,,0.048,0,0,393390,"SIGNOFF FAIL: slack -0.076 ns at func slow (2 endpoints, 12% more capacitance than the flow read), bench test=filter on the RTL; drc, lvs, routing pass"
+top-route-32,cdu_top,grt,,,,114,,,"rebuilt partition views; 101 of the overflows on TopMetal2"
+top-route-33,cdu_top,grt,,,,42,,,"TopMetal2 not derated; overflow beside the west store's corner"
+top-route-34,cdu_top,grt,,,,4,,,"north pins 5 um apart"
+top-route-35,cdu_top,route,,,,0,65,,"north pins 40 um short of the stores; clock nets shorted on Metal5 over the west store"
+top-route-36,cdu_top,route,,,,0,56,,"Metal2 and Metal4 blocked over the stores; same shorts"
+top-route-37c,cdu_top,grt,,,,1,,,"clock nets on Metal2 to Metal4, 30 um keep-out under the stores' pin edge"
+top-route-38,cdu_top,gds,0.061,0.00,0.036,0,0,8177315,"die 10 rows taller; ECO mended setup -0.739 and hold -0.172; hold buffers 7.83%"

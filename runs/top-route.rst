@@ -144,3 +144,65 @@ Top-22 read 0.387 and 0.195 ns.
 
 The hold buffers take 7.73% of the top's own cell area, almost all of them on
 the hit inputs. The die is now 4,885.44 x 2,079.00 um (2.35 : 1).
+
+Rebuild on the current partition
+--------------------------------
+
+After the sweep fix in the arrival stage, the partition was rebuilt and
+passed sign-off whole (``signoff-2``). Its new views moved the top's
+timing-driven placement enough that the unchanged top flow no longer routed.
+The strip had no margin left, so each run below was chosen from the
+congestion report and the router's markers of the one before.
+
+======== ======== ======== ======================================================
+Run      Global   Router   Change before the run
+         overflow markers
+======== ======== ======== ======================================================
+top-32   114      (n/a)    none; 101 of the overflows on TopMetal2
+top-33   42       (n/a)    TopMetal2 not derated, since the strap keep-outs
+                           already take its tracks beside the straps
+top-34   4        (n/a)    north pins 5 um apart instead of 2
+top-35   0        65       north pins end 40 um short of the stores
+top-36   0        56       Metal2 and Metal4 blocked over the stores
+top-37a  7        (n/a)    clock nets on Metal2 to Metal4 only
+top-37b  4        (n/a)    30 um keep-out under the stores' pin edge
+top-37c  1        (n/a)    both of the above
+top-38   0        0        as top-37c, die 10 rows (37.8 um) taller
+top-38b  0        0        as top-37c, die 20 rows taller (not taken)
+======== ======== ======== ======================================================
+
+In top-33 the overflow moved to vertical edges beside the west store's
+corner, where the 32 scan pins of the second partition stood 2.4 um apart
+against the store. Spread out and moved away from the corner they left four
+edges over (top-34) and then none (top-35).
+
+Top-35 and top-36 then failed in detailed routing. All markers were shorts
+on Metal5 over the west store, between two clock leaf nets of the filer's
+descriptor table and signal wires::
+
+    violation type: Short
+        srcs: net:net718 net:clknet_leaf_0__00441_
+        bbox = (1883.2350, 1951.2200) - (1883.4350, 1951.4200) on Layer Metal5
+
+The clock nets' guides ran along the row of routing cells at the stores'
+pin edge, and the detailed router took them up over the store on Metal5,
+against its direction, where nothing else was free. Blocking Metal2 and
+Metal4 over the stores changed nothing, since the global router already
+saw them as full. Clock nets now stay on Metal2 to Metal4, so they cannot
+enter the stores' area at all, and the band under the stores' pin edge is
+30 um wide. Each step alone left a few edges over (top-37a to top-37c), and
+ten more rows of die height cleared them. The die is now 4,885.44 x
+2,116.80 um (2.31 : 1).
+
+The routed top-38 was repaired by the ECO stage on extraction scaled as
+sign-off scales it::
+
+    before the ECO: setup -0.739, hold -0.172
+    slow   setup worst 0.061 tns 0.000  hold worst 0.243 tns 0.000
+    fast   setup worst 2.124 tns 0.000  hold worst 0.036 tns 0.000
+    hold buffers: 30411.2 um2 of 388435.8 um2 standard cells (7.83%)
+
+Top-38b, twenty rows taller, ended at +0.115 ns but needed 9.29% of the
+cell area in hold buffers, close to the limit of 10%, so the smaller die was
+kept. These runs used four threads, and the committed flow at eight gave
+the same figures for top-38.
