@@ -290,6 +290,7 @@ signoff: handoff
 	  --settings flow/cdu_partition.mk --stage final || status=1; \
 	$(PYTHON) scripts/check_targets.py --level cdu_top --def $(BUILD)/cdu_top/final.def \
 	  --settings flow/cdu_top.mk --lef $(ABSTRACT)/cdu_partition.lef --stage final || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 # The placed-level checks on constraints that must fail them
