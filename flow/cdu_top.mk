@@ -48,6 +48,9 @@ CTS_MAX_SKEW_cdu_top := 0.15
 CTS_MAX_SLEW_cdu_top := 0.20
 FLOW_SETTINGS_cdu_top += CTS_BUF_LIST='sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16' CTS_ROOT_BUF=sg13g2_buf_16 CTS_CLUSTER_SIZE=8
 FLOW_SETTINGS_cdu_top += HOLD_MARGIN=0.03 MACRO_HOLD_MARGIN=0.10
+# The ECO repairs to wider margins, since sign-off read the strip's long nets
+# 0.11 ns slower and 0.05 ns faster than the flow's extraction (signoff-2)
+FLOW_SETTINGS_cdu_top += ECO_SETUP_MARGIN=0.20 ECO_HOLD_MARGIN=0.08
 
 # Routing
 # Clock nets stay below Metal5, so that they cannot enter the stores' area,

@@ -42,7 +42,11 @@ corner_summary $report.before.rpt
 puts "before: setup $setup_before, hold $hold_before, electrical misses $electrical_before"
 
 # One round of repair where anything misses
+# Sign-off's own extraction read the top's long strip nets up to 0.11 ns
+# slower and 0.05 ns faster than ours (signoff-2), so a level may ask for
+# wider margins here than the stages before.
 source flow/keepout.tcl
+if {[info exists ::env(ECO_HOLD_MARGIN)]} { set ::env(HOLD_MARGIN) $::env(ECO_HOLD_MARGIN) }
 if {$setup_before < 0 || $hold_before < 0 || $electrical_before > 0} {
     strap_keepouts create
     macro_keepouts create
