@@ -57,6 +57,13 @@ if {$parasitics eq "top and partition"} {
         if {[llength [get_ports -quiet $driver]]} { continue }
         set pin [get_pins -quiet $driver]
         if {[llength $pin] && [string match *tie* [get_property [get_cells -of_objects $pin] ref_name]]} { continue }
+
+        # An output that drives nothing, such as a store's unread port,
+        # has no parasitics and no path
+        if {[llength $pin]} {
+            set net [get_nets -quiet -of_objects $pin]
+            if {[llength $net] == 0 || [llength [get_pins -quiet -of_objects $net]] <= 1} { continue }
+        }
         lappend missing $driver
     }
     close $handle
