@@ -68,6 +68,9 @@ help:
 	@echo "make flat-skew                  core-clock arrival at every register of the routed hierarchy"
 	@echo "make images                     pictures of both routed levels in doc/images"
 	@echo "make signoff                    both levels to GDS, sign-off of each and the project's checks"
+	@echo "make own-checks                 the project's own checks on the routed levels (after make signoff)"
+	@echo "make ci                         the CI checks: function checks of both levels, flow through placement, early runs"
+	@echo "make test-checks                the project's own checks on inputs that must fail them"
 	@echo "make ci-flow                    partition through global placement, checks and equivalence"
 	@echo "make early                      sign-off's early run on the placed DEF of LEVEL"
 	@echo "make test-cell-list             the excluded-cell report on its test cases"
@@ -170,7 +173,7 @@ $(1)-equiv: $(1)-place
 
 endef
 
-# One laypnr stage: $(1) level, $(2) stage, $(3) input database, $(4) scripts
+# One layout stage: $(1) level, $(2) stage, $(3) input database, $(4) scripts
 STAGE_FILE_floorplan := 1_floorplan
 STAGE_FILE_pdn := 2_pdn
 STAGE_FILE_place := 3_place
