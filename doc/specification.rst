@@ -773,10 +773,22 @@ gives a die of about 4.5 x 1.8 mm (2.5:1). With the measured partition
 outline and channels of 20.16 um, the die is 4,885.44 x 1,954.26 um, still
 2.5:1 (run ``top-place-1``). The strip then offers 1.45 mm2 for
 about 290,000 um2 of estimated cells and 301,300 um2 of store macros, about
-41%. The two store macros sit side by side at the middle of the strip's
+41%. Routing then asked for more height in the strip, where the band under
+the store macros carries the merge, filer and extractor wiring. The die as
+built is 4,885.44 x 2,116.80 um (2.31 : 1), and the band under the stores
+is about 280 um tall with a 30 um keep-out along their pin edge (runs
+``top-route-4`` and ``top-route-38``).
+
+The two store macros sit side by side at the middle of the strip's
 north edge in R0, pins facing the logic between them and the partitions.
-The seed port flops are at the west end and the road port register at the
-east end. Neither has a transport stage of its own. A seed goes from the
+The plan puts the seed port flops at the west end and the road port
+register at the east end. As built, the placer put the seed port flops
+about 3 mm from their pins, beside the seed queue, and the road port
+registers about 0.8 mm from theirs. The budgets still hold with margin at
+the slow corner with sign-off's parasitics: 1.04 ns into the seed port
+flops, 1.36 ns on ``seed_ready``, 1.13 ns into the road port and 2.01 ns on
+``road_data`` (layout ``top-route-39``). Neither port has a transport stage
+of its own. A seed goes from the
 port flop to the seed queue's head in one cycle, and a beat goes from the
 extractor's beat register into the road buffer, or straight into the port
 register when the buffer is empty, in one cycle.

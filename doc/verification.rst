@@ -237,10 +237,10 @@ Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
 Both are measured by the sign-off command over the ten runs, with no
-coverage exclusion. The coverage below is from the commit "Cases: the
-sweep clears a stale tube while the tubes that differ from it in one bit of
-their number stay fresh" and has not been measured again on the current
-cases, which only add stimulus.
+coverage exclusion, in the whole sign-off runs ``signoff-2`` (partition)
+and ``signoff-3`` (top) on the RTL of commit ``4989fcb`` and the current
+cases. The top reaches 1,218 of 1,222 lines and 428 of 432 branches, the
+partition 830 of 832 lines and 275 of 277 branches.
 
 ================= ========= ========= ========================================
 Level             Lines     Branches  Not reached
@@ -255,9 +255,10 @@ Level             Lines     Branches  Not reached
                                       the ``test_mode`` bypass
 ================= ========= ========= ========================================
 
-Mutants were drawn with the sign-off command's default seed, on the commit
-"Cases: the compare window's edge at waits of 127 to 129 through every lane
-entry" (runs ``mutants`` of both levels).
+Mutants were drawn with the sign-off command's default seed, first on the
+commit "Cases: the compare window's edge at waits of 127 to 129 through every
+lane entry" (runs ``mutants`` of both levels), and again with the same
+results in ``signoff-2`` and ``signoff-3``.
 
 ================= =============== =============== ==========================
 Level             All modules     Control logic   Bars

@@ -34,3 +34,8 @@ top-route-35,cdu_top,route,,,,0,65,,"north pins 40 um short of the stores; clock
 top-route-36,cdu_top,route,,,,0,56,,"Metal2 and Metal4 blocked over the stores; same shorts"
 top-route-37c,cdu_top,grt,,,,1,,,"clock nets on Metal2 to Metal4, 30 um keep-out under the stores' pin edge"
 top-route-38,cdu_top,gds,0.061,0.00,0.036,0,0,8177315,"die 10 rows taller; ECO mended setup -0.739 and hold -0.172; hold buffers 7.83%"
+partition-route-13,cdu_partition,gds,2.341,0.00,0.017,0,0,936813,"rebuilt on the sweep fix; ECO found nothing to mend; 51.2% utilization; hold buffers 0.14%"
+signoff-2,cdu_partition,signoff,2.420,,0.017,0,0,706731,"SIGNOFF PASS, 29 checks; IR 0.069%; coverage 99.76/99.28%; mutants 26/30 and 20/20"
+signoff-2a,cdu_top,signoff,-0.045,,-0.013,0,,,"SIGNOFF FAIL on slack only: one strip path and one scan path read slower and faster than the flow's extraction"
+top-route-39,cdu_top,gds,0.211,0.00,0.114,0,0,8181989,"ECO to 0.20 ns setup and 0.08 ns hold margins; hold buffers 8.93%"
+signoff-3,cdu_top,signoff,0.101,,0.034,0,0,393110,"SIGNOFF PASS, 30 checks; IR 1.029%; flat core-clock spread 0.603 ns; coverage 99.67/99.07%; mutants 27/30 and 16/20"
