@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Scan shift through every chain of one level's netlist in Verilator, with
-# cell models that Yosys reads from the restricted Liberty.
+# Scan shift through every chain of one level's netlist, built with poppy
+# verilate and cell models that Yosys reads from the restricted Liberty.
 #   tools/scan_shift.sh cdu_partition|cdu_top
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -35,7 +35,7 @@ mkdir -p "$OUT"
 yosys -q -p "read_liberty -ignore_miss_func $CELL_LIB; write_verilog -noattr $OUT/cells.v" \
   > "$OUT/cells.log" 2>&1 || fail "the cell models were not written (see $OUT/cells.log)"
 
-timeout "$TIME_LIMIT_S" verilator --binary --timing -j 8 --timescale 1ns/1ps -O1 \
+timeout "$TIME_LIMIT_S" poppy verilate --binary --timing -j 8 --timescale 1ns/1ps -O1 \
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-PINMISSING \
   --top-module scan_shift_tb -DFUNCTIONAL -DDUT=$level -DCHAINS=$chains --Mdir "$OUT/obj" -o scan_shift_tb \
   "$OUT/cells.v" tb/models/sg13g2_slgcp_1.v \
