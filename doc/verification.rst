@@ -274,7 +274,12 @@ of one lane of one partition: entry 10 of lane 2 held at "own flags" is
 caught when every lane has it, but not in lane 2 of partition 0 alone.
 Mutant 91
 counts a lane entry twice when a hit enters and leaves one lane in the
-same cycle, which no run makes happen.
+same cycle, which no run makes happen. Neither survivor is caught by a run
+yet, and both stay open. A case for mutant 91 needs hits that enter a lane
+in the cycle in which its oldest hit retires, often enough for the count to
+reach ``DEPTH``. A case for mutant 100 needs a lone hit in that entry while
+a partnered hit of the same lane returns its own flag, and a seed for the
+crossing under which the lone hit's word is then filed.
 
 The partition now meets its bars. Mutants 15, 90 and 93, which drop a
 delta match that reaches the head entry as it retires, are caught by the
