@@ -131,8 +131,10 @@ filter       after-pulse aliasing, every tube of every partition with an
              cycles before the pending hit's wait of 126 to 129 cycles ends,
              delta rays in both roles through every lane entry, history
              reads of layer 3 while a tube of layer 3 rings every crossing,
-             the compare window's edge in every lane entry, and the sweep
-             across a late word of the previous period
+             the compare window's edge in every lane entry, the sweep
+             across a late word of the previous period, and in every lane
+             entry of every partition a lone hit and a pair's opening hit
+             that its partner finds while another hit's own flags are held
 clusters     interleaved tracks, drift spread over 20 crossings, diagonal
              tracks, a cluster kept open 30 crossings and closed after 80,
              the mean-timer across the time wrap, and in every partition
@@ -267,19 +269,26 @@ Level             All modules     Control logic   Bars
 ``cdu_partition`` 26 of 30        20 of 20        26 of 30 and 14 of 20
 ================= =============== =============== ==========================
 
-The top's survivors are 5, 13, 33 (all modules) and 91, 95, 99, 100
-(control). Mutant 107, the head entry's late delta match, is now caught
-by the ``filter`` run's compare window case. Mutant 100 sits in one entry
-of one lane of one partition: entry 10 of lane 2 held at "own flags" is
-caught when every lane has it, but not in lane 2 of partition 0 alone.
-Mutant 91
-counts a lane entry twice when a hit enters and leaves one lane in the
-same cycle, which no run makes happen. Neither survivor is caught by a run
-yet, and both stay open. A case for mutant 91 needs hits that enter a lane
-in the cycle in which its oldest hit retires, often enough for the count to
-reach ``DEPTH``. A case for mutant 100 needs a lone hit in that entry while
-a partnered hit of the same lane returns its own flag, and a seed for the
-crossing under which the lone hit's word is then filed.
+The top's survivors in ``signoff-3`` were 5, 13, 33 (all modules) and 91,
+95, 99, 100 (control). Mutant 107, the head entry's late delta match, is
+caught by the ``filter`` run's compare window case.
+
+Mutant 100 held the "own" input of one entry's partner flag at 1 (entry 10
+of lane 2 in partition 0). The flags of an entry are clocked only when one
+of its own events occurs, so the mutant shows only when a later hit
+partners that entry in the cycle in which the previous hit's own flags are
+still held: the entry then takes the held partner time in place of its
+partner's, and a cluster that it opens is filed under the wrong crossing.
+The ``filter`` run's case "pairs and lone hits in every lane entry" makes
+that happen in every lane entry of every partition, with the held time 64
+bins away, so that the pair would be filed 13 crossings early. Run on the
+sign-off command's mutated netlist, it fails with mutant 100 (the road of
+crossing 369 comes back stale), and on the RTL it passes.
+
+Mutant 91 counts a lane entry twice when a hit enters and leaves one lane
+in the same cycle, which no run makes happen. It stays open. A case for it
+needs hits that enter a lane in the cycle in which its oldest hit retires,
+often enough for the count to reach ``DEPTH``.
 
 The partition now meets its bars. Mutants 15, 90 and 93, which drop a
 delta match that reaches the head entry as it retires, are caught by the

@@ -939,6 +939,41 @@ def filters(rng):
     c = run.quiet()
     for part in range(4):
         run.write(c, part, 0x04, 127)
+
+    # Every lane entry in turn holds the opening hit of a pair and, in a
+    # later group, a lone hit. One partition at a time gets a group of five
+    # hits every ten crossings: the pair's first hit T0, a second pair U0
+    # and U1 two crossings earlier on layers 2 and 3, the first pair's
+    # second hit T1, and a lone hit. Five and the 48 lane entries share no
+    # factor, so over 48 groups each kind of hit takes every entry, whatever
+    # entry the block starts at. T1 partners T0 while U1's own flags, with
+    # U0's time, are still held, so an entry that took that time for T0's
+    # partner would file the pair 13 crossings early. The lone hit's time
+    # lies where a wrong partner would mean-time it into T's crossing. A
+    # column is used again only once its last hit has left the lanes, and
+    # columns stand three tubes apart, so that no pair partners or joins
+    # another.
+    run.case = "pairs and lone hits in every lane entry"
+    base = max(m.bx_at_cycle(run.quiet()), max(bx for bx, _, _ in run.stim.hits)) + 100
+    first = cycle_of(base)
+    for part in range(4):
+        for group in range(m.LANE_ENTRIES):
+            send = base + 10 * group
+            crossing = (send - 40) & 0x7FF
+            column = 3 * (group % 6)
+            other = 18 + 3 * (group % 5)
+            run.hit(send, part, 0, column, (32 * crossing + 100) & 0xFFFF, 200)
+            run.hit(send + 1, part, 2, other, (32 * (crossing - 2) + 100) & 0xFFFF, 200)
+            run.hit(send + 2, part, 3, other, (32 * (crossing - 2) + 880) & 0xFFFF, 200)
+            run.hit(send + 3, part, 1, column, (32 * crossing + 880) & 0xFFFF, 200)
+            if group & 1:
+                lone_layer, lone_tube = 3, 2 + (group >> 1) % 12
+            else:
+                lone_layer, lone_tube = 0, 18 + (group >> 1) % 12
+            run.hit(send + 4, part, lone_layer, lone_tube, (32 * crossing + 500) & 0xFFFF, 200)
+            run.road(cycle_of(send + 80), crossing, group & 63, 4 * part + group)
+        base += 10 * m.LANE_ENTRIES + 100
+    run.meant.append((first, cycle_of(base), "pairs and lone hits in every lane entry"))
     run.stim.end_cycle = run.quiet()
     return run
 
