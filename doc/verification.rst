@@ -223,7 +223,7 @@ Results
 -------
 
 All ten runs pass in the simulator (``tb/sim.sh``) on the current RTL, and
-together take about 24 s (``filter`` 8.4 s, ``config`` 5.0 s). The figures
+together take about 24 s (``filter`` 10.4 s, ``config`` 4.2 s). The figures
 below are from the ``workload`` run of the commit "Cases: the compare
 window's edge at waits of 127 to 129 through every lane entry".
 

@@ -120,3 +120,22 @@ The flat core-clock spread grew from 0.437 ns (top-31) to 0.603 ns, within
 the limit of 0.7 ns. The latest arrival is at the filer's slot registers
 behind their clock gates, which the hold repair of the ECO slowed. It is the
 figure with the least margin left.
+
+The whole make signoff from a clean clone
+-----------------------------------------
+
+``make signoff`` was run once on a fresh clone of commit ``36a211d``, with
+an empty build folder and an empty ``HOME``. It rebuilt both levels to GDS,
+ran the sign-off command on each, the floorplan target checks and the own
+checks, in 54 minutes on this machine::
+
+    SIGNOFF PASS cdu_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS cdu_top: 31 passed; not applicable: frozen, rebuilt, faults
+    PASS cdu_partition: 0 targets missed
+    PASS cdu_top: 0 targets missed
+    own-checks: PASS
+
+The ``record`` check, which compares a run's figures with
+``runs/signoff.csv``, passed at both levels, so the clean rebuild gave the
+figures recorded above. The scan shift bench of that commit was still built
+with plain Verilator.
