@@ -39,3 +39,5 @@ signoff-2,cdu_partition,signoff,2.420,,0.017,0,0,706731,"SIGNOFF PASS, 29 checks
 signoff-2a,cdu_top,signoff,-0.045,,-0.013,0,,,"SIGNOFF FAIL on slack only: one strip path and one scan path read slower and faster than the flow's extraction"
 top-route-39,cdu_top,gds,0.211,0.00,0.114,0,0,8181989,"ECO to 0.20 ns setup and 0.08 ns hold margins; hold buffers 8.93%"
 signoff-3,cdu_top,signoff,0.101,,0.034,0,0,393110,"SIGNOFF PASS, 30 checks; IR 1.029%; flat core-clock spread 0.603 ns; coverage 99.67/99.07%; mutants 27/30 and 16/20"
+signoff-4,cdu_partition,signoff,2.420,,0.017,0,0,706731,"SIGNOFF PASS on the new filter case; figures as signoff-2"
+signoff-5,cdu_top,signoff,0.101,,0.034,0,0,393110,"SIGNOFF FAIL: lvs and levels found no partition report, since the partition's run was still going; all else passes; mutants 27/30 and 17/20"

@@ -139,3 +139,28 @@ The ``record`` check, which compares a run's figures with
 ``runs/signoff.csv``, passed at both levels, so the clean rebuild gave the
 figures recorded above. The scan shift bench of that commit was still built
 with plain Verilator.
+
+After the new filter case (signoff-4 and signoff-5)
+----------------------------------------------------
+
+The ``filter`` run gained the case "pairs and lone hits in every lane
+entry" (commit ``549f3da``), so both levels were run whole again on the same
+layouts. The partition passed with the figures recorded above::
+
+    SIGNOFF PASS cdu_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The top's run (signoff-5) was started before the partition's had ended, and
+the partition's run empties its folder when it starts. The top's ``lvs`` and
+``levels`` checks then found no passing report of the partition::
+
+    ERROR lvs          11 of 12 items passed, 447 s
+            error inside/cdu_partition: nothing shows that this macro is clean
+    FAIL  levels       0 of 1 items passed, 0 s
+    SIGNOFF FAIL cdu_top (not signed off): 28 passed; failed: lvs, levels
+
+All other checks passed, DRC among them, and the mutants now catch 27 of
+30 and 17 of 20: mutant 100 is caught by the new case. The run also read
+the top's power as 9.91 mW, since the partitions' share was missing, so it
+was not recorded. A whole run of the top after the partition's, on commit
+``549f3da`` or later, is still to be made; the top's last whole pass is
+signoff-3, on the same layout with the cases before that commit.
