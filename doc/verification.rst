@@ -259,13 +259,14 @@ Level             Lines     Branches  Not reached
 
 Mutants were drawn with the sign-off command's default seed, first on the
 commit "Cases: the compare window's edge at waits of 127 to 129 through every
-lane entry" (runs ``mutants`` of both levels), and again with the same
-results in ``signoff-2`` and ``signoff-3``.
+lane entry" (runs ``mutants`` of both levels), again with the same
+results in ``signoff-2`` and ``signoff-3``, and in ``signoff-4`` and
+``signoff-5`` with the case that catches the top's mutant 100.
 
 ================= =============== =============== ==========================
 Level             All modules     Control logic   Bars
 ================= =============== =============== ==========================
-``cdu_top``       27 of 30        16 of 20        26 of 30 and 14 of 20
+``cdu_top``       27 of 30        17 of 20        26 of 30 and 14 of 20
 ``cdu_partition`` 26 of 30        20 of 20        26 of 30 and 14 of 20
 ================= =============== =============== ==========================
 
