@@ -132,9 +132,12 @@ filter       after-pulse aliasing, every tube of every partition with an
              delta rays in both roles through every lane entry, history
              reads of layer 3 while a tube of layer 3 rings every crossing,
              the compare window's edge in every lane entry, the sweep
-             across a late word of the previous period, and in every lane
+             across a late word of the previous period, in every lane
              entry of every partition a lone hit and a pair's opening hit
-             that its partner finds while another hit's own flags are held
+             that its partner finds while another hit's own flags are held,
+             and hits that enter every lane of every partition in the cycle
+             in which its oldest hit leaves, then 46 pending hits with none
+             lost
 clusters     interleaved tracks, drift spread over 20 crossings, diagonal
              tracks, a cluster kept open 30 crossings and closed after 80,
              the mean-timer across the time wrap, and in every partition
@@ -286,10 +289,23 @@ bins away, so that the pair would be filed 13 crossings early. Run on the
 sign-off command's mutated netlist, it fails with mutant 100 (the road of
 crossing 369 comes back stale), and on the RTL it passes.
 
-Mutant 91 counts a lane entry twice when a hit enters and leaves one lane
-in the same cycle, which no run makes happen. It stays open. A case for it
-needs hits that enter a lane in the cycle in which its oldest hit retires,
-often enough for the count to reach ``DEPTH``.
+Mutant 91 took ``retire`` as 0 in the term ``allocate && !retire`` of one
+lane's entry count (lane 2 of partition 2), so a hit that entered the lane
+in the cycle in which its oldest hit left raised the count with nothing to
+lower it. The count then runs ahead of the entries, and once it reaches
+``DEPTH`` the lane stands full with entries free, so the partition holds
+fewer than 48 pending hits and loses hits that the RTL keeps. The
+``filter`` run's case "entry and retirement in one cycle" sets the wait to
+151 cycles and sends lone hits on 24 crossings in a row and again 53
+crossings (152 cycles) later, where the spacing does not depend on the
+crossing's latency. Each hit of the second group then enters its lane in
+the cycle in which the hit 24 before it leaves, six times in every lane of
+every partition. 22 more hits take every partition to 46 pending hits, and
+``HITS_LOST`` must then read 0. A lane that counted those six hits twice
+stands full with six entries, so at least four hits are lost. Run on the
+sign-off command's mutated netlist, the ``filter`` run fails with mutant 91
+(partition 2 reads 8 lost hits) and passes with no mutant, and on the RTL
+it passes.
 
 The partition now meets its bars. Mutants 15, 90 and 93, which drop a
 delta match that reaches the head entry as it retires, are caught by the

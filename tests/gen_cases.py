@@ -80,7 +80,7 @@ class Run:
         self.cut = set()            # seeds whose packet a core reset may cut
         self.meant = []             # (first cycle, last cycle, note) that a case sets out to make
 
-    # stimulus helpers
+    # stimulus functions
     def hit(self, bx, part, layer, tube, time, tot, bad_parity=False):
         if (bx, part) in self.used:
             raise ValueError(f"{self.name}: two hits for partition {part} at crossing edge {bx}")
@@ -974,6 +974,36 @@ def filters(rng):
             run.road(cycle_of(send + 80), crossing, group & 63, 4 * part + group)
         base += 10 * m.LANE_ENTRIES + 100
     run.meant.append((first, cycle_of(base), "pairs and lone hits in every lane entry"))
+
+    # A lane's entry count must hold when a hit enters the lane in the cycle
+    # in which its oldest hit leaves. At a wait of 151 cycles a hit leaves
+    # in the cycle in which the hit sent 53 crossings (152 cycles) after it
+    # arrives, and with 24 hits from one to the other both go to the same
+    # lane. Lone hits on 24 crossings in a row give every lane six entries,
+    # and the same crossings 53 later each enter a lane as its oldest hit
+    # leaves, six times in every lane of every partition. 22 more hits then
+    # fill 46 of the 48 entries, and none may be lost. A lane that counted
+    # those six hits twice would stand full with six entries, and at least
+    # four hits would be lost. Even tubes of layers 0 and 2 keep every hit
+    # alone.
+    run.case = "entry and retirement in one cycle"
+
+    # The wait is written as soon as the last hits have left the lanes, so
+    # that the case adds few cycles to this long run.
+    c = max(run.stim.seeds[-1][0], cycle_of(max(bx for bx, _, _ in run.stim.hits)) + 160)
+    for part in range(4):
+        run.write(c, part, 0x04, 151)
+        run.write(c, part, 0x15, 0)
+    base = m.bx_at_cycle(run.quiet(0))
+    while any(arrival_spacing(send, send + 53) != 152 for send in range(base, base + 24)):
+        base += 1
+    sends = list(range(base, base + 24)) + list(range(base + 53, base + 99))
+    for part in range(4):
+        for k, send in enumerate(sends):
+            run.hit(send, part, 2 * (k & 1), 2 * (k >> 1 & 15), (32 * (send - 20) + 100) & 0xFFFF, 100)
+    c = cycle_of(sends[-1] + 4)
+    for part in range(4):
+        run.read(c, part, 0x15)
     run.stim.end_cycle = run.quiet()
     return run
 
