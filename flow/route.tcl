@@ -31,8 +31,7 @@ save_stage
 write_verilog $::env(OUTPUT).v
 
 # Routed timing on extracted wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(OUTPUT).spef
+extract_wires $::env(OUTPUT).spef
 foreach corner [lmap scene [sta::scenes] { $scene name }] {
     read_spef -corner $corner $::env(OUTPUT).spef
 }

@@ -105,3 +105,41 @@ proc repair_hold {report} {
     close $handle
     puts [exec cat $report]
 }
+
+# Extraction with the technology LEF's cut resistances
+# The platform's estimates set every via to a tenth of the kit's resistance,
+# and extraction reads its via values from the same technology, so our
+# wires read faster than sign-off's. The LEF values stand only while
+# extracting.
+proc extract_wires {spef} {
+    set cuts {}
+    set layer ""
+    set cut 0
+    set handle [open $::env(TECH_LEF)]
+    foreach line [split [read $handle] \n] {
+        set line [lindex [split $line #] 0]
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+            set cut 0
+        }
+        if {[regexp {^\s*TYPE\s+CUT\s*;} $line]} { set cut 1 }
+        if {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} { dict set cuts $layer $ohms }
+        if {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+            set layer ""
+            set cut 0
+        }
+    }
+    close $handle
+    if {[dict size $cuts] == 0} { error "no cut resistance found in $::env(TECH_LEF)" }
+
+    set tech [ord::get_db_tech]
+    set estimates {}
+    dict for {name ohms} $cuts {
+        set object [$tech findLayer $name]
+        lappend estimates $object [$object getResistance]
+        $object setResistance $ohms
+    }
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    foreach {object ohms} $estimates { $object setResistance $ohms }
+    write_spef $spef
+}
