@@ -17,15 +17,24 @@ set spef $::env(BUILD_DIR)/eco.spef
 # The rules are nominal, and sign-off times the slow corner with 12% more
 # capacitance and the fast one with 12% less. Read nominal, the top met
 # setup by 0.59 ns here and missed it by 0.08 ns at sign-off.
+# The constraints are read again once the wires are in, and the wires once
+# more after them, so that the port budgets count from the extracted clock
+# arrivals as in sign-off.
 proc extract_and_read {spef} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $spef
-    foreach corner [lmap scene [sta::scenes] { $scene name }] {
+    extract_wires $spef
+    set corners [lmap scene [sta::scenes] { $scene name }]
+    foreach corner $corners {
         set scale [setting SPEF_SCALE_[string toupper $corner] [dict get {slow 1.12 fast 0.88 typ 1.0} $corner]]
         puts [exec python3 scripts/flow_spef_corner.py $spef $scale $spef.$corner]
-        read_spef -corner $corner $spef.$corner
-        file delete $spef.$corner
     }
+    foreach round {wires constraints} {
+        foreach corner $corners { read_spef -corner $corner $spef.$corner }
+        if {$round eq "wires"} {
+            read_sdc $::env(FLOW_SDC)
+            set_max_fanout 8 [current_design]
+        }
+    }
+    foreach corner $corners { file delete $spef.$corner }
 }
 
 # Misses on the routed wires
@@ -42,12 +51,29 @@ corner_summary $report.before.rpt
 puts "before: setup $setup_before, hold $hold_before, electrical misses $electrical_before"
 
 # One round of repair where anything misses
-# Sign-off's own extraction read the top's long strip nets up to 0.11 ns
-# slower and 0.05 ns faster than ours (signoff-2), so a level may ask for
-# wider margins here than the stages before.
+# The repairs here use the level's ECO margins, which the correlation of our
+# extraction with sign-off's sets (runs/correlation.rst).
 source flow/keepout.tcl
 if {[info exists ::env(ECO_HOLD_MARGIN)]} { set ::env(HOLD_MARGIN) $::env(ECO_HOLD_MARGIN) }
 if {$setup_before < 0 || $hold_before < 0 || $electrical_before > 0} {
+    # The clock network stays as the tree stage built it. Setup repair may
+    # otherwise size or move tree cells to close a near miss, which moves the
+    # flat skew that the top holds to its limit.
+    set clock_cells {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} { continue }
+        set_dont_touch [$net getName]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [[$iterm getInst] getPlacementStatus] eq "PLACED"} {
+                lappend clock_cells [$iterm getInst]
+            }
+        }
+    }
+    foreach inst $clock_cells {
+        $inst setDoNotTouch 1
+        $inst setPlacementStatus LOCKED
+    }
+
     strap_keepouts create
     macro_keepouts create
     remove_fillers
@@ -65,6 +91,7 @@ if {$setup_before < 0 || $hold_before < 0 || $electrical_before > 0} {
     check_placement -verbose
     strap_keepouts remove
     macro_keepouts remove
+    foreach inst $clock_cells { $inst setPlacementStatus PLACED }
 } else {
     puts "eco: nothing misses on the routed wires, the database is kept as routed"
 }
