@@ -11,6 +11,9 @@ source flow/scan_stitch.tcl
 
 # Timing-driven placement with the chains in
 global_placement -density $density -timing_driven -skip_initial_place
+
+# Spare clusters, made after global placement so that it is the same as without them
+source flow/spares.tcl
 estimate_parasitics -placement
 
 # A buffer at each port, then electrical and timing repair
