@@ -65,7 +65,8 @@ help:
 	@echo "make cts|grt|route|eco|gds      later stages of LEVEL; eco writes final.odb, final.def, final.v, final.spef"
 	@echo "make abstract                   the partition's LEF and Liberty for the top, from its routed database"
 	@echo "make handoff                    GDS, netlist, SPEF and SDCs of both levels, the partition's LEF and Liberty"
-	@echo "make flat-skew                  core-clock arrival at every register of the routed hierarchy"
+	@echo "make flat-skew                  core-clock arrival at every register of each routed level and of the hierarchy"
+	@echo "make clock-diff                 what the ECO changed on the clock network of LEVEL"
 	@echo "make images                     pictures of both routed levels in doc/images"
 	@echo "make signoff                    both levels to GDS, sign-off of each and the project's checks"
 	@echo "make own-checks                 the project's own checks on the routed levels (after make signoff)"
@@ -127,7 +128,7 @@ $(1)-pdn: $(1)-floorplan
 	@$$(call pnr_stage,$(1),pdn,$$($(1)_DIR)/1_floorplan.odb,flow/pdn.tcl)
 
 $(1)-place: $(1)-pdn
-	@$$(call pnr_stage,$(1),place,$$($(1)_DIR)/2_pdn.odb,flow/place.tcl flow/scan_stitch.tcl)
+	@$$(call pnr_stage,$(1),place,$$($(1)_DIR)/2_pdn.odb,flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl)
 	@$$(PYTHON) scripts/cell_list.py check $$($(1)_DIR)/3_place.def --report $$($(1)_DIR)/reports/excluded_place.rpt
 
 $(1)-cts: $(1)-place
@@ -144,6 +145,7 @@ $(1)-route: $(1)-grt
 $(1)-eco: $(1)-route
 	@$$(call pnr_stage,$(1),eco,$$($(1)_DIR)/5_2_route.odb,flow/eco.tcl flow/keepout.tcl scripts/flow_spef_corner.py)
 	@$$(PYTHON) scripts/cell_list.py check $$($(1)_DIR)/final.def --report $$($(1)_DIR)/reports/excluded_final.rpt
+	@$$(PYTHON) scripts/spare_list.py --def $$($(1)_DIR)/final.def --list $$($(1)_DIR)/reports/spares.csv --lef $$(CELL_LEF)
 
 $(1)-gds: $(1)-eco $$(if $$(HARD_$(1)),cdu_partition-gds)
 	@$$(STAGE) --name $(1)-gds --stamp $$($(1)_DIR)/stamps/gds \
@@ -227,7 +229,7 @@ ABSTRACT_SPEF ?= $(BUILD)/cdu_partition/final.spef
 .PHONY: abstract
 abstract: cdu_partition-eco
 	@$(STAGE) --name abstract --stamp $(ABSTRACT)/stamps/abstract \
-	  --inputs $(ABSTRACT_SOURCE) $(ABSTRACT_SPEF) flow/abstract.tcl flow/views.tcl $(call flow_sdc,cdu_partition) $(CELLS) \
+	  --inputs $(ABSTRACT_SOURCE) $(ABSTRACT_SPEF) flow/abstract.tcl flow/views.tcl scripts/flow_spef_corner.py $(call flow_sdc,cdu_partition) $(CELLS) \
 	  --outputs $(ABSTRACT)/cdu_partition.lef $(foreach corner,$(CORNERS),$(ABSTRACT)/cdu_partition_$(ROLE_$(corner)).lib) \
 	  --log $(ABSTRACT)/logs/abstract.log \
 	  -- bash -c 'set -e; for corner in lef $(CORNERS); do \
@@ -238,34 +240,46 @@ abstract: cdu_partition-eco
 	       MACRO_LIBS_FAST="$(call macro_libs,cdu_partition,fast_1p32V_m40C)" \
 	       $(PNR_CMD) flow/abstract.tcl; done'
 
-# Hand-off views of both levels: GDS, netlist, SPEF and the sign-off SDCs by
-# mode, and the partition's LEF and Liberty
-HANDOFF := $(BUILD)/handoff
-LEVELS := cdu_partition cdu_top
+# Hand-off views of both levels and their checks
+include flow/handoff.mk
 
-.PHONY: handoff
-handoff: cdu_partition-gds cdu_top-gds abstract
-	@set -e; for level in $(LEVELS); do \
-	  folder=$(HANDOFF)/$$level; rm -rf $$folder; mkdir -p $$folder; \
-	  cp $(BUILD)/$$level/final.gds $$folder/$$level.gds; \
-	  cp $(BUILD)/$$level/final.v $$folder/$$level.v; \
-	  cp $(BUILD)/$$level/final.spef $$folder/$$level.spef; \
-	  cp constraints/cdu_clocks.sdc constraints/$$level.sdc constraints/$$level.func.sdc constraints/$$level.shift.sdc $$folder/; \
-	done
-	@cp $(ABSTRACT)/cdu_partition.lef $(foreach corner,$(CORNERS),$(ABSTRACT)/cdu_partition_$(ROLE_$(corner)).lib) $(HANDOFF)/cdu_partition/
-	@echo "handoff: views of $(LEVELS) in $(HANDOFF)"
+# Core-clock arrival at every register of each level alone and of the whole
+# hierarchy read flat, at the slow and fast corners, each in a session of its own
+FLAT_SCOPES := partition top flat
+flat_sdc = $(call flow_sdc,$(if $(filter partition,$(1)),cdu_partition,cdu_top))
+flat_macro_libs = $(if $(filter top,$(1)),,$(call sram_lib,$(HIST_MACRO),$(2))) \
+	$(if $(filter partition,$(1)),,$(call sram_lib,$(STORE_MACRO),$(2)))
 
-# Core-clock arrival over the whole hierarchy, flat, at the slow and fast corners
 .PHONY: flat-skew
 flat-skew: cdu_partition-eco cdu_top-eco
-	@set -e; $(foreach corner,$(ROUTED_CORNERS), \
-	  env CELL_DIR=$(CELLS) FLAT_CORNER=$(corner) \
-	    FLAT_MACRO_LIBS="$(call sram_lib,$(HIST_MACRO),$(corner)) $(call sram_lib,$(STORE_MACRO),$(corner))" \
+	@set -e; rm -f $(BUILD)/cdu_top/reports/flat_skew.rpt; \
+	$(foreach corner,$(ROUTED_CORNERS),$(foreach scope,$(FLAT_SCOPES), \
+	  env CELL_DIR=$(CELLS) FLAT_CORNER=$(corner) FLAT_SCOPE=$(scope) \
+	    FLAT_MACRO_LIBS="$(call flat_macro_libs,$(scope),$(corner))" \
+	    PARTITION_LIB=$(ABSTRACT)/cdu_partition_$(ROLE_$(corner)).lib \
 	    PARTITION_NETLIST=$(BUILD)/cdu_partition/final.v TOP_NETLIST=$(BUILD)/cdu_top/final.v \
 	    PARTITION_SPEF=$(BUILD)/cdu_partition/final.spef TOP_SPEF=$(BUILD)/cdu_top/final.spef \
-	    FLOW_SDC=$(call flow_sdc,cdu_top) REPORT=$(BUILD)/cdu_top/reports/flat_skew_$(corner).rpt \
-	    $(PNR_CMD) flow/flat_skew.tcl > $(BUILD)/cdu_top/logs/flat_skew_$(corner).log 2>&1; \
-	  cat $(BUILD)/cdu_top/reports/flat_skew_$(corner).rpt;)
+	    FLOW_SDC=$(call flat_sdc,$(scope)) REPORT=$(BUILD)/cdu_top/reports/flat_skew_$(scope)_$(corner).rpt \
+	    ARRIVALS=$(BUILD)/cdu_top/reports/flat_skew_$(scope)_$(corner).tsv \
+	    $(PNR_CMD) flow/flat_skew.tcl > $(BUILD)/cdu_top/logs/flat_skew_$(scope)_$(corner).log 2>&1; \
+	  cat $(BUILD)/cdu_top/reports/flat_skew_$(scope)_$(corner).rpt >> $(BUILD)/cdu_top/reports/flat_skew.rpt;)) \
+	cat $(BUILD)/cdu_top/reports/flat_skew.rpt
+
+# What the ECO changed on the clock network of LEVEL: its routed database
+# against its final one, a snapshot of each at both routed corners
+.PHONY: clock-diff
+clock-diff: $(LEVEL)-eco
+	@set -e; $(foreach corner,$(ROUTED_CORNERS),$(foreach stage,5_2_route final, \
+	  env LEVEL=$(LEVEL) INPUT=$(BUILD)/$(LEVEL)/$(stage).odb SPEF=$(BUILD)/$(LEVEL)/$(stage).spef \
+	    VIEW_CORNER=$(corner) FLOW_SDC=$(call flow_sdc,$(LEVEL)) CELL_DIR=$(CELLS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    MACRO_LIBS_SLOW="$(call macro_libs,$(LEVEL),slow_1p08V_125C)" MACRO_LIBS_FAST="$(call macro_libs,$(LEVEL),fast_1p32V_m40C)" \
+	    CLOCK_PORTS="clk_core clk_bx" CLOCK_SNAPSHOT=$(BUILD)/$(LEVEL)/reports/clock_$(stage)_$(corner).tsv \
+	    $(PNR_CMD) flow/clock_diff.tcl > $(BUILD)/$(LEVEL)/logs/clock_$(stage)_$(corner).log 2>&1;)) \
+	env CLOCK_BEFORE="$(foreach corner,$(ROUTED_CORNERS),$(BUILD)/$(LEVEL)/reports/clock_5_2_route_$(corner).tsv)" \
+	  CLOCK_AFTER="$(foreach corner,$(ROUTED_CORNERS),$(BUILD)/$(LEVEL)/reports/clock_final_$(corner).tsv)" \
+	  REPORT=$(BUILD)/$(LEVEL)/reports/clock_diff.rpt \
+	  $(PNR_CMD) flow/clock_diff.tcl > $(BUILD)/$(LEVEL)/logs/clock_diff.log 2>&1; \
+	cat $(BUILD)/$(LEVEL)/reports/clock_diff.rpt
 
 # Layout pictures of the routed levels for the documents
 IMAGES := doc/images
@@ -292,7 +306,7 @@ signoff: handoff
 	$(PYTHON) scripts/check_targets.py --level cdu_partition --def $(BUILD)/cdu_partition/final.def \
 	  --settings flow/cdu_partition.mk --stage final || status=1; \
 	$(PYTHON) scripts/check_targets.py --level cdu_top --def $(BUILD)/cdu_top/final.def \
-	  --settings flow/cdu_top.mk --lef $(ABSTRACT)/cdu_partition.lef --stage final || status=1; \
+	  --settings flow/cdu_top.mk --lef $(ABSTRACT)/cdu_partition.lef --stage final --open-items signoff/pending || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
@@ -323,3 +337,4 @@ EARLY_OUT ?= build/signoff-early/$(LEVEL)
 early:
 	signoff run signoff/$(LEVEL).toml --early $(EARLY_INPUT) --out $(EARLY_OUT)
 include ci.mk
+include doc/doc.mk

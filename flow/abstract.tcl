@@ -15,7 +15,22 @@ if {$view_corner eq "lef"} {
 } else {
     read_design
     set role [lindex [split $view_corner _] 0]
-    read_spef $::env(SPEF)
+    # The corner's own wires, scaled from the nominal extraction as in the ECO
+    set scale [dict get {slow 1.12 fast 0.88 typ 1.0} $role]
+    set spef $::env(BUILD_DIR)/$::env(LEVEL)_$role.spef
+    puts [exec python3 scripts/flow_spef_corner.py $::env(SPEF) $scale $spef]
+    read_spef $spef
+    file delete $spef
     write_timing_model -library_name $::env(LEVEL)_$role -cell_name $::env(LEVEL) \
         $::env(BUILD_DIR)/$::env(LEVEL)_$role.lib
+
+    # Mean clock insertion at the registers, which the top's flow adds to
+    # the port budgets that count from the partitions' registers
+    set handle [open $::env(BUILD_DIR)/$::env(LEVEL)_$role.insertion w]
+    foreach clock {clk_core clk_bx} {
+        set insertion [mean_clock_arrival $clock]
+        if {$insertion <= 0.0} { error "no clock insertion found for $clock" }
+        puts $handle [format "set partition_insertion(%s,%s) %.4f" $clock $role $insertion]
+    }
+    close $handle
 }

@@ -22,6 +22,9 @@ FLOW_SETTINGS_cdu_partition += RAIL_VIA_COLUMNS=2
 
 # Placement
 FLOW_SETTINGS_cdu_partition += PLACE_DENSITY=0.60
+# Spare clusters for metal-only ECOs, about 1% of the cell area. At a
+# 160 um pitch no cell is more than 115 um from a cluster.
+FLOW_SETTINGS_cdu_partition += SPARE_PITCH=160 SPARE_CLUSTER='sg13g2_inv_2 2 sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_mux2_2 1 sg13g2_buf_4 1'
 FLOW_SETTINGS_cdu_partition += SCAN_FIRST_CHAIN=0 SCAN_CHAINS=16 SCAN_MAX_LENGTH=500 SCAN_BX_CHAIN=0
 FLOW_SETTINGS_cdu_partition += SIGNAL_LAYERS=Metal2-TopMetal1
 
@@ -30,11 +33,15 @@ CTS_MAX_SKEW_cdu_partition := 0.20
 CTS_MAX_SLEW_cdu_partition := 0.20
 FLOW_SETTINGS_cdu_partition += CTS_BUF_LIST='sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16' CTS_ROOT_BUF=sg13g2_buf_16 CTS_CLUSTER_SIZE=8
 FLOW_SETTINGS_cdu_partition += HOLD_MARGIN=0.03 MACRO_HOLD_MARGIN=0.10
+# ECO margins from the correlation with sign-off (runs/correlation.rst)
+FLOW_SETTINGS_cdu_partition += ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05
 
 # Routing
 FLOW_SETTINGS_cdu_partition += CLOCK_LAYERS=Metal2-Metal5
 # Metal2 keeps 40% of its tracks: at 35% one edge beside the west bank column
-# stayed over capacity (partition-route-1)
-FLOW_SETTINGS_cdu_partition += ROUTE_ADJUSTMENTS='Metal2 0.60 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15'
+# stayed over capacity (partition-route-1). Metal4 keeps 88%, since with
+# clk_bx at the south edge one vertical edge in the lanes stayed one track
+# over at 85% (top-route-42).
+FLOW_SETTINGS_cdu_partition += ROUTE_ADJUSTMENTS='Metal2 0.60 Metal3 0.5 Metal4 0.12 Metal5 0.15 TopMetal1 0.15'
 FLOW_SETTINGS_cdu_partition += DIODE_CELL=sg13g2_antennanp ANTENNA_MARGIN=30 GRT_SLACK_LIMIT=0.30
 FLOW_SETTINGS_cdu_partition += FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8'

@@ -4,17 +4,22 @@
 SYNTH_SETTINGS_cdu_top :=
 
 # Floorplan: four partitions 20.16 um apart and from the die edges, and the strip above
-# The die grew with the partition's height, and by 20 rows more once the band
-# under the store macros overflowed horizontally in global routing (top-route-3).
-# Ten rows more gave that band the tracks that the rebuilt partition's top
-# needed (top-route-38).
+# The die stays 560 rows high (2.31:1). At 538 rows (2.40:1, inside the
+# outline goal of 9.95e6 um2) the top routed once with the earlier partition
+# (top-route-48), but with the final partition either the band under the
+# stores overflowed or, at a lower density, the filer missed setup by 0.33 ns
+# after the ECO (top-route-49 to top-route-60, runs/top-floorplan.rst).
 FLOW_SETTINGS_cdu_top += DIE_WIDTH=4885.44 DIE_HEIGHT=2116.80 CORE_MARGIN=7.56
 # Rows reach to one row height from the south edge, so that the channel under
 # the partitions holds four rows for the hit inputs' port and hold buffers
 # (top-route-24) and the pins keep a free row to leave by (top-route-26)
 FLOW_SETTINGS_cdu_top += CORE_MARGIN_BOTTOM=3.78
 FLOW_SETTINGS_cdu_top += PARTITION_MASTER=cdu_partition PARTITION_CHANNEL=20.16
-FLOW_SETTINGS_cdu_top += STORE_MACRO=$(STORE_MACRO) STORE_GAP=60 STORE_PIN_KEEPOUT=30
+# The seed and road port flops are fenced in 80 um deep at their pins
+FLOW_SETTINGS_cdu_top += PORT_FENCE_DEPTH=80
+# A 90 um gap between the stores gives their inner pin corners room, where
+# the last overflow of a 60 um gap stayed (top-route-45)
+FLOW_SETTINGS_cdu_top += STORE_MACRO=$(STORE_MACRO) STORE_GAP=90 STORE_PIN_KEEPOUT=30
 FLOW_SETTINGS_cdu_top += ROUTE_GCELL=7.2 PIN_EDGE_OFFSET=1.26
 # The channel under the partitions gets rows for the hit port buffers, and so
 # does the one between the partitions and the strip. The channels between
@@ -40,6 +45,10 @@ FLOW_SETTINGS_cdu_top += RAIL_VIA_COLUMNS=2
 # crowded the horizontal tracks under the stores at 60% and 45% (top-route-4
 # and top-route-7), so its logic is spread into the strip's wings.
 FLOW_SETTINGS_cdu_top += PLACE_DENSITY=0.35
+# Spare clusters in the strip, about 1% of the top's own cell area. A
+# clearance of 25 um from every block keeps them out of the channels, whose
+# rows hold the port and hold buffers.
+FLOW_SETTINGS_cdu_top += SPARE_PITCH=240 SPARE_CLUSTER='sg13g2_inv_2 2 sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_mux2_2 1 sg13g2_buf_4 1' SPARE_CLEARANCE=25
 FLOW_SETTINGS_cdu_top += SCAN_FIRST_CHAIN=64 SCAN_CHAINS=8 SCAN_MAX_LENGTH=500 SCAN_BX_CHAIN=64
 FLOW_SETTINGS_cdu_top += SIGNAL_LAYERS=Metal2-TopMetal2
 
@@ -48,9 +57,15 @@ CTS_MAX_SKEW_cdu_top := 0.15
 CTS_MAX_SLEW_cdu_top := 0.20
 FLOW_SETTINGS_cdu_top += CTS_BUF_LIST='sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16' CTS_ROOT_BUF=sg13g2_buf_16 CTS_CLUSTER_SIZE=8
 FLOW_SETTINGS_cdu_top += HOLD_MARGIN=0.03 MACRO_HOLD_MARGIN=0.10
-# The ECO repairs to wider margins, since sign-off read the strip's long nets
-# 0.11 ns slower and 0.05 ns faster than the flow's extraction (signoff-2)
-FLOW_SETTINGS_cdu_top += ECO_SETUP_MARGIN=0.20 ECO_HOLD_MARGIN=0.08
+# The hit inputs count from the partitions' clk_bx pins plus their mean
+# insertion, less the tree's skew bound between the pins
+FLOW_SETTINGS_cdu_top += PARTITION_INSERTION='$(ABSTRACT)/cdu_partition_fast.insertion $(ABSTRACT)/cdu_partition_slow.insertion'
+FLOW_SETTINGS_cdu_top += PARTITION_SKEW_BOUND=$(CTS_MAX_SKEW_cdu_top)
+# ECO margins from the correlation of our extraction with sign-off's on the
+# same endpoints (runs/correlation.rst): with the kit's via resistances and
+# the budgets counted from extracted arrivals, the largest difference was
+# 0.008 ns in setup and 0.031 ns in hold
+FLOW_SETTINGS_cdu_top += ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05
 
 # Routing
 # Clock nets stay below Metal5, so that they cannot enter the stores' area,
@@ -58,11 +73,13 @@ FLOW_SETTINGS_cdu_top += ECO_SETUP_MARGIN=0.20 ECO_HOLD_MARGIN=0.08
 # shorted (top-route-35)
 FLOW_SETTINGS_cdu_top += CLOCK_LAYERS=Metal2-Metal4
 # The strip's cells are sparse, so the partition's derating for pin access
-# would only take tracks from the long horizontal runs to the middle. Over
+# would only take tracks from the long horizontal runs to the middle, and on
+# Metal2 from the vertical runs, whose last single-track overflows it cleared
+# at the lower strip (top-route-47). Over
 # the stores TopMetal1 is the only vertical layer and keeps all its tracks.
 # TopMetal2 keeps all its tracks too, since the keep-outs below already take
 # those beside its straps (top-route-33).
-FLOW_SETTINGS_cdu_top += ROUTE_ADJUSTMENTS='Metal2 0.25 Metal3 0.0 Metal4 0.05 Metal5 0.0 TopMetal1 0.0 TopMetal2 0.0'
+FLOW_SETTINGS_cdu_top += ROUTE_ADJUSTMENTS='Metal2 0.15 Metal3 0.0 Metal4 0.05 Metal5 0.0 TopMetal1 0.0 TopMetal2 0.0'
 # TopMetal2 straps are 6 um wide, so wires beside them keep the kit's 5 um
 FLOW_SETTINGS_cdu_top += STRAP_KEEPOUT='TopMetal2 5.0 3.0'
 # The stores' own shapes leave Metal2 and Metal4 only partly usable over them

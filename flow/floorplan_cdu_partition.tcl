@@ -36,12 +36,17 @@ foreach bank $banks place $places {
 # Hit pins on the south edge under the middle gap, all others on the north edge
 set gap_begin [expr {$west_x + $bank_width + 20}]
 set gap_end [expr {$east_x - 20}]
-set south_pins [get_ports {hit_valid hit_data[*]}]
+set south_pins [get_ports {hit_valid hit_data[*] clk_bx}]
 set north_pins {}
 foreach port [get_ports *] {
     if {[lsearch -exact $south_pins $port] < 0} { lappend north_pins $port }
 }
-set_io_pin_constraint -pin_names $south_pins -region bottom:${gap_begin}-${gap_end}
+# clk_bx enters at the middle of the hit pins, beside the CDC write side and
+# the hit port flops that it clocks, so that their tree is short and the top's
+# hit inputs need few hold buffers against it
+set gap_middle [expr {($gap_begin + $gap_end) / 2}]
+set_io_pin_constraint -pin_names [get_ports clk_bx] -region bottom:[expr {$gap_middle - 4}]-[expr {$gap_middle + 4}]
+set_io_pin_constraint -pin_names [get_ports {hit_valid hit_data[*]}] -region bottom:${gap_begin}-${gap_end}
 set_io_pin_constraint -pin_names $north_pins -region top:*
 # Pins at least 8 um apart spread the hit pins over the gap, so that the
 # top's port and hold buffers in the channel below need no long sideways runs

@@ -47,24 +47,57 @@ foreach partition $partitions index {0 1 2 3} {
 }
 set strip_y [expr {$row_y + $partition_height + $channel}]
 
+# The channel under the partitions is for the hit inputs' port and hold
+# buffers. A soft blockage keeps the strip's logic out of it in global
+# placement, which had put filer flops there and routed their nets up the
+# middle channel (top-route-50), and still lets repairs place buffers.
+set south_channel [odb::dbBlockage_create $block [ord::microns_to_dbu $core_llx] [ord::microns_to_dbu $core_lly] \
+    [ord::microns_to_dbu $core_urx] [ord::microns_to_dbu $row_y]]
+$south_channel setSoft
+
 # Store macros side by side at the middle of the strip's north edge, in R0,
 # so that their pins face the merge, filer and extractor logic below them
 set store_width 685.49
 set store_height 219.77
 set store_gap [setting STORE_GAP]
 set middle [expr {($core_llx + $core_urx) / 2}]
-set store_y [expr {floor(($core_ury - $store_height) / $gcell) * $gcell - $pin_edge}]
-set west_store_x [snap [expr {$middle - $store_gap / 2 - $store_width}] 0.48]
-set east_store_x [snap [expr {$middle + $store_gap / 2}] 0.48]
+# The stores sit as high as the core allows with their pin edge just below
+# a cell line, which leaves the band under them up to one cell more
+set store_y [expr {floor(($core_ury - $store_height + $pin_edge) / $gcell) * $gcell - $pin_edge}]
+# The stores' outer edges stand just inside a router cell line, so that the
+# column of cells beside each store is whole. A store edge that covered most
+# of a column left it a few tracks, which the wires along the store's side
+# overflowed (top-route-51).
+set west_store_x [expr {ceil(($middle - $store_gap / 2 - $store_width) / $gcell) * $gcell + 0.48}]
+set east_store_x [snap [expr {floor(($middle + $store_gap / 2 + $store_width) / $gcell) * $gcell - 0.48 - $store_width}] 0.48]
 set keepout [setting STORE_PIN_KEEPOUT]
 foreach store $stores x [list $west_store_x $east_store_x] {
     place_macro -macro_name $store -location [list $x $store_y] -orientation R0 -exact
     [$block findInst $store] setPlacementStatus FIRM
+}
 
-    # The rows keep a small halo for the channels' sake, so the band under
-    # the store's pin edge is kept free of cells here for the pins' escape.
-    odb::dbBlockage_create $block [ord::microns_to_dbu $x] [ord::microns_to_dbu [expr {$store_y - $keepout}]] \
-        [ord::microns_to_dbu [expr {$x + $store_width}]] [ord::microns_to_dbu $store_y]
+# The rows keep a small halo for the channels' sake, so the band under the
+# stores' pin edge is kept free of cells here for the pins' escape. The band
+# runs on under the gap between the stores, where cells left in the pocket
+# between the two keep-outs drew wires up into the gap (top-route-40).
+# It also reaches one keep-out depth beyond the stores' outer corners, where
+# the pins' wires turn up beside the stores (top-route-49).
+odb::dbBlockage_create $block [ord::microns_to_dbu [expr {$west_store_x - $keepout}]] [ord::microns_to_dbu [expr {$store_y - $keepout}]] \
+    [ord::microns_to_dbu [expr {$east_store_x + $store_width + $keepout}]] [ord::microns_to_dbu $store_y]
+# Under the gap the band is twice as deep, so that no cells gather at the
+# gap's mouth, where the inner pins of both stores and the clocks from the
+# north pins meet (top-route-46)
+odb::dbBlockage_create $block [ord::microns_to_dbu [expr {$west_store_x + $store_width}]] [ord::microns_to_dbu [expr {$store_y - 2 * $keepout}]] \
+    [ord::microns_to_dbu $east_store_x] [ord::microns_to_dbu $store_y]
+
+# Beside the stores' outer edges the wings are kept free of cells for one
+# keep-out depth on each side, so that the wires between the band and the
+# wings spread over more columns than the one beside each store, which
+# overflowed (top-route-52).
+foreach {low high} [list [expr {$west_store_x - 2 * $keepout}] $west_store_x \
+        [expr {$east_store_x + $store_width}] [expr {$east_store_x + $store_width + 2 * $keepout}]] {
+    odb::dbBlockage_create $block [ord::microns_to_dbu $low] [ord::microns_to_dbu $store_y] \
+        [ord::microns_to_dbu $high] [ord::microns_to_dbu $core_ury]
 }
 
 # The gap between the stores and the row left above them are kept empty.
@@ -91,25 +124,99 @@ set_io_pin_constraint -pin_names [get_ports {road_*}] -region right:${strip_y}-$
 # north pins stand beside them: the clocks in the gap between the stores,
 # the first two partitions' chains and the controls west of them, the rest
 # east of them.
+# The core clock, the core reset and the test controls enter in the gap
+# between the stores, so that their trees spread from the middle of the
+# strip. With the core reset at the west end, its synchronizer sat there and
+# the reset's recovery paths to the east end missed by 0.6 ns (top-route-57).
+set middle_pins {clk_core rst_core_n scan_en test_mode}
 set west_pins {}
 set east_pins {}
 foreach port [get_ports *] {
     set name [get_name $port]
-    if {[string match hit_* $name] || [string match seed_* $name] || [string match road_* $name] || $name in {clk_core clk_bx}} {
+    if {[string match hit_* $name] || [string match seed_* $name] || [string match road_* $name] || $name in $middle_pins || $name eq "clk_bx"} {
         continue
     }
-    if {[regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> direction chain] && $chain >= 32} {
-        lappend east_pins $port
+    set chain -1
+    regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> direction chain
+    if {$chain >= 32} {
+        lappend east_pins [list $chain $name]
     } else {
-        lappend west_pins $port
+        lappend west_pins [list $chain $name]
     }
 }
-# The north pins end 40 um short of the stores and stand 5 um apart, since
-# packed against a store's corner they overflowed the vertical tracks
-# beside it (top-route-34)
-set west_store_end [expr {$west_store_x - 40}]
-set east_store_end [expr {$east_store_x + $store_width + 40}]
-set_io_pin_constraint -pin_names [get_ports {clk_core clk_bx}] -region top:[expr {$middle - 5}]-[expr {$middle + 5}]
-set_io_pin_constraint -pin_names $west_pins -region top:${core_llx}-${west_store_end}
-set_io_pin_constraint -pin_names $east_pins -region top:${east_store_end}-${core_urx}
+
+# The north pins are spread evenly in chain order over their sides, from
+# the corners to 40 um short of the stores. Left to the pin placer, they
+# packed against the west store's corner, whose vertical tracks then
+# overflowed (top-route-34, top-route-49).
+proc spread_pins {pins low high} {
+    set die_top [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] yMax]]
+    set names [lmap pin [lsort -integer -index 0 [lsort -dictionary -index 1 $pins]] { lindex $pin 1 }]
+    set step [expr {($high - $low) / [llength $names]}]
+    set index 0
+    foreach name $names {
+        set x [expr {round(($low + ($index + 0.5) * $step) / 0.48) * 0.48}]
+        place_pin -pin_name $name -layer Metal4 -location [list $x [expr {$die_top - 0.36}]] -pin_size {0.2 0.72}
+        incr index
+    }
+}
+set corner_clearance 20
+spread_pins $west_pins [expr {$core_llx + $corner_clearance}] [expr {$west_store_x - 40}]
+spread_pins $east_pins [expr {$east_store_x + $store_width + 40}] [expr {$core_urx - $corner_clearance}]
+set_io_pin_constraint -pin_names [get_ports $middle_pins] -region top:[expr {$middle - 20}]-[expr {$middle + 20}]
+# clk_bx clocks only the partitions' hit side, whose pins are on their south
+# edges, so it enters at the south edge in the middle channel and runs along
+# the channel under the partitions
+set_io_pin_constraint -pin_names [get_ports clk_bx] -region bottom:[expr {$middle - 4}]-[expr {$middle + 4}]
 place_pins -hor_layers Metal3 -ver_layers Metal4 -corner_avoidance 20 -min_distance 5
+
+# Port flops at their pins
+# The seed port's flops and credit, and the road port's output register with
+# its read side, are fenced beside their pins, so that the neighbour's and the
+# serializer's budgets do not depend on the top's wires. Only the seed queue
+# and the road buffer's entries are left to the placer, and the transport to
+# the queue and from the buffer gets a whole cycle.
+proc pin_span {pattern} {
+    set low 1e9
+    set high -1e9
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {![string match $pattern [$bterm getName]]} { continue }
+        foreach bpin [$bterm getBPins] {
+            set box [$bpin getBBox]
+            set low [expr {min($low, [ord::dbu_to_microns [$box yMin]])}]
+            set high [expr {max($high, [ord::dbu_to_microns [$box yMax]])}]
+        }
+    }
+    return [list $low $high]
+}
+
+proc port_fence {name patterns llx lly urx ury} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [ord::microns_to_dbu $llx] [ord::microns_to_dbu $lly] \
+        [ord::microns_to_dbu $urx] [ord::microns_to_dbu $ury]
+    set group [odb::dbGroup_create $region $name]
+    set members 0
+    foreach inst [$block getInsts] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                $group addInst $inst
+                incr members
+                break
+            }
+        }
+    }
+    puts "$name: $members cells in ($llx $lly) ($urx $ury)"
+    if {$members == 0} { error "$name: no cell matches $patterns" }
+}
+
+set fence_depth [setting PORT_FENCE_DEPTH]
+lassign [pin_span seed_*] low high
+port_fence seed_port_fence {u_seed_port.offer_* u_seed_port.ready_given* u_seed_port.seed_ready*
+    u_seed_port.countdown* u_seed_port.config_open* u_seed_port.started*} \
+    $core_llx [expr {$low - 20}] [expr {$core_llx + $fence_depth}] [expr {$high + 20}]
+lassign [pin_span road_*] low high
+port_fence road_port_fence {u_road_port.road_* u_road_port.read_index* u_road_port.fill*
+    u_road_port.beat_held* u_road_port.beat_sent* u_road_port.u_gate_port.*} \
+    [expr {$core_urx - $fence_depth}] [expr {$low - 20}] $core_urx [expr {$high + 20}]

@@ -74,14 +74,14 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin [setting SETUP_MARGIN 0]
 detailed_placement
-global_route -end_incremental -congestion_report_file $report.congestion_repair.rpt
+global_route -end_incremental -congestion_iterations 100 -congestion_report_file $report.congestion_repair.rpt
 
 repair_antennas [setting DIODE_CELL] -ratio_margin [setting ANTENNA_MARGIN]
 set antenna_count [check_antennas -report_file $report.antenna.rpt]
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
-global_route -end_incremental -congestion_report_file $report.congestion_final.rpt
+global_route -end_incremental -congestion_iterations 100 -congestion_report_file $report.congestion_final.rpt
 foreach name {congestion_repair congestion_final} {
     if {[file exists $report.$name.rpt] && [file size $report.$name.rpt] > 0} {
         error "global route ends with overflow after the repairs, see $report.$name.rpt"

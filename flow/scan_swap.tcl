@@ -23,8 +23,10 @@ foreach inst [$block getInsts] {
         }
     }
     set name [$inst getName]
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set scan_inst [odb::dbInst_create $block $scan_master $name]
+    if {$group ne "NULL"} { $group addInst $scan_inst }
     foreach {pin net} $connections {
         [$scan_inst findITerm $pin] connect $net
     }

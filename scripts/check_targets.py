@@ -2,12 +2,15 @@
 """Floorplan and scan targets of a placed or routed level.
 
   check_targets.py --level cdu_partition --def PLACED.def --settings flow/cdu_partition.mk [--lef FILE ...]
-                   [--stage placed|final]
+                   [--stage placed|final] [--open-items signoff/pending]
 
 Reads the DEF and the flow's settings and fails on any miss of utilization,
-channels and keep-outs, pin sides, macro orientation, scan chains or routing
-layers. Cell sizes and pin directions come from the kit's LEF files, and from
-each --lef given (a hardened partition at the top).
+the top's aspect ratio and channels, keep-outs, pin sides, macro orientation,
+scan chains or routing layers. Cell sizes and pin directions come from the
+kit's LEF files, and from each --lef given (a hardened partition at the top).
+A miss with a row LEVEL:targets:CHECK in the open-items file is printed as
+OPEN with the row's reason and does not fail; a row whose target passes, or
+names no target, fails.
 """
 
 import argparse
@@ -21,15 +24,17 @@ LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMet
 TARGETS = {
     "cdu_partition": {
         "utilization_pct": 52.0,
+        "aspect": None,
         "top_layer": "TopMetal1",
         "bx_chains": [0],
-        "sides": [("south", ["hit_valid", "hit_data[*"]), ("north", ["*"])],
+        "sides": [("south", ["hit_valid", "hit_data[*", "clk_bx"]), ("north", ["*"])],
     },
     "cdu_top": {
         "utilization_pct": None,
+        "aspect": (2.4, 2.6),
         "top_layer": "TopMetal2",
         "bx_chains": [],
-        "sides": [("south", ["hit_*"]), ("west", ["seed_*"]), ("east", ["road_*"]), ("north", ["*"])],
+        "sides": [("south", ["hit_*", "clk_bx"]), ("west", ["seed_*"]), ("east", ["road_*"]), ("north", ["*"])],
     },
 }
 
@@ -46,6 +51,9 @@ CLOCK_THROUGH = [("sg13g2_buf_", "A"), ("sg13g2_inv_", "A"), ("sg13g2_slgcp_", "
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 PLAIN_FLOP = re.compile(r"^sg13g2_df")
 SCAN_THROUGH = [("sg13g2_buf_", "A"), ("sg13g2_inv_", "A")]
+# Cells that a channel may hold beside its wires: port, hold and tree
+# buffers, ties, fill and diodes. Any other cell or macro is the strip's.
+CHANNEL_CELLS = re.compile(r"^sg13g2_(buf|inv|tie|fill|decap|antenna)")
 
 
 def matches(name, patterns):
@@ -202,13 +210,43 @@ def read_net(design, words):
 # Checks
 
 class Report:
-    def __init__(self):
+    def __init__(self, open_items=None):
         self.failures = 0
+        self.open_items = dict(open_items or {})
 
     def result(self, check, passed, text):
+        reason = self.open_items.pop(check, None)
+        if reason is not None and not passed:
+            print(f"OPEN  {check:<14} {text} (listed as open: {reason})")
+            return
         print(f"{'PASS' if passed else 'FAIL'}  {check:<14} {text}")
         if not passed:
             self.failures += 1
+        if reason is not None:
+            print(f"FAIL  {check:<14} listed as open, but it passes: remove its row")
+            self.failures += 1
+
+    def finish(self):
+        for check, reason in self.open_items.items():
+            print(f"FAIL  {check:<14} listed as open, but no such target is checked")
+            self.failures += 1
+
+
+def read_open_items(path, level):
+    """Rows LEVEL:targets:CHECK REASON of the open-items file"""
+    found = {}
+    with open(path) as handle:
+        for line in handle:
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            key, _, reason = line.partition(" ")
+            parts = key.split(":")
+            if len(parts) == 3 and parts[0] == level and parts[1] == "targets":
+                if not reason.strip():
+                    sys.exit(f"check_targets: row {key} gives no reason")
+                found[parts[2]] = reason.strip()
+    return found
 
 
 def microns(design, value):
@@ -272,7 +310,37 @@ def check_utilization(design, masters, level, stage, report):
     report.result("utilization", passed, f"{percent:.1f}% of {core:.0f} um2 core ({bound})")
 
 
+def check_aspect(design, level, report):
+    bounds = TARGETS[level]["aspect"]
+    if bounds is None:
+        return
+    left, bottom, right, top = (microns(design, value) for value in design.die)
+    ratio = (right - left) / (top - bottom)
+    low, high = bounds
+    report.result("aspect", low <= ratio <= high,
+                  f"die {right - left:.2f} x {top - bottom:.2f} um, {ratio:.3f} : 1 (from {low} to {high})")
+
+
+def strip_edge(design, masters, row_top, west, east):
+    """South edge of the lowest strip cell or macro above the partition row within west..east, or None."""
+    lowest = None
+    for entry in design.components.values():
+        if entry["at"] is None or entry["master"] == "cdu_partition" or CHANNEL_CELLS.match(entry["master"]):
+            continue
+        if masters[entry["master"]].kind.startswith(("CORE SPACER", "CORE ANTENNACELL", "CORE WELLTAP")):
+            continue
+        left, bottom, right, _ = component_box(design, masters, entry)
+        if bottom >= row_top and right > west and left < east:
+            lowest = bottom if lowest is None else min(lowest, bottom)
+    return lowest
+
+
 def check_channels(design, masters, level, report):
+    """Channels of the top: the die's west edge to the first partition, each
+    partition to the next, the last partition to the east edge, the south edge
+    to each partition, and each partition to the strip above it. Over each
+    partition the strip begins at the lowest cell or macro that a channel may
+    not hold."""
     if level != "cdu_top":
         return
     partitions = [(name, component_box(design, masters, entry)) for name, entry in design.components.items()
@@ -287,10 +355,22 @@ def check_channels(design, masters, level, report):
         gaps.append((f"{west} to {east}", east_box[0] - west_box[2]))
     for name, box in partitions:
         gaps.append((f"{name} to south edge", box[1] - die_bottom))
+
+    row_top = max(box[3] for _, box in partitions)
+    stripless = []
+    for name, box in partitions:
+        edge = strip_edge(design, masters, row_top, box[0], box[2])
+        if edge is None:
+            stripless.append(name)
+        else:
+            gaps.append((f"{name} to strip", edge - box[3]))
     wide = [f"{name} {gap:.1f} um" for name, gap in gaps if gap > CHANNEL_UM or gap < 0]
+    wide += [f"no strip cell above {name}" for name in stripless]
     widest = max(gap for _, gap in gaps)
+    strip = [gap for name, gap in gaps if name.endswith(" to strip")]
     report.result("channels", not wide,
-                  f"widest {widest:.1f} um, at most {CHANNEL_UM:.0f}" if not wide else "; ".join(wide))
+                  f"{len(gaps)} channels, widest {widest:.1f} um (row to strip {min(strip):.1f} to "
+                  f"{max(strip):.1f} um), at most {CHANNEL_UM:.0f}" if not wide else "; ".join(wide))
 
 
 def check_keepouts(design, report):
@@ -515,6 +595,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--stage", choices=["placed", "final"], default="placed")
     parser.add_argument("--no-kit", action="store_true", help="read only the LEF files given")
+    parser.add_argument("--open-items", help="signoff/pending, whose LEVEL:targets:CHECK rows are reported as open")
     arguments = parser.parse_args()
 
     masters = {}
@@ -523,15 +604,17 @@ def main():
     design = read_def(arguments.def_file)
     settings = read_settings(arguments.settings)
 
-    report = Report()
+    report = Report(read_open_items(arguments.open_items, arguments.level) if arguments.open_items else None)
     if check_masters(design, masters, report):
         check_utilization(design, masters, arguments.level, arguments.stage, report)
+        check_aspect(design, arguments.level, report)
         check_channels(design, masters, arguments.level, report)
         check_keepouts(design, report)
         check_orientation(design, masters, report)
         check_chains(design, masters, arguments.level, report)
     check_pin_sides(design, arguments.level, report)
     check_settings(settings, design, arguments.level, report)
+    report.finish()
 
     verdict = "FAIL" if report.failures else "PASS"
     print(f"{verdict} {arguments.level}: {report.failures} targets missed")

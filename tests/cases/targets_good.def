@@ -16,7 +16,7 @@ PINS 6 ;
     - clk_core + NET clk_core + DIRECTION INPUT + USE SIGNAL
       + PORT + LAYER Metal4 ( -100 -360 ) ( 100 360 ) + PLACED ( 550080 1398240 ) N ;
     - clk_bx + NET clk_bx + DIRECTION INPUT + USE SIGNAL
-      + PORT + LAYER Metal4 ( -100 -360 ) ( 100 360 ) + PLACED ( 560160 1398240 ) N ;
+      + PORT + LAYER Metal4 ( -100 -360 ) ( 100 360 ) + PLACED ( 560160 360 ) N ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
       + PORT + LAYER Metal4 ( -100 -360 ) ( 100 360 ) + PLACED ( 570240 1398240 ) N ;
     - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL

@@ -1,0 +1,143 @@
+Top floorplan at the outline goal
+=================================
+
+At RTL freeze the outline became a goal: the top at most 9.95e6 um2, which at
+the die's width of 4,885.44 um is 2,036.7 um of height and an aspect of at
+least 2.4:1. The die was 2,116.80 um tall (2.31:1), so the strip above the
+partitions had to lose about 80 um. We tried three floorplans at 538 rows
+(2,033.64 um, 9.94e6 um2, 2.40:1) and judged each at global route. The
+figures are the router's overflow at the end of global routing (tracks on
+gcell edges), or after the repairs on the global routes where the first
+route was clean. Pictures show placed cell area in grey, macros and blocks
+in blue and each overflowed gcell in red (``scripts/congestion_map.py`` on
+the tree stage's DEF and the congestion report).
+
+Floorplan 1: the die lowered alone
+----------------------------------
+
+``top-route-40`` lowered the die and changed nothing else. Global routing
+ended with 837 tracks over, almost all in the mouth of the gap between the
+two stores and under the west store.
+
+.. image:: images/top-route-40.png
+
+The band kept free under the stores' pin edge stopped at each store, so
+the placer filled the pocket under the gap with cells, and their wires went
+up into the gap, which the clocks from the north pins already used.
+``top-route-41`` ran the band on under the gap: 635 tracks over, still in
+the gap and under the west store.
+
+.. image:: images/top-route-41.png
+
+Floorplan 2: causes removed
+---------------------------
+
+Several causes that the earlier height had hidden were then taken out, one
+run each:
+
+============== ======== ==============================================================
+Run            Overflow Change
+============== ======== ==============================================================
+top-route-42   0        ``clk_bx`` at the south edge of both levels (its trunk no
+                        longer comes down the gap), port fences, partition Metal4
+                        adjustment 0.12 (one edge of the rebuilt partition was one
+                        track over)
+top-route-43   0        hit budgets counted from the partitions' insertion (see
+                        below)
+top-route-44   3        the port fences now hold (the scan swap had dropped their
+                        members); overflow at the stores' corners in their pin row
+top-route-45   9        stores one gcell higher, so the band under them is deeper
+top-route-46   2        90 um between the stores
+top-route-47   1        the band under the gap 60 um deep
+top-route-48   0        Metal2 adjustment 0.15
+============== ======== ==============================================================
+
+``top-route-48`` routed and passed the ECO at +0.183 ns setup and +0.098 ns
+hold, with hold buffers at 4.88% of cell area. Its partition was the one
+before the spare cells.
+
+With the final partition (spare clusters, and its views from the corrected
+extraction) and the top's own spares, the same floorplan overflowed again
+(``top-route-49``, 4 tracks at the west store's corners). The next runs
+removed what the congestion reports showed, again one change each:
+
+============== ======== ==============================================================
+Run            Overflow Change
+============== ======== ==============================================================
+top-route-49   4        spares at both levels, band beyond the stores' outer corners
+top-route-50   >1,000   north pins spread evenly; this showed filer flops that global
+                        placement had put in the channel under the partitions, whose
+                        nets ran up the middle channel
+top-route-51   8        soft blockage on the south channel (after the repairs)
+top-route-52   6        stores' outer edges just inside a gcell line
+top-route-53   7        wing columns beside the stores kept free, Metal2 0.10,
+                        Metal4 0
+top-route-54   1        wings above the band kept empty, density 0.45 (after the
+                        repairs; setup -1.95 ns before them)
+top-route-55   3        as top-route-53 without the top's spares, to see whether
+                        they mattered (they did not)
+top-route-56   1        every adjustment 0 (after the repairs, at a gcell under the
+                        west store with a capacity of 2)
+============== ======== ==============================================================
+
+The remaining overflow stayed at the stores' pin row, where the vertical
+capacity into the stores' area is a few tracks and the band's nets climb
+over the stores once the band is full.
+
+Floorplan 3: the strip spread out
+---------------------------------
+
+A lower density clears the band. ``top-route-57`` (density 0.30) routed with
+no overflow at all, but missed setup by 0.60 ns at global route on the core
+reset's recovery paths: the spread north pins had put ``rst_core_n`` at the
+west end, and its synchronizer with it. ``top-route-58`` brought the core
+clock, the core reset and the test controls into the gap between the stores
+and routed with no overflow and setup at -0.007 ns on the global routes.
+Detailed routing and extraction then read -2.15 ns, on paths from the
+filer's queue to its slot registers, which the lower density had spread
+over the strip, and the ECO reached -0.328 ns (a second ECO round
+-0.338 ns). ``top-route-59`` at density 0.35 with the controls in the gap
+overflowed again under the west store.
+
+Outcome
+-------
+
+No floorplan at 538 rows both routed and met timing with the final
+partition. The die stays at 2,116.80 um (560 rows, 10.34e6 um2, 2.31:1),
+with every fix above that also serves there: ``clk_bx`` at the south edge,
+the port fences, the hit budgets from the partitions' insertion, the stores'
+placement and keep-outs, the spread north pins with the controls in the gap,
+and the soft blockage on the south channel. ``top-route-60`` is that
+floorplan. The goal and the aspect target are listed in ``signoff/pending``
+with these figures.
+
+What limits the strip is the band under the two stores. The stores' 752
+pins face down into it, the filer's 64 slots and the road extractor sit in
+it, and their nets between the two wings cross under the stores. Halving
+that traffic would need a change of the plan, such as the stores placed in
+the wings with the filer between them.
+
+Hit inputs and their hold buffers
+---------------------------------
+
+The hit inputs' minimum delay of 0 counts from the mean ``clk_bx`` arrival at
+the partitions' registers in sign-off, but the top's flow sees the
+partitions as blocks and counted it from the ideal clock at the top's pin.
+The flow therefore repaired hold against the whole ``clk_bx`` tree, about
+0.66 ns at the fast corner. ``clk_bx`` now enters at the south edge of the
+top and of each partition, beside the hit pins and the CDC write side, and
+the top's flow counts each partition's hits from its ``clk_bx`` pin plus the
+mean insertion that the partition's views report, less the tree's skew bound
+of 0.15 ns between the pins. Hold buffers in the channel under the
+partitions, counted on the tree stage's DEF:
+
+==================== ================= ===================================
+Run                  Hold buffers      Cell area of all hold buffers
+==================== ================= ===================================
+``top-route-39``     2,920             28,962 um2 (7.61%)
+``top-route-42``     2,131             24,144 um2 (6.37%)
+``top-route-43``     599               8,524 um2 (2.34%)
+==================== ================= ===================================
+
+The hold-buffer area by class at the final layouts is given in the sign-off
+record.
