@@ -53,9 +53,14 @@ FLOW_SETTINGS_cdu_top += SCAN_FIRST_CHAIN=64 SCAN_CHAINS=8 SCAN_MAX_LENGTH=500 S
 FLOW_SETTINGS_cdu_top += SIGNAL_LAYERS=Metal2-TopMetal2
 
 # Clock tree and the repairs behind it
+# The tree is built of drive 4 and up at a slew of 0.15 ns. Its drive-2
+# stages drove routed loads of up to 0.12 pF at 0.39 ns slew, which the
+# placement's estimate had not seen, and left the filer's gated branches
+# 0.4 ns late: the flat spread read 0.847 ns (top-route-60) and 0.590 ns
+# without them (top-route-61).
 CTS_MAX_SKEW_cdu_top := 0.15
-CTS_MAX_SLEW_cdu_top := 0.20
-FLOW_SETTINGS_cdu_top += CTS_BUF_LIST='sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16' CTS_ROOT_BUF=sg13g2_buf_16 CTS_CLUSTER_SIZE=8
+CTS_MAX_SLEW_cdu_top := 0.15
+FLOW_SETTINGS_cdu_top += CTS_BUF_LIST='sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16' CTS_ROOT_BUF=sg13g2_buf_16 CTS_CLUSTER_SIZE=8
 FLOW_SETTINGS_cdu_top += HOLD_MARGIN=0.03 MACRO_HOLD_MARGIN=0.10
 # The hit inputs count from the partitions' clk_bx pins plus their mean
 # insertion, less the tree's skew bound between the pins
