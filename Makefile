@@ -69,6 +69,7 @@ help:
 	@echo "make docs-tables                the integration notes' tables and power maps, from the build and sign-off runs"
 	@echo "make flat-skew                  core-clock arrival at every register of each routed level and of the hierarchy"
 	@echo "make clock-diff                 what the ECO changed on the clock network of LEVEL"
+	@echo "make correlate                  the flow's endpoint slack of LEVEL against its last sign-off run"
 	@echo "make images                     pictures of both routed levels in doc/images"
 	@echo "make signoff                    both levels to GDS, sign-off of each and the project's checks"
 	@echo "make own-checks                 the project's own checks on the routed levels (after make signoff)"
@@ -266,6 +267,15 @@ flat-skew: cdu_partition-eco cdu_top-eco
 	    $(PNR_CMD) flow/flat_skew.tcl > $(BUILD)/cdu_top/logs/flat_skew_$(scope)_$(corner).log 2>&1; \
 	  cat $(BUILD)/cdu_top/reports/flat_skew_$(scope)_$(corner).rpt >> $(BUILD)/cdu_top/reports/flat_skew.rpt;)) \
 	cat $(BUILD)/cdu_top/reports/flat_skew.rpt
+
+# Endpoint slack of the flow's timing of LEVEL against its last sign-off run
+.PHONY: correlate
+correlate:
+	@env PNR_CMD="$(PNR_CMD)" CELL_DIR=$(CELLS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SDC=$(call flow_sdc,$(LEVEL)) \
+	  MACRO_LIBS_SLOW="$(call macro_libs,$(LEVEL),slow_1p08V_125C)" MACRO_LIBS_FAST="$(call macro_libs,$(LEVEL),fast_1p32V_m40C)" \
+	  $(FLOW_SETTINGS_$(LEVEL)) \
+	  $(PYTHON) scripts/correlate_slack.py --level $(LEVEL) --flow $(BUILD)/$(LEVEL) --signoff build/signoff/$(LEVEL) \
+	    --held-pin SCE --out $(BUILD)/$(LEVEL)/reports/correlation
 
 # What the ECO changed on the clock network of LEVEL: its routed database
 # against its final one, a snapshot of each at both routed corners

@@ -190,7 +190,7 @@ def margin(difference):
     return math.ceil(max(difference, 0.0) * 100 - 1e-9) / 100
 
 
-def correlate(level, flow_tables, signoff, count):
+def correlate(level, flow_tables, signoff, count, held_pins=()):
     rows = []
     summary = []
     unmatched = []
@@ -198,7 +198,9 @@ def correlate(level, flow_tables, signoff, count):
         flow_slacks, flow_worst, _ = read_table(flow_tables[corner], f"the flow's {corner} table")
         signed, signed_worst = signoff_slacks(signoff, corner)
         for check, side in CHECKS.items():
-            ranked = sorted(flow_slacks[side].items(), key=lambda item: (item[1][0], item[0]))[:count]
+            timed = {endpoint: value for endpoint, value in flow_slacks[side].items()
+                     if endpoint.rsplit("/", 1)[-1] not in held_pins}
+            ranked = sorted(timed.items(), key=lambda item: (item[1][0], item[0]))[:count]
             differences = []
             for rank, (endpoint, (flow_value, role)) in enumerate(ranked, 1):
                 match = signed[side].get(endpoint)
@@ -264,6 +266,8 @@ def main():
     parser.add_argument("--count", type=int, default=20)
     parser.add_argument("--out", default=None, help="folder for the tables (default: FLOW/reports/correlation)")
     parser.add_argument("--flow-table", action="append", default=[], metavar="CORNER=FILE")
+    parser.add_argument("--held-pin", action="append", default=[], metavar="PIN",
+                        help="leave out the flow's endpoints at this pin, which every sign-off mode holds by case analysis")
     arguments = parser.parse_args()
 
     out = arguments.out or os.path.join(arguments.flow, "reports", "correlation")
@@ -279,7 +283,7 @@ def main():
             given[corner] = path
         tables = {corner: given.get(corner) or flow_table(arguments.level, arguments.flow, corner, out)
                   for corner in CORNERS}
-        rows, summary = correlate(arguments.level, tables, arguments.signoff, arguments.count)
+        rows, summary = correlate(arguments.level, tables, arguments.signoff, arguments.count, set(arguments.held_pin))
     except Failure as error:
         print(f"correlate {arguments.level}: FAIL ({error})")
         return 1

@@ -1,0 +1,68 @@
+Core-clock spread
+=================
+
+The flat core-clock spread (the late ``clk_core`` arrival at every register
+of the hierarchy, which the flat timing check holds to 0.7 ns) grew from
+0.437 ns in ``top-31`` to 0.603 ns in ``signoff-3``. The latest registers
+were the filer's slot registers behind their clock gates, and the record of
+``signoff-2`` put that on the ECO's hold repair.
+
+What the ECO changed
+--------------------
+
+``make clock-diff LEVEL=cdu_top`` compares the clock network of the routed
+database with that of the ECO's output: every tree buffer and clock gate
+(master, place, status), the clock nets' drivers, loads and wire length,
+any hold buffer on a clock net or before a gate's enable, and the arrival at
+every register at both corners. On the layout of ``signoff-3`` the ECO had
+added, removed, resized or moved no clock cell and put no buffer on a clock
+net. Twenty-two clock nets were 45 um longer in all, rerouted around the new
+hold buffers, and the latest register's arrival moved by 1.9 ps. The
+record's explanation was wrong: the spread was already 0.574 ns (midway,
+the flow's extraction) before the ECO, and it had grown in the tree and
+routing of ``top-32`` to ``top-38``.
+
+The ECO now holds the clock as the tree stage built it (clock nets and tree
+cells dont_touch, tree cells locked through its placement). On the final
+layout the diff again shows no clock cell changed and 10 nets up to 1.9 um
+longer, with the spread at 0.3914 ns before the ECO and 0.3918 ns after it
+at the slow corner.
+
+Cause and fix
+-------------
+
+With the kit's via resistances in the extraction (``runs/correlation.rst``)
+the final floorplan first read a flat spread of 0.847 ns at the slow corner
+(``top-route-60``), the top's own registers alone 0.684 ns. The latest were
+again the filer's slot registers. On their branch a ``sg13g2_buf_2`` drove
+0.12 pF at 0.39 ns slew, twice the tree's slew aim: the tree was balanced on
+the placement's estimate, and its weakest stages met longer routed loads than
+that estimate. The tree stage now builds from drive 4 and up at a slew aim
+of 0.15 ns (``top-route-61``), with no other change.
+
+Spread at the final layout
+--------------------------
+
+``make flat-skew`` on the final layouts (flow extraction, corner-scaled),
+late arrival unless marked:
+
+================= ======== ========= ========================================== ==========================================
+Scope             Corner   Spread    Earliest register                          Latest register
+================= ======== ========= ========================================== ==========================================
+partition alone   slow     0.215 ns  ``u_arrival.gen_ring[44].slot[0]``, 1.342  ``gen_lane[1]...gen_entry[8].tot[1]``,
+                                                                                1.558
+partition alone   fast     0.116 ns  ``gen_lane[1]...partner_time[11]``, 0.617  ``gen_lane[3]...gen_entry[3].tube[2]``,
+                                                                                0.733
+top alone         slow     0.392 ns  ``u_cfg.waiting``, 2.335                   ``u_filer.g_slot[13].count_bits[4]``,
+                                                                                2.727
+top alone         fast     0.219 ns  ``u_road_port.road_valid``, 1.154          ``u_filer.g_slot[60].tag_bits[4]``, 1.373
+hierarchy, flat   slow     0.590 ns  ``u_part2/u_arrival...slot[0]``, 2.136     ``u_filer.g_slot[13].count_bits[4]``,
+                                                                                2.727
+hierarchy, flat   fast     0.294 ns  ``u_part2/...partner_time[11]``, 1.079     ``u_filer.g_slot[60].tag_bits[4]``, 1.373
+================= ======== ========= ========================================== ==========================================
+
+Times are in ns. The four partitions' registers average 2.135 to 2.210 ns at
+the slow corner, so their clock pins differ by 0.075 ns, inside the
+specification's share of 0.10 ns. Before the fix they differed by 0.22 ns.
+The figure that the flat timing check reads on sign-off's own extraction is
+given in the sign-off record.
