@@ -8,7 +8,7 @@ Reads the DEF and the flow's settings and fails on any miss of utilization,
 the top's aspect ratio and channels, keep-outs, pin sides, macro orientation,
 scan chains or routing layers. Cell sizes and pin directions come from the
 kit's LEF files, and from each --lef given (a hardened partition at the top).
-A miss with a row LEVEL:targets:CHECK in the open-items file is printed as
+A miss with a row targets:LEVEL:CHECK in the open-items file is printed as
 OPEN with the row's reason and does not fail; a row whose target passes, or
 names no target, fails.
 """
@@ -233,7 +233,7 @@ class Report:
 
 
 def read_open_items(path, level):
-    """Rows LEVEL:targets:CHECK REASON of the open-items file"""
+    """Rows targets:LEVEL:CHECK REASON of the open-items file"""
     found = {}
     with open(path) as handle:
         for line in handle:
@@ -242,7 +242,7 @@ def read_open_items(path, level):
                 continue
             key, _, reason = line.partition(" ")
             parts = key.split(":")
-            if len(parts) == 3 and parts[0] == level and parts[1] == "targets":
+            if len(parts) == 3 and parts[0] == "targets" and parts[1] == level:
                 if not reason.strip():
                     sys.exit(f"check_targets: row {key} gives no reason")
                 found[parts[2]] = reason.strip()
@@ -595,7 +595,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--stage", choices=["placed", "final"], default="placed")
     parser.add_argument("--no-kit", action="store_true", help="read only the LEF files given")
-    parser.add_argument("--open-items", help="signoff/pending, whose LEVEL:targets:CHECK rows are reported as open")
+    parser.add_argument("--open-items", help="signoff/pending, whose targets:LEVEL:CHECK rows are reported as open")
     arguments = parser.parse_args()
 
     masters = {}
