@@ -10,7 +10,7 @@ DOC_IMAGES ?= doc/images
 DOC_WORK ?= build/docs
 DOC_TILE_UM ?= 50
 # Spare cells as name,master,x,y,level; empty while the flow writes none
-DOC_SPARES ?=
+DOC_SPARES ?= $(DOC_FLOW)/cdu_partition/reports/spares.csv $(DOC_FLOW)/cdu_top/reports/spares.csv
 DOC_PDK_ROOT ?= $(PDK_ROOT)
 DOC_PYTHON ?= python3
 # power_map.py draws with KLayout's Python module and needs NumPy
@@ -50,5 +50,5 @@ docs-tables:
 	  --pdk-root $(DOC_PDK_ROOT) --jobs 4 --work $(DOC_WORK)/clocks --source "$(DOC_SOURCE)" --out $(DOC_OUT); \
 	$(DOC_PYTHON) scripts/doc_tables.py chains --flow $(DOC_FLOW) --source "$(DOC_SOURCE)" --out $(DOC_OUT); \
 	$(DOC_PYTHON) scripts/doc_tables.py cells --flow $(DOC_FLOW) --source "$(DOC_SOURCE)" --out $(DOC_OUT); \
-	$(DOC_PYTHON) scripts/doc_tables.py spares $(if $(DOC_SPARES),--csv $(DOC_SPARES),--placeholder) \
+	$(DOC_PYTHON) scripts/doc_tables.py spares $(if $(DOC_SPARES),$(foreach list,$(DOC_SPARES),--csv $(list)),--placeholder) \
 	  --source "$(DOC_SOURCE)" --out $(DOC_OUT)

@@ -26,7 +26,8 @@ handoff_macro_libs = $(foreach macro,$(MACROS_$(1)),$(call sram_lib,$(macro),$(2
 
 # Every file handed off for a level
 handoff_files = $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).lef $(foreach corner,$(CORNERS),$(1)_$(corner).lib) \
-	$(1).v $(1)_physical.v $(foreach corner,$(CORNERS),$(1)_$(corner).spef) $(notdir $(call handoff_sdc,$(1))))
+	$(1).v $(1)_physical.v $(foreach corner,$(CORNERS),$(1)_$(corner).spef) $(notdir $(call handoff_sdc,$(1))) \
+	$(1)_spares.csv)
 
 # One view session: $(1) level, $(2) lef or a corner, $(3) the view
 handoff_session = env LEVEL=$(1) INPUT=$(BUILD)/$(1)/final.odb VIEW=$(3) \
@@ -71,10 +72,12 @@ handoff-$(1)-views: $(1)-eco handoff-$(1)-spef $$(foreach block,$$(HARD_$(1)),ha
 	  -- bash -c 'set -e; $$(call handoff_session,$(1),lef,$$(HANDOFF)/$(1)/$(1).lef); \
 	     $$(foreach corner,$$(CORNERS),$$(call handoff_session,$(1),$$(corner),$$(HANDOFF)/$(1)/$(1)_$$(corner).lib);)'
 
-# GDS, already merged with the kit's cells and macros, and the constraints
+# GDS, already merged with the kit's cells and macros, the constraints and
+# the spare cells' list
 handoff-$(1): $(1)-gds handoff-$(1)-spef handoff-$(1)-netlist handoff-$(1)-views
 	@cp $$(BUILD)/$(1)/final.gds $$(HANDOFF)/$(1)/$(1).gds
 	@cp $$(call handoff_sdc,$(1)) $$(HANDOFF)/$(1)/
+	@cp $$(BUILD)/$(1)/reports/spares.csv $$(HANDOFF)/$(1)/$(1)_spares.csv
 	@find $$(HANDOFF)/$(1) -mindepth 1 -maxdepth 1 $$(foreach file,$$(call handoff_files,$(1)),! -name $$(notdir $$(file))) \
 	  -printf "handoff-$(1): stale %f removed\n" -exec rm -rf {} +
 

@@ -25,16 +25,18 @@ import sys
 PHYSICAL_CLASSES = {"SPACER", "ANTENNACELL", "WELLTAP", "ENDCAP"}
 SUPPLY_USES = {"POWER", "GROUND"}
 
-# Slack of the top on the block's views may differ from flat timing by 20
+# Slack of the top on the block's views may differ from flat timing by 25
 # ps on any clock's worst path and at any endpoint. The model reads each
 # boundary path between points of its slew and load tables and lumps the
-# wire behind an input pin into one capacitance, where flat timing sees the
+# wire behind a pin into one capacitance, where flat timing sees the
 # distributed wire. With every partition port registered behind a buffer,
-# that keeps it within about 15 ps of flat (scan_in[0], with 164 fF behind
-# the pin, at every corner of the signed-off layouts). A model written from
-# the wrong parasitics or corner moves slack by far more: the flow's own
-# abstract, from nominal parasitics, is up to 163 ps off at the slow corner.
-SLACK_TOLERANCE_NS = 0.020
+# that kept it within about 15 ps of flat with the platform's via values,
+# and within 20.0 ps (scan_out[15] of u_part3 at the slow corner) once the
+# extraction took the kit's via resistances, which make those wires more
+# resistive. A model written from the wrong parasitics or corner moves
+# slack by far more: a model from nominal parasitics is up to 163 ps off at
+# the slow corner.
+SLACK_TOLERANCE_NS = 0.025
 # The top's worst endpoints compared one by one, besides every block pin
 ENDPOINT_COUNT = 200
 # Shapes of a LEF pin and a DEF pin are equal within a database unit

@@ -293,32 +293,31 @@ def cells(arguments):
 
 # Spare cells
 
-SPARE_COLUMNS = ["name", "master", "x", "y", "level"]
+SPARE_COLUMNS = ["level", "name", "master", "x_um", "y_um", "cluster"]
 
 
 def spares(arguments):
     if arguments.csv:
         rows = []
-        with open(readable(arguments.csv), newline="") as handle:
-            reader = csv.DictReader(row for row in handle if not row.startswith("#"))
-            if reader.fieldnames is None or [name.strip() for name in reader.fieldnames] != SPARE_COLUMNS:
-                raise Failure(f"{arguments.csv}: columns must be {','.join(SPARE_COLUMNS)}, found {reader.fieldnames}")
-            for number, row in enumerate(reader, start=2):
-                try:
-                    x, y = float(row["x"]), float(row["y"])
-                except ValueError:
-                    raise Failure(f"{arguments.csv}:{number}: x and y must be numbers in um")
-                rows.append((row["level"].strip(), row["master"].strip(), row["name"].strip(), x, y))
+        for path in arguments.csv:
+            with open(readable(path), newline="") as handle:
+                reader = csv.DictReader(row for row in handle if not row.startswith("#"))
+                if reader.fieldnames is None or [name.strip() for name in reader.fieldnames] != SPARE_COLUMNS:
+                    raise Failure(f"{path}: columns must be {','.join(SPARE_COLUMNS)}, found {reader.fieldnames}")
+                for number, row in enumerate(reader, start=2):
+                    try:
+                        float(row["x_um"]), float(row["y_um"])
+                    except ValueError:
+                        raise Failure(f"{path}:{number}: x_um and y_um must be numbers")
+                    rows.append((row["level"].strip(), row["master"].strip(), row["cluster"].strip()))
         if not rows:
-            raise Failure(f"{arguments.csv} lists no spare cell")
-        counts = collections.Counter((level, master) for level, master, _, _, _ in rows)
+            raise Failure(f"{', '.join(arguments.csv)} list no spare cell")
+        counts = collections.Counter((level, master) for level, master, _ in rows)
+        clusters = collections.Counter(level for level, _ in set((level, cluster) for level, _, cluster in rows))
         summary = [[f"``{level}``", f"``{master}``", str(count)] for (level, master), count in sorted(counts.items())]
-        detail = [[f"``{level}``", f"``{name}``", f"``{master}``", f"{x:.2f}", f"{y:.2f}"]
-                  for level, master, name, x, y in sorted(rows)]
-        source = os.path.basename(arguments.csv)
-        lines = header(f"{source} ({arguments.source})")
+        summary += [[f"``{level}``", "clusters", str(count)] for level, count in sorted(clusters.items())]
+        lines = header(f"{', '.join(arguments.csv)} ({arguments.source})")
         lines += list_table(f"Spare cells by level and master ({arguments.source})", ["Level", "Master", "Count"], summary)
-        lines += list_table(f"Spare cells ({arguments.source})", ["Level", "Instance", "Master", "x (um)", "y (um)"], detail)
         message = f"{len(rows)} spare cells"
     elif arguments.placeholder:
         lines = header("no spare-cell list yet")
@@ -350,7 +349,7 @@ def main():
     clock_command.add_argument("--timeout", type=int, default=1200)
     clock_command.add_argument("--work", help="folder for the timing scripts and logs")
     spare_command = commands.choices["spares"]
-    spare_command.add_argument("--csv", help="spare cells as name,master,x,y,level (um)")
+    spare_command.add_argument("--csv", action="append", help="a level's spare list from the flow (level,name,master,x_um,y_um,cluster)")
     spare_command.add_argument("--placeholder", action="store_true", help="write the table without a list")
     arguments = parser.parse_args()
 

@@ -64,6 +64,8 @@ def views(level, corners, modes, scales):
     rows += [
         (f"{level}.sdc", "SDC", ", ".join(modes), f"constraints/{level}.sdc, sourced by each mode's file"),
         ("cdu_clocks.sdc", "SDC", ", ".join(modes), f"constraints/cdu_clocks.sdc, sourced by {level}.sdc"),
+        (f"{level}_spares.csv", "spare cells", "", f"make {level}-place (flow/spares.tcl), with master, place "
+                                                   "and cluster of every spare cell"),
     ]
     return rows
 
