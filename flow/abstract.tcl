@@ -23,14 +23,4 @@ if {$view_corner eq "lef"} {
     file delete $spef
     write_timing_model -library_name $::env(LEVEL)_$role -cell_name $::env(LEVEL) \
         $::env(BUILD_DIR)/$::env(LEVEL)_$role.lib
-
-    # Mean clock insertion at the registers, which the top's flow adds to
-    # the port budgets that count from the partitions' registers
-    set handle [open $::env(BUILD_DIR)/$::env(LEVEL)_$role.insertion w]
-    foreach clock {clk_core clk_bx} {
-        set insertion [mean_clock_arrival $clock]
-        if {$insertion <= 0.0} { error "no clock insertion found for $clock" }
-        puts $handle [format "set partition_insertion(%s,%s) %.4f" $clock $role $insertion]
-    }
-    close $handle
 }

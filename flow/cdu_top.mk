@@ -62,10 +62,6 @@ CTS_MAX_SKEW_cdu_top := 0.15
 CTS_MAX_SLEW_cdu_top := 0.15
 FLOW_SETTINGS_cdu_top += CTS_BUF_LIST='sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16' CTS_ROOT_BUF=sg13g2_buf_16 CTS_CLUSTER_SIZE=8
 FLOW_SETTINGS_cdu_top += HOLD_MARGIN=0.03 MACRO_HOLD_MARGIN=0.10
-# The hit inputs count from the partitions' clk_bx pins plus their mean
-# insertion, less the tree's skew bound between the pins
-FLOW_SETTINGS_cdu_top += PARTITION_INSERTION='$(ABSTRACT)/cdu_partition_fast.insertion $(ABSTRACT)/cdu_partition_slow.insertion'
-FLOW_SETTINGS_cdu_top += PARTITION_SKEW_BOUND=$(CTS_MAX_SKEW_cdu_top)
 # ECO margins from the correlation of our extraction with sign-off's on the
 # same endpoints (runs/correlation.rst): with the kit's via resistances and
 # the budgets counted from extracted arrivals, the largest difference was

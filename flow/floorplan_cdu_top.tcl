@@ -47,13 +47,6 @@ foreach partition $partitions index {0 1 2 3} {
 }
 set strip_y [expr {$row_y + $partition_height + $channel}]
 
-# The channel under the partitions is for the hit inputs' port and hold
-# buffers. A soft blockage keeps the strip's logic out of it in global
-# placement, which had put filer flops there and routed their nets up the
-# middle channel (top-route-50), and still lets repairs place buffers.
-set south_channel [odb::dbBlockage_create $block [ord::microns_to_dbu $core_llx] [ord::microns_to_dbu $core_lly] \
-    [ord::microns_to_dbu $core_urx] [ord::microns_to_dbu $row_y]]
-$south_channel setSoft
 
 # Store macros side by side at the middle of the strip's north edge, in R0,
 # so that their pins face the merge, filer and extractor logic below them

@@ -41,3 +41,27 @@ top-route-39,cdu_top,gds,0.211,0.00,0.114,0,0,8181989,"ECO to 0.20 ns setup and 
 signoff-3,cdu_top,signoff,0.101,,0.034,0,0,393110,"SIGNOFF PASS, 30 checks; IR 1.029%; flat core-clock spread 0.603 ns; coverage 99.67/99.07%; mutants 27/30 and 16/20"
 signoff-4,cdu_partition,signoff,2.420,,0.017,0,0,706731,"SIGNOFF PASS on the new filter case; figures as signoff-2"
 signoff-5,cdu_top,signoff,0.101,,0.034,0,0,393110,"SIGNOFF FAIL: lvs and levels found no partition report, since the partition's run was still going; all else passes; mutants 27/30 and 17/20"
+top-route-40,cdu_top,grt,,,,837,,,"die 2,033.64 um (538 rows), nothing else changed; overflow in the gap's mouth and under the west store"
+top-route-41,cdu_top,grt,,,,635,,,"band under the stores runs on under the gap"
+top-route-42,cdu_top,gds,0.200,0.00,0.121,0,0,8184661,"clk_bx at the south edge of both levels, port fences (not yet holding), partition Metal4 0.12; hold buffers 8.24%"
+top-route-43,cdu_top,gds,0.169,0.00,0.103,0,0,8169642,"hit budgets from the partitions' insertion (taken out again in top-route-62: sign-off counts from the ideal clock); hold buffers 2.34% after the tree, 4.33% final"
+top-route-44,cdu_top,grt,,,,3,,,"port fences hold through the scan swap; overflow at the stores' pin-row corners"
+top-route-45,cdu_top,grt,,,,9,,,"stores one gcell higher"
+top-route-46,cdu_top,grt,,,,2,,,"90 um between the stores"
+top-route-47,cdu_top,grt,,,,1,,,"band under the gap 60 um deep"
+top-route-48,cdu_top,gds,0.183,0.00,0.098,0,0,8169382,"Metal2 adjustment 0.15; routed at the outline goal with the partition before spares; hold buffers 4.88%"
+top-route-49,cdu_top,grt,,,,4,,,"final partition, spares at both levels, corrected extraction, band beyond the stores' outer corners"
+top-route-50,cdu_top,grt,,,,2948,,,"north pins spread; filer flops in the south channel flooded the middle channel"
+top-route-51,cdu_top,grt,,,,8,,,"soft blockage on the south channel; overflow after the repairs"
+top-route-52,cdu_top,grt,,,,6,,,"stores' outer edges just inside a gcell line"
+top-route-53,cdu_top,grt,,,,7,,,"wing columns beside the stores free, Metal2 0.10, Metal4 0"
+top-route-54,cdu_top,grt,-1.950,,,1,,,"wings above the band empty, density 0.45; slack before the repairs"
+top-route-55,cdu_top,grt,,,,3,,,"top-route-53 without the top's spares"
+top-route-56,cdu_top,grt,,,,1,,,"all adjustments 0; a gcell of capacity 2 under the west store"
+top-route-57,cdu_top,grt,-0.604,-14.92,,0,,,"density 0.30; core reset's recovery paths from the west end"
+top-route-58,cdu_top,eco,-0.328,-10.37,0.089,0,0,8222350,"core clock, reset and test controls in the gap; -2.15 ns before the ECO (filer queue to slots), -0.338 ns after a second round"
+top-route-59,cdu_top,grt,,,,,,,"density 0.35 with the controls in the gap; overflow at gcells of capacity 0 to 2 under the west store (count not kept)"
+top-route-60,cdu_top,gds,0.056,0.00,0.084,0,0,8196148,"die back to 2,116.80 um with every other fix; flat core-clock spread 0.847 ns"
+top-route-61,cdu_top,gds,0.072,0.00,0.084,0,0,8169718,"clock tree of drive 4 and up at 0.15 ns slew; flat spread 0.590 ns; hold buffers 4.32%"
+top-route-62,cdu_top,eco,-0.479,-47.51,0.105,0,0,8194925,"hit budgets from the ideal clock again; soft blockage on the south channel taken out after it overflowed global routing by 156,590 tracks; hold buffers 8.90%"
+top-route-63,cdu_top,gds,0.287,0.00,0.090,0,0,8207693,"flow transition limit 0.75 ns; hold buffers 7.52%; flat core-clock spread 0.657 ns at the slow corner"

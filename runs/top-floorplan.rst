@@ -65,7 +65,7 @@ removed what the congestion reports showed, again one change each:
 Run            Overflow Change
 ============== ======== ==============================================================
 top-route-49   4        spares at both levels, band beyond the stores' outer corners
-top-route-50   >1,000   north pins spread evenly; this showed filer flops that global
+top-route-50   2,948    north pins spread evenly; this showed filer flops that global
                         placement had put in the channel under the partitions, whose
                         nets ran up the middle channel
 top-route-51   8        soft blockage on the south channel (after the repairs)
@@ -105,11 +105,14 @@ Outcome
 No floorplan at 538 rows both routed and met timing with the final
 partition. The die stays at 2,116.80 um (560 rows, 10.34e6 um2, 2.31:1),
 with every fix above that also serves there: ``clk_bx`` at the south edge,
-the port fences, the hit budgets from the partitions' insertion, the stores'
-placement and keep-outs, the spread north pins with the controls in the gap,
-and the soft blockage on the south channel. ``top-route-60`` is that
-floorplan. The goal and the aspect target are listed in ``signoff/pending``
-with these figures.
+the port fences, the stores' placement and keep-outs, the spread north
+pins with the controls in the gap. ``top-route-60`` is that
+floorplan, and ``top-route-61`` the same with the clock tree of drive 4 and
+up (``runs/clock-spread.rst``). Its global route ends with no overflow, and
+its ECO with +0.072 ns setup and +0.084 ns hold in the flow. The goal and
+the aspect target are listed in ``signoff/pending`` with these figures.
+
+.. image:: images/top-route-61.png
 
 What limits the strip is the band under the two stores. The stores' 752
 pins face down into it, the filer's 64 slots and the road extractor sit in
@@ -120,24 +123,39 @@ the wings with the filer between them.
 Hit inputs and their hold buffers
 ---------------------------------
 
-The hit inputs' minimum delay of 0 counts from the mean ``clk_bx`` arrival at
-the partitions' registers in sign-off, but the top's flow sees the
-partitions as blocks and counted it from the ideal clock at the top's pin.
-The flow therefore repaired hold against the whole ``clk_bx`` tree, about
-0.66 ns at the fast corner. ``clk_bx`` now enters at the south edge of the
-top and of each partition, beside the hit pins and the CDC write side, and
-the top's flow counts each partition's hits from its ``clk_bx`` pin plus the
-mean insertion that the partition's views report, less the tree's skew bound
-of 0.15 ns between the pins. Hold buffers in the channel under the
-partitions, counted on the tree stage's DEF:
+The hit inputs' minimum delay of 0 counts from the ideal ``clk_bx`` at the
+top's pin, while the partitions' hit port flops see the whole ``clk_bx``
+tree, so hold is repaired on the hit inputs against that tree. ``clk_bx``
+now enters at the south edge of the top and of each partition, beside the
+hit pins and the CDC write side, which shortens the tree from about 2 ns
+to 0.7 ns at the fast corner and 1.5 ns at the slow one.
+
+``top-route-43`` also counted each partition's hits from its ``clk_bx`` pin
+plus the partition's mean insertion, on the reading that sign-off counts
+the budget from the mean arrival at the partitions' registers. That cut the
+hit hold buffers to a fifth, but sign-off times the top on the partitions'
+timing views, which hide those registers, and counts from the ideal clock:
+the top's run ``signoff-7`` missed hold on all 132 hit inputs, by up to
+0.668 ns at the slow corner. The credit was taken out again
+(``top-route-62``). The hit inputs' hold chains, some 2,100 buffers in the
+channel under the partitions, then overflowed global routing there by
+156,590 tracks: the soft blockage put on that channel in ``top-route-51``
+left their wires no room. Without it they routed, and the strip's logic
+stays out of the channel, since the controls moved to the gap. The ECO then
+ended at -0.479 ns on filer paths whose cells drove long strip nets at 1.0
+to 1.5 ns of transition, which the repairs on the routed wires no longer
+recovered. ``top-route-63`` gives the layout flow a transition limit of
+0.75 ns (the flow's constraints only) and ends the ECO at +0.287 ns setup
+and +0.090 ns hold. Hold buffers on the hit inputs, by the class script on
+the final DEFs:
 
 ==================== ================= ===================================
-Run                  Hold buffers      Cell area of all hold buffers
+Layout               Hit-input hold    All hold buffers
+                     buffers
 ==================== ================= ===================================
-``top-route-39``     2,920             28,962 um2 (7.61%)
-``top-route-42``     2,131             24,144 um2 (6.37%)
-``top-route-43``     599               8,524 um2 (2.34%)
+``top-route-39``     2,923, 26,075 um2 4,128, 35,089 um2 (8.93%)
+``top-route-60``     450, 3,373 um2    2,673, 20,252 um2 (4.97%), missed
+                                       hold at sign-off
 ==================== ================= ===================================
 
-The hold-buffer area by class at the final layouts is given in the sign-off
-record.
+The final figures by class are given in the sign-off record.
