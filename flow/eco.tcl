@@ -96,6 +96,12 @@ if {$setup_before < 0 || $hold_before < 0 || $electrical_before > 0} {
     puts "eco: nothing misses on the routed wires, the database is kept as routed"
 }
 
+# The port fences have done their work once the cells are placed. Left in
+# the database, their regions stop OpenROAD's check_placement with a range
+# error (signoff-8), so the final layout goes out without them.
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+
 # The database goes out before extraction, which drops the router's patches
 save_stage
 write_verilog $::env(OUTPUT).v

@@ -43,26 +43,27 @@ of 0.15 ns (``top-route-61``), with no other change.
 Spread at the final layout
 --------------------------
 
-``make flat-skew`` on the final layouts (flow extraction, corner-scaled),
-late arrival unless marked:
+The layout flow's transition limit of 0.75 ns (``top-route-63``, see
+``runs/top-floorplan.rst``) changed the top's placement once more, and its
+spread grew back to 0.522 ns. ``make flat-skew`` on the final layouts
+(flow extraction, corner-scaled), late arrival:
 
-================= ======== ========= ========================================== ==========================================
-Scope             Corner   Spread    Earliest register                          Latest register
-================= ======== ========= ========================================== ==========================================
-partition alone   slow     0.215 ns  ``u_arrival.gen_ring[44].slot[0]``, 1.342  ``gen_lane[1]...gen_entry[8].tot[1]``,
-                                                                                1.558
-partition alone   fast     0.116 ns  ``gen_lane[1]...partner_time[11]``, 0.617  ``gen_lane[3]...gen_entry[3].tube[2]``,
-                                                                                0.733
-top alone         slow     0.392 ns  ``u_cfg.waiting``, 2.335                   ``u_filer.g_slot[13].count_bits[4]``,
-                                                                                2.727
-top alone         fast     0.219 ns  ``u_road_port.road_valid``, 1.154          ``u_filer.g_slot[60].tag_bits[4]``, 1.373
-hierarchy, flat   slow     0.590 ns  ``u_part2/u_arrival...slot[0]``, 2.136     ``u_filer.g_slot[13].count_bits[4]``,
-                                                                                2.727
-hierarchy, flat   fast     0.294 ns  ``u_part2/...partner_time[11]``, 1.079     ``u_filer.g_slot[60].tag_bits[4]``, 1.373
-================= ======== ========= ========================================== ==========================================
+================= ======== ========= ============================================ ============================================
+Scope             Corner   Spread    Earliest register                            Latest register
+================= ======== ========= ============================================ ============================================
+partition alone   slow     0.215 ns  ``u_arrival.gen_ring[44].slot[0]``, 1.342    ``gen_lane[1]...gen_entry[8].tot[1]``, 1.558
+partition alone   fast     0.116 ns  ``gen_lane[1]...partner_time[11]``, 0.617    ``gen_lane[3]...gen_entry[3].tube[2]``, 0.733
+top alone         slow     0.522 ns  ``u_road.port_sent``, 2.239                  ``u_filer.g_slot[58].overflow_bit``, 2.761
+top alone         fast     0.373 ns  ``u_cfg.g_counter[3].value[2]``, 1.052       ``u_cfg.part_wdata[14]``, 1.425
+hierarchy, flat   slow     0.657 ns  ``u_part2/u_arrival...slot[0]``, 2.104       ``u_filer.g_slot[58].overflow_bit``, 2.761
+hierarchy, flat   fast     0.380 ns  ``u_part2/...partner_time[11]``, 1.044       ``u_cfg.part_wdata[14]``, 1.425
+================= ======== ========= ============================================ ============================================
 
-Times are in ns. The four partitions' registers average 2.135 to 2.210 ns at
-the slow corner, so their clock pins differ by 0.075 ns, inside the
-specification's share of 0.10 ns. Before the fix they differed by 0.22 ns.
-The figure that the flat timing check reads on sign-off's own extraction is
-given in the sign-off record.
+Times are in ns. The four partitions' registers average 2.105 to 2.235 ns
+at the slow corner, so their clock pins differ by 0.13 ns, over the
+specification's share of 0.10 ns, while the whole stays inside 0.7 ns. The
+margin of 0.043 ns at the slow corner is the design's thinnest. The filer's
+slot registers behind their clock gates are again the latest, and the tree
+builder balances gated branches only coarsely against the rest. The figure
+that the flat timing check reads on sign-off's own extraction is given in
+the sign-off record.
