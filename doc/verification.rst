@@ -226,7 +226,8 @@ Results
 -------
 
 All ten runs pass in the simulator (``tb/sim.sh``) on the current RTL, and
-together take about 24 s (``filter`` 10.4 s, ``config`` 4.2 s). The figures
+together take about 29 s (``filter`` 13.2 s, ``config`` 5.5 s, on the
+commit that adds the case for mutant 91, with the build running beside it). The figures
 below are from the ``workload`` run of the commit "Cases: the compare
 window's edge at waits of 127 to 129 through every lane entry".
 
@@ -263,18 +264,21 @@ Level             Lines     Branches  Not reached
 Mutants were drawn with the sign-off command's default seed, first on the
 commit "Cases: the compare window's edge at waits of 127 to 129 through every
 lane entry" (runs ``mutants`` of both levels), again with the same
-results in ``signoff-2`` and ``signoff-3``, and in ``signoff-4`` and
-``signoff-5`` with the case that catches the top's mutant 100.
+results in ``signoff-2`` and ``signoff-3``, in ``signoff-4`` and
+``signoff-5`` with the case that catches the top's mutant 100, and in
+``signoff-6`` (partition) and ``signoff-9`` (top) with the case that
+catches mutant 91.
 
 ================= =============== =============== ==========================
 Level             All modules     Control logic   Bars
 ================= =============== =============== ==========================
-``cdu_top``       27 of 30        17 of 20        26 of 30 and 14 of 20
+``cdu_top``       27 of 30        18 of 20        26 of 30 and 14 of 20
 ``cdu_partition`` 26 of 30        20 of 20        26 of 30 and 14 of 20
 ================= =============== =============== ==========================
 
 The top's survivors in ``signoff-3`` were 5, 13, 33 (all modules) and 91,
-95, 99, 100 (control). Mutant 107, the head entry's late delta match, is
+95, 99, 100 (control). In ``signoff-9`` they are 5, 13, 33, 95 and 99, each
+explained below. Mutant 107, the head entry's late delta match, is
 caught by the ``filter`` run's compare window case.
 
 Mutant 100 held the "own" input of one entry's partner flag at 1 (entry 10
