@@ -2,133 +2,236 @@ Parsnip-CDU integration notes
 =============================
 
 Parsnip-CDU is hardened in two levels. The partition ``cdu_partition`` is
-laid out once and placed four times at the top ``cdu_top``, as instances
+laid out once and placed four times in the top ``cdu_top``, as instances
 ``u_part0`` to ``u_part3`` from west to east along the south edge of the
 die. The top's own logic (merge, filer, store macros, seed and road ports,
-configuration) sits in a strip along the north edge.
+configuration) sits in a strip along the north edge. The chip places
+``cdu_top`` as one hard block.
 
-Clocks and modes
-----------------
+``make handoff`` writes the views that the chip needs into
+``build/flow/handoff``, for each level: the GDS merged with the kit's cells
+and macros, the LEF abstract, a Liberty view of each corner, the netlist
+with and without physical cells, the extracted parasitics (SPEF) of each
+corner, the sign-off constraints by mode and the spare-cell list.
+``handoff/manifest.rst`` lists every view with its generator, the layout
+commit and a checksum, and ``make check-views`` checks that the views agree
+with the layout they came from (ports, pin shapes, and the top timed on the
+partition's views against flat timing within 25 ps).
 
-Both levels have the same two clocks, which are asynchronous to each other.
+Every table below whose caption names a layout and a sign-off run is
+generated. ``make docs-tables`` (in ``doc/doc.mk``) writes them into
+``doc/generated`` and the power maps into ``doc/images`` from a build
+folder and the whole sign-off runs of both levels::
 
-============ ========== ============= ============ ============
-Clock        Period     Setup          Hold         Shift mode
-                        uncertainty    uncertainty  period
-============ ========== ============= ============ ============
-``clk_core`` 8.70 ns    0.26 ns        0.05 ns      50 ns
-``clk_bx``   24.95 ns   0.75 ns        0.05 ns      50 ns
-============ ========== ============= ============ ============
+    make docs-tables DOC_FLOW=build/flow DOC_SIGNOFF=build/signoff \
+        DOC_SOURCE_cdu_partition="layout partition-route-14, sign-off run signoff-6" \
+        DOC_SOURCE_cdu_top="layout top-route-63, sign-off run signoff-9" \
+        DOC_SOURCE="layouts partition-route-14 and top-route-63, sign-off runs signoff-6 and signoff-9"
 
-Sign-off times two modes. In ``func`` the case analysis holds ``scan_en``
-and ``test_mode`` at 0, and in ``shift`` it holds both at 1, so that the
-reset ports drive the flops directly and the chains shift. Every mode
-derates cells and nets by 5% early and late.
+The ``DOC_SOURCE`` variables only name the runs in the captions. The
+generators are ``scripts/pin_table.py`` (pins, supply pins, outline),
+``scripts/power_map.py`` (power, IR-drop split, density maps and tile
+grids) and ``scripts/doc_tables.py`` (clock insertion, scan chains, cell
+list, spare cells).
 
-The constraints live in ``constraints/``, one file for each level and mode
-(``cdu_partition.func.sdc``, ``cdu_partition.shift.sdc``, ``cdu_top.func.sdc``,
-``cdu_top.shift.sdc``). Each sets the mode and sources the level's file
-(``cdu_partition.sdc`` or ``cdu_top.sdc``), which sources ``cdu_clocks.sdc``
-for what both levels share. The layout flow reads ``cdu_partition.flow.sdc``
-and ``cdu_top.flow.sdc``. These have the functional clocks and budgets but
-no case analysis, so that the shift paths are timed and get hold repair in
-the flow. Because ``scan_en`` and ``test_mode`` then reach flops of both
-clocks, the flow files bound them like the resets, with a maximum delay of
-one core period, and give them a zero input delay on ``clk_core`` only so
-that the flow's check finds every endpoint constrained.
 
-Port budgets count from the mean clock arrival at the level's registers.
-Each level file sources the sign-off helper ``/opt/signoff/sdc.tcl`` and
-takes ``at_mean_arrival`` for each clock. Before the clock tree this is the
-plain clock. The flow sources the flow file again after the tree with
-``::clock_tree_built`` set to 1, and the budgets then move to the register
-nearest the mean. Synthesis needs ``/opt/signoff`` among its SDC folders.
+Floorplan and pins
+------------------
 
-Abstract views must be written without the ports' driving cells, because a
-driving cell from the slow library would be counted into every arc of every
-corner. The flow sets ``constraints_views`` to 1 before reading the SDC for
-that step, and ``cdu_clocks.sdc`` then leaves out ``set_driving_cell``.
+The die, the partitions and the memories are placed as below. All
+coordinates are in um from the lower left corner of the level's die, in
+the orientation of the table.
 
-Top ports
----------
+.. include:: generated/outline_cdu_top.rst
 
-The top's budgets are the specification's and are locked in the top's
-limits. All ports are driven by ``sg13g2_buf_4`` (the clocks by
-``sg13g2_buf_8``) and outputs carry 20 fF.
+.. include:: generated/outline_cdu_partition.rst
 
-=================================================== ====== ======== ============= =============
-Ports                                               Side   Clock    Input delay   Output delay
-=================================================== ====== ======== ============= =============
-``hit_valid[3:0]``, ``hit_data[127:0]``             south  clk_bx   10.00 ns
-``seed_valid``, ``seed_data[31:0]``                 west   clk_core 5.65 ns
-``seed_ready``                                      west   clk_core               5.65 ns
-``road_ready``                                      east   clk_core 4.35 ns
-``road_valid``, ``road_first``, ``road_data[63:0]`` east   clk_core               4.35 ns
-``scan_in[71:0]``, ``scan_out[71:0]``               north  (scan)   20.00 ns      20.00 ns
-``clk_core``, ``clk_bx``, ``rst_core_n``,           north
-``rst_bx_n``, ``test_mode``, ``scan_en``
-=================================================== ====== ======== ============= =============
+Each pin table lists one level by edge, ordered along the edge. A bus
+whose bits share edge, layer, budget and kind of endpoint is one row, and
+its position is the span of its pin centres (x on the north and south
+edges, y on the east and west edges). The budget is the external delay
+that the level's constraints allow on the pin, counted from the mean clock
+arrival at the level's port registers (an input delay for ``in``, an
+output delay for ``out``). The last column names the register that the
+pin meets through buffers and inverters. Where logic stands between the
+pin and its registers, or the pin fans out to many cells, the column says
+so instead. At the top, a pin that enters a partition is followed to the
+partition's register.
+
+.. include:: generated/pins_cdu_top.rst
 
 Partition ``p`` takes ``hit_valid[p]`` and ``hit_data[32p+31:32p]``, and
-top chain ``16p + c`` is chain ``c`` of partition ``p``. Chain 0 of each
-partition holds its ``clk_bx`` flops, so top chains 0, 16, 32 and 48 are
-timed on ``clk_bx`` and every other chain on ``clk_core``. Chains 64 to 71
-are the top's own, all on ``clk_core``.
+top chain ``16p + c`` is chain ``c`` of partition ``p``. The cluster
+stream and the register bus run between the partitions' north edges and
+the strip and have no top pins.
 
-The limits give scan budgets only for ``shift`` and data budgets only for
-``func``. In the other mode we keep the data budgets as they are and give
-the scan ports 2.00 ns, so that no endpoint is left unconstrained in either
-mode.
+.. include:: generated/pins_cdu_partition.rst
 
-Partition ports
----------------
+Some partition ports are wider than the partition uses, as the
+*Parsnip-CDU interface* fixes them (sections Cluster stream and Partition
+registers). ``clu_data[31:30]`` are 0 because the top writes the
+partition index there, ``clu_last`` is 1 on every word, and
+``cfg_wdata[15:11]`` are not read, since the widest register holds 11
+bits. The sign-off configuration lists these as allowed constant outputs
+and unread inputs. The ready inputs ``clu_ready`` and ``road_ready`` and
+the hit port's ``hit_valid`` reach their registers through the queue and
+clock-gate logic behind them, within the same budget.
 
-Every partition port except the clocks, resets and test controls is
-registered inside the partition, and the other end is a register at the top
-(or the top's port, for hits and scan). A budget is therefore the top's
-share of the period, counted from the mean clock arrival, and the partition
-keeps the rest for its own port buffer and wire to the port flop.
+``scripts/check_targets.py`` holds a placed or routed DEF and the flow's
+settings to the floorplan and scan targets: 52% utilization in a
+partition, channels and macro halos of at most 25 um at the top, the pin
+sides above, macros in R0 or MX only, chains of at most 500 flops in one
+clock domain each, and the routing layers (Metal1 to TopMetal1 in a
+partition, all seven at the top). ``make signoff`` runs it on both final
+layouts, and CI on the placed ones.
 
-=============================================================== ====== ========= ============= =============
-Ports                                                           Side   Clock     Input delay   Output delay
-=============================================================== ====== ========= ============= =============
-``hit_valid``, ``hit_data[31:0]``                               south  clk_bx    11.00 ns
-``clu_ready``, ``cfg_valid``, ``cfg_write``, ``cfg_addr[7:0]``, north  clk_core  2.60 ns
-``cfg_wdata[15:0]``
-``clu_valid``, ``clu_data[31:0]``, ``clu_bx[10:0]``,            north  clk_core                2.60 ns
-``clu_last``, ``cfg_rdata[15:0]``, ``cfg_ack``
-``scan_in[15:0]``, ``scan_out[15:0]`` in ``shift``              north  (chain)   21.00 ns      21.00 ns
-``scan_in[15:0]``, ``scan_out[15:0]`` in ``func``               north  (chain)   3.00 ns       3.00 ns
-``clk_core``, ``clk_bx``, ``rst_core_n``, ``rst_bx_n``,         north
-``test_mode``, ``scan_en``
-=============================================================== ====== ========= ============= =============
 
-Some partition ports are wider than the partition uses, as the interface
-fixes them. ``clu_data[31:30]`` are 0 because the top writes the partition
-index there, ``clu_last`` is 1 on every word, and ``cfg_wdata[15:11]`` are
-not read, since the widest register holds 11 bits. The sign-off
-configuration lists these as allowed constant outputs and unread inputs.
+Clocks, resets and modes
+------------------------
 
-Every minimum delay is 0. Hold across the boundary is closed at the top,
-which times the partition by its Liberty views and sees the real skew
-between its own flops and the partitions' (see below).
+Both clocks come from the chip's clock network and are asynchronous to
+each other (*Parsnip-CDU specification*, section Levels, clocks and modes).
+``clk_core`` enters at the middle of the top's north edge, in the gap
+between the stores, and ``clk_bx`` at the middle of its south edge, beside
+the hit pins; the pin table gives their positions. In each partition
+``clk_bx`` enters at the south edge in the middle of the hit pins.
 
-Derivation
-~~~~~~~~~~
+============ ========== ============= ============ ==============
+Clock        Period     Setup          Hold         Period in
+                        uncertainty    uncertainty  ``shift``
+============ ========== ============= ============ ==============
+``clk_core`` 8.70 ns    0.26 ns        0.05 ns      50 ns
+``clk_bx``   24.95 ns   0.75 ns        0.05 ns      50 ns
+============ ========== ============= ============ ==============
 
-The cell figures come from OpenSTA on the restricted Liberty, on a path from
-an ``sg13g2_sdfrbpq_1`` through an ``sg13g2_buf_4`` into a second flop with
-20 fF at the output. At the slow corner the flop's clock-to-output is
-0.28 ns (0.45 ns with a fanout of a few loads), the buffer takes 0.11 to
-0.16 ns and the flop's setup is 0.35 ns. At the fast corner the same are
-0.12, 0.06 and -0.13 ns. The core-clock skew across the hierarchy is at
-most 0.70 ns by the specification, and we allow the same between the top's
-``clk_bx`` and a partition's.
+Insertion delay
+~~~~~~~~~~~~~~~
 
-The wire from a partition's north pins to the merge and configuration logic
-in the strip crosses the 25 um channel and at most about 400 um of the
-strip. On Metal3 and Metal4 that adds about 80 fF to the driving buffer,
-about 0.15 ns at the slow corner, with negligible wire delay.
+The insertion delays come from a short timing run in OpenROAD
+(``scripts/doc_tables.py clocks``) on the layout that each sign-off run
+exported (its ``layout/final.odb``), with that run's extracted parasitics
+of each corner and the functional constraints, without the 5% derate. The
+first table gives each level from its own clock port. At the top,
+"partition pins" is the arrival at the four partitions' clock pins. The
+second table adds each partition's own spread to the arrival at its pin,
+so it covers every register of the hierarchy from the top's ports. The
+partition's spread is taken as timed alone, with its port driven by the
+constraints' ``sg13g2_buf_8``, so the sum is close to, not equal to, a flat
+figure. The flat figure itself, with derates, is measured by the project's
+own flat timing check (``make own-checks``).
+
+.. include:: generated/clocks.rst
+
+The top's tree delays its own flops and the store macros to meet the
+partitions' internal insertion, so that the core-clock skew across the
+hierarchy stays within the specification's 0.7 ns (*Parsnip-CDU
+specification*, section Clock structure and skew budget). A chip that
+launches into the seed, road or hit ports from its own registers should
+clock them near the mean insertion of the top's port registers, which the
+budgets count from. The hit inputs are the exception: the top's registers
+on ``clk_bx`` are all inside the partitions, which the top's timing sees as
+blocks, so the hit budget counts from the ideal ``clk_bx`` at the top's pin,
+and the hit inputs carry hold buffers for the ``clk_bx`` tree.
+
+Resets
+~~~~~~
+
+``rst_core_n`` and ``rst_bx_n`` are asynchronous and active low. Each
+level releases each one through a two-flop synchronizer on its domain's
+clock, so both clocks must run while a reset is released. The sequences
+below are those of the *Parsnip-CDU interface*, section Clocks, modes and
+resets, and of the *Parsnip-CDU specification*, section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Sequence
+     - What happens
+     - First cycle after it
+   * - both together (normal start)
+     - Every register of both domains at both levels returns to its reset
+       value, and all ports come up idle. The levels leave reset within a
+       cycle of each other.
+     - ``seed_ready`` rises at the fourth ``clk_core`` edge after
+       ``rst_core_n`` rises, or later, and a seed held valid from the first
+       cycle after the release is accepted at the first edge at which
+       ``seed_ready`` is high. By then every partition has left reset, so
+       the first register access finds its target running.
+   * - core reset alone
+     - All core registers at both levels return to their reset values.
+       ``seed_ready`` and ``road_valid`` are low, the top holds
+       ``clu_ready`` low and the partitions hold ``clu_valid`` and
+       ``cfg_ack`` low. Each hit FIFO clears its write pointer through a
+       request and acknowledge handshake with the BX side before it reads
+       again.
+     - As above for seeds. Hits that arrive during the reset and the
+       FIFO's clear handshake are dropped without being counted.
+   * - BX reset alone
+     - The hit port register and the FIFO's write side are cleared, and
+       the core side stops reading at once until the write pointer is back
+       at zero. Hits already read finish normally.
+     - A hit at a ``clk_bx`` edge during the reset, including the two edges
+       after ``rst_bx_n`` rises, is ignored. The first hit taken is the one
+       at the third edge. Seeds and roads are not disturbed.
+
+No port accepts a transfer while the logic behind it is in reset. A hit
+within a few crossings of a reset edge may be kept or lost, and the
+interface leaves which one open. The ``resets`` and ``cdc`` runs of the
+testbench cover each reset alone in mid-traffic, with an access in the
+first cycle after it ends (*Parsnip-CDU verification*, section Runs).
+
+Modes
+~~~~~
+
+=============== =========== ============= ========================== ==================================
+Mode            ``scan_en`` ``test_mode`` Clocks                     Resets
+=============== =========== ============= ========================== ==================================
+``func``        0           0             8.70 ns and 24.95 ns       released through the synchronizers
+``shift``       1           1             both 50 ns (20 MHz)        ports drive the flops directly,
+                                                                     held high by the tester
+capture         0           1             from the tester            ports drive the flops directly
+=============== =========== ============= ========================== ==================================
+
+Sign-off times ``func`` and ``shift``. ``test_mode`` only bypasses the
+reset synchronizers (``cdu_reset_sync``), three in each partition (core,
+BX, and the hit FIFO's core-side copy of the BX reset) and one at the top.
+``scan_en`` is the shift enable of every scan flop and the test enable of
+every clock gate, so all gated clocks run while the chains shift. The
+capture cycle between two shifts is not a sign-off mode (see Test).
+
+
+Timing for the integrator
+-------------------------
+
+Port budgets
+~~~~~~~~~~~~
+
+The top's budgets are the specification's and are locked in the top's
+limits. All inputs are driven in the constraints by ``sg13g2_buf_4`` (the
+clocks by ``sg13g2_buf_8``) and every output carries 20 fF. The scan ports
+have 20.00 ns each way in ``shift``. In the other mode we keep the data
+budgets and give the scan ports 2.00 ns, so that no endpoint is left
+unconstrained in either mode. What each top port leaves inside the top is
+derived in the *Parsnip-CDU specification*, section Ports and pin sides.
+
+Every partition port except the clocks, resets and test controls meets a
+register inside the partition, directly or (for ``clu_ready``) through the
+output queue's logic, and the other end is a register at the top (or the
+top's port, for hits and scan). A partition budget is therefore the
+top's share of the period, counted from the mean clock arrival, and the
+partition keeps the rest for its own port buffer and wire.
+
+The cell figures for the partition budgets come from OpenSTA on the
+restricted Liberty, on a path from an ``sg13g2_sdfrbpq_1`` through an
+``sg13g2_buf_4`` into a second flop with 20 fF at the output. At the slow
+corner the flop's clock-to-output is 0.28 ns (0.45 ns with a fanout of a
+few loads), the buffer takes 0.11 to 0.16 ns and the flop's setup is
+0.35 ns. The wire from a partition's north pins to the merge and
+configuration logic crosses the channel and at most about 400 um of the
+strip, about 80 fF on Metal3 and Metal4, or 0.15 ns. We allow the
+specification's 0.70 ns of core-clock skew on every boundary, and the
+same between the top's ``clk_bx`` and a partition's.
 
 =========================== ============ ==================================================
 Boundary                    Top's share  Sum
@@ -149,121 +252,310 @@ the top about 1.1 ns for placement and repair, and the partition
 8.70 - 0.26 - 2.60 = 5.84 ns from its pin to its port flop. The hit budget
 is 11.00 ns, which leaves the partition 24.95 - 0.75 - 11.00 = 13.20 ns.
 The scan budgets are 21.00 ns in ``shift`` and 3.00 ns in ``func``. A
-change to any row above must move both levels' files together.
+change to any row must move both levels' files together. Every minimum
+delay is 0. Hold across the boundary is closed at the top, which times the
+partition by its Liberty views, and again by the flat timing check.
 
-Timing exceptions
------------------
+Crossings and exceptions
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-There are no clock groups and no false or multicycle paths inside one
-clock. Paths between the clocks and from the asynchronous inputs carry a
-maximum delay of one core period (8.70 ns, the specification's limit),
-counted without clock latency, and their hold checks are removed. Each
-exception in the SDC has its reason in a comment above it, and each names
-its objects by query on ports, leaf cells and leaf pins, because sign-off
-reads the layout flat.
+``clk_core`` and ``clk_bx`` meet only in each partition's hit FIFO. There
+are no clock groups and no false or multicycle paths inside one clock.
+Paths between the clocks and from the asynchronous inputs carry a maximum
+delay of one core period (8.70 ns, the specification's limit), counted
+without clock latency, and their hold checks are removed. Each exception
+has its reason in a comment above it in ``constraints/``, and names its
+objects by query on ports, leaf cells and leaf pins, because sign-off reads
+the layout flat.
 
-=============================== =========================================== ========== ================================================
-Exception                       Paths                                       Level      Reason
-=============================== =========================================== ========== ================================================
-case analysis                   ``scan_en``, ``test_mode``                  both       Sets the mode (0 in ``func``, 1 in ``shift``).
-maximum delay, no hold          from ``rst_core_n``, ``rst_bx_n``           both       Asserted asynchronously and released through
-                                                                                       two-flop reset synchronizers.
-maximum delay, no hold          to the first stage of each ``cdu_sync``     partition  Gray write pointer into ``clk_core``, the clear
-                                in ``u_hit_cdc``                                       request into ``clk_bx`` and its answer back.
-maximum delay, no hold          from the FIFO entries                       partition  Words are read only after the synchronized
-                                (``u_hit_cdc.gen_entry*.stored``) to                   pointer shows them written, so they are stable.
+=============================== ============================================ ========== ================================================
+Exception                       Paths                                        Level      Reason
+=============================== ============================================ ========== ================================================
+case analysis                   ``scan_en``, ``test_mode``                   both       Sets the mode (0 in ``func``, 1 in ``shift``).
+maximum delay, no hold          from ``rst_core_n``, ``rst_bx_n``            both       Asserted asynchronously and released through
+                                                                                        two-flop reset synchronizers.
+maximum delay, no hold          to the first stage of each ``cdu_sync`` in   partition  Gray write pointer into ``clk_core``, the clear
+                                ``u_hit_cdc``                                           request into ``clk_bx`` and its answer back. The
+                                                                                        bound keeps the pointer bits within one sample.
+maximum delay, no hold          from the FIFO entries                        partition  Words are read only after the synchronized
+                                (``u_hit_cdc.gen_entry*.stored``) to                    pointer shows them written, so they are stable.
                                 ``clk_core``
-maximum delay, no hold          from ``clk_bx`` to the reset pins of        partition  The BX domain's released reset clears the
-                                ``u_hit_cdc.u_reset_sync_bx_core``                     FIFO's core side through its own synchronizer.
-maximum delay                   from ``scan_en``, ``test_mode``             both, flow Left free in the flow, they reach flops of both
-                                                                            files only clocks.
-=============================== =========================================== ========== ================================================
+maximum delay, no hold          from ``clk_bx`` to the reset pins of         partition  The BX domain's released reset clears the
+                                ``u_hit_cdc.u_reset_sync_bx_core``                      FIFO's core side through its own synchronizer.
+maximum delay                   from ``scan_en``, ``test_mode``              both, flow Left free in the flow, they reach flops of both
+                                                                             files only clocks.
+no hold                         from ``scan_en``, ``test_mode``              top, flow  Every sign-off mode holds them by case analysis,
+                                                                             file only  and their hold checks against the top's tree
+                                                                                        asked for thousands of hold buffers.
+=============================== ============================================ ========== ================================================
 
-The bound on the Gray pointer keeps its bits within one sample of each
-other at the synchronizer. The crossings themselves are listed in each
-level's sign-off configuration with their schemes: the reset ports and the
-BX reset's core-side copy as resets, the pointer and the handshake as
-synchronizers, and the FIFO words as qualified data. In ``shift`` the reset
-synchronizers are bypassed, so the reset ports are listed there with the
-scheme ``other``.
+The crossings are listed in each level's sign-off configuration with their
+schemes: the reset ports and the BX reset's core-side copy as resets, the
+pointer and the handshake as synchronizers, and the FIFO words as
+qualified data. In ``shift`` the reset synchronizers are bypassed, so the
+reset ports are listed there with the scheme ``other``. The top has no
+``clk_bx`` register of its own. Both raw resets go on to the partitions'
+pins, whose own synchronizers release them.
 
-The top has no ``clk_bx`` register of its own, so its only exceptions are
-those of the reset ports and the flow's test controls. Both raw resets go
-on to the partitions' pins, whose own synchronizers release them, and the
-top's configuration lists that crossing with the scheme ``other``. The
-top's chain 64, which the flow reserves for ``clk_bx`` flops, stays empty,
-so ``scan_in[64]`` is unread and ``scan_out[64]`` is tied low.
+The chip's constraints
+~~~~~~~~~~~~~~~~~~~~~~
 
-Views and power
----------------
+The chip times ``cdu_top`` flat: the top's netlist and parasitics, and the
+partition's netlist with its parasitics read once under each instance
+(``read_spef -path u_part0`` and so on), as ``scripts/check_flat_timing.tcl``
+does. The chip-level SDC must carry:
 
-The partition's flow writes its LEF (``cdu_partition.lef``) and one Liberty
-view for each corner (``cdu_partition_slow.lib``, ``cdu_partition_typ.lib``,
-``cdu_partition_fast.lib``) into ``build/flow/cdu_partition/``, each view in
-a session with one corner loaded, and its GDS beside them. Until the
-partition is routed these views come from its placed database, so the top's
-timing across the boundary is an estimate. The top's sign-off configuration names these under the
-partition's ``[[macro]]`` entry, beside the two SRAM macros. The SRAM
-``RM_IHPSG13_2P_256x16_c2_bm_bist`` is listed at both levels because the
-top reads the partition's GDS, which contains it.
+* ``clk_core`` and ``clk_bx`` with the periods and uncertainties above,
+  propagated, in both modes. They must not be put into clock groups or
+  given false paths between them, because either removes the bound on the
+  FIFO crossings.
+* The section "Hit FIFO crossings" of ``constraints/cdu_partition.sdc``.
+  Its queries start with a wildcard, so they match all four partitions in
+  the flat netlist.
+* A maximum delay of 8.70 ns without clock latency, and no hold check,
+  from the chip's reset sources to ``rst_core_n`` and ``rst_bx_n``.
+* ``scan_en`` and ``test_mode`` held by case analysis at 0 in the
+  functional mode and at 1 in the shift mode, or the chip's own test
+  control giving these values at our pins.
+* The 5% early and late derates on cells and nets.
 
-A partition's supply pins are its vertical TopMetal1 straps (``VDD`` and
-``VSS``). The top crosses them with horizontal TopMetal2 straps and joins
-them by vias only, so the partitions need no supply pins at their edges.
-The SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` stripes on Metal4 are
-crossed by horizontal Metal5 straps at both levels, and ``VDD!`` and
-``VDDARRAY!`` both join ``VDD``. Each level may drop at
-most 1.5% of the supply, half of the specification's 3%, because the drops
-of the two levels add.
+The driving cells and loads in our constraints only stand in for the chip
+and are left out. Our port budgets then become real paths. The chip's
+side of each path must fit the budget, counted from the mean arrival of
+our port registers' clock, which the insertion table gives.
 
-Floorplan and scan checks
--------------------------
 
-``scripts/check_targets.py`` holds a placed or routed DEF and the flow's
-settings to the floorplan and scan targets: 52% utilization in a partition
-(at most that before the clock tree, 50 to 54% at final), partition
-channels and macro halos of at most 25 um at the top, pin sides as in the
-tables above, macros in R0 or MX only, chains of at most 500 flops that
-each stay in one clock domain with every flop on a chain, and the routing
-layers (Metal1 to TopMetal1 in a partition, all seven at the top). It also
-holds chain 0 of a partition to ``clk_bx`` and every other chain to
-``clk_core``, which the scan budgets above assume. The channel between the
-partition row and the strip is not measured, because the strip is no object
-in the DEF.
+Power
+-----
 
-.. code-block:: sh
+Grid and supply pins
+~~~~~~~~~~~~~~~~~~~~
 
-   scripts/check_targets.py --level cdu_partition --def build/flow/cdu_partition/3_place.def \
-       --settings flow/cdu_partition.mk
-   scripts/check_targets.py --level cdu_top --def build/flow/cdu_top/3_place.def \
-       --settings flow/cdu_top.mk --lef build/flow/cdu_partition/cdu_partition.lef
+A partition's grid has Metal1 rails, horizontal Metal5 straps over the
+whole core that cross the history banks' vertical Metal4 supply stripes,
+and vertical TopMetal1 straps, which are its supply pins. The SRAMs'
+``VDD!`` and ``VDDARRAY!`` join ``VDD`` and their ``VSS!`` joins ``VSS``.
+The top has its own Metal1, Metal5 and TopMetal1 grid in the strip and the
+channels, and horizontal TopMetal2 straps across the whole die that meet
+every partition's TopMetal1 pins through vias, so the partitions need no
+supply pins at their edges (``flow/pdn.tcl``). The chip connects to the
+top's TopMetal2 straps. The top's pin list also holds its TopMetal1
+straps, which lie under the TopMetal2 straps and join them, so the chip
+needs to reach only TopMetal2.
 
-``tests/cases/targets_bad.def`` (with ``targets_bad.mk``) and
-``tests/cases/targets_top_bad.def`` (with ``targets_top_bad.mk`` and
-``targets_partition.lef``) fail on each target, and
-``tests/cases/targets_good.def`` passes.
+.. include:: generated/supply_cdu_top.rst
 
-What has been checked
----------------------
+.. include:: generated/supply_cdu_partition.rst
 
-The partition is routed (``build/flow/cdu_partition/final.def``). A sign-off
-run of its timing group on that layout passes sdc, constrained, exceptions,
-clocks, electrical, corners and parasitics in both modes, so the budgets,
-derates and exceptions above hold with the built tree and extracted
-parasitics. Its slack is 1.87 ns for setup at the slow corner, and hold
-misses by 0.035 ns at the fast corner at one endpoint, a history bank's
-data input. The logic and layout groups pass on the same layout, crossings
-and structure included. The target check passes on it, with 52.0%
-utilization.
+Static IR drop
+~~~~~~~~~~~~~~
 
-The top is routed too (``build/flow/cdu_top/final.def``) and is timed with
-the partition's Liberty views. Its timing group passes in both modes, with
-0.61 ns of setup slack and 0.075 ns of hold slack, so the partition budgets
-above are consistent with the top's as far as those views show. Flat timing
-across both levels has not been judged here. Its logic and layout groups
-pass but for 24 spacing faults on TopMetal2 between the supply straps and
-signal wires. The target check passes on the routed top as well.
+The drops of the two levels add, since a cell in a partition sees the
+partition's grid behind the top's. The specification's 3% per rail is
+therefore shared as 1.5% for each level in their limits, and what the two
+leave is what the chip's own grid may drop up to the top's TopMetal2
+straps (*Parsnip-CDU specification*, section Power grid and IR-drop
+split). Each level's drop is the sign-off command's static analysis at the
+workload's power, fed ideally at the level's own supply pins.
+``scripts/check_ir_split.py`` adds the two in ``make own-checks`` and
+fails past 3%.
 
-Figures above come from sign-off runs of the timing, logic and layout
-groups (and for the partition the decks) on the layouts in ``build/flow``
-at the time of writing; ``signoff/pending`` lists what is still open.
+.. include:: generated/ir_split.rst
+
+The last two columns give the power that each analysis carried. The top's
+analysis should carry its own cells and its four partitions' run power,
+since the sign-off command adds a hardened block's own run to each
+instance. Where it shows only the top's own cells, the partition run was
+missing when the top's ran, and the top's figure leaves out the
+partitions' current through the TopMetal2 straps.
+
+Power at the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command computes power from the ``workload`` run of the
+testbench (one hit per crossing in every partition and seeds offered every
+cycle, *Parsnip-CDU verification*, section Runs) at the signed-off period,
+with extracted parasitics. It does so at the typical corner only
+(``typ_1p20V_25C``), so no slow or fast figure is given. The activity
+comes from a run without cell delays, which leaves out glitch power. The
+partition's figure is that of ``u_part0`` in the top's testbench, and the
+top counts each of its four partitions with that figure.
+
+.. include:: generated/power_cdu_partition.rst
+
+.. include:: generated/power_cdu_top.rst
+
+Power density
+~~~~~~~~~~~~~
+
+``scripts/power_map.py`` puts each instance's power from the sign-off
+table (``power/instances.tsv``) on square tiles of the die, spread over the
+instance's footprint from the routed DEF. In the top's table each partition
+is one instance with no power of its own, so the map places the cells of
+the partition's own run at each partition's origin and orientation. All
+four partitions therefore show ``u_part0``'s activity. An instance that
+synthesis or the flow named without hierarchy (gates, clock, hold and
+repair buffers) takes the unit of most of its named neighbours on the
+nets it shares with them, which assigns almost all power to an RTL unit.
+The hot spots are the densest tiles, each at least 200 um from a denser
+one, numbered on the map.
+
+.. image:: images/cdu_top_power_density.png
+   :width: 700
+   :alt: Power density of the top at the workload, with its four partitions, on 50 um tiles
+
+.. image:: images/cdu_partition_power_density.png
+   :width: 400
+   :alt: Power density of one partition at the workload, on 50 um tiles
+
+For a thermal model of the chip we give the power of every tile as a table,
+``doc/generated/power_grid_cdu_top.csv`` for the whole block and
+``power_grid_cdu_partition.csv`` for one partition. Each line holds the
+tile's corners in um from the die's lower left corner (``x0_um``,
+``y0_um``, ``x1_um``, ``y1_um``), its power in mW, its density in
+mW/mm2 and the unit with the most power in it. Tiles are 50 um squares,
+cut at the die's north and east edges. ``make docs-tables
+DOC_TILE_UM=25`` writes a finer grid. The figures are at the typical
+corner and the workload above, the same for all four partitions, and
+without leakage's rise with temperature.
+
+
+Test
+----
+
+Full scan uses mux-scan flops in chains of at most 500 flops, each in one
+clock domain, since the restricted list has no lock-up latch. There are
+72 chains: 16 in each partition and 8 at the top. Chain 0 of each
+partition holds its ``clk_bx`` flops. Chain 64 is kept for the top's
+``clk_bx`` flops, of which there are none, so ``scan_in[64]`` is unread
+and ``scan_out[64]`` is tied low. ``flow/scan_stitch.tcl`` orders each
+chain by location after the first global placement and writes the chain
+report that the table below is generated from.
+
+.. include:: generated/chains.rst
+
+A pattern set is applied as follows:
+
+1. ``test_mode`` is set to 1 for the whole test and both resets are held
+   high.
+2. With ``scan_en`` at 1, ``clk_core`` and ``clk_bx`` are pulsed together
+   at 20 MHz as many times as the longest chain has flops. The tester
+   drives each ``scan_in`` before the rising edge, and a shorter chain
+   takes its bits in the last pulses of the load. The scan ports have
+   20 ns each way against the clock.
+3. ``scan_en`` goes to 0 for the capture pulse and back to 1.
+4. The next load shifts the captured state out. ``scan_out[c]`` shows the
+   last flop of chain ``c`` first, so the unload of one pattern overlaps
+   the load of the next.
+
+The chip must route the 72 scan inputs and outputs, ``scan_en`` and
+``test_mode`` to
+its test access, or tie ``scan_en`` and ``test_mode`` to 0 and the scan
+inputs to a constant where the block is not tested. The scan shift
+testbench (``tb/scan/scan_shift_tb.sv``, run by ``tools/scan_shift.sh``
+in ``make own-checks``) shifts random bits through every chain of the
+routed netlists in this way, with both clocks at 50 ns, and
+``tb/scan/check_chains.py`` holds each chain's measured length to the
+chain report.
+
+The capture cycle is not a sign-off mode. Within one clock its paths are
+the functional ones at a longer period. The paths between ``clk_core`` and
+``clk_bx`` have no hold check, since in function the clocks are
+asynchronous, so a capture that pulses both clocks together must not rely
+on the first synchronizer stages or the FIFO words. A pattern generator
+should mask those flops, or pulse one clock per capture. The SRAMs are not
+on the chains and their BIST inputs are tied inactive, so scan tests
+neither the memories nor the logic between their outputs and the
+registers next to them.
+
+
+Restricted cell list
+--------------------
+
+The foundry's pilot-lot yield qualification approved only part of the
+library for this product. ``scripts/cell_list.py views`` derives the restricted
+Liberty of each corner and the restricted cell LEF from the installed kit
+at build time (``make cells``, into ``build/flow/cells``). It only removes
+cells, so the kit's decks still apply. It removes the cells that the
+qualification left out: four-high stacks (4-input NAND, NOR, AND and OR),
+all delay cells, and every latch other than the integrated clock gates. A
+fourth rule forbids drive-1 buffers and inverters on clock nets. Those
+cells stay in the views for other nets, and the report checks the clock
+nets for them instead.
+
+.. include:: generated/cells.rst
+
+``scripts/cell_list.py check`` reads a Verilog netlist or a DEF, traces the
+clock nets from ``clk_core`` and ``clk_bx`` through buffers, inverters and
+clock gates, and fails on any excluded instance or any drive-1 buffer or
+inverter on a clock net. The flow runs it after synthesis, placement,
+clock tree, routing and the ECO, and ``make own-checks`` again on the
+final layouts. ``make test-cell-list`` shows it failing on a netlist with
+a four-input NAND and on one with a drive-1 clock buffer.
+
+To rerun against a kit update, point ``PDK_ROOT`` at the new kit and run
+``make cells``. The stage reruns when the kit's Liberty or LEF content
+changes. The rules match cells by name (``sg13g2_nand4_*``,
+``sg13g2_dlygate*``, ``sg13g2_dlh*`` and so on), so compare the new
+``build/flow/cells/excluded_cells.txt`` with the table above and review
+any cell that is new in the kit. A new cell that breaks a rule under
+another name passes unnoticed until its pattern is added. Then rebuild
+both levels (``make signoff``) and read the excluded-cell reports of every
+stage in ``build/flow/LEVEL/reports/excluded_*.rpt``.
+
+
+Spare cells and metal-only changes
+----------------------------------
+
+Each level carries clusters of spare gates on a regular grid, placed after
+global placement and fixed: two ``sg13g2_inv_2``, two ``sg13g2_nand2_2``,
+two ``sg13g2_nor2_2``, one ``sg13g2_mux2_2`` and one ``sg13g2_buf_4``, with
+their inputs on a tie-low and a tie-high cell of their own, at a pitch of
+160 um in the partition and 240 um in the strip, about 1% of each level's
+cell area. Every spare is dont_touch in the flow, and the check
+``scripts/spare_list.py`` holds each stage's layout to the list. The list,
+with master, place and cluster of every spare, is the hand-off file
+``LEVEL_spares.csv`` (see the manifest). There are no spare flops: a spare
+flop would have to sit on the clock tree and in a chain, and be balanced,
+stitched and tested like the design's own.
+
+.. include:: generated/spares.rst
+
+A metal-only change uses them without touching the base layers. The
+change is made as an ECO on the frozen database: an RTL patch in ``eco/``
+gives the new netlist, each new gate is mapped onto a spare cell of the
+same function near its nets, the spare cell's inputs are taken off their
+tie cells, and only the nets that change are rerouted, extracted and
+signed off again under the ECO's own sign-off configuration. A spare flop
+is not on a scan chain, and a change inside a partition changes all four
+instances. No functional ECO has been made in this flow yet.
+
+
+Known limits and open items
+---------------------------
+
+* Power is signed off at the typical corner only.
+* The top's grid analysis feeds the TopMetal2 straps ideally, so the
+  drop in the chip's grid up to them must stay within what the IR table
+  leaves of the 3%.
+* The die is 4,885.44 x 2,116.80 um (2.31 : 1, 10.34e6 um2), over the
+  outline goal of 9.95e6 um2 (2.4 : 1). Three floorplans at the goal's
+  height did not both route and meet timing (``runs/top-floorplan.rst``),
+  and the goal stands as an open item in ``signoff/pending``.
+* The core-clock skew across the hierarchy is 0.657 ns at the slow corner
+  against its 0.7 ns limit, the figure with the least margin. The
+  arrivals at the four partitions' clock pins differ by 0.13 ns, more than
+  the 0.10 ns that the specification's skew budget gives them, which the
+  spread inside each partition makes up for.
+* Hold buffers on the hit inputs are 4.3% of the top's cell area, since
+  the hit budget counts from the ideal ``clk_bx`` at the top's pin.
+* The capture cycle of scan test is not timed, no pattern set has been
+  generated, and no chain-order file is written for a pattern generator,
+  which must read the order from the netlist.
+* The memories have no BIST and are not covered by scan.
+* The mutation runs leave survivors above the bars, each listed with its
+  cause in *Parsnip-CDU verification*, section Coverage and mutants.
+* The skew of the hit FIFO's synchronizers cannot be reproduced in RTL
+  simulation, so the crossing rests on its constraints and on the sign-off
+  command's crossing check (*Parsnip-CDU verification*, section Limits of
+  RTL simulation).

@@ -636,15 +636,23 @@ Top ports                                         Pins Side   Budget
 ``road_valid``, ``road_first``,                   66   east   4.35 ns output
 ``road_data[63:0]``
 ``road_ready``                                    1    east   4.35 ns input
-clocks, resets, ``test_mode``, ``scan_en``,       150  north  scan 20 ns
+``clk_bx``                                        1    south  (clock)
+``clk_core``, resets, ``test_mode``, ``scan_en``, 149  north  scan 20 ns
 ``scan_in[71:0]``, ``scan_out[71:0]``                         in ``shift``
 ================================================= ==== ====== =============
 
-Each partition has its 33 hit pins on its south edge and its other 127
-pins on its north edge: clocks, resets and test controls (6), scan (32),
-the cluster stream (46) and the register bus (43). At 1.1 mm that is one
-pin per 8.7 um, on Metal4. The hit pins sit under the gap
-between the bank columns, straight above the top's south pins.
+Each partition has its 33 hit pins and ``clk_bx`` on its south edge and
+its other 126 pins on its north edge: ``clk_core``, resets and test
+controls (5), scan (32), the cluster stream (46) and the register bus (43).
+At 1.1 mm that is one pin per 8.7 um, on Metal4. The hit pins sit under
+the gap between the bank columns, straight above the top's south pins,
+with ``clk_bx`` in their middle beside the CDC write side.
+
+The top's north pins are spread evenly over the edge beside the stores in
+chain order, and ``clk_core``, ``rst_core_n``, ``scan_en`` and
+``test_mode`` stand in the gap between the stores, so that their trees
+spread from the middle of the strip. ``clk_bx`` enters at the south edge
+in the middle channel.
 
 Port budgets count from the mean clock arrival at the port registers. What
 is left inside for each top port is:
@@ -775,23 +783,42 @@ outline and channels of 20.16 um, the die is 4,885.44 x 1,954.26 um, still
 about 290,000 um2 of estimated cells and 301,300 um2 of store macros, about
 41%. Routing then asked for more height in the strip, where the band under
 the store macros carries the merge, filer and extractor wiring. The die as
-built is 4,885.44 x 2,116.80 um (2.31 : 1), and the band under the stores
-is about 280 um tall with a 30 um keep-out along their pin edge (runs
-``top-route-4`` and ``top-route-38``).
+built is 4,885.44 x 2,116.80 um (2.31 : 1, 10.34e6 um2), and the band under
+the stores is about 250 um tall with a 30 um keep-out along their pin edge.
+At RTL freeze the outline became a goal of at most 9.95e6 um2 (2.4 : 1 at
+this width). Three floorplans at 2,033.64 um were tried, and none both
+routed and met timing with the final partition, so the goal stays open
+(``runs/top-floorplan.rst``).
 
-The two store macros sit side by side at the middle of the strip's
-north edge in R0, pins facing the logic between them and the partitions.
-The plan puts the seed port flops at the west end and the road port
-register at the east end. As built, the placer put the seed port flops
-about 3 mm from their pins, beside the seed queue, and the road port
-registers about 0.8 mm from theirs. The budgets still hold with margin at
-the slow corner with sign-off's parasitics: 1.04 ns into the seed port
-flops, 1.36 ns on ``seed_ready``, 1.13 ns into the road port and 2.01 ns on
-``road_data`` (layout ``top-route-39``). Neither port has a transport stage
-of its own. A seed goes from the
-port flop to the seed queue's head in one cycle, and a beat goes from the
-extractor's beat register into the road buffer, or straight into the port
-register when the buffer is empty, in one cycle.
+The two store macros sit side by side at the middle of the strip's north
+edge in R0, 90 um apart, pins facing the logic between them and the
+partitions. A band 30 um deep is kept free of cells under their pin edge
+and one keep-out depth beyond their outer corners, 60 um deep under the gap
+between them, and so are the columns of the wings beside them.
+
+The seed port flops (``offer_valid``, ``offer_word``, ``ready_given``,
+``seed_ready`` and the credit) are fenced in an 80 um deep region at the
+west edge beside the seed pins, and the road port's output register with
+its read side (``road_valid``, ``road_first``, ``road_data``, the read
+index, the fill count and the outcome flops) in one at the east edge beside
+the road pins. The seed queue and the road buffer's entries are left to the
+placer, and a seed goes from the port flops to the queue's head, and a beat
+from the buffer's read side into the port register, in a cycle of its own.
+Setup slack at the slow corner with sign-off's parasitics, before the
+fences (layout ``top-route-39``, run ``signoff-5``) and after them (run
+``signoff-8``):
+
+================================= ============== ==============
+Port path                         Before         After
+================================= ============== ==============
+seed inputs to the port flops     1.195 ns       1.421 ns
+``seed_ready``                    1.437 ns       2.101 ns
+``road_ready`` to the read side   1.292 ns       1.032 ns
+road outputs                      2.090 ns       2.854 ns
+================================= ============== ==============
+
+Every port flop is clocked within the sign-off command's bound of the mean
+arrival, by a tree of ``sg13g2_buf_4`` and larger.
 
 
 Power grid and IR-drop split
@@ -815,9 +842,12 @@ partitions.
 Clock structure and skew budget
 -------------------------------
 
-``clk_core`` and ``clk_bx`` enter at the middle of the north edge. The
-top's tree drives the four partition clock pins, the store macros and the
-top's own flops. Clock trees use ``sg13g2_buf_2`` and larger only. A
+``clk_core`` enters at the middle of the north edge. The top's tree
+drives the four partition clock pins, the store macros and the top's own
+flops. The partitions' tree uses ``sg13g2_buf_2`` and larger, the top's
+``sg13g2_buf_4`` and larger at a slew aim of 0.15 ns, since its drive-2
+stages met routed loads that the placement's estimate had not seen (see the
+record of the core-clock spread). A
 partition's internal insertion delay is given by its timing views, and the
 top delays its flops and the store macros by the same amount. All core
 flops are then clocked around one mean arrival.
@@ -839,9 +869,16 @@ reserve                                     0.10 ns
 =========================================== ========
 
 The skew across the hierarchy is measured by flat timing of the routed
-top, and is to be measured. ``clk_bx`` reaches only the hit ports and the
-FIFO write sides of each partition and has no skew limit across
-partitions, because the four hit ports are independent.
+top. ``clk_bx`` reaches only the hit ports and the FIFO write sides of each
+partition and has no skew limit across partitions, because the four hit
+ports are independent. It enters the top at the south edge in the middle
+channel and each partition at its south edge beside the hit pins, so its
+tree runs along the channel under the partitions to the registers it
+clocks. Sign-off times the top on the partitions' timing views, which hide
+their registers, so the hit budget counts from the ideal ``clk_bx`` at the
+top's pin, and the hit inputs' hold buffers make up for the whole tree from
+the top's pin to the partitions' hit port flops. The short tree keeps them
+few.
 
 
 Size and the LANES parameter

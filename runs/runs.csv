@@ -65,3 +65,4 @@ top-route-60,cdu_top,gds,0.056,0.00,0.084,0,0,8196148,"die back to 2,116.80 um w
 top-route-61,cdu_top,gds,0.072,0.00,0.084,0,0,8169718,"clock tree of drive 4 and up at 0.15 ns slew; flat spread 0.590 ns; hold buffers 4.32%"
 top-route-62,cdu_top,eco,-0.479,-47.51,0.105,0,0,8194925,"hit budgets from the ideal clock again; soft blockage on the south channel taken out after it overflowed global routing by 156,590 tracks; hold buffers 8.90%"
 top-route-63,cdu_top,gds,0.287,0.00,0.090,0,0,8207693,"flow transition limit 0.75 ns; hold buffers 7.52%; flat core-clock spread 0.657 ns at the slow corner"
+partition-route-14,cdu_partition,gds,2.227,0.00,0.099,0,0,948797,"clk_bx at the south edge, Metal4 adjustment 0.12, spare clusters, kit via resistances in extraction, ECO margins 0.05; hold buffers 0.66%"
