@@ -24,4 +24,6 @@ Document                         Contents
 *Parsnip-CDU integration notes*  what an integrator needs at each boundary:
                                  pin sides, views, power, port budgets and
                                  timing exceptions
+*Parsnip-CDU release notes*      what a release contains, its figures against
+                                 the targets, deviations and open items
 ================================ ===========================================

@@ -806,7 +806,7 @@ placer, and a seed goes from the port flops to the queue's head, and a beat
 from the buffer's read side into the port register, in a cycle of its own.
 Setup slack at the slow corner with sign-off's parasitics, before the
 fences (layout ``top-route-39``, run ``signoff-5``) and after them (run
-``signoff-8``):
+``signoff-9``):
 
 ================================= ============== ==============
 Port path                         Before         After
