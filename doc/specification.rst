@@ -723,8 +723,9 @@ Floorplan
 The die is a row of the four partitions along its south edge with the top
 strip along its north edge. Hits enter each partition from the south,
 clusters leave it northward into the strip, seeds enter the strip at its
-west end and roads leave at its east end. No signal runs along a channel,
-because every pin faces the logic it talks to. The plan allowed channels
+west end and roads leave at its east end. Every pin faces the logic it
+talks to, so the only signal that runs along a channel is ``clk_bx``, from
+its pin in the middle of the south edge to the four partitions' hit side. The plan allowed channels
 of 25 um between partitions, between the row and the strip and at the die
 edges, for the top's port buffers and the power straps. As built they are
 20.16 um and hold only routing and power, since the grid builder could not

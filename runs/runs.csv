@@ -66,3 +66,7 @@ top-route-61,cdu_top,gds,0.072,0.00,0.084,0,0,8169718,"clock tree of drive 4 and
 top-route-62,cdu_top,eco,-0.479,-47.51,0.105,0,0,8194925,"hit budgets from the ideal clock again; soft blockage on the south channel taken out after it overflowed global routing by 156,590 tracks; hold buffers 8.90%"
 top-route-63,cdu_top,gds,0.287,0.00,0.090,0,0,8207693,"flow transition limit 0.75 ns; hold buffers 7.52%; flat core-clock spread 0.657 ns at the slow corner"
 partition-route-14,cdu_partition,gds,2.227,0.00,0.099,0,0,948797,"clk_bx at the south edge, Metal4 adjustment 0.12, spare clusters, kit via resistances in extraction, ECO margins 0.05; hold buffers 0.66%"
+signoff-6,cdu_partition,signoff,2.292,,0.098,0,0,718715,"SIGNOFF PASS, 29 checks; die area 1.872e6 of at most 1.88e6; IR 0.080%; mutants 26/30 and 20/20"
+signoff-7,cdu_top,signoff,,,-0.668,0,,,"SIGNOFF FAIL on slack only: hold on all 132 hit inputs, the flow having counted their budget from the partitions' insertion"
+signoff-8,cdu_top,signoff,0.312,,0.086,0,,,"placement check error (regions of the port fences); stopped during DRC"
+signoff-9,cdu_top,signoff,0.312,,0.086,0,0,418814,"SIGNOFF OPEN: 29 checks pass, outline goal open (10.34e6 um2); IR 0.953%; mutants 27/30 and 18/20; own flat skew 0.721 ns over 0.7"
