@@ -1,0 +1,108 @@
+Parsnip-CDU release notes
+=========================
+
+Release 1.0
+-----------
+
+Release 1.0 is the first hand-off of the drift-tube cluster deconvolution
+core to chip integration: the partition ``cdu_partition`` and the top
+``cdu_top`` on IHP SG13G2 with the restricted cell list, at 115 MHz on
+``clk_core`` and 40.08 MHz on ``clk_bx``, with full scan. It is commit
+``8391d5f`` (tag ``v1.0``), with the layouts ``partition-route-14`` and ``top-route-63``,
+and it contains:
+
+* the RTL, the self-checking testbench with its cases and the reference
+  model,
+* the constraints of both levels by mode, the synthesis, scan, floorplan,
+  power grid, placement, spare-cell, clock tree, routing and ECO scripts,
+  and the cell-list script with its excluded-cell reports,
+* the hand-off views that ``make handoff`` writes for both levels (GDS,
+  LEF, Liberty of each corner, netlists with and without physical cells,
+  SPEF of each corner, SDC of each mode, spare-cell list), their manifest
+  ``handoff/manifest.rst`` and their check ``make check-views``,
+* the sign-off configuration and limits of both levels, and the run
+  records,
+* the specification, interface, design review, verification and
+  integration notes.
+
+The release run rebuilt both levels from a clean clone of that commit with
+an empty ``HOME`` and ran ``make signoff`` and ``make handoff``
+(``runs/release-1.0.rst``).
+
+Figures against the targets
+---------------------------
+
+Each figure is the one recorded for the run named beside it. Targets are
+those of the block requirements, and where the requirements give none,
+those of the *Parsnip-CDU specification*.
+
+================================ ======================= ================== ================== ==========================
+Target                           Limit                   Partition          Top                Run
+================================ ======================= ================== ================== ==========================
+setup slack, slow corner, OCV    0 ns or more            +2.292 ns          +0.312 ns          signoff-6, signoff-9
+hold slack, all corners          0 ns or more            +0.098 ns          +0.086 ns          signoff-6, signoff-9
+modes ``func`` and ``shift``     both signed off         both               both               signoff-6, signoff-9
+flat setup and hold slack        0 ns or more            (in the top)       +0.311 / +0.039 ns own checks
+core-clock skew, hierarchy       0.7 ns at most          (in the top)       0.721 ns (missed)  own checks
+hit input budget (south)         10 ns on ``clk_bx``     met                met                signoff-9
+seed budget (west)               5.65 ns each way        (none)             met, 1.42 ns left  signoff-9
+road budget (east)               4.35 ns each way        (none)             met, 1.03 ns left  signoff-9
+scan chains                      500 flops at most       430 longest        443 longest        own checks
+scan shift at 20 MHz             every chain shifts      16 chains          72 chains          own checks
+road latency                     8 cycles at most        6                  6                  signoff-6, signoff-9
+road cycles per packet           8 at most               8                  8                  signoff-6, signoff-9
+hits lost at full rate           0                       0                  0                  signoff-6, signoff-9
+utilization                      52%                     52%                (none)             partition-route-14
+die area, goal                   1.88e6 / 9.95e6 um2     1.872e6 um2        10.34e6 (missed)   signoff-6, signoff-9
+floorplan, aspect                2.4 to 2.6 : 1          (none)             2.31 : 1 (missed)  target checks
+channels                         25 um at most           (none)             20.16 um           target checks
+routing layers                   M1 to TM1 / all seven   met                met                target checks
+hold buffers, share of area      under 10%               0.66%              7.52%              own checks
+static IR drop, own grid         1.5% at most            0.080%             0.953%             signoff-6, signoff-9
+static IR drop, both levels      3% per rail at most     (in the top)       1.032%             own checks
+excluded cells                   none in any netlist     none               none               flow, own checks
+cells, buffers and ties aside    34,000 / 26,000         26,589             13,727             signoff-6, signoff-9
+line coverage                    90% at least            99.76%             99.67%             signoff-6, signoff-9
+branch coverage                  90% at least            99.28%             99.07%             signoff-6, signoff-9
+mutants caught, all              85% at least            26 of 30           27 of 30           signoff-6, signoff-9
+mutants caught, control          70% at least            20 of 20           18 of 20           signoff-6, signoff-9
+DRC and LVS                      clean                   clean              clean              signoff-6, signoff-9
+power, workload, typical         (none)                  13.26 mW           64.08 mW           signoff-6, signoff-9
+================================ ======================= ================== ================== ==========================
+
+The top's power includes its four partitions. The sign-off command's
+verdict is ``SIGNOFF PASS`` for the partition and ``SIGNOFF OPEN`` for the
+top, whose every check passes while its outline goal is listed as open.
+
+Deviations from the plan
+------------------------
+
+* The partition holds about 29,000 cells instead of the planned 17,000,
+  since ``LANES`` = 4 is the smallest lane count that keeps every hit at
+  the full rate (*Parsnip-CDU specification*, section Size and the LANES
+  parameter).
+* The die is 2.31 : 1 instead of about 2.5 : 1, and over the outline goal
+  that RTL freeze set (``runs/top-floorplan.rst``).
+* ``clk_bx`` enters at the south edge of both levels instead of the north
+  edge, beside the hit pins, to shorten its tree to the hit port flops.
+* The road path has a 12-entry road buffer and a ``seed_ready`` countdown
+  instead of a two-entry skid buffer and a plain credit (*Parsnip-CDU
+  design review*, cases C4 and C5).
+
+Open items
+----------
+
+From ``signoff/pending``:
+
+* ``cdu_top:goals:die_area_um2`` and ``targets:cdu_top:aspect``: the top's
+  outline, 10.34e6 um2 at 2.31 : 1 against at most 9.95e6 um2 and 2.4 to
+  2.6 : 1.
+* ``flat-timing:cdu_top:skew``: the core-clock skew across the hierarchy,
+  0.721 ns against 0.7 ns.
+
+The testbench has no open item, so there is no ``tb/pending``. The
+remaining limits (power at the typical
+corner only, scan capture timing and patterns, no memory BIST, the
+mutation survivors and the synchronizers' skew in RTL simulation) are
+listed in the *Parsnip-CDU integration notes*, section Known limits and
+open items.
