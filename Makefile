@@ -135,7 +135,7 @@ $(1)-place: $(1)-pdn
 	@$$(PYTHON) scripts/cell_list.py check $$($(1)_DIR)/3_place.def --report $$($(1)_DIR)/reports/excluded_place.rpt
 
 $(1)-cts: $(1)-place
-	@$$(call pnr_stage,$(1),cts,$$($(1)_DIR)/3_place.odb,flow/cts.tcl)
+	@$$(call pnr_stage,$(1),cts,$$($(1)_DIR)/3_place.odb,flow/cts.tcl flow/clock_balance.tcl $$(foreach block,$$(HARD_$(1)),$$(ABSTRACT)/$$(block)_slow.clock $$(ABSTRACT)/$$(block)_fast.clock))
 	@$$(PYTHON) scripts/cell_list.py check $$($(1)_DIR)/4_cts.def --report $$($(1)_DIR)/reports/excluded_cts.rpt
 
 $(1)-grt: $(1)-cts
@@ -233,7 +233,7 @@ ABSTRACT_SPEF ?= $(BUILD)/cdu_partition/final.spef
 abstract: cdu_partition-eco
 	@$(STAGE) --name abstract --stamp $(ABSTRACT)/stamps/abstract \
 	  --inputs $(ABSTRACT_SOURCE) $(ABSTRACT_SPEF) flow/abstract.tcl flow/views.tcl scripts/flow_spef_corner.py $(call flow_sdc,cdu_partition) $(CELLS) \
-	  --outputs $(ABSTRACT)/cdu_partition.lef $(foreach corner,$(CORNERS),$(ABSTRACT)/cdu_partition_$(ROLE_$(corner)).lib) \
+	  --outputs $(ABSTRACT)/cdu_partition.lef $(foreach corner,$(CORNERS),$(ABSTRACT)/cdu_partition_$(ROLE_$(corner)).lib $(ABSTRACT)/cdu_partition_$(ROLE_$(corner)).clock) \
 	  --log $(ABSTRACT)/logs/abstract.log \
 	  -- bash -c 'set -e; for corner in lef $(CORNERS); do \
 	     env LEVEL=cdu_partition BUILD_DIR=$(ABSTRACT) INPUT=$(ABSTRACT_SOURCE) SPEF=$(ABSTRACT_SPEF) FLOW_SDC=$(call flow_sdc,cdu_partition) \

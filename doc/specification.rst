@@ -783,19 +783,24 @@ outline and channels of 20.16 um, the die is 4,885.44 x 1,954.26 um, still
 2.5:1 (run ``top-place-1``). The strip then offers 1.45 mm2 for
 about 290,000 um2 of estimated cells and 301,300 um2 of store macros, about
 41%. Routing then asked for more height in the strip, where the band under
-the store macros carries the merge, filer and extractor wiring. The die as
-built is 4,885.44 x 2,116.80 um (2.31 : 1, 10.34e6 um2), and the band under
-the stores is about 250 um tall with a 30 um keep-out along their pin edge.
-At RTL freeze the outline became a goal of at most 9.95e6 um2 (2.4 : 1 at
-this width). Three floorplans at 2,033.64 um were tried, and none both
-routed and met timing with the final partition, so the goal stays open
-(``runs/top-floorplan.rst``).
+the store macros carries the merge, filer and extractor wiring. At RTL freeze the
+outline became a goal of at most 9.95e6 um2 (2.4 : 1 at this width), where
+the die had grown to 4,885.44 x 2,116.80 um (2.31 : 1, 10.34e6 um2). Three
+floorplans at 2,033.64 um with the stores side by side did not both route
+and meet timing with the final partition; a fourth, with the stores apart,
+did. The die as built is 4,885.44 x 2,033.64 um (538 rows, 2.40 : 1,
+9.935e6 um2), and the strip about 430 um tall (``runs/top-floorplan.rst``).
 
-The two store macros sit side by side at the middle of the strip's north
-edge in R0, 90 um apart, pins facing the logic between them and the
-partitions. A band 30 um deep is kept free of cells under their pin edge
-and one keep-out depth beyond their outer corners, 60 um deep under the gap
-between them, and so are the columns of the wings beside them.
+The two store macros sit on the strip's north edge in R0, 1,000 um apart
+about its middle, pins facing down. The architecture's plan has them side by
+side; at the outline goal's height the band under them then overflowed,
+since it carried both stores' pins and every net between the logic west and
+east of them. Apart, the merge, filer and extractor logic sits between them
+under no macro, and the band under each carries its own pins only
+(``runs/top-floorplan.rst``, layout ``top-route-66``). A band 30 um deep is
+kept free of cells under each store's pin edge and one keep-out depth beyond
+its corners, and so are the columns beside both of its edges and the row
+left above it.
 
 The seed port flops (``offer_valid``, ``offer_word``, ``ready_given``,
 ``seed_ready`` and the credit) are fenced in an 80 um deep region at the
@@ -850,8 +855,14 @@ flops. The partitions' tree uses ``sg13g2_buf_2`` and larger, the top's
 stages met routed loads that the placement's estimate had not seen (see the
 record of the core-clock spread). A
 partition's internal insertion delay is given by its timing views, and the
-top delays its flops and the store macros by the same amount. All core
-flops are then clocked around one mean arrival.
+top's tree balances each partition's clock pin by it. Balanced that way,
+the partitions' registers still came out up to 0.22 ns earlier on average
+than the top's own (layout ``top-route-63``). After the tree, each
+partition's clock pin is therefore delayed by buffers until the mean
+arrival at its registers (the pin's arrival plus the mean latency behind
+the pin, which the partition's views stage measures and writes beside its
+timing views) meets the mean arrival at the top's registers at the slow
+corner. All core flops are then clocked around one mean arrival.
 
 Core-clock skew across the hierarchy must stay within 0.7 ns. A partition's
 flops spread around their clock pin's arrival, and the four pins may

@@ -21,6 +21,14 @@ if {$view_corner eq "lef"} {
     puts [exec python3 scripts/flow_spef_corner.py $::env(SPEF) $scale $spef]
     read_spef $spef
     file delete $spef
+    # The mean latency from the core clock pin to the registers behind it,
+    # which the top's tree stage balances the pin by (flow/clock_balance.tcl)
+    set found [::clock_arrival::sinks clk_core]
+    if {[dict size $found] != 1} { error "abstract: clk_core reaches no register" }
+    set pins [dict get $found [lindex [dict keys $found] 0]]
+    set handle [open $::env(BUILD_DIR)/$::env(LEVEL)_$role.clock w]
+    puts $handle [format "clk_core %.4f %d" [::clock_arrival::mean $pins] [dict size $pins]]
+    close $handle
     write_timing_model -library_name $::env(LEVEL)_$role -cell_name $::env(LEVEL) \
         $::env(BUILD_DIR)/$::env(LEVEL)_$role.lib
 }

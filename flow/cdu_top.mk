@@ -4,12 +4,11 @@
 SYNTH_SETTINGS_cdu_top :=
 
 # Floorplan: four partitions 20.16 um apart and from the die edges, and the strip above
-# The die stays 560 rows high (2.31:1). At 538 rows (2.40:1, inside the
-# outline goal of 9.95e6 um2) the top routed once with the earlier partition
-# (top-route-48), but with the final partition either the band under the
-# stores overflowed or, at a lower density, the filer missed setup by 0.33 ns
-# after the ECO (top-route-49 to top-route-60, runs/top-floorplan.rst).
-FLOW_SETTINGS_cdu_top += DIE_WIDTH=4885.44 DIE_HEIGHT=2116.80 CORE_MARGIN=7.56
+# The die is 538 rows high (2,033.64 um, 9.935e6 um2, 2.40:1), inside the
+# outline goal of 9.95e6 um2. With the stores side by side it overflowed under
+# them at this height (top-route-40 to top-route-59); with the stores 1,000 um
+# apart it routes (top-route-66, runs/top-floorplan.rst).
+FLOW_SETTINGS_cdu_top += DIE_WIDTH=4885.44 DIE_HEIGHT=2033.64 CORE_MARGIN=7.56
 # Rows reach to one row height from the south edge, so that the channel under
 # the partitions holds four rows for the hit inputs' port and hold buffers
 # (top-route-24) and the pins keep a free row to leave by (top-route-26)
@@ -17,9 +16,9 @@ FLOW_SETTINGS_cdu_top += CORE_MARGIN_BOTTOM=3.78
 FLOW_SETTINGS_cdu_top += PARTITION_MASTER=cdu_partition PARTITION_CHANNEL=20.16
 # The seed and road port flops are fenced in 80 um deep at their pins
 FLOW_SETTINGS_cdu_top += PORT_FENCE_DEPTH=80
-# A 90 um gap between the stores gives their inner pin corners room, where
-# the last overflow of a 60 um gap stayed (top-route-45)
-FLOW_SETTINGS_cdu_top += STORE_MACRO=$(STORE_MACRO) STORE_GAP=90 STORE_PIN_KEEPOUT=30
+# The stores stand 1,000 um apart with the strip's logic between them, so
+# that the band under each carries only its own pins' wires (top-route-66)
+FLOW_SETTINGS_cdu_top += STORE_MACRO=$(STORE_MACRO) STORE_GAP=1000 STORE_PIN_KEEPOUT=30
 FLOW_SETTINGS_cdu_top += ROUTE_GCELL=7.2 PIN_EDGE_OFFSET=1.26
 # The channel under the partitions gets rows for the hit port buffers, and so
 # does the one between the partitions and the strip. The channels between
@@ -61,7 +60,21 @@ FLOW_SETTINGS_cdu_top += SIGNAL_LAYERS=Metal2-TopMetal2
 CTS_MAX_SKEW_cdu_top := 0.15
 CTS_MAX_SLEW_cdu_top := 0.15
 FLOW_SETTINGS_cdu_top += CTS_BUF_LIST='sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16' CTS_ROOT_BUF=sg13g2_buf_16 CTS_CLUSTER_SIZE=8
+# The partitions' registers came out up to 0.22 ns earlier than the top's
+# on average, which spread the core clock over 0.7 ns read flat (signoff-9):
+# each partition's clock pin is delayed by buffers to the top registers' mean
+# at the slow corner, where the skew limit binds (flow/clock_balance.tcl)
+FLOW_SETTINGS_cdu_top += CLOCK_BALANCE_BLOCKS='u_part0 u_part1 u_part2 u_part3' CLOCK_BALANCE_PIN=clk_core CLOCK_BALANCE_CLOCK=clk_core
+FLOW_SETTINGS_cdu_top += CLOCK_BALANCE_CORNER=slow CLOCK_BALANCE_CELL=sg13g2_buf_4
+FLOW_SETTINGS_cdu_top += CLOCK_BALANCE_INNER='slow $(BUILD)/cdu_partition/cdu_partition_slow.clock fast $(BUILD)/cdu_partition/cdu_partition_fast.clock'
+FLOW_SETTINGS_cdu_top += CLOCK_BALANCE_MAX=6 CLOCK_BALANCE_MIN_GAP=0.04
 FLOW_SETTINGS_cdu_top += HOLD_MARGIN=0.03 MACRO_HOLD_MARGIN=0.10
+# The input ports of the core clock get 0.10 ns more hold margin than the
+# ECO's 0.05 ns: read flat, their budgets count from a mean arrival that the
+# partitions' registers pull about 0.10 ns earlier at the fast corner, where
+# the seed inputs missed hold by 0.006 ns with the ECO's margin alone
+# (signoff-10)
+FLOW_SETTINGS_cdu_top += PORT_HOLD_PORTS='seed_* road_ready scan_in*' PORT_HOLD_MARGIN=0.15
 # ECO margins from the correlation of our extraction with sign-off's on the
 # same endpoints (runs/correlation.rst): with the kit's via resistances and
 # the budgets counted from extracted arrivals, the largest difference was

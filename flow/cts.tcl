@@ -32,6 +32,12 @@ set_max_fanout 8 [current_design]
 estimate_parasitics -placement
 report_clock_skew > $report.skew_tree.rpt
 
+# Partition clock pins delayed to the top registers' mean (top only)
+if {[info exists ::env(CLOCK_BALANCE_BLOCKS)]} {
+    source flow/clock_balance.tcl
+    balance_block_clocks $report.clock_balance.rpt
+}
+
 # Setup and slew repair
 repair_design
 repair_timing -setup -setup_margin [setting SETUP_MARGIN 0]

@@ -48,8 +48,14 @@ foreach partition $partitions index {0 1 2 3} {
 set strip_y [expr {$row_y + $partition_height + $channel}]
 
 
-# Store macros side by side at the middle of the strip's north edge, in R0,
-# so that their pins face the merge, filer and extractor logic below them
+# Store macros on the strip's north edge in R0, pins facing down, STORE_GAP
+# apart about the middle. With the stores side by side (a gap of 90 um) the
+# band under them carried their 752 pins' wires and every net between the
+# logic west and east of them, and at the outline goal's height it
+# overflowed at their pin rows (top-route-40 to top-route-59). 1,000 um apart,
+# the merge, filer and extractor logic sits between them under no macro,
+# each store's band carries its own pins only, and the strip routes at 538
+# rows (top-route-66).
 set store_width 685.49
 set store_height 219.77
 set store_gap [setting STORE_GAP]
@@ -69,36 +75,24 @@ foreach store $stores x [list $west_store_x $east_store_x] {
     [$block findInst $store] setPlacementStatus FIRM
 }
 
-# The rows keep a small halo for the channels' sake, so the band under the
-# stores' pin edge is kept free of cells here for the pins' escape. The band
-# runs on under the gap between the stores, where cells left in the pocket
-# between the two keep-outs drew wires up into the gap (top-route-40).
-# It also reaches one keep-out depth beyond the stores' outer corners, where
-# the pins' wires turn up beside the stores (top-route-49).
-odb::dbBlockage_create $block [ord::microns_to_dbu [expr {$west_store_x - $keepout}]] [ord::microns_to_dbu [expr {$store_y - $keepout}]] \
-    [ord::microns_to_dbu [expr {$east_store_x + $store_width + $keepout}]] [ord::microns_to_dbu $store_y]
-# Under the gap the band is twice as deep, so that no cells gather at the
-# gap's mouth, where the inner pins of both stores and the clocks from the
-# north pins meet (top-route-46)
-odb::dbBlockage_create $block [ord::microns_to_dbu [expr {$west_store_x + $store_width}]] [ord::microns_to_dbu [expr {$store_y - 2 * $keepout}]] \
-    [ord::microns_to_dbu $east_store_x] [ord::microns_to_dbu $store_y]
-
-# Beside the stores' outer edges the wings are kept free of cells for one
-# keep-out depth on each side, so that the wires between the band and the
-# wings spread over more columns than the one beside each store, which
-# overflowed (top-route-52).
-foreach {low high} [list [expr {$west_store_x - 2 * $keepout}] $west_store_x \
-        [expr {$east_store_x + $store_width}] [expr {$east_store_x + $store_width + 2 * $keepout}]] {
-    odb::dbBlockage_create $block [ord::microns_to_dbu $low] [ord::microns_to_dbu $store_y] \
-        [ord::microns_to_dbu $high] [ord::microns_to_dbu $core_ury]
+# The rows keep a small halo for the channels' sake, so a band under each
+# store's pin edge is kept free of cells for the pins' escape, reaching one
+# keep-out depth beyond the store's corners, where the pins' wires turn up
+# beside it (top-route-49). Beside both edges of each store a column one
+# keep-out deep on either side is kept free, so that the wires between the
+# band and the logic spread over more columns than the one beside the store
+# (top-route-52), and no cells go on the row left above a store, where they
+# were wired down across it (top-route-8).
+foreach x [list $west_store_x $east_store_x] {
+    odb::dbBlockage_create $block [ord::microns_to_dbu [expr {$x - $keepout}]] [ord::microns_to_dbu [expr {$store_y - $keepout}]] \
+        [ord::microns_to_dbu [expr {$x + $store_width + $keepout}]] [ord::microns_to_dbu $store_y]
+    foreach {low high} [list [expr {$x - 2 * $keepout}] $x [expr {$x + $store_width}] [expr {$x + $store_width + 2 * $keepout}]] {
+        odb::dbBlockage_create $block [ord::microns_to_dbu $low] [ord::microns_to_dbu $store_y] \
+            [ord::microns_to_dbu $high] [ord::microns_to_dbu $core_ury]
+    }
+    odb::dbBlockage_create $block [ord::microns_to_dbu $x] [ord::microns_to_dbu $store_y] \
+        [ord::microns_to_dbu [expr {$x + $store_width}]] [ord::microns_to_dbu $core_ury]
 }
-
-# The gap between the stores and the row left above them are kept empty.
-# Cells there, clock gates and tree buffers among them, were wired down
-# across the stores and through the gap's mouth (top-route-8, top-route-12),
-# which now carries only the clocks from their pins.
-odb::dbBlockage_create $block [ord::microns_to_dbu $west_store_x] [ord::microns_to_dbu $store_y] \
-    [ord::microns_to_dbu [expr {$east_store_x + $store_width}]] [ord::microns_to_dbu $core_ury]
 
 # Pins: hits above each partition, seeds west and roads east at the strip,
 # clocks, resets, test and scan on the north edge
@@ -113,8 +107,8 @@ foreach index {0 1 2 3} {
 set die_top [ord::dbu_to_microns [[$block getDieArea] yMax]]
 set_io_pin_constraint -pin_names [get_ports {seed_*}] -region left:${strip_y}-${die_top}
 set_io_pin_constraint -pin_names [get_ports {road_*}] -region right:${strip_y}-${die_top}
-# The stores block Metal1 to Metal4 under the north edge's middle, so the
-# north pins stand beside them: the clocks in the gap between the stores,
+# The stores block Metal1 to Metal4 under the north edge, so the north pins
+# stand beside them: the clocks in the gap between the stores,
 # the first two partitions' chains and the controls west of them, the rest
 # east of them.
 # The core clock, the core reset and the test controls enter in the gap

@@ -80,6 +80,24 @@ proc repair_hold {report} {
     if {[llength $macro_clock_pins] > 0} {
         set_clock_uncertainty -hold [expr {0.05 + [setting MACRO_HOLD_MARGIN] - $hold_margin}] $macro_clock_pins
     }
+    # Registers behind the input ports named in PORT_HOLD_PORTS get the margin
+    # PORT_HOLD_MARGIN. The port budgets count from the mean clock arrival;
+    # read flat, that mean takes in the partitions' registers, which at the
+    # fast corner lie about 0.10 ns before the top's own (flow/clock_balance.tcl),
+    # and the hold of the ports that the top alone repairs must cover that.
+    if {[info exists ::env(PORT_HOLD_MARGIN)] && $::env(PORT_HOLD_MARGIN) ne ""} {
+        set ports [get_ports -quiet [setting PORT_HOLD_PORTS]]
+        if {[llength $ports] == 0} { error "repair_hold: PORT_HOLD_PORTS matches no port" }
+        set port_cells {}
+        foreach pin [get_fanout -from $ports -endpoints_only -flat] {
+            set cell [get_cells -of_objects $pin]
+            if {![get_property $cell is_macro]} { lappend port_cells $cell }
+        }
+        set port_clock_pins [get_pins -quiet -of_objects [lsort -unique $port_cells] -filter "is_clock == 1"]
+        if {[llength $port_clock_pins] == 0} { error "repair_hold: no register behind the ports [setting PORT_HOLD_PORTS]" }
+        puts "repair_hold: margin [setting PORT_HOLD_MARGIN] ns at [llength $port_clock_pins] registers behind the input ports"
+        set_clock_uncertainty -hold [expr {0.05 + [setting PORT_HOLD_MARGIN] - $hold_margin}] $port_clock_pins
+    }
     set before [dict create]
     foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
     repair_timing -hold -hold_margin $hold_margin
