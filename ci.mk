@@ -40,11 +40,13 @@ test-checks:
 # CI: the function checks of both levels next to the partition's flow
 # through placement, then the early runs and the target checks. Each step
 # is counted, and the summary line gives the totals.
-# The partition's goals include its outline, which only a routed layout
-# measures, so CI judges the bench's goals at the top, whose bench is the
-# same and whose outline goal is an open item.
+# The goals of both levels include the die outline, which only a routed
+# layout measures, so CI leaves the goals out. The bench check still fails
+# on a road later than 8 cycles, by the bench's own assertion; the cycles per
+# packet, the lost hits and the outline are judged only in the whole
+# sign-off runs.
 CI_FUNCTION_CHECKS_cdu_partition := lock,design,bench,coverage,mutants
-CI_FUNCTION_CHECKS_cdu_top := lock,design,bench,coverage,mutants,goals
+CI_FUNCTION_CHECKS_cdu_top := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-layout
 ci:
