@@ -25,8 +25,8 @@ folder and the whole sign-off runs of both levels::
 
     make docs-tables DOC_FLOW=build/flow DOC_SIGNOFF=build/signoff \
         DOC_SOURCE_cdu_partition="layout partition-route-14, sign-off run signoff-6" \
-        DOC_SOURCE_cdu_top="layout top-route-63, sign-off run signoff-9" \
-        DOC_SOURCE="layouts partition-route-14 and top-route-63, sign-off runs signoff-6 and signoff-9"
+        DOC_SOURCE_cdu_top="layout top-route-68, sign-off run signoff-11" \
+        DOC_SOURCE="layouts partition-route-14 and top-route-68, sign-off runs signoff-6 and signoff-11"
 
 The ``DOC_SOURCE`` variables only name the runs in the captions. The
 generators are ``scripts/pin_table.py`` (pins, supply pins, outline),
@@ -538,15 +538,17 @@ Known limits and open items
 * The top's grid analysis feeds the TopMetal2 straps ideally, so the
   drop in the chip's grid up to them must stay within what the IR table
   leaves of the 3%.
-* The die is 4,885.44 x 2,116.80 um (2.31 : 1, 10.34e6 um2), over the
-  outline goal of 9.95e6 um2 (2.4 : 1). Three floorplans at the goal's
-  height did not both route and meet timing (``runs/top-floorplan.rst``),
-  and the goal stands as an open item in ``signoff/pending``.
-* The core-clock skew across the hierarchy is 0.657 ns at the slow corner
-  against its 0.7 ns limit, the figure with the least margin. The
-  arrivals at the four partitions' clock pins differ by 0.13 ns, more than
-  the 0.10 ns that the specification's skew budget gives them, which the
-  spread inside each partition makes up for.
+* The store macros stand 1,000 um apart on the strip's north edge, not side
+  by side as the architecture's plan has them, so that the die meets its
+  outline goal (``runs/top-floorplan.rst``).
+* The core-clock skew across the hierarchy is 0.363 ns at the fast corner
+  and 0.351 ns at the slow one, read flat on sign-off's parasitics, against
+  0.7 ns. The partitions' clock pins are balanced against the top's
+  registers at the slow corner; at the fast corner the four differ by
+  0.104 ns, just over the specification's share of 0.10 ns for them, and
+  the input ports of the core clock carry 0.10 ns more hold margin, since
+  the partitions' registers there lie before the top's
+  (``runs/clock-spread.rst``).
 * Hold buffers on the hit inputs are 4.3% of the top's cell area, since
   the hit budget counts from the ideal ``clk_bx`` at the top's pin.
 * The capture cycle of scan test is not timed, no pattern set has been

@@ -7,8 +7,9 @@ Release 1.0
 Release 1.0 is the first hand-off of the drift-tube cluster deconvolution
 core to chip integration: the partition ``cdu_partition`` and the top
 ``cdu_top`` on IHP SG13G2 with the restricted cell list, at 115 MHz on
-``clk_core`` and 40.08 MHz on ``clk_bx``, with full scan. It is commit
-``8391d5f`` (tag ``v1.0``), with the layouts ``partition-route-14`` and ``top-route-63``,
+``clk_core`` and 40.08 MHz on ``clk_bx``, with full scan. It holds the
+layouts ``partition-route-14`` and ``top-route-68``, built by the flow of
+commit ``ede32c8`` and signed off in runs ``signoff-6`` and ``signoff-11``,
 and it contains:
 
 * the RTL, the self-checking testbench with its cases and the reference
@@ -25,9 +26,11 @@ and it contains:
 * the specification, interface, design review, verification and
   integration notes.
 
-The release run rebuilt both levels from a clean clone of that commit with
-an empty ``HOME`` and ran ``make signoff`` and ``make handoff``
-(``runs/release-1.0.rst``).
+The release run rebuilds both levels from a clean clone of the release
+commit with an empty ``HOME`` and runs ``make signoff`` and ``make handoff``
+(``runs/release-1.0.rst``). An earlier candidate, commit ``8391d5f`` (tag
+``v1.0-rc1``), had the top's outline goal and the core-clock skew open
+(``runs/release-1.0-rc1.rst``).
 
 Figures against the targets
 ---------------------------
@@ -39,40 +42,39 @@ those of the *Parsnip-CDU specification*.
 ================================ ======================= ================== ================== ==========================
 Target                           Limit                   Partition          Top                Run
 ================================ ======================= ================== ================== ==========================
-setup slack, slow corner, OCV    0 ns or more            +2.292 ns          +0.312 ns          signoff-6, signoff-9
-hold slack, all corners          0 ns or more            +0.098 ns          +0.086 ns          signoff-6, signoff-9
-modes ``func`` and ``shift``     both signed off         both               both               signoff-6, signoff-9
-flat setup and hold slack        0 ns or more            (in the top)       +0.311 / +0.039 ns own checks
-core-clock skew, hierarchy       0.7 ns at most          (in the top)       0.721 ns (missed)  own checks
-hit input budget (south)         10 ns on ``clk_bx``     met                met                signoff-9
-seed budget (west)               5.65 ns each way        (none)             met, 1.42 ns left  signoff-9
-road budget (east)               4.35 ns each way        (none)             met, 1.03 ns left  signoff-9
+setup slack, slow corner, OCV    0 ns or more            +2.292 ns          +0.730 ns          signoff-6, signoff-11
+hold slack, all corners          0 ns or more            +0.098 ns          +0.104 ns          signoff-6, signoff-11
+modes ``func`` and ``shift``     both signed off         both               both               signoff-6, signoff-11
+flat setup and hold slack        0 ns or more            (in the top)       +0.728 / +0.098 ns own checks
+core-clock skew, hierarchy       0.7 ns at most          (in the top)       0.363 ns           own checks
+hit input budget (south)         10 ns on ``clk_bx``     met                met                signoff-11
+seed budget (west)               5.65 ns each way        (none)             met, 1.16 ns left  signoff-11
+road budget (east)               4.35 ns each way        (none)             met, 0.81 ns left  signoff-11
 scan chains                      500 flops at most       430 longest        443 longest        own checks
 scan shift at 20 MHz             every chain shifts      16 chains          72 chains          own checks
-road latency                     8 cycles at most        6                  6                  signoff-6, signoff-9
-road cycles per packet           8 at most               8                  8                  signoff-6, signoff-9
-hits lost at full rate           0                       0                  0                  signoff-6, signoff-9
+road latency                     8 cycles at most        6                  6                  signoff-6, signoff-11
+road cycles per packet           8 at most               8                  8                  signoff-6, signoff-11
+hits lost at full rate           0                       0                  0                  signoff-6, signoff-11
 utilization                      52%                     52%                (none)             partition-route-14
-die area, goal                   1.88e6 / 9.95e6 um2     1.872e6 um2        10.34e6 (missed)   signoff-6, signoff-9
-floorplan, aspect                2.4 to 2.6 : 1          (none)             2.31 : 1 (missed)  target checks
-channels                         25 um at most           (none)             20.16 um           target checks
+die area, goal                   1.88e6 / 9.95e6 um2     1.872e6 um2        9.935e6 um2        signoff-6, signoff-11
+floorplan, aspect                2.4 to 2.6 : 1          (none)             2.40 : 1           target checks
+channels                         25 um at most           (none)             20.3 um            target checks
 routing layers                   M1 to TM1 / all seven   met                met                target checks
-hold buffers, share of area      under 10%               0.66%              7.52%              own checks
-static IR drop, own grid         1.5% at most            0.080%             0.953%             signoff-6, signoff-9
-static IR drop, both levels      3% per rail at most     (in the top)       1.032%             own checks
+hold buffers, share of area      under 10%               0.66%              7.23%              own checks
+static IR drop, own grid         1.5% at most            0.080%             0.753%             signoff-6, signoff-11
+static IR drop, both levels      3% per rail at most     (in the top)       0.833%             own checks
 excluded cells                   none in any netlist     none               none               flow, own checks
-cells, buffers and ties aside    34,000 / 26,000         26,589             13,727             signoff-6, signoff-9
-line coverage                    90% at least            99.76%             99.67%             signoff-6, signoff-9
-branch coverage                  90% at least            99.28%             99.07%             signoff-6, signoff-9
-mutants caught, all              85% at least            26 of 30           27 of 30           signoff-6, signoff-9
-mutants caught, control          70% at least            20 of 20           18 of 20           signoff-6, signoff-9
-DRC and LVS                      clean                   clean              clean              signoff-6, signoff-9
-power, workload, typical         (none)                  13.26 mW           64.08 mW           signoff-6, signoff-9
+cells, buffers and ties aside    34,000 / 26,000         26,589             13,727             signoff-6, signoff-11
+line coverage                    90% at least            99.76%             99.67%             signoff-6, signoff-11
+branch coverage                  90% at least            99.28%             99.07%             signoff-6, signoff-11
+mutants caught, all              85% at least            26 of 30           27 of 30           signoff-6, signoff-11
+mutants caught, control          70% at least            20 of 20           18 of 20           signoff-6, signoff-11
+DRC and LVS                      clean                   clean              clean              signoff-6, signoff-11
+power, workload, typical         (none)                  13.26 mW           63.84 mW           signoff-6, signoff-11
 ================================ ======================= ================== ================== ==========================
 
 The top's power includes its four partitions. The sign-off command's
-verdict is ``SIGNOFF PASS`` for the partition and ``SIGNOFF OPEN`` for the
-top, whose every check passes while its outline goal is listed as open.
+verdict is ``SIGNOFF PASS`` for both levels.
 
 Deviations from the plan
 ------------------------
@@ -81,8 +83,14 @@ Deviations from the plan
   since ``LANES`` = 4 is the smallest lane count that keeps every hit at
   the full rate (*Parsnip-CDU specification*, section Size and the LANES
   parameter).
-* The die is 2.31 : 1 instead of about 2.5 : 1, and over the outline goal
-  that RTL freeze set (``runs/top-floorplan.rst``).
+* The two store macros stand 1,000 um apart on the strip's north edge
+  instead of side by side, so that the strip routes at the outline goal's
+  height; the die is 2.40 : 1, the lower end of the aspect target
+  (``runs/top-floorplan.rst``).
+* After the clock tree, each partition's clock pin is delayed by one buffer
+  so that its registers meet the top's at the slow corner, and the
+  registers behind the core clock's input ports get 0.10 ns more hold
+  margin (``runs/clock-spread.rst``, ``runs/signoff-10.rst``).
 * ``clk_bx`` enters at the south edge of both levels instead of the north
   edge, beside the hit pins, to shorten its tree to the hit port flops.
 * The road path has a 12-entry road buffer and a ``seed_ready`` countdown
@@ -92,17 +100,11 @@ Deviations from the plan
 Open items
 ----------
 
-From ``signoff/pending``:
-
-* ``cdu_top:goals:die_area_um2`` and ``targets:cdu_top:aspect``: the top's
-  outline, 10.34e6 um2 at 2.31 : 1 against at most 9.95e6 um2 and 2.4 to
-  2.6 : 1.
-* ``flat-timing:cdu_top:skew``: the core-clock skew across the hierarchy,
-  0.721 ns against 0.7 ns.
-
-The testbench has no open item, so there is no ``tb/pending``. The
-remaining limits (power at the typical
-corner only, scan capture timing and patterns, no memory BIST, the
-mutation survivors and the synchronizers' skew in RTL simulation) are
-listed in the *Parsnip-CDU integration notes*, section Known limits and
-open items.
+``signoff/pending`` is empty, and the testbench has no open item, so there
+is no ``tb/pending``. At the fast corner the four partitions' clock pins
+differ by 0.104 ns, just over the 0.10 ns share of the specification's
+skew budget, while the whole spread is 0.363 ns of 0.7 ns. The remaining
+limits (power at the typical corner only, scan capture timing and
+patterns, no memory BIST, the mutation survivors and the synchronizers'
+skew in RTL simulation) are listed in the *Parsnip-CDU integration notes*,
+section Known limits and open items.

@@ -811,17 +811,22 @@ the road pins. The seed queue and the road buffer's entries are left to the
 placer, and a seed goes from the port flops to the queue's head, and a beat
 from the buffer's read side into the port register, in a cycle of its own.
 Setup slack at the slow corner with sign-off's parasitics, before the
-fences (layout ``top-route-39``, run ``signoff-5``) and after them (run
-``signoff-9``):
+fences (layout ``top-route-39``, run ``signoff-5``), after them (run
+``signoff-9``) and on the final floorplan with the stores apart (run
+``signoff-11``):
 
-================================= ============== ==============
-Port path                         Before         After
-================================= ============== ==============
-seed inputs to the port flops     1.195 ns       1.421 ns
-``seed_ready``                    1.437 ns       2.101 ns
-``road_ready`` to the read side   1.292 ns       1.032 ns
-road outputs                      2.090 ns       2.854 ns
-================================= ============== ==============
+================================= ============== ============== ==============
+Port path                         Before         After          Final
+================================= ============== ============== ==============
+seed inputs to the port flops     1.195 ns       1.421 ns       1.163 ns
+``seed_ready``                    1.437 ns       2.101 ns       1.767 ns
+``road_ready`` to the read side   1.292 ns       1.032 ns       0.811 ns
+road outputs                      2.090 ns       2.854 ns       3.303 ns
+================================= ============== ============== ==============
+
+The budgets count from the register nearest the mean arrival, so each
+figure moves with the port flops' own arrival against that mean from one
+layout to the next.
 
 Every port flop is clocked within the sign-off command's bound of the mean
 arrival, by a tree of ``sg13g2_buf_4`` and larger.

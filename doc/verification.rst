@@ -267,7 +267,7 @@ lane entry" (runs ``mutants`` of both levels), again with the same
 results in ``signoff-2`` and ``signoff-3``, in ``signoff-4`` and
 ``signoff-5`` with the case that catches the top's mutant 100, and in
 ``signoff-6`` (partition) and ``signoff-9`` (top) with the case that
-catches mutant 91.
+catches mutant 91, and again with the same results in ``signoff-11`` (top).
 
 ================= =============== =============== ==========================
 Level             All modules     Control logic   Bars
@@ -277,7 +277,7 @@ Level             All modules     Control logic   Bars
 ================= =============== =============== ==========================
 
 The top's survivors in ``signoff-3`` were 5, 13, 33 (all modules) and 91,
-95, 99, 100 (control). In ``signoff-9`` they are 5, 13, 33, 95 and 99, each
+95, 99, 100 (control). In ``signoff-9`` and ``signoff-11`` they are 5, 13, 33, 95 and 99, each
 explained below. Mutant 107, the head entry's late delta match, is
 caught by the ``filter`` run's compare window case.
 

@@ -70,3 +70,10 @@ signoff-6,cdu_partition,signoff,2.292,,0.098,0,0,718715,"SIGNOFF PASS, 29 checks
 signoff-7,cdu_top,signoff,,,-0.668,0,,,"SIGNOFF FAIL on slack only: hold on all 132 hit inputs, the flow having counted their budget from the partitions' insertion"
 signoff-8,cdu_top,signoff,0.312,,0.086,0,,,"placement check error (regions of the port fences); stopped during DRC"
 signoff-9,cdu_top,signoff,0.312,,0.086,0,0,418814,"SIGNOFF OPEN: 29 checks pass, outline goal open (10.34e6 um2); IR 0.953%; mutants 27/30 and 18/20; own flat skew 0.721 ns over 0.7"
+top-route-64,cdu_top,grt,,,,4825,,,"538 rows at density 0.30 with every fix since top-route-58 (transition limit 0.75 ns, tree of drive 4 and up); setup -1.662 ns after the tree on the filer's queue-to-slot paths; overflow in the channel between partitions 1 and 2 and the south channel's middle"
+top-route-65,cdu_top,eco,0.055,0.00,0.064,0,0,8209704,"560 rows; partition clock pins delayed by one buffer each to the top registers' mean; flat core-clock spread 0.605 ns at the slow corner (flow extraction); hold buffers 7.81%"
+top-route-66,cdu_top,gds,0.556,0.00,0.086,0,0,8202635,"538 rows (9.935e6 um2, 2.40:1); stores 1,000 um apart with the logic between them; partition clock pins balanced; flat core-clock spread 0.354 ns at the slow corner; hold buffers 7.23%; wire 3.19 m against 3.55 m in top-route-63"
+signoff-10,cdu_top,signoff,0.630,,0.078,0,0,413760,"SIGNOFF PASS, 30 checks, on top-route-66: die 9.935e6 um2; IR 0.775%; own checks: flat skew 0.405 ns, but flat hold -0.006 ns at seed_data[8] (fast corner), the flat mean arrival lying 0.10 ns before the top's"
+top-route-67,cdu_top,eco,0.447,0.00,0.097,0,0,8200777,"partition clock pins balanced at the fast corner instead: four buffers at partitions 0 and 1, 0.37 ns late at the slow corner; flat spread 0.578 ns at the slow corner (flow extraction); not taken"
+top-route-68,cdu_top,gds,0.647,0.00,0.072,0,0,8202668,"top-route-66 with 0.15 ns of hold margin at the 56 registers behind the core-clock input ports; hold buffers 7.23%"
+signoff-11,cdu_top,signoff,0.730,,0.104,0,0,413788,"SIGNOFF PASS, 30 checks, on top-route-68: die 9.935e6 um2 (2.40:1); IR 0.753%; mutants 27/30 and 18/20; own checks pass: flat skew 0.351/0.363 ns, flat hold +0.098 ns"

@@ -18,16 +18,16 @@ cdu_partition,wire_length_um,2.20769e+06
 cdu_top,bench_hits_lost,0
 cdu_top,bench_road_cycles_per_packet,8
 cdu_top,bench_road_latency_cycles,6
-cdu_top,cell_area_um2,418814
-cdu_top,core_area_um2,1.02538e+07
-cdu_top,die_area_um2,1.03415e+07
+cdu_top,cell_area_um2,413788
+cdu_top,core_area_um2,9.84876e+06
+cdu_top,die_area_um2,9.93523e+06
 cdu_top,excepted_endpoints,6260
 cdu_top,exceptions,4
-cdu_top,hold_slack_ns,0.085671
+cdu_top,hold_slack_ns,0.103531
 cdu_top,max_delays_ns,8.7
 cdu_top,period_ns,8.7
-cdu_top,power_mw,64.0799
-cdu_top,setup_slack_ns,0.311775
+cdu_top,power_mw,63.8395
+cdu_top,setup_slack_ns,0.730453
 cdu_top,synth_cells,14443
 cdu_top,timed_endpoints,19877
-cdu_top,wire_length_um,2.9571e+06
+cdu_top,wire_length_um,2.65239e+06

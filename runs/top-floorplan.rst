@@ -99,26 +99,73 @@ over the strip, and the ECO reached -0.328 ns (a second ECO round
 -0.338 ns). ``top-route-59`` at density 0.35 with the controls in the gap
 overflowed again under the west store.
 
-Outcome
--------
+Interim outcome
+---------------
 
-No floorplan at 538 rows both routed and met timing with the final
-partition. The die stays at 2,116.80 um (560 rows, 10.34e6 um2, 2.31:1),
-with every fix above that also serves there: ``clk_bx`` at the south edge,
-the port fences, the stores' placement and keep-outs, the spread north
-pins with the controls in the gap. ``top-route-60`` is that
-floorplan, and ``top-route-61`` the same with the clock tree of drive 4 and
-up (``runs/clock-spread.rst``). Its global route ends with no overflow, and
-its ECO with +0.072 ns setup and +0.084 ns hold in the flow. The goal and
-the aspect target are listed in ``signoff/pending`` with these figures.
+No floorplan with the stores side by side both routed and met timing at 538
+rows with the final partition. For one round the die went back to 2,116.80 um
+(560 rows, 10.34e6 um2, 2.31:1), with every fix above that also serves there:
+``clk_bx`` at the south edge, the port fences, the stores' placement and
+keep-outs, the spread north pins with the controls in the gap.
+``top-route-60`` is that floorplan, and ``top-route-61`` the same with the
+clock tree of drive 4 and up (``runs/clock-spread.rst``). Its global route
+ends with no overflow, and its ECO with +0.072 ns setup and +0.084 ns hold in
+the flow. That layout was signed off as ``signoff-9``, with the goal and the
+aspect target open.
 
 .. image:: images/top-route-61.png
 
 What limits the strip is the band under the two stores. The stores' 752
 pins face down into it, the filer's 64 slots and the road extractor sit in
-it, and their nets between the two wings cross under the stores. Halving
-that traffic would need a change of the plan, such as the stores placed in
-the wings with the filer between them.
+it, and their nets between the two wings cross under the stores.
+
+Floorplan 3 again, with the later fixes
+---------------------------------------
+
+``top-route-64`` repeated floorplan 3 at 538 rows (density 0.30, controls in
+the gap) with the fixes found after it: the layout flow's transition limit of
+0.75 ns and the tree of drive 4 and up. Setup read -1.662 ns after the tree,
+again on the filer's paths from its queue to its slot registers, which the
+low density spreads over the whole strip, and global routing ended with
+4,825 tracks over, in the channel between partitions 1 and 2 and in the
+middle of the south channel.
+
+.. image:: images/top-route-64.png
+
+Floorplan 4: the stores apart
+-----------------------------
+
+``top-route-66`` keeps 538 rows and density 0.35 and moves the stores
+1,000 um apart about the middle of the north edge (``STORE_GAP``), in place
+of 90 um. The merge, filer and extractor logic then sits between the stores
+under no macro, where every layer is free, and the band under each store
+carries only that store's pins. Each store keeps its own band, free columns
+beside both of its edges and an empty row above it.
+
+.. image:: images/top-route-66.png
+
+========================= ================= ================
+Figure                    ``top-route-63``  ``top-route-66``
+                          (560 rows, gap    (538 rows, gap
+                          90 um)            1,000 um)
+========================= ================= ================
+Die                       10.34e6 um2,      9.935e6 um2,
+                          2.31:1            2.40:1
+Global-route overflow     0                 0
+Global-route usage        14.18%            14.71%
+Global-route wire         3.55 m            3.19 m
+Setup at global route     +0.072 ns         +0.520 ns
+Setup and hold after ECO  +0.287, +0.090 ns +0.556, +0.086 ns
+Hold buffers, share       7.52%             7.23%
+Flat core-clock spread,   0.657 ns          0.354 ns
+slow (flow extraction)
+========================= ================= ================
+
+The flat spread in ``top-route-66`` also has the partitions' clock pins
+balanced against the top's registers (``runs/clock-spread.rst``). The die
+meets the outline goal (9.935e6 of 9.95e6 um2) and the aspect target
+(2.40:1, 2.4 to 2.6). The architecture's plan puts the two stores side by
+side; this floorplan departs from it, as the specification says.
 
 Hit inputs and their hold buffers
 ---------------------------------

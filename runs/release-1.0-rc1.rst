@@ -1,5 +1,9 @@
-Release run of 1.0
-==================
+Release run of the 1.0 candidate
+================================
+
+This run was made on the first candidate for release 1.0, commit
+``8391d5f``, which had the top's outline goal and the core-clock skew open.
+Release 1.0 itself is recorded in ``runs/release-1.0.rst``.
 
 The release run rebuilt both levels from a clean clone of commit
 ``8391d5f`` with an empty ``HOME``, and ran ``make signoff`` and then
@@ -42,5 +46,5 @@ goal. ``make handoff`` then wrote the views of both levels and
 
 Against the release's aims: the partition is ``SIGNOFF PASS``; the top
 passes every check and its verdict is ``SIGNOFF OPEN`` because of the open
-outline goal; the record check matches at both levels. The tag ``v1.0``
-marks commit ``8391d5f``.
+outline goal; the record check matches at both levels. The tag
+``v1.0-rc1`` marks commit ``8391d5f``.
