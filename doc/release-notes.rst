@@ -7,8 +7,8 @@ Release 1.0
 Release 1.0 is the first hand-off of the drift-tube cluster deconvolution
 core to chip integration: the partition ``cdu_partition`` and the top
 ``cdu_top`` on IHP SG13G2 with the restricted cell list, at 115 MHz on
-``clk_core`` and 40.08 MHz on ``clk_bx``, with full scan. It holds the
-layouts ``partition-route-14`` and ``top-route-68``, built by the flow of
+``clk_core`` and 40.08 MHz on ``clk_bx``, with full scan. It is commit
+``b2c059d`` (tag ``v1.0``), with the layouts ``partition-route-14`` and ``top-route-68``, built by the flow of
 commit ``ede32c8`` and signed off in runs ``signoff-6`` and ``signoff-11``,
 and it contains:
 
@@ -26,8 +26,10 @@ and it contains:
 * the specification, interface, design review, verification and
   integration notes.
 
-The release run rebuilds both levels from a clean clone of the release
-commit with an empty ``HOME`` and runs ``make signoff`` and ``make handoff``
+The release run rebuilt both levels from a clean clone of that commit
+with an empty ``HOME`` and ran ``make signoff`` and ``make handoff`` in 53
+minutes: both levels ``SIGNOFF PASS``, the record check matching
+``runs/signoff.csv`` at both, the own checks passing
 (``runs/release-1.0.rst``). An earlier candidate, commit ``8391d5f`` (tag
 ``v1.0-rc1``), had the top's outline goal and the core-clock skew open
 (``runs/release-1.0-rc1.rst``).
