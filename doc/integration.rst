@@ -122,8 +122,10 @@ own flat timing check (``make own-checks``).
 
 .. include:: generated/clocks.rst
 
-The top's tree delays its own flops and the store macros to meet the
-partitions' internal insertion, so that the core-clock skew across the
+The top's tree balances each partition's clock pin by the partition's
+internal insertion, and after the tree one buffer in front of each
+partition's pin brings the mean arrival at its registers to that of the
+top's registers at the slow corner, so that the core-clock skew across the
 hierarchy stays within the specification's 0.7 ns (*Parsnip-CDU
 specification*, section Clock structure and skew budget). A chip that
 launches into the seed, road or hit ports from its own registers should
