@@ -16,7 +16,10 @@ corner, the sign-off constraints by mode and the spare-cell list.
 ``handoff/manifest.rst`` lists every view with its generator, the layout
 commit and a checksum, and ``make check-views`` checks that the views agree
 with the layout they came from (ports, pin shapes, and the top timed on the
-partition's views against flat timing within 25 ps).
+partition's views against flat timing within 25 ps). A GDS file carries
+the time it was written in its library and structure headers, so its
+checksum identifies one build only. Every other view comes out byte for
+byte the same whenever the same commit is built.
 
 Every table below whose caption names a layout and a sign-off run is
 generated. ``make docs-tables`` (in ``doc/doc.mk``) writes them into

@@ -43,3 +43,29 @@ both levels and ``handoff/manifest.rst``, which is committed from this run.
 Against the release's aims: both levels are ``SIGNOFF PASS``, the record
 check matches at both levels, and nothing is open in ``signoff/pending``.
 The tag ``v1.0`` marks commit ``b2c059d``.
+
+Repeated on a new machine
+-------------------------
+
+The run was repeated on a new machine from a clean clone of commit
+``c321240``, whose changes since ``b2c059d`` are documents and run records
+only, with an empty ``HOME`` and version 1.6d of the sign-off command.
+``make signoff`` took 46 minutes (2,770 s) and ``make handoff`` 23 s,
+since ``make signoff`` had already built the views::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS cdu_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS cdu_top: 31 passed; not applicable: frozen, rebuilt, faults
+    PASS cdu_partition: 0 targets missed
+    PASS cdu_top: 0 targets missed
+    flat timing slow_1p08V_125C: setup 0.728 ns, hold 0.233 ns
+    flat timing fast_1p32V_m40C: setup 2.169 ns, hold 0.098 ns
+    SIGNOFF_EXIT=0
+    HANDOFF_EXIT=0
+
+Every view in the manifest came out with the checksum listed there except
+the two GDS files, whose library and structure headers carry the time they
+were written. The partition's GDS was merged a second time from the same
+database, and the two files differed only in those 235 time records. The
+committed manifest stays the one of the release run above.
