@@ -39,10 +39,12 @@ Core reset alone
   with the BX side, clears its write pointer. The core side holds the
   request until it sees the acknowledge with the write pointer at zero, and
   only then reads. Hits that arrive during the core reset and the handshake
-  are dropped without being counted (the counters are in reset). An
-  acknowledge that rises while reading is open stops reading and repeats
-  the handshake, and the words then in the FIFO are dropped without being
-  counted. ``seed_ready`` rises at the fourth ``clk_core``
+  are dropped without being counted (the counters are in reset). When the
+  core reset spans at least one ``clk_bx`` edge, this includes a hit
+  presented at the first or the second ``clk_bx`` edge after
+  ``rst_core_n`` rises. An acknowledge that rises while reading is open
+  stops reading and repeats the handshake, and the words then in the FIFO
+  are dropped without being counted. ``seed_ready`` rises at the fourth ``clk_core``
   edge after ``rst_core_n`` rises, or later, and a seed held valid from the
   first cycle after the release is accepted at the first edge at which
   ``seed_ready`` is high.
@@ -74,7 +76,7 @@ most one word per crossing. At the top, partition ``p`` takes
 ======= ======== ===========================================================
 Bits    Field    Meaning
 ======= ======== ===========================================================
-31      parity   even parity: the XOR of all 32 bits is 0
+31      parity   odd parity: the XOR of all 32 bits is 1
 30:29   layer    layer 0 to 3 of the partition
 28:24   tube     tube 0 to 31 in its layer
 23:8    time     leading time: bits 23:13 are the BX number, 12:8 the fine
@@ -83,9 +85,13 @@ Bits    Field    Meaning
 ======= ======== ===========================================================
 
 Parity is checked at the BX-side port register, and the result travels
-with the word through the FIFO. A word with bad parity is counted as read
-(``HITS_RECEIVED``), then dropped and counted (``PARITY_ERRORS``); it never
-reaches the arrival test or a bank. The history bank keeps the 11-bit time (leading time modulo 2048) and the 5-bit
+with the word through the FIFO. A word with bad parity, whose 32 bits XOR
+to 0, is counted as read (``HITS_RECEIVED``), then dropped and counted
+(``PARITY_ERRORS``); it never reaches the arrival test or a bank. The
+all-zero and all-one words (0x00000000 and 0xFFFFFFFF) are both bad, as is
+any good word with one bit flipped. Release 1.0 checks even parity
+instead: it takes a word whose bits XOR to 0 and drops one whose bits XOR
+to 1. The history bank keeps the 11-bit time (leading time modulo 2048) and the 5-bit
 ToT code, ``tot[7:3]``.
 
 Filtering

@@ -91,6 +91,9 @@ Hit crossing
 The TDC group sends at most one word per crossing and cannot be stalled,
 so the hit port has no ready. The port register samples ``hit_valid`` and
 ``hit_data`` on ``clk_bx``, and the parity is checked from that register.
+A word is good when its 32 bits XOR to 1, which is the odd parity that the
+TDC group sends. Release 1.0 checks even parity instead, and drops every
+good word as a parity error while it takes every word with one bit flipped.
 The word goes into an 8-entry FIFO with Gray-coded pointers, with the
 parity result in place of the parity bit and the ToT cut to its 5-bit
 code. A word with bad parity therefore crosses like any other, and the
