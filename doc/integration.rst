@@ -16,7 +16,7 @@ corner, the sign-off constraints by mode and the spare-cell list.
 ``handoff/manifest.rst`` lists every view with its generator, the layout
 commit and a checksum, and ``make check-views`` checks that the views agree
 with the layout they came from (ports, pin shapes, and the top timed on the
-partition's views against flat timing within 25 ps). A GDS file carries
+partition's views against flat timing within 10 ps). A GDS file carries
 the time it was written in its library and structure headers, so its
 checksum identifies one build only. Every other view comes out byte for
 byte the same whenever the same commit is built.
@@ -329,6 +329,50 @@ and are left out. Our port budgets then become real paths. The chip's
 side of each path must fit the budget, counted from the mean arrival of
 our port registers' clock, which the insertion table gives.
 
+The partition's timing model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's hand-off Liberty is written for its place in ``cdu_top``.
+A Liberty pin carries one capacitance, so a timer that reads the model
+puts the wire behind a pin on the top's driver as a lumped load, where flat
+timing sees the same wire distributed behind the driver, which is faster.
+Four partition pins have long wires behind them inside the partition:
+``clk_core`` and ``clk_bx`` to the roots of their trees, and ``scan_in[0]``
+and ``scan_in[1]`` to their first buffers, between 444 and 605 ohm and 75
+to 110 fF at the slow corner. Read as written, the model put the core clock
+of each partition about 21 ps late at the slow corner, 18 ps of it in the
+top's ``sg13g2_buf_4`` balancing buffer, and the top on the views read up
+to 24.2 ps off flat timing (setup at ``u_part2/cfg_rdata[4]``, shift mode).
+
+``make handoff`` therefore times the top on the first model and flat, and
+takes the arrival of each corner at the output of the first cell behind
+every partition input. What the model adds there over flat timing comes off
+every arc that a clock pin starts or checks and off the checks of each data
+pin (``flow/handoff_context.tcl``, ``scripts/model_context.py``). One model
+serves four instances, so each pin moves by the middle of their four
+figures. The late moves of a rising edge are below, the early ones 9 to
+13% smaller, and no other pin moves by more than 0.1 ps (run
+``views-context``).
+
+============== ======== ========== ========
+Pin            slow     typ        fast
+============== ======== ========== ========
+``clk_core``   21.2 ps  20.4 ps    16.4 ps
+``clk_bx``      5.6 ps   3.0 ps     1.0 ps
+``scan_in[0]`` 12.7 ps  10.5 ps     8.8 ps
+``scan_in[1]`` 12.3 ps   9.5 ps     7.8 ps
+============== ======== ========== ========
+
+Moved, the top on the views reads within 3.9 ps of flat timing at every
+corner and mode. What is left is the one model standing for four instances,
+at most half the spread of their figures (4.0 ps at ``scan_in[0]`` and
+1.5 ps at the clock pins), and the model's tables read between their
+points, up to 3.3 ps at pins with short wires. Their sum of 8.8 ps sets the
+tolerance of ``make check-views`` at 10 ps, which an unmoved model fails.
+The moves hold only with the top's drivers and wires at these pins, so a
+partition placed in another parent needs its model moved again in that
+parent.
+
 
 Power
 -----
@@ -560,6 +604,9 @@ Known limits and open items
   generated, and no chain-order file is written for a pattern generator,
   which must read the order from the netlist.
 * The memories have no BIST and are not covered by scan.
+* The partition's hand-off Liberty is moved to the arrivals that
+  ``cdu_top`` gives at its inputs, so it holds in that top only (section
+  The partition's timing model).
 * The mutation runs leave survivors above the bars, each listed with its
   cause in *Parsnip-CDU verification*, section Coverage and mutants.
 * The skew of the hit FIFO's synchronizers cannot be reproduced in RTL

@@ -1,9 +1,36 @@
 # Hand-off views of both levels, written from the signed-off databases of
 # the build folder. Included by the Makefile after the flow's rules.
 
-HANDOFF := $(BUILD)/handoff
 LEVELS := cdu_partition cdu_top
+
+# Release 1.0's views by default. ECO=odd_parity hands off the ECO's
+# partition and the top on its released layout with that partition merged in.
+ECO ?=
+ifeq ($(ECO),)
+HANDOFF := $(BUILD)/handoff
 HANDOFF_MANIFEST := handoff/manifest.rst
+handoff_dir = $(BUILD)/$(1)
+handoff_gds = $(BUILD)/$(1)/final.gds
+handoff_spares = $(BUILD)/$(1)/reports/spares.csv
+handoff_layout = $(1)-eco
+handoff_gds_target = $(1)-gds
+handoff_stamps = $(BUILD)/$(1)/stamps
+handoff_logs = $(BUILD)/$(1)/logs
+handoff_rtl = rtl/$(1).sv
+else ifeq ($(ECO),odd_parity)
+HANDOFF := $(ECO_DIR)/handoff
+HANDOFF_MANIFEST := handoff/manifest-$(ECO).rst
+handoff_dir = $(if $(filter cdu_partition,$(1)),$(ECO_PART),$(BUILD)/$(1))
+handoff_gds = $(ECO_DIR)/$(1)/final.gds
+handoff_spares = $(if $(filter cdu_partition,$(1)),$(ECO_REPORTS)/spares.csv,$(BUILD)/$(1)/reports/spares.csv)
+handoff_layout = $(if $(filter cdu_partition,$(1)),eco-finish,$(1)-eco)
+handoff_gds_target = eco-gds
+handoff_stamps = $(ECO_DIR)/stamps/handoff_$(1)
+handoff_logs = $(ECO_DIR)/logs/handoff_$(1)
+handoff_rtl = $(ECO_SRC)/rtl/$(1).sv
+else
+$(error ECO is '$(ECO)'; the only ECO is odd_parity)
+endif
 
 # The view sessions take a thread count of their own. The layout stages keep
 # NUM_THREADS, which their stamps record, so a change there reruns them.
@@ -29,55 +56,106 @@ handoff_files = $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).lef $(foreach corner,
 	$(1).v $(1)_physical.v $(foreach corner,$(CORNERS),$(1)_$(corner).spef) $(notdir $(call handoff_sdc,$(1))) \
 	$(1)_spares.csv)
 
-# One view session: $(1) level, $(2) lef or a corner, $(3) the view
-handoff_session = env LEVEL=$(1) INPUT=$(BUILD)/$(1)/final.odb VIEW=$(3) \
+# One view session: $(1) level, $(2) lef or a corner, $(3) the view, $(4) a
+# script other than flow/handoff_views.tcl
+handoff_session = env LEVEL=$(1) INPUT=$(call handoff_dir,$(1))/final.odb VIEW=$(3) \
 	  SPEF=$(HANDOFF)/$(1)/$(1)_$(2).spef FLOW_SDC=$(call flow_sdc,$(1)) \
 	  CELL_DIR=$(CELLS) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$(2) \
 	  MACRO_LIBS_SLOW="$(call handoff_macro_libs,$(1),slow_1p08V_125C)" \
 	  MACRO_LIBS_TYP="$(call handoff_macro_libs,$(1),typ_1p20V_25C)" \
 	  MACRO_LIBS_FAST="$(call handoff_macro_libs,$(1),fast_1p32V_m40C)" \
-	  $(HANDOFF_PNR_CMD) flow/handoff_views.tcl
+	  $(HANDOFF_PNR_CMD) $(or $(4),flow/handoff_views.tcl)
+
+# A block hardened inside another level has its Liberty moved to the
+# arrivals that the parent gives at the block's input pins. A Liberty pin
+# holds one capacitance, so the parent's driver sees a long wire behind a
+# pin (the partition's clock pins, scan_in[0] and scan_in[1]) as a lumped
+# load, where flat timing sees it distributed. Unmoved, the views read up
+# to 24.2 ps off flat timing. Each corner's context is the parent timed on
+# the block's first model, the block alone driven with the slews found
+# there, and the parent timed flat.
+HANDOFF_PARENT_cdu_partition := cdu_top
+HANDOFF_INSTANCES_cdu_partition := u_part0 u_part1 u_part2 u_part3
+# The constraints' on-chip variation, early and late
+HANDOFF_DERATES := 0.95 1.05
+
+handoff_parent = $(HANDOFF_PARENT_$(1))
+handoff_context = $(call handoff_dir,$(1))/handoff_context
+handoff_model = $(if $(call handoff_parent,$(1)),$(call handoff_context,$(1))/$(1)_$(2).lib,$(HANDOFF)/$(1)/$(1)_$(2).lib)
+handoff_context_inputs = $(if $(call handoff_parent,$(1)),flow/handoff_context.tcl scripts/model_context.py \
+	$(call handoff_dir,$(call handoff_parent,$(1)))/final.def $(HANDOFF)/$(1)/$(1)_physical.v \
+	$(HANDOFF)/$(call handoff_parent,$(1))/$(call handoff_parent,$(1))_physical.v \
+	$(foreach corner,$(CORNERS),$(HANDOFF)/$(call handoff_parent,$(1))/$(call handoff_parent,$(1))_$(corner).spef) \
+	constraints/$(call handoff_parent,$(1)).func.sdc constraints/$(call handoff_parent,$(1)).sdc)
+
+# One session of the parent: $(1) block, $(2) corner, $(3) parent or flat
+handoff_parent_session = env CONTEXT_ANALYSIS=$(3) CONTEXT_INSTANCES="$(HANDOFF_INSTANCES_$(1))" \
+	  CONTEXT_OUT=$(call handoff_context,$(1))/$(3)_$(2).tsv CONTEXT_SDC=constraints/$(call handoff_parent,$(1)).func.sdc \
+	  CONTEXT_PARENT=$(call handoff_parent,$(1)) CONTEXT_PARENT_DEF=$(call handoff_dir,$(call handoff_parent,$(1)))/final.def \
+	  CONTEXT_PARENT_NETLIST=$(HANDOFF)/$(call handoff_parent,$(1))/$(call handoff_parent,$(1))_physical.v \
+	  CONTEXT_PARENT_SPEF=$(HANDOFF)/$(call handoff_parent,$(1))/$(call handoff_parent,$(1))_$(2).spef \
+	  CONTEXT_BLOCK_NETLIST=$(HANDOFF)/$(1)/$(1)_physical.v CONTEXT_BLOCK_SPEF=$(HANDOFF)/$(1)/$(1)_$(2).spef \
+	  CONTEXT_LEFS="$(TECH_LEF) $(CELL_LEF) $(foreach macro,$(MACROS_$(call handoff_parent,$(1))) $(MACROS_$(1)),$(KIT_SRAM)/lef/$(macro).lef) \
+	    $(if $(filter parent,$(3)),$(HANDOFF)/$(1)/$(1).lef)" \
+	  CONTEXT_LIBS="$(CELLS)/sg13g2_stdcell_$(2).lib $(foreach macro,$(MACROS_$(call handoff_parent,$(1))) $(MACROS_$(1)),$(call sram_lib,$(macro),$(2))) \
+	    $(if $(filter parent,$(3)),$(call handoff_model,$(1),$(2)))" \
+	  $(HANDOFF_PNR_CMD) flow/handoff_context.tcl
+
+# The parent's context of one corner, and the hand-off Liberty moved to it
+handoff_context_steps = $(call handoff_parent_session,$(1),$(2),parent); \
+	  env CONTEXT_ANALYSIS=own CONTEXT_INSTANCES="$(HANDOFF_INSTANCES_$(1))" CONTEXT_OUT=$(call handoff_context,$(1))/own_$(2).tsv \
+	    CONTEXT_PINS=$(call handoff_context,$(1))/parent_$(2).tsv \
+	    $(call handoff_session,$(1),$(2),$(call handoff_context,$(1))/own_$(2).tsv,flow/handoff_context.tcl); \
+	  $(call handoff_parent_session,$(1),$(2),flat); \
+	  $(PYTHON) scripts/model_context.py --liberty $(call handoff_model,$(1),$(2)) --out $(HANDOFF)/$(1)/$(1)_$(2).lib \
+	    --report $(call handoff_context,$(1))/context_$(2).rpt --parent $(call handoff_context,$(1))/parent_$(2).tsv \
+	    --flat $(call handoff_context,$(1))/flat_$(2).tsv --own $(call handoff_context,$(1))/own_$(2).tsv \
+	    --derates $(HANDOFF_DERATES)
 
 define handoff_rules
 
 .PHONY: handoff-$(1) handoff-$(1)-spef handoff-$(1)-netlist handoff-$(1)-views
 
 # Parasitics of each corner, scaled from the nominal extraction
-handoff-$(1)-spef: $(1)-eco
-	@$$(STAGE) --name handoff-$(1)-spef --stamp $$(BUILD)/$(1)/stamps/handoff_spef \
-	  --inputs $$(BUILD)/$(1)/final.spef scripts/flow_spef_corner.py \
+handoff-$(1)-spef: $$(call handoff_layout,$(1))
+	@$$(STAGE) --name handoff-$(1)-spef --stamp $$(call handoff_stamps,$(1))/handoff_spef \
+	  --inputs $$(call handoff_dir,$(1))/final.spef scripts/flow_spef_corner.py \
 	  --outputs $$(foreach corner,$$(CORNERS),$$(HANDOFF)/$(1)/$(1)_$$(corner).spef) \
-	  --log $$(BUILD)/$(1)/logs/handoff_spef.log \
+	  --log $$(call handoff_logs,$(1))/handoff_spef.log \
 	  -- bash -c 'set -e; $$(foreach corner,$$(CORNERS),$$(PYTHON) scripts/flow_spef_corner.py \
-	     $$(BUILD)/$(1)/final.spef $$(SPEF_SCALE_$$(corner)) $$(HANDOFF)/$(1)/$(1)_$$(corner).spef;)'
+	     $$(call handoff_dir,$(1))/final.spef $$(SPEF_SCALE_$$(corner)) $$(HANDOFF)/$(1)/$(1)_$$(corner).spef;)'
 
 # Netlists with and without the physical-only cells
-handoff-$(1)-netlist: $(1)-eco
-	@$$(STAGE) --name handoff-$(1)-netlist --stamp $$(BUILD)/$(1)/stamps/handoff_netlist \
-	  --inputs $$(BUILD)/$(1)/final.odb flow/handoff_netlist.tcl \
+handoff-$(1)-netlist: $$(call handoff_layout,$(1))
+	@$$(STAGE) --name handoff-$(1)-netlist --stamp $$(call handoff_stamps,$(1))/handoff_netlist \
+	  --inputs $$(call handoff_dir,$(1))/final.odb flow/handoff_netlist.tcl \
 	  --outputs $$(HANDOFF)/$(1)/$(1).v $$(HANDOFF)/$(1)/$(1)_physical.v \
-	  --log $$(BUILD)/$(1)/logs/handoff_netlist.log \
-	  -- env INPUT=$$(BUILD)/$(1)/final.odb NETLIST=$$(HANDOFF)/$(1)/$(1).v \
+	  --log $$(call handoff_logs,$(1))/handoff_netlist.log \
+	  -- env INPUT=$$(call handoff_dir,$(1))/final.odb NETLIST=$$(HANDOFF)/$(1)/$(1).v \
 	     PHYSICAL_NETLIST=$$(HANDOFF)/$(1)/$(1)_physical.v $$(HANDOFF_PNR_CMD) flow/handoff_netlist.tcl
 
 # Abstract LEF, then the Liberty of each corner in a session of its own, from
-# the flow's constraints and that corner's parasitics
-handoff-$(1)-views: $(1)-eco handoff-$(1)-spef $$(foreach block,$$(HARD_$(1)),handoff-$$(block)-views)
-	@$$(STAGE) --name handoff-$(1)-views --stamp $$(BUILD)/$(1)/stamps/handoff_views \
-	  --inputs $$(BUILD)/$(1)/final.odb $$(foreach corner,$$(CORNERS),$$(HANDOFF)/$(1)/$(1)_$$(corner).spef) \
+# the flow's constraints and that corner's parasitics, and for a block in a
+# parent the context of each corner
+handoff-$(1)-views: $$(call handoff_layout,$(1)) handoff-$(1)-spef $$(foreach block,$$(HARD_$(1)),handoff-$$(block)-views) \
+	  $$(if $$(call handoff_parent,$(1)),handoff-$(1)-netlist handoff-$$(call handoff_parent,$(1))-spef handoff-$$(call handoff_parent,$(1))-netlist)
+	@$$(STAGE) --name handoff-$(1)-views --stamp $$(call handoff_stamps,$(1))/handoff_views \
+	  --inputs $$(call handoff_dir,$(1))/final.odb $$(foreach corner,$$(CORNERS),$$(HANDOFF)/$(1)/$(1)_$$(corner).spef) \
 	     flow/handoff_views.tcl flow/views.tcl $$(call flow_sdc,$(1)) constraints/$(1).sdc constraints/cdu_clocks.sdc \
-	     $$(CELLS) $$(foreach corner,$$(CORNERS),$$(call handoff_macro_libs,$(1),$$(corner))) \
+	     $$(CELLS) $$(foreach corner,$$(CORNERS),$$(call handoff_macro_libs,$(1),$$(corner))) $$(call handoff_context_inputs,$(1)) \
 	  --outputs $$(HANDOFF)/$(1)/$(1).lef $$(foreach corner,$$(CORNERS),$$(HANDOFF)/$(1)/$(1)_$$(corner).lib) \
-	  --log $$(BUILD)/$(1)/logs/handoff_views.log \
+	  --log $$(call handoff_logs,$(1))/handoff_views.log \
 	  -- bash -c 'set -e; $$(call handoff_session,$(1),lef,$$(HANDOFF)/$(1)/$(1).lef); \
-	     $$(foreach corner,$$(CORNERS),$$(call handoff_session,$(1),$$(corner),$$(HANDOFF)/$(1)/$(1)_$$(corner).lib);)'
+	     $$(if $$(call handoff_parent,$(1)),mkdir -p $$(call handoff_context,$(1));) \
+	     $$(foreach corner,$$(CORNERS),$$(call handoff_session,$(1),$$(corner),$$(call handoff_model,$(1),$$(corner))); \
+	       $$(if $$(call handoff_parent,$(1)),$$(call handoff_context_steps,$(1),$$(corner));))'
 
 # GDS, already merged with the kit's cells and macros, the constraints and
 # the spare cells' list
-handoff-$(1): $(1)-gds handoff-$(1)-spef handoff-$(1)-netlist handoff-$(1)-views
-	@cp $$(BUILD)/$(1)/final.gds $$(HANDOFF)/$(1)/$(1).gds
+handoff-$(1): $$(call handoff_gds_target,$(1)) handoff-$(1)-spef handoff-$(1)-netlist handoff-$(1)-views
+	@cp $$(call handoff_gds,$(1)) $$(HANDOFF)/$(1)/$(1).gds
 	@cp $$(call handoff_sdc,$(1)) $$(HANDOFF)/$(1)/
-	@cp $$(BUILD)/$(1)/reports/spares.csv $$(HANDOFF)/$(1)/$(1)_spares.csv
+	@cp $$(call handoff_spares,$(1)) $$(HANDOFF)/$(1)/$(1)_spares.csv
 	@find $$(HANDOFF)/$(1) -mindepth 1 -maxdepth 1 $$(foreach file,$$(call handoff_files,$(1)),! -name $$(notdir $$(file))) \
 	  -printf "handoff-$(1): stale %f removed\n" -exec rm -rf {} +
 
@@ -90,19 +168,19 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 # checkout's or rebuilt from them.
 .PHONY: handoff
 handoff: $(foreach level,$(LEVELS),handoff-$(level))
-	@$(PYTHON) scripts/manifest.py --handoff $(HANDOFF) --out $(HANDOFF_MANIFEST) --levels $(LEVELS) \
+	@$(PYTHON) scripts/manifest.py --handoff $(HANDOFF) --out $(HANDOFF_MANIFEST) --levels $(LEVELS) $(if $(ECO),--eco $(ECO)) \
 	  --corners $(CORNERS) --modes func shift --spef-scale $(foreach corner,$(CORNERS),$(corner)=$(SPEF_SCALE_$(corner)))
 	@echo "handoff: views of $(LEVELS) in $(HANDOFF), manifest $(HANDOFF_MANIFEST)"
 
 # The views against the layouts they came from, and the top timed on the
 # partition's views against the same layout timed flat
-VIEWS_REPORT_DIR := $(BUILD)/checks/views
+VIEWS_REPORT_DIR ?= $(if $(ECO),$(ECO_DIR),$(BUILD))/checks/views
 
 .PHONY: check-views test-views
 check-views:
 	@status=0; \
-	$(foreach level,$(LEVELS),$(PYTHON) scripts/check_views.py ports --level $(level) --rtl rtl/$(level).sv \
-	  --def $(BUILD)/$(level)/final.def --cell-lef $(CELL_LEF) --netlist $(HANDOFF)/$(level)/$(level).v \
+	$(foreach level,$(LEVELS),$(PYTHON) scripts/check_views.py ports --level $(level) --rtl $(call handoff_rtl,$(level)) \
+	  --def $(call handoff_dir,$(level))/final.def --cell-lef $(CELL_LEF) --netlist $(HANDOFF)/$(level)/$(level).v \
 	  --physical-netlist $(HANDOFF)/$(level)/$(level)_physical.v --lef $(HANDOFF)/$(level)/$(level).lef \
 	  $(foreach corner,$(CORNERS),--liberty $(corner)=$(HANDOFF)/$(level)/$(level)_$(corner).lib) || status=1;) \
 	$(PYTHON) scripts/check_views.py timing --top cdu_top --block cdu_partition --instances u_part0 u_part1 u_part2 u_part3 \

@@ -12,6 +12,8 @@ if {$view_corner eq "lef"} {
     read_db $::env(INPUT)
     write_abstract_lef -bloat_occupied_layers $::env(VIEW)
 } else {
+    # A block inside a parent gets its first model here, which flow/handoff.mk
+    # then moves to the arrivals that the parent gives at the block's inputs
     read_design
     read_spef $::env(SPEF)
     write_timing_model -library_name $::env(LEVEL)_$view_corner -cell_name $::env(LEVEL) $::env(VIEW)

@@ -77,3 +77,4 @@ signoff-10,cdu_top,signoff,0.630,,0.078,0,0,413760,"SIGNOFF PASS, 30 checks, on 
 top-route-67,cdu_top,eco,0.447,0.00,0.097,0,0,8200777,"partition clock pins balanced at the fast corner instead: four buffers at partitions 0 and 1, 0.37 ns late at the slow corner; flat spread 0.578 ns at the slow corner (flow extraction); not taken"
 top-route-68,cdu_top,gds,0.647,0.00,0.072,0,0,8202668,"top-route-66 with 0.15 ns of hold margin at the 56 registers behind the core-clock input ports; hold buffers 7.23%"
 signoff-11,cdu_top,signoff,0.730,,0.104,0,0,413788,"SIGNOFF PASS, 30 checks, on top-route-68: die 9.935e6 um2 (2.40:1); IR 0.753%; mutants 27/30 and 18/20; own checks pass: flat skew 0.351/0.363 ns, flat hold +0.098 ns"
+views-context,cdu_partition,handoff,,,,,,,"hand-off Liberty moved to the top's arrivals at its inputs (clk_core 21.2 ps late at the slow corner, scan_in[0] and [1] about 12 ps); make check-views largest difference 3.9 ps, was 24.2 ps; tolerance 10 ps"

@@ -25,18 +25,20 @@ import sys
 PHYSICAL_CLASSES = {"SPACER", "ANTENNACELL", "WELLTAP", "ENDCAP"}
 SUPPLY_USES = {"POWER", "GROUND"}
 
-# Slack of the top on the block's views may differ from flat timing by 25
-# ps on any clock's worst path and at any endpoint. The model reads each
-# boundary path between points of its slew and load tables and lumps the
-# wire behind a pin into one capacitance, where flat timing sees the
-# distributed wire. With every partition port registered behind a buffer,
-# that kept it within about 15 ps of flat with the platform's via values,
-# and within 20.0 ps (scan_out[15] of u_part3 at the slow corner) once the
-# extraction took the kit's via resistances, which make those wires more
-# resistive. A model written from the wrong parasitics or corner moves
-# slack by far more: a model from nominal parasitics is up to 163 ps off at
-# the slow corner.
-SLACK_TOLERANCE_NS = 0.025
+# Slack of the top on the block's views may differ from flat timing by 10
+# ps on any clock's worst path and at any endpoint. A Liberty pin holds one
+# capacitance, so the top's driver sees a long wire behind a block pin as a
+# lumped load, where flat timing sees it distributed and faster. Behind the
+# partition's clock pins and scan_in[0] and scan_in[1] (444 to 605 ohm and
+# 75 to 110 fF) that read up to 24.2 ps, so make handoff moves the
+# partition's Liberty to the arrivals that the top gives at its inputs
+# (scripts/model_context.py). What is left is the one model standing for
+# four instances, within half the spread of their excess (4.0 ps at
+# scan_in[0], 1.5 ps at the clock pins), and the model's tables read
+# between their points, 3.3 ps at pins with short wires. That sums to 8.8
+# ps, and the run views-context read 3.9 ps. A model left unmoved reads
+# 24.2 ps, and one from nominal parasitics up to 163 ps at the slow corner.
+SLACK_TOLERANCE_NS = 0.010
 # The top's worst endpoints compared one by one, besides every block pin
 ENDPOINT_COUNT = 200
 # Shapes of a LEF pin and a DEF pin are equal within a database unit

@@ -3,7 +3,7 @@
 generator, layout commit and SHA-256 of every file.
 
   manifest.py --handoff DIR --out handoff/manifest.rst --levels LEVEL.. --corners CORNER..
-              --modes MODE.. --spef-scale CORNER=SCALE..
+              --modes MODE.. --spef-scale CORNER=SCALE.. [--eco odd_parity]
 
 A view that is missing fails the run, and so does a file in a level's
 folder that is no view.
@@ -16,7 +16,7 @@ import subprocess
 import sys
 
 # Paths whose content the layout stages read
-LAYOUT_INPUTS = ["rtl", "constraints", "flow", "scripts", "tools", "Makefile"]
+LAYOUT_INPUTS = ["rtl", "constraints", "flow", "scripts", "tools", "eco", "Makefile"]
 
 
 class Failure(Exception):
@@ -39,16 +39,29 @@ def sha256(path):
     return total.hexdigest()
 
 
-def views(level, corners, modes, scales):
+def views(level, corners, modes, scales, eco):
     """(file, kind, corner or mode, generator) of every view of a level."""
+    if not eco:
+        gds = (f"make {level}-gds (scripts/flow_gds.py), merged with the kit's cells and macros"
+               + (" and the partition's GDS" if level == "cdu_top" else ""))
+        spares = f"make {level}-place (flow/spares.tcl), with master, place and cluster of every spare cell"
+    elif level == "cdu_top":
+        gds = ("make eco-gds (scripts/flow_gds.py), release 1.0's top layout merged with the kit's cells "
+               "and macros and the ECO's partition GDS")
+        spares = "make cdu_top-place (flow/spares.tcl), release 1.0's list, every spare unused"
+    else:
+        gds = "make eco-gds (scripts/flow_gds.py), the ECO's layout merged with the kit's cells and macros"
+        spares = ("make cdu_partition-place (flow/spares.tcl), release 1.0's list; the ECO uses one spare, "
+                  "which make eco-finish reports")
     rows = [
-        (f"{level}.gds", "GDS", "", f"make {level}-gds (scripts/flow_gds.py), merged with the kit's "
-                                    "cells and macros" + (" and the partition's GDS" if level == "cdu_top" else "")),
+        (f"{level}.gds", "GDS", "", gds),
         (f"{level}.lef", "LEF abstract", "", f"make handoff-{level}-views (flow/handoff_views.tcl)"),
     ]
+    moved = (", moved to the top's arrivals at its inputs (flow/handoff_context.tcl, scripts/model_context.py)"
+             if level == "cdu_partition" else "")
     for corner in corners:
         rows.append((f"{level}_{corner}.lib", "Liberty", corner,
-                     f"make handoff-{level}-views (flow/handoff_views.tcl), from {level}_{corner}.spef"))
+                     f"make handoff-{level}-views (flow/handoff_views.tcl), from {level}_{corner}.spef{moved}"))
     rows += [
         (f"{level}.v", "Verilog netlist", "", f"make handoff-{level}-netlist (flow/handoff_netlist.tcl), "
                                               "without fill, decap, tap and antenna cells"),
@@ -64,8 +77,7 @@ def views(level, corners, modes, scales):
     rows += [
         (f"{level}.sdc", "SDC", ", ".join(modes), f"constraints/{level}.sdc, sourced by each mode's file"),
         ("cdu_clocks.sdc", "SDC", ", ".join(modes), f"constraints/cdu_clocks.sdc, sourced by {level}.sdc"),
-        (f"{level}_spares.csv", "spare cells", "", f"make {level}-place (flow/spares.tcl), with master, place "
-                                                   "and cluster of every spare cell"),
+        (f"{level}_spares.csv", "spare cells", "", spares),
     ]
     return rows
 
@@ -86,6 +98,7 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--spef-scale", nargs="+", required=True, help="CORNER=SCALE")
+    parser.add_argument("--eco", choices=["odd_parity"], help="the ECO whose views these are")
     arguments = parser.parse_args()
 
     try:
@@ -100,7 +113,7 @@ def main():
         rows = [("File", "Level", "Kind", "Corner or mode", "Generator", "Layout commit", "SHA-256")]
         for level in arguments.levels:
             folder = os.path.join(arguments.handoff, level)
-            listed = views(level, arguments.corners, arguments.modes, scales)
+            listed = views(level, arguments.corners, arguments.modes, scales, arguments.eco)
             names = {name for name, *_ in listed}
             if not os.path.isdir(folder):
                 raise Failure(f"no folder {folder}")
@@ -122,16 +135,25 @@ def main():
                        f"{', '.join(f'``{path}``' for path in changed)} (``+`` in the table).")
     else:
         commit_text = f"They were built from commit ``{commit}``."
+    if arguments.eco:
+        command = f"make handoff ECO={arguments.eco}"
+        title = "Hand-off manifest of the odd-parity ECO"
+        source = ("The partition's views come from the ECO's database, and the top's from release 1.0's "
+                  "top database, on the ECO's partition views. ")
+    else:
+        command = "make handoff"
+        title = "Hand-off manifest"
+        source = ""
     text = [
-        ".. Generated by scripts/manifest.py, run by make handoff. Do not edit: run make handoff again.",
+        f".. Generated by scripts/manifest.py, run by {command}. Do not edit: run {command} again.",
         "",
-        "Hand-off manifest",
-        "=================",
+        title,
+        "=" * len(title),
         "",
         f"The views of {' and '.join(f'``{level}``' for level in arguments.levels)} are written by "
-        "``make handoff`` from each level's signed-off database (``final.odb``, ``final.def`` and "
-        f"``final.spef`` in the build folder) into ``{arguments.handoff}/LEVEL``. They are build outputs "
-        "and are not committed, so this table is what identifies them.",
+        f"``{command}`` from each level's signed-off database (``final.odb``, ``final.def`` and "
+        f"``final.spef`` in the build folder) into ``{arguments.handoff}/LEVEL``. {source}They are build "
+        "outputs and are not committed, so this table is what identifies them.",
         "",
         f"{commit_text} The layout stages keep no commit of their own. Each stage "
         "reruns when the content of its inputs changes, so after ``make handoff`` every layout matches "
@@ -139,7 +161,11 @@ def main():
         "",
         "Each Liberty file is written in a session of its own, from the level's flow constraints "
         "without their driving cells and from that corner's SPEF, and the top's rest on the "
-        "partition's hand-off Liberty of the same corner. The flow extracts nominal parasitics, and "
+        "partition's hand-off Liberty of the same corner. The partition's are then moved to the "
+        "arrivals that the top gives at its input pins, because a Liberty pin cannot carry the "
+        "resistance of the long wires behind the clock pins and the first two scan inputs. The "
+        "move is measured in the top, so these files hold for the partition in ``cdu_top`` only. "
+        "The flow extracts nominal parasitics, and "
         "each corner's SPEF scales their capacitance as the sign-off corners do. The constraints of "
         "each mode source ``LEVEL.sdc``, which sources ``cdu_clocks.sdc`` and the sign-off command's "
         "``/opt/signoff/sdc.tcl`` (port delays at the mean clock arrival). That last file is not "
