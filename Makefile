@@ -78,6 +78,8 @@ help:
 	@echo "make ci-flow                    partition through global placement, checks and equivalence"
 	@echo "make early                      sign-off's early run on the placed DEF of LEVEL"
 	@echo "make test-cell-list             the excluded-cell report on its test cases"
+	@echo "make eco-signoff                the odd-parity ECO of release 1.0: layout, both ECO sign-offs, own checks"
+	@echo "make handoff ECO=odd_parity     hand-off views of the ECO and handoff/manifest-odd_parity.rst"
 
 # Restricted views
 
@@ -243,7 +245,9 @@ abstract: cdu_partition-eco
 	       MACRO_LIBS_FAST="$(call macro_libs,cdu_partition,fast_1p32V_m40C)" \
 	       $(PNR_CMD) flow/abstract.tcl; done'
 
-# Hand-off views of both levels and their checks
+# The odd-parity ECO of release 1.0, and the hand-off views of both levels
+# and their checks
+include eco/odd_parity/eco.mk
 include flow/handoff.mk
 
 # Core-clock arrival at every register of each level alone and of the whole

@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 """Spare cells of a placed or routed DEF against the list written at placement.
 
-  spare_list.py --def FINAL.def --list reports/spares.csv --lef CELLS.lef [--lef ...]
+  spare_list.py --def FINAL.def --list reports/spares.csv --lef CELLS.lef [--lef ...] [--expect-used N]
 
 Fails when a listed spare is missing, moved or of another master, when an
 unused spare gate has an input that is not on a tie net, or when
 the list or the DEF can't be read. A spare whose output drives a net is
-counted as used by an ECO.
+counted as used by an ECO, and each used spare is listed with the nets on
+its pins. With --expect-used, a count of used spares other than N fails.
 """
 
 import argparse
@@ -123,6 +124,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--list", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--expect-used", type=int, help="the number of spares that ECOs use")
     arguments = parser.parse_args()
 
     try:
@@ -140,7 +142,7 @@ def main():
                 drivers[net] = master
         clusters = set()
         gates = 0
-        used = 0
+        used = []
         for row in rows:
             name, master = row["name"], row["master"]
             clusters.add(row["cluster"])
@@ -164,7 +166,9 @@ def main():
             gates += 1
             outputs = [pin for pin, direction in directions[master].items() if direction == "OUTPUT"]
             if any((name, pin) in pin_nets for pin in outputs):
-                used += 1
+                nets = ", ".join(f"{pin} on {pin_nets[(name, pin)]}" for pin in sorted(directions[master])
+                                 if (name, pin) in pin_nets)
+                used.append(f"{name} ({master}, cluster {row['cluster']}): {nets}")
                 continue
             for pin, direction in sorted(directions[master].items()):
                 if direction != "INPUT":
@@ -176,8 +180,12 @@ def main():
         print(f"spares: FAIL ({error})")
         return 1
 
-    print(f"spares: {len(clusters)} clusters, {len(rows)} cells, {gates} gates of which {used} used, "
+    if arguments.expect_used is not None and len(used) != arguments.expect_used:
+        faults.append(f"{len(used)} spares are used, not {arguments.expect_used}")
+    print(f"spares: {len(clusters)} clusters, {len(rows)} cells, {gates} gates of which {len(used)} used, "
           f"{len(faults)} faults")
+    for spare in used:
+        print(f"  used: {spare}")
     for fault in faults[:20]:
         print(f"  {fault}")
     if len(faults) > 20:
