@@ -20,10 +20,10 @@ handoff_rtl = rtl/$(1).sv
 else ifeq ($(ECO),odd_parity)
 HANDOFF := $(ECO_DIR)/handoff
 HANDOFF_MANIFEST := handoff/manifest-$(ECO).rst
-handoff_dir = $(if $(filter cdu_partition,$(1)),$(ECO_PART),$(BUILD)/$(1))
+handoff_dir = $(ECO_DIR)/$(1)
 handoff_gds = $(ECO_DIR)/$(1)/final.gds
 handoff_spares = $(if $(filter cdu_partition,$(1)),$(ECO_REPORTS)/spares.csv,$(BUILD)/$(1)/reports/spares.csv)
-handoff_layout = $(if $(filter cdu_partition,$(1)),eco-finish,$(1)-eco)
+handoff_layout = $(if $(filter cdu_partition,$(1)),eco-finish,eco-top)
 handoff_gds_target = eco-gds
 handoff_stamps = $(ECO_DIR)/stamps/handoff_$(1)
 handoff_logs = $(ECO_DIR)/logs/handoff_$(1)
@@ -184,7 +184,7 @@ check-views:
 	  --physical-netlist $(HANDOFF)/$(level)/$(level)_physical.v --lef $(HANDOFF)/$(level)/$(level).lef \
 	  $(foreach corner,$(CORNERS),--liberty $(corner)=$(HANDOFF)/$(level)/$(level)_$(corner).lib) || status=1;) \
 	$(PYTHON) scripts/check_views.py timing --top cdu_top --block cdu_partition --instances u_part0 u_part1 u_part2 u_part3 \
-	  --handoff $(HANDOFF) --top-layout $(BUILD)/cdu_top/final.def --timer "$(HANDOFF_PNR_CMD)" \
+	  --handoff $(HANDOFF) --top-layout $(call handoff_dir,cdu_top)/final.def --timer "$(HANDOFF_PNR_CMD)" \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(KIT_SRAM)/lef/$(STORE_MACRO).lef --block-lef $(KIT_SRAM)/lef/$(HIST_MACRO).lef \
 	  $(foreach corner,$(CORNERS),--corner $(corner)=$(CELLS)/sg13g2_stdcell_$(corner).lib,$(call sram_lib,$(STORE_MACRO),$(corner)) \
 	    --block-lib $(corner)=$(call sram_lib,$(HIST_MACRO),$(corner))) \

@@ -3,12 +3,12 @@ design = "build/eco/odd_parity/src/designs/cdu_top.json"
 
 # Odd parity on the hit port: release 1.0's top layout, signed off again on
 # the ECO's partition views and GDS and on the patched copy's RTL, bench and
-# cases. The top's flow is not run. Its GDS is release 1.0's top layout with
-# the ECO's partition merged in, and the synthesized netlist is the patched
-# copy's.
+# cases. The top's flow is not run. Its database is a copy of release 1.0's,
+# its GDS that layout with the ECO's partition merged in, and the
+# synthesized netlist is the patched copy's.
 [files]
 synth = "build/eco/odd_parity/cdu_top/synth/synth.v"
-def = "build/flow/cdu_top/final.def"
+def = "build/eco/odd_parity/cdu_top/final.def"
 gds = "build/eco/odd_parity/cdu_top/final.gds"
 
 # The flow lays out with the kit's technology LEF, whose via rules the DEF

@@ -15,7 +15,7 @@ ECO_REPORTS := $(ECO_PART)/reports
 ECO_TIMING_CORNERS := $(CORNERS)
 ECO_MODES := func shift
 
-.PHONY: eco-source eco-synth eco-edit eco-route eco-finish eco-timing eco-abstract eco-gds eco-layout \
+.PHONY: eco-source eco-synth eco-top eco-edit eco-route eco-finish eco-timing eco-abstract eco-gds eco-layout \
 	eco-signoff eco-own-checks eco-parity-case
 
 # The patched copy of the RTL, model, cases and testbench, written afresh
@@ -129,7 +129,21 @@ eco-abstract: eco-finish
 ECO_TOP_LEFS := $(TECH_LEF) $(CELL_LEF) $(KIT_SRAM)/lef/$(STORE_MACRO).lef $(ECO_PART)/cdu_partition.lef
 ECO_TOP_GDS := $(ECO_PART)/final.gds $(KIT_GDS) $(KIT_SRAM)/gds/$(STORE_MACRO).gds
 
-eco-gds: eco-finish eco-abstract cdu_top-eco
+# The top's database is release 1.0's, read from its DEF into a new
+# database and written again, as the partition's is. The sign-off command
+# refuses a [frozen] start that is the final layout's own file, which a plain
+# copy would be. The parasitics are release 1.0's.
+eco-top: cdu_top-eco eco-abstract
+	@$(STAGE) --name eco-cdu_top --stamp $(ECO_DIR)/stamps/top \
+	  --inputs $(BUILD)/cdu_top/final.def $(BUILD)/cdu_top/final.spef eco/odd_parity/top.tcl scripts/flow_def_vias.py \
+	     $(ECO_TOP_LEFS) \
+	  --settings "$(NUM_THREADS)" \
+	  --outputs $(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.spef --log $(ECO_TOP)/logs/top.log \
+	  -- bash -c 'set -e; env TECH_LEF=$(TECH_LEF) TOP_LEFS="$(filter-out $(TECH_LEF),$(ECO_TOP_LEFS))" \
+	       INPUT=$(BUILD)/cdu_top/final.def OUTPUT=$(ECO_TOP)/final $(PNR_CMD) eco/odd_parity/top.tcl; \
+	     cp $(BUILD)/cdu_top/final.spef $(ECO_TOP)/final.spef'
+
+eco-gds: eco-finish eco-abstract eco-top
 	@$(STAGE) --name eco-cdu_partition-gds --stamp $(ECO_DIR)/stamps/partition_gds \
 	  --inputs $(ECO_PART)/final.def scripts/flow_gds.py $(TECH_LEF) $(CELL_LEF) $(call macro_lefs,cdu_partition) \
 	     $(call level_gds,cdu_partition) $(PLATFORM_DIR)/sg13g2.map \
@@ -138,9 +152,9 @@ eco-gds: eco-finish eco-abstract cdu_top-eco
 	     $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(call macro_lefs,cdu_partition),--lef $(lef)) \
 	     $(foreach gds,$(call level_gds,cdu_partition),--gds $(gds)) --out $(ECO_PART)/final.gds
 	@$(STAGE) --name eco-cdu_top-gds --stamp $(ECO_DIR)/stamps/top_gds \
-	  --inputs $(BUILD)/cdu_top/final.def scripts/flow_gds.py $(ECO_TOP_LEFS) $(ECO_TOP_GDS) $(PLATFORM_DIR)/sg13g2.map \
+	  --inputs $(ECO_TOP)/final.def scripts/flow_gds.py $(ECO_TOP_LEFS) $(ECO_TOP_GDS) $(PLATFORM_DIR)/sg13g2.map \
 	  --outputs $(ECO_TOP)/final.gds --log $(ECO_TOP)/logs/gds.log \
-	  -- $(KLAYOUT_PYTHON) scripts/flow_gds.py --def $(BUILD)/cdu_top/final.def --map $(PLATFORM_DIR)/sg13g2.map \
+	  -- $(KLAYOUT_PYTHON) scripts/flow_gds.py --def $(ECO_TOP)/final.def --map $(PLATFORM_DIR)/sg13g2.map \
 	     $(foreach lef,$(ECO_TOP_LEFS),--lef $(lef)) $(foreach gds,$(ECO_TOP_GDS),--gds $(gds)) --out $(ECO_TOP)/final.gds
 
 eco-layout: eco-timing eco-abstract eco-gds eco-synth
@@ -170,15 +184,15 @@ eco-own-checks:
 	  REPORT_DIR=$(ECO_DIR)/checks/flat_timing tools/flat_timing.sh || status=1; \
 	$(PYTHON) scripts/check_hold_buffers.py --def $(ECO_PART)/final.def \
 	  --lef $(CELL_LEF) --lef $(KIT_SRAM)/lef/$(HIST_MACRO).lef || status=1; \
-	$(PYTHON) scripts/check_hold_buffers.py --def $(BUILD)/cdu_top/final.def \
+	$(PYTHON) scripts/check_hold_buffers.py --def $(ECO_TOP)/final.def \
 	  --lef $(CELL_LEF) --lef $(KIT_SRAM)/lef/$(STORE_MACRO).lef --lef $(ECO_PART)/cdu_partition.lef || status=1; \
 	$(PYTHON) scripts/check_ir_split.py --partition $(ECO_SIGNOFF)/cdu_partition_parity/report.json \
 	  --top $(ECO_SIGNOFF)/cdu_top_parity/report.json || status=1; \
 	PARTITION_NETLIST=$(ECO_PART)/final.v tools/scan_shift.sh cdu_partition || status=1; \
-	PARTITION_NETLIST=$(ECO_PART)/final.v TOP_NETLIST=$(BUILD)/cdu_top/final.v \
+	PARTITION_NETLIST=$(ECO_PART)/final.v TOP_NETLIST=$(ECO_TOP)/final.v \
 	  tools/scan_shift.sh cdu_top || status=1; \
 	OUT=$(ECO_DIR)/checks/xcheck tools/xcheck.sh --replace $(ECO_SRC)/rtl/cdu_hit_cdc.sv || status=1; \
-	OUT=$(ECO_DIR)/checks/xcheck_netlist PARTITION_NETLIST=$(ECO_PART)/final.v TOP_NETLIST=$(BUILD)/cdu_top/final.v \
+	OUT=$(ECO_DIR)/checks/xcheck_netlist PARTITION_NETLIST=$(ECO_PART)/final.v TOP_NETLIST=$(ECO_TOP)/final.v \
 	  tools/xcheck.sh --netlist || status=1; \
 	$(PYTHON) scripts/cell_list.py check $(ECO_PART)/final.def --report $(ECO_REPORTS)/excluded_final.rpt || status=1; \
 	$(PYTHON) scripts/spare_list.py --def $(ECO_PART)/final.def --list $(ECO_REPORTS)/spares.csv --lef $(CELL_LEF) --expect-used 1 || status=1; \
