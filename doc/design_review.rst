@@ -7,7 +7,10 @@ pin counts against the floorplan, timing budgets across boundaries and
 corners, the clock and power plans, and the design's own hazards. Only
 faults that could be shown with a failing case were kept. The first review
 found R1 to R10. The plan was fixed, and a second review of the fixed plan
-found C1 to C6. Every fix is now in the *Parsnip-CDU specification*, and
+found C1 to C6. The change after release 1.0, odd parity on the hit port,
+was reviewed the same way and gave P1 to P3, which are minor: each would
+have stopped the change's build or check rather than corrupt data. Every
+fix is now in the *Parsnip-CDU specification*, and
 where it changes what is seen at the ports, in the *Parsnip-CDU
 interface*. No requirement was eased.
 
@@ -185,6 +188,44 @@ specification* that carries it.
      - bench runs ``cdc`` (BX reset at pointer 5, a 10 ns core reset) and
        ``resets`` (each reset alone in mid-traffic)
      - Resets
+
+   * - P1
+     - The parity flag does not reach the eight entries on one net.
+       Synthesis merged the even-parity inversion into the tree's last gate,
+       an XNOR2, whose output drives two entries and a buffer that drives
+       the other six, so an edit that looks for one net of eight entry
+       loads finds none.
+     - minor
+     - The spare inverter takes the XNOR2's output and drives all of that
+       net's loads, the buffer included. The buffer's own net keeps its
+       wires. The ECO's edit checks this structure before it changes
+       anything.
+     - ECO stage ``eco-edit`` (the structure it reports) and bench run
+       ``parity`` on the ECO's routed netlist (every entry stores the odd
+       flag)
+     - Change after release 1.0
+   * - P2
+     - Rebuilding the patched copy with the flow reruns the partition's
+       views and then every top stage, so the top is laid out afresh and
+       its ``[frozen]`` check fails.
+     - minor
+     - The top's ECO sign-off takes the released top database and GDS as
+       its files and runs no top flow. The ECO's partition views enter only
+       as its macro, and the top's GDS is merged again with the ECO's
+       partition GDS.
+     - ECO sign-off of the top (``[frozen]`` on every cell, connection and
+       layer of the released top)
+     - Change after release 1.0
+   * - P3
+     - The top's ``levels`` check needs the partition's pass on the same
+       RTL, and the top's testbench must drive odd-parity words into the
+       patched partitions.
+     - minor
+     - The top's ECO run uses the patched copy's RTL, design file and
+       cases, and names the partition ECO run's report.
+     - ECO sign-off of the top (``levels`` against the partition's ECO run,
+       bench runs on the patched copy)
+     - Change after release 1.0
 
 The first review found no fault in the SRAM read paths at the slow corner,
 the seed and road port budgets, the hold-buffer share, the IR-drop split

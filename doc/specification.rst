@@ -952,3 +952,29 @@ about 419 (run ``first-synthesis``). With 890 more flops per lane, the
 fifteen core chains of at most 500 flops take at most five lanes, so
 sixteen chains per partition do not leave room for ``LANES`` = 8 with
 this RTL.
+
+Change after release 1.0
+------------------------
+
+Release 1.0 checks even parity on the hit word, and the TDC group sends odd
+parity. The change to odd parity is made as a metal-only ECO of the routed
+partition, so all four partitions get it and the top's own layout stays as
+released.
+
+The parity flag is computed once on ``clk_bx`` from the port register and
+stored with each word in the eight FIFO entries. Synthesis merged the
+even-parity inversion into the parity tree's last gate, an XNOR2, which
+drives the flag of two entries and a buffer that drives the other six
+(P1). One spare inverter of drive 2 from the nearest spare cluster takes
+the XNOR2's output and drives that net's former loads, the buffer
+included. The buffer's net keeps its wires. No cell is added, removed,
+moved or resized, fill and decaps included, and the clock network and the
+scan chains are not touched. Only the three nets that the inverter joins
+are routed again, on Metal1 to Metal3 with Via1 and Via2, so Metal4,
+Metal5, TopMetal1 and their vias are unchanged.
+
+The released RTL, constraints and flow stay as they are, and the ECO's RTL,
+model, case and testbench changes are a patch that the build applies to a
+copy. The top is signed off again on its released database and GDS, with
+the ECO's partition views and GDS and the patched RTL and cases, and its
+flow is not run (P2, P3).

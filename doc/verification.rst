@@ -443,3 +443,55 @@ Limits of RTL simulation
   either way, and the runs check only what follows from both.
 * The lane capacity is taken at ``LANES`` = 4 and ``DEPTH`` = 12, the RTL's
   defaults, which the testbench does not override.
+
+The odd-parity change
+---------------------
+
+Release 1.0's testbench, model and cases check even parity on the hit
+word. The change to odd parity (*Parsnip-CDU specification*, section
+"Change after release 1.0") brings its own copy of them in the ECO's
+patch, which ``make eco-source`` applies to a copy of the committed files.
+In that copy the reference model and the case generator take the polarity
+as a setting (``tests/gen_cases.py --parity odd``, the default there), so
+every case drives odd-parity words. With ``--parity even`` the patched
+generator writes release 1.0's cases byte for byte. The copy's testbench
+reads its cases from the folder that ``+cases=DIR`` names, which the
+copy's design files pass in every run.
+
+The copy adds an eleventh run, ``parity``. In mid-traffic each partition
+receives 34 bad words in place of lone hits: a good word with each of its
+32 bits flipped, then 0x00000000 and 0xFFFFFFFF. A BX reset follows, with a
+bad word at the first ``clk_bx`` edge after ``rst_bx_n`` rises, and then a
+core reset that spans two ``clk_bx`` edges, with a bad word at the first
+edge after ``rst_core_n`` rises. The run checks 99 road packets,
+``PARITY_ERRORS`` and ``HITS_RECEIVED`` after each phase, and all seven
+partition counters after the flips and at the end: ``PARITY_ERRORS`` is 34
+after the flips, still 34 after the BX reset, and 0 after the core reset.
+The partitions send nothing from four crossings before each reset until
+after it, apart from the bad word, because the crossing's latency near a
+reset is left open by the interface.
+
+The parity run fails on release 1.0's RTL (136 errors) and passes on the
+patched copy. ``make eco-parity-case`` runs it on the routed partition
+netlists with the kit's cell models and no delays, where it must fail on
+release 1.0's and pass on the ECO's. The run records are in
+``runs/eco-odd-parity.rst``.
+
+Known weaknesses of the change's verification, none of which a run shows:
+
+* After a core reset that spans no ``clk_bx`` edge, a word at the first
+  edge after the release is still written. If the write pointer was at 0
+  and the acknowledge synchronizer resolves a cycle before the pointer's,
+  the read side could open on a stale zero and read old entries. This is
+  reasoning about release 1.0's crossing, which the change does not touch,
+  and is not simulated, since the two synchronizers resolve on the same
+  edge in RTL simulation.
+* The reference model restarts its idle timer on a parity-error word, and
+  the specification and RTL count only good words. No case reaches the
+  difference.
+* The bad word after the core reset is dropped both by the write side and
+  by the pointer clear, so a design that lost one of the two would still
+  pass.
+* The gate-level run has no delays, so the case leaves out a bad word at
+  the second ``clk_bx`` edge after ``rst_bx_n`` rises, which would race the
+  reset release there.
