@@ -575,9 +575,20 @@ change is made as an ECO on the frozen database: an RTL patch in ``eco/``
 gives the new netlist, each new gate is mapped onto a spare cell of the
 same function near its nets, the spare cell's inputs are taken off their
 tie cells, and only the nets that change are rerouted, extracted and
-signed off again under the ECO's own sign-off configuration. A spare flop
-is not on a scan chain, and a change inside a partition changes all four
-instances. No functional ECO has been made in this flow yet.
+signed off again under the ECO's own sign-off configuration. A change
+inside a partition changes all four instances.
+
+Release 1.1 is such a change: odd parity on the hit port
+(``eco/odd_parity/``). It uses one spare, ``spare_4_1`` (an
+``sg13g2_inv_2`` of the partition's cluster 4), and changes the
+partition's Metal1 to Metal3 and Via1 and Via2 only. The spare list that
+``make handoff ECO=odd_parity`` writes is release 1.0's, and the spare
+check reports that one spare as used. ``make handoff ECO=odd_parity``
+writes the ECO's views into ``build/eco/odd_parity/handoff`` and lists
+them in ``handoff/manifest-odd_parity.rst``. The top's views there come
+from release 1.0's top database, on the ECO's partition views, and its GDS
+is release 1.0's top layout with the ECO's partition GDS merged in. The
+partition's LEF abstract is unchanged apart from the order of its pins.
 
 
 Known limits and open items

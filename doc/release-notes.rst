@@ -1,6 +1,90 @@
 Parsnip-CDU release notes
 =========================
 
+Release 1.1
+-----------
+
+Release 1.1 changes the hit port's parity check from even to odd parity,
+which is what the TDC group sends. A hit word is good when its 32 bits XOR
+to 1, and a word whose bits XOR to 0 is counted in ``PARITY_ERRORS`` and
+dropped. Nothing else changes at the ports, in the registers or at the
+top. The change is a metal-only ECO of release 1.0's routed partition, so
+all four partitions get it, and release 1.0's top layout is signed off
+again unchanged. Release 1.0 stays buildable: ``make signoff`` still
+rebuilds and signs it off, and ``make eco-signoff`` builds the ECO on top
+of its databases (``eco/odd_parity/``).
+
+* Cell used: one spare inverter, ``spare_4_1`` (``sg13g2_inv_2``, spare
+  cluster 4, 70 um from the parity tree), between the tree's last gate and
+  the eight FIFO entries' parity flag. No cell is added, removed, moved,
+  resized or turned, fill and decaps included, and the clock network and
+  the scan chains are unchanged.
+* Masks changed: Metal1, Metal2, Metal3, Via1 and Via2 of the partition.
+  Masks held: every other layer of the partition (Metal4, Metal5,
+  TopMetal1, Via3, Via4, TopVia1, and all base layers), and every layer of
+  the top.
+* ``nets_rerouted``: 3 at the partition (the tree's output, the entries'
+  new data net ``eco_parity_odd`` and the spare cluster's tie-low net), 0 at
+  the top.
+* Runs: layout ``eco-odd-parity``, signed off in ``signoff-12``
+  (partition) and ``signoff-13`` (top), both ``SIGNOFF PASS`` under their
+  ECO configurations with every ``[frozen]`` item and change goal met. The
+  parity case fails on release 1.0's routed partition netlist and passes on
+  the ECO's (``runs/eco-odd-parity.rst``).
+* Hand-off: ``make handoff ECO=odd_parity`` writes the ECO's views, listed
+  in ``handoff/manifest-odd_parity.rst``. The partition's hand-off Liberty
+  is now moved to the top's arrivals at its inputs, which brings the views
+  within 4.0 ps of flat timing, and ``make check-views`` holds them to
+  10 ps instead of 25 ps (*Parsnip-CDU integration notes*, section "The
+  partition's timing model").
+
+================================ ======================= ============ ============ ============ ============
+Target                           Limit                   Partition    Partition    Top          Top
+                                                         1.0          1.1          1.0          1.1
+================================ ======================= ============ ============ ============ ============
+setup slack, slow corner, OCV    0 ns or more            +2.292 ns    +2.292 ns    +0.730 ns    +0.730 ns
+hold slack, all corners          0 ns or more            +0.098 ns    +0.098 ns    +0.104 ns    +0.104 ns
+flat setup slack (slow / fast)   0 ns or more            (in the top) (in the top) +0.728 /     +0.728 /
+                                                                                   +2.169 ns    +2.169 ns
+flat hold slack (slow / fast)    0 ns or more            (in the top) (in the top) +0.233 /     +0.233 /
+                                                                                   +0.098 ns    +0.098 ns
+core-clock skew, hierarchy       0.7 ns at most          (in the top) (in the top) 0.363 ns     0.363 ns
+road latency                     8 cycles at most        6            6            6            6
+road cycles per packet           8 at most               8            8            8            8
+hits lost at full rate           0                       0            0            0            0
+die area, goal                   1.88e6 / 9.95e6 um2     1.872e6 um2  1.872e6 um2  9.935e6 um2  9.935e6 um2
+hold buffers, share of area      under 10%               0.66%        0.66%        7.23%        7.23%
+static IR drop, own grid         1.5% at most            0.080%       0.080%       0.753%       0.753%
+static IR drop, both levels      3% per rail at most     (in the top) (in the top) 0.833%       0.832%
+excluded cells                   none in any netlist     none         none         none         none
+cells, buffers and ties aside    34,000 / 26,000         26,589       26,589       13,727       13,727
+line coverage                    90% at least            99.76%       99.76%       99.67%       99.67%
+branch coverage                  90% at least            99.28%       99.28%       99.07%       99.07%
+mutants caught, all              85% at least            26 of 30     26 of 30     27 of 30     27 of 30
+mutants caught, control          70% at least            20 of 20     20 of 20     18 of 20     18 of 20
+DRC and LVS                      clean                   clean        clean        clean        clean
+views against flat timing        10 ps at most           (views)      (views)      24.2 ps      4.0 ps
+power, workload, typical         (none)                  13.26 mW     13.26 mW     63.84 mW     63.84 mW
+cells added, removed, moved,     0 each (ECO goal)       (none)       0            (none)       0
+resized
+nets rerouted                    3 / 0 (ECO goal)        (none)       3            (none)       0
+================================ ======================= ============ ============ ============ ============
+
+Release 1.0's figures are those of ``signoff-6`` and ``signoff-11``, and
+release 1.1's those of ``signoff-12`` and ``signoff-13`` and the own checks
+on the ECO's layouts. The views row of release 1.0 is its release-time
+reading against the 25 ps tolerance it then had; on release 1.0's layouts
+the moved views read 3.9 ps. The IR split of 0.832% is that of the ECO's
+run. The coverage and mutant figures of release 1.1 are measured on the
+patched testbench and RTL, with the ``parity`` run added.
+
+Known limits of the change, besides those of release 1.0 below: the
+parity case runs at gate level without delays, and the weaknesses of its
+verification are listed in the *Parsnip-CDU verification*, section "The
+odd-parity change", among them a possible replay of old FIFO words after a
+core reset that spans no ``clk_bx`` edge, which is reasoning about release
+1.0's crossing and is not simulated.
+
 Release 1.0
 -----------
 
@@ -75,8 +159,11 @@ DRC and LVS                      clean                   clean              clea
 power, workload, typical         (none)                  13.26 mW           63.84 mW           signoff-6, signoff-11
 ================================ ======================= ================== ================== ==========================
 
-The top's power includes its four partitions. The sign-off command's
-verdict is ``SIGNOFF PASS`` for both levels.
+The top's power includes its four partitions. The cell limits are the
+specification's, twice the planned 17,000 cells of a partition and 13,000
+of the top; the sign-off command's bar on the synthesized netlist is 1.5
+times each, 51,000 and 39,000. The sign-off command's verdict is
+``SIGNOFF PASS`` for both levels.
 
 Deviations from the plan
 ------------------------

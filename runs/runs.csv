@@ -78,3 +78,6 @@ top-route-67,cdu_top,eco,0.447,0.00,0.097,0,0,8200777,"partition clock pins bala
 top-route-68,cdu_top,gds,0.647,0.00,0.072,0,0,8202668,"top-route-66 with 0.15 ns of hold margin at the 56 registers behind the core-clock input ports; hold buffers 7.23%"
 signoff-11,cdu_top,signoff,0.730,,0.104,0,0,413788,"SIGNOFF PASS, 30 checks, on top-route-68: die 9.935e6 um2 (2.40:1); IR 0.753%; mutants 27/30 and 18/20; own checks pass: flat skew 0.351/0.363 ns, flat hold +0.098 ns"
 views-context,cdu_partition,handoff,,,,,,,"hand-off Liberty moved to the top's arrivals at its inputs (clk_core 21.2 ps late at the slow corner, scan_in[0] and [1] about 12 ps); make check-views largest difference 3.9 ps, was 24.2 ps; tolerance 10 ps"
+eco-odd-parity,cdu_partition,eco,2.228,0.00,0.099,0,0,948797,"odd parity as a metal-only ECO of partition-route-14: spare_4_1 between the parity tree's XNOR2 and its loads; 3 nets routed on Metal1 to Metal3 with every other net held, router clean; antenna 0; timing at 3 corners and 2 modes as released"
+signoff-12,cdu_partition,signoff,2.292,,0.098,0,0,718715,"SIGNOFF PASS, 30 checks, ECO configuration on eco-odd-parity: frozen 13 of 13, cells added, removed, moved and resized 0, nets rerouted 3; mutants 26/30 and 20/20 on the patched copy"
+signoff-13,cdu_top,signoff,0.730,,0.104,0,0,413788,"SIGNOFF PASS, 31 checks, ECO configuration on top-route-68 unchanged with the eco-odd-parity partition: frozen 22 of 22, every change figure 0; levels on signoff-12; mutants 27/30 and 18/20; own checks pass, check-views 4.0 ps"

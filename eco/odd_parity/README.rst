@@ -60,18 +60,18 @@ keep every shape, and so does every other net on the lower layers.
 Targets
 -------
 
-================================= =========================================
-Target                            Command
-================================= =========================================
-``make eco-source``               the patched copy in ``build/eco/odd_parity/src``
-``make eco-layout``               edit, routing, final database, timing at
-                                  every corner and mode, the partition's
-                                  views, both GDS, synthesis of the copy
-``make eco-signoff``              both ECO sign-offs, partition first, then
-                                  ``make eco-own-checks``
-``make eco-own-checks``           the project's own checks on the ECO
-``make eco-parity-case``          the parity case on release 1.0's and the
-                                  ECO's routed partition netlists
-``make handoff ECO=odd_parity``   the ECO's hand-off views and manifest
-``make check-views ECO=odd_parity`` the ECO's views against its layouts
-================================= =========================================
+==================================== ==================================================
+Target                               What it does
+==================================== ==================================================
+``make eco-source``                  the patched copy in ``build/eco/odd_parity/src``
+``make eco-layout``                  edit, routing, final database, timing at every
+                                     corner and mode, the partition's views, both GDS,
+                                     synthesis of the copy
+``make eco-signoff``                 both ECO sign-offs, partition first, then the
+                                     own checks
+``make eco-own-checks``              the project's own checks on the ECO
+``make eco-parity-case``             the parity case on release 1.0's and the ECO's
+                                     routed partition netlists
+``make handoff ECO=odd_parity``      the ECO's hand-off views and manifest
+``make check-views ECO=odd_parity``  the ECO's views against its layouts
+==================================== ==================================================
