@@ -42,6 +42,20 @@ router found nothing to mend, and its own check was empty::
     Total number of vias = 24.
     def_splice: wiring of 3 nets copied into build/eco/odd_parity/cdu_partition/eco.def: _15667_ eco_parity_odd spare_4_low
 
+.. image:: images/eco-odd-parity-before.png
+   :width: 300
+   :alt: Release 1.0: the parity tree's output net and the spare cluster's tie-low net
+
+.. image:: images/eco-odd-parity-after.png
+   :width: 300
+   :alt: The ECO: the tree's output to the spare inverter, the inverter to the entries and buffer, and the tie-low net
+
+The pictures show the cells of the 80 x 65 um around the change with only
+the changed nets' wiring, release 1.0 on the left and the ECO on the right
+(``scripts/flow_image.py --window 255 195 335 260 --nets ...`` on each final
+DEF). The spare cluster sits on the left, the parity tree's XNOR2 on the
+right, and the entry flops above it.
+
 The wiring uses Metal2 (53 um) and Metal3 (140 um), with one short Metal1
 jog at the XNOR2's pin, 14 Via1 and 10 Via2. The final DEF differs from
 release 1.0's only in the three nets' entries and in how the via
