@@ -197,6 +197,7 @@ eco-own-checks:
 	$(PYTHON) scripts/cell_list.py check $(ECO_PART)/final.def --report $(ECO_REPORTS)/excluded_final.rpt || status=1; \
 	$(PYTHON) scripts/spare_list.py --def $(ECO_PART)/final.def --list $(ECO_REPORTS)/spares.csv --lef $(CELL_LEF) --expect-used 1 || status=1; \
 	$(MAKE) --no-print-directory eco-parity-case || status=1; \
-	$(MAKE) --no-print-directory check-views ECO=odd_parity || status=1; \
+	{ $(MAKE) --no-print-directory handoff ECO=odd_parity && \
+	  $(MAKE) --no-print-directory check-views ECO=odd_parity; } || status=1; \
 	if [ $$status = 0 ]; then echo "eco-own-checks: PASS"; else echo "eco-own-checks: FAIL"; fi; \
 	exit $$status
