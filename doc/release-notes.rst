@@ -26,6 +26,12 @@ of its databases (``eco/odd_parity/``).
 * ``nets_rerouted``: 3 at the partition (the tree's output, the entries'
   new data net ``eco_parity_odd`` and the spare cluster's tie-low net), 0 at
   the top.
+* Commit ``38aaa53`` (tag ``v1.1``). The release run rebuilt release 1.0
+  with ``make signoff`` and then the ECO with ``make eco-signoff`` from a
+  clean clone with an empty ``HOME``, and every record check matched
+  (``runs/release-1.1.rst``). In that run the ECO target's own checks first
+  ran the view check before the ECO's views existed. That ordering was
+  fixed in the release commit, and the own checks then passed.
 * Runs: layout ``eco-odd-parity``, signed off in ``signoff-12``
   (partition) and ``signoff-13`` (top), both ``SIGNOFF PASS`` under their
   ECO configurations with every ``[frozen]`` item and change goal met. The

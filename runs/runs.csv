@@ -81,3 +81,4 @@ views-context,cdu_partition,handoff,,,,,,,"hand-off Liberty moved to the top's a
 eco-odd-parity,cdu_partition,eco,2.228,0.00,0.099,0,0,948797,"odd parity as a metal-only ECO of partition-route-14: spare_4_1 between the parity tree's XNOR2 and its loads; 3 nets routed on Metal1 to Metal3 with every other net held, router clean; antenna 0; timing at 3 corners and 2 modes as released"
 signoff-12,cdu_partition,signoff,2.292,,0.098,0,0,718715,"SIGNOFF PASS, 30 checks, ECO configuration on eco-odd-parity: frozen 13 of 13, cells added, removed, moved and resized 0, nets rerouted 3; mutants 26/30 and 20/20 on the patched copy"
 signoff-13,cdu_top,signoff,0.730,,0.104,0,0,413788,"SIGNOFF PASS, 31 checks, ECO configuration on top-route-68 unchanged with the eco-odd-parity partition: frozen 22 of 22, every change figure 0; levels on signoff-12; mutants 27/30 and 18/20; own checks pass, check-views 4.0 ps"
+release-1.1,both,release,,,,,,,"clean clone of d3a39ba, empty HOME: make signoff 2,483 s, both release 1.0 levels SIGNOFF PASS, record 18/18; make eco-signoff 2,563 s, both ECO levels SIGNOFF PASS, record 18/18, own checks failed on the view check's order (fixed in 38aaa53, then passed); make handoff ECO=odd_parity 60 s"
