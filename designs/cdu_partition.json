@@ -68,7 +68,8 @@
       "+test=filing",
       "+test=latency",
       "+test=cdc",
-      "+test=spread"
+      "+test=spread",
+      "+test=parity"
     ],
     "instance": "dut.u_part0"
   },

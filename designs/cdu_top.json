@@ -68,7 +68,8 @@
       "+test=filing",
       "+test=latency",
       "+test=cdc",
-      "+test=spread"
+      "+test=spread",
+      "+test=parity"
     ]
   },
   "spec": "doc/interface.rst",

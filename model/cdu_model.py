@@ -44,14 +44,21 @@ ANSWER_ROAD, ANSWER_WRITE, ANSWER_READ, ANSWER_ERROR = 0, 1, 2, 3
 
 # word formats
 
-def parity_bit(word31):
-    return bin(word31 & 0x7FFFFFFF).count("1") & 1
+# Hit words carry odd parity: the 32 bits of a good word XOR to 1. Release
+# 1.0 checks even parity, which PARITY = "even" models.
+PARITY = "odd"
+
+
+def parity_good(word):
+    ones = bin(word & 0xFFFFFFFF).count("1") & 1
+    return ones == (1 if PARITY == "odd" else 0)
 
 
 def hit_word(layer, tube, time, tot, bad_parity=False):
     word = (layer & 3) << 29 | (tube & 31) << 24 | (time & 0xFFFF) << 8 | (tot & 0xFF)
-    parity = parity_bit(word) ^ (1 if bad_parity else 0)
-    return word | parity << 31
+    if parity_good(word) == bad_parity:
+        word |= 1 << 31
+    return word
 
 
 def seed_road(bx, tag=0, road=0):
@@ -233,7 +240,7 @@ class Partition:
     def arrive(self, cycle, word, emit):
         self.age_out(cycle)
         self.count("HITS_RECEIVED")
-        if parity_bit(word) != (word >> 31 & 1):
+        if not parity_good(word):
             self.count("PARITY_ERRORS")
             self.last_arrival = cycle
             return

@@ -80,7 +80,7 @@ module cdu_hit_cdc
   logic [WORD_BITS-1:0] entry [8];
 
   assign write = port_valid && !clearing;
-  assign write_word = {~^port_data, port_data[HIT_LAYER_HI:HIT_TIME_LO], port_data[HIT_TOT_HI:HIT_TOT_HI-4]};
+  assign write_word = {^port_data, port_data[HIT_LAYER_HI:HIT_TIME_LO], port_data[HIT_TOT_HI:HIT_TOT_HI-4]};
 
   // The pointer is zeroed one clk_bx edge after the acknowledge rises, so
   // the core side sees the acknowledge before the pointer moves.

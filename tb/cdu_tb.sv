@@ -128,13 +128,16 @@ module cdu_tb;
   always @(posedge clk_core) core_cycle <= core_cycle + 1;
   always @(posedge clk_bx) bx_edge <= bx_edge + 1;
 
-  // load the case
+  // load the case, from tests/cases or the folder that +cases= names
   initial begin
+    string cases;
     string folder;
+    cases = "tests/cases";
     void'($value$plusargs("test=%s", test_name));
-    check_release = test_name == "resets" || test_name == "cdc";
+    void'($value$plusargs("cases=%s", cases));
+    check_release = test_name == "resets" || test_name == "cdc" || test_name == "parity";
     verbose = $test$plusargs("verbose");
-    folder = {"tests/cases/", test_name, "/"};
+    folder = {cases, "/", test_name, "/"};
     for (int i = 0; i < HIT_LINES; i++) hits_mem[i] = END;
     for (int i = 0; i < SEED_LINES; i++) seeds_mem[i] = END;
     for (int i = 0; i < CTRL_LINES; i++) ctrl_mem[i] = END;
@@ -152,6 +155,7 @@ module cdu_tb;
     while (seeds_total < SEED_LINES && seeds_mem[seeds_total] != END) seeds_total++;
     if (hits_mem[0] === 64'hx || seeds_mem[0] === 64'hx || ctrl_mem[0] === END) begin
       fail({"missing case files in ", folder});
+      report();
     end
   end
 

@@ -2,6 +2,7 @@
 """Writes the testbench's stimulus and expected road packets to tests/cases/."""
 
 import argparse
+import math
 import os
 import random
 import sys
@@ -79,13 +80,19 @@ class Run:
         self.seed_resets = []       # core resets placed by the testbench after a seed
         self.cut = set()            # seeds whose packet a core reset may cut
         self.meant = []             # (first cycle, last cycle, note) that a case sets out to make
+        self.silent = set()         # (crossing edge, partition) at which hit() sends nothing
 
     # stimulus functions
     def hit(self, bx, part, layer, tube, time, tot, bad_parity=False):
+        if (bx, part) in self.silent:
+            return
+        self.word(bx, part, m.hit_word(layer, tube, time, tot, bad_parity))
+
+    def word(self, bx, part, word):
         if (bx, part) in self.used:
             raise ValueError(f"{self.name}: two hits for partition {part} at crossing edge {bx}")
         self.used.add((bx, part))
-        self.stim.hits.append((bx, part, m.hit_word(layer, tube, time, tot, bad_parity)))
+        self.stim.hits.append((bx, part, word))
 
     def seed(self, cycle, word, flags=0):
         self.stim.seeds.append((cycle, word, flags))
@@ -1363,14 +1370,116 @@ def spread(rng):
     return run
 
 
-RUNS = [workload, resets, config, errors, filters, clusters, filing, latency, cdc, spread]
+def parity(rng):
+    run = Run("parity")
+
+    # Bad words in mid-traffic, each in place of a lone hit: a good word with
+    # each of its 32 bits flipped in turn, then the all-zero and all-one
+    # words, which are bad under odd parity. Every partition gets all 34.
+    run.case = "bit flips"
+    start, stop = 20, 180
+    bad = []
+    for k in range(32):
+        good = m.hit_word(2 * (k & 1), 4 * (k % 8) + 2, 32 * (40 + 4 * k), 100)
+        bad.append(good ^ 1 << k)
+    bad += [0x00000000, 0xFFFFFFFF]
+    for part in range(4):
+        sends = list(range(start + 2 * part, stop - 8, 8))[1:]
+        for k, word in enumerate(bad):
+            at = sends[k // 2] + 5 + 2 * (k % 2)
+            run.silent.add((at, part))
+            run.word(at, part, word)
+    tracks_and_noise(run, rng, start, stop)
+    track_roads(run, start, stop)
+    counter_reads(run, cycle_of(stop + 60), range(0x10, 0x17))
+
+    # BX reset alone in mid-traffic. The partitions send nothing from four
+    # crossings before it, since words still in the FIFO are lost, until the
+    # first edge after the two that the reset synchronizer ignores. A bad
+    # word comes in the first clk_bx cycle after rst_bx_n rises and must not
+    # be counted.
+    run.case = "BX reset"
+    first = m.bx_at_cycle(run.quiet()) + 10
+    reset_at = first + 60
+    edges = 3
+    last = reset_at + 100
+    run.stim.bx_resets.append((reset_at, edges))
+    for part in range(4):
+        run.silent |= {(bx, part) for bx in range(reset_at - 4, reset_at + edges + 2)}
+        run.word(reset_at + edges, part, m.hit_word(1, 4 * part + 1, 32 * (reset_at - 30), 100, bad_parity=True))
+    tracks_and_noise(run, rng, first, last)
+    track_roads(run, first, last)
+    counter_reads(run, cycle_of(last + 10), (0x10, 0x11))
+
+    # Core reset alone in mid-traffic, 60 ns long, so that it spans two
+    # clk_bx edges. It ends 12 ns before a clk_bx edge, at which a bad word
+    # comes that the FIFO's clear handshake must drop without counting. The
+    # partitions are silent from four crossings before the reset until the
+    # latest edge at which the model may still drop a hit, and seeds stop
+    # well before it. Reads of PARITY_ERRORS are offered from the first
+    # cycle after it.
+    run.case = "core reset"
+    first = m.bx_at_cycle(run.quiet()) + 10
+    reset_at = first + 60
+    last = reset_at + 110
+    cycle = cycle_of(reset_at)
+    length = 60.0
+    edge = m.bx_at_cycle(cycle) + 1
+    while True:
+        offset = round(edge * m.BX_NS + m.BX_PHASE_NS - 12.0 - length - cycle * m.CORE_NS, 1)
+        if offset >= 2.0:
+            break
+        edge += 1
+    run.stim.core_resets.append((cycle, offset, length))
+    stop_cycle = cycle + math.ceil((offset + length) / m.CORE_NS) + 1
+    silent_end = m.bx_at_cycle(stop_cycle) + m.LATE.core_handshake_bx + 2
+    for part in range(4):
+        run.silent |= {(bx, part) for bx in range(m.bx_at_cycle(cycle) - 4, silent_end)}
+        run.word(edge, part, m.hit_word(3, 4 * part + 3, 32 * (edge - 30), 100, bad_parity=True))
+    tracks_and_noise(run, rng, first, last)
+    track_roads(run, first, last, before=cycle - 60, after=silent_end)
+    for part in range(4):
+        run.read(cycle, part, 0x11)
+    counter_reads(run, cycle_of(last + 60), range(0x10, 0x17))
+    run.stim.end_cycle = run.quiet()
+    return run
+
+
+def track_roads(run, first, last, before=None, after=None):
+    """Seeds for the tracks that tracks_and_noise sends, two in each period
+    of eight crossings, each when its slot is complete. With `before` and
+    `after`, only seeds offered before that cycle or for tracks sent after
+    that crossing edge."""
+    roads = []
+    for part in range(4):
+        for period, send in enumerate(range(first + 2 * part, last - 8, 8)):
+            if (period + part) % 2:
+                continue
+            cycle = cycle_of(send + 78)
+            if before is not None and cycle >= before and send < after:
+                continue
+            roads.append((cycle, (send - 40) & 0x7FF, part))
+    for cycle, crossing, part in sorted(roads):
+        run.road(cycle, crossing, len(run.stim.seeds) & 63, crossing)
+
+
+def counter_reads(run, cycle, addrs):
+    for part in range(4):
+        for addr in addrs:
+            run.read(cycle, part, addr)
+
+
+RUNS = [workload, resets, config, errors, filters, clusters, filing, latency, cdc, spread, parity]
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--seed", type=int, default=7)
+    parser.add_argument("--parity", choices=("odd", "even"), default="odd",
+                        help="parity of the hit words; release 1.0's cases are even")
     parser.add_argument("--strict", action="store_true", help="fail on any timing-dependent answer")
     args = parser.parse_args()
+    m.PARITY = args.parity
 
     problems = []
     for maker in RUNS:
