@@ -72,14 +72,13 @@ help:
 	@echo "make correlate                  the flow's endpoint slack of LEVEL against its last sign-off run"
 	@echo "make images                     pictures of both routed levels in doc/images"
 	@echo "make signoff                    both levels to GDS, sign-off of each and the project's checks"
+	@echo "make release-1.1                release 1.1 rebuilt and signed off from its own commit in build/releases/1.1"
 	@echo "make own-checks                 the project's own checks on the routed levels (after make signoff)"
 	@echo "make ci                         the CI checks: function checks of both levels, flow through placement, early runs"
 	@echo "make test-checks                the project's own checks on inputs that must fail them"
 	@echo "make ci-flow                    partition through global placement, checks and equivalence"
 	@echo "make early                      sign-off's early run on the placed DEF of LEVEL"
 	@echo "make test-cell-list             the excluded-cell report on its test cases"
-	@echo "make eco-signoff                the odd-parity ECO of release 1.0: layout, both ECO sign-offs, own checks"
-	@echo "make handoff ECO=odd_parity     hand-off views of the ECO and handoff/manifest-odd_parity.rst"
 
 # Restricted views
 
@@ -245,10 +244,21 @@ abstract: cdu_partition-eco
 	       MACRO_LIBS_FAST="$(call macro_libs,cdu_partition,fast_1p32V_m40C)" \
 	       $(PNR_CMD) flow/abstract.tcl; done'
 
-# The odd-parity ECO of release 1.0, and the hand-off views of both levels
-# and their checks
-include eco/odd_parity/eco.mk
+# The hand-off views of both levels and their checks
 include flow/handoff.mk
+
+# Releases, each rebuilt from its own commit by that commit's own targets in
+# build/releases/NAME, whose record checks compare it with its own run table.
+# Release 1.1 is release 1.0's layout with the odd-parity ECO on it.
+RELEASES := 1.0 1.1
+RELEASE_COMMIT_1.0 := b2c059d
+RELEASE_CALLS_1.0 := "signoff" "handoff"
+RELEASE_COMMIT_1.1 := 38aaa53
+RELEASE_CALLS_1.1 := "signoff" "eco-signoff" "handoff ECO=odd_parity"
+
+.PHONY: $(addprefix release-,$(RELEASES))
+$(addprefix release-,$(RELEASES)): release-%:
+	@scripts/release_rebuild.sh $(RELEASE_COMMIT_$*) build/releases/$* $(NUM_THREADS) $(RELEASE_CALLS_$*)
 
 # Core-clock arrival at every register of each level alone and of the whole
 # hierarchy read flat, at the slow and fast corners, each in a session of its own

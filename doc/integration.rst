@@ -578,17 +578,13 @@ tie cells, and only the nets that change are rerouted, extracted and
 signed off again under the ECO's own sign-off configuration. A change
 inside a partition changes all four instances.
 
-Release 1.1 is such a change: odd parity on the hit port
-(``eco/odd_parity/``). It uses one spare, ``spare_4_1`` (an
-``sg13g2_inv_2`` of the partition's cluster 4), and changes the
-partition's Metal1 to Metal3 and Via1 and Via2 only. The spare list that
-``make handoff ECO=odd_parity`` writes is release 1.0's, and the spare
-check reports that one spare as used. ``make handoff ECO=odd_parity``
-writes the ECO's views into ``build/eco/odd_parity/handoff`` and lists
-them in ``handoff/manifest-odd_parity.rst``. The top's views there come
-from release 1.0's top database, on the ECO's partition views, and its GDS
-is release 1.0's top layout with the ECO's partition GDS merged in. The
-partition's LEF abstract is unchanged apart from the order of its pins.
+Release 1.1 was such a change: odd parity on the hit port. It used one
+spare, ``spare_4_1`` (an ``sg13g2_inv_2`` of the partition's cluster 4),
+and changed the partition's Metal1 to Metal3 and Via1 and Via2 only. Its
+patch, scripts and hand-off manifest are in release 1.1's commit, which
+``make release-1.1`` rebuilds (``runs/eco-odd-parity.rst``). From release
+1.2 on the RTL holds the change, and every spare of the new layouts is
+unused.
 
 
 Known limits and open items

@@ -89,8 +89,8 @@ with the word through the FIFO. A word with bad parity, whose 32 bits XOR
 to 0, is counted as read (``HITS_RECEIVED``), then dropped and counted
 (``PARITY_ERRORS``); it never reaches the arrival test or a bank. The
 all-zero and all-one words (0x00000000 and 0xFFFFFFFF) are both bad, as is
-any good word with one bit flipped. Release 1.0 checks even parity
-instead: it takes a word whose bits XOR to 0 and drops one whose bits XOR
+any good word with one bit flipped. Release 1.0 checked even parity
+instead: it took a word whose bits XOR to 0 and dropped one whose bits XOR
 to 1. The history bank keeps the 11-bit time (leading time modulo 2048) and the 5-bit
 ToT code, ``tot[7:3]``.
 

@@ -92,8 +92,8 @@ The TDC group sends at most one word per crossing and cannot be stalled,
 so the hit port has no ready. The port register samples ``hit_valid`` and
 ``hit_data`` on ``clk_bx``, and the parity is checked from that register.
 A word is good when its 32 bits XOR to 1, which is the odd parity that the
-TDC group sends. Release 1.0 checks even parity instead, and drops every
-good word as a parity error while it takes every word with one bit flipped.
+TDC group sends. Release 1.0 checked even parity instead, and dropped every
+good word as a parity error while it took every word with one bit flipped.
 The word goes into an 8-entry FIFO with Gray-coded pointers, with the
 parity result in place of the parity bit and the ToT cut to its 5-bit
 code. A word with bad parity therefore crosses like any other, and the
@@ -956,25 +956,20 @@ this RTL.
 Change after release 1.0
 ------------------------
 
-Release 1.0 checks even parity on the hit word, and the TDC group sends odd
-parity. The change to odd parity is made as a metal-only ECO of the routed
-partition, so all four partitions get it and the top's own layout stays as
-released.
+Release 1.0 checked even parity on the hit word, and the TDC group sends
+odd parity. Release 1.1 made the change to odd parity as a metal-only ECO
+of release 1.0's routed partition, so all four partitions got it and the
+top's own layout stayed as released.
 
 The parity flag is computed once on ``clk_bx`` from the port register and
-stored with each word in the eight FIFO entries. Synthesis merged the
-even-parity inversion into the parity tree's last gate, an XNOR2, which
-drives the flag of two entries and a buffer that drives the other six
-(P1). One spare inverter of drive 2 from the nearest spare cluster takes
-the XNOR2's output and drives that net's former loads, the buffer
-included. The buffer's net keeps its wires. No cell is added, removed,
-moved or resized, fill and decaps included, and the clock network and the
-scan chains are not touched. Only the three nets that the inverter joins
-are routed again, on Metal1 to Metal3 with Via1 and Via2, so Metal4,
-Metal5, TopMetal1 and their vias are unchanged.
+stored with each word in the eight FIFO entries. In release 1.0 synthesis
+had merged the even-parity inversion into the parity tree's last gate, an
+XNOR2, which drove the flag of two entries and a buffer that drove the
+other six (P1). The ECO put one spare inverter of drive 2 between that gate
+and its loads, routed only the three nets that the inverter joined, on
+Metal1 to Metal3, and added, removed, moved or resized no cell (P2, P3).
+Its patch, layout scripts and sign-off configurations are in release 1.1's
+commit, with its record in the run records.
 
-The released RTL, constraints and flow stay as they are, and the ECO's RTL,
-model, case and testbench changes are a patch that the build applies to a
-copy. The top is signed off again on its released database and GDS, with
-the ECO's partition views and GDS and the patched RTL and cases, and its
-flow is not run (P2, P3).
+From release 1.2 on, the RTL, reference model, cases and testbench hold
+odd parity, and the layouts are built from them.

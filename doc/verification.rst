@@ -447,18 +447,17 @@ Limits of RTL simulation
 The odd-parity change
 ---------------------
 
-Release 1.0's testbench, model and cases check even parity on the hit
-word. The change to odd parity (*Parsnip-CDU specification*, section
-"Change after release 1.0") brings its own copy of them in the ECO's
-patch, which ``make eco-source`` applies to a copy of the committed files.
-In that copy the reference model and the case generator take the polarity
-as a setting (``tests/gen_cases.py --parity odd``, the default there), so
-every case drives odd-parity words. With ``--parity even`` the patched
-generator writes release 1.0's cases byte for byte. The copy's testbench
-reads its cases from the folder that ``+cases=DIR`` names, which the
-copy's design files pass in every run.
+Release 1.0's testbench, model and cases checked even parity on the hit
+word. Release 1.1 brought odd parity (*Parsnip-CDU specification*, section
+"Change after release 1.0") as a patch that its build applied to a copy,
+and from release 1.2 on the main tree holds it. The reference model and the
+case generator take the polarity as a setting (``tests/gen_cases.py
+--parity odd``, the default), so every case drives odd-parity words, and
+with ``--parity even`` the generator writes release 1.0's cases byte for
+byte. The testbench reads its cases from ``tests/cases`` or from the folder
+that ``+cases=DIR`` names.
 
-The copy adds an eleventh run, ``parity``. In mid-traffic each partition
+The change added an eleventh run, ``parity``, to both levels' runs. In mid-traffic each partition
 receives 34 bad words in place of lone hits: a good word with each of its
 32 bits flipped, then 0x00000000 and 0xFFFFFFFF. A BX reset follows, with a
 bad word at the first ``clk_bx`` edge after ``rst_bx_n`` rises, and then a
@@ -471,11 +470,12 @@ The partitions send nothing from four crossings before each reset until
 after it, apart from the bad word, because the crossing's latency near a
 reset is left open by the interface.
 
-The parity run fails on release 1.0's RTL (136 errors) and passes on the
-patched copy. ``make eco-parity-case`` runs it on the routed partition
-netlists with the kit's cell models and no delays, where it must fail on
-release 1.0's and pass on the ECO's. The run records are in
-``runs/eco-odd-parity.rst``.
+The parity run fails on release 1.0's RTL (136 errors) and passes on
+release 1.1's. In release 1.1's commit, ``make eco-parity-case`` ran it on
+the routed partition netlists with the kit's cell models and no delays,
+where it failed on release 1.0's and passed on the ECO's
+(``runs/eco-odd-parity.rst``). From release 1.2 on, the sign-off command
+runs it with the other runs on the RTL and on each level's netlist.
 
 Known weaknesses of the change's verification, none of which a run shows:
 
