@@ -20,6 +20,12 @@ EQUIV_SCRIPT := tools/equiv.sh
 EQUIV_CMD = env EQUIV_THREADS=$(NUM_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) $(EQUIV_SCRIPT)
 EQUIV_WALL_S ?= 1800
 
+# Equivalence of the RTL with a release commit's RTL, clock gates as enables
+EQUIV_RTL_SCRIPT := tools/equiv_rtl.sh
+EQUIV_RTL_THREADS ?= 4
+EQUIV_RTL_WALL_S ?= 900
+EQUIV_RTL_CMD = env EQUIV_THREADS=$(EQUIV_RTL_THREADS) EQUIV_WALL_S=$(EQUIV_RTL_WALL_S) $(EQUIV_RTL_SCRIPT)
+
 # Clock tree options of the place-and-route tool beyond OpenROAD's: a bound on
 # skew, a slew aim at the registers, no inverters and no copies of the clock
 # gates; the values are the level's (flow/LEVEL.mk)
