@@ -77,6 +77,8 @@ help:
 	@echo "make ci                         the CI checks: function checks of both levels, flow through placement, early runs"
 	@echo "make test-checks                the project's own checks on inputs that must fail them"
 	@echo "make ci-flow                    partition through global placement, checks and equivalence"
+	@echo "make equiv-rtl                  the RTL of LEVEL against EQUIV_REF's RTL (default b5ab9c4), clock gates as enables"
+	@echo "make test-equiv-rtl             that check on a correct and a wrong clock gate change, both levels"
 	@echo "make early                      sign-off's early run on the placed DEF of LEVEL"
 	@echo "make test-cell-list             the excluded-cell report on its test cases"
 
@@ -354,6 +356,21 @@ test-flow-checks: cdu_partition-place
 .PHONY: ci-flow
 ci-flow: test-cell-list test-flow-checks cdu_partition-check cdu_partition-equiv
 	@echo "ci-flow: PASS"
+
+# The RTL of LEVEL against a release commit's RTL, clock gates read as
+# enables; the top is taken flat unless EQUIV_RTL_BOXES names the partition
+EQUIV_REF ?= b5ab9c4
+EQUIV_RTL_BOXES ?=
+EQUIV_RTL_DIR ?= build/equiv-rtl/$(LEVEL)
+
+.PHONY: equiv-rtl test-equiv-rtl
+equiv-rtl: cells
+	@$(EQUIV_RTL_CMD) $(LEVEL) $(EQUIV_REF) $(EQUIV_RTL_DIR) $(CELLS)/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  "$(foreach macro,$(HIST_MACRO) $(STORE_MACRO),$(call sram_lib,$(macro),slow_1p08V_125C))" \
+	  "$(EQUIV_RTL_BOXES)" $(RTL_FILES)
+
+test-equiv-rtl:
+	@tests/test_equiv_rtl.sh
 
 # Sign-off's early run on the placed DEF, or the synthesized netlist where the level is not placed
 EARLY_INPUT ?= $(firstword $(wildcard $(BUILD)/$(LEVEL)/3_place.def) $(BUILD)/$(LEVEL)/synth/synth.v)
