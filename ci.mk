@@ -5,6 +5,10 @@ CI_OUT := build/ci
 
 # Own checks on the final layouts, after the whole sign-off runs
 
+# Power of the top's own cells and store macros at the workload, without its
+# partitions (the partition's and the whole top's bounds are sign-off goals)
+TOP_OWN_POWER_MW := 9.7
+
 .PHONY: own-checks
 own-checks:
 	@status=0; \
@@ -16,6 +20,8 @@ own-checks:
 	  --lef $(CELL_LEF) --lef $(KIT_SRAM)/lef/$(STORE_MACRO).lef --lef $(ABSTRACT)/cdu_partition.lef || status=1; \
 	$(PYTHON) scripts/check_ir_split.py --partition $(SIGNOFF_OUT)/cdu_partition/report.json \
 	  --top $(SIGNOFF_OUT)/cdu_top/report.json || status=1; \
+	$(PYTHON) scripts/check_power_share.py --top $(SIGNOFF_OUT)/cdu_top --partition $(SIGNOFF_OUT)/cdu_partition \
+	  --max-mw $(TOP_OWN_POWER_MW) || status=1; \
 	PARTITION_NETLIST=$(BUILD)/cdu_partition/final.v tools/scan_shift.sh cdu_partition || status=1; \
 	PARTITION_NETLIST=$(BUILD)/cdu_partition/final.v TOP_NETLIST=$(BUILD)/cdu_top/final.v \
 	  tools/scan_shift.sh cdu_top || status=1; \
@@ -33,7 +39,7 @@ own-checks:
 test-checks:
 	@for test in tests/test_flat_timing.sh tests/test_hold_buffers.sh tests/test_ir_split.sh \
 	  tests/test_scan_shift.sh tests/test_xcheck.sh tests/test_targets.sh tests/test_correlate.sh \
-	  tests/test_hold_classes.sh tests/test_spares.sh tests/test_views.sh; do \
+	  tests/test_hold_classes.sh tests/test_spares.sh tests/test_views.sh tests/test_power_share.sh; do \
 	  bash $$test || exit 1; \
 	done
 

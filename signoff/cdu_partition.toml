@@ -117,3 +117,8 @@ reason = "the core side's clear request and the BX side's answer, each a level h
 scheme = "qualified"
 from = ["u_hit_cdc.gen_entry*stored*"]
 reason = "FIFO words, written before the write pointer that covers them moves, and read only through the synchronized pointer that enables the word register's clock gate"
+
+# Power recovery of release 1.2: 10% below release 1.1's 13.26 mW
+[[goal]]
+figure = "power_mw"
+max = 11.9
