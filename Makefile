@@ -322,14 +322,17 @@ images: cdu_partition-gds cdu_top-gds
 	done
 
 # Sign-off: every level rebuilt to GDS, then the sign-off command on each
-# level, partition first, and the project's own checks on the final layouts
+# level, partition first, and the project's own checks on the final layouts.
+# SIGNOFF_FLAGS=--release applies the release bars, --record renews the
+# recorded figures in runs/signoff.csv.
 SIGNOFF_OUT := build/signoff
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff: handoff
 	@status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; \
 	$(PYTHON) scripts/check_targets.py --level cdu_partition --def $(BUILD)/cdu_partition/final.def \
 	  --settings flow/cdu_partition.mk --stage final || status=1; \
