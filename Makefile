@@ -70,6 +70,8 @@ help:
 	@echo "make flat-skew                  core-clock arrival at every register of each routed level and of the hierarchy"
 	@echo "make clock-diff                 what the ECO changed on the clock network of LEVEL"
 	@echo "make correlate                  the flow's endpoint slack of LEVEL against its last sign-off run"
+	@echo "make power-breakdown            power of LEVEL by class, unit and register group, from the sign-off run RUN"
+	@echo "make power-window               power of both levels over the whole workload and its hit-carrying window (RUNS)"
 	@echo "make images                     pictures of both routed levels in doc/images"
 	@echo "make signoff                    both levels to GDS, sign-off of each and the project's checks"
 	@echo "make release-1.1                release 1.1 rebuilt and signed off from its own commit in build/releases/1.1"
@@ -292,6 +294,42 @@ correlate:
 	  $(FLOW_SETTINGS_$(LEVEL)) \
 	  $(PYTHON) scripts/correlate_slack.py --level $(LEVEL) --flow $(BUILD)/$(LEVEL) --signoff build/signoff/$(LEVEL) \
 	    --held-pin SCE --out $(BUILD)/$(LEVEL)/reports/correlation
+
+# Workload power by class, unit and register group, from a sign-off run of
+# LEVEL; RUN and POWER_OUT name other runs, such as a baseline's. A run that
+# failed a check may have no report.json, and POWER_MW then gives its figure.
+RUN ?= $(SIGNOFF_OUT)/$(LEVEL)
+POWER_OUT ?= build/power
+
+.PHONY: power-breakdown
+power-breakdown:
+	@$(REGISTER_TRACE_CMD) --out $(POWER_OUT)/trace/workload.vcd
+	@$(PYTHON) scripts/power_breakdown.py --run $(RUN) --trace $(POWER_OUT)/trace/workload.vcd \
+	  --out $(POWER_OUT)/$(notdir $(RUN)) --label "$(or $(POWER_LABEL),$(notdir $(RUN)))" \
+	  $(if $(POWER_MW),--power-mw $(POWER_MW))
+
+# Whole workload and hit-carrying window of both levels from our own netlist
+# simulation, on the sign-off runs' layouts in RUNS
+RUNS ?= $(SIGNOFF_OUT)
+PARTITION_RUN ?= $(RUNS)/cdu_partition
+TOP_RUN ?= $(RUNS)/cdu_top
+WINDOW_LABEL ?= $(notdir $(PARTITION_RUN)) and $(notdir $(TOP_RUN))
+
+.PHONY: power-window
+power-window:
+	@$(PYTHON) scripts/power_window.py --partition-run $(PARTITION_RUN) --top-run $(TOP_RUN) \
+	  --simulate $(POWER_ACTIVITY_CMD) --out $(POWER_OUT)/window --label "$(WINDOW_LABEL)" \
+	  $(if $(PARTITION_POWER_MW),--partition-power-mw $(PARTITION_POWER_MW)) $(if $(TOP_POWER_MW),--top-power-mw $(TOP_POWER_MW))
+	@$(PYTHON) scripts/power_breakdown.py --run $(PARTITION_RUN) --out $(POWER_OUT)/window/cdu_partition_whole \
+	  --instances $(POWER_OUT)/window/cdu_partition.whole.instances.tsv \
+	  --activity $(POWER_OUT)/window/cdu_partition.whole.activity.tsv --label "$(WINDOW_LABEL), whole workload"
+	@$(PYTHON) scripts/power_breakdown.py --run $(PARTITION_RUN) --out $(POWER_OUT)/window/cdu_partition \
+	  --instances $(POWER_OUT)/window/cdu_partition.window.instances.tsv \
+	  --activity $(POWER_OUT)/window/cdu_partition.window.activity.tsv --label "$(WINDOW_LABEL), hit-carrying window"
+	@$(PYTHON) scripts/power_breakdown.py --run $(TOP_RUN) --out $(POWER_OUT)/window/cdu_top \
+	  --instances $(POWER_OUT)/window/cdu_top.window.instances.tsv \
+	  --activity $(POWER_OUT)/window/cdu_top.window.activity.tsv --label "$(WINDOW_LABEL), hit-carrying window" \
+	  --partitions-mw $$($(PYTHON) -c 'import json, sys; print(4 * json.load(open(sys.argv[1]))["cdu_partition"]["window_mw"])' $(POWER_OUT)/window/window.json)
 
 # What the ECO changed on the clock network of LEVEL: its routed database
 # against its final one, a snapshot of each at both routed corners

@@ -30,3 +30,8 @@ EQUIV_RTL_CMD = env EQUIV_THREADS=$(EQUIV_RTL_THREADS) EQUIV_WALL_S=$(EQUIV_RTL_
 # skew, a slew aim at the registers, no inverters and no copies of the clock
 # gates; the values are the level's (flow/LEVEL.mk)
 pnr_tool_args = CTS_TOOL_ARGS='-max_skew $(CTS_MAX_SKEW_$(1)) -max_slew $(CTS_MAX_SLEW_$(1)) -no_inverters -no_gate_clones'
+
+# Workload activity of the final netlists as SAIF, whole or over a window, and
+# the RTL registers' value changes over the workload as VCD
+POWER_ACTIVITY_CMD := tools/power_activity.sh
+REGISTER_TRACE_CMD := tools/register_trace.sh
