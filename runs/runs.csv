@@ -82,3 +82,6 @@ eco-odd-parity,cdu_partition,eco,2.228,0.00,0.099,0,0,948797,"odd parity as a me
 signoff-12,cdu_partition,signoff,2.292,,0.098,0,0,718715,"SIGNOFF PASS, 30 checks, ECO configuration on eco-odd-parity: frozen 13 of 13, cells added, removed, moved and resized 0, nets rerouted 3; mutants 26/30 and 20/20 on the patched copy"
 signoff-13,cdu_top,signoff,0.730,,0.104,0,0,413788,"SIGNOFF PASS, 31 checks, ECO configuration on top-route-68 unchanged with the eco-odd-parity partition: frozen 22 of 22, every change figure 0; levels on signoff-12; mutants 27/30 and 18/20; own checks pass, check-views 4.0 ps"
 release-1.1,both,release,,,,,,,"clean clone of d3a39ba, empty HOME: make signoff 2,483 s, both release 1.0 levels SIGNOFF PASS, record 18/18; make eco-signoff 2,563 s, both ECO levels SIGNOFF PASS, record 18/18, own checks failed on the view check's order (fixed in 38aaa53, then passed); make handoff ECO=odd_parity 60 s"
+baseline-partition,cdu_partition,signoff,2.448,,0.091,0,0,727045,"folded release 1.1 RTL (b5ab9c4), release 1.1's flow: SIGNOFF PASS, record 18/18; power 13.432 mW (release 1.1 13.259)"
+baseline-top,cdu_top,signoff,0.512,,0.100,0,0,420384,"folded RTL on baseline-partition: SIGNOFF FAIL on record alone (setup 0.512 against recorded 0.730); power 64.832 mW, own cells 11.104 mW"
+baseline-top-record,cdu_top,signoff,0.512,,0.100,0,0,420384,"the same layout with its figures recorded (--record): SIGNOFF PASS"
