@@ -465,15 +465,19 @@ module cdu_arrival
   logic       sweep_clear;
   logic [6:0] sweep_target;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_s1 or negedge rst_n) begin
     if (!rst_n) begin
       latest_high <= '0;
+    end else begin
+      latest_high <= word_time[15:11];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       idle_count <= '0;
       sweep_index <= '0;
     end else begin
-      if (arrival) begin
-        latest_high <= word_time[15:11];
-      end
       if (arrival) begin
         idle_count <= '0;
       end else begin
@@ -509,6 +513,30 @@ module cdu_arrival
     end
   end
 
+  // One gate serves a group of 16 tubes and clocks their valid bits when any
+  // of them is updated or cleared. The per-tube gates for slot and high take
+  // the group's clock, so only the group gates run on the free clock.
+  logic [7:0] group_update;
+  logic [7:0] group_load;
+  logic [7:0] clk_group;
+  logic [2:0] group_slot [8];
+
+  for (genvar g = 0; g < 8; g++) begin : gen_ring_group
+    assign group_update[g] = s3_write && {s3_layer, s3_tube[4]} == 3'(g);
+    assign group_load[g] = group_update[g] || idle_expired || (sweep_clear && sweep_target[6:4] == 3'(g));
+
+    // The slot is offered to a group only when one of its tubes takes it,
+    // so that the slot pins of the other tubes stay quiet.
+    assign group_slot[g] = group_update[g] ? s3_slot : '0;
+
+    cdu_clock_gate u_gate_ring_group (
+      .clk         (clk),
+      .enable      (group_load[g]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_group[g])
+    );
+  end
+
   // ring state per tube; slot and high bits change only with a new newest hit
   for (genvar t = 0; t < 128; t++) begin : gen_ring
     logic       update;
@@ -522,7 +550,7 @@ module cdu_arrival
     assign clear = idle_expired || (sweep_clear && sweep_target == 7'(t));
 
     cdu_clock_gate u_gate_ring (
-      .clk         (clk),
+      .clk         (clk_group[t / 16]),
       .enable      (update),
       .test_enable (scan_en),
       .gated_clk   (clk_ring)
@@ -533,12 +561,12 @@ module cdu_arrival
         slot <= '0;
         high <= '0;
       end else begin
-        slot <= s3_slot;
+        slot <= group_slot[t / 16];
         high <= s3_time[15:11];
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_group[t / 16] or negedge rst_n) begin
       if (!rst_n) begin
         valid <= 1'b0;
       end else begin
