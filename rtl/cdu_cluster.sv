@@ -239,6 +239,7 @@ module cdu_cluster
     logic last_hit;
     logic load;
     logic clk_cluster;
+    logic clk_contents;
 
     assign selected = c_valid && target[i];
     assign open = selected && !joining;
@@ -251,6 +252,15 @@ module cdu_cluster
       .enable      (load),
       .test_enable (scan_en),
       .gated_clk   (clk_cluster)
+    );
+
+    // The idle timer runs in every cycle of an open cluster, while the
+    // contents change only when a hit is filed into it.
+    cdu_clock_gate u_gate_contents (
+      .clk         (clk),
+      .enable      (selected),
+      .test_enable (scan_en),
+      .gated_clk   (clk_contents)
     );
 
     logic        valid;
@@ -266,33 +276,14 @@ module cdu_cluster
     always_ff @(posedge clk_cluster or negedge rst_n) begin
       if (!rst_n) begin
         valid <= 1'b0;
-        number <= '0;
-        tube_low <= '0;
-        tube_high <= '0;
-        first_time <= '0;
-        bx <= '0;
-        count <= '0;
         idle <= '0;
         older_row <= '0;
       end else if (open) begin
         valid <= 1'b1;
-        number <= next_number;
-        tube_low <= c_tube;
-        tube_high <= c_tube;
-        first_time <= c_time;
-        bx <= mean_bx;
-        count <= 3'd1;
         idle <= retire_wait;
         older_row <= cluster_valid & ~target;
       end else if (selected) begin
         valid <= !last_hit;
-        if (c_tube < tube_low) begin
-          tube_low <= c_tube;
-        end
-        if (c_tube > tube_high) begin
-          tube_high <= c_tube;
-        end
-        count <= count + 1'b1;
         idle <= retire_wait;
       end else begin
         if (expire) begin
@@ -303,6 +294,32 @@ module cdu_cluster
         if (c_valid && !joining) begin
           older_row <= older_row & ~target;
         end
+      end
+    end
+
+    always_ff @(posedge clk_contents or negedge rst_n) begin
+      if (!rst_n) begin
+        number <= '0;
+        tube_low <= '0;
+        tube_high <= '0;
+        first_time <= '0;
+        bx <= '0;
+        count <= '0;
+      end else if (open) begin
+        number <= next_number;
+        tube_low <= c_tube;
+        tube_high <= c_tube;
+        first_time <= c_time;
+        bx <= mean_bx;
+        count <= 3'd1;
+      end else begin
+        if (c_tube < tube_low) begin
+          tube_low <= c_tube;
+        end
+        if (c_tube > tube_high) begin
+          tube_high <= c_tube;
+        end
+        count <= count + 1'b1;
       end
     end
 
@@ -317,10 +334,19 @@ module cdu_cluster
     assign older[i] = older_row;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic clk_next_number;
+
+  cdu_clock_gate u_gate_next_number (
+    .clk         (clk),
+    .enable      (c_valid && !joining),
+    .test_enable (scan_en),
+    .gated_clk   (clk_next_number)
+  );
+
+  always_ff @(posedge clk_next_number or negedge rst_n) begin
     if (!rst_n) begin
       next_number <= '0;
-    end else if (c_valid && !joining) begin
+    end else begin
       next_number <= next_number + 1'b1;
     end
   end
@@ -420,7 +446,16 @@ module cdu_cluster
     assign output_entry[i] = stored;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic clk_output_pointers;
+
+  cdu_clock_gate u_gate_output_pointers (
+    .clk         (clk),
+    .enable      (d_valid || output_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_output_pointers)
+  );
+
+  always_ff @(posedge clk_output_pointers or negedge rst_n) begin
     if (!rst_n) begin
       output_write <= '0;
       output_read <= '0;
