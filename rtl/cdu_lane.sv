@@ -262,6 +262,33 @@ module cdu_lane #(
     end
   end
 
+  // The entry gates take a lane clock that runs only in cycles where some
+  // entry loads, so that they stay off the free clock.
+  logic entries_load;
+  logic clk_entries;
+
+  assign entries_load = allocate || retire || own_pending_2 || |partner_q || |delta_entry_q;
+
+  cdu_clock_gate u_gate_entries (
+    .clk         (clk),
+    .enable      (entries_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_entries)
+  );
+
+  // The busiest broadcast fields are offered to the entries only when this
+  // lane takes the hit, so that the data pins of the gated entries stay
+  // quiet. Tube and above change too seldom on the bus to gain from it.
+  logic [1:0]  offered_layer;
+  logic [15:0] offered_time;
+  logic [4:0]  offered_tot;
+  logic [8:0]  offered_deadline;
+
+  assign offered_layer = allocate ? hit_layer : '0;
+  assign offered_time = allocate ? hit_time : '0;
+  assign offered_tot = allocate ? hit_tot : '0;
+  assign offered_deadline = allocate ? deadline : '0;
+
   // entries
   for (genvar e = 0; e < DEPTH; e++) begin : gen_entry
     logic allocate_entry;
@@ -279,7 +306,7 @@ module cdu_lane #(
     assign flag_load = allocate_entry || retire_entry || own_entry || partner_q[e] || delta_entry_q[e];
 
     cdu_clock_gate u_gate_data (
-      .clk         (clk),
+      .clk         (clk_entries),
       .enable      (allocate_entry),
       .test_enable (scan_en),
       .gated_clk   (clk_data)
@@ -301,12 +328,12 @@ module cdu_lane #(
         above <= 1'b0;
         deadline_stored <= '0;
       end else begin
-        layer <= hit_layer;
+        layer <= offered_layer;
         tube <= hit_tube;
-        time_stored <= hit_time;
-        tot <= hit_tot;
+        time_stored <= offered_time;
+        tot <= offered_tot;
         above <= hit_above;
-        deadline_stored <= deadline;
+        deadline_stored <= offered_deadline;
       end
     end
 
@@ -318,7 +345,7 @@ module cdu_lane #(
     assign entry_deadline[e] = deadline_stored;
 
     cdu_clock_gate u_gate_flags (
-      .clk         (clk),
+      .clk         (clk_entries),
       .enable      (flag_load),
       .test_enable (scan_en),
       .gated_clk   (clk_flags)
@@ -354,7 +381,7 @@ module cdu_lane #(
     logic        clk_partner_time;
 
     cdu_clock_gate u_gate_partner_time (
-      .clk         (clk),
+      .clk         (clk_entries),
       .enable      (!partner && (own_entry_partner || partner_q[e])),
       .test_enable (scan_en),
       .gated_clk   (clk_partner_time)
@@ -376,7 +403,16 @@ module cdu_lane #(
   end
 
   // occupancy
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic clk_occupancy;
+
+  cdu_clock_gate u_gate_occupancy (
+    .clk         (clk_entries),
+    .enable      (allocate || retire),
+    .test_enable (scan_en),
+    .gated_clk   (clk_occupancy)
+  );
+
+  always_ff @(posedge clk_occupancy or negedge rst_n) begin
     if (!rst_n) begin
       head <= '0;
       tail <= '0;
@@ -464,7 +500,7 @@ module cdu_lane #(
   logic        clk_leaving;
 
   cdu_clock_gate u_gate_leaving (
-    .clk         (clk),
+    .clk         (clk_entries),
     .enable      (retire),
     .test_enable (scan_en),
     .gated_clk   (clk_leaving)
