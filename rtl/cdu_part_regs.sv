@@ -84,6 +84,17 @@ module cdu_part_regs (
   assign write = access && access_write;
   assign bank_read = access && !access_write && access_addr == ADDR_BANK_DATA;
 
+  // The register gates take a clock that runs only in write cycles, so that
+  // they stay off the free clock.
+  logic clk_write;
+
+  cdu_clock_gate u_gate_write (
+    .clk         (clk),
+    .enable      (write),
+    .test_enable (scan_en),
+    .gated_clk   (clk_write)
+  );
+
   // parameters
   logic clk_dead_time;
   logic clk_max_drift;
@@ -92,7 +103,7 @@ module cdu_part_regs (
   logic clk_bank_addr;
 
   cdu_clock_gate u_gate_dead_time (
-    .clk         (clk),
+    .clk         (clk_write),
     .enable      (write && access_addr == ADDR_DEAD_TIME),
     .test_enable (scan_en),
     .gated_clk   (clk_dead_time)
@@ -107,7 +118,7 @@ module cdu_part_regs (
   end
 
   cdu_clock_gate u_gate_max_drift (
-    .clk         (clk),
+    .clk         (clk_write),
     .enable      (write && access_addr == ADDR_MAX_DRIFT),
     .test_enable (scan_en),
     .gated_clk   (clk_max_drift)
@@ -122,7 +133,7 @@ module cdu_part_regs (
   end
 
   cdu_clock_gate u_gate_delta_window (
-    .clk         (clk),
+    .clk         (clk_write),
     .enable      (write && access_addr == ADDR_DELTA_WINDOW),
     .test_enable (scan_en),
     .gated_clk   (clk_delta_window)
@@ -137,7 +148,7 @@ module cdu_part_regs (
   end
 
   cdu_clock_gate u_gate_retire_wait (
-    .clk         (clk),
+    .clk         (clk_write),
     .enable      (write && access_addr == ADDR_RETIRE_WAIT),
     .test_enable (scan_en),
     .gated_clk   (clk_retire_wait)
@@ -152,7 +163,7 @@ module cdu_part_regs (
   end
 
   cdu_clock_gate u_gate_bank_addr (
-    .clk         (clk),
+    .clk         (clk_write),
     .enable      (write && access_addr == ADDR_BANK_ADDR),
     .test_enable (scan_en),
     .gated_clk   (clk_bank_addr)
@@ -173,7 +184,7 @@ module cdu_part_regs (
     logic clk_threshold;
 
     cdu_clock_gate u_gate_threshold (
-      .clk         (clk),
+      .clk         (clk_write),
       .enable      (write && access_addr == ADDR_THRESHOLDS + 8'(n)),
       .test_enable (scan_en),
       .gated_clk   (clk_threshold)

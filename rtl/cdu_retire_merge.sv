@@ -107,20 +107,33 @@ module cdu_retire_merge #(
   assign hit_dispatched = hit_valid && room;
   assign allocate = hit_valid ? chosen : '0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic clk_dispatch;
+
+  cdu_clock_gate u_gate_dispatch (
+    .clk         (clk),
+    .enable      (hit_dispatched),
+    .test_enable (scan_en),
+    .gated_clk   (clk_dispatch)
+  );
+
+  always_ff @(posedge clk_dispatch or negedge rst_n) begin
     if (!rst_n) begin
       turn <= '0;
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        if (chosen[l]) begin
+          turn <= (l == LANES - 1) ? '0 : lane_t'(l + 1);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       chosen <= '0;
       room <= 1'b0;
       hit_lost <= 1'b0;
     end else begin
-      if (hit_dispatched) begin
-        for (int l = 0; l < LANES; l++) begin
-          if (chosen[l]) begin
-            turn <= (l == LANES - 1) ? '0 : lane_t'(l + 1);
-          end
-        end
-      end
       for (int l = 0; l < LANES; l++) begin
         chosen[l] <= any_free && !hit_dispatched && first_free == lane_t'(l);
       end
@@ -169,7 +182,7 @@ module cdu_retire_merge #(
     logic clk_order;
 
     cdu_clock_gate u_gate_order (
-      .clk         (clk),
+      .clk         (clk_dispatch),
       .enable      (hit_dispatched && order_write == order_t'(i)),
       .test_enable (scan_en),
       .gated_clk   (clk_order)
@@ -215,17 +228,28 @@ module cdu_retire_merge #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_dispatch or negedge rst_n) begin
     if (!rst_n) begin
       order_write <= '0;
+    end else begin
+      order_write <= next_order(order_write);
+    end
+  end
+
+  logic clk_order_read;
+
+  cdu_clock_gate u_gate_order_read (
+    .clk         (clk),
+    .enable      (retiring),
+    .test_enable (scan_en),
+    .gated_clk   (clk_order_read)
+  );
+
+  always_ff @(posedge clk_order_read or negedge rst_n) begin
+    if (!rst_n) begin
       order_read <= '0;
     end else begin
-      if (hit_dispatched) begin
-        order_write <= next_order(order_write);
-      end
-      if (retiring) begin
-        order_read <= next_order(order_read);
-      end
+      order_read <= next_order(order_read);
     end
   end
 
@@ -315,7 +339,16 @@ module cdu_retire_merge #(
     assign queue_entry[i] = stored;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic clk_queue_pointers;
+
+  cdu_clock_gate u_gate_queue_pointers (
+    .clk         (clk),
+    .enable      (survive || queue_pop),
+    .test_enable (scan_en),
+    .gated_clk   (clk_queue_pointers)
+  );
+
+  always_ff @(posedge clk_queue_pointers or negedge rst_n) begin
     if (!rst_n) begin
       queue_write <= '0;
       queue_read <= '0;
