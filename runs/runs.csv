@@ -85,3 +85,4 @@ release-1.1,both,release,,,,,,,"clean clone of d3a39ba, empty HOME: make signoff
 baseline-partition,cdu_partition,signoff,2.448,,0.091,0,0,727045,"folded release 1.1 RTL (b5ab9c4), release 1.1's flow: SIGNOFF PASS, record 18/18; power 13.432 mW (release 1.1 13.259)"
 baseline-top,cdu_top,signoff,0.512,,0.100,0,0,420384,"folded RTL on baseline-partition: SIGNOFF FAIL on record alone (setup 0.512 against recorded 0.730); power 64.832 mW, own cells 11.104 mW"
 baseline-top-record,cdu_top,signoff,0.512,,0.100,0,0,420384,"the same layout with its figures recorded (--record): SIGNOFF PASS"
+release-1.1-rebuild,both,release,,,,,,,"make release-1.1 from the main tree at 74a14eb, 8 threads: release 1.0 and both ECO levels SIGNOFF PASS, record 18/18 at all four, eco own checks pass; 28 of 30 views of each hand-off equal release 1.1's manifests, the GDS headers differ"
