@@ -220,6 +220,27 @@ module cdu_filer (
   assign sweep_age = newest - {slot_tag[sweep_slot], sweep_slot};
   assign sweep_clear = slot_valid[sweep_slot] && sweep_age > 11'd63;
 
+  // slot groups
+  // The slot gates of a group sit behind a group gate, which is open while any
+  // of its slots is touched, so their clock pins do not toggle in every cycle.
+  // The sweep touches a slot only when it clears it.
+  localparam int GROUPS = 8;
+
+  logic group_clk [GROUPS];
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic touch;
+
+    assign touch = expire || (sweep_clear && sweep_slot[5:3] == 3'(g)) || (fill != 3'd0 && slot[0][5:3] == 3'(g)) || (fill > 3'd1 && slot[1][5:3] == 3'(g));
+
+    cdu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (touch),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk[g])
+    );
+  end
+
   // descriptor table
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic       slot_clk;
@@ -233,10 +254,10 @@ module cdu_filer (
 
     assign hit_first = slot[0] == 6'(s);
     assign hit_second = slot[1] == 6'(s);
-    assign touch = expire || sweep_slot == 6'(s) || (fill != 3'd0 && hit_first) || (fill > 3'd1 && hit_second);
+    assign touch = expire || (sweep_clear && sweep_slot == 6'(s)) || (fill != 3'd0 && hit_first) || (fill > 3'd1 && hit_second);
 
     cdu_clock_gate u_gate (
-      .clk         (clk),
+      .clk         (group_clk[s / (SLOTS / GROUPS)]),
       .enable      (touch),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
