@@ -280,14 +280,18 @@ module cdu_road #(
   end
 
   // transport to the road port
+  // A data beat that would load zeros over zeros leaves the gate closed, which
+  // covers the empty beats at the end of most packets.
   logic [63:0] header;
+  logic        beat_load;
   logic        beat_clk;
 
   assign header = {seed_word, answer, stale, truncated, overflow, count, carried, 2'b00, answer_rdata};
+  assign beat_load = header_due || (data_due && (keep_low || keep_high || beat_first || beat_data != '0));
 
   cdu_clock_gate u_gate_beat (
     .clk         (clk),
-    .enable      (header_due || data_due),
+    .enable      (beat_load),
     .test_enable (scan_en),
     .gated_clk   (beat_clk)
   );

@@ -40,6 +40,8 @@ module cdu_road_port #(
   logic take;
   logic bypass;
   logic store;
+  logic beat_zero;
+  logic port_zero;
   logic port_load;
 
   assign advance = !road_valid || road_ready;
@@ -47,18 +49,35 @@ module cdu_road_port #(
   assign take = advance && !empty;
   assign bypass = advance && empty && beat_valid;
   assign store = beat_valid && !bypass;
-  assign port_load = advance && (!empty || beat_valid);
+
+  // A beat of zeros written over zeros leaves its register's gate closed.
+  assign beat_zero = !beat_first && beat_data == '0;
+  assign port_zero = !road_first && road_data == '0;
+  assign port_load = advance && (!empty || (beat_valid && !(beat_zero && port_zero)));
 
   // buffer entries
   // Every arriving beat is written at the write index, also when it bypasses
-  // the buffer, so that the entry gates do not wait for road_ready.
+  // the buffer, so that the entry gates do not wait for road_ready. The entry
+  // gates sit behind one gate, open while any of them is.
+  logic [DEPTH-1:0] entry_load;
+  logic             entries_clk;
+
+  cdu_clock_gate u_gate_entries (
+    .clk         (clk),
+    .enable      (entry_load != '0),
+    .test_enable (scan_en),
+    .gated_clk   (entries_clk)
+  );
+
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic        entry_clk;
     logic [64:0] beat;
 
+    assign entry_load[i] = beat_valid && write_index == INDEX_BITS'(i) && !(beat_zero && beat == '0);
+
     cdu_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (beat_valid && write_index == INDEX_BITS'(i)),
+      .clk         (entries_clk),
+      .enable      (entry_load[i]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
