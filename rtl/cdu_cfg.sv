@@ -88,11 +88,27 @@ module cdu_cfg (
   logic [15:0] ack_data;
   logic [15:0] part_data;
   logic        part_clk;
+  logic        top_write;
+  logic        error_answered;
 
   assign acked = waiting && part_ack[access_target];
   assign ack_data = part_rdata[{access_target, 4'd0} +: 16];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The access state holds zero between accesses, so its gate opens only
+  // around one.
+  logic control_clk;
+  logic control_load;
+
+  assign control_load = request || issue || part_valid != '0 || waiting || done || top_write || error_answered;
+
+  cdu_clock_gate u_gate_control (
+    .clk         (clk),
+    .enable      (control_load),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       part_valid <= '0;
       waiting <= 1'b0;
@@ -127,8 +143,6 @@ module cdu_cfg (
   logic [15:0] counter [COUNTERS];
   logic [1:0]  increment [COUNTERS];
   logic [7:0]  counter_offset;
-  logic        top_write;
-  logic        error_answered;
   logic [15:0] top_data;
 
   assign increment[0] = {1'b0, seed_taken};
@@ -142,7 +156,7 @@ module cdu_cfg (
 
   // The answer's start is late in its cycle, so its effects on the counters
   // are registered first; no seed can be taken before they land.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       top_write <= 1'b0;
       error_answered <= 1'b0;
