@@ -59,7 +59,12 @@ FLOW_SETTINGS_cdu_top += SIGNAL_LAYERS=Metal2-TopMetal2
 # without them (top-route-61).
 CTS_MAX_SKEW_cdu_top := 0.15
 CTS_MAX_SLEW_cdu_top := 0.15
-FLOW_SETTINGS_cdu_top += CTS_BUF_LIST='sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16' CTS_ROOT_BUF=sg13g2_buf_16 CTS_CLUSTER_SIZE=8
+# clk_core's tree takes drive 4 and 8 only, with a buf_8 at the root of each
+# branch. The builder had picked buf_16 for speed, not for the slew: 27 on
+# the free-running branches and 153 at the roots of the gated ones
+# (runs/power-recovery.rst). clk_bx keeps release 1.1's cells.
+FLOW_SETTINGS_cdu_top += CTS_BUF_LIST='sg13g2_buf_4 sg13g2_buf_8' CTS_ROOT_BUF=sg13g2_buf_8 CTS_CLUSTER_SIZE=8
+FLOW_SETTINGS_cdu_top += CTS_BX_BUF_LIST='sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16' CTS_BX_ROOT_BUF=sg13g2_buf_16
 # The partitions' registers came out up to 0.22 ns earlier than the top's
 # on average, which spread the core clock over 0.7 ns read flat (signoff-9):
 # each partition's clock pin is delayed by buffers to the top registers' mean

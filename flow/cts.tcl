@@ -15,11 +15,23 @@ if {[llength $clock_gates] > 0} { set_dont_touch $clock_gates }
 set tree_cells [setting CTS_BUF_LIST]
 set_dont_use {sg13g2_buf_1 sg13g2_inv_1}
 
-# Clock tree
+# Clock trees
 # The kit's fanout limit of 8 holds on clock nets too, so clusters stay at 8.
 # The skew bound keeps the builder from trading skew for slack, which would
 # move the port flops away from the mean arrival.
 estimate_parasitics -placement
+
+# Where clk_bx keeps cells of its own, the two clocks are built one at a time,
+# each with the other clock deleted, because a build rebuilds every clock that
+# the constraints define. clk_bx's insertion delay sets the hit inputs' hold
+# buffers, so its tree keeps release 1.1's cells.
+if {[info exists ::env(CTS_BX_BUF_LIST)] && $::env(CTS_BX_BUF_LIST) ne ""} {
+    delete_clock [get_clocks clk_core]
+    clock_tree_synthesis -buf_list [setting CTS_BX_BUF_LIST] -root_buf [setting CTS_BX_ROOT_BUF] \
+        -sink_clustering_size [setting CTS_CLUSTER_SIZE] {*}[setting CTS_TOOL_ARGS ""]
+    read_sdc $::env(FLOW_SDC)
+    delete_clock [get_clocks clk_bx]
+}
 clock_tree_synthesis -buf_list $tree_cells -root_buf [setting CTS_ROOT_BUF] \
     -sink_clustering_size [setting CTS_CLUSTER_SIZE] {*}[setting CTS_TOOL_ARGS ""]
 unset_dont_use {sg13g2_buf_1 sg13g2_inv_1}
