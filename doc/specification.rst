@@ -708,7 +708,9 @@ Clock gates are ``sg13g2_slgcp_1`` behind ``cdu_clock_gate``, with the
 test enable on ``scan_en``. Each register group with a load enable is
 gated: lane entries, ring state (one gate per tube), FIFO entries,
 descriptor entries, configuration and counters. At least three quarters of
-the flops sit behind a gate.
+the flops sit behind a gate. From release 1.2 on, gates that open seldom
+sit behind a gate of their group, so that only the group gates load the
+free-running tree (section "Change after release 1.1: power recovery").
 
 Without delay cells, hold on scan and crossing paths is fixed with plain
 buffers, and hold buffers must stay under 10% of cell area. For a
@@ -973,3 +975,68 @@ commit, with its record in the run records.
 
 From release 1.2 on, the RTL, reference model, cases and testbench hold
 odd parity, and the layouts are built from them.
+
+
+Change after release 1.1: power recovery
+----------------------------------------
+
+The block's power is what the detector's cooling budget limits. Release
+1.1 draws 13.26 mW a partition and 63.84 mW in all at the workload, and
+release 1.2 takes a partition to at most 11.9 mW, the top's own cells and
+store macros to at most 9.7 mW and the whole block to at most 57.3 mW, at
+the same workload, corner and mode. Every other target of release 1.1
+holds. The baseline is the folded release 1.1 RTL laid out by release
+1.1's flow, which draws 13.43 mW a partition and 64.83 mW in all
+(``runs/power-baseline.rst``).
+
+Most of a partition's power is clock: the free-running tree, the clock
+pins of the gates on it and the flops clocked in every cycle. The changes
+therefore take registers and gates off the free-running clock, each with an
+enable built from a load condition that the RTL already has, so that a
+register's next state is the same whenever its new gate is closed. The
+changed RTL is proved equal to the folded release 1.1 RTL register by
+register, with every clock gate read as the enable of its flops (``make
+equiv-rtl``).
+
+Partition:
+
+* The 128 ring valid bits, which were clocked in every cycle, sit behind
+  eight group gates of 16 tubes each, opened by a tube's update or clear.
+  The per-tube gates of the ring slots take their group's clock.
+* An open cluster slot's contents take a gate on ``selected``, apart from
+  its idle counter, which keeps the slot's own gate.
+* In each lane, the entry, flag, partner-time, leaving and occupancy gates
+  sit behind one lane gate opened by any entry's load condition, and the
+  head, tail and count take a gate on an allocation or a retirement.
+* The broadcast buses that the gated flops see at their data pins (the
+  lanes' time, ToT, layer and deadline, and the ring slot number) are
+  offered as zeros except in the cycle that loads them, because the
+  deadline follows the free-running time count and toggled 432 data pins
+  a lane set in every cycle.
+* The order-queue gates of the retire merge sit behind a dispatch gate,
+  the register-write gates behind a write gate, and the small pointers
+  and counters take gates on their own push and pop.
+
+Top:
+
+* The filer's 64 descriptor-slot gates sit behind eight group gates opened
+  by any of their slots' updates.
+* The road extractor's beat register, the road port's output register
+  and its packet-buffer entries skip a load that would write zeros over
+  zeros, which covers the empty beats after a packet's last hit. The
+  buffer entries' gates sit behind one gate opened by any of them.
+* The configuration unit's flags take gates on their request and issue.
+* The core clock's tree is built of ``sg13g2_buf_4`` and ``sg13g2_buf_8``
+  only, with an ``sg13g2_buf_8`` at each branch root. The tree builder had
+  picked ``sg13g2_buf_16`` for speed at every gated branch root, where the
+  slew needs no more than drive 8. ``clk_bx`` keeps release 1.1's cells,
+  because its insertion delay sets the hit inputs' hold buffers, so the two
+  clocks are built one after the other.
+
+The synchronizers and the ``clk_bx`` domain are unchanged. The partition's
+tree keeps release 1.1's cells, drive 2 and up at 0.20 ns, and the top's
+drive 4 and up at 0.15 ns. Nested gates add their own delay to the
+insertion of the flops behind them, which the skew across the hierarchy,
+the port flops and hold at the fast corner are checked against on every
+layout. The figures of each change are in ``runs/power-recovery.rst``.
+
