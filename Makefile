@@ -81,6 +81,7 @@ help:
 	@echo "make ci-flow                    partition through global placement, checks and equivalence"
 	@echo "make equiv-rtl                  the RTL of LEVEL against EQUIV_REF's RTL (default b5ab9c4), clock gates as enables"
 	@echo "make test-equiv-rtl             that check on a correct and a wrong clock gate change, both levels"
+	@echo "make test-power-props           formal properties of gated registers on the RTL and on their mutants (outside CI)"
 	@echo "make early                      sign-off's early run on the placed DEF of LEVEL"
 	@echo "make test-cell-list             the excluded-cell report on its test cases"
 
@@ -412,6 +413,13 @@ equiv-rtl: cells
 
 test-equiv-rtl:
 	@tests/test_equiv_rtl.sh
+
+# Gated registers whose mutants change no output, so the testbench can't
+# catch them: each property is proved on the RTL and must fail on its mutant.
+# It runs beside the testbench, never in CI or in the testbench's runs.
+.PHONY: test-power-props
+test-power-props:
+	@tests/power/check_props.sh
 
 # Sign-off's early run on the placed DEF, or the synthesized netlist where the level is not placed
 EARLY_INPUT ?= $(firstword $(wildcard $(BUILD)/$(LEVEL)/3_place.def) $(BUILD)/$(LEVEL)/synth/synth.v)

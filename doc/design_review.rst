@@ -9,13 +9,18 @@ faults that could be shown with a failing case were kept. The first review
 found R1 to R10. The plan was fixed, and a second review of the fixed plan
 found C1 to C6. The change after release 1.0, odd parity on the hit port,
 was reviewed the same way and gave P1 to P3, which are minor: each would
-have stopped the change's build or check rather than corrupt data. Every
+have stopped the change's build or check rather than corrupt data. The
+power recovery after release 1.1 was first planned at -20% a partition and
+-18.5% for the block; its review found W1 to W8, five serious and three
+minor, and the plan was cut to about 10% with the fixes below. Every
 fix is now in the *Parsnip-CDU specification*, and
 where it changes what is seen at the ports, in the *Parsnip-CDU
 interface*. No requirement was eased.
 
 A case is high when it corrupts data or misses a requirement in normal
 running, and medium when it needs an unusual input or only breaks a budget.
+For the power recovery, a case is serious when the plan could not reach its
+targets or keep a release 1.1 target as written.
 The column "Covered by" names the testbench run or flow run that shows
 the fix, and the last column the section of the *Parsnip-CDU
 specification* that carries it.
@@ -226,6 +231,98 @@ specification* that carries it.
      - ECO sign-off of the top (``levels`` against the partition's ECO run,
        bench runs on the patched copy)
      - Change after release 1.0
+
+   * - W1
+     - Most of the register-clocking saving is spent: release 1.1 already
+       gates the ring slots per tube, each lane entry, cluster slot and
+       filer descriptor, and the lanes have no retire timers. About 330
+       flops a partition hold under an every-cycle clock, about 1 mW,
+       against the 2.66 mW that -20% needed.
+     - serious
+     - Targets of about 10% (partition 11.9 mW, top's own cells 9.7 mW,
+       block 57.3 mW). The baseline's candidates were added up group by
+       group before any RTL work (1.80 mW a partition against 1.53 mW
+       needed from the baseline).
+     - ``runs/power-baseline.rst``; the partition at 9.28 mW on the final
+       layout (``runs/power-recovery.rst``)
+     - Change after release 1.1
+   * - W2
+     - The partition tree is already drive 2 and up at 0.20 ns, so it has
+       no room, and the top's drive-2 stages once took the flat spread to
+       0.847 ns. A slower partition tree would also make the partitions
+       late, which the balance buffers can only answer with more delay.
+     - serious
+     - Both trees keep their rules. The partition's tree keeps release
+       1.1's cells; the top's core clock takes drive 4 and 8 only, within
+       its rule. The clock savings come from gating and where gates sit.
+     - flat core-clock spread and clock slew in the final sign-off runs
+       and own checks (``runs/power-recovery.rst``)
+     - Change after release 1.1
+   * - W3
+     - The top's goal was not split: 52.0 - 4 x 10.6 left 9.6 mW for the
+       top's own cells, which draw 10.80 mW with the extractor and road
+       port running in every cycle, and a shortfall per partition counts
+       four times.
+     - serious
+     - The top's own cells and store macros have their own budget of
+       9.7 mW with their own measured candidates, held by an own check.
+     - ``scripts/check_power_share.py`` in the own checks;
+       ``runs/power-baseline.rst`` (top candidates 0.55 mW by the
+       table, short of the goal, said there)
+     - Change after release 1.1
+   * - W4
+     - The partition catches 26 of 30 mutants, exactly the bar. New
+       enables add mutants that only move power, the proof that sets them
+       aside may not finish, and the locked testbench can't gain a test.
+     - serious
+     - Each enable is built from an existing load condition, mutants run
+       on each change before it lands, and a survivor that the locked
+       testbench can't catch is listed with a test beside the testbench.
+     - mutants of both levels on the changed RTL; ``tests/power``
+       (*Parsnip-CDU verification*, section "The power-recovery change")
+     - Change after release 1.1
+   * - W5
+     - Release 1.1's commit holds release 1.0's testbench, so its rebuild
+       fails against a lock that holds release 1.1's, and after the fold
+       the ECO's targets and CI step patch files that already hold the
+       change.
+     - serious
+     - A release is rebuilt in a clone of its own commit with no lock
+       beside it, against its own run table (``make release-1.1``). The
+       fold took the ECO's targets, configurations and CI step out of the
+       main tree.
+     - ``runs/release-1.1-rebuild.rst``
+     - Change after release 1.1
+   * - W6
+     - About a fifth of the workload carries no hits, where gating gains
+       most, so the workload figure flatters the full-rate power that
+       cooling must take.
+     - minor
+     - The power over the hit-carrying window is reported beside the
+       goal's figure (``make power-window``).
+     - ``runs/power-baseline.rst`` and ``runs/power-recovery.rst``
+     - Change after release 1.1
+   * - W7
+     - Sign-off's equivalence compares the new RTL only with its own
+       netlist.
+     - minor
+     - The folded release 1.1 RTL and the changed RTL are proved equal at
+       both levels, with clock gates taken as enables (``make
+       equiv-rtl``), and the check is seen failing on an enable that
+       drops a load condition (``make test-equiv-rtl``).
+     - ``make equiv-rtl`` at both levels (``runs/power-recovery.rst``)
+     - Change after release 1.1
+   * - W8
+     - Synchronizers hold their value most often but can't be gated from
+       their own domain, and a slower ``clk_bx`` tree would need more
+       hit-input hold buffers.
+     - minor
+     - The synchronizers and the ``clk_bx`` domain are left as they are.
+       The top's two clocks are built one after the other, so that
+       ``clk_bx`` keeps release 1.1's cells.
+     - hit-input hold buffers and ``clk_bx`` insertion in
+       ``runs/power-recovery.rst``
+     - Change after release 1.1
 
 The first review found no fault in the SRAM read paths at the slow corner,
 the seed and road port budgets, the hold-buffer share, the IR-drop split
