@@ -495,3 +495,56 @@ Known weaknesses of the change's verification, none of which a run shows:
 * The gate-level run has no delays, so the case leaves out a bad word at
   the second ``clk_bx`` edge after ``rst_bx_n`` rises, which would race the
   reset release there.
+
+The power-recovery change
+-------------------------
+
+Release 1.2 adds clock gates and gates nested behind other gates, and holds
+some buses at zero at the data pins of gated flops (*Parsnip-CDU
+specification*, section "Change after release 1.1: power recovery"). The
+testbench and its cases are release 1.1's and unchanged, so the change is
+verified by what it must not do: change any register's next state while its
+new gate is closed, or any output.
+
+* ``make equiv-rtl`` proves each level's RTL equal to the folded release
+  1.1 RTL (commit ``b5ab9c4``), register by register, with every clock gate
+  read as the enable of its flops: 6,724 registers paired at the partition
+  and 29,986 at the top, the top taken flat with its four partitions.
+  ``make test-equiv-rtl`` shows the proof passing a correct gate on the ring
+  valid bits and failing the same gate whose enable leaves out the clears.
+* The eleven runs pass unchanged on the changed RTL at both levels, and the
+  sign-off command runs them on each level's netlist too.
+* Mutants were run on each change before it landed, with the default draw
+  and two more seeds at the partition and one more at the top. Every mutant
+  drawn in a changed line was caught, proved to change no output or set
+  aside, but two. They move only the cycles in which a register is
+  clocked, so no run can see them:
+
+  ============================================ ===================================== =========================
+  Mutant                                       Why the testbench can't catch it      Check beside the testbench
+  ============================================ ===================================== =========================
+  ``partner_q[e]`` stuck at 1 in the lane's    the extra loads come only while       ``lane_partner_time``
+  partner-time gate enable (seed 2; it         ``partner`` is 0, when the partner
+  survives on release 1.1's RTL too)           time is never read
+  ``u_road_port.g_entry[2].beat`` never reset  the reset only decides whether a      ``road_port_beat``
+  (default draw at the top)                    zero-over-zero write is skipped, and
+                                               an entry is written before it is read
+  ============================================ ===================================== =========================
+
+  Each check in ``tests/power`` (``make test-power-props``) proves the gated
+  register equal to a reference register on the free clock that release
+  1.1's rule loads, and fails on its mutant. They run outside CI and outside
+  the testbench's runs.
+
+Known weaknesses of the change's verification:
+
+* The RTL proof runs with ``scan_en`` and ``test_mode`` held at 0 and with
+  glitches on gated clocks not looked for, and it needs the registers to
+  keep their names. The changed RTL reaches it through a generic gate
+  mapping that the proof trusts.
+* The enables of the road beat, port and buffer registers compare a
+  register's own bits and the incoming beat with zero. The RTL proof and
+  the formal check of entry 2 cover them, and the testbench sees a fault
+  there only where the skipped load reaches a road beat.
+* The power figures come from the locked workload alone. Other traffic
+  opens the gates in other shares of cycles.
