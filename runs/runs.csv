@@ -86,3 +86,5 @@ baseline-partition,cdu_partition,signoff,2.448,,0.091,0,0,727045,"folded release
 baseline-top,cdu_top,signoff,0.512,,0.100,0,0,420384,"folded RTL on baseline-partition: SIGNOFF FAIL on record alone (setup 0.512 against recorded 0.730); power 64.832 mW, own cells 11.104 mW"
 baseline-top-record,cdu_top,signoff,0.512,,0.100,0,0,420384,"the same layout with its figures recorded (--record): SIGNOFF PASS"
 release-1.1-rebuild,both,release,,,,,,,"make release-1.1 from the main tree at 74a14eb, 8 threads: release 1.0 and both ECO levels SIGNOFF PASS, record 18/18 at all four, eco own checks pass; 28 of 30 views of each hand-off equal release 1.1's manifests, the GDS headers differ"
+signoff-14,cdu_partition,signoff,2.274,,0.028,0,0,718034,"release 1.2 layout partition-route-15 (changed RTL, release 1.1's partition flow): SIGNOFF PASS, figures recorded; power 9.284 mW (baseline 13.432); mutants 26/30 and 20/20"
+signoff-15,cdu_top,signoff,0.568,,0.085,0,0,418560,"release 1.2 layout top-route-69 (changed RTL, clk_core tree of buf_4 and buf_8, clk_bx built alone): SIGNOFF PASS, figures recorded; power 46.675 mW (baseline 64.832), own cells 9.539 mW; own checks pass, flat skew 0.408 ns, hold buffers 8.40%"
