@@ -27,9 +27,9 @@ generated. ``make docs-tables`` (in ``doc/doc.mk``) writes them into
 folder and the whole sign-off runs of both levels::
 
     make docs-tables DOC_FLOW=build/flow DOC_SIGNOFF=build/signoff \
-        DOC_SOURCE_cdu_partition="layout partition-route-14, sign-off run signoff-6" \
-        DOC_SOURCE_cdu_top="layout top-route-68, sign-off run signoff-11" \
-        DOC_SOURCE="layouts partition-route-14 and top-route-68, sign-off runs signoff-6 and signoff-11"
+        DOC_SOURCE_cdu_partition="layout partition-route-15, sign-off run signoff-14" \
+        DOC_SOURCE_cdu_top="layout top-route-69, sign-off run signoff-15" \
+        DOC_SOURCE="layouts partition-route-15 and top-route-69, sign-off runs signoff-14 and signoff-15"
 
 The ``DOC_SOURCE`` variables only name the runs in the captions. The
 generators are ``scripts/pin_table.py`` (pins, supply pins, outline),
@@ -369,6 +369,10 @@ at most half the spread of their figures (4.0 ps at ``scan_in[0]`` and
 1.5 ps at the clock pins), and the model's tables read between their
 points, up to 3.3 ps at pins with short wires. Their sum of 8.8 ps sets the
 tolerance of ``make check-views`` at 10 ps, which an unmoved model fails.
+On release 1.2's layouts the views read within 9.5 ps of flat timing, at a
+partition's ``scan_in[0]`` in shift mode (typical corner, hold). That is
+above the 8.8 ps of the sum and within the tolerance, and we have not
+traced the rest.
 The moves hold only with the top's drivers and wires at these pins, so a
 partition placed in another parent needs its model moved again in that
 parent.
