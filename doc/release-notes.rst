@@ -1,6 +1,92 @@
 Parsnip-CDU release notes
 =========================
 
+Release 1.2
+-----------
+
+Release 1.2 recovers power and changes nothing at the ports or in the
+registers. A partition draws 9.28 mW at the workload (typical corner,
+functional mode), against 13.26 mW in release 1.1 and 13.43 mW in the
+baseline, and the whole block 46.68 mW against 63.84 mW and 64.83 mW. The
+top's own cells and store macros draw 9.54 mW. The goals were 11.9 mW,
+57.3 mW and 9.7 mW. The baseline is release 1.1's RTL, with odd parity
+folded into the main tree, laid out by release 1.1's flow
+(``runs/power-baseline.rst``), and every saving is counted from it.
+
+* The RTL takes registers and clock gates off the free-running core clock,
+  each enable built from a load condition that the RTL already has: the
+  ring valid bits and the ring gates behind group gates, the cluster slots'
+  contents on their own gate, the lane gates and occupancy behind one lane
+  gate, the buses held at zero at the gated data pins, the filer's slot
+  gates behind group gates, the road registers skipping loads of zeros
+  over zeros, and the small pointers and flags gated
+  (*Parsnip-CDU specification*, section "Change after release 1.1: power
+  recovery").
+* The top's core-clock tree is built of ``sg13g2_buf_4`` and ``buf_8``,
+  and ``clk_bx`` is built alone with release 1.1's cells. The partition's
+  tree is unchanged.
+* The changed RTL is proved equal to release 1.1's at both levels with
+  clock gates as enables (``make equiv-rtl``), and passes the locked
+  testbench unchanged. Two surviving mutants that only move power have
+  formal checks beside the testbench (``make test-power-props``).
+* Odd parity is now in the main tree's RTL, model, cases and testbench.
+  The odd-parity ECO's targets and configurations are gone from the main
+  tree and stay in release 1.1's commit, which ``make release-1.1``
+  rebuilds and signs off in a clone of its own
+  (``runs/release-1.1-rebuild.rst``).
+* Runs: layouts ``partition-route-15`` and ``top-route-69``, signed off in
+  ``signoff-14`` and ``signoff-15``; the release run is
+  ``runs/release-1.2.rst``. Each change's measured saving and the power by
+  class and unit before and after are in ``runs/power-recovery.rst``.
+
+======================================= ================== ============== ============== ============== ==============
+Target                                  Limit              Partition      Partition      Top            Top
+                                                           1.1            1.2            1.1            1.2
+======================================= ================== ============== ============== ============== ==============
+power, whole workload, typical          11.9 / 57.3 mW     13.26 mW       9.28 mW        63.84 mW       46.68 mW
+top's own cells and store macros        9.7 mW             (none)         (none)         10.80 mW       9.54 mW
+power, hit-carrying window              (reported)         (not run)      10.97 mW       (not run)      54.87 mW
+setup slack, slow corner, OCV           0 ns or more       +2.292 ns      +2.274 ns      +0.730 ns      +0.568 ns
+hold slack, all corners                 0 ns or more       +0.098 ns      +0.028 ns      +0.104 ns      +0.085 ns
+flat setup slack (slow / fast)          0 ns or more       (in the top)   (in the top)   +0.728 /       +0.570 /
+                                                                                         +2.169 ns      +2.089 ns
+flat hold slack (slow / fast)           0 ns or more       (in the top)   (in the top)   +0.233 /       +0.190 /
+                                                                                         +0.098 ns      +0.030 ns
+core-clock skew, hierarchy              0.7 ns at most     (in the top)   (in the top)   0.363 ns       0.408 ns
+road latency                            8 cycles at most   6              6              6              6
+road cycles per packet                  8 at most          8              8              8              8
+hits lost at full rate                  0                  0              0              0              0
+die area, goal                          1.88e6 / 9.95e6    1.872e6 um2    1.872e6 um2    9.935e6 um2    9.935e6 um2
+hold buffers, share of area             under 10%          0.66%          0.13%          7.23%          8.40%
+static IR drop, own grid                1.5% at most       0.080%         0.066%         0.753%         1.187%
+static IR drop, both levels             3% per rail        (in the top)   (in the top)   0.832%         1.253%
+excluded cells                          none               none           none           none           none
+cells after synthesis                   51,000 / 39,000    29,068         29,243         14,443         14,885
+line coverage                           90% at least       99.76%         99.76%         99.67%         99.68%
+branch coverage                         90% at least       99.28%         98.61%         99.07%         98.64%
+mutants caught, all                     85% at least       26 of 30       26 of 30       27 of 30       26 of 30
+mutants caught, control                 70% at least       20 of 20       20 of 20       18 of 20       18 of 20
+DRC and LVS                             clean              clean          clean          clean          clean
+views against flat timing               10 ps at most      (views)        (views)        4.0 ps         9.5 ps
+======================================= ================== ============== ============== ============== ==============
+
+Release 1.1's figures are those of ``signoff-12`` and ``signoff-13`` and
+the own checks on its layouts, and release 1.2's those of ``signoff-14``
+and ``signoff-15``, the own checks and ``make check-views`` on theirs. The
+cell counts are the sign-off command's after synthesis, against its bar of
+1.5 times the specification's 34,000 and 26,000. The hit-carrying window
+of release 1.1 was not simulated; the baseline's is 15.22 mW a partition
+and 73.45 mW in all.
+
+Known limits of the change, besides those of the earlier releases below:
+the savings hold for the locked workload, whose traffic sets how often the
+gates open; the fast-corner hold slack is thinner, +0.028 ns in the
+partition; the views now read 9.5 ps from flat timing against 10 ps; and
+the top's static drop on ``VDD`` rose to 1.19%, at a core-clock buffer,
+which was not analysed further. The weaknesses of the change's
+verification are in the *Parsnip-CDU verification*, section "The
+power-recovery change".
+
 Release 1.1
 -----------
 
