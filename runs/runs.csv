@@ -88,3 +88,4 @@ baseline-top-record,cdu_top,signoff,0.512,,0.100,0,0,420384,"the same layout wit
 release-1.1-rebuild,both,release,,,,,,,"make release-1.1 from the main tree at 74a14eb, 8 threads: release 1.0 and both ECO levels SIGNOFF PASS, record 18/18 at all four, eco own checks pass; 28 of 30 views of each hand-off equal release 1.1's manifests, the GDS headers differ"
 signoff-14,cdu_partition,signoff,2.274,,0.028,0,0,718034,"release 1.2 layout partition-route-15 (changed RTL, release 1.1's partition flow): SIGNOFF PASS, figures recorded; power 9.284 mW (baseline 13.432); mutants 26/30 and 20/20"
 signoff-15,cdu_top,signoff,0.568,,0.085,0,0,418560,"release 1.2 layout top-route-69 (changed RTL, clk_core tree of buf_4 and buf_8, clk_bx built alone): SIGNOFF PASS, figures recorded; power 46.675 mW (baseline 64.832), own cells 9.539 mW; own checks pass, flat skew 0.408 ns, hold buffers 8.40%"
+release-1.2,both,release,,,,,,,"clean clone of da6aced, empty HOME, make signoff SIGNOFF_FLAGS=--release: both levels SIGNOFF PASS, lock and record 18/18, own checks pass; make check-views 9.5 ps; final DEF, netlist and SPEF equal the working build's"
