@@ -75,6 +75,7 @@ help:
 	@echo "make images                     pictures of both routed levels in doc/images"
 	@echo "make signoff                    both levels to GDS, sign-off of each and the project's checks"
 	@echo "make release-1.1                release 1.1 rebuilt and signed off from its own commit in build/releases/1.1"
+	@echo "make release-1.2                release 1.2 rebuilt and signed off from its own commit in build/releases/1.2"
 	@echo "make own-checks                 the project's own checks on the routed levels (after make signoff)"
 	@echo "make ci                         the CI checks: function checks of both levels, flow through placement, early runs"
 	@echo "make test-checks                the project's own checks on inputs that must fail them"
@@ -255,11 +256,13 @@ include flow/handoff.mk
 # Releases, each rebuilt from its own commit by that commit's own targets in
 # build/releases/NAME, whose record checks compare it with its own run table.
 # Release 1.1 is release 1.0's layout with the odd-parity ECO on it.
-RELEASES := 1.0 1.1
+RELEASES := 1.0 1.1 1.2
 RELEASE_COMMIT_1.0 := b2c059d
 RELEASE_CALLS_1.0 := "signoff" "handoff"
 RELEASE_COMMIT_1.1 := 38aaa53
 RELEASE_CALLS_1.1 := "signoff" "eco-signoff" "handoff ECO=odd_parity"
+RELEASE_COMMIT_1.2 := 2b6e27b
+RELEASE_CALLS_1.2 := "signoff" "check-views"
 
 .PHONY: $(addprefix release-,$(RELEASES))
 $(addprefix release-,$(RELEASES)): release-%:
