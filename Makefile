@@ -83,6 +83,10 @@ help:
 	@echo "make equiv-rtl                  the RTL of LEVEL against EQUIV_REF's RTL (default b5ab9c4), clock gates as enables"
 	@echo "make test-equiv-rtl             that check on a correct and a wrong clock gate change, both levels"
 	@echo "make test-power-props           formal properties of gated registers on the RTL and on their mutants (outside CI)"
+	@echo "make test-cdc-hold              the cdc run with a synchronizer stage held, on the fixed and on faulty crossings (outside CI)"
+	@echo "make check-crossing             formal check of the hit FIFO crossing (CROSSING_RTL, default rtl/cdu_hit_cdc.sv)"
+	@echo "make test-crossing              that check failing on release 1.2's crossing and on mutants, passing on CROSSING_RTL"
+	@echo "make equiv-crossing             both levels' RTL against release 1.2's with the hit FIFO crossing set aside"
 	@echo "make early                      sign-off's early run on the placed DEF of LEVEL"
 	@echo "make test-cell-list             the excluded-cell report on its test cases"
 
@@ -417,12 +421,41 @@ equiv-rtl: cells
 test-equiv-rtl:
 	@tests/test_equiv_rtl.sh
 
+# The cdc run with one synchronizer's first stage held, which the testbench
+# itself may not do: it must pass on the fixed crossing and its netlists and
+# fail on release 1.2's crossing and on two faulty ones, and it reports
+# three more faulty ones that it cannot catch. Outside CI.
+.PHONY: test-cdc-hold
+test-cdc-hold:
+	@tests/test_cdc_hold.sh --netlists
+
 # Gated registers whose mutants change no output, so the testbench can't
 # catch them: each property is proved on the RTL and must fail on its mutant.
 # It runs beside the testbench, never in CI or in the testbench's runs.
 .PHONY: test-power-props
 test-power-props:
 	@tests/power/check_props.sh
+
+# Formal check of the hit FIFO crossing, and the check on designs that must fail it
+CROSSING_RTL ?= rtl/cdu_hit_cdc.sv
+
+.PHONY: check-crossing test-crossing
+check-crossing:
+	@tests/crossing/check_crossing.sh $(CROSSING_RTL)
+
+test-crossing:
+	@tests/crossing/test_crossing.sh $(CROSSING_RTL)
+
+# Release 1.3 changes only the hit FIFO crossing: the rest of both levels is
+# proved equal to release 1.2's RTL with the crossing taken as a black box
+.PHONY: equiv-crossing
+equiv-crossing:
+	@status=0; \
+	for level in cdu_partition cdu_top; do \
+	  $(MAKE) --no-print-directory equiv-rtl LEVEL=$$level EQUIV_REF=2b6e27b EQUIV_RTL_BOXES=cdu_hit_cdc \
+	    EQUIV_RTL_DIR=build/equiv-crossing/$$level || status=1; \
+	done; \
+	exit $$status
 
 # Sign-off's early run on the placed DEF, or the synthesized netlist where the level is not placed
 EARLY_INPUT ?= $(firstword $(wildcard $(BUILD)/$(LEVEL)/3_place.def) $(BUILD)/$(LEVEL)/synth/synth.v)

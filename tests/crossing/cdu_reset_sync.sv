@@ -1,0 +1,39 @@
+// Formal model of the reset synchronizer: assertion at once, release over a crossing path
+module cdu_reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic test_mode,
+  output logic rst_out_n
+);
+
+  logic arrived;
+  logic sample;
+
+  crossing_wire u_wire (
+    .clk     (clk),
+    .d       (rst_in_n),
+    .arrived (arrived),
+    .sample  (sample)
+  );
+
+  // The release reaches the flops late and may resolve one edge late, like
+  // any crossing bit. The assertion acts at once.
+  logic rst_seen_n;
+  logic meta;
+  logic held;
+
+  assign rst_seen_n = rst_in_n && arrived;
+
+  always_ff @(posedge clk or negedge rst_seen_n) begin
+    if (!rst_seen_n) begin
+      meta <= 1'b0;
+      held <= 1'b0;
+    end else begin
+      meta <= sample;
+      held <= meta;
+    end
+  end
+
+  assign rst_out_n = test_mode ? rst_in_n : held;
+
+endmodule

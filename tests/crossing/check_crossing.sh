@@ -1,0 +1,70 @@
+#!/usr/bin/env bash
+# Formal check of the hit FIFO crossing: safety proof, bounded response proofs and covers
+#   check_crossing.sh [RTL] [RUN_NAME] [TASK..]
+# With no task named, every task runs, and only then can the check pass.
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+rtl=${1:-rtl/cdu_hit_cdc.sv}
+name=${2:-check}
+shift 2 2>/dev/null || shift $#
+all_tasks="safety open delivery reach"
+tasks=${*:-$all_tasks}
+run=build/crossing/$name
+label=check-crossing
+
+for tool in sby yosys yosys-abc yices-smt2; do
+  if ! command -v $tool >/dev/null; then
+    echo "$label: FAIL ($tool not found)"
+    exit 1
+  fi
+done
+if [ ! -f "$rtl" ]; then
+  echo "$label: FAIL ($rtl not found)"
+  exit 1
+fi
+
+# The solver job reads its files from one folder, with the RTL under check as
+# cdu_hit_cdc.sv and the models in place of the synchronizers.
+rm -rf "$run"
+mkdir -p "$run"
+cp tests/crossing/crossing.sby tests/crossing/tick_map.v tests/crossing/crossing_check.sv \
+  tests/crossing/crossing_wire.sv tests/crossing/cdu_sync.sv tests/crossing/cdu_reset_sync.sv \
+  tests/crossing/clock_gate_model.sv "$run/"
+cp rtl/cdu_pkg.sv rtl/cdu_clock_gate.sv "$run/"
+cp "$rtl" "$run/cdu_hit_cdc.sv"
+
+start=$(date +%s)
+(cd "$run" && sby -j 4 -f crossing.sby $tasks > sby.log 2>&1)
+seconds=$(( $(date +%s) - start ))
+
+# every task must end in PASS: a proof for the properties, all covers for reach
+status=0
+summary=""
+for task in $tasks; do
+  verdict=$(grep -o "\[crossing_$task\] DONE ([A-Z]*" "$run/sby.log" | sed 's/.*DONE (//' | tail -1)
+  task_seconds=$(grep "\[crossing_$task\] summary: Elapsed clock time" "$run/sby.log" | grep -o '([0-9]*)' | tr -d '()' | tail -1)
+  summary="$summary $task ${verdict:-NONE} ${task_seconds:-?} s,"
+  if [ "$verdict" != PASS ]; then
+    status=1
+    failed=$(grep "\[crossing_$task\] summary:.*failed assertion" "$run/sby.log" | sed 's/.*failed assertion //' | head -2 | tr '\n' ' ')
+    [ -n "$failed" ] && summary="$summary failed $failed,"
+    trace=$(ls "$run/crossing_$task"/engine_*/trace.vcd 2>/dev/null | head -1)
+    if [ -n "$trace" ]; then
+      python3 tests/crossing/edge_table.py "$trace" > "$run/$task-edges.txt" \
+        && summary="$summary edges in $run/$task-edges.txt,"
+    fi
+  fi
+done
+summary=${summary%,}
+
+if [ "$tasks" != "$all_tasks" ]; then
+  status=1
+  summary="$summary, only the tasks named ran"
+fi
+if [ $status = 0 ]; then
+  echo "$label: PASS ($rtl in $seconds s:$summary)"
+else
+  echo "$label: FAIL ($rtl in $seconds s:$summary)"
+fi
+exit $status

@@ -1,0 +1,279 @@
+// Hit FIFO crossing under free clocks, route delay, late resolution and resets of either domain
+module crossing_check #(
+  parameter int READ_OPEN_EDGES = 120,
+  parameter int DELIVERY_EDGES = 7
+) (
+  // Registers of the check and of the crossing models are clocked by
+  // formal_step, which the solver script turns into its step clock. A
+  // design clock is high in the steps in which it has an edge.
+  input logic       formal_step,
+  input logic       clk_core,
+  input logic       clk_bx,
+  input logic       rst_core_n,
+  input logic       rst_bx_n,
+  input logic       hit_valid,
+  input logic [1:0] hit_tag,
+
+  // route and resolution choices of each synchronizer input
+  input logic [3:0] pointer_take,
+  input logic [3:0] pointer_resolved,
+  input logic       request_take,
+  input logic       request_resolved,
+  input logic       answer_take,
+  input logic       answer_resolved,
+  input logic       bx_reset_take,
+  input logic       bx_reset_resolved
+);
+
+  // tags of the two watched words, every other word carries none
+  localparam logic [1:0] FIRST = 2'd1;
+  localparam logic [1:0] SECOND = 2'd2;
+
+  logic started = 1'b0;
+
+  always_ff @(posedge formal_step) begin
+    started <= 1'b1;
+  end
+
+  // clock edges
+  logic core_edge;
+  logic bx_edge;
+
+  assign core_edge = clk_core;
+  assign bx_edge = clk_bx;
+
+  // Core edges strictly between two clk_bx edges, saturating at 3. An edge
+  // of both clocks in one step counts for neither period.
+  logic [1:0] core_edges_between = 2'd2;
+
+  always_comb begin
+    if (bx_edge) begin
+      assume (core_edges_between >= 2'd2);
+    end
+`ifdef BLOCK_RATIO
+    // The block's clocks (2.87 core periods in a BX period) give two or
+    // three core edges between BX edges, whatever their phase.
+    if (core_edge && !bx_edge) begin
+      assume (core_edges_between < 2'd3);
+    end
+`endif
+  end
+
+  // Resets: the run starts in reset. A synchronized reset may assert in any
+  // step and is released only after an edge of its own clock, as its
+  // synchronizer's output is.
+  logic core_edge_last = 1'b0;
+  logic bx_edge_last = 1'b0;
+  logic rst_core_last = 1'b0;
+  logic rst_bx_last = 1'b0;
+
+  always_comb begin
+    if (!started) begin
+      assume (!rst_core_n && !rst_bx_n);
+    end
+    if (rst_core_n && !rst_core_last) begin
+      assume (core_edge_last);
+    end
+    if (rst_bx_n && !rst_bx_last) begin
+      assume (bx_edge_last);
+    end
+  end
+
+  // Hit words: the tag in the two low time bits, odd parity in bit 31
+  logic [31:0] hit_data;
+
+  assign hit_data = {~^hit_tag, 21'd0, hit_tag, 8'd0};
+
+  logic first_sent = 1'b0;
+  logic second_sent = 1'b0;
+  logic sent_first;
+  logic sent_second;
+
+  assign sent_first = bx_edge && rst_bx_n && hit_valid && hit_tag == FIRST;
+  assign sent_second = bx_edge && rst_bx_n && hit_valid && hit_tag == SECOND;
+
+  always_comb begin
+    assume (hit_tag != 2'd3);
+    if (hit_valid && hit_tag == FIRST) begin
+      assume (!first_sent);
+    end
+    if (hit_valid && hit_tag == SECOND) begin
+      assume (first_sent && !second_sent);
+    end
+  end
+
+  // crossing under check
+  logic        word_valid;
+  logic        word_parity_ok;
+  logic [1:0]  word_layer;
+  logic [4:0]  word_tube;
+  logic [15:0] word_time;
+  logic [4:0]  word_tot;
+
+  cdu_hit_cdc u_dut (
+    .clk_bx         (clk_bx),
+    .clk_core       (clk_core),
+    .rst_bx_n       (rst_bx_n),
+    .rst_core_n     (rst_core_n),
+    .test_mode      (1'b0),
+    .scan_en        (1'b0),
+    .hit_valid      (hit_valid),
+    .hit_data       (hit_data),
+    .word_valid     (word_valid),
+    .word_parity_ok (word_parity_ok),
+    .word_layer     (word_layer),
+    .word_tube      (word_tube),
+    .word_time      (word_time),
+    .word_tot       (word_tot)
+  );
+
+  assign u_dut.u_sync_write_pointer.u_wire.take = pointer_take;
+  assign u_dut.u_sync_write_pointer.u_wire.resolved = pointer_resolved;
+  assign u_dut.u_sync_clear_request.u_wire.take = request_take;
+  assign u_dut.u_sync_clear_request.u_wire.resolved = request_resolved;
+  assign u_dut.u_sync_clear_ack.u_wire.take = answer_take;
+  assign u_dut.u_sync_clear_ack.u_wire.resolved = answer_resolved;
+  assign u_dut.u_reset_sync_bx_core.u_wire.take = bx_reset_take;
+  assign u_dut.u_reset_sync_bx_core.u_wire.resolved = bx_reset_resolved;
+
+  // FIFO writes at clk_bx edges
+  logic request_last = 1'b0;
+  logic clearing_last = 1'b0;
+  logic wrote_last = 1'b0;
+  logic wrote;
+  logic wrote_first;
+
+  assign wrote = bx_edge && rst_bx_n && u_dut.write;
+  assign wrote_first = wrote && u_dut.port_data[9:8] == FIRST;
+
+  // deliveries, seen at the word port in the step after the core edge that
+  // loads the word
+  logic core_edge_before = 1'b0;
+  logic delivered;
+  logic delivered_first;
+  logic delivered_second;
+
+  assign delivered = core_edge_before && word_valid;
+  assign delivered_first = delivered && word_time[1:0] == FIRST;
+  assign delivered_second = delivered && word_time[1:0] == SECOND;
+
+  // State of the watched words. The first is stale once a reset of either
+  // domain has asserted after its write, or if it was written while the
+  // core side's clear request stood.
+  logic first_written = 1'b0;
+  logic first_delivered = 1'b0;
+  logic second_delivered = 1'b0;
+  logic first_stale = 1'b0;
+
+  // properties 1 and 2
+`ifdef CHECK_SAFETY
+  always_comb begin
+    if (delivered) begin
+      assert (word_parity_ok);
+    end
+    if (delivered_first) begin
+      assert (first_written);
+      assert (!first_delivered);
+      assert (!second_delivered);
+      assert (!first_stale);
+    end
+  end
+`endif
+
+  // Read side open once both resets have been released for
+  // READ_OPEN_EDGES core edges
+  logic       both_running;
+  logic [6:0] running_edges = '0;
+  logic [6:0] running_edges_now;
+
+  assign both_running = rst_core_n && rst_bx_n;
+  assign running_edges_now = !both_running ? '0
+    : (core_edge && running_edges < 7'(READ_OPEN_EDGES)) ? running_edges + 1'b1
+    : running_edges;
+
+  // A word written once the read side must be open, with no clear
+  // standing, is delivered within DELIVERY_EDGES core edges unless a reset
+  // of either domain comes first.
+  logic       first_owed = 1'b0;
+  logic [4:0] first_age = '0;
+  logic       first_owed_now;
+  logic [4:0] first_age_now;
+
+  assign first_owed_now = both_running
+    && (first_owed || (wrote_first && running_edges >= 7'(READ_OPEN_EDGES) && !u_dut.request));
+  assign first_age_now = wrote_first ? '0
+    : (core_edge && first_owed && first_age < 5'(DELIVERY_EDGES)) ? first_age + 1'b1
+    : first_age;
+
+  // properties 3 and 4, each proved in a task of its own
+`ifdef CHECK_OPEN
+  always_comb begin
+    if (both_running && running_edges >= 7'(READ_OPEN_EDGES)) begin
+      assert (u_dut.read_open && u_dut.bx_running);
+    end
+  end
+`endif
+
+`ifdef CHECK_DELIVERY
+  always_comb begin
+    if (both_running && first_owed && first_age >= 5'(DELIVERY_EDGES)) begin
+      assert (first_delivered || delivered_first);
+    end
+  end
+`endif
+
+  // covers
+  logic any_delivered = 1'b0;
+  logic bx_reset_in_handshake = 1'b0;
+  logic joint_reset = 1'b0;
+
+  always_comb begin
+    // a word written at the clk_bx edge that raises clearing
+    cover (wrote_last && !clearing_last && u_dut.clearing);
+    // a late acknowledge while reading is open
+    cover (core_edge && rst_core_n && u_dut.bx_running && u_dut.read_open && u_dut.acknowledge_rise);
+    // a BX reset during a handshake, then a word delivered
+    cover (bx_reset_in_handshake && delivered);
+    // a joint reset after traffic, then a word delivered
+    cover (joint_reset && delivered);
+    // a word owed by the delivery bound, delivered
+    cover (first_owed && delivered_first);
+  end
+
+  always_ff @(posedge formal_step) begin
+    core_edge_last <= core_edge;
+    bx_edge_last <= bx_edge;
+    rst_core_last <= rst_core_n;
+    rst_bx_last <= rst_bx_n;
+    if (bx_edge) begin
+      core_edges_between <= '0;
+    end else if (core_edge && core_edges_between != 2'd3) begin
+      core_edges_between <= core_edges_between + 1'b1;
+    end
+
+    first_sent <= first_sent || sent_first;
+    second_sent <= second_sent || sent_second;
+
+    request_last <= u_dut.request;
+    clearing_last <= u_dut.clearing;
+    wrote_last <= wrote;
+    core_edge_before <= core_edge;
+
+    first_written <= first_written || wrote_first;
+    first_delivered <= first_delivered || delivered_first;
+    second_delivered <= second_delivered || delivered_second;
+    first_stale <= first_stale
+      || (wrote_first && u_dut.request)
+      || ((first_written || wrote_first) && !both_running);
+
+    running_edges <= running_edges_now;
+    first_owed <= first_owed_now;
+    first_age <= first_age_now;
+
+    any_delivered <= any_delivered || delivered;
+    bx_reset_in_handshake <= bx_reset_in_handshake
+      || (!rst_bx_n && rst_bx_last && request_last && clearing_last);
+    joint_reset <= joint_reset || (any_delivered && !rst_core_n && !rst_bx_n);
+  end
+
+endmodule

@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# The held-stage check: the fixed crossing passes, and release 1.2's crossing
+# and crossings that lose a part of the fix fail. Two faulty crossings are
+# listed misses, which the check runs and reports but cannot catch.
+#   tests/test_cdc_hold.sh [--netlists]
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/checks/tests/hold
+mkdir -p "$out"
+status=0
+
+# Faulty crossings
+git show 2b6e27b:rtl/cdu_hit_cdc.sv > "$out/release_1_2.sv" || exit 1
+mutate() {
+  local name=$1 from=$2 to=$3
+  sed "s/$from/$to/" rtl/cdu_hit_cdc.sv > "$out/$name.sv"
+  if cmp -s rtl/cdu_hit_cdc.sv "$out/$name.sv"; then
+    echo "test_cdc_hold: $name left the crossing unchanged"
+    status=1
+  fi
+}
+mutate answer_from_clearing '    \.d     (clear_answer),' '    .d     (clearing),'
+mutate writes_during_clearing 'assign write = port_valid \&\& !clearing \&\& ' 'assign write = port_valid \&\& '
+mutate answer_not_held 'clear_answer <= clearing || (clear_answer \&\& !clear_zero);' 'clear_answer <= clearing;'
+mutate request_before_answer_low 'end else if (resynced\[1\] \&\& !acknowledge) begin' 'end else if (resynced[1]) begin'
+mutate zero_on_answer 'end else if (clear_zero) begin' 'end else if (clear_answer) begin'
+
+expect() {
+  local want=$1 name=$2
+  shift 2
+  local verdict
+  verdict=$(tb/hold/run.sh --out "$out/$name" "$@" cdc 2>&1 | tail -1)
+  if ! echo "$verdict" | grep -q "with [1-9][0-9]* holds"; then
+    echo "test_cdc_hold: $name gives '$verdict', which is no verdict"
+    status=1
+  elif [ $want = miss ]; then
+    echo "test_cdc_hold: $name gives '$verdict' (a listed miss)"
+  elif { [ $want = pass ] && echo "$verdict" | grep -q "BENCH PASS"; } \
+       || { [ $want = fail ] && echo "$verdict" | grep -q "BENCH FAIL"; }; then
+    echo "test_cdc_hold: $name gives '$verdict', as it must"
+  else
+    echo "test_cdc_hold: $name gives '$verdict' but must $want"
+    status=1
+  fi
+}
+
+expect pass rtl
+expect pass rtl_partition1 --part 1
+expect pass rtl_partition2 --part 2
+expect fail release_1_2 --crossing "$out/release_1_2.sv"
+expect fail release_1_2_partition2 --part 2 --crossing "$out/release_1_2.sv"
+expect fail answer_from_clearing --crossing "$out/answer_from_clearing.sv"
+expect fail writes_during_clearing --part 1 --crossing "$out/writes_during_clearing.sv"
+expect miss answer_not_held --crossing "$out/answer_not_held.sv"
+expect miss request_before_answer_low --crossing "$out/request_before_answer_low.sv"
+expect miss zero_on_answer --crossing "$out/zero_on_answer.sv"
+if [ "${1:-}" = --netlists ]; then
+  expect pass synthesized --netlist build/flow/cdu_partition/synth/synth.v
+  expect pass routed --netlist build/flow/cdu_partition/final.v
+fi
+exit $status
