@@ -102,7 +102,8 @@ class Timing:
     seed_decode: int = 3      # offer to descriptor read or register access
     config_extra: int = 2     # register bus, beyond the decode
     bx_reset_sync: int = 2    # BX edges ignored after rst_bx_n rises
-    core_handshake_bx: int = 2  # BX edges after a core reset that drop hits
+    core_handshake_bx: int = 6  # BX edges after a core reset that drop hits
+    bx_handshake_bx: int = 5  # the same after those that a BX reset ignores
     road_gap: int = 8         # cycles from one road seed's acceptance to the next
     config_gap: int = 8       # the same after a register access
     release_ready: int = 4    # seed_ready after rst_core_n rises
@@ -110,7 +111,7 @@ class Timing:
 
 EARLY = Timing()
 LATE = Timing(name="late", hit_cdc=8, retire_extra=3, cluster_path=14,
-              seed_decode=10, config_extra=14, core_handshake_bx=6,
+              seed_decode=10, config_extra=14, core_handshake_bx=14, bx_handshake_bx=14,
               road_gap=9, config_gap=28, release_ready=8)
 
 
@@ -143,6 +144,26 @@ def bx_at_cycle(cycle):
     """Index of the last clk_bx edge before core edge `cycle`."""
     t = cycle * CORE_NS + CORE_PHASE_NS
     return math.floor((t - BX_PHASE_NS) / BX_NS)
+
+
+def reset_windows(stim, timing):
+    """Crossing edges whose hits the resets drop, as [first, last] of each
+    BX reset and of each core reset. Either reset closes reading, and it
+    opens again only after a whole clear handshake from the later release,
+    so a BX reset during a core reset's window moves its end."""
+    bx_windows = []
+    for bx, edges in stim.bx_resets:
+        bx_windows.append((bx, bx + edges + timing.bx_reset_sync + timing.bx_handshake_bx))
+    core_windows = []
+    for cycle, offset, length in stim.core_resets:
+        first = bx_at_cycle(cycle) - 1
+        stop = cycle + math.ceil((offset + length) / CORE_NS) + 1
+        last = bx_at_cycle(stop) + timing.core_handshake_bx
+        for bx, edges in stim.bx_resets:
+            if bx <= last and bx + edges >= first:
+                last = max(last, bx + edges + timing.bx_reset_sync + timing.bx_handshake_bx)
+        core_windows.append((first, last))
+    return bx_windows, core_windows
 
 
 # partition
@@ -242,7 +263,6 @@ class Partition:
         self.count("HITS_RECEIVED")
         if not parity_good(word):
             self.count("PARITY_ERRORS")
-            self.last_arrival = cycle
             return
         layer = word >> 29 & 3
         tube = word >> 24 & 31
@@ -478,21 +498,14 @@ class Design:
         events = []
 
         # hits at their arrival cycle, unless a reset drops them
-        bx_reset_windows = []
-        for bx, edges in stim.bx_resets:
-            bx_reset_windows.append((bx, bx + edges + t.bx_reset_sync))
-        core_windows = []
-        for cycle, offset, length in stim.core_resets:
-            start = cycle
-            stop = cycle + math.ceil((offset + length) / CORE_NS) + 1
-            core_windows.append((start, stop))
+        bx_reset_windows, core_windows = reset_windows(stim, t)
         for bx, part, word in stim.hits:
-            if any(lo <= bx < hi for lo, hi in bx_reset_windows):
+            if any(lo <= bx <= hi for lo, hi in bx_reset_windows):
                 continue
             edge = bx_edge_cycle(bx)
             dropped = False
-            for start, stop in core_windows:
-                if bx_at_cycle(start) - 1 <= bx <= bx_at_cycle(stop) + t.core_handshake_bx:
+            for first, last in core_windows:
+                if first <= bx <= last:
                     dropped = True
             if dropped:
                 continue

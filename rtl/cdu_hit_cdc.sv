@@ -1,9 +1,10 @@
 // Hit port and the 8-entry hit FIFO from clk_bx into clk_core. The BX side
 // registers the port, checks parity and writes the FIFO; the core side reads
-// it through Gray pointers, at most one word every second cycle. A core reset
-// raises a clear request that the BX side answers by zeroing its write
-// pointer, and the read side opens only once it sees that pointer at zero,
-// so a reset of either domain alone never replays an old word.
+// it through Gray pointers, at most one word every second cycle. Reading
+// starts only after a clear handshake: the core side raises a request, the
+// BX side stops writing, answers one edge later and zeroes its write pointer
+// two edges after the answer, and the core side opens once it sees the
+// answer and that pointer at zero. A reset of either domain closes reading.
 module cdu_hit_cdc
   import cdu_pkg::*;
 (
@@ -62,6 +63,8 @@ module cdu_hit_cdc
   // BX side: clear request from the core side
   logic request;
   logic clearing;
+  logic clear_answer;
+  logic clear_zero;
 
   cdu_sync u_sync_clear_request (
     .clk   (clk_bx),
@@ -69,6 +72,22 @@ module cdu_hit_cdc
     .d     (request),
     .q     (clearing)
   );
+
+  // The answer leaves one edge after the last write, so the pointer's last
+  // change reaches the core side no later than the answer. The pointer is
+  // zeroed two edges after the answer, so the core side sees the answer at
+  // least one edge before the zero, even with a core period of route skew
+  // between the two. The answer stays up until the pointer is zeroed, since
+  // a shorter one could pass between two core edges unseen.
+  always_ff @(posedge clk_bx or negedge rst_bx_n) begin
+    if (!rst_bx_n) begin
+      clear_answer <= 1'b0;
+      clear_zero <= 1'b0;
+    end else begin
+      clear_answer <= clearing || (clear_answer && !clear_zero);
+      clear_zero <= clear_answer;
+    end
+  end
 
   // BX side: write pointer and entries. The FIFO never fills: the core side
   // takes a word every second core cycle, faster than one per crossing, and
@@ -79,16 +98,14 @@ module cdu_hit_cdc
   logic [WORD_BITS-1:0] write_word;
   logic [WORD_BITS-1:0] entry [8];
 
-  assign write = port_valid && !clearing;
+  assign write = port_valid && !clearing && !clear_answer && !clear_zero;
   assign write_word = {^port_data, port_data[HIT_LAYER_HI:HIT_TIME_LO], port_data[HIT_TOT_HI:HIT_TOT_HI-4]};
 
-  // The pointer is zeroed one clk_bx edge after the acknowledge rises, so
-  // the core side sees the acknowledge before the pointer moves.
   always_ff @(posedge clk_bx or negedge rst_bx_n) begin
     if (!rst_bx_n) begin
       write_count <= '0;
       write_gray <= '0;
-    end else if (clearing) begin
+    end else if (clear_zero) begin
       write_count <= '0;
       write_gray <= '0;
     end else if (write) begin
@@ -145,7 +162,7 @@ module cdu_hit_cdc
   cdu_sync u_sync_clear_ack (
     .clk   (clk_core),
     .rst_n (rst_core_n),
-    .d     (clearing),
+    .d     (clear_answer),
     .q     (acknowledge)
   );
 
@@ -153,35 +170,50 @@ module cdu_hit_cdc
   logic acknowledge_seen;
   logic acknowledge_rise;
   logic write_zero;
-  logic handshake_done;
   logic read_open;
 
   assign write_zero = write_gray_core == '0;
   assign acknowledge_rise = acknowledge && !acknowledge_seen;
-  assign handshake_done = request && acknowledge && write_zero;
 
-  // A rising acknowledge while open means a late clear from before a short
-  // core reset: the read side closes and asks again.
+  // Every start of reading takes a full handshake: the request rises only
+  // once the answer is seen low, and falls with the answer and a zero
+  // pointer seen. An answer seen high before that may belong to a clear
+  // from before a reset, which could have zeroed the pointer ahead of words
+  // that are still to be dropped. A rising answer while open comes from a
+  // request cut short by a reset; reading closes and starts again.
+  // The synchronizers restart from zero with a core reset, so the answer is
+  // judged only once they hold the BX side's values again, two edges on.
+  logic [1:0] resynced;
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      request <= 1'b1;
+      resynced <= '0;
+    end else begin
+      resynced <= {resynced[0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      request <= 1'b0;
       read_open <= 1'b0;
       acknowledge_seen <= 1'b0;
     end else begin
       acknowledge_seen <= acknowledge;
-      if (handshake_done) begin
-        request <= 1'b0;
-      end else if (read_open && acknowledge_rise) begin
-        request <= 1'b1;
-      end
       if (!bx_running) begin
+        request <= 1'b0;
         read_open <= 1'b0;
-      end else if (handshake_done) begin
-        read_open <= 1'b1;
-      end else if (acknowledge_rise) begin
-        read_open <= 1'b0;
-      end else if (!read_open && !request && !acknowledge && write_zero) begin
-        read_open <= 1'b1;
+      end else if (read_open) begin
+        if (acknowledge_rise) begin
+          read_open <= 1'b0;
+        end
+      end else if (request) begin
+        if (acknowledge && write_zero) begin
+          request <= 1'b0;
+          read_open <= 1'b1;
+        end
+      end else if (resynced[1] && !acknowledge) begin
+        request <= 1'b1;
       end
     end
   end

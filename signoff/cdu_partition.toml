@@ -110,7 +110,7 @@ reason = "Gray write pointer of the hit FIFO, one bit changing per write"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_hit_cdc.request*", "u_hit_cdc.u_sync_clear_request.stage[1]*"]
+from = ["u_hit_cdc.request*", "u_hit_cdc.clear_answer*"]
 reason = "the core side's clear request and the BX side's answer, each a level held until the other side has seen it"
 
 [[crossing]]

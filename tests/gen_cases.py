@@ -1249,6 +1249,8 @@ def latency(rng):
 def resets(rng):
     run = Run("resets")
     start, stop = 20, 900
+    bxr, bx_edges = 600, 3
+    run.silent |= {(bx, part) for bx in bx_reset_open(bxr, bx_edges) for part in range(4)}
     tracks_and_noise(run, rng, start, stop)
     run.write(cycle_of(start), 0, 0x01, 300)
     run.write(cycle_of(start), 4, 0x10, 0)
@@ -1267,15 +1269,23 @@ def resets(rng):
         if crossing % 2 == 0:
             run.road(cycle_of(bx + 118 - 40) if False else cycle_of(bx), (bx - 118) & 0x7FF, 1, bx)
 
-    # BX reset alone in mid-traffic; seeds and roads carry on
+    # BX reset alone in mid-traffic; seeds and roads carry on. The
+    # partitions are silent where the end of its clear handshake is open.
     run.case = "BX reset"
-    bxr = 600
-    run.stim.bx_resets.append((bxr, 3))
+    run.stim.bx_resets.append((bxr, bx_edges))
     for bx in range(bxr - 60, bxr + 200, 5):
         run.road(cycle_of(bx), (bx - 118) & 0x7FF, 2, bx)
     run.read(cycle_of(bxr + 10), 0, 0x01)
     run.stim.end_cycle = cycle_of(stop) + 600
     return run
+
+
+def bx_reset_open(bx, edges):
+    """Crossing edges after a BX reset whose hits may be kept or dropped, as
+    its clear handshake ends early or late, and two more."""
+    early = bx + edges + m.EARLY.bx_reset_sync + m.EARLY.bx_handshake_bx
+    late = bx + edges + m.LATE.bx_reset_sync + m.LATE.bx_handshake_bx
+    return range(early + 1, late + 3)
 
 
 def cdc(rng):
@@ -1326,8 +1336,133 @@ def cdc(rng):
         base += 80
     c = cycle_of(base)
     run.read(c, 4, 0x10)
+
+    # A joint reset with a hit at every crossing edge into it and out of it,
+    # up to the last edge that every handshake drops. Partitions 2 and 3
+    # write their first word after the BX reset at the edge that raises
+    # release 1.2's clear, which is the word that release 1.2 could replay.
+    # Partition 0 sends nothing after the release until its word is written
+    # at the edge that raises the fixed crossing's clear, and partition 1
+    # until its word comes one edge later, so that their pointers move from
+    # 0 to 1 there. The partitions are silent until two edges past the
+    # latest end of the handshake, then send a burst with every fifth word
+    # bad, which the counters must show exactly.
+    run.case = "joint reset with traffic"
+    base = m.bx_at_cycle(c + 60)
+    reset_at = base + 20
+    edges = 3
+    joint_reset(run, reset_at, edges, 40.0)
+    first, early, late = window_ends(run)
+    resume = late + 3
+    port_open = reset_at + edges + 2
+    clear = clear_edge(edge_ns(reset_at + edges + 1))
+    waits = (range(port_open, clear - 1), range(port_open, clear), (), ())
+    bursts = (12, 17, 9, 14)
+    for part in range(4):
+        crossing_traffic(run, part, range(base, first - 3))
+        crossing_traffic(run, part, [bx for bx in range(first, early + 1) if bx not in waits[part]])
+        crossing_traffic(run, part, range(resume, resume + bursts[part]), bad_every=5)
+    c = cycle_of(resume + 24)
+    counter_reads(run, c, (0x10, 0x11))
+
+    # A 10 ns core reset that starts 12 ns before a clk_bx edge, with a hit
+    # at every edge into it. Counted from the clear above, partition 0 has
+    # written 32 words when the edge that raises the fixed crossing's clear
+    # comes, so the word written there takes the pointer from 0 to 1, as
+    # after a joint reset. Partition 1 has written 32 by that edge, so a
+    # crossing that wrote one edge too long would take it from 0 to 1 at
+    # the answer's edge. Partition 2 has written 32 when the edge that raises
+    # release 1.2's clear comes, one edge earlier. Partitions 2 and 3 send a
+    # bad word at the edge before release 1.2's request is seen, which is
+    # written and must be removed by the pointer clear alone.
+    run.case = "10 ns core reset with traffic"
+    first_edge = m.bx_at_cycle(c) + 110
+    cycle = short_core_reset(run, first_edge, 12.0, 10.0)
+    first, early, late = window_ends(run)
+    resume = late + 3
+    clear = clear_edge(cycle * m.CORE_NS + run.stim.core_resets[-1][1] + 10.0)
+    zero_before = (clear - 1, clear, first_edge, first_edge)
+    for part in range(4):
+        lead = 32 - bursts[part] - (zero_before[part] - first)
+        crossing_traffic(run, part, range(first - 3 - lead, first - 3))
+        crossing_traffic(run, part, range(first, first_edge), bad_at=(first_edge - 1) if part >= 2 else None)
+        crossing_traffic(run, part, range(first_edge, early + 1), bad_every=3)
+        crossing_traffic(run, part, range(resume, resume + bursts[part] + 4), bad_every=4)
+    c = cycle_of(resume + 30)
+    counter_reads(run, c, (0x10, 0x11))
+
+    # A BX reset while a word is on its way to the core side. The reset is
+    # asserted half a clk_bx period after the word is written, and the
+    # first clk_core edge after that is the one that would read it, which
+    # the core side must not do once the BX reset has cleared the entry.
+    # Whether the last words before the reset are read is open, but none
+    # may come out as a parity error.
+    run.case = "BX reset with a word in flight"
+    c = run.quiet()
+    for part in range(4):
+        run.write(c, part, 0x10, 0)
+        run.write(c, part, 0x11, 0)
+    reset_at = m.bx_at_cycle(run.quiet()) + 30
+    while not 0.5 < cycle_of(reset_at - 1) * m.CORE_NS + m.CORE_PHASE_NS - edge_ns(reset_at - 1) < 3.5:
+        reset_at += 1
+    for part in range(4):
+        crossing_traffic(run, part, range(reset_at - 12, reset_at))
+    run.stim.bx_resets.append((reset_at, 2))
+    c = cycle_of(bx_reset_open(reset_at, 2)[-1] + 10)
+    for part in range(4):
+        run.ranges[run.read(c, part, 0x10)] = (9, 12)
+        run.read(c, part, 0x11)
     run.stim.end_cycle = c + 300
     return run
+
+
+def joint_reset(run, bx, edges, length_ns):
+    """Both resets asserted at the falling clk_bx edge before crossing edge
+    bx, the BX reset for `edges` periods and the core reset for length_ns."""
+    at = bx * m.BX_NS + m.BX_PHASE_NS - m.BX_NS / 2
+    cycle = math.floor((at - 2.0) / m.CORE_NS)
+    run.stim.bx_resets.append((bx, edges))
+    run.stim.core_resets.append((cycle, round(at - cycle * m.CORE_NS, 1), length_ns))
+    return cycle
+
+
+def short_core_reset(run, bx, before_ns, length_ns):
+    """Core reset of length_ns that starts before_ns ahead of crossing edge bx."""
+    at = bx * m.BX_NS + m.BX_PHASE_NS - before_ns
+    cycle = math.floor((at - 2.0) / m.CORE_NS)
+    run.stim.core_resets.append((cycle, round(at - cycle * m.CORE_NS, 1), length_ns))
+    return cycle
+
+
+def edge_ns(bx):
+    return bx * m.BX_NS + m.BX_PHASE_NS
+
+
+def clear_edge(release_ns):
+    """The clk_bx edge that raises `clearing` in simulation, where every
+    synchronizer resolves at its first edge, after the core side's reset
+    synchronizer (of a core reset, or of the BX reset's copy) sees its
+    reset released at release_ns. The request rises at the third clk_core
+    edge after that and takes two clk_bx edges to become `clearing`."""
+    core_edge = math.floor((release_ns - m.CORE_PHASE_NS) / m.CORE_NS) + 3
+    request_ns = core_edge * m.CORE_NS + m.CORE_PHASE_NS
+    return math.floor((request_ns - m.BX_PHASE_NS) / m.BX_NS) + 2
+
+
+def window_ends(run):
+    """First crossing edge that the latest core reset drops, and the last at
+    the early and at the late timing. The three edges before the first are
+    left silent, since a hit there may cross before or after the reset."""
+    first, early = m.reset_windows(run.stim, m.EARLY)[1][-1]
+    return first, early, m.reset_windows(run.stim, m.LATE)[1][-1][1]
+
+
+def crossing_traffic(run, part, edges, bad_every=None, bad_at=None):
+    """A lone hit at each crossing edge, on tubes four apart in layers 0
+    and 2, so that none has a partner or an earlier hit on its tube."""
+    for k, bx in enumerate(edges):
+        bad = (bad_every is not None and k % bad_every == bad_every - 1) or bx == bad_at
+        run.hit(bx, part, 2 * (bx & 1), (4 * (bx >> 1) + part) & 31, (32 * bx + 7) & 0xFFFF, 100, bad_parity=bad)
 
 
 def spread(rng):
@@ -1394,10 +1529,12 @@ def parity(rng):
     counter_reads(run, cycle_of(stop + 60), range(0x10, 0x17))
 
     # BX reset alone in mid-traffic. The partitions send nothing from four
-    # crossings before it, since words still in the FIFO are lost, until the
-    # first edge after the two that the reset synchronizer ignores. A bad
-    # word comes in the first clk_bx cycle after rst_bx_n rises and must not
-    # be counted.
+    # crossings before it, since words still in the FIFO are lost, until two
+    # edges past the latest end of the clear handshake that follows it. Bad
+    # words come at the first and the second clk_bx edge after rst_bx_n
+    # rises and must not be counted. The second meets the port register as
+    # the reset synchronizer releases it, and either way the clear
+    # handshake drops it.
     run.case = "BX reset"
     first = m.bx_at_cycle(run.quiet()) + 10
     reset_at = first + 60
@@ -1405,8 +1542,9 @@ def parity(rng):
     last = reset_at + 100
     run.stim.bx_resets.append((reset_at, edges))
     for part in range(4):
-        run.silent |= {(bx, part) for bx in range(reset_at - 4, reset_at + edges + 2)}
+        run.silent |= {(bx, part) for bx in range(reset_at - 4, bx_reset_open(reset_at, edges)[-1] + 1)}
         run.word(reset_at + edges, part, m.hit_word(1, 4 * part + 1, 32 * (reset_at - 30), 100, bad_parity=True))
+        run.word(reset_at + edges + 1, part, m.hit_word(1, 4 * part + 3, 32 * (reset_at - 30), 100, bad_parity=True))
     tracks_and_noise(run, rng, first, last)
     track_roads(run, first, last)
     counter_reads(run, cycle_of(last + 10), (0x10, 0x11))
@@ -1441,6 +1579,23 @@ def parity(rng):
     for part in range(4):
         run.read(cycle, part, 0x11)
     counter_reads(run, cycle_of(last + 60), range(0x10, 0x17))
+
+    # The idle timer counts good words only. Each partition hits one tube,
+    # then sends only bad words, 17 of them over 500 crossings (1,434 core
+    # cycles), and hits the tube again 200 bins later in leading time. No bad
+    # word comes within 14 crossings of the idle clear, which the model
+    # treats as open. The idle clear has emptied the tube by then, so the second hit
+    # is no after-pulse. A timer that bad words restarted would keep the
+    # first hit and count an after-pulse in every partition.
+    run.case = "idle timer and bad words"
+    first = m.bx_at_cycle(run.quiet()) + 10
+    for part in range(4):
+        time = 32 * (first - 40) + 5
+        run.hit(first + part, part, 1, 9 + part, time, 100)
+        for k, after in enumerate(list(range(20, 320, 20)) + [400, 460]):
+            run.word(first + part + after, part, m.hit_word(2, 20 + part, time + 64 * k, 100, bad_parity=True))
+        run.hit(first + part + 500, part, 1, 9 + part, time + 200, 100)
+    counter_reads(run, cycle_of(first + 520), (0x10, 0x11, 0x12))
     run.stim.end_cycle = run.quiet()
     return run
 
