@@ -35,6 +35,10 @@ FLOW_SETTINGS_cdu_partition += CTS_BUF_LIST='sg13g2_buf_2 sg13g2_buf_4 sg13g2_bu
 FLOW_SETTINGS_cdu_partition += HOLD_MARGIN=0.03 MACRO_HOLD_MARGIN=0.10
 # ECO margins from the correlation with sign-off (runs/correlation.rst)
 FLOW_SETTINGS_cdu_partition += ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05
+# The routed partition of the crossing fix read +0.005 ns of fast-corner hold
+# at an SRAM data pin (u_bank_3 A_DIN[6]) in our extraction and -0.003 ns at
+# sign-off, so the ECO also runs where hold is positive but under 0.02 ns.
+FLOW_SETTINGS_cdu_partition += ECO_HOLD_TRIGGER=0.02
 
 # Routing
 FLOW_SETTINGS_cdu_partition += CLOCK_LAYERS=Metal2-Metal5

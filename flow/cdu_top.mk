@@ -33,6 +33,17 @@ FLOW_SETTINGS_cdu_top += PDN_TOP_LAYER=TopMetal1 PDN_PIN_LAYERS=TopMetal2 PDN_UP
 # the rails take horizontal tracks, which decided the last overflows under the
 # stores at 4 um (top-route-13), so they are 3 um wide.
 FLOW_SETTINGS_cdu_top += TOP_STRAP_WIDTH=3.0 TOP_STRAP_PITCH=76.02 TOP_STRAP_SPACING=4.0 TOP_STRAP_OFFSET=74.9
+# The rows nearest the partitions' north and south edges (VDD at 1,587.60 um,
+# VSS at 18.90 um) lie within 3.28 um of the partitions, where the grid
+# builder ends the strip's straps, so they reached the grid only in the three
+# channels between partitions, and the channels' rows from one side over the
+# 1,215 um to each die edge. The top's drop at the workload read 1.19% at
+# clkbuf_3_3__f_clk_core, 900 um east of the last of them on the VDD rail at
+# 1,587.60 um (signoff-15). A pair of 2 um straps now runs up each edge
+# channel, which is 12.48 um wide, about 4.2 um from the partitions. The
+# regular pairs stop at 63, since the 64th had only its VSS strap inside the
+# core, in the east channel, where the new pair stands instead.
+FLOW_SETTINGS_cdu_top += TOP_STRAP_SETS=63 EDGE_STRAP_WIDTH=2.0 EDGE_STRAPS='VSS 9.0 VDD 15.0 VSS 4870.5 VDD 4876.5'
 # The first TopMetal2 strap lies over the partitions, not over the channel
 # under them, whose hold buffers need every horizontal track (top-route-23)
 FLOW_SETTINGS_cdu_top += UPPER_STRAP_WIDTH=6.0 UPPER_STRAP_PITCH=60.48 UPPER_STRAP_OFFSET=25.12

@@ -55,7 +55,10 @@ puts "before: setup $setup_before, hold $hold_before, electrical misses $electri
 # extraction with sign-off's sets (runs/correlation.rst).
 source flow/keepout.tcl
 if {[info exists ::env(ECO_HOLD_MARGIN)]} { set ::env(HOLD_MARGIN) $::env(ECO_HOLD_MARGIN) }
-if {$setup_before < 0 || $hold_before < 0 || $electrical_before > 0} {
+# A level may count a hold slack under ECO_HOLD_TRIGGER as a miss, where our
+# extraction has read its hold a few ps better than sign-off does.
+set hold_trigger [setting ECO_HOLD_TRIGGER 0]
+if {$setup_before < 0 || $hold_before < $hold_trigger || $electrical_before > 0} {
     # The clock network stays as the tree stage built it. Setup repair may
     # otherwise size or move tree cells to close a near miss, which moves the
     # flat skew that the top holds to its limit.

@@ -20,12 +20,31 @@ set upper_layer [setting PDN_UPPER_LAYER none]
 # The rails grid always makes pins: the second pass joins only to pin shapes
 define_pdn_grid -name rails -voltage_domains CORE -pins $top_layer
 add_pdn_stripe -grid rails -layer Metal1 -width 0.44 -followpins
+set top_sets [setting TOP_STRAP_SETS none]
 add_pdn_stripe -grid rails -layer $top_layer -width [setting TOP_STRAP_WIDTH] -pitch $top_pitch \
-    -spacing [setting TOP_STRAP_SPACING 0] -offset [setting TOP_STRAP_OFFSET]
+    -spacing [setting TOP_STRAP_SPACING 0] -offset [setting TOP_STRAP_OFFSET] \
+    {*}[expr {$top_sets eq "none" ? {} : [list -number_of_straps $top_sets]}]
 # The stacks from the rails to the straps are kept to a few cuts across:
 # at the straps' full width they closed the Metal2 and Metal4 tracks under
 # every strap, where single global routing edges stayed over capacity.
 add_pdn_connect -grid rails -layers [list Metal1 $top_layer] -max_columns [setting RAIL_VIA_COLUMNS]
+
+# Straps in the channels at the die's edges (top only), each a net and its
+# centre in um. The first and last rows of the channels along the blocks'
+# south and north edges lie too near the blocks for the strip's straps, so
+# they reach the grid only where a strap runs up a channel beside a block.
+# The grid builder checks the offset as a strap's left edge and would refuse
+# the east strap, which lies inside the core, unless it may leave the core.
+set edge_straps [setting EDGE_STRAPS none]
+if {$edge_straps ne "none"} {
+    set core [[ord::get_db_block] getCoreArea]
+    set core_llx [ord::dbu_to_microns [$core xMin]]
+    set core_width [ord::dbu_to_microns [$core dx]]
+    foreach {net center} $edge_straps {
+        add_pdn_stripe -grid rails -layer $top_layer -nets $net -width [setting EDGE_STRAP_WIDTH] \
+            -offset [expr {$center - $core_llx}] -pitch $core_width -number_of_straps 1 -allow_out_of_core
+    }
+}
 
 pdngen
 

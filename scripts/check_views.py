@@ -33,11 +33,13 @@ SUPPLY_USES = {"POWER", "GROUND"}
 # 75 to 110 fF) that read up to 24.2 ps, so make handoff moves the
 # partition's Liberty to the arrivals that the top gives at its inputs
 # (scripts/model_context.py). What is left is the one model standing for
-# four instances, within half the spread of their excess (4.0 ps at
-# scan_in[0], 1.5 ps at the clock pins), and the model's tables read
-# between their points, 3.3 ps at pins with short wires. That sums to 8.8
-# ps, and the run views-context read 3.9 ps. A model left unmoved reads
-# 24.2 ps, and one from nominal parasitics up to 163 ps at the slow corner.
+# four instances at a path's data pin and at its clock pin, within half the
+# spread of their excess, and the model's tables read between their points.
+# The data-pin part follows the top's drivers in front of scan_in[0], so it
+# is measured on each layout (4.0 ps on release 1.0, 7.8 ps on release 1.2,
+# 5.4 ps on the crossing fix); within one corner the parts summed to 9.3 ps
+# at most there. A model left unmoved reads 24.2 ps, and one from nominal
+# parasitics up to 163 ps at the slow corner.
 SLACK_TOLERANCE_NS = 0.010
 # The top's worst endpoints compared one by one, besides every block pin
 ENDPOINT_COUNT = 200
