@@ -12,7 +12,10 @@ was reviewed the same way and gave P1 to P3, which are minor: each would
 have stopped the change's build or check rather than corrupt data. The
 power recovery after release 1.1 was first planned at -20% a partition and
 -18.5% for the block; its review found W1 to W8, five serious and three
-minor, and the plan was cut to about 10% with the fixes below. Every
+minor, and the plan was cut to about 10% with the fixes below. The
+crossing and reset hardening after release 1.2 was reviewed against
+release 1.2 as built; its review traced the listed replay edge by edge and
+found X1 to X7, five serious and two minor. Every
 fix is now in the *Parsnip-CDU specification*, and
 where it changes what is seen at the ports, in the *Parsnip-CDU
 interface*. No requirement was eased.
@@ -20,7 +23,9 @@ interface*. No requirement was eased.
 A case is high when it corrupts data or misses a requirement in normal
 running, and medium when it needs an unusual input or only breaks a budget.
 For the power recovery, a case is serious when the plan could not reach its
-targets or keep a release 1.1 target as written.
+targets or keep a release 1.1 target as written, and for the crossing
+change when the plan as written would leave a replay or let a check pass
+that should fail.
 The column "Covered by" names the testbench run or flow run that shows
 the fix, and the last column the section of the *Parsnip-CDU
 specification* that carries it.
@@ -323,6 +328,89 @@ specification* that carries it.
      - hit-input hold buffers and ``clk_bx`` insertion in
        ``runs/power-recovery.rst``
      - Change after release 1.1
+   * - X1
+     - The replay is not only after a short core reset. At every joint
+       reset with traffic the first word is written at the edge that
+       raises ``clearing``, so the acknowledge and the pointer's 0-to-1
+       change leave at one edge, and route skew within the 8.70 ns bound
+       splits them: the read side opens on a stale zero and reads reset
+       entries and entry 0 twice.
+     - serious
+     - Every start of reading takes a full handshake. The BX side stops
+       writing an edge before its answer and zeroes the pointer two edges
+       after it, and the core side requests only once it sees the answer
+       low.
+     - ``make check-crossing`` (release 1.2 fails property 2 at step 11,
+       ``runs/crossing-check.rst``), the ``cdc`` joint reset with traffic,
+       ``make test-cdc-hold``
+     - Change after release 1.2
+   * - X2
+     - With the clocks free at any ratio every version of this FIFO fails
+       (at 60 ns the writer laps the entries), so the required failure of
+       release 1.2 could be an overflow trace that says nothing about
+       resets.
+     - serious
+     - The check keeps at least two core edges in every ``clk_bx`` period,
+       and two or three for its bounded properties.
+     - release 1.2's trace in ``runs/crossing-check.rst`` is a reset trace
+       with one word in the FIFO
+     - Change after release 1.2
+   * - X3
+     - A synchronizer model of two or three edges is tighter than the
+       constraints. An acknowledge with an 8.70 ns route and the pointer's
+       zero one ``clk_bx`` period later with a short one are seen at one
+       core edge, and the late-acknowledge rule delivers an old entry.
+     - serious
+     - Each crossing bit in the check reaches its first stage anywhere up
+       to its bound and may resolve one edge late. The zero follows the
+       answer by two ``clk_bx`` edges, and the answer is held until the
+       zero.
+     - ``make test-crossing`` (the zero on the answer and an answer not
+       held both fail)
+     - Change after release 1.2
+   * - X4
+     - "The read side opens again after every reset" is a liveness property
+       that is false under endless resets, no property asked that words
+       arrive, and a depth-bounded pass could cancel a needed fix.
+     - serious
+     - Safety and bounded-response properties only (open within K = 120
+       core edges, each word delivered within M = 7), covers for the four
+       reset cases, mutants that must fail, and no bounded pass counted.
+     - ``make check-crossing`` and ``make test-crossing``
+       (``tests/crossing/README.rst``)
+     - Change after release 1.2
+   * - X5
+     - Both levels catch exactly 26 of 30 mutants, and no run shows the
+       fix, since every synchronizer resolves at its first edge in
+       simulation. One surviving mutant of the fix fails a level.
+     - serious
+     - A held-stage check runs the ``cdc`` run with one synchronizer's
+       first stage held for one edge, in the RTL and the netlists. It runs
+       beside the testbench, because the sign-off bench may not reach
+       inside the design. Mutants were run on the fixed RTL at both
+       levels.
+     - ``make test-cdc-hold``, the mutant draws (*Parsnip-CDU
+       verification*, section "Held synchronizer stage")
+     - Change after release 1.2
+   * - X6
+     - The model's late handshake latency (6 ``clk_bx`` edges) and the
+       cases' quiet time around resets leave no margin for a longer
+       handshake.
+     - minor
+     - Both derived again from the stages: 6 to 14 edges after a core
+       reset, 5 to 14 after a BX reset.
+     - the eleven runs at both levels
+     - Resets
+   * - X7
+     - The views' 8.8 ps derivation uses release 1.1's terms, and the
+       IR-drop item had no figure to accept it by.
+     - minor
+     - The terms are measured on each layout. The drop's cause was the
+       top's grid, which left the rows beside the partitions' north and
+       south edges fed only from the channels, and straps at the die's
+       edges fix it.
+     - ``runs/top-grid-edges.rst``, ``make check-views``
+     - Change after release 1.2
 
 The first review found no fault in the SRAM read paths at the slow corner,
 the seed and road port budgets, the hold-buffer share, the IR-drop split

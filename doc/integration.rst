@@ -174,11 +174,12 @@ resets, and of the *Parsnip-CDU specification*, section Resets.
        FIFO's clear handshake are dropped without being counted.
    * - BX reset alone
      - The hit port register and the FIFO's write side are cleared, and
-       the core side stops reading at once until the write pointer is back
-       at zero. Hits already read finish normally.
-     - A hit at a ``clk_bx`` edge during the reset, including the two edges
-       after ``rst_bx_n`` rises, is ignored. The first hit taken is the one
-       at the third edge. Seeds and roads are not disturbed.
+       the core side stops reading at once. After the release it reads
+       again only after the same clear handshake as after a core reset.
+       Hits already read finish normally.
+     - A hit at a ``clk_bx`` edge during the reset and the handshake is
+       dropped. Each hit from the 18th edge after ``rst_bx_n`` rises is
+       kept. Seeds and roads are not disturbed.
 
 No port accepts a transfer while the logic behind it is in reset. A hit
 within a few crossings of a reset edge may be kept or lost, and the
@@ -364,15 +365,47 @@ Pin            slow     typ        fast
 ============== ======== ========== ========
 
 Moved, the top on the views reads within 3.9 ps of flat timing at every
-corner and mode. What is left is the one model standing for four instances,
-at most half the spread of their figures (4.0 ps at ``scan_in[0]`` and
-1.5 ps at the clock pins), and the model's tables read between their
-points, up to 3.3 ps at pins with short wires. Their sum of 8.8 ps sets the
-tolerance of ``make check-views`` at 10 ps, which an unmoved model fails.
-On release 1.2's layouts the views read within 9.5 ps of flat timing, at a
-partition's ``scan_in[0]`` in shift mode (typical corner, hold). That is
-above the 8.8 ps of the sum and within the tolerance, and we have not
-traced the rest.
+corner and mode (release 1.0). What is left on a path has three parts: the
+one model standing for four instances at its data pin, the same at its
+clock pin (each at most half the spread of the four instances' figures),
+and the model's tables read between their points. The first is not a
+property of the partition. It depends on the cell and wire that the top's
+repair puts in front of each instance's pin, so it changes from one top
+layout to the next and is measured on each, in the context report that
+``make handoff`` writes beside the moved model (``context_CORNER.rpt``,
+the figure in parentheses). The parts add within one corner. Below, the
+tables' part is the largest difference at a pin without a long wire, less
+that corner's clock-pin part:
+
+=========================== ========== ============================= =============================
+Part                        release    release 1.2, slow / typ /     release 1.3, slow / typ /
+                            1.0        fast                          fast
+=========================== ========== ============================= =============================
+data pin (largest)          4.0 ps     4.6 / 7.8 / 7.2 ps            1.5 / 0.6 / 0.5 ps
+clock pin (``clk_bx``)      1.5 ps     1.0 / 0.8 / 0.4 ps            2.4 / 1.9 / 0.9 ps
+tables                      3.3 ps     3.1 / 2.8 / 1.3 ps            3.9 / 2.0 / 2.4 ps
+sum                         8.8 ps     8.7 / 11.4 / 8.9 ps           7.8 / 4.5 / 3.8 ps
+measured, largest           3.9 ps     6.8 / 9.5 / 7.6 ps            6.3 / 3.9 / 3.4 ps
+=========================== ========== ============================= =============================
+
+Release 1.2's 9.5 ps lay at ``u_part3/scan_in[0]`` (typical corner, hold),
+where the four instances' figures at ``scan_in[0]`` spread over 15.6 ps.
+The top drove ``u_part2`` and ``u_part3`` there through ``sg13g2_buf_2``
+hold buffers over 11 um of its own wire, and ``u_part0`` and ``u_part1``
+through repair buffers (``sg13g2_buf_2`` and ``buf_4``) over about 295 um,
+and each driver sees the partition's 1.1 mm wire behind the pin as one
+lumped load in its own way. The 8.8 ps had taken release 1.0's 4.0 ps for
+that part. On release 1.3's layouts (``partition-route-16`` and
+``top-route-70``) the four instances' drivers at ``scan_in[0]`` are alike
+again and the largest data-pin part is 1.5 ps at ``scan_in[3]``, so the
+views read within 6.3 ps of flat timing, at ``u_part3/cfg_rdata[11]``
+(slow corner, hold). The tolerance of ``make check-views`` stays 10 ps,
+which the sum keeps while the data-pin part stays under about 4 ps at the
+slow corner. The check's own reading is the figure that counts. A buffer
+kept at each of these pins through the placement's repair removes the
+data-pin part (4.4 ps at most in a trial layout), but in that trial the
+top's hold buffers took 9.15% of its cell area against 8.39% and its own
+cells drew 9.94 mW, so the partition keeps its port buffers as they are.
 The moves hold only with the top's drivers and wires at these pins, so a
 partition placed in another parent needs its model moved again in that
 parent.
@@ -391,7 +424,12 @@ and vertical TopMetal1 straps, which are its supply pins. The SRAMs'
 The top has its own Metal1, Metal5 and TopMetal1 grid in the strip and the
 channels, and horizontal TopMetal2 straps across the whole die that meet
 every partition's TopMetal1 pins through vias, so the partitions need no
-supply pins at their edges (``flow/pdn.tcl``). The chip connects to the
+supply pins at their edges (``flow/pdn.tcl``). The top's TopMetal1 straps end
+3.28 um from a partition, which leaves the rows nearest the partitions'
+north and south edges (``VDD`` at 1,587.60 um, ``VSS`` at 18.90 um) to the
+straps that run up the channels between partitions and at the die's west
+and east edges. The edge pairs are 2 um wide, since the edge channels are
+12.48 um wide. The chip connects to the
 top's TopMetal2 straps. The top's pin list also holds its TopMetal1
 straps, which lie under the TopMetal2 straps and join them, so the chip
 needs to reach only TopMetal2.
@@ -601,14 +639,18 @@ Known limits and open items
 * The store macros stand 1,000 um apart on the strip's north edge, not side
   by side as the architecture's plan has them, so that the die meets its
   outline goal (``runs/top-floorplan.rst``).
-* The core-clock skew across the hierarchy is 0.363 ns at the fast corner
-  and 0.351 ns at the slow one, read flat on sign-off's parasitics, against
-  0.7 ns. The partitions' clock pins are balanced against the top's
-  registers at the slow corner; at the fast corner the four differ by
-  0.104 ns, just over the specification's share of 0.10 ns for them, and
-  the input ports of the core clock carry 0.10 ns more hold margin, since
-  the partitions' registers there lie before the top's
-  (``runs/clock-spread.rst``).
+* The core-clock skew across the hierarchy is 0.349 ns at the slow corner
+  and 0.223 ns at the fast one on release 1.3's layouts, read flat on
+  sign-off's parasitics, against 0.7 ns. The partitions' clock pins are
+  balanced against the top's registers at the slow corner, one
+  ``sg13g2_buf_4`` each, and the four pins differ by 0.057, 0.053 and
+  0.051 ns at the slow, typical and fast corners against the
+  specification's share of 0.10 ns (release 1.1 read 0.104 ns at the fast
+  corner, release 1.2 0.093, 0.072 and 0.063 ns). What is left is the
+  spread of the pins' arrivals before balancing, since every pin takes the
+  same one buffer. The input ports of the core clock carry 0.10 ns more
+  hold margin against the mean arrival that flat timing counts their
+  budgets from (``runs/clock-spread.rst``).
 * Hold buffers on the hit inputs are 4.3% of the top's cell area, since
   the hit budget counts from the ideal ``clk_bx`` at the top's pin.
 * The capture cycle of scan test is not timed, no pattern set has been

@@ -35,31 +35,56 @@ Core reset alone
   lanes, ring state, cluster builder, descriptor table, queues, counters and
   configuration (back to the defaults below). While the core domain of the
   top is in reset, ``seed_ready`` and ``road_valid`` are low. Each hit FIFO
-  empties its read side and, through a request and acknowledge handshake
-  with the BX side, clears its write pointer. The core side holds the
-  request until it sees the acknowledge with the write pointer at zero, and
-  only then reads. Hits that arrive during the core reset and the handshake
-  are dropped without being counted (the counters are in reset). When the
-  core reset spans at least one ``clk_bx`` edge, this includes a hit
-  presented at the first or the second ``clk_bx`` edge after
-  ``rst_core_n`` rises. An acknowledge that rises while reading is open
-  stops reading and repeats the handshake, and the words then in the FIFO
-  are dropped without being counted. ``seed_ready`` rises at the fourth ``clk_core``
-  edge after ``rst_core_n`` rises, or later, and a seed held valid from the
-  first cycle after the release is accepted at the first edge at which
-  ``seed_ready`` is high.
+  closes and empties its read side. After the release the core side asks
+  the BX side to clear its write pointer, by a request and answer
+  handshake, and reads again only once it sees the answer with the write
+  pointer at zero. Hits that arrive during the core reset and the
+  handshake are dropped without being counted (the counters are in
+  reset). The window is given below. An answer that rises while reading is
+  open stops reading and repeats the handshake, and the words then in the
+  FIFO are dropped without being counted. ``seed_ready`` rises at the
+  fourth ``clk_core`` edge after ``rst_core_n`` rises, or later, and a
+  seed held valid from the first cycle after the release is accepted at
+  the first edge at which ``seed_ready`` is high.
 
 BX reset alone
   The hit port register and the FIFO's write side are cleared. A hit
-  presented at a ``clk_bx`` edge while the partition's BX domain is in reset,
-  which includes the two edges after ``rst_bx_n`` rises, is ignored. The
-  core side sees the BX reset through its own reset synchronizer, which
-  stops reading at once, before the write pointer change can arrive, and
-  empties its read pointer; it reads again only once the synchronized write
-  pointer has returned to zero.
-  So a BX reset never replays an old FIFO word. Hits already read from the
-  FIFO (in the arrival stage, the lanes or the cluster builder) finish
-  normally, and seeds and roads are not disturbed.
+  presented at a ``clk_bx`` edge while the partition's BX domain is in
+  reset, which includes the two edges after ``rst_bx_n`` rises, is ignored.
+  The core side sees the BX reset through its own reset synchronizer,
+  which stops reading at once, before the write pointer change can
+  arrive, and empties its read pointer. After the release it takes the
+  same handshake as after a core reset, so the hits presented until it
+  ends are dropped without being counted, and a BX reset never replays an
+  old FIFO word. Hits already read from the FIFO (in the arrival stage,
+  the lanes or the cluster builder) finish normally, and seeds and roads
+  are not disturbed.
+
+Joint reset
+  The handshake runs once both resets are released, so the window counts
+  from the later release.
+
+Which hits a reset drops is open near the end of its window, since that
+depends on when each synchronizer resolves. Counted in ``clk_bx`` edges
+after the release, where the first edge after ``rst_core_n`` or
+``rst_bx_n`` rises is edge 1, the hit presented at each edge up to the
+first column is always dropped and each hit from the second column on is
+always kept. A core reset also drops the hit presented at the last
+``clk_bx`` edge before it starts. These windows hold for a reset that
+starts while no handshake is under way. A reset that starts during the
+handshake of an earlier one may end its window sooner, when the core
+side opens on the answer to the earlier request, or later, when that
+answer rises again while reading is open and the handshake is repeated.
+Hits presented while a reset is asserted are dropped in every case.
+
+===================================== =============== ===============
+Reset                                 Always dropped  Always kept
+                                      up to edge      from edge
+===================================== =============== ===============
+core reset alone (``rst_core_n``)     6               17
+BX reset alone (``rst_bx_n``)         8               18
+joint reset (the later release)       7               18
+===================================== =============== ===============
 
 Test mode
   With ``test_mode`` = 1 the reset synchronizers are bypassed, so the reset

@@ -552,34 +552,109 @@ A reset of one domain alone is a special case, and the hit FIFO is the
 only place where the two domains meet. The rules are:
 
 * **Core reset alone.** All core registers at both levels return to their
-  reset values. The FIFO's read side empties, and a request and
-  acknowledge handshake clears the write pointer on the BX side. The
-  request is set by the reset itself and held in a flop until the core
-  side sees the acknowledge with the synchronized write pointer at zero,
-  so even a 10 ns core reset, shorter than one BX period, reaches the BX
-  side. The BX side zeroes its pointer one ``clk_bx`` edge after it
-  raises the acknowledge, and writes nothing while the request stands.
-  The read side stays closed until the handshake is done, and cannot read
-  a pointer from before the reset. Hits arriving meanwhile are dropped
+  reset values, and the FIFO's read side closes and empties. Reading starts
+  again only after a clear handshake with the BX side, described below.
+  Hits that arrive during the core reset and the handshake are dropped
   without being counted.
-* **Late acknowledge.** An acknowledge that rises while reading is open
-  answers a clear request from before a short core reset. The read side
-  then closes and raises the request again, and the BX side clears its
-  pointer once more. The words in the FIFO at that time are dropped
-  without being counted.
-* **BX reset alone.** The hit port register and the FIFO's write pointer
-  are cleared. The BX reset reaches the core side through a reset
-  synchronizer of its own, which asserts at once and releases on
-  ``clk_core``. The read side closes at once, before the cleared pointer
-  can reach it through the pointer synchronizer, empties its read pointer,
-  and reopens only once the synchronized write pointer is back at zero.
-  Hits already read from the FIFO finish normally, and seeds and roads are
-  not disturbed.
+* **BX reset alone.** The hit port register and the FIFO's write side are
+  cleared. The BX reset reaches the core side through a reset synchronizer
+  of its own, which asserts at once and releases on ``clk_core``. While it
+  is asserted the core side holds its request and its read window closed,
+  so reading stops before the cleared pointer can reach it, and after the
+  release reading starts again only after a whole clear handshake. The
+  words that the BX side writes between its release and the clear are
+  dropped with it. Hits already read from the FIFO finish normally, and
+  seeds and roads are not disturbed.
+* **Joint reset.** Each side waits for its own release, so the handshake
+  runs once both resets are released. This is what happens at every start.
 
-Without these rules old FIFO words could be replayed in two ways. The
-pointer and the reset flag of a BX reset could resolve a cycle apart, and
-a core reset shorter than a BX period could be missed by the BX side
-(case C6).
+Without these rules old FIFO words could be replayed. The pointer and the
+reset flag of a BX reset could resolve a cycle apart, a core reset shorter
+than a BX period could be missed by the BX side (case C6), and a word
+written at the edge that raises the acknowledge could reach the core side
+after it (release 1.2).
+
+The clear handshake works as follows. On the core side:
+
+1. After a reset of either domain, and after reading closes, the core side
+   waits until it sees the answer (``acknowledge``, the synchronized
+   ``clear_answer``) low, then raises ``request``. The answer's and the
+   pointer's synchronizers are reset with the core domain, so after a core
+   reset the answer is judged only from the second edge after the
+   release (``resynced``), once they hold the BX side's values again.
+   Otherwise the core side would see the answer low at once, raise its
+   request against an answer left from a clear before the reset, and open
+   on it.
+2. It opens reading when it sees the answer high and the synchronized
+   write pointer at zero, and drops ``request`` at the same edge. The read
+   pointer starts at zero.
+3. Reading closes when the answer rises while reading is open, or at once
+   when the BX reset is seen, and the handshake starts again at step 1.
+
+On the BX side, ``clearing`` is the request after its two-flop
+synchronizer:
+
+1. Writing stops at the edge after ``clearing`` rises, so the last word is
+   written at the edge that raises it.
+2. ``clear_answer`` rises one ``clk_bx`` edge after ``clearing``.
+3. ``clear_zero`` follows ``clear_answer`` by one edge, and the pointer is
+   zeroed at the next edge, two edges after the answer.
+4. ``clear_answer`` stays high until ``clear_zero`` has been high, and
+   after that follows ``clearing``. Writes are blocked while any of the
+   three is high, so they resume three edges after ``clearing`` falls.
+
+Because the last write leaves a ``clk_bx`` edge before the answer, the
+pointer's last change reaches the core side no later than the answer,
+even when one path takes its whole 8.70 ns bound and the other none.
+Because the zero leaves two ``clk_bx`` edges (49.9 ns) after the answer,
+the core side sees the answer at least one core edge before the zero under
+the same bound. A late answer, seen rising while reading is open, comes
+from a request cut short by a reset. Reading then closes, the words in the
+FIFO are dropped without being counted, and waiting for the answer low
+keeps the core side from opening on that old answer. The answer is held
+until the pointer is zeroed because an answer of one ``clk_bx`` period
+could pass between two samples of a late synchronizer unseen.
+
+The window in which a core reset drops hits is counted in ``clk_bx``
+edges from a reference edge R, the last ``clk_bx`` edge before the fourth
+or fifth ``clk_core`` edge after ``rst_core_n`` rises. The core reset
+synchronizer releases at the second ``clk_core`` edge, the core side
+judges the answer two edges later, and the request rises at the fifth. With every synchronizer resolving at its first edge, as in
+simulation, the BX synchronizer takes the request at B1, which is R + 1
+or R + 2, and ``clearing`` rises at B2. The last word is written at B2,
+``clear_answer`` rises at B3, ``clear_zero`` at B4, and the pointer is
+zero from B5. The core side sees the zero two core edges later and drops
+the request at the next edge, at most 26.1 ns after B5, so ``clearing``
+falls at B7 or B8 and the first word is written three edges after that.
+The last hit dropped is therefore the one presented at B8 or B9, 8 to 10
+edges after R. If no word was written since the last clear, the pointer
+is already zero and the core side opens on the answer alone, about two
+``clk_bx`` edges sooner, so no fewer than 6 edges after R are dropped. If
+every synchronizer on the way takes one edge more (the core reset's, the
+request's, the pointer's and the request's fall), the window ends 11 or
+12 edges after R, and if each crossing path also takes its whole 8.70 ns
+bound, 12 to 14 edges after R.
+
+After a BX reset the count starts at the third ``clk_bx`` edge after
+``rst_bx_n`` rises, the first whose hit the port register takes. The BX reset
+synchronizer releases just after the edge before it, and the core side
+raises the request at the third ``clk_core`` edge after that release. The
+window then ends 7 or 8 edges after that first edge in simulation (5 or 6
+with the pointer still at zero), 12 with each synchronizer late and 12 to
+14 at the paths' bound. After a joint reset the later of the two ends
+holds.
+
+The reference model drops hits over these windows. Its early timing takes
+the shortest ends (6 edges after R, 5 after a BX reset) and its late
+timing the longest (14 after both), where release 1.2's model had 2 and 6
+after R and no handshake after a BX reset. The cases keep their
+partitions silent between the two ends and for two edges after the late
+one. These windows assume that no handshake is under way when the reset
+starts. A core reset that starts during the handshake of an earlier reset
+can end its window as soon as two edges after R, when the core side opens
+on the answer to the earlier request, or repeat the handshake when that
+answer rises again while reading is open. The model does not cover such
+resets, and every case keeps its resets a whole handshake apart.
 
 In ``test_mode`` the synchronizers are bypassed and the reset ports drive
 the flops directly. Scan then controls all resets.
@@ -1040,3 +1115,62 @@ insertion of the flops behind them, which the skew across the hierarchy,
 the port flops and hold at the fast corner are checked against on every
 layout. The figures of each change are in ``runs/power-recovery.rst``.
 
+
+Change after release 1.2: crossing and reset hardening
+------------------------------------------------------
+
+Release 1.2's crossing could replay old hit FIFO words. Its BX side raised
+the clear acknowledge at the same ``clk_bx`` edge at which it could still
+write, so at every start with traffic, and after a core reset too short to
+span two ``clk_bx`` edges, the acknowledge and the write pointer's change
+left together. The constraints let the two crossing paths differ by up to
+a core period, so the core side could see the acknowledge with a stale
+zero pointer, open reading, and then read up to fifteen old or reset
+entries once the zeroed pointer arrived. Releases 1.0 to 1.2 carry the
+fault. RTL and zero-delay netlist simulation never show it, because every
+synchronizer resolves at its first edge there.
+
+Release 1.3 changes only ``cdu_hit_cdc``, with the clear handshake
+described under Resets. The port timing, the reset synchronizers, the
+``test_mode`` bypass and the scan chains keep their rules, and the rest of
+both levels is proved equal to release 1.2's RTL with the crossing set
+aside (``make equiv-crossing``). The crossing adds four flops per
+partition (``clear_answer``, ``clear_zero`` and the two ``resynced``
+flops).
+
+The fix is judged by a formal check of the crossing beside the testbench
+(``make check-crossing``, ``tests/crossing/README.rst``). Its clocks run
+free with at least two ``clk_core`` edges in every ``clk_bx`` period (the
+block has 2.87), each crossing bit reaches its first stage anywhere from
+its launch to the constraint's 8.70 ns and may resolve one edge late, and
+either reset asserts at any time for any length. Below two core edges a
+period the FIFO overflows by design, since it has no full flag. The check
+proves, without a bound on depth:
+
+1. Words are delivered in the order written, never twice, and never a word
+   that was not written (a reset entry).
+2. No word written before a reset of either domain, or while the core
+   side's request stands, is delivered after it.
+3. Once both resets are released and stay so, the read side is open
+   within K = 120 core edges.
+4. A word written from then on, with no request standing, is delivered
+   within M = 7 core edges.
+
+K covers two waits for the answer low and two handshakes of 33 core edges
+each, since a request cut short by a core reset can reach the BX side late
+and cost one more round, with the block's clocks (two or three core edges
+a ``clk_bx`` period) and every crossing at its longest (four receiving
+edges). M is the pointer's crossing, the read and two edges behind the
+word before. The derivation is in the check's notes.
+
+Two candidates failed the check before this one. With the writes stopped
+before the answer alone, a BX reset during the handshake let the core side
+open on an answer in flight, and a one-period answer passed between two
+core edges unseen, which delivered a reset entry. With the full handshake
+but without ``resynced``, the core side took its freshly reset answer
+synchronizer for an answer seen low and opened on an answer left from
+before the reset, which is safe but repeats the handshake, so the read
+side could stay closed past K (``runs/crossing-check.rst``).
+
+The window in which a reset drops hits grows, as derived under Resets, and
+a BX reset now takes the handshake too.

@@ -153,7 +153,12 @@ latency      a long stall before acceptance, then stalls of 1 to 12 cycles
 cdc          a BX reset with the FIFO empty at pointer 5, a 10 ns core
              reset between ``clk_bx`` edges while a packet is on the port,
              and a core reset 1 to 14 edges after a seed's acceptance, each
-             followed by a seed that must find an empty table
+             followed by a seed that must find an empty table; a joint
+             reset and a 10 ns core reset with a hit at every ``clk_bx``
+             edge into them, each followed by exact ``HITS_RECEIVED`` and
+             ``PARITY_ERRORS`` in every partition; a BX reset just before
+             the core side reads a word, after which no parity error may
+             be counted
 spread       a long-drift, long-ToT cluster while another partition files
              64 crossings later
 ============ ===============================================================
@@ -435,14 +440,158 @@ Limits of RTL simulation
 * The two reset synchronizers of one domain resolve on the same edge in
   simulation. The case of C6 in which they resolve a cycle apart cannot be
   made without forcing signals inside the design, so it rests on the
-  crossing check and on review.
+  crossing check, on review and on the held-stage check below, which
+  forces one synchronizer beside the testbench.
 * The counters' saturation at 0xFFFF is not reached in any run: the
   fastest counter moves once per crossing, so 65,535 events take about
   190,000 cycles, far beyond the time the runs may take.
 * Hits within a few crossings of a reset edge are treated as lost or kept,
   either way, and the runs check only what follows from both.
+* The testbench's own reset at the start of every run is not in the
+  reference model. The first hits of a run come 15 ``clk_bx`` edges after
+  the later release, which is past the end of the clear handshake in a
+  simulation without delays (11 edges at most) but inside the window that
+  the interface leaves open (up to 17 edges). A simulation with delays
+  would need later first hits.
+* A BX reset clears the FIFO entries and the core side's copy of the BX
+  reset at once in simulation. In the layout the two are reached by one
+  reset net over different paths, and the constraints bound each path but
+  do not order them. If a core edge that reads a word falls between the
+  two arrivals, the word is read as a reset entry, counted in
+  ``HITS_RECEIVED`` and ``PARITY_ERRORS``. Release 1.2 has the same
+  structure. No run shows this.
 * The lane capacity is taken at ``LANES`` = 4 and ``DEPTH`` = 12, the RTL's
   defaults, which the testbench does not override.
+
+Held synchronizer stage
+-----------------------
+
+Every synchronizer resolves at its first edge in RTL and zero-delay
+netlist simulation, so no run can show the crossing fault of release 1.2,
+in which the clear answer and a change of the write pointer leave at one
+``clk_bx`` edge and reach the core side at different ``clk_core`` edges.
+``tb/hold/cdu_hold_tb.sv`` wraps the testbench and makes that happen. At
+every ``clk_bx`` edge that raises the clear answer of one partition
+(partition 0 unless another is named), bit 0 of its write pointer reaches
+the first stage of ``u_sync_write_pointer`` one ``clk_core`` edge late, as when that path is slower than the answer's
+or the first stage resolves late. The testbench itself may not reach
+inside the design (the sign-off command's design check fails a bench
+that names ``dut.`` inside it), so this check runs beside it, on the
+``cdc`` run and its expected records. ``tb/hold/run.sh`` builds it on the
+RTL, on another crossing (``--crossing``) or on a partition netlist
+(``--netlist``), whose flop and net names it reads from the netlist, and
+``--part`` holds another partition's stage.
+
+The ``cdc`` run's joint reset and 10 ns core reset are built for it. The
+BX side writes until ``clearing`` rises, so a word written at that edge
+takes the pointer from 0 to 1 whenever 16 words, or none, were written
+since the last clear. After the joint reset partitions 2 and 3 send a hit at every
+edge, and their first word after the release is written at the edge that
+raises release 1.2's ``clearing``. Partition 0 stays silent after the
+release until its first word is written at the edge that raises the
+fixed crossing's ``clearing``, and partition 1 until one edge later. By
+the 10 ns core reset partition 0 has written 32 words since the joint
+reset's clear when the edge that raises the fixed crossing's
+``clearing`` comes, partition 1 has written 32 by that edge, and
+partition 2 by the edge before, which raises release 1.2's. The silent
+edges lie where every handshake drops hits, so the expected records are
+those of a hit at every edge. Partition 0 thus shows a crossing whose
+answer leaves with the last write, and partition 1 one that still writes
+at the answer's edge.
+
+Release 1.2's crossing also fails the ``cdc`` run without a held stage,
+by two or three hits more in every partition and one parity error more
+after the 10 ns reset, because its shorter handshake keeps hits that the
+fixed crossing drops. The replay is the held partition's parity errors
+after the joint reset: its reset entries and entry 0 read again.
+
+=============================================== ====== ===================================
+Design and held partition                       Result Detail
+=============================================== ====== ===================================
+fixed crossing, RTL, partition 0, 1 or 2        pass   20 answers held
+fixed partition, synthesized netlist, 0         pass   20 answers held
+fixed partition, routed netlist, 0              pass   20 answers held
+release 1.2's crossing, RTL, 0                  fail   partition 0 reads 31 hits and 14
+                                                       parity errors after the joint
+                                                       reset (12 and 2 expected)
+release 1.2's crossing, RTL, 2                  fail   partition 2 reads 28 hits and 13
+                                                       parity errors after the joint
+                                                       reset (9 and 1)
+answer taken from ``clearing``, 0               fail   partition 0 reads 29 hits and 16
+                                                       parity errors after the joint
+                                                       reset (12 and 2)
+writes during ``clearing``, 1                   fail   33 hits and 17 parity errors after
+                                                       the joint reset (17 and 3), 37
+                                                       hits after the 10 ns reset (21)
+answer not held (``clear_answer <= clearing``)  pass   not caught, see below
+request raised before the answer is seen low    pass   not caught, see below
+pointer zeroed on ``clear_answer``              pass   not caught, see below
+=============================================== ====== ===================================
+
+Three faulty crossings are not caught, and ``test_cdc_hold.sh`` lists
+them as misses:
+
+* An answer that is not held differs from the fixed one only when
+  ``clearing`` is high for a single edge, after a request cut short by a
+  core reset within about a ``clk_bx`` period of its rise. Even then the
+  answer lasts 24.95 ns, which a synchronizer that resolves at its first
+  edge always sees, and the held stage is the pointer's, not the
+  answer's.
+* A core side that raises its request without waiting for the answer low
+  differs only after reading has closed on a late answer. It then opens
+  as soon as it sees the zero of that same clear, which ends the window
+  sooner but delivers no old word in simulation, and the interface leaves
+  that window open. No case makes a late answer, since that needs a
+  request cut short by a reset.
+* A pointer zeroed one edge after the answer instead of two fails only
+  when the answer is seen after the zero. A stage held for one core edge
+  leaves the answer a whole ``clk_bx`` period ahead.
+
+These are left to the crossing check.
+
+The mutant draw with the sign-off command's default seed, on release
+1.3's crossing and the cases above, catches 27 of 30 and 20 of 20 at the
+partition and 25 of 30 and 18 of 20 at the top (``signoff-16`` and
+``signoff-17``), which misses the bar of 26 by one.
+The partition's survivors are 8, 13 and 23, the top's 5, 10, 12, 13, 32,
+97 and 101. Lines 207
+and 208 of ``cdu_hit_cdc.sv``, which close reading on a late answer, are
+the only lines of the partition that no run reaches, since a late answer
+needs a reset during an earlier handshake.
+
+* Partition mutant 7 leaves the core side's copy of the BX reset
+  (``u_reset_sync_bx_core.held``) without its asynchronous reset, so
+  reading stops one core edge late. It survived earlier draws and is now
+  caught by the ``cdc`` case "BX reset with a word in flight", in which
+  the core edge that would read the last word comes after the entry has
+  been cleared. The crossing then counts a reset entry as a parity error
+  in every partition.
+* Partition mutant 8 leaves the clear request's synchronizer on the BX
+  side without its reset. The core side drops the request within a core
+  period of seeing the BX reset, and the BX domain stays in reset for at
+  least three ``clk_bx`` edges, so the synchronizer holds 0 again before
+  the release. The mutant changes nothing that a port can show.
+* Top mutant 10 keeps reading open when the answer rises while it is
+  open (``cdu_hit_cdc.sv``, the handshake block). A late answer happens
+  in simulation only for a core reset that starts during the handshake
+  of an earlier reset, 80 to 240 ns after its release. There the mutant
+  keeps up to eight more hits after the release than the fixed crossing,
+  but it never reads a word twice or a reset entry, and the hits it keeps
+  lie in the window that the interface leaves open for a reset during a
+  handshake. No case can demand them, and the testbench cannot see this
+  mutant. The crossing check fails on it in 3 s (``make test-crossing``),
+  in which the answer and the pointer take their own delays. It stands in
+  the pending list as the top's mutant miss.
+* Top mutant 13 inverts ``test_mode`` in the core side's copy of the BX
+  reset, so that the copy follows the BX reset directly in the functional
+  mode. Reading then starts two core edges sooner after a BX reset, within
+  the open window.
+
+The others are those explained above under their earlier numbers. The
+top level misses the bar by one mutant, and that mutant is in the
+crossing's new lines, out of the testbench's reach. A case that reaches it
+would need a late answer with words in the FIFO, which needs a route delay
+that RTL simulation does not have.
 
 The odd-parity change
 ---------------------
@@ -459,16 +608,18 @@ that ``+cases=DIR`` names.
 
 The change added an eleventh run, ``parity``, to both levels' runs. In mid-traffic each partition
 receives 34 bad words in place of lone hits: a good word with each of its
-32 bits flipped, then 0x00000000 and 0xFFFFFFFF. A BX reset follows, with a
-bad word at the first ``clk_bx`` edge after ``rst_bx_n`` rises, and then a
-core reset that spans two ``clk_bx`` edges, with a bad word at the first
-edge after ``rst_core_n`` rises. The run checks 99 road packets,
+32 bits flipped, then 0x00000000 and 0xFFFFFFFF. A BX reset follows, with
+bad words at the first and the second ``clk_bx`` edge after ``rst_bx_n``
+rises, and then a core reset that spans two ``clk_bx`` edges, with a bad
+word at the first edge after ``rst_core_n`` rises. Release 1.3 adds a case
+for the idle timer, described below. The run checks 97 road packets,
 ``PARITY_ERRORS`` and ``HITS_RECEIVED`` after each phase, and all seven
 partition counters after the flips and at the end: ``PARITY_ERRORS`` is 34
 after the flips, still 34 after the BX reset, and 0 after the core reset.
 The partitions send nothing from four crossings before each reset until
-after it, apart from the bad word, because the crossing's latency near a
-reset is left open by the interface.
+two edges past the latest end of its window, apart from the bad words,
+because the crossing's latency near a reset is left open by the
+interface.
 
 The parity run fails on release 1.0's RTL (136 errors) and passes on
 release 1.1's. In release 1.1's commit, ``make eco-parity-case`` ran it on
@@ -477,24 +628,47 @@ where it failed on release 1.0's and passed on the ECO's
 (``runs/eco-odd-parity.rst``). From release 1.2 on, the sign-off command
 runs it with the other runs on the RTL and on each level's netlist.
 
-Known weaknesses of the change's verification, none of which a run shows:
+The change's verification had four known weaknesses. Release 1.3
+answers them as follows.
 
-* After a core reset that spans no ``clk_bx`` edge, a word at the first
-  edge after the release is still written. If the write pointer was at 0
-  and the acknowledge synchronizer resolves a cycle before the pointer's,
-  the read side could open on a stale zero and read old entries. This is
-  reasoning about release 1.0's crossing, which the change does not touch,
-  and is not simulated, since the two synchronizers resolve on the same
-  edge in RTL simulation.
-* The reference model restarts its idle timer on a parity-error word, and
-  the specification and RTL count only good words. No case reaches the
-  difference.
-* The bad word after the core reset is dropped both by the write side and
-  by the pointer clear, so a design that lost one of the two would still
-  pass.
-* The gate-level run has no delays, so the case leaves out a bad word at
-  the second ``clk_bx`` edge after ``rst_bx_n`` rises, which would race the
-  reset release there.
+* After a short core reset, and after every joint reset, a word is written
+  at the edge at which the BX side raises the clear, and a pointer at 0
+  could be seen stale with the acknowledge. Release 1.2 has this fault.
+  The held-stage check above shows it on release 1.2's RTL and passes on
+  the fixed crossing.
+* The reference model restarted its idle timer on a parity-error word,
+  against the specification. It now counts good words only, and the
+  ``parity`` run's case "idle timer and bad words" reaches the
+  difference: each partition hits a tube, sends 17 bad words over 500
+  crossings and hits the tube again 200 bins later. The old model expects
+  one after-pulse in every partition, and with its expectations the run
+  fails with four errors.
+* The bad word after the core reset was dropped both by the write block
+  and by the pointer clear. Release 1.3 raises the request only after the
+  core reset is released, so the BX side writes on through the reset and
+  a word presented at the first ``clk_bx`` edges after the release is
+  written, and removed by the pointer clear alone. The ``parity`` run's
+  core reset sends its bad word at the first edge after the release, and
+  the ``cdc`` run's 10 ns core reset sends bad words before and after it.
+  A crossing that loses the pointer clear never sees its pointer at zero
+  after a reset, stays closed and fails both runs (49 and 17 errors). The
+  write block matters only when a pointer change and the answer are seen
+  at different edges, so a crossing that loses it at ``clearing`` is
+  caught by the held-stage check above.
+* A bad word at the second ``clk_bx`` edge after ``rst_bx_n`` rises meets
+  the hit port register just as the BX reset synchronizer releases it.
+  From release 1.3 on, every BX reset is followed by a clear handshake
+  that drops whatever the BX side writes before the clear, so that word
+  is dropped however the race ends, and the ``parity`` run's BX reset
+  sends a bad word at that edge too, which must not be counted. The race
+  itself is not simulated, since the simulation has no delays. The
+  register also stays in reset at that edge when its removal check holds,
+  which the sign-off command's slack check times at every register. On
+  release 1.2's partition layout (sign-off run of the release)
+  ``port_valid`` and the 32 ``port_data`` flops have removal slack of at
+  least 0.688 ns (fast), 1.119 ns (typical) and 1.916 ns (slow), and
+  recovery slack of at least 21.69 ns, from ``u_reset_sync_bx.held``.
+  These have not been read on release 1.3's layout.
 
 The power-recovery change
 -------------------------
