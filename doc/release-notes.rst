@@ -1,6 +1,130 @@
 Parsnip-CDU release notes
 =========================
 
+Release 1.3
+-----------
+
+Release 1.3 fixes a replay of old hit FIFO words in the crossing from
+``clk_bx`` to ``clk_core``, and lays both levels out again. Releases 1.0
+to 1.2 carry the fault. At every start with traffic, and after a core
+reset that ends before the second ``clk_bx`` edge, the first word was
+written at the edge that raised the clear acknowledge, so the acknowledge
+and the write pointer's change left at one edge. Route skew within the
+constraints' 8.70 ns could show the core side the acknowledge with a stale
+zero pointer. It then opened reading, read the new word, saw the pointer
+zeroed while its own was 1, and read up to fifteen old or reset entries,
+each of which could make a false cluster and a wrong road. RTL and
+zero-delay simulation can't show it, because every synchronizer resolves
+at its first edge there.
+
+* A formal check of the crossing (``make check-crossing``) models free
+  clocks with at least two core edges in a ``clk_bx`` period, every
+  crossing bit arriving anywhere within its bound and resolving one edge
+  late, and resets of either domain at any time. On release 1.2's crossing
+  it fails in 3 s with a reset trace: the read side opens on a stale zero
+  and delivers a word written while the clear request stood
+  (``runs/crossing-check.rst``).
+* The fix stays inside ``cdu_hit_cdc``. The BX side stops writing one
+  ``clk_bx`` edge before it raises its answer, zeroes its write pointer two
+  edges after the answer and holds the answer until then. The core side
+  judges the answer only once its synchronizers hold the BX side's values
+  again after a core reset, raises its request only once it sees the
+  answer low, and opens on the answer with the pointer at zero. A BX reset
+  now restarts the whole handshake (*Parsnip-CDU specification*, section
+  "Resets"). Two earlier candidates failed the check and are recorded
+  with their traces.
+* The check proves, unbounded, that words are delivered in order, never
+  twice, never a reset entry and never a word from before a reset or
+  written while the request stood, and that the read side is open within
+  120 core edges of the later reset's release.
+  That each word is then delivered within 7 core edges was not decided
+  in the working run, and stands open.
+  Four mutants of the fix fail it (``make test-crossing``).
+* The rest of the RTL is proved equal to release 1.2's at both levels with
+  the crossing set aside (``make equiv-crossing``: 6,400 registers paired
+  in the partition, 28,690 at the top).
+* The window in which a reset drops hits grows: hits are always kept from
+  the 17th ``clk_bx`` edge after a core reset's release and the 18th after
+  a BX or joint reset's (*Parsnip-CDU interface*, section "Clocks, modes
+  and resets"). The model's late handshake latency goes from 6 to 14
+  ``clk_bx`` edges.
+* The ``cdc`` run gains a joint reset and a 10 ns core reset with traffic,
+  with exact ``HITS_RECEIVED`` and ``PARITY_ERRORS``, and a BX reset with a
+  word in flight. The held-stage check (``make test-cdc-hold``) runs the
+  ``cdc`` run with one synchronizer's first stage held for an edge, on the
+  RTL and the partition netlists, beside the testbench, since the sign-off
+  bench may not reach inside the design. It fails on release 1.2's
+  crossing. The reference model's idle timer now counts good words only,
+  as the specification says, and a ``parity`` case reaches the difference.
+* Layout: the top's grid gets straps in the edge channels, which takes its
+  ``VDD`` drop from 1.19% to 0.66% (``runs/top-grid-edges.rst``). The
+  views read within 6.3 ps of flat timing, the partition clock pins differ
+  by 0.057 ns at most against 0.10 ns, and the binding fast-corner hold path
+  is an SRAM data pin in the partition (+0.020 ns). The partition's ECO
+  now also runs where hold is positive but under 0.02 ns.
+* ``make release-1.2`` rebuilds release 1.2 from its commit
+  (``runs/release-1.2-rebuild.rst``).
+* Runs: layouts ``partition-route-16`` and ``top-route-70``, signed off in
+  ``signoff-16`` and ``signoff-17``; the release run is
+  ``runs/release-1.3.rst``.
+
+Release 1.3 misses two targets, which stand in ``signoff/pending``, so the
+top is not signed off. The top's own cells and store macros draw 9.844 mW
+against 9.7 mW, because the tree builder built a deeper core-clock tree on
+this layout. The top's mutant draw catches 25 of 30 against 26: the
+survivor in the fix keeps reading open on a late answer, which no
+simulation run can make with words in the FIFO, and only the crossing
+check catches it.
+
+======================================= ================== ============== ============== ============== ==============
+Target                                  Limit              Partition      Partition      Top            Top
+                                                           1.2            1.3            1.2            1.3
+======================================= ================== ============== ============== ============== ==============
+power, whole workload, typical          11.9 / 57.3 mW     9.28 mW        9.26 mW        46.68 mW       46.90 mW
+top's own cells and store macros        9.7 mW             (none)         (none)         9.54 mW        9.84 mW, miss
+power, hit-carrying window              (reported)         10.97 mW       10.96 mW       54.87 mW       55.19 mW
+setup slack, slow corner, OCV           0 ns or more       +2.274 ns      +1.854 ns      +0.568 ns      +0.447 ns
+hold slack, all corners                 0 ns or more       +0.028 ns      +0.020 ns      +0.085 ns      +0.089 ns
+flat setup slack (slow / fast)          0 ns or more       (in the top)   (in the top)   +0.570 /       +0.435 /
+                                                                                         +2.089 ns      +2.033 ns
+flat hold slack (slow / fast)           0 ns or more       (in the top)   (in the top)   +0.190 /       +0.239 /
+                                                                                         +0.030 ns      +0.020 ns
+core-clock skew, hierarchy              0.7 ns at most     (in the top)   (in the top)   0.408 ns       0.349 ns
+partition clock pins, all corners       0.10 ns at most    (in the top)   (in the top)   0.093 ns       0.057 ns
+road latency                            8 cycles at most   6              6              6              6
+road cycles per packet                  8 at most          8              8              8              8
+hits lost at full rate                  0                  0              0              0              0
+hold buffers, share of area             under 10%          0.13%          0.25%          8.40%          8.86%
+static IR drop, own grid                1.5% at most       0.066%         0.072%         1.187%         0.662%
+static IR drop, both levels             3% per rail        (in the top)   (in the top)   1.253%         0.734%
+excluded cells                          none               none           none           none           none
+cells after synthesis                   51,000 / 39,000    29,243         29,192         14,885         14,854
+line coverage                           90% at least       99.76%         99.77%         99.68%         99.68%
+branch coverage                         90% at least       98.61%         98.63%         98.64%         98.66%
+mutants caught, all                     85% at least       26 of 30       27 of 30       26 of 30       25 of 30, miss
+mutants caught, control                 70% at least       20 of 20       20 of 20       18 of 20       18 of 20
+crossing check                          proved             (none)         3 of 4         (none)         (partition's)
+DRC and LVS                             clean              clean          clean          clean          clean
+views against flat timing               10 ps at most      (views)        (views)        9.5 ps         6.3 ps
+======================================= ================== ============== ============== ============== ==============
+
+Release 1.2's figures are those of ``signoff-14`` and ``signoff-15``, the
+own checks and ``make check-views`` on their layouts, and release 1.3's
+those of ``signoff-16`` and ``signoff-17``, the own checks, ``make
+check-views`` and ``make power-window`` on theirs. Release 1.2's
+partition clock-pin figure was read on its layouts in this release's work.
+
+Known limits of the change: the late acknowledge, which only a reset
+during an earlier handshake makes, is reached by the crossing check but by
+no simulation run (two lines of ``cdu_hit_cdc.sv`` are the only ones of
+the partition that no run reaches), and a mutant there is caught only by
+the crossing check. A BX reset that reaches the FIFO entries before the
+core side's copy of it can hand out a reset entry, which the constraints
+do not order and the check does not model. The fast-corner hold slack is
+thin, +0.020 ns in the partition and flat. The weaknesses of the change's
+verification are in the *Parsnip-CDU verification*, section "Held
+synchronizer stage".
+
 Release 1.2
 -----------
 

@@ -89,3 +89,9 @@ release-1.1-rebuild,both,release,,,,,,,"make release-1.1 from the main tree at 7
 signoff-14,cdu_partition,signoff,2.274,,0.028,0,0,718034,"release 1.2 layout partition-route-15 (changed RTL, release 1.1's partition flow): SIGNOFF PASS, figures recorded; power 9.284 mW (baseline 13.432); mutants 26/30 and 20/20"
 signoff-15,cdu_top,signoff,0.568,,0.085,0,0,418560,"release 1.2 layout top-route-69 (changed RTL, clk_core tree of buf_4 and buf_8, clk_bx built alone): SIGNOFF PASS, figures recorded; power 46.675 mW (baseline 64.832), own cells 9.539 mW; own checks pass, flat skew 0.408 ns, hold buffers 8.40%"
 release-1.2,both,release,,,,,,,"clean clone of da6aced, empty HOME, make signoff SIGNOFF_FLAGS=--release: both levels SIGNOFF PASS, lock and record 18/18, own checks pass; make check-views 9.5 ps; final DEF, netlist and SPEF equal the working build's"
+crossing-check-1.2,cdu_partition,formal,,,,,,,"crossing check on release 1.2's cdu_hit_cdc: safety fails in 3 s with a reset trace (a word written while the clear request stood delivered after opening on a stale zero pointer)"
+crossing-check-fix1,cdu_partition,formal,,,,,,,"first candidate (writes stop before the answer, zero two edges after it): safety fails in 3 s, a reset entry delivered after a BX reset during a handshake"
+crossing-check-fix2,cdu_partition,formal,,,,,,,"second candidate (full handshake, answer held): safety proved in 338 s; read side still closed 59 steps after the last reset (K = 33), the core side took its reset answer synchronizer for an answer seen low"
+crossing-check-1.3,cdu_partition,formal,,,,,,,"release 1.3's crossing: safety proved (811 s), read side open within 120 core edges proved (1,775 s), covers reached; delivery within 7 edges undecided in this run; four mutants of the fix fail in 5 s"
+signoff-16,cdu_partition,signoff,1.854,,0.020,0,0,715280,"release 1.3 layout partition-route-16 (crossing fix): every check passes with the cases of release 1.3 (function groups in a run of their own), figures recorded; power 9.263 mW; mutants 27/30 and 20/20; fast hold at an SRAM data pin"
+signoff-17,cdu_top,signoff,0.447,,0.089,0,0,422693,"release 1.3 layout top-route-70 (edge straps in the top grid): every check passes but mutants 25/30 (bar 26), open; power 46.896 mW, own cells 9.844 mW (goal 9.7, open); VDD drop 0.66%, views 6.3 ps, flat skew 0.349 ns, hold buffers 8.86%"

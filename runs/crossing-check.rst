@@ -1,0 +1,133 @@
+The hit FIFO crossing's formal check
+===================================
+
+Release 1.2 listed a possible replay of old hit FIFO words after a short
+core reset, found by reading and never simulated. The crossing check
+(``make check-crossing``, ``tests/crossing/README.rst``) models what RTL
+simulation can't show: free clocks with at least two ``clk_core`` edges in
+each ``clk_bx`` period, every crossing bit reaching its first stage anywhere
+within its 8.70 ns bound and resolving one edge late, and resets of either
+domain at any time. We ran it on release 1.2's crossing, on two candidate
+fixes that failed, and on the fix of release 1.3. The runs were made in
+work trees of commit ``6caead8``, one solver thread a task.
+
+Release 1.2
+-----------
+
+The safety task fails in 3 s on property 2. After a joint reset and a short
+core reset, the word written at the ``clk_bx`` edge that raises
+``clearing`` (the acknowledge) is FIRST. The acknowledge reaches the core
+side at step 9 while its pointer synchronizer still shows zero, so the read
+side opens on a stale zero pointer and delivers FIRST, a word written while
+the clear request stood. Columns are the values after each step's edges
+(``C`` a core edge, ``B`` a BX edge)::
+
+    step  core  bx  rst_core_n  rst_bx_n  hit  request  clearing  answer  ack_seen  write  wr_count  wr_gray  wr_gray_core  bx_running  read_open  rd_count  word
+    0     C     B   0           0         0    1        0         0       0         0      0         0        0             0           0          0
+    1     C     .   0           1         0    1        0         0       0         0      0         0        0             0           0          0
+    2     C     .   1           1         0    1        0         0       0         0      0         0        0             0           0          0
+    3     .     B   1           1         1    1        0         0       0         0      0         0        0             0           0          0
+    4     C     .   0           1         0    1        0         0       0         1      0         0        0             0           0          0
+    5     C     .   0           1         0    1        0         0       0         1      0         0        0             1           0          0
+    6     C     B   1           1         1    1        0         0       0         1      0         0        0             1           0          0
+    7     C     .   1           1         1    1        1         1       0         0      1         1        0             1           0          0
+    8     C     .   1           1         0    1        1         1       0         0      1         1        0             1           0          0
+    9     C     .   1           1         0    1        1         1       1         0      1         1        0             1           0          0
+    10    C     B   1           1         0    0        1         1       1         0      1         1        1             1           1          0
+    11    .     .   1           0         0    0        0         0       1         0      0         0        1             0           1          1         FIRST
+
+A bounded search for a delivered reset entry finds the replay itself in 13
+steps: after the stale opening the zeroed pointer arrives while the read
+pointer is 1, and the core side reads entry 1, a reset entry, which the
+arrival stage would count as a parity error (``tests/crossing/release-1.2-edges.txt``).
+The fault needs no metastability, only route skew within the constraint.
+
+First candidate: writes stopped before the acknowledge
+------------------------------------------------------
+
+The BX side stopped writing one edge before it raised the acknowledge and
+zeroed its pointer two edges after it, as the architecture's plan asked.
+The safety task fails in 3 s on property 1: a reset entry is delivered.
+A BX reset during a handshake (steps 17 to 20) leaves an acknowledge in
+flight, which the core side takes at step 21 with the old zero pointer, and
+it drops its request although the BX side is still in reset. The BX side
+then takes the request's old value late, gives a clear answer only one
+``clk_bx`` period long, which passes between two core edges unseen (step
+30 to 32), and zeroes the pointer under an open read side::
+
+    step  core  bx  rst_core_n  rst_bx_n  hit  request  clearing  answer  ack_seen  write  wr_count  wr_gray  wr_gray_core  bx_running  read_open  rd_count  word
+    13    C     B   1           1         0    1        1         1       1         0      0         0        0             1           0          0
+    15    C     .   0           1         1    1        1         1       0         0      0         0        0             1           0          0
+    16    C     .   0           1         1    1        1         1       0         0      0         0        0             1           0          0
+    17    .     .   1           0         0    1        0         0       0         0      0         0        0             0           0          0
+    19    C     .   1           0         0    1        0         0       0         0      0         0        0             0           0          0
+    20    C     B   1           0         0    1        0         0       0         0      0         0        0             0           0          0
+    21    C     .   1           1         0    1        0         0       1         0      0         0        0             0           0          0
+    22    C     .   1           1         0    0        0         0       0         0      0         0        0             0           0          0
+    23    .     B   1           1         1    0        0         0       0         0      0         0        0             0           0          0
+    24    C     .   1           1         0    0        0         0       0         1      0         0        0             0           0          0
+    25    C     .   1           1         0    0        0         0       0         1      0         0        0             0           0          0
+    26    .     B   1           1         0    0        0         0       0         1      0         0        0             1           0          0
+    27    C     .   1           1         0    0        1         0       0         0      1         1        0             1           0          0
+    28    C     .   1           1         0    0        1         0       0         0      1         1        0             1           1          0
+    29    .     B   1           1         0    0        1         0       0         0      1         1        0             1           1          0
+    30    C     .   1           1         0    0        0         1       0         0      1         1        0             1           1          0
+    31    C     .   1           1         0    0        0         1       0         0      1         1        0             1           1          0
+    32    .     B   1           1         0    0        0         1       0         0      1         1        1             1           1          0
+    33    C     .   1           1         0    0        0         0       0         0      1         1        1             1           1          0
+    34    C     .   1           1         0    0        0         0       0         0      1         1        1             1           1          1         FIRST
+    35    .     B   1           1         1    0        0         0       0         0      1         1        1             1           1          1
+    36    C     .   1           1         0    0        0         0       0         1      0         0        1             1           1          1
+    37    C     .   1           1         0    0        0         0       0         1      0         0        1             1           1          1
+    38    C     .   1           1         0    0        0         0       0         1      0         0        0             1           1          1
+    39    .     .   1           0         0    0        0         0       0         0      0         0        0             0           1          2         plain bad parity
+
+Second candidate: a full handshake on every start
+-------------------------------------------------
+
+The core side raises its request only once it sees the answer low, opens
+on the answer with the pointer at zero, and starts again from the answer
+low after a BX reset or a rising answer while open. The answer stays up
+until the pointer has been zeroed. Safety (properties 1 and 2) was proved
+in 338 s. The response task failed at K = 33: after a core reset the
+answer synchronizer restarts from zero, so the core side saw the answer
+"low" at once, raised its request against an answer left from the clear
+before the reset, and opened on it. The BX side's later clear for the new
+request then closed reading again (a late acknowledge), twice in a row in
+the trace, so the read side was closed 59 steps after the last reset.
+
+Release 1.3
+-----------
+
+The core side now judges the answer only two edges after a core reset,
+once its synchronizers hold the BX side's values again (``resynced``).
+Safety is proved, unbounded, in 946 s, and all five covers are reached in
+the ``reach`` task. Four mutants of the fix fail the check's safety task
+within 5 s each, on a failed assertion:
+
+========================================= ============================= ========
+Mutant                                    Fails                         Step
+========================================= ============================= ========
+answer taken from ``clearing`` again      property 2 (stale word)       15
+pointer zeroed on the answer              property 1 (reset entry)      36
+answer not held until the zero            property 1 (reset entry)      34
+reading left open on a late answer        property 1 (word twice)       55
+========================================= ============================= ========
+
+The bounded properties take a task each (``open`` and ``delivery``),
+since together they did not finish in an hour. Property 3 is proved with
+K = 120 core edges, in 1,369 s in a trial run and in 1,775 s in a run of
+``make check-crossing`` on the files of commit ``840dc96``, whose safety
+task took 811 s. Its reach task first missed the cover of an owed word,
+which K = 120 puts beyond the depth of 60 steps, so that task now takes
+K = 20 and reached every cover in 123 s. With K = 60 the open task
+fails on a late acknowledge 53 steps after the last reset, which is the
+second round of waiting and handshake that K allows for.
+
+The delivery task (property 4, M = 7 core edges) had not ended after
+2,500 s of that run, at frame 129 of its search, and stands open in the
+pending list until a run decides it.
+
+The fourth mutant is the one that the top's mutant draw leaves alive
+(survivor 10): in simulation it never differs at a port, but the check
+finds a word delivered twice.
