@@ -667,8 +667,11 @@ answers them as follows.
   release 1.2's partition layout (sign-off run of the release)
   ``port_valid`` and the 32 ``port_data`` flops have removal slack of at
   least 0.688 ns (fast), 1.119 ns (typical) and 1.916 ns (slow), and
-  recovery slack of at least 21.69 ns, from ``u_reset_sync_bx.held``.
-  These have not been read on release 1.3's layout.
+  recovery slack of at least 21.69 ns, from ``u_reset_sync_bx.held``. On
+  release 1.3's partition (``signoff-16``) the worst removal slack of any
+  register is 0.261 ns (fast), 0.418 ns (typical) and 0.734 ns (slow),
+  from ``u_reset_sync_bx.held`` to a FIFO entry, so the port registers
+  have at least that.
 
 The power-recovery change
 -------------------------
@@ -722,3 +725,10 @@ Known weaknesses of the change's verification:
   there only where the skipped load reaches a road beat.
 * The power figures come from the locked workload alone. Other traffic
   opens the gates in other shares of cycles.
+* The formal checks in ``tests/power`` mark their step clock with the
+  ``gclk`` attribute, which the SystemVerilog reader of the formal tools
+  ignores, so their flops may be read with a free clock that loads at
+  any step. That was found while the crossing check was written, which
+  uses its own step clock instead, and has not been looked into: the two
+  checks pass on the RTL and fail on their mutants as before, but they
+  may prove less than their notes say.

@@ -124,9 +124,12 @@ K = 20 and reached every cover in 123 s. With K = 60 the open task
 fails on a late acknowledge 53 steps after the last reset, which is the
 second round of waiting and handshake that K allows for.
 
-The delivery task (property 4, M = 7 core edges) had not ended after
-2,500 s of that run, at frame 129 of its search, and stands open in the
-pending list until a run decides it.
+The delivery task (property 4, M = 7 core edges) ended undecided at its
+limit of 3,600 s in that run, with the search at frame 128, so property 4
+is not proved and stands open in the pending list. An undecided result
+counts as a failure, so ``make check-crossing`` fails on release 1.3.
+The release run's check ended the same way after 3,601 s, with safety,
+open and reach passing again (``runs/release-1.3.rst``).
 
 The fourth mutant is the one that the top's mutant draw leaves alive
 (survivor 10): in simulation it never differs at a port, but the check
