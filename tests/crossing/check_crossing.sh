@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Formal check of the hit FIFO crossing: safety proof, bounded response proofs and covers
+# Formal check of the hit FIFO crossing: safety proof, bounded response proofs with their lemmas, and covers
 #   check_crossing.sh [RTL] [RUN_NAME] [TASK..]
 # With no task named, every task runs, and only then can the check pass.
 set -uo pipefail
@@ -8,7 +8,7 @@ cd "$(dirname "$0")/../.."
 rtl=${1:-rtl/cdu_hit_cdc.sv}
 name=${2:-check}
 shift 2 2>/dev/null || shift $#
-all_tasks="safety open delivery reach"
+all_tasks="safety open read entry delivery reach"
 tasks=${*:-$all_tasks}
 run=build/crossing/$name
 label=check-crossing

@@ -205,20 +205,89 @@ module crossing_check #(
     : (core_edge && first_owed && first_age < 5'(DELIVERY_EDGES)) ? first_age + 1'b1
     : first_age;
 
-  // properties 3 and 4, each proved in a task of its own
+  // Property 4 on the read side: FIRST, written at a BX edge at which the
+  // read side is open, is owed until a reset or until the read side closes.
+  logic       read_side_open;
+  logic       open_owed = 1'b0;
+  logic [4:0] open_age = '0;
+  logic       open_owed_now;
+  logic [4:0] open_age_now;
+
+  assign read_side_open = u_dut.read_open && u_dut.bx_running;
+  assign open_owed_now = both_running && read_side_open
+    && (open_owed || (wrote_first && !u_dut.request));
+  assign open_age_now = wrote_first ? '0
+    : (core_edge && open_owed && open_age < 5'(DELIVERY_EDGES)) ? open_age + 1'b1
+    : open_age;
+
+  // FIRST's entry, and whether it has been written again or read since
+  logic [2:0] first_entry = '0;
+  logic       first_overwritten = 1'b0;
+  logic       first_read = 1'b0;
+  logic       read_first_entry;
+  logic [1:0] first_entry_tag;
+
+  assign read_first_entry = core_edge && both_running && open_owed && !first_overwritten
+    && u_dut.read && u_dut.read_count[2:0] == first_entry;
+
+  // time bits [1:0] of the stored word, which carry the tag
+  assign first_entry_tag = u_dut.entry[first_entry][6:5];
+
+  // Each property as one expression, so that the delivery task assumes
+  // exactly what the other tasks prove
+  logic open_holds;
+  logic read_holds;
+  logic entry_holds;
+  logic delivery_open_holds;
+  logic delivery_holds;
+
+  assign open_holds = !(both_running && running_edges >= 7'(READ_OPEN_EDGES))
+    || read_side_open;
+  assign read_holds = !(both_running && read_side_open && open_owed
+    && open_age >= 5'(DELIVERY_EDGES)) || first_read;
+  assign entry_holds = !(both_running && open_owed && !first_overwritten)
+    || first_entry_tag == FIRST;
+  assign delivery_open_holds = !(both_running && read_side_open && open_owed
+    && open_age >= 5'(DELIVERY_EDGES)) || first_delivered || delivered_first;
+  assign delivery_holds = !(both_running && first_owed && first_age >= 5'(DELIVERY_EDGES))
+    || first_delivered || delivered_first;
+
+  // property 3
 `ifdef CHECK_OPEN
   always_comb begin
-    if (both_running && running_edges >= 7'(READ_OPEN_EDGES)) begin
-      assert (u_dut.read_open && u_dut.bx_running);
-    end
+    assert (open_holds);
   end
 `endif
 
+  // lemmas of property 4, each proved in a task of its own
+`ifdef CHECK_READ
+  always_comb begin
+    assert (read_holds);
+  end
+`endif
+
+`ifdef CHECK_ENTRY
+  always_comb begin
+    assert (entry_holds);
+  end
+`endif
+
+  // Property 4 from property 3 and the two lemmas, which are assumed here
+  // only because their own tasks prove them on this same model. A word owed
+  // by property 4 is owed on the read side with the same age, since the
+  // read side stays open while property 4 owes it.
 `ifdef CHECK_DELIVERY
   always_comb begin
-    if (both_running && first_owed && first_age >= 5'(DELIVERY_EDGES)) begin
-      assert (first_delivered || delivered_first);
+    assume (open_holds);
+    assume (read_holds);
+    assume (entry_holds);
+    if (first_owed) begin
+      assert (running_edges == 7'(READ_OPEN_EDGES));
+      assert (open_owed);
+      assert (open_age == first_age);
     end
+    assert (delivery_open_holds);
+    assert (delivery_holds);
   end
 `endif
 
@@ -238,6 +307,10 @@ module crossing_check #(
     cover (joint_reset && delivered);
     // a word owed by the delivery bound, delivered
     cover (first_owed && delivered_first);
+    // a word owed on the read side whose entry is read
+    cover (read_first_entry);
+    // the read side closing while a word is owed on it
+    cover (open_owed && both_running && !read_side_open);
   end
 
   always_ff @(posedge formal_step) begin
@@ -269,6 +342,14 @@ module crossing_check #(
     running_edges <= running_edges_now;
     first_owed <= first_owed_now;
     first_age <= first_age_now;
+    open_owed <= open_owed_now;
+    open_age <= open_age_now;
+    if (wrote_first) begin
+      first_entry <= u_dut.write_count[2:0];
+    end
+    first_overwritten <= !wrote_first
+      && (first_overwritten || (open_owed && wrote && u_dut.write_count[2:0] == first_entry));
+    first_read <= !wrote_first && (first_read || read_first_entry);
 
     any_delivered <= any_delivered || delivered;
     bx_reset_in_handshake <= bx_reset_in_handshake

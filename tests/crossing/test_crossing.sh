@@ -10,13 +10,13 @@ label=test-crossing
 status=0
 mkdir -p "$scratch"
 
-# one run of the check; a failure must come from a failed assertion with its trace
+# One run of the check. A design that must fail runs one task alone (safety
+# unless named), and that task must fail on an assertion and leave its trace.
 expect() {
-  local name=$1 file=$2 want=$3
+  local name=$1 file=$2 want=$3 task=${4:-safety}
   local line
-  # a design that must fail runs the safety task alone, which fails in seconds
   if [ $want = FAIL ]; then
-    line=$(tests/crossing/check_crossing.sh "$file" "$name" safety | tail -1)
+    line=$(tests/crossing/check_crossing.sh "$file" "$name" $task | tail -1)
   else
     line=$(tests/crossing/check_crossing.sh "$file" "$name" | tail -1)
   fi
@@ -24,11 +24,11 @@ expect() {
   if [ $want = PASS ] && [[ $line == "check-crossing: PASS"* ]]; then
     return 0
   fi
-  if [ $want = FAIL ] && [[ $line == "check-crossing: FAIL"* ]] && [[ $line == *"failed assertion"* || $line == *"failed "* ]] \
-    && ls build/crossing/$name/*-edges.txt >/dev/null 2>&1; then
+  if [ $want = FAIL ] && [[ $line == *" $task FAIL "* ]] && [[ $line == *"failed crossing_check"* ]] \
+    && [ -f build/crossing/$name/$task-edges.txt ]; then
     return 0
   fi
-  echo "$label: $name must $want"
+  echo "$label: $name must $want${4:+ in task $task}"
   status=1
 }
 
@@ -70,6 +70,27 @@ fi
 # reading left open when the answer rises while it is open
 if mutate late-answer-ignored 's/^        if (acknowledge_rise) begin$/        if (1'"'"'b0) begin/'; then
   expect late-answer-ignored "$scratch/late-answer-ignored.sv" FAIL
+fi
+
+# Mutants that delay or lose a word, each against the task of property 4
+# that must catch it. The read lemma must fail on a read pointer that stays
+# put and on a write pointer that shows one word less.
+if mutate read-pointer-stuck 's/^        read_count <= read_count + 1'"'"'b1;$/        read_count <= read_count;/'; then
+  expect read-pointer-stuck "$scratch/read-pointer-stuck.sv" FAIL read
+fi
+
+if mutate pointer-one-behind 's/^      write_gray <= to_gray(write_count + 1'"'"'b1);$/      write_gray <= to_gray(write_count);/'; then
+  expect pointer-one-behind "$scratch/pointer-one-behind.sv" FAIL read
+fi
+
+# entry 5 never written, for the entry lemma
+if mutate entry-five-unwritten 's/^      \.enable      (write \&\& write_count\[2:0\] == 3'"'"'(i)),$/      .enable      (write \&\& write_count[2:0] == 3'"'"'(i) \&\& i != 5),/'; then
+  expect entry-five-unwritten "$scratch/entry-five-unwritten.sv" FAIL entry
+fi
+
+# output word not loaded from entry 5, for the delivery task, since the lemmas do not look at the output word
+if mutate word-five-unloaded 's/^    \.enable      (read),$/    .enable      (read \&\& read_count[2:0] != 3'"'"'d5),/'; then
+  expect word-five-unloaded "$scratch/word-five-unloaded.sv" FAIL delivery
 fi
 
 expect design "$rtl" PASS
