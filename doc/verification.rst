@@ -713,6 +713,19 @@ new gate is closed, or any output.
   1.1's rule loads, and fails on its mutant. They run outside CI and outside
   the testbench's runs.
 
+  Each check's top takes the core clock as an input, so the solver picks
+  the steps in which it rises and a proof holds for any clock, the block's
+  regular one included. In release 1.3 the tops derived the clock from a
+  step signal marked with the ``gclk`` attribute, which the formal tools'
+  SystemVerilog reader keeps but does not act on. The flow left that signal
+  undriven and made it a free input, so the clock was free there too, rising
+  at most once in four steps, and the assertions were checked in every step.
+  Those checks therefore proved what their notes said, for any clock rather
+  than only for the one with an edge in every step that their comments
+  described. With the clock as an input both checks
+  still prove the property, reach every cover and fail on their mutants, in
+  14 s for all six tasks.
+
 Known weaknesses of the change's verification:
 
 * The RTL proof runs with ``scan_en`` and ``test_mode`` held at 0 and with
@@ -725,10 +738,3 @@ Known weaknesses of the change's verification:
   there only where the skipped load reaches a road beat.
 * The power figures come from the locked workload alone. Other traffic
   opens the gates in other shares of cycles.
-* The formal checks in ``tests/power`` mark their step clock with the
-  ``gclk`` attribute, which the SystemVerilog reader of the formal tools
-  ignores, so their flops may be read with a free clock that loads at
-  any step. That was found while the crossing check was written, which
-  uses its own step clock instead, and has not been looked into: the two
-  checks pass on the RTL and fail on their mutants as before, but they
-  may prove less than their notes say.

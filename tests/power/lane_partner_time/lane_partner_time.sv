@@ -2,6 +2,7 @@
 module lane_partner_time #(
   parameter int DEPTH = 12
 ) (
+  input logic        clk,
   input logic        rst_n,
   input logic        next_valid,
   input logic [3:0]  next_adjacent_layers,
@@ -32,13 +33,11 @@ module lane_partner_time #(
   input logic        retire
 );
 
-  // core clock, one edge per solver step
-  (* gclk *) logic step;
-  logic clk = 1'b0;
+  // The core clock is an input, so the solver picks the steps in which it
+  // rises and the proof holds for a regular clock as for any other.
   logic started = 1'b0;
 
-  always_ff @(posedge step) begin
-    clk <= !clk;
+  always_ff @(posedge clk) begin
     started <= 1'b1;
   end
 

@@ -2,6 +2,7 @@
 module road_port_beat #(
   parameter int DEPTH = 12
 ) (
+  input logic        clk,
   input logic        rst_n,
   input logic        beat_valid,
   input logic        beat_first,
@@ -9,13 +10,11 @@ module road_port_beat #(
   input logic        road_ready
 );
 
-  // core clock, one edge per solver step
-  (* gclk *) logic step;
-  logic clk = 1'b0;
+  // The core clock is an input, so the solver picks the steps in which it
+  // rises and the proof holds for a regular clock as for any other.
   logic started = 1'b0;
 
-  always_ff @(posedge step) begin
-    clk <= !clk;
+  always_ff @(posedge clk) begin
     started <= 1'b1;
   end
 
