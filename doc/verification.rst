@@ -463,6 +463,38 @@ Limits of RTL simulation
 * The lane capacity is taken at ``LANES`` = 4 and ``DEPTH`` = 12, the RTL's
   defaults, which the testbench does not override.
 
+Crossing check
+--------------
+
+The hit FIFO crossing has a formal check beside the testbench (``make
+check-crossing``, ``tests/crossing/README.rst``), because RTL simulation
+resolves every synchronizer at its first edge. It models free clocks with
+two or more core edges in each ``clk_bx`` period, every crossing bit
+arriving anywhere within its 8.70 ns bound and resolving one edge late, and
+resets of either domain at any time. Property 4 (a word written once both
+resets have been released for K core edges is delivered within M) is proved
+from property 3 and two lemmas, each proved in a task of its own, since as
+one task it was still undecided after an hour.
+
+========================================= ========== ========== ============
+Property                                  Task       Result     Solver, s
+========================================= ========== ========== ============
+1, 2: order, no reset entry, no replay    safety     proved     737
+3: read side open within K = 120          open       proved     960
+4a: FIRST's entry read within M = 7       read       proved     180
+4b: FIRST's entry holds FIRST until read  entry      proved     0.05
+4: delivered within M = 7 (from 3, 4a,    delivery   proved     2.9
+4b)
+covers of the four reset cases and more   reach      7 of 7     148
+========================================= ========== ========== ============
+
+The figures are those of ``make check-crossing`` on commit ``9848030``,
+which passes in 962 s with four solver threads (``runs/crossing-check.rst``).
+Each task fails on at least one faulty crossing in ``make test-crossing``,
+which also runs release 1.2's crossing and eight mutants. Lemma 4a and
+property 4 also hold with M = 5, and the lemma fails with M = 4, so the
+specification's M = 7 has two core edges of margin.
+
 Held synchronizer stage
 -----------------------
 

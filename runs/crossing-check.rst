@@ -1,5 +1,5 @@
 The hit FIFO crossing's formal check
-===================================
+====================================
 
 Release 1.2 listed a possible replay of old hit FIFO words after a short
 core reset, found by reading and never simulated. The crossing check
@@ -126,11 +126,100 @@ second round of waiting and handshake that K allows for.
 
 The delivery task (property 4, M = 7 core edges) ended undecided at its
 limit of 3,600 s in that run, with the search at frame 128, so property 4
-is not proved and stands open in the pending list. An undecided result
-counts as a failure, so ``make check-crossing`` fails on release 1.3.
+was not proved and stood open in the pending list. An undecided result
+counts as a failure, so ``make check-crossing`` failed on release 1.3.
 The release run's check ended the same way after 3,601 s, with safety,
-open and reach passing again (``runs/release-1.3.rst``).
+open and reach passing again (``runs/release-1.3.rst``). The property is
+proved in steps after the release, as the last section records.
 
 The fourth mutant is the one that the top's mutant draw leaves alive
 (survivor 10): in simulation it never differs at a port, but the check
 finds a word delivered twice.
+
+Property 4 in steps
+-------------------
+
+The delivery task held property 4 as one assertion. Its antecedent holds
+only after K = 120 core edges with both resets released, so PDR had to tie
+the 7-bit edge counter to the handshake, both pointers, the synchronizer
+models and the eight entries before it could rule out anything, and it was
+still at frame 128 after an hour.
+
+We tried several forms side by side on release 1.3's crossing, one solver
+thread each, on a machine that a sign-off run shared (load 12 to 20 on 15
+cores, so the times are long):
+
+================================================ ======================= ==========
+Form of property 4                               Result                  Time, s
+================================================ ======================= ==========
+one task (release run, for comparison)           undecided at frame 128  3,600
+one task, with property 3 assumed                stopped at frame 113    708
+read-side form (no K), one task                  proved                  988
+read-side form after ``scorr``                   stopped at frame 57     1,006
+read-side form, PDR with CTG handling (-n -c)    solver assertion fails  38
+lemma 4a, FIRST's entry read in time             proved                  160
+lemma 4b, FIRST's entry keeps FIRST              proved                  1
+property 4 from 3, 4a and 4b                     proved                  3
+================================================ ======================= ==========
+
+The read-side form drops K. It owes FIRST from a write while the read side
+is open until a reset or until the read side closes, and property 3 keeps
+the read side open for as long as property 4 owes the word. Splitting it
+further takes the data out of the hard part. Lemma 4a asks only that
+FIRST's entry be read in time, before it is written again, so the entries,
+the port register and the output word leave its cone (120 latches in the
+solver's model instead of 364). Lemma 4b says the entry holds FIRST until
+then, which is inductive. The ``delivery`` task assumes property 3 and both
+lemmas, each proved in its own task on the same model, and proves the
+read-side form and property 4 (``tests/crossing/README.rst``, section
+"Proof of property 4").
+
+``make check-crossing`` on commit ``9848030`` passes in 962 s, with four
+tasks at a time::
+
+    check-crossing: PASS (rtl/cdu_hit_cdc.sv in 962 s: safety PASS 738 s,
+    open PASS 961 s, read PASS 180 s, entry PASS 1 s, delivery PASS 151 s,
+    reach PASS 148 s)
+
+============ ===================== ========== ==========================
+Task         Engine                Solver, s  Result
+============ ===================== ========== ==========================
+safety       PDR                   737        proved
+open         PDR                   960        proved
+read         PDR                   180        proved
+entry        PDR                   0.05       proved
+delivery     PDR                   2.9        proved (waited 148 s for
+                                              a solver slot)
+reach        bounded, Yices        148        all seven covers, steps 8
+                                              to 53
+============ ===================== ========== ==========================
+
+``make test-crossing`` on the same commit passes. Its run of the design
+passed in 1,677 s (safety 401 s, open 1,677 s, read 159 s, the rest as
+above). The ``open`` task sets the time and has taken 961 to 1,775 s in
+four runs, against its limit of 3,600 s. Each new task fails on a mutant
+that delays or loses a word:
+
+====================================== ========= ====== ======= ========================
+Mutant                                 Task      Step   Time, s Assertion
+====================================== ========= ====== ======= ========================
+read pointer never advancing           read      36     2       lemma 4a
+write pointer one word behind          read      34     4       lemma 4a
+entry 5 never written                  entry     40     2       lemma 4b
+output word not loaded from entry 5    delivery  46     32      read-side form of 4
+====================================== ========= ====== ======= ========================
+
+The last one is read at step 40 with the output word keeping the word
+before, so FIRST never reaches the port. Both lemmas still hold there,
+since neither looks at the output word. Parity bits lie outside the cones
+of these tasks, so the parity column of their edge tables means nothing.
+
+Lemma 4a also holds with M = 6 (77 s) and M = 5 (62 s) and fails with
+M = 4 at step 33, and the delivery task then proves property 4 with M = 5.
+The word before FIRST never makes FIRST wait beyond its fifth core edge, so
+the specification's M = 7 has two core edges of margin. The check keeps
+M = 7.
+
+Not decided: whether the mutant with the write pointer one word behind
+also breaks properties 1 and 2. Its safety task was stopped undecided after
+six minutes, and the mutant is in the test only for lemma 4a.
