@@ -150,13 +150,17 @@ def reset_windows(stim, timing):
     """Crossing edges whose hits the resets drop, as [first, last] of each
     BX reset and of each core reset. Either reset closes reading, and it
     opens again only after a whole clear handshake from the later release,
-    so a BX reset during a core reset's window moves its end."""
+    so a BX reset during a core reset's window moves its end. A core reset
+    whose first edge lies in a window that the case states itself is left
+    to that window."""
     bx_windows = []
     for bx, edges in stim.bx_resets:
         bx_windows.append((bx, bx + edges + timing.bx_reset_sync + timing.bx_handshake_bx))
     core_windows = []
     for cycle, offset, length in stim.core_resets:
         first = bx_at_cycle(cycle) - 1
+        if any(low <= first <= high for low, high, part in stim.stated_drops):
+            continue
         stop = cycle + math.ceil((offset + length) / CORE_NS) + 1
         last = bx_at_cycle(stop) + timing.core_handshake_bx
         for bx, edges in stim.bx_resets:
@@ -478,6 +482,7 @@ class Stimulus:
     seeds: list = field(default_factory=list)       # (cycle, word, flags)
     bx_resets: list = field(default_factory=list)   # (bx, edges)
     core_resets: list = field(default_factory=list)  # (cycle, offset_ns, length_ns)
+    stated_drops: list = field(default_factory=list)  # (first, last, part), at both timings
     end_cycle: int = 0
 
 
@@ -501,6 +506,8 @@ class Design:
         bx_reset_windows, core_windows = reset_windows(stim, t)
         for bx, part, word in stim.hits:
             if any(lo <= bx <= hi for lo, hi in bx_reset_windows):
+                continue
+            if any(lo <= bx <= hi and p == part for lo, hi, p in stim.stated_drops):
                 continue
             edge = bx_edge_cycle(bx)
             dropped = False
