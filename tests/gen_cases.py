@@ -1412,8 +1412,71 @@ def cdc(rng):
     for part in range(4):
         run.ranges[run.read(c, part, 0x10)] = (9, 12)
         run.read(c, part, 0x11)
+
+    # A 40 ns core reset (A), then a 10 ns core reset (B) during A's clear
+    # handshake, with a hit at every crossing edge. A's request reaches the
+    # BX side before B starts, so A's clear goes on. B's request rises at
+    # the edge before the core side sees A's answer and is taken by the
+    # clk_bx edge after that answer, which needs the answer within 1.15 ns
+    # after a core edge (three core periods less one clk_bx period), so A
+    # is moved along until it comes there. Partitions 0 to 2 have written
+    # 32 words since their last clear when A's clear stops the writes, so
+    # their pointer is at zero and they open on A's answer. B's answer then
+    # rises while reading is open, and reading closes and takes a whole
+    # handshake again. Partition 3 has written 29 words and opens on B's
+    # answer. The fates come from the handshake's rules, and the model
+    # takes them as stated windows.
+    run.case = "core reset during an earlier reset's handshake"
+    a = m.bx_at_cycle(run.quiet()) + 40
+    while True:
+        cycle_a, offset_a, start_a = core_reset_time(edge_ns(a) - 12.4)
+        request_a = math.floor((start_a + 40.0 - m.CORE_PHASE_NS) / m.CORE_NS) + 5
+        taken = m.bx_at_cycle(request_a) + 1
+        lead = (edge_ns(taken + 2) - m.CORE_PHASE_NS) % m.CORE_NS
+        if 0.45 < lead < 0.7:
+            break
+        a += 1
+    opened = m.bx_edge_cycle(taken + 3)
+    cycle_b, offset_b, start_b = core_reset_time((opened - 5) * m.CORE_NS - 10.0)
+    run.stim.core_resets += [(cycle_a, offset_a, 40.0), (cycle_b, offset_b, 10.0)]
+    resets = [(start_a, start_a + 40.0), (start_b, start_b + 10.0)]
+
+    # traffic, less the edges whose words may be read before A or not
+    begin = a - 45
+    end = taken + 40
+    fates, late = handshake_walk(resets, set(range(begin, end)), 0, begin - 1, end + 5)
+    silent = {bx for bx, fate in fates.items() if fate == "open"}
+    words = (32, 32, 32, 29)
+    for part in range(4):
+        before = [bx for bx in range(taken, begin, -1) if bx not in silent][:words[part]]
+        edges = [bx for bx in range(before[-1], end) if bx not in silent]
+        fates, late = settled_walk(resets, set(edges), 0, begin - 1, end + 5)
+        dropped = [bx for bx in edges if fates[bx] == "dropped"]
+        if "open" in fates.values() or bool(late) != (part < 3) or \
+                any(fates[bx] != "dropped" for bx in edges if dropped[0] <= bx <= dropped[-1]):
+            raise ValueError(f"{run.name}: partition {part} does not meet the handshake case: {late}")
+        run.stim.stated_drops.append((min(dropped[0], m.bx_at_cycle(cycle_a) - 1), dropped[-1], part))
+        crossing_traffic(run, part, [bx for bx in edges if bx <= taken])
+        crossing_traffic(run, part, [bx for bx in edges if bx > taken], bad_every=4)
+    c = cycle_of(end + 24)
+    counter_reads(run, c, (0x10, 0x11))
+    later = m.bx_at_cycle(run.quiet()) + 10
+    for part in range(4):
+        send = later + 5 * part
+        run.track(part, send, send - 30, 20 + part, [400, 580, 450, 530], [120] * 4)
+    c = cycle_of(later + 100)
+    for part in range(4):
+        run.road(c, later + 5 * part - 30, 8 + part, part)
     run.stim.end_cycle = c + 300
     return run
+
+
+def core_reset_time(at_ns):
+    """Control cycle, offset and actual start of a core reset asserted as
+    near at_ns as the testbench's 0.1 ns offsets allow."""
+    cycle = math.floor((at_ns - 2.0) / m.CORE_NS)
+    offset = round(at_ns - cycle * m.CORE_NS, 1)
+    return cycle, offset, cycle * m.CORE_NS + offset
 
 
 def joint_reset(run, bx, edges, length_ns):
@@ -1447,6 +1510,127 @@ def clear_edge(release_ns):
     core_edge = math.floor((release_ns - m.CORE_PHASE_NS) / m.CORE_NS) + 3
     request_ns = core_edge * m.CORE_NS + m.CORE_PHASE_NS
     return math.floor((request_ns - m.BX_PHASE_NS) / m.BX_NS) + 2
+
+
+def handshake_walk(resets, hits, written, first, last, bx_shift=0.0):
+    """Fate of the hit at each crossing edge from `first` to `last` under
+    core resets that may meet a clear handshake, from the handshake's rules
+    with every synchronizer resolving at its first edge. `resets` holds
+    (start_ns, release_ns), and at `first` reading is open, no request
+    stands and `written` words have been written since the last clear.
+    Returns the fates ("kept", "dropped", or "open" where the crossing's
+    latency decides) and the times at which reading closes on a late
+    answer. `bx_shift` moves the clk_bx edges against the rest."""
+    def ps(ns):
+        return round(ns * 1000)
+
+    def core_at(k):
+        return ps(m.CORE_PHASE_NS) + k * ps(m.CORE_NS)
+
+    def bx_at(j):
+        return ps(edge_ns(j) + bx_shift)
+
+    events = [(bx_at(j), "bx", j) for j in range(first, last + 1)]
+    k = m.bx_edge_cycle(first)
+    while core_at(k) < bx_at(last):
+        events.append((core_at(k), "core", k))
+        k += 1
+    for start, release in resets:
+        events += [(ps(start), "reset", 0), (ps(release), "release", 0)]
+    events.sort()
+
+    # core side
+    phase = "open"
+    since = None
+    opened = 0
+    spans = []
+    answers = []
+    zeros = []
+    seen_before = 0
+    late = []
+
+    # BX side
+    stage = clearing = answer = zero = 0
+    count = written
+    writes = {}
+
+    for t, kind, index in events:
+        if kind == "reset":
+            if phase == "open":
+                spans.append((opened, t))
+            phase, since = "reset", None
+            answers, zeros, seen_before = [], [], 0
+        elif kind == "release":
+            since = 0
+        elif kind == "core":
+            if phase == "reset" and since is None:
+                continue
+
+            # the reset synchronizer releases at the second edge, and the
+            # answer is judged from the fifth
+            if since is not None:
+                since += 1
+                if since <= 2:
+                    continue
+            judged = since is None or since >= 5
+
+            # two-flop synchronizers: each edge acts on the first stage's
+            # sample of two edges before
+            seen = answers[-2] if len(answers) >= 2 else 0
+            pointer_zero = zeros[-2] if len(zeros) >= 2 else 0
+            if phase == "open" and seen and not seen_before:
+                phase = "wait"
+                spans.append((opened, t))
+                late.append(t / 1000)
+            elif phase == "request" and seen and pointer_zero:
+                phase = "open"
+                opened = t
+            elif phase in ("wait", "reset") and judged and not seen:
+                phase = "request"
+            seen_before = seen
+            answers.append(answer)
+            zeros.append(count % 16 == 0)
+        else:
+            # writes stop while clearing, the answer or the zero is up; the
+            # answer holds until the zero has been up, then follows clearing
+            write = index - 1 in hits and not (clearing or answer or zero)
+            if zero:
+                count = 0
+            elif write:
+                count += 1
+                writes[index - 1] = t
+            next_answer = 1 if clearing or (answer and not zero) else 0
+            clearing, answer, zero = stage, next_answer, answer
+            stage = 1 if phase == "request" else 0
+    if phase == "open":
+        spans.append((opened, math.inf))
+
+    # a word is read within eight core cycles of its write
+    fates = {}
+    for j in sorted(h for h in hits if first <= h < last):
+        t = writes.get(j)
+        span = [s for s in spans if t is not None and s[0] < t < s[1]]
+        if not span:
+            fates[j] = "dropped"
+        elif span[0][1] > t + 8 * ps(m.CORE_NS):
+            fates[j] = "kept"
+        else:
+            fates[j] = "open"
+    return fates, late
+
+
+def settled_walk(resets, hits, written, first, last, slack=0.5):
+    """handshake_walk, required to give the same fates and late answers
+    with the clk_bx edges or the resets moved by `slack` ns either way, so
+    that no outcome rests on two edges that nearly meet."""
+    result = handshake_walk(resets, hits, written, first, last)
+    for bx_shift in (-slack, 0.0, slack):
+        for reset_shift in (-slack, 0.0, slack):
+            moved = [(start + reset_shift, release + reset_shift) for start, release in resets]
+            fates, late = handshake_walk(moved, hits, written, first, last, bx_shift)
+            if fates != result[0] or len(late) != len(result[1]):
+                raise ValueError(f"handshake outcome moves with clk_bx {bx_shift:+} ns, resets {reset_shift:+} ns")
+    return result
 
 
 def window_ends(run):
