@@ -150,11 +150,13 @@ def reset_windows(stim, timing):
     """Crossing edges whose hits the resets drop, as [first, last] of each
     BX reset and of each core reset. Either reset closes reading, and it
     opens again only after a whole clear handshake from the later release,
-    so a BX reset during a core reset's window moves its end. A core reset
-    whose first edge lies in a window that the case states itself is left
-    to that window."""
+    so a BX reset during a core reset's window moves its end. A reset whose
+    first edge lies in a window that the case states itself is left to that
+    window."""
     bx_windows = []
     for bx, edges in stim.bx_resets:
+        if any(low <= bx <= high for low, high, part in stim.stated_drops):
+            continue
         bx_windows.append((bx, bx + edges + timing.bx_reset_sync + timing.bx_handshake_bx))
     core_windows = []
     for cycle, offset, length in stim.core_resets:
