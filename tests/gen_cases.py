@@ -1467,6 +1467,38 @@ def cdc(rng):
     c = cycle_of(later + 100)
     for part in range(4):
         run.road(c, later + 5 * part - 30, 8 + part, part)
+
+    # A BX reset with a hit at every crossing edge into it and out of it.
+    # The core side's copy of the BX reset releases two core edges after
+    # the BX side's own, and the request rises at the edge after that. The
+    # reset is moved along until the BX side's release comes within 1.15 ns
+    # after a core edge, so that those two edges decide which clk_bx edge
+    # takes the request. The fates come from the handshake's rules.
+    run.case = "BX reset with a hit at every edge"
+    c = run.quiet()
+    for part in range(4):
+        run.write(c, part, 0x10, 0)
+        run.write(c, part, 0x11, 0)
+    edges = 3
+    bxr = m.bx_at_cycle(run.quiet()) + 20
+    while not 0.45 < (edge_ns(bxr + edges + 1) - m.CORE_PHASE_NS) % m.CORE_NS < 0.7:
+        bxr += 1
+    run.stim.bx_resets.append((bxr, edges))
+    held = [(edge_ns(bxr) - m.BX_NS / 2, edge_ns(bxr + edges) - m.BX_NS / 2)]
+    begin = bxr - 20
+    end = bxr + 40
+    fates, late = handshake_walk([], set(range(begin, end)), 0, begin - 1, end + 5, held)
+    edges_sent = [bx for bx, fate in fates.items() if fate != "open"]
+    fates, late = settled_walk([], set(edges_sent), 0, begin - 1, end + 5, held)
+    dropped = [bx for bx in edges_sent if fates[bx] == "dropped"]
+    if any(fates[bx] != "dropped" for bx in edges_sent if dropped[0] <= bx <= dropped[-1]):
+        raise ValueError(f"{run.name}: the BX reset's window is not one run of edges")
+    for part in range(4):
+        run.stim.stated_drops.append((min(dropped[0], bxr), dropped[-1], part))
+        crossing_traffic(run, part, [bx for bx in edges_sent if bx < bxr])
+        crossing_traffic(run, part, [bx for bx in edges_sent if bx >= bxr], bad_every=5)
+    c = cycle_of(end + 24)
+    counter_reads(run, c, (0x10, 0x11))
     run.stim.end_cycle = c + 300
     return run
 
@@ -1512,15 +1544,16 @@ def clear_edge(release_ns):
     return math.floor((request_ns - m.BX_PHASE_NS) / m.BX_NS) + 2
 
 
-def handshake_walk(resets, hits, written, first, last, bx_shift=0.0):
+def handshake_walk(resets, hits, written, first, last, bx_resets=(), bx_shift=0.0):
     """Fate of the hit at each crossing edge from `first` to `last` under
-    core resets that may meet a clear handshake, from the handshake's rules
-    with every synchronizer resolving at its first edge. `resets` holds
-    (start_ns, release_ns), and at `first` reading is open, no request
-    stands and `written` words have been written since the last clear.
-    Returns the fates ("kept", "dropped", or "open" where the crossing's
-    latency decides) and the times at which reading closes on a late
-    answer. `bx_shift` moves the clk_bx edges against the rest."""
+    resets that may meet a clear handshake, from the handshake's rules with
+    every synchronizer resolving at its first edge. `resets` and
+    `bx_resets` hold (start_ns, release_ns) of core and BX resets, and at
+    `first` reading is open, no request stands and `written` words have
+    been written since the last clear. Returns the fates ("kept",
+    "dropped", or "open" where the crossing's latency decides) and the
+    times at which reading closes on a late answer. `bx_shift` moves the
+    clk_bx edges against the rest."""
     def ps(ns):
         return round(ns * 1000)
 
@@ -1537,11 +1570,15 @@ def handshake_walk(resets, hits, written, first, last, bx_shift=0.0):
         k += 1
     for start, release in resets:
         events += [(ps(start), "reset", 0), (ps(release), "release", 0)]
+    for start, release in bx_resets:
+        events += [(ps(start), "bx reset", 0), (ps(release), "bx release", 0)]
     events.sort()
 
     # core side
     phase = "open"
+    held = False
     since = None
+    bx_seen = None
     opened = 0
     spans = []
     answers = []
@@ -1550,29 +1587,45 @@ def handshake_walk(resets, hits, written, first, last, bx_shift=0.0):
     late = []
 
     # BX side
+    bx_since = None
     stage = clearing = answer = zero = 0
+    port = first - 1 in hits
     count = written
     writes = {}
 
     for t, kind, index in events:
-        if kind == "reset":
+        if kind in ("reset", "bx reset"):
             if phase == "open":
                 spans.append((opened, t))
-            phase, since = "reset", None
-            answers, zeros, seen_before = [], [], 0
+            phase = "reset"
+            if kind == "reset":
+                held, since = True, None
+                answers, zeros, seen_before = [], [], 0
+            else:
+                bx_since = bx_seen = -1
+                port = stage = clearing = answer = zero = count = 0
         elif kind == "release":
-            since = 0
+            held, since = False, 0
+        elif kind == "bx release":
+            bx_since = 0
         elif kind == "core":
-            if phase == "reset" and since is None:
+            if held:
                 continue
 
-            # the reset synchronizer releases at the second edge, and the
-            # answer is judged from the fifth
+            # the core reset's synchronizer releases at the second edge,
+            # and the answer is judged from the fifth
             if since is not None:
                 since += 1
                 if since <= 2:
                     continue
             judged = since is None or since >= 5
+
+            # the core side's copy of the BX reset releases at the second
+            # edge after the BX side's own
+            if bx_seen is not None:
+                judged = judged and bx_seen >= 2
+                if bx_seen >= 0:
+                    bx_seen += 1
 
             # two-flop synchronizers: each edge acts on the first stage's
             # sample of two edges before
@@ -1591,9 +1644,20 @@ def handshake_walk(resets, hits, written, first, last, bx_shift=0.0):
             answers.append(answer)
             zeros.append(count % 16 == 0)
         else:
+            # the BX reset's synchronizer releases at the second edge, and
+            # the port takes a hit from the third
+            if bx_since is not None:
+                if bx_since < 0:
+                    continue
+                bx_since += 1
+                if bx_since <= 2:
+                    if bx_since == 2:
+                        bx_seen = 0
+                    continue
+
             # writes stop while clearing, the answer or the zero is up; the
             # answer holds until the zero has been up, then follows clearing
-            write = index - 1 in hits and not (clearing or answer or zero)
+            write = port and not (clearing or answer or zero)
             if zero:
                 count = 0
             elif write:
@@ -1602,6 +1666,7 @@ def handshake_walk(resets, hits, written, first, last, bx_shift=0.0):
             next_answer = 1 if clearing or (answer and not zero) else 0
             clearing, answer, zero = stage, next_answer, answer
             stage = 1 if phase == "request" else 0
+            port = index in hits
     if phase == "open":
         spans.append((opened, math.inf))
 
@@ -1619,15 +1684,16 @@ def handshake_walk(resets, hits, written, first, last, bx_shift=0.0):
     return fates, late
 
 
-def settled_walk(resets, hits, written, first, last, slack=0.5):
+def settled_walk(resets, hits, written, first, last, bx_resets=(), slack=0.5):
     """handshake_walk, required to give the same fates and late answers
     with the clk_bx edges or the resets moved by `slack` ns either way, so
     that no outcome rests on two edges that nearly meet."""
-    result = handshake_walk(resets, hits, written, first, last)
+    result = handshake_walk(resets, hits, written, first, last, bx_resets)
     for bx_shift in (-slack, 0.0, slack):
         for reset_shift in (-slack, 0.0, slack):
             moved = [(start + reset_shift, release + reset_shift) for start, release in resets]
-            fates, late = handshake_walk(moved, hits, written, first, last, bx_shift)
+            moved_bx = [(start + reset_shift, release + reset_shift) for start, release in bx_resets]
+            fates, late = handshake_walk(moved, hits, written, first, last, moved_bx, bx_shift)
             if fates != result[0] or len(late) != len(result[1]):
                 raise ValueError(f"handshake outcome moves with clk_bx {bx_shift:+} ns, resets {reset_shift:+} ns")
     return result
