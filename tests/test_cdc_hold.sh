@@ -1,7 +1,6 @@
 #!/usr/bin/env bash
 # The held-stage check: the fixed crossing passes, and release 1.2's crossing
-# and crossings that lose a part of the fix fail. Two faulty crossings are
-# listed misses, which the check runs and reports but cannot catch.
+# and crossings that lose a part of the fix fail.
 #   tests/test_cdc_hold.sh [--netlists]
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -34,8 +33,6 @@ expect() {
   if ! echo "$verdict" | grep -q "with [1-9][0-9]* holds"; then
     echo "test_cdc_hold: $name gives '$verdict', which is no verdict"
     status=1
-  elif [ $want = miss ]; then
-    echo "test_cdc_hold: $name gives '$verdict' (a listed miss)"
   elif { [ $want = pass ] && echo "$verdict" | grep -q "BENCH PASS"; } \
        || { [ $want = fail ] && echo "$verdict" | grep -q "BENCH FAIL"; }; then
     echo "test_cdc_hold: $name gives '$verdict', as it must"
@@ -52,9 +49,9 @@ expect fail release_1_2 --crossing "$out/release_1_2.sv"
 expect fail release_1_2_partition2 --part 2 --crossing "$out/release_1_2.sv"
 expect fail answer_from_clearing --crossing "$out/answer_from_clearing.sv"
 expect fail writes_during_clearing --part 1 --crossing "$out/writes_during_clearing.sv"
-expect miss answer_not_held --crossing "$out/answer_not_held.sv"
-expect miss request_before_answer_low --crossing "$out/request_before_answer_low.sv"
-expect miss zero_on_answer --crossing "$out/zero_on_answer.sv"
+expect fail answer_not_held --crossing "$out/answer_not_held.sv"
+expect fail request_before_answer_low --crossing "$out/request_before_answer_low.sv"
+expect fail zero_on_answer --crossing "$out/zero_on_answer.sv"
 if [ "${1:-}" = --netlists ]; then
   expect pass synthesized --netlist build/flow/cdu_partition/synth/synth.v
   expect pass routed --netlist build/flow/cdu_partition/final.v
