@@ -652,9 +652,46 @@ partitions silent between the two ends and for two edges after the late
 one. These windows assume that no handshake is under way when the reset
 starts. A core reset that starts during the handshake of an earlier reset
 can end its window as soon as two edges after R, when the core side opens
-on the answer to the earlier request, or repeat the handshake when that
-answer rises again while reading is open. The model does not cover such
-resets, and every case keeps its resets a whole handshake apart.
+on the answer to the earlier request, or later, when the answer rises once
+more while reading is open and the handshake is repeated. The model takes
+the window of such a reset only as the case states it, and every other
+case keeps its resets a whole handshake apart.
+
+With every synchronizer resolving at its first edge, the rules above fix
+which hits such a pair of resets drops, and the case generator walks them
+edge by edge. A late answer needs two things. The write pointer must be
+at zero when the earlier clear stops the writes (16 or 32 words written
+since the last clear), so that the core side opens on the earlier answer
+alone. And the later request must be up at the ``clk_bx`` edge after the
+earlier answer rises, but not at the edge of the answer itself. The core
+side drops the request when it sees the answer, two or three core edges
+after the answer rises, so the next ``clk_bx`` edge must come before that.
+This needs the answer to rise within 1.15 ns after a core edge (three core
+periods, 26.1 ns, less one ``clk_bx`` period).
+
+The ``cdc`` run has such a pair, a 40 ns core reset followed by a 10 ns
+core reset. The edges are counted from B1, the ``clk_bx`` edge that takes
+the first reset's request:
+
+* ``clearing`` rises at B2, where the last word is written. The second
+  reset starts 7.35 ns before B2, so B2 takes the request low.
+* The first answer rises at B3, 0.55 ns after a core edge.
+* The second request rises at the fifth core edge after the second
+  reset's release, 8.1 ns before B4, and B4 takes it. The core side sees
+  the first answer with the pointer at zero 0.6 ns after B4, opens and
+  drops the request.
+* The first answer falls at B5, since B2 and B3 took the request low, and
+  the second answer rises at B6 while reading is open. Reading closes and
+  waits for the answer low, which comes at B8.
+* The third request is taken at B9, the last word is written at B10, the
+  pointer is zero from B13, and reading opens before B14, which takes the
+  request low. ``clearing`` falls at B15, and writes resume at B18.
+
+The hits presented up to B16 are dropped, which is 13 edges after the
+second reset's R (B3). A partition whose pointer is not at zero sees no
+late answer. It waits for the zero, which comes as the first answer
+falls, and opens on the second answer, so its window ends at B9, 6 edges
+after R.
 
 In ``test_mode`` the synchronizers are bypassed and the reset ports drive
 the flops directly. Scan then controls all resets.
