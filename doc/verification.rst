@@ -158,7 +158,9 @@ cdc          a BX reset with the FIFO empty at pointer 5, a 10 ns core
              edge into them, each followed by exact ``HITS_RECEIVED`` and
              ``PARITY_ERRORS`` in every partition; a BX reset just before
              the core side reads a word, after which no parity error may
-             be counted
+             be counted; a 10 ns core reset during the clear handshake of
+             a 40 ns core reset and a BX reset, each with a hit at every
+             ``clk_bx`` edge and counts exact from the handshake's rules
 spread       a long-drift, long-ToT cluster while another partition files
              64 crossings later
 ============ ===============================================================
@@ -230,9 +232,11 @@ passes.
 Results
 -------
 
-All ten runs pass in the simulator (``tb/sim.sh``) on the current RTL, and
-together take about 29 s (``filter`` 13.2 s, ``config`` 5.5 s, on the
-commit that adds the case for mutant 91, with the build running beside it). The figures
+All eleven runs pass in the simulator on the current RTL. The sign-off
+command's bench check on commit ``064a6e4`` gives 23.1 s for all of them
+together, where release 1.3's cases took 18.1 s in the same hour. Most of
+the difference is the shared machine's load (the unchanged ``config`` run
+took 6.5 s against 2.6 s), and ``cdc`` grew from 0.8 s to 1.4 s. The figures
 below are from the ``workload`` run of the commit "Cases: the compare
 window's edge at waits of 127 to 129 through every lane entry".
 
@@ -247,24 +251,31 @@ Figure (run ``workload``)  Value    Limit
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-Both are measured by the sign-off command over the ten runs, with no
-coverage exclusion, in the whole sign-off runs ``signoff-2`` (partition)
-and ``signoff-3`` (top) on the RTL of commit ``4989fcb`` and the current
-cases. The top reaches 1,218 of 1,222 lines and 428 of 432 branches, the
-partition 830 of 832 lines and 275 of 277 branches.
+Both are measured by the sign-off command over the eleven runs, with no
+coverage exclusion. The figures below are from its coverage check on
+commit ``064a6e4``, which is release 1.3's RTL with the cases under "Exact
+reset windows". With release 1.3's cases the same check reaches 1,245
+lines and 441 branches at the top and 857 lines and 288 branches at the
+partition, and lines 207 and 208 of ``cdu_hit_cdc.sv``, which close
+reading on a late answer, were the only lines of the partition that no run
+reached.
 
-================= ========= ========= ========================================
-Level             Lines     Branches  Not reached
-================= ========= ========= ========================================
-``cdu_top``       99.7 %    99.1 %    counter saturation in the top
-                                      registers, an acknowledge rising while
-                                      the FIFO read is open, the
-                                      ``test_mode`` bypass of a reset
-                                      synchronizer, a full two-entry seed
-                                      queue
-``cdu_partition`` 99.8 %    99.3 %    the acknowledge rising while reading,
-                                      the ``test_mode`` bypass
-================= ========= ========= ========================================
+================= =============== ============= ==============================
+Level             Lines           Branches      Not reached
+================= =============== ============= ==============================
+``cdu_top``       1,247 of 1,249  442 of 447    counter saturation in the top
+                                                registers, the ``test_mode``
+                                                bypass of a reset
+                                                synchronizer, a full
+                                                two-entry seed queue, a word
+                                                entering and leaving the
+                                                cluster output queue or the
+                                                survivor queue in one cycle
+``cdu_partition`` 859 of 859      289 of 292    the ``test_mode`` bypass, a
+                                                word entering and leaving the
+                                                cluster output queue or the
+                                                survivor queue in one cycle
+================= =============== ============= ==============================
 
 Mutants were drawn with the sign-off command's default seed, first on the
 commit "Cases: the compare window's edge at waits of 127 to 129 through every
@@ -446,7 +457,8 @@ Limits of RTL simulation
   fastest counter moves once per crossing, so 65,535 events take about
   190,000 cycles, far beyond the time the runs may take.
 * Hits within a few crossings of a reset edge are treated as lost or kept,
-  either way, and the runs check only what follows from both.
+  either way, and the runs check only what follows from both. The two
+  cases under "Exact reset windows" below are the exception.
 * The testbench's own reset at the start of every run is not in the
   reference model. The first hits of a run come 15 ``clk_bx`` edges after
   the later release, which is past the end of the clear handshake in a
@@ -508,9 +520,12 @@ after the joint reset: its reset entries and entry 0 read again.
 =============================================== ====== ===================================
 Design and held partition                       Result Detail
 =============================================== ====== ===================================
-fixed crossing, RTL, partition 0, 1 or 2        pass   20 answers held
-fixed partition, synthesized netlist, 0         pass   20 answers held
-fixed partition, routed netlist, 0              pass   20 answers held
+fixed crossing, RTL, partition 0, 1 or 2        pass   24 answers held (20 with release
+                                                       1.3's cases)
+fixed partition, synthesized netlist, 0         pass   20 answers held, release 1.3's
+                                                       cases
+fixed partition, routed netlist, 0              pass   20 answers held, release 1.3's
+                                                       cases
 release 1.2's crossing, RTL, 0                  fail   partition 0 reads 31 hits and 14
                                                        parity errors after the joint
                                                        reset (12 and 2 expected)
@@ -523,41 +538,30 @@ answer taken from ``clearing``, 0               fail   partition 0 reads 29 hits
 writes during ``clearing``, 1                   fail   33 hits and 17 parity errors after
                                                        the joint reset (17 and 3), 37
                                                        hits after the 10 ns reset (21)
-answer not held (``clear_answer <= clearing``)  pass   not caught, see below
-request raised before the answer is seen low    pass   not caught, see below
-pointer zeroed on ``clear_answer``              pass   not caught, see below
+answer not held (``clear_answer <= clearing``)  fail   3 errors, see "Exact reset
+                                                       windows"
+request raised before the answer is seen low    fail   6 errors, see "Exact reset
+                                                       windows"
+pointer zeroed on ``clear_answer``              fail   9 errors, see "Exact reset
+                                                       windows"
 =============================================== ====== ===================================
 
-Three faulty crossings are not caught, and ``test_cdc_hold.sh`` lists
-them as misses:
-
-* An answer that is not held differs from the fixed one only when
-  ``clearing`` is high for a single edge, after a request cut short by a
-  core reset within about a ``clk_bx`` period of its rise. Even then the
-  answer lasts 24.95 ns, which a synchronizer that resolves at its first
-  edge always sees, and the held stage is the pointer's, not the
-  answer's.
-* A core side that raises its request without waiting for the answer low
-  differs only after reading has closed on a late answer. It then opens
-  as soon as it sees the zero of that same clear, which ends the window
-  sooner but delivers no old word in simulation, and the interface leaves
-  that window open. No case makes a late answer, since that needs a
-  request cut short by a reset.
-* A pointer zeroed one edge after the answer instead of two fails only
-  when the answer is seen after the zero. A stage held for one core edge
-  leaves the answer a whole ``clk_bx`` period ahead.
-
-These are left to the crossing check.
+The last three pass with release 1.3's cases, and the check listed them
+as misses. Each changes what the handshake's rules give in simulation, so
+the cases under "Exact reset windows" catch them with a held stage and
+without one, and ``test_cdc_hold.sh`` now demands that they fail. The
+netlist rows were not run again with the new cases.
 
 The mutant draw with the sign-off command's default seed, on release
-1.3's crossing and the cases above, catches 27 of 30 and 20 of 20 at the
-partition and 25 of 30 and 18 of 20 at the top (``signoff-16`` and
-``signoff-17``), which misses the bar of 26 by one.
-The partition's survivors are 8, 13 and 23, the top's 5, 10, 12, 13, 32,
-97 and 101. Lines 207
-and 208 of ``cdu_hit_cdc.sv``, which close reading on a late answer, are
-the only lines of the partition that no run reaches, since a late answer
-needs a reset during an earlier handshake.
+1.3's crossing and cases, catches 27 of 30 and 20 of 20 at the partition
+and 25 of 30 and 18 of 20 at the top (``signoff-16`` and ``signoff-17``),
+which misses the bar of 26 by one. The partition's survivors are 8, 13
+and 23, the top's 5, 10, 12, 13, 32, 97 and 101. The two cases under
+"Exact reset windows" below catch top mutants 10 and 13, and with them
+the same draw catches 27 of 30 and 18 of 20 at the top, and 27 of 30 and
+20 of 20 at the partition as before (``signoff run --only mutants`` of
+both levels on commit ``064a6e4``, ``runs/mutants-exact-windows.rst``). The top's survivors are now 5, 12, 32,
+97 and 101, the partition's again 8, 13 and 23.
 
 * Partition mutant 7 leaves the core side's copy of the BX reset
   (``u_reset_sync_bx_core.held``) without its asynchronous reset, so
@@ -571,27 +575,103 @@ needs a reset during an earlier handshake.
   period of seeing the BX reset, and the BX domain stays in reset for at
   least three ``clk_bx`` edges, so the synchronizer holds 0 again before
   the release. The mutant changes nothing that a port can show.
-* Top mutant 10 keeps reading open when the answer rises while it is
-  open (``cdu_hit_cdc.sv``, the handshake block). A late answer happens
-  in simulation only for a core reset that starts during the handshake
-  of an earlier reset, 80 to 240 ns after its release. There the mutant
-  keeps up to eight more hits after the release than the fixed crossing,
-  but it never reads a word twice or a reset entry, and the hits it keeps
-  lie in the window that the interface leaves open for a reset during a
-  handshake. No case can demand them, and the testbench cannot see this
-  mutant. The crossing check fails on it in 3 s (``make test-crossing``),
-  in which the answer and the pointer take their own delays. It stands in
-  the pending list as the top's mutant miss.
+* Top mutant 10 keeps reading open when the answer rises while it is open
+  (``cdu_hit_cdc.sv`` line 208, in partition 1). Release 1.3's notes held
+  that no case could show it. It needs a late answer, which in simulation
+  comes only from a core reset during an earlier handshake, at the clock
+  phase that the specification derives, and with the write pointer at zero
+  when the earlier clear stops the writes. The ``cdc`` case "core reset
+  during an earlier reset's handshake" makes exactly that, and the mutant
+  keeps the eight hits of the repeated handshake. A copy of the RTL
+  without the line fails the ``cdc`` run in both simulators (partitions 0
+  to 2 read 32 hits and 8 parity errors, 24 and 6 expected), and the
+  sign-off draw catches the mutant in the ``cdc`` run.
 * Top mutant 13 inverts ``test_mode`` in the core side's copy of the BX
   reset, so that the copy follows the BX reset directly in the functional
-  mode. Reading then starts two core edges sooner after a BX reset, within
-  the open window.
+  mode and the request rises two core edges sooner after a BX reset. The
+  ``cdc`` case "BX reset with a hit at every edge" is placed where those
+  two edges decide which ``clk_bx`` edge takes the request, so the mutant's
+  window ends one edge sooner. A copy of the RTL with the condition
+  inverted reads 43 hits in every partition, 42 expected, and the
+  sign-off draw catches the mutant (in partition 2) in the ``cdc`` run.
 
-The others are those explained above under their earlier numbers. The
-top level misses the bar by one mutant, and that mutant is in the
-crossing's new lines, out of the testbench's reach. A case that reaches it
-would need a late answer with words in the FIFO, which needs a route delay
-that RTL simulation does not have.
+The other survivors are those explained above under their earlier numbers
+(5, 32 as 33, 97 as 95 and 101 as 99), and mutant 12 is the road port's
+``beat`` register without reset, which the check ``road_port_beat`` covers
+(see "The power-recovery change" below). None of them changes a port.
+
+Exact reset windows
+-------------------
+
+In RTL and zero-delay netlist simulation every synchronizer resolves at
+its first edge and the clock phases are fixed, so the handshake's rules
+(*Parsnip-CDU specification*, section "Resets") decide the fate of every
+hit near a reset, apart from a word that the reset meets on its way to
+the read side. Two cases of the ``cdc`` run demand those fates, with a hit
+at every ``clk_bx`` edge into the reset and out of it.
+
+The case generator walks the rules edge by edge (``handshake_walk``): the
+reset synchronizers, the two-flop crossings of the request, the answer
+and the pointer, and the steps of both sides. A hit is kept when its word
+is written while reading is open and reading stays open for eight core
+cycles after it, and dropped when its word is not written or is written
+while reading is closed. Any other hit is left out of the case. The walk
+must give the same fates with the ``clk_bx`` edges or the resets moved by
+0.5 ns either way, so that no count rests on two edges that nearly meet.
+The reference model takes the fates as windows that the case states, at
+both of its timings, in place of the reset windows it would derive
+itself. Before the cases were written, the walk was compared with the
+crossing's RTL alone in a harness outside the repository, and it gave the
+RTL's delivered words in 2,592 random pairs of core and BX resets that
+met the 0.5 ns test, and at 501 start times of the second core reset
+around the first case below.
+
+Core reset during an earlier reset's handshake
+  A 40 ns core reset and a 10 ns core reset during its clear handshake,
+  placed as the specification derives (section "Resets"). Partitions 0 to
+  2 have written 32 words since their last clear when the first clear
+  stops the writes. They open on the first answer, see the second one rise
+  while reading is open, clear again, and drop the hits up to 13 edges
+  after the second reset's R. They read 24 hits and 6 parity errors.
+  Partition 3 has written 29 words, opens on the second answer, drops the
+  hits up to 6 edges after R and reads 31 and 7. A road for a track in
+  each partition follows.
+
+BX reset with a hit at every edge
+  A BX reset of three ``clk_bx`` periods, placed where the BX side's
+  synchronizer releases 0.6 ns after a core edge. The core side's copy
+  then releases two core edges later, and its request at the next edge
+  comes 0.55 ns after the following ``clk_bx`` edge, so the request is
+  taken one edge later than it would be without that copy. The hits up to
+  9 edges after the BX side's release are dropped, and every partition
+  reads 42 hits and 6 parity errors.
+
+The cases pass on the RTL in Verilator, as the sign-off command runs
+them, and in four-state simulation (``tools/bench_poppy.sh``). Each
+faulty crossing below was made by hand in a copy of the RTL, in all four
+partitions, and run on the ``cdc`` run without a held stage:
+
+=============================================== ====== ===================================
+Crossing                                        Result Detail
+=============================================== ====== ===================================
+fixed crossing                                  pass
+reading left open on a late answer (line 208    fail   partitions 0 to 2 read 32 hits and
+lost, top mutant 10)                                   8 parity errors (24 and 6)
+core-side BX reset copy without its             fail   43 hits after the BX reset in
+synchronizer (top mutant 13)                           every partition (42)
+answer not held (``clear_answer <= clearing``)  fail   25 hits in partitions 0 to 2 (24)
+request raised before the answer is seen low    fail   32 hits and 8 parity errors in
+                                                       partitions 0 to 2 (24 and 6)
+pointer zeroed on ``clear_answer``              fail   25 hits in every partition after
+                                                       the core resets (24, and 31 with 7
+                                                       parity errors in partition 3), 43
+                                                       after the BX reset (42)
+=============================================== ====== ===================================
+
+The late answer needs the answer to rise within 1.15 ns after a core
+edge, so the first case's closest edges are 0.55 ns apart, and both cases
+hold only for the testbench's clock periods and phases. With another
+core period (``+period_ns``) their expected counts need not hold.
 
 The odd-parity change
 ---------------------
