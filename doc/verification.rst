@@ -511,6 +511,18 @@ those of a hit at every edge. Partition 0 thus shows a crossing whose
 answer leaves with the last write, and partition 1 one that still writes
 at the answer's edge.
 
+At the 10 ns reset these counts aim one ``clk_bx`` edge early. The
+generator's ``clear_edge`` counts the request from the third core edge
+after the time it is given, which fits the core side's copy of a BX
+reset, but a core reset's request comes at the fifth core edge after
+``rst_core_n`` rises. There ``clearing`` rises at edge 1760, and the
+pointer moves from 0 to 1 at edge 1759 in partition 0, at 1760 in
+partition 1 and at 1758 in partition 2 (the handshake walk below and a
+probe of the RTL agree). At that reset it is partition 1's held stage,
+not partition 0's, that shows a crossing whose answer leaves with the
+last write. The counts that the case demands are not affected, and the
+case is left as it is.
+
 Release 1.2's crossing also fails the ``cdc`` run without a held stage,
 by two or three hits more in every partition and one parity error more
 after the 10 ns reset, because its shorter handshake keeps hits that the
