@@ -75,6 +75,15 @@ CTS_MAX_SLEW_cdu_top := 0.15
 # the free-running branches and 153 at the roots of the gated ones
 # (runs/power-recovery.rst). clk_bx keeps release 1.1's cells.
 FLOW_SETTINGS_cdu_top += CTS_BUF_LIST='sg13g2_buf_4 sg13g2_buf_8' CTS_ROOT_BUF=sg13g2_buf_8 CTS_CLUSTER_SIZE=8
+# clk_core's sink clusters span at most 500 um, the wire that a buf_8 drives
+# with eight clock pins at the 0.15 ns slew aim (0.17 pF at the slow corner,
+# about 1,000 um of clock wire, which a Steiner tree of eight sinks spends on a
+# span of about 500 um). Unbounded, the builder read the release 1.3
+# placement as a deep tree and joined far sinks in twos to fours: 16 levels,
+# 180 free-running buffers and the top's own cells at 9.844 mW (top-route-70).
+# Bounded, it built 14 levels and 118 buffers, 9.608 mW (top-route-71,
+# runs/top-clock-power.rst).
+FLOW_SETTINGS_cdu_top += CTS_CLUSTER_DIAMETER=500
 FLOW_SETTINGS_cdu_top += CTS_BX_BUF_LIST='sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16' CTS_BX_ROOT_BUF=sg13g2_buf_16
 # The partitions' registers came out up to 0.22 ns earlier than the top's
 # on average, which spread the core clock over 0.7 ns read flat (signoff-9):

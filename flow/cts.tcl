@@ -32,8 +32,13 @@ if {[info exists ::env(CTS_BX_BUF_LIST)] && $::env(CTS_BX_BUF_LIST) ne ""} {
     read_sdc $::env(FLOW_SDC)
     delete_clock [get_clocks clk_bx]
 }
+# Cluster span, where the level bounds it
+set cluster_args {}
+if {[setting CTS_CLUSTER_DIAMETER 0] > 0} {
+    set cluster_args [list -sink_clustering_max_diameter [setting CTS_CLUSTER_DIAMETER]]
+}
 clock_tree_synthesis -buf_list $tree_cells -root_buf [setting CTS_ROOT_BUF] \
-    -sink_clustering_size [setting CTS_CLUSTER_SIZE] {*}[setting CTS_TOOL_ARGS ""]
+    -sink_clustering_size [setting CTS_CLUSTER_SIZE] {*}$cluster_args {*}[setting CTS_TOOL_ARGS ""]
 unset_dont_use {sg13g2_buf_1 sg13g2_inv_1}
 
 # Constraints again, now with propagated clocks and the port budgets at the
