@@ -93,6 +93,11 @@ FLOW_SETTINGS_cdu_top += CLOCK_BALANCE_BLOCKS='u_part0 u_part1 u_part2 u_part3' 
 FLOW_SETTINGS_cdu_top += CLOCK_BALANCE_CORNER=slow CLOCK_BALANCE_CELL=sg13g2_buf_4
 FLOW_SETTINGS_cdu_top += CLOCK_BALANCE_INNER='slow $(BUILD)/cdu_partition/cdu_partition_slow.clock fast $(BUILD)/cdu_partition/cdu_partition_fast.clock'
 FLOW_SETTINGS_cdu_top += CLOCK_BALANCE_MAX=6 CLOCK_BALANCE_MIN_GAP=0.04
+# Each pin took one buf_4 of about 0.2 ns, so the pins kept the spread that
+# the tree gave them, and on top-route-71 they differed by 0.103 ns at the
+# slow corner, over the specification's share of 0.10 ns. A pin's last buffer
+# now takes the size that lands nearest the top's mean.
+FLOW_SETTINGS_cdu_top += CLOCK_BALANCE_LAST_CELLS='sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16'
 FLOW_SETTINGS_cdu_top += HOLD_MARGIN=0.03 MACRO_HOLD_MARGIN=0.10
 # The input ports of the core clock get 0.10 ns more hold margin than the
 # ECO's 0.05 ns: read flat, their budgets count from a mean arrival that the

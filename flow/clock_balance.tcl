@@ -26,8 +26,9 @@
 # meet), CLOCK_BALANCE_INNER (corner and file pairs; each file is written
 # with the partition's views and gives the mean latency from its clock pin to
 # its registers at that corner, in ns), CLOCK_BALANCE_CELL, CLOCK_BALANCE_MAX
-# (buffers a pin at most) and CLOCK_BALANCE_MIN_GAP (the least gap, in ns,
-# that a first buffer is put in for).
+# (buffers a pin at most), CLOCK_BALANCE_MIN_GAP (the least gap, in ns, that
+# a first buffer is put in for) and CLOCK_BALANCE_LAST_CELLS (sizes that the
+# last buffer of a pin may take, if given).
 
 # The midway arrival (between early and late) of the clock's rising edge at a pin
 proc clock_pin_arrival {pin scene clock} {
@@ -94,13 +95,38 @@ proc balance_block_clocks {report} {
             }
             puts $handle $line
             if {$added >= $most || $balance_gap < $least || ($added > 0 && $balance_gap < $step / 2)} { break }
-            insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
-                -buffer_name ${name}_clock_balance -net_name ${name}_clock_balance
+            set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
+                -buffer_name ${name}_clock_balance -net_name ${name}_clock_balance]
             incr added
             estimate_parasitics -placement
             set step [expr {[clock_pin_arrival $pin $corner $clock] + [dict get $inner $corner] - $balance_arrival}]
             if {$step <= 0} { error "clock balance: a buffer in front of $name/$clock_pin made it no later" }
         }
+
+        # Last buffer's size
+        # One buffer moves a pin by about 0.2 ns, so pins that take the same
+        # count can stay up to that far apart. The last buffer takes the size
+        # that leaves the pin nearest the top's mean.
+        if {$added == 0 || ![info exists ::env(CLOCK_BALANCE_LAST_CELLS)] || $::env(CLOCK_BALANCE_LAST_CELLS) eq ""} { continue }
+        set best ""
+        foreach last [setting CLOCK_BALANCE_LAST_CELLS] {
+            replace_cell $buffer $last
+            estimate_parasitics -placement
+            set gap [expr {[dict get $top_mean $corner] - [clock_pin_arrival $pin $corner $clock] - [dict get $inner $corner]}]
+            puts $handle [format "%-8s last buffer %-13s %s: gap %+.3f" $name $last $corner $gap]
+            if {$best eq "" || abs($gap) < $best_gap} {
+                set best $last
+                set best_gap [expr {abs($gap)}]
+            }
+        }
+        replace_cell $buffer $best
+        estimate_parasitics -placement
+        set line [format "%-8s buffers %d, last %s" $name $added $best]
+        foreach scene $scenes {
+            set arrival [expr {[clock_pin_arrival $pin $scene $clock] + [dict get $inner $scene]}]
+            append line [format "  %s: registers' mean %.3f, gap %+.3f" $scene $arrival [expr {[dict get $top_mean $scene] - $arrival}]]
+        }
+        puts $handle $line
     }
     foreach scene $scenes {
         puts $handle [format "top registers' mean after, %s: %.3f" $scene [mean_clock_arrival $clock $scene]]
