@@ -79,9 +79,9 @@ FLOW_SETTINGS_cdu_top += CTS_BUF_LIST='sg13g2_buf_4 sg13g2_buf_8' CTS_ROOT_BUF=s
 # with eight clock pins at the 0.15 ns slew aim (0.17 pF at the slow corner,
 # about 1,000 um of clock wire, which a Steiner tree of eight sinks spends on a
 # span of about 500 um). Unbounded, the builder read the release 1.3
-# placement as a deep tree and joined far sinks in twos to fours: 16 levels,
-# 180 free-running buffers and the top's own cells at 9.844 mW (top-route-70).
-# Bounded, it built 14 levels and 118 buffers, 9.608 mW (top-route-71,
+# placement as a deep tree and joined far sinks in twos to fours: 16 levels
+# and 180 free-running buffers, with the top's own cells at 9.844 mW
+# (top-route-70). Bounded, it built 14 levels and 118 buffers (top-route-71,
 # runs/top-clock-power.rst).
 FLOW_SETTINGS_cdu_top += CTS_CLUSTER_DIAMETER=500
 FLOW_SETTINGS_cdu_top += CTS_BX_BUF_LIST='sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16' CTS_BX_ROOT_BUF=sg13g2_buf_16
@@ -110,6 +110,13 @@ FLOW_SETTINGS_cdu_top += PORT_HOLD_PORTS='seed_* road_ready scan_in*' PORT_HOLD_
 # the budgets counted from extracted arrivals, the largest difference was
 # 0.008 ns in setup and 0.031 ns in hold
 FLOW_SETTINGS_cdu_top += ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05
+# At global route the cells of paths with more than 0.30 ns to spare are sized
+# down and their buffers thinned, since the placement's repairs left logic and
+# repair buffers at 3.3 mW, a third of the top's own power. The margin covers
+# the global routes' optimism: the worst setup read 0.390 ns there and
+# 0.188 ns once extracted (top-route-72), and the ECO mends what extraction
+# still shows. Logic fell to 3.07 mW (top-route-73, runs/top-clock-power.rst).
+FLOW_SETTINGS_cdu_top += POWER_RECOVERY_MARGIN=0.30
 
 # Routing
 # Clock nets stay below Metal5, so that they cannot enter the stores' area,

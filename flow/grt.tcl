@@ -73,6 +73,10 @@ corner_summary $report.before_repair.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin [setting SETUP_MARGIN 0]
+# Spare slack for power, where the level gives a margin
+if {[setting POWER_RECOVERY_MARGIN 0] > 0} {
+    repair_timing -recover_power 100 -setup_margin [setting POWER_RECOVERY_MARGIN]
+}
 detailed_placement
 global_route -end_incremental -congestion_iterations 100 -congestion_report_file $report.congestion_repair.rpt
 
