@@ -69,6 +69,7 @@ help:
 	@echo "make docs-tables                the integration notes' tables and power maps, from the build and sign-off runs"
 	@echo "make flat-skew                  core-clock arrival at every register of each routed level and of the hierarchy"
 	@echo "make clock-diff                 what the ECO changed on the clock network of LEVEL"
+	@echo "make clock-power                core-clock tree of a stage database of LEVEL and its power at the workload of RUN"
 	@echo "make correlate                  the flow's endpoint slack of LEVEL against its last sign-off run"
 	@echo "make power-breakdown            power of LEVEL by class, unit and register group, from the sign-off run RUN"
 	@echo "make power-window               power of both levels over the whole workload and its hit-carrying window (RUNS)"
@@ -354,6 +355,20 @@ clock-diff: $(LEVEL)-eco
 	  REPORT=$(BUILD)/$(LEVEL)/reports/clock_diff.rpt \
 	  $(PNR_CMD) flow/clock_diff.tcl > $(BUILD)/$(LEVEL)/logs/clock_diff.log 2>&1; \
 	cat $(BUILD)/$(LEVEL)/reports/clock_diff.rpt
+
+# Core clock of a stage database of LEVEL: shape and power at the workload,
+# with gated branches at their gates' rates in the sign-off run RUN
+CLOCK_POWER_DB ?= $(BUILD)/$(LEVEL)/4_cts.odb
+CLOCK_POWER_SPEF ?=
+CLOCK_POWER_TABLE ?= $(basename $(CLOCK_POWER_DB))_clock_power.tsv
+
+.PHONY: clock-power
+clock-power:
+	@env CLOCK_POWER_DB=$(CLOCK_POWER_DB) CLOCK_POWER_SPEF=$(CLOCK_POWER_SPEF) CLOCK_POWER_TABLE=$(CLOCK_POWER_TABLE) \
+	  CLOCK_POWER_CLOCK=clk_core CLOCK_POWER_ACTIVITY=$(RUN)/activity/activity.tcl \
+	  CLOCK_POWER_LIBS="$(CELLS)/sg13g2_stdcell_typ_1p20V_25C.lib $(call macro_libs,$(LEVEL),typ_1p20V_25C)" \
+	  FLOW_SDC=$(call flow_sdc,$(LEVEL)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_CMD) flow/clock_power.tcl 2>&1 | grep -E '^clock power|Error|ERROR'
 
 # Layout pictures of the routed levels for the documents
 IMAGES := doc/images
