@@ -95,3 +95,8 @@ crossing-check-fix2,cdu_partition,formal,,,,,,,"second candidate (full handshake
 crossing-check-1.3,cdu_partition,formal,,,,,,,"release 1.3's crossing: safety proved (811 s), read side open within 120 core edges proved (1,775 s), covers reached; delivery within 7 edges undecided in this run; four mutants of the fix fail in 5 s"
 signoff-16,cdu_partition,signoff,1.854,,0.020,0,0,715280,"release 1.3 layout partition-route-16 (crossing fix): every check passes with the cases of release 1.3 (function groups in a run of their own), figures recorded; power 9.263 mW; mutants 27/30 and 20/20; fast hold at an SRAM data pin"
 signoff-17,cdu_top,signoff,0.447,,0.089,0,0,422693,"release 1.3 layout top-route-70 (edge straps in the top grid): every check passes but mutants 25/30 (bar 26), open; power 46.896 mW, own cells 9.844 mW (goal 9.7, open); VDD drop 0.66%, views 6.3 ps, flat skew 0.349 ns, hold buffers 8.86%"
+release-1.2-top-tree,cdu_top,eco,0.531,0.00,0.070,0,0,418560,"release 1.2's top rebuilt from 2b6e27b through the ECO at 8 threads for its clock tree (scripts/release_rebuild.sh, no sign-off): 984 tree cells, 15 levels, latency 0.764-2.702 ns, 143 free-running buffers, 73 of them driving one load (runs/top-clock-power.rst)"
+top-route-71,cdu_top,eco,0.182,0.00,0.086,0,0,424845,"clk_core sink clusters of at most 500 um: 14 levels, 118 free-running buffers; own cells 9.608 mW (sign-off power, ir, slack and electrical only); partition clock pins 0.103 ns apart at the slow corner, over the 0.10 ns share; not kept"
+top-route-72,cdu_top,eco,0.248,0.00,0.086,0,0,420551,"top-route-71 with each partition pin's last balance buffer sized (buf_8 at the outer two): pins 0.064 ns apart at most, but logic 3.317 mW and own cells 9.723 mW; not kept"
+top-route-73,cdu_top,eco,0.201,0.00,0.090,0,0,413348,"top-route-72 with spare slack given to power at global route beyond 0.30 ns: logic 3.070 mW, own cells 9.481 mW; flat skew 0.417 ns, pins 0.062 ns, hold buffers 8.65%, VDD drop 0.452%"
+signoff-18,cdu_top,signoff,0.201,,0.090,0,0,413348,"top-route-73 on signoff-16's partition run, figures recorded: every check passes but mutants 25/30 (bar 26), open; lock not compared (no lock folder beside the work tree); power 46.533 mW, own cells 9.481 mW; own checks pass, flat skew 0.417 / 0.194 ns, hold buffers 8.65%, VDD drop 0.452%"
