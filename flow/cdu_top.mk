@@ -75,6 +75,15 @@ CTS_MAX_SLEW_cdu_top := 0.15
 # the free-running branches and 153 at the roots of the gated ones
 # (runs/power-recovery.rst). clk_bx keeps release 1.1's cells.
 FLOW_SETTINGS_cdu_top += CTS_BUF_LIST='sg13g2_buf_4 sg13g2_buf_8' CTS_ROOT_BUF=sg13g2_buf_8 CTS_CLUSTER_SIZE=8
+# clk_core's sink clusters span at most 500 um, the wire that a buf_8 drives
+# with eight clock pins at the 0.15 ns slew aim (0.17 pF at the slow corner,
+# about 1,000 um of clock wire, which a Steiner tree of eight sinks spends on a
+# span of about 500 um). Unbounded, the builder read the release 1.3
+# placement as a deep tree and joined far sinks in twos to fours: 16 levels
+# and 180 free-running buffers, with the top's own cells at 9.844 mW
+# (top-route-70). Bounded, it built 14 levels and 118 buffers (top-route-71,
+# runs/top-clock-power.rst).
+FLOW_SETTINGS_cdu_top += CTS_CLUSTER_DIAMETER=500
 FLOW_SETTINGS_cdu_top += CTS_BX_BUF_LIST='sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16' CTS_BX_ROOT_BUF=sg13g2_buf_16
 # The partitions' registers came out up to 0.22 ns earlier than the top's
 # on average, which spread the core clock over 0.7 ns read flat (signoff-9):
@@ -84,6 +93,11 @@ FLOW_SETTINGS_cdu_top += CLOCK_BALANCE_BLOCKS='u_part0 u_part1 u_part2 u_part3' 
 FLOW_SETTINGS_cdu_top += CLOCK_BALANCE_CORNER=slow CLOCK_BALANCE_CELL=sg13g2_buf_4
 FLOW_SETTINGS_cdu_top += CLOCK_BALANCE_INNER='slow $(BUILD)/cdu_partition/cdu_partition_slow.clock fast $(BUILD)/cdu_partition/cdu_partition_fast.clock'
 FLOW_SETTINGS_cdu_top += CLOCK_BALANCE_MAX=6 CLOCK_BALANCE_MIN_GAP=0.04
+# Each pin took one buf_4 of about 0.2 ns, so the pins kept the spread that
+# the tree gave them, and on top-route-71 they differed by 0.103 ns at the
+# slow corner, over the specification's share of 0.10 ns. A pin's last buffer
+# now takes the size that lands nearest the top's mean.
+FLOW_SETTINGS_cdu_top += CLOCK_BALANCE_LAST_CELLS='sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16'
 FLOW_SETTINGS_cdu_top += HOLD_MARGIN=0.03 MACRO_HOLD_MARGIN=0.10
 # The input ports of the core clock get 0.10 ns more hold margin than the
 # ECO's 0.05 ns: read flat, their budgets count from a mean arrival that the
@@ -96,6 +110,13 @@ FLOW_SETTINGS_cdu_top += PORT_HOLD_PORTS='seed_* road_ready scan_in*' PORT_HOLD_
 # the budgets counted from extracted arrivals, the largest difference was
 # 0.008 ns in setup and 0.031 ns in hold
 FLOW_SETTINGS_cdu_top += ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05
+# At global route the cells of paths with more than 0.30 ns to spare are sized
+# down and their buffers thinned, since the placement's repairs left logic and
+# repair buffers at 3.3 mW, a third of the top's own power. The margin covers
+# the global routes' optimism: the worst setup read 0.390 ns there and
+# 0.188 ns once extracted (top-route-72), and the ECO mends what extraction
+# still shows. Logic fell to 3.07 mW (top-route-73, runs/top-clock-power.rst).
+FLOW_SETTINGS_cdu_top += POWER_RECOVERY_MARGIN=0.30
 
 # Routing
 # Clock nets stay below Metal5, so that they cannot enter the stores' area,
