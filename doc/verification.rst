@@ -691,7 +691,7 @@ BX reset with a hit at every edge
   reads 42 hits and 6 parity errors.
 
 The cases pass on the RTL in Verilator, as the sign-off command runs
-them, and in four-state simulation (``tools/bench_poppy.sh``). Each
+them, and in the simulator's four-state mode (``tools/README.rst``). Each
 faulty crossing below was made by hand in a copy of the RTL, in all four
 partitions, and run on the ``cdc`` run without a held stage:
 
