@@ -110,6 +110,11 @@ FLOW_SETTINGS_cdu_top += PORT_HOLD_PORTS='seed_* road_ready scan_in*' PORT_HOLD_
 # the budgets counted from extracted arrivals, the largest difference was
 # 0.008 ns in setup and 0.031 ns in hold
 FLOW_SETTINGS_cdu_top += ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05
+# The partition pins whose long wires inside make the views depend on the
+# cell in front of them get a buf_4 each at the ECO, the same at every
+# partition (runs/views-pin-buffers.rst)
+FLOW_SETTINGS_cdu_top += PIN_BUFFER_BLOCKS='u_part0 u_part1 u_part2 u_part3' PIN_BUFFER_CELL=sg13g2_buf_4
+FLOW_SETTINGS_cdu_top += PIN_BUFFER_PINS='scan_in[0] scan_in[1] scan_in[3]'
 # At global route the cells of paths with more than 0.30 ns to spare are sized
 # down and their buffers thinned, since the placement's repairs left logic and
 # repair buffers at 3.3 mW, a third of the top's own power. The margin covers

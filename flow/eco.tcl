@@ -58,7 +58,57 @@ if {[info exists ::env(ECO_HOLD_MARGIN)]} { set ::env(HOLD_MARGIN) $::env(ECO_HO
 # A level may count a hold slack under ECO_HOLD_TRIGGER as a miss, where our
 # extraction has read its hold a few ps better than sign-off does.
 set hold_trigger [setting ECO_HOLD_TRIGGER 0]
-if {$setup_before < 0 || $hold_before < $hold_trigger || $electrical_before > 0} {
+
+# Partition pins with long wires behind them
+# One timing view stands for every partition, and at these pins what it
+# reads depends on the cell that drives the partition's wire. Where the
+# repairs left a buf_1 in front of two partitions and a buf_2 in front of
+# the others, the top on the views read 10.1 ps off flat timing at
+# scan_in[0] (runs/views-pin-buffers.rst). Each such pin therefore gets a
+# buffer of one size just outside the partition's edge, and later repairs
+# leave the buffer and its wire alone.
+set pin_buffers {}
+if {[info exists ::env(PIN_BUFFER_PINS)] && $::env(PIN_BUFFER_PINS) ne ""} {
+    foreach name [setting PIN_BUFFER_BLOCKS] {
+        foreach pin_name [setting PIN_BUFFER_PINS] {
+            set buffer_name ${name}_[string trim [regsub -all {[^A-Za-z0-9]+} $pin_name _] _]_pin_buffer
+            if {[llength [get_cells -quiet ${buffer_name}*]] == 0} {
+                lappend pin_buffers $name $pin_name $buffer_name
+            }
+        }
+    }
+}
+
+proc insert_pin_buffers {pin_buffers} {
+    set block [ord::get_db_block]
+    set cell [setting PIN_BUFFER_CELL]
+    foreach {name pin_name buffer_name} $pin_buffers {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { error "pin buffers: no instance $name" }
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL"} { error "pin buffers: $name has no pin $pin_name" }
+        set box [$iterm getBBox]
+        set outline [$inst getBBox]
+        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set north [expr {abs([$box yMax] - [$outline yMax]) < abs([$box yMin] - [$outline yMin])}]
+        set y [expr {$north ? [ord::dbu_to_microns [$outline yMax]] + 6 : [ord::dbu_to_microns [$outline yMin]] - 6}]
+        # The buffer and net names get a number appended
+        set inserted [insert_buffer -buffer_cell $cell -load_pins [get_pins $name/$pin_name] \
+            -location [list $x $y] -buffer_name $buffer_name -net_name ${buffer_name}_out]
+        set buffer [$block findInst [get_full_name $inserted]]
+        if {$buffer eq "NULL"} { error "pin buffers: no buffer in front of $name/$pin_name" }
+        set net [lindex [lmap term [$buffer getITerms] {
+            if {![$term isOutputSignal]} { continue }
+            $term getNet
+        }] 0]
+        $buffer setDoNotTouch 1
+        $net setDoNotTouch 1
+        puts [format "pin buffers: %s (%s) at %.2f %.2f drives %s/%s on net %s" \
+            $buffer_name $cell $x $y $name $pin_name [$net getName]]
+    }
+}
+
+if {[llength $pin_buffers] > 0 || $setup_before < 0 || $hold_before < $hold_trigger || $electrical_before > 0} {
     # The clock network stays as the tree stage built it. Setup repair may
     # otherwise size or move tree cells to close a near miss, which moves the
     # flat skew that the top holds to its limit.
@@ -81,6 +131,7 @@ if {$setup_before < 0 || $hold_before < $hold_trigger || $electrical_before > 0}
     macro_keepouts create
     remove_fillers
     global_route -start_incremental
+    insert_pin_buffers $pin_buffers
     repair_design
     repair_timing -setup -setup_margin [setting ECO_SETUP_MARGIN 0.05]
     repair_hold $report.hold_buffers.rpt
