@@ -394,19 +394,31 @@ The top drove ``u_part2`` and ``u_part3`` there through ``sg13g2_buf_2``
 hold buffers over 11 um of its own wire, and ``u_part0`` and ``u_part1``
 through repair buffers (``sg13g2_buf_2`` and ``buf_4``) over about 295 um,
 and each driver sees the partition's 1.1 mm wire behind the pin as one
-lumped load in its own way. The 8.8 ps had taken release 1.0's 4.0 ps for
-that part. On release 1.3's layouts (``partition-route-16`` and
-``top-route-70``) the four instances' drivers at ``scan_in[0]`` are alike
-again and the largest data-pin part is 1.5 ps at ``scan_in[3]``, so the
-views read within 6.3 ps of flat timing, at ``u_part3/cfg_rdata[11]``
-(slow corner, hold). The tolerance of ``make check-views`` stays 10 ps,
-which the sum keeps while the data-pin part stays under about 4 ps at the
-slow corner. The check's own reading is the figure that counts. A buffer
-kept at each of these pins through the placement's repair removes the
-data-pin part (4.4 ps at most in a trial layout), but in that trial the
-top's hold buffers took 9.15% of its cell area against 8.39% and its own
-cells drew 9.94 mW, so the partition keeps its port buffers as they are.
-The moves hold only with the top's drivers and wires at these pins, so a
+lumped load in its own way. On release 1.3's layouts the four drivers were
+alike again and the views read within 6.3 ps. On ``top-route-73`` the
+power recovery and the hold repair left ``buf_1`` and ``buf_2`` cells
+there and the views read 10.1 ps off, so since release 1.3.1 the top's ECO
+puts one ``sg13g2_buf_4`` in front of each partition's ``scan_in[0]``,
+``scan_in[1]`` and ``scan_in[3]``, just outside the edge, which later
+repairs leave alone (``runs/views-pin-buffers.rst``). The data-pin part
+is then 0.2 ps at most.
+
+=========================== =============================
+Part                        release 1.3.1 (``top-route-74``),
+                            slow / typ / fast
+=========================== =============================
+data pin (largest)          0.1 / 0.2 / 0.1 ps
+clock pin (``clk_core``)    5.8 / 6.5 / 6.9 ps
+clock pin (``clk_bx``)      1.6 / 1.2 / 0.6 ps
+measured, largest           7.1 / 8.2 / 8.4 ps
+=========================== =============================
+
+The clock pin of ``clk_core`` now takes most of the tolerance. Its last
+balancing buffer is sized per partition (``buf_4`` to ``buf_16``) to keep
+the four pins within their 0.10 ns share, and the one model then stands
+for four differently driven wires behind the pin. The tolerance of ``make
+check-views`` stays 10 ps, and 1.6 ps of it is left. The check's own
+reading is the figure that counts. The moves hold only with the top's drivers and wires at these pins, so a
 partition placed in another parent needs its model moved again in that
 parent.
 

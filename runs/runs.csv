@@ -100,3 +100,7 @@ top-route-71,cdu_top,eco,0.182,0.00,0.086,0,0,424845,"clk_core sink clusters of 
 top-route-72,cdu_top,eco,0.248,0.00,0.086,0,0,420551,"top-route-71 with each partition pin's last balance buffer sized (buf_8 at the outer two): pins 0.064 ns apart at most, but logic 3.317 mW and own cells 9.723 mW; not kept"
 top-route-73,cdu_top,eco,0.201,0.00,0.090,0,0,413348,"top-route-72 with spare slack given to power at global route beyond 0.30 ns: logic 3.070 mW, own cells 9.481 mW; flat skew 0.417 ns, pins 0.062 ns, hold buffers 8.65%, VDD drop 0.452%"
 signoff-18,cdu_top,signoff,0.201,,0.090,0,0,413348,"top-route-73 on signoff-16's partition run, figures recorded: every check passes but mutants 25/30 (bar 26), open; lock not compared (no lock folder beside the work tree); power 46.533 mW, own cells 9.481 mW; own checks pass, flat skew 0.417 / 0.194 ns, hold buffers 8.65%, VDD drop 0.452%"
+signoff-19,cdu_partition,signoff,1.854,,0.020,0,0,715280,"release run of a6eb6e8 (clean clone, empty HOME, --release): SIGNOFF PASS on partition-route-16 with the exact reset window cases; mutants 27/30 and 20/20, coverage 100.00% lines and 98.97% branches"
+signoff-20,cdu_top,signoff,0.201,,0.090,0,0,413348,"release run of a6eb6e8 on top-route-73: SIGNOFF PASS, nothing pending; mutants 27/30 and 18/20; own checks pass (own cells 9.481 mW); check-crossing passes; make check-views fails at 10.1 ps (u_part3/scan_in[0], typical hold), so not released"
+top-route-74,cdu_top,eco,0.214,0.00,0.057,0,0,413509,"top-route-73 with a buf_4 in front of each partition's scan_in[0], scan_in[1] and scan_in[3] at the ECO (runs/views-pin-buffers.rst): data-pin part of the views 0.2 ps at most, views 8.4 ps; flow's extraction, hold at the fast corner"
+signoff-21,cdu_top,signoff,0.201,,0.090,0,0,413509,"top-route-74 on the partition run of this build: SIGNOFF PASS, figures recorded; power 46.533 mW; mutants 27/30 and 18/20"

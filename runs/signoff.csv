@@ -18,16 +18,16 @@ cdu_partition,wire_length_um,2.1111e+06
 cdu_top,bench_hits_lost,0
 cdu_top,bench_road_cycles_per_packet,8
 cdu_top,bench_road_latency_cycles,6
-cdu_top,cell_area_um2,413348
+cdu_top,cell_area_um2,413509
 cdu_top,core_area_um2,9.84876e+06
 cdu_top,die_area_um2,9.93523e+06
 cdu_top,excepted_endpoints,6260
 cdu_top,exceptions,4
-cdu_top,hold_slack_ns,0.09008
+cdu_top,hold_slack_ns,0.090093
 cdu_top,max_delays_ns,8.7
 cdu_top,period_ns,8.7
 cdu_top,power_mw,46.5325
-cdu_top,setup_slack_ns,0.201112
+cdu_top,setup_slack_ns,0.201089
 cdu_top,synth_cells,14854
 cdu_top,timed_endpoints,19897
-cdu_top,wire_length_um,2.72281e+06
+cdu_top,wire_length_um,2.72291e+06
