@@ -1,6 +1,97 @@
 Parsnip-CDU release notes
 =========================
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 closes the three items that release 1.3 left open, so both
+levels are signed off with nothing pending. The RTL is release 1.3's.
+
+* The top's own cells and store macros draw 9.481 mW against 9.7 mW
+  (9.844 mW in release 1.3). On release 1.3's placement the clock-tree
+  builder took ``clk_core``'s tree for a deep one, joined far sinks in twos
+  to fours and added a level (180 free-running buffers against 143 in
+  release 1.2). Its sink clusters now span 500 um at most, the last
+  balancing buffer at each partition clock pin is sized to keep the pins
+  within their 0.10 ns share, and spare setup slack beyond 0.30 ns is
+  given to power at global route. Three layouts were made, and the third
+  keeps every target (``runs/top-clock-power.rst``).
+* The top's mutant draw catches 27 of 30 against 26 (25 in release 1.3).
+  Two ``cdc`` cases demand exact reset windows, derived edge by edge from
+  the handshake's rules with every synchronizer resolving at its first
+  edge: a 10 ns core reset during an earlier reset's handshake, which gives
+  a late answer while reading is open, and a BX reset placed where the core
+  side's own release decides the request's edge. They catch the survivor
+  in the fix (reading left open on a late answer) and the ``test_mode``
+  survivor of the BX reset's copy, and reach the two lines of
+  ``cdu_hit_cdc.sv`` that no run reached (``runs/mutants-exact-windows.rst``).
+* The crossing check's delivery property is proved. It now follows from
+  the bound on opening and two lemmas, each proved unbounded in a task of
+  its own, and ``make check-crossing`` proves all six tasks in 1,154 s
+  in the release run. Four more mutants, which delay or lose a word, fail it
+  (``runs/crossing-check.rst``).
+* The top's ECO puts one ``sg13g2_buf_4`` in front of each partition's
+  ``scan_in[0]``, ``scan_in[1]`` and ``scan_in[3]``. On the first layout
+  of this release the views read 10.1 ps off flat timing, because the
+  repairs had left different cells in front of the four partitions'
+  1.1 mm wire at ``scan_in[0]``; they now read 8.4 ps
+  (``runs/views-pin-buffers.rst``).
+* The power formal checks beside the testbench take their clock as an
+  input. Their step clock had been marked with an attribute that the
+  formal tools' reader ignores, so they proved their properties for a
+  clock that rises whenever the solver chooses, which includes the real
+  one.
+* Runs: layouts ``partition-route-16`` (release 1.3's) and
+  ``top-route-74``, signed off in the release run, ``runs/release-1.3.1.rst``.
+
+======================================= ================== ============== ============== ============== ==============
+Target                                  Limit              Partition      Partition      Top            Top
+                                                           1.3            1.3.1          1.3            1.3.1
+======================================= ================== ============== ============== ============== ==============
+power, whole workload, typical          11.9 / 57.3 mW     9.26 mW        9.26 mW        46.90 mW       46.53 mW
+top's own cells and store macros        9.7 mW             (none)         (none)         9.84 mW, miss  9.48 mW
+power, hit-carrying window              (reported)         10.96 mW       10.96 mW       55.19 mW       54.79 mW
+setup slack, slow corner, OCV           0 ns or more       +1.854 ns      +1.854 ns      +0.447 ns      +0.201 ns
+hold slack, all corners                 0 ns or more       +0.020 ns      +0.020 ns      +0.089 ns      +0.090 ns
+flat setup slack (slow / fast)          0 ns or more       (in the top)   (in the top)   +0.435 /       +0.201 /
+                                                                                         +2.033 ns      +2.112 ns
+flat hold slack (slow / fast)           0 ns or more       (in the top)   (in the top)   +0.239 /       +0.238 /
+                                                                                         +0.020 ns      +0.020 ns
+core-clock skew, hierarchy              0.7 ns at most     (in the top)   (in the top)   0.349 ns       0.417 ns
+partition clock pins, all corners       0.10 ns at most    (in the top)   (in the top)   0.057 ns       0.062 ns
+road latency                            8 cycles at most   6              6              6              6
+road cycles per packet                  8 at most          8              8              8              8
+hits lost at full rate                  0                  0              0              0              0
+hold buffers, share of area             under 10%          0.25%          0.25%          8.86%          8.65%
+static IR drop, own grid                1.5% at most       0.072%         0.072%         0.662%         0.452%
+static IR drop, both levels             3% per rail        (in the top)   (in the top)   0.734%         0.523%
+excluded cells                          none               none           none           none           none
+cells after synthesis                   51,000 / 39,000    29,192         29,192         14,854         14,854
+line coverage                           90% at least       99.77%         100.00%        99.68%         99.84%
+branch coverage                         90% at least       98.63%         98.97%         98.66%         98.88%
+mutants caught, all                     85% at least       27 of 30       27 of 30       25 of 30, miss 27 of 30
+mutants caught, control                 70% at least       20 of 20       20 of 20       18 of 20       18 of 20
+crossing check                          proved             3 of 4         4 of 4         (partition's)  (partition's)
+DRC and LVS                             clean              clean          clean          clean          clean
+views against flat timing               10 ps at most      (views)        (views)        6.3 ps         8.4 ps
+======================================= ================== ============== ============== ============== ==============
+
+Release 1.3's figures are those of ``signoff-16`` and ``signoff-17`` and
+the checks on their layouts, release 1.3.1's those of its release run
+(``signoff-22`` and ``signoff-23``), the own checks, ``make check-views``
+and ``make power-window`` on it.
+
+Known limits: setup at the top has 0.201 ns in hand, against 0.447 ns in
+release 1.3, since power recovery spends slack above 0.30 ns; the top's own
+power leaves 0.22 mW, and a new layout of the top has moved it by about
+0.1 mW. The views keep 1.6 ps of their tolerance, most of it taken by the
+sized balancing buffers at the partitions' ``clk_core`` pins. The exact
+reset window cases hold only for the testbench's clock periods and phases,
+and a mutant of the late-answer line drawn in partition 3, which opens on
+the later answer, would survive. A BX reset that reaches the FIFO entries
+before the core side's copy of it can still hand out a reset entry, which
+neither check models.
+
 Release 1.3
 -----------
 

@@ -104,3 +104,6 @@ signoff-19,cdu_partition,signoff,1.854,,0.020,0,0,715280,"release run of a6eb6e8
 signoff-20,cdu_top,signoff,0.201,,0.090,0,0,413348,"release run of a6eb6e8 on top-route-73: SIGNOFF PASS, nothing pending; mutants 27/30 and 18/20; own checks pass (own cells 9.481 mW); check-crossing passes; make check-views fails at 10.1 ps (u_part3/scan_in[0], typical hold), so not released"
 top-route-74,cdu_top,eco,0.214,0.00,0.057,0,0,413509,"top-route-73 with a buf_4 in front of each partition's scan_in[0], scan_in[1] and scan_in[3] at the ECO (runs/views-pin-buffers.rst): data-pin part of the views 0.2 ps at most, views 8.4 ps; flow's extraction, hold at the fast corner"
 signoff-21,cdu_top,signoff,0.201,,0.090,0,0,413509,"top-route-74 on the partition run of this build: SIGNOFF PASS, figures recorded; power 46.533 mW; mutants 27/30 and 18/20"
+signoff-22,cdu_partition,signoff,1.854,,0.020,0,0,715280,"release 1.3.1 run, clean clone of fbfd05b, empty HOME, --release: SIGNOFF PASS on partition-route-16, record matching; mutants 27/30 and 20/20; coverage 100.00% lines, 98.97% branches"
+signoff-23,cdu_top,signoff,0.201,,0.090,0,0,413509,"release 1.3.1 run on top-route-74: SIGNOFF PASS, nothing pending, record matching; power 46.533 mW, own cells 9.481 mW; mutants 27/30 and 18/20; own checks pass (flat skew 0.417 / 0.194 ns, hold buffers 8.65%, VDD 0.523% over both levels); views 8.4 ps"
+crossing-check-1.3.1,cdu_partition,formal,,,,,,,"release 1.3.1 run: make check-crossing proves all six tasks in 1,154 s (safety 800 s, open 1,154 s, read 179 s, entry 0 s, delivery 169 s, reach 168 s)"
