@@ -651,18 +651,20 @@ Known limits and open items
 * The store macros stand 1,000 um apart on the strip's north edge, not side
   by side as the architecture's plan has them, so that the die meets its
   outline goal (``runs/top-floorplan.rst``).
-* The core-clock skew across the hierarchy is 0.349 ns at the slow corner
-  and 0.223 ns at the fast one on release 1.3's layouts, read flat on
+* The core-clock skew across the hierarchy is 0.417 ns at the slow corner
+  and 0.194 ns at the fast one on release 1.3.1's layouts, read flat on
   sign-off's parasitics, against 0.7 ns. The partitions' clock pins are
-  balanced against the top's registers at the slow corner, one
-  ``sg13g2_buf_4`` each, and the four pins differ by 0.057, 0.053 and
-  0.051 ns at the slow, typical and fast corners against the
-  specification's share of 0.10 ns (release 1.1 read 0.104 ns at the fast
-  corner, release 1.2 0.093, 0.072 and 0.063 ns). What is left is the
-  spread of the pins' arrivals before balancing, since every pin takes the
-  same one buffer. The input ports of the core clock carry 0.10 ns more
-  hold margin against the mean arrival that flat timing counts their
-  budgets from (``runs/clock-spread.rst``).
+  balanced against the top's registers at the slow corner, and the last
+  buffer at each pin takes the size (``sg13g2_buf_4``, ``buf_8`` or
+  ``buf_16``) that lands it nearest the top's mean. The four pins differ by
+  0.062, 0.056 and 0.061 ns at the slow, typical and fast corners against
+  the specification's share of 0.10 ns (release 1.1 read 0.104 ns at the
+  fast corner, release 1.2 0.093, 0.072 and 0.063 ns, release 1.3 0.057,
+  0.053 and 0.051 ns with one ``buf_4`` each on a deeper tree). With one
+  ``buf_4`` each on release 1.3.1's bounded tree they read 0.103 ns
+  (``runs/top-clock-power.rst``). The input ports of the core clock carry
+  0.10 ns more hold margin against the mean arrival that flat timing
+  counts their budgets from (``runs/clock-spread.rst``).
 * Hold buffers on the hit inputs are 4.3% of the top's cell area, since
   the hit budget counts from the ideal ``clk_bx`` at the top's pin.
 * The capture cycle of scan test is not timed, no pattern set has been

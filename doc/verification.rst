@@ -593,8 +593,9 @@ pointer zeroed on ``clear_answer``              fail   9 errors, see "Exact rese
 The last three pass with release 1.3's cases, and the check listed them
 as misses. Each changes what the handshake's rules give in simulation, so
 the cases under "Exact reset windows" catch them with a held stage and
-without one, and ``test_cdc_hold.sh`` now demands that they fail. The
-netlist rows were not run again with the new cases.
+without one, and ``test_cdc_hold.sh`` now demands that they fail. With
+the new cases the synthesized and routed partition netlists pass with 24
+holds (``make test-cdc-hold`` on release 1.3.1's layouts).
 
 The mutant draw with the sign-off command's default seed, on release
 1.3's crossing and cases, catches 27 of 30 and 20 of 20 at the partition

@@ -58,6 +58,10 @@ of ``cdu_hit_cdc.sv`` are now reached at both levels. The bench check
 gives 23.1 s for the eleven runs, against 18.1 s for release 1.3's cases,
 most of which is the machine's load.
 
-Not run: the whole sign-off of either level, and the netlist simulations
-of the new cases (the sign-off command's gatesim and the held-stage
-check's ``--netlists`` rows), since no layout was built for this change.
+The whole sign-off of either level and the netlist simulations were not
+run on commit ``064a6e4``, since no layout was built for this change. They
+ran later on release 1.3.1: the sign-off command's gate-level runs pass
+every run with the new cases on the synthesized and final netlists of both
+levels (``signoff-22`` and ``signoff-23``), and ``make test-cdc-hold``
+passes whole, with its synthesized and routed partition netlists reading
+``BENCH PASS with 24 holds`` and every faulty crossing failing.
