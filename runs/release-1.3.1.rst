@@ -44,6 +44,6 @@ An earlier release run, of commit ``a6eb6e8`` on ``top-route-73``
 the crossing check, but ``make check-views`` failed at 10.1 ps, which the
 scan pin buffers answer (``runs/views-pin-buffers.rst``).
 
-CI passed on commit ``a6eb6e8`` from a clean clone with an empty ``HOME``
-(``ci: 9 passed, 0 failed`` in about 15 minutes). The commits since then
-change the top's ECO and the documents, which CI does not run.
+CI passed from a clean clone with an empty ``HOME`` on commit ``a6eb6e8``
+and again on ``064a7f0``, the release's records (``ci: 9 passed, 0
+failed``, about 15 minutes each).
