@@ -132,9 +132,11 @@ The release run's check ended the same way after 3,601 s, with safety,
 open and reach passing again (``runs/release-1.3.rst``). The property is
 proved in steps after the release, as the last section records.
 
-The fourth mutant is the one that the top's mutant draw leaves alive
-(survivor 10): in simulation it never differs at a port, but the check
-finds a word delivered twice.
+The fourth mutant is the one that the top's mutant draw left alive in
+release 1.3 (survivor 10). The cases of that release never showed it at a
+port, but the check finds a word delivered twice. Since release 1.3.1 a
+``cdc`` case with a late answer catches it in simulation too
+(``runs/mutants-exact-windows.rst``).
 
 Property 4 in steps
 -------------------
