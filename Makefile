@@ -77,6 +77,7 @@ help:
 	@echo "make signoff                    both levels to GDS, sign-off of each and the project's checks"
 	@echo "make release-1.1                release 1.1 rebuilt and signed off from its own commit in build/releases/1.1"
 	@echo "make release-1.2                release 1.2 rebuilt and signed off from its own commit in build/releases/1.2"
+	@echo "make release-1.3.1              release 1.3.1 (115 MHz) rebuilt and signed off from its own commit in build/releases/1.3.1"
 	@echo "make own-checks                 the project's own checks on the routed levels (after make signoff)"
 	@echo "make ci                         the CI checks: function checks of both levels, flow through placement, early runs"
 	@echo "make test-checks                the project's own checks on inputs that must fail them"
@@ -261,13 +262,16 @@ include flow/handoff.mk
 # Releases, each rebuilt from its own commit by that commit's own targets in
 # build/releases/NAME, whose record checks compare it with its own run table.
 # Release 1.1 is release 1.0's layout with the odd-parity ECO on it.
-RELEASES := 1.0 1.1 1.2
+RELEASES := 1.0 1.1 1.2 1.3.1
 RELEASE_COMMIT_1.0 := b2c059d
 RELEASE_CALLS_1.0 := "signoff" "handoff"
 RELEASE_COMMIT_1.1 := 38aaa53
 RELEASE_CALLS_1.1 := "signoff" "eco-signoff" "handoff ECO=odd_parity"
 RELEASE_COMMIT_1.2 := 2b6e27b
 RELEASE_CALLS_1.2 := "signoff" "check-views"
+# Release 1.3.1 is the 115 MHz product
+RELEASE_COMMIT_1.3.1 := 769956d
+RELEASE_CALLS_1.3.1 := "signoff" "check-views"
 
 .PHONY: $(addprefix release-,$(RELEASES))
 $(addprefix release-,$(RELEASES)): release-%:
@@ -398,7 +402,7 @@ signoff: handoff
 	$(PYTHON) scripts/check_targets.py --level cdu_partition --def $(BUILD)/cdu_partition/final.def \
 	  --settings flow/cdu_partition.mk --stage final || status=1; \
 	$(PYTHON) scripts/check_targets.py --level cdu_top --def $(BUILD)/cdu_top/final.def \
-	  --settings flow/cdu_top.mk --lef $(ABSTRACT)/cdu_partition.lef --stage final --open-items signoff/pending || status=1; \
+	  --settings flow/cdu_top.mk --lef $(ABSTRACT)/cdu_partition.lef --stage final --open-items tb/pending || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

@@ -39,7 +39,8 @@ own-checks:
 test-checks:
 	@for test in tests/test_flat_timing.sh tests/test_hold_buffers.sh tests/test_ir_split.sh \
 	  tests/test_scan_shift.sh tests/test_xcheck.sh tests/test_targets.sh tests/test_correlate.sh \
-	  tests/test_hold_classes.sh tests/test_spares.sh tests/test_views.sh tests/test_power_share.sh; do \
+	  tests/test_hold_classes.sh tests/test_spares.sh tests/test_views.sh tests/test_power_share.sh \
+	  tests/test_clock_period.sh; do \
 	  bash $$test || exit 1; \
 	done
 
@@ -86,4 +87,4 @@ ci-layout:
 	@$(call ci_step,targets-cdu_partition,$(PYTHON) scripts/check_targets.py --level cdu_partition --def $(BUILD)/cdu_partition/3_place.def --settings flow/cdu_partition.mk --stage placed)
 	@$(call ci_step,top-place,$(MAKE) --no-print-directory cdu_top-place)
 	@$(call ci_step,early-cdu_top,signoff run signoff/cdu_top.toml --early $(BUILD)/cdu_top/3_place.def --out $(CI_OUT)/early-cdu_top)
-	@$(call ci_step,targets-cdu_top,$(PYTHON) scripts/check_targets.py --level cdu_top --def $(BUILD)/cdu_top/3_place.def --settings flow/cdu_top.mk --lef $(ABSTRACT)/cdu_partition.lef --stage placed --open-items signoff/pending)
+	@$(call ci_step,targets-cdu_top,$(PYTHON) scripts/check_targets.py --level cdu_top --def $(BUILD)/cdu_top/3_place.def --settings flow/cdu_top.mk --lef $(ABSTRACT)/cdu_partition.lef --stage placed --open-items tb/pending)

@@ -5,13 +5,22 @@ if {![info exists constraints_mode]} {
 }
 
 # Clocks
+# The core clock's functional period is set here and nowhere else: the
+# design descriptions, the bench's period, the reference model and every
+# bound and budget below follow from it (scripts/clock_period.py writes and
+# checks the design descriptions from this line).
+set core_func_period 8.00
+set bx_func_period 24.95
 if {$constraints_mode eq "shift"} {
     set core_period 50.0
     set bx_period 50.0
 } else {
-    set core_period 8.70
-    set bx_period 24.95
+    set core_period $core_func_period
+    set bx_period $bx_func_period
 }
+# Crossings, asynchronous inputs and test controls are bounded to one
+# functional core period in every mode.
+set core_bound $core_func_period
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_bx -period $bx_period [get_ports clk_bx]
 

@@ -52,13 +52,13 @@ if {$constraints_mode eq "flow"} {
     # Left free in the flow, scan_en and test_mode reach flops of both
     # clocks, so they are bounded like the resets instead of being timed
     # against either clock.
-    set_max_delay 8.70 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
+    set_max_delay $core_bound -ignore_clock_latency -from [get_ports {scan_en test_mode}]
 }
 
 # Resets
 # Both resets are asserted asynchronously and released through synchronizers,
 # so only their delay to the flops is bounded, within one core period.
-set_max_delay 8.70 -ignore_clock_latency -from [get_ports {rst_core_n rst_bx_n}]
+set_max_delay $core_bound -ignore_clock_latency -from [get_ports {rst_core_n rst_bx_n}]
 # Removal is left to the synchronizers, which release the flops on a clock edge.
 set_false_path -hold -from [get_ports {rst_core_n rst_bx_n}]
 
@@ -70,18 +70,18 @@ set bx_reset_copy [get_pins -hierarchical {*u_hit_cdc.u_reset_sync_bx_core.*/RES
 # Gray pointers and the clear handshake enter two-flop synchronizers. The
 # bound of one core period keeps the pointer bits within one sample of each
 # other.
-set_max_delay 8.70 -ignore_clock_latency -to $sync_inputs
+set_max_delay $core_bound -ignore_clock_latency -to $sync_inputs
 # Hold is moot where the capturing flop is a synchronizer's first stage.
 set_false_path -hold -to $sync_inputs
 
 # FIFO words are read on clk_core only once the synchronized write pointer
 # shows them written, so they are stable when sampled and only bounded.
-set_max_delay 8.70 -ignore_clock_latency -from $fifo_entries -to [get_clocks clk_core]
+set_max_delay $core_bound -ignore_clock_latency -from $fifo_entries -to [get_clocks clk_core]
 # Hold is moot for the same reason.
 set_false_path -hold -from $fifo_entries -to [get_clocks clk_core]
 
 # The BX domain's released reset clears the core side's copy asynchronously,
 # and that copy is released through its own two-flop synchronizer.
-set_max_delay 8.70 -ignore_clock_latency -from [get_clocks clk_bx] -to $bx_reset_copy
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks clk_bx] -to $bx_reset_copy
 # Removal is left to the synchronizer, as for the reset ports.
 set_false_path -hold -from [get_clocks clk_bx] -to $bx_reset_copy

@@ -55,7 +55,7 @@ if {$constraints_mode eq "flow"} {
     # Left free in the flow, scan_en and test_mode reach flops of both
     # clocks, so they are bounded like the resets instead of being timed
     # against either clock.
-    set_max_delay 8.70 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
+    set_max_delay $core_bound -ignore_clock_latency -from [get_ports {scan_en test_mode}]
     # Every sign-off mode holds scan_en and test_mode by case analysis, so
     # their own hold and removal checks never occur. Left in, they asked the
     # flow for thousands of hold buffers against the top's tree latency.
@@ -66,6 +66,6 @@ if {$constraints_mode eq "flow"} {
 # Both resets are asserted asynchronously and released through synchronizers
 # at each level, so only their delay to the flops and partition pins is
 # bounded, within one core period.
-set_max_delay 8.70 -ignore_clock_latency -from [get_ports {rst_core_n rst_bx_n}]
+set_max_delay $core_bound -ignore_clock_latency -from [get_ports {rst_core_n rst_bx_n}]
 # Removal is left to the synchronizers, which release the flops on a clock edge.
 set_false_path -hold -from [get_ports {rst_core_n rst_bx_n}]

@@ -18,8 +18,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 8.7,
-      "target_ns": 8.7
+      "period_ns": 8.0,
+      "target_ns": 8.0
     },
     {
       "port": "clk_bx",

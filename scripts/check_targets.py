@@ -2,7 +2,7 @@
 """Floorplan and scan targets of a placed or routed level.
 
   check_targets.py --level cdu_partition --def PLACED.def --settings flow/cdu_partition.mk [--lef FILE ...]
-                   [--stage placed|final] [--open-items signoff/pending]
+                   [--stage placed|final] [--open-items tb/pending]
 
 Reads the DEF and the flow's settings and fails on any miss of utilization,
 the top's aspect ratio and channels, keep-outs, pin sides, macro orientation,
@@ -595,7 +595,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--stage", choices=["placed", "final"], default="placed")
     parser.add_argument("--no-kit", action="store_true", help="read only the LEF files given")
-    parser.add_argument("--open-items", help="signoff/pending, whose targets:LEVEL:CHECK rows are reported as open")
+    parser.add_argument("--open-items", help="tb/pending, whose targets:LEVEL:CHECK rows are reported as open")
     arguments = parser.parse_args()
 
     masters = {}

@@ -20,12 +20,12 @@ ir_drop_pct = 1.5                  # half of the 3% per rail, since partition an
 top_layer = "TopMetal2"            # the top uses all seven layers
 
 [timing]
-max_delay_ns = 8.7                 # crossings and asynchronous inputs, one core period at most
+max_delay_ns = 8.0                 # crossings and asynchronous inputs, one core period at most
 
 [[timing.clock]]
 name = "clk_core"
 modes = ["func"]
-period_ns = 8.70
+period_ns = 8.00                   # 125 MHz speed grade
 uncertainty_ns = [0.05, 0.26]
 [[timing.clock]]
 name = "clk_bx"

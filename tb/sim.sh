@@ -2,6 +2,8 @@
 # Builds the testbench in Verilator and runs the named runs (default: all).
 set -euo pipefail
 cd "$(dirname "$0")/.."
+# The core clock's functional period, from the clocks file
+period=$(python3 scripts/clock_period.py) || { echo "$period"; exit 1; }
 
 out=${TB_OUT:-build/tb/verilator}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -19,7 +21,7 @@ verilator --binary --timing -j 8 --timescale 1ns/1ps --x-initial unique --x-assi
 status=0
 for run in $runs; do
   start=$(date +%s.%N)
-  "$out/obj/cdu_tb" +verilator+seed+${SEED:-1} +test=$run +period_ns=8.70 ${VERBOSE:+\+verbose} > "$out/$run.log" 2>&1 || true
+  "$out/obj/cdu_tb" +verilator+seed+${SEED:-1} +test=$run +period_ns=$period ${VERBOSE:+\+verbose} > "$out/$run.log" 2>&1 || true
   took=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -E "^BENCH (PASS|FAIL)" "$out/$run.log" | tail -1)
   printf '%-10s %6.1f s  %s\n' "$run" "$took" "$last"

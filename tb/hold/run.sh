@@ -7,6 +7,8 @@
 # are modelled from the restricted Liberty.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
+# The core clock's functional period, from the clocks file
+period=$(python3 scripts/clock_period.py) || { echo "$period"; exit 1; }
 
 crossing=rtl/cdu_hit_cdc.sv
 netlist=
@@ -70,7 +72,7 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps --x-initial unique --x-assi
   tb/models/sg13g2_slgcp_1.v rtl/cdu_pkg.sv $design tb/cdu_tb.sv tb/hold/cdu_hold_tb.sv > "$out/build.log" 2>&1 \
   || fail "the testbench did not build (see $out/build.log)"
 
-"$out/obj/cdu_hold_tb" +verilator+seed+1 +verilator+rand+reset+2 +test=$run +period_ns=8.70 > "$out/$run.log" 2>&1
+"$out/obj/cdu_hold_tb" +verilator+seed+1 +verilator+rand+reset+2 +test=$run +period_ns=$period > "$out/$run.log" 2>&1
 holds=$(sed -n 's/^HOLD \([0-9]*\) .*/\1/p' "$out/$run.log")
 last=$(grep -E "^BENCH (PASS|FAIL)" "$out/$run.log" | tail -1)
 [ -n "$last" ] || fail "no verdict (see $out/$run.log)"
