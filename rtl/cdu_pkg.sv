@@ -47,7 +47,7 @@ package cdu_pkg;
   localparam logic [10:0] DEFAULT_DEAD_TIME = 11'd512;
   localparam logic [10:0] DEFAULT_MAX_DRIFT = 11'd960;
   localparam logic [10:0] DEFAULT_DELTA_WINDOW = 11'd64;
-  localparam logic [7:0] DEFAULT_RETIRE_WAIT = 8'd127;
+  localparam logic [7:0] DEFAULT_RETIRE_WAIT = 8'd139;
   localparam logic [4:0] DEFAULT_THRESHOLD = 5'd8;
 
   // idle timeout at both levels, in core cycles
