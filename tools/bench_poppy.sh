@@ -3,6 +3,8 @@
 # (default: all). Output goes to build/tb/poppy/.
 set -euo pipefail
 cd "$(dirname "$0")/.."
+# The core clock's functional period, from the clocks file
+period=$(python3 scripts/clock_period.py) || { echo "$period"; exit 1; }
 
 out=build/tb/poppy
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -23,7 +25,7 @@ mkdir -p "$out"
 
 status=0
 for run in $runs; do
-  poppy sim -f "$out/files.f" --top cdu_tb --threads 4 +test=$run +period_ns=8.70 > "$out/$run.log" 2>&1 || true
+  poppy sim -f "$out/files.f" --top cdu_tb --threads 4 +test=$run +period_ns=$period > "$out/$run.log" 2>&1 || true
   last=$(grep -E "^BENCH (PASS|FAIL)" "$out/$run.log" | tail -1)
   printf '%-10s %s\n' "$run" "${last:-no verdict}"
   [ "$last" = "BENCH PASS" ] || status=1

@@ -7,6 +7,8 @@
 # bench gives no verdict, and the SAIF must cover exactly the window.
 set -uo pipefail
 cd "$(dirname "$0")/.."
+# The core clock's functional period, from the clocks file
+period=$(python3 scripts/clock_period.py) || { echo "$period"; exit 1; }
 
 TIME_LIMIT_S=${TIME_LIMIT_S:-3600}
 THREADS=${THREADS:-2}
@@ -69,7 +71,7 @@ log=$out.log
 start=$(date +%s)
 timeout "$TIME_LIMIT_S" poppy sim -f "$files" --top cdu_tb --threads "$THREADS" --seed 1 \
   --activity "$out" --activity-scope cdu_tb.dut "${window[@]}" \
-  +test=workload +period_ns=8.70 > "$log" 2>&1
+  +test=workload +period_ns=$period > "$log" 2>&1
 code=$?
 took=$(( $(date +%s) - start ))
 [ $code -eq 124 ] && fail "timed out after $TIME_LIMIT_S s, see $log"

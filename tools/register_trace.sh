@@ -5,6 +5,8 @@
 # run, which must end in BENCH PASS.
 set -uo pipefail
 cd "$(dirname "$0")/.."
+# The core clock's functional period, from the clocks file
+period=$(python3 scripts/clock_period.py) || { echo "$period"; exit 1; }
 
 TIME_LIMIT_S=${TIME_LIMIT_S:-1800}
 THREADS=${THREADS:-2}
@@ -40,7 +42,7 @@ for file in $(grep -v '^-' "$files"); do [ -r "$file" ] || fail "$file is missin
 rm -f "$out"
 log=$out.log
 timeout "$TIME_LIMIT_S" poppy sim -f "$files" --top cdu_tb --threads "$THREADS" --seed 1 \
-  -vcd "$out" +vcd_arrays +test=workload +period_ns=8.70 > "$log" 2>&1
+  -vcd "$out" +vcd_arrays +test=workload +period_ns=$period > "$log" 2>&1
 code=$?
 [ $code -eq 124 ] && fail "timed out after $TIME_LIMIT_S s, see $log"
 verdict=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1)
