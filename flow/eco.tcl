@@ -80,6 +80,7 @@ if {[info exists ::env(PIN_BUFFER_PINS)] && $::env(PIN_BUFFER_PINS) ne ""} {
 }
 
 proc insert_pin_buffers {pin_buffers} {
+    if {[llength $pin_buffers] == 0} { return }
     set block [ord::get_db_block]
     set cell [setting PIN_BUFFER_CELL]
     foreach {name pin_name buffer_name} $pin_buffers {
