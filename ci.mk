@@ -7,7 +7,8 @@ CI_OUT := build/ci
 
 # Power of the top's own cells and store macros at the workload, without its
 # partitions (the partition's and the whole top's bounds are sign-off goals)
-TOP_OWN_POWER_MW := 9.7
+# At 125 MHz: 10.8 mW of the block's 57.3 mW, beside four partitions at 11.6 mW
+TOP_OWN_POWER_MW := 10.8
 
 .PHONY: own-checks
 own-checks:

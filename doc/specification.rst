@@ -7,7 +7,8 @@ groups, rejects after-pulses, delta rays and hits with no partner in an
 adjacent layer, groups the surviving hits into clusters, files them by the
 bunch crossing of the collision, and answers each first-stage seed with a
 fixed eight-beat road packet. It is built on IHP SG13G2 with the restricted
-cell list and runs at 115 MHz.
+cell list and runs at 125 MHz. Release 1.3.1, the same design at 115 MHz
+with a lane wait of 127 cycles, stays the 115 MHz grade.
 
 The core has two levels. The partition ``cdu_partition`` serves 128 tubes
 (four layers of 32). It is hardened once and placed four times as
@@ -21,7 +22,7 @@ parentheses (C1, R10) names the failing case in the *Parsnip-CDU design
 review* that a rule answers.
 
 A few unit conversions are used throughout. A bunch crossing (BX) is 24.95
-ns and a core cycle is 8.70 ns, which makes one BX 2.87 core cycles. Times
+ns and a core cycle is 8.00 ns, which makes one BX 3.12 core cycles. Times
 are counted in bins of 0.78125 ns, 32 to a crossing. The 11-bit drift time
 kept in the history banks wraps after 2,048 bins (64 crossings, 1.6 us),
 and the 16-bit leading time wraps after 65,536 bins (2,048 crossings, 51.2
@@ -45,7 +46,7 @@ Level               Contents
 Clock           Period     Setup / hold   Reaches
                            uncertainty
 =============== ========== ============== =================================
-``clk_core``    8.70 ns    0.26 / 0.05 ns everything behind the hit FIFOs
+``clk_core``    8.00 ns    0.26 / 0.05 ns everything behind the hit FIFOs
 ``clk_bx``      24.95 ns   0.75 / 0.05 ns hit port registers and the FIFO
                                           write sides
 =============== ========== ============== =================================
@@ -55,7 +56,7 @@ pointers, the reset flags and the FIFO reset handshake cross through
 two-flop synchronizers behind the ``cdu_sync`` wrapper. The FIFO data is
 written on ``clk_bx`` and read on ``clk_core`` only after the pointer that
 announces it has been synchronized. Each crossing path is
-bounded to one core period (8.70 ns). The bits of a Gray pointer then
+bounded to one core period (8.00 ns). The bits of a Gray pointer then
 cannot be seen a whole destination cycle apart.
 
 There are two modes. In ``func`` both ``scan_en`` and ``test_mode`` are 0.
@@ -99,7 +100,7 @@ parity result in place of the parity bit and the ToT cut to its 5-bit
 code. A word with bad parity therefore crosses like any other, and the
 arrival stage drops and counts it.
 
-The read side takes one word every second core cycle (57.5 MHz), which is
+The read side takes one word every second core cycle (62.5 MHz), which is
 faster than the one word per crossing (40.08 MHz) that can be written. The
 FIFO cannot fill, so the write side has no full check. In running it holds
 two or three words at most. Eight entries keep the Gray counter a power of
@@ -142,8 +143,8 @@ follower takes the leader's time and slot instead of the stale lookup and
 read. A leader one cycle ahead cannot occur, since hits enter at most every
 second cycle.
 
-The stage's rate is one hit per 2 cycles against one arrival per 2.87, so
-it runs 1.4 times faster than the hits come and never holds the FIFO back.
+The stage's rate is one hit per 2 cycles against one arrival per 3.12, so
+it runs 1.56 times faster than the hits come and never holds the FIFO back.
 A ``BANK_DATA`` read uses port B only in a cycle that the stage leaves
 free, and never on the address that port A writes at the same edge. At
 this rate at least every second cycle is free.
@@ -170,17 +171,17 @@ mechanisms keep each newest hit far younger than that:
   of time order by up to 8 crossings; an earlier rule that cleared every
   tube outside the latest two periods also cleared tubes one period ahead
   of such a late word, and let their next after-pulse through. Since at most every second cycle carries an
-  arrival, a round of 128 tubes takes at most 256 cycles (89 crossings),
-  and while hits arrive no newest hit is older than about 128 + 89 = 217
+  arrival, a round of 128 tubes takes at most 256 cycles (82 crossings),
+  and while hits arrive no newest hit is older than about 128 + 82 = 210
   crossings behind the latest arrival.
 * An idle timer clears all newest-valid bits after 1,024 core cycles
-  (8.9 us, 357 crossings) with no arrival at all, and again after every
+  (8.2 us, 328 crossings) with no arrival at all, and again after every
   further 1,024. Without it a quiet period would stop the sweep's
   reference, and a hit 2,050 crossings after its tube's last one would
   look like an after-pulse.
 
 An arrival here is any word with good parity, after-pulses included. With
-both mechanisms, a newest hit is at most about 217 + 357 = 574 crossings
+both mechanisms, a newest hit is at most about 210 + 328 = 538 crossings
 old when a new hit is tested, under a third of the 2,016 at which the test
 would misread. ``DEAD_TIME`` is limited to 800 ns (1,024 bins), the
 longest dead time the chambers need.
@@ -210,23 +211,26 @@ lane, with the wait in force at its entry. The wait must cover the longest
 time between two partners' arrivals. A partner's word leaves
 the TDC group only after its trailing edge, and the wait covers the maximum
 drift time (800 ns), the largest time-over-threshold (200 ns), the TDC
-group's readout queue and the crossing into the core clock. The default of
-127 cycles is 1,105 ns. Drift and ToT take 1,000 ns of it, and the
-remaining 105 ns cover the crossing (about 50 ns) and two crossings of
-readout queue.
+group's readout queue and the crossing into the core clock. The wait is a
+time, so its default count follows the core clock: 139 cycles is 1,112 ns
+at 8.00 ns. Drift and ToT take 1,000 ns of it, and the remaining 112 ns
+cover the crossing (about 50 ns) and two crossings of readout queue. At
+115 MHz (release 1.3.1) the default was 127 cycles, 1,105 ns. Kept at 8.00
+ns, those 127 cycles would be only 1,016 ns, and a partner pair at the
+limits would arrive after its early hit had retired with no partner.
 
 The lanes must hold each hit for the whole wait at the full rate of one
 hit per crossing. With a wait of ``W`` cycles a hit takes its entry for
 ``W`` + 2 cycles, and the entry is seen free one cycle after it is
 released, so each hit uses an entry for ``W`` + 3 cycles and the lanes
-hold (``W`` + 3) / 2.87 hits. The longest wait the lanes can hold is
+hold (``W`` + 3) / 3.12 hits. The longest wait the lanes can hold is
 therefore
 
-    ``LANES`` x ``DEPTH`` x 2.87 - 3 cycles,
+    ``LANES`` x ``DEPTH`` x 3.12 - 3 cycles,
 
-which is 48 x 2.87 - 3 = 134 cycles (1.17 us) at ``LANES`` = 4. At the
-default wait about 45 of the 48 entries are in use, and the wait can grow
-by 7 cycles (61 ns) before hits are lost. A hit that finds all entries
+which is 48 x 3.12 - 3 = 146 cycles (1.17 us) at ``LANES`` = 4. At the
+default wait about 46 of the 48 entries are in use, and the wait can grow
+by 7 cycles (56 ns) before hits are lost. A hit that finds all entries
 taken is dropped and counted in ``HITS_LOST``. Each lane tests one hit per
 core cycle and the stage sends at most one per two. A lane therefore
 cannot stall the arrival stage.
@@ -377,14 +381,15 @@ survivors were sent one by one, a cluster's words left only when it closed,
 up to a full retire wait after its last hit, and the spread grew past 64
 (case C2).
 
-A sweep visits one slot per core cycle, so a round takes 64 cycles (22
+A sweep visits one slot per core cycle, so a round takes 64 cycles (21
 crossings), and it clears a slot 64 or more crossings behind the newest.
 Like the tube sweep, it needs new words to move its reference. An idle
 timer therefore counts the cycles in which no word is written to the
-store, and clears all slots after 1,024 of them (357 crossings). The filer
+store, and clears all slots after 1,024 of them (328 crossings). The filer
 takes no word in the cycle that clears the table, and the first word taken
-after that, or after reset, sets the newest crossing. With words at least every 357 crossings, a genuinely
-new crossing is at most 357 + 42 crossings ahead of the newest, well
+after that, or after reset, sets the newest crossing. With words at least
+every 328 crossings, a genuinely new crossing is at most 328 + 42
+crossings ahead of the newest, well
 inside the 1,023 that the 11-bit comparison reads as newer. Without the
 timer, a word 1,200 crossings after a quiet period is read as 848
 crossings old and dropped (case C3). Clearing on expiry loses nothing a
@@ -397,12 +402,12 @@ A seed for crossing ``X`` finds all of its words from the time the newest
 crossing reaches about ``X`` + 42 until it passes ``X`` + 63. In time after
 the collision, the window opens when the longest-delayed word is filed and
 closes when the words with the shortest delay reach crossing ``X`` + 64.
-At the default wait the shortest delay is about 47 crossings (lane wait 44,
-crossing and pipeline 3) and the longest about 87, so a seed should arrive
+At the default wait the shortest delay is about 48 crossings (lane wait 45,
+crossing and pipeline 3) and the longest about 88, so a seed should arrive
 between about 2.2 us and 2.8 us after its collision. An earlier seed gets
 the words filed so far, and its count says how many. A later seed gets a
 stale road once its slot is cleared or restarted. The window moves with
-``RETIRE_WAIT``, one crossing for every 2.87 cycles.
+``RETIRE_WAIT``, one crossing for every 3.12 cycles.
 
 Road extractor and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -715,22 +720,23 @@ Macro                                  Count Size (um)          Clock to
 ====================================== ===== ================== ============
 
 The read paths set the rule that read data goes straight into a register
-next to the macro. Of the 8.70 ns period, 0.26 ns is setup uncertainty,
+next to the macro. Of the 8.00 ns period, 0.26 ns is setup uncertainty,
 and the 5% late derate adds to the macro's own delay:
 
 ================== ============ ============ =================
 Macro              Clock to     with 5%      Left for wire,
                    output       derate       setup and skew
 ================== ============ ============ =================
-history bank       5.07 ns      5.32 ns      3.12 ns
-store bank         6.56 ns      6.89 ns      1.55 ns
+history bank       5.07 ns      5.32 ns      2.42 ns
+store bank         6.56 ns      6.89 ns      0.85 ns
 ================== ============ ============ =================
 
-The store's 1.55 ns leaves no room for logic. It must also cover any
-lateness of the macro's clock against its data register's. The store
-macros are therefore clocked no later than the registers that take their
-data. The
-slack at the slow corner is to be measured on the routed top.
+The store's 0.85 ns (1.55 ns at 115 MHz) leaves no room for logic. It must
+also cover any lateness of the macro's clock against its data register's.
+The extractor's data registers therefore stand at each store's output
+pins, each driven by the pin through at most a strong inverter pair, and
+the stores' read clocks arrive no later than the mean of those registers
+(see Clock structure and skew budget).
 
 
 Ports and pin sides
@@ -775,17 +781,17 @@ is left inside for each top port is:
 =================== =========================== ===============================
 Port                Left of the period           After setup uncertainty
 =================== =========================== ===============================
-seed inputs         8.70 - 5.65 = 3.05 ns        2.79 ns
-``seed_ready``      8.70 - 5.65 = 3.05 ns        2.79 ns
-road outputs        8.70 - 4.35 = 4.35 ns        4.09 ns
-``road_ready``      8.70 - 4.35 = 4.35 ns        4.09 ns
+seed inputs         8.00 - 5.65 = 2.35 ns        2.09 ns
+``seed_ready``      8.00 - 5.65 = 2.35 ns        2.09 ns
+road outputs        8.00 - 4.35 = 3.65 ns        3.39 ns
+``road_ready``      8.00 - 4.35 = 3.65 ns        3.39 ns
 hit inputs          24.95 - 10.00 = 14.95 ns     14.20 ns
 =================== =========================== ===============================
 
 The seed ports are the tight ones, because the neighbour across the die
 drives an unregistered seed mux. The seed inputs and ``seed_ready`` go
 straight between the pin and a flop placed at the west edge, with one
-buffer at most. For ``seed_ready`` the 2.79 ns must hold the flop's
+buffer at most. For ``seed_ready`` the 2.09 ns must hold the flop's
 clock-to-output and the buffer and wire to the pin, plus whatever the
 flop's clock arrives after the mean. The input side must hold the buffer,
 the wire and the setup time, minus that same lateness. A clock on time at
@@ -1035,13 +1041,13 @@ must also hold the retire wait at the full hit rate (see Filter lanes):
 ``LANES``   Entries  Longest wait (cycles)  Cells     Without        Flops
                                                       buffers, ties
 =========== ======== ====================== ========= ============== ========
-2           24       65                     22,628    20,641         4,807
-3           36       100                    --        --             --
-4           48       134                    33,191    30,057         6,566
-5           60       169                    --        --             --
-6           72       203                    --        --             --
-7           84       238                    --        --             --
-8           96       272 (register max 255) 53,557    48,328         10,129
+2           24       71                     22,628    20,641         4,807
+3           36       109                    --        --             --
+4           48       146                    33,191    30,057         6,566
+5           60       184                    --        --             --
+6           72       221                    --        --             --
+7           84       259 (register max 255) --        --             --
+8           96       296 (register max 255) 53,557    48,328         10,129
 =========== ======== ====================== ========= ============== ========
 
 The cell and flop counts are those of runs ``first-synthesis`` (``LANES`` =
@@ -1053,9 +1059,9 @@ costs about 5,300 cells and 890 flops, and the rest of the partition about
 
 We chose ``LANES`` = 4. ``LANES`` = 2 comes nearest the 17,000 estimate,
 at 20,641 to 22,628 cells, but its 24 entries hold a wait of only about
-65 cycles at one hit per crossing. That is far short of the default
-``RETIRE_WAIT`` of 127 cycles, which the drift, ToT, readout and crossing
-need, so hits would be lost. ``LANES`` = 3 holds 100 cycles, still short.
+71 cycles at one hit per crossing. That is far short of the default
+``RETIRE_WAIT`` of 139 cycles, which the drift, ToT, readout and crossing
+need, so hits would be lost. ``LANES`` = 3 holds 109 cycles, still short.
 ``LANES`` = 4 is the smallest count that holds the default wait, and at
 29,078 cells it stays within the partition's cell limit of 34,000. A
 larger ``LANES`` would only allow a longer wait.

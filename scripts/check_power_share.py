@@ -2,7 +2,7 @@
 """Power of the top's own cells and store macros, without its partitions.
 
   check_power_share.py --top build/signoff/cdu_top --partition build/signoff/cdu_partition
-                       [--block cdu_partition] [--count 4] [--max-mw 9.7]
+                       [--block cdu_partition] [--count 4] [--max-mw 10.8]
 
 Sums the top's instance table from its sign-off power check, leaving out the
 hardened blocks, whose power the top's run takes from the partition's own
@@ -82,7 +82,7 @@ def main():
     parser.add_argument("--partition", required=True, help="the partition's sign-off run folder")
     parser.add_argument("--block", default="cdu_partition")
     parser.add_argument("--count", type=int, default=4)
-    parser.add_argument("--max-mw", type=float, default=9.7)
+    parser.add_argument("--max-mw", type=float, default=10.8)
     arguments = parser.parse_args()
 
     try:

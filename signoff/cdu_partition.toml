@@ -118,7 +118,7 @@ scheme = "qualified"
 from = ["u_hit_cdc.gen_entry*stored*"]
 reason = "FIFO words, written before the write pointer that covers them moves, and read only through the synchronized pointer that enables the word register's clock gate"
 
-# Power recovery of release 1.2: 10% below release 1.1's 13.26 mW
+# At 125 MHz a partition's share of the block's 57.3 mW (11.9 mW at 115 MHz)
 [[goal]]
 figure = "power_mw"
-max = 11.9
+max = 11.6
