@@ -9,7 +9,7 @@ the outcome wherever two requests meet on one address or resource.
 
 Times are in bins of 0.78125 ns (32 bins to a bunch crossing) unless a unit
 is given. "BX" is a bunch crossing, 24.95 ns. A core cycle is one period of
-``clk_core``, 8.70 ns. Arithmetic on leading times is modulo 2^16 and on
+``clk_core``, 8.00 ns. Arithmetic on leading times is modulo 2^16 and on
 bunch-crossing numbers modulo 2^11.
 
 Clocks, modes and resets
@@ -18,7 +18,7 @@ Clocks, modes and resets
 =============== =========== =====================================================
 Port            Domain      Function
 =============== =========== =====================================================
-``clk_core``    --          core clock, 8.70 ns (115 MHz)
+``clk_core``    --          core clock, 8.00 ns (125 MHz)
 ``clk_bx``      --          bunch-crossing clock, 24.95 ns, asynchronous to core
 ``rst_core_n``  async, low  reset of the core domain at every level
 ``rst_bx_n``    async, low  reset of the BX domain (the hit ports)
@@ -261,7 +261,7 @@ Address     Name            Access Reset   Meaning
 0x01        DEAD_TIME       RW     512     after-pulse dead time, bins [10:0]
 0x02        MAX_DRIFT       RW     960     T_max, bins [10:0]
 0x03        DELTA_WINDOW    RW     64      delta-ray window, bins [10:0]
-0x04        RETIRE_WAIT     RW     127     lane wait, core cycles [7:0]
+0x04        RETIRE_WAIT     RW     139     lane wait, core cycles [7:0]
 0x05        BANK_ADDR       RW     0       [9:8] layer, [7:0] {tube, slot}
 0x06        BANK_DATA       R      --      history word at BANK_ADDR
 0x10        HITS_RECEIVED   RC     0       words read from the FIFO
@@ -389,7 +389,11 @@ misread as old. No word is taken in the cycle of the expiry.
 
 A seed for crossing X reads its slot; the seed window is therefore from the
 time all words of X are filed (about 42 crossings after X) until the newest
-crossing passes X + 63.
+crossing passes X + 63. At the default ``RETIRE_WAIT`` of 139 cycles
+(1,112 ns) that is from about 2.2 us to 2.8 us after the collision, and the
+window moves one crossing later for every 3.12 cycles added to the wait.
+The wait is a time: at 115 MHz (release 1.3.1) the same 1,105 ns was 127
+cycles.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
