@@ -152,7 +152,7 @@ $(1)-cts: $(1)-place
 	@$$(PYTHON) scripts/cell_list.py check $$($(1)_DIR)/4_cts.def --report $$($(1)_DIR)/reports/excluded_cts.rpt
 
 $(1)-grt: $(1)-cts
-	@$$(call pnr_stage,$(1),grt,$$($(1)_DIR)/4_cts.odb,flow/grt.tcl flow/keepout.tcl)
+	@$$(call pnr_stage,$(1),grt,$$($(1)_DIR)/4_cts.odb,flow/grt.tcl flow/keepout.tcl flow/keep_paths.tcl flow/macro_clock.tcl flow/port_clock.tcl)
 
 $(1)-route: $(1)-grt
 	@$$(call pnr_stage,$(1),route,$$($(1)_DIR)/5_1_grt.odb,flow/route.tcl flow/keepout.tcl)

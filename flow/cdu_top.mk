@@ -98,6 +98,17 @@ FLOW_SETTINGS_cdu_top += CLOCK_BALANCE_MAX=6 CLOCK_BALANCE_MIN_GAP=0.04
 # slow corner, over the specification's share of 0.10 ns. A pin's last buffer
 # now takes the size that lands nearest the top's mean.
 FLOW_SETTINGS_cdu_top += CLOCK_BALANCE_LAST_CELLS='sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16'
+# On the global routes, the stores' read clocks move up their branches until
+# they arrive no later than the mean of their data registers, which the tree
+# had clocked 0.26 ns earlier through their clock gate once extracted
+# (top-route-75, flow/macro_clock.tcl)
+FLOW_SETTINGS_cdu_top += MACRO_CLOCK_ADVANCE='u_store_high.u_macro/B_CLK u_road.data_high* u_store_low.u_macro/B_CLK u_road.data_low*'
+# The seed and road port flops are clocked at the top registers' mean: on
+# the global routes, their leaf nets more than 0.08 ns early get a buffer
+# in front of the port flops. The road output flops behind their clock gate
+# were 0.11 ns early (top-route-77, flow/port_clock.tcl).
+FLOW_SETTINGS_cdu_top += PORT_CLOCK_FLOPS='u_seed_port.offer_* u_seed_port.seed_ready* u_road_port.road_valid* u_road_port.road_first* u_road_port.road_data*'
+FLOW_SETTINGS_cdu_top += PORT_CLOCK_CELLS='sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16' PORT_CLOCK_MIN_GAP=0.08
 FLOW_SETTINGS_cdu_top += HOLD_MARGIN=0.03 MACRO_HOLD_MARGIN=0.10
 # The input ports of the core clock get 0.10 ns more hold margin than the
 # ECO's 0.05 ns: read flat, their budgets count from a mean arrival that the
@@ -108,8 +119,11 @@ FLOW_SETTINGS_cdu_top += PORT_HOLD_PORTS='seed_* road_ready scan_in*' PORT_HOLD_
 # ECO margins from the correlation of our extraction with sign-off's on the
 # same endpoints (runs/correlation.rst): with the kit's via resistances and
 # the budgets counted from extracted arrivals, the largest difference was
-# 0.008 ns in setup and 0.031 ns in hold
-FLOW_SETTINGS_cdu_top += ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05
+# 0.008 ns in setup and 0.031 ns in hold. At 8.00 ns the ECO repairs setup
+# to 0.20 ns: power recovery at global route leaves logic paths at its
+# 0.30 ns margin there, and the filer's slot count paths and the seed inputs
+# read 0.13 and 0.18 ns once extracted (top-route-76)
+FLOW_SETTINGS_cdu_top += ECO_SETUP_MARGIN=0.20 ECO_HOLD_MARGIN=0.05
 # The partition pins whose long wires inside make the views depend on the
 # cell in front of them get a buf_4 each at the ECO, the same at every
 # partition (runs/views-pin-buffers.rst)
@@ -122,6 +136,11 @@ FLOW_SETTINGS_cdu_top += PIN_BUFFER_PINS='scan_in[0] scan_in[1] scan_in[3]'
 # 0.188 ns once extracted (top-route-72), and the ECO mends what extraction
 # still shows. Logic fell to 3.07 mW (top-route-73, runs/top-clock-power.rst).
 FLOW_SETTINGS_cdu_top += POWER_RECOVERY_MARGIN=0.30
+# Recovery leaves the seed and road port paths and the store read paths
+# alone, whose budgets are fixed by the neighbours and the macro
+# (flow/keep_paths.tcl)
+FLOW_SETTINGS_cdu_top += KEEP_FROM_PORTS='seed_* road_ready' KEEP_TO_PORTS='seed_ready road_*'
+FLOW_SETTINGS_cdu_top += KEEP_FROM_PINS='u_store_high.u_macro/B_DOUT* u_store_low.u_macro/B_DOUT*'
 
 # Routing
 # Clock nets stay below Metal5, so that they cannot enter the stores' area,

@@ -69,13 +69,28 @@ if {[file exists $report.congestion.rpt] && [file size $report.congestion.rpt] >
 # channel under the partitions and overflowed it (top-route-27, top-route-28).
 estimate_parasitics -global_routing
 set_max_fanout 8 [current_design]
+
+# Store macros' read clocks ahead of their data registers (top only)
+if {[info exists ::env(MACRO_CLOCK_ADVANCE)]} {
+    source flow/macro_clock.tcl
+    advance_macro_clocks $report.macro_clock.rpt clk_core [setting CLOCK_BALANCE_CORNER]
+}
+
+# Port flops clocked at the mean arrival (top only)
+if {[info exists ::env(PORT_CLOCK_FLOPS)]} {
+    source flow/port_clock.tcl
+    balance_port_clocks $report.port_clock.rpt clk_core [setting CLOCK_BALANCE_CORNER]
+}
 corner_summary $report.before_repair.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin [setting SETUP_MARGIN 0]
 # Spare slack for power, where the level gives a margin
 if {[setting POWER_RECOVERY_MARGIN 0] > 0} {
+    source flow/keep_paths.tcl
+    keep_paths 1
     repair_timing -recover_power 100 -setup_margin [setting POWER_RECOVERY_MARGIN]
+    keep_paths 0
 }
 detailed_placement
 global_route -end_incremental -congestion_iterations 100 -congestion_report_file $report.congestion_repair.rpt
