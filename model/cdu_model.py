@@ -10,12 +10,38 @@ the stimulus must avoid or accept both ways.
 
 from dataclasses import dataclass, field
 import heapq
+import json
 import math
+import os
 
-CORE_NS = 8.70
+DESIGN = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "designs", "cdu_top.json")
+
+
+class ClockError(Exception):
+    pass
+
+
+def design_period(path=DESIGN, port="clk_core"):
+    """A clock's period_ns from the design description, which the clocks file sets"""
+    try:
+        clocks = {c.get("port"): c for c in json.load(open(path)).get("clocks", [])}
+        period = float(clocks[port]["period_ns"])
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise ClockError(f"{path}: no period_ns for {port} ({error})")
+    if not 1.0 < period < 100.0:
+        raise ClockError(f"{path}: {port} period_ns {period} is out of range")
+    return period
+
+
+# clk_bx and its phase in the testbench; the core clock's first rising edge
+# comes half a period after time zero
 BX_NS = 24.95
-CORE_PHASE_NS = CORE_NS / 2
 BX_PHASE_NS = 3.1
+CORE_NS = design_period()
+CORE_PHASE_NS = CORE_NS / 2
+
+# RETIRE_WAIT's reset value, 1,112 ns at 8.00 ns
+DEFAULT_WAIT = 139
 
 TUBES = 128
 LANE_ENTRIES = 48
@@ -27,7 +53,7 @@ ROAD_ENTRIES = 14
 IDLE_LIMIT = 1024
 SWEEP_ROUND = 2 * TUBES + 8
 
-PART_DEFAULTS = {0x01: 512, 0x02: 960, 0x03: 64, 0x04: 127, 0x05: 0}
+PART_DEFAULTS = {0x01: 512, 0x02: 960, 0x03: 64, 0x04: DEFAULT_WAIT, 0x05: 0}
 PART_WIDTHS = {0x01: 11, 0x02: 11, 0x03: 11, 0x04: 8, 0x05: 10}
 PART_COUNTERS = {
     0x10: "HITS_RECEIVED", 0x11: "PARITY_ERRORS", 0x12: "AFTERPULSES",
@@ -109,10 +135,55 @@ class Timing:
     release_ready: int = 4    # seed_ready after rst_core_n rises
 
 
-EARLY = Timing()
-LATE = Timing(name="late", hit_cdc=8, retire_extra=3, cluster_path=14,
-              seed_decode=10, config_extra=14, core_handshake_bx=14, bx_handshake_bx=14,
-              road_gap=9, config_gap=28, release_ready=8)
+def handshake_edges(core_ns, bx_ns=BX_NS):
+    """clk_bx edges whose hits the clear handshake drops, counted after a
+    core reset's reference edge and after a BX reset's first edge.
+
+    The chain from the request to the last dropped hit is counted in clk_bx
+    edges, apart from the core side's answer to the pointer's zero: it
+    sees the zero two core edges later and drops the request at the next,
+    within three core periods. A late timing adds an edge at every
+    synchronizer and a whole core period on every crossing path, so that
+    answer takes up to five core periods."""
+    first_edge = math.ceil(3 * core_ns / bx_ns)
+    late = math.ceil(5 * core_ns / bx_ns)
+    return {
+        # pointer already at zero: opens on the answer, drop taken at the next edge
+        "core_early": 6,
+        "bx_early": 5,
+        # every synchronizer at its first edge, pointer moved since the last clear
+        "core_simulation": (8, 8 + first_edge),
+        "bx_simulation": (7, 7 + first_edge - 1),
+        # every synchronizer an edge late and every path at its bound
+        "core_late": 12 + late,
+        "bx_late": 12 + late,
+    }
+
+
+def timings(core_ns):
+    edges = handshake_edges(core_ns)
+    early = Timing(core_handshake_bx=edges["core_early"], bx_handshake_bx=edges["bx_early"])
+    late = Timing(name="late", hit_cdc=8, retire_extra=3, cluster_path=14,
+                  seed_decode=10, config_extra=14, core_handshake_bx=edges["core_late"],
+                  bx_handshake_bx=edges["bx_late"], road_gap=9, config_gap=28, release_ready=8)
+    return early, late
+
+
+EARLY, LATE = timings(CORE_NS)
+
+
+def set_core_period(core_ns):
+    """Runs the model at another core period than the design's, for cases
+    that keep their own"""
+    global CORE_NS, CORE_PHASE_NS, EARLY, LATE
+    CORE_NS = core_ns
+    CORE_PHASE_NS = core_ns / 2
+    EARLY, LATE = timings(core_ns)
+
+
+def cycles(ns):
+    """Core cycles nearest to a time"""
+    return round(ns / CORE_NS)
 
 
 def seed_times(stim, timing):
@@ -374,16 +445,24 @@ class Partition:
             kept.append(c)
         self.clusters = kept
 
+    def accepts(self, c, e):
+        return c.tube_low - 2 <= e.tube <= c.tube_high + 2 and abs(signed16(e.time - c.first_time)) <= self.regs[0x02]
+
     def survivor(self, cycle, e, emit):
         self.close_idle(cycle)
         wait = self.regs[0x04]
         max_drift = self.regs[0x02]
-        for c in self.clusters:
-            if cycle - c.last_join in (wait + 1, wait + 2):
+        # A cluster at its closing edge matters only if the survivor could
+        # join it, or if the survivor opens a cluster while four are open
+        # and another is the oldest, which would be closed early instead.
+        joins = [self.accepts(c, e) for c in self.clusters]
+        full = len(self.clusters) == OPEN_CLUSTERS and not any(joins)
+        for k, c in enumerate(self.clusters):
+            if cycle - c.last_join in (wait + 1, wait + 2) and (joins[k] or (full and k > 0)):
                 self.note(cycle, "survivor at a cluster's closing edge")
         self.count("SURVIVORS")
         for c in self.clusters:
-            if c.tube_low - 2 <= e.tube <= c.tube_high + 2 and abs(signed16(e.time - c.first_time)) <= max_drift:
+            if self.accepts(c, e):
                 index = c.count
                 c.count += 1
                 c.tube_low = min(c.tube_low, e.tube)
