@@ -69,7 +69,8 @@
       "+test=latency",
       "+test=cdc",
       "+test=spread",
-      "+test=parity"
+      "+test=parity",
+      "+test=cdc +cases=tests/cases/exact_windows +period_ns=8.70"
     ],
     "instance": "dut.u_part0"
   },

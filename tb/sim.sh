@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Builds the testbench in Verilator and runs the named runs (default: all).
+# Builds the testbench in Verilator and runs the named runs, by default the
+# design description's runs as the sign-off command runs them.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 # The core clock's functional period, from the clocks file
@@ -7,10 +8,17 @@ period=$(python3 scripts/clock_period.py) || { echo "$period"; exit 1; }
 
 out=${TB_OUT:-build/tb/verilator}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-runs=${*:-workload resets config errors filter clusters filing latency cdc spread}
+
+# Each run's plusargs, one line each. Like the sign-off command, the core
+# period goes last, so a run that names its own period keeps it.
+if [ $# -gt 0 ]; then
+  runs=$(printf '+test=%s\n' "$@")
+else
+  runs=$(python3 -c 'import json; print("\n".join(json.load(open("designs/cdu_top.json"))["bench"]["plusargs"]))')
+fi
 
 mkdir -p "$out"
-verilator --binary --timing -j 8 --timescale 1ns/1ps --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+verilator --binary --timing -j 4 --timescale 1ns/1ps --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
   --top-module cdu_tb -DFUNCTIONAL --Mdir "$out/obj" -o cdu_tb \
   "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   "$sram/RM_IHPSG13_2P_256x16_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
@@ -19,12 +27,15 @@ verilator --binary --timing -j 8 --timescale 1ns/1ps --x-initial unique --x-assi
   || { tail -30 "$out/build.log"; exit 1; }
 
 status=0
-for run in $runs; do
+while read -r plusargs; do
+  name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
+  log=$out/$(echo "$name" | tr '/=,' '_._').log
   start=$(date +%s.%N)
-  "$out/obj/cdu_tb" +verilator+seed+${SEED:-1} +test=$run +period_ns=$period ${VERBOSE:+\+verbose} > "$out/$run.log" 2>&1 || true
+  # shellcheck disable=SC2086
+  "$out/obj/cdu_tb" +verilator+seed+${SEED:-1} $plusargs +period_ns=$period ${VERBOSE:+\+verbose} > "$log" 2>&1 || true
   took=$(echo "$(date +%s.%N) - $start" | bc)
-  last=$(grep -E "^BENCH (PASS|FAIL)" "$out/$run.log" | tail -1)
-  printf '%-10s %6.1f s  %s\n' "$run" "$took" "$last"
+  last=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1 || true)
+  printf '%-60s %6.1f s  %s\n' "$name" "$took" "${last:-no verdict}"
   [ "$last" = "BENCH PASS" ] || status=1
-done
+done <<< "$runs"
 exit $status

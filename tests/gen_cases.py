@@ -2,9 +2,11 @@
 """Writes the testbench's stimulus and expected road packets to tests/cases/."""
 
 import argparse
+import json
 import math
 import os
 import random
+import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
@@ -34,11 +36,32 @@ OP_READY_LOW_AFTER = 7
 OP_RESET_AFTER_SEED = 8
 
 WORKLOAD_LAG = 118
-BX = m.BX_NS / m.CORE_NS
+
+
+class Missed(Exception):
+    """A case that misses its aim, or a search that runs out"""
+
+
+def aim(held, text):
+    if not held:
+        raise Missed(text)
+
+
+def search(start, good, what, tries=2000):
+    """First value from start on at which good() holds"""
+    for value in range(start, start + tries):
+        if good(value):
+            return value
+    raise Missed(f"{what}: nothing found in {tries} steps from {start}")
 
 
 def cycle_of(bx):
     return m.bx_edge_cycle(bx)
+
+
+def crossings(cycles):
+    """Whole crossings nearest to a number of core cycles"""
+    return round(cycles * m.CORE_NS / m.BX_NS)
 
 
 def arrival_spacing(first, second):
@@ -64,8 +87,9 @@ def coincident(bx):
 
 
 class Run:
-    def __init__(self, name):
+    def __init__(self, name, folder=""):
         self.name = name
+        self.folder = os.path.join(folder, name)
         self.stim = m.Stimulus()
         self.ctrl = []
         self.alternatives = {}     # seed index -> list of extra answers
@@ -134,6 +158,16 @@ class Run:
             self.hit(send + k * gap, part, layer, tube, time, tots[k])
 
 
+def clear_of_idle(run, bx, margin=60):
+    """True when hits at crossing edge bx come well away from every
+    partition's idle clear, which empties the after-pulse state"""
+    for part in range(4):
+        sent = [b for b, p, _ in run.stim.hits if p == part and b < bx]
+        if sent and abs(cycle_of(bx) - cycle_of(max(sent)) - m.IDLE_LIMIT) < margin:
+            return False
+    return True
+
+
 def track_drifts(rng, margin=None):
     """Drifts of four layers whose pairs mean-time into their crossing."""
     max_drift = 960
@@ -191,7 +225,12 @@ def same_record(a, b, entry_mask=0xFFFFFFFF):
     return split_a == split_b
 
 
-def build(run, problems):
+def build(run, problems, ranges):
+    # A reset edge that meets a clk_core edge races the testbench's own checks.
+    for cycle, offset, length in run.stim.core_resets:
+        for at in (cycle * m.CORE_NS + offset, cycle * m.CORE_NS + offset + length):
+            lead = (at - m.CORE_PHASE_NS) % m.CORE_NS
+            aim(0.2 <= lead <= m.CORE_NS - 0.2, f"{run.name}: a core reset edge at {at:.2f} ns meets a clk_core edge")
     early_design, early = run_model(run, m.EARLY)
     late_design, late = run_model(run, m.LATE)
     early = [a for a in early if a[0] != "reset"]
@@ -217,8 +256,8 @@ def build(run, problems):
             first["flags"] |= REC_RANGE
             first["range"] = (low, high)
             first["mask"] &= 0xFFFF0000
-            problems.append(f"{run.name}: seed {index} ({run.labels[index]}) read depends on timing: {low}..{high}")
-        elif not same_record(first, second) and index not in run.cut:
+            ranges.append(f"{run.name}: seed {index} ({run.labels[index]}) reads {low} to {high}, as the timing goes")
+        elif not same_record(first, second) and index not in run.cut and index not in run.expect_fail:
             if same_record(first, second, NUMBER_MASK):
                 first["entry_mask"] = NUMBER_MASK
             elif index in run.alternatives:
@@ -274,7 +313,7 @@ def record_lines(rec, alt_follows=False):
 
 
 def write_run(run, records, xtab=None):
-    folder = os.path.join(OUT, run.name)
+    folder = os.path.join(OUT, run.folder)
     os.makedirs(folder, exist_ok=True)
 
     hits = []
@@ -333,6 +372,9 @@ def tracks_and_noise(run, rng, first_bx, last_bx, parts=(0, 1, 2, 3), offset=0, 
     lone hits take turns in every lane entry. Within the `deltas` span of
     crossings a delta-ray group replaces the track, with 48 quiet crossings
     on either side so that no track hit is pending beside a group."""
+    lifetime = (m.DEFAULT_WAIT + 2) * m.CORE_NS
+    aim(deltas is None or 48 * m.BX_NS > lifetime,
+        f"{run.name}: 48 quiet crossings are shorter than a lane entry's {lifetime:.0f} ns")
     for part in range(4):
         if part not in parts:
             continue
@@ -404,14 +446,16 @@ def workload(rng):
 
     # counters once the traffic has drained
     run.case = "workload counters"
-    done = cycle_of(stop) + 700
+    # The drain and the idle tail are set in time, so that the workload
+    # keeps its length and its hit-free share at every core period.
+    done = cycle_of(stop) + m.cycles(6090.0)
     for part in range(4):
         run.seed(done, m.seed_config(2, part, 0x15), LOST_FIGURE)
         for addr in (0x10, 0x11, 0x12, 0x13, 0x14, 0x16):
             run.read(done, part, addr)
     for addr in (0x12, 0x13, 0x14):
         run.read(done, 4, addr)
-    run.stim.end_cycle = done + 400
+    run.stim.end_cycle = done + m.cycles(3480.0)
     return run
 
 
@@ -490,7 +534,7 @@ def config(rng):
     for part in range(4):
         for addr in range(0x20, 0x40):
             run.write(c, part, addr, 8)
-        for addr, value in ((0x01, 512), (0x02, 960), (0x03, 64), (0x04, 127), (0x05, 0)):
+        for addr, value in ((0x01, 512), (0x02, 960), (0x03, 64), (0x04, m.DEFAULT_WAIT), (0x05, 0)):
             run.write(c, part, addr, value)
 
     # counters made to move: parity errors, after-pulses, lone hits, a delta ray
@@ -740,9 +784,10 @@ def filters(rng):
     run.read(c, 3, 0x16)
     run.read(c, 3, 0x14)
 
-    # lanes full: a retire wait of 255 cycles holds 89 hits at one per
-    # crossing, beyond the 48 entries
+    # lanes full: a retire wait of 255 cycles holds 82 hits at one per
+    # crossing (89 at 8.70 ns), beyond the 48 entries
     run.case = "lanes full"
+    aim(255 * m.CORE_NS / m.BX_NS > m.LANE_ENTRIES + 20, f"{run.name}: a wait of 255 cycles does not fill the lanes")
     c = run.quiet()
     for part in range(4):
         run.write(c, part, 0x04, 255)
@@ -755,18 +800,24 @@ def filters(rng):
     for part in range(4):
         for addr in (0x10, 0x14, 0x15):
             run.read(c, part, addr)
-        run.write(c, part, 0x04, 127)
+        run.write(c, part, 0x04, m.DEFAULT_WAIT)
 
-    # partners that arrive after the first hit has retired: 47 crossings
-    # (134 cycles) apart, beyond the 129 cycles that an entry stays, so every
-    # lane entry is passed through and no hit finds a partner
+    # Partners that arrive after the first hit has retired, four cycles or
+    # more beyond the RETIRE_WAIT + 2 cycles that an entry stays (47
+    # crossings, 146 cycles against 141), so every lane entry is passed
+    # through and no hit finds a partner. The gap is odd, so that the
+    # second hits fall between the first.
     run.case = "partner after retirement"
-    base = m.bx_at_cycle(run.quiet()) + 60
+    gap = math.ceil((m.DEFAULT_WAIT + 6) * m.CORE_NS / m.BX_NS)
+    gap += 1 - gap % 2
+    base = search(m.bx_at_cycle(run.quiet()) + 60, lambda b: clear_of_idle(run, b), f"{run.name}: a start clear of the idle clear")
+    shortest = min(cycle_of(base + 2 * k + gap) - cycle_of(base + 2 * k) for k in range(48))
+    aim(shortest - 1 >= m.DEFAULT_WAIT + 2, f"{run.name}: partners {shortest} cycles after the first hit")
     for part in range(4):
         for k in range(48):
             time = (32 * (base - 20) + 992 * k) & 0xFFFF
             run.hit(base + 2 * k, part, 0, k % 32, time, 100)
-            run.hit(base + 2 * k + 47, part, 1, k % 32, (time + 10) & 0xFFFF, 100)
+            run.hit(base + 2 * k + gap, part, 1, k % 32, (time + 10) & 0xFFFF, 100)
     c = cycle_of(base + 200)
     for part in range(4):
         for addr in (0x14, 0x16):
@@ -827,10 +878,14 @@ def filters(rng):
 
     # A delta ray made by a hit that arrives 1 to 4 cycles before the
     # pending hit's wait runs out, so that the match meets the pending hit
-    # as it retires. Waits of 126 to 129 cycles with arrivals 43 or 44
-    # crossings apart give those spacings.
+    # as it retires, at waits from one below the reset value to two above
+    # it. Arrivals 43 or 44 crossings apart give those spacings at 8.00 ns
+    # and at 8.70 ns. A gap that is a multiple of three would meet a later
+    # pair's first hit.
     run.case = "delta at retirement"
-    for wait in (126, 127, 128, 129):
+    for wait in range(m.DEFAULT_WAIT - 1, m.DEFAULT_WAIT + 3):
+        gaps = [g for g in range(math.floor((wait - 5) * m.CORE_NS / m.BX_NS), math.ceil(wait * m.CORE_NS / m.BX_NS) + 1)
+                if g % 3]
         c = run.quiet()
         for part in range(4):
             run.write(c, part, 0x04, wait)
@@ -839,12 +894,12 @@ def filters(rng):
         base = m.bx_at_cycle(run.quiet()) + 10
         first = cycle_of(base) + 60
         for j in range(16):
-            for gap in (43, 44):
+            for gap in gaps:
                 spacing = cycle_of(base + 3 * j + gap) - cycle_of(base + 3 * j)
                 if wait - 4 <= spacing < wait:
                     break
             else:
-                continue
+                raise Missed(f"{run.name}: no gap of {gaps} crossings meets a wait of {wait} as it ends")
             tube = (2 * j) % 30
             time = (32 * (base - 20) + 1500 * j) & 0xFFFF
             for part in range(4):
@@ -857,8 +912,9 @@ def filters(rng):
 
     # The compare window's edge: a hit is compared with one that arrived
     # RETIRE_WAIT or RETIRE_WAIT + 1 cycles before it, and not with one that
-    # arrived RETIRE_WAIT + 2 cycles before. Pairs 45 crossings apart (129
-    # cycles) meet at waits of 127 to 129. Pairs start three or more
+    # arrived RETIRE_WAIT + 2 cycles before. Pairs 45 crossings apart (140
+    # cycles at 8.00 ns, 129 at 8.70 ns) meet at waits of that spacing, one
+    # less and two less, which take in the reset value. Pairs start three or more
     # crossings apart, only where their spacing does not depend on the
     # crossing's latency and preferably on a lane entry still to be met, with
     # a lone hit after every third, until the first hits have met every lane
@@ -866,7 +922,11 @@ def filters(rng):
     # later one makes a delta ray, and the high hit that makes the later one
     # a delta ray. Both roles are judged as the first hit retires.
     run.case = "compare window edge"
-    for wait in (128, 127, 129):
+    gap = round((m.DEFAULT_WAIT + 2) * m.CORE_NS / m.BX_NS)
+    spacing = round(gap * m.BX_NS / m.CORE_NS)
+    aim(spacing - 2 <= m.DEFAULT_WAIT <= spacing,
+        f"{run.name}: pairs {spacing} cycles apart miss the reset value of the wait")
+    for wait in (spacing - 1, spacing - 2, spacing):
         c = run.quiet()
         for part in range(4):
             run.write(c, part, 0x04, wait)
@@ -881,11 +941,10 @@ def filters(rng):
         while min(len(met[0]), len(met[1])) < m.LANE_ENTRIES and pairs < 240:
             skips = 0
             while True:
-                if send in sent or send + 45 in sent or arrival_spacing(send, send + 45) is None:
-                    send += 1
-                    continue
+                send = search(send, lambda s: s not in sent and s + gap not in sent
+                              and arrival_spacing(s, s + gap) == spacing, f"{run.name}: pairs {spacing} cycles apart", 200)
                 entry = sum(1 for x in sent if x < send) % m.LANE_ENTRIES
-                if entry in met[0] and entry in met[1] and skips < 2:
+                if entry in met[0] and entry in met[1] and skips < 3:
                     skips += 1
                     send += 1
                     continue
@@ -897,18 +956,18 @@ def filters(rng):
             tube = 2 * (pairs % 15)
             time = 32 * (base - 20) + 560 * pairs
             tots = ((20, 200), (200, 20))[role]
-            sent |= {send, send + 45}
+            sent |= {send, send + gap}
             for part in range(4):
                 run.hit(send, part, 2, tube, time & 0xFFFF, tots[0])
-                run.hit(send + 45, part, 2, tube + 1, (time + 30) & 0xFFFF, tots[1])
+                run.hit(send + gap, part, 2, tube + 1, (time + 30) & 0xFFFF, tots[1])
             if pairs % 3 == 2 and send + 1 not in sent:
                 sent.add(send + 1)
                 for part in range(4):
                     run.hit(send + 1, part, 0, 31, (time + 300) & 0xFFFF, 100)
             pairs += 1
             send += 3
-        if min(len(met[0]), len(met[1])) < m.LANE_ENTRIES:
-            print(f"filter: compare window edge at a wait of {wait} meets {len(met[0])} and {len(met[1])} lane entries")
+        aim(min(len(met[0]), len(met[1])) == m.LANE_ENTRIES,
+            f"{run.name}: compare window edge at a wait of {wait} meets {len(met[0])} and {len(met[1])} lane entries")
         c = cycle_of(max(sent) + 60)
         run.meant.append((first, c, "edge of the compare window"))
         for part in range(4):
@@ -945,7 +1004,7 @@ def filters(rng):
 
     c = run.quiet()
     for part in range(4):
-        run.write(c, part, 0x04, 127)
+        run.write(c, part, 0x04, m.DEFAULT_WAIT)
 
     # Every lane entry in turn holds the opening hit of a pair and, in a
     # later group, a lone hit. One partition at a time gets a group of five
@@ -961,6 +1020,8 @@ def filters(rng):
     # columns stand three tubes apart, so that no pair partners or joins
     # another.
     run.case = "pairs and lone hits in every lane entry"
+    aim(56 * m.BX_NS > (m.DEFAULT_WAIT + 2 + m.LATE.hit_cdc) * m.CORE_NS,
+        f"{run.name}: a column is used again while its last hit is pending")
     base = max(m.bx_at_cycle(run.quiet()), max(bx for bx, _, _ in run.stim.hits)) + 100
     first = cycle_of(base)
     for part in range(4):
@@ -983,11 +1044,11 @@ def filters(rng):
     run.meant.append((first, cycle_of(base), "pairs and lone hits in every lane entry"))
 
     # A lane's entry count must hold when a hit enters the lane in the cycle
-    # in which its oldest hit leaves. At a wait of 151 cycles a hit leaves
-    # in the cycle in which the hit sent 53 crossings (152 cycles) after it
+    # in which its oldest hit leaves. At a wait of 183 cycles a hit leaves
+    # in the cycle in which the hit sent 59 crossings (184 cycles) after it
     # arrives, and with 24 hits from one to the other both go to the same
     # lane. Lone hits on 24 crossings in a row give every lane six entries,
-    # and the same crossings 53 later each enter a lane as its oldest hit
+    # and the same crossings 59 later each enter a lane as its oldest hit
     # leaves, six times in every lane of every partition. 22 more hits then
     # fill 46 of the 48 entries, and none may be lost. A lane that counted
     # those six hits twice would stand full with six entries, and at least
@@ -997,14 +1058,31 @@ def filters(rng):
 
     # The wait is written as soon as the last hits have left the lanes, so
     # that the case adds few cycles to this long run.
-    c = max(run.stim.seeds[-1][0], cycle_of(max(bx for bx, _, _ in run.stim.hits)) + 160)
+    drained = max(160, m.DEFAULT_WAIT + 2 + m.LATE.hit_cdc + m.LATE.retire_extra + 10)
+    c = max(run.stim.seeds[-1][0], cycle_of(max(bx for bx, _, _ in run.stim.hits)) + drained)
+
+    # The 24 spacings must all come out equal whatever edge the crossing
+    # takes, which needs a gap whose length in core cycles is nearly whole
+    # (53 crossings at 8.70 ns, 59 at 8.00 ns). The 46 hits of the second
+    # group must all be pending at once, so the wait must cover 45 crossings.
+    start = m.bx_at_cycle(run.quiet(0))
+    for gap in sorted(range(46, 80), key=lambda g: (abs(g - 53), g)):
+        spacing = round(gap * m.BX_NS / m.CORE_NS)
+        wait = spacing - 1
+        if wait > 255 or 45 * m.BX_NS >= wait * m.CORE_NS:
+            continue
+        try:
+            base = search(start, lambda b: all(arrival_spacing(send, send + gap) == spacing for send in range(b, b + 24)),
+                          "", 300)
+            break
+        except Missed:
+            continue
+    else:
+        raise Missed(f"{run.name}: no gap gives 24 crossings in a row at one spacing")
     for part in range(4):
-        run.write(c, part, 0x04, 151)
+        run.write(c, part, 0x04, wait)
         run.write(c, part, 0x15, 0)
-    base = m.bx_at_cycle(run.quiet(0))
-    while any(arrival_spacing(send, send + 53) != 152 for send in range(base, base + 24)):
-        base += 1
-    sends = list(range(base, base + 24)) + list(range(base + 53, base + 99))
+    sends = list(range(base, base + 24)) + list(range(base + gap, base + gap + 46))
     for part in range(4):
         for k, send in enumerate(sends):
             run.hit(send, part, 2 * (k & 1), 2 * (k >> 1 & 15), (32 * (send - 20) + 100) & 0xFFFF, 100)
@@ -1115,21 +1193,36 @@ def clusters(rng):
         for addr in (0x14, 0x16):
             run.read(c, part, addr)
 
-    # The cluster timer at a wait of 116 cycles, in each cluster register:
-    # a pair opens a cluster, and a second pair two tubes away retires 118
-    # cycles after the first pair's last hit, after the cluster has closed,
-    # so it opens a cluster of its own. Then the same with the second pair
-    # 117 cycles after, which still joins.
+    # The cluster timer in each cluster register: a pair opens a cluster,
+    # and a second pair two tubes away retires RETIRE_WAIT + 2 cycles after
+    # the first pair's last hit, after the cluster has closed, so it opens a
+    # cluster of its own. Then the same with the second pair RETIRE_WAIT + 1
+    # cycles after, which still joins. Both spacings must come from one gap
+    # in crossings whatever edge the crossing takes, which only some gaps
+    # allow, so the gap nearest the reset value's is taken and the wait
+    # follows from it (46 crossings and 142 cycles at 8.00 ns, 41 and 116 in
+    # release 1.3.1's cases).
     run.case = "cluster timer"
-    wait = 116
     c = run.quiet()
+    first = m.bx_at_cycle(run.quiet()) + 10
+
+    def reachable(gap, spacing):
+        return any(arrival_spacing(b + 6, b + 6 + gap) == spacing for b in range(first, first + 300))
+
+    nearest = round((m.DEFAULT_WAIT + 2) * m.CORE_NS / m.BX_NS)
+    for gap in sorted(range(nearest - 8, nearest + 9), key=lambda g: (abs(g - nearest), g)):
+        wait = math.floor(gap * m.BX_NS / m.CORE_NS) - 1
+        if reachable(gap, wait + 1) and reachable(gap, wait + 2):
+            break
+    else:
+        raise Missed(f"{run.name}: no gap near {nearest} crossings gives both edges of the cluster timer")
     for part in range(4):
         run.write(c, part, 0x04, wait)
-    first = m.bx_at_cycle(run.quiet()) + 10
     start = cycle_of(first)
     for register, spacing in [(r, wait + 2) for r in range(4)] + [(r, wait + 1) for r in range(4)]:
-        while arrival_spacing(first + 6, first + 47) != spacing:
-            first += 1
+        first = search(first, lambda b: arrival_spacing(b + 6, b + 6 + gap) == spacing,
+                       f"{run.name}: a second pair {spacing} cycles after the first", 300)
+        aim(7 + 2 * gap < 110, f"{run.name}: the second pair is filed after its seed")
         for part in range(4):
             x = first - 30 + 15 * part
             for other in range(register):
@@ -1138,8 +1231,8 @@ def clusters(rng):
                 run.hit(first + other - 1, part, 1, tube, 32 * x + 700 + 40 * other, 120)
             run.hit(first + 5, part, 0, 10, 32 * x + 300, 120)
             run.hit(first + 6, part, 1, 10, 32 * x + 680, 120)
-            run.hit(first + 47, part, 2, 12, 32 * x + 700, 120)
-            run.hit(first + 48, part, 3, 12, 32 * x + 720, 120)
+            run.hit(first + 6 + gap, part, 2, 12, 32 * x + 700, 120)
+            run.hit(first + 7 + gap, part, 3, 12, 32 * x + 720, 120)
         c = cycle_of(first + 120)
         for part in range(4):
             x = first - 30 + 15 * part
@@ -1149,7 +1242,7 @@ def clusters(rng):
     run.meant.append((start, cycle_of(first), "closing edge"))
     c = run.quiet()
     for part in range(4):
-        run.write(c, part, 0x04, 127)
+        run.write(c, part, 0x04, m.DEFAULT_WAIT)
     run.stim.end_cycle = run.quiet()
     return run
 
@@ -1210,6 +1303,8 @@ def filing(rng):
     run.control(0, OP_READY_LOW_AFTER, 400 << 16 | b)
     send = base + 70 + 20
     run.track(2, send, n + 64, 30, [400, 580], [120, 120], layers=(0, 1))
+    restart = cycle_of(send + 1) + m.LATE.hit_cdc + m.DEFAULT_WAIT + 2 + m.LATE.retire_extra + m.LATE.cluster_path
+    aim(restart < s + 400, f"{run.name}: N + 64 restarts its slot at cycle {restart}, after road_ready rises")
     run.alternatives[b] = [lambda rec: {"header": m.header(0, m.ANSWER_ROAD, {"stale": True, "count": 0, "overflow": False}),
                                         "mask": 0xFFFFFFFF, "entries": [], "flags": 0}]
     c = s + 600
@@ -1313,7 +1408,7 @@ def cdc(rng):
             run.hit(base + k, part, k & 1, 4 * k + 1, (32 * (base + k) + 7) & 0xFFFF, 100)
     r = cycle_of(base + 30)
     run.road(r - 7, 5, 3, 3)
-    run.stim.core_resets.append((r, 4.0, 10.0))
+    run.stim.core_resets.append((r, round(m.CORE_PHASE_NS - 0.35, 1), 10.0))
     later = base + 60
     run.track(1, later, later - 30, 16, [400, 580, 450, 530], [120] * 4)
     c = cycle_of(later + 80)
@@ -1402,9 +1497,9 @@ def cdc(rng):
     for part in range(4):
         run.write(c, part, 0x10, 0)
         run.write(c, part, 0x11, 0)
-    reset_at = m.bx_at_cycle(run.quiet()) + 30
-    while not 0.5 < cycle_of(reset_at - 1) * m.CORE_NS + m.CORE_PHASE_NS - edge_ns(reset_at - 1) < 3.5:
-        reset_at += 1
+    reset_at = search(m.bx_at_cycle(run.quiet()) + 30,
+                      lambda bx: 0.5 < cycle_of(bx - 1) * m.CORE_NS + m.CORE_PHASE_NS - edge_ns(bx - 1) < 3.5,
+                      f"{run.name}: a core edge 0.5 to 3.5 ns after a clk_bx edge", 100)
     for part in range(4):
         crossing_traffic(run, part, range(reset_at - 12, reset_at))
     run.stim.bx_resets.append((reset_at, 2))
@@ -1412,7 +1507,16 @@ def cdc(rng):
     for part in range(4):
         run.ranges[run.read(c, part, 0x10)] = (9, 12)
         run.read(c, part, 0x11)
+    run.stim.end_cycle = c + 300
+    return run
 
+
+def exact_windows(rng):
+    """The cdc run's cases with exact reset windows, which need three core
+    periods to be longer than a clk_bx period and so keep a core period of
+    their own"""
+    run = Run("cdc", "exact_windows")
+    aim(3 * m.CORE_NS > m.BX_NS, f"exact windows: three core periods of {m.CORE_NS} ns are no longer than a clk_bx period")
     # A 40 ns core reset (A), then a 10 ns core reset (B) during A's clear
     # handshake, with a hit at every crossing edge. A's request reaches the
     # BX side before B starts, so A's clear goes on. B's request rises at
@@ -1427,34 +1531,55 @@ def cdc(rng):
     # answer. The fates come from the handshake's rules, and the model
     # takes them as stated windows.
     run.case = "core reset during an earlier reset's handshake"
-    a = m.bx_at_cycle(run.quiet()) + 40
-    while True:
+
+    def first_request(a):
         cycle_a, offset_a, start_a = core_reset_time(edge_ns(a) - 12.4)
         request_a = math.floor((start_a + 40.0 - m.CORE_PHASE_NS) / m.CORE_NS) + 5
         taken = m.bx_at_cycle(request_a) + 1
-        lead = (edge_ns(taken + 2) - m.CORE_PHASE_NS) % m.CORE_NS
-        if 0.45 < lead < 0.7:
-            break
-        a += 1
-    opened = m.bx_edge_cycle(taken + 3)
-    cycle_b, offset_b, start_b = core_reset_time((opened - 5) * m.CORE_NS - 10.0)
-    run.stim.core_resets += [(cycle_a, offset_a, 40.0), (cycle_b, offset_b, 10.0)]
-    resets = [(start_a, start_a + 40.0), (start_b, start_b + 10.0)]
+        return cycle_a, offset_a, start_a, taken
 
-    # traffic, less the edges whose words may be read before A or not
-    begin = a - 45
-    end = taken + 40
-    fates, late = handshake_walk(resets, set(range(begin, end)), 0, begin - 1, end + 5)
-    silent = {bx for bx, fate in fates.items() if fate == "open"}
-    words = (32, 32, 32, 29)
-    for part in range(4):
-        before = [bx for bx in range(taken, begin, -1) if bx not in silent][:words[part]]
-        edges = [bx for bx in range(before[-1], end) if bx not in silent]
-        fates, late = settled_walk(resets, set(edges), 0, begin - 1, end + 5)
-        dropped = [bx for bx in edges if fates[bx] == "dropped"]
-        if "open" in fates.values() or bool(late) != (part < 3) or \
-                any(fates[bx] != "dropped" for bx in edges if dropped[0] <= bx <= dropped[-1]):
-            raise ValueError(f"{run.name}: partition {part} does not meet the handshake case: {late}")
+    # The run's first hits keep clear of the testbench's own reset and its
+    # handshake.
+    def placed(a):
+        """Resets and each partition's edges and dropped edges for A at
+        crossing edge a"""
+        cycle_a, offset_a, start_a, taken = first_request(a)
+        lead = (edge_ns(taken + 2) - m.CORE_PHASE_NS) % m.CORE_NS
+        aim(0.45 < lead < 0.7, f"answer {lead:.2f} ns after a core edge")
+        opened = m.bx_edge_cycle(taken + 3)
+        cycle_b, offset_b, start_b = core_reset_time((opened - 5) * m.CORE_NS - 10.0)
+        resets = [(start_a, start_a + 40.0), (start_b, start_b + 10.0)]
+
+        # traffic, less the edges whose words may be read before A or not
+        begin = a - 45
+        end = taken + 40
+        fates, late = handshake_walk(resets, set(range(begin, end)), 0, begin - 1, end + 5)
+        silent = {bx for bx, fate in fates.items() if fate == "open"}
+        words = (32, 32, 32, 29)
+        parts = []
+        for part in range(4):
+            before = [bx for bx in range(taken, begin, -1) if bx not in silent][:words[part]]
+            edges = [bx for bx in range(before[-1], end) if bx not in silent]
+            fates, late = settled_walk(resets, set(edges), 0, begin - 1, end + 5)
+            dropped = [bx for bx in edges if fates[bx] == "dropped"]
+            aim("open" not in fates.values() and bool(late) == (part < 3)
+                and all(fates[bx] == "dropped" for bx in edges if dropped[0] <= bx <= dropped[-1]),
+                f"partition {part} does not meet the handshake case: {late}")
+            parts.append((edges, dropped))
+        return (cycle_a, offset_a), (cycle_b, offset_b), taken, end, parts
+
+    def holds(a):
+        try:
+            placed(a)
+            return True
+        except Missed:
+            return False
+
+    a = search(max(m.bx_at_cycle(run.quiet()) + 40, 100), holds,
+               f"{run.name}: a core reset during an earlier reset's handshake", 200)
+    (cycle_a, offset_a), (cycle_b, offset_b), taken, end, parts = placed(a)
+    run.stim.core_resets += [(cycle_a, offset_a, 40.0), (cycle_b, offset_b, 10.0)]
+    for part, (edges, dropped) in enumerate(parts):
         run.stim.stated_drops.append((min(dropped[0], m.bx_at_cycle(cycle_a) - 1), dropped[-1], part))
         crossing_traffic(run, part, [bx for bx in edges if bx <= taken])
         crossing_traffic(run, part, [bx for bx in edges if bx > taken], bad_every=4)
@@ -1480,19 +1605,31 @@ def cdc(rng):
         run.write(c, part, 0x10, 0)
         run.write(c, part, 0x11, 0)
     edges = 3
-    bxr = m.bx_at_cycle(run.quiet()) + 20
-    while not 0.45 < (edge_ns(bxr + edges + 1) - m.CORE_PHASE_NS) % m.CORE_NS < 0.7:
-        bxr += 1
+
+    def placed(bxr):
+        lead = (edge_ns(bxr + edges + 1) - m.CORE_PHASE_NS) % m.CORE_NS
+        aim(0.45 < lead < 0.7, f"BX release {lead:.2f} ns after a core edge")
+        held = [(edge_ns(bxr) - m.BX_NS / 2, edge_ns(bxr + edges) - m.BX_NS / 2)]
+        begin = bxr - 20
+        end = bxr + 40
+        fates, late = handshake_walk([], set(range(begin, end)), 0, begin - 1, end + 5, held)
+        edges_sent = [bx for bx, fate in fates.items() if fate != "open"]
+        fates, late = settled_walk([], set(edges_sent), 0, begin - 1, end + 5, held)
+        dropped = [bx for bx in edges_sent if fates[bx] == "dropped"]
+        aim(all(fates[bx] == "dropped" for bx in edges_sent if dropped[0] <= bx <= dropped[-1]),
+            "the BX reset's window is not one run of edges")
+        return end, edges_sent, dropped
+
+    def holds(bxr):
+        try:
+            placed(bxr)
+            return True
+        except Missed:
+            return False
+
+    bxr = search(m.bx_at_cycle(run.quiet()) + 20, holds, f"{run.name}: a BX reset whose release decides the request", 200)
+    end, edges_sent, dropped = placed(bxr)
     run.stim.bx_resets.append((bxr, edges))
-    held = [(edge_ns(bxr) - m.BX_NS / 2, edge_ns(bxr + edges) - m.BX_NS / 2)]
-    begin = bxr - 20
-    end = bxr + 40
-    fates, late = handshake_walk([], set(range(begin, end)), 0, begin - 1, end + 5, held)
-    edges_sent = [bx for bx, fate in fates.items() if fate != "open"]
-    fates, late = settled_walk([], set(edges_sent), 0, begin - 1, end + 5, held)
-    dropped = [bx for bx in edges_sent if fates[bx] == "dropped"]
-    if any(fates[bx] != "dropped" for bx in edges_sent if dropped[0] <= bx <= dropped[-1]):
-        raise ValueError(f"{run.name}: the BX reset's window is not one run of edges")
     for part in range(4):
         run.stim.stated_drops.append((min(dropped[0], bxr), dropped[-1], part))
         crossing_traffic(run, part, [bx for bx in edges_sent if bx < bxr])
@@ -1695,7 +1832,7 @@ def settled_walk(resets, hits, written, first, last, bx_resets=(), slack=0.5):
             moved_bx = [(start + reset_shift, release + reset_shift) for start, release in bx_resets]
             fates, late = handshake_walk(moved, hits, written, first, last, moved_bx, bx_shift)
             if fates != result[0] or len(late) != len(result[1]):
-                raise ValueError(f"handshake outcome moves with clk_bx {bx_shift:+} ns, resets {reset_shift:+} ns")
+                raise Missed(f"handshake outcome moves with clk_bx {bx_shift:+} ns, resets {reset_shift:+} ns")
     return result
 
 
@@ -1731,8 +1868,16 @@ def spread(rng):
     run.hit(w(x + 80), 1, 0, 20, 32 * (x + 64) + 490, 10)
     run.hit(w(x + 81), 1, 1, 20, 32 * (x + 64) + 490, 10)
     # The window for X lies between the last word of X and the first of
-    # X+64; on the RTL that is cycles 436 to 462, so the seed goes at 448.
-    s = run.road(cycle_of(w(x + 126)), x, 1, 1)
+    # X+64, and the seed's descriptor read must fall inside it at both of
+    # the model's timings. At 8.00 ns that leaves cycles 472 to 485 for
+    # the offer, and on the RTL the seed finds the four words from 474 to
+    # 500. At 8.70 ns the timings had no common cycle, and the seed went at
+    # 448, inside the RTL's window of 436 to 462.
+    early, late = (filing_window(run, timing, 0, x, 1, x + 64) for timing in (m.EARLY, m.LATE))
+    low = max(early[0] - m.EARLY.seed_decode, late[0] - m.LATE.seed_decode) + 1
+    high = min(early[1] - m.EARLY.seed_decode, late[1] - m.LATE.seed_decode) - 1
+    aim(low <= high, f"{run.name}: no seed cycle reads crossing {x} whole at both timings ({low} to {high})")
+    s = run.road((low + high) // 2, x, 1, 1)
     run.road(cycle_of(w(x + 180)), x + 64, 2, 2)
     run.road(cycle_of(w(x + 180)), x + 29, 3, 3)
     c = cycle_of(w(x + 190))
@@ -1753,6 +1898,17 @@ def spread(rng):
     run.expect_fail[s] = every_word
     run.stim.end_cycle = c + 300
     return run
+
+
+def filing_window(run, timing, part, crossing, later_part, later_crossing):
+    """Cycles at which the last word of one crossing and the first of a later
+    one are filed"""
+    design = m.Design(timing)
+    design.run(m.Stimulus(hits=run.stim.hits, end_cycle=run.stim.end_cycle))
+    filed = [(c + timing.cluster_path, p, bx) for c, p, bx, _ in design.word_log]
+    last = max(c for c, p, bx in filed if p == part and bx == crossing)
+    first = min(c for c, p, bx in filed if p == later_part and bx == later_crossing)
+    return last, first
 
 
 def parity(rng):
@@ -1812,12 +1968,12 @@ def parity(rng):
     last = reset_at + 110
     cycle = cycle_of(reset_at)
     length = 60.0
-    edge = m.bx_at_cycle(cycle) + 1
-    while True:
-        offset = round(edge * m.BX_NS + m.BX_PHASE_NS - 12.0 - length - cycle * m.CORE_NS, 1)
-        if offset >= 2.0:
-            break
-        edge += 1
+
+    def offset_to(edge):
+        return round(edge * m.BX_NS + m.BX_PHASE_NS - 12.0 - length - cycle * m.CORE_NS, 1)
+
+    edge = search(m.bx_at_cycle(cycle) + 1, lambda edge: offset_to(edge) >= 2.0, f"{run.name}: a core reset edge", 10)
+    offset = offset_to(edge)
     run.stim.core_resets.append((cycle, offset, length))
     stop_cycle = cycle + math.ceil((offset + length) / m.CORE_NS) + 1
     silent_end = m.bx_at_cycle(stop_cycle) + m.LATE.core_handshake_bx + 2
@@ -1831,18 +1987,22 @@ def parity(rng):
     counter_reads(run, cycle_of(last + 60), range(0x10, 0x17))
 
     # The idle timer counts good words only. Each partition hits one tube,
-    # then sends only bad words, 17 of them over 500 crossings (1,434 core
-    # cycles), and hits the tube again 200 bins later in leading time. No bad
-    # word comes within 14 crossings of the idle clear, which the model
-    # treats as open. The idle clear has emptied the tube by then, so the second hit
+    # then sends only bad words, 17 of them over 500 crossings (1,559 core
+    # cycles, 1,434 at 8.70 ns), and hits the tube again 200 bins later in
+    # leading time. No bad word comes within 14 crossings of the idle clear,
+    # 1,024 cycles after the first hit, which the model treats as open. The idle clear has emptied the tube by then, so the second hit
     # is no after-pulse. A timer that bad words restarted would keep the
     # first hit and count an after-pulse in every partition.
     run.case = "idle timer and bad words"
     first = m.bx_at_cycle(run.quiet()) + 10
+    bad_after = list(range(20, 320, 20)) + [400, 460]
+    idle = m.IDLE_LIMIT * m.CORE_NS / m.BX_NS
+    aim(all(abs(after - idle) > 14 for after in bad_after) and idle < 486,
+        f"{run.name}: a bad word within 14 crossings of the idle clear at {idle:.0f}")
     for part in range(4):
         time = 32 * (first - 40) + 5
         run.hit(first + part, part, 1, 9 + part, time, 100)
-        for k, after in enumerate(list(range(20, 320, 20)) + [400, 460]):
+        for k, after in enumerate(bad_after):
             run.word(first + part + after, part, m.hit_word(2, 20 + part, time + 64 * k, 100, bad_parity=True))
         run.hit(first + part + 500, part, 1, 9 + part, time + 200, 100)
     counter_reads(run, cycle_of(first + 520), (0x10, 0x11, 0x12))
@@ -1875,6 +2035,29 @@ def counter_reads(run, cycle, addrs):
 
 
 RUNS = [workload, resets, config, errors, filters, clusters, filing, latency, cdc, spread, parity]
+DESIGNS = [os.path.join(OUT, "..", "..", "designs", name) for name in ("cdu_top.json", "cdu_partition.json")]
+
+
+def own_period(folder):
+    """Core period of the sign-off run whose plusargs name a case folder,
+    the same in both design descriptions"""
+    found = set()
+    for path in DESIGNS:
+        entries = [p for p in json.load(open(path))["bench"]["plusargs"] if f"+cases=tests/cases/{folder}" in p]
+        periods = [re.findall(r"\+period_ns=([0-9.]+)", p) for p in entries]
+        aim(len(entries) == 1 and len(periods[0]) == 1, f"{path}: {len(entries)} runs of tests/cases/{folder} with a period")
+        found.add(float(periods[0][0]))
+    aim(len(found) == 1, f"the design descriptions give {sorted(found)} ns for tests/cases/{folder}")
+    return found.pop()
+
+
+def make(maker, seed, problems, ranges):
+    run = maker(random.Random(seed))
+    records, design = build(run, problems, ranges)
+    xtab = workload_table(run, problems) if run.name == "workload" else None
+    write_run(run, records, xtab)
+    print(f"{run.folder}: {len(run.stim.hits)} hits, {len(run.stim.seeds)} seeds, "
+          f"{run.stim.end_cycle} cycles at {m.CORE_NS:.2f} ns")
 
 
 def main():
@@ -1882,22 +2065,28 @@ def main():
     parser.add_argument("--seed", type=int, default=7)
     parser.add_argument("--parity", choices=("odd", "even"), default="odd",
                         help="parity of the hit words; release 1.0's cases are even")
-    parser.add_argument("--strict", action="store_true", help="fail on any timing-dependent answer")
     args = parser.parse_args()
     m.PARITY = args.parity
 
     problems = []
-    for maker in RUNS:
-        rng = random.Random(args.seed)
-        run = maker(rng)
-        records, design = build(run, problems)
-        xtab = workload_table(run, problems) if run.name == "workload" else None
-        write_run(run, records, xtab)
-        print(f"{run.name}: {len(run.stim.hits)} hits, {len(run.stim.seeds)} seeds, "
-              f"{run.stim.end_cycle} cycles")
+    ranges = []
+    try:
+        for maker in RUNS:
+            make(maker, args.seed, problems, ranges)
+
+        # the exact reset windows at their own core period
+        design_period = m.CORE_NS
+        m.set_core_period(own_period("exact_windows"))
+        make(exact_windows, args.seed, problems, ranges)
+        m.set_core_period(design_period)
+    except Missed as missed:
+        problems.append(str(missed))
+    for line in ranges:
+        print("range:", line)
     for line in problems:
-        print("warning:", line)
-    if problems and args.strict:
+        print("FAIL:", line)
+    if problems:
+        print(f"gen_cases: FAIL ({len(problems)} cases miss their aims)")
         sys.exit(1)
 
 
