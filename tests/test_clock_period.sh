@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # The clock period check: the committed design descriptions agree with the
-# clocks file, and a stale description, a missing clock and a clocks file
-# that sets the period twice fail.
+# clocks file, and a stale description, a missing clock, a clocks file that
+# sets the period twice and a bench run at the design's 8.00 ns, whose core
+# edge meets the bench's reset, fail.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -27,6 +28,7 @@ expect pass committed
 expect fail stale --design $cases/stale.json
 expect fail twice --sdc $cases/two_lines.sdc
 expect fail missing --design $cases/absent.json
+expect fail bench --design $cases/bench_at_design_period.json
 
 if [ $status -eq 0 ]; then echo "test_clock_period: PASS"; else echo "test_clock_period: FAIL"; fi
 exit $status
