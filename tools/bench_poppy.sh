@@ -3,8 +3,8 @@
 # (default: all). Output goes to build/tb/poppy/.
 set -euo pipefail
 cd "$(dirname "$0")/.."
-# The core clock's functional period, from the clocks file
-period=$(python3 scripts/clock_period.py) || { echo "$period"; exit 1; }
+# The bench's core period, from the clocks file
+period=$(python3 scripts/clock_period.py --bench) || { echo "$period"; exit 1; }
 
 out=build/tb/poppy
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

@@ -7,8 +7,8 @@
 # bench gives no verdict, and the SAIF must cover exactly the window.
 set -uo pipefail
 cd "$(dirname "$0")/.."
-# The core clock's functional period, from the clocks file
-period=$(python3 scripts/clock_period.py) || { echo "$period"; exit 1; }
+# The bench's core period, from the clocks file
+period=$(python3 scripts/clock_period.py --bench) || { echo "$period"; exit 1; }
 
 TIME_LIMIT_S=${TIME_LIMIT_S:-3600}
 THREADS=${THREADS:-2}

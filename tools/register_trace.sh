@@ -5,8 +5,8 @@
 # run, which must end in BENCH PASS.
 set -uo pipefail
 cd "$(dirname "$0")/.."
-# The core clock's functional period, from the clocks file
-period=$(python3 scripts/clock_period.py) || { echo "$period"; exit 1; }
+# The bench's core period, from the clocks file
+period=$(python3 scripts/clock_period.py --bench) || { echo "$period"; exit 1; }
 
 TIME_LIMIT_S=${TIME_LIMIT_S:-1800}
 THREADS=${THREADS:-2}
