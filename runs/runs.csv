@@ -107,7 +107,7 @@ signoff-21,cdu_top,signoff,0.201,,0.090,0,0,413509,"top-route-74 on the partitio
 signoff-22,cdu_partition,signoff,1.854,,0.020,0,0,715280,"release 1.3.1 run, clean clone of fbfd05b, empty HOME, --release: SIGNOFF PASS on partition-route-16, record matching; mutants 27/30 and 20/20; coverage 100.00% lines, 98.97% branches"
 signoff-23,cdu_top,signoff,0.201,,0.090,0,0,413509,"release 1.3.1 run on top-route-74: SIGNOFF PASS, nothing pending, record matching; power 46.533 mW, own cells 9.481 mW; mutants 27/30 and 18/20; own checks pass (flat skew 0.417 / 0.194 ns, hold buffers 8.65%, VDD 0.523% over both levels); views 8.4 ps"
 crossing-check-1.3.1,cdu_partition,formal,,,,,,,"release 1.3.1 run: make check-crossing proves all six tasks in 1,154 s (safety 800 s, open 1,154 s, read 179 s, entry 0 s, delivery 169 s, reach 168 s)"
-release-1.3.1-rebuild,cdu_top,release,,,,,,,"make release-1.3.1: release 1.3.1 rebuilt from 769956d in build/releases/1.3.1 before the 125 MHz grade changed anything (runs/speed-grade-timing.rst names its result)"
+release-1.3.1-rebuild,cdu_top,release,0.201,,0.090,,,413509,"make release-1.3.1: release 1.3.1 rebuilt from 769956d before the 125 MHz grade changed anything; both levels SIGNOFF PASS with record 18 of 18, check-views pass, 28 of 30 hand-off views identical (the GDS differ by their time stamps); runs/release-1.3.1-rebuild.rst"
 partition-route-17,cdu_partition,eco,1.115,0.00,0.098,0,0,720295,"125 MHz baseline: release 1.3.1's flow with clk_core at 8.00 ns and RETIRE_WAIT reset to 139; the ECO enters its repair branch at 8.00 ns (hold 0.009 ns before it), 739 hold buffers, 0.97% of cell area; flow's extraction"
 top-route-75,cdu_top,eco,0.112,0.00,0.072,0,0,413669,"125 MHz baseline on partition-route-17: release 1.3.1's top flow at 8.00 ns; store read +0.128 ns in sign-off's timing, macro read clock 0.26 ns after its data registers (runs/speed-grade-timing.rst)"
 signoff-24,cdu_partition,signoff,1.249,,0.097,,,,"partition-route-17, --only slack,electrical: both pass; baseline class table in runs/speed-grade-timing.rst"
