@@ -24,6 +24,27 @@ if [ ! -f "$rtl" ]; then
   exit 1
 fi
 
+# The bounds were derived for the band of core edges between clk_bx edges
+# that the clocks file gives, and for crossing paths bounded to one core
+# period. A change of either calls for a new derivation, so it fails here.
+band=$(python3 -c '
+import math, sys
+sys.path.insert(0, "scripts")
+from clock_period import read_periods
+periods = read_periods("constraints/cdu_clocks.sdc")
+ratio = math.ceil(periods["clk_bx"] / periods["clk_core"])
+print(ratio - 1, ratio)
+') || band="unreadable"
+modelled="$(sed -n 's/^ *parameter int FEWEST_CORE_EDGES = \([0-9]*\),$/\1/p' tests/crossing/crossing_check.sv) $(sed -n 's/^ *parameter int MOST_CORE_EDGES = \([0-9]*\),$/\1/p' tests/crossing/crossing_check.sv)"
+if [ "$band" != "$modelled" ]; then
+  echo "$label: FAIL (the clocks give $band core edges between clk_bx edges, the check models $modelled)"
+  exit 1
+fi
+if ! grep -q '^set core_bound \$core_func_period$' constraints/cdu_clocks.sdc; then
+  echo "$label: FAIL (crossing paths are no longer bounded to one core period in constraints/cdu_clocks.sdc)"
+  exit 1
+fi
+
 # The solver job reads its files from one folder, with the RTL under check as
 # cdu_hit_cdc.sv and the models in place of the synchronizers.
 rm -rf "$run"
