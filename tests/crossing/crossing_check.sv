@@ -1,6 +1,8 @@
 // Hit FIFO crossing under free clocks, route delay, late resolution and resets of either domain
 module crossing_check #(
-  parameter int READ_OPEN_EDGES = 120,
+  parameter int FEWEST_CORE_EDGES = 3,
+  parameter int MOST_CORE_EDGES = 4,
+  parameter int READ_OPEN_EDGES = 141,
   parameter int DELIVERY_EDGES = 7
 ) (
   // Registers of the check and of the crossing models are clocked by
@@ -42,19 +44,19 @@ module crossing_check #(
   assign core_edge = clk_core;
   assign bx_edge = clk_bx;
 
-  // Core edges strictly between two clk_bx edges, saturating at 3. An edge
+  // Core edges strictly between two clk_bx edges, saturating at 7. An edge
   // of both clocks in one step counts for neither period.
-  logic [1:0] core_edges_between = 2'd2;
+  logic [2:0] core_edges_between = 3'(FEWEST_CORE_EDGES);
 
   always_comb begin
     if (bx_edge) begin
-      assume (core_edges_between >= 2'd2);
+      assume (core_edges_between >= 3'(FEWEST_CORE_EDGES));
     end
 `ifdef BLOCK_RATIO
-    // The block's clocks (2.87 core periods in a BX period) give two or
-    // three core edges between BX edges, whatever their phase.
+    // The block's clocks (3.12 core periods in a BX period) give three or
+    // four core edges between BX edges, whatever their phase.
     if (core_edge && !bx_edge) begin
-      assume (core_edges_between < 2'd3);
+      assume (core_edges_between < 3'(MOST_CORE_EDGES));
     end
 `endif
   end
@@ -183,12 +185,12 @@ module crossing_check #(
   // Read side open once both resets have been released for
   // READ_OPEN_EDGES core edges
   logic       both_running;
-  logic [6:0] running_edges = '0;
-  logic [6:0] running_edges_now;
+  logic [7:0] running_edges = '0;
+  logic [7:0] running_edges_now;
 
   assign both_running = rst_core_n && rst_bx_n;
   assign running_edges_now = !both_running ? '0
-    : (core_edge && running_edges < 7'(READ_OPEN_EDGES)) ? running_edges + 1'b1
+    : (core_edge && running_edges < 8'(READ_OPEN_EDGES)) ? running_edges + 1'b1
     : running_edges;
 
   // A word written once the read side must be open, with no clear
@@ -200,7 +202,7 @@ module crossing_check #(
   logic [4:0] first_age_now;
 
   assign first_owed_now = both_running
-    && (first_owed || (wrote_first && running_edges >= 7'(READ_OPEN_EDGES) && !u_dut.request));
+    && (first_owed || (wrote_first && running_edges >= 8'(READ_OPEN_EDGES) && !u_dut.request));
   assign first_age_now = wrote_first ? '0
     : (core_edge && first_owed && first_age < 5'(DELIVERY_EDGES)) ? first_age + 1'b1
     : first_age;
@@ -241,7 +243,7 @@ module crossing_check #(
   logic delivery_open_holds;
   logic delivery_holds;
 
-  assign open_holds = !(both_running && running_edges >= 7'(READ_OPEN_EDGES))
+  assign open_holds = !(both_running && running_edges >= 8'(READ_OPEN_EDGES))
     || read_side_open;
   assign read_holds = !(both_running && read_side_open && open_owed
     && open_age >= 5'(DELIVERY_EDGES)) || first_read;
@@ -282,7 +284,7 @@ module crossing_check #(
     assume (read_holds);
     assume (entry_holds);
     if (first_owed) begin
-      assert (running_edges == 7'(READ_OPEN_EDGES));
+      assert (running_edges == 8'(READ_OPEN_EDGES));
       assert (open_owed);
       assert (open_age == first_age);
     end
@@ -293,14 +295,16 @@ module crossing_check #(
 
   // covers
   logic any_delivered = 1'b0;
+  logic request_cut = 1'b0;
   logic bx_reset_in_handshake = 1'b0;
   logic joint_reset = 1'b0;
 
   always_comb begin
     // a word written at the clk_bx edge that raises clearing
     cover (wrote_last && !clearing_last && u_dut.clearing);
-    // a late acknowledge while reading is open
-    cover (core_edge && rst_core_n && u_dut.bx_running && u_dut.read_open && u_dut.acknowledge_rise);
+    // a request cut short by a reset, then an answer seen rising while reading is open
+    cover (request_cut && core_edge && rst_core_n && u_dut.bx_running && u_dut.read_open
+      && u_dut.acknowledge_rise);
     // a BX reset during a handshake, then a word delivered
     cover (bx_reset_in_handshake && delivered);
     // a joint reset after traffic, then a word delivered
@@ -320,7 +324,7 @@ module crossing_check #(
     rst_bx_last <= rst_bx_n;
     if (bx_edge) begin
       core_edges_between <= '0;
-    end else if (core_edge && core_edges_between != 2'd3) begin
+    end else if (core_edge && core_edges_between != 3'd7) begin
       core_edges_between <= core_edges_between + 1'b1;
     end
 
@@ -352,6 +356,8 @@ module crossing_check #(
     first_read <= !wrote_first && (first_read || read_first_entry);
 
     any_delivered <= any_delivered || delivered;
+    // the request falls without reading opening only by a reset of either domain
+    request_cut <= request_cut || (request_last && !u_dut.request && !u_dut.read_open);
     bx_reset_in_handshake <= bx_reset_in_handshake
       || (!rst_bx_n && rst_bx_last && request_last && clearing_last);
     joint_reset <= joint_reset || (any_delivered && !rst_core_n && !rst_bx_n);

@@ -10,10 +10,10 @@ label=test-crossing
 status=0
 mkdir -p "$scratch"
 
-# One run of the check. A design that must fail runs one task alone (safety
-# unless named), and that task must fail on an assertion and leave its trace.
+# One run of the check. A design that must fail runs one task alone, and
+# that task must fail on an assertion and leave its trace.
 expect() {
-  local name=$1 file=$2 want=$3 task=${4:-safety}
+  local name=$1 file=$2 want=$3 task=${4:-safety_block}
   local line
   if [ $want = FAIL ]; then
     line=$(tests/crossing/check_crossing.sh "$file" "$name" $task | tail -1)
@@ -57,14 +57,18 @@ if mutate ack-from-clearing 's/^    \.d     (clear_answer),$/    .d     (clearin
   expect ack-from-clearing "$scratch/ack-from-clearing.sv" FAIL
 fi
 
+# The next two are proved harmless with three or more core edges in every
+# clk_bx period (the safety_block task passes), so they fail only in the
+# safety task, whose slower core clocks allow two.
+
 # pointer zeroed on the answer instead of two edges after it
 if mutate zero-on-answer 's/^    end else if (clear_zero) begin$/    end else if (clear_answer) begin/'; then
-  expect zero-on-answer "$scratch/zero-on-answer.sv" FAIL
+  expect zero-on-answer "$scratch/zero-on-answer.sv" FAIL safety
 fi
 
 # answer following clearing alone, so a short one can pass between core edges
 if mutate answer-not-held 's/^      clear_answer <= clearing || (clear_answer \&\& !clear_zero);$/      clear_answer <= clearing;/'; then
-  expect answer-not-held "$scratch/answer-not-held.sv" FAIL
+  expect answer-not-held "$scratch/answer-not-held.sv" FAIL safety
 fi
 
 # reading left open when the answer rises while it is open
