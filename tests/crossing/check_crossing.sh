@@ -55,8 +55,11 @@ cp tests/crossing/crossing.sby tests/crossing/tick_map.v tests/crossing/crossing
 cp rtl/cdu_pkg.sv rtl/cdu_clock_gate.sv "$run/"
 cp "$rtl" "$run/cdu_hit_cdc.sv"
 
+# Solver processes at a time, one thread each. CROSSING_JOBS lowers it where
+# another run of the check shares the machine.
+jobs=${CROSSING_JOBS:-4}
 start=$(date +%s)
-(cd "$run" && sby -j 4 -f crossing.sby $tasks > sby.log 2>&1)
+(cd "$run" && sby -j "$jobs" -f crossing.sby $tasks > sby.log 2>&1)
 seconds=$(( $(date +%s) - start ))
 
 # every task must end in PASS: a proof for the properties, all covers for reach
