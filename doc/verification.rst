@@ -480,32 +480,47 @@ Crossing check
 
 The hit FIFO crossing has a formal check beside the testbench (``make
 check-crossing``, ``tests/crossing/README.rst``), because RTL simulation
-resolves every synchronizer at its first edge. It models free clocks with
-two or more core edges in each ``clk_bx`` period, every crossing bit
-arriving anywhere within its 8.70 ns bound and resolving one edge late, and
-resets of either domain at any time. Property 4 (a word written once both
-resets have been released for K core edges is delivered within M) is proved
-from property 3 and two lemmas, each proved in a task of its own, since as
-one task it was still undecided after an hour.
+resolves every synchronizer at its first edge. It models free clocks,
+every crossing bit arriving anywhere within its bound of one core period
+(8.00 ns) and resolving one edge late, and resets of either domain at any
+time. Properties 1 and 2 hold for every core clock with two or more edges
+in each ``clk_bx`` period, and the bounded properties are taken at the
+block's clocks, three or four core edges a ``clk_bx`` period at 8.00 ns.
+Property 4 (a word written once both resets have been released for K core
+edges is delivered within M) is proved from property 3 and two lemmas, each
+proved in a task of its own, since as one task it was still undecided after
+an hour. K = 141 and M = 7 are derived in the check's notes (117 and 7 at
+8.70 ns, where release 1.3.1 took K = 120).
 
-========================================= ========== ========== ============
-Property                                  Task       Result     Solver, s
-========================================= ========== ========== ============
-1, 2: order, no reset entry, no replay    safety     proved     737
-3: read side open within K = 120          open       proved     960
-4a: FIRST's entry read within M = 7       read       proved     180
-4b: FIRST's entry holds FIRST until read  entry      proved     0.05
-4: delivered within M = 7 (from 3, 4a,    delivery   proved     2.9
+========================================= ========== ============ ==========
+Property                                  Task       Result       Solver, s
+========================================= ========== ============ ==========
+1, 2: order, no reset entry, no replay    safety     proved       884
+3: read side open within K = 141          open       proved       3,302
+4a: FIRST's entry read within M = 7       read       proved       133
+4b: FIRST's entry holds FIRST until read  entry      proved       1
+4: delivered within M = 7 (from 3, 4a,    delivery   proved       2
 4b)
-covers of the four reset cases and more   reach      7 of 7     148
-========================================= ========== ========== ============
+covers of the four reset cases and more   reach      7 of 7       532
+========================================= ========== ============ ==========
 
-The figures are those of ``make check-crossing`` on commit ``9848030``,
-which passes in 962 s with four solver threads (``runs/crossing-check.rst``).
-Each task fails on at least one faulty crossing in ``make test-crossing``,
-which also runs release 1.2's crossing and eight mutants. Lemma 4a and
-property 4 also hold with M = 5, and the lemma fails with M = 4, so the
-specification's M = 7 has two core edges of margin.
+The figures are those of the design's run in ``make test-crossing`` on
+commit ``9fddf37``, which passes in 3,303 s with two solver threads at a
+time on a shared machine (``runs/crossing-check.rst``, section "The 125 MHz
+grade"). The ``open`` task sets the time and ended 298 s short of its
+limit of 3,600 s. At 8.70 ns the same derivation's K = 117 is proved in
+1,072 s. Each task fails on at least one faulty crossing in ``make
+test-crossing``, which also runs release 1.2's crossing and eight
+mutants. Two of these mutants (the
+pointer zeroed on the answer, the answer not held) are harmless at the
+block's 8.00 ns clocks and fail only with two core edges in a ``clk_bx``
+period. Lemma 4a also holds with M = 5 at both clocks and fails with
+M = 4, so the specification's M = 7 has two core edges of margin.
+
+The ``reach`` task's cover of the late answer (a request cut short by a
+reset, then an answer seen rising while reading is open) is reached at
+step 27 with three core edges in every ``clk_bx`` period. This is the
+case that the zero-delay ``cdc`` runs can't show at 8.00 ns.
 
 Held synchronizer stage
 -----------------------
