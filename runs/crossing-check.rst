@@ -225,3 +225,185 @@ M = 7.
 Not decided: whether the mutant with the write pointer one word behind
 also breaks properties 1 and 2. Its safety task was stopped undecided after
 six minutes, and the mutant is in the test only for lemma 4a.
+
+The 125 MHz grade
+-----------------
+
+Release 1.4 runs ``clk_core`` at 8.00 ns, so a ``clk_bx`` period holds 3.12
+core periods and three or four core edges, where 8.70 ns gave 2.87 and two
+or three. The crossing paths keep their bound of one core period, now
+8.00 ns. The route model is counted in receiving edges, so it is unchanged,
+but the bounded tasks take the new band, and K follows from it. The
+derivation is in ``tests/crossing/README.rst`` (section "Bounds K and M"):
+K = 24(a + 1) + 21 core edges with a the most core edges between BX edges,
+117 at 8.70 ns and 141 at 8.00 ns, and M = 7 at either clock. The safety
+task keeps every core clock with two or more edges a BX period, which
+covers both grades. ``check_crossing.sh`` now fails when the clocks file
+gives another band than the check models, or when the crossing paths are
+no longer bounded to one core period, and it was seen to fail on a copy of
+the tree with each of those changes.
+
+We checked the derivation with trial runs in ``build/crossing/trial-*``,
+one solver thread each, on a machine at a load of 15 to 23:
+
+=========================================== =================== ==========
+Trial                                       Result              Time, s
+=========================================== =================== ==========
+open, 8.70 ns clocks, K = 117               proved              1,072
+open, 8.00 ns clocks, K = 76 (one round)    fails at step 102   64
+read, 8.00 ns clocks, M = 5                 proved              71
+read, 8.00 ns clocks, M = 4                 fails               3
+reach, depth 60                             joint reset cover   179
+                                            not reached
+reach, depth 80                             all seven covers,   430
+                                            steps 9 to 65
+=========================================== =================== ==========
+
+The trace at K = 76 shows why the second and third rows of the derivation
+are needed. Two core resets cut two requests short (steps 13 and 20). The
+BX side sees the two as separate requests, so after the release the core
+side opens on the first one's answer (step 36) and closes on the second's
+(step 41), then opens on the answer to its own first request (step 52)
+and closes on the answer to its second (step 66). Its third request comes
+at step 75, and one more handshake is still to run when the counter
+reaches 76. The derivation had first allowed for one cut request only,
+and it holds for two because the first round lies inside the wait for the
+old answers. The 8.70 ns trial shows that the same derivation covers
+release 1.3.1's clocks, where the check had used 120.
+
+The late answer at 8.00 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In zero-delay simulation the late answer needs three core periods longer
+than a ``clk_bx`` period, so it can't occur at 8.00 ns. With route delay
+and late resolution it can, and the ``reach`` task's cover shows it, now
+only after a request cut short by a reset. A core reset at step 7 cuts the
+first request short, the core side raises a second one at step 11 and
+opens at step 24 on the answer to the first, with the pointer at zero. The
+BX side has seen the two requests apart (``clearing`` low at steps 17 to
+20), and the answer to the second rises at step 25 and is seen at step 27
+while reading is open. There are three core edges between the BX edges of
+this trace::
+
+    step  core  bx  rst_core_n  rst_bx_n  hit  request  clearing  answer  ack_seen  write  wr_count  wr_gray  wr_gray_core  bx_running  read_open  rd_count  word
+    0     C     B   0           0         0    0        0         0       0         0      0         0        0             0           0          0
+    1     C     .   1           1         1    0        0         0       0         0      0         0        0             0           0          0
+    2     C     .   1           1         0    0        0         0       0         0      0         0        0             0           0          0
+    3     C     .   1           1         1    0        0         0       0         0      0         0        0             1           0          0
+    4     .     B   1           1         1    1        0         0       0         0      0         0        0             1           0          0
+    5     C     .   1           1         1    1        0         0       0         1      0         0        0             1           0          0
+    6     C     .   1           1         1    1        0         0       0         1      0         0        0             1           0          0
+    7     C     .   0           1         1    0        0         0       0         1      0         0        0             1           0          0
+    8     C     B   1           1         0    0        0         0       0         1      0         0        0             1           0          0
+    9     C     .   1           1         1    0        1         0       0         0      1         1        0             1           0          0
+    10    C     .   1           1         1    0        1         0       0         0      1         1        0             1           0          0
+    11    C     .   1           1         1    1        1         0       0         0      1         1        0             1           0          0
+    12    C     B   1           1         0    1        1         0       0         0      1         1        0             1           0          0
+    13    C     .   1           1         1    1        1         1       0         0      1         1        1             1           0          0
+    14    C     .   1           1         0    1        1         1       0         0      1         1        1             1           0          0
+    15    C     .   1           1         0    1        1         1       0         0      1         1        1             1           0          0
+    16    C     B   1           1         0    1        1         1       0         0      1         1        1             1           0          0
+    17    C     .   1           1         1    1        0         1       1         0      1         1        1             1           0          0
+    18    C     .   1           1         0    1        0         1       1         0      1         1        1             1           0          0
+    19    C     .   1           1         1    1        0         1       1         0      1         1        1             1           0          0
+    20    C     B   1           1         0    1        0         1       1         0      1         1        1             1           0          0
+    21    C     .   1           1         0    1        1         0       1         0      0         0        1             1           0          0
+    22    C     .   1           1         1    1        1         0       1         0      0         0        1             1           0          0
+    23    C     .   1           1         1    1        1         0       1         0      0         0        0             1           0          0
+    24    C     B   1           1         1    0        1         0       0         0      0         0        0             1           1          0
+    25    C     .   1           1         0    0        1         1       0         0      0         0        0             1           1          0
+    26    C     .   1           1         0    0        1         1       0         0      0         0        0             1           1          0
+    27    C     .   1           1         0    0        1         1       1         0      0         0        0             1           1          0
+
+Two mutants harmless at 8.00 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run at the block's clocks (``safety_block``), the mutant that zeroes the
+pointer on the answer and the one whose answer follows ``clearing`` alone
+are proved safe, in 325 s and 100 s. With three core edges in every BX
+period, the core side sees an answer at least one core edge before a zero
+launched one BX edge later, and an answer one BX period long can't pass
+between two core edges unseen. Both faults need two core edges in a BX
+period, which a core clock slower than 8.32 ns gives (24.95 ns / 3). The
+fix's second edge before the zero and its held answer are therefore margin
+at 8.00 ns, and they are still needed at 8.70 ns. ``make test-crossing``
+runs these two in the ``safety`` task, where they fail as before, and the
+other designs that must fail in ``safety_block``, so that their traces are
+ones the block's clocks can give. Release 1.2's crossing fails there at
+step 13 with the fault it was built for: the word written at the edge that
+raises ``clearing`` at the start (step 8) is delivered after the read side
+opens on a stale zero pointer (step 12)::
+
+    step  core  bx  rst_core_n  rst_bx_n  hit  request  clearing  answer  ack_seen  write  wr_count  wr_gray  wr_gray_core  bx_running  read_open  rd_count  word
+    0     C     B   0           0         1    1        0         0       0         0      0         0        0             0           0          0
+    1     C     .   1           1         0    1        0         0       0         0      0         0        0             0           0          0
+    2     C     .   1           1         1    1        0         0       0         0      0         0        0             0           0          0
+    3     C     .   1           1         0    1        0         0       0         0      0         0        0             0           0          0
+    4     C     B   1           1         1    1        0         0       0         0      0         0        0             0           0          0
+    5     C     .   1           1         0    1        0         0       0         1      0         0        0             1           0          0
+    6     C     .   1           1         0    1        0         0       0         1      0         0        0             1           0          0
+    7     C     .   1           1         0    1        0         0       0         1      0         0        0             1           0          0
+    8     .     B   1           1         0    1        0         0       0         1      0         0        0             1           0          0
+    9     C     .   1           1         0    1        1         1       0         0      1         1        0             1           0          0
+    10    C     .   1           1         0    1        1         1       0         0      1         1        0             1           0          0
+    11    C     .   1           1         0    1        1         1       1         0      1         1        0             1           0          0
+    12    C     .   1           1         0    0        1         1       1         0      1         1        1             1           1          0
+    13    .     .   1           0         0    0        0         0       1         0      0         0        1             0           1          1         FIRST
+
+Runs at 8.00 ns
+~~~~~~~~~~~~~~~
+
+``make test-crossing`` on commit ``9fddf37`` passes, with two solver
+threads at a time (``CROSSING_JOBS=2``) beside another run of the check,
+on a machine at a load of 7 to 23 on 15 cores. Every design that must fail
+fails within 16 s, and the design's run (``build/crossing/design``) proves
+every task::
+
+    test-crossing: design: check-crossing: PASS (rtl/cdu_hit_cdc.sv in 3303 s: safety PASS 884 s,
+    open PASS 3302 s, read PASS 1017 s, entry PASS 1017 s, delivery PASS 1551 s, reach PASS 1549 s)
+
+The times in that line count from the start of the run, so they include
+the wait for a solver slot. The solver's own times:
+
+============ ============== ========== ===============================
+Task         Engine         Solver, s  Result
+============ ============== ========== ===============================
+safety       PDR            884        proved
+open         PDR            3,302      proved, K = 141
+read         PDR            133        proved, M = 7
+entry        PDR            1          proved
+delivery     PDR            2          proved
+reach        bounded, Yices 532        all seven covers, steps 9 to 65
+============ ============== ========== ===============================
+
+=================================== ============ ====== =======
+Design                              Task         Step   Time, s
+=================================== ============ ====== =======
+release 1.2's crossing              safety_block 13     1
+answer taken from ``clearing``      safety_block 14     2
+pointer zeroed on the answer        safety       46     4
+answer not held until the zero      safety       41     10
+reading left open on a late answer  safety_block 49     6
+read pointer never advancing        read         48     2
+write pointer one word behind       read         41     4
+entry 5 never written               entry        62     2
+output word not loaded from entry 5 delivery     66     15
+=================================== ============ ====== =======
+
+The whole check took 3,303 s against 1,154 s for release 1.3.1, and the
+``open`` task ended only 298 s inside its limit of 3,600 s. Its solver
+stayed at frame 141, the value of K, for most of the run. A second run of
+``open`` at K = 160 and one with ABC's ``dc2`` ahead of PDR were stopped
+undecided after 26 minutes, once the design's run had passed. On a loaded
+machine the task can therefore end undecided, which fails the check.
+
+A run of ``make check-crossing`` on commit ``74330e6`` started beside it
+gave no result. Its script was edited while the run was in progress, and
+the shell then read the changed file at a shifted position and started the
+solver job again in the same folder, which removed the first job's log.
+Its safety, read, entry, delivery and reach tasks had passed, and its
+``open`` task was still at frame 141 after 3,300 s. The run that counts is
+the design's run above, which is the same script on the same files.
+
+Not checked: ``make check-crossing`` on its own with four solver threads at
+8.00 ns, and the times on a machine without other load.

@@ -107,3 +107,4 @@ signoff-21,cdu_top,signoff,0.201,,0.090,0,0,413509,"top-route-74 on the partitio
 signoff-22,cdu_partition,signoff,1.854,,0.020,0,0,715280,"release 1.3.1 run, clean clone of fbfd05b, empty HOME, --release: SIGNOFF PASS on partition-route-16, record matching; mutants 27/30 and 20/20; coverage 100.00% lines, 98.97% branches"
 signoff-23,cdu_top,signoff,0.201,,0.090,0,0,413509,"release 1.3.1 run on top-route-74: SIGNOFF PASS, nothing pending, record matching; power 46.533 mW, own cells 9.481 mW; mutants 27/30 and 18/20; own checks pass (flat skew 0.417 / 0.194 ns, hold buffers 8.65%, VDD 0.523% over both levels); views 8.4 ps"
 crossing-check-1.3.1,cdu_partition,formal,,,,,,,"release 1.3.1 run: make check-crossing proves all six tasks in 1,154 s (safety 800 s, open 1,154 s, read 179 s, entry 0 s, delivery 169 s, reach 168 s)"
+crossing-check-1.4,cdu_partition,formal,,,,,,,"8.00 ns clocks, K = 141, M = 7, commit 9fddf37: the design run of make test-crossing proves all six tasks in 3,303 s with two solver threads (safety 884 s, open 3,302 s, read 133 s, entry 1 s, delivery 2 s, reach 532 s); release 1.2 and eight mutants fail"
