@@ -118,3 +118,4 @@ top-route-77,cdu_top,eco,0.184,0.00,0.070,0,0,417005,"top-route-76 with the ECO 
 signoff-27,cdu_top,signoff,0.192,,0.108,,,,"top-route-77, --only slack: worst setup the seed inputs"
 top-route-78,cdu_top,eco,0.200,0.00,0.070,0,0,415786,"top-route-77 with the road port's output flops clocked at the mean (ten leaf nets, one buffer each); rebuilt in the main build with the same DEF"
 signoff-28,cdu_top,signoff,0.198,,0.107,,,,"top-route-78, --only slack,electrical: worst setup the seed inputs (+0.198 ns), store read +0.436 ns"
+crossing-check-1.4,cdu_partition,formal,,,,,,,"8.00 ns clocks, K = 141, M = 7, commit 9fddf37: the design run of make test-crossing proves all six tasks in 3,303 s with two solver threads (safety 884 s, open 3,302 s, read 133 s, entry 1 s, delivery 2 s, reach 532 s); release 1.2 and eight mutants fail"

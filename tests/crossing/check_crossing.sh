@@ -24,6 +24,27 @@ if [ ! -f "$rtl" ]; then
   exit 1
 fi
 
+# The bounds were derived for the band of core edges between clk_bx edges
+# that the clocks file gives, and for crossing paths bounded to one core
+# period. A change of either calls for a new derivation, so it fails here.
+band=$(python3 -c '
+import math, sys
+sys.path.insert(0, "scripts")
+from clock_period import read_periods
+periods = read_periods("constraints/cdu_clocks.sdc")
+ratio = math.ceil(periods["clk_bx"] / periods["clk_core"])
+print(ratio - 1, ratio)
+') || band="unreadable"
+modelled="$(sed -n 's/^ *parameter int FEWEST_CORE_EDGES = \([0-9]*\),$/\1/p' tests/crossing/crossing_check.sv) $(sed -n 's/^ *parameter int MOST_CORE_EDGES = \([0-9]*\),$/\1/p' tests/crossing/crossing_check.sv)"
+if [ "$band" != "$modelled" ]; then
+  echo "$label: FAIL (the clocks give $band core edges between clk_bx edges, the check models $modelled)"
+  exit 1
+fi
+if ! grep -q '^set core_bound \$core_func_period$' constraints/cdu_clocks.sdc; then
+  echo "$label: FAIL (crossing paths are no longer bounded to one core period in constraints/cdu_clocks.sdc)"
+  exit 1
+fi
+
 # The solver job reads its files from one folder, with the RTL under check as
 # cdu_hit_cdc.sv and the models in place of the synchronizers.
 rm -rf "$run"
@@ -34,8 +55,11 @@ cp tests/crossing/crossing.sby tests/crossing/tick_map.v tests/crossing/crossing
 cp rtl/cdu_pkg.sv rtl/cdu_clock_gate.sv "$run/"
 cp "$rtl" "$run/cdu_hit_cdc.sv"
 
+# Solver processes at a time, one thread each. CROSSING_JOBS lowers it where
+# another run of the check shares the machine.
+jobs=${CROSSING_JOBS:-4}
 start=$(date +%s)
-(cd "$run" && sby -j 4 -f crossing.sby $tasks > sby.log 2>&1)
+(cd "$run" && sby -j "$jobs" -f crossing.sby $tasks > sby.log 2>&1)
 seconds=$(( $(date +%s) - start ))
 
 # every task must end in PASS: a proof for the properties, all covers for reach
