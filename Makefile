@@ -159,7 +159,7 @@ $(1)-route: $(1)-grt
 	@$$(PYTHON) scripts/cell_list.py check $$($(1)_DIR)/5_2_route.def --report $$($(1)_DIR)/reports/excluded_route.rpt
 
 $(1)-eco: $(1)-route
-	@$$(call pnr_stage,$(1),eco,$$($(1)_DIR)/5_2_route.odb,flow/eco.tcl flow/keepout.tcl scripts/flow_spef_corner.py)
+	@$$(call pnr_stage,$(1),eco,$$($(1)_DIR)/5_2_route.odb,flow/eco.tcl flow/keepout.tcl flow/clock_balance.tcl scripts/flow_spef_corner.py)
 	@$$(PYTHON) scripts/cell_list.py check $$($(1)_DIR)/final.def --report $$($(1)_DIR)/reports/excluded_final.rpt
 	@$$(PYTHON) scripts/spare_list.py --def $$($(1)_DIR)/final.def --list $$($(1)_DIR)/reports/spares.csv --lef $$(CELL_LEF)
 

@@ -134,3 +134,112 @@ proc balance_block_clocks {report} {
     close $handle
     puts [exec cat $report]
 }
+
+# Last balancing buffers sized again on the extracted wires
+#
+# The sizes chosen after the tree rest on the placement's estimate, and the
+# routed wires moved the partitions' means by up to 0.08 ns: on top-route-78
+# the four differed by 0.108 ns read flat at the slow corner, against the
+# share of 0.10 ns. The global routes were no better a guide (they put the
+# four 0.28 ns apart). At the ECO, with the extracted wires read, the last
+# balancing buffers take again the sizes that put the four partitions'
+# registers' means closest together at every corner; the wires stay valid
+# for every size, since only the cell behind them changes.
+proc choose_block_clock_sizes {report} {
+    set blocks [setting CLOCK_BALANCE_BLOCKS]
+    set clock_pin [setting CLOCK_BALANCE_PIN]
+    set clock [setting CLOCK_BALANCE_CLOCK]
+    set corner [setting CLOCK_BALANCE_CORNER]
+    set cells [setting CLOCK_BALANCE_LAST_CELLS]
+    set inner {}
+    foreach {scene file} [setting CLOCK_BALANCE_INNER] {
+        dict set inner $scene [read_inner_latency $file $clock_pin]
+    }
+    set scenes [dict keys $inner]
+    set block [ord::get_db_block]
+    set handle [open $report w]
+    set top_mean {}
+    foreach scene $scenes { dict set top_mean $scene [mean_clock_arrival $clock $scene] }
+    puts $handle [format "Partition registers' means on the extracted wires against the top registers' mean (%s)" \
+        [join [lmap scene $scenes { format "%s %.3f" $scene [dict get $top_mean $scene] }] ", "]]
+
+    # Each pin's mean with each size, the other pins as they are
+    set options {}
+    set buffers {}
+    foreach name $blocks {
+        set pin [get_pins $name/$clock_pin]
+        set net [[[$block findInst $name] findITerm $clock_pin] getNet]
+        set buffer ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT" && [string match ${name}_clock_balance* [[$iterm getInst] getName]]} {
+                set buffer [$iterm getInst]
+            }
+        }
+        set original ""
+        set sizes [list ""]
+        if {$buffer ne ""} {
+            set original [[$buffer getMaster] getName]
+            set sizes $cells
+        }
+        dict set buffers $name [list $buffer $original]
+        foreach cell $sizes {
+            if {$cell ne ""} { replace_cell [get_cells [$buffer getName]] $cell }
+            set means {}
+            set line [format "%-8s %-13s" $name [expr {$cell eq "" ? "no buffer" : $cell}]]
+            foreach scene $scenes {
+                set arrival [expr {[clock_pin_arrival $pin $scene $clock] + [dict get $inner $scene]}]
+                dict set means $scene $arrival
+                append line [format "  %s: mean %.3f, gap %+.3f" $scene $arrival [expr {[dict get $top_mean $scene] - $arrival}]]
+            }
+            puts $handle $line
+            dict set options $name $cell $means
+        }
+        if {$buffer ne ""} { replace_cell [get_cells [$buffer getName]] $original }
+    }
+
+    # The sizes whose pins lie closest together at the worse corner, and of
+    # those within 0.01 ns, the one nearest the top's mean at the balancing
+    # corner. The skew share binds the pins' spread; the top's mean only
+    # sets where they sit among the top's own registers.
+    set combinations [list {}]
+    foreach name $blocks {
+        set grown {}
+        foreach combination $combinations {
+            foreach cell [dict keys [dict get $options $name]] { lappend grown [concat $combination [list $name $cell]] }
+        }
+        set combinations $grown
+    }
+    set ranked {}
+    foreach combination $combinations {
+        set spread 0.0
+        foreach scene $scenes {
+            set values [lmap {name cell} $combination { dict get $options $name $cell $scene }]
+            set spread [expr {max($spread, [tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values])}]
+        }
+        set off [expr {[tcl::mathop::+ {*}[lmap {name cell} $combination {
+            expr {abs([dict get $top_mean $corner] - [dict get $options $name $cell $corner])} }]] / [llength $blocks]}]
+        lappend ranked [list $spread $off $combination]
+    }
+    set least [lindex [lsort -real -index 0 $ranked] 0 0]
+    set best [lindex [lsort -real -index 1 [lmap entry $ranked { if {[lindex $entry 0] > $least + 0.01} continue; set entry }]] 0]
+    puts $handle [format "chosen: spread %.3f ns at the worse corner, %.3f ns from the top's mean on average at the %s corner" \
+        [lindex $best 0] [lindex $best 1] $corner]
+    set chosen {}
+    foreach {name cell} [lindex $best 2] {
+        lassign [dict get $buffers $name] buffer original
+        puts $handle [format "%-8s %s" $name [expr {$cell eq $original ? "keeps $original" : "$original, takes $cell"}]]
+        if {$cell ne $original} { dict set chosen $name [list $buffer $cell] }
+    }
+    close $handle
+    puts [exec cat $report]
+    return $chosen
+}
+
+proc apply_block_clock_sizes {chosen} {
+    dict for {name entry} $chosen {
+        lassign $entry buffer cell
+        $buffer setDoNotTouch 0
+        replace_cell [get_cells [$buffer getName]] $cell
+        puts "clock balance: [$buffer getName] in front of $name takes $cell"
+    }
+}

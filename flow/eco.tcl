@@ -109,7 +109,14 @@ proc insert_pin_buffers {pin_buffers} {
     }
 }
 
-if {[llength $pin_buffers] > 0 || $setup_before < 0 || $hold_before < $hold_trigger || $electrical_before > 0} {
+# Partition clock pins' last balancing buffers, sized on the extracted wires
+set block_clock_sizes {}
+if {[info exists ::env(CLOCK_BALANCE_BLOCKS)] && [info exists ::env(CLOCK_BALANCE_LAST_CELLS)]} {
+    source flow/clock_balance.tcl
+    set block_clock_sizes [choose_block_clock_sizes $report.clock_balance.rpt]
+}
+
+if {[dict size $block_clock_sizes] > 0 || [llength $pin_buffers] > 0 || $setup_before < 0 || $hold_before < $hold_trigger || $electrical_before > 0} {
     # The clock network stays as the tree stage built it. Setup repair may
     # otherwise size or move tree cells to close a near miss, which moves the
     # flat skew that the top holds to its limit.
@@ -132,6 +139,7 @@ if {[llength $pin_buffers] > 0 || $setup_before < 0 || $hold_before < $hold_trig
     macro_keepouts create
     remove_fillers
     global_route -start_incremental
+    if {[dict size $block_clock_sizes] > 0} { apply_block_clock_sizes $block_clock_sizes }
     insert_pin_buffers $pin_buffers
     repair_design
     repair_timing -setup -setup_margin [setting ECO_SETUP_MARGIN 0.05]
