@@ -25,12 +25,16 @@ done
 
 fail() { echo "xcheck: FAIL ($*)"; exit 1; }
 
+# The core clock's functional period, from the clocks file
+period=$(python3 scripts/clock_period.py) || fail "$period"
+
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
 mkdir -p "$OUT"
 files=$OUT/files.f
 {
   echo "-DFUNCTIONAL"
+  echo "-DCORE_PERIOD_NS=$period"
   echo "--timescale 1ns/1ps"
   echo "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
   echo "$sram/RM_IHPSG13_2P_256x16_c2_bm_bist.v"
