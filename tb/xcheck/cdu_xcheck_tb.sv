@@ -3,7 +3,7 @@
 
 module cdu_xcheck_tb;
 
-  localparam real CorePeriodNs = 8.70;
+  localparam real CorePeriodNs = `CORE_PERIOD_NS;
   localparam real BxPeriodNs = 24.95;
   localparam int ResetCycles = 8;
   localparam int SettleCycles = 2;
