@@ -59,11 +59,6 @@ def cycle_of(bx):
     return m.bx_edge_cycle(bx)
 
 
-def crossings(cycles):
-    """Whole crossings nearest to a number of core cycles"""
-    return round(cycles * m.CORE_NS / m.BX_NS)
-
-
 def arrival_spacing(first, second):
     """Core cycles between the arrivals of hits sent at two clk_bx edges, or
     None when that depends on the crossing's latency.
