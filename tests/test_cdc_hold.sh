@@ -25,19 +25,25 @@ mutate answer_not_held 'clear_answer <= clearing || (clear_answer \&\& !clear_ze
 mutate request_before_answer_low 'end else if (resynced\[1\] \&\& !acknowledge) begin' 'end else if (resynced[1]) begin'
 mutate zero_on_answer 'end else if (clear_zero) begin' 'end else if (clear_answer) begin'
 
+# The cdc run at the clocks file's period, and the exact reset windows in
+# the run that keeps a period of its own
+exact=$(python3 -c 'import json; print("".join(p for p in json.load(open("designs/cdu_top.json"))["bench"]["plusargs"] if "exact_windows" in p))')
+[ -n "$exact" ] || { echo "test_cdc_hold: no run of the exact reset windows in designs/cdu_top.json"; exit 1; }
+
 expect() {
   local want=$1 name=$2
   shift 2
-  local verdict
-  verdict=$(tb/hold/run.sh --out "$out/$name" "$@" cdc 2>&1 | tail -1)
-  if ! echo "$verdict" | grep -q "with [1-9][0-9]* holds"; then
-    echo "test_cdc_hold: $name gives '$verdict', which is no verdict"
+  local verdicts
+  verdicts=$(tb/hold/run.sh --out "$out/$name" "$@" cdc "$exact" 2>&1 | grep '^hold')
+  echo "$verdicts" | sed "s/^/test_cdc_hold: $name: /"
+  if [ "$(echo "$verdicts" | grep -c "with [1-9][0-9]* holds")" -ne 2 ]; then
+    echo "test_cdc_hold: $name gives no verdict for both runs"
     status=1
-  elif { [ $want = pass ] && echo "$verdict" | grep -q "BENCH PASS"; } \
-       || { [ $want = fail ] && echo "$verdict" | grep -q "BENCH FAIL"; }; then
-    echo "test_cdc_hold: $name gives '$verdict', as it must"
+  elif { [ $want = pass ] && ! echo "$verdicts" | grep -q "BENCH FAIL"; } \
+       || { [ $want = fail ] && echo "$verdicts" | grep -q "BENCH FAIL"; }; then
+    echo "test_cdc_hold: $name must $want, as it does"
   else
-    echo "test_cdc_hold: $name gives '$verdict' but must $want"
+    echo "test_cdc_hold: $name must $want but does not"
     status=1
   fi
 }

@@ -1,10 +1,12 @@
 #!/usr/bin/env bash
 # Builds the testbench with one synchronizer stage held (cdu_hold_tb) and
-# runs one of its runs.
-#   tb/hold/run.sh [--crossing FILE] [--netlist FILE] [--part N] [--out DIR] RUN
+# runs some of its runs.
+#   tb/hold/run.sh [--crossing FILE] [--netlist FILE] [--part N] [--out DIR] RUN ...
 # --crossing takes a hit FIFO crossing in place of rtl/cdu_hit_cdc.sv, and
 # --netlist a partition netlist in place of the partition's RTL, whose cells
-# are modelled from the restricted Liberty.
+# are modelled from the restricted Liberty. A RUN is a run's name or its
+# plusargs ("+test=cdc +cases=DIR +period_ns=8.70"), and the clocks file's
+# core period goes after them, so a run that names its own period keeps it.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 # The core clock's functional period, from the clocks file
@@ -14,20 +16,21 @@ crossing=rtl/cdu_hit_cdc.sv
 netlist=
 part=0
 out=build/checks/hold/rtl
-while [ $# -gt 1 ]; do
+while [ $# -gt 0 ]; do
   case $1 in
     --crossing) crossing=$2; shift ;;
     --netlist) netlist=$2; shift ;;
     --part) part=$2; shift ;;
     --out) out=$2; shift ;;
-    *) echo "hold: FAIL (unknown argument $1)"; exit 1 ;;
+    --*) echo "hold: FAIL (unknown argument $1)"; exit 1 ;;
+    *) break ;;
   esac
   shift
 done
-run=${1:?run name}
+[ $# -gt 0 ] || { echo "hold: FAIL (no run named)"; exit 1; }
 CELL_LIB=${CELL_LIB:-build/flow/cells/sg13g2_stdcell_typ_1p20V_25C.lib}
 
-fail() { echo "hold $run: FAIL ($*)"; exit 1; }
+fail() { echo "hold: FAIL ($*)"; exit 1; }
 
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$out"
@@ -72,10 +75,22 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps --x-initial unique --x-assi
   tb/models/sg13g2_slgcp_1.v rtl/cdu_pkg.sv $design tb/cdu_tb.sv tb/hold/cdu_hold_tb.sv > "$out/build.log" 2>&1 \
   || fail "the testbench did not build (see $out/build.log)"
 
-"$out/obj/cdu_hold_tb" +verilator+seed+1 +verilator+rand+reset+2 +test=$run +period_ns=$period > "$out/$run.log" 2>&1
-holds=$(sed -n 's/^HOLD \([0-9]*\) .*/\1/p' "$out/$run.log")
-last=$(grep -E "^BENCH (PASS|FAIL)" "$out/$run.log" | tail -1)
-[ -n "$last" ] || fail "no verdict (see $out/$run.log)"
-[ "${holds:-0}" -gt 0 ] || fail "no clear answer rose, so nothing was held (see $out/$run.log)"
-echo "hold $run: $last with $holds holds ($out/$run.log)"
-[ "$last" = "BENCH PASS" ]
+status=0
+for run in "$@"; do
+  case $run in
+    +*) plusargs=$run ;;
+    *) plusargs=+test=$run ;;
+  esac
+  name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
+  log=$out/$(echo "$name" | tr '/=,' '_._').log
+
+  # shellcheck disable=SC2086
+  "$out/obj/cdu_hold_tb" +verilator+seed+1 +verilator+rand+reset+2 $plusargs +period_ns=$period > "$log" 2>&1
+  holds=$(sed -n 's/^HOLD \([0-9]*\) .*/\1/p' "$log")
+  last=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1)
+  [ -n "$last" ] || fail "$name gives no verdict (see $log)"
+  [ "${holds:-0}" -gt 0 ] || fail "$name raised no clear answer, so nothing was held (see $log)"
+  echo "hold $name: $last with $holds holds ($log)"
+  [ "$last" = "BENCH PASS" ] || status=1
+done
+exit $status
