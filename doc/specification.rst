@@ -99,7 +99,7 @@ parity result in place of the parity bit and the ToT cut to its 5-bit
 code. A word with bad parity therefore crosses like any other, and the
 arrival stage drops and counts it.
 
-The read side takes one word every second core cycle (57.5 MHz), which is
+The read side takes one word every second core cycle (62.5 MHz), which is
 faster than the one word per crossing (40.08 MHz) that can be written. The
 FIFO cannot fill, so the write side has no full check. In running it holds
 two or three words at most. Eight entries keep the Gray counter a power of
@@ -605,7 +605,8 @@ synchronizer:
 
 Because the last write leaves a ``clk_bx`` edge before the answer, the
 pointer's last change reaches the core side no later than the answer,
-even when one path takes its whole 8.70 ns bound and the other none.
+even when one path takes its whole bound of one core period (8.00 ns) and
+the other none.
 Because the zero leaves two ``clk_bx`` edges (49.9 ns) after the answer,
 the core side sees the answer at least one core edge before the zero under
 the same bound. A late answer, seen rising while reading is open, comes
@@ -624,30 +625,34 @@ simulation, the BX synchronizer takes the request at B1, which is R + 1
 or R + 2, and ``clearing`` rises at B2. The last word is written at B2,
 ``clear_answer`` rises at B3, ``clear_zero`` at B4, and the pointer is
 zero from B5. The core side sees the zero two core edges later and drops
-the request at the next edge, at most 26.1 ns after B5, so ``clearing``
-falls at B7 or B8 and the first word is written three edges after that.
-The last hit dropped is therefore the one presented at B8 or B9, 8 to 10
-edges after R. If no word was written since the last clear, the pointer
+the request at the next edge, at most three core periods (24.0 ns) after
+B5, which is before B6, so ``clearing`` falls at B7 and the first word is
+written three edges after that. The last hit dropped is therefore the one
+presented at B8, 8 or 9 edges after R. At 8.70 ns three core periods
+(26.1 ns) reach past B6, and the window ended 8 to 10 edges after R. If no word was written since the last clear, the pointer
 is already zero and the core side opens on the answer alone, about two
 ``clk_bx`` edges sooner, so no fewer than 6 edges after R are dropped. If
 every synchronizer on the way takes one edge more (the core reset's, the
 request's, the pointer's and the request's fall), the window ends 11 or
-12 edges after R, and if each crossing path also takes its whole 8.70 ns
-bound, 12 to 14 edges after R.
+12 edges after R, and if each crossing path also takes its whole bound of
+a core period, 12 to 14 edges after R. The core side's part of that, five
+core periods (40.0 ns, 43.5 ns at 8.70 ns), takes two ``clk_bx`` edges at
+either clock, so the late end is the same.
 
 After a BX reset the count starts at the third ``clk_bx`` edge after
 ``rst_bx_n`` rises, the first whose hit the port register takes. The BX reset
 synchronizer releases just after the edge before it, and the core side
 raises the request at the third ``clk_core`` edge after that release. The
-window then ends 7 or 8 edges after that first edge in simulation (5 or 6
-with the pointer still at zero), 12 with each synchronizer late and 12 to
-14 at the paths' bound. After a joint reset the later of the two ends
+window then ends 7 edges after that first edge in simulation (7 or 8 at
+8.70 ns, and 5 or 6 with the pointer still at zero), 12 with each
+synchronizer late and 12 to 14 at the paths' bound. After a joint reset the later of the two ends
 holds.
 
-The reference model drops hits over these windows. Its early timing takes
-the shortest ends (6 edges after R, 5 after a BX reset) and its late
-timing the longest (14 after both), where release 1.2's model had 2 and 6
-after R and no handshake after a BX reset. The cases keep their
+The reference model drops hits over these windows, which it derives from
+the core period. Its early timing takes the shortest ends (6 edges after
+R, 5 after a BX reset) and its late timing the longest (14 after both), at
+8.00 ns as at 8.70 ns, where release 1.2's model had 2 and 6 after R and
+no handshake after a BX reset. The cases keep their
 partitions silent between the two ends and for two edges after the late
 one. These windows assume that no handshake is under way when the reset
 starts. A core reset that starts during the handshake of an earlier reset
@@ -666,12 +671,17 @@ alone. And the later request must be up at the ``clk_bx`` edge after the
 earlier answer rises, but not at the edge of the answer itself. The core
 side drops the request when it sees the answer, two or three core edges
 after the answer rises, so the next ``clk_bx`` edge must come before that.
-This needs the answer to rise within 1.15 ns after a core edge (three core
-periods, 26.1 ns, less one ``clk_bx`` period).
+This needs the answer to rise within three core periods less one ``clk_bx``
+period after a core edge. At 8.00 ns three core periods are 24.0 ns, less
+than a ``clk_bx`` period, so with every synchronizer resolving at its first
+edge no late answer can occur. It can still come where a synchronizer or
+a path is a core edge late. At 8.70 ns (26.1 ns) the answer must rise within
+1.15 ns after a core edge.
 
-The ``cdc`` run has such a pair, a 40 ns core reset followed by a 10 ns
-core reset. The edges are counted from B1, the ``clk_bx`` edge that takes
-the first reset's request:
+The ``cdc`` cases with exact reset windows therefore run at 8.70 ns, in a
+run of their own, and one of them has such a pair, a 40 ns core reset
+followed by a 10 ns core reset. The edges are counted from B1, the
+``clk_bx`` edge that takes the first reset's request, at 8.70 ns:
 
 * ``clearing`` rises at B2, where the last word is written. The second
   reset starts 7.35 ns before B2, so B2 takes the request low.

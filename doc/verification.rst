@@ -23,6 +23,24 @@ allows two outcomes, the generator writes both and the testbench accepts
 either. Cluster numbers after a reset depend on which hits the reset
 dropped, so the testbench masks that field in those answers.
 
+The model steps in core cycles at the period of ``clk_core`` in the design
+description (``designs/cdu_top.json``, which ``scripts/clock_period.py``
+writes from the clocks file), 8.00 ns in release 1.4, and it stops when that
+period can't be read. ``RETIRE_WAIT`` resets to 139 cycles there as in the
+RTL. The generator places its stimuli in core cycles, so every spacing that
+stands for a time is derived from the period and the reset value of the
+wait. A case that misses its aim, a search that runs out, an answer that
+depends on the model's timing where the case did not allow for it, and a
+model note outside the cycles that a case meant, all make the generator
+exit with a failure. A register read that the two timings leave a count or
+two apart is written as a range and listed by the generator (the
+``lanes full`` and ``partner after retirement`` counters of the ``filter``
+run). With a spacing changed by hand in a copy (the compare window case
+allowed two skips instead of three), the generator stops with::
+
+    FAIL: filter: compare window edge at a wait of 138 meets 47 and 48 lane entries
+    gen_cases: FAIL (1 cases miss their aims)
+
 ``tests/gen_cases.py`` builds the stimulus of every run and writes it to
 ``tests/cases/RUN/``:
 
@@ -100,8 +118,9 @@ scheduled event if seeds are still waiting for packets.
 Runs
 ----
 
-Each run is selected with ``+test=NAME``. The sign-off command runs all
-ten in the simulator, and ``tb/sim.sh`` does the same for our own runs.
+Each run is selected with ``+test=NAME``. Both design descriptions list
+the same twelve runs, which the sign-off command runs in the simulator with
+the core period appended, and ``tb/sim.sh`` runs that list the same way.
 
 ============ ===============================================================
 Run          What it checks
@@ -126,9 +145,9 @@ filter       after-pulse aliasing, every tube of every partition with an
              fresh, the 0/390/410 ns train, a ringing tube,
              a one-layer burst, the late-trailing pair, full lanes in every
              partition (a 255-cycle wait at one hit per crossing), 48 pairs
-             in every partition whose second hit arrives 134 cycles after
+             in every partition whose second hit arrives 146 cycles after
              the first, after it has retired, delta rays made 1 to 4
-             cycles before the pending hit's wait of 126 to 129 cycles ends,
+             cycles before the pending hit's wait of 138 to 141 cycles ends,
              delta rays in both roles through every lane entry, history
              reads of layer 3 while a tube of layer 3 rings every crossing,
              the compare window's edge in every lane entry, the sweep
@@ -144,8 +163,8 @@ clusters     interleaved tracks, drift spread over 20 crossings, diagonal
              a cluster in each of the four cluster registers, joined at
              two tubes beyond its range, not joined by an open cluster
              three tubes away, and closed by its timer, both at the
-             default wait and at a wait of 116 cycles with the next
-             survivor 117 cycles (joins) and 118 cycles (opens a cluster)
+             default wait and at a wait of 142 cycles with the next
+             survivor 143 cycles (joins) and 144 cycles (opens a cluster)
              after the last join
 filing       tag aliasing after 2,048 crossings, a late cluster, a quiet
              period of 1,200 crossings, a restart under a held slot
@@ -158,12 +177,88 @@ cdc          a BX reset with the FIFO empty at pointer 5, a 10 ns core
              edge into them, each followed by exact ``HITS_RECEIVED`` and
              ``PARITY_ERRORS`` in every partition; a BX reset just before
              the core side reads a word, after which no parity error may
-             be counted; a 10 ns core reset during the clear handshake of
-             a 40 ns core reset and a BX reset, each with a hit at every
-             ``clk_bx`` edge and counts exact from the handshake's rules
+             be counted
 spread       a long-drift, long-ToT cluster while another partition files
              64 crossings later
+parity       bad words in mid-traffic, around a BX reset and a core reset,
+             and the idle timer with only bad words
+cdc at       a 10 ns core reset during the clear handshake of a 40 ns core
+8.70 ns      reset and a BX reset, each with a hit at every ``clk_bx`` edge
+             and counts exact from the handshake's rules
 ============ ===============================================================
+
+Core period of the runs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Eleven runs take the core period that the sign-off command appends to
+their plusargs. The two ``cdc`` cases with exact reset windows need a late
+clear answer, which in a simulation without delays needs three core
+periods to be longer than a ``clk_bx`` period (26.10 against 24.95 ns at
+8.70 ns, 24.00 ns at 8.00 ns). At 8.00 ns that answer can't occur, and a
+core-side copy of the BX reset with or without its synchronizer behaves
+alike, so the two cases keep 8.70 ns in a twelfth run with a case folder
+of its own:
+
+=============================================================== ========== ==========================
+Plusargs (the sign-off command adds ``+period_ns=8.0`` last)    Period     Cases
+=============================================================== ========== ==========================
+``+test=NAME`` for the eleven runs above                        8.00 ns    ``tests/cases/NAME``
+``+test=cdc +cases=tests/cases/exact_windows +period_ns=8.70``  8.70 ns    ``tests/cases/exact_windows/cdc``
+=============================================================== ========== ==========================
+
+The testbench reads ``+period_ns`` with ``$value$plusargs``, which in
+Verilator returns the first match on the command line. A small module that
+prints its ``+period_ns``, built with Verilator 5.046, gives 8.70 for
+``+test=cdc +period_ns=8.70 +period_ns=8.00`` and 8.00 for ``+period_ns=8.00
++period_ns=8.70``, and the sign-off bench check reports that the runs
+applied 8.0 and 8.7 ns. The generator reads the twelfth run's period from
+both design descriptions, fails if they differ, and makes its cases with
+the model at that period. The coverage and mutant checks run it as they
+run the others, under the name ``test=cdc,cases=exact_windows,period_ns=8.70``.
+
+Every aim that stands for a time was derived again for 8.00 ns and the
+wait of 139 cycles. The kinds and counts of stimuli stay those of release
+1.3.1, apart from the compare window case, whose pair count follows from
+its placement.
+
+====================== ============================== ============================== ==============================
+Run and case           Release 1.3.1 (8.70 ns, 127)   Release 1.4 (8.00 ns, 139)     Why
+====================== ============================== ============================== ==============================
+``workload``           drain 700 and tail 400 cycles, drain 761 and tail 435 cycles, the length in time (50.0 us)
+                       5,746 cycles                   6,249 cycles                   and the hit-free share (20%)
+                                                                                     stay
+``config``, wait       127 written back               139 written back               reset value
+``filter``, delta at   waits 126 to 129, pairs 43     waits 138 to 141, pairs 43     one below to two above the
+retirement             or 44 crossings apart          or 44 crossings apart          reset value, spacing 1 to 4
+                                                                                     cycles short of the wait
+``filter``, compare    pairs 45 crossings (129        pairs 45 crossings (140        the spacing must equal the
+window edge            cycles) apart, waits 127 to    cycles) apart, waits 138 to    wait, + 1 and + 2 and take in
+                       129, 206, 167 and 172 pairs    140, 124 pairs each            the reset value
+``filter``, partner    47 crossings, 134 cycles       47 crossings, 146 cycles       an entry stays 141 cycles
+after retirement       against 129                    against 141
+``filter``, entry and  53 crossings (152 cycles),     59 crossings (184 cycles),     24 spacings in a row must be
+retirement             wait 151                       wait 183                       whole cycles at every edge
+``clusters``, cluster  41 crossings, wait 116,        46 crossings, wait 142,        both spacings at one gap
+timer                  spacings 117 and 118           spacings 143 and 144           need a gap of about half a
+                                                                                     cycle over whole ones
+``spread``, C2 seed    cycle 448                      cycle 478                      middle of the filing window
+``cdc``, 10 ns core    4.0 ns after the falling       3.6 ns after it                0.35 ns before a core edge,
+reset                  edge                                                          4.0 ns met the edge
+``parity``, idle       500 crossings are 1,434        1,559 cycles, idle clear 328   the idle clear stays at
+timer                  cycles, idle clear 357         crossings after the hit        1,024 cycles, at least 14
+                       crossings after the hit                                       crossings from a bad word
+exact reset windows    in ``cdc``                     own run at 8.70 ns             a late answer needs 3 core
+                                                                                     periods over a ``clk_bx``
+====================== ============================== ============================== ==============================
+
+The seed of C2 must read crossing X after partition 0's last word for it
+and before partition 1's first word for X + 64. At 8.00 ns the model's two
+timings both meet that for offers at cycles 472 to 485, and the RTL meets
+it from 474 to 500. The 10 ns core reset began 4.0 ns after a falling
+``clk_core`` edge, which at 8.00 ns is the next rising edge, and the
+testbench's check that ``road_valid`` is low in a core reset then raced the
+road port's own reset. The generator now fails any core reset edge within
+0.2 ns of a ``clk_core`` edge.
 
 The workload prints the three figures that the limits bound:
 
@@ -232,13 +327,14 @@ passes.
 Results
 -------
 
-All eleven runs pass in the simulator on the current RTL. The sign-off
-command's bench check on commit ``064a6e4`` gives 23.1 s for all of them
-together, where release 1.3's cases took 18.1 s in the same hour. Most of
-the difference is the shared machine's load (the unchanged ``config`` run
-took 6.5 s against 2.6 s), and ``cdc`` grew from 0.8 s to 1.4 s. The figures
-below are from the ``workload`` run of the commit "Cases: the compare
-window's edge at waits of 127 to 129 through every lane entry".
+All twelve runs pass in the simulator on the RTL of release 1.4, eleven
+at 8.00 ns and the twelfth at 8.70 ns. The sign-off command's bench check
+on commit ``ac0b640`` takes 37.5 s at the top (``so-top-bench``) and 40.0 s
+at the partition (``so-part-bench``), of which the runs' simulation is
+13.5 s and 15.4 s, against 40 s for all runs together. ``tb/sim.sh`` gives
+26.7 s for the twelve runs on the same loaded machine, most of it in
+``filter`` (10.3 s) and ``config`` (4.6 s). The figures below are from the
+``workload`` run of ``so-top-bench``, and are those of release 1.3.1.
 
 ========================== ======== ==========================================
 Figure (run ``workload``)  Value    Limit
@@ -251,14 +347,13 @@ Figure (run ``workload``)  Value    Limit
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-Both are measured by the sign-off command over the eleven runs, with no
-coverage exclusion. The figures below are from its coverage check on
-commit ``064a6e4``, which is release 1.3's RTL with the cases under "Exact
-reset windows". With release 1.3's cases the same check reaches 1,245
-lines and 441 branches at the top and 857 lines and 288 branches at the
-partition, and lines 207 and 208 of ``cdu_hit_cdc.sv``, which close
-reading on a late answer, were the only lines of the partition that no run
-reached.
+Both are measured by the sign-off command over the twelve runs, with no
+coverage exclusion. The figures below are from its coverage checks
+``so-top-bench`` and ``so-part-bench`` on commit ``ac0b640``, release 1.4's
+RTL with the cases made at 8.00 ns and the exact reset windows at 8.70 ns.
+They are release 1.3.1's to the line. Lines 207 and 208 of
+``cdu_hit_cdc.sv``, which close reading on a late answer, are reached only
+by the twelfth run.
 
 ================= =============== ============= ==============================
 Level             Lines           Branches      Not reached
@@ -276,6 +371,24 @@ Level             Lines           Branches      Not reached
                                                 cluster output queue or the
                                                 survivor queue in one cycle
 ================= =============== ============= ==============================
+
+Release 1.4's draw with the default seed, on commit ``ac0b640`` with the
+twelve runs (``so-part-mutants`` and ``so-top-mutants``), catches what
+release 1.3.1's did, and leaves the same survivors, each explained below:
+
+================= =============== =============== =========================== ==========================
+Level             All modules     Control logic   Survivors                   Bars
+================= =============== =============== =========================== ==========================
+``cdu_top``       27 of 30        18 of 20        5, 12, 32 (all), 97, 101    26 of 30 and 14 of 20
+                                                  (control)
+``cdu_partition`` 27 of 30        20 of 20        8, 13, 23                   26 of 30 and 14 of 20
+================= =============== =============== =========================== ==========================
+
+The top's mutants 10 (reading left open on a late answer) and 13
+(``test_mode`` inverted in the core side's copy of the BX reset) are caught
+in the run at 8.70 ns (2 and 1 errors). With the draw's mutated bench
+both pass the eleven runs at 8.00 ns, so without the twelfth run the top
+would catch 25 of 30, under the bar. The earlier draws follow.
 
 Mutants were drawn with the sign-off command's default seed, first on the
 commit "Cases: the compare window's edge at waits of 127 to 129 through every
@@ -316,9 +429,9 @@ lower it. The count then runs ahead of the entries, and once it reaches
 ``DEPTH`` the lane stands full with entries free, so the partition holds
 fewer than 48 pending hits and loses hits that the RTL keeps. The
 ``filter`` run's case "entry and retirement in one cycle" sets the wait to
-151 cycles and sends lone hits on 24 crossings in a row and again 53
-crossings (152 cycles) later, where the spacing does not depend on the
-crossing's latency. Each hit of the second group then enters its lane in
+183 cycles and sends lone hits on 24 crossings in a row and again 59
+crossings (184 cycles) later, where the spacing does not depend on the
+crossing's latency (151 cycles and 53 crossings at 8.70 ns). Each hit of the second group then enters its lane in
 the cycle in which the hit 24 before it leaves, six times in every lane of
 every partition. 22 more hits take every partition to 46 pending hits, and
 ``HITS_LOST`` must then read 0. A lane that counted those six hits twice
@@ -421,19 +534,19 @@ Sweep across a late word
 Lane compare window
   A new hit is compared with every hit that arrived at most
   ``RETIRE_WAIT`` + 1 cycles before it. The ``filter`` run ("compare window
-  edge") sends pairs 129 cycles apart at waits of 129, 128 and 127 cycles,
+  edge") sends pairs 140 cycles apart at waits of 140, 139 and 138 cycles,
   so the spacing is ``RETIRE_WAIT``, + 1 and + 2. The pairs are placed until
   their first hits have sat in every entry of every lane in both roles, as
   the low hit that the later one makes a delta ray and as the high hit that
   makes the later one a delta ray. Each partition must count one delta ray
-  per pair at 129 and 128 and none at 127.
+  per pair at 140 and 139 and none at 138.
 
 Cluster timer
   A survivor that reaches the builder at most ``RETIRE_WAIT`` + 1 cycles
   after the cluster's last join still joins it. The ``clusters`` run
-  ("cluster timer") sends, at a wait of 116 cycles and in each of the four
-  cluster registers, a second pair 117 cycles after the last join, whose
-  words must be filed under the first pair's crossing, and one 118 cycles
+  ("cluster timer") sends, at a wait of 142 cycles and in each of the four
+  cluster registers, a second pair 143 cycles after the last join, whose
+  words must be filed under the first pair's crossing, and one 144 cycles
   after, which must open a cluster of its own.
 
 The spacing of two arrivals in core cycles depends on the ``clk_bx`` edge
@@ -474,6 +587,21 @@ Limits of RTL simulation
   structure. No run shows this.
 * The lane capacity is taken at ``LANES`` = 4 and ``DEPTH`` = 12, the RTL's
   defaults, which the testbench does not override.
+* At 8.00 ns no run shows a late clear answer. The two cases that need one
+  run at 8.70 ns, so the top's mutants 10 and 13 and three faulty crossings
+  of the held-stage check are caught only at the old period, and at the
+  product's clock the late answer rests on the crossing check.
+* The twelfth run keeps 8.70 ns only because the simulator takes the first
+  ``+period_ns`` on its command line. A sign-off command or simulator that
+  took the last would run it at 8.00 ns, where it fails with 16 errors, so
+  the change would be seen, not passed over.
+* The model's late drop window (14 ``clk_bx`` edges) is a bound reasoned
+  from the synchronizer stages and path bounds at either clock, not walked
+  edge by edge, and the cases stay silent up to two edges past it.
+* The spread case's seed must read its slot between two filings that the
+  model's timings place only roughly. At 8.00 ns the model leaves offers at
+  cycles 472 to 485, and the RTL takes 474 to 500, so the seed at 478 has
+  four cycles of margin on the RTL's early side.
 
 Crossing check
 --------------
@@ -597,6 +725,30 @@ without one, and ``test_cdc_hold.sh`` now demands that they fail. With
 the new cases the synthesized and routed partition netlists pass with 24
 holds (``make test-cdc-hold`` on release 1.3.1's layouts).
 
+From release 1.4 on, ``tb/hold/run.sh`` takes runs by name or by their
+plusargs and puts the clocks file's period after them, and each crossing
+runs the ``cdc`` run at 8.00 ns and the exact reset windows' run at
+8.70 ns. ``make test-cdc-hold`` passes on commit ``ac0b640``'s cases:
+
+=============================================== ================= =================
+Design and held partition                       ``cdc``, 8.00 ns  exact windows,
+                                                                  8.70 ns
+=============================================== ================= =================
+fixed crossing, RTL, partition 0, 1 or 2        pass, 20 held     pass, 5 held
+release 1.2's crossing, RTL, 0 and 2            fail, 13 errors   fail, 16 errors
+answer taken from ``clearing``, 0               fail, 3 errors    fail, 6 errors
+writes during ``clearing``, 1                   fail, 2 errors    fail, 5 errors
+answer not held                                 pass              fail, 3 errors
+request raised before the answer is seen low    pass              fail, 6 errors
+pointer zeroed on ``clear_answer``              pass              fail, 9 errors
+=============================================== ================= =================
+
+The last three are caught at 8.00 ns by no run, since each changes only
+what a late answer or an exact window gives, so at the product's clock
+they rest on the run at 8.70 ns and on the crossing check. The netlist
+rows were not run for release 1.4, since no layout has been built at
+8.00 ns.
+
 The mutant draw with the sign-off command's default seed, on release
 1.3's crossing and cases, catches 27 of 30 and 20 of 20 at the partition
 and 25 of 30 and 18 of 20 at the top (``signoff-16`` and ``signoff-17``),
@@ -713,10 +865,17 @@ pointer zeroed on ``clear_answer``              fail   25 hits in every partitio
                                                        after the BX reset (42)
 =============================================== ====== ===================================
 
-The late answer needs the answer to rise within 1.15 ns after a core
-edge, so the first case's closest edges are 0.55 ns apart, and both cases
-hold only for the testbench's clock periods and phases. With another
-core period (``+period_ns``) their expected counts need not hold.
+The late answer needs the answer to rise within three core periods less
+one ``clk_bx`` period after a core edge, 1.15 ns at 8.70 ns, so the first
+case's closest edges are 0.55 ns apart, and both cases hold only for the
+testbench's clock periods and phases. At 8.00 ns the margin is -0.95 ns
+and no late answer can occur, so the two cases stand in the twelfth run
+at 8.70 ns (see "Core period of the runs"), where the generator walks the
+handshake at that period and finds the same placement and counts as in
+release 1.3.1. Played at 8.00 ns the same files fail with 16 errors
+(partitions 0 to 2 read 41 hits and 9 parity errors, 24 and 6 expected).
+At 8.00 ns no simulation shows a late answer, and it rests on the crossing
+check's cover.
 
 The odd-parity change
 ---------------------
@@ -727,8 +886,9 @@ word. Release 1.1 brought odd parity (*Parsnip-CDU specification*, section
 and from release 1.2 on the main tree holds it. The reference model and the
 case generator take the polarity as a setting (``tests/gen_cases.py
 --parity odd``, the default), so every case drives odd-parity words, and
-with ``--parity even`` the generator writes release 1.0's cases byte for
-byte. The testbench reads its cases from ``tests/cases`` or from the folder
+with ``--parity even`` the generator of release 1.1 wrote release 1.0's
+cases byte for byte. From release 1.4 on the cases also follow the core
+period and the wait, so that no longer holds. The testbench reads its cases from ``tests/cases`` or from the folder
 that ``+cases=DIR`` names.
 
 The change added an eleventh run, ``parity``, to both levels' runs. In mid-traffic each partition
