@@ -107,3 +107,7 @@ signoff-21,cdu_top,signoff,0.201,,0.090,0,0,413509,"top-route-74 on the partitio
 signoff-22,cdu_partition,signoff,1.854,,0.020,0,0,715280,"release 1.3.1 run, clean clone of fbfd05b, empty HOME, --release: SIGNOFF PASS on partition-route-16, record matching; mutants 27/30 and 20/20; coverage 100.00% lines, 98.97% branches"
 signoff-23,cdu_top,signoff,0.201,,0.090,0,0,413509,"release 1.3.1 run on top-route-74: SIGNOFF PASS, nothing pending, record matching; power 46.533 mW, own cells 9.481 mW; mutants 27/30 and 18/20; own checks pass (flat skew 0.417 / 0.194 ns, hold buffers 8.65%, VDD 0.523% over both levels); views 8.4 ps"
 crossing-check-1.3.1,cdu_partition,formal,,,,,,,"release 1.3.1 run: make check-crossing proves all six tasks in 1,154 s (safety 800 s, open 1,154 s, read 179 s, entry 0 s, delivery 169 s, reach 168 s)"
+so-top-bench,cdu_top,signoff,,,,,,,"--only bench,coverage on ac0b640 (cases at 8.00 ns, exact reset windows at 8.70 ns in a twelfth run): bench 16 of 16 items, runs' simulation 13.5 s; 8.00 cycles per packet, latency 6, hits lost 0; coverage 99.84% lines, 98.88% branches"
+so-part-bench,cdu_partition,signoff,,,,,,,"--only bench,coverage on ac0b640: bench 16 of 16 items, runs' simulation 15.4 s; coverage 100.00% lines, 98.97% branches"
+so-part-mutants,cdu_partition,signoff,,,,,,,"--only mutants on ac0b640, default seed, 4 cores: 27/30 and 20/20 in 273 s; survivors 8, 13, 23 as in release 1.3.1"
+so-top-mutants,cdu_top,signoff,,,,,,,"--only mutants on ac0b640, default seed, 4 cores: 27/30 and 18/20 in 798 s; survivors 5, 12, 32, 97, 101 as in release 1.3.1; mutants 10 and 13 caught only by the run at 8.70 ns"
