@@ -119,3 +119,7 @@ signoff-27,cdu_top,signoff,0.192,,0.108,,,,"top-route-77, --only slack: worst se
 top-route-78,cdu_top,eco,0.200,0.00,0.070,0,0,415786,"top-route-77 with the road port's output flops clocked at the mean (ten leaf nets, one buffer each); rebuilt in the main build with the same DEF"
 signoff-28,cdu_top,signoff,0.198,,0.107,,,,"top-route-78, --only slack,electrical: worst setup the seed inputs (+0.198 ns), store read +0.436 ns"
 crossing-check-1.4,cdu_partition,formal,,,,,,,"8.00 ns clocks, K = 141, M = 7, commit 9fddf37: the design run of make test-crossing proves all six tasks in 3,303 s with two solver threads (safety 884 s, open 3,302 s, read 133 s, entry 1 s, delivery 2 s, reach 532 s); release 1.2 and eight mutants fail"
+so-top-bench,cdu_top,signoff,,,,,,,"--only bench,coverage on ac0b640 (cases at 8.00 ns, exact reset windows at 8.70 ns in a twelfth run): bench 16 of 16 items, runs' simulation 13.5 s; 8.00 cycles per packet, latency 6, hits lost 0; coverage 99.84% lines, 98.88% branches"
+so-part-bench,cdu_partition,signoff,,,,,,,"--only bench,coverage on ac0b640: bench 16 of 16 items, runs' simulation 15.4 s; coverage 100.00% lines, 98.97% branches"
+so-part-mutants,cdu_partition,signoff,,,,,,,"--only mutants on ac0b640, default seed, 4 cores: 27/30 and 20/20 in 273 s; survivors 8, 13, 23 as in release 1.3.1"
+so-top-mutants,cdu_top,signoff,,,,,,,"--only mutants on ac0b640, default seed, 4 cores: 27/30 and 18/20 in 798 s; survivors 5, 12, 32, 97, 101 as in release 1.3.1; mutants 10 and 13 caught only by the run at 8.70 ns"
