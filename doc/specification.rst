@@ -746,7 +746,7 @@ also cover any lateness of the macro's clock against its data register's.
 The extractor's data registers therefore stand at each store's output
 pins, each driven by the pin through at most a strong inverter pair, and
 the stores' read clocks arrive no later than the mean of those registers
-(see Clock structure and skew budget).
+(see Change after release 1.3.1, Timing at 8.00 ns).
 
 
 Ports and pin sides
@@ -1192,7 +1192,8 @@ partition (``clear_answer``, ``clear_zero`` and the two ``resynced``
 flops).
 
 The fix is judged by a formal check of the crossing beside the testbench
-(``make check-crossing``, ``tests/crossing/README.rst``). Its clocks run
+(``make check-crossing``, ``tests/crossing/README.rst``). As built for
+release 1.3, at 115 MHz, its clocks run
 free with at least two ``clk_core`` edges in every ``clk_bx`` period (the
 block has 2.87), each crossing bit reaches its first stage anywhere from
 its launch to the constraint's 8.70 ns and may resolve one edge late, and
@@ -1227,3 +1228,94 @@ side could stay closed past K (``runs/crossing-check.rst``).
 
 The window in which a reset drops hits grows, as derived under Resets, and
 a BX reset now takes the handshake too.
+
+
+Change after release 1.3.1: a 125 MHz speed grade
+-------------------------------------------------
+
+Release 1.4 runs ``clk_core`` at 8.00 ns (125 MHz) instead of 8.70 ns.
+``clk_bx``, scan shift, the uncertainties, corners, modes, outlines, pins
+and every port's cycle behaviour stay as in release 1.3.1, which remains
+the 115 MHz grade. Crossings, asynchronous inputs and test controls keep
+their bound of one core period, now 8.00 ns. The core clock's period is set
+once, in the constraints' clocks file, and the design descriptions, the
+bench's period and the reference model follow from it.
+
+Counts of core cycles that stand for a time
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A count of core cycles is a time only through the clock, so every such
+count was derived again. One changes, and the others keep their count
+because what they need still holds at 8.00 ns:
+
+======================== ======== ================= ================= ===============================
+Count                    Cycles   At 8.70 ns        At 8.00 ns        Need, and result
+======================== ======== ================= ================= ===============================
+``RETIRE_WAIT`` reset    127, 139 1,105 ns (127)    1,112 ns (139)    drift, ToT, crossing and two
+                                                                      crossings of queue, about
+                                                                      1,100 ns; 127 cycles would be
+                                                                      1,016 ns, so 139
+longest wait the lanes   134, 146 1.17 us           1.17 us           at least the default wait;
+hold at full rate                                                     margin 7 cycles at both
+cluster timer            wait + 1 as the wait       as the wait       follows ``RETIRE_WAIT``
+tube idle timer          1,024    8.9 us, 357 BX    8.2 us, 328 BX    newest hit far under 2,016
+                                                                      crossings old (538); kept
+tube sweep round         256 max  89 BX             82 BX             as above; kept
+slot sweep round         64       22 BX             21 BX             under the 64-crossing table;
+                                                                      kept
+filer idle timer         1,024    357 BX            328 BX            328 + 42 under 1,023, after
+                                                                      every seed window; kept
+hit FIFO read rate       1 per 2  57.5 MHz          62.5 MHz          above 40.08 MHz; kept
+road packet spacing      8        69.6 ns           64.0 ns           port cycle behaviour; kept
+road latency             6 to 8   52 to 70 ns       48 to 64 ns       port cycle behaviour; kept
+======================== ======== ================= ================= ===============================
+
+The seed window moves with the wait, one crossing for every 3.12 cycles,
+and at 139 cycles it lies where it lay at release 1.3.1, about 2.2 us to
+2.8 us after the collision. A lane sees one arrival per 3.12 core cycles
+instead of 2.87, and the top sends one packet per eight core cycles, 15.6
+million a second.
+
+Crossing at 8.00 ns
+~~~~~~~~~~~~~~~~~~~
+
+With 3.12 core periods to a ``clk_bx`` period there are three or four core
+edges between ``clk_bx`` edges. The crossing's rules are unchanged, and its
+formal check runs with that band and the 8.00 ns route bound. The read
+side opens within K = 141 core edges of both resets' release (the check
+derives 117 at 8.70 ns with the same rounds), and a word is delivered
+within M = 7 core edges. Three core periods (24.0 ns) are now shorter than
+a ``clk_bx`` period, so the late answer of the reset-window cases cannot
+occur in zero-delay simulation at 8.00 ns. Those cases therefore run at
+8.70 ns in a run of their own, and at 8.00 ns the late answer is shown by
+the held-stage check and the crossing check's cover (*Parsnip-CDU
+verification*).
+
+Timing at 8.00 ns
+~~~~~~~~~~~~~~~~~
+
+The store's read data leave 0.85 ns for wire, setup and the lateness of
+the macro's clock. On the first layout at 8.00 ns the read clock arrived
+0.26 ns after the data registers, which sit behind the extractor's clock
+gate. On the global routes, each store's read clock pin now moves up its
+branch until its late arrival comes no later than its data registers' mean
+early arrival, which took both stores up two buffers. The data registers
+stand at the output pins behind an inverter pair. Power recovery leaves
+the store read and the seed and road port paths alone, and the ECO
+repairs setup to 0.20 ns. The road port's output flops, whose gated branch
+came out 0.11 ns early, get a buffer that clocks them at the mean. The
+partitions' clock pins are balanced after the tree as before, and at the
+ECO their last buffers take the sizes that put the four partitions'
+registers closest together on the extracted wires. The classes of paths,
+their causes and the figures are in ``runs/speed-grade-timing.rst``.
+
+The port budgets are the neighbours' delays and do not scale, so the seed
+ports keep 2.35 ns inside the block and the road ports 3.65 ns (see Ports
+and pin sides). The budgets count from a reference register's clock
+latency with the late derate and no reconvergence credit, so about 0.3 ns
+of the seed inputs' budget goes to the derate.
+
+Power rises with the clock. The block keeps its goal of 57.3 mW over the
+whole workload, split as four partitions at 11.6 mW and the top's own
+cells and store macros at 10.8 mW (4 x 11.6 + 10.8 = 57.2 mW).
+
