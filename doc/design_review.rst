@@ -15,7 +15,10 @@ power recovery after release 1.1 was first planned at -20% a partition and
 minor, and the plan was cut to about 10% with the fixes below. The
 crossing and reset hardening after release 1.2 was reviewed against
 release 1.2 as built; its review traced the listed replay edge by edge and
-found X1 to X7, five serious and two minor. Every
+found X1 to X7, five serious and two minor. The 125 MHz speed grade
+after release 1.3.1 was reviewed against release 1.3.1 as built and found
+S1 to S5, three serious and two minor, all from constants set for 2.87
+core cycles per crossing where the new clock gives 3.12. Every
 fix is now in the *Parsnip-CDU specification*, and
 where it changes what is seen at the ports, in the *Parsnip-CDU
 interface*. No requirement was eased.
@@ -411,6 +414,64 @@ specification* that carries it.
        edges fix it.
      - ``runs/top-grid-edges.rst``, ``make check-views``
      - Change after release 1.2
+   * - S1
+     - ``RETIRE_WAIT`` resets to 127 cycles, 1,105 ns at 8.70 ns but
+       1,016 ns at 8.00 ns, so a partner pair at the limits arrives after
+       its early hit has retired with no partner. The model and new cases
+       at 127 cycles would pass, and the fault would ship.
+     - serious
+     - The reset value is derived again in time: 139 cycles (1,112 ns),
+       with the lanes holding 146 at full rate. Every other count of core
+       cycles that stands for a time is listed with its time at both
+       clocks and kept.
+     - the ``config`` run (reset value 139), the ``filter`` run's partner
+       and retirement cases at waits around 139, the mutant draws
+     - Filter lanes; Change after release 1.3.1
+   * - S2
+     - The two exact reset window ``cdc`` cases need three core periods
+       longer than a ``clk_bx`` period. At 8.00 ns the late answer cannot
+       occur in zero-delay simulation, and the top's mutants 10 and 13
+       survive (25 of 30).
+     - serious
+     - The two cases keep 8.70 ns in a twelfth run with a case folder of
+       its own, since the bench takes the first ``+period_ns``. At 8.00 ns
+       the late answer is shown by the held-stage check and the crossing
+       check's cover.
+     - the run ``test=cdc,cases=exact_windows,period_ns=8.70``, ``make
+       test-cdc-hold``, ``make check-crossing`` (cover at step 27), the
+       top's draw at 27 of 30
+     - Resets; Change after release 1.3.1
+   * - S3
+     - The case generator's filter and cluster cases set their spacings for
+       2.87 cycles per crossing; at 3.12 they miss their aims, and a missed
+       aim only printed a warning.
+     - serious
+     - Every spacing is derived from the period and the default wait,
+       every search is bounded, and a missed aim fails the generator.
+     - ``tests/gen_cases.py``, shown failing on a missed aim
+       (``runs/cases-125mhz.rst``)
+     - Change after release 1.3.1
+   * - S4
+     - The plan's port slacks were release 1.0's. Since then the tree was
+       rebuilt twice and power recovery spent slack above 0.30 ns, so a
+       port path could end short at 8.00 ns.
+     - minor
+     - The baseline takes the port slacks from ``signoff-23`` and times
+       each class at 8.00 ns. Power recovery leaves the port paths alone,
+       and the road output flops are clocked at the mean.
+     - ``runs/speed-grade-timing.rst``
+     - Change after release 1.3.1
+   * - S5
+     - Release 1.3.1's hit-carrying window, scaled by the clock, reaches
+       about 59.6 mW for the block, above 57.3 mW, and the whole-workload
+       figure hides it; a regenerated workload could change its hit-free
+       share.
+     - minor
+     - The workload keeps its length in time (49.99 us) and its hit-free
+       share (20.3%). The window is reported against 57.3 mW with its
+       clock and hit parts.
+     - ``make power-window`` on the release run (release notes 1.4)
+     - Change after release 1.3.1
 
 The first review found no fault in the SRAM read paths at the slow corner,
 the seed and road port budgets, the hold-buffer share, the IR-drop split
