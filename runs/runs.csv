@@ -123,3 +123,5 @@ so-top-bench,cdu_top,signoff,,,,,,,"--only bench,coverage on ac0b640 (cases at 8
 so-part-bench,cdu_partition,signoff,,,,,,,"--only bench,coverage on ac0b640: bench 16 of 16 items, runs' simulation 15.4 s; coverage 100.00% lines, 98.97% branches"
 so-part-mutants,cdu_partition,signoff,,,,,,,"--only mutants on ac0b640, default seed, 4 cores: 27/30 and 20/20 in 273 s; survivors 8, 13, 23 as in release 1.3.1"
 so-top-mutants,cdu_top,signoff,,,,,,,"--only mutants on ac0b640, default seed, 4 cores: 27/30 and 18/20 in 798 s; survivors 5, 12, 32, 97, 101 as in release 1.3.1; mutants 10 and 13 caught only by the run at 8.70 ns"
+top-route-79,cdu_top,eco,0.200,0.00,0.070,0,0,415795,"top-route-78 with the partition clock pins' last balancing buffers sized again at the ECO on the extracted wires (u_part1 buf_4 -> buf_8): the four pins 0.066 / 0.087 / 0.094 ns apart at slow / typical / fast on sign-off's parasitics, against 0.108 ns read flat at the fast corner on top-route-78"
+signoff-29,cdu_top,signoff,0.199,,0.107,,,,"top-route-79, --only parasitics,slack,electrical,clocks: all pass; partition clock pins from scripts/doc_tables.py clocks on its parasitics"

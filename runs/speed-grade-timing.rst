@@ -13,7 +13,8 @@ The flow repairs to the constraints it is given, so laid out again at 8.00
 ns no class fails. The column "1.3.1 at 8.00" shows what the clock alone
 does to release 1.3.1's routed top (``signoff-23`` less the 0.70 ns that
 every setup check on ``clk_core`` loses with the period). It is an
-estimate and was not timed.
+estimate and was not timed. The final column is ``top-route-79``
+(``signoff-29``).
 
 Top, setup at the slow corner
 -----------------------------
@@ -23,20 +24,20 @@ Class                        1.3.1     1.3.1 at  baseline   failing endpoints   
                              (8.70 ns) 8.00 ns   8.00 ns                        8.00 ns
 ============================ ========= ========= ========== ======= =========== ===========
 store read to extractor      +0.201    -0.499    +0.128     0       64          +0.436
-filer (queue to slot counts) +0.300    -0.400    +0.199     0       2,194       +0.277
-``road_ready``               +0.957    +0.257    +0.285     0       16          +0.517
-seed inputs                  +1.202    +0.502    +0.330     0       33          +0.198
+filer (queue to slot counts) +0.300    -0.400    +0.199     0       2,194       +0.276
+``road_ready``               +0.957    +0.257    +0.285     0       16          +0.520
+seed inputs                  +1.202    +0.502    +0.330     0       33          +0.199
 store enables and addresses  +1.491    +0.791    +0.443     0       54          +0.344
-road port logic              +0.400    -0.300    +0.691     0       1,717       +0.611
+road port logic              +0.400    -0.300    +0.691     0       1,717       +0.603
 road extractor               +1.642    +0.942    +1.034     0       370         +0.899
-``seed_ready``               +2.076    +1.376    +1.165     0       1           +1.133
+``seed_ready``               +2.076    +1.376    +1.165     0       1           +1.131
 merge                        +1.781    +1.081    +1.200     0       727         +0.525
 partition ports and bounds   +3.105    +2.405    +1.230     0       896         +1.483
-resets (recovery)            +0.570    -0.130    +1.337     0       3,095       +1.126
+resets (recovery)            +0.570    -0.130    +1.337     0       3,095       +1.122
 configuration                +2.220    +1.520    +1.472     0       324         +1.396
-seed port logic              +2.454    +1.754    +1.976     0       184         +1.899
-road outputs                 +2.906    +2.206    +2.271     0       66          +2.331
-scan ports (``func``)        +2.591    +1.891    +2.406     0       142         +2.386
+seed port logic              +2.454    +1.754    +1.976     0       184         +1.916
+road outputs                 +2.906    +2.206    +2.271     0       66          +2.334
+scan ports (``func``)        +2.591    +1.891    +2.406     0       142         +2.328
 ============================ ========= ========= ========== ======= =========== ===========
 
 Partition and hold
@@ -111,7 +112,22 @@ already there::
     clknet_leaf_0__00377_             8 flops at 3.068, gap +0.111, sg13g2_buf_4 in front: 3.194, gap -0.015
     clknet_leaf_44_clk_core           7 flops at 3.202, gap -0.023, kept
 
-``road_ready`` (+0.517 ns) and the road outputs (+2.331 ns) have room.
+``road_ready`` (+0.520 ns) and the road outputs (+2.334 ns) have room.
+
+Partition clock pins. The pins' last balancing buffers are sized after the
+tree on the placement's estimate. Read flat on ``top-route-78`` the four
+partitions' registers lay 0.108 ns apart at the fast corner, against the
+share of 0.10 ns, and a try at sizing them again on the global routes
+found those no better a guide (0.28 ns apart there). The ECO now sizes them
+on the extracted wires, for the four pins closest together at every corner
+(``flow/clock_balance.tcl``), which gave ``u_part1`` a ``buf_8`` for its
+``buf_4``::
+
+    chosen: spread 0.095 ns at the worse corner, 0.079 ns from the top's mean on average at the slow corner
+
+On sign-off's parasitics the pins then lie 0.066, 0.087 and 0.094 ns apart
+at the slow, typical and fast corners (release 1.3.1: 0.062, 0.056 and
+0.061 ns).
 
 Runs
 ----
@@ -124,9 +140,10 @@ top-route-76    store read clocks moved on the global routes,       +0.131      
                 recovery leaves port and store read paths alone
 top-route-77    ECO repairs setup to 0.20 ns                        +0.192       +0.108
 top-route-78    road port flops' clocks at the mean                 +0.198       +0.107
+top-route-79    partition pins' last buffers sized at the ECO       +0.199       +0.107
 =============== =================================================== ============ ==========
 
-Each figure is sign-off's (``signoff-25`` to ``signoff-28``, ``--only
+Each figure is sign-off's (``signoff-25`` to ``signoff-29``, ``--only
 slack``), on ``partition-route-17``. The whole sign-off of the final
 layouts, with flat timing, skew, power and the views, is in the release
 record.
