@@ -59,17 +59,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=resets",
-      "+test=config",
-      "+test=errors",
-      "+test=filter",
-      "+test=clusters",
-      "+test=filing",
-      "+test=latency",
-      "+test=cdc",
-      "+test=spread",
-      "+test=parity",
+      "+test=workload +period_ns=8.002",
+      "+test=resets +period_ns=8.002",
+      "+test=config +period_ns=8.002",
+      "+test=errors +period_ns=8.002",
+      "+test=filter +period_ns=8.002",
+      "+test=clusters +period_ns=8.002",
+      "+test=filing +period_ns=8.002",
+      "+test=latency +period_ns=8.002",
+      "+test=cdc +period_ns=8.002",
+      "+test=spread +period_ns=8.002",
+      "+test=parity +period_ns=8.002",
       "+test=cdc +cases=tests/cases/exact_windows +period_ns=8.70"
     ],
     "instance": "dut.u_part0"
