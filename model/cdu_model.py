@@ -173,8 +173,8 @@ EARLY, LATE = timings(CORE_NS)
 
 
 def set_core_period(core_ns):
-    """Runs the model at another core period than the design's, for cases
-    that keep their own"""
+    """Runs the model at the core period of one testbench run, which its
+    plusargs give; the default is the design's clock"""
     global CORE_NS, CORE_PHASE_NS, EARLY, LATE
     CORE_NS = core_ns
     CORE_PHASE_NS = core_ns / 2

@@ -1039,11 +1039,11 @@ def filters(rng):
     run.meant.append((first, cycle_of(base), "pairs and lone hits in every lane entry"))
 
     # A lane's entry count must hold when a hit enters the lane in the cycle
-    # in which its oldest hit leaves. At a wait of 183 cycles a hit leaves
-    # in the cycle in which the hit sent 59 crossings (184 cycles) after it
+    # in which its oldest hit leaves. At a wait of 158 cycles a hit leaves
+    # in the cycle in which the hit sent 51 crossings (159 cycles) after it
     # arrives, and with 24 hits from one to the other both go to the same
     # lane. Lone hits on 24 crossings in a row give every lane six entries,
-    # and the same crossings 59 later each enter a lane as its oldest hit
+    # and the same crossings 51 later each enter a lane as its oldest hit
     # leaves, six times in every lane of every partition. 22 more hits then
     # fill 46 of the 48 entries, and none may be lost. A lane that counted
     # those six hits twice would stand full with six entries, and at least
@@ -1058,8 +1058,9 @@ def filters(rng):
 
     # The 24 spacings must all come out equal whatever edge the crossing
     # takes, which needs a gap whose length in core cycles is nearly whole
-    # (53 crossings at 8.70 ns, 59 at 8.00 ns). The 46 hits of the second
-    # group must all be pending at once, so the wait must cover 45 crossings.
+    # (53 crossings at 8.70 ns, 59 at 8.00 ns and 51 at 8.002 ns). The 46
+    # hits of the second group must all be pending at once, so the wait must
+    # cover 45 crossings.
     start = m.bx_at_cycle(run.quiet(0))
     for gap in sorted(range(46, 80), key=lambda g: (abs(g - 53), g)):
         spacing = round(gap * m.BX_NS / m.CORE_NS)
@@ -2029,20 +2030,31 @@ def counter_reads(run, cycle, addrs):
             run.read(cycle, part, addr)
 
 
-RUNS = [workload, resets, config, errors, filters, clusters, filing, latency, cdc, spread, parity]
+# Each maker with the run's name and case folder, as the design descriptions' plusargs give them
+RUNS = [("workload", "", workload), ("resets", "", resets), ("config", "", config), ("errors", "", errors),
+        ("filter", "", filters), ("clusters", "", clusters), ("filing", "", filing), ("latency", "", latency),
+        ("cdc", "", cdc), ("spread", "", spread), ("parity", "", parity), ("cdc", "exact_windows", exact_windows)]
 DESIGNS = [os.path.join(OUT, "..", "..", "designs", name) for name in ("cdu_top.json", "cdu_partition.json")]
 
 
-def own_period(folder):
-    """Core period of the sign-off run whose plusargs name a case folder,
-    the same in both design descriptions"""
+def run_period(test, folder):
+    """Core period that a run's plusargs give the testbench, the same in
+    both design descriptions. The runs carry the bench period, which
+    scripts/clock_period.py writes, and a run with a case folder of its own
+    names its own period."""
     found = set()
     for path in DESIGNS:
-        entries = [p for p in json.load(open(path))["bench"]["plusargs"] if f"+cases=tests/cases/{folder}" in p]
+        entries = []
+        for plusargs in json.load(open(path))["bench"]["plusargs"]:
+            words = plusargs.split()
+            cases = [w.split("=", 1)[1] for w in words if w.startswith("+cases=")]
+            if f"+test={test}" in words and cases == ([f"tests/cases/{folder}"] if folder else []):
+                entries.append(plusargs)
         periods = [re.findall(r"\+period_ns=([0-9.]+)", p) for p in entries]
-        aim(len(entries) == 1 and len(periods[0]) == 1, f"{path}: {len(entries)} runs of tests/cases/{folder} with a period")
+        aim(len(entries) == 1 and len(periods[0]) == 1,
+            f"{path}: {len(entries)} runs of {test} in tests/cases/{folder} with one period")
         found.add(float(periods[0][0]))
-    aim(len(found) == 1, f"the design descriptions give {sorted(found)} ns for tests/cases/{folder}")
+    aim(len(found) == 1, f"the design descriptions give {sorted(found)} ns for {test} in tests/cases/{folder}")
     return found.pop()
 
 
@@ -2052,7 +2064,7 @@ def make(maker, seed, problems, ranges):
     xtab = workload_table(run, problems) if run.name == "workload" else None
     write_run(run, records, xtab)
     print(f"{run.folder}: {len(run.stim.hits)} hits, {len(run.stim.seeds)} seeds, "
-          f"{run.stim.end_cycle} cycles at {m.CORE_NS:.2f} ns")
+          f"{run.stim.end_cycle} cycles at {m.CORE_NS:.3f} ns")
 
 
 def main():
@@ -2066,14 +2078,9 @@ def main():
     problems = []
     ranges = []
     try:
-        for maker in RUNS:
+        for test, folder, maker in RUNS:
+            m.set_core_period(run_period(test, folder))
             make(maker, args.seed, problems, ranges)
-
-        # the exact reset windows at their own core period
-        design_period = m.CORE_NS
-        m.set_core_period(own_period("exact_windows"))
-        make(exact_windows, args.seed, problems, ranges)
-        m.set_core_period(design_period)
     except Missed as missed:
         problems.append(str(missed))
     for line in ranges:
