@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Builds the testbench in Verilator and runs the named runs, by default the
-# design description's runs as the sign-off command runs them.
+# design description's runs as the sign-off command runs them. START sets
+# the registers' start state (0 zeros, 1 ones, 2 random with SEED).
 set -euo pipefail
 cd "$(dirname "$0")/.."
 # The core clock's functional period, from the clocks file
@@ -10,9 +11,12 @@ out=${TB_OUT:-build/tb/verilator}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 # Each run's plusargs, one line each. Like the sign-off command, the core
-# period goes last, so a run that names its own period keeps it.
+# period goes last, so a run that names its own period keeps it. A run
+# named here takes the testbench's period, since at the design's period a
+# core edge can meet the testbench's reset assertion.
 if [ $# -gt 0 ]; then
-  runs=$(printf '+test=%s\n' "$@")
+  bench=$(python3 scripts/clock_period.py --bench) || { echo "$bench"; exit 1; }
+  runs=$(printf "+test=%s +period_ns=$bench\n" "$@")
 else
   runs=$(python3 -c 'import json; print("\n".join(json.load(open("designs/cdu_top.json"))["bench"]["plusargs"]))')
 fi
@@ -32,7 +36,7 @@ while read -r plusargs; do
   log=$out/$(echo "$name" | tr '/=,' '_._').log
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$out/obj/cdu_tb" +verilator+seed+${SEED:-1} $plusargs +period_ns=$period ${VERBOSE:+\+verbose} > "$log" 2>&1 || true
+  "$out/obj/cdu_tb" +verilator+seed+${SEED:-1} +verilator+rand+reset+${START:-0} $plusargs +period_ns=$period ${VERBOSE:+\+verbose} > "$log" 2>&1 || true
   took=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1 || true)
   printf '%-60s %6.1f s  %s\n' "$name" "$took" "${last:-no verdict}"

@@ -25,7 +25,7 @@ mutate answer_not_held 'clear_answer <= clearing || (clear_answer \&\& !clear_ze
 mutate request_before_answer_low 'end else if (resynced\[1\] \&\& !acknowledge) begin' 'end else if (resynced[1]) begin'
 mutate zero_on_answer 'end else if (clear_zero) begin' 'end else if (clear_answer) begin'
 
-# The cdc run at the clocks file's period, and the exact reset windows in
+# The cdc run at the testbench's period, and the exact reset windows in
 # the run that keeps a period of its own
 exact=$(python3 -c 'import json; print("".join(p for p in json.load(open("designs/cdu_top.json"))["bench"]["plusargs"] if "exact_windows" in p))')
 [ -n "$exact" ] || { echo "test_cdc_hold: no run of the exact reset windows in designs/cdu_top.json"; exit 1; }

@@ -5,12 +5,13 @@
 # --crossing takes a hit FIFO crossing in place of rtl/cdu_hit_cdc.sv, and
 # --netlist a partition netlist in place of the partition's RTL, whose cells
 # are modelled from the restricted Liberty. A RUN is a run's name or its
-# plusargs ("+test=cdc +cases=DIR +period_ns=8.70"), and the clocks file's
+# plusargs ("+test=cdc +cases=DIR +period_ns=8.70"), and the testbench's
 # core period goes after them, so a run that names its own period keeps it.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
-# The core clock's functional period, from the clocks file
-period=$(python3 scripts/clock_period.py) || { echo "$period"; exit 1; }
+# The testbench's core period. At the design's period a core edge can meet
+# the testbench's reset assertion, which fails from a random start.
+period=$(python3 scripts/clock_period.py --bench) || { echo "$period"; exit 1; }
 
 crossing=rtl/cdu_hit_cdc.sv
 netlist=
