@@ -23,10 +23,12 @@ allows two outcomes, the generator writes both and the testbench accepts
 either. Cluster numbers after a reset depend on which hits the reset
 dropped, so the testbench masks that field in those answers.
 
-The model steps in core cycles at the period of ``clk_core`` in the design
-description (``designs/cdu_top.json``, which ``scripts/clock_period.py``
-writes from the clocks file), 8.00 ns in release 1.4, and it stops when that
-period can't be read. ``RETIRE_WAIT`` resets to 139 cycles there as in the
+The model steps in core cycles, by default at the period of ``clk_core``
+in the design description (``designs/cdu_top.json``, which
+``scripts/clock_period.py`` writes from the clocks file), 8.00 ns in
+release 1.4, and it stops when that period can't be read. The generator
+sets it to each run's own period, which the run's plusargs give (see "Core
+period of the runs"). ``RETIRE_WAIT`` resets to 139 cycles there as in the
 RTL. The generator places its stimuli in core cycles, so every spacing that
 stands for a time is derived from the period and the reset value of the
 wait. A case that misses its aim, a search that runs out, an answer that
@@ -190,42 +192,74 @@ cdc at       a 10 ns core reset during the clear handshake of a 40 ns core
 Core period of the runs
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Eleven runs take the core period that the sign-off command appends to
-their plusargs. The two ``cdc`` cases with exact reset windows need a late
-clear answer, which in a simulation without delays needs three core
-periods to be longer than a ``clk_bx`` period (26.10 against 24.95 ns at
-8.70 ns, 24.00 ns at 8.00 ns). At 8.00 ns that answer can't occur, and a
-core-side copy of the BX reset with or without its synchronizer behaves
-alike, so the two cases keep 8.70 ns in a twelfth run with a case folder
-of its own:
+The runs don't take the design's 8.00 ns. The testbench asserts both
+resets 60 ns after time zero and, from then on, checks at every rising
+``clk_core`` edge that ``seed_ready`` and ``road_valid`` are low during a
+core reset. Its core clock rises at (k + 1/2) periods, so at 8.00 ns the
+eighth edge falls at exactly 60 ns, in the time step in which the reset is
+asserted, and the outputs are judged before the reset has acted. From a
+start of zeros they are low anyway and the run passes. From all ones, or
+from the random starts of the sign-off command's gate-level check, the
+run fails at that edge, in RTL and netlist alike::
 
-=============================================================== ========== ==========================
-Plusargs (the sign-off command adds ``+period_ns=8.0`` last)    Period     Cases
-=============================================================== ========== ==========================
-``+test=NAME`` for the eleven runs above                        8.00 ns    ``tests/cases/NAME``
-``+test=cdc +cases=tests/cases/exact_windows +period_ns=8.70``  8.70 ns    ``tests/cases/exact_windows/cdc``
-=============================================================== ========== ==========================
+    [7] workload: ERROR road_valid high during core reset
+    [7] workload: ERROR seed_ready high during core reset
+
+The testbench is locked for release 1.4 and the design is not changed for
+this, so the runs take a testbench period 2 ps longer than the design's,
+8.002 ns, which moves the eighth edge to 60.015 ns. The testbench rounds
+its half period to 1 ps, so 8.001 ns would run as 8.000 ns and fail too.
+``scripts/clock_period.py --bench`` derives the period from the clocks
+file: the design's period, plus 2 ps where a core edge would meet the
+reset assertion. ``--write`` puts it into the plusargs of every run
+except one with a case folder of its own, and ``--check`` fails while a
+run is left without it (``tests/test_clock_period.sh``, case ``bench``).
+The sign-off command's design check accepts a run within 1% of the clock.
+
+The two ``cdc`` cases with exact reset windows need a late clear answer,
+which in a simulation without delays needs three core periods to be longer
+than a ``clk_bx`` period (26.10 against 24.95 ns at 8.70 ns, 24.00 ns at
+8.00 ns). At 8.00 ns that answer can't occur, and a core-side copy of the
+BX reset with or without its synchronizer behaves alike, so the two cases
+keep 8.70 ns in a twelfth run with a case folder of its own:
+
+=================================================================== ========== ==========================
+Plusargs (the sign-off command adds ``+period_ns=8.0`` last)        Period     Cases
+=================================================================== ========== ==========================
+``+test=NAME +period_ns=8.002`` for the eleven runs above           8.002 ns   ``tests/cases/NAME``
+``+test=cdc +cases=tests/cases/exact_windows +period_ns=8.70``      8.70 ns    ``tests/cases/exact_windows/cdc``
+=================================================================== ========== ==========================
 
 The testbench reads ``+period_ns`` with ``$value$plusargs``, which in
 Verilator returns the first match on the command line. A small module that
 prints its ``+period_ns``, built with Verilator 5.046, gives 8.70 for
 ``+test=cdc +period_ns=8.70 +period_ns=8.00`` and 8.00 for ``+period_ns=8.00
-+period_ns=8.70``, and the sign-off bench check reports that the runs
-applied 8.0 and 8.7 ns. The generator reads the twelfth run's period from
-both design descriptions, fails if they differ, and makes its cases with
-the model at that period. The coverage and mutant checks run it as they
-run the others, under the name ``test=cdc,cases=exact_windows,period_ns=8.70``.
++period_ns=8.70``, and the sign-off bench check reports the periods that
+the runs applied. The generator reads each run's period from its plusargs
+in both design descriptions, fails if they differ or if a run names no
+period or two, and runs the model at that period. The model's own default
+stays the design's clock. The coverage and mutant checks run every entry
+as they find it, the twelfth under the name
+``test=cdc,cases=exact_windows,period_ns=8.70``.
 
-Every aim that stands for a time was derived again for 8.00 ns and the
-wait of 139 cycles. The kinds and counts of stimuli stay those of release
-1.3.1, apart from the compare window case, whose pair count follows from
-its placement.
+Scripts that start the testbench themselves take the period from
+``scripts/clock_period.py --bench`` too: ``tb/sim.sh`` for runs named on
+its command line (it runs the design description's plusargs as they stand
+otherwise), the held-stage check (``tb/hold/run.sh``) and the simulator's
+runs in ``tools/``. The four-state reset check has a testbench of its own,
+which asserts its resets at a falling edge and checks from the second
+falling edge after that, so it keeps the design's 8.00 ns.
+
+Every aim that stands for a time was derived again for the new clock and
+the wait of 139 cycles, first at 8.00 ns and then at the runs' 8.002 ns.
+The kinds and counts of stimuli stay those of release 1.3.1, apart from
+the compare window case, whose pair count follows from its placement.
 
 ====================== ============================== ============================== ==============================
-Run and case           Release 1.3.1 (8.70 ns, 127)   Release 1.4 (8.00 ns, 139)     Why
+Run and case           Release 1.3.1 (8.70 ns, 127)   Release 1.4 (8.002 ns, 139)    Why
 ====================== ============================== ============================== ==============================
 ``workload``           drain 700 and tail 400 cycles, drain 761 and tail 435 cycles, the length in time (50.0 us)
-                       5,746 cycles                   6,249 cycles                   and the hit-free share (20%)
+                       5,746 cycles                   6,247 cycles                   and the hit-free share (20%)
                                                                                      stay
 ``config``, wait       127 written back               139 written back               reset value
 ``filter``, delta at   waits 126 to 129, pairs 43     waits 138 to 141, pairs 43     one below to two above the
@@ -236,13 +270,13 @@ window edge            cycles) apart, waits 127 to    cycles) apart, waits 138 t
                        129, 206, 167 and 172 pairs    140, 124 pairs each            the reset value
 ``filter``, partner    47 crossings, 134 cycles       47 crossings, 146 cycles       an entry stays 141 cycles
 after retirement       against 129                    against 141
-``filter``, entry and  53 crossings (152 cycles),     59 crossings (184 cycles),     24 spacings in a row must be
-retirement             wait 151                       wait 183                       whole cycles at every edge
+``filter``, entry and  53 crossings (152 cycles),     51 crossings (159 cycles),     24 spacings in a row must be
+retirement             wait 151                       wait 158                       whole cycles at every edge
 ``clusters``, cluster  41 crossings, wait 116,        46 crossings, wait 142,        both spacings at one gap
 timer                  spacings 117 and 118           spacings 143 and 144           need a gap of about half a
                                                                                      cycle over whole ones
 ``spread``, C2 seed    cycle 448                      cycle 478                      middle of the filing window
-``cdc``, 10 ns core    4.0 ns after the falling       3.6 ns after it                0.35 ns before a core edge,
+``cdc``, 10 ns core    4.0 ns after the falling       3.7 ns after it                0.35 ns before a core edge,
 reset                  edge                                                          4.0 ns met the edge
 ``parity``, idle       500 crossings are 1,434        1,559 cycles, idle clear 328   the idle clear stays at
 timer                  cycles, idle clear 357         crossings after the hit        1,024 cycles, at least 14
@@ -252,13 +286,53 @@ exact reset windows    in ``cdc``                     own run at 8.70 ns        
 ====================== ============================== ============================== ==============================
 
 The seed of C2 must read crossing X after partition 0's last word for it
-and before partition 1's first word for X + 64. At 8.00 ns the model's two
-timings both meet that for offers at cycles 472 to 485, and the RTL meets
-it from 474 to 500. The 10 ns core reset began 4.0 ns after a falling
+and before partition 1's first word for X + 64. At 8.00 ns and at 8.002 ns
+the model's two timings both meet that for offers at cycles 472 to 485,
+and at 8.00 ns the RTL meets it from 474 to 500. The 10 ns core reset began 4.0 ns after a falling
 ``clk_core`` edge, which at 8.00 ns is the next rising edge, and the
 testbench's check that ``road_valid`` is low in a core reset then raced the
 road port's own reset. The generator now fails any core reset edge within
 0.2 ns of a ``clk_core`` edge.
+
+From 8.00 to 8.002 ns the core clock slips 2 ps a cycle against
+``clk_bx``, which keeps 24.95 ns. That is 12.5 ns over the 6,247 cycles of
+the workload and 55 ns over the 27,644 cycles of ``config``. Stimuli placed
+in core cycles therefore meet ``clk_bx`` at other phases, and the searches
+that look for a phase find other crossings. The expected answers changed in
+two runs only, and every other run keeps its expected records bit for bit:
+
+====================== ============================== ============================== ==============================
+Run and case           8.00 ns                        8.002 ns                       Why
+====================== ============================== ============================== ==============================
+``workload``           6,249 cycles                   6,247 cycles, 601 seeds 1 or   drain and tail set in time
+                                                      2 cycles earlier, same roads   (49.99 us)
+``config``, counters   34 hits from crossing 7,242,   2 crossings later, times 64    the cases start about 22,600
+and bank read-back     times from 34,496 bins         bins later, and so are the 8   cycles into the run, 45 ns
+                                                      bank read-back answers         later at 8.002 ns
+``filter``, entry and  59 crossings (184 cycles),     51 crossings (159 cycles),     51 crossings are 159.02
+retirement             wait 183                       wait 158                       cycles at 8.002 ns, close
+                                                                                     enough to whole for 24
+                                                                                     equal spacings
+``filter``, compare    124 pairs at each wait         124 pairs at each wait, on     phase search
+window edge                                           other crossings
+``clusters``, cluster  gap 46, wait 142               gap 46, wait 142, the eight    phase search
+timer                                                 cases up to 9 crossings moved
+``cdc``, BX reset with reset at crossing 2,021        crossing 2,025                 search for a core edge 0.5 to
+a word in flight                                                                     3.5 ns after a ``clk_bx`` edge
+``cdc``, joint and     39,885.7 and 43,778.3 ns       the same times                 placed in time, written as
+10 ns core resets                                                                    other cycles and offsets
+``parity``, core reset 6.6 ns after cycle 2,891,      25.8 ns after it, bad word at  the slip of 5.8 ns leaves
+                       bad word at crossing 930       crossing 931, one lone hit     crossing 930 only 0.8 ns
+                                                      less in every partition        after the cycle, under the
+                                                                                     2 ns that the case needs
+====================== ============================== ============================== ==============================
+
+In ``parity`` the silent span around the core reset grows by a crossing,
+so ``HITS_RECEIVED`` reads one less in every partition, after the reset
+and at the end, and ``NO_PARTNER`` (partitions 0 to 2) or ``SURVIVORS``
+(partition 3) one less after the reset. In ``resets``, ``errors``,
+``filing`` and ``spread`` only the seeds move, up to four cycles earlier,
+and ``latency`` and the twelfth run are unchanged.
 
 The workload prints the three figures that the limits bound:
 
@@ -328,13 +402,22 @@ Results
 -------
 
 All twelve runs pass in the simulator on the RTL of release 1.4, eleven
-at 8.00 ns and the twelfth at 8.70 ns. The sign-off command's bench check
-on commit ``ac0b640`` takes 37.5 s at the top (``so-top-bench``) and 40.0 s
-at the partition (``so-part-bench``), of which the runs' simulation is
-13.5 s and 15.4 s, against 40 s for all runs together. ``tb/sim.sh`` gives
-26.7 s for the twelve runs on the same loaded machine, most of it in
-``filter`` (10.3 s) and ``config`` (4.6 s). The figures below are from the
-``workload`` run of ``so-top-bench``, and are those of release 1.3.1.
+at 8.002 ns and the twelfth at 8.70 ns, from a start of zeros, of ones and
+of random values (``tb/sim.sh`` with ``START`` 0, 1 and 2). The sign-off
+command's bench, coverage and gate-level checks pass at both levels on
+commit ``8c5cc59`` (``so-top-gate`` and ``so-part-gate``). The gate-level
+check runs every run on the synthesized and the final netlist of each
+level, from three random starts and from all ones, 24 of 24 items at
+each level. It read the layouts of the main build at the time, whose
+``final.def`` SHA-256 begins ``464f43cc`` at the top and ``8901dac9`` at
+the partition. The bench check reports the periods the runs applied::
+
+    clock/clk_core  period_ns is 8.0; the runs applied 8.002, 8.7 ns
+
+The runs' simulation takes 16.3 s at the top and 20.4 s at the partition,
+against 40 s for all runs together, most of it in ``filter`` and
+``config``. The figures below are from the ``workload`` run of
+``so-top-gate``, and are those of release 1.3.1.
 
 ========================== ======== ==========================================
 Figure (run ``workload``)  Value    Limit
@@ -349,9 +432,10 @@ Coverage and mutants
 
 Both are measured by the sign-off command over the twelve runs, with no
 coverage exclusion. The figures below are from its coverage checks
-``so-top-bench`` and ``so-part-bench`` on commit ``ac0b640``, release 1.4's
-RTL with the cases made at 8.00 ns and the exact reset windows at 8.70 ns.
-They are release 1.3.1's to the line. Lines 207 and 208 of
+``so-top-gate`` and ``so-part-gate`` on commit ``8c5cc59``, release 1.4's
+RTL with the cases made at 8.002 ns and the exact reset windows at
+8.70 ns. They are release 1.3.1's to the line, and so were those of the
+cases made at 8.00 ns (``so-top-bench`` and ``so-part-bench``). Lines 207 and 208 of
 ``cdu_hit_cdc.sv``, which close reading on a late answer, are reached only
 by the twelfth run.
 
@@ -372,9 +456,12 @@ Level             Lines           Branches      Not reached
                                                 survivor queue in one cycle
 ================= =============== ============= ==============================
 
-Release 1.4's draw with the default seed, on commit ``ac0b640`` with the
-twelve runs (``so-part-mutants`` and ``so-top-mutants``), catches what
-release 1.3.1's did, and leaves the same survivors, each explained below:
+Release 1.4's draw with the default seed, on commit ``8c5cc59`` with the
+cases at 8.002 ns and the twelfth run at 8.70 ns (``so-part-mut2`` in
+356 s and ``so-top-mut2`` in 916 s, four cores), catches what release
+1.3.1's did, and leaves the same survivors, each explained below. The
+draw on commit ``ac0b640`` with the cases at 8.00 ns (``so-part-mutants``
+and ``so-top-mutants``) gave the same counts and survivors:
 
 ================= =============== =============== =========================== ==========================
 Level             All modules     Control logic   Survivors                   Bars
@@ -386,9 +473,9 @@ Level             All modules     Control logic   Survivors                   Ba
 
 The top's mutants 10 (reading left open on a late answer) and 13
 (``test_mode`` inverted in the core side's copy of the BX reset) are caught
-in the run at 8.70 ns (2 and 1 errors). With the draw's mutated bench
-both pass the eleven runs at 8.00 ns, so without the twelfth run the top
-would catch 25 of 30, under the bar. The earlier draws follow.
+in the run at 8.70 ns (2 and 1 errors), in both draws. With the draw's
+mutated bench both pass the eleven runs at 8.00 ns, so without the twelfth
+run the top would catch 25 of 30, under the bar. The earlier draws follow.
 
 Mutants were drawn with the sign-off command's default seed, first on the
 commit "Cases: the compare window's edge at waits of 127 to 129 through every
@@ -591,17 +678,32 @@ Limits of RTL simulation
   run at 8.70 ns, so the top's mutants 10 and 13 and three faulty crossings
   of the held-stage check are caught only at the old period, and at the
   product's clock the late answer rests on the crossing check.
-* The twelfth run keeps 8.70 ns only because the simulator takes the first
+* The testbench judges ``seed_ready`` and ``road_valid`` at every core edge
+  from its reset assertion at 60 ns on, including an edge in the time step
+  of the assertion itself, before the reset has acted. The runs sit 2 ps
+  off the design's 8.00 ns only to keep a core edge off that instant. A
+  testbench period that puts a core edge at 60 ns (any period for which
+  60 ns is a whole number of periods plus a half) passes from zeros, in the
+  RTL bench, coverage and mutant checks, and fails the gate-level check
+  again from its random and all-ones starts. ``scripts/clock_period.py``
+  guards this one instant only.
+* The runs are not at the product's exact clock. The 2 ps a cycle add up to
+  12.5 ns against ``clk_bx`` over the workload, so the cases and the
+  workload's activity for power are those of 124.97 MHz. The cycle figures
+  (cycles per packet, latency) don't depend on it.
+* Every run keeps its period only because the simulator takes the first
   ``+period_ns`` on its command line. A sign-off command or simulator that
-  took the last would run it at 8.00 ns, where it fails with 16 errors, so
-  the change would be seen, not passed over.
+  took the last would run all twelve at 8.00 ns. From zeros, ``filter``
+  (8 errors), ``clusters`` (64) and the twelfth run (16) then fail, so the
+  change would be seen, not passed over.
 * The model's late drop window (14 ``clk_bx`` edges) is a bound reasoned
   from the synchronizer stages and path bounds at either clock, not walked
   edge by edge, and the cases stay silent up to two edges past it.
 * The spread case's seed must read its slot between two filings that the
   model's timings place only roughly. At 8.00 ns the model leaves offers at
   cycles 472 to 485, and the RTL takes 474 to 500, so the seed at 478 has
-  four cycles of margin on the RTL's early side.
+  four cycles of margin on the RTL's early side. At 8.002 ns the model
+  gives the same cycles, and the RTL's window was not measured again.
 
 Crossing check
 --------------
@@ -741,12 +843,14 @@ the new cases the synthesized and routed partition netlists pass with 24
 holds (``make test-cdc-hold`` on release 1.3.1's layouts).
 
 From release 1.4 on, ``tb/hold/run.sh`` takes runs by name or by their
-plusargs and puts the clocks file's period after them, and each crossing
-runs the ``cdc`` run at 8.00 ns and the exact reset windows' run at
-8.70 ns. ``make test-cdc-hold`` passes on commit ``ac0b640``'s cases:
+plusargs and puts the testbench's period after them (8.002 ns, see "Core
+period of the runs"), since its runs start from random values. Each
+crossing runs the ``cdc`` run at 8.002 ns and the exact reset windows' run
+at 8.70 ns. ``make test-cdc-hold`` passes on commit ``8c5cc59``, with the
+same results as on commit ``ac0b640``'s cases at 8.00 ns:
 
 =============================================== ================= =================
-Design and held partition                       ``cdc``, 8.00 ns  exact windows,
+Design and held partition                       ``cdc``, 8.002 ns exact windows,
                                                                   8.70 ns
 =============================================== ================= =================
 fixed crossing, RTL, partition 0, 1 or 2        pass, 20 held     pass, 5 held
@@ -756,13 +860,15 @@ writes during ``clearing``, 1                   fail, 2 errors    fail, 5 errors
 answer not held                                 pass              fail, 3 errors
 request raised before the answer is seen low    pass              fail, 6 errors
 pointer zeroed on ``clear_answer``              pass              fail, 9 errors
+synthesized and routed partition netlists, 0    pass, 20 held     pass, 5 held
 =============================================== ================= =================
 
 The last three are caught at 8.00 ns by no run, since each changes only
 what a late answer or an exact window gives, so at the product's clock
 they rest on the run at 8.70 ns and on the crossing check. The netlist
-rows were not run for release 1.4, since no layout has been built at
-8.00 ns.
+rows ran on the partition layout of the main build at the time (its
+``final.def``, whose SHA-256 begins ``8901dac9``, and the netlist written
+with it), which the sign-off run ``so-part-gate`` read too.
 
 The mutant draw with the sign-off command's default seed, on release
 1.3's crossing and cases, catches 27 of 30 and 20 of 20 at the partition
