@@ -123,3 +123,7 @@ so-top-bench,cdu_top,signoff,,,,,,,"--only bench,coverage on ac0b640 (cases at 8
 so-part-bench,cdu_partition,signoff,,,,,,,"--only bench,coverage on ac0b640: bench 16 of 16 items, runs' simulation 15.4 s; coverage 100.00% lines, 98.97% branches"
 so-part-mutants,cdu_partition,signoff,,,,,,,"--only mutants on ac0b640, default seed, 4 cores: 27/30 and 20/20 in 273 s; survivors 8, 13, 23 as in release 1.3.1"
 so-top-mutants,cdu_top,signoff,,,,,,,"--only mutants on ac0b640, default seed, 4 cores: 27/30 and 18/20 in 798 s; survivors 5, 12, 32, 97, 101 as in release 1.3.1; mutants 10 and 13 caught only by the run at 8.70 ns"
+so-top-gate,cdu_top,signoff,,,,,,,"--only bench,coverage,gatesim on 8c5cc59 (eleven runs at 8.002 ns, exact reset windows at 8.70 ns), layouts of the main build (final.def 464f43cc): bench 16 of 16 items, runs' simulation 16.3 s; gatesim 24 of 24 items; coverage 99.84% lines, 98.88% branches"
+so-part-gate,cdu_partition,signoff,,,,,,,"--only bench,coverage,gatesim on 8c5cc59, layouts of the main build (final.def 8901dac9): bench 16 of 16 items, runs' simulation 20.4 s; gatesim 24 of 24 items; coverage 100.00% lines, 98.97% branches"
+so-top-mut2,cdu_top,signoff,,,,,,,"--only mutants on 8c5cc59, default seed, 4 cores: 27/30 and 18/20 in 916 s; survivors 5, 12, 32, 97, 101; mutants 10 and 13 caught only by the run at 8.70 ns"
+so-part-mut2,cdu_partition,signoff,,,,,,,"--only mutants on 8c5cc59, default seed, 4 cores: 27/30 and 20/20 in 356 s; survivors 8, 13, 23"
