@@ -2042,6 +2042,7 @@ def run_period(test, folder):
     both design descriptions. The runs carry the bench period, which
     scripts/clock_period.py writes, and a run with a case folder of its own
     names its own period."""
+    where = f"tests/cases/{folder}" if folder else "tests/cases"
     found = set()
     for path in DESIGNS:
         entries = []
@@ -2052,9 +2053,10 @@ def run_period(test, folder):
                 entries.append(plusargs)
         periods = [re.findall(r"\+period_ns=([0-9.]+)", p) for p in entries]
         aim(len(entries) == 1 and len(periods[0]) == 1,
-            f"{path}: {len(entries)} runs of {test} in tests/cases/{folder} with one period")
+            f"{path}: the run {test} of {where} must stand once with one +period_ns "
+            f"({len(entries)} runs, {[len(p) for p in periods]} periods)")
         found.add(float(periods[0][0]))
-    aim(len(found) == 1, f"the design descriptions give {sorted(found)} ns for {test} in tests/cases/{folder}")
+    aim(len(found) == 1, f"the design descriptions give {sorted(found)} ns for the run {test} of {where}")
     return found.pop()
 
 
