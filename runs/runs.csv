@@ -129,3 +129,6 @@ so-top-gate,cdu_top,signoff,,,,,,,"--only bench,coverage,gatesim on 8c5cc59 (ele
 so-part-gate,cdu_partition,signoff,,,,,,,"--only bench,coverage,gatesim on 8c5cc59, layouts of the main build (final.def 8901dac9): bench 16 of 16 items, runs' simulation 20.4 s; gatesim 24 of 24 items; coverage 100.00% lines, 98.97% branches"
 so-top-mut2,cdu_top,signoff,,,,,,,"--only mutants on 8c5cc59, default seed, 4 cores: 27/30 and 18/20 in 916 s; survivors 5, 12, 32, 97, 101; mutants 10 and 13 caught only by the run at 8.70 ns"
 so-part-mut2,cdu_partition,signoff,,,,,,,"--only mutants on 8c5cc59, default seed, 4 cores: 27/30 and 20/20 in 356 s; survivors 8, 13, 23"
+signoff-30,cdu_partition,signoff,1.249,,0.097,0,0,720295,"partition-route-17 at 8.00 ns with the cases at the bench period of 8.002 ns: SIGNOFF PASS, figures recorded (--record); power 9.464 mW; mutants 27/30 and 20/20; coverage 100.00% lines, 98.97% branches"
+signoff-31,cdu_top,signoff,0.199,,0.107,0,0,415795,"top-route-79 on signoff-30: SIGNOFF PASS, figures recorded; power 47.916 mW, own cells 10.059 mW; mutants 27/30 and 18/20; own checks pass (flat setup +0.227 / +1.304 ns, hold +0.310 / +0.097 ns, skew 0.608 / 0.365 ns late-to-early, IR both levels 0.674% VDD, hold buffers 7.84%)"
+crossing-check-1.4-main,cdu_partition,formal,,,,,,,"make check-crossing on 1ea1d39 (8.00 ns, K = 141, M = 7), 4 solver processes: PASS in 2,225 s (safety 345 s, open 2,224 s, read 121 s, entry 121 s, delivery 125 s, reach 520 s)"
