@@ -3,7 +3,7 @@ Parsnip-CDU documents
 
 Parsnip-CDU is the drift-tube cluster deconvolution core of the
 second-stage muon trigger, built on IHP SG13G2 with the restricted cell
-list at 115 MHz. It is built from the partition ``cdu_partition``,
+list at 125 MHz (release 1.4; release 1.3.1 is the 115 MHz grade). It is built from the partition ``cdu_partition``,
 hardened once and placed four times, and the top ``cdu_top``. A new reader should start with the specification and keep
 the interface at hand.
 

@@ -103,7 +103,7 @@ the hit pins; the pin table gives their positions. In each partition
 Clock        Period     Setup          Hold         Period in
                         uncertainty    uncertainty  ``shift``
 ============ ========== ============= ============ ==============
-``clk_core`` 8.70 ns    0.26 ns        0.05 ns      50 ns
+``clk_core`` 8.00 ns    0.26 ns        0.05 ns      50 ns
 ``clk_bx``   24.95 ns   0.75 ns        0.05 ns      50 ns
 ============ ========== ============= ============ ==============
 
@@ -193,7 +193,7 @@ Modes
 =============== =========== ============= ========================== ==================================
 Mode            ``scan_en`` ``test_mode`` Clocks                     Resets
 =============== =========== ============= ========================== ==================================
-``func``        0           0             8.70 ns and 24.95 ns       released through the synchronizers
+``func``        0           0             8.00 ns and 24.95 ns       released through the synchronizers
 ``shift``       1           1             both 50 ns (20 MHz)        ports drive the flops directly,
                                                                      held high by the tester
 capture         0           1             from the tester            ports drive the flops directly
@@ -253,9 +253,12 @@ scan ports in ``func``      2.91 ns      2.00 top budget + 0.16 buffer + 0.05 ch
                                          + 0.70 skew
 =========================== ============ ==================================================
 
-We round the core budgets up to 2.60 ns (30% of the period), which leaves
-the top about 1.1 ns for placement and repair, and the partition
-8.70 - 0.26 - 2.60 = 5.84 ns from its pin to its port flop. The hit budget
+We round the core budgets up to 2.60 ns (33% of the 8.00 ns period), which
+leaves the top about 1.1 ns for placement and repair, and the partition
+8.00 - 0.26 - 2.60 = 5.14 ns from its pin to its port flop (5.84 ns at
+115 MHz). The shares are the boundary's own delays and do not scale with
+the clock; the partition's port paths keep 2.7 ns or more of setup at
+8.00 ns (``runs/speed-grade-timing.rst``). The hit budget
 is 11.00 ns, which leaves the partition 24.95 - 0.75 - 11.00 = 13.20 ns.
 The scan budgets are 21.00 ns in ``shift`` and 3.00 ns in ``func``. A
 change to any row must move both levels' files together. Every minimum
@@ -268,7 +271,7 @@ Crossings and exceptions
 ``clk_core`` and ``clk_bx`` meet only in each partition's hit FIFO. There
 are no clock groups and no false or multicycle paths inside one clock.
 Paths between the clocks and from the asynchronous inputs carry a maximum
-delay of one core period (8.70 ns, the specification's limit), counted
+delay of one core period (8.00 ns, the specification's limit), counted
 without clock latency, and their hold checks are removed. Each exception
 has its reason in a comment above it in ``constraints/``, and names its
 objects by query on ports, leaf cells and leaf pins, because sign-off reads
@@ -318,7 +321,7 @@ does. The chip-level SDC must carry:
 * The section "Hit FIFO crossings" of ``constraints/cdu_partition.sdc``.
   Its queries start with a wildcard, so they match all four partitions in
   the flat netlist.
-* A maximum delay of 8.70 ns without clock latency, and no hold check,
+* A maximum delay of 8.00 ns without clock latency, and no hold check,
   from the chip's reset sources to ``rst_core_n`` and ``rst_bx_n``.
 * ``scan_en`` and ``test_mode`` held by case analysis at 0 in the
   functional mode and at 1 in the shift mode, or the chip's own test
@@ -403,21 +406,23 @@ puts one ``sg13g2_buf_4`` in front of each partition's ``scan_in[0]``,
 repairs leave alone (``runs/views-pin-buffers.rst``). The data-pin part
 is then 0.2 ps at most.
 
-=========================== =============================
-Part                        release 1.3.1 (``top-route-74``),
-                            slow / typ / fast
-=========================== =============================
-data pin (largest)          0.1 / 0.2 / 0.1 ps
-clock pin (``clk_core``)    5.8 / 6.5 / 6.9 ps
-clock pin (``clk_bx``)      1.6 / 1.2 / 0.6 ps
-measured, largest           7.1 / 8.2 / 8.4 ps
-=========================== =============================
+=========================== ============================= =============================
+Part                        release 1.3.1 (``top-route-74``), release 1.4 (``top-route-79``),
+                            slow / typ / fast             slow / typ / fast
+=========================== ============================= =============================
+data pin (largest)          0.1 / 0.2 / 0.1 ps            2.6 / 1.1 / 0.8 ps
+clock pin (``clk_core``)    5.8 / 6.5 / 6.9 ps            3.6 / 6.0 / 5.8 ps
+clock pin (``clk_bx``)      1.6 / 1.2 / 0.6 ps            1.1 / 0.7 / 0.4 ps
+measured, largest           7.1 / 8.2 / 8.4 ps            5.5 / 6.3 / 7.3 ps
+=========================== ============================= =============================
 
 The clock pin of ``clk_core`` now takes most of the tolerance. Its last
 balancing buffer is sized per partition (``buf_4`` to ``buf_16``) to keep
 the four pins within their 0.10 ns share, and the one model then stands
 for four differently driven wires behind the pin. The tolerance of ``make
-check-views`` stays 10 ps, and 1.6 ps of it is left. The check's own
+check-views`` stays 10 ps, and 2.7 ps of it is left at 125 MHz (1.6 ps in
+release 1.3.1). There the largest data-pin figure is at ``scan_in[2]``,
+which has no buffer of its own (2.6 ps at the slow corner). The check's own
 reading is the figure that counts. The moves hold only with the top's drivers and wires at these pins, so a
 partition placed in another parent needs its model moved again in that
 parent.
@@ -651,13 +656,18 @@ Known limits and open items
 * The store macros stand 1,000 um apart on the strip's north edge, not side
   by side as the architecture's plan has them, so that the die meets its
   outline goal (``runs/top-floorplan.rst``).
-* The core-clock skew across the hierarchy is 0.417 ns at the slow corner
-  and 0.194 ns at the fast one on release 1.3.1's layouts, read flat on
-  sign-off's parasitics, against 0.7 ns. The partitions' clock pins are
+* The core-clock skew across the hierarchy is 0.608 ns at the slow corner
+  and 0.365 ns at the fast one on release 1.4's layouts (0.417 and 0.194 ns
+  in release 1.3.1), read flat on sign-off's parasitics, against 0.7 ns.
+  The stores' read clocks, moved up their branches ahead of their data
+  registers at 125 MHz, are now the earliest sinks. The partitions' clock pins are
   balanced against the top's registers at the slow corner, and the last
   buffer at each pin takes the size (``sg13g2_buf_4``, ``buf_8`` or
-  ``buf_16``) that lands it nearest the top's mean. The four pins differ by
-  0.062, 0.056 and 0.061 ns at the slow, typical and fast corners against
+  ``buf_16``) that lands it nearest the top's mean, and at 125 MHz the ECO
+  sizes the four again on the extracted wires, for the pins closest
+  together. The four pins differ by 0.066, 0.087 and 0.094 ns at the slow,
+  typical and fast corners in release 1.4, and by 0.062, 0.056 and
+  0.061 ns in release 1.3.1, against
   the specification's share of 0.10 ns (release 1.1 read 0.104 ns at the
   fast corner, release 1.2 0.093, 0.072 and 0.063 ns, release 1.3 0.057,
   0.053 and 0.051 ns with one ``buf_4`` each on a deeper tree). With one

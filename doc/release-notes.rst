@@ -1,6 +1,124 @@
 Parsnip-CDU release notes
 =========================
 
+Release 1.4
+-----------
+
+Release 1.4 is the 125 MHz speed grade: ``clk_core`` runs at 8.00 ns
+instead of 8.70 ns. ``clk_bx``, scan shift, the uncertainties, corners,
+modes, outlines, pins and every port's cycle behaviour are release
+1.3.1's, which stays the 115 MHz product (``make release-1.3.1``). Both
+levels are signed off at 8.00 ns with the release bars and nothing pending.
+
+* The grade. The locked limits time ``clk_core`` at 8.00 ns and bound
+  crossings, asynchronous inputs and test controls to 8.0 ns. The core
+  period is set once, in the constraints' clocks file, and the design
+  descriptions, the bench's period and the reference model follow from it
+  (``scripts/clock_period.py``).
+* The lane wait. ``RETIRE_WAIT`` resets to 139 cycles (1,112 ns) instead of
+  127 (1,105 ns at 8.70 ns, 1,016 ns at 8.00 ns), and the lanes hold 146
+  cycles at full rate, so the margin of 7 cycles stays. No other count of
+  core cycles stands for a time that the new clock breaks: the idle timers
+  (1,024 cycles, 8.2 us), the sweeps, the FIFO's read rate and the port
+  cycle counts keep their values, each derived again in the specification
+  (section "Change after release 1.3.1"). This is the only RTL change.
+* Function. The cases are made again at 3.12 core cycles per crossing by a
+  generator that derives every spacing from the period and the wait, bounds
+  every search and fails on a missed aim (``runs/cases-125mhz.rst``). The
+  two exact reset window cases keep 8.70 ns in a twelfth run of their own,
+  since their late answer needs three core periods longer than a
+  ``clk_bx`` period. The locked bench asserts its resets at 60 ns, where
+  its eighth core edge falls at 8.00 ns, and judges the outputs there
+  before the reset has acted. From any start but zeros that fails, so the
+  eleven other runs give the bench 8.002 ns (``runs/bench-period-125mhz.rst``).
+* The crossing check runs with three or four core edges a ``clk_bx`` period
+  and the 8.00 ns bound: the read side opens within K = 141 core edges, a
+  word is delivered within M = 7, and the late-answer cover is reached at
+  8.00 ns (``runs/crossing-check.rst``).
+* Timing. Laid out again at 8.00 ns with release 1.3.1's flow, no class of
+  paths failed (top +0.128 ns, partition +1.249 ns), but the stores' read
+  clocks arrived 0.26 ns after their data registers. On the global routes
+  the read clocks now move up their branches (store read +0.128 to +0.436
+  ns), power recovery leaves the store read and port paths alone, the ECO
+  repairs setup to 0.20 ns (filer +0.199 to +0.276 ns), the road port's
+  output flops are clocked at the mean, and the partition clock pins' last
+  buffers are sized on the extracted wires (``runs/speed-grade-timing.rst``).
+  The top's worst path is now the seed inputs, +0.199 ns of the 2.35 ns
+  budget inside the block.
+* Power. The block's goal stays 57.3 mW, split as 11.6 mW a partition and
+  10.8 mW for the top's own cells and store macros. Over the hit-carrying
+  window the block draws 56.29 mW, under the goal: there is no excess to
+  split into clock and hit parts. In that window the top's own cells take
+  11.60 mW of it, of which the clock network (tree buffers, gates, wires
+  and flop clock pins) takes 5.34 mW.
+* Runs: layouts ``partition-route-17`` and ``top-route-79``, signed off in
+  ``signoff-30`` and ``signoff-31`` and again in the release run
+  (``runs/release-1.4.rst``).
+
+======================================= ================== ============== ============== ============== ==============
+Target                                  Limit at 125 MHz   Partition      Partition      Top            Top
+                                        (at 115 MHz)       1.3.1          1.4            1.3.1          1.4
+======================================= ================== ============== ============== ============== ==============
+clock period                            8.00 ns (8.70 ns)  8.70 ns        8.00 ns        8.70 ns        8.00 ns
+power, whole workload, typical          11.6 / 57.3 mW     9.26 mW        9.46 mW        46.53 mW       47.92 mW
+                                        (11.9 / 57.3 mW)
+top's own cells and store macros        10.8 mW (9.7 mW)   (none)         (none)         9.48 mW        10.06 mW
+power, hit-carrying window              (reported)         10.96 mW       11.17 mW       54.79 mW       56.29 mW
+setup slack, slow corner, OCV           0 ns or more       +1.854 ns      +1.249 ns      +0.201 ns      +0.199 ns
+hold slack, all corners                 0 ns or more       +0.020 ns      +0.097 ns      +0.090 ns      +0.107 ns
+flat setup slack (slow / fast)          0 ns or more       (in the top)   (in the top)   +0.201 /       +0.227 /
+                                                                                         +2.112 ns      +1.304 ns
+flat hold slack (slow / fast)           0 ns or more       (in the top)   (in the top)   +0.238 /       +0.310 /
+                                                                                         +0.020 ns      +0.097 ns
+core-clock skew, hierarchy (slow)       0.7 ns at most     (in the top)   (in the top)   0.417 ns       0.608 ns
+partition clock pins, all corners       0.10 ns at most    (in the top)   (in the top)   0.062 ns       0.094 ns
+seed inputs / ``road_ready`` slack      0 ns or more       (none)         (none)         +1.202 /       +0.199 /
+                                                                                         +0.957 ns      +0.520 ns
+store read slack                        0 ns or more       (none)         (none)         +0.201 ns      +0.436 ns
+road latency                            8 cycles at most   6              6              6              6
+road cycles per packet                  8 at most          8              8              8              8
+hits lost at full rate                  0                  0              0              0              0
+hold buffers, share of area             under 10%          0.25%          0.97%          8.65%          7.84%
+static IR drop, own grid                1.5% at most       0.072%         0.072%         0.452%         0.602%
+static IR drop, both levels             3% per rail        (in the top)   (in the top)   0.523%         0.674%
+excluded cells                          none               none           none           none           none
+cells after synthesis                   51,000 / 39,000    29,192         29,223         14,854         14,992
+line coverage                           90% at least       100.00%        100.00%        99.84%         99.84%
+branch coverage                         90% at least       98.97%         98.97%         98.88%         98.88%
+mutants caught, all                     85% at least       27 of 30       27 of 30       27 of 30       27 of 30
+mutants caught, control                 70% at least       20 of 20       20 of 20       18 of 20       18 of 20
+crossing check                          proved             6 tasks        6 tasks        (partition's)  (partition's)
+DRC and LVS                             clean              clean          clean          clean          clean
+views against flat timing               10 ps at most      (views)        (views)        8.4 ps         7.3 ps
+======================================= ================== ============== ============== ============== ==============
+
+Release 1.3.1's figures are those of its release run (``signoff-22`` and
+``signoff-23``). Release 1.4's are those of ``signoff-30`` and
+``signoff-31``, the own checks, ``make check-views``, ``make power-window``
+and ``make docs-tables`` on them, and the release run repeats them. The
+core-clock skew is the flat timing check's, from the earliest late
+arrival to the latest; the store read clocks, now the earliest sinks, add
+to it.
+
+Margins against release 1.3.1: the top's setup is +0.199 ns against
++0.201 ns, the partition's +1.249 ns against +1.854 ns; the skew keeps 0.09
+ns of its 0.7 ns (0.28 ns in release 1.3.1), the partition pins 0.006 ns
+of their 0.10 ns share at the fast corner (0.038 ns), and the views 2.7 ps
+of their 10 ps (1.6 ps). Power keeps 0.74 mW on the top's own cells
+(0.22 mW), 2.14 mW a partition and 9.38 mW for the block, and 1.01 mW over
+the hit-carrying window.
+
+Known limits: the eleven function runs and the workload's activity for
+power run at 8.002 ns, 2 ps off the product's clock, only to keep the
+locked bench's reset off a core edge. The late answer of the crossing
+cannot occur in zero-delay simulation at 8.00 ns, so the top's mutants 10
+and 13 are caught only by the run at 8.70 ns, and at 8.00 ns the late
+answer rests on the crossing check's cover and the held-stage check. The
+seed inputs have 0.199 ns in hand; the port hold margin of 0.15 ns costs
+them about 1.1 ns of hold buffers at the slow corner. The partition clock
+pins leave 6 ps of their share at the fast corner.
+
+
 Release 1.3.1
 -------------
 
