@@ -132,3 +132,6 @@ so-part-mut2,cdu_partition,signoff,,,,,,,"--only mutants on 8c5cc59, default see
 signoff-30,cdu_partition,signoff,1.249,,0.097,0,0,720295,"partition-route-17 at 8.00 ns with the cases at the bench period of 8.002 ns: SIGNOFF PASS, figures recorded (--record); power 9.464 mW; mutants 27/30 and 20/20; coverage 100.00% lines, 98.97% branches"
 signoff-31,cdu_top,signoff,0.199,,0.107,0,0,415795,"top-route-79 on signoff-30: SIGNOFF PASS, figures recorded; power 47.916 mW, own cells 10.059 mW; mutants 27/30 and 18/20; own checks pass (flat setup +0.227 / +1.304 ns, hold +0.310 / +0.097 ns, skew 0.608 / 0.365 ns late-to-early, IR both levels 0.674% VDD, hold buffers 7.84%)"
 crossing-check-1.4-main,cdu_partition,formal,,,,,,,"make check-crossing on 1ea1d39 (8.00 ns, K = 141, M = 7), 4 solver processes: PASS in 2,225 s (safety 345 s, open 2,224 s, read 121 s, entry 121 s, delivery 125 s, reach 520 s)"
+signoff-32,cdu_partition,signoff,1.249,,0.097,0,0,720295,"release 1.4 run, clean clone of 0f40a9f, empty HOME, --release: SIGNOFF PASS on partition-route-17, record matching, lock 3 of 3; mutants 27/30 and 20/20; coverage 100.00% lines, 98.97% branches; power 9.464 mW"
+signoff-33,cdu_top,signoff,0.199,,0.107,0,0,415795,"release 1.4 run on top-route-79: SIGNOFF PASS, nothing pending, record matching; power 47.916 mW, own cells 10.059 mW; mutants 27/30 and 18/20; own checks pass; check-views 7.3 ps; make signoff 1,525 s"
+crossing-check-1.4-release,cdu_partition,formal,,,,,,,"release 1.4 run: make check-crossing proves all six tasks at 8.00 ns in 1,895 s (safety 387 s, open 1,894 s, read 77 s, entry 1 s, delivery 2 s, reach 648 s)"
