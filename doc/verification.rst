@@ -738,8 +738,10 @@ The figures are those of the design's run in ``make test-crossing`` on
 commit ``9fddf37``, which passes in 3,303 s with two solver threads at a
 time on a shared machine (``runs/crossing-check.rst``, section "The 125 MHz
 grade"). The ``open`` task sets the time and ended 298 s short of its
-limit of 3,600 s. At 8.70 ns the same derivation's K = 117 is proved in
-1,072 s. Each task fails on at least one faulty crossing in ``make
+limit of 3,600 s. ``make check-crossing`` alone, with four solver
+processes, proves all six tasks in 2,225 s on commit ``1ea1d39`` and in
+1,895 s in release 1.4's release run (``open`` 1,894 s). At 8.70 ns the
+same derivation's K = 117 is proved in 1,072 s. Each task fails on at least one faulty crossing in ``make
 test-crossing``, which also runs release 1.2's crossing and eight
 mutants. Two of these mutants (the
 pointer zeroed on the answer, the answer not held) are harmless at the

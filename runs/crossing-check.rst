@@ -407,3 +407,11 @@ the design's run above, which is the same script on the same files.
 
 Not checked: ``make check-crossing`` on its own with four solver threads at
 8.00 ns, and the times on a machine without other load.
+
+The standalone ``make check-crossing`` at 8.00 ns was run again whole
+after the spoiled run above: on commit ``1ea1d39`` it proves all six tasks
+in 2,225 s (safety 345 s, open 2,224 s, read 121 s, entry 121 s, delivery
+125 s, reach 520 s), and in release 1.4's release run in 1,895 s (safety
+387 s, open 1,894 s, read 77 s, entry 1 s, delivery 2 s, reach 648 s).
+The ``open`` task sets the time in both and stays within its 3,600 s limit.
+
