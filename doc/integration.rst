@@ -220,6 +220,15 @@ have 20.00 ns each way in ``shift``. In the other mode we keep the data
 budgets and give the scan ports 2.00 ns, so that no endpoint is left
 unconstrained in either mode. What each top port leaves inside the top is
 derived in the *Parsnip-CDU specification*, section Ports and pin sides.
+The budgets are the neighbours' delays and did not change with the 125 MHz
+grade, so inside the block the seed ports keep 8.00 - 5.65 = 2.35 ns (3.05
+ns at 115 MHz) and the road ports 8.00 - 4.35 = 3.65 ns (4.35 ns), before
+the 0.26 ns of setup uncertainty. On release 1.4's top the seed inputs
+end at +0.199 ns, ``seed_ready`` at +1.131 ns, ``road_ready`` at
++0.520 ns and the road outputs at +2.334 ns (+1.202, +2.076, +0.957 and
++2.906 ns on release 1.3.1's, ``signoff-23``), with the port flops fenced
+at their pins and clocked at the mean arrival
+(``runs/speed-grade-timing.rst``).
 
 Every partition port except the clocks, resets and test controls meets a
 register inside the partition, directly or (for ``clu_ready``) through the
