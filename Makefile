@@ -78,6 +78,7 @@ help:
 	@echo "make release-1.1                release 1.1 rebuilt and signed off from its own commit in build/releases/1.1"
 	@echo "make release-1.2                release 1.2 rebuilt and signed off from its own commit in build/releases/1.2"
 	@echo "make release-1.3.1              release 1.3.1 (115 MHz) rebuilt and signed off from its own commit in build/releases/1.3.1"
+	@echo "make release-1.4                release 1.4 (125 MHz, two-port banks) rebuilt and signed off from its own commit in build/releases/1.4"
 	@echo "make own-checks                 the project's own checks on the routed levels (after make signoff)"
 	@echo "make ci                         the CI checks: function checks of both levels, flow through placement, early runs"
 	@echo "make test-checks                the project's own checks on inputs that must fail them"
@@ -262,7 +263,7 @@ include flow/handoff.mk
 # Releases, each rebuilt from its own commit by that commit's own targets in
 # build/releases/NAME, whose record checks compare it with its own run table.
 # Release 1.1 is release 1.0's layout with the odd-parity ECO on it.
-RELEASES := 1.0 1.1 1.2 1.3.1
+RELEASES := 1.0 1.1 1.2 1.3.1 1.4
 RELEASE_COMMIT_1.0 := b2c059d
 RELEASE_CALLS_1.0 := "signoff" "handoff"
 RELEASE_COMMIT_1.1 := 38aaa53
@@ -272,6 +273,9 @@ RELEASE_CALLS_1.2 := "signoff" "check-views"
 # Release 1.3.1 is the 115 MHz product
 RELEASE_COMMIT_1.3.1 := 769956d
 RELEASE_CALLS_1.3.1 := "signoff" "check-views"
+# Release 1.4 is the two-port 125 MHz product
+RELEASE_COMMIT_1.4 := 0f40a9f
+RELEASE_CALLS_1.4 := "signoff" "check-views"
 
 .PHONY: $(addprefix release-,$(RELEASES))
 $(addprefix release-,$(RELEASES)): release-%:

@@ -47,5 +47,5 @@ uncertainty_ns = [0.05, 0.75]
 figure = "bench_hits_lost"         # FIGURE hits_lost: hits dropped at one hit per bunch crossing in every partition
 max = 0
 [[goal]]
-figure = "die_area_um2"                   # the outline that 52% utilization gives: cells and banks of 936,811 um2 at 51% of the core, with its margin
-max = 1.88e6
+figure = "die_area_um2"                   # the outline that 52% utilization gives with single-port banks: 720,295 um2 of cells and 112,508 um2 of banks, with its margin
+max = 1.66e6

@@ -89,5 +89,5 @@ max = 8
 figure = "bench_hits_lost"                # FIGURE hits_lost: hits dropped at one hit per bunch crossing in every partition
 max = 0
 [[goal]]
-figure = "die_area_um2"                   # four partitions of that outline in a row, 20 um channels, about 2.5:1 (2.4:1 at 4,885 um wide)
-max = 9.95e6
+figure = "die_area_um2"                   # four partitions of that outline in a row under the strip, 20 um channels, about 2.5:1
+max = 9.02e6
