@@ -30,7 +30,7 @@ CELL_LEF := $(CELLS)/sg13g2_stdcell.lef
 # The SRAM views have their fast corner at -55 C
 sram_lib = $(KIT_SRAM)/lib/$(1)_$(subst fast_1p32V_m40C,fast_1p32V_m55C,$(2)).lib
 
-HIST_MACRO := RM_IHPSG13_2P_256x16_c2_bm_bist
+HIST_MACRO := RM_IHPSG13_1P_256x16_c2_bm_bist
 STORE_MACRO := RM_IHPSG13_2P_512x32_c2_bm_bist
 
 # RTL, package first

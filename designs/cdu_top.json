@@ -76,7 +76,7 @@
   "spec": "doc/interface.rst",
   "model": "model/cdu_model.py",
   "macros": [
-    "RM_IHPSG13_2P_256x16_c2_bm_bist",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist",
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
     "cdu_partition"
   ],

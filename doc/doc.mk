@@ -24,7 +24,7 @@ DOC_SOURCE ?= $(DOC_FLOW) and $(DOC_SIGNOFF)
 DOC_CELL_LEF := $(DOC_FLOW)/cells/sg13g2_stdcell.lef
 DOC_SRAM_LEF := $(DOC_PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 DOC_PARTITION_LEF := $(DOC_FLOW)/cdu_partition/cdu_partition.lef
-DOC_LEFS := --lef $(DOC_CELL_LEF) --lef $(DOC_SRAM_LEF)/RM_IHPSG13_2P_256x16_c2_bm_bist.lef \
+DOC_LEFS := --lef $(DOC_CELL_LEF) --lef $(DOC_SRAM_LEF)/RM_IHPSG13_1P_256x16_c2_bm_bist.lef \
 	--lef $(DOC_SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef --lef $(DOC_PARTITION_LEF)
 doc_sdc = --sdc func=$(DOC_SIGNOFF)/$(1)/timing/func/slow_1p08V_125C/effective.sdc \
 	--sdc shift=$(DOC_SIGNOFF)/$(1)/timing/shift/slow_1p08V_125C/effective.sdc

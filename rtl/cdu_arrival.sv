@@ -1,9 +1,11 @@
 // Arrival stage: parity check, the after-pulse test and the history banks.
-// Stage 0 looks up the tube's ring state and reads its newest slot on port B,
-// stage 1 forwards the result of a preceding hit on the same tube, stage 2
-// compares the full 16-bit leading times, and stage 3 writes a passing hit
-// into the next slot on port A, updates the ring and broadcasts it to the
-// lanes. A sweep and an idle timer retire newest hits that have grown old.
+// Stage 0 looks up the tube's ring state and reads its newest slot from the
+// layer's bank, stage 1 forwards the result of a preceding hit on the same
+// tube, stage 2 compares the full 16-bit leading times, and stage 3 writes a
+// passing hit into the next slot, updates the ring and broadcasts it to the
+// lanes. Words arrive only in even cycles, so stage-0 reads and stage-3
+// writes never meet on a bank's single port. A sweep and an idle timer
+// retire newest hits that have grown old.
 module cdu_arrival
   import cdu_pkg::*;
 (
@@ -11,7 +13,7 @@ module cdu_arrival
   input  logic        rst_n,
   input  logic        scan_en,
 
-  // words from the hit FIFO, at most one every second cycle
+  // words from the hit FIFO, only in even cycles after the core reset
   input  logic        word_valid,
   input  logic        word_parity_ok,
   input  logic [1:0]  word_layer,
@@ -30,8 +32,10 @@ module cdu_arrival
   output logic [3:0]  bank_write_enable,
   output logic [7:0]  bank_write_addr,
   output logic [15:0] bank_write_data,
-  output logic [3:0]  bank_read_enable,
-  output logic [7:0]  bank_read_addr,
+  output logic [3:0]  bank_arrival_read,
+  output logic [7:0]  bank_arrival_addr,
+  output logic [3:0]  bank_readback_read,
+  output logic [7:0]  bank_readback_addr,
   input  logic [63:0] bank_read_data,
 
   // register read-back of one history word
@@ -105,22 +109,26 @@ module cdu_arrival
 
   assign s3_write = s3_valid && s3_passed;
 
-  // Read-back takes port B in a cycle without an arrival read, and never on
-  // the address that port A writes at the same edge.
-  logic readback_grant;
-  logic readback_grant_1;
-  logic readback_collision;
+  // Read-back takes its bank in a cycle in which that bank has neither an
+  // arrival read nor a write, and reads at its own address.
+  logic [1:0] readback_target;
+  logic       readback_bank_busy;
+  logic       readback_grant;
+  logic       readback_grant_1;
 
-  assign readback_collision = s3_write && {s3_layer, s3_tube, s3_slot} == readback_addr;
-  assign readback_grant = readback_request && !arrival && !readback_grant_1 && !readback_done && !readback_collision;
+  assign readback_target = readback_addr[9:8];
+  assign readback_bank_busy = (arrival && word_layer == readback_target) || bank_write_enable[readback_target];
+  assign readback_grant = readback_request && !readback_bank_busy && !readback_grant_1 && !readback_done;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_read_enable[b] = arrival ? word_layer == 2'(b) : readback_grant && readback_addr[9:8] == 2'(b);
+      bank_arrival_read[b] = arrival && word_layer == 2'(b);
+      bank_readback_read[b] = readback_grant && readback_target == 2'(b);
     end
   end
 
-  assign bank_read_addr = arrival ? {word_tube, lookup_slot} : readback_addr[7:0];
+  assign bank_arrival_addr = {word_tube, lookup_slot};
+  assign bank_readback_addr = readback_addr[7:0];
 
   // read data goes straight into one register per bank
   logic [3:0]  read_issued;
@@ -132,7 +140,7 @@ module cdu_arrival
       readback_grant_1 <= 1'b0;
       readback_done <= 1'b0;
     end else begin
-      read_issued <= bank_read_enable;
+      read_issued <= bank_arrival_read | bank_readback_read;
       readback_grant_1 <= readback_grant;
       readback_done <= readback_grant_1;
     end
@@ -175,7 +183,7 @@ module cdu_arrival
     if (!rst_n) begin
       readback_bank <= '0;
     end else begin
-      readback_bank <= readback_addr[9:8];
+      readback_bank <= readback_target;
     end
   end
 
@@ -219,28 +227,17 @@ module cdu_arrival
     end
   end
 
-  // stage 4: the hit that left stage 3 last cycle, kept for forwarding
-  logic        s4_valid;
-  logic        s4_passed;
-  logic [6:0]  s4_index;
-  logic [15:0] s4_time;
-  logic [2:0]  s4_slot;
-
-  // A hit two or three cycles ahead on the same tube has not reached the
-  // ring when this hit looked it up, so its result is forwarded here.
-  logic        forward_s3;
-  logic        forward_s4;
+  // A hit two cycles ahead on the same tube has not reached the ring when
+  // this hit looked it up, so its result is forwarded here. Words arrive an
+  // even number of cycles apart, and a hit four or more cycles ahead has
+  // updated the ring and written its bank before this hit's lookup.
   logic        forward;
-  logic [15:0] forward_time;
   logic [2:0]  newest_slot;
   logic [16:0] dead_start;
   logic        above_threshold;
 
-  assign forward_s3 = s3_write && {s3_layer, s3_tube} == {s1_layer, s1_tube};
-  assign forward_s4 = s4_valid && s4_passed && s4_index == {s1_layer, s1_tube};
-  assign forward = forward_s3 || forward_s4;
-  assign forward_time = forward_s3 ? s3_time : s4_time;
-  assign newest_slot = forward_s3 ? s3_slot : forward_s4 ? s4_slot : s1_slot;
+  assign forward = s3_write && {s3_layer, s3_tube} == {s1_layer, s1_tube};
+  assign newest_slot = forward ? s3_slot : s1_slot;
   assign dead_start = {1'b0, s1_time} - {6'b0, dead_time};
   assign threshold_index = s1_tube;
   assign above_threshold = s1_tot >= threshold;
@@ -294,7 +291,7 @@ module cdu_arrival
       s2_slot <= newest_slot + 1'b1;
       s2_reference_valid <= forward || s1_newest_valid;
       s2_forward <= forward;
-      s2_forward_time <= forward_time;
+      s2_forward_time <= s3_time;
       s2_high <= s1_high;
       s2_dead_start <= dead_start[15:0];
       s2_dead_wrap <= dead_start[16];
@@ -381,35 +378,10 @@ module cdu_arrival
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
       s3_valid <= 1'b0;
-      s4_valid <= 1'b0;
     end else begin
       s1_valid <= arrival;
       s2_valid <= s1_valid;
       s3_valid <= s2_valid;
-      s4_valid <= s3_valid;
-    end
-  end
-
-  logic clk_s4;
-
-  cdu_clock_gate u_gate_s4 (
-    .clk         (clk),
-    .enable      (s3_valid),
-    .test_enable (scan_en),
-    .gated_clk   (clk_s4)
-  );
-
-  always_ff @(posedge clk_s4 or negedge rst_n) begin
-    if (!rst_n) begin
-      s4_passed <= 1'b0;
-      s4_index <= '0;
-      s4_time <= '0;
-      s4_slot <= '0;
-    end else begin
-      s4_passed <= s3_passed;
-      s4_index <= {s3_layer, s3_tube};
-      s4_time <= s3_time;
-      s4_slot <= s3_slot;
     end
   end
 

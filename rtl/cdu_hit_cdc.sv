@@ -1,6 +1,7 @@
 // Hit port and the 8-entry hit FIFO from clk_bx into clk_core. The BX side
 // registers the port, checks parity and writes the FIFO; the core side reads
-// it through Gray pointers, at most one word every second cycle. Reading
+// it through Gray pointers, only in the odd cycles after the core reset, so
+// that words reach the arrival stage in even cycles. Reading
 // starts only after a clear handshake: the core side raises a request, the
 // BX side stops writing, answers one edge later and zeroes its write pointer
 // two edges after the answer, and the core side opens once it sees the
@@ -90,8 +91,8 @@ module cdu_hit_cdc
   end
 
   // BX side: write pointer and entries. The FIFO never fills: the core side
-  // takes a word every second core cycle, faster than one per crossing, and
-  // is closed only while this side clears or is in reset.
+  // can take a word every second core cycle, faster than one per crossing,
+  // and is closed only while this side clears or is in reset.
   logic [3:0]           write_count;
   logic [3:0]           write_gray;
   logic                 write;
@@ -218,17 +219,23 @@ module cdu_hit_cdc
     end
   end
 
-  // core side: read pointer and output word
+  // core side: read phase, read pointer and output word. The phase toggles
+  // in every cycle from the core reset on, and a word is read only while it
+  // is high. Arrival-stage reads of the history banks then fall in even
+  // cycles and their stage-3 writes in odd ones.
+  logic       read_phase;
   logic [3:0] read_count;
   logic       read;
 
-  assign read = read_open && bx_running && !word_valid && to_gray(read_count) != write_gray_core;
+  assign read = read_open && bx_running && read_phase && to_gray(read_count) != write_gray_core;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
+      read_phase <= 1'b0;
       read_count <= '0;
       word_valid <= 1'b0;
     end else begin
+      read_phase <= !read_phase;
       if (!read_open) begin
         read_count <= '0;
       end else if (read) begin

@@ -122,8 +122,10 @@ module cdu_partition #(
   logic [3:0]  bank_write_enable;
   logic [7:0]  bank_write_addr;
   logic [15:0] bank_write_data;
-  logic [3:0]  bank_read_enable;
-  logic [7:0]  bank_read_addr;
+  logic [3:0]  bank_arrival_read;
+  logic [7:0]  bank_arrival_addr;
+  logic [3:0]  bank_readback_read;
+  logic [7:0]  bank_readback_addr;
   logic [63:0] bank_read_data;
 
   logic        next_valid;
@@ -165,8 +167,10 @@ module cdu_partition #(
     .bank_write_enable    (bank_write_enable),
     .bank_write_addr      (bank_write_addr),
     .bank_write_data      (bank_write_data),
-    .bank_read_enable     (bank_read_enable),
-    .bank_read_addr       (bank_read_addr),
+    .bank_arrival_read    (bank_arrival_read),
+    .bank_arrival_addr    (bank_arrival_addr),
+    .bank_readback_read   (bank_readback_read),
+    .bank_readback_addr   (bank_readback_addr),
     .bank_read_data       (bank_read_data),
     .readback_request     (readback_request),
     .readback_addr        (readback_addr),
@@ -197,43 +201,59 @@ module cdu_partition #(
   );
 
   cdu_hist_bank u_bank_0 (
-    .clk          (clk_core),
-    .write_enable (bank_write_enable[0]),
-    .write_addr   (bank_write_addr),
-    .write_data   (bank_write_data),
-    .read_enable  (bank_read_enable[0]),
-    .read_addr    (bank_read_addr),
-    .read_data    (bank_read_data[15:0])
+    .clk           (clk_core),
+    .rst_n         (rst_core_sync_n),
+    .scan_en       (scan_en),
+    .arrival_read  (bank_arrival_read[0]),
+    .arrival_addr  (bank_arrival_addr),
+    .write_enable  (bank_write_enable[0]),
+    .write_addr    (bank_write_addr),
+    .write_data    (bank_write_data),
+    .readback_read (bank_readback_read[0]),
+    .readback_addr (bank_readback_addr),
+    .read_data     (bank_read_data[15:0])
   );
 
   cdu_hist_bank u_bank_1 (
-    .clk          (clk_core),
-    .write_enable (bank_write_enable[1]),
-    .write_addr   (bank_write_addr),
-    .write_data   (bank_write_data),
-    .read_enable  (bank_read_enable[1]),
-    .read_addr    (bank_read_addr),
-    .read_data    (bank_read_data[31:16])
+    .clk           (clk_core),
+    .rst_n         (rst_core_sync_n),
+    .scan_en       (scan_en),
+    .arrival_read  (bank_arrival_read[1]),
+    .arrival_addr  (bank_arrival_addr),
+    .write_enable  (bank_write_enable[1]),
+    .write_addr    (bank_write_addr),
+    .write_data    (bank_write_data),
+    .readback_read (bank_readback_read[1]),
+    .readback_addr (bank_readback_addr),
+    .read_data     (bank_read_data[31:16])
   );
 
   cdu_hist_bank u_bank_2 (
-    .clk          (clk_core),
-    .write_enable (bank_write_enable[2]),
-    .write_addr   (bank_write_addr),
-    .write_data   (bank_write_data),
-    .read_enable  (bank_read_enable[2]),
-    .read_addr    (bank_read_addr),
-    .read_data    (bank_read_data[47:32])
+    .clk           (clk_core),
+    .rst_n         (rst_core_sync_n),
+    .scan_en       (scan_en),
+    .arrival_read  (bank_arrival_read[2]),
+    .arrival_addr  (bank_arrival_addr),
+    .write_enable  (bank_write_enable[2]),
+    .write_addr    (bank_write_addr),
+    .write_data    (bank_write_data),
+    .readback_read (bank_readback_read[2]),
+    .readback_addr (bank_readback_addr),
+    .read_data     (bank_read_data[47:32])
   );
 
   cdu_hist_bank u_bank_3 (
-    .clk          (clk_core),
-    .write_enable (bank_write_enable[3]),
-    .write_addr   (bank_write_addr),
-    .write_data   (bank_write_data),
-    .read_enable  (bank_read_enable[3]),
-    .read_addr    (bank_read_addr),
-    .read_data    (bank_read_data[63:48])
+    .clk           (clk_core),
+    .rst_n         (rst_core_sync_n),
+    .scan_en       (scan_en),
+    .arrival_read  (bank_arrival_read[3]),
+    .arrival_addr  (bank_arrival_addr),
+    .write_enable  (bank_write_enable[3]),
+    .write_addr    (bank_write_addr),
+    .write_data    (bank_write_data),
+    .readback_read (bank_readback_read[3]),
+    .readback_addr (bank_readback_addr),
+    .read_data     (bank_read_data[63:48])
   );
 
   // lanes and their scheduling

@@ -24,8 +24,8 @@ import tempfile
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LEVELS = ["cdu_partition", "cdu_top"]
 CORNERS = [("slow_1p08V_125C", "slow"), ("typ_1p20V_25C", "typ"), ("fast_1p32V_m40C", "fast")]
-MACROS = {"cdu_partition": ["RM_IHPSG13_2P_256x16_c2_bm_bist"],
-          "cdu_top": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_2P_256x16_c2_bm_bist"]}
+MACROS = {"cdu_partition": ["RM_IHPSG13_1P_256x16_c2_bm_bist"],
+          "cdu_top": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist"]}
 BLOCKS = {"cdu_top": ["u_part0", "u_part1", "u_part2", "u_part3"]}
 CLOCKS = ["clk_core", "clk_bx"]
 

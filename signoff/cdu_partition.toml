@@ -29,7 +29,7 @@ name = "shift"
 sdc = ["constraints/cdu_partition.shift.sdc"]
 
 [[macro]]
-name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 # The partition is tested where it stands in the top's testbench, whose
 # store banks need their model.
 [[macro]]

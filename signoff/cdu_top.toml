@@ -56,7 +56,7 @@ output_ns = [0.0, 4.35]
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
-name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 [[macro]]
 name = "cdu_partition"
 lef = "build/flow/cdu_partition/cdu_partition.lef"

@@ -25,7 +25,7 @@ mkdir -p "$out"
 verilator --binary --timing -j 4 --timescale 1ns/1ps --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
   --top-module cdu_tb -DFUNCTIONAL --Mdir "$out/obj" -o cdu_tb \
   "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
-  "$sram/RM_IHPSG13_2P_256x16_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
+  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
   tb/models/sg13g2_slgcp_1.v \
   rtl/cdu_pkg.sv $(ls rtl/*.sv | grep -v cdu_pkg.sv) tb/cdu_tb.sv > "$out/build.log" 2>&1 \
   || { tail -30 "$out/build.log"; exit 1; }

@@ -72,7 +72,7 @@ fi
 verilator --binary --timing -j 4 --timescale 1ns/1ps --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style \
   -Wno-MULTIDRIVEN -Wno-PINMISSING --top-module cdu_hold_tb -DFUNCTIONAL -I"$out" --Mdir "$out/obj" -o cdu_hold_tb \
   $cells "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
-  "$sram/RM_IHPSG13_2P_256x16_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
+  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
   tb/models/sg13g2_slgcp_1.v rtl/cdu_pkg.sv $design tb/cdu_tb.sv tb/hold/cdu_hold_tb.sv > "$out/build.log" 2>&1 \
   || fail "the testbench did not build (see $out/build.log)"
 
