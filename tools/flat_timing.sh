@@ -16,7 +16,7 @@ THREADS=${THREADS:-8}
 
 cells=build/flow/cells
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
-macros="RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist"
+macros="RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 placed=0
 [ "${1:-}" = "--placed" ] && placed=1

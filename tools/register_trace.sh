@@ -30,7 +30,7 @@ files=$out.f
   echo "-DFUNCTIONAL"
   echo "--timescale 1ns/1ps"
   echo "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-  echo "$sram/RM_IHPSG13_2P_256x16_c2_bm_bist.v"
+  echo "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v"
   echo "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
   echo "tb/models/sg13g2_slgcp_1.v"
   echo "rtl/cdu_pkg.sv"

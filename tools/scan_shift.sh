@@ -40,7 +40,7 @@ timeout "$TIME_LIMIT_S" poppy verilate --binary --timing -j 8 --timescale 1ns/1p
   --top-module scan_shift_tb -DFUNCTIONAL -DDUT=$level -DCHAINS=$chains --Mdir "$OUT/obj" -o scan_shift_tb \
   "$OUT/cells.v" tb/models/sg13g2_slgcp_1.v \
   "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
-  "$sram/RM_IHPSG13_2P_256x16_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
+  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
   $netlists tb/scan/scan_shift_tb.sv > "$OUT/build.log" 2>&1 \
   || fail "the testbench did not build (see $OUT/build.log)"
 

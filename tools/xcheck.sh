@@ -37,7 +37,7 @@ files=$OUT/files.f
   echo "-DCORE_PERIOD_NS=$period"
   echo "--timescale 1ns/1ps"
   echo "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-  echo "$sram/RM_IHPSG13_2P_256x16_c2_bm_bist.v"
+  echo "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v"
   echo "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
   if [ $netlist = 1 ]; then
     echo "-nospecify"
