@@ -5,14 +5,15 @@ SYNTH_DONT_USE := sg13g2_sdf* sg13g2_sighold sg13g2_lgcp_1 sg13g2_antennanp sg13
 SYNTH_SETTINGS_cdu_partition :=
 
 # Floorplan
-# Sized from the first synthesis (577,000 um2 of cells at LANES = 4), 20% growth
-# for scan, tree and repair, and the banks, at 52% of the core. Twelve rows
-# were added once the routed partition measured 52.5% and then, with repair on
-# the global routes, 52.6% (partition-route-2, partition-route-5). One more
-# makes the height 2.52 um over a multiple of the router's 7.2 um cells, so
-# that the top can set both pin edges just outside a row of them.
-FLOW_SETTINGS_cdu_partition += DIE_WIDTH=1196.16 DIE_HEIGHT=1564.92 CORE_MARGIN=7.56
-FLOW_SETTINGS_cdu_partition += HIST_MACRO=$(HIST_MACRO) BANK_CHANNEL=250 MACRO_HALO_X=15 MACRO_HALO_Y=10 PIN_MIN_DISTANCE=8
+# Sized for 52% at final: release 1.4's 720,295 um2 of cells and the four
+# single-port banks' 112,508 um2 on a core of about 1.60e6 um2. The height is
+# 374 rows, 2.52 um over a multiple of the router's 7.2 um cells, so that the
+# top can set both pin edges just outside a row of them.
+FLOW_SETTINGS_cdu_partition += DIE_WIDTH=1154.88 DIE_HEIGHT=1413.72 CORE_MARGIN=7.56
+# The bank rows stand 438.48 um apart, so that the arrival stage keeps about
+# 210,000 um2 facing the banks' pins, as with the two-port banks' 840 um of
+# pin edge and 250 um channel
+FLOW_SETTINGS_cdu_partition += HIST_MACRO=$(HIST_MACRO) BANK_CHANNEL=438.48 MACRO_HALO_X=15 MACRO_HALO_Y=10 PIN_MIN_DISTANCE=8
 
 # Power grid
 FLOW_SETTINGS_cdu_partition += PDN_TOP_LAYER=TopMetal1 PDN_PIN_LAYERS=TopMetal1 PDN_UPPER_LAYER=none

@@ -4,11 +4,12 @@
 SYNTH_SETTINGS_cdu_top :=
 
 # Floorplan: four partitions 20.16 um apart and from the die edges, and the strip above
-# The die is 538 rows high (2,033.64 um, 9.935e6 um2, 2.40:1), inside the
-# outline goal of 9.95e6 um2. With the stores side by side it overflowed under
-# them at this height (top-route-40 to top-route-59); with the stores 1,000 um
-# apart it routes (top-route-66, runs/top-floorplan.rst).
-FLOW_SETTINGS_cdu_top += DIE_WIDTH=4885.44 DIE_HEIGHT=2033.64 CORE_MARGIN=7.56
+# The die is 498 rows high (1,882.44 um, 8.886e6 um2, 2.51:1), inside the
+# outline goal of 9.02e6 um2: the strip keeps release 1.4's height over the
+# lower partitions. With the stores side by side it overflowed under them
+# (top-route-40 to top-route-59); with the stores 1,000 um apart it routes
+# (top-route-66, runs/top-floorplan.rst).
+FLOW_SETTINGS_cdu_top += DIE_WIDTH=4720.32 DIE_HEIGHT=1882.44 CORE_MARGIN=7.56
 # Rows reach to one row height from the south edge, so that the channel under
 # the partitions holds four rows for the hit inputs' port and hold buffers
 # (top-route-24) and the pins keep a free row to leave by (top-route-26)
@@ -27,23 +28,21 @@ FLOW_SETTINGS_cdu_top += MACRO_HALO_X=10.08 MACRO_HALO_Y=1.0
 
 # Power grid
 FLOW_SETTINGS_cdu_top += PDN_TOP_LAYER=TopMetal1 PDN_PIN_LAYERS=TopMetal2 PDN_UPPER_LAYER=TopMetal2
-# TopMetal1 pairs repeat 16 times over the partition pitch of 1,216.32 um, so
+# TopMetal1 pairs repeat 16 times over the partition pitch of 1,175.04 um, so
 # that one VSS and VDD pair runs up each channel between partitions and joins
 # the rails of the south channel to the strip's grid. Their via stacks down to
 # the rails take horizontal tracks, which decided the last overflows under the
 # stores at 4 um (top-route-13), so they are 3 um wide.
-FLOW_SETTINGS_cdu_top += TOP_STRAP_WIDTH=3.0 TOP_STRAP_PITCH=76.02 TOP_STRAP_SPACING=4.0 TOP_STRAP_OFFSET=74.9
-# The rows nearest the partitions' north and south edges (VDD at 1,587.60 um,
-# VSS at 18.90 um) lie within 3.28 um of the partitions, where the grid
-# builder ends the strip's straps, so they reached the grid only in the three
-# channels between partitions, and the channels' rows from one side over the
-# 1,215 um to each die edge. The top's drop at the workload read 1.19% at
-# clkbuf_3_3__f_clk_core, 900 um east of the last of them on the VDD rail at
-# 1,587.60 um (signoff-15). A pair of 2 um straps now runs up each edge
-# channel, which is 12.48 um wide, about 4.2 um from the partitions. The
-# regular pairs stop at 63, since the 64th had only its VSS strap inside the
-# core, in the east channel, where the new pair stands instead.
-FLOW_SETTINGS_cdu_top += TOP_STRAP_SETS=63 EDGE_STRAP_WIDTH=2.0 EDGE_STRAPS='VSS 9.0 VDD 15.0 VSS 4870.5 VDD 4876.5'
+FLOW_SETTINGS_cdu_top += TOP_STRAP_WIDTH=3.0 TOP_STRAP_PITCH=73.44 TOP_STRAP_SPACING=4.0 TOP_STRAP_OFFSET=70.96
+# The rows nearest the partitions' north and south edges lie within 3.28 um
+# of the partitions, where the grid builder ends the strip's straps, so they
+# reach the grid only in the channels between partitions. With only those,
+# the top's drop at the workload read 1.19% on the northern VDD rail, 900 um
+# from the last of them (signoff-15). A pair of 2 um straps therefore runs up
+# each edge channel, which is 12.48 um wide, about 5 um from the partitions.
+# The regular pairs stop at 63, since the 64th would have only its VSS strap
+# inside the core, in the east channel, where the edge pair stands instead.
+FLOW_SETTINGS_cdu_top += TOP_STRAP_SETS=63 EDGE_STRAP_WIDTH=2.0 EDGE_STRAPS='VSS 9.0 VDD 15.0 VSS 4705.38 VDD 4711.38'
 # The first TopMetal2 strap lies over the partitions, not over the channel
 # under them, whose hold buffers need every horizontal track (top-route-23)
 FLOW_SETTINGS_cdu_top += UPPER_STRAP_WIDTH=6.0 UPPER_STRAP_PITCH=60.48 UPPER_STRAP_OFFSET=25.12

@@ -1,4 +1,4 @@
-# Partition: four history banks in the southern half around one pin channel
+# Partition: four history banks in the southern half around the arrival channel
 
 set bank_master [setting HIST_MACRO]
 set banks {}
@@ -15,8 +15,9 @@ if {[llength $banks] != 4 && [llength $banks] != 0} {
 # Lower row in MX and upper row in R0, so both rows face the channel.
 # Columns sit on the west and east core edges, leaving a gap up the middle
 # through which the hit path reaches the channel.
-set bank_width 419.95
-set bank_height 136.97
+set bank_cell [[ord::get_db] findMaster $bank_master]
+set bank_width [ord::dbu_to_microns [$bank_cell getWidth]]
+set bank_height [ord::dbu_to_microns [$bank_cell getHeight]]
 set channel [setting BANK_CHANNEL]
 set west_x [snap $core_llx 0.48]
 set east_x [snap [expr {$core_urx - $bank_width}] 0.48]
