@@ -904,6 +904,20 @@ are at the south edge under the gap, the lanes fill the northern part, and
 the cluster builder and register bus sit at the north edge under their
 pins.
 
+With the single-port banks of release 2.0 the outline is sized again for
+52% at final. Release 1.4's 720,295 um2 of standard cells and four banks
+of 28,127 um2 (112,508 um2) need a core of about 1.60 mm2. The partition
+is 1,154.88 x 1,413.72 um (1.633 mm2, 374 rows), about 1,155 um wide so
+that four of them and five channels keep the die at about 2.5 : 1 under
+the strip. The banks keep their two rows of two at the west and east core
+edges, lower row in MX and upper in R0. At 236.8 um a bank, the rows face
+each other over only 473.6 um, where the old 250 um channel would give the
+arrival stage 118,400 um2 and be filled to about 84% (case D1). The rows
+therefore stand 438.48 um apart (116 rows), which keeps 207,700 um2 facing
+the banks' pins, as release 1.4 had. The banks and channel take the
+southern 676 um, the gap between the bank columns is about 666 um wide, and
+the lanes fill the northern 723 um.
+
 Die and strip
 ~~~~~~~~~~~~~
 
@@ -923,6 +937,11 @@ floorplans at 2,033.64 um with the stores side by side did not both route
 and meet timing with the final partition; a fourth, with the stores apart,
 did. The die as built is 4,885.44 x 2,033.64 um (538 rows, 2.40 : 1,
 9.935e6 um2), and the strip about 430 um tall (``runs/top-floorplan.rst``).
+
+With the single-port partition of release 2.0 the die narrows to 4 x
+1,154.88 + 5 x 20.16 = 4,720.32 um and, with the strip kept at its height
+over the lower partitions, comes to 1,882.44 um (498 rows), 2.51 : 1 and
+8.886e6 um2, inside the goal of 9.02e6 um2.
 
 The two store macros sit on the strip's north edge in R0, 1,000 um apart
 about its middle, pins facing down. The architecture's plan has them side by

@@ -109,12 +109,16 @@ FLOW_SETTINGS_cdu_top += MACRO_CLOCK_ADVANCE='u_store_high.u_macro/B_CLK u_road.
 FLOW_SETTINGS_cdu_top += PORT_CLOCK_FLOPS='u_seed_port.offer_* u_seed_port.seed_ready* u_road_port.road_valid* u_road_port.road_first* u_road_port.road_data*'
 FLOW_SETTINGS_cdu_top += PORT_CLOCK_CELLS='sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16' PORT_CLOCK_MIN_GAP=0.08
 FLOW_SETTINGS_cdu_top += HOLD_MARGIN=0.03 MACRO_HOLD_MARGIN=0.10
-# The input ports of the core clock get 0.10 ns more hold margin than the
-# ECO's 0.05 ns: read flat, their budgets count from a mean arrival that the
-# partitions' registers pull about 0.10 ns earlier at the fast corner, where
-# the seed inputs missed hold by 0.006 ns with the ECO's margin alone
-# (signoff-10)
-FLOW_SETTINGS_cdu_top += PORT_HOLD_PORTS='seed_* road_ready scan_in*' PORT_HOLD_MARGIN=0.15
+# The input ports of the core clock get the hold margin that the flat timing
+# check needs. Read flat, their budgets count from the mean arrival over
+# every register, and the top's alone from its own registers' mean. With the
+# two-port banks the partitions pulled the flat mean about 0.10 ns before the
+# top's at the fast corner, so the ports took 0.15 ns (signoff-10). On the
+# single-port top the flat mean comes 0.028 ns after the top's at the fast
+# corner (1.293 against 1.265 ns, make flat-skew on top-route-80), so the
+# flat check gains what the top alone sees, and the ports keep the ECO's
+# 0.05 ns.
+FLOW_SETTINGS_cdu_top += PORT_HOLD_PORTS='seed_* road_ready scan_in*' PORT_HOLD_MARGIN=0.05
 # ECO margins from the correlation of our extraction with sign-off's on the
 # same endpoints (runs/correlation.rst): with the kit's via resistances and
 # the budgets counted from extracted arrivals, the largest difference was

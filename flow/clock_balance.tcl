@@ -16,10 +16,10 @@
 # two of them took four buffers and came out 0.37 ns late at the slow one,
 # and the flat spread there grew to 0.578 ns (top-route-67). The balancing
 # corner is the slow one, where the skew limit binds. The flat timing check
-# counts the port budgets from the mean arrival over every register, which
-# the early partitions pull about 0.10 ns before the top's own at the fast
-# corner, so the hold repair gives the input ports' registers that much more
-# margin (PORT_HOLD_MARGIN in flow/views.tcl).
+# counts the port budgets from the mean arrival over every register, so the
+# hold repair gives the input ports' registers whatever part of that mean
+# lies before the top's own at the fast corner as more margin
+# (PORT_HOLD_MARGIN in flow/views.tcl).
 #
 # Settings: CLOCK_BALANCE_BLOCKS (instances), CLOCK_BALANCE_PIN (their clock
 # pin), CLOCK_BALANCE_CLOCK, CLOCK_BALANCE_CORNER (the corner whose means

@@ -82,9 +82,9 @@ proc repair_hold {report} {
     }
     # Registers behind the input ports named in PORT_HOLD_PORTS get the margin
     # PORT_HOLD_MARGIN. The port budgets count from the mean clock arrival;
-    # read flat, that mean takes in the partitions' registers, which at the
-    # fast corner lie about 0.10 ns before the top's own (flow/clock_balance.tcl),
-    # and the hold of the ports that the top alone repairs must cover that.
+    # read flat, that mean takes in the partitions' registers, and the hold
+    # of the ports that the top alone repairs must cover any part of it that
+    # lies before the top's own mean at the fast corner (flow/cdu_top.mk).
     if {[info exists ::env(PORT_HOLD_MARGIN)] && $::env(PORT_HOLD_MARGIN) ne ""} {
         set ports [get_ports -quiet [setting PORT_HOLD_PORTS]]
         if {[llength $ports] == 0} { error "repair_hold: PORT_HOLD_PORTS matches no port" }
