@@ -135,3 +135,9 @@ crossing-check-1.4-main,cdu_partition,formal,,,,,,,"make check-crossing on 1ea1d
 signoff-32,cdu_partition,signoff,1.249,,0.097,0,0,720295,"release 1.4 run, clean clone of 0f40a9f, empty HOME, --release: SIGNOFF PASS on partition-route-17, record matching, lock 3 of 3; mutants 27/30 and 20/20; coverage 100.00% lines, 98.97% branches; power 9.464 mW"
 signoff-33,cdu_top,signoff,0.199,,0.107,0,0,415795,"release 1.4 run on top-route-79: SIGNOFF PASS, nothing pending, record matching; power 47.916 mW, own cells 10.059 mW; mutants 27/30 and 18/20; own checks pass; check-views 7.3 ps; make signoff 1,525 s"
 crossing-check-1.4-release,cdu_partition,formal,,,,,,,"release 1.4 run: make check-crossing proves all six tasks at 8.00 ns in 1,895 s (safety 387 s, open 1,894 s, read 77 s, entry 1 s, delivery 2 s, reach 648 s)"
+release-1.4-rebuild,both,release,0.199,,0.107,,,415795,"make release-1.4: release 1.4 rebuilt from 0f40a9f before the single-port change; both levels SIGNOFF PASS with record 18 of 18, check-views 7.3 ps, 28 of 30 hand-off views identical (GDS headers differ); make signoff 3,655 s beside other jobs (runs/release-1.4-rebuild.rst)"
+partition-route-18,cdu_partition,eco,1.330,0.00,0.086,0,0,724548,"single-port banks, partition 1,154.88 x 1,413.72 um with the bank rows 438.48 um apart; placement +2.09 ns at 50%, global route +1.508 ns with no overflow after repair, 53% at final; hold buffers 1.00%"
+signoff-34,cdu_partition,signoff,1.345,,0.085,,,,"partition-route-18, --only slack,electrical: both pass; lanes +1.345, bank address +1.415, arrival +1.583, bank read +1.921 ns (release 1.4: arrival +1.249, bank read +1.788)"
+top-route-80,cdu_top,eco,0.204,0.00,0.078,0,0,411246,"single-port top 4,720.32 x 1,882.44 um on partition-route-18 with release 1.4's top flow; no overflow at global route; hold buffers 8.21%; make flat-skew: flat mean 0.028 ns after the top's at the fast corner"
+signoff-35,cdu_top,signoff,0.217,,0.112,,,,"top-route-80, --only slack,electrical: both pass; seed inputs +0.217, filer +0.253, store read +0.342, road_ready +0.699 ns (release 1.4: +0.199, +0.276, +0.436, +0.520)"
+top-route-81,cdu_top,eco,0.207,0.00,0.061,0,0,410408,"top-route-80 with the port hold margin derived again at 0.05 ns (was 0.15 ns); hold buffers 7.99%; flat-skew late spread 0.596 ns at slow"
