@@ -122,7 +122,7 @@ def cluster_word(part, number, layer, tube, time, clu_bx, code, index):
 class Timing:
     """Latencies in core cycles that the interface leaves open."""
     name: str = "early"
-    hit_cdc: int = 3          # clk_bx sampling edge to the arrival stage
+    hit_cdc: int = 0          # beyond the crossing's own latency, before the read phase
     retire_extra: int = 0     # beyond RETIRE_WAIT + 2
     cluster_path: int = 2     # survivor to the filer
     seed_decode: int = 3      # offer to descriptor read or register access
@@ -163,7 +163,9 @@ def handshake_edges(core_ns, bx_ns=BX_NS):
 def timings(core_ns):
     edges = handshake_edges(core_ns)
     early = Timing(core_handshake_bx=edges["core_early"], bx_handshake_bx=edges["bx_early"])
-    late = Timing(name="late", hit_cdc=8, retire_extra=3, cluster_path=14,
+    # The late crossing is six cycles behind the early one, an even count so
+    # that both keep the read phase and give every spacing alike.
+    late = Timing(name="late", hit_cdc=6, retire_extra=3, cluster_path=14,
                   seed_decode=10, config_extra=14, core_handshake_bx=edges["core_late"],
                   bx_handshake_bx=edges["bx_late"], road_gap=9, config_gap=28, release_ready=8)
     return early, late
@@ -203,6 +205,62 @@ def seed_times(stim, timing):
         gap = timing.road_gap if word >> 30 == 0 else timing.config_gap
         free = start + gap
     return times
+
+
+# The testbench asserts rst_core_n at 60 ns and releases it at the eighth
+# falling core edge after that.
+BENCH_RESET_NS = 60.0
+BENCH_RESET_EDGES = 8
+
+
+def core_edge_after(ns):
+    """First core edge strictly after a time, as a flop sees a signal that
+    changes with its clock"""
+    return (round(ns * 1000) - round(CORE_PHASE_NS * 1000)) // round(CORE_NS * 1000) + 1
+
+
+def bench_release_ns():
+    first = math.floor(BENCH_RESET_NS / CORE_NS) + 1
+    return (first + BENCH_RESET_EDGES - 1) * CORE_NS
+
+
+def phase_edge(release_ns):
+    """Core edge at which a partition's core reset synchronizer releases,
+    the second after rst_core_n rises. The read phase is held low there and
+    toggles from the next edge, so the hit FIFO is read at the edges 2, 4,
+    6, ... after it."""
+    return core_edge_after(release_ns) + 1
+
+
+def phase_edges(stim):
+    """The phase edge of the testbench's own reset and of each core reset"""
+    edges = [phase_edge(bench_release_ns())]
+    for cycle, offset, length in stim.core_resets:
+        edges.append(phase_edge(cycle * CORE_NS + offset + length))
+    return sorted(edges)
+
+
+def on_phase(cycle, edges):
+    """First arrival cycle from `cycle` on that the read phase allows. A
+    word arrives two edges before the edge that reads it, so arrivals keep
+    the parity of the phase edge of the latest core reset."""
+    reference = max([e for e in edges if e <= cycle], default=edges[0])
+    return cycle + ((cycle - reference) & 1)
+
+
+def arrival_cycle(bx, edges, timing, shift_ns=0.0):
+    """Arrival cycle of the hit that the port register takes at clk_bx edge
+    bx. It is written into the FIFO at the next clk_bx edge, the write
+    pointer's synchronizer takes it at the two core edges after that, and
+    the word is read at the next edge of the read phase, two edges after
+    its arrival cycle."""
+    written = (bx + 1) * BX_NS + BX_PHASE_NS + shift_ns
+    return on_phase(core_edge_after(written) + timing.hit_cdc, edges)
+
+
+def latest_arrival(timing):
+    """Most core cycles from bx_edge_cycle(bx) to the hit's arrival"""
+    return math.ceil(BX_NS / CORE_NS) + timing.hit_cdc + 1
 
 
 def bx_edge_cycle(bx):
@@ -495,6 +553,7 @@ class Top:
         self.slots = [None] * SLOTS      # dict(bx, count, overflow, entries)
         self.last_filed = None
         self.slot_log = [[] for _ in range(SLOTS)]
+        self.swept = [None] * SLOTS
 
     def count(self, name, amount=1):
         self.counters[name] = min(0xFFFF, self.counters[name] + amount)
@@ -511,6 +570,7 @@ class Top:
         for s in range(SLOTS):
             slot = self.slots[s]
             if slot is not None and 64 <= (self.newest - slot["bx"]) & 0x7FF <= 1023:
+                self.swept[s] = (cycle, slot["bx"])
                 self.slots[s] = None
                 self.slot_log[s].append((cycle, None))
 
@@ -546,7 +606,12 @@ class Top:
         self.slot_log[s].append((cycle, dict(self.slots[s], entries=list(self.slots[s]["entries"]),
                                              dropped=list(self.slots[s]["dropped"]))))
 
-    def road(self, bx):
+    def road(self, cycle, bx):
+        # The RTL's sweep visits one slot per cycle, so it clears a stale
+        # slot up to a round of 64 cycles after the model does.
+        swept = self.swept[bx & 63]
+        if swept is not None and swept[1] == bx and cycle - swept[0] < SLOTS:
+            self.notes.append((cycle, f"top: seed for crossing {bx} meets the sweep's round"))
         slot = self.slots[bx & 63]
         if slot is None or slot["bx"] != bx:
             self.count("STALE_ANSWERS")
@@ -585,19 +650,19 @@ class Design:
 
         # hits at their arrival cycle, unless a reset drops them
         bx_reset_windows, core_windows = reset_windows(stim, t)
+        phases = phase_edges(stim)
         for bx, part, word in stim.hits:
             if any(lo <= bx <= hi for lo, hi in bx_reset_windows):
                 continue
             if any(lo <= bx <= hi and p == part for lo, hi, p in stim.stated_drops):
                 continue
-            edge = bx_edge_cycle(bx)
             dropped = False
             for first, last in core_windows:
                 if first <= bx <= last:
                     dropped = True
             if dropped:
                 continue
-            events.append((edge + t.hit_cdc, 1, part, word))
+            events.append((arrival_cycle(bx, phases, t), 1, part, word))
         for cycle, offset, length in stim.core_resets:
             events.append((cycle, 0, -1, None))
         for index, when in enumerate(seed_times(stim, t)):
@@ -643,7 +708,7 @@ class Design:
             if flags & 1:
                 self.answers.append(("auto", index, word, None, cycle))
                 return
-            road = self.top.road(bx)
+            road = self.top.road(cycle, bx)
             self.answers.append(("road", index, word, road, cycle))
             return
         target = word >> 27 & 7
