@@ -59,26 +59,43 @@ def cycle_of(bx):
     return m.bx_edge_cycle(bx)
 
 
-def arrival_spacing(first, second):
+def arrivals(run, first, second, slack=0.5):
+    """Arrival cycles of hits sent at two clk_bx edges, with the edges where
+    they are and moved by `slack` ns either way. A core reset that follows a
+    seed's acceptance is placed by the model at the early pacing, which can
+    be an edge away from the seed port's, and its read phase with it, so no
+    spacing is aimed at after one."""
+    edges = m.phase_edges(run.stim)
+    after_seed = [m.phase_edge(cycle * m.CORE_NS + offset + length)
+                  for k, (cycle, offset, length) in enumerate(run.stim.core_resets) if k in run.seed_resets]
+    aim(not any(edge <= cycle_of(first) for edge in after_seed),
+        f"{run.name}: a spacing aimed at after a core reset that follows a seed")
+    return {(m.arrival_cycle(first, edges, m.EARLY, shift), m.arrival_cycle(second, edges, m.EARLY, shift))
+            for shift in (-slack, 0.0, slack)}
+
+
+def arrival_spacing(run, first, second):
     """Core cycles between the arrivals of hits sent at two clk_bx edges, or
-    None when that depends on the crossing's latency.
-
-    The hit reaches the core at the first core edge after some later clk_bx
-    edge, and the interface leaves open which one, so the spacing must come
-    out equal for each of the next four edges. A clk_bx edge that meets a
-    core edge exactly may be seen at either."""
-    seen = set()
-    for k in range(4):
-        for late_first in (0, 1):
-            for late_second in (0, 1):
-                a = cycle_of(first + k) + (late_first if coincident(first + k) else 0)
-                b = cycle_of(second + k) + (late_second if coincident(second + k) else 0)
-                seen.add(b - a)
-    return seen.pop() if len(seen) == 1 else None
+    None when either arrival moves with its clk_bx edge, so that it would
+    rest on a clk_bx edge and a core edge that nearly meet. Words are read
+    from the FIFO only in the read phase, so the spacing is even."""
+    found = arrivals(run, first, second)
+    if len(found) != 1:
+        return None
+    a, b = found.pop()
+    return b - a
 
 
-def coincident(bx):
-    return round(bx * m.BX_NS * 1000 + m.BX_PHASE_NS * 1000 - m.CORE_PHASE_NS * 1000) % round(m.CORE_NS * 1000) == 0
+def pair_at(run, start, spacing, what, tries=300):
+    """First clk_bx edge from `start` on, with a gap in crossings, at which
+    hits sent at that edge and `gap` edges later arrive `spacing` cycles
+    apart"""
+    near = spacing * m.CORE_NS / m.BX_NS
+    for send in range(start, start + tries):
+        for gap in sorted({math.floor(near), math.ceil(near)}):
+            if arrival_spacing(run, send, send + gap) == spacing:
+                return send, gap
+    raise Missed(f"{what}: nothing found in {tries} steps from {start}")
 
 
 class Run:
@@ -138,9 +155,12 @@ class Run:
 
     def reset_after_seed(self, index, edges, length_ns):
         """Core reset `edges` edges after the acceptance of seed `index`. The
-        model places it at the cycle that acceptance at the offer gives."""
-        cycle = self.stim.seeds[index][0] + edges + 1
-        self.stim.core_resets.append((cycle, 2.0, float(length_ns)))
+        model places it 2 ns after the core edge `edges` edges after the
+        accepting one, at the early pacing of the seeds, which also sets the
+        read phase after it."""
+        accepted = m.seed_times(self.stim, m.EARLY)[index] - m.EARLY.seed_decode
+        cycle = accepted + edges
+        self.stim.core_resets.append((cycle, m.CORE_PHASE_NS + 2.0, float(length_ns)))
         self.seed_resets.append(len(self.stim.core_resets) - 1)
         self.cut.add(index)
         self.control(self.stim.seeds[index][0], OP_RESET_AFTER_SEED, length_ns << 24 | edges << 16 | index)
@@ -607,14 +627,16 @@ def errors(rng):
         run.read(c, part, 0x11)
         run.read(c, part, 0x10)
 
-    # stale seeds: never filed, and swept after the newest moved on
+    # Stale seeds: never filed, and swept after the newest moved on. The
+    # sweep visits one slot per cycle, so the seeds after the newest moves
+    # on wait a whole round of 64 cycles for it.
     run.case = "stale"
     run.road(c + 40, 101, 3, 3)
     run.road(c + 40, 102 + 64, 4, 4)
     base = 130
     run.track(2, base, 102 + 70, 4, [500, 480, 470, 510], [120] * 4)
-    run.road(cycle_of(base + 70), 102, 5, 5)
-    run.road(cycle_of(base + 70), 102 + 70, 6, 6)
+    run.road(cycle_of(base + 70) + m.SLOTS, 102, 5, 5)
+    run.road(cycle_of(base + 70) + m.SLOTS, 102 + 70, 6, 6)
 
     # 14, 15, 16 and 20 words in one slot
     run.case = "slot fill"
@@ -806,7 +828,7 @@ def filters(rng):
     gap = math.ceil((m.DEFAULT_WAIT + 6) * m.CORE_NS / m.BX_NS)
     gap += 1 - gap % 2
     base = search(m.bx_at_cycle(run.quiet()) + 60, lambda b: clear_of_idle(run, b), f"{run.name}: a start clear of the idle clear")
-    shortest = min(cycle_of(base + 2 * k + gap) - cycle_of(base + 2 * k) for k in range(48))
+    shortest = min(b - a for k in range(48) for a, b in arrivals(run, base + 2 * k, base + 2 * k + gap))
     aim(shortest - 1 >= m.DEFAULT_WAIT + 2, f"{run.name}: partners {shortest} cycles after the first hit")
     for part in range(4):
         for k in range(48):
@@ -874,33 +896,38 @@ def filters(rng):
     # A delta ray made by a hit that arrives 1 to 4 cycles before the
     # pending hit's wait runs out, so that the match meets the pending hit
     # as it retires, at waits from one below the reset value to two above
-    # it. Arrivals 43 or 44 crossings apart give those spacings at 8.00 ns
-    # and at 8.70 ns. A gap that is a multiple of three would meet a later
-    # pair's first hit.
+    # it. Arrivals 43 to 46 crossings apart give those spacings. Spacings
+    # are even, so the odd waits are met 1 and 3 cycles before they run out
+    # and the even ones 2 and 4, and a pair starts up to three crossings
+    # late where no gap gives a spacing in range.
     run.case = "delta at retirement"
     for wait in range(m.DEFAULT_WAIT - 1, m.DEFAULT_WAIT + 3):
-        gaps = [g for g in range(math.floor((wait - 5) * m.CORE_NS / m.BX_NS), math.ceil(wait * m.CORE_NS / m.BX_NS) + 1)
-                if g % 3]
+        gaps = range(math.floor((wait - 5) * m.CORE_NS / m.BX_NS), math.ceil(wait * m.CORE_NS / m.BX_NS) + 1)
         c = run.quiet()
         for part in range(4):
             run.write(c, part, 0x04, wait)
             run.write(c, part, 0x13, 0)
             run.write(c, part, 0x14, 0)
         base = m.bx_at_cycle(run.quiet()) + 10
-        first = cycle_of(base) + 60
+        send = base
+        sent = set()
         for j in range(16):
-            for gap in gaps:
-                spacing = cycle_of(base + 3 * j + gap) - cycle_of(base + 3 * j)
-                if wait - 4 <= spacing < wait:
+            for first in range(send, send + 4):
+                meets = [gap for gap in gaps if {first, first + gap}.isdisjoint(sent)
+                         and all(wait - 4 <= b - a < wait for a, b in arrivals(run, first, first + gap))]
+                if meets:
                     break
             else:
-                raise Missed(f"{run.name}: no gap of {gaps} crossings meets a wait of {wait} as it ends")
+                raise Missed(f"{run.name}: no gap of {list(gaps)} crossings meets a wait of {wait} as it ends")
+            gap = meets[0]
+            sent |= {first, first + gap}
             tube = (2 * j) % 30
             time = (32 * (base - 20) + 1500 * j) & 0xFFFF
             for part in range(4):
-                run.hit(base + 3 * j, part, 2, tube, time, 20)
-                run.hit(base + 3 * j + gap, part, 2, tube + 1, (time + 30) & 0xFFFF, 200)
-        c = cycle_of(base + 150)
+                run.hit(first, part, 2, tube, time, 20)
+                run.hit(first + gap, part, 2, tube + 1, (time + 30) & 0xFFFF, 200)
+            send = first + 3
+        c = cycle_of(max(sent) + 60)
         for part in range(4):
             for addr in (0x13, 0x14):
                 run.read(c, part, addr)
@@ -908,8 +935,9 @@ def filters(rng):
     # The compare window's edge: a hit is compared with one that arrived
     # RETIRE_WAIT or RETIRE_WAIT + 1 cycles before it, and not with one that
     # arrived RETIRE_WAIT + 2 cycles before. Pairs 45 crossings apart (140
-    # cycles at 8.00 ns, 129 at 8.70 ns) meet at waits of that spacing, one
-    # less and two less, which take in the reset value. Pairs start three or more
+    # cycles at 8.00 ns, an even spacing as every spacing now is) meet at
+    # waits of that spacing, one less and two less, which take in the reset
+    # value and both parities. Pairs start three or more
     # crossings apart, only where their spacing does not depend on the
     # crossing's latency and preferably on a lane entry still to be met, with
     # a lone hit after every third, until the first hits have met every lane
@@ -918,7 +946,7 @@ def filters(rng):
     # a delta ray. Both roles are judged as the first hit retires.
     run.case = "compare window edge"
     gap = round((m.DEFAULT_WAIT + 2) * m.CORE_NS / m.BX_NS)
-    spacing = round(gap * m.BX_NS / m.CORE_NS)
+    spacing = 2 * round(gap * m.BX_NS / m.CORE_NS / 2)
     aim(spacing - 2 <= m.DEFAULT_WAIT <= spacing,
         f"{run.name}: pairs {spacing} cycles apart miss the reset value of the wait")
     for wait in (spacing - 1, spacing - 2, spacing):
@@ -937,7 +965,7 @@ def filters(rng):
             skips = 0
             while True:
                 send = search(send, lambda s: s not in sent and s + gap not in sent
-                              and arrival_spacing(s, s + gap) == spacing, f"{run.name}: pairs {spacing} cycles apart", 200)
+                              and arrival_spacing(run, s, s + gap) == spacing, f"{run.name}: pairs {spacing} cycles apart", 200)
                 entry = sum(1 for x in sent if x < send) % m.LANE_ENTRIES
                 if entry in met[0] and entry in met[1] and skips < 3:
                     skips += 1
@@ -1015,7 +1043,7 @@ def filters(rng):
     # columns stand three tubes apart, so that no pair partners or joins
     # another.
     run.case = "pairs and lone hits in every lane entry"
-    aim(56 * m.BX_NS > (m.DEFAULT_WAIT + 2 + m.LATE.hit_cdc) * m.CORE_NS,
+    aim(56 * m.BX_NS > (m.DEFAULT_WAIT + 2 + m.latest_arrival(m.LATE)) * m.CORE_NS,
         f"{run.name}: a column is used again while its last hit is pending")
     base = max(m.bx_at_cycle(run.quiet()), max(bx for bx, _, _ in run.stim.hits)) + 100
     first = cycle_of(base)
@@ -1039,11 +1067,11 @@ def filters(rng):
     run.meant.append((first, cycle_of(base), "pairs and lone hits in every lane entry"))
 
     # A lane's entry count must hold when a hit enters the lane in the cycle
-    # in which its oldest hit leaves. At a wait of 158 cycles a hit leaves
-    # in the cycle in which the hit sent 51 crossings (159 cycles) after it
+    # in which its oldest hit leaves. At a wait of 155 cycles a hit leaves
+    # in the cycle in which the hit sent 50 crossings (156 cycles) after it
     # arrives, and with 24 hits from one to the other both go to the same
     # lane. Lone hits on 24 crossings in a row give every lane six entries,
-    # and the same crossings 51 later each enter a lane as its oldest hit
+    # and the same crossings 50 later each enter a lane as its oldest hit
     # leaves, six times in every lane of every partition. 22 more hits then
     # fill 46 of the 48 entries, and none may be lost. A lane that counted
     # those six hits twice would stand full with six entries, and at least
@@ -1053,22 +1081,22 @@ def filters(rng):
 
     # The wait is written as soon as the last hits have left the lanes, so
     # that the case adds few cycles to this long run.
-    drained = max(160, m.DEFAULT_WAIT + 2 + m.LATE.hit_cdc + m.LATE.retire_extra + 10)
+    drained = max(160, m.DEFAULT_WAIT + 2 + m.latest_arrival(m.LATE) + m.LATE.retire_extra + 10)
     c = max(run.stim.seeds[-1][0], cycle_of(max(bx for bx, _, _ in run.stim.hits)) + drained)
 
-    # The 24 spacings must all come out equal whatever edge the crossing
-    # takes, which needs a gap whose length in core cycles is nearly whole
-    # (53 crossings at 8.70 ns, 59 at 8.00 ns and 51 at 8.002 ns). The 46
-    # hits of the second group must all be pending at once, so the wait must
-    # cover 45 crossings.
+    # The 24 spacings must all come out equal, which needs a gap whose
+    # length in core cycles is nearly whole and, since arrivals keep to the
+    # read phase, even (50 crossings and 156 cycles at 8.002 ns, so the
+    # wait is odd). The 46 hits of the second group must all be pending at
+    # once, so the wait must cover 45 crossings.
     start = m.bx_at_cycle(run.quiet(0))
     for gap in sorted(range(46, 80), key=lambda g: (abs(g - 53), g)):
         spacing = round(gap * m.BX_NS / m.CORE_NS)
         wait = spacing - 1
-        if wait > 255 or 45 * m.BX_NS >= wait * m.CORE_NS:
+        if spacing % 2 or wait > 255 or 45 * m.BX_NS >= wait * m.CORE_NS:
             continue
         try:
-            base = search(start, lambda b: all(arrival_spacing(send, send + gap) == spacing for send in range(b, b + 24)),
+            base = search(start, lambda b: all(arrival_spacing(run, send, send + gap) == spacing for send in range(b, b + 24)),
                           "", 300)
             break
         except Missed:
@@ -1193,48 +1221,41 @@ def clusters(rng):
     # and a second pair two tubes away retires RETIRE_WAIT + 2 cycles after
     # the first pair's last hit, after the cluster has closed, so it opens a
     # cluster of its own. Then the same with the second pair RETIRE_WAIT + 1
-    # cycles after, which still joins. Both spacings must come from one gap
-    # in crossings whatever edge the crossing takes, which only some gaps
-    # allow, so the gap nearest the reset value's is taken and the wait
-    # follows from it (46 crossings and 142 cycles at 8.00 ns, 41 and 116 in
-    # release 1.3.1's cases).
+    # cycles after, which still joins. Arrivals keep to the read phase, so
+    # both spacings are even only at waits of opposite parity: 142 cycles
+    # at a wait of 142, and 142 at a wait of 141, just above the reset
+    # value. Each spacing comes from a gap of 45 or 46 crossings, and the
+    # search takes the first pair whose arrivals fall on the phase that
+    # gives it.
     run.case = "cluster timer"
-    c = run.quiet()
+    join_wait = m.DEFAULT_WAIT + 2 + (m.DEFAULT_WAIT + 1) % 2
     first = m.bx_at_cycle(run.quiet()) + 10
-
-    def reachable(gap, spacing):
-        return any(arrival_spacing(b + 6, b + 6 + gap) == spacing for b in range(first, first + 300))
-
-    nearest = round((m.DEFAULT_WAIT + 2) * m.CORE_NS / m.BX_NS)
-    for gap in sorted(range(nearest - 8, nearest + 9), key=lambda g: (abs(g - nearest), g)):
-        wait = math.floor(gap * m.BX_NS / m.CORE_NS) - 1
-        if reachable(gap, wait + 1) and reachable(gap, wait + 2):
-            break
-    else:
-        raise Missed(f"{run.name}: no gap near {nearest} crossings gives both edges of the cluster timer")
-    for part in range(4):
-        run.write(c, part, 0x04, wait)
     start = cycle_of(first)
-    for register, spacing in [(r, wait + 2) for r in range(4)] + [(r, wait + 1) for r in range(4)]:
-        first = search(first, lambda b: arrival_spacing(b + 6, b + 6 + gap) == spacing,
-                       f"{run.name}: a second pair {spacing} cycles after the first", 300)
-        aim(7 + 2 * gap < 110, f"{run.name}: the second pair is filed after its seed")
+    for wait, spacing in ((join_wait + 1, join_wait + 3), (join_wait, join_wait + 1)):
+        c = max(run.quiet(), cycle_of(first - 60))
         for part in range(4):
-            x = first - 30 + 15 * part
-            for other in range(register):
-                tube = (20, 24, 28)[other]
-                run.hit(first + other - 4, part, 0, tube, 32 * x + 600 + 40 * other, 120)
-                run.hit(first + other - 1, part, 1, tube, 32 * x + 700 + 40 * other, 120)
-            run.hit(first + 5, part, 0, 10, 32 * x + 300, 120)
-            run.hit(first + 6, part, 1, 10, 32 * x + 680, 120)
-            run.hit(first + 6 + gap, part, 2, 12, 32 * x + 700, 120)
-            run.hit(first + 7 + gap, part, 3, 12, 32 * x + 720, 120)
-        c = cycle_of(first + 120)
-        for part in range(4):
-            x = first - 30 + 15 * part
-            run.road(c, m.mean_timer(32 * x + 300, 32 * x + 680, 960), 28 + register, part)
-            run.road(c, m.mean_timer(32 * x + 700, 32 * x + 720, 960), 32 + register, part)
-        first += 250
+            run.write(c, part, 0x04, wait)
+        first = max(first, m.bx_at_cycle(c) + 40)
+        for register in range(4):
+            first, gap = pair_at(run, first + 6, spacing, f"{run.name}: a second pair {spacing} cycles after the first")
+            first -= 6
+            aim(7 + 2 * gap < 110, f"{run.name}: the second pair is filed after its seed")
+            for part in range(4):
+                x = first - 30 + 15 * part
+                for other in range(register):
+                    tube = (20, 24, 28)[other]
+                    run.hit(first + other - 4, part, 0, tube, 32 * x + 600 + 40 * other, 120)
+                    run.hit(first + other - 1, part, 1, tube, 32 * x + 700 + 40 * other, 120)
+                run.hit(first + 5, part, 0, 10, 32 * x + 300, 120)
+                run.hit(first + 6, part, 1, 10, 32 * x + 680, 120)
+                run.hit(first + 6 + gap, part, 2, 12, 32 * x + 700, 120)
+                run.hit(first + 7 + gap, part, 3, 12, 32 * x + 720, 120)
+            c = cycle_of(first + 120)
+            for part in range(4):
+                x = first - 30 + 15 * part
+                run.road(c, m.mean_timer(32 * x + 300, 32 * x + 680, 960), 28 + register, part)
+                run.road(c, m.mean_timer(32 * x + 700, 32 * x + 720, 960), 32 + register, part)
+            first += 250
     run.meant.append((start, cycle_of(first), "closing edge"))
     c = run.quiet()
     for part in range(4):
@@ -1299,7 +1320,7 @@ def filing(rng):
     run.control(0, OP_READY_LOW_AFTER, 400 << 16 | b)
     send = base + 70 + 20
     run.track(2, send, n + 64, 30, [400, 580], [120, 120], layers=(0, 1))
-    restart = cycle_of(send + 1) + m.LATE.hit_cdc + m.DEFAULT_WAIT + 2 + m.LATE.retire_extra + m.LATE.cluster_path
+    restart = cycle_of(send + 1) + m.latest_arrival(m.LATE) + m.DEFAULT_WAIT + 2 + m.LATE.retire_extra + m.LATE.cluster_path
     aim(restart < s + 400, f"{run.name}: N + 64 restarts its slot at cycle {restart}, after road_ready rises")
     run.alternatives[b] = [lambda rec: {"header": m.header(0, m.ANSWER_ROAD, {"stale": True, "count": 0, "overflow": False}),
                                         "mask": 0xFFFFFFFF, "entries": [], "flags": 0}]
@@ -1803,14 +1824,15 @@ def handshake_walk(resets, hits, written, first, last, bx_resets=(), bx_shift=0.
     if phase == "open":
         spans.append((opened, math.inf))
 
-    # a word is read within eight core cycles of its write
+    # A word is read within nine core cycles of its write. The read phase
+    # can hold it one edge longer than the eight taken before.
     fates = {}
     for j in sorted(h for h in hits if first <= h < last):
         t = writes.get(j)
         span = [s for s in spans if t is not None and s[0] < t < s[1]]
         if not span:
             fates[j] = "dropped"
-        elif span[0][1] > t + 8 * ps(m.CORE_NS):
+        elif span[0][1] > t + 9 * ps(m.CORE_NS):
             fates[j] = "kept"
         else:
             fates[j] = "open"
