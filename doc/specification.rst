@@ -251,6 +251,17 @@ fills both queues therefore stops retirement, the lanes fill, and further
 hits are counted in ``HITS_LOST``. No word is dropped without being
 counted.
 
+Words leave the hit FIFO only in the read phase, so hits enter the lanes
+an even number of cycles apart. Every entry waits the same ``RETIRE_WAIT``
++ 2 cycles, so without back-pressure and with the wait unchanged between
+them, retirements and survivors are an even number of cycles apart too. A
+spacing of the wait plus one therefore occurs only at an odd wait, and the
+cluster timer's two edges (a survivor ``RETIRE_WAIT`` + 1 cycles after the
+last join still joins, one ``RETIRE_WAIT`` + 2 after opens a cluster) only
+at waits of opposite parity. For example, at a wait of 141 a survivor can
+come 142 cycles after the last join, and at 142 one can come 144 after,
+but 143 cycles can't occur.
+
 Cluster builder
 ~~~~~~~~~~~~~~~
 
@@ -667,6 +678,15 @@ more while reading is open and the handshake is repeated. The model takes
 the window of such a reset only as the case states it, and every other
 case keeps its resets a whole handshake apart.
 
+The FIFO's read phase (release 2.0) moves none of these ends. The
+handshake and the writes that it blocks don't use the phase, which only
+holds a word one core edge longer before it is read. A word can therefore
+still be in the FIFO one edge later when a core reset comes, but the reset
+empties the lanes and counters too, so a hit read just before the reset
+is lost as surely as one dropped from the FIFO, and no port shows the
+difference. The model keeps its ends of 6 and 14 edges after R (5 and 14
+after a BX reset).
+
 With every synchronizer resolving at its first edge, the rules above fix
 which hits such a pair of resets drops, and the case generator walks them
 edge by edge. A late answer needs two things. The write pointer must be
@@ -707,6 +727,12 @@ second reset's R (B3). A partition whose pointer is not at zero sees no
 late answer. It waits for the zero, which comes as the first answer
 falls, and opens on the second answer, so its window ends at B9, 6 edges
 after R.
+
+With the read phase, a word written while reading is open is read within
+four core periods of its write instead of three. The case generator's walk
+leaves out every hit whose word is written less than nine core periods
+before reading closes (eight before the phase), and with that rule it
+finds release 1.4's placement and counts at 8.70 ns.
 
 In ``test_mode`` the synchronizers are bypassed and the reset ports drive
 the flops directly. Scan then controls all resets.
