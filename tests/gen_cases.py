@@ -86,16 +86,32 @@ def arrival_spacing(run, first, second):
     return b - a
 
 
+def crossing_spacing(first, second, slack=0.5):
+    """Core cycles between the first core edges after the FIFO writes of
+    hits sent at two clk_bx edges, before the read phase, or None when
+    either edge moves with its clk_bx edge moved by `slack` ns. Where this
+    equals the arrival spacing, the spacing holds for any crossing latency
+    of whole core cycles; where it is odd, the phase makes the arrival
+    spacing and a latency one cycle longer or shorter moves it by two."""
+    found = set()
+    for shift in (-slack, 0.0, slack):
+        found.add(tuple(m.core_edge_after((bx + 1) * m.BX_NS + m.BX_PHASE_NS + shift) for bx in (first, second)))
+    if len(found) != 1:
+        return None
+    a, b = found.pop()
+    return b - a
+
+
 def pair_at(run, start, spacing, what, tries=300):
     """First clk_bx edge from `start` on, with a gap in crossings, at which
     hits sent at that edge and `gap` edges later arrive `spacing` cycles
-    apart"""
+    apart, preferring a pair whose spacing is the same before the phase"""
     near = spacing * m.CORE_NS / m.BX_NS
-    for send in range(start, start + tries):
-        for gap in sorted({math.floor(near), math.ceil(near)}):
-            if arrival_spacing(run, send, send + gap) == spacing:
-                return send, gap
-    raise Missed(f"{what}: nothing found in {tries} steps from {start}")
+    found = [(send, gap) for send in range(start, start + tries) for gap in sorted({math.floor(near), math.ceil(near)})
+             if arrival_spacing(run, send, send + gap) == spacing]
+    aim(bool(found), f"{what}: nothing found in {tries} steps from {start}")
+    steady = [(send, gap) for send, gap in found if crossing_spacing(send, send + gap) == spacing]
+    return (steady or found)[0]
 
 
 class Run:
@@ -1067,11 +1083,11 @@ def filters(rng):
     run.meant.append((first, cycle_of(base), "pairs and lone hits in every lane entry"))
 
     # A lane's entry count must hold when a hit enters the lane in the cycle
-    # in which its oldest hit leaves. At a wait of 155 cycles a hit leaves
-    # in the cycle in which the hit sent 50 crossings (156 cycles) after it
+    # in which its oldest hit leaves. At a wait of 183 cycles a hit leaves
+    # in the cycle in which the hit sent 59 crossings (184 cycles) after it
     # arrives, and with 24 hits from one to the other both go to the same
     # lane. Lone hits on 24 crossings in a row give every lane six entries,
-    # and the same crossings 50 later each enter a lane as its oldest hit
+    # and the same crossings 59 later each enter a lane as its oldest hit
     # leaves, six times in every lane of every partition. 22 more hits then
     # fill 46 of the 48 entries, and none may be lost. A lane that counted
     # those six hits twice would stand full with six entries, and at least
@@ -1084,11 +1100,12 @@ def filters(rng):
     drained = max(160, m.DEFAULT_WAIT + 2 + m.latest_arrival(m.LATE) + m.LATE.retire_extra + 10)
     c = max(run.stim.seeds[-1][0], cycle_of(max(bx for bx, _, _ in run.stim.hits)) + drained)
 
-    # The 24 spacings must all come out equal, which needs a gap whose
-    # length in core cycles is nearly whole and, since arrivals keep to the
-    # read phase, even (50 crossings and 156 cycles at 8.002 ns, so the
-    # wait is odd). The 46 hits of the second group must all be pending at
-    # once, so the wait must cover 45 crossings.
+    # The 24 spacings must all come out equal, and the same before the read
+    # phase so that they hold for any crossing latency, which needs a gap
+    # whose length in core cycles is nearly whole and even (59 crossings
+    # and 184 cycles at 8.002 ns, so the wait is odd). The 46 hits of the
+    # second group must all be pending at once, so the wait must cover 45
+    # crossings.
     start = m.bx_at_cycle(run.quiet(0))
     for gap in sorted(range(46, 80), key=lambda g: (abs(g - 53), g)):
         spacing = round(gap * m.BX_NS / m.CORE_NS)
@@ -1096,7 +1113,8 @@ def filters(rng):
         if spacing % 2 or wait > 255 or 45 * m.BX_NS >= wait * m.CORE_NS:
             continue
         try:
-            base = search(start, lambda b: all(arrival_spacing(run, send, send + gap) == spacing for send in range(b, b + 24)),
+            base = search(start, lambda b: all(arrival_spacing(run, send, send + gap) == spacing == crossing_spacing(send, send + gap, 0.0)
+                                        for send in range(b, b + 24)),
                           "", 300)
             break
         except Missed:
@@ -1222,11 +1240,12 @@ def clusters(rng):
     # the first pair's last hit, after the cluster has closed, so it opens a
     # cluster of its own. Then the same with the second pair RETIRE_WAIT + 1
     # cycles after, which still joins. Arrivals keep to the read phase, so
-    # both spacings are even only at waits of opposite parity: 142 cycles
+    # both spacings are even only at waits of opposite parity: 144 cycles
     # at a wait of 142, and 142 at a wait of 141, just above the reset
     # value. Each spacing comes from a gap of 45 or 46 crossings, and the
     # search takes the first pair whose arrivals fall on the phase that
-    # gives it.
+    # gives it, preferring one whose spacing is the same before the phase.
+    # At 8.002 ns the 144 cycles are, and the 142 can't be.
     run.case = "cluster timer"
     join_wait = m.DEFAULT_WAIT + 2 + (m.DEFAULT_WAIT + 1) % 2
     first = m.bx_at_cycle(run.quiet()) + 10
