@@ -587,17 +587,22 @@ def config(rng):
             run.write(c2, part, addr, rng.randrange(0x10000))
             run.read(c2, part, addr)
 
-    # history bank: ten hits on one tube with no dead time, then every slot
+    # History bank: ten hits on one tube with no dead time, then every slot,
+    # in every partition. A ring that skipped a slot would read one never
+    # written.
     run.case = "bank read-back"
-    base = m.bx_at_cycle(run.quiet()) + 30
-    run.write(cycle_of(base - 20), 1, 0x01, 0)
-    for k in range(10):
-        run.hit(base + k, 1, 2, 7, (32 * (base - 20 + k) + 3 * k) & 0xFFFF, 16 + 8 * k)
+    base = m.bx_at_cycle(run.quiet()) + 70
+    for part in range(4):
+        run.write(cycle_of(base - 60), part, 0x01, 0)
+    for part in range(4):
+        for k in range(10):
+            run.hit(base + k, part, 2, 7, (32 * (base - 20 + k) + 3 * k) & 0xFFFF, 16 + 8 * k)
     c3 = cycle_of(base + 80)
-    for slot in range(8):
-        run.write(c3, 1, 0x05, 2 << 8 | 7 << 3 | slot)
-        run.read(c3, 1, 0x06)
-    run.write(c3, 1, 0x01, 512)
+    for part in range(4):
+        for slot in range(8):
+            run.write(c3, part, 0x05, 2 << 8 | 7 << 3 | slot)
+            run.read(c3, part, 0x06)
+        run.write(c3, part, 0x01, 512)
 
     # error answers
     run.case = "error answers"
