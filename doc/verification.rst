@@ -16,7 +16,11 @@ filter, the cluster builder, the top's filing and the road extractor. The
 interface leaves several latencies open: the hit crossing into the core
 clock, the cluster path, the seed decode and the register bus. The model
 takes them from a timing set, and every stimulus is run twice, once with the
-shortest and once with the longest latencies we expect. An answer that
+shortest and once with the longest latencies we expect. From release 2.0
+the shortest crossing is the RTL's own in a simulation without delays,
+read phase included (see "The single-port derivative" below), and the
+longest lies six cycles later, an even count, so both give the same
+spacing between any two hits. An answer that
 differs between the two runs is reported by the generator, and the case is
 changed until it no longer depends on timing. Where the specification itself
 allows two outcomes, the generator writes both and the testbench accepts
@@ -165,9 +169,9 @@ clusters     interleaved tracks, drift spread over 20 crossings, diagonal
              a cluster in each of the four cluster registers, joined at
              two tubes beyond its range, not joined by an open cluster
              three tubes away, and closed by its timer, both at the
-             default wait and at a wait of 142 cycles with the next
-             survivor 143 cycles (joins) and 144 cycles (opens a cluster)
-             after the last join
+             default wait and at waits of 141 cycles, with the next
+             survivor 142 cycles after the last join (joins), and 142
+             cycles, with it 144 cycles after (opens a cluster)
 filing       tag aliasing after 2,048 crossings, a late cluster, a quiet
              period of 1,200 crossings, a restart under a held slot
 latency      a long stall before acceptance, then stalls of 1 to 12 cycles
@@ -401,6 +405,7 @@ passes.
 Results
 -------
 
+Release 2.0's results are given under "The single-port derivative" below.
 All twelve runs pass in the simulator on the RTL of release 1.4, eleven
 at 8.002 ns and the twelfth at 8.70 ns, from a start of zeros, of ones and
 of random values (``tb/sim.sh`` with ``START`` 0, 1 and 2). The sign-off
@@ -631,19 +636,23 @@ Lane compare window
 Cluster timer
   A survivor that reaches the builder at most ``RETIRE_WAIT`` + 1 cycles
   after the cluster's last join still joins it. The ``clusters`` run
-  ("cluster timer") sends, at a wait of 142 cycles and in each of the four
-  cluster registers, a second pair 143 cycles after the last join, whose
-  words must be filed under the first pair's crossing, and one 144 cycles
-  after, which must open a cluster of its own.
+  ("cluster timer") sends, in each of the four cluster registers, a second
+  pair 142 cycles after the last join at a wait of 141, whose words must
+  be filed under the first pair's crossing, and one 144 cycles after at a
+  wait of 142, which must open a cluster of its own. Survivors are an even
+  number of cycles apart from release 2.0, so the two edges need waits of
+  opposite parity.
 
 The spacing of two arrivals in core cycles depends on the ``clk_bx`` edge
-at which the crossing hands a hit over, which the interface leaves open.
-The generator therefore places these pairs only where the spacing comes out
-the same for each of the next four ``clk_bx`` edges, and treats an edge
-that meets a core edge exactly as either. A first version of the compare
-window case that ignored this expected 106 delta rays at a wait of 128 and
-the RTL gave 107, from one pair whose spacing was 130 cycles by the model's
-edge and 129 by the RTL's.
+at which the crossing hands a hit over. Up to release 1.4 the generator
+placed these pairs only where the spacing came out the same for each of
+the next four ``clk_bx`` edges, because the model's crossing latency was
+only a bound. A first version of the compare window case that ignored this
+expected 106 delta rays at a wait of 128 and the RTL gave 107, from one
+pair whose spacing was 130 cycles by the model's edge and 129 by the
+RTL's. From release 2.0 the model takes the crossing's latency as the RTL
+has it, and a pair is placed only where both arrivals stay put with the
+``clk_bx`` edges moved 0.5 ns either way.
 
 Limits of RTL simulation
 ------------------------
@@ -933,9 +942,10 @@ at every ``clk_bx`` edge into the reset and out of it.
 The case generator walks the rules edge by edge (``handshake_walk``): the
 reset synchronizers, the two-flop crossings of the request, the answer
 and the pointer, and the steps of both sides. A hit is kept when its word
-is written while reading is open and reading stays open for eight core
-cycles after it, and dropped when its word is not written or is written
-while reading is closed. Any other hit is left out of the case. The walk
+is written while reading is open and reading stays open for nine core
+cycles after it (eight up to release 1.4, before the read phase could hold
+a word one edge longer), and dropped when its word is not written or is
+written while reading is closed. Any other hit is left out of the case. The walk
 must give the same fates with the ``clk_bx`` edges or the resets moved by
 0.5 ns either way, so that no count rests on two edges that nearly meet.
 The reference model takes the fates as windows that the case states, at
@@ -1146,3 +1156,253 @@ Known weaknesses of the change's verification:
   there only where the skipped load reaches a road beat.
 * The power figures come from the locked workload alone. Other traffic
   opens the gates in other shares of cycles.
+
+The single-port derivative
+--------------------------
+
+Release 2.0 keeps release 1.4's function and port behaviour with
+single-port history banks (*Parsnip-CDU specification*, section "Change
+after release 1.4"). The hit FIFO's read side takes a word only in one
+phase of a divide-by-two that the core reset starts, so the arrival stage
+reads a bank in even cycles and writes it at stage 3 in odd ones. The
+testbench is release 1.4's and locked. The hit FIFO, the arrival stage and
+the bank wrapper, which change, rest on the reference model, that
+testbench, the formal checks and the mutant draws. The other units are to
+be proved equal to release 1.4's RTL by a separate equivalence check,
+which is not among the runs recorded here.
+
+The read phase as simulated
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We looked at the phase with a probe module that wraps the testbench
+outside the repository and prints the partition's signals. At 8.002 ns,
+with core edges counted from 0 at 4.001 ns, the testbench's ``rst_core_n``
+rises at 120.030 ns and the partition's core reset synchronizer releases
+at edge 16 (132.033 ns). ``read_phase`` is still held low at that edge and
+rises at edge 17 (140.035 ns). Counting cycle 0 as the cycle that ends at
+edge 17, the read condition holds in cycles 1, 3, 5 and so on, each read
+loads its word at the edge that ends its cycle (edges 18, 20, ...), and
+``word_valid`` is high in the even cycles. A hit that the port register
+takes at ``clk_bx`` edge 30 (751.6 ns) is written at edge 31, the write
+pointer's synchronizer has it at core edges 97 and 98, and the word is
+read at edge 100, one edge later than release 1.4 would read it. After a
+later core reset the count starts again at the second core edge after
+``rst_core_n`` rises. A BX reset leaves the phase alone.
+
+The model takes the phase in the same way. A hit's arrival cycle is the
+first cycle of the read phase at or after the first core edge past its
+FIFO write, which is the RTL's read edge less two. The phase is counted
+from the testbench's own reset and from each core reset. The arrival
+cycles of all 5,957 hits of partition 0 in ``filter`` and all 104 in
+``clusters`` are the RTL's read edges less two, and every read in
+``resets``, ``parity`` and the twelfth run falls on the model's phase. In
+``cdc`` the reads after four of the fourteen resets placed after a seed's
+acceptance fall an edge off the model's phase (see the weaknesses below).
+The model's late timing lies six cycles behind its early one, an even
+count, so the two give the same spacing between any two hits, and the
+read phase alone makes every such spacing even.
+
+The model also flags a seed that reads a slot within 64 cycles of the
+cycle in which the model's sweep cleared it, since the RTL's sweep visits
+one slot per cycle and clears it up to a round later.
+
+Cases
+~~~~~
+
+Release 1.4's cases on the new RTL fail two runs (``tb/sim.sh``)::
+
+    test=errors,period_ns=8.002       0.9 s  BENCH FAIL (1 errors)
+    test=clusters,period_ns=8.002     2.7 s  BENCH FAIL (32 errors)
+
+In ``errors`` the seed for crossing 102 must find its slot swept once
+crossing 172 is filed, and the filing now comes a cycle later, after the
+sweep has passed slot 38, so the road came back with its four words. In
+``clusters`` the cluster timer's "joins" half aimed at 143 cycles, which
+came out as 144, so each second pair opened a cluster. The other runs
+passed, but some of their aims had gone, since an odd spacing can no
+longer occur. The generator now derives every spacing from the model's
+arrivals, fails where none meets the aim, and the cases were made again.
+Every expectation that changed comes from the phase:
+
+====================== ============================== ============================== ==============================
+Run and case           Release 1.4                    Release 2.0                    Why
+====================== ============================== ============================== ==============================
+``errors``, stale      two seeds at cycle 624         at cycle 688                   they wait a round of the top's
+seeds                                                                                sweep after the newest moves on
+``clusters``, cluster  wait 142, the second pair 143  wait 142 with 144 cycles       spacings are even, so the two
+timer                  cycles (joins) and 144         (opens), wait 141 with 142     edges need waits of opposite
+                       (opens) after the last join    cycles (joins), four more      parity
+                                                      register writes
+``filter``, entry and  51 crossings (159 cycles),     59 crossings (184 cycles),     the spacing is the wait plus
+retirement             wait 158                       wait 183                       one and must be even, at every
+                                                                                     latency too
+``filter``, delta at   pairs 43 or 44 crossings       43 to 46 crossings, a pair up  the odd waits are met 1 and 3
+retirement             apart, three crossings apart   to three crossings late,       cycles short, the even ones 2
+                                                      reads 60 crossings after the   and 4
+                                                      last pair
+``filter``, compare    140 cycles, 124 pairs at each  140 cycles, 189, 174 and 154   only pairs whose arrivals stay
+window edge            of the waits 139, 138, 140     pairs                          put are taken, so more pairs
+                                                                                     meet every lane entry
+``filter``, counters   two counts in lanes full and   three counts, such as 3,071    the late timing lies one cycle
+read as a range        partner after retirement,      to 3,073                       further behind
+                       such as 3,072 to 3,073
+``filter``, length     62,456 cycles                  59,279 cycles                  the shorter delta case
+``config``, bank       partition 1: ten hits on one   every partition, 40 hits and   a better case for the top's
+read-back              tube, its eight slots read     32 slot reads, 40 crossings    mutant 5 (see the draws); the
+                                                      later                          later cases move with it
+``spread``, C2 seed    cycle 478                      cycle 479                      the middle of the model's
+                                                                                     window moves with the arrivals
+``cdc``, a packet cut  four words                     stale                          the model's reset now comes
+three edges after                                                                    2 ns after the edge, as the
+acceptance                                                                           testbench places it, before
+                                                                                     the descriptor read; a cut
+                                                                                     packet is never checked
+====================== ============================== ============================== ==============================
+
+``workload``, ``resets``, ``filing``, ``latency``, ``parity`` and the
+twelfth run keep their files byte for byte, so the workload keeps its
+length in time (6,247 cycles) and its hit-free share. The kinds and counts
+of stimuli are release 1.4's, apart from the compare window case, whose
+pair count follows from its placement, the cluster timer's second wait,
+and the ``config`` run's history read-back, which now covers every
+partition to catch a surviving mutant (see the draws below).
+
+Boundary cases at both parities
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lane entries, survivors and retirements are an even number of cycles
+apart, so an aim at an odd spacing can't be met (*Parsnip-CDU
+specification*, section "Retirement and judgement"). Each boundary case
+is therefore aimed at waits of both parities. The cluster timer runs at
+141 (the next survivor 142 cycles after the last join, which joins) and
+at 142 (144 cycles, which opens a cluster). With the wait loaded as
+``retire_wait ^ 1`` into the cluster timer, in a copy of the RTL, the
+``clusters`` run fails in all eight registers' cases at both waits.
+Entry and retirement in one cycle runs at the odd wait of 183 with a
+spacing of 184, the compare window edge at waits 138, 139 and 140 with a
+spacing of 140, and delta at retirement at waits 138 to 141. A 142-cycle
+spacing at 8.002 ns comes only from a gap of 45 crossings (140.3 cycles on
+average, 141 at some crossings before the phase) whose first hit falls on
+the phase, or of 46 crossings (143.4, and 143 at some) whose first hit
+falls off it, so the generator searches the crossings for such a phase.
+Where it can, it takes a pair whose spacing is the same before the phase,
+so that it holds for any crossing latency: all four pairs at 144 cycles
+are, and the 24 pairs of entry and retirement must be. It still fails on
+a missed aim. In a copy
+that asks the cluster timer's second wait for 143 cycles::
+
+    FAIL: clusters: a second pair 143 cycles after the first: nothing found in 300 steps from 3141
+    gen_cases: FAIL (1 cases miss their aims)
+
+and it exits with 1.
+
+Exact windows and drop windows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The handshake doesn't use the read phase, so the drop windows' ends stay
+at 6 and 14 edges after R (5 and 14 after a BX reset). A word can wait one
+more edge in the FIFO, so a core reset can meet it there an edge later,
+but the reset empties the lanes and counters as well, and no port shows
+whether a hit was read just before the reset or dropped. The walk of the
+exact windows keeps a hit only when reading stays open nine core cycles
+after its write, and with that rule it places the twelfth run's resets
+and hits as before and gives the same counts, so its case folder is
+unchanged. Top mutants 10 and 13 of release 1.4's draw are caught by that
+run again (see the draws below).
+
+Runs, coverage and draws
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+All twelve runs pass in the simulator on the single-port RTL. The sign-off
+command's bench and coverage checks pass at both levels on commit
+``f1191ff`` (``so-part-bench``, ``so-top-bench``), and the workload gives
+8.00 cycles per packet, a latency of 6 cycles at an idle port and no hit
+lost. The runs took 24.9 s of simulation at the partition and 19.6 s at
+the top, against 40 s for all runs together, each with another sign-off
+run of two cores beside it. The held-stage check
+(``tests/test_cdc_hold.sh`` on the RTL) passes with the fixed crossing in
+partitions 0, 1 and 2, and release 1.2's crossing and the five faulty
+ones fail with the same error counts as in release 1.4. The four-state
+reset check (``tests/test_xcheck.sh``) passes, and fails on its faulty
+road port as before. Neither depends on the read timing, and neither
+needed a change.
+
+================= =============== ============= ==========================
+Level             Lines           Branches      Release 1.4
+================= =============== ============= ==========================
+``cdu_top``       1,243 of 1,245  440 of 445    1,247 of 1,249, 442 of 447
+``cdu_partition`` 855 of 855      287 of 290    859 of 859, 289 of 292
+================= =============== ============= ==========================
+
+Both levels lost the lines and branches of the forwarding from stage 4,
+and keep release 1.4's shares (99.84% and 98.88% at the top, 100.00% and
+98.97% at the partition). What is not reached is what release 1.4 did
+not reach: counter saturation in the top registers, the ``test_mode``
+bypass of a reset synchronizer, a full two-entry seed queue, and a word
+entering and leaving the cluster output queue or the survivor queue in
+one cycle.
+
+================= =============== =============== =========================== ==========================
+Level             All modules     Control logic   Survivors                   Bars
+================= =============== =============== =========================== ==========================
+``cdu_top``       28 of 30        18 of 20        12, 32 (all), 97, 101       26 of 30 and 14 of 20
+                                                  (control)
+``cdu_partition`` 27 of 30        20 of 20        9, 13, 23                   26 of 30 and 14 of 20
+================= =============== =============== =========================== ==========================
+
+The top's first draw on the new cases (commit ``b52af60``, two cores,
+1,661 s) caught 27 of 30 and 18 of 20, and left mutant 5 alive, a new
+draw in the arrival stage: bit 0 of ``s1_slot`` inverted where the stage
+picks the newest slot without forwarding, in partition 0. The ring then
+writes only every second slot and reads back the slot it wrote, so the
+after-pulse test is unharmed, and the only case that read back every slot
+of a tube did so in partition 1. The ``config`` run's history read-back
+now sends its ten hits and reads all eight slots in every partition, and
+a slot never written reads 0xFFFF, which is no hit of its tube. On the
+draw's mutated bench the ``config`` run passes with the old cases and
+fails with the new ones (``bank read ffff is no hit of its tube``, twice),
+and on the RTL it passes. The draw on commit ``f1191ff``
+(``so-top-mutants``, two cores, 1,601 s) catches it in the ``config``
+run, and catches the top's mutants 10 and 13 in the twelfth run at
+8.70 ns, as in release 1.4. Its survivors are those of release 1.4 under
+the same numbers and explained above: 12 (the road port's ``beat``
+register without reset, which the check ``road_port_beat`` covers), 32
+(``c_match`` without reset), 97 (``reads_left`` stuck at 0) and 101 (the
+header flag without reset). None changes a port. Four mutants were set
+aside by the sign-off command's rule, among them 15, which holds the bank
+wrapper's write enable on in ``shift`` (``!scan_en`` stuck at 1). The
+testbench ties ``scan_en`` low, so the port's idle state in ``shift``
+rests on the wrapper's assertion and the scan shift simulation.
+
+The partition's draw on commit ``f1191ff`` (``so-part-mutants``, two
+cores, 591 s) leaves the survivors of release 1.4 under new numbers. Mutant 9 is the clear
+request's synchronizer on the BX side without its reset (release 1.4's 8),
+and 13 and 23 are the retirement order entries 28 and 16 with bit 0 held
+at 0, explained above. None lies in the FIFO's read side, the arrival stage
+or the bank wrapper.
+
+Weaknesses
+~~~~~~~~~~
+
+* Up to release 1.4 a boundary case was placed only where its spacing held
+  for any crossing latency of up to four ``clk_bx`` edges. With the phase
+  the cluster timer's 142-cycle spacing at 8.002 ns exists only for the
+  latency that the RTL has in a simulation without delays, since it comes
+  from an odd spacing before the phase. A crossing that took one core edge
+  more or less would move it by two cycles, and the case would then miss
+  its boundary (140) or fail on a correct design (144). The same holds
+  for 42 of the compare window's 189 pairs at the wait of 139, 38 of 174
+  at 138 and 40 of 154 at 140, whose 140 cycles are 141 before the phase.
+  The 144-cycle pairs of the cluster timer and the 184-cycle pairs of
+  entry and retirement are even before the phase and hold for any such
+  latency.
+* A core reset that the testbench places after a seed's acceptance is
+  placed by the model at the early pacing of the seeds. An idle seed port
+  takes a seed only at every second edge, at a phase that the model does
+  not follow, so after four of the ``cdc`` run's fourteen such resets the
+  model's read phase is an edge off. No aim lies after such a reset, and
+  the generator fails one that would.
+* The model's top sweep still clears a stale slot at once. It only flags a
+  seed that reads the slot within the sweep's round.
+* The held-stage check ran on the RTL only, since no single-port netlist
+  exists yet for its netlist runs.
