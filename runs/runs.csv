@@ -135,3 +135,7 @@ crossing-check-1.4-main,cdu_partition,formal,,,,,,,"make check-crossing on 1ea1d
 signoff-32,cdu_partition,signoff,1.249,,0.097,0,0,720295,"release 1.4 run, clean clone of 0f40a9f, empty HOME, --release: SIGNOFF PASS on partition-route-17, record matching, lock 3 of 3; mutants 27/30 and 20/20; coverage 100.00% lines, 98.97% branches; power 9.464 mW"
 signoff-33,cdu_top,signoff,0.199,,0.107,0,0,415795,"release 1.4 run on top-route-79: SIGNOFF PASS, nothing pending, record matching; power 47.916 mW, own cells 10.059 mW; mutants 27/30 and 18/20; own checks pass; check-views 7.3 ps; make signoff 1,525 s"
 crossing-check-1.4-release,cdu_partition,formal,,,,,,,"release 1.4 run: make check-crossing proves all six tasks at 8.00 ns in 1,895 s (safety 387 s, open 1,894 s, read 77 s, entry 1 s, delivery 2 s, reach 648 s)"
+so-part-bench,cdu_partition,signoff,,,,,,,"release 2.0, --only bench,coverage on f1191ff (single-port banks, cases on the FIFO read phase), 2 cores: bench 16 of 16 items, runs' simulation 24.9 s; coverage 100.00% lines (855 of 855), 98.97% branches (287 of 290); 8.00 cycles per packet, latency 6, hits lost 0"
+so-top-bench,cdu_top,signoff,,,,,,,"release 2.0, --only bench,coverage on f1191ff, 2 cores: bench 16 of 16 items, runs' simulation 19.6 s; coverage 99.84% lines (1,243 of 1,245), 98.88% branches (440 of 445); 8.00 cycles per packet, latency 6, hits lost 0"
+so-part-mutants,cdu_partition,signoff,,,,,,,"release 2.0, --only mutants on f1191ff, default seed, 2 cores: 27/30 and 20/20 in 591 s; survivors 9, 13, 23 (release 1.4's 8, 13, 23); the same on 9279175 and b52af60"
+so-top-mutants,cdu_top,signoff,,,,,,,"release 2.0, --only mutants on f1191ff, default seed, 2 cores: 28/30 and 18/20 in 1,601 s; survivors 12, 32, 97, 101; mutant 5 (arrival stage) caught by the config run's read-back in every partition, after b52af60's draw (27/30, 18/20, 1,661 s) left it alive; mutants 10 and 13 caught only by the run at 8.70 ns"
