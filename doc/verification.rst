@@ -1313,7 +1313,9 @@ run again (see the draws below).
 Runs, coverage and draws
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-All twelve runs pass in the simulator on the single-port RTL. The sign-off
+All twelve runs pass in the simulator on the single-port RTL, from a
+start of zeros, of ones and of random values (``tb/sim.sh`` with ``START``
+0, 1 and 2). The sign-off
 command's bench and coverage checks pass at both levels on commit
 ``f1191ff`` (``so-part-bench``, ``so-top-bench``), and the workload gives
 8.00 cycles per packet, a latency of 6 cycles at an idle port and no hit
