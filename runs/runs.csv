@@ -141,3 +141,7 @@ signoff-34,cdu_partition,signoff,1.345,,0.085,,,,"partition-route-18, --only sla
 top-route-80,cdu_top,eco,0.204,0.00,0.078,0,0,411246,"single-port top 4,720.32 x 1,882.44 um on partition-route-18 with release 1.4's top flow; no overflow at global route; hold buffers 8.21%; make flat-skew: flat mean 0.028 ns after the top's at the fast corner"
 signoff-35,cdu_top,signoff,0.217,,0.112,,,,"top-route-80, --only slack,electrical: both pass; seed inputs +0.217, filer +0.253, store read +0.342, road_ready +0.699 ns (release 1.4: +0.199, +0.276, +0.436, +0.520)"
 top-route-81,cdu_top,eco,0.207,0.00,0.061,0,0,410408,"top-route-80 with the port hold margin derived again at 0.05 ns (was 0.15 ns); hold buffers 7.99%; flat-skew late spread 0.596 ns at slow"
+so-part-bench,cdu_partition,signoff,,,,,,,"release 2.0, --only bench,coverage on f1191ff (single-port banks, cases on the FIFO read phase), 2 cores: bench 16 of 16 items, runs' simulation 24.9 s; coverage 100.00% lines (855 of 855), 98.97% branches (287 of 290); 8.00 cycles per packet, latency 6, hits lost 0"
+so-top-bench,cdu_top,signoff,,,,,,,"release 2.0, --only bench,coverage on f1191ff, 2 cores: bench 16 of 16 items, runs' simulation 19.6 s; coverage 99.84% lines (1,243 of 1,245), 98.88% branches (440 of 445); 8.00 cycles per packet, latency 6, hits lost 0"
+so-part-mutants,cdu_partition,signoff,,,,,,,"release 2.0, --only mutants on f1191ff, default seed, 2 cores: 27/30 and 20/20 in 591 s; survivors 9, 13, 23 (release 1.4's 8, 13, 23); the same on 9279175 and b52af60"
+so-top-mutants,cdu_top,signoff,,,,,,,"release 2.0, --only mutants on f1191ff, default seed, 2 cores: 28/30 and 18/20 in 1,601 s; survivors 12, 32, 97, 101; mutant 5 (arrival stage) caught by the config run's read-back in every partition, after b52af60's draw (27/30, 18/20, 1,661 s) left it alive; mutants 10 and 13 caught only by the run at 8.70 ns"
