@@ -120,7 +120,7 @@ The partition clock pins moved the other way: their last buffers now land
 within 0.036 ns of each other at the fast corner, where release 1.4 left
 6 ps of the 0.10 ns share.
 
-The classes without a cause moved by less than their layouts' noise or
-were not traced; none is near zero. Nothing was repaired by hand. No
+The classes given without a cause were not traced, and none of them is
+within 0.2 ns of zero. Nothing was repaired by hand. No
 target failed on the first layouts, so the release goes on from
 ``partition-route-18`` and ``top-route-81``.
