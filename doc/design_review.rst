@@ -18,7 +18,10 @@ release 1.2 as built; its review traced the listed replay edge by edge and
 found X1 to X7, five serious and two minor. The 125 MHz speed grade
 after release 1.3.1 was reviewed against release 1.3.1 as built and found
 S1 to S5, three serious and two minor, all from constants set for 2.87
-core cycles per crossing where the new clock gives 3.12. Every
+core cycles per crossing where the new clock gives 3.12. The single-port
+derivative after release 1.4 was reviewed against release 1.4 as built
+and the kit's single-port macro, and found D1 to D6, three serious and
+three minor. Every
 fix is now in the *Parsnip-CDU specification*, and
 where it changes what is seen at the ports, in the *Parsnip-CDU
 interface*. No requirement was eased.
@@ -472,6 +475,82 @@ specification* that carries it.
        clock and hit parts.
      - ``make power-window`` on the release run (release notes 1.4)
      - Change after release 1.3.1
+   * - D1
+     - Two rows of two single-port banks face each other over 2 x 236.8 =
+       473.6 um instead of 840 um, so the old 250 um arrival channel offers
+       118,400 um2 for about 100,000 um2 of arrival-stage cells, about 84%
+       full, worse than the 82% channel that case R10 rejected.
+     - serious
+     - The bank rows stand 438.48 um apart, which keeps 207,700 um2 facing
+       the banks' pins. The southern part is derived again and the lanes
+       take the northern 723 um.
+     - layout ``partition-route-18`` (no edge short of tracks after repair
+       on the global routes, arrival stage +1.583 ns), ``runs/single-port-layout.rst``
+     - Partition outline
+   * - D2
+     - With arrivals on one phase, lane entries, survivors and retirements
+       are an even number of cycles apart. The cluster timer case (143 and
+       144 cycles at a wait of 142) and the entry-and-retirement case (the
+       wait plus one) need odd spacings, and aimed at one parity they let
+       the off-by-one mutants at those boundaries survive.
+     - serious
+     - The specification states the parity. The cluster timer is aimed at
+       a wait of 141 with 142 cycles (joins) and 142 with 144 (opens),
+       entry and retirement at the odd wait 183 with 184 cycles. The
+       generator searches the crossings for even spacings and fails on a
+       missed aim.
+     - the ``clusters`` and ``filter`` runs, the timer loaded with the
+       wait's bit 0 inverted failing ``clusters`` at both waits, the
+       generator failing on a 143-cycle aim (``runs/cases-single-port.rst``),
+       draws 27/30 20/20 and 28/30 18/20
+     - Retirement and judgement
+   * - D3
+     - The bank read address was one bus for all four banks. A per-bank
+       read-back granted to bank 2 while a hit reads bank 0 would read bank
+       2 at the arrival's address, and the register bus would return the
+       wrong word.
+     - serious
+     - Each bank wrapper chooses its own address (write, else arrival read,
+       else read-back). Read-back takes its bank in a cycle in which that
+       bank has neither an arrival read nor a write.
+     - ``make check-banks`` (one access per edge, each with its own
+       address, and the answer read-back gives), ``make test-banks``
+       (fails on read-back at the arrival's address and on read-back that
+       ignores writes)
+     - History read-back
+   * - D4
+     - The plan expected a shorter tree to return the seed inputs' margin.
+       The port delays count from the mean clock arrival, and the margin
+       went to the hold buffers that the project's 0.15 ns port hold margin
+       asks for, so the floorplan would not return it.
+     - minor
+     - The port hold margin is derived again from the flat check that it
+       covers: on the new top the flat mean comes 0.028 ns after the top's
+       own at the fast corner, so the input ports keep the ECO's 0.05 ns.
+       The seed inputs gain 0.24 ns (+0.460 ns against release 1.4's
+       +0.199 ns).
+     - ``make flat-skew`` on ``top-route-80``, the flat timing check on
+       ``top-route-81`` (hold +0.080 ns at fast), ``runs/single-port-layout.rst``
+     - Change after release 1.4
+   * - D5
+     - A bank assertion proved only under reset with ``scan_en`` low fires
+       in the scan shift and in the seven unreset edges before the
+       testbench's reset when a run starts from all ones or random state.
+     - minor
+     - The assertion is armed at the first core reset and is off while
+       ``scan_en`` is 1.
+     - the twelve runs from zeros, ones and random starts (``tb/sim.sh``
+       with ``START`` 0, 1 and 2), ``make check-banks``
+     - Change after release 1.4
+   * - D6
+     - ``make release-1.4`` did not exist, and the sign-off configurations
+       named the two-port macro.
+     - minor
+     - The target is added and was run before anything changed. The
+       configurations, design descriptions, document tables and simulator
+       file lists name ``RM_IHPSG13_1P_256x16_c2_bm_bist``.
+     - ``runs/release-1.4-rebuild.rst``, the sign-off runs of release 2.0
+     - Change after release 1.4
 
 The first review found no fault in the SRAM read paths at the slow corner,
 the seed and road port budgets, the hold-buffer share, the IR-drop split
