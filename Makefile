@@ -90,6 +90,8 @@ help:
 	@echo "make check-crossing             formal check of the hit FIFO crossing (CROSSING_RTL, default rtl/cdu_hit_cdc.sv)"
 	@echo "make test-crossing              that check failing on release 1.2's crossing and on mutants, passing on CROSSING_RTL"
 	@echo "make equiv-crossing             both levels' RTL against release 1.2's with the hit FIFO crossing set aside"
+	@echo "make check-banks                formal check that no history bank's single port gets two accesses at one edge"
+	@echo "make test-banks                 that check failing on faulty read phases, read-back rules and read-back paths"
 	@echo "make early                      sign-off's early run on the placed DEF of LEVEL"
 	@echo "make test-cell-list             the excluded-cell report on its test cases"
 
@@ -468,6 +470,14 @@ check-crossing:
 
 test-crossing:
 	@tests/crossing/test_crossing.sh $(CROSSING_RTL)
+
+# Formal check of the single-port history banks, and the check on designs that must fail it
+.PHONY: check-banks test-banks
+check-banks:
+	@tests/banks/check_banks.sh
+
+test-banks:
+	@tests/banks/test_banks.sh
 
 # Release 1.3 changes only the hit FIFO crossing: the rest of both levels is
 # proved equal to release 1.2's RTL with the crossing taken as a black box
