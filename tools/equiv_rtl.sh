@@ -18,6 +18,12 @@ start=$(date +%s)
 
 # Reference RTL from the commit, package first
 git archive "$commit" rtl | tar -x -C "$work/reference" || fail "no RTL at commit $commit"
+
+# Files that the reference takes from the work tree (EQUIV_REF_FROM_TREE),
+# where the caller has checked what they may differ in
+for file in ${EQUIV_REF_FROM_TREE:-}; do
+    cp "$file" "$work/reference/$file" || fail "no $file in the work tree"
+done
 reference_files=("$work/reference/rtl/cdu_pkg.sv")
 for file in $(find "$work/reference/rtl" -name '*.sv' ! -name cdu_pkg.sv | sort); do
     reference_files+=("$file")
