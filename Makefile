@@ -90,6 +90,7 @@ help:
 	@echo "make check-crossing             formal check of the hit FIFO crossing (CROSSING_RTL, default rtl/cdu_hit_cdc.sv)"
 	@echo "make test-crossing              that check failing on release 1.2's crossing and on mutants, passing on CROSSING_RTL"
 	@echo "make equiv-crossing             both levels' RTL against release 1.2's with the hit FIFO crossing set aside"
+	@echo "make equiv-single-port          both levels' RTL against release 1.4's with the FIFO, arrival stage and bank wrapper set aside"
 	@echo "make check-banks                formal check that no history bank's single port gets two accesses at one edge"
 	@echo "make test-banks                 that check failing on faulty read phases, read-back rules and read-back paths"
 	@echo "make early                      sign-off's early run on the placed DEF of LEVEL"
@@ -488,6 +489,28 @@ equiv-crossing:
 	  $(MAKE) --no-print-directory equiv-rtl LEVEL=$$level EQUIV_REF=2b6e27b EQUIV_RTL_BOXES=cdu_hit_cdc \
 	    EQUIV_RTL_DIR=build/equiv-crossing/$$level || status=1; \
 	done; \
+	exit $$status
+
+# Release 2.0 changes the hit FIFO's read side, the arrival stage, the bank
+# wrapper and the partition's wiring between the last two. The rest of both
+# levels is proved equal to release 1.4's RTL with those three units as black
+# boxes. The partition's wiring can't be paired across boxes whose pins
+# changed, so the reference takes the partition and the boxed units' ports
+# from the work tree, once the partition is seen to differ from release
+# 1.4's only in its bank wiring.
+SINGLE_PORT_REF := 0f40a9f
+SINGLE_PORT_BOXES := cdu_hit_cdc cdu_arrival cdu_hist_bank
+
+.PHONY: equiv-single-port
+equiv-single-port:
+	@status=0; \
+	$(PYTHON) scripts/check_bank_wiring.py --reference $(SINGLE_PORT_REF) || status=1; \
+	for level in cdu_partition cdu_top; do \
+	  EQUIV_REF_FROM_TREE="rtl/cdu_partition.sv rtl/cdu_arrival.sv rtl/cdu_hist_bank.sv" \
+	    $(MAKE) --no-print-directory equiv-rtl LEVEL=$$level EQUIV_REF=$(SINGLE_PORT_REF) \
+	    EQUIV_RTL_BOXES="$(SINGLE_PORT_BOXES)" EQUIV_RTL_DIR=build/equiv-single-port/$$level || status=1; \
+	done; \
+	if [ $$status = 0 ]; then echo "equiv-single-port: PASS"; else echo "equiv-single-port: FAIL"; fi; \
 	exit $$status
 
 # Sign-off's early run on the placed DEF, or the synthesized netlist where the level is not placed
