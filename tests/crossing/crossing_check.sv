@@ -3,7 +3,8 @@ module crossing_check #(
   parameter int FEWEST_CORE_EDGES = 3,
   parameter int MOST_CORE_EDGES = 4,
   parameter int READ_OPEN_EDGES = 141,
-  parameter int DELIVERY_EDGES = 7
+  parameter int DELIVERY_EDGES = 7,
+  parameter int READ_RUN = 4
 ) (
   // Registers of the check and of the crossing models are clocked by
   // formal_step, which the solver script turns into its step clock. A
@@ -274,6 +275,23 @@ module crossing_check #(
   end
 `endif
 
+  // Property 5: at most READ_RUN words are read at consecutive read phases,
+  // which bounds how long the arrival stage can keep one bank busy. A core
+  // reset starts the count afresh.
+  logic [1:0] edges_since_read = 2'd3;
+  logic [2:0] read_run = '0;
+  logic       read_follows;
+
+  assign read_follows = edges_since_read == 2'd1;
+
+`ifdef CHECK_BURST
+  always_comb begin
+    if (core_edge && rst_core_n && u_dut.read && read_follows) begin
+      assert (read_run < 3'(READ_RUN));
+    end
+  end
+`endif
+
   // Property 4 from property 3 and the two lemmas, which are assumed here
   // only because their own tasks prove them on this same model. A word owed
   // by property 4 is owed on the read side with the same age, since the
@@ -342,6 +360,18 @@ module crossing_check #(
     first_stale <= first_stale
       || (wrote_first && u_dut.request)
       || ((first_written || wrote_first) && !both_running);
+
+    if (!rst_core_n) begin
+      edges_since_read <= 2'd3;
+      read_run <= '0;
+    end else if (core_edge) begin
+      if (u_dut.read) begin
+        edges_since_read <= '0;
+        read_run <= read_follows && read_run != 3'd7 ? read_run + 1'b1 : 3'd1;
+      end else if (edges_since_read != 2'd3) begin
+        edges_since_read <= edges_since_read + 1'b1;
+      end
+    end
 
     running_edges <= running_edges_now;
     first_owed <= first_owed_now;
