@@ -248,9 +248,17 @@ The top starts an access with a one-cycle pulse of ``cfg_valid`` with
 one-cycle pulse of ``cfg_ack`` and, for a read, ``cfg_rdata`` in the same
 cycle; for a write ``cfg_rdata`` is 0, and between acknowledges it holds
 the last answer. Only one access is outstanding. An access is acknowledged
-at the second ``clk_core`` edge after the one that sampled ``cfg_valid``; a
-BANK_DATA read takes at least one cycle more, waits for a free read port,
-and is acknowledged within 16 cycles.
+at the second ``clk_core`` edge after the one that sampled ``cfg_valid``.
+A BANK_DATA read is acknowledged at the 5th to the 11th edge after it: it
+takes three edges more to read the bank, and it waits up to six cycles for
+a cycle in which its bank is neither read nor written by the arrival
+stage. Every access is acknowledged within 16 cycles.
+
+Release 2.0 changes the BANK_DATA timing. Release 1.4 waited only for a
+cycle without an arrival read on any bank, and without a write to the word
+being read, at most three cycles, so its answer came at the 5th to the 8th
+edge. A BANK_DATA read of an idle bank is answered at the 5th edge in
+both.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
@@ -423,10 +431,15 @@ configuration access and roads          answered in seed order; seed_ready
                                         stays low from the configuration
                                         word's acceptance until its answer
                                         starts
-arrival read (port B) and BANK_DATA      the arrival stage first; the
-read of a history bank                  register read waits for a free cycle
-arrival write (port A) and read         never one address: slot n is read
-(port B) of a history bank              while slot n+1 is written
+arrival read or write and BANK_DATA      the arrival stage first; the
+read of one history bank                register read waits for a cycle in
+                                        which its bank is idle, up to six
+                                        cycles
+arrival read and arrival write of one   cannot happen: reads fall in even
+history bank                            cycles and writes in odd cycles
+                                        after the core reset
+BANK_DATA read and a write of the       the read returns the word before
+same word in the cycle after its grant  the write
 ======================================= ====================================
 
 Top registers (target 4)

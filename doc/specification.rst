@@ -73,11 +73,11 @@ A hit goes through the partition in this order:
 Unit                 Work
 ==================== =========================================================
 ``cdu_hit_cdc``      ``clk_bx`` port register, parity check and 8-entry
-                     asynchronous FIFO into ``clk_core``
+                     asynchronous FIFO into ``clk_core``, read on one phase
 ``cdu_arrival``      ring state of 128 tubes, after-pulse test, history bank
                      access, broadcast to the lanes
-``cdu_hist_bank``    one 256 x 16 two-port macro per layer, address
-                     {tube, slot}
+``cdu_hist_bank``    one 256 x 16 single-port macro per layer, address
+                     {tube, slot} chosen for each access
 ``cdu_lane``         ``DEPTH`` = 12 pending hits with their comparators
                      (``LANES`` instances)
 ``cdu_retire_merge`` lane allocation in turn, retirement in arrival order,
@@ -100,13 +100,33 @@ parity result in place of the parity bit and the ToT cut to its 5-bit
 code. A word with bad parity therefore crosses like any other, and the
 arrival stage drops and counts it.
 
-The read side takes one word every second core cycle (62.5 MHz), which is
-faster than the one word per crossing (40.08 MHz) that can be written. The
-FIFO cannot fill, so the write side has no full check. In running it holds
-two or three words at most. Eight entries keep the Gray counter a power of
-two and leave room for the synchronizer delay on both pointers. The read
-side is closed while a reset of either domain is being cleared (see
-Resets).
+The read side takes a word only while ``read_phase`` is high. This flop
+is cleared by the core reset and toggles at every core edge. We count core
+cycles from the release of the level's synchronized core reset, so that
+cycle 0 is the one that follows the releasing edge, and the phase is then
+high in the odd cycles. A word read in cycle 2k + 1 is presented to the
+arrival stage (``word_valid``) in cycle 2k + 2, so every hit enters the
+arrival stage in an even cycle. The single-port history banks rely on this
+(see the next section).
+
+The phase keeps the read rate at one word every second core cycle
+(62.5 MHz), which is faster than the one word per crossing (40.08 MHz)
+that can be written. The FIFO cannot fill, so the write side has no full
+check. A word whose pointer is seen in a cycle with the phase low waits
+one cycle more than it would without the phase, so a word now waits at
+most one more core cycle (8 ns) in the FIFO. Every word is read within six
+core edges of its write, and writes are at least three core edges apart,
+so in running the FIFO still holds two or three words at most. Eight
+entries keep the Gray counter a power of two and leave room for the
+synchronizer delay on both pointers. The read side is closed while a reset
+of either domain is being cleared (see Resets).
+
+Only the core reset moves the phase. A core reset alone clears the phase
+together with every register of the arrival stage, so after its release the
+phase starts again from cycle 0 with no hit in flight, and no hit from
+before the reset can write in an even cycle. A BX reset alone leaves the
+phase running. Reading stops and starts again after the handshake, on the
+same phase. The phase has no relation to ``clk_bx`` and needs none.
 
 Arrival stage and after-pulse test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -118,36 +138,55 @@ only the 11-bit time, and these five bits complete the newest hit's
 16-bit time for the test.
 
 A word with bad parity is dropped and counted as it enters the stage. A
-good hit passes a four-stage pipeline, and a new hit can enter every
-second cycle:
+good hit enters in an even cycle and passes a four-stage pipeline:
 
 * Stage 0 looks up the tube's ring state and reads its newest slot ``n``
-  on port B.
+  from its layer's bank.
 * Stage 1 takes in, by forwarding, the result of a hit on the same tube
-  two or three cycles ahead of it, while the macro's read data settles.
+  two cycles ahead of it, while the macro's read data settles.
 * Stage 2 starts with the read data registered next to the macro and
   compares the two 16-bit leading times.
-* Stage 3 writes a passing hit into slot ``n+1`` on port A, advances the
-  ring state and broadcasts the hit to the lanes.
+* Stage 3 writes a passing hit into slot ``n+1`` of its layer's bank,
+  advances the ring state and broadcasts the hit to the lanes.
 
 An after-pulse is dropped at stage 3 and never reaches a bank or a lane,
-so each tube's eight slots hold its last eight passing hits. A read and a
-write on one tube only ever meet as slot ``n`` and slot ``n+1``, and the
-two ports never share an address.
+so each tube's eight slots hold its last eight passing hits.
+
+Each bank is a single-port macro and takes one access at an edge: an
+arrival read, a stage-3 write or a read-back. Stage 0 runs in even
+cycles, so arrival reads fall in even cycles, and stage 3 runs three
+cycles later, so writes fall in odd cycles. An arrival read and a write
+can therefore never meet on a bank, whatever the layers of the hits. The
+bank wrapper picks the macro's address from the access it serves (write,
+else arrival read, else read-back), so each bank has its own address and
+no address is shared between banks. While ``scan_en`` is 1 the wrapper
+holds its port idle, because the chains shift through the stage registers
+and would otherwise write the banks.
 
 A hit looks up its tube in stage 0 before the hits ahead of it have
-updated the ring. A leader two cycles ahead is in stage 3 when the
-follower is in stage 1, and a leader three cycles ahead has just written
-the ring at the edge that the follower's lookup used. In both cases the
-follower takes the leader's time and slot instead of the stale lookup and
-read. A leader one cycle ahead cannot occur, since hits enter at most every
-second cycle.
+updated the ring. Hits enter in even cycles, so a leader on the same tube
+is an even number of cycles ahead of its follower:
+
+* A leader two cycles ahead is in stage 3 when the follower is in stage
+  1. It had not written its bank or the ring when the follower looked
+  them up, so the follower takes the leader's time and slot from stage 3
+  instead of the stale lookup and read.
+* A leader four or more cycles ahead left stage 3 in an odd cycle at
+  least one cycle before the follower's stage 0. Its bank write and ring
+  update took effect at the edge ending that cycle, so the follower's
+  lookup and read already see them. Nothing is forwarded.
+* A leader one or three cycles ahead can't occur, because both hits
+  entered in even cycles after the same core reset. A leader three ahead
+  would also write the follower's bank at the edge of its read, which the
+  bank check proves never happens (*Parsnip-CDU verification*, section
+  Single-port history banks).
+
+Release 1.4 forwarded a leader three cycles ahead as well, from stage 4
+registers, since hits could enter in any cycle two or more apart. Those
+registers and that case are gone.
 
 The stage's rate is one hit per 2 cycles against one arrival per 3.12, so
 it runs 1.56 times faster than the hits come and never holds the FIFO back.
-A ``BANK_DATA`` read uses port B only in a cycle that the stage leaves
-free, and never on the address that port A writes at the same edge. At
-this rate at least every second cycle is free.
 
 The test uses 16-bit times so that it cannot alias on the 1.6 us wrap of
 the 11-bit time. As an example, take a tube whose last hit was at BX 100,
@@ -185,6 +224,48 @@ both mechanisms, a newest hit is at most about 210 + 328 = 538 crossings
 old when a new hit is tested, under a third of the 2,016 at which the test
 would misread. ``DEAD_TIME`` is limited to 800 ns (1,024 bins), the
 longest dead time the chambers need.
+
+History read-back
+~~~~~~~~~~~~~~~~~
+
+A ``BANK_DATA`` read takes the bank named by ``BANK_ADDR[9:8]`` in a
+cycle in which that bank has neither an arrival read nor a write, and
+reads at ``BANK_ADDR[7:0]``. The other three banks may be busy in that
+cycle. The word goes into the bank's read register at the next edge, and
+the register block takes it from there as the answer at the edge after.
+An arrival read of the same bank in the cycle after the grant loads the
+read register at that same edge, too late to change the answer, so the
+read data stay in their register until the read-back completes.
+
+The wait is bounded by the hits that keep one bank busy. A bank is busy
+in an even cycle only with an arrival read of its layer, and in an odd
+cycle only with the write of a hit that arrived three cycles before. For
+the bank to be busy in two cycles in a row, hits of its layer must arrive
+at consecutive read phases. If r such hits arrive in cycles a, a + 2, up to
+a + 2(r - 1), the bank is busy from cycle a + 2 to a + 2r - 1 without a
+break, which is 2r - 2 cycles. Cycle a + 1 is free, since no hit arrived
+in cycle a - 2.
+
+At most four words are read at consecutive read phases. Each word is read
+at least three core edges after its write (two synchronizer stages and the
+read edge) and at most six. Writes are at least three core edges apart at
+8.00 ns, while reads at consecutive phases are two apart, so each word of
+such a run is read at least one edge sooner after its write than the word
+before it. From six down to three this leaves four words. So r is at most
+4, and a read-back waits at most 6 cycles. The crossing check proves the
+four words (its property 5) and finds a run of four.
+
+As an example, take four hits of layer 2 that arrive in cycles 10, 12, 14
+and 16 and all pass. Bank 2 is read in cycles 10, 12, 14 and 16 and
+written in cycles 13, 15, 17 and 19. A ``BANK_DATA`` read of bank 2 whose
+request first stands in cycle 12 is granted in cycle 18, six cycles later.
+
+The answer follows the grant by three edges (read, read register, answer
+register), so a ``BANK_DATA`` read is acknowledged three to nine cycles
+after a plain read would be, at most the 11th edge after the one that
+sampled ``cfg_valid``, well inside the register bus's 16 cycles. In
+release 1.4 a read-back waited only for a cycle without an arrival read
+and without a write to its own word, at most three cycles.
 
 Filter lanes
 ~~~~~~~~~~~~
@@ -298,8 +379,8 @@ Registers
 outstanding. It holds the filter parameters, the 32-entry ToT threshold
 table, the counters and the bank read-back. Every bus input is registered
 at the partition's edge, and an access is answered one cycle after that
-register. A ``BANK_DATA`` read waits until the arrival stage leaves port B
-free. The map and the timing are in the *Parsnip-CDU interface*, sections
+register. A ``BANK_DATA`` read waits until its bank is free, up to six
+cycles (see History read-back). The map and the timing are in the *Parsnip-CDU interface*, sections
 Register bus and Partition registers.
 
 
@@ -718,14 +799,14 @@ Memories
 Both macros have their signal pins on Metal2 along the bottom edge, supply
 pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) as vertical Metal4 stripes, and
 block Metal1 to Metal4. The wrappers tie the BIST inputs inactive and
-``A_DLY`` and ``B_DLY`` to 1. Only orientations R0 and MX are used, which
-keeps the supply stripes vertical.
+``A_DLY`` (and the stores' ``B_DLY``) to 1. Only orientations R0 and MX
+are used, which keeps the supply stripes vertical.
 
 ====================================== ===== ================== ============
 Macro                                  Count Size (um)          Clock to
                                                                 output, slow
 ====================================== ===== ================== ============
-``RM_IHPSG13_2P_256x16_c2_bm_bist``    16    419.95 x 136.97    5.07 ns
+``RM_IHPSG13_1P_256x16_c2_bm_bist``    16    236.80 x 118.78    5.0 ns
 ``RM_IHPSG13_2P_512x32_c2_bm_bist``    2     685.49 x 219.77    6.56 ns
 ====================================== ===== ================== ============
 
@@ -737,12 +818,16 @@ and the 5% late derate adds to the macro's own delay:
 Macro              Clock to     with 5%      Left for wire,
                    output       derate       setup and skew
 ================== ============ ============ =================
-history bank       5.07 ns      5.32 ns      2.42 ns
+history bank       5.0 ns       5.25 ns      2.49 ns
 store bank         6.56 ns      6.89 ns      0.85 ns
 ================== ============ ============ =================
 
-The store's 0.85 ns (1.55 ns at 115 MHz) leaves no room for logic. It must
-also cover any lateness of the macro's clock against its data register's.
+The history bank's figures are those of the kit's slow Liberty for the
+single-port macro (4.99 to 5.13 ns over its load table), estimates until
+a layout of release 2.0 is timed. Release 1.4's two-port bank gave 5.07 ns
+and left 2.42 ns. The store's 0.85 ns (1.55 ns at 115 MHz) leaves no room
+for logic. It must also cover any lateness of the macro's clock against
+its data register's.
 The extractor's data registers therefore stand at each store's output
 pins, each driven by the pin through at most a strong inverter pair, and
 the stores' read clocks arrive no later than the mean of those registers
@@ -1319,3 +1404,52 @@ Power rises with the clock. The block keeps its goal of 57.3 mW over the
 whole workload, split as four partitions at 11.6 mW and the top's own
 cells and store macros at 10.8 mW (4 x 11.6 + 10.8 = 57.2 mW).
 
+
+
+Change after release 1.4: single-port history banks
+---------------------------------------------------
+
+Release 2.0 takes the kit's single-port macro of the same size,
+``RM_IHPSG13_1P_256x16_c2_bm_bist``, for the sixteen history banks. It
+takes half the area of the two-port macro, and everything seen at the
+ports stays as in release 1.4 (125 MHz), except the timing of a
+``BANK_DATA`` answer. Release 1.4 remains the two-port product. The
+design is described in the sections above: the read phase under Hit
+crossing, the even and odd cycles of the banks and the forwarding cases
+under Arrival stage and after-pulse test, the read-back and its wait under
+History read-back, and the macro under Memories.
+
+Bank assertion
+~~~~~~~~~~~~~~
+
+Each bank wrapper asserts at every core edge that at most one of arrival
+read, read-back read and write is asked of its port (``one_access``). The
+assertion is armed by the first core reset, because the stage registers
+hold any value before it (a simulation that starts from all ones or random
+state runs seven edges before the testbench's reset), and it is off while
+``scan_en`` is 1, when the chains shift through those registers and the
+wrapper holds its port idle. A formal check on the partition proves it for
+every input sequence, with read-back requests at any time and both resets
+at any time (``make check-banks``, *Parsnip-CDU verification*, section
+Single-port history banks).
+
+Crossing bounds with the phase
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The phase does not enter the clear handshake, so the read side still opens
+within K = 141 core edges of both resets' release at 8.00 ns. It adds one
+edge to the longest delivery: a word's pointer is seen within four core
+edges of its write, and the word is read at the next edge at which
+``read_phase`` allows it, one or two edges later, so within six. The word
+before it is read at least two edges earlier and never delays it beyond
+that. The specification keeps M = 7 core edges, now with one edge of
+margin where it had two. The crossing check proves both bounds, finds that
+six edges are needed, and proves that at most four words are read at
+consecutive read phases, which bounds the read-back's wait. The derivation
+is in the check's notes.
+
+The rest of both levels is proved equal to release 1.4's RTL with the
+hit FIFO, the arrival stage and the bank wrapper set aside (``make
+equiv-single-port``, ``runs/equiv-single-port.rst``). Those three rest on
+the reference model, the locked testbench, the formal checks and the
+mutant draws.
