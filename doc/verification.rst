@@ -754,6 +754,45 @@ reset, then an answer seen rising while reading is open) is reached at
 step 27 with three core edges in every ``clk_bx`` period. This is the
 case that the zero-delay ``cdc`` runs can't show at 8.00 ns.
 
+Single-port history banks
+-------------------------
+
+Each history bank of release 2.0 is a single-port macro, and its wrapper
+asserts at every core edge that at most one of arrival read, read-back
+read and write is asked of it (``one_access``). The testbench's runs reach
+that assertion only on the traffic they make, so a formal check proves it
+for every input sequence (``make check-banks``, ``tests/banks/README.rst``).
+It takes one partition as written, with the FIFO's BX side, the register
+block's outputs into the arrival stage (read-back requests and addresses,
+filter parameters) and the banks' read data free in every cycle, both reset
+ports and ``test_mode`` free, ``scan_en`` low, and any start state. The
+assertions are armed by the first core reset, as in the RTL.
+
+=============================================== ====== ======== =========
+Property                                        Task   Result   Solver, s
+=============================================== ====== ======== =========
+1: ``one_access`` at each of the four banks     access proved   13
+2: each access at its own address               ports  proved   14
+3: a read-back answers the word its bank gave   ports  proved   14
+covers: read-back beside an arrival read and    reach  7 of 7   32
+beside a write, read then write on one bank,
+a read-back held back, a reset in traffic
+=============================================== ====== ======== =========
+
+``make test-banks`` sees the check fail on seven faulty designs: the FIFO
+read without ``read_phase``, release 1.4's read condition, a read-back
+that ignores writes, one that ignores arrival reads, a read-back at the
+arrival stage's address, an answer taken from the macro's output, and the
+partition's bank 1 wired to layer 2's arrival reads. The check runs in CI
+(``ci-function``) and takes under a minute.
+
+The check says nothing about data, and the FIFO's BX side is free in it,
+so it does not bound a read-back's wait. That bound comes from the
+crossing check's property 5 (at most four words at consecutive read
+phases), and the specification derives six cycles from it. The bank's
+reset and ``scan_en`` wiring in the partition do not enter the assertion,
+and rest on the testbench and the scan shift simulation.
+
 Held synchronizer stage
 -----------------------
 
