@@ -239,12 +239,13 @@ read data stay in their register until the read-back completes.
 
 The wait is bounded by the hits that keep one bank busy. A bank is busy
 in an even cycle only with an arrival read of its layer, and in an odd
-cycle only with the write of a hit that arrived three cycles before. For
-the bank to be busy in two cycles in a row, hits of its layer must arrive
-at consecutive read phases. If r such hits arrive in cycles a, a + 2, up to
-a + 2(r - 1), the bank is busy from cycle a + 2 to a + 2r - 1 without a
-break, which is 2r - 2 cycles. Cycle a + 1 is free, since no hit arrived
-in cycle a - 2.
+cycle c only with the write of a hit of its layer that arrived in cycle
+c - 3. Three busy cycles in a row therefore need hits of the layer at
+consecutive read phases. If r such hits arrive in cycles a, a + 2, up to
+a + 2(r - 1), and none at the phases just before and after, the bank is
+busy from cycle a + 2 to a + 2r - 1 without a break, which is 2r - 2
+cycles. Cycles a + 1 and a + 2r are free, since no hit arrived in cycle
+a - 2 or a + 2r.
 
 At most four words are read at consecutive read phases. Each word is read
 at least three core edges after its write (two synchronizer stages and the
@@ -253,7 +254,8 @@ read edge) and at most six. Writes are at least three core edges apart at
 such a run is read at least one edge sooner after its write than the word
 before it. From six down to three this leaves four words. So r is at most
 4, and a read-back waits at most 6 cycles. The crossing check proves the
-four words (its property 5) and finds a run of four.
+four words (its property 5) and finds a run of four, and the bank check
+proves the six cycles from them and finds a wait of six.
 
 As an example, take four hits of layer 2 that arrive in cycles 10, 12, 14
 and 16 and all pass. Bank 2 is read in cycles 10, 12, 14 and 16 and

@@ -754,6 +754,20 @@ reset, then an answer seen rising while reading is open) is reached at
 step 27 with three core edges in every ``clk_bx`` period. This is the
 case that the zero-delay ``cdc`` runs can't show at 8.00 ns.
 
+Release 2.0 reads the FIFO only while ``read_phase`` is high. The phase
+does not enter the handshake, so K = 141 stands, and it delays a word by
+one edge at most: lemma 4a now holds with M = 6 and fails with M = 5, so
+the specification's M = 7 has one core edge of margin. A seventh task,
+``burst``, proves property 5: at most four words are read at consecutive
+read phases, from which the specification derives a read-back's longest
+wait on one single-port bank (six cycles). Unlike the other tasks it is
+seen failing only on a bound of three, since none of the faulty crossings
+that we tried lengthens the runs (a listed weakness). ``make
+check-crossing`` on the files of commit ``7dffbee``, before that task was
+added, proves the six tasks in 1,759 s with three solver processes
+(``open`` 1,757 s). The runs are in ``runs/crossing-check.rst``, section
+"Release 2.0".
+
 Single-port history banks
 -------------------------
 
@@ -769,27 +783,32 @@ ports and ``test_mode`` free, ``scan_en`` low, and any start state. The
 assertions are armed by the first core reset, as in the RTL.
 
 =============================================== ====== ======== =========
-Property                                        Task   Result   Solver, s
+Property                                        Task   Result   Time, s
 =============================================== ====== ======== =========
-1: ``one_access`` at each of the four banks     access proved   13
-2: each access at its own address               ports  proved   14
-3: a read-back answers the word its bank gave   ports  proved   14
-covers: read-back beside an arrival read and    reach  7 of 7   32
+1: ``one_access`` at each of the four banks     access proved   4
+2: each access at its own address               ports  proved   6
+3: a read-back answers the word its bank gave   ports  proved   6
+4: a read-back waits at most six cycles, with   wait   proved   4
+the crossing check's property 5 assumed
+covers: read-back beside an arrival read and    reach  8 of 8   22
 beside a write, read then write on one bank,
-a read-back held back, a reset in traffic
+a read-back held back, the longest wait, a
+reset in traffic
 =============================================== ====== ======== =========
 
 ``make test-banks`` sees the check fail on seven faulty designs: the FIFO
 read without ``read_phase``, release 1.4's read condition, a read-back
 that ignores writes, one that ignores arrival reads, a read-back at the
 arrival stage's address, an answer taken from the macro's output, and the
-partition's bank 1 wired to layer 2's arrival reads. The check runs in CI
-(``ci-function``) and takes under a minute.
+partition's bank 1 wired to layer 2's arrival reads. The ``wait`` task
+fails with a bound of five cycles and with runs of five words. The check
+runs in CI (``ci-function``) and takes under a minute (38 s,
+``runs/bank-check.rst``).
 
-The check says nothing about data, and the FIFO's BX side is free in it,
-so it does not bound a read-back's wait. That bound comes from the
-crossing check's property 5 (at most four words at consecutive read
-phases), and the specification derives six cycles from it. The bank's
+The check says nothing about data. The FIFO's BX side is free in it, so
+the ``wait`` task assumes the crossing check's property 5 (at most four
+words at consecutive read phases), which holds at the block's clocks, and
+a read-back address that stays put while the request stands. The bank's
 reset and ``scan_en`` wiring in the partition do not enter the assertion,
 and rest on the testbench and the scan shift simulation.
 

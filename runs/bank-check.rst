@@ -29,13 +29,23 @@ the solver.
 Results
 -------
 
+``make check-banks``, one task at a time, passes in 38 s::
+
+    check-banks: PASS (in 38 s: access PASS 4 s, ports PASS 6 s, wait PASS 4 s, reach PASS 22 s)
+
 ============ ============================================ ==========
-Task         Result                                       Solver, s
+Task         Result                                       Time, s
 ============ ============================================ ==========
-access       ``one_access`` at all four banks, proved     13
-ports        own address and read-back word, proved       14
-reach        7 of 7 covers, within 24 steps               32
+access       ``one_access`` at all four banks, proved     4
+ports        own address and read-back word, proved       6
+wait         read-back wait of at most six cycles,        4
+             proved
+reach        8 of 8 covers, steps 3 to 19                 22
 ============ ============================================ ==========
+
+The times include building the model. The seven designs that must fail
+were run while the check had three tasks (before ``wait``), with the tasks
+side by side.
 
 Each design that must fail does so in its task, within 8 s::
 
@@ -66,6 +76,32 @@ Step Cycle Read Word valid Word layer Stage 3   Bank 0   Bank 0 write
 11   10    0    1          0          1         1        1
 ==== ===== ==== ========== ========== ========= ======== ==============
 
+The read-back's wait
+--------------------
+
+The ``wait`` task assumes the crossing check's property 5 (at most four
+words read at consecutive read phases) and a read-back address that stays
+put while the request stands, and proves that a read-back waits at most six
+cycles. Trial runs with other bounds, in ``build/banks/trial-*``:
+
+================================ ================== ========
+Trial                            Result             Time, s
+================================ ================== ========
+wait of six, runs of four        proved             4
+wait of five, runs of four       fails at step 14   8
+wait of six, runs of five        fails at step 21   10
+wait of six, runs of four, the   fails at step 14   8
+address free in every cycle
+================================ ================== ========
+
+The trace with a bound of five is the specification's example: four hits
+of layer 0 enter at steps 7, 9, 11 and 13 and write bank 0 at steps 10, 12,
+14 and 16, and a read-back of bank 0 that stands from step 8, behind the
+answer of the one before, waits from step 9 to step 14. Without the
+assumption on the address the solver moved a waiting read-back to
+whichever bank was busy (addresses 768, 0, 256, 768, 512 and 256 in turn),
+which the register block can't do.
+
 With the read-back ignoring writes, a hit of layer 1 enters in cycle 6 and
 writes bank 1 in cycle 9, and a read-back request for address 256 (layer 1,
 word 0), which stands from cycle 6, is granted in cycle 9 beside that
@@ -77,9 +113,9 @@ Not covered
 * The check says nothing about data. The forwarding, the after-pulse
   test and the ring state rest on the testbench and the mutant draws.
 * A read-back's longest wait needs the block's clocks, which the check
-  leaves free. It rests on the crossing check's property 5 and the
-  specification's derivation (``runs/crossing-check.rst``, section
-  "Release 2.0").
+  leaves free. The ``wait`` task takes them in through the crossing check's
+  property 5 (``runs/crossing-check.rst``, section "Release 2.0"), so it
+  holds only at the block's clocks.
 * ``scan_en`` is held low, as the assertion is off in ``shift``. The
   wrapper's idle port in ``shift`` rests on the scan shift simulation.
 * A bank's reset or ``scan_en`` taken from the wrong net in the partition

@@ -1,5 +1,8 @@
 // The partition's hit FIFO read side, arrival stage and four single-port history banks
-module banks_check (
+module banks_check #(
+  parameter int READ_RUN = 4,
+  parameter int WAIT_CYCLES = 6
+) (
   // A core edge ends every solver step, and clk_bx is free. The check
   // script also cuts loose the FIFO's BX side, the register block's outputs
   // into the arrival stage and every bank's read data.
@@ -122,6 +125,40 @@ module banks_check (
   end
 `endif
 
+  // A read-back waits at most WAIT_CYCLES cycles for its bank, given that
+  // at most READ_RUN words are read at consecutive read phases. The
+  // crossing check proves that for the block's clocks (its property 5),
+  // and it is assumed here, where the BX side is free. The register block
+  // holds the address while a read-back stands, since only a write can
+  // change it and one access is outstanding.
+  logic       fifo_read;
+  logic       request_last = 1'b0;
+  logic [9:0] readback_addr_last = '0;
+  logic [1:0] edges_since_read = 2'd3;
+  logic [2:0] read_run = '0;
+  logic       read_follows;
+  logic       waiting;
+  logic [3:0] waited = '0;
+
+  assign fifo_read = u_partition.u_hit_cdc.read;
+  assign read_follows = edges_since_read == 2'd1;
+  assign waiting = checking && readback_request && !granted && !u_partition.u_arrival.readback_grant_1
+    && !readback_done;
+
+`ifdef CHECK_WAIT
+  always_comb begin
+    if (core_running && fifo_read && read_follows) begin
+      assume (read_run < 3'(READ_RUN));
+    end
+    if (request_last && readback_request) begin
+      assume (readback_addr == readback_addr_last);
+    end
+    if (waiting) begin
+      assert (waited < 4'(WAIT_CYCLES));
+    end
+  end
+`endif
+
   // covers
   logic [3:0] arrival_read_last = '0;
   logic [3:0] write_last = '0;
@@ -142,6 +179,8 @@ module banks_check (
       cover (readback_waited && granted);
       // a read-back answered
       cover (granted_2 && readback_done);
+      // a read-back granted after the longest wait
+      cover (granted && waited == 4'(WAIT_CYCLES));
       // a core reset with hits in the stages, then a write
       cover (reset_in_traffic && |bank_write_enable);
     end
@@ -149,6 +188,20 @@ module banks_check (
 
   always_ff @(posedge clk_core) begin
     reset_seen <= reset_seen || !core_running;
+
+    if (!core_running) begin
+      edges_since_read <= 2'd3;
+      read_run <= '0;
+    end else if (fifo_read) begin
+      edges_since_read <= '0;
+      read_run <= read_follows && read_run != 3'd7 ? read_run + 1'b1 : 3'd1;
+    end else if (edges_since_read != 2'd3) begin
+      edges_since_read <= edges_since_read + 1'b1;
+    end
+    waited <= waiting && waited != 4'd15 ? waited + 1'b1 : '0;
+    request_last <= readback_request;
+    readback_addr_last <= readback_addr;
+
     granted_1 <= checking && granted;
     granted_2 <= checking && granted_1;
     if (granted) begin

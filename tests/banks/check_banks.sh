@@ -20,7 +20,7 @@ while [ $# -gt 0 ]; do
     *) break ;;
   esac
 done
-all_tasks="access ports reach"
+all_tasks="access ports wait reach"
 tasks=${*:-$all_tasks}
 run=build/banks/$name
 label=check-banks
@@ -57,9 +57,9 @@ if [ "$changed" != 1 ] || grep -q '\$onehot0' "$run/cdu_hist_bank.sv"; then
   exit 1
 fi
 
-# one solver process at a time, since the tasks take seconds
+# one task at a time, since each takes seconds
 start=$(date +%s)
-(cd "$run" && sby -j "${BANKS_JOBS:-1}" -f banks.sby $tasks > sby.log 2>&1)
+(cd "$run" && sby -j 1 --sequential -f banks.sby $tasks > sby.log 2>&1)
 seconds=$(( $(date +%s) - start ))
 
 status=0
