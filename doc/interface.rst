@@ -249,10 +249,11 @@ one-cycle pulse of ``cfg_ack`` and, for a read, ``cfg_rdata`` in the same
 cycle; for a write ``cfg_rdata`` is 0, and between acknowledges it holds
 the last answer. Only one access is outstanding. An access is acknowledged
 at the second ``clk_core`` edge after the one that sampled ``cfg_valid``.
-A BANK_DATA read is acknowledged at the 5th to the 11th edge after it: it
-takes three edges more to read the bank, and it waits up to six cycles for
-a cycle in which its bank is neither read nor written by the arrival
-stage. Every access is acknowledged within 16 cycles.
+A BANK_DATA read is acknowledged three to nine edges later than that, at
+the 5th to the 11th edge: it takes three edges more to read the bank, and
+it waits up to six cycles for a cycle in which its bank is neither read
+nor written by the arrival stage. Every access is acknowledged within 16
+cycles.
 
 Release 2.0 changes the BANK_DATA timing. Release 1.4 waited only for a
 cycle without an arrival read on any bank, and without a write to the word
