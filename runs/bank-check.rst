@@ -43,20 +43,17 @@ wait         read-back wait of at most six cycles,        4
 reach        8 of 8 covers, steps 3 to 19                 22
 ============ ============================================ ==========
 
-The times include building the model. The seven designs that must fail
-were run while the check had three tasks (before ``wait``), with the tasks
-side by side.
+The times include building the model. ``make test-banks`` passes in
+90 s, each design that must fail doing so in its task within 7 s::
 
-Each design that must fail does so in its task, within 8 s::
-
-    test-banks: no-phase: check-banks: FAIL (in 8 s: access FAIL 6 s, failed banks_check.\u_partition.u_bank_1.one_access ... step 10
-    test-banks: release-1.4-read: check-banks: FAIL (in 8 s: access FAIL 7 s, failed banks_check.\u_partition.u_bank_0.one_access ... step 12
-    test-banks: busy-without-write: check-banks: FAIL (in 7 s: access FAIL 7 s, failed banks_check.\u_partition.u_bank_1.one_access ... step 11
-    test-banks: busy-without-arrival: check-banks: FAIL (in 6 s: access FAIL 5 s, failed banks_check.\u_partition.u_bank_2.one_access ... step 12
-    test-banks: shared-read-address: check-banks: FAIL (in 7 s: ports FAIL 6 s, failed banks_check._witness_.assert_14944 at banks_check.sv:99.11-99.55 step 1
-    test-banks: answer-from-port: check-banks: FAIL (in 8 s: ports FAIL 7 s, failed banks_check._witness_.assert_14981 at banks_check.sv:120.7-120.46 step 3
-    test-banks: bank-one-crossed: check-banks: FAIL (in 6 s: access FAIL 6 s, failed banks_check.\u_partition.u_bank_1.one_access ... step 8
-    test-banks: design: check-banks: PASS (in 33 s: access PASS 13 s, ports PASS 14 s, reach PASS 32 s)
+    test-banks: no-phase: check-banks: FAIL (in 7 s: access FAIL 6 s, failed banks_check.\u_partition.u_bank_1.one_access ... step 10
+    test-banks: release-1.4-read: check-banks: FAIL (in 7 s: access FAIL 6 s, failed banks_check.\u_partition.u_bank_0.one_access ... step 12
+    test-banks: busy-without-write: check-banks: FAIL (in 7 s: access FAIL 6 s, failed banks_check.\u_partition.u_bank_2.one_access ... step 11
+    test-banks: busy-without-arrival: check-banks: FAIL (in 7 s: access FAIL 6 s, failed banks_check.\u_partition.u_bank_2.one_access ... step 12
+    test-banks: shared-read-address: check-banks: FAIL (in 6 s: ports FAIL 5 s, failed banks_check._witness_.assert_14944 at banks_check.sv:102.11-102.55 step 1
+    test-banks: answer-from-port: check-banks: FAIL (in 6 s: ports FAIL 6 s, failed banks_check._witness_.assert_14981 at banks_check.sv:123.7-123.46 step 3
+    test-banks: bank-one-crossed: check-banks: FAIL (in 6 s: access FAIL 5 s, failed banks_check.\u_partition.u_bank_1.one_access ... step 8
+    test-banks: design: check-banks: PASS (in 44 s: access PASS 4 s, ports PASS 6 s, wait PASS 4 s, reach PASS 27 s)
     test-banks: PASS
 
 With release 1.4's read condition the FIFO reads a word in any cycle two
@@ -102,10 +99,9 @@ assumption on the address the solver moved a waiting read-back to
 whichever bank was busy (addresses 768, 0, 256, 768, 512 and 256 in turn),
 which the register block can't do.
 
-With the read-back ignoring writes, a hit of layer 1 enters in cycle 6 and
-writes bank 1 in cycle 9, and a read-back request for address 256 (layer 1,
-word 0), which stands from cycle 6, is granted in cycle 9 beside that
-write.
+With the read-back ignoring writes, a hit of layer 2 enters in cycle 6
+(step 7) and writes bank 2 in cycle 9, and a read-back request for
+address 512 (layer 2, word 0) in that cycle is granted beside the write.
 
 Not covered
 -----------
