@@ -14,10 +14,11 @@ low, and the three units as black boxes compared at their pins.
 Why the partition comes from the work tree
 ------------------------------------------
 
-The first run took release 1.4's RTL as it stands and stopped at once::
+The first run took release 1.4's RTL as it stands and stopped at once
+with no answer, since the checker found no partner for the boxed
+``u_arrival``, whose pins changed::
 
-    Verdict: INCONCLUSIVE (exit 2): unmatched-free-variables box u_arrival
-    has no partner of its type and pins
+    equiv-rtl cdu_partition: FAIL, checker exit 2 after 4 s
 
 The boxed arrival stage and banks have new pins (each bank gets its own
 arrival, write and read-back ports, a reset and ``scan_en``), so the
@@ -38,16 +39,17 @@ On the RTL of commit ``7dffbee``, with one checker thread, in
 ``build/equiv-single-port/``:
 
 ============== ==================== ======== ===================== ========
-Level          Verdict              Boxes    Registers paired      Time, s
+Level          Result               Boxes    Registers paired      Time, s
 ============== ==================== ======== ===================== ========
 cdu_partition  equivalent (exit 0)  6        4,901                 6
 cdu_top, flat  equivalent (exit 0)  26       22,694                29
 ============== ==================== ======== ===================== ========
 
-Each ends with the checker's line::
+The target's lines::
 
-    equiv-rtl: EQUIVALENT, 4901 registers paired, wall 2.3 s
-    equiv-rtl: EQUIVALENT, 22694 registers paired, wall 12.6 s
+    equiv-rtl cdu_partition: PASS against 0f40a9f in 6 s
+    equiv-rtl cdu_top: PASS against 0f40a9f in 29 s
+    equiv-single-port: PASS
 
 Seen failing
 ------------
