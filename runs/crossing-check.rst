@@ -415,3 +415,133 @@ in 2,225 s (safety 345 s, open 2,224 s, read 121 s, entry 121 s, delivery
 387 s, open 1,894 s, read 77 s, entry 1 s, delivery 2 s, reach 648 s).
 The ``open`` task sets the time in both and stays within its 3,600 s limit.
 
+
+Release 2.0
+-----------
+
+Release 2.0 reads the hit FIFO only while ``read_phase`` is high, so that
+arrival reads of the single-port history banks fall in even cycles and
+their writes in odd ones. The read condition's ``!word_valid`` term is
+gone, since the phase implies it. The phase does not enter the clear
+handshake, so K = 141 stands, but a word whose pointer is seen in a cycle
+with the phase low waits one edge more. The derivation is in
+``tests/crossing/README.rst`` (section "Bounds K and M"). The runs were
+made in this work tree's ``build/crossing/`` on a machine at a load of 9 to
+19 on 15 cores.
+
+``make check-crossing`` on the files of commit ``7dffbee``, with three
+solver processes (``CROSSING_JOBS=3``), passes in 1,759 s::
+
+    check-crossing: PASS (rtl/cdu_hit_cdc.sv in 1759 s: safety PASS 1597 s, open PASS 1757 s,
+    read PASS 119 s, entry PASS 668 s, delivery PASS 668 s, reach PASS 667 s)
+
+============ ============== ========== =====================================
+Task         Engine         Solver, s  Result
+============ ============== ========== =====================================
+safety       PDR            1,595      proved
+open         PDR            1,757      proved, K = 141, converged in frame
+                                       138
+read         PDR            118        proved, M = 7
+entry        PDR            0          proved
+delivery     PDR            1          proved (waited for a solver slot)
+reach        bounded, Yices 548        all seven covers
+============ ============== ========== =====================================
+
+The task list in ``check_crossing.sh`` gained ``burst`` (below) while this
+run was in progress. A shell reads its script as it goes, and an earlier
+run was spoiled that way, so we read this one's results from the solver's
+own files: one job, six tasks, each ``status`` file PASS, as the summary
+line says.
+
+The delivery bound with the phase
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Trial runs of the ``read`` task with a smaller M, one solver thread each:
+
+========================== ================== ========
+Trial                      Result             Time, s
+========================== ================== ========
+read, M = 6                proved             74
+read, M = 5                fails at step 41   4
+========================== ================== ========
+
+Before the phase, lemma 4a held with M = 5. In the trace at M = 5, FIRST
+is written at the ``clk_bx`` edge of step 35, and its pointer is seen on
+the core side from step 40, in a cycle whose read phase is low. The read
+waits for the next edge, and at step 41 the word is five core edges old
+and unread. Without the phase it would have been read at the edge of step
+40. The check keeps the specification's M = 7, with one edge of margin
+where it had two.
+
+Property 5 and the read-back's wait
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register read-back waits while its bank is busy, and a bank stays busy
+only while hits of its layer arrive at consecutive read phases. The check
+gained property 5, at most R words read at consecutive read phases, in a
+task of its own (``burst``). The derivation gives R = 4.
+
+========================== ================== ========
+Trial                      Result             Time, s
+========================== ================== ========
+burst, R = 3               fails at step 47   12
+burst, R = 4               proved             184
+========================== ================== ========
+
+The trace at R = 3 shows the run of four: ``clk_bx`` edges at steps 27, 31,
+35, 39 and 43, each with three core edges between, and reads at the core
+edges of steps 38, 41, 45 and 47, which are consecutive read phases. The
+specification derives a read-back's longest wait from R = 4, six cycles,
+and the bank check proves it with R = 4 assumed (``runs/bank-check.rst``).
+
+We looked for a faulty design that fails property 5 and found none among
+the obvious ones. The write pointer one word behind its count and a
+pointer synchronizer of three stages both pass the ``burst`` task, because
+neither widens the spread between a word's earliest and latest read after
+its write, which sets R. So the task is seen failing only on a bound one
+too small. This is listed as a weakness.
+
+The check with property 5
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make test-crossing`` on commit ``2a28808``, which adds the ``burst``
+task, passes with three solver processes. Release 1.2's crossing and every
+mutant fail their task within 26 s, at steps close to those of release
+1.4, and the design's run proves all seven tasks in 2,789 s::
+
+    test-crossing: design: check-crossing: PASS (rtl/cdu_hit_cdc.sv in 2789 s: safety PASS 2788 s,
+    open PASS 1654 s, read PASS 127 s, entry PASS 127 s, delivery PASS 128 s, burst PASS 279 s,
+    reach PASS 803 s)
+
+============ ============== ========== =====================================
+Task         Engine         Solver, s  Result
+============ ============== ========== =====================================
+safety       PDR            2,787      proved
+open         PDR            1,653      proved, K = 141
+read         PDR            126        proved, M = 7
+entry        PDR            1          proved
+delivery     PDR            1          proved
+burst        PDR            150        proved, R = 4
+reach        bounded, Yices 525        all seven covers, steps 9 to 65
+============ ============== ========== =====================================
+
+=================================== ============ ====== =======
+Design                              Task         Step   Time, s
+=================================== ============ ====== =======
+release 1.2's crossing              safety_block 14     1
+answer taken from ``clearing``      safety_block 14     2
+pointer zeroed on the answer        safety       36     4
+answer not held until the zero      safety       42     5
+reading left open on a late answer  safety_block 44     10
+read pointer never advancing        read         45     2
+write pointer one word behind       read         53     4
+entry 5 never written               entry        56     2
+output word not loaded from entry 5 delivery     62     25
+=================================== ============ ====== =======
+
+This time the ``safety`` task set the time, 813 s inside its limit of
+3,600 s, where it took 1,595 s in the run before and 345 to 884 s in
+release 1.4's runs. The machine was at a load of 12 to 19 throughout. The
+same model in two runs took times that differ by 1,200 s, so on a loaded
+machine ``safety`` as well as ``open`` can end undecided, which fails the
+check.
