@@ -765,7 +765,10 @@ seen failing only on a bound of three, since none of the faulty crossings
 that we tried lengthens the runs (a listed weakness). ``make
 check-crossing`` on the files of commit ``7dffbee``, before that task was
 added, proves the six tasks in 1,759 s with three solver processes
-(``open`` 1,757 s). The runs are in ``runs/crossing-check.rst``, section
+(``open`` 1,757 s). ``make test-crossing`` on commit ``2a28808`` sees
+release 1.2's crossing and the eight mutants fail as before and proves
+all seven tasks of the design in 2,789 s, where ``safety`` took 2,787 s of
+its 3,600 s limit. The runs are in ``runs/crossing-check.rst``, section
 "Release 2.0".
 
 Single-port history banks
