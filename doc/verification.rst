@@ -768,8 +768,9 @@ added, proves the six tasks in 1,759 s with three solver processes
 (``open`` 1,757 s). ``make test-crossing`` on commit ``2a28808`` sees
 release 1.2's crossing and the eight mutants fail as before and proves
 all seven tasks of the design in 2,789 s, where ``safety`` took 2,787 s of
-its 3,600 s limit. The runs are in ``runs/crossing-check.rst``, section
-"Release 2.0".
+its 3,600 s limit. ``make check-crossing`` on the same check files then
+proves the seven tasks in 2,585 s with two solver processes. The runs are
+in ``runs/crossing-check.rst``, section "Release 2.0".
 
 Single-port history banks
 -------------------------

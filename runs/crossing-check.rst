@@ -539,9 +539,21 @@ entry 5 never written               entry        56     2
 output word not loaded from entry 5 delivery     62     25
 =================================== ============ ====== =======
 
-This time the ``safety`` task set the time, 813 s inside its limit of
-3,600 s, where it took 1,595 s in the run before and 345 to 884 s in
-release 1.4's runs. The machine was at a load of 12 to 19 throughout. The
-same model in two runs took times that differ by 1,200 s, so on a loaded
-machine ``safety`` as well as ``open`` can end undecided, which fails the
-check.
+``make check-crossing`` on commit ``ae880a9`` (the same check files), with
+two solver processes (``CROSSING_JOBS=2``), then passes in 2,585 s with
+the seven tasks::
+
+    check-crossing: PASS (rtl/cdu_hit_cdc.sv in 2585 s: safety PASS 2066 s, open PASS 1797 s,
+    read PASS 1909 s, entry PASS 1909 s, delivery PASS 2061 s, burst PASS 2059 s, reach PASS 2585 s)
+
+The times in that line count from the start and include the waits for a
+slot. The solver's own were: safety 2,065 s, open 1,796 s, read 112 s,
+entry 0 s, delivery 2 s, burst 149 s and reach 524 s. No script of the
+check was edited while it ran.
+
+In the design's run of ``make test-crossing`` the ``safety`` task set the
+time, 813 s inside its limit of 3,600 s. It took 1,595 s and 2,065 s in
+the two runs of ``make check-crossing``, against 345 to 884 s in release
+1.4's runs. The machine was at a load of 12 to 19 throughout. The same
+model took times that differ by 1,200 s, so on a loaded machine ``safety``
+as well as ``open`` can end undecided, which fails the check.
