@@ -851,9 +851,11 @@ store bank         6.56 ns      6.89 ns      0.85 ns
 ================== ============ ============ =================
 
 The history bank's figures are those of the kit's slow Liberty for the
-single-port macro (4.99 to 5.13 ns over its load table), estimates until
-a layout of release 2.0 is timed. Release 1.4's two-port bank gave 5.07 ns
-and left 2.42 ns. The store's 0.85 ns (1.55 ns at 115 MHz) leaves no room
+single-port macro (4.99 to 5.13 ns over its load table). Release 1.4's
+two-port bank gave 5.07 ns and left 2.42 ns. On the routed partition of
+release 2.0 the bank read keeps +1.921 ns at sign-off (layout
+``partition-route-18``, run ``signoff-34``), against release 1.4's
++1.788 ns. The store's 0.85 ns (1.55 ns at 115 MHz) leaves no room
 for logic. It must also cover any lateness of the macro's clock against
 its data register's.
 The extractor's data registers therefore stand at each store's output
@@ -1494,6 +1496,24 @@ margin where it had two. The crossing check proves both bounds, finds that
 six edges are needed, and proves that at most four words are read at
 consecutive read phases, which bounds the read-back's wait. The derivation
 is in the check's notes.
+
+Outlines and timing
+~~~~~~~~~~~~~~~~~~~
+
+The partition and die are sized again under Partition outline and Die and
+strip: 1,154.88 x 1,413.72 um with the bank rows 438.48 um apart, and
+4,720.32 x 1,882.44 um. Pins keep their edges and order. The port budgets
+and the partition port shares are release 1.4's.
+
+The project's port hold margin gives the registers behind the core
+clock's input ports more hold margin in the top's repair than the ECO's
+0.05 ns, by as much as the flat timing check's mean arrival lies before
+the top's own at the fast corner. With the two-port partitions that was
+about 0.10 ns, so the margin was 0.15 ns, and the seed inputs paid for it
+with about 1.1 ns of hold buffers at the slow corner. On the single-port
+top the flat mean comes 0.028 ns after the top's, so the margin is the
+ECO's 0.05 ns, and the seed inputs keep +0.460 ns of setup against
+release 1.4's +0.199 ns (``runs/single-port-layout.rst``).
 
 The rest of both levels is proved equal to release 1.4's RTL with the
 hit FIFO, the arrival stage and the bank wrapper set aside (``make

@@ -1229,9 +1229,9 @@ phase of a divide-by-two that the core reset starts, so the arrival stage
 reads a bank in even cycles and writes it at stage 3 in odd ones. The
 testbench is release 1.4's and locked. The hit FIFO, the arrival stage and
 the bank wrapper, which change, rest on the reference model, that
-testbench, the formal checks and the mutant draws. The other units are to
-be proved equal to release 1.4's RTL by a separate equivalence check,
-which is not among the runs recorded here.
+testbench, the formal checks and the mutant draws. The other units are
+proved equal to release 1.4's RTL (``make equiv-single-port``, see
+"Single-port history banks").
 
 The read phase as simulated
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1468,5 +1468,5 @@ Weaknesses
   the generator fails one that would.
 * The model's top sweep still clears a stale slot at once. It only flags a
   seed that reads the slot within the sweep's round.
-* The held-stage check ran on the RTL only, since no single-port netlist
-  exists yet for its netlist runs.
+* The held-stage check's netlist runs (``make test-cdc-hold``) ran on the
+  single-port layouts ``partition-route-18`` and ``top-route-81``.
