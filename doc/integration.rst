@@ -223,12 +223,12 @@ derived in the *Parsnip-CDU specification*, section Ports and pin sides.
 The budgets are the neighbours' delays and did not change with the 125 MHz
 grade, so inside the block the seed ports keep 8.00 - 5.65 = 2.35 ns (3.05
 ns at 115 MHz) and the road ports 8.00 - 4.35 = 3.65 ns (4.35 ns), before
-the 0.26 ns of setup uncertainty. On release 1.4's top the seed inputs
-end at +0.199 ns, ``seed_ready`` at +1.131 ns, ``road_ready`` at
-+0.520 ns and the road outputs at +2.334 ns (+1.202, +2.076, +0.957 and
-+2.906 ns on release 1.3.1's, ``signoff-23``), with the port flops fenced
+the 0.26 ns of setup uncertainty. On release 2.0's top the seed inputs
+end at +0.460 ns, ``seed_ready`` at +1.232 ns, ``road_ready`` at
++0.583 ns and the road outputs at +2.109 ns (+0.199, +1.131, +0.520 and
++2.334 ns on release 1.4's, ``signoff-33``), with the port flops fenced
 at their pins and clocked at the mean arrival
-(``runs/speed-grade-timing.rst``).
+(``runs/single-port-layout.rst``).
 
 Every partition port except the clocks, resets and test controls meets a
 register inside the partition, directly or (for ``clu_ready``) through the
@@ -415,23 +415,26 @@ puts one ``sg13g2_buf_4`` in front of each partition's ``scan_in[0]``,
 repairs leave alone (``runs/views-pin-buffers.rst``). The data-pin part
 is then 0.2 ps at most.
 
-=========================== ============================= =============================
-Part                        release 1.3.1 (``top-route-74``), release 1.4 (``top-route-79``),
-                            slow / typ / fast             slow / typ / fast
-=========================== ============================= =============================
-data pin (largest)          0.1 / 0.2 / 0.1 ps            2.6 / 1.1 / 0.8 ps
-clock pin (``clk_core``)    5.8 / 6.5 / 6.9 ps            3.6 / 6.0 / 5.8 ps
-clock pin (``clk_bx``)      1.6 / 1.2 / 0.6 ps            1.1 / 0.7 / 0.4 ps
-measured, largest           7.1 / 8.2 / 8.4 ps            5.5 / 6.3 / 7.3 ps
-=========================== ============================= =============================
+=========================== ====================== ====================== ======================
+Part                        release 1.3.1,         release 1.4,           release 2.0,
+                            ``top-route-74``,      ``top-route-79``,      ``top-route-81``,
+                            slow / typ / fast      slow / typ / fast      slow / typ / fast
+=========================== ====================== ====================== ======================
+data pin (largest)          0.1 / 0.2 / 0.1 ps     2.6 / 1.1 / 0.8 ps     2.6 / 2.4 / 3.2 ps
+clock pin (``clk_core``)    5.8 / 6.5 / 6.9 ps     3.6 / 6.0 / 5.8 ps     3.9 / 5.7 / 5.9 ps
+clock pin (``clk_bx``)      1.6 / 1.2 / 0.6 ps     1.1 / 0.7 / 0.4 ps     1.2 / 1.1 / 0.9 ps
+measured, largest           7.1 / 8.2 / 8.4 ps     5.5 / 6.3 / 7.3 ps     6.8 / 6.2 / 7.6 ps
+=========================== ====================== ====================== ======================
 
 The clock pin of ``clk_core`` now takes most of the tolerance. Its last
 balancing buffer is sized per partition (``buf_4`` to ``buf_16``) to keep
 the four pins within their 0.10 ns share, and the one model then stands
 for four differently driven wires behind the pin. The tolerance of ``make
-check-views`` stays 10 ps, and 2.7 ps of it is left at 125 MHz (1.6 ps in
-release 1.3.1). There the largest data-pin figure is at ``scan_in[2]``,
-which has no buffer of its own (2.6 ps at the slow corner). The check's own
+check-views`` stays 10 ps, and 2.4 ps of it is left in release 2.0 (2.7 ps
+in release 1.4, 1.6 ps in release 1.3.1). In release 1.4 the largest
+data-pin figure was at ``scan_in[2]``, which has no buffer of its own
+(2.6 ps at the slow corner), and in release 2.0 it is at ``scan_in[4]``
+and ``scan_in[5]``, also without buffers (3.2 ps at the fast corner). The check's own
 reading is the figure that counts. The moves hold only with the top's drivers and wires at these pins, so a
 partition placed in another parent needs its model moved again in that
 parent.
@@ -452,7 +455,7 @@ channels, and horizontal TopMetal2 straps across the whole die that meet
 every partition's TopMetal1 pins through vias, so the partitions need no
 supply pins at their edges (``flow/pdn.tcl``). The top's TopMetal1 straps end
 3.28 um from a partition, which leaves the rows nearest the partitions'
-north and south edges (``VDD`` at 1,587.60 um, ``VSS`` at 18.90 um) to the
+north and south edges (``VDD`` at 1,436.40 um, ``VSS`` at 18.90 um) to the
 straps that run up the channels between partitions and at the die's west
 and east edges. The edge pairs are 2 um wide, since the edge channels are
 12.48 um wide. The chip connects to the
@@ -665,25 +668,28 @@ Known limits and open items
 * The store macros stand 1,000 um apart on the strip's north edge, not side
   by side as the architecture's plan has them, so that the die meets its
   outline goal (``runs/top-floorplan.rst``).
-* The core-clock skew across the hierarchy is 0.608 ns at the slow corner
-  and 0.365 ns at the fast one on release 1.4's layouts (0.417 and 0.194 ns
-  in release 1.3.1), read flat on sign-off's parasitics, against 0.7 ns.
-  The stores' read clocks, moved up their branches ahead of their data
-  registers at 125 MHz, are now the earliest sinks. The partitions' clock pins are
-  balanced against the top's registers at the slow corner, and the last
-  buffer at each pin takes the size (``sg13g2_buf_4``, ``buf_8`` or
-  ``buf_16``) that lands it nearest the top's mean, and at 125 MHz the ECO
-  sizes the four again on the extracted wires, for the pins closest
-  together. The four pins differ by 0.066, 0.087 and 0.094 ns at the slow,
-  typical and fast corners in release 1.4, and by 0.062, 0.056 and
-  0.061 ns in release 1.3.1, against
-  the specification's share of 0.10 ns (release 1.1 read 0.104 ns at the
-  fast corner, release 1.2 0.093, 0.072 and 0.063 ns, release 1.3 0.057,
-  0.053 and 0.051 ns with one ``buf_4`` each on a deeper tree). With one
-  ``buf_4`` each on release 1.3.1's bounded tree they read 0.103 ns
-  (``runs/top-clock-power.rst``). The input ports of the core clock carry
-  0.10 ns more hold margin against the mean arrival that flat timing
-  counts their budgets from (``runs/clock-spread.rst``).
+* The core-clock skew across the hierarchy is 0.651 ns at the slow corner
+  and 0.359 ns at the fast one on release 2.0's layouts (0.608 and 0.365 ns
+  in release 1.4, 0.417 and 0.194 ns in release 1.3.1), read flat on
+  sign-off's parasitics, against 0.7 ns. The stores' read clocks, moved up
+  their branches ahead of their data registers since release 1.4, are the
+  earliest sinks. The partitions' clock pins are balanced against the
+  top's registers at the slow corner, and the last buffer at each pin takes
+  the size (``sg13g2_buf_4``, ``buf_8`` or ``buf_16``) that lands it
+  nearest the top's mean, and the ECO sizes the four again on the
+  extracted wires. The four pins differ by 0.065, 0.029 and 0.036 ns at
+  the slow, typical and fast corners in release 2.0, by 0.066, 0.087 and
+  0.094 ns in release 1.4, and by 0.062, 0.056 and 0.061 ns in release
+  1.3.1, against the specification's share of 0.10 ns (release 1.1 read
+  0.104 ns at the fast corner, release 1.2 0.093, 0.072 and 0.063 ns,
+  release 1.3 0.057, 0.053 and 0.051 ns with one ``buf_4`` each on a
+  deeper tree). With one ``buf_4`` each on release 1.3.1's bounded tree
+  they read 0.103 ns (``runs/top-clock-power.rst``). The input ports of
+  the core clock carry the hold margin that flat timing needs against the
+  mean arrival it counts their budgets from: 0.10 ns more than the ECO's
+  up to release 1.4 (``runs/clock-spread.rst``), none in release 2.0,
+  whose flat mean comes after the top's own at the fast corner
+  (``runs/single-port-layout.rst``).
 * Hold buffers on the hit inputs are 4.3% of the top's cell area, since
   the hit budget counts from the ideal ``clk_bx`` at the top's pin.
 * The capture cycle of scan test is not timed, no pattern set has been
