@@ -7,7 +7,7 @@ DIEAREA ( 0 0 ) ( 1100160 1398600 ) ;
 ROW ROW_0 CoreSite 7680 7560 N DO 2260 BY 1 STEP 480 0 ;
 ROW ROW_1 CoreSite 7680 1387260 FS DO 2260 BY 1 STEP 480 0 ;
 COMPONENTS 5 ;
-    - u_bank RM_IHPSG13_2P_256x16_c2_bm_bist + FIXED ( 7680 7560 ) E ;
+    - u_bank RM_IHPSG13_1P_256x16_c2_bm_bist + FIXED ( 7680 7560 ) E ;
     - chain_first sg13g2_sdfrbpq_1 + PLACED ( 500160 700000 ) N ;
     - chain_second sg13g2_sdfrbpq_1 + PLACED ( 510240 700000 ) N ;
     - loose sg13g2_dfrbpq_1 + PLACED ( 520320 700000 ) N ;

@@ -7,7 +7,7 @@ DIEAREA ( 0 0 ) ( 1100160 1398600 ) ;
 ROW ROW_0 CoreSite 7680 7560 N DO 2260 BY 1 STEP 480 0 ;
 ROW ROW_1 CoreSite 7680 1387260 FS DO 2260 BY 1 STEP 480 0 ;
 COMPONENTS 4 ;
-    - u_bank RM_IHPSG13_2P_256x16_c2_bm_bist + FIXED ( 7680 7560 ) FS ;
+    - u_bank RM_IHPSG13_1P_256x16_c2_bm_bist + FIXED ( 7680 7560 ) FS ;
     - chain_first sg13g2_sdfrbpq_1 + PLACED ( 500160 700000 ) N ;
     - chain_second sg13g2_sdfrbpq_1 + PLACED ( 510240 700000 ) N ;
     - scan_buffer sg13g2_buf_2 + PLACED ( 530400 700000 ) N ;
