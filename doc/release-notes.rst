@@ -1,6 +1,133 @@
 Parsnip-CDU release notes
 =========================
 
+Release 2.0
+-----------
+
+Release 2.0 is a derivative of release 1.4 with single-port history banks.
+The sixteen banks are the kit's ``RM_IHPSG13_1P_256x16_c2_bm_bist``
+(236.80 x 118.78 um, half the two-port macro's area), and both outlines
+shrink: the partition to 1,154.88 x 1,413.72 um and the top to 4,720.32 x
+1,882.44 um. Function, port names, port edges, port cycle behaviour and
+``clk_core`` at 8.00 ns stay release 1.4's. It is not a drop-in for
+release 1.4, whose outline and pin positions differ. Release 1.4 stays
+the two-port 125 MHz product (``make release-1.4``) and release 1.3.1 the
+115 MHz product (``make release-1.3.1``).
+
+* The read phase. A single port does one access a cycle, so the hit FIFO's
+  read side takes a word only in the odd cycles of a divide-by-two that the
+  core reset starts. Arrival reads of the banks then fall in even cycles
+  and stage-3 writes in odd ones, and the two can't meet. A word waits at
+  most one more core cycle in the FIFO, which still holds two or three
+  words, and the rate stays one word every second cycle.
+* The arrival stage. Hits now arrive an even number of cycles apart, so a
+  hit three cycles ahead of another on its tube can't occur, and its
+  forwarding and the stage-4 registers are removed, with the proof in the
+  specification. Each bank wrapper chooses its own address from the access
+  it serves, holds its port idle in ``shift``, and asserts one access per
+  edge once the first core reset has armed it.
+* Read-back. A ``BANK_DATA`` read takes its bank in a cycle in which that
+  bank has neither an arrival read nor a write. It can wait up to six
+  cycles, so its answer comes at the 5th to 11th edge after a plain access
+  (release 1.4: 5th to 8th), inside the register bus's 16 (*Parsnip-CDU
+  interface*).
+* Verification. A formal check proves on the partition that no bank is
+  asked for two accesses at one edge and that every access brings its own
+  address (``make check-banks``, in CI), and fails on the arrival stage
+  without the phase and on read-back rules that ignore writes or arrival
+  reads. The crossing check's delivery bound needs six core edges now and
+  keeps M = 7, and K = 141 is unchanged (``runs/crossing-check.rst``). The
+  units other than the FIFO, the arrival stage and the bank wrapper are
+  proved equal to release 1.4's RTL (``make equiv-single-port``). The model
+  takes the phase, the cases are made again, and the boundary cases are
+  aimed at waits of both parities, since lane entries, survivors and
+  retirements are now an even number of cycles apart
+  (``runs/cases-single-port.rst``).
+* Layout. The partition keeps two rows of two banks, 438.48 um apart, so
+  that the arrival stage keeps about 210,000 um2 facing the banks' pins.
+  The port hold margin is derived again from the flat timing check that it
+  covers and falls from 0.15 to 0.05 ns, since the flat mean arrival now
+  comes after the top's own at the fast corner; the seed inputs gain
+  0.24 ns. No class of paths failed on the first layouts
+  (``runs/single-port-layout.rst``).
+* Runs: layouts ``partition-route-18`` and ``top-route-81``, signed off in
+  ``signoff-36`` and ``signoff-37`` and again in the release run
+  (``runs/release-2.0.rst``).
+
+======================================= ================== ============== ============== ============== ==============
+Target                                  Limit              Partition      Partition      Top            Top
+                                                           1.4            2.0            1.4            2.0
+======================================= ================== ============== ============== ============== ==============
+die area (outline goal)                 1.66e6 / 9.02e6    1.872e6        1.633e6        9.935e6        8.886e6
+                                        um2 (1.88e6 /
+                                        9.95e6 in 1.4)
+die aspect                              2.4 to 2.6         (none)         (none)         2.40 : 1       2.51 : 1
+utilization at final                    52% +/- 2%         51.9%          52.5%          (none)         (none)
+power, whole workload, typical          11.6 / 57.3 mW     9.46 mW        9.36 mW        47.92 mW       46.99 mW
+top's own cells and store macros        10.8 mW            (none)         (none)         10.06 mW       9.55 mW
+power, hit-carrying window              (reported)         11.17 mW       11.05 mW       56.29 mW       55.23 mW
+setup slack, slow corner, OCV           0 ns or more       +1.249 ns      +1.345 ns      +0.199 ns      +0.240 ns
+hold slack, all corners                 0 ns or more       +0.097 ns      +0.085 ns      +0.107 ns      +0.066 ns
+flat setup slack (slow / fast)          0 ns or more       (in the top)   (in the top)   +0.227 /       +0.240 /
+                                                                                         +1.304 ns      +1.414 ns
+flat hold slack (slow / fast)           0 ns or more       (in the top)   (in the top)   +0.310 /       +0.270 /
+                                                                                         +0.097 ns      +0.080 ns
+core-clock skew, hierarchy (slow)       0.7 ns at most     (in the top)   (in the top)   0.608 ns       0.651 ns
+partition clock pins, all corners       0.10 ns at most    (in the top)   (in the top)   0.094 ns       0.065 ns
+seed inputs / ``road_ready`` slack      0 ns or more       (none)         (none)         +0.199 /       +0.460 /
+                                                                                         +0.520 ns      +0.583 ns
+store read slack                        0 ns or more       (none)         (none)         +0.436 ns      +0.380 ns
+history bank read slack                 0 ns or more       +1.788 ns      +1.921 ns      (none)         (none)
+road latency                            8 cycles at most   6              6              6              6
+road cycles per packet                  8 at most          8              8              8              8
+hits lost at full rate                  0                  0              0              0              0
+hold buffers, share of area             under 10%          0.97%          1.00%          7.84%          7.99%
+static IR drop, own grid                1.5% at most       0.072%         0.070%         0.602%         0.364%
+static IR drop, both levels             3% per rail        (in the top)   (in the top)   0.674%         0.416%
+excluded cells                          none               none           none           none           none
+cells after synthesis                   51,000 / 39,000    29,223         29,292         14,992         14,930
+line coverage                           90% at least       100.00%        100.00%        99.84%         99.84%
+branch coverage                         90% at least       98.97%         98.97%         98.88%         98.88%
+mutants caught, all                     85% at least       27 of 30       27 of 30       27 of 30       28 of 30
+mutants caught, control                 70% at least       20 of 20       20 of 20       18 of 20       18 of 20
+crossing check                          proved             6 tasks        7 tasks        (partition's)  (partition's)
+bank check                              proved             (none)         3 tasks        (none)         (none)
+DRC and LVS                             clean              clean          clean          clean          clean
+views against flat timing               10 ps at most      (views)        (views)        7.3 ps         7.6 ps
+======================================= ================== ============== ============== ============== ==============
+
+Release 1.4's figures are those of its release run (``signoff-32`` and
+``signoff-33``), repeated by ``make release-1.4``. Release 2.0's are those
+of ``signoff-36`` and ``signoff-37``, the own checks, ``make check-views``,
+``make power-window`` and ``make docs-tables`` on them, and the release
+run repeats them. The static IR drop of both levels is the larger rail's,
+``VDD``; ``VSS`` reads 0.348%. Over the hit-carrying window the block draws
+55.23 mW, under its 57.3 mW goal, so there is no excess to split, and the
+top's own cells and store macros take 11.05 mW of it (11.60 mW in release
+1.4).
+
+Margins against release 1.4: the top's setup is +0.240 ns (the filer,
+against the ECO's repair margin of 0.20 ns) where release 1.4 had +0.199
+ns at the seed inputs, which now keep +0.460 ns. The partition pins keep
+0.064 ns of their 0.10 ns share at the fast corner (6 ps in release 1.4),
+and the top's own cells 1.25 mW of their power share (0.74 mW). The skew
+keeps 0.049 ns of its 0.7 ns (0.092 ns), the views 2.4 ps of their 10 ps
+(2.7 ps), and the partition's hold +0.085 ns (+0.097 ns).
+
+What is weaker: the skew and the views keep less than in release 1.4. The
+stores' read clocks, moved up their branches until they arrive no later
+than their data registers, are still the earliest sinks, and on the
+narrower strip one of them took a second branch level and stands 0.13 ns
+before its data registers. The read-back can take three more cycles to
+answer. The crossing check's delivery bound keeps one edge of margin
+instead of two. The cluster timer's 142-cycle boundary pairs and part of
+the compare window's pairs hold only for the crossing latency of a
+simulation without delays. The bank assertion is live in scan capture
+cycles, where a pattern simulation could ask a bank for a write-through.
+The bank wrapper's idle port in ``shift`` rests on the assertion and the
+scan shift simulation, since the testbench ties ``scan_en`` low.
+
+
 Release 1.4
 -----------
 

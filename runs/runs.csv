@@ -145,3 +145,6 @@ so-part-bench,cdu_partition,signoff,,,,,,,"release 2.0, --only bench,coverage on
 so-top-bench,cdu_top,signoff,,,,,,,"release 2.0, --only bench,coverage on f1191ff, 2 cores: bench 16 of 16 items, runs' simulation 19.6 s; coverage 99.84% lines (1,243 of 1,245), 98.88% branches (440 of 445); 8.00 cycles per packet, latency 6, hits lost 0"
 so-part-mutants,cdu_partition,signoff,,,,,,,"release 2.0, --only mutants on f1191ff, default seed, 2 cores: 27/30 and 20/20 in 591 s; survivors 9, 13, 23 (release 1.4's 8, 13, 23); the same on 9279175 and b52af60"
 so-top-mutants,cdu_top,signoff,,,,,,,"release 2.0, --only mutants on f1191ff, default seed, 2 cores: 28/30 and 18/20 in 1,601 s; survivors 12, 32, 97, 101; mutant 5 (arrival stage) caught by the config run's read-back in every partition, after b52af60's draw (27/30, 18/20, 1,661 s) left it alive; mutants 10 and 13 caught only by the run at 8.70 ns"
+signoff-36,cdu_partition,signoff,1.345,,0.085,0,0,724548,"partition-route-18 (release 2.0, single-port banks): SIGNOFF PASS, figures recorded (--record); power 9.359 mW; mutants 27/30 and 20/20 (survivors 9, 13, 23); coverage 100.00% lines, 98.97% branches; DRC 1,159 s"
+signoff-37,cdu_top,signoff,0.240,,0.066,0,0,410408,"top-route-81 on signoff-36: SIGNOFF PASS, figures recorded; power 46.991 mW, own cells 9.554 mW; mutants 28/30 and 18/20; own checks pass (flat setup +0.240 / +1.414 ns, hold +0.270 / +0.080 ns, skew 0.651 ns); check-views 7.6 ps; hit-carrying window 11.05 / 55.23 mW (make power-window)"
+ci-dry-2.0,both,ci,,,,,,,"clean clone of 026d295 with an empty HOME: ci: 10 passed, 0 failed (bank check counted)"
