@@ -6,7 +6,10 @@ single-port ``RM_IHPSG13_1P_256x16_c2_bm_bist`` and shrinks both outlines.
 The partition is 1,154.88 x 1,413.72 um with the bank rows 438.48 um apart
 (``flow/cdu_partition.mk``), and the top 4,720.32 x 1,882.44 um with the
 TopMetal1 straps moved to the new partition pitch (``flow/cdu_top.mk``).
-Everything else is release 1.4's flow. The slacks below come from
+Everything else is release 1.4's flow. The layouts were started from the
+RTL of commit ``2a3bb75`` while the model, the cases, the formal checks and
+the mutant draws were still being made, not after them as planned. None of
+that work changed the RTL or the constraints, so the layouts were kept. The slacks below come from
 sign-off's timing runs on each layout, grouped into path classes by
 ``scripts/timing_classes.py``, against release 1.4's final layouts
 (``partition-route-17``, ``top-route-79``) as rebuilt by ``make
