@@ -557,3 +557,12 @@ the two runs of ``make check-crossing``, against 345 to 884 s in release
 1.4's runs. The machine was at a load of 12 to 19 throughout. The same
 model took times that differ by 1,200 s, so on a loaded machine ``safety``
 as well as ``open`` can end undecided, which fails the check.
+
+In the release run of release 2.0 (clean clone of ``3d336af``, beside the
+sign-off run and a CI run) ``make check-crossing`` proves all seven tasks
+again::
+
+    check-crossing: PASS (rtl/cdu_hit_cdc.sv in 2289 s: safety PASS 2289 s, open PASS 2053 s,
+    read PASS 81 s, entry PASS 1 s, delivery PASS 265 s, burst PASS 262 s, reach PASS 619 s)
+
+The safety task took 2,289 s of its 3,600 s there (``runs/release-2.0.rst``).

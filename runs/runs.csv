@@ -148,3 +148,7 @@ so-top-mutants,cdu_top,signoff,,,,,,,"release 2.0, --only mutants on f1191ff, de
 signoff-36,cdu_partition,signoff,1.345,,0.085,0,0,724548,"partition-route-18 (release 2.0, single-port banks): SIGNOFF PASS, figures recorded (--record); power 9.359 mW; mutants 27/30 and 20/20 (survivors 9, 13, 23); coverage 100.00% lines, 98.97% branches; DRC 1,159 s"
 signoff-37,cdu_top,signoff,0.240,,0.066,0,0,410408,"top-route-81 on signoff-36: SIGNOFF PASS, figures recorded; power 46.991 mW, own cells 9.554 mW; mutants 28/30 and 18/20; own checks pass (flat setup +0.240 / +1.414 ns, hold +0.270 / +0.080 ns, skew 0.651 ns); check-views 7.6 ps; hit-carrying window 11.05 / 55.23 mW (make power-window)"
 ci-dry-2.0,both,ci,,,,,,,"clean clone of 026d295 with an empty HOME: ci: 10 passed, 0 failed (bank check counted)"
+signoff-38,cdu_partition,signoff,1.345,,0.085,0,0,724548,"release 2.0 run, clean clone of 3d336af, empty HOME, --release: SIGNOFF PASS on partition-route-18, record matching, lock 3 of 3; mutants 27/30 and 20/20; final DEF, netlist and SPEF identical to the working build"
+signoff-39,cdu_top,signoff,0.240,,0.066,0,0,410408,"release 2.0 run on top-route-81: SIGNOFF PASS, nothing pending, record matching; power 46.991 mW, own cells 9.554 mW; mutants 28/30 and 18/20; own checks pass; check-views 7.6 ps, check-banks 43 s; make signoff 1,409 s"
+crossing-check-2.0-release,cdu_partition,formal,,,,,,,"release 2.0 run: make check-crossing proves all seven tasks at 8.00 ns in 2,289 s (safety 2,289 s, open 2,053 s)"
+ci-dry-2.0-release,both,ci,,,,,,,"clean clone of 3d336af with an empty HOME, beside the release run: ci: 10 passed, 0 failed"
