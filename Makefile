@@ -266,7 +266,7 @@ include flow/handoff.mk
 # Releases, each rebuilt from its own commit by that commit's own targets in
 # build/releases/NAME, whose record checks compare it with its own run table.
 # Release 1.1 is release 1.0's layout with the odd-parity ECO on it.
-RELEASES := 1.0 1.1 1.2 1.3.1 1.4
+RELEASES := 1.0 1.1 1.2 1.3.1 1.4 2.0
 RELEASE_COMMIT_1.0 := b2c059d
 RELEASE_CALLS_1.0 := "signoff" "handoff"
 RELEASE_COMMIT_1.1 := 38aaa53
@@ -279,6 +279,9 @@ RELEASE_CALLS_1.3.1 := "signoff" "check-views"
 # Release 1.4 is the two-port 125 MHz product
 RELEASE_COMMIT_1.4 := 0f40a9f
 RELEASE_CALLS_1.4 := "signoff" "check-views"
+# Release 2.0 is the single-port derivative
+RELEASE_COMMIT_2.0 := 3d336af
+RELEASE_CALLS_2.0 := "signoff" "check-views"
 
 .PHONY: $(addprefix release-,$(RELEASES))
 $(addprefix release-,$(RELEASES)): release-%:
