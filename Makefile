@@ -260,6 +260,9 @@ abstract: cdu_partition-eco
 	       MACRO_LIBS_FAST="$(call macro_libs,cdu_partition,fast_1p32V_m40C)" \
 	       $(PNR_CMD) flow/abstract.tcl; done'
 
+# Release 2.1: the hit FIFO entries without reset, an ECO of release 2.0's partition
+include eco/entry_reset/eco.mk
+
 # The hand-off views of both levels and their checks
 include flow/handoff.mk
 
