@@ -175,8 +175,10 @@ except = [
 
 # The ECO's own targets: 29 tie-high cells added (232 entry resets at 8
 # loads each), the 35 reset buffers left without a load removed, no cell
-# moved or resized, and only the nets whose pins changed routed again (29
-# tie nets and the 19 reset nets that lost a load)
+# moved or resized. Sign-off counts as rerouted every net whose wiring
+# differs from the start: the 48 nets whose pins changed and were routed
+# again (29 tie nets, 19 reset nets that lost a load) and the 35 output nets
+# of the removed buffers, whose wiring went with them, 83 in all.
 [[goal]]
 figure = "cells_added"
 min = 29
@@ -193,4 +195,4 @@ figure = "cells_resized"
 max = 0
 [[goal]]
 figure = "nets_rerouted"
-max = 48
+max = 83

@@ -17,7 +17,7 @@ ECO_MODES := func shift
 ECO_CONFIGS := cdu_partition_entries cdu_top_entries
 
 .PHONY: eco-source eco-synth eco-top eco-edit eco-route eco-finish eco-timing eco-abstract eco-gds eco-layout \
-	eco-signoff eco-own-checks eco-image
+	eco-signoff eco-own-checks eco-image eco-equiv
 
 # The patched copy of the RTL, testbench, model, cases, design files and
 # documents, written afresh from the committed files on each call
@@ -200,3 +200,24 @@ eco-own-checks:
 	  $(MAKE) --no-print-directory check-views ECO=entry_reset; } || status=1; \
 	if [ $$status = 0 ]; then echo "eco-own-checks: PASS"; else echo "eco-own-checks: FAIL"; fi; \
 	exit $$status
+
+# The ECO's routed partition netlist against the patched RTL, with the
+# equivalence checker of the flow (sign-off's own equiv and rtl checks run
+# beside it)
+eco-equiv: eco-finish eco-synth
+	@$(STAGE) --name eco-equiv --stamp $(ECO_DIR)/stamps/equiv \
+	  --inputs $(ECO_PART)/final.v $(ECO_RTL) $(ECO_PART)/synth/stages $(EQUIV_SCRIPT) scripts/flow_strip_ports.py \
+	  --settings "$(NUM_THREADS) $(EQUIV_WALL_S)" --log $(ECO_PART)/logs/equiv.log \
+	  -- $(EQUIV_CMD) cdu_partition $(ECO_PART)/final.v $(ECO_PART)/synth/stages $(ECO_PART)/equiv \
+	     $(CELLS)/sg13g2_stdcell_slow_1p08V_125C.lib "$(call macro_libs,cdu_partition,slow_1p08V_125C)" "" $(ECO_RTL)
+
+# Pictures of the ECO's partition with the tie-high cells marked: the whole
+# partition, and the hit FIFO's area at the scale of the cells
+ECO_IMAGE_WINDOW := 240 40 510 270
+eco_image = $(KLAYOUT_PYTHON) scripts/flow_image.py --def $(ECO_PART)/final.def --map $(PLATFORM_DIR)/sg13g2.map \
+	  $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(call macro_lefs,cdu_partition),--lef $(lef)) --mark 'eco_entry_tie_*'
+
+eco-image: eco-finish
+	@mkdir -p $(IMAGES)
+	@$(eco_image) --out $(IMAGES)/cdu_partition_entries.png --width 700 --mark-size 14
+	@$(eco_image) --out $(IMAGES)/cdu_partition_entries_ties.png --width 900 --window $(ECO_IMAGE_WINDOW) --mark-size 4
