@@ -152,3 +152,6 @@ signoff-38,cdu_partition,signoff,1.345,,0.085,0,0,724548,"release 2.0 run, clean
 signoff-39,cdu_top,signoff,0.240,,0.066,0,0,410408,"release 2.0 run on top-route-81: SIGNOFF PASS, nothing pending, record matching; power 46.991 mW, own cells 9.554 mW; mutants 28/30 and 18/20; own checks pass; check-views 7.6 ps, check-banks 43 s; make signoff 1,409 s"
 crossing-check-2.0-release,cdu_partition,formal,,,,,,,"release 2.0 run: make check-crossing proves all seven tasks at 8.00 ns in 2,289 s (safety 2,289 s, open 2,053 s)"
 ci-dry-2.0-release,both,ci,,,,,,,"clean clone of 3d336af with an empty HOME, beside the release run: ci: 10 passed, 0 failed"
+draws-2.1-partition,cdu_partition,signoff,,,,,,,"release 2.1 RTL (FIFO entries without reset), --only bench,coverage,mutants on bf97873 with release 2.0's cases, default seed, 3 cores: bench 16 of 16 items, runs' simulation 27.7 s; coverage 100.00% lines (852 of 852), 98.96% branches (285 of 288); mutants 26/30 and 20/20 in 502 s; survivors 8 (the core side's copy of the BX reset without its reset on held, allowed delivery), 9, 13, 23"
+draws-2.1-top,cdu_top,signoff,,,,,,,"release 2.1 RTL, --only bench,coverage,mutants on bf97873, default seed, 3 cores: bench 16 of 16 items, runs' simulation 26.1 s; coverage 99.84% lines (1,240 of 1,242), 98.87% branches (438 of 443); mutants 28/30 and 18/20 in 1,156 s; survivors 12, 32, 97, 101, every verdict as release 2.0's"
+entry-reset-cases,cdu_partition,sim,,,,,,,"make test-entry-reset on 1736b4e: held-stage case fails release 2.0's RTL and routed partition (8 errors, cleared entry read as a parity error) and passes release 2.1's RTL and ECO partition netlist; unheld it fails by a drop"

@@ -196,6 +196,7 @@ eco-own-checks:
 	$(PYTHON) scripts/cell_list.py check $(ECO_PART)/final.def --report $(ECO_REPORTS)/excluded_final.rpt || status=1; \
 	$(PYTHON) scripts/cell_list.py check $(ECO_TOP)/final.def --report $(ECO_TOP)/excluded_final.rpt || status=1; \
 	$(PYTHON) scripts/spare_list.py --def $(ECO_PART)/final.def --list $(ECO_REPORTS)/spares.csv --lef $(CELL_LEF) --expect-used 0 || status=1; \
+	$(MAKE) --no-print-directory test-entry-reset || status=1; \
 	{ $(MAKE) --no-print-directory handoff ECO=entry_reset && \
 	  $(MAKE) --no-print-directory check-views ECO=entry_reset; } || status=1; \
 	if [ $$status = 0 ]; then echo "eco-own-checks: PASS"; else echo "eco-own-checks: FAIL"; fi; \
@@ -221,3 +222,15 @@ eco-image: eco-finish
 	@mkdir -p $(IMAGES)
 	@$(eco_image) --out $(IMAGES)/cdu_partition_entries.png --width 700 --mark-size 14
 	@$(eco_image) --out $(IMAGES)/cdu_partition_entries_ties.png --width 900 --window $(ECO_IMAGE_WINDOW) --mark-size 4
+
+# The held-stage case of a BX reset that meets a word in the hit FIFO, with
+# each partition's core-side copy of the reset held for the constraints'
+# 8 ns: release 2.0's RTL and routed partition must fail it, the patched RTL
+# and the ECO's partition netlist must pass it. ENTRY_RTL_ONLY=1 leaves out
+# the netlists, for CI.
+ENTRY_RTL_ONLY ?=
+
+.PHONY: test-entry-reset
+test-entry-reset: eco-source $(if $(ENTRY_RTL_ONLY),,eco-finish)
+	@tests/test_entry_reset.sh --rtl $(ECO_SRC)/rtl --cases $(ECO_SRC)/tests/cases/entry_reset --ref-commit 3d336af \
+	  $(if $(ENTRY_RTL_ONLY),--rtl-only,--netlist $(ECO_PART)/final.v --ref-netlist $(BUILD)/cdu_partition/final.v)
