@@ -155,3 +155,4 @@ ci-dry-2.0-release,both,ci,,,,,,,"clean clone of 3d336af with an empty HOME, bes
 draws-2.1-partition,cdu_partition,signoff,,,,,,,"release 2.1 RTL (FIFO entries without reset), --only bench,coverage,mutants on bf97873 with release 2.0's cases, default seed, 3 cores: bench 16 of 16 items, runs' simulation 27.7 s; coverage 100.00% lines (852 of 852), 98.96% branches (285 of 288); mutants 26/30 and 20/20 in 502 s; survivors 8 (the core side's copy of the BX reset without its reset on held, allowed delivery), 9, 13, 23"
 draws-2.1-top,cdu_top,signoff,,,,,,,"release 2.1 RTL, --only bench,coverage,mutants on bf97873, default seed, 3 cores: bench 16 of 16 items, runs' simulation 26.1 s; coverage 99.84% lines (1,240 of 1,242), 98.87% branches (438 of 443); mutants 28/30 and 18/20 in 1,156 s; survivors 12, 32, 97, 101, every verdict as release 2.0's"
 entry-reset-cases,cdu_partition,sim,,,,,,,"make test-entry-reset on 1736b4e: held-stage case fails release 2.0's RTL and routed partition (8 errors, cleared entry read as a parity error) and passes release 2.1's RTL and ECO partition netlist; unheld it fails by a drop"
+release-2.0-rebuild,both,signoff,1.345,,0.085,0,0,,"make release-2.0 from 3d336af at 8 threads: both levels SIGNOFF PASS, record 18/18 each, own checks pass, check-views 7.6 ps; layouts byte-identical to the working build; make signoff 4,035 s beside other jobs"

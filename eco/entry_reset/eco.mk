@@ -234,3 +234,20 @@ ENTRY_RTL_ONLY ?=
 test-entry-reset: eco-source $(if $(ENTRY_RTL_ONLY),,eco-finish)
 	@tests/test_entry_reset.sh --rtl $(ECO_SRC)/rtl --cases $(ECO_SRC)/tests/cases/entry_reset --ref-commit 3d336af \
 	  $(if $(ENTRY_RTL_ONLY),--rtl-only,--netlist $(ECO_PART)/final.v --ref-netlist $(BUILD)/cdu_partition/final.v)
+
+# Core-clock arrival at every register of each level and of the hierarchy
+# read flat, on the ECO's partition and release 2.0's top
+.PHONY: eco-flat-skew
+eco-flat-skew: eco-abstract eco-top
+	@set -e; mkdir -p $(ECO_TOP)/reports $(ECO_TOP)/logs; rm -f $(ECO_TOP)/reports/flat_skew.rpt; \
+	$(foreach corner,$(ROUTED_CORNERS),$(foreach scope,$(FLAT_SCOPES), \
+	  env CELL_DIR=$(CELLS) FLAT_CORNER=$(corner) FLAT_SCOPE=$(scope) \
+	    FLAT_MACRO_LIBS="$(call flat_macro_libs,$(scope),$(corner))" \
+	    PARTITION_LIB=$(ECO_PART)/cdu_partition_$(ROLE_$(corner)).lib \
+	    PARTITION_NETLIST=$(ECO_PART)/final.v TOP_NETLIST=$(ECO_TOP)/final.v \
+	    PARTITION_SPEF=$(ECO_PART)/final.spef TOP_SPEF=$(ECO_TOP)/final.spef \
+	    FLOW_SDC=$(call flat_sdc,$(scope)) REPORT=$(ECO_TOP)/reports/flat_skew_$(scope)_$(corner).rpt \
+	    ARRIVALS=$(ECO_TOP)/reports/flat_skew_$(scope)_$(corner).tsv \
+	    $(PNR_CMD) flow/flat_skew.tcl > $(ECO_TOP)/logs/flat_skew_$(scope)_$(corner).log 2>&1; \
+	  cat $(ECO_TOP)/reports/flat_skew_$(scope)_$(corner).rpt >> $(ECO_TOP)/reports/flat_skew.rpt;)) \
+	cat $(ECO_TOP)/reports/flat_skew.rpt
