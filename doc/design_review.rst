@@ -21,7 +21,9 @@ S1 to S5, three serious and two minor, all from constants set for 2.87
 core cycles per crossing where the new clock gives 3.12. The single-port
 derivative after release 1.4 was reviewed against release 1.4 as built
 and the kit's single-port macro, and found D1 to D6, three serious and
-three minor. Every
+three minor. The FIFO entry ECO after release 2.0 was reviewed against
+release 2.0 as built and found E1 to E5, two serious and three minor, all
+in how the fix is shown rather than in the fix. Every
 fix is now in the *Parsnip-CDU specification*, and
 where it changes what is seen at the ports, in the *Parsnip-CDU
 interface*. No requirement was eased.
@@ -551,6 +553,66 @@ specification* that carries it.
        file lists name ``RM_IHPSG13_1P_256x16_c2_bm_bist``.
      - ``runs/release-1.4-rebuild.rst``, the sign-off runs of release 2.0
      - Change after release 1.4
+   * - E1
+     - The crossing check marked a word stale as soon as the reset fell at
+       its source, so with the reset's routes modelled the delivery that
+       the fix allows failed release 2.1. A core-side copy modelled by the
+       existing route wires could also skip a whole BX reset and replay old
+       entries, which the layout can't do.
+     - serious
+     - For a BX reset a word is stale once the core side's copy asserts.
+       The reset reaches the write side, the entries and the copy over
+       routes of their own, each within its constraint and in either order,
+       and the copy's route is a bounded delay that can't lose a pulse.
+     - ``make check-crossing`` on the patched copy (release 2.1 proved),
+       ``make test-crossing`` (release 2.0's crossing fails through a
+       delivered cleared entry, release 1.2's and the mutants fail),
+       ``runs/crossing-entry-reset.rst``
+     - Change after release 2.0
+   * - E2
+     - A simulation case that forces the copy's reset input can't fail on
+       release 2.0, since that input is the entries' reset net in the RTL
+       and in the netlist.
+     - serious
+     - The case holds the copy's output ``held`` at 1 for 8 ns from the
+       reset's fall, with a read-phase edge inside the hold and a word in
+       the FIFO, and demands the delivered word, ``HITS_RECEIVED`` and
+       ``PARITY_ERRORS``.
+     - ``make test-entry-reset`` (fails release 2.0's RTL and routed
+       partition, passes the patched RTL and the ECO's netlist),
+       ``runs/entry-reset-cases.rst``
+     - Change after release 2.0
+   * - E3
+     - Partition mutant 7 of the plan (the copy without its asynchronous
+       reset) is caught in release 2.0 only through a cleared entry read
+       as a parity error, and in release 2.1 only delivers an in-flight
+       word one edge late, which the interface allows.
+     - minor
+     - The survivor is explained as allowed behaviour. It is mutant 8 of
+       the draw, the only new survivor, and the partition's draw stands at
+       26 of 30, the bar.
+     - ``draws-2.1-partition``, the ECO's partition sign-off run
+     - Change after release 2.0
+   * - E4
+     - "Never a parity error" is false for a word sent with bad parity
+       that a BX reset meets in the FIFO.
+     - minor
+     - The interface says never a parity error for a word sent with good
+       parity; a word sent with bad parity is counted as before.
+     - *Parsnip-CDU interface* of release 2.1, the held-stage case's
+       ``PARITY_ERRORS``
+     - Change after release 2.0
+   * - E5
+     - The bank wrapper has no ``test_mode`` input, so disarming its
+       assertion in scan capture adds a port and its connections.
+     - minor
+     - The patch names the wrapper's ``test_mode`` input and its four
+       connections in the partition; synthesis removes the input, and the
+       netlist does not change.
+     - ``make equiv-entries`` (the patched RTL differs from release 2.0's
+       only in the named lines, the wrapper proved equal to release 2.0's),
+       ``make eco-equiv``
+     - Change after release 2.0
 
 The first review found no fault in the SRAM read paths at the slow corner,
 the seed and road port budgets, the hold-buffer share, the IR-drop split

@@ -15,6 +15,22 @@ cdu_partition,setup_slack_ns,1.34472
 cdu_partition,synth_cells,29292
 cdu_partition,timed_endpoints,41355
 cdu_partition,wire_length_um,2.13653e+06
+cdu_partition_entries,bench_hits_lost,0
+cdu_partition_entries,bench_road_cycles_per_packet,8
+cdu_partition_entries,bench_road_latency_cycles,6
+cdu_partition_entries,cell_area_um2,724468
+cdu_partition_entries,core_area_um2,1.59373e+06
+cdu_partition_entries,die_area_um2,1.63268e+06
+cdu_partition_entries,excepted_endpoints,13112
+cdu_partition_entries,exceptions,10
+cdu_partition_entries,hold_slack_ns,0.085118
+cdu_partition_entries,max_delays_ns,8
+cdu_partition_entries,period_ns,8
+cdu_partition_entries,power_mw,9.3596
+cdu_partition_entries,setup_slack_ns,1.34472
+cdu_partition_entries,synth_cells,29254
+cdu_partition_entries,timed_endpoints,40891
+cdu_partition_entries,wire_length_um,2.13655e+06
 cdu_top,bench_hits_lost,0
 cdu_top,bench_road_cycles_per_packet,8
 cdu_top,bench_road_latency_cycles,6
@@ -31,3 +47,19 @@ cdu_top,setup_slack_ns,0.239902
 cdu_top,synth_cells,14930
 cdu_top,timed_endpoints,19897
 cdu_top,wire_length_um,2.64639e+06
+cdu_top_entries,bench_hits_lost,0
+cdu_top_entries,bench_road_cycles_per_packet,8
+cdu_top_entries,bench_road_latency_cycles,6
+cdu_top_entries,cell_area_um2,410408
+cdu_top_entries,core_area_um2,8.80345e+06
+cdu_top_entries,die_area_um2,8.88572e+06
+cdu_top_entries,excepted_endpoints,6260
+cdu_top_entries,exceptions,4
+cdu_top_entries,hold_slack_ns,0.066421
+cdu_top_entries,max_delays_ns,8
+cdu_top_entries,period_ns,8
+cdu_top_entries,power_mw,46.992
+cdu_top_entries,setup_slack_ns,0.239902
+cdu_top_entries,synth_cells,14930
+cdu_top_entries,timed_endpoints,19897
+cdu_top_entries,wire_length_um,2.64639e+06
