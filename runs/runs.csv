@@ -156,3 +156,6 @@ draws-2.1-partition,cdu_partition,signoff,,,,,,,"release 2.1 RTL (FIFO entries w
 draws-2.1-top,cdu_top,signoff,,,,,,,"release 2.1 RTL, --only bench,coverage,mutants on bf97873, default seed, 3 cores: bench 16 of 16 items, runs' simulation 26.1 s; coverage 99.84% lines (1,240 of 1,242), 98.87% branches (438 of 443); mutants 28/30 and 18/20 in 1,156 s; survivors 12, 32, 97, 101, every verdict as release 2.0's"
 entry-reset-cases,cdu_partition,sim,,,,,,,"make test-entry-reset on 1736b4e: held-stage case fails release 2.0's RTL and routed partition (8 errors, cleared entry read as a parity error) and passes release 2.1's RTL and ECO partition netlist; unheld it fails by a drop"
 release-2.0-rebuild,both,signoff,1.345,,0.085,0,0,,"make release-2.0 from 3d336af at 8 threads: both levels SIGNOFF PASS, record 18/18 each, own checks pass, check-views 7.6 ps; layouts byte-identical to the working build; make signoff 4,035 s beside other jobs"
+partition-eco-entries-1,cdu_partition,eco,1.330,,0.084,0,0,724468,"release 2.1 ECO on partition-route-18: 232 entry resets to 29 tie-high cells, 35 dead reset buffers removed, 48 nets routed with every other net held (0 violations), no cell moved; flow timing on the extracted wires"
+signoff-40,cdu_partition,signoff,1.345,,0.085,0,0,724468,"release 2.1 ECO partition (cdu_partition_entries, --record): SIGNOFF PASS, 30 checks; frozen 0 changes, cells added 29, removed 35, moved 0, resized 0, nets rerouted 83; power 9.360 mW; mutants 26/30 20/20"
+signoff-41,cdu_top,signoff,0.240,,0.066,0,0,410408,"release 2.1 top on release 2.0's top-route-81 with the ECO partition (cdu_top_entries, --record): SIGNOFF PASS, 31 checks; frozen every item and layer 0 changes, goals all 0; power 46.992 mW; mutants 28/30 18/20"
