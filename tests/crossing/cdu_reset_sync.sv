@@ -1,4 +1,4 @@
-// Formal model of the reset synchronizer: assertion at once, release over a crossing path
+// Formal model of the reset synchronizer, its reset input taken over a crossing path
 module cdu_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
@@ -16,13 +16,14 @@ module cdu_reset_sync (
     .sample  (sample)
   );
 
-  // The release reaches the flops late and may resolve one edge late, like
-  // any crossing bit. The assertion acts at once.
+  // Both edges of the reset reach the flops over the route, which is
+  // bounded like any crossing path. The assertion clears them on arrival,
+  // and the release may resolve one edge late.
   logic rst_seen_n;
   logic meta;
   logic held;
 
-  assign rst_seen_n = rst_in_n && arrived;
+  assign rst_seen_n = arrived;
 
   always_ff @(posedge clk or negedge rst_seen_n) begin
     if (!rst_seen_n) begin

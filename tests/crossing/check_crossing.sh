@@ -44,16 +44,26 @@ if ! grep -q '^set core_bound \$core_func_period$' constraints/cdu_clocks.sdc; t
   echo "$label: FAIL (crossing paths are no longer bounded to one core period in constraints/cdu_clocks.sdc)"
   exit 1
 fi
+# The core side's copy of the BX reset takes the same bound.
+if ! grep -q '^set_max_delay \$core_bound -ignore_clock_latency -from \[get_clocks clk_bx\] -to \$bx_reset_copy$' \
+  constraints/cdu_partition.sdc; then
+  echo "$label: FAIL (the BX reset's route to u_reset_sync_bx_core is no longer bounded to one core period in constraints/cdu_partition.sdc)"
+  exit 1
+fi
 
-# The solver job reads its files from one folder, with the RTL under check as
-# cdu_hit_cdc.sv and the models in place of the synchronizers.
+# The solver job reads its files from one folder, with the models in place of
+# the synchronizers, and the RTL under check as cdu_hit_cdc.sv with the BX
+# reset of its write side and of its entries on nets of their own.
 rm -rf "$run"
 mkdir -p "$run"
 cp tests/crossing/crossing.sby tests/crossing/tick_map.v tests/crossing/crossing_check.sv \
-  tests/crossing/crossing_wire.sv tests/crossing/cdu_sync.sv tests/crossing/cdu_reset_sync.sv \
-  tests/crossing/clock_gate_model.sv "$run/"
+  tests/crossing/crossing_wire.sv tests/crossing/reset_route.sv tests/crossing/cdu_sync.sv \
+  tests/crossing/cdu_reset_sync.sv tests/crossing/clock_gate_model.sv "$run/"
 cp rtl/cdu_pkg.sv rtl/cdu_clock_gate.sv "$run/"
-cp "$rtl" "$run/cdu_hit_cdc.sv"
+if ! python3 tests/crossing/reset_routes.py "$rtl" "$run/cdu_hit_cdc.sv" > "$run/reset_routes.log" 2>&1; then
+  echo "$label: FAIL ($(tail -1 "$run/reset_routes.log"))"
+  exit 1
+fi
 
 # Solver processes at a time, one thread each. CROSSING_JOBS lowers it where
 # another run of the check shares the machine.

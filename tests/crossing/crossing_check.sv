@@ -25,7 +25,11 @@ module crossing_check #(
   input logic       answer_take,
   input logic       answer_resolved,
   input logic       bx_reset_take,
-  input logic       bx_reset_resolved
+  input logic       bx_reset_resolved,
+
+  // arrival of the BX reset on the write side's and the entries' routes
+  input logic       write_reset_take,
+  input logic       entry_reset_take
 );
 
   // tags of the two watched words, every other word carries none
@@ -64,11 +68,14 @@ module crossing_check #(
 
   // Resets: the run starts in reset. A synchronized reset may assert in any
   // step and is released only after an edge of its own clock, as its
-  // synchronizer's output is.
+  // synchronizer's output is. The BX one is released at the second clk_bx
+  // edge after its port rises at the earliest, so it stays low over at
+  // least two clk_bx edges, longer than a clk_bx period.
   logic core_edge_last = 1'b0;
   logic bx_edge_last = 1'b0;
   logic rst_core_last = 1'b0;
   logic rst_bx_last = 1'b0;
+  logic [1:0] bx_edges_in_reset = '0;
 
   always_comb begin
     if (!started) begin
@@ -79,8 +86,29 @@ module crossing_check #(
     end
     if (rst_bx_n && !rst_bx_last) begin
       assume (bx_edge_last);
+      assume (bx_edges_in_reset == 2'd2);
     end
   end
+
+  // The BX reset reaches the write side (port register, clear logic and
+  // write pointer) and the entries over routes of their own, and the core
+  // side's copy over its crossing path (cdu_reset_sync.sv), in any order.
+  logic write_reset_n;
+  logic entry_reset_n;
+
+  reset_route u_write_reset (
+    .clk       (clk_bx),
+    .source_n  (rst_bx_n),
+    .take      (write_reset_take),
+    .arrived_n (write_reset_n)
+  );
+
+  reset_route u_entry_reset (
+    .clk       (clk_bx),
+    .source_n  (rst_bx_n),
+    .take      (entry_reset_take),
+    .arrived_n (entry_reset_n)
+  );
 
   // Hit words: the tag in the two low time bits, odd parity in bit 31
   logic [31:0] hit_data;
@@ -92,8 +120,8 @@ module crossing_check #(
   logic sent_first;
   logic sent_second;
 
-  assign sent_first = bx_edge && rst_bx_n && hit_valid && hit_tag == FIRST;
-  assign sent_second = bx_edge && rst_bx_n && hit_valid && hit_tag == SECOND;
+  assign sent_first = bx_edge && write_reset_n && hit_valid && hit_tag == FIRST;
+  assign sent_second = bx_edge && write_reset_n && hit_valid && hit_tag == SECOND;
 
   always_comb begin
     assume (hit_tag != 2'd3);
@@ -138,6 +166,8 @@ module crossing_check #(
   assign u_dut.u_sync_clear_ack.u_wire.resolved = answer_resolved;
   assign u_dut.u_reset_sync_bx_core.u_wire.take = bx_reset_take;
   assign u_dut.u_reset_sync_bx_core.u_wire.resolved = bx_reset_resolved;
+  assign u_dut.rst_bx_write_n = write_reset_n;
+  assign u_dut.rst_bx_entry_n = entry_reset_n;
 
   // FIFO writes at clk_bx edges
   logic request_last = 1'b0;
@@ -146,7 +176,7 @@ module crossing_check #(
   logic wrote;
   logic wrote_first;
 
-  assign wrote = bx_edge && rst_bx_n && u_dut.write;
+  assign wrote = bx_edge && write_reset_n && u_dut.write;
   assign wrote_first = wrote && u_dut.port_data[9:8] == FIRST;
 
   // deliveries, seen at the word port in the step after the core edge that
@@ -160,9 +190,12 @@ module crossing_check #(
   assign delivered_first = delivered && word_time[1:0] == FIRST;
   assign delivered_second = delivered && word_time[1:0] == SECOND;
 
-  // State of the watched words. The first is stale once a reset of either
-  // domain has asserted after its write, or if it was written while the
-  // core side's clear request stood.
+  // State of the watched words. The first is stale once a core reset has
+  // asserted after its write, or once the BX reset has reached the core
+  // side's copy (bx_running low), or if it was written while the core
+  // side's clear request stood. A word read between the BX reset's fall at
+  // its source and the copy's assertion is one that was read before the
+  // reset, at most one core edge late.
   logic first_written = 1'b0;
   logic first_delivered = 1'b0;
   logic second_delivered = 1'b0;
@@ -333,6 +366,11 @@ module crossing_check #(
     cover (read_first_entry);
     // the read side closing while a word is owed on it
     cover (open_owed && both_running && !read_side_open);
+    // a word read after the BX reset has reached the write side, before it
+    // reaches the core side's copy
+    cover (core_edge && u_dut.read && !write_reset_n && !entry_reset_n);
+    // the copy asserted before the write side sees the reset
+    cover (!u_dut.u_reset_sync_bx_core.rst_seen_n && write_reset_n && !rst_bx_n);
   end
 
   always_ff @(posedge formal_step) begin
@@ -340,6 +378,11 @@ module crossing_check #(
     bx_edge_last <= bx_edge;
     rst_core_last <= rst_core_n;
     rst_bx_last <= rst_bx_n;
+    if (rst_bx_n) begin
+      bx_edges_in_reset <= '0;
+    end else if (bx_edge && bx_edges_in_reset != 2'd2) begin
+      bx_edges_in_reset <= bx_edges_in_reset + 1'b1;
+    end
     if (bx_edge) begin
       core_edges_between <= '0;
     end else if (core_edge && core_edges_between != 3'd7) begin
@@ -359,7 +402,7 @@ module crossing_check #(
     second_delivered <= second_delivered || delivered_second;
     first_stale <= first_stale
       || (wrote_first && u_dut.request)
-      || ((first_written || wrote_first) && !both_running);
+      || ((first_written || wrote_first) && (!rst_core_n || !u_dut.bx_running));
 
     if (!rst_core_n) begin
       edges_since_read <= 2'd3;

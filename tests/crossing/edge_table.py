@@ -9,6 +9,9 @@ COLUMNS = [
     ("bx", "crossing_check.bx_edge"),
     ("rst_core_n", "crossing_check.rst_core_n"),
     ("rst_bx_n", "crossing_check.rst_bx_n"),
+    ("write_rst", "crossing_check.write_reset_n"),
+    ("entry_rst", "crossing_check.entry_reset_n"),
+    ("copy_rst", "crossing_check.u_dut.u_reset_sync_bx_core.rst_seen_n"),
     ("hit", "crossing_check.hit_valid"),
     ("request", "crossing_check.u_dut.request"),
     ("clearing", "crossing_check.u_dut.clearing"),
@@ -87,9 +90,12 @@ def main():
     last_resets = None
     for index, values in enumerate(steps):
         get = lambda name: number(values.get(name))
-        resets = (get("crossing_check.rst_core_n"), get("crossing_check.rst_bx_n"))
+        resets = tuple(get(name) for name in (
+            "crossing_check.rst_core_n", "crossing_check.rst_bx_n", "crossing_check.write_reset_n",
+            "crossing_check.entry_reset_n", "crossing_check.u_dut.u_reset_sync_bx_core.rst_seen_n"))
         edge = get("crossing_check.core_edge") or get("crossing_check.bx_edge")
-        if not (args.all or edge or resets != last_resets):
+        delivery = get("crossing_check.delivered")
+        if not (args.all or edge or delivery or resets != last_resets):
             continue
         last_resets = resets
         row = []

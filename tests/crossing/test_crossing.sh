@@ -11,9 +11,10 @@ status=0
 mkdir -p "$scratch"
 
 # One run of the check. A design that must fail runs one task alone, and
-# that task must fail on an assertion and leave its trace.
+# that task must fail on an assertion (the one at line ASSERT_LINE of the
+# check, where given) and leave its trace.
 expect() {
-  local name=$1 file=$2 want=$3 task=${4:-safety_block}
+  local name=$1 file=$2 want=$3 task=${4:-safety_block} assert_line=${5:-}
   local line
   if [ $want = FAIL ]; then
     line=$(tests/crossing/check_crossing.sh "$file" "$name" $task | tail -1)
@@ -25,10 +26,11 @@ expect() {
     return 0
   fi
   if [ $want = FAIL ] && [[ $line == *" $task FAIL "* ]] && [[ $line == *"failed crossing_check"* ]] \
+    && [[ -z $assert_line || $line == *"crossing_check.sv:$assert_line."* ]] \
     && [ -f build/crossing/$name/$task-edges.txt ]; then
     return 0
   fi
-  echo "$label: $name must $want${4:+ in task $task}"
+  echo "$label: $name must $want${4:+ in task $task}${5:+ on the assertion at line $assert_line}"
   status=1
 }
 
@@ -49,6 +51,21 @@ if git show 2b6e27b:rtl/cdu_hit_cdc.sv > "$scratch/release-1.2.sv"; then
   expect release-1.2 "$scratch/release-1.2.sv" FAIL
 else
   echo "$label: release 1.2's crossing not found in the repository"
+  status=1
+fi
+
+# Release 2.0's crossing clears the entries with the BX reset, and a core
+# edge between that clear and the copy's assertion delivers a cleared entry,
+# a word that was never written. It must fail on property 1's parity
+# assertion, not on a stale word.
+parity_line=$(grep -n '^      assert (word_parity_ok);$' tests/crossing/crossing_check.sv | cut -d: -f1)
+if [ -z "$parity_line" ]; then
+  echo "$label: the parity assertion of property 1 not found in the check"
+  status=1
+elif git show 3d336af:rtl/cdu_hit_cdc.sv > "$scratch/release-2.0.sv"; then
+  expect release-2.0 "$scratch/release-2.0.sv" FAIL safety_block "$parity_line"
+else
+  echo "$label: release 2.0's crossing not found in the repository"
   status=1
 fi
 
