@@ -96,7 +96,7 @@ help:
 	@echo "make test-crossing              that check failing on release 1.2's crossing and on mutants, passing on CROSSING_RTL"
 	@echo "make equiv-crossing             both levels' RTL against release 1.2's with the hit FIFO crossing set aside"
 	@echo "make equiv-single-port          both levels' RTL against release 1.4's with the FIFO, arrival stage and bank wrapper set aside"
-	@echo "make check-banks                formal check that no history bank's single port gets two accesses at one edge"
+	@echo "make check-banks                formal check that no history bank's single port gets two accesses at one edge (BANKS_RTL, default rtl)"
 	@echo "make test-banks                 that check failing on faulty read phases, read-back rules and read-back paths"
 	@echo "make early                      sign-off's early run on the placed DEF of LEVEL"
 	@echo "make test-cell-list             the excluded-cell report on its test cases"
@@ -484,12 +484,14 @@ test-crossing:
 	@tests/crossing/test_crossing.sh $(CROSSING_RTL)
 
 # Formal check of the single-port history banks, and the check on designs that must fail it
+BANKS_RTL ?= rtl
+
 .PHONY: check-banks test-banks
 check-banks:
-	@tests/banks/check_banks.sh
+	@tests/banks/check_banks.sh --rtl $(BANKS_RTL)
 
 test-banks:
-	@tests/banks/test_banks.sh
+	@tests/banks/test_banks.sh $(BANKS_RTL)
 
 # Release 1.3 changes only the hit FIFO crossing: the rest of both levels is
 # proved equal to release 1.2's RTL with the crossing taken as a black box

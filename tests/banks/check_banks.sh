@@ -1,17 +1,18 @@
 #!/usr/bin/env bash
 # Formal check that no history bank's single port gets two accesses at one edge
-#   check_banks.sh [--cdc FILE] [--arrival FILE] [--bank FILE] [--partition FILE] [--name NAME] [TASK..]
-# With no task named, every task runs, and only then can the check pass.
+#   check_banks.sh [--rtl DIR] [--cdc FILE] [--arrival FILE] [--bank FILE] [--partition FILE] [--name NAME] [TASK..]
+# The design's files come from DIR (default rtl), and a file option replaces
+# one of them. With no task named, every task runs, and only then can the
+# check pass.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-cdc=rtl/cdu_hit_cdc.sv
-arrival=rtl/cdu_arrival.sv
-bank=rtl/cdu_hist_bank.sv
-partition=rtl/cdu_partition.sv
+rtl=rtl
+cdc= arrival= bank= partition=
 name=check
 while [ $# -gt 0 ]; do
   case $1 in
+    --rtl) rtl=$2; shift 2 ;;
     --cdc) cdc=$2; shift 2 ;;
     --arrival) arrival=$2; shift 2 ;;
     --bank) bank=$2; shift 2 ;;
@@ -20,6 +21,10 @@ while [ $# -gt 0 ]; do
     *) break ;;
   esac
 done
+cdc=${cdc:-$rtl/cdu_hit_cdc.sv}
+arrival=${arrival:-$rtl/cdu_arrival.sv}
+bank=${bank:-$rtl/cdu_hist_bank.sv}
+partition=${partition:-$rtl/cdu_partition.sv}
 all_tasks="access ports wait reach"
 tasks=${*:-$all_tasks}
 run=build/banks/$name
@@ -31,7 +36,8 @@ for tool in sby yosys yosys-abc yices-smt2; do
     exit 1
   fi
 done
-for file in "$cdc" "$arrival" "$bank" "$partition"; do
+units="cdu_pkg cdu_clock_gate cdu_sync cdu_reset_sync cdu_lane cdu_retire_merge cdu_cluster cdu_part_regs"
+for file in "$cdc" "$arrival" "$bank" "$partition" $(for unit in $units; do echo "$rtl/$unit.sv"; done); do
   if [ ! -f "$file" ]; then
     echo "$label: FAIL ($file not found)"
     exit 1
@@ -42,8 +48,9 @@ rm -rf "$run"
 mkdir -p "$run"
 cp tests/banks/banks.sby tests/banks/banks_check.sv tests/banks/macro_stand_in.sv "$run/"
 cp tests/crossing/tick_map.v tests/crossing/clock_gate_model.sv "$run/"
-cp rtl/cdu_pkg.sv rtl/cdu_clock_gate.sv rtl/cdu_sync.sv rtl/cdu_reset_sync.sv rtl/cdu_lane.sv rtl/cdu_retire_merge.sv \
-  rtl/cdu_cluster.sv rtl/cdu_part_regs.sv "$run/"
+for unit in $units; do
+  cp "$rtl/$unit.sv" "$run/"
+done
 cp "$partition" "$run/cdu_partition.sv"
 cp "$cdc" "$run/cdu_hit_cdc.sv"
 cp "$arrival" "$run/cdu_arrival.sv"
