@@ -19,10 +19,11 @@ start=$(date +%s)
 # Reference RTL from the commit, package first
 git archive "$commit" rtl | tar -x -C "$work/reference" || fail "no RTL at commit $commit"
 
-# Files that the reference takes from the work tree (EQUIV_REF_FROM_TREE),
-# where the caller has checked what they may differ in
+# RTL files that the reference takes from elsewhere (EQUIV_REF_FROM_TREE),
+# each in place of the commit's file of the same name, where the caller has
+# checked what they may differ in
 for file in ${EQUIV_REF_FROM_TREE:-}; do
-    cp "$file" "$work/reference/$file" || fail "no $file in the work tree"
+    cp "$file" "$work/reference/rtl/$(basename "$file")" || fail "no $file"
 done
 reference_files=("$work/reference/rtl/cdu_pkg.sv")
 for file in $(find "$work/reference/rtl" -name '*.sv' ! -name cdu_pkg.sv | sort); do
