@@ -96,6 +96,8 @@ help:
 	@echo "make test-crossing              that check failing on release 1.2's crossing and on mutants, passing on CROSSING_RTL"
 	@echo "make equiv-crossing             both levels' RTL against release 1.2's with the hit FIFO crossing set aside"
 	@echo "make equiv-single-port          both levels' RTL against release 1.4's with the FIFO, arrival stage and bank wrapper set aside"
+	@echo "make equiv-entries              release 2.1's RTL (ENTRIES_RTL, default rtl) against release 2.0's: named changes only, units proved equal"
+	@echo "make test-equiv-entries         that check failing on copies with one change too many"
 	@echo "make check-banks                formal check that no history bank's single port gets two accesses at one edge (BANKS_RTL, default rtl)"
 	@echo "make test-banks                 that check failing on faulty read phases, read-back rules and read-back paths"
 	@echo "make early                      sign-off's early run on the placed DEF of LEVEL"
@@ -525,6 +527,19 @@ equiv-single-port:
 	done; \
 	if [ $$status = 0 ]; then echo "equiv-single-port: PASS"; else echo "equiv-single-port: FAIL"; fi; \
 	exit $$status
+
+# Release 2.1 (FIFO entries without reset) against release 2.0's RTL: the
+# text differs only in the named changes, both levels are equal with the
+# crossing and the bank wrapper as black boxes, and the crossing is equal
+# with the entries' reset tied inactive in release 2.0's
+ENTRIES_RTL ?= rtl
+
+.PHONY: equiv-entries test-equiv-entries
+equiv-entries: cells
+	@scripts/equiv_entries.sh $(ENTRIES_RTL)
+
+test-equiv-entries: cells
+	@tests/test_equiv_entries.sh $(ENTRIES_RTL)
 
 # Sign-off's early run on the placed DEF, or the synthesized netlist where the level is not placed
 EARLY_INPUT ?= $(firstword $(wildcard $(BUILD)/$(LEVEL)/3_place.def) $(BUILD)/$(LEVEL)/synth/synth.v)
