@@ -66,7 +66,7 @@ lower_script+="; techmap; setundef -zero"
 lower_script+="; write_verilog -noattr -noexpr $work/in/candidate.v"
 TMPDIR=/tmp yosys -q -l "$work/lower.log" -p "$lower_script" || fail "the changed RTL could not be mapped to gates"
 
-# Job
+# Job, with both levels' clocks unless EQUIV_CLOCKS lists a unit's own
 liberty="'in/cells.lib'"
 cp "$cell_lib" "$work/in/cells.lib"
 for lib in $macro_libs; do
@@ -86,7 +86,7 @@ golden_x: free
 coarse_cells: true
 fine_cells: both
 clock_gates: as_enables
-clock: ['clk_core', 'clk_bx']
+clock: [${EQUIV_CLOCKS:-'clk_core', 'clk_bx'}]
 control_rule: off
 constants: {scan_en: 0, test_mode: 0}
 report_json: 'report.json'
