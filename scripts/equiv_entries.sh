@@ -54,5 +54,21 @@ else
     EQUIV_RTL_DIR=$work/cdu_hit_cdc RTL_FILES="${unit_files[*]}" || status=1
 fi
 
+# The bank wrapper against release 2.0's with the new test_mode port added
+# there, unused. The assertion is not part of either netlist, so this shows
+# that nothing else of the wrapper moved.
+ported=$work/reference/cdu_hist_bank.sv
+git show "$reference:rtl/cdu_hist_bank.sv" > "$work/reference/release_bank.sv" \
+  && sed 's/^  input  logic        scan_en,$/&\n  input  logic        test_mode,/' "$work/reference/release_bank.sv" > "$ported"
+changed=$(diff "$work/reference/release_bank.sv" "$ported" | grep -c '^>')
+if [ "$changed" != 1 ]; then
+  echo "$label: the test_mode port could not be added to $reference's bank wrapper ($changed lines changed, not 1)"
+  status=1
+else
+  EQUIV_REF_FROM_TREE="$ported" EQUIV_CLOCKS="'clk'" \
+    make --no-print-directory equiv-rtl LEVEL=cdu_hist_bank EQUIV_REF="$reference" \
+    EQUIV_RTL_DIR=$work/cdu_hist_bank RTL_FILES="$rtl/cdu_pkg.sv $rtl/cdu_clock_gate.sv $rtl/cdu_hist_bank.sv" || status=1
+fi
+
 if [ $status = 0 ]; then echo "$label: PASS"; else echo "$label: FAIL"; fi
 exit $status

@@ -49,19 +49,19 @@ expect() {
 # the pointer zeroed on the answer: a change of function in the boxed crossing
 if copy zero-on-answer cdu_hit_cdc.sv 's/^      clear_zero <= clear_answer;$/      clear_zero <= clearing;/'; then
   expect zero-on-answer "entry-scope=FAIL" "equiv-rtl cdu_partition=PASS" "equiv-rtl cdu_top=PASS" \
-    "equiv-rtl cdu_hit_cdc=FAIL"
+    "equiv-rtl cdu_hit_cdc=FAIL" "equiv-rtl cdu_hist_bank=PASS"
 fi
 
 # event counters counting down: a change of function outside the boxes
 if copy counter-down cdu_part_regs.sv "s/^        count <= count + 1'b1;$/        count <= count - 1'b1;/"; then
   expect counter-down "entry-scope=FAIL" "equiv-rtl cdu_partition=FAIL" "equiv-rtl cdu_top=FAIL" \
-    "equiv-rtl cdu_hit_cdc=PASS"
+    "equiv-rtl cdu_hit_cdc=PASS" "equiv-rtl cdu_hist_bank=PASS"
 fi
 
 # a comment changed, which no equivalence can see
 if copy comment cdu_hit_cdc.sv 's/^  \/\/ BX side: port register$/  \/\/ BX side: hit port register/'; then
   expect comment "entry-scope=FAIL" "equiv-rtl cdu_partition=PASS" "equiv-rtl cdu_top=PASS" \
-    "equiv-rtl cdu_hit_cdc=PASS"
+    "equiv-rtl cdu_hit_cdc=PASS" "equiv-rtl cdu_hist_bank=PASS"
 fi
 
 if [ $status = 0 ]; then echo "$label: PASS"; else echo "$label: FAIL"; fi
