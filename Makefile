@@ -530,8 +530,9 @@ equiv-single-port:
 
 # Release 2.1 (FIFO entries without reset) against release 2.0's RTL: the
 # text differs only in the named changes, both levels are equal with the
-# crossing and the bank wrapper as black boxes, and the crossing is equal
-# with the entries' reset tied inactive in release 2.0's
+# crossing and the bank wrapper as black boxes, the crossing is equal with
+# the entries' reset tied inactive in release 2.0's, and the wrapper is
+# equal with the new port added unused to release 2.0's
 ENTRIES_RTL ?= rtl
 
 .PHONY: equiv-entries test-equiv-entries
