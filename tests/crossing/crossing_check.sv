@@ -350,16 +350,40 @@ module crossing_check #(
   logic bx_reset_in_handshake = 1'b0;
   logic joint_reset = 1'b0;
 
+`ifdef REACH_RESETS
+  // The two reset covers need a handshake before and after a BX reset that
+  // lasts over two clk_bx edges, about 70 steps. With every route and clock
+  // phase free, the bounded search took ten minutes a step there, so these
+  // two are searched with the clocks in a fixed pattern (three core edges
+  // between BX edges) and every route without delay, which the model allows.
+  logic [1:0] pattern = '0;
+
+  always_ff @(posedge formal_step) begin
+    pattern <= pattern + 1'b1;
+  end
+
+  always_comb begin
+    assume (bx_edge == (pattern == 2'd0));
+    assume (core_edge == (pattern != 2'd0));
+    assume (pointer_take == 4'hf);
+    assume (request_take && answer_take && bx_reset_take && write_reset_take && entry_reset_take);
+    assume (pointer_resolved == u_dut.write_gray);
+    assume (request_resolved == u_dut.request);
+    assume (answer_resolved == u_dut.clear_answer);
+    assume (bx_reset_resolved == rst_bx_n);
+
+    // a BX reset during a handshake, then a word delivered
+    cover (bx_reset_in_handshake && delivered);
+    // a joint reset after traffic, then a word delivered
+    cover (joint_reset && delivered);
+  end
+`else
   always_comb begin
     // a word written at the clk_bx edge that raises clearing
     cover (wrote_last && !clearing_last && u_dut.clearing);
     // a request cut short by a reset, then an answer seen rising while reading is open
     cover (request_cut && core_edge && rst_core_n && u_dut.bx_running && u_dut.read_open
       && u_dut.acknowledge_rise);
-    // a BX reset during a handshake, then a word delivered
-    cover (bx_reset_in_handshake && delivered);
-    // a joint reset after traffic, then a word delivered
-    cover (joint_reset && delivered);
     // a word owed by the delivery bound, delivered
     cover (first_owed && delivered_first);
     // a word owed on the read side whose entry is read
@@ -372,6 +396,7 @@ module crossing_check #(
     // the copy asserted before the write side sees the reset
     cover (!u_dut.u_reset_sync_bx_core.rst_seen_n && write_reset_n && !rst_bx_n);
   end
+`endif
 
   always_ff @(posedge formal_step) begin
     core_edge_last <= core_edge;
