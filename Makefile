@@ -92,13 +92,13 @@ help:
 	@echo "make test-equiv-rtl             that check on a correct and a wrong clock gate change, both levels"
 	@echo "make test-power-props           formal properties of gated registers on the RTL and on their mutants (outside CI)"
 	@echo "make test-cdc-hold              the cdc run with a synchronizer stage held, on the fixed and on faulty crossings (outside CI)"
-	@echo "make check-crossing             formal check of the hit FIFO crossing (CROSSING_RTL, default rtl/cdu_hit_cdc.sv)"
+	@echo "make check-crossing             formal check of the hit FIFO crossing (CROSSING_RTL, default release 2.1's copy)"
 	@echo "make test-crossing              that check failing on release 1.2's crossing and on mutants, passing on CROSSING_RTL"
 	@echo "make equiv-crossing             both levels' RTL against release 1.2's with the hit FIFO crossing set aside"
 	@echo "make equiv-single-port          both levels' RTL against release 1.4's with the FIFO, arrival stage and bank wrapper set aside"
-	@echo "make equiv-entries              release 2.1's RTL (ENTRIES_RTL, default rtl) against release 2.0's: named changes only, units proved equal"
+	@echo "make equiv-entries              release 2.1's RTL (ENTRIES_RTL, default the patched copy) against release 2.0's: named changes only, units proved equal"
 	@echo "make test-equiv-entries         that check failing on copies with one change too many"
-	@echo "make check-banks                formal check that no history bank's single port gets two accesses at one edge (BANKS_RTL, default rtl)"
+	@echo "make check-banks                formal check that no history bank's single port gets two accesses at one edge (BANKS_RTL, default release 2.1's copy)"
 	@echo "make test-banks                 that check failing on faulty read phases, read-back rules and read-back paths"
 	@echo "make early                      sign-off's early run on the placed DEF of LEVEL"
 	@echo "make test-cell-list             the excluded-cell report on its test cases"
@@ -475,20 +475,27 @@ test-cdc-hold:
 test-power-props:
 	@tests/power/check_props.sh
 
-# Formal check of the hit FIFO crossing, and the check on designs that must fail it
-CROSSING_RTL ?= rtl/cdu_hit_cdc.sv
+# Formal check of the hit FIFO crossing, and the check on designs that must
+# fail it. The check models the BX reset's separate routes, which release
+# 2.0's crossing in rtl/ fails, so it runs on release 2.1's patched copy.
+CROSSING_RTL ?= $(ECO_SRC)/rtl/cdu_hit_cdc.sv
 
 .PHONY: check-crossing test-crossing
+check-crossing test-crossing: eco-source
+
 check-crossing:
 	@tests/crossing/check_crossing.sh $(CROSSING_RTL)
 
 test-crossing:
 	@tests/crossing/test_crossing.sh $(CROSSING_RTL)
 
-# Formal check of the single-port history banks, and the check on designs that must fail it
-BANKS_RTL ?= rtl
+# Formal check of the single-port history banks, and the check on designs
+# that must fail it, on release 2.1's patched copy
+BANKS_RTL ?= $(ECO_SRC)/rtl
 
 .PHONY: check-banks test-banks
+check-banks test-banks: eco-source
+
 check-banks:
 	@tests/banks/check_banks.sh --rtl $(BANKS_RTL)
 
@@ -533,9 +540,11 @@ equiv-single-port:
 # crossing and the bank wrapper as black boxes, the crossing is equal with
 # the entries' reset tied inactive in release 2.0's, and the wrapper is
 # equal with the new port added unused to release 2.0's
-ENTRIES_RTL ?= rtl
+ENTRIES_RTL ?= $(ECO_SRC)/rtl
 
 .PHONY: equiv-entries test-equiv-entries
+equiv-entries test-equiv-entries: eco-source
+
 equiv-entries: cells
 	@scripts/equiv_entries.sh $(ENTRIES_RTL)
 

@@ -7,11 +7,13 @@ The copy holds the committed RTL, testbench, model, case generator, cases,
 design files, specification, interface and verification notes of REV, with
 the patch applied by git apply. Its design files are then rewritten so that
 the RTL, bench, data, model and specification paths point into the copy,
-while the flow configuration and constraints stay the main tree's. The folder is emptied first. A patch that does not apply,
-or a path that is missing afterwards, fails the run.
+while the flow configuration and constraints stay the main tree's. The copy
+is built beside OUT and replaces it only when its content differs. A patch
+that does not apply, or a path that is missing afterwards, fails the run.
 """
 
 import argparse
+import hashlib
 import io
 import json
 import os
@@ -71,7 +73,7 @@ def apply_patch(patch, out):
     return count
 
 
-def relocate(design, prefix, root, name):
+def relocate(design, prefix, root, name, staging):
     for key in design:
         if key not in COPY_LISTS + COPY_PATHS + MAIN_PATHS + PLAIN:
             raise Failure(f"{name}: key '{key}' is not known, so its paths can't be placed")
@@ -100,12 +102,25 @@ def relocate(design, prefix, root, name):
 
     kept = [design[key] for key in MAIN_PATHS] + [design["flow"]["config"]] + design["flow"]["sdc"]
     for path in copied:
-        if not os.path.exists(os.path.join(root, path)):
+        if not os.path.exists(os.path.join(staging, os.path.relpath(path, prefix))):
             raise Failure(f"{name}: {path} is not in the copy")
     for path in kept:
         if not os.path.exists(os.path.join(root, path)):
             raise Failure(f"{name}: {path} is not in the main tree")
     return design
+
+
+def tree_digest(folder):
+    """SHA-256 over the relative paths and contents of every file below folder."""
+    digest = hashlib.sha256()
+    for base, folders, files in os.walk(folder):
+        folders.sort()
+        for name in sorted(files):
+            path = os.path.join(base, name)
+            digest.update(os.path.relpath(path, folder).encode() + b"\0")
+            with open(path, "rb") as handle:
+                digest.update(handle.read())
+    return digest.hexdigest()
 
 
 def main():
@@ -124,21 +139,31 @@ def main():
     if not os.path.isfile(patch):
         raise Failure(f"{arguments.patch} is missing")
 
-    if os.path.lexists(out):
-        shutil.rmtree(out)
-    os.makedirs(out)
-    export(root, arguments.rev, out)
-    count = apply_patch(patch, out)
+    # The copy is written beside the folder and takes its place only if it
+    # differs, so that runs reading an unchanged copy are not disturbed.
+    staging = f"{out}.new{os.getpid()}"
+    if os.path.lexists(staging):
+        shutil.rmtree(staging)
+    os.makedirs(staging)
+    export(root, arguments.rev, staging)
+    count = apply_patch(patch, staging)
 
     for name in DESIGNS:
-        path = os.path.join(out, name)
+        path = os.path.join(staging, name)
         with open(path) as f:
             design = json.load(f)
-        design = relocate(design, prefix, root, name)
+        design = relocate(design, prefix, root, name, staging)
         with open(path, "w") as f:
             json.dump(design, f, indent=2)
             f.write("\n")
 
+    if os.path.isdir(out) and tree_digest(out) == tree_digest(staging):
+        shutil.rmtree(staging)
+        print(f"eco_source: {prefix} unchanged ({count} files patched)")
+        return
+    if os.path.lexists(out):
+        shutil.rmtree(out)
+    os.rename(staging, out)
     print(f"eco_source: {prefix} from {arguments.rev} with {os.path.relpath(patch, root)} ({count} files patched)")
 
 
