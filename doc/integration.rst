@@ -21,6 +21,20 @@ the time it was written in its library and structure headers, so its
 checksum identifies one build only. Every other view comes out byte for
 byte the same whenever the same commit is built.
 
+Release 2.1 is the product. Its partition is release 2.0's with the hit
+FIFO's entries taken off the reset by an ECO that moves no cell, so its
+outline, pins, clock pins, port timing and the top's layout are release
+2.0's, and it replaces release 2.0 in the chip as it stands. ``make handoff
+ECO=entry_reset`` writes its views into ``build/eco/entry_reset/handoff``
+and lists them in ``handoff/manifest-entry_reset.rst``, and ``make
+check-views ECO=entry_reset`` checks them as above (7.6 ps, as release
+2.0). The partition's netlist differs from release 2.0's in 29 tie-high
+cells that drive the entries' ``RESET_B`` pins and in 35 reset buffers
+fewer. The recovery and removal checks of the partition lose those 232
+reset pins, and 6,469 reset pins remain on the BX and core reset trees.
+The tables below are release 2.0's, and every figure in them holds for
+release 2.1 (*Parsnip-CDU release notes*, release 2.1).
+
 Every table below whose caption names a layout and a sign-off run is
 generated. ``make docs-tables`` (in ``doc/doc.mk``) writes them into
 ``doc/generated`` and the power maps into ``doc/images`` from a build

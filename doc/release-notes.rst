@@ -1,6 +1,121 @@
 Parsnip-CDU release notes
 =========================
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with the hit FIFO's entries without reset, laid
+out as an ECO of release 2.0's routed partition. Outlines, pins, port
+timing, the clock tree, the scan chains and the top's layout are release
+2.0's, so it drops into the chip in release 2.0's place. Release 2.0 is
+rebuilt by ``make release-2.0``, and the main tree's ``make signoff`` still
+builds and signs it off.
+
+* The fault. A BX reset reaches the FIFO's entries and the core side's
+  copy of the reset (``u_reset_sync_bx_core``) over two branches of one net
+  that nothing orders. In releases 1.3 to 2.0 a core edge that reads
+  between the two arrivals takes a cleared entry, whose parity bit is 0,
+  and the partition counts a parity error and a received hit that was
+  never sent. Without their reset the entries hold the word written before
+  the reset, which is delivered as if read one edge earlier.
+* The change. The 232 entry flops of a partition lose their reset. The
+  bank wrapper takes ``test_mode``, and its assertion ``one_access`` is off
+  while it is 1, so that scan capture cycles can't fire it; synthesis
+  removes the input. Nothing else in the RTL changes (``make
+  equiv-entries``). The interface now says that a word still in the FIFO
+  when a BX reset starts is dropped, or delivered once if the core side
+  reads it before its copy of the reset asserts. A word that was never
+  sent is never delivered, and a word sent with good parity is never
+  counted as a parity error.
+* Verification. The crossing check models the BX reset's routes to the
+  write side, the entries and the copy separately, counts a word as stale
+  from the copy's assertion, fails release 2.0's crossing through a
+  delivered cleared entry and proves release 2.1's
+  (``runs/crossing-entry-reset.rst``). A held-stage case holds each
+  partition's copy for 8 ns over a read-phase edge with a word in the
+  FIFO: release 2.0's RTL and routed partition fail it, release 2.1's RTL
+  and ECO netlist pass it (``make test-entry-reset``). Release 2.0's cases
+  pass unchanged, and the draws are run again on the patched RTL
+  (``runs/entry-reset-cases.rst``).
+* The ECO. In the netlist the entries' ``RESET_B`` pins move from the BX
+  reset tree to 29 tie-high cells of 8 loads each, placed in free sites
+  next to their entries. The 35 reset buffers left without a load are
+  removed. The 48 nets whose pins changed are routed again with every
+  other net held, and no cell of release 2.0 moves or changes size
+  (``eco/entry_reset/README.rst``, ``runs/eco-entry-reset.rst``).
+* Recovery and removal. The partition's recovery and removal checks lose
+  the 232 entry reset pins, 6,469 of its 6,701 reset pins are left, and
+  its timed endpoints fall from 41,355 to 40,891.
+* Runs: the ECO layout of ``partition-route-18`` (``partition-eco-entries-1``)
+  and release 2.0's ``top-route-81``, signed off under the ECO's
+  configurations in ``signoff-40`` and ``signoff-41`` and again in the
+  release run (``runs/release-2.1.rst``).
+
+======================================= ================== ============== ============== ============== ==============
+Target                                  Limit              Partition      Partition      Top            Top
+                                                           2.0            2.1            2.0            2.1
+======================================= ================== ============== ============== ============== ==============
+die area (outline goal)                 1.66e6 / 9.02e6    1.633e6        1.633e6        8.886e6        8.886e6
+die aspect                              2.4 to 2.6         (none)         (none)         2.51 : 1       2.51 : 1
+utilization at final                    52% +/- 2%         52.5%          52.5%          (none)         (none)
+cells added / removed / moved / resized ECO goals          (none)         29 / 35 /      (none)         0 / 0 /
+                                        (29 / 35 / 0 / 0;                 0 / 0                         0 / 0
+                                        top all 0)
+nets rerouted                           83 / 0             (none)         83             (none)         0
+power, whole workload, typical          11.6 / 57.3 mW     9.36 mW        9.36 mW        46.99 mW       46.99 mW
+top's own cells and store macros        10.8 mW            (none)         (none)         9.55 mW        9.55 mW
+power, hit-carrying window              (reported)         11.05 mW       11.05 mW       55.23 mW       55.23 mW
+setup slack, slow corner, OCV           0 ns or more       +1.345 ns      +1.345 ns      +0.240 ns      +0.240 ns
+hold slack, all corners                 0 ns or more       +0.085 ns      +0.085 ns      +0.066 ns      +0.066 ns
+flat setup slack (slow / fast)          0 ns or more       (in the top)   (in the top)   +0.240 /       +0.240 /
+                                                                                         +1.414 ns      +1.414 ns
+flat hold slack (slow / fast)           0 ns or more       (in the top)   (in the top)   +0.270 /       +0.270 /
+                                                                                         +0.080 ns      +0.080 ns
+core-clock skew, hierarchy (slow)       0.7 ns at most     (in the top)   (in the top)   0.651 ns       0.651 ns
+partition clock pins, all corners       0.10 ns at most    (in the top)   (in the top)   0.065 ns       0.065 ns
+seed inputs / ``road_ready`` slack      0 ns or more       (none)         (none)         +0.460 /       +0.460 /
+                                                                                         +0.583 ns      +0.583 ns
+road latency                            8 cycles at most   6              6              6              6
+road cycles per packet                  8 at most          8              8              8              8
+hits lost at full rate                  0                  0              0              0              0
+hold buffers, share of area             under 10%          1.00%          1.00%          7.99%          7.99%
+static IR drop, own grid                1.5% at most       0.070%         0.070%         0.364%         0.364%
+static IR drop, both levels             3% per rail        (in the top)   (in the top)   0.416%         0.416%
+excluded cells                          none               none           none           none           none
+cells after synthesis                   51,000 / 39,000    29,292         29,254         14,930         14,930
+line coverage                           90% at least       100.00%        100.00%        99.84%         99.84%
+branch coverage                         90% at least       98.97%         98.96%         98.88%         98.87%
+mutants caught, all                     85% at least       27 of 30       26 of 30       28 of 30       28 of 30
+mutants caught, control                 70% at least       20 of 20       20 of 20       18 of 20       18 of 20
+crossing check                          proved             7 tasks        8 tasks        (partition's)  (partition's)
+bank check                              proved             3 proofs       3 proofs       (none)         (none)
+DRC and LVS                             clean              clean          clean          clean          clean
+views against flat timing               10 ps at most      (views)        (views)        7.6 ps         7.6 ps
+======================================= ================== ============== ============== ============== ==============
+
+Release 2.0's figures are those of its release run, repeated by ``make
+release-2.0`` (``runs/release-2.0-rebuild.rst``). Release 2.1's are those
+of ``signoff-40`` and ``signoff-41``, the ECO's own checks, ``make
+eco-flat-skew``, ``make power-window`` and the clock table of
+``scripts/doc_tables.py`` on them, and the release run repeats them. Over
+the hit-carrying window a partition draws 11.05 mW and the block 55.23 mW,
+of which the top's own cells and store macros take 11.05 mW, as in release
+2.0. The
+partition clock pins differ by 0.065, 0.029 and 0.036 ns at the slow,
+typical and fast corners, as in release 2.0. The partition's hold slack
+moves from +0.0846 to +0.0851 ns, and every top figure is release 2.0's to
+the picosecond, since the partition's clock network, pins and boundary
+timing are unchanged.
+
+What is weaker: the partition's mutant draw stands at 26 of 30, its bar.
+Mutant 8 (the plan's mutant 7, the core side's copy of the BX reset without
+its own asynchronous reset) now survives, because its only effect is a
+word delivered one edge late, which the interface allows. The branch
+coverage of both levels falls by 0.01 point, since the entries' reset
+branch is gone. The held-stage case tests one placement of the reset and
+the full 8 ns hold.
+
+
 Release 2.0
 -----------
 
