@@ -159,3 +159,7 @@ release-2.0-rebuild,both,signoff,1.345,,0.085,0,0,,"make release-2.0 from 3d336a
 partition-eco-entries-1,cdu_partition,eco,1.330,,0.084,0,0,724468,"release 2.1 ECO on partition-route-18: 232 entry resets to 29 tie-high cells, 35 dead reset buffers removed, 48 nets routed with every other net held (0 violations), no cell moved; flow timing on the extracted wires"
 signoff-40,cdu_partition,signoff,1.345,,0.085,0,0,724468,"release 2.1 ECO partition (cdu_partition_entries, --record): SIGNOFF PASS, 30 checks; frozen 0 changes, cells added 29, removed 35, moved 0, resized 0, nets rerouted 83; power 9.360 mW; mutants 26/30 20/20"
 signoff-41,cdu_top,signoff,0.240,,0.066,0,0,410408,"release 2.1 top on release 2.0's top-route-81 with the ECO partition (cdu_top_entries, --record): SIGNOFF PASS, 31 checks; frozen every item and layer 0 changes, goals all 0; power 46.992 mW; mutants 28/30 18/20"
+crossing-check-2.1-first,cdu_partition,formal,,,,,,,"release 2.1 RTL, the BX reset's route model (7889551), three solver processes: safety 3,391 s, open 1,768 s, read, entry, delivery and burst proved; reach timed out at 3,601 s at step 51 on the two reset covers, so the check fails; the verdict line was lost to a script edited while it ran"
+bank-check-2.1,cdu_partition,formal,,,,,,,"make check-banks on release 2.1's RTL: PASS in 45 s; BANKS_RTL on release 2.0's RTL from 3d336af: PASS in 42 s; make test-banks on 2.1: seven faulty designs fail, design passes, 95 s"
+equiv-entries-2.1,both,formal,,,,,,,"make equiv-entries: release 2.1's RTL differs from 3d336af's only in the 8 named changes; partition (6,372 registers, 8 s) and top (28,578, 39 s) equal with cdu_hit_cdc and cdu_hist_bank boxed; cdu_hit_cdc equal with 2.0's entries' reset tied inactive (329 registers); cdu_hist_bank equal with test_mode added unused; make test-equiv-entries fails three copies with one change too many"
+test-crossing-2.1,cdu_partition,formal,,,,,,,"make test-crossing on b6d8249 (4 solver processes): release 2.1 proved in all 8 tasks in 2,544 s (safety 2,544 s, open 2,434 s, limit 3,600 s); release 1.2, release 2.0 (property 1, cleared entry delivered, step 46) and 8 mutants fail; about 48 minutes"
