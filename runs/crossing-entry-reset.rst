@@ -127,8 +127,30 @@ took 2,544 s here and 3,391 s in the first run, 209 s inside its limit of
 3,600 s, against 813 to 2,289 s in release 2.0's runs. On a loaded machine
 it can end undecided, which fails the check.
 
-The release run repeats ``make check-crossing`` on its own from a clean
-clone (``runs/release-2.1.rst``).
+A run of ``make check-crossing`` on the same commit, four solver processes
+at a load of about 2, then fails. The ``safety`` task reaches its limit
+undecided, which the check counts as a failure::
+
+    check-crossing: FAIL (rtl/cdu_hit_cdc.sv in 3602 s: safety TIMEOUT 3601 s, open PASS 2789 s,
+    read PASS 159 s, entry PASS 1 s, delivery PASS 160 s, burst PASS 209 s, reach PASS 59 s,
+    reach_resets PASS 6 s)
+
+So the same model and the same RTL took 2,544 s, 3,391 s and more than
+3,600 s for ``safety`` in three runs, and the check is not reliably inside
+its limit. Release 2.1's crossing is proved unbounded by the design run
+above, but ``make check-crossing`` with a limit of 3,600 s failed.
+``open`` also grew, from 1,768 s to 2,789 s.
+
+The limit of 3,600 s was set for release 1.3's model, whose slowest task
+took about half of it. The route model adds three free reset arrivals to
+every BX reset, and the same proof now takes 2,544 s to over 3,600 s on a
+shared machine, so the limit of every task is raised to 7,200 s
+(``tests/crossing/crossing.sby``). The limit is a budget on run time, not a
+bound of the proof: PDR either proves a task unbounded or finds a
+counterexample, and a task that reaches the limit still fails the check.
+The release run repeats ``make check-crossing`` with the new limit from a
+clean clone (``runs/release-2.1.rst``). The faster ``safety`` task is not
+made.
 
 Designs that must fail
 ----------------------
@@ -204,3 +226,6 @@ What was not checked
   outside the model, and only the sign-off slack check holds it.
 * The reset covers are reached under one clock pattern without route delay,
   not with every route free.
+* ``make check-crossing`` failed a run on the ``safety`` time limit of
+  3,600 s (above), and its limit is now 7,200 s. The ``safety`` task was
+  not made faster.

@@ -163,3 +163,4 @@ crossing-check-2.1-first,cdu_partition,formal,,,,,,,"release 2.1 RTL, the BX res
 bank-check-2.1,cdu_partition,formal,,,,,,,"make check-banks on release 2.1's RTL: PASS in 45 s; BANKS_RTL on release 2.0's RTL from 3d336af: PASS in 42 s; make test-banks on 2.1: seven faulty designs fail, design passes, 95 s"
 equiv-entries-2.1,both,formal,,,,,,,"make equiv-entries: release 2.1's RTL differs from 3d336af's only in the 8 named changes; partition (6,372 registers, 8 s) and top (28,578, 39 s) equal with cdu_hit_cdc and cdu_hist_bank boxed; cdu_hit_cdc equal with 2.0's entries' reset tied inactive (329 registers); cdu_hist_bank equal with test_mode added unused; make test-equiv-entries fails three copies with one change too many"
 test-crossing-2.1,cdu_partition,formal,,,,,,,"make test-crossing on b6d8249 (4 solver processes): release 2.1 proved in all 8 tasks in 2,544 s (safety 2,544 s, open 2,434 s, limit 3,600 s); release 1.2, release 2.0 (property 1, cleared entry delivered, step 46) and 8 mutants fail; about 48 minutes"
+crossing-check-2.1,cdu_partition,formal,,,,,,,"make check-crossing on b6d8249, four solver processes: FAIL, safety undecided at its 3,600 s limit; open 2,789 s and the other six tasks pass; listed miss until safety is made faster"
