@@ -164,3 +164,9 @@ bank-check-2.1,cdu_partition,formal,,,,,,,"make check-banks on release 2.1's RTL
 equiv-entries-2.1,both,formal,,,,,,,"make equiv-entries: release 2.1's RTL differs from 3d336af's only in the 8 named changes; partition (6,372 registers, 8 s) and top (28,578, 39 s) equal with cdu_hit_cdc and cdu_hist_bank boxed; cdu_hit_cdc equal with 2.0's entries' reset tied inactive (329 registers); cdu_hist_bank equal with test_mode added unused; make test-equiv-entries fails three copies with one change too many"
 test-crossing-2.1,cdu_partition,formal,,,,,,,"make test-crossing on b6d8249 (4 solver processes): release 2.1 proved in all 8 tasks in 2,544 s (safety 2,544 s, open 2,434 s, limit 3,600 s); release 1.2, release 2.0 (property 1, cleared entry delivered, step 46) and 8 mutants fail; about 48 minutes"
 crossing-check-2.1,cdu_partition,formal,,,,,,,"make check-crossing on b6d8249, four solver processes: FAIL, safety undecided at its 3,600 s limit; open 2,789 s and the other six tasks pass; listed miss until safety is made faster"
+signoff-42,cdu_partition,signoff,1.345,,0.085,0,0,724548,"release 2.1 run, clean clone of 99a50ac, empty HOME: release 2.0's partition rebuilt, SIGNOFF PASS --release, record 18/18, lock 2/2"
+signoff-43,cdu_top,signoff,0.240,,0.066,0,0,410408,"release 2.1 run: release 2.0's top rebuilt, SIGNOFF PASS --release, record 18/18; own checks pass; check-views 7.6 ps; make signoff 1,400 s"
+signoff-44,cdu_partition,signoff,1.345,,0.085,0,0,724468,"release 2.1 run: ECO partition (cdu_partition_entries), SIGNOFF PASS --release, 31 checks, record 18/18, frozen 9/9, goals 10/10; mutants 26/30 20/20; layout byte-identical to partition-eco-entries-1"
+signoff-45,cdu_top,signoff,0.240,,0.066,0,0,410408,"release 2.1 run: top on release 2.0's layout with the ECO partition (cdu_top_entries), SIGNOFF PASS --release, 32 checks, record 18/18, frozen 22/22, goals 10/10; ECO own checks pass incl. held-stage case, hand-off and check-views 7.6 ps; make eco-signoff 2,186 s"
+crossing-check-2.1-release,cdu_partition,formal,,,,,,,"release 2.1 run: make check-crossing on the patched copy proves all eight tasks in 2,309 s (safety 2,308 s, open 1,938 s, limit 7,200 s); make check-banks 46 s"
+ci-dry-2.1-candidate,both,ci,,,,,,,"clean clone of 00c56eb with an empty HOME: ci: 12 passed, 0 failed in 1,108 s"
