@@ -68,7 +68,8 @@ took 2,308 s.
 
 CI on a clean clone of ``00c56eb`` with an empty ``HOME`` gave ``ci: 12
 passed, 0 failed`` in 1,108 s, with the ECO's bench and the held-stage
-case on the RTL among its steps.
+case on the RTL among its steps. The same on ``99a50ac`` gave ``ci: 12
+passed, 0 failed`` in 944 s.
 
 Not run in the release run: ``make test-crossing`` (48 minutes, run on
 the crossing check of ``0a15be3``, whose files differ from the release's

@@ -170,3 +170,4 @@ signoff-44,cdu_partition,signoff,1.345,,0.085,0,0,724468,"release 2.1 run: ECO p
 signoff-45,cdu_top,signoff,0.240,,0.066,0,0,410408,"release 2.1 run: top on release 2.0's layout with the ECO partition (cdu_top_entries), SIGNOFF PASS --release, 32 checks, record 18/18, frozen 22/22, goals 10/10; ECO own checks pass incl. held-stage case, hand-off and check-views 7.6 ps; make eco-signoff 2,186 s"
 crossing-check-2.1-release,cdu_partition,formal,,,,,,,"release 2.1 run: make check-crossing on the patched copy proves all eight tasks in 2,309 s (safety 2,308 s, open 1,938 s, limit 7,200 s); make check-banks 46 s"
 ci-dry-2.1-candidate,both,ci,,,,,,,"clean clone of 00c56eb with an empty HOME: ci: 12 passed, 0 failed in 1,108 s"
+ci-dry-2.1-release,both,ci,,,,,,,"clean clone of 99a50ac with an empty HOME: ci: 12 passed, 0 failed in 944 s"
