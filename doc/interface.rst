@@ -48,17 +48,27 @@ Core reset alone
   the first edge at which ``seed_ready`` is high.
 
 BX reset alone
-  The hit port register and the FIFO's write side are cleared. A hit
+  The hit port register and the FIFO's write pointer are cleared. The
+  FIFO's entries have no reset and keep the words written into them. A hit
   presented at a ``clk_bx`` edge while the partition's BX domain is in
   reset, which includes the two edges after ``rst_bx_n`` rises, is ignored.
   The core side sees the BX reset through its own reset synchronizer,
-  which stops reading at once, before the write pointer change can
-  arrive, and empties its read pointer. After the release it takes the
-  same handshake as after a core reset, so the hits presented until it
-  ends are dropped without being counted, and a BX reset never replays an
-  old FIFO word. Hits already read from the FIFO (in the arrival stage,
-  the lanes or the cluster builder) finish normally, and seeds and roads
-  are not disturbed.
+  within one core period (8.00 ns) of the BX side. It then stops reading,
+  before the cleared write pointer can reach it, and empties its read
+  pointer. After the release it takes the same handshake as after a core
+  reset, so the hits presented until it ends are dropped without being
+  counted, and a BX reset never replays an old FIFO word. Hits already
+  read from the FIFO (in the arrival stage, the lanes or the cluster
+  builder) finish normally, and seeds and roads are not disturbed.
+
+  A word still in the FIFO when the BX reset starts is either dropped
+  without being counted, or delivered once, when the core side reads it
+  before it sees the reset. Reads are two core cycles apart, so at most
+  one word per partition is delivered this way, the oldest one not yet
+  read. A delivered word is the word as sent, counted in
+  ``HITS_RECEIVED``, and in ``PARITY_ERRORS`` only if it was sent with bad
+  parity. A word that was never sent is never delivered, and a word sent
+  with good parity is never counted as a parity error.
 
 Joint reset
   The handshake runs once both resets are released, so the window counts
@@ -114,9 +124,10 @@ with the word through the FIFO. A word with bad parity, whose 32 bits XOR
 to 0, is counted as read (``HITS_RECEIVED``), then dropped and counted
 (``PARITY_ERRORS``); it never reaches the arrival test or a bank. The
 all-zero and all-one words (0x00000000 and 0xFFFFFFFF) are both bad, as is
-any good word with one bit flipped. Release 1.0 checked even parity
-instead: it took a word whose bits XOR to 0 and dropped one whose bits XOR
-to 1. The history bank keeps the 11-bit time (leading time modulo 2048) and the 5-bit
+any good word with one bit flipped. Only words sent with bad parity are
+counted in ``PARITY_ERRORS``, also at a BX reset. Release 1.0 checked even
+parity instead: it took a word whose bits XOR to 0 and dropped one whose
+bits XOR to 1. The history bank keeps the 11-bit time (leading time modulo 2048) and the 5-bit
 ToT code, ``tot[7:3]``.
 
 Filtering

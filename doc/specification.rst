@@ -100,6 +100,18 @@ parity result in place of the parity bit and the ToT cut to its 5-bit
 code. A word with bad parity therefore crosses like any other, and the
 arrival stage drops and counts it.
 
+The entries (``gen_entry[*].stored``, 8 x 29 flops) have no reset from
+release 2.1 on. An entry is written before the pointer that covers it
+moves and is read only behind the synchronized pointer, so its reset value
+was never needed. It did harm at a BX reset, which reaches the entries and
+the core side's copy of the reset over two paths, each bounded but not
+ordered: a core edge between the two arrivals read a cleared entry, whose
+parity bit is 0, and counted a hit that was never sent as a parity error.
+Kept, the entry gives the word written into it (see Resets). The kit has
+no flop without a reset pin, so in the netlist these flops take their
+``RESET_B`` from tie-high cells. The write pointer, the port register and
+every other register keep their resets.
+
 The read side takes a word only while ``read_phase`` is high. This flop
 is cleared by the core reset and toggles at every core edge. We count core
 cycles from the release of the level's synchronized core reset, so that
@@ -655,15 +667,22 @@ only place where the two domains meet. The rules are:
   again only after a clear handshake with the BX side, described below.
   Hits that arrive during the core reset and the handshake are dropped
   without being counted.
-* **BX reset alone.** The hit port register and the FIFO's write side are
-  cleared. The BX reset reaches the core side through a reset synchronizer
-  of its own, which asserts at once and releases on ``clk_core``. While it
-  is asserted the core side holds its request and its read window closed,
+* **BX reset alone.** The hit port register and the FIFO's write side
+  are cleared, apart from the entries. The BX reset reaches the core side
+  through a reset synchronizer of its own (``u_reset_sync_bx_core``),
+  which asserts at once and releases on ``clk_core``. While it is
+  asserted the core side holds its request and its read window closed,
   so reading stops before the cleared pointer can reach it, and after the
   release reading starts again only after a whole clear handshake. The
   words that the BX side writes between its release and the clear are
   dropped with it. Hits already read from the FIFO finish normally, and
-  seeds and roads are not disturbed.
+  seeds and roads are not disturbed. The constraints let the copy assert
+  up to one core period (8.00 ns) after the BX side, so a word still in
+  the FIFO when the reset starts is dropped, or delivered once if the
+  core side reads it in that time. Reads are two core cycles apart, so
+  this can happen to one word at most. For a BX reset a word becomes
+  stale when the copy asserts (``bx_running`` falls), not when the reset
+  falls at its source.
 * **Joint reset.** Each side waits for its own release, so the handshake
   runs once both resets are released. This is what happens at every start.
 
@@ -1520,3 +1539,38 @@ hit FIFO, the arrival stage and the bank wrapper set aside (``make
 equiv-single-port``, ``runs/equiv-single-port.rst``). Those three rest on
 the reference model, the locked testbench, the formal checks and the
 mutant draws.
+
+
+Change after release 2.0: FIFO entries without reset
+----------------------------------------------------
+
+Release 2.1 removes the reset of the hit FIFO's entries and changes
+nothing else that a port or register shows, apart from the fate of a word
+that a BX reset meets in the FIFO. Up to release 2.0 a BX reset cleared
+the entries, and a core edge that read between the entries' clearing and
+the assertion of the core side's copy took a cleared entry. The partition
+then counted a hit in ``HITS_RECEIVED`` and a parity error that the TDC
+group never sent. Every release up to 2.0 carries this fault, which no
+simulation without delays shows, since both paths arrive at once there.
+
+With the entries kept, the word read in that window is the one written
+before the reset. It is delivered as if it had been read one edge
+earlier, which the rules under Resets now allow. The window is the
+difference between the two paths, under one core period, so at most one
+word a partition is delivered this way. Property 2 of the crossing check
+("no word written before a reset is delivered after it") counts a BX
+reset from the copy's assertion for that reason, and keeps the moment of
+the reset at its source for a core reset.
+
+The bank wrapper's assertion ``one_access`` is also off while
+``test_mode`` is 1, since a scan capture cycle loads the stage registers
+from the chains and can ask two accesses of a bank. ``cdu_hist_bank``
+takes ``test_mode`` as a new input, connected in ``cdu_partition`` to the
+partition's own. Assertions are not synthesized, so the netlist keeps its
+ports and cells, and the partition's RTL differs from release 2.0's only
+in the entries' reset and this input.
+
+Release 2.1 is laid out as an ECO of release 2.0's routed partition. The
+top's layout is unchanged. The held-stage case that shows the fault on
+release 2.0 and its absence on release 2.1, and the mutant draws, are in
+*Parsnip-CDU verification*, section "FIFO entries without reset".

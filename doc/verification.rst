@@ -674,13 +674,14 @@ Limits of RTL simulation
   simulation without delays (11 edges at most) but inside the window that
   the interface leaves open (up to 17 edges). A simulation with delays
   would need later first hits.
-* A BX reset clears the FIFO entries and the core side's copy of the BX
-  reset at once in simulation. In the layout the two are reached by one
-  reset net over different paths, and the constraints bound each path but
-  do not order them. If a core edge that reads a word falls between the
-  two arrivals, the word is read as a reset entry, counted in
-  ``HITS_RECEIVED`` and ``PARITY_ERRORS``. Release 1.2 has the same
-  structure. No run shows this.
+* A BX reset reaches the FIFO's write side and the core side's copy of
+  the BX reset at once in simulation. In the layout the two are reached by
+  one reset net over different paths, and the constraints bound each path
+  but do not order them. Up to release 2.0 a core edge that read between
+  the two arrivals took a cleared entry, counted in ``HITS_RECEIVED`` and
+  ``PARITY_ERRORS``. No run of the testbench shows this window. The
+  held-stage case of "FIFO entries without reset" below opens it by
+  forcing the copy, and fails on release 2.0.
 * The lane capacity is taken at ``LANES`` = 4 and ``DEPTH`` = 12, the RTL's
   defaults, which the testbench does not override.
 * At 8.00 ns no run shows a late clear answer. The two cases that need one
@@ -1470,3 +1471,179 @@ Weaknesses
   seed that reads the slot within the sweep's round.
 * The held-stage check's netlist runs (``make test-cdc-hold``) ran on the
   single-port layouts ``partition-route-18`` and ``top-route-81``.
+
+FIFO entries without reset
+--------------------------
+
+Release 2.1 takes the reset off the hit FIFO's entries and turns the bank
+wrapper's assertion off in test mode (*Parsnip-CDU specification*,
+section "Change after release 2.0"). In RTL and zero-delay netlist
+simulation a BX reset reaches the entries and the core side's copy of the
+reset in the same time step, so no run of the testbench reads between the
+two, and every port behaves as in release 2.0. The testbench is not
+changed.
+
+Cases and model
+~~~~~~~~~~~~~~~
+
+All twelve runs pass on the patched RTL with release 2.0's cases, from a
+start of zeros, of ones and of random values (``tb/sim.sh`` with
+``START`` 0, 1 and 2), and so does the four-state reset check
+(``tests/test_xcheck.sh``), in which the entries now start unknown. The
+interface now leaves open the fate of a word that a BX reset meets in the
+FIFO, which may be dropped or delivered once, where it was dropped before.
+We went through every BX reset of the cases for an expectation that rests
+on that fate and found none:
+
+======================== ============================ ===================================
+Run and case             Words in the FIFO at the     What the case demands
+                         reset
+======================== ============================ ===================================
+``cdc``, C6 BX reset at  none, the last hit is 34     exact counts after the handshake
+pointer 5                crossings earlier
+``cdc``, BX reset with a the last words of a hit at   ``HITS_RECEIVED`` 9 to 12 and
+word in flight           every edge                   ``PARITY_ERRORS`` 0, already a range
+``resets``, BX reset     the last lone hits and       no counter is read after it, and
+                         track hits                   the tracks that meet it have no
+                                                      road seed
+``parity``, BX reset     none, silent from four       exact counts
+                         crossings before
+exact windows, BX reset  none, the walk leaves every  exact counts
+with a hit at every edge edge silent whose word is
+                         written within nine core
+                         cycles of the reset
+======================== ============================ ===================================
+
+So the model and the cases of the twelve runs stay as they are, and the
+generator writes them byte for byte. Two comments of the generator that
+gave the old rule now give the new one. The only new case is that of the
+held-stage check below, which no run of the testbench takes.
+
+Held-stage case
+~~~~~~~~~~~~~~~
+
+``tb/hold/cdu_entry_reset_tb.sv`` wraps the testbench, as the held
+synchronizer stage does, and opens the window that simulation closes. At
+each BX reset that falls while the core domain runs, it forces the output
+of every partition's copy (``u_hit_cdc.u_reset_sync_bx_core.held``, in a
+netlist the output net of that flop) to 1 from the reset's fall for
+8.00 ns, the constraints' bound on the copy's reset path, and then to 0,
+its own value while the reset is still asserted. The copy's reset input
+is never forced, because it is the entries' reset net in release 2.0, and
+forced it would keep the entries from being cleared. The wrapper fails the
+run if that input is not low 10 ps into the hold or if the BX reset is
+released inside it. A hold of two core periods would let the zeroed write
+pointer reach the read side, which the layout can't do, and 8 ns is one.
+
+The case (``tests/cases/entry_reset/cdc``, from the generator) clears the
+counters and then sends, in every partition, a four-layer track with one
+hit every four crossings. The last hit is taken at ``clk_bx`` edge 133 and
+written at edge 134, half a ``clk_bx`` period before the BX reset falls at
+3,358.9 ns. The generator places the reset so that the read-phase edge
+that reads this word lies 1 to 7 ns into the hold. It lies 5.97 ns in. The
+word is then read before the core side sees the reset, so the interface
+leaves one outcome, delivery, and the case demands the word itself: every
+road carries its four hits, and every partition reads 4 in
+``HITS_RECEIVED`` and 0 in ``PARITY_ERRORS``. Without the hold the word
+is dropped, which the interface allows too, and the case fails, so it runs
+only here.
+
+``make test-entry-reset`` (``tests/test_entry_reset.sh``, which calls
+``tb/hold/entry_reset.sh``) runs it on release 2.0's RTL from ``3d336af``
+and its routed partition, which must fail, and on the RTL and partition
+netlist that ``ENTRY_RTL`` and ``ENTRY_NETLIST`` name, which must pass.
+For each design it also demands that the core edge inside each
+partition's hold reads a word, with bad parity on release 2.0 and good
+parity on release 2.1, so that each outcome comes from the window and not
+from a case that missed it. From a tree that keeps release 2.0's files,
+``ENTRY_RTL`` and ``ENTRY_CASES`` name the patched copy's folders.
+
+=============================== ====== ==========================================
+Design                          Result Detail
+=============================== ====== ==========================================
+release 2.0, RTL                fail   every held edge reads a cleared entry;
+                                       every road carries three hits and every
+                                       partition reads 1 in ``PARITY_ERRORS``
+                                       (8 errors)
+release 2.0, routed partition   fail   the same 8 errors
+release 2.1, RTL                pass   every held edge reads the track's last
+                                       hit with good parity
+release 2.1, ECO partition      pass   the same
+release 2.1, synthesized        pass   the same (``tb/hold/entry_reset.sh``
+partition                              alone)
+release 2.1, RTL, no hold       fail   the word is dropped: every road carries
+                                       three hits and every partition reads 3 in
+                                       ``HITS_RECEIVED`` (8 errors)
+=============================== ====== ==========================================
+
+Release 2.0 reads 4 in ``HITS_RECEIVED`` as well, since the cleared entry
+is counted as a received word, so it fails on the roads and on
+``PARITY_ERRORS``. The held synchronizer stage check passes on the
+patched RTL as in release 2.0 (``tests/test_cdc_hold.sh``), and on the ECO
+partition netlist with 20 and 5 holds. The results are those of ``make test-entry-reset`` on
+commit ``1736b4e`` (``runs/entry-reset-cases.rst``).
+
+Draws and coverage
+~~~~~~~~~~~~~~~~~~
+
+The sign-off command's bench, coverage and mutant checks ran on the
+patched RTL with the default seed and three cores (``draws-2.1-partition`` and
+``draws-2.1-top``, commit ``bf97873``, whose cases are those above):
+
+================= =========== =========== ============================ ===============================
+Level             All modules Control     Survivors                    Release 2.0
+================= =========== =========== ============================ ===============================
+``cdu_partition`` 26 of 30    20 of 20    8, 9, 13, 23                 27 of 30, 20 of 20 (9, 13, 23)
+``cdu_top``       28 of 30    18 of 20    12, 32 (all), 97, 101        28 of 30, 18 of 20, the same
+                                          (control)
+================= =========== =========== ============================ ===============================
+
+Both draws are release 2.0's mutant for mutant. The bank wrapper's new
+input moved none of them. The only new survivor is partition mutant 8,
+which takes the asynchronous reset off the second flop of the core side's
+copy (``u_hit_cdc.u_reset_sync_bx_core.held``). It was mutant 7 in release
+1.3's draw, and release 2.0 caught it in the ``cdc`` run's case "BX reset
+with a word in flight", where the read edge after the reset took a
+cleared entry. With the entries kept, that edge reads the word written
+before the reset. The copy then sees the reset at the next core edge, up
+to one core period late, which is the window that the interface allows,
+and the word is delivered once with good parity, inside the range that
+the case demands. A copy of the RTL with that change, run on the held-stage
+case without a hold, passes, because the mutant delivers the word exactly
+as the hold does. No case can catch it without demanding a drop that the
+interface leaves open, so it stays a survivor, and the partition's draw
+meets the bar of 26 with no mutant to spare.
+
+================= =============== ============== ===========================
+Level             Lines           Branches       Release 2.0
+================= =============== ============== ===========================
+``cdu_top``       1,240 of 1,242  438 of 443     1,243 of 1,245, 440 of 445
+``cdu_partition`` 852 of 852      285 of 288     855 of 855, 287 of 290
+================= =============== ============== ===========================
+
+The entries lost three lines and two branches, all reached before, and
+the branches not reached are release 2.0's. Their shares fall to 98.96% at
+the partition and 98.87% at the top, against release 2.0's 98.97% and
+98.88%, with the lines at 100.00% and 99.84% as before. The runs' simulation
+took 27.7 s at the partition and 26.1 s at the top, on a machine with a
+load of about 30 on its 15 cores.
+
+Weaknesses
+~~~~~~~~~~
+
+* The partition's draw catches 26 of 30, the bar. Any other mutant that
+  survives a later change fails it.
+* The branch shares are 0.01 point under release 2.0's at both levels,
+  from the arithmetic of the removed branches, and the three branches
+  that were never reached are still not reached.
+* The model keeps every word sent before a BX reset's first edge, where
+  the RTL drops the ones still in flight at that moment. That was so in
+  release 2.0 too. No expectation of the cases rests on those words, as
+  the table above shows, but the generator does not check this itself.
+* The held-stage case holds the copy for the whole bound of 8 ns at one
+  placement, with the read edge 5.97 ns in, at 8.002 ns. It does not sweep
+  the hold's length or the edge's place, and it does not model the
+  entries' reset arriving later than the copy's, which release 2.1 makes
+  moot.
+* The ECO netlist was checked only by this case. The sign-off command's
+  gate-level check of release 2.1 is not part of this work.

@@ -5,6 +5,7 @@ module cdu_hist_bank (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
   input  logic        arrival_read,
   input  logic [7:0]  arrival_addr,
   input  logic        write_enable,
@@ -53,7 +54,8 @@ module cdu_hist_bank (
   );
 
   // One access per edge. The check is armed at the first core reset, since
-  // the stage registers hold any value before it, and is off in shift.
+  // the stage registers hold any value before it, and is off in shift and
+  // in test mode, whose capture cycles load the stage from the chains.
   bit armed = 1'b0;
 
   always @(posedge clk) begin
@@ -63,7 +65,7 @@ module cdu_hist_bank (
   end
 
   always @(posedge clk) begin
-    if (armed && rst_n && !scan_en) begin
+    if (armed && rst_n && !scan_en && !test_mode) begin
       one_access: assert ($onehot0({arrival_read, readback_read, write_enable}));
     end
   end

@@ -127,12 +127,12 @@ module cdu_hit_cdc
 
     logic [WORD_BITS-1:0] stored;
 
-    always_ff @(posedge clk_entry or negedge rst_bx_n) begin
-      if (!rst_bx_n) begin
-        stored <= '0;
-      end else begin
-        stored <= write_word;
-      end
+    // The entries have no reset. A BX reset reaches them and the core
+    // side's copy of it at different times, and a cleared entry read in
+    // between would be delivered as a hit that was never sent. Kept, a word
+    // read in that window is one written before the reset.
+    always_ff @(posedge clk_entry) begin
+      stored <= write_word;
     end
 
     assign entry[i] = stored;

@@ -1529,10 +1529,10 @@ def cdc(rng):
 
     # A BX reset while a word is on its way to the core side. The reset is
     # asserted half a clk_bx period after the word is written, and the
-    # first clk_core edge after that is the one that would read it, which
-    # the core side must not do once the BX reset has cleared the entry.
-    # Whether the last words before the reset are read is open, but none
-    # may come out as a parity error.
+    # first clk_core edge after that is the one that would read it. A word
+    # still in the FIFO at a BX reset may be dropped or delivered once, so
+    # the count of the last words is a range, but none may come out as a
+    # parity error.
     run.case = "BX reset with a word in flight"
     c = run.quiet()
     for part in range(4):
@@ -1676,6 +1676,45 @@ def exact_windows(rng):
         crossing_traffic(run, part, [bx for bx in edges_sent if bx < bxr])
         crossing_traffic(run, part, [bx for bx in edges_sent if bx >= bxr], bad_every=5)
     c = cycle_of(end + 24)
+    counter_reads(run, c, (0x10, 0x11))
+    run.stim.end_cycle = c + 300
+    return run
+
+
+def entry_reset(rng):
+    """The held-stage check's case of a BX reset that meets a word in the
+    FIFO. The check holds each partition's core-side copy of the BX reset
+    at 1 for ENTRY_HOLD_NS from the reset's fall, as late as the
+    constraints let the copy assert after the entries, and a read-phase
+    edge inside the hold reads the last hit of a track. That word is read
+    before the core side sees the reset, so it must be delivered as sent:
+    the road carries all four hits, HITS_RECEIVED counts four and
+    PARITY_ERRORS none. Without the hold the word is dropped, which the
+    interface allows too, so the case runs only in that check."""
+    run = Run("cdc", "entry_reset")
+    run.case = "BX reset with the core side's copy held"
+    c = run.quiet()
+    for part in range(4):
+        run.write(c, part, 0x10, 0)
+        run.write(c, part, 0x11, 0)
+    phases = m.phase_edges(run.stim)
+
+    # The last hit is taken at edge bxr - 2 and written at bxr - 1, half a
+    # clk_bx period before the reset falls. Its read edge must lie inside
+    # the hold, at least 1 ns from either end.
+    def lead(bxr):
+        read = m.arrival_cycle(bxr - 2, phases, m.EARLY) + 2
+        return read * m.CORE_NS + m.CORE_PHASE_NS - (edge_ns(bxr) - m.BX_NS / 2)
+
+    bxr = search(m.bx_at_cycle(run.quiet()) + 20, lambda bx: 1.0 <= lead(bx) <= ENTRY_HOLD_NS - 1.0,
+                 f"{run.name}: a read-phase edge 1 to {ENTRY_HOLD_NS - 1.0:.0f} ns after a BX reset", 100)
+    send = bxr - 14
+    for part in range(4):
+        run.track(part, send, send - 30 - part, 12, [400, 580, 450, 530], [120] * 4, gap=4)
+    run.stim.bx_resets.append((bxr, 2))
+    c = cycle_of(bxr + 80)
+    for part in range(4):
+        run.road(c, send - 30 - part, 1 + part, part)
     counter_reads(run, c, (0x10, 0x11))
     run.stim.end_cycle = c + 300
     return run
@@ -1977,12 +2016,12 @@ def parity(rng):
     counter_reads(run, cycle_of(stop + 60), range(0x10, 0x17))
 
     # BX reset alone in mid-traffic. The partitions send nothing from four
-    # crossings before it, since words still in the FIFO are lost, until two
-    # edges past the latest end of the clear handshake that follows it. Bad
-    # words come at the first and the second clk_bx edge after rst_bx_n
-    # rises and must not be counted. The second meets the port register as
-    # the reset synchronizer releases it, and either way the clear
-    # handshake drops it.
+    # crossings before it, since a word still in the FIFO may be dropped or
+    # delivered, until two edges past the latest end of the clear handshake
+    # that follows it. Bad words come at the first and the second clk_bx
+    # edge after rst_bx_n rises and must not be counted. The second meets
+    # the port register as the reset synchronizer releases it, and either
+    # way the clear handshake drops it.
     run.case = "BX reset"
     first = m.bx_at_cycle(run.quiet()) + 10
     reset_at = first + 60
@@ -2080,6 +2119,12 @@ def counter_reads(run, cycle, addrs):
 RUNS = [("workload", "", workload), ("resets", "", resets), ("config", "", config), ("errors", "", errors),
         ("filter", "", filters), ("clusters", "", clusters), ("filing", "", filing), ("latency", "", latency),
         ("cdc", "", cdc), ("spread", "", spread), ("parity", "", parity), ("cdc", "exact_windows", exact_windows)]
+# Cases of the held-stage check, which runs them at the period of the
+# testbench run of the same name
+HELD_RUNS = [("cdc", "entry_reset", entry_reset)]
+# The held-stage check's hold of the core side's copy of the BX reset, the
+# constraints' bound on its reset path (tb/hold/cdu_entry_reset_tb.sv)
+ENTRY_HOLD_NS = 8.0
 DESIGNS = [os.path.join(OUT, "..", "..", "designs", name) for name in ("cdu_top.json", "cdu_partition.json")]
 
 
@@ -2128,6 +2173,9 @@ def main():
     try:
         for test, folder, maker in RUNS:
             m.set_core_period(run_period(test, folder))
+            make(maker, args.seed, problems, ranges)
+        for test, folder, maker in HELD_RUNS:
+            m.set_core_period(run_period(test, ""))
             make(maker, args.seed, problems, ranges)
     except Missed as missed:
         problems.append(str(missed))
