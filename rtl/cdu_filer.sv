@@ -3,8 +3,8 @@
 // the newest crossing, and up to two are written to the store halves. The
 // second word waits a cycle when it shares the first one's slot or store half,
 // and a word that would restart the slot held by the extractor waits, with
-// every word behind it. A sweep clears one stale slot per cycle, and an idle
-// timer clears them all.
+// every word behind it, until that packet's reads are done. A sweep clears one
+// stale slot per cycle, and an idle timer clears them all.
 module cdu_filer (
   input  logic        clk,
   input  logic        rst_n,
@@ -23,9 +23,11 @@ module cdu_filer (
   output logic [4:0]  read_count,
   output logic        read_overflow,
 
-  // slot held by the extractor
+  // slot held by the extractor, and a restart of it waiting
   input  logic        hold_valid,
   input  logic [5:0]  hold_slot,
+  output logic        restart_waiting,
+  output logic [5:0]  restart_slot,
 
   // store writes, one per half
   output logic        write_enable_low,
@@ -144,6 +146,19 @@ module cdu_filer (
   assign go[0] = fill != 3'd0 && !expire && !(restart[0] && held[0]);
   assign go[1] = go[0] && fill > 3'd1 && slot[1] != slot[0] && !(restart[1] && held[1])
                && !(write[0] && write[1] && entry[0][0] == entry[1][0]);
+
+  // A restart held back is reported a cycle later, so that the extractor
+  // starts no further hold on that slot and the wait ends with the packet
+  // under way.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart_waiting <= 1'b0;
+      restart_slot <= '0;
+    end else begin
+      restart_waiting <= fill != 3'd0 && !expire && restart[0] && held[0];
+      restart_slot <= slot[0];
+    end
+  end
 
   // input queue update
   logic [42:0] push_word [2];

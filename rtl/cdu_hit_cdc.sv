@@ -139,13 +139,27 @@ module cdu_hit_cdc
   end
 
   // core side: BX reset seen through its own synchronizer
+  // The copy asserts at any time in the core cycle, so one core flop samples
+  // it before any logic sees it. Reading then stops at one core edge for every
+  // flop and gate. The copy's route and this flop's input are bounded so that
+  // the sample falls no later than the second core edge after the BX reset.
+  logic bx_copy_n;
   logic bx_running;
 
   cdu_reset_sync u_reset_sync_bx_core (
     .clk       (clk_core),
     .rst_in_n  (rst_bx_n),
     .test_mode (test_mode),
-    .rst_out_n (bx_running)
+    .rst_out_n (bx_copy_n)
+  );
+
+  cdu_sync #(
+    .STAGES (1)
+  ) u_sample_bx_reset (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (bx_copy_n),
+    .q     (bx_running)
   );
 
   logic [3:0] write_gray_core;

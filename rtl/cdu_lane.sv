@@ -4,7 +4,9 @@
 // partner and delta flags and reduces the matches into this lane's share of
 // the new hit's own flags, which the merge combines and hands back a cycle
 // later. The head entry leaves when the merge retires it, and the matches
-// still in flight for it are added on the way out.
+// still in flight for it are added on the way out. A sweep marks each entry
+// once its deadline has passed, so that it stays due however long retirement
+// is stopped.
 module cdu_lane #(
   parameter int DEPTH = 12
 ) (
@@ -88,6 +90,7 @@ module cdu_lane #(
   logic [15:0] entry_partner_time [DEPTH];
   logic        entry_delta        [DEPTH];
   logic        entry_settled      [DEPTH];
+  logic        entry_overdue      [DEPTH];
 
   slot_t            head;
   slot_t            tail;
@@ -262,12 +265,41 @@ module cdu_lane #(
     end
   end
 
+  // Deadlines are compared in the 9-bit cycle count, in which an entry that
+  // has been due for 256 cycles would read as not due. The sweep visits one
+  // entry a cycle, each at least once in 2**SLOT_BITS cycles, and marks a
+  // valid entry whose deadline has passed. The mark holds until the entry is
+  // allocated again.
+  slot_t            sweep;
+  logic [8:0]       sweep_deadline;
+  logic             sweep_due;
+  logic [DEPTH-1:0] mark;
+
+  assign sweep = now[SLOT_BITS-1:0];
+
+  always_comb begin
+    sweep_deadline = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (sweep == slot_t'(e)) begin
+        sweep_deadline = entry_deadline[e];
+      end
+    end
+  end
+
+  assign sweep_due = 9'(now - sweep_deadline) < 9'd256;
+
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      mark[e] = sweep_due && sweep == slot_t'(e) && entry_valid[e] && !entry_overdue[e];
+    end
+  end
+
   // The entry gates take a lane clock that runs only in cycles where some
   // entry loads, so that they stay off the free clock.
   logic entries_load;
   logic clk_entries;
 
-  assign entries_load = allocate || retire || own_pending_2 || |partner_q || |delta_entry_q;
+  assign entries_load = allocate || retire || own_pending_2 || |partner_q || |delta_entry_q || |mark;
 
   cdu_clock_gate u_gate_entries (
     .clk         (clk),
@@ -303,7 +335,7 @@ module cdu_lane #(
     assign retire_entry = retire && head == slot_t'(e);
     assign own_entry = own_pending_2 && own_slot_2 == slot_t'(e);
     assign own_entry_partner = own_entry && own_partner;
-    assign flag_load = allocate_entry || retire_entry || own_entry || partner_q[e] || delta_entry_q[e];
+    assign flag_load = allocate_entry || retire_entry || own_entry || partner_q[e] || delta_entry_q[e] || mark[e];
 
     cdu_clock_gate u_gate_data (
       .clk         (clk_entries),
@@ -355,6 +387,7 @@ module cdu_lane #(
     logic partner;
     logic delta;
     logic settled;
+    logic overdue;
 
     always_ff @(posedge clk_flags or negedge rst_n) begin
       if (!rst_n) begin
@@ -362,16 +395,19 @@ module cdu_lane #(
         partner <= 1'b0;
         delta <= 1'b0;
         settled <= 1'b0;
+        overdue <= 1'b0;
       end else if (allocate_entry) begin
         valid <= 1'b1;
         partner <= 1'b0;
         delta <= 1'b0;
         settled <= 1'b0;
+        overdue <= 1'b0;
       end else begin
         valid <= valid && !retire_entry;
         partner <= partner || own_entry_partner || partner_q[e];
         delta <= delta || (own_entry && own_delta) || delta_entry_q[e];
         settled <= settled || own_entry;
+        overdue <= overdue || mark[e];
       end
     end
 
@@ -400,6 +436,7 @@ module cdu_lane #(
     assign entry_partner_time[e] = partner_time;
     assign entry_delta[e] = delta;
     assign entry_settled[e] = settled;
+    assign entry_overdue[e] = overdue;
   end
 
   // occupancy
@@ -442,6 +479,7 @@ module cdu_lane #(
   logic [8:0]  head_deadline;
   logic        head_valid;
   logic        head_settled;
+  logic        head_overdue;
   logic        head_partner;
   logic [15:0] head_partner_time;
   logic        head_delta;
@@ -456,6 +494,7 @@ module cdu_lane #(
     head_deadline = '0;
     head_valid = 1'b0;
     head_settled = 1'b0;
+    head_overdue = 1'b0;
     head_partner = 1'b0;
     head_partner_time = '0;
     head_delta = 1'b0;
@@ -470,6 +509,7 @@ module cdu_lane #(
         head_deadline = entry_deadline[e];
         head_valid = entry_valid[e];
         head_settled = entry_settled[e];
+        head_overdue = entry_overdue[e];
         head_partner = entry_partner[e];
         head_partner_time = entry_partner_time[e];
         head_delta = entry_delta[e];
@@ -482,7 +522,7 @@ module cdu_lane #(
   // head readiness, registered; cleared for the cycle after a retirement
   logic head_due;
 
-  assign head_due = 9'(now - head_deadline) < 9'd256;
+  assign head_due = head_overdue || 9'(now - head_deadline) < 9'd256;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

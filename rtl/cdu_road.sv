@@ -1,7 +1,8 @@
 // Road extractor. A road seed at the head of the seed queue reads its slot's
 // descriptor and holds the slot against restarts; the header and seven beats
 // of store words then follow one per cycle, and the next packet can start in
-// the cycle of the last beat read. A configuration word waits for its access
+// the cycle of the last beat read. A seed whose slot has a restart waiting at
+// the filer takes no hold and is answered stale. A configuration word waits for its access
 // and gets an eight-beat answer in the same order. A packet starts only when
 // the road buffer can take all eight beats, counting those not yet seen leaving
 // the port.
@@ -27,6 +28,8 @@ module cdu_road #(
   // slot held from its descriptor read to its last store read
   output logic        hold_valid,
   output logic [5:0]  hold_slot,
+  input  logic        restart_waiting,
+  input  logic [5:0]  restart_slot,
 
   // store reads
   output logic        read_enable_low,
@@ -110,6 +113,13 @@ module cdu_road #(
 
   assign table_slot = head_word[18:13];
 
+  // The waiting word belongs to a crossing at least 64 newer than the slot's,
+  // so the seed's crossing has left its seed window and the restart goes
+  // first.
+  logic yield_slot;
+
+  assign yield_slot = restart_waiting && restart_slot == head_word[18:13];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       outstanding <= '0;
@@ -160,7 +170,7 @@ module cdu_road #(
       seed_word <= head_word;
       answer <= head_road ? ANSWER_ROAD : config_answer;
       answer_rdata <= head_road ? 16'd0 : config_rdata;
-      found_valid <= head_road && table_valid;
+      found_valid <= head_road && table_valid && !yield_slot;
       found_tag <= table_tag;
       found_count <= table_count;
       found_overflow <= table_overflow;
@@ -202,11 +212,11 @@ module cdu_road #(
     if (!rst_n) begin
       locked <= 1'b0;
     end else begin
-      locked <= start_road || (locked && reads_left);
+      locked <= (start_road && !yield_slot) || (locked && reads_left);
     end
   end
 
-  assign hold_valid = locked || start_road;
+  assign hold_valid = locked || (start_road && !yield_slot);
   assign hold_slot = locked ? seed_word[18:13] : head_word[18:13];
 
   // store reads, only of entries that the packet carries

@@ -174,6 +174,8 @@ module cdu_top (
   logic        table_overflow;
   logic        hold_valid;
   logic [5:0]  hold_slot;
+  logic        restart_waiting;
+  logic [5:0]  restart_slot;
   logic        write_enable_low;
   logic [8:0]  write_address_low;
   logic [31:0] write_data_low;
@@ -213,6 +215,8 @@ module cdu_top (
     .read_overflow      (table_overflow),
     .hold_valid         (hold_valid),
     .hold_slot          (hold_slot),
+    .restart_waiting    (restart_waiting),
+    .restart_slot       (restart_slot),
     .write_enable_low   (write_enable_low),
     .write_address_low  (write_address_low),
     .write_data_low     (write_data_low),
@@ -301,6 +305,8 @@ module cdu_top (
     .table_overflow   (table_overflow),
     .hold_valid       (hold_valid),
     .hold_slot        (hold_slot),
+    .restart_waiting  (restart_waiting),
+    .restart_slot     (restart_slot),
     .read_enable_low  (read_enable_low),
     .read_enable_high (read_enable_high),
     .read_address     (read_address),
