@@ -80,10 +80,8 @@ help:
 	@echo "make release-1.3.1              release 1.3.1 (115 MHz) rebuilt and signed off from its own commit in build/releases/1.3.1"
 	@echo "make release-1.4                release 1.4 (125 MHz, two-port banks) rebuilt and signed off from its own commit in build/releases/1.4"
 	@echo "make release-2.0                release 2.0 (single-port banks) rebuilt and signed off from its own commit in build/releases/2.0"
-	@echo "make eco-signoff                release 2.1, the FIFO entries without reset as an ECO of release 2.0: layout, both sign-offs, own checks"
-	@echo "make eco-source                 release 2.1's patched RTL, testbench, cases and documents in build/eco/entry_reset/src"
-	@echo "make handoff ECO=entry_reset    hand-off views of release 2.1 and handoff/manifest-entry_reset.rst"
-	@echo "make test-entry-reset           a BX reset meeting a FIFO word, copy held: release 2.0 fails, release 2.1 passes (ENTRY_RTL_ONLY=1 for the RTL alone)"
+	@echo "make release-2.1                release 2.1 (release 2.0 with the entry-reset ECO) rebuilt and signed off from its own commit in build/releases/2.1"
+	@echo "make test-entry-reset           a BX reset meeting a FIFO word, copy held: release 2.0's RTL fails, the RTL in rtl/ passes"
 	@echo "make own-checks                 the project's own checks on the routed levels (after make signoff)"
 	@echo "make ci                         the CI checks: function checks of both levels, flow through placement, early runs"
 	@echo "make test-checks                the project's own checks on inputs that must fail them"
@@ -92,13 +90,11 @@ help:
 	@echo "make test-equiv-rtl             that check on a correct and a wrong clock gate change, both levels"
 	@echo "make test-power-props           formal properties of gated registers on the RTL and on their mutants (outside CI)"
 	@echo "make test-cdc-hold              the cdc run with a synchronizer stage held, on the fixed and on faulty crossings (outside CI)"
-	@echo "make check-crossing             formal check of the hit FIFO crossing (CROSSING_RTL, default release 2.1's copy)"
+	@echo "make check-crossing             formal check of the hit FIFO crossing (CROSSING_RTL, default rtl/cdu_hit_cdc.sv)"
 	@echo "make test-crossing              that check failing on release 1.2's crossing and on mutants, passing on CROSSING_RTL"
 	@echo "make equiv-crossing             both levels' RTL against release 1.2's with the hit FIFO crossing set aside"
 	@echo "make equiv-single-port          both levels' RTL against release 1.4's with the FIFO, arrival stage and bank wrapper set aside"
-	@echo "make equiv-entries              release 2.1's RTL (ENTRIES_RTL, default the patched copy) against release 2.0's: named changes only, units proved equal"
-	@echo "make test-equiv-entries         that check failing on copies with one change too many"
-	@echo "make check-banks                formal check that no history bank's single port gets two accesses at one edge (BANKS_RTL, default release 2.1's copy)"
+	@echo "make check-banks                formal check that no history bank's single port gets two accesses at one edge (BANKS_RTL, default rtl/)"
 	@echo "make test-banks                 that check failing on faulty read phases, read-back rules and read-back paths"
 	@echo "make early                      sign-off's early run on the placed DEF of LEVEL"
 	@echo "make test-cell-list             the excluded-cell report on its test cases"
@@ -267,16 +263,13 @@ abstract: cdu_partition-eco
 	       MACRO_LIBS_FAST="$(call macro_libs,cdu_partition,fast_1p32V_m40C)" \
 	       $(PNR_CMD) flow/abstract.tcl; done'
 
-# Release 2.1: the hit FIFO entries without reset, an ECO of release 2.0's partition
-include eco/entry_reset/eco.mk
-
 # The hand-off views of both levels and their checks
 include flow/handoff.mk
 
 # Releases, each rebuilt from its own commit by that commit's own targets in
 # build/releases/NAME, whose record checks compare it with its own run table.
 # Release 1.1 is release 1.0's layout with the odd-parity ECO on it.
-RELEASES := 1.0 1.1 1.2 1.3.1 1.4 2.0
+RELEASES := 1.0 1.1 1.2 1.3.1 1.4 2.0 2.1
 RELEASE_COMMIT_1.0 := b2c059d
 RELEASE_CALLS_1.0 := "signoff" "handoff"
 RELEASE_COMMIT_1.1 := 38aaa53
@@ -292,6 +285,10 @@ RELEASE_CALLS_1.4 := "signoff" "check-views"
 # Release 2.0 is the single-port derivative
 RELEASE_COMMIT_2.0 := 3d336af
 RELEASE_CALLS_2.0 := "signoff" "check-views"
+# Release 2.1 is release 2.0 with the FIFO entries' reset taken off by an ECO
+# (eco/entry_reset), which runs from that commit
+RELEASE_COMMIT_2.1 := 99a50ac
+RELEASE_CALLS_2.1 := "signoff" "check-views" "eco-signoff"
 
 .PHONY: $(addprefix release-,$(RELEASES))
 $(addprefix release-,$(RELEASES)): release-%:
@@ -476,13 +473,10 @@ test-power-props:
 	@tests/power/check_props.sh
 
 # Formal check of the hit FIFO crossing, and the check on designs that must
-# fail it. The check models the BX reset's separate routes, which release
-# 2.0's crossing in rtl/ fails, so it runs on release 2.1's patched copy.
-CROSSING_RTL ?= $(ECO_SRC)/rtl/cdu_hit_cdc.sv
+# fail it
+CROSSING_RTL ?= rtl/cdu_hit_cdc.sv
 
 .PHONY: check-crossing test-crossing
-check-crossing test-crossing: eco-source
-
 check-crossing:
 	@tests/crossing/check_crossing.sh $(CROSSING_RTL)
 
@@ -490,12 +484,10 @@ test-crossing:
 	@tests/crossing/test_crossing.sh $(CROSSING_RTL)
 
 # Formal check of the single-port history banks, and the check on designs
-# that must fail it, on release 2.1's patched copy
-BANKS_RTL ?= $(ECO_SRC)/rtl
+# that must fail it
+BANKS_RTL ?= rtl
 
 .PHONY: check-banks test-banks
-check-banks test-banks: eco-source
-
 check-banks:
 	@tests/banks/check_banks.sh --rtl $(BANKS_RTL)
 
@@ -535,21 +527,12 @@ equiv-single-port:
 	if [ $$status = 0 ]; then echo "equiv-single-port: PASS"; else echo "equiv-single-port: FAIL"; fi; \
 	exit $$status
 
-# Release 2.1 (FIFO entries without reset) against release 2.0's RTL: the
-# text differs only in the named changes, both levels are equal with the
-# crossing and the bank wrapper as black boxes, the crossing is equal with
-# the entries' reset tied inactive in release 2.0's, and the wrapper is
-# equal with the new port added unused to release 2.0's
-ENTRIES_RTL ?= $(ECO_SRC)/rtl
-
-.PHONY: equiv-entries test-equiv-entries
-equiv-entries test-equiv-entries: eco-source
-
-equiv-entries: cells
-	@scripts/equiv_entries.sh $(ENTRIES_RTL)
-
-test-equiv-entries: cells
-	@tests/test_equiv_entries.sh $(ENTRIES_RTL)
+# The held-stage case of a BX reset that meets a word in the hit FIFO, with
+# each partition's core-side copy of the reset held for 8 ns: release 2.0's
+# RTL must fail it and the RTL in rtl/ must pass it
+.PHONY: test-entry-reset
+test-entry-reset:
+	@tests/test_entry_reset.sh --rtl-only --rtl rtl --ref-commit 3d336af
 
 # Sign-off's early run on the placed DEF, or the synthesized netlist where the level is not placed
 EARLY_INPUT ?= $(firstword $(wildcard $(BUILD)/$(LEVEL)/3_place.def) $(BUILD)/$(LEVEL)/synth/synth.v)

@@ -55,8 +55,6 @@ test-checks:
 # sign-off runs.
 CI_FUNCTION_CHECKS_cdu_partition := lock,design,bench,coverage,mutants
 CI_FUNCTION_CHECKS_cdu_top := lock,design,bench,coverage,mutants
-# Release 2.1's patched copy, on the partition's ECO configuration
-CI_FUNCTION_CHECKS_cdu_partition_entries := lock,design,bench
 
 .PHONY: ci ci-function ci-layout
 ci:
@@ -69,7 +67,7 @@ ci:
 	cat $(CI_OUT)/function.log $(CI_OUT)/layout.log; \
 	passed=$$(cat $(CI_OUT)/*.result 2>/dev/null | grep -c '^pass'); \
 	failed=$$(cat $(CI_OUT)/*.result 2>/dev/null | grep -c '^fail'); \
-	expected=12; \
+	expected=11; \
 	counted=$$((passed + failed)); \
 	if [ $$counted -ne $$expected ]; then \
 	  echo "ci: $$counted of $$expected steps reported"; failed=$$((failed + expected - counted)); fi; \
@@ -82,9 +80,7 @@ ci_step = if $(2); then echo pass > $(CI_OUT)/$(1).result; echo "ci step $(1): p
 ci-function:
 	@$(call ci_step,function-cdu_partition,signoff run signoff/cdu_partition.toml --only $(CI_FUNCTION_CHECKS_cdu_partition) --out $(CI_OUT)/function-cdu_partition)
 	@$(call ci_step,function-cdu_top,signoff run signoff/cdu_top.toml --only $(CI_FUNCTION_CHECKS_cdu_top) --out $(CI_OUT)/function-cdu_top)
-	@$(call ci_step,function-cdu_partition_entries,$(MAKE) --no-print-directory eco-source && \
-	  signoff run signoff/cdu_partition_entries.toml --only $(CI_FUNCTION_CHECKS_cdu_partition_entries) --out $(CI_OUT)/function-cdu_partition_entries)
-	@$(call ci_step,entry-reset-rtl,$(MAKE) --no-print-directory test-entry-reset ENTRY_RTL_ONLY=1)
+	@$(call ci_step,entry-reset-rtl,$(MAKE) --no-print-directory test-entry-reset)
 	@$(call ci_step,test-checks,$(MAKE) --no-print-directory test-checks)
 	@$(call ci_step,check-banks,$(MAKE) --no-print-directory check-banks)
 

@@ -3,10 +3,6 @@
 
 LEVELS := cdu_partition cdu_top
 
-# Release 2.0's views by default. ECO=entry_reset hands off the ECO's
-# partition and the top on its released layout with that partition merged in.
-ECO ?=
-ifeq ($(ECO),)
 HANDOFF := $(BUILD)/handoff
 HANDOFF_MANIFEST := handoff/manifest.rst
 handoff_dir = $(BUILD)/$(1)
@@ -17,27 +13,13 @@ handoff_gds_target = $(1)-gds
 handoff_stamps = $(BUILD)/$(1)/stamps
 handoff_logs = $(BUILD)/$(1)/logs
 handoff_rtl = rtl/$(1).sv
-else ifeq ($(ECO),entry_reset)
-HANDOFF := $(ECO_DIR)/handoff
-HANDOFF_MANIFEST := handoff/manifest-$(ECO).rst
-handoff_dir = $(ECO_DIR)/$(1)
-handoff_gds = $(ECO_DIR)/$(1)/final.gds
-handoff_spares = $(if $(filter cdu_partition,$(1)),$(ECO_REPORTS)/spares.csv,$(BUILD)/$(1)/reports/spares.csv)
-handoff_layout = $(if $(filter cdu_partition,$(1)),eco-finish,eco-top)
-handoff_gds_target = eco-gds
-handoff_stamps = $(ECO_DIR)/stamps/handoff_$(1)
-handoff_logs = $(ECO_DIR)/logs/handoff_$(1)
-handoff_rtl = $(ECO_SRC)/rtl/$(1).sv
-else
-$(error ECO is '$(ECO)'; the only ECO is entry_reset)
-endif
 
 # The view sessions take a thread count of their own. The layout stages keep
 # NUM_THREADS, which their stamps record, so a change there reruns them.
 HANDOFF_THREADS ?= 4
 HANDOFF_PNR_CMD = $(subst -threads $(NUM_THREADS),-threads $(HANDOFF_THREADS),$(PNR_CMD))
 
-# Capacitance scale of each corner's parasitics, the same as the ECO stage reads
+# Capacitance scale of each corner's parasitics, the same as the flow's last stage reads
 SPEF_SCALE_slow_1p08V_125C := 1.12
 SPEF_SCALE_typ_1p20V_25C := 1.0
 SPEF_SCALE_fast_1p32V_m40C := 0.88
@@ -168,13 +150,13 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 # checkout's or rebuilt from them.
 .PHONY: handoff
 handoff: $(foreach level,$(LEVELS),handoff-$(level))
-	@$(PYTHON) scripts/manifest.py --handoff $(HANDOFF) --out $(HANDOFF_MANIFEST) --levels $(LEVELS) $(if $(ECO),--eco $(ECO)) \
+	@$(PYTHON) scripts/manifest.py --handoff $(HANDOFF) --out $(HANDOFF_MANIFEST) --levels $(LEVELS) \
 	  --corners $(CORNERS) --modes func shift --spef-scale $(foreach corner,$(CORNERS),$(corner)=$(SPEF_SCALE_$(corner)))
 	@echo "handoff: views of $(LEVELS) in $(HANDOFF), manifest $(HANDOFF_MANIFEST)"
 
 # The views against the layouts they came from, and the top timed on the
 # partition's views against the same layout timed flat
-VIEWS_REPORT_DIR ?= $(if $(ECO),$(ECO_DIR),$(BUILD))/checks/views
+VIEWS_REPORT_DIR ?= $(BUILD)/checks/views
 
 .PHONY: check-views test-views
 check-views:
