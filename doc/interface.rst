@@ -164,7 +164,8 @@ Lanes
   that cycle is seen one cycle later. An entry retires ``RETIRE_WAIT`` + 2
   core cycles after it entered its lane (the wait in force at entry), never
   before its own flags are set, and never before an older hit: after
-  ``RETIRE_WAIT`` is lowered, a due hit still waits for older ones. A hit
+  ``RETIRE_WAIT`` is lowered, a due hit still waits for older ones. A due
+  entry stays due however long retirement is stopped. A hit
   retiring in the same cycle as a new arrival's compare still receives
   that match. A new hit is compared with every hit pending in any lane at its
   arrival, which is every hit that arrived at most ``RETIRE_WAIT`` + 1 core
@@ -426,6 +427,10 @@ holds slot s (from its descriptor read  last store read, then restarts;
 to its last store read)                 the road sees the old crossing;
                                         every word behind the waiting one
                                         waits too
+a road seed for slot s while a restart  the seed is answered stale and
+of slot s waits                         takes no hold, and the restart
+                                        goes ahead in that cycle, so a
+                                        restart waits at most eight cycles
 filer append to slot s while a road     the road carries the count read at
 holds slot s                            its descriptor read; later words
                                         are not in the packet

@@ -346,6 +346,17 @@ fills both queues therefore stops retirement, the lanes fill, and further
 hits are counted in ``HITS_LOST``. No word is dropped without being
 counted.
 
+Each entry keeps its deadline in the 9-bit count of core cycles, and the
+head is due while the count is at most 255 past it. A head held back for
+longer than that by back-pressure would read as not due until the count came
+round again, up to 256 cycles, and every hit behind it would wait too. Each
+lane therefore runs a sweep that visits one entry per cycle (the count's
+low four bits name it, so every entry is visited once in 16 cycles) and
+marks a valid entry once its deadline has passed. The mark holds until the
+entry is allocated again, and a marked head is due. Since the 256-cycle
+window is far longer than the sweep's round, every entry is marked before
+its deadline can wrap, however long retirement is stopped.
+
 Words leave the hit FIFO only in the read phase, so hits enter the lanes
 an even number of cycles apart. Every entry waits the same ``RETIRE_WAIT``
 + 2 cycles, so without back-pressure and with the wait unchanged between
@@ -451,7 +462,7 @@ first word is newer than the newest crossing, the second word's age is
 judged against the first word, so that the pair behaves as if filed one
 after the other. A word that would restart the slot held by the road
 extractor waits (see Slot lock and packet buffer), and since the queue is
-taken in order, every word behind it waits too. A word's update
+taken in order, every word behind it waits too, for at most eight cycles. A word's update
 of its slot wins over the sweep's clear in the same cycle, since the word
 makes the slot current again. The store write is registered and lands
 one edge after the word's descriptor update.
@@ -611,19 +622,24 @@ buffer, and the new packet adds eight, so the buffer needs
 
 An eight-entry buffer would allow a start only with one beat unseen, four
 cycles later, and the port would idle for four cycles in every twelve.
-With twelve, a store read never waits, the hold lasts at most eight cycles
-(the descriptor cycle and seven reads), and the filer never waits longer
-than that for one road. Before the buffer, a descriptor read ahead of a
+With twelve, a store read never waits, and the hold lasts at most eight
+cycles (the descriptor cycle and seven reads). Before the buffer, a descriptor read ahead of a
 stalled road left its slot open to a restart (case C4).
 
-The hold has a known limitation. Seeds that name one slot back to back
-keep it held for as long as they last, because each road holds the slot
-from its own descriptor cycle, which follows the previous road's last
-read. A word that would restart that slot waits for the whole run of
-seeds, and all filing behind it waits too. The filer's queue, the merge
-FIFOs and the partitions' output queues then fill, ``clu_ready`` stays
-low, and once the lanes are full further hits are lost and counted in
-``HITS_LOST``.
+Seeds that name one slot back to back would keep it held without a
+break, since each road's descriptor cycle follows the previous road's
+last read, and a restart of that slot, with all filing behind it, would
+wait for the whole run of seeds. The filer therefore reports a restart
+that it holds back, one cycle later, with its slot. A road that starts on
+that slot while the report stands takes no hold and is answered stale,
+and the restart goes ahead in that cycle. A restart thus waits at most
+for the rest of one packet, eight cycles. The waiting word's crossing is
+at least 64 newer than the slot's, so the crossing that the seed names
+has left its seed window, and a stale answer is what a seed after the
+restart gets too. In the example of a slot held by back-to-back seeds for
+crossing ``X`` when a word of ``X`` + 64 arrives, the road under way
+completes with ``X``'s words, and every later seed for ``X`` is answered
+stale.
 
 Configuration
 ~~~~~~~~~~~~~
