@@ -157,7 +157,10 @@ Resets
 
 ``rst_core_n`` and ``rst_bx_n`` are asynchronous and active low. Each
 level releases each one through a two-flop synchronizer on its domain's
-clock, so both clocks must run while a reset is released. The sequences
+clock, so both clocks must run while a reset is released. The
+``RETIRE_WAIT`` reset value of 139 is for 8.00 ns. At 115 MHz (8.70 ns)
+write 127 as the first access after every core reset; above 134 the lanes
+lose hits at full rate there. The sequences
 below are those of the *Parsnip-CDU interface*, section Clocks, modes and
 resets, and of the *Parsnip-CDU specification*, section Resets.
 

@@ -45,7 +45,8 @@ Core reset alone
   FIFO are dropped without being counted. ``seed_ready`` rises at the
   fourth ``clk_core`` edge after ``rst_core_n`` rises, or later, and a
   seed held valid from the first cycle after the release is accepted at
-  the first edge at which ``seed_ready`` is high.
+  the first edge at which ``seed_ready`` is high. Words accepted and not
+  yet answered are dropped, and a packet under way ends.
 
 BX reset alone
   The hit port register and the FIFO's write pointer are cleared. The
@@ -164,12 +165,13 @@ Lanes
   that cycle is seen one cycle later. An entry retires ``RETIRE_WAIT`` + 2
   core cycles after it entered its lane (the wait in force at entry), never
   before its own flags are set, and never before an older hit: after
-  ``RETIRE_WAIT`` is lowered, a due hit still waits for older ones. A due
+  ``RETIRE_WAIT`` is lowered, a due hit still waits for older ones. They
+  then retire in arrival order at a rate that is free. A due
   entry stays due however long retirement is stopped. A hit
   retiring in the same cycle as a new arrival's compare still receives
   that match. A new hit is compared with every hit pending in any lane at its
-  arrival, which is every hit that arrived at most ``RETIRE_WAIT`` + 1 core
-  cycles before it (about 44 crossings at the default). Lost hits and
+  arrival, which is every hit that arrived at most ``RETIRE_WAIT`` + 1, and
+  never fewer than 4, core cycles before it (about 44 crossings at the default). Lost hits and
   after-pulses are compared with nothing.
 
 Partner
@@ -197,7 +199,8 @@ Judgement at retirement
 History bank
   Only hits that pass the after-pulse test are written, into the slot after
   the tube's newest, and that slot becomes the newest. The slot pointer
-  keeps moving after the newest-valid bit has been cleared.
+  keeps moving after the newest-valid bit has been cleared. A core reset
+  sets every tube's newest slot to 0, so its first hit goes into slot 1.
 
 Clusters
 --------
@@ -243,7 +246,7 @@ Bits    Field    Meaning
 ======= ======== ===========================================================
 31:30   part     partition index; 0 from the partition, set by the top
 29:26   number   cluster number in its partition, counting opened clusters
-                 modulo 16
+                 modulo 16, from 0 after a core reset
 25:24   layer    layer of the hit
 23:19   tube     tube of the hit
 18:8    drift    ``(t - 32 * clu_bx) mod 2048``: the leading time counted
@@ -295,13 +298,20 @@ Address     Name            Access Reset   Meaning
 0x20-0x3F   THRESHOLD[n]    RW     8       ToT code threshold of tube n, [4:0]
 =========== =============== ====== ======= =================================
 
+The ``RETIRE_WAIT`` reset value of 139 is for 8.00 ns. At 115 MHz (8.70
+ns) write 127 as the first access after every core reset; above 134 the
+lanes lose hits at full rate there.
+
 RW fields read back as written, with unused bits 0. RC counters are 16 bits,
 saturate at 0xFFFF, and a write of any value clears them; a clearing write
 in the same cycle as an event leaves the counter at 1. ``SURVIVORS`` counts
 words accepted on the cluster stream. Other addresses
-read 0 and ignore writes. A write to a parameter applies to hits that reach
-the arrival stage after the write's ``cfg_ack``; a hit already pending keeps
-the threshold it took when it entered its lane. The history word is
+read 0 and ignore writes. A write to ``DEAD_TIME`` applies to hits that
+reach the arrival stage after the write's ``cfg_ack``, and a hit already
+pending keeps the threshold it took when it entered its lane. A compare of
+two hits uses ``MAX_DRIFT`` and ``DELTA_WINDOW`` as they stand at the later
+hit's arrival, and the cluster builder uses ``MAX_DRIFT`` and
+``RETIRE_WAIT`` as they stand when a survivor reaches it. The history word is
 ``{time[10:0], tot_code[4:0]}`` of slot ``slot`` of tube ``tube``.
 
 Seed port (top, west)
@@ -310,6 +320,7 @@ Seed port (top, west)
 ``seed_valid``, ``seed_data[31:0]`` and ``seed_ready`` form a valid/ready
 stream on ``clk_core``; a seed is accepted at an edge where both are high.
 ``seed_ready`` is a registered credit (see Road latency and rate).
+``seed_valid`` may fall before its seed is accepted.
 
 ======= ======== ===========================================================
 Bits    Field    Meaning
@@ -347,6 +358,9 @@ Bits    Field      Meaning
 15:0    rdata      read data for answer 2, else 0
 ======= ========== =========================================================
 
+Bits 29:18 are 0 in a configuration answer. A stale road has count,
+carried, truncated and overflow 0.
+
 Beats 1 to 7: beat ``b`` carries store entries ``2(b-1)`` in bits 31:0 and
 ``2(b-1)+1`` in bits 63:32. Entries at or beyond ``carried`` are 0, and so
 are all seven beats of a stale road or a configuration answer.
@@ -369,7 +383,9 @@ seed is accepted and one packet leaves every eight cycles.
 accepted packets has been taken, assuming ``road_ready`` stays high, which
 stands still for each edge at which the port was seen holding a beat
 (``road_ready`` low with ``road_valid`` high). It is high only when that
-countdown is seven or less, and never in two consecutive cycles. Holds at
+countdown is seven or less, and never in two consecutive cycles. While
+that countdown is seven or less and no configuration word waits for its
+answer, ``seed_ready`` is high in every second cycle. Holds at
 the two edges before an acceptance are not yet seen, so such a seed can
 take exactly eight cycles to its first beat. ``seed_ready`` is low from the
 acceptance of a configuration word (kinds 1 to 3) until its answer starts,
@@ -400,6 +416,9 @@ slot valid, tag equal, count = 16                dropped, overflow set
 slot invalid, or its crossing older than X       slot restarts with this word
 slot crossing newer than X                       dropped, ``WORDS_OLD``
 =============================================== ===========================
+
+A word 1,024 crossings from N leaves N unchanged and is judged by the slot
+rows, in which a slot crossing 1,024 from X counts as newer than X.
 
 Entry ``e`` of slot ``s`` is stored in store half ``e[0]`` at address
 ``{s, e[3:1]}``. A sweep visits one slot per core cycle and clears the valid
