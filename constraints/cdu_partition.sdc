@@ -84,12 +84,13 @@ set_false_path -hold -from $fifo_entries -to [get_clocks clk_core]
 # and that copy is released through its own two-flop synchronizer. One core
 # flop samples the copy, and the sample must take the assertion cleanly at the
 # second core edge after the fall, before the cleared write pointer can leave
-# its synchronizer. The copy's route gets the core period less 1.5 ns, and
-# the copy to the sample 1.0 ns, which covers the copy's clear-to-output delay
-# (below 0.5 ns at the slow corner) and the sample's setup.
-set copy_bound [expr {$core_bound - 1.5}]
+# its synchronizer. The copy's route gets the core period less 2.0 ns, and
+# the copy to the sample 2.0 ns. That path is timed from the copy's clock,
+# whose clock-to-output delay is longer than its clear-to-output delay, and
+# covers the test-mode bypass, the sample's setup and the uncertainty.
+set copy_bound [expr {$core_bound - 2.0}]
 set bx_reset_sample [get_pins -hierarchical {*u_hit_cdc.u_sample_bx_reset.stage[0]*/D}]
 set_max_delay $copy_bound -ignore_clock_latency -from [get_clocks clk_bx] -to $bx_reset_copy
-set_max_delay 1.0 -from [get_cells -hierarchical {*u_hit_cdc.u_reset_sync_bx_core.held*}] -to $bx_reset_sample
+set_max_delay 2.0 -from [get_cells -hierarchical {*u_hit_cdc.u_reset_sync_bx_core.held*}] -to $bx_reset_sample
 # Removal is left to the synchronizer, as for the reset ports.
 set_false_path -hold -from [get_clocks clk_bx] -to $bx_reset_copy
