@@ -38,6 +38,8 @@ RTL_FILES ?= rtl/cdu_pkg.sv $(filter-out rtl/cdu_pkg.sv,$(sort $(wildcard rtl/*.
 
 # Flow constraints: the committed file, or a local one in the build folder until it lands
 flow_sdc = $(firstword $(wildcard constraints/$(1).flow.sdc) $(BUILD)/sdc/$(1).flow.sdc)
+# The flow constraints with the files that they source, for the stage stamps
+flow_sdc_inputs = $(call flow_sdc,$(1)) $(wildcard constraints/$(1).sdc) constraints/cdu_clocks.sdc
 
 # Level settings
 include flow/cdu_partition.mk
@@ -132,7 +134,7 @@ $(1)_NETLIST := $(BUILD)/$(1)/synth/synth.v
 
 $(1)-synth: cells $$(if $$(HARD_$(1)),abstract)
 	@$$(STAGE) --name $(1)-synth --stamp $$($(1)_DIR)/stamps/synth \
-	  --inputs $$(RTL_FILES) $$($(1)_SDC) $$(SYNTH_SCRIPT) $$(CELLS) $$(TECH_LEF) $$(call macro_libs,$(1),slow_1p08V_125C) $$(call macro_lefs,$(1)) \
+	  --inputs $$(RTL_FILES) $$(call flow_sdc_inputs,$(1)) $$(SYNTH_SCRIPT) $$(CELLS) $$(TECH_LEF) $$(call macro_libs,$(1),slow_1p08V_125C) $$(call macro_lefs,$(1)) \
 	  --settings "$$(NUM_THREADS) $$(SYNTH_SETTINGS_$(1))" \
 	  --outputs $$($(1)_NETLIST) --log $$($(1)_DIR)/logs/synth.log \
 	  -- env SYNTH_TOP=$(1) SYNTH_OUT=$$($(1)_DIR)/synth SYNTH_NETLIST=$$($(1)_NETLIST) SYNTH_THREADS=$$(NUM_THREADS) \
@@ -180,7 +182,7 @@ $(1)-gds: $(1)-eco $$(if $$(HARD_$(1)),cdu_partition-gds)
 
 $(1)-check: $(1)-place
 	@$$(STAGE) --name $(1)-check --stamp $$($(1)_DIR)/stamps/check \
-	  --inputs $$($(1)_DIR)/3_place.odb flow/checks.tcl flow/views.tcl $$($(1)_SDC) \
+	  --inputs $$($(1)_DIR)/3_place.odb flow/checks.tcl flow/views.tcl $$(call flow_sdc_inputs,$(1)) \
 	  --outputs $$($(1)_DIR)/reports/checks.rpt --log $$($(1)_DIR)/logs/check.log \
 	  -- env LEVEL=$(1) BUILD_DIR=$$($(1)_DIR) INPUT=$$($(1)_DIR)/3_place.odb FLOW_SDC=$$($(1)_SDC) \
 	     CELL_DIR=$$(CELLS) MACRO_LIBS_SLOW="$$(call macro_libs,$(1),slow_1p08V_125C)" \
@@ -220,7 +222,7 @@ level_gds = $(foreach block,$(HARD_$(1)),$(BUILD)/$(block)/final.gds) $(KIT_GDS)
 	$(foreach macro,$(MACROS_$(1)),$(KIT_SRAM)/gds/$(macro).gds)
 
 pnr_stage = $(STAGE) --name $(1)-$(2) --stamp $(BUILD)/$(1)/stamps/$(2) \
-	  --inputs $(3) $(4) flow/views.tcl scripts/flow_def_vias.py flow/$(1).mk $(TECH_LEF) $(call flow_sdc,$(1)) $(CELLS) $(call macro_lefs,$(1)) \
+	  --inputs $(3) $(4) flow/views.tcl scripts/flow_def_vias.py flow/$(1).mk $(TECH_LEF) $(call flow_sdc_inputs,$(1)) $(CELLS) $(call macro_lefs,$(1)) \
 	     $(call macro_libs,$(1),slow_1p08V_125C) $(call macro_libs,$(1),fast_1p32V_m40C) \
 	  --settings "$(NUM_THREADS) $(FLOW_SETTINGS_$(1)) $(call pnr_tool_args,$(1))" \
 	  --outputs $(BUILD)/$(1)/$(STAGE_FILE_$(2)).odb $(BUILD)/$(1)/$(STAGE_FILE_$(2)).def \
@@ -252,7 +254,7 @@ ABSTRACT_SPEF ?= $(BUILD)/cdu_partition/final.spef
 .PHONY: abstract
 abstract: cdu_partition-eco
 	@$(STAGE) --name abstract --stamp $(ABSTRACT)/stamps/abstract \
-	  --inputs $(ABSTRACT_SOURCE) $(ABSTRACT_SPEF) flow/abstract.tcl flow/views.tcl scripts/flow_spef_corner.py $(call flow_sdc,cdu_partition) $(CELLS) \
+	  --inputs $(ABSTRACT_SOURCE) $(ABSTRACT_SPEF) flow/abstract.tcl flow/views.tcl scripts/flow_spef_corner.py $(call flow_sdc_inputs,cdu_partition) $(CELLS) \
 	  --outputs $(ABSTRACT)/cdu_partition.lef $(foreach corner,$(CORNERS),$(ABSTRACT)/cdu_partition_$(ROLE_$(corner)).lib $(ABSTRACT)/cdu_partition_$(ROLE_$(corner)).clock) \
 	  --log $(ABSTRACT)/logs/abstract.log \
 	  -- bash -c 'set -e; for corner in lef $(CORNERS); do \
