@@ -80,11 +80,10 @@ set_max_delay $core_bound -ignore_clock_latency -from $fifo_entries -to [get_clo
 # Hold is moot for the same reason.
 set_false_path -hold -from $fifo_entries -to [get_clocks clk_core]
 
-# The BX domain's released reset clears the core side's copy asynchronously,
-# and that copy is released through its own two-flop synchronizer. One core
-# flop samples the copy, and the sample must take the assertion cleanly at the
-# second core edge after the fall, before the cleared write pointer can leave
-# its synchronizer. The copy's route gets the core period less 2.0 ns, and
+# The BX domain's released reset clears the core side's copy asynchronously.
+# The copy and a core flop that samples it release in two core edges, and the
+# sample must take the assertion cleanly at the second core edge after the
+# fall, before the cleared write pointer can leave its synchronizer. The copy's route gets the core period less 2.0 ns, and
 # the copy to the sample 2.0 ns. That path is timed from the copy's clock,
 # whose clock-to-output delay is longer than its clear-to-output delay, and
 # covers the test-mode bypass, the sample's setup and the uncertainty.

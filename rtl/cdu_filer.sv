@@ -147,15 +147,15 @@ module cdu_filer (
   assign go[1] = go[0] && fill > 3'd1 && slot[1] != slot[0] && !(restart[1] && held[1])
                && !(write[0] && write[1] && entry[0][0] == entry[1][0]);
 
-  // A restart held back is reported a cycle later, so that the extractor
-  // starts no further hold on that slot and the wait ends with the packet
-  // under way.
+  // A restart held back, by a hold or by an expiry, is reported a cycle
+  // later, so that the extractor starts no further hold on that slot and the
+  // wait ends with the packet under way.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       restart_waiting <= 1'b0;
       restart_slot <= '0;
     end else begin
-      restart_waiting <= fill != 3'd0 && !expire && restart[0] && held[0];
+      restart_waiting <= fill != 3'd0 && restart[0] && (held[0] || expire);
       restart_slot <= slot[0];
     end
   end

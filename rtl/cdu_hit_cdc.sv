@@ -139,14 +139,18 @@ module cdu_hit_cdc
   end
 
   // core side: BX reset seen through its own synchronizer
-  // The copy asserts at any time in the core cycle, so one core flop samples
-  // it before any logic sees it. Reading then stops at one core edge for every
-  // flop and gate. The copy's route and this flop's input are bounded so that
-  // the sample falls no later than the second core edge after the BX reset.
+  // The copy is one flop that the BX reset clears at any time in the core
+  // cycle, so a second flop outside that reset samples it before any logic
+  // sees it, and reading stops at one core edge for every flop and gate. The
+  // two flops release in two core edges, as a reset synchronizer does. The
+  // copy's route and the sample's input are bounded so that the sample falls
+  // no later than the second core edge after the BX reset.
   logic bx_copy_n;
   logic bx_running;
 
-  cdu_reset_sync u_reset_sync_bx_core (
+  cdu_reset_sync #(
+    .STAGES (1)
+  ) u_reset_sync_bx_core (
     .clk       (clk_core),
     .rst_in_n  (rst_bx_n),
     .test_mode (test_mode),

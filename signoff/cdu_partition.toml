@@ -100,16 +100,9 @@ reason = "with test_mode at 1 the reset synchronizers are bypassed and the ports
 [[crossing]]
 scheme = "reset"
 from = ["u_reset_sync_bx.held*"]
-to = ["u_hit_cdc.u_reset_sync_bx_core.meta*", "u_hit_cdc.u_reset_sync_bx_core.held*"]
+to = ["u_hit_cdc.u_reset_sync_bx_core.held*"]
 modes = ["func"]
-reason = "the BX domain's released reset clears the reset pins of the hit FIFO's core-side copy, which is released through its own two-flop synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["u_reset_sync_bx.held*"]
-to = ["u_hit_cdc.u_sample_bx_reset.stage*"]
-modes = ["func"]
-reason = "the copy's asynchronous assertion reaches the FIFO's read logic only through one core flop, which takes it cleanly at the second core edge after the fall since the copy's route and the copy to the flop are bounded; a second stage would let the cleared write pointer through its own two-flop synchronizer first; the formal crossing check proves the read side with that flop resolving either way at the edge before"
+reason = "the BX domain's released reset clears the reset pin of the hit FIFO's core-side copy, a flop released at a core edge, whose output a second core flop outside the reset samples"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -51,8 +51,10 @@ done
 
 # Each design must pass or fail, and in every partition the core edge
 # inside the hold must read a word, with good parity for a pass and bad
-# parity (a cleared entry) for a fail. Unheld, the word is dropped and the
-# case fails, which shows that it rests on the hold.
+# parity (a cleared entry) for a fail. Unheld, release 2.0's RTL drops the
+# word and the case fails, which shows that the case rests on the hold. The
+# RTL in rtl/ samples the copy one core edge later and reads the word with
+# or without the hold.
 expect() {
   local want=$1 name=$2
   shift 2
@@ -83,6 +85,6 @@ expect fail release_2_0_rtl --rtl "$ref_rtl"
 [ $rtl_only = 1 ] || expect fail release_2_0_netlist --rtl "$ref_rtl" --netlist "$ref_netlist"
 expect pass rtl --rtl "$rtl"
 [ $rtl_only = 1 ] || expect pass netlist --rtl "$rtl" --netlist "$netlist"
-expect unheld rtl_unheld --rtl "$rtl" --no-hold
+expect unheld release_2_0_rtl_unheld --rtl "$ref_rtl" --no-hold
 [ $rtl_only = 0 ] || echo "test_entry_reset: the netlist runs were left out (--rtl-only)"
 exit $status
