@@ -12,8 +12,10 @@ SYNTH_SETTINGS_cdu_partition :=
 FLOW_SETTINGS_cdu_partition += DIE_WIDTH=1154.88 DIE_HEIGHT=1413.72 CORE_MARGIN=7.56
 # The bank rows stand 438.48 um apart, so that the arrival stage keeps about
 # 210,000 um2 facing the banks' pins, as with the two-port banks' 840 um of
-# pin edge and 250 um channel
-FLOW_SETTINGS_cdu_partition += HIST_MACRO=$(HIST_MACRO) BANK_CHANNEL=438.48 MACRO_HALO_X=15 MACRO_HALO_Y=10 PIN_MIN_DISTANCE=8
+# pin edge and 250 um channel. The side halos are 20 um, three of the
+# router's cells, since vertical wires from above a bank turn down past its
+# corner in that column, and 15 um left one edge a track short.
+FLOW_SETTINGS_cdu_partition += HIST_MACRO=$(HIST_MACRO) BANK_CHANNEL=438.48 MACRO_HALO_X=20 MACRO_HALO_Y=10 PIN_MIN_DISTANCE=8
 
 # Power grid
 FLOW_SETTINGS_cdu_partition += PDN_TOP_LAYER=TopMetal1 PDN_PIN_LAYERS=TopMetal1 PDN_UPPER_LAYER=none
