@@ -319,6 +319,8 @@ class Entry:
     time: int
     code: int
     threshold: int
+    wait: int
+    due: int
     partnered: bool = False
     delta: bool = False
     first_partner: int = None
@@ -439,16 +441,21 @@ class Partition:
             return
         self.history[key].append((time & 0x7FF) << 5 | code)
 
+        # An entry that an older one holds past its own due cycle stays in
+        # its lane, so it is compared for certain.
         wait = self.regs[0x04]
-        live = [e for e in self.pending if cycle - e.arrival <= wait + 1]
+        held = self.held(cycle)
+        live = [e for e in self.pending if cycle - e.arrival <= e.wait + 1 or e.order in held]
         for e in self.pending:
-            if cycle - e.arrival in (wait + 1, wait + 2) and self.pair_matters(e, layer, tube, time):
+            if (cycle - e.arrival in (e.wait + 1, e.wait + 2) and e.order not in held
+                    and self.pair_matters(e, layer, tube, time)):
                 self.note(cycle, f"hit {key} meets an entry at the edge of the compare window")
         if len(self.pending) >= LANE_ENTRIES:
             self.count("HITS_LOST")
             return
 
-        entry = Entry(cycle, self.order, layer, tube, time, code, self.threshold[tube])
+        due = cycle + wait + 2 + self.timing.retire_extra
+        entry = Entry(cycle, self.order, layer, tube, time, code, self.threshold[tube], wait, due)
         self.order += 1
         max_drift = self.regs[0x02]
         window = self.regs[0x03]
@@ -479,13 +486,25 @@ class Partition:
         delta = e.layer == layer and abs(e.tube - tube) == 1 and dt <= self.regs[0x03] + 8
         return partner or delta
 
+    def held(self, cycle):
+        """Orders of the pending entries that an older entry keeps in their
+        lanes at this cycle. Both are judged by the interface's RETIRE_WAIT
+        + 2, without the timing's extra cycles, which delay every entry
+        alike."""
+        for k, e in enumerate(self.pending):
+            if cycle < e.arrival + e.wait + 2:
+                return {later.order for later in self.pending[k + 1:]}
+        return set()
+
     def step(self, cycle, emit):
-        """Retire entries and age clusters at this cycle."""
-        wait = self.regs[0x04]
-        ready = [e for e in self.pending if cycle >= e.arrival + wait + 2 + self.timing.retire_extra]
+        """Retire entries and age clusters at this cycle. Each entry keeps
+        the wait in force at its entry, and none leaves before an older one."""
+        ready = []
+        while len(ready) < len(self.pending) and cycle >= self.pending[len(ready)].due:
+            ready.append(self.pending[len(ready)])
         if ready:
-            self.pending = [e for e in self.pending if e not in ready]
-        for e in sorted(ready, key=lambda x: x.order):
+            self.pending = self.pending[len(ready):]
+        for e in ready:
             if e.delta:
                 self.count("DELTA_RAYS")
             elif not e.partnered:
@@ -608,9 +627,11 @@ class Top:
 
     def road(self, cycle, bx):
         # The RTL's sweep visits one slot per cycle, so it clears a stale
-        # slot up to a round of 64 cycles after the model does.
+        # slot up to a round of 64 cycles after the model does. A slot that
+        # a newer word has restarted since is stale for the old crossing
+        # whenever the sweep comes.
         swept = self.swept[bx & 63]
-        if swept is not None and swept[1] == bx and cycle - swept[0] < SLOTS:
+        if swept is not None and swept[1] == bx and cycle - swept[0] < SLOTS and self.slots[bx & 63] is None:
             self.notes.append((cycle, f"top: seed for crossing {bx} meets the sweep's round"))
         slot = self.slots[bx & 63]
         if slot is None or slot["bx"] != bx:
