@@ -36,6 +36,7 @@ OP_READY_LOW_AFTER = 7
 OP_RESET_AFTER_SEED = 8
 
 WORKLOAD_LAG = 118
+ROADS_HELD = 45
 
 
 class Missed(Exception):
@@ -1136,6 +1137,8 @@ def filters(rng):
     c = cycle_of(sends[-1] + 4)
     for part in range(4):
         run.read(c, part, 0x15)
+
+    overdue(run)
     run.stim.end_cycle = run.quiet()
     return run
 
@@ -1352,7 +1355,9 @@ def filing(rng):
     run.road(c, n + 64, 22, 22)
     run.road(c, n, 23, 23)
     del a
-    run.stim.end_cycle = c + 300
+
+    slot_hold(run)
+    run.stim.end_cycle = run.quiet()
     return run
 
 
@@ -2089,6 +2094,131 @@ def parity(rng):
     counter_reads(run, cycle_of(first + 520), (0x10, 0x11, 0x12))
     run.stim.end_cycle = run.quiet()
     return run
+
+
+def slot_hold(run):
+    """Road seeds back to back for one slot while a restart of it waits
+    (the last case of the filing run)"""
+
+    # The counters that the case reads start from 0, and dead time 0 lets
+    # a partition repeat a tube at one leading time.
+    run.case = "slot held by roads"
+    c = run.quiet()
+    for part in range(4):
+        run.write(c, part, 0x01, 0)
+        for addr in (0x10, 0x15, 0x16):
+            run.write(c, part, addr, 0)
+    for addr in range(0x10, 0x15):
+        run.write(c, 4, addr, 0)
+
+    # fourteen words of crossing X, all from partition 0
+    base = m.bx_at_cycle(run.quiet()) + 10
+    x = (base - 30) & 0x7FF
+    tubes = [(layer, tube) for layer in range(4) for tube in (2, 5)] + [(layer, tube) for layer in range(3) for tube in (8, 11)]
+    for k, (layer, tube) in enumerate(tubes):
+        run.hit(base + k, 0, layer, tube, (32 * x + 480) & 0xFFFF, 100)
+
+    # Road seeds for X back to back, from once the slot is complete. Each
+    # road carries 14 words and holds the slot from its descriptor read to
+    # its seventh store read, so the slot is held in every cycle.
+    filed = (cycle_of(base + len(tubes)) + m.latest_arrival(m.LATE) + m.DEFAULT_WAIT + 2 + m.LATE.retire_extra
+             + m.LATE.cluster_path)
+    first = filed + 10
+    roads = [run.road(first, x, k & 63, k) for k in range(ROADS_HELD)]
+
+    # Partitions 1 to 3 send a hit at every edge from 16 cycles after the
+    # first seed, filed under X + 5 to X + 7, and partition 0 sends a pair
+    # of X + 64 at the tenth and eleventh edge, whose first word restarts
+    # the slot of X.
+    start = m.bx_at_cycle(first + 16) + 1
+    for part in (1, 2, 3):
+        for k in range(250):
+            run.hit(start + k, part, k % 2, 4 + 3 * (k // 2 % 8), (32 * (x + 4 + part) + 480) & 0xFFFF, 100)
+    for k, layer in ((9, 0), (10, 1)):
+        run.hit(start + k, 0, layer, 20, (32 * (x + 64) + 480) & 0xFFFF, 100)
+
+    # The roads carry X's 14 words until X + 64 restarts the slot, and are
+    # stale from then on. The filer holds the restart back until the packet
+    # under way has read its words, and the first seed that starts after
+    # that is answered stale. The restart falls between the cycles at which
+    # the model's two timings file it. A seed started before the earlier
+    # one must carry X's words and a seed started after the later one must
+    # be stale, with a packet of eight cycles taken off and added for the
+    # seed's own start, which the port's credit sets. Seeds in between may
+    # get either answer. The model's early timing starts the seeds eight
+    # cycles apart, as the port does.
+    restarts = []
+    answers = []
+    for timing in (m.EARLY, m.LATE):
+        design = m.Design(timing)
+        answers.append([a for a in design.run(run.stim) if a[0] != "reset"])
+        restarts.append(min(when for when, slot in design.top.slot_log[x & 63]
+                            if when >= cycle_of(base) and slot and slot["bx"] == (x + 64) & 0x7FF))
+    started = m.seed_times(run.stim, m.EARLY)
+    loose = [k for k, index in enumerate(roads) if restarts[0] - 8 < started[index] <= restarts[1] + 8]
+    aim(loose and loose[0] > 0 and loose[-1] < ROADS_HELD - 1,
+        f"{run.name}: the roads turn stale at their first or last seed ({loose})")
+    full = answer_record(run, roads[0], answers[0][roads[0]], None)
+    stale = answer_record(run, roads[-1], answers[0][roads[-1]], None)
+    aim(full["header"] >> 22 & 31 == 14 and stale["header"] >> 29 & 1,
+        f"{run.name}: the first road finds {full['header'] >> 22 & 31} words of X, or the last is not stale")
+    for k in loose:
+        run.alternatives[roads[k]] = [lambda rec: dict(full if rec["header"] >> 29 & 1 else stale)]
+
+    c = cycle_of(start + 250) + 400
+    counter_reads(run, c, (0x10, 0x15, 0x16))
+    for addr in range(0x10, 0x15):
+        index = run.read(c, 4, addr)
+        if addr == 0x11:
+            run.ranges[index] = (ROADS_HELD - loose[-1] - 1, ROADS_HELD - loose[0])
+
+
+def overdue(run):
+    """Lane entries that have been due for 256 cycles and more when they
+    leave (the last case of the filter run)"""
+
+    # The counters that the case reads start from 0 once the lanes of the
+    # case before have drained, and dead time 0 lets a partition repeat a
+    # tube at one leading time.
+    run.case = "entries due for 256 cycles"
+    c = run.quiet() + m.DEFAULT_WAIT + 200
+    for part in range(4):
+        run.write(c, part, 0x01, 0)
+        run.write(c, part, 0x04, 255)
+        for addr in (0x10, 0x14, 0x15, 0x16):
+            run.write(c, part, addr, 0)
+
+    # Every partition sends 48 hits of crossing Y, one at every edge and
+    # each partition one edge after the one before, which fill the lanes.
+    # The first ones wait 255 cycles, and the wait is lowered to 0 for the
+    # rest, which are due at once but stay behind the first. Once those
+    # retire, 192 words of Y reach a filer that takes one word of a slot in
+    # a cycle, so each partition retires one hit in four cycles against one
+    # entry in 3.12, and its last entries have been due for about 256
+    # cycles when they leave.
+    base = m.bx_at_cycle(run.quiet()) + 10
+    y = (base - 30) & 0x7FF
+    for part in range(4):
+        for k in range(m.LANE_ENTRIES):
+            run.hit(base + part + k, part, k % 2, 4 + 3 * (k // 2 % 8), (32 * y + 480) & 0xFFFF, 100)
+    lowered = [run.write(cycle_of(base) + 30, part, 0x04, 0) for part in range(4)]
+    phases = m.phase_edges(run.stim)
+    release = m.arrival_cycle(base, phases, m.EARLY) + 255 + 2
+    for timing in (m.EARLY, m.LATE):
+        for part, index in enumerate(lowered):
+            entered = m.arrival_cycle(base + part, phases, timing)
+            decoded = m.seed_times(run.stim, timing)[index]
+            aim(entered + 8 <= decoded <= release - 100,
+                f"{run.name}: partition {part} lowers its wait at cycle {decoded}, its first hit enters at {entered}"
+                f" ({timing.name} timing)")
+
+    # Lone hits at every edge from 100 cycles after the first hits are due,
+    # which the lanes must take while the last entries of Y drain
+    probe = m.bx_at_cycle(release + 100)
+    for part in range(4):
+        for k in range(200):
+            run.hit(probe + k, part, 0, 4 + 3 * (k % 8), (32 * (probe + k - 30)) & 0xFFFF, 100)
+    counter_reads(run, cycle_of(probe + 200) + 100, (0x10, 0x14, 0x15, 0x16))
 
 
 def track_roads(run, first, last, before=None, after=None):
