@@ -171,3 +171,4 @@ signoff-45,cdu_top,signoff,0.240,,0.066,0,0,410408,"release 2.1 run: top on rele
 crossing-check-2.1-release,cdu_partition,formal,,,,,,,"release 2.1 run: make check-crossing on the patched copy proves all eight tasks in 2,309 s (safety 2,308 s, open 1,938 s, limit 7,200 s); make check-banks 46 s"
 ci-dry-2.1-candidate,both,ci,,,,,,,"clean clone of 00c56eb with an empty HOME: ci: 12 passed, 0 failed in 1,108 s"
 ci-dry-2.1-release,both,ci,,,,,,,"clean clone of 99a50ac with an empty HOME: ci: 12 passed, 0 failed in 944 s"
+hold-and-overdue-cases,both,sim,,,,,,,"tb/sim.sh with aea9fc0's cases: filing fails 786bb67's RTL (25 errors: roads 28 to 44 full after the restart waits, HITS_LOST 39 to 40) and filter fails it (6 errors: HITS_LOST 118 in partitions 0, 2, 3); both pass on 664624e's RTL and each with only its own side of the mend; twelve runs from START 0, 1, 2"
