@@ -84,6 +84,7 @@ help:
 	@echo "make release-2.0                release 2.0 (single-port banks) rebuilt and signed off from its own commit in build/releases/2.0"
 	@echo "make release-2.1                release 2.1 (release 2.0 with the entry-reset ECO) rebuilt and signed off from its own commit in build/releases/2.1"
 	@echo "make test-entry-reset           a BX reset meeting a FIFO word, copy held: release 2.0's RTL fails, the RTL in rtl/ passes"
+	@echo "make test-fault-cases           the filing and filter runs failing on release 2.1's RTL, with either fault mended alone"
 	@echo "make own-checks                 the project's own checks on the routed levels (after make signoff)"
 	@echo "make ci                         the CI checks: function checks of both levels, flow through placement, early runs"
 	@echo "make test-checks                the project's own checks on inputs that must fail them"
@@ -535,6 +536,12 @@ equiv-single-port:
 .PHONY: test-entry-reset
 test-entry-reset:
 	@tests/test_entry_reset.sh --rtl-only --rtl rtl --ref-commit 3d336af
+
+# The road hold and overdue lane cases against release 2.1's RTL, which must
+# fail each of them, also with the other fault's files mended
+.PHONY: test-fault-cases
+test-fault-cases:
+	@tests/test_fault_cases.sh 786bb67
 
 # Sign-off's early run on the placed DEF, or the synthesized netlist where the level is not placed
 EARLY_INPUT ?= $(firstword $(wildcard $(BUILD)/$(LEVEL)/3_place.def) $(BUILD)/$(LEVEL)/synth/synth.v)

@@ -67,7 +67,7 @@ ci:
 	cat $(CI_OUT)/function.log $(CI_OUT)/layout.log; \
 	passed=$$(cat $(CI_OUT)/*.result 2>/dev/null | grep -c '^pass'); \
 	failed=$$(cat $(CI_OUT)/*.result 2>/dev/null | grep -c '^fail'); \
-	expected=11; \
+	expected=12; \
 	counted=$$((passed + failed)); \
 	if [ $$counted -ne $$expected ]; then \
 	  echo "ci: $$counted of $$expected steps reported"; failed=$$((failed + expected - counted)); fi; \
@@ -81,6 +81,7 @@ ci-function:
 	@$(call ci_step,function-cdu_partition,signoff run signoff/cdu_partition.toml --only $(CI_FUNCTION_CHECKS_cdu_partition) --out $(CI_OUT)/function-cdu_partition)
 	@$(call ci_step,function-cdu_top,signoff run signoff/cdu_top.toml --only $(CI_FUNCTION_CHECKS_cdu_top) --out $(CI_OUT)/function-cdu_top)
 	@$(call ci_step,entry-reset-rtl,$(MAKE) --no-print-directory test-entry-reset)
+	@$(call ci_step,fault-cases,$(MAKE) --no-print-directory test-fault-cases)
 	@$(call ci_step,test-checks,$(MAKE) --no-print-directory test-checks)
 	@$(call ci_step,check-banks,$(MAKE) --no-print-directory check-banks)
 
