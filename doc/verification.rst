@@ -1656,18 +1656,10 @@ Weaknesses
 Road holds and overdue lane entries
 -----------------------------------
 
-Commit ``664624e`` mends two faults of release 2.1's RTL that no run
-reached. Seeds for one slot back to back held it against a restart for as
-long as they lasted, so filing stopped and hits were lost. A lane entry
-that had been due for 256 cycles read as not due until the lanes' 9-bit
-cycle count wrapped, so the lanes stayed full after back-pressure had
-ended. Each fault gets a case at the end of an existing run, ``filing``
-for the road hold and ``filter`` for the lanes. The sign-off command
-takes a bench of at most twelve runs, and with the two cases as runs of
-their own its design check fails (``bench/runs: 14 runs (at most 12)``).
-The records of the earlier cases in both runs are unchanged, and their
-files only grow at the end, apart from the end-of-run line in
-``ctrl.hex``.
+Two cases stand at the end of existing runs, ``filing`` for a slot held
+by roads back to back and ``filter`` for lane entries held far past their
+deadline, because the sign-off command takes a bench of at most twelve
+runs. The records of the earlier cases in both runs are unchanged.
 
 Slot held by roads back to back
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1686,144 +1678,66 @@ after the first seed, partitions 1 to 3 each send a hit at every edge for
 + p) + 480, ToT 100), filed under X + 5 to X + 7. At the 10th and 11th of
 those edges partition 0 sends a pair at tube 20 with leading time 32(X +
 64) + 480, whose first word restarts the slot of X. At the end every
-partition reads ``HITS_RECEIVED``, ``HITS_LOST`` and ``SURVIVORS``, and
-the top its five counters.
+partition reads ``HITS_RECEIVED``, ``HITS_LOST`` (0) and ``SURVIVORS``,
+and the top its five counters.
 
-The filer now reports a restart that it holds back, and a road seed for
-that slot which starts a cycle later or after takes no hold and is
-answered stale (*Parsnip-CDU interface*, section "Where requests meet").
-When the answers turn is not fixed there, since it depends on when the
-restart word reaches the filer. The model files it at once, 193 cycles
-after the first seed's offer at its early timing and 214 at its late
-one. The generator therefore lets each road that the early timing starts
+A road seed for a slot whose restart waits is answered stale
+(*Parsnip-CDU interface*, section "Where requests meet"). When the
+answers turn depends on when the restart word reaches the filer, which
+the model places 193 cycles after the first seed's offer at its early
+timing and 214 at its late one. Each road that the early timing starts
 from eight cycles before the first of these to eight cycles after the
-second carry X's 14 words or a stale header, as alternative records.
-These are roads 23 to 27. Every other road record is exact: roads 0 to 22
-carry all 14 words of X, and roads 28 to 44 are stale.
-``STALE_ANSWERS`` is a range of 17 to 22 for the same reason. The
-testbench checks each record alone, so it would not see a full road
-after a stale one among those five. On ``664624e`` the answers turn at
-road 26.
+second may therefore carry X's 14 words or a stale header, as
+alternative records. These are roads 23 to 27. Roads 0 to 22 carry all
+14 words of X, and roads 28 to 44 are stale. ``STALE_ANSWERS`` is a range
+of 17 to 22 for the same reason.
 
-Entries due for 256 cycles
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Entries held past their deadline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A lane entry keeps its deadline in the 9-bit cycle count, and release 2.1
-took the head as due while the count was less than 256 past it.
-``664624e`` adds a sweep that marks every entry whose deadline has
-passed. An entry stays in its lane past its deadline only behind an older
-hit or under back-pressure, and with the road hold mended neither lasts
-long by itself. We tried two ways in scratch cases that are not kept. A
-``road_ready`` held low for 900 cycles under traffic from all four
-partitions stops only the road port, and every entry retired within a
-cycle of its deadline. Words of one crossing from all four partitions at
-the full rate, which the filer takes at one a cycle for one slot, retire
-each partition's hits at one in four cycles against one entry in 3.12,
-and hold an entry at most 191 cycles past its deadline at a wait of 0
-(48 entries at four cycles each), 52 at the default wait.
-
-The case adds an older hit that holds every younger one. Once the lanes
-of the case before it have drained, it clears the counters it reads and
-writes ``DEAD_TIME`` 0 and ``RETIRE_WAIT`` 255 in every partition. Each
-partition then sends 48 hits of one crossing Y, one at every edge, in
-the pattern above, partition p starting p edges after partition 0. A
-write offered 30 cycles after the first hits' edge lowers the wait to 0,
-which the generator checks lands at least eight cycles after each
-partition's first hit at both timings. The hits that enter before it
-wait 257 cycles and hold the rest, which are due at once. Once the first
-retire, 192 words of Y reach the filer at one a cycle, so the last
-entries of each partition leave about 256 cycles after their deadline.
-From 100 cycles after the first hits are due, every partition sends a
-lone hit in layer 0 at every edge for 200 edges. None of these may be
-lost. A lone hit at a wait of 0 is due two cycles after it enters, and by
-then the drain has freed about 30 entries of each partition (on
-``664624e`` no partition holds more than 20 of its 48 entries from the
-first of these hits on). At the end every partition reads
+Once the lanes of the case before it have drained, the case clears the
+counters it reads and writes ``DEAD_TIME`` 0 and ``RETIRE_WAIT`` 255 in
+every partition. Each partition then sends 48 hits of one crossing Y,
+one at every edge, in the pattern above, partition p starting p edges
+after partition 0. A write offered 30 cycles after the first hits' edge
+lowers the wait to 0, which the generator checks lands at least eight
+cycles after each partition's first hit at both timings. The hits that
+enter before it wait 257 cycles and hold the rest, which are due at
+once. Once the first retire, 192 words of Y reach the filer at one a
+cycle, so the last entries of each partition leave about 256 cycles
+after their deadline. From 100 cycles after the first hits are due,
+every partition sends a lone hit in layer 0 at every edge for 200 edges,
+and none may be lost. At the end every partition reads
 ``HITS_RECEIVED`` (248), ``NO_PARTNER`` (200), ``HITS_LOST`` (0) and
 ``SURVIVORS`` (48).
 
-The model takes this as the interface states it, which the generator
-needed for the case. Each entry keeps the wait in force at its entry,
-entries leave in arrival order, and an entry that an older one holds past
-its own deadline is compared with new hits for certain. Before, the model
-judged every pending entry by the wait in force at the time. All earlier
-cases are written byte for byte with the change. The model still has no
-back-pressure, so its ``HITS_LOST`` in this case counts the hits that
-find 48 pending entries, not the RTL's, and the case reads the counters
-only after the drain, where both give 0. Its top no longer flags a seed
-that reads a slot within the sweep's round when a newer word has
-restarted the slot since, because the seed then reads the newer crossing
-whatever the sweep does.
+The model takes the lanes as the interface states them. Each entry keeps
+the wait in force at its entry, entries leave in arrival order, and an
+entry that an older one holds past its own deadline is still compared
+with new hits. The model has no back-pressure, so its ``HITS_LOST`` in
+this case counts the hits that find 48 pending entries, and the case
+reads the counters only after the drain, where the model and the RTL
+both give 0. The model's top does not flag a seed that reads a slot
+within the sweep's round when a newer word has restarted the slot since,
+because the seed then reads the newer crossing whatever the sweep does.
 
-Results
-~~~~~~~
-
-``filing`` and ``filter`` with ``tb/sim.sh``, on ``664624e``'s RTL and,
-in a copy of this tree, on ``786bb67``'s RTL alone and with one side of
-the mend put in:
-
-======================== ===================================== =====================================
-RTL                      ``filing``                            ``filter``
-======================== ===================================== =====================================
-``786bb67``              fail, 25 errors: roads 28 to 44       fail, 6 errors: ``HITS_LOST`` 118
-                         carry X's 14 words, ``HITS_LOST`` 39, and ``NO_PARTNER`` 47 or 48 in
-                         39 and 40 in partitions 1 to 3,       partitions 0, 2 and 3
-                         ``SURVIVORS`` 210 and 211,
-                         ``STALE_ANSWERS`` 0,
-                         ``WORDS_OVERFLOW`` 584
-``786bb67``, lane of     fail, the same 25 errors              pass
-``664624e``
-``786bb67``, filer,      pass                                  fail, the same 6 errors
-extractor and top of
-``664624e``
-``664624e``              pass                                  pass
-======================== ===================================== =====================================
-
-Every error comes from the new cases, and the other ten runs pass on
-``786bb67`` as well. All twelve pass on ``664624e`` from a start of zeros,
-ones and random values. The ``filing`` run's restart under a held slot
-(C4) reads N's words on both RTLs.
-
-Each case takes 0.4 to 0.7 s as a run of its own. The sign-off command
-holds all runs under 40 s together. The twelve runs took 27.6 s in one
-pass before the cases were added, and 42.3 to 43.4 s in the three passes
-above, with a load average of 8 to 12 from other work on the machine.
-Under that load ``filter`` and ``filing`` took 16.6 to 18.2 s and 4.8 to
-5.2 s with their earlier cases alone and with the new ones alike, so the
-load and not the cases made the difference.
-
-The sign-off command's design, bench, coverage and mutant checks pass at
-both levels on these cases and ``664624e``'s RTL, with four cores
-(``--out build/so-holds-partition`` and ``so-holds-top``, mutants in 450
-s and 927 s):
-
-================= =============== ============== ======================== ==========================
-Level             Lines           Branches       Mutants, survivors       Release 2.1
-================= =============== ============== ======================== ==========================
-``cdu_partition`` 865 of 865      289 of 290     26 of 30, 20 of 20;      852 of 852, 285 of 288,
-                                                 8, 9, 14, 24             26 of 30, 20 of 20
-``cdu_top``       1,260 of 1,262  444 of 447     28 of 30, 18 of 20;      1,240 of 1,242, 438 of
-                                                 12, 32, 97, 102          443, 28 of 30, 18 of 20
-================= =============== ============== ======================== ==========================
-
-The survivors are release 2.1's under new numbers, and the lines and
-branches follow ``664624e``'s RTL. The partition's control mutant 97
-holds ``sweep_due`` at 0 in lane 2, which takes the lane's mend out of
-one lane. ``filter`` catches it in the new case (``HITS_LOST`` 118 in
-partitions 2 and 3), and it passes ``filter`` with the earlier cases
-alone, run from the draw's own mutated bench.
+Both cases fail on release 2.1's RTL (commit ``786bb67``). ``make
+test-fault-cases`` (``tests/test_fault_cases.sh``) runs ``filing`` and
+``filter`` there in a copy of the tree, alone and with either side of
+the mends put in, and demands that each run fail unless its own side is
+mended: the filer, extractor and top for ``filing``, the lane for
+``filter``. The failing lines and the sign-off checks on the cases are in
+``runs/hold-and-overdue-cases.rst``.
 
 Weaknesses
 ~~~~~~~~~~
 
-* The lane case holds its last entries only just long enough. On
-  ``664624e`` the latest retire 258, 255, 258 and 259 cycles after their
-  deadline in partitions 0 to 3, and release 2.1's compare misses the
-  head only from 257 on, so it fails in partitions 0, 2 and 3 and not in
-  1. A design that drained a few cycles faster would pass the case
-  without reaching the wrap. We found no legal traffic that does much
-  better, as above.
+* The lane case holds its last entries only just long enough. The latest
+  retire 258, 255, 258 and 259 cycles after their deadline in partitions
+  0 to 3, and a compare that wraps at 256 misses the head only from 257
+  on, so release 2.1's RTL fails the case in partitions 0, 2 and 3 and
+  not in 1. No legal traffic that holds entries much longer was found
+  (``runs/hold-and-overdue-cases.rst``).
 * The road hold's loose records cover five seeds around the turn, and
   the testbench does not check that the answers turn only once.
-* The gate-level check and the held-stage check were not run on these
-  cases.
+* The gate-level check and the held-stage check do not run these cases.
