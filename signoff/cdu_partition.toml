@@ -123,3 +123,9 @@ reason = "FIFO words, written before the write pointer that covers them moves, a
 [[goal]]
 figure = "power_mw"
 max = 11.6
+
+# Faults of release 2.1, each planted again in a copy, which the bench must catch
+[[fault]]
+name = "lane_wrap"
+patch = "tests/faults/lane_wrap.patch"
+fails = "bench:run/test=filter,period_ns=8.002"

@@ -106,3 +106,9 @@ reason = "with test_mode at 1 the reset synchronizers are bypassed and the ports
 [[goal]]
 figure = "power_mw"
 max = 57.3
+
+# Faults of release 2.1, each planted again in a copy, which the bench must catch
+[[fault]]
+name = "road_hold"
+patch = "tests/faults/road_hold.patch"
+fails = "bench:run/test=filing,period_ns=8.002"
