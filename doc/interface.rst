@@ -239,7 +239,11 @@ Cluster stream (partition north edge)
 ``clu_last`` form a valid/ready stream on ``clk_core``: a word moves at an
 edge where ``clu_valid`` and ``clu_ready`` are both high, and ``clu_valid``
 and the data hold until then. ``clu_last`` is 1 on every word, and the
-top does not read it.
+top does not read it. The lanes and the cluster builder compare leading
+times modulo 2^16 (2,048 crossings), so ``clu_ready`` must not stay low
+for 51.2 us or more, or hits that far apart can be taken as partners. The
+top takes words at one a cycle or more and holds ``clu_ready`` low only
+for short bursts.
 
 ======= ======== ===========================================================
 Bits    Field    Meaning
@@ -298,7 +302,11 @@ Address     Name            Access Reset   Meaning
 0x20-0x3F   THRESHOLD[n]    RW     8       ToT code threshold of tube n, [4:0]
 =========== =============== ====== ======= =================================
 
-The ``RETIRE_WAIT`` reset value of 139 is for 8.00 ns. At 115 MHz (8.70
+All four partitions must hold the same ``RETIRE_WAIT``, since the top's
+filing window leaves no room for a difference in their lane waits. A
+partition whose wait is a few tens of cycles longer than another's has
+words dropped as too old (``WORDS_OLD``). The ``RETIRE_WAIT`` reset value
+of 139 is for 8.00 ns. At 115 MHz (8.70
 ns) write 127 as the first access after every core reset; above 134 the
 lanes lose hits at full rate there.
 
