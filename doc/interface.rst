@@ -171,8 +171,9 @@ Lanes
   retiring in the same cycle as a new arrival's compare still receives
   that match. A new hit is compared with every hit pending in any lane at its
   arrival, which is every hit that arrived at most ``RETIRE_WAIT`` + 1, and
-  never fewer than 4, core cycles before it (about 44 crossings at the default). Lost hits and
-  after-pulses are compared with nothing.
+  never fewer than 4, core cycles before it (about 44 crossings at the
+  default), and under back-pressure also older hits that have not yet
+  retired. Lost hits and after-pulses are compared with nothing.
 
 Partner
   Two hits are partners when their layers differ by exactly one, their tube
