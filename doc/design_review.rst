@@ -23,7 +23,10 @@ derivative after release 1.4 was reviewed against release 1.4 as built
 and the kit's single-port macro, and found D1 to D6, three serious and
 three minor. The FIFO entry ECO after release 2.0 was reviewed against
 release 2.0 as built and found E1 to E5, two serious and three minor, all
-in how the fix is shown rather than in the fix. Every
+in how the fix is shown rather than in the fix. Release 2.1 as built was
+found to have three faults (M1 to M3), and their mends were reviewed the
+same way, together with every compare of an age or a deadline in a
+wrapping count, which found M4 to M7, four minor. Every
 fix is now in the *Parsnip-CDU specification*, and
 where it changes what is seen at the ports, in the *Parsnip-CDU
 interface*. No requirement was eased.
@@ -613,6 +616,78 @@ specification* that carries it.
        only in the named lines, the wrapper proved equal to release 2.0's),
        ``make eco-equiv``
      - Change after release 2.0
+   * - M1
+     - Road seeds for one slot back to back hold it in every cycle, so a
+       word of crossing X + 64 that restarts the slot waits at the head of
+       the filer's queue for as long as the seeds last, filing stops and
+       the lanes lose hits (45 roads: 39 and 40 hits lost in partitions 1
+       to 3).
+     - serious
+     - The filer reports a restart that it holds back, a cycle later, and
+       a road seed for that slot takes no hold and is answered stale. A
+       restart waits at most eight cycles.
+     - ``filing`` (the slot-hold case), ``make test-fault-cases``, the
+       top's sign-off ``faults`` check (``road_hold``)
+     - Slot lock and packet buffer
+   * - M2
+     - A lane head due for 256 cycles or more reads as not due in the 9-bit
+       cycle count, so after long back-pressure the lanes stay full and
+       lose hits while the filer is idle.
+     - serious
+     - A sweep marks each entry once its deadline has passed, and a marked
+       head is due.
+     - ``filter`` (the overdue-entry case), ``make test-fault-cases``, the
+       partition's sign-off ``faults`` check (``lane_wrap``)
+     - Retirement and judgement
+   * - M3
+     - The core side's copy of the BX reset asserts at any time in the core
+       cycle and was used as data by the FIFO's read logic, so the word
+       gate, ``word_valid`` and the read pointer could see one assertion at
+       different edges: a word presented twice, or a word mixed from two
+       entries.
+     - serious
+     - The copy reaches the read logic only through one core flop outside
+       the BX reset, bounded to take the assertion at the second core edge
+       after the fall. The crossing check resolves an assertion at each
+       flop and gate on its own.
+     - ``make check-crossing``, ``make test-crossing`` (release 2.1's
+       crossing fails), ``tests/crossing/reset_loads.py``
+     - Hit crossing
+   * - M4
+     - The sample flop behind a two-flop copy delayed the release by a core
+       edge, so the clear request rose at the fourth core edge after the
+       release and the hit at the window's 18th edge could be dropped.
+     - minor
+     - The copy is one flop and the sample is its second stage, so the
+       release takes two core edges as before.
+     - ``cdc`` and the exact-window run, ``make check-crossing``
+     - Hit crossing
+   * - M5
+     - An idle expiry in the last held cycle of a restart suppressed the
+       report, so a seed starting right after held the slot again and the
+       restart waited ten cycles.
+     - minor
+     - The filer reports a restart held back by an expiry as well.
+     - no run reaches an expiry in that cycle; the case was worked by hand
+     - Slot lock and packet buffer
+   * - M6
+     - The lanes and the cluster builder compare leading times modulo
+       2^16, so a partition whose cluster stream is held for 2,048
+       crossings pairs hits 51.2 us apart.
+     - minor
+     - No change: the top takes words at one a cycle or more. The
+       interface bounds how long ``clu_ready`` may stay low.
+     - a trial run beside the testbench; no run of the testbench
+     - Retirement and judgement
+   * - M7
+     - The filing window assumes the same ``RETIRE_WAIT`` in every
+       partition, and a partition with a longer wait has words dropped as
+       too old.
+     - minor
+     - No change: the interface says that every partition must hold the
+       same wait.
+     - a trial run beside the testbench; no run of the testbench
+     - Filing window
 
 The first review found no fault in the SRAM read paths at the slow corner,
 the seed and road port budgets, the hold-buffer share, the IR-drop split
