@@ -94,7 +94,7 @@ help:
 	@echo "make test-power-props           formal properties of gated registers on the RTL and on their mutants (outside CI)"
 	@echo "make test-cdc-hold              the cdc run with a synchronizer stage held, on the fixed and on faulty crossings (outside CI)"
 	@echo "make check-crossing             formal check of the hit FIFO crossing (CROSSING_RTL, default rtl/cdu_hit_cdc.sv)"
-	@echo "make test-crossing              that check failing on release 1.2's crossing and on mutants, passing on CROSSING_RTL"
+	@echo "make test-crossing              that check failing on releases 1.2, 2.0 and 2.1 and on mutants, passing on CROSSING_RTL"
 	@echo "make equiv-crossing             both levels' RTL against release 1.2's with the hit FIFO crossing set aside"
 	@echo "make equiv-single-port          both levels' RTL against release 1.4's with the FIFO, arrival stage and bank wrapper set aside"
 	@echo "make check-banks                formal check that no history bank's single port gets two accesses at one edge (BANKS_RTL, default rtl/)"

@@ -8,7 +8,7 @@ cd "$(dirname "$0")/../.."
 rtl=${1:-rtl/cdu_hit_cdc.sv}
 name=${2:-check}
 shift 2 2>/dev/null || shift $#
-all_tasks="safety open read entry delivery burst reach reach_resets"
+all_tasks="safety stop open read entry delivery burst reach reach_resets"
 tasks=${*:-$all_tasks}
 run=build/crossing/$name
 label=check-crossing
@@ -56,11 +56,12 @@ fi
 # reset of its write side and of its entries on nets of their own.
 rm -rf "$run"
 mkdir -p "$run"
-cp tests/crossing/crossing.sby tests/crossing/tick_map.v tests/crossing/crossing_check.sv \
-  tests/crossing/crossing_wire.sv tests/crossing/reset_route.sv tests/crossing/cdu_sync.sv \
-  tests/crossing/cdu_reset_sync.sv tests/crossing/clock_gate_model.sv "$run/"
+cp tests/crossing/crossing.sby tests/crossing/tick_map.v tests/crossing/capture_windows.py \
+  tests/crossing/crossing_check.sv tests/crossing/crossing_wire.sv tests/crossing/reset_route.sv \
+  tests/crossing/cdu_sync.sv tests/crossing/cdu_reset_sync.sv tests/crossing/clock_gate_model.sv "$run/"
 cp rtl/cdu_pkg.sv rtl/cdu_clock_gate.sv "$run/"
-if ! python3 tests/crossing/reset_routes.py "$rtl" "$run/cdu_hit_cdc.sv" > "$run/reset_routes.log" 2>&1; then
+if ! python3 tests/crossing/reset_routes.py "$rtl" "$run/cdu_hit_cdc.sv" "$run/crossing_design.svh" \
+  > "$run/reset_routes.log" 2>&1; then
   echo "$label: FAIL ($(tail -1 "$run/reset_routes.log"))"
   exit 1
 fi

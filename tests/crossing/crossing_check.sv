@@ -1,4 +1,6 @@
 // Hit FIFO crossing under free clocks, route delay, late resolution and resets of either domain
+`include "crossing_design.svh"
+
 module crossing_check #(
   parameter int FEWEST_CORE_EDGES = 3,
   parameter int MOST_CORE_EDGES = 4,
@@ -169,6 +171,21 @@ module crossing_check #(
   assign u_dut.rst_bx_write_n = write_reset_n;
   assign u_dut.rst_bx_entry_n = entry_reset_n;
 
+`ifdef BX_RESET_SAMPLE
+  // The copy feeds only a core flop of its own clock, which takes it as any
+  // flop does (capture_windows.py), so its input gets no route model. The
+  // constraints bound the copy's route and the path to that flop together,
+  // so that the flop takes the copy's assertion cleanly at the second core
+  // edge after the fall at the latest: the assertion arrives before the step
+  // of that edge, no longer in it.
+  assign u_dut.`BX_RESET_SAMPLE.u_wire.take = 1'b1;
+  assign u_dut.`BX_RESET_SAMPLE.u_wire.resolved = u_dut.`BX_RESET_SAMPLE.u_wire.d;
+
+  always_comb begin
+    assume (!(clk_core && u_dut.u_reset_sync_bx_core.u_wire.owed_last));
+  end
+`endif
+
   // FIFO writes at clk_bx edges
   logic request_last = 1'b0;
   logic clearing_last = 1'b0;
@@ -195,11 +212,20 @@ module crossing_check #(
   // side's copy (bx_running low), or if it was written while the core
   // side's clear request stood. A word read between the BX reset's fall at
   // its source and the copy's assertion is one that was read before the
-  // reset, at most one core edge late.
+  // reset, at most one core edge late. Where bx_running falls between edges
+  // in the step of a core edge, the read logic may see it either way at
+  // that edge, so a word read there counts as read before it.
   logic first_written = 1'b0;
   logic first_delivered = 1'b0;
   logic second_delivered = 1'b0;
   logic first_stale = 1'b0;
+  logic bx_running_last = 1'b0;
+  logic copy_running_last = 1'b0;
+  logic copy_falls_at_edge;
+  logic bx_seen_low;
+
+  assign copy_falls_at_edge = core_edge && copy_running_last && !u_dut.u_reset_sync_bx_core.rst_out_n;
+  assign bx_seen_low = !u_dut.bx_running && !(copy_falls_at_edge && bx_running_last);
 
   // properties 1 and 2
 `ifdef CHECK_SAFETY
@@ -325,6 +351,24 @@ module crossing_check #(
   end
 `endif
 
+  // Property 6: from the third core edge after the BX reset falls at its
+  // source until it rises, the read logic sees the copy asserted, so the
+  // cleared write pointer, which the core side can compare at that edge at
+  // the earliest, is never used. At most one word is read after the fall.
+  logic [1:0] fall_edges = '0;
+  logic       read_after_fall = 1'b0;
+
+`ifdef CHECK_STOP
+  always_comb begin
+    if (!rst_bx_n && fall_edges == 2'd2) begin
+      assert (!u_dut.bx_running);
+    end
+    if (core_edge && !rst_bx_n && u_dut.read) begin
+      assert (!read_after_fall);
+    end
+  end
+`endif
+
   // Property 4 from property 3 and the two lemmas, which are assumed here
   // only because their own tasks prove them on this same model. A word owed
   // by property 4 is owed on the read side with the same age, since the
@@ -346,6 +390,7 @@ module crossing_check #(
 
   // covers
   logic any_delivered = 1'b0;
+  logic copy_at_edge = 1'b0;
   logic request_cut = 1'b0;
   logic bx_reset_in_handshake = 1'b0;
   logic joint_reset = 1'b0;
@@ -395,6 +440,12 @@ module crossing_check #(
     cover (core_edge && u_dut.read && !write_reset_n && !entry_reset_n);
     // the copy asserted before the write side sees the reset
     cover (!u_dut.u_reset_sync_bx_core.rst_seen_n && write_reset_n && !rst_bx_n);
+    // the copy asserting in the step of a core edge while reading is open,
+    // and the read logic still seeing it released after that edge
+    cover (copy_at_edge && u_dut.bx_running && u_dut.read_open);
+    // a word read at the second core edge after the BX reset's fall, the
+    // latest that property 6 allows
+    cover (core_edge && !rst_bx_n && fall_edges == 2'd1 && u_dut.read);
   end
 `endif
 
@@ -427,7 +478,9 @@ module crossing_check #(
     second_delivered <= second_delivered || delivered_second;
     first_stale <= first_stale
       || (wrote_first && u_dut.request)
-      || ((first_written || wrote_first) && (!rst_core_n || !u_dut.bx_running));
+      || ((first_written || wrote_first) && (!rst_core_n || bx_seen_low));
+    bx_running_last <= u_dut.bx_running;
+    copy_running_last <= u_dut.u_reset_sync_bx_core.rst_out_n;
 
     if (!rst_core_n) begin
       edges_since_read <= 2'd3;
@@ -453,7 +506,16 @@ module crossing_check #(
       && (first_overwritten || (open_owed && wrote && u_dut.write_count[2:0] == first_entry));
     first_read <= !wrote_first && (first_read || read_first_entry);
 
+    if (rst_bx_n) begin
+      fall_edges <= '0;
+      read_after_fall <= 1'b0;
+    end else if (core_edge) begin
+      fall_edges <= fall_edges == 2'd2 ? 2'd2 : fall_edges + 1'b1;
+      read_after_fall <= read_after_fall || u_dut.read;
+    end
+
     any_delivered <= any_delivered || delivered;
+    copy_at_edge <= copy_falls_at_edge;
     // the request falls without reading opening only by a reset of either domain
     request_cut <= request_cut || (request_last && !u_dut.request && !u_dut.read_open);
     bx_reset_in_handshake <= bx_reset_in_handshake

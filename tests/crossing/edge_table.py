@@ -12,6 +12,7 @@ COLUMNS = [
     ("write_rst", "crossing_check.write_reset_n"),
     ("entry_rst", "crossing_check.entry_reset_n"),
     ("copy_rst", "crossing_check.u_dut.u_reset_sync_bx_core.rst_seen_n"),
+    ("copy", "crossing_check.u_dut.u_reset_sync_bx_core.rst_out_n"),
     ("hit", "crossing_check.hit_valid"),
     ("request", "crossing_check.u_dut.request"),
     ("clearing", "crossing_check.u_dut.clearing"),
@@ -24,6 +25,8 @@ COLUMNS = [
     ("bx_running", "crossing_check.u_dut.bx_running"),
     ("read_open", "crossing_check.u_dut.read_open"),
     ("rd_count", "crossing_check.u_dut.read_count"),
+    ("read", "crossing_check.u_dut.read"),
+    ("valid", "crossing_check.u_dut.word_valid"),
     ("word", None),
 ]
 

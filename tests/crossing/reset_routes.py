@@ -1,5 +1,11 @@
 #!/usr/bin/env python3
-"""Copy of the crossing under check with the BX reset of its write side and of its entries on nets of their own."""
+"""Copy of the crossing under check with the BX reset of its write side and of its entries on nets of their own.
+
+  reset_routes.py RTL COPY HEADER
+
+HEADER tells the check which flop, if any, samples the core side's copy of the
+BX reset before the read logic sees it.
+"""
 
 import re
 import sys
@@ -18,8 +24,22 @@ def block_end(lines, start):
     return None
 
 
+def sample_instance(lines, copy_start, copy_end):
+    # the cdu_sync instance whose input is the copy's output
+    copy_lines = " ".join(lines[copy_start:copy_end + 1])
+    output = re.search(r"\.rst_out_n\s*\(\s*(\w+)\s*\)", copy_lines)
+    if output is None:
+        return None
+    code = "\n".join(line.split("//")[0] for line in lines)
+    instances = re.finditer(r"\bcdu_sync\s*(?:#\s*\((?:[^()]|\([^()]*\))*\))?\s*(u_\w+)\s*\(((?:[^()]|\([^()]*\))*)\)\s*;", code)
+    for instance in instances:
+        if re.search(rf"\.d\s*\(\s*{output.group(1)}\s*\)", instance.group(2)):
+            return instance.group(1)
+    return None
+
+
 def main():
-    source, target = sys.argv[1], sys.argv[2]
+    source, target, header = sys.argv[1], sys.argv[2], sys.argv[3]
     lines = open(source).read().split("\n")
 
     module = next((i for i, line in enumerate(lines) if re.match(r"\s*module\s+cdu_hit_cdc\b", line)), None)
@@ -60,6 +80,7 @@ def main():
     if counts["write"] == 0:
         sys.exit(f"reset_routes: no write-side register of {source} takes rst_bx_n")
 
+    sample = sample_instance(lines, copy_start, copy_end)
     lines[header_end + 1:header_end + 1] = [
         "",
         "  // BX reset on the write side's and the entries' routes, driven by the check",
@@ -67,7 +88,12 @@ def main():
         "  logic rst_bx_entry_n;",
     ]
     open(target, "w").write("\n".join(lines))
-    print(f"reset_routes: {source}: write side {counts['write']}, entries {counts['entry']}, copy {counts['copy']}")
+    with open(header, "w") as options:
+        options.write(f"// Written by reset_routes.py from {source}\n")
+        if sample:
+            options.write(f"`define BX_RESET_SAMPLE {sample}\n")
+    print(f"reset_routes: {source}: write side {counts['write']}, entries {counts['entry']}, copy {counts['copy']}, "
+          f"sample of the copy {sample or 'none'}")
 
 
 if __name__ == "__main__":

@@ -11,11 +11,11 @@ status=0
 mkdir -p "$scratch"
 
 # One run of the check. A design that must fail runs one task alone, and
-# that task must fail on an assertion (the one at line ASSERT_LINE of the
+# that task must fail on an assertion (one of those at ASSERT_LINES of the
 # check, where given) and leave its trace.
 expect() {
-  local name=$1 file=$2 want=$3 task=${4:-safety_block} assert_line=${5:-}
-  local line
+  local name=$1 file=$2 want=$3 task=${4:-safety_block} assert_lines=${5:-}
+  local line on_line=0 assert_line
   if [ $want = FAIL ]; then
     line=$(tests/crossing/check_crossing.sh "$file" "$name" $task | tail -1)
   else
@@ -25,12 +25,15 @@ expect() {
   if [ $want = PASS ] && [[ $line == "check-crossing: PASS"* ]]; then
     return 0
   fi
+  for assert_line in $assert_lines; do
+    [[ $line == *"crossing_check.sv:$assert_line."* ]] && on_line=1
+  done
   if [ $want = FAIL ] && [[ $line == *" $task FAIL "* ]] && [[ $line == *"failed crossing_check"* ]] \
-    && [[ -z $assert_line || $line == *"crossing_check.sv:$assert_line."* ]] \
+    && [[ -z $assert_lines || $on_line = 1 ]] \
     && [ -f build/crossing/$name/$task-edges.txt ]; then
     return 0
   fi
-  echo "$label: $name must $want${4:+ in task $task}${5:+ on the assertion at line $assert_line}"
+  echo "$label: $name must $want${4:+ in task $task}${5:+ on an assertion at line $assert_lines}"
   status=1
 }
 
@@ -66,6 +69,24 @@ elif git show 3d336af:rtl/cdu_hit_cdc.sv > "$scratch/release-2.0.sv"; then
   expect release-2.0 "$scratch/release-2.0.sv" FAIL safety_block "$parity_line"
 else
   echo "$label: release 2.0's crossing not found in the repository"
+  status=1
+fi
+
+# Release 2.1's crossing uses the core side's copy of the BX reset, which
+# asserts at any time in the core cycle, directly in the read logic. A
+# read-phase core edge in the copy's capture window can set word_valid while
+# the word register's clock gate stays closed, so the register's last word is
+# presented again, or can load some of the register's bits and not others.
+# It must fail on property 1, on a word never written or delivered twice.
+word_lines=$(grep -n '^      assert (\(word_parity_ok\|first_written\|!first_delivered\|!second_delivered\));$' \
+  tests/crossing/crossing_check.sv | cut -d: -f1 | tr '\n' ' ')
+if [ -z "$word_lines" ]; then
+  echo "$label: the word assertions of property 1 not found in the check"
+  status=1
+elif git show 786bb67:rtl/cdu_hit_cdc.sv > "$scratch/release-2.1.sv"; then
+  expect release-2.1 "$scratch/release-2.1.sv" FAIL safety_block "$word_lines"
+else
+  echo "$label: release 2.1's crossing not found in the repository"
   status=1
 fi
 
@@ -112,6 +133,13 @@ fi
 # output word not loaded from entry 5, for the delivery task, since the lemmas do not look at the output word
 if mutate word-five-unloaded 's/^    \.enable      (read),$/    .enable      (read \&\& read_count[2:0] != 3'"'"'d5),/'; then
   expect word-five-unloaded "$scratch/word-five-unloaded.sv" FAIL delivery
+fi
+
+# A sample of two stages lets the read logic see the copy released at the
+# third core edge after the BX reset's fall, when the cleared write pointer
+# can already have reached it. Property 6 must catch it.
+if mutate sample-two-stages 's/^    \.STAGES (1)$/    .STAGES (2)/'; then
+  expect sample-two-stages "$scratch/sample-two-stages.sv" FAIL stop
 fi
 
 expect design "$rtl" PASS

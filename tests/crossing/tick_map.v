@@ -1,5 +1,7 @@
 // Clocked flops of the crossing as flops of the solver's step, loading only in
-// the steps in which their clock has an edge
+// the steps in which their clock has an edge. Each load goes through a
+// $__capture cell and each output that a reset can change between edges
+// through a $__async_q cell, which capture_windows.py resolves per endpoint.
 (* techmap_celltype = "$dff" *)
 module tick_dff (CLK, D, Q);
   parameter WIDTH = 1;
@@ -9,11 +11,24 @@ module tick_dff (CLK, D, Q);
   output [WIDTH-1:0] Q;
 
   wire tick = CLK_POLARITY ? CLK : !CLK;
+  wire [WIDTH-1:0] loaded;
+
+  \$__capture #(
+    .WIDTH (WIDTH),
+    .HAS_RESET (0),
+    .RESET_POLARITY (1'b1)
+  ) capture (
+    .TICK  (tick),
+    .D     (D),
+    .HELD  (Q),
+    .RESET (1'b0),
+    .Y     (loaded)
+  );
 
   \$ff #(
     .WIDTH (WIDTH)
   ) _TECHMAP_REPLACE_ (
-    .D (tick ? D : Q),
+    .D (loaded),
     .Q (Q)
   );
 endmodule
@@ -30,11 +45,24 @@ module tick_dffe (CLK, EN, D, Q);
 
   wire tick = CLK_POLARITY ? CLK : !CLK;
   wire enable = EN_POLARITY ? EN : !EN;
+  wire [WIDTH-1:0] loaded;
+
+  \$__capture #(
+    .WIDTH (WIDTH),
+    .HAS_RESET (0),
+    .RESET_POLARITY (1'b1)
+  ) capture (
+    .TICK  (tick && enable),
+    .D     (D),
+    .HELD  (Q),
+    .RESET (1'b0),
+    .Y     (loaded)
+  );
 
   \$ff #(
     .WIDTH (WIDTH)
   ) _TECHMAP_REPLACE_ (
-    .D (tick && enable ? D : Q),
+    .D (loaded),
     .Q (Q)
   );
 endmodule
@@ -54,15 +82,36 @@ module tick_adff (CLK, ARST, D, Q);
   wire tick = CLK_POLARITY ? CLK : !CLK;
   wire reset = ARST_POLARITY ? ARST : !ARST;
   wire [WIDTH-1:0] held;
+  wire [WIDTH-1:0] loaded;
+
+  \$__capture #(
+    .WIDTH (WIDTH),
+    .HAS_RESET (1),
+    .RESET_POLARITY (ARST_POLARITY)
+  ) capture (
+    .TICK  (tick),
+    .D     (D),
+    .HELD  (held),
+    .RESET (ARST),
+    .Y     (loaded)
+  );
 
   \$ff #(
     .WIDTH (WIDTH)
   ) _TECHMAP_REPLACE_ (
-    .D (reset ? ARST_VALUE : tick ? D : held),
+    .D (reset ? ARST_VALUE : loaded),
     .Q (held)
   );
 
-  assign Q = reset ? ARST_VALUE : held;
+  \$__async_q #(
+    .WIDTH (WIDTH),
+    .RESET_POLARITY (ARST_POLARITY)
+  ) async_q (
+    .NOW    (reset ? ARST_VALUE : held),
+    .BEFORE (held),
+    .RESET  (ARST),
+    .Y      (Q)
+  );
 endmodule
 
 (* techmap_celltype = "$adffe" *)
@@ -82,15 +131,36 @@ module tick_adffe (CLK, ARST, EN, D, Q);
   wire reset = ARST_POLARITY ? ARST : !ARST;
   wire enable = EN_POLARITY ? EN : !EN;
   wire [WIDTH-1:0] held;
+  wire [WIDTH-1:0] loaded;
+
+  \$__capture #(
+    .WIDTH (WIDTH),
+    .HAS_RESET (1),
+    .RESET_POLARITY (ARST_POLARITY)
+  ) capture (
+    .TICK  (tick && enable),
+    .D     (D),
+    .HELD  (held),
+    .RESET (ARST),
+    .Y     (loaded)
+  );
 
   \$ff #(
     .WIDTH (WIDTH)
   ) _TECHMAP_REPLACE_ (
-    .D (reset ? ARST_VALUE : tick && enable ? D : held),
+    .D (reset ? ARST_VALUE : loaded),
     .Q (held)
   );
 
-  assign Q = reset ? ARST_VALUE : held;
+  \$__async_q #(
+    .WIDTH (WIDTH),
+    .RESET_POLARITY (ARST_POLARITY)
+  ) async_q (
+    .NOW    (reset ? ARST_VALUE : held),
+    .BEFORE (held),
+    .RESET  (ARST),
+    .Y      (Q)
+  );
 endmodule
 
 (* techmap_celltype = "$aldff" *)
@@ -105,17 +175,38 @@ module tick_aldff (CLK, ALOAD, AD, D, Q);
   output [WIDTH-1:0] Q;
 
   wire tick = CLK_POLARITY ? CLK : !CLK;
-  wire load = ALOAD_POLARITY ? ALOAD : !ALOAD;
+  wire reset = ALOAD_POLARITY ? ALOAD : !ALOAD;
   wire [WIDTH-1:0] held;
+  wire [WIDTH-1:0] loaded;
+
+  \$__capture #(
+    .WIDTH (WIDTH),
+    .HAS_RESET (1),
+    .RESET_POLARITY (ALOAD_POLARITY)
+  ) capture (
+    .TICK  (tick),
+    .D     (D),
+    .HELD  (held),
+    .RESET (ALOAD),
+    .Y     (loaded)
+  );
 
   \$ff #(
     .WIDTH (WIDTH)
   ) _TECHMAP_REPLACE_ (
-    .D (load ? AD : tick ? D : held),
+    .D (reset ? AD : loaded),
     .Q (held)
   );
 
-  assign Q = load ? AD : held;
+  \$__async_q #(
+    .WIDTH (WIDTH),
+    .RESET_POLARITY (ALOAD_POLARITY)
+  ) async_q (
+    .NOW    (reset ? AD : held),
+    .BEFORE (held),
+    .RESET  (ALOAD),
+    .Y      (Q)
+  );
 endmodule
 
 (* techmap_celltype = "$aldffe" *)
@@ -132,16 +223,37 @@ module tick_aldffe (CLK, ALOAD, AD, EN, D, Q);
   output [WIDTH-1:0] Q;
 
   wire tick = CLK_POLARITY ? CLK : !CLK;
-  wire load = ALOAD_POLARITY ? ALOAD : !ALOAD;
+  wire reset = ALOAD_POLARITY ? ALOAD : !ALOAD;
   wire enable = EN_POLARITY ? EN : !EN;
   wire [WIDTH-1:0] held;
+  wire [WIDTH-1:0] loaded;
+
+  \$__capture #(
+    .WIDTH (WIDTH),
+    .HAS_RESET (1),
+    .RESET_POLARITY (ALOAD_POLARITY)
+  ) capture (
+    .TICK  (tick && enable),
+    .D     (D),
+    .HELD  (held),
+    .RESET (ALOAD),
+    .Y     (loaded)
+  );
 
   \$ff #(
     .WIDTH (WIDTH)
   ) _TECHMAP_REPLACE_ (
-    .D (load ? AD : tick && enable ? D : held),
+    .D (reset ? AD : loaded),
     .Q (held)
   );
 
-  assign Q = load ? AD : held;
+  \$__async_q #(
+    .WIDTH (WIDTH),
+    .RESET_POLARITY (ALOAD_POLARITY)
+  ) async_q (
+    .NOW    (reset ? AD : held),
+    .BEFORE (held),
+    .RESET  (ALOAD),
+    .Y      (Q)
+  );
 endmodule
