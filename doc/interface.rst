@@ -54,9 +54,11 @@ BX reset alone
   presented at a ``clk_bx`` edge while the partition's BX domain is in
   reset, which includes the two edges after ``rst_bx_n`` rises, is ignored.
   The core side sees the BX reset through its own reset synchronizer,
-  within one core period (8.00 ns) of the BX side. It then stops reading,
-  before the cleared write pointer can reach it, and empties its read
-  pointer. After the release it takes the same handshake as after a core
+  whose output one core flop samples before the read logic uses it. A word
+  can still be read at the first or the second core edge after the
+  partition's synchronized BX reset asserts, and reading stops from the
+  third, before the cleared write pointer can reach the read logic. The
+  core side then empties its read pointer. After the release it takes the same handshake as after a core
   reset, so the hits presented until it ends are dropped without being
   counted, and a BX reset never replays an old FIFO word. Hits already
   read from the FIFO (in the arrival stage, the lanes or the cluster
@@ -64,7 +66,7 @@ BX reset alone
 
   A word still in the FIFO when the BX reset starts is either dropped
   without being counted, or delivered once, when the core side reads it
-  before it sees the reset. Reads are two core cycles apart, so at most
+  at one of those two edges. Only one of them is a read phase, so at most
   one word per partition is delivered this way, the oldest one not yet
   read. A delivered word is the word as sent, counted in
   ``HITS_RECEIVED``, and in ``PARITY_ERRORS`` only if it was sent with bad

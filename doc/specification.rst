@@ -131,7 +131,9 @@ core edges of its write, and writes are at least three core edges apart,
 so in running the FIFO still holds two or three words at most. Eight
 entries keep the Gray counter a power of two and leave room for the
 synchronizer delay on both pointers. The read side is closed while a reset
-of either domain is being cleared (see Resets).
+of either domain is being cleared (see Resets). The core side's copy of
+the BX reset asserts between core edges, so it reaches the read logic
+only through one core flop.
 
 Only the core reset moves the phase. A core reset alone clears the phase
 together with every register of the arrival stage, so after its release the
@@ -683,22 +685,27 @@ only place where the two domains meet. The rules are:
   again only after a clear handshake with the BX side, described below.
   Hits that arrive during the core reset and the handshake are dropped
   without being counted.
-* **BX reset alone.** The hit port register and the FIFO's write side
-  are cleared, apart from the entries. The BX reset reaches the core side
+* **BX reset alone.** The hit port register and the FIFO's write side are
+  cleared, apart from the entries. The BX reset reaches the core side
   through a reset synchronizer of its own (``u_reset_sync_bx_core``),
-  which asserts at once and releases on ``clk_core``. While it is
-  asserted the core side holds its request and its read window closed,
-  so reading stops before the cleared pointer can reach it, and after the
-  release reading starts again only after a whole clear handshake. The
-  words that the BX side writes between its release and the clear are
-  dropped with it. Hits already read from the FIFO finish normally, and
-  seeds and roads are not disturbed. The constraints let the copy assert
-  up to one core period (8.00 ns) after the BX side, so a word still in
-  the FIFO when the reset starts is dropped, or delivered once if the
-  core side reads it in that time. Reads are two core cycles apart, so
-  this can happen to one word at most. For a BX reset a word becomes
-  stale when the copy asserts (``bx_running`` falls), not when the reset
-  falls at its source.
+  which asserts at any time and releases on ``clk_core``. One core flop
+  (``u_sample_bx_reset``) samples it, and the read logic takes
+  ``bx_running`` from that flop alone, so that every flop and clock gate
+  of the read side sees the assertion at one edge. The constraints must
+  bound the copy's route and its path to the sample together to one core
+  period less the sample's setup time, so that the sample takes the
+  assertion at the second core edge after the BX reset falls at its source
+  at the latest. While ``bx_running`` is low the core side holds its
+  request and its read window closed, and after the release reading starts
+  again only after a whole clear handshake. The words that the BX side
+  writes between its release and the clear are dropped with it. Hits
+  already read from the FIFO finish normally, and seeds and roads are not
+  disturbed. A word can be read at the first or the second core edge after
+  the fall, one edge before the cleared write pointer can reach the read
+  logic at the third. Only one of the two is a read phase, so a word still
+  in the FIFO when the reset starts is dropped, or delivered once, and
+  this can happen to one word at most. For a BX reset a word becomes stale
+  when ``bx_running`` falls, not when the reset falls at its source.
 * **Joint reset.** Each side waits for its own release, so the handshake
   runs once both resets are released. This is what happens at every start.
 

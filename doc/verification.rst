@@ -687,6 +687,11 @@ Limits of RTL simulation
   ``PARITY_ERRORS``. No run of the testbench shows this window. The
   held-stage case of "FIFO entries without reset" below opens it by
   forcing the copy, and fails on release 2.0.
+* A reset that asserts close to an edge is seen by every flop at that edge
+  alike in simulation. In the layout each flop and clock gate resolves it
+  on its own, and in release 2.1 the read side's flops could take the
+  core side's copy of the BX reset differently at one edge. This rests on
+  the crossing check's capture windows (below).
 * The lane capacity is taken at ``LANES`` = 4 and ``DEPTH`` = 12, the RTL's
   defaults, which the testbench does not override.
 * At 8.00 ns no run shows a late clear answer. The two cases that need one
@@ -786,6 +791,23 @@ all seven tasks of the design in 2,789 s, where ``safety`` took 2,787 s of
 its 3,600 s limit. ``make check-crossing`` on the same check files then
 proves the seven tasks in 2,585 s with two solver processes. The runs are
 in ``runs/crossing-check.rst``, section "Release 2.0".
+
+A reset clears its flops at any moment of the other flops' cycles. The
+check resolves each such change that falls in the step of an edge at
+every flop bit and clock gate that samples it, before or after on its
+own, as it does at the synchronizers' first stages. Release 2.1's read
+logic took ``bx_running`` straight from the copy of the BX reset, so a
+read-phase edge in the copy's capture window could set ``word_valid``
+while the word register's gate stayed closed, and the register's last
+word was delivered again. The check fails release 2.1's crossing on
+property 1 in seconds. The design samples the copy with one core flop
+and is proved in all nine tasks, where property 6 (task ``stop``) proves
+that the read logic sees the BX reset from the third core edge after it
+falls, so that at most one word is read after the fall and the cleared
+write pointer is never used (``runs/crossing-reset-sample.rst``). A task
+outside the check (``safety_skew``) lets each flop see each cleared
+output on its own, as reset skew could show it, and fails the design
+through an entry's clock gate, a listed miss.
 
 Single-port history banks
 -------------------------
