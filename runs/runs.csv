@@ -172,3 +172,7 @@ crossing-check-2.1-release,cdu_partition,formal,,,,,,,"release 2.1 run: make che
 ci-dry-2.1-candidate,both,ci,,,,,,,"clean clone of 00c56eb with an empty HOME: ci: 12 passed, 0 failed in 1,108 s"
 ci-dry-2.1-release,both,ci,,,,,,,"clean clone of 99a50ac with an empty HOME: ci: 12 passed, 0 failed in 944 s"
 hold-and-overdue-cases,both,sim,,,,,,,"tb/sim.sh with aea9fc0's cases: filing fails 786bb67's RTL (25 errors: roads 28 to 44 full after the restart waits, HITS_LOST 39 to 40) and filter fails it (6 errors: HITS_LOST 118 in partitions 0, 2, 3); both pass on 664624e's RTL and each with only its own side of the mend; twelve runs from START 0, 1, 2"
+crossing-reset-sample-first,cdu_partition,formal,,,,,,,"capture windows on the mended crossing (664624e), first run, three solver processes: safety 2,554 s, open 1,960 s, stop 3 s and five more tasks proved; reach_resets failed at depth 80 on the joint reset cover, which the sample moves to step 80"
+test-crossing-reset-sample,cdu_partition,formal,,,,,,,"make test-crossing on ca6cfea, three solver processes: releases 1.2, 2.0 and 2.1 (property 1, word register's reset value delivered at step 69) and nine mutants fail as required; the mended crossing proved in all nine tasks in 3,110 s (safety 3,109 s, open 2,743 s)"
+crossing-check-reset-sample,cdu_partition,formal,,,,,,,"make check-crossing on ca6cfea, two solver processes: PASS in 2,942 s (safety 2,915 s, open 2,384 s, limit 7,200 s)"
+crossing-skew,cdu_partition,formal,,,,,,,"safety_skew on the mended crossing (each flop sees each cleared output on its own): FAIL in 29 s, entry 0 loaded through its gate as the write side sees the BX reset, read at the second core edge after the fall with bad parity; listed miss"

@@ -1,14 +1,15 @@
 #!/usr/bin/env python3
 """Per-endpoint capture of resets that change a flop output in the step of an edge, for the crossing check.
 
-  capture_windows.py IN.json OUT.json
+  capture_windows.py [--per-source] IN.json OUT.json
 
 IN is the check's netlist after tick_map.v, as written by write_json. Every
 flop loads through a $__capture cell and every flop output that a reset
 clears between edges comes from a $__async_q cell. OUT is the same netlist
 in which each flop bit takes, at its edge, either the load computed before
 this step's reset assertions or the one computed after them, each flop bit
-choosing for itself.
+choosing for itself. With --per-source each flop bit and its clock take
+every cleared output before or after on their own.
 """
 
 import argparse
