@@ -1,5 +1,7 @@
 // Formal model of the reset synchronizer, its reset input taken over a crossing path
-module cdu_reset_sync (
+module cdu_reset_sync #(
+  parameter int STAGES = 2
+) (
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
@@ -18,7 +20,8 @@ module cdu_reset_sync (
 
   // Both edges of the reset reach the flops over the route, which is
   // bounded like any crossing path. The assertion clears them on arrival,
-  // and the release may resolve one edge late.
+  // and the release may resolve one edge late. With one stage the release
+  // is resolved at held, and meta is left unused.
   logic rst_seen_n;
   logic meta;
   logic held;
@@ -31,7 +34,7 @@ module cdu_reset_sync (
       held <= 1'b0;
     end else begin
       meta <= sample;
-      held <= meta;
+      held <= (STAGES > 1) ? meta : sample;
     end
   end
 

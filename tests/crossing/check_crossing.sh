@@ -44,10 +44,16 @@ if ! grep -q '^set core_bound \$core_func_period$' constraints/cdu_clocks.sdc; t
   echo "$label: FAIL (crossing paths are no longer bounded to one core period in constraints/cdu_clocks.sdc)"
   exit 1
 fi
-# The core side's copy of the BX reset takes the same bound.
-if ! grep -q '^set_max_delay \$core_bound -ignore_clock_latency -from \[get_clocks clk_bx\] -to \$bx_reset_copy$' \
-  constraints/cdu_partition.sdc; then
-  echo "$label: FAIL (the BX reset's route to u_reset_sync_bx_core is no longer bounded to one core period in constraints/cdu_partition.sdc)"
+# The core side's copy of the BX reset and the path from it to its sample
+# flop share one core period, so that the sample takes the assertion at the
+# second core edge after the fall.
+copy_margin=$(sed -n 's/^set copy_bound \[expr {\$core_bound - \([0-9.]*\)}\]$/\1/p' constraints/cdu_partition.sdc)
+sample_bound=$(sed -n 's/^set_max_delay \([0-9.]*\) -from \[get_cells -hierarchical {\*u_hit_cdc\.u_reset_sync_bx_core\.held\*}\] -to \$bx_reset_sample$/\1/p' \
+  constraints/cdu_partition.sdc)
+if ! grep -q '^set_max_delay \$copy_bound -ignore_clock_latency -from \[get_clocks clk_bx\] -to \$bx_reset_copy$' \
+  constraints/cdu_partition.sdc || [ -z "$copy_margin" ] || [ -z "$sample_bound" ] \
+  || ! python3 -c "import sys; sys.exit(0 if float('$sample_bound') <= float('$copy_margin') else 1)"; then
+  echo "$label: FAIL (the BX reset's route to u_reset_sync_bx_core and the path to its sample are no longer bounded within one core period in constraints/cdu_partition.sdc)"
   exit 1
 fi
 

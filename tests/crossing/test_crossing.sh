@@ -138,7 +138,7 @@ fi
 # A sample of two stages lets the read logic see the copy released at the
 # third core edge after the BX reset's fall, when the cleared write pointer
 # can already have reached it. Property 6 must catch it.
-if mutate sample-two-stages 's/^    \.STAGES (1)$/    .STAGES (2)/'; then
+if mutate sample-two-stages '/^  cdu_sync #($/,/u_sample_bx_reset/ s/^    \.STAGES (1)$/    .STAGES (2)/'; then
   expect sample-two-stages "$scratch/sample-two-stages.sv" FAIL stop
 fi
 
