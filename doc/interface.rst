@@ -53,8 +53,8 @@ BX reset alone
   FIFO's entries have no reset and keep the words written into them. A hit
   presented at a ``clk_bx`` edge while the partition's BX domain is in
   reset, which includes the two edges after ``rst_bx_n`` rises, is ignored.
-  The core side sees the BX reset through its own reset synchronizer,
-  whose output one core flop samples before the read logic uses it. A word
+  The core side sees the BX reset through a flop of its own, which a
+  second core flop samples before the read logic uses it. A word
   can still be read at the first or the second core edge after the
   partition's synchronized BX reset asserts, and reading stops from the
   third, before the cleared write pointer can reach the read logic. The

@@ -687,11 +687,13 @@ only place where the two domains meet. The rules are:
   without being counted.
 * **BX reset alone.** The hit port register and the FIFO's write side are
   cleared, apart from the entries. The BX reset reaches the core side
-  through a reset synchronizer of its own (``u_reset_sync_bx_core``),
-  which asserts at any time and releases on ``clk_core``. One core flop
+  through a flop of its own (``u_reset_sync_bx_core``, a reset
+  synchronizer of one stage), which it clears at any time and which is set
+  again at a ``clk_core`` edge. A second core flop outside the BX reset
   (``u_sample_bx_reset``) samples it, and the read logic takes
   ``bx_running`` from that flop alone, so that every flop and clock gate
-  of the read side sees the assertion at one edge. The constraints must
+  of the read side sees the assertion at one edge. The two flops release
+  in two core edges, as a two-flop reset synchronizer does. The constraints must
   bound the copy's route and its path to the sample together to one core
   period less the sample's setup time, so that the sample takes the
   assertion at the second core edge after the BX reset falls at its source
