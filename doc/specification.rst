@@ -1584,8 +1584,8 @@ earlier, which the rules under Resets now allow. The window is the
 difference between the two paths, under one core period, so at most one
 word a partition is delivered this way. Property 2 of the crossing check
 ("no word written before a reset is delivered after it") counts a BX
-reset from the copy's assertion for that reason, and keeps the moment of
-the reset at its source for a core reset.
+reset from the fall of ``bx_running`` for that reason, and keeps the
+moment of the reset at its source for a core reset.
 
 The bank wrapper's assertion ``one_access`` is also off while
 ``test_mode`` is 1, since a scan capture cycle loads the stage registers
@@ -1595,7 +1595,8 @@ partition's own. Assertions are not synthesized, so the netlist keeps its
 ports and cells, and the partition's RTL differs from release 2.0's only
 in the entries' reset and this input.
 
-Release 2.1 is laid out as an ECO of release 2.0's routed partition. The
-top's layout is unchanged. The held-stage case that shows the fault on
+Release 2.1 was laid out as an ECO of release 2.0's routed partition,
+with the top's layout unchanged. From release 2.2 on, the main tree's RTL
+holds the change and both levels are laid out from it. The held-stage case that shows the fault on
 release 2.0 and its absence on release 2.1, and the mutant draws, are in
 *Parsnip-CDU verification*, section "FIFO entries without reset".
