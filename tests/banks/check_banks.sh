@@ -46,7 +46,7 @@ done
 
 rm -rf "$run"
 mkdir -p "$run"
-cp tests/banks/banks.sby tests/banks/banks_check.sv tests/banks/macro_stand_in.sv "$run/"
+cp tests/banks/banks.sby tests/banks/banks_check.sv tests/banks/macro_stand_in.sv tests/banks/resolve_map.v "$run/"
 cp tests/crossing/tick_map.v tests/crossing/clock_gate_model.sv "$run/"
 for unit in $units; do
   cp "$rtl/$unit.sv" "$run/"
