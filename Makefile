@@ -148,7 +148,7 @@ $(1)-synth: cells $$(if $$(HARD_$(1)),abstract)
 	@$$(PYTHON) scripts/cell_list.py check $$($(1)_NETLIST) --top $(1) --report $$($(1)_DIR)/reports/excluded_synth.rpt
 
 $(1)-floorplan: $(1)-synth
-	@$$(call pnr_stage,$(1),floorplan,$$($(1)_NETLIST),flow/floorplan.tcl flow/floorplan_$(1).tcl flow/scan_swap.tcl)
+	@$$(call pnr_stage,$(1),floorplan,$$($(1)_NETLIST),flow/floorplan.tcl flow/floorplan_$(1).tcl flow/scan_swap.tcl $$(wildcard flow/$(1)_pins.tcl))
 
 $(1)-pdn: $(1)-floorplan
 	@$$(call pnr_stage,$(1),pdn,$$($(1)_DIR)/1_floorplan.odb,flow/pdn.tcl)

@@ -15,6 +15,9 @@ FLOW_SETTINGS_cdu_top += DIE_WIDTH=4720.32 DIE_HEIGHT=1882.44 CORE_MARGIN=7.56
 # (top-route-24) and the pins keep a free row to leave by (top-route-26)
 FLOW_SETTINGS_cdu_top += CORE_MARGIN_BOTTOM=3.78
 FLOW_SETTINGS_cdu_top += PARTITION_MASTER=cdu_partition PARTITION_CHANNEL=20.16
+# Release 2.0's pin positions, which release 2.1 kept, so that the block
+# replaces release 2.1 in the chip with the same pins
+FLOW_SETTINGS_cdu_top += PIN_FILE=flow/cdu_top_pins.tcl
 # The seed and road port flops are fenced in 80 um deep at their pins
 FLOW_SETTINGS_cdu_top += PORT_FENCE_DEPTH=80
 # The stores stand 1,000 um apart with the strip's logic between them, so

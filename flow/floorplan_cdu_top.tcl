@@ -147,15 +147,22 @@ proc spread_pins {pins low high} {
         incr index
     }
 }
-set corner_clearance 20
-spread_pins $west_pins [expr {$core_llx + $corner_clearance}] [expr {$west_store_x - 40}]
-spread_pins $east_pins [expr {$east_store_x + $store_width + 40}] [expr {$core_urx - $corner_clearance}]
-set_io_pin_constraint -pin_names [get_ports $middle_pins] -region top:[expr {$middle - 20}]-[expr {$middle + 20}]
-# clk_bx clocks only the partitions' hit side, whose pins are on their south
-# edges, so it enters at the south edge in the middle channel and runs along
-# the channel under the partitions
-set_io_pin_constraint -pin_names [get_ports clk_bx] -region bottom:[expr {$middle - 4}]-[expr {$middle + 4}]
-place_pins -hor_layers Metal3 -ver_layers Metal4 -corner_avoidance 20 -min_distance 5
+# A level that keeps an earlier release's pins, so that it drops into the
+# chip in that release's place, takes them from PIN_FILE instead. They were
+# placed by the rules above.
+if {[info exists ::env(PIN_FILE)] && $::env(PIN_FILE) ne ""} {
+    source $::env(PIN_FILE)
+} else {
+    set corner_clearance 20
+    spread_pins $west_pins [expr {$core_llx + $corner_clearance}] [expr {$west_store_x - 40}]
+    spread_pins $east_pins [expr {$east_store_x + $store_width + 40}] [expr {$core_urx - $corner_clearance}]
+    set_io_pin_constraint -pin_names [get_ports $middle_pins] -region top:[expr {$middle - 20}]-[expr {$middle + 20}]
+    # clk_bx clocks only the partitions' hit side, whose pins are on their
+    # south edges, so it enters at the south edge in the middle channel and
+    # runs along the channel under the partitions
+    set_io_pin_constraint -pin_names [get_ports clk_bx] -region bottom:[expr {$middle - 4}]-[expr {$middle + 4}]
+    place_pins -hor_layers Metal3 -ver_layers Metal4 -corner_avoidance 20 -min_distance 5
+}
 
 # Port flops at their pins
 # The seed port's flops and credit, and the road port's output register with
