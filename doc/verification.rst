@@ -1576,14 +1576,17 @@ is dropped, which the interface allows too, and the case fails, so it runs
 only here.
 
 ``make test-entry-reset`` (``tests/test_entry_reset.sh``, which calls
-``tb/hold/entry_reset.sh``) runs it on release 2.0's RTL from ``3d336af``
-and its routed partition, which must fail, and on the RTL and partition
-netlist that ``ENTRY_RTL`` and ``ENTRY_NETLIST`` name, which must pass.
-For each design it also demands that the core edge inside each
-partition's hold reads a word, with bad parity on release 2.0 and good
-parity on release 2.1, so that each outcome comes from the window and not
-from a case that missed it. From a tree that keeps release 2.0's files,
-``ENTRY_RTL`` and ``ENTRY_CASES`` name the patched copy's folders.
+``tb/hold/entry_reset.sh``) runs it on release 2.0's RTL from ``3d336af``,
+which must fail, and on the RTL in ``rtl/``, which must pass. For each
+design it also demands that the core edge inside each partition's hold
+reads a word, with bad parity on release 2.0 and good parity now, so that
+each outcome comes from the window and not from a case that missed it.
+Without the hold, release 2.0's RTL drops the word and fails the case,
+which shows that the case rests on the hold. The RTL in ``rtl/`` samples
+the copy with a core flop of its own, so reading stops one core edge
+later, and it reads the word with or without the hold. The script's
+netlist runs (``--netlist``, ``--ref-netlist``) take a routed partition
+and release 2.0's, and ran only on release 2.1's layouts.
 
 =============================== ====== ==========================================
 Design                          Result Detail
@@ -1601,6 +1604,10 @@ partition                              alone)
 release 2.1, RTL, no hold       fail   the word is dropped: every road carries
                                        three hits and every partition reads 3 in
                                        ``HITS_RECEIVED`` (8 errors)
+release 2.2, RTL                pass   every held edge reads the track's last
+                                       hit with good parity, and so does the
+                                       edge without the hold
+release 2.0, RTL, no hold       fail   the word is dropped (8 errors)
 =============================== ====== ==========================================
 
 Release 2.0 reads 4 in ``HITS_RECEIVED`` as well, since the cleared entry
