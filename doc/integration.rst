@@ -21,19 +21,15 @@ the time it was written in its library and structure headers, so its
 checksum identifies one build only. Every other view comes out byte for
 byte the same whenever the same commit is built.
 
-Release 2.1 is the product. Its partition is release 2.0's with the hit
-FIFO's entries taken off the reset by an ECO that moves no cell, so its
-outline, pins, clock pins, port timing and the top's layout are release
-2.0's, and it replaces release 2.0 in the chip as it stands. ``make handoff
-ECO=entry_reset`` writes its views into ``build/eco/entry_reset/handoff``
-and lists them in ``handoff/manifest-entry_reset.rst``, and ``make
-check-views ECO=entry_reset`` checks them as above (7.6 ps, as release
-2.0). The partition's netlist differs from release 2.0's in 29 tie-high
-cells that drive the entries' ``RESET_B`` pins and in 35 reset buffers
-fewer. The recovery and removal checks of the partition lose those 232
-reset pins, and 6,469 reset pins remain on the BX and core reset trees.
-The tables below are release 2.0's, and every figure in them holds for
-release 2.1 (*Parsnip-CDU release notes*, release 2.1).
+Release 2.2 is the product. It mends three faults of release 2.1 in the
+RTL (*Parsnip-CDU release notes*, release 2.2), so both levels are laid
+out again from the main tree. The outlines, the top's pins and the port
+timing budgets are release 2.1's: every pin of ``cdu_top`` stands where
+release 2.0 and 2.1 put it (``flow/cdu_top_pins.tcl``), so release 2.2
+replaces release 2.1 in the chip as it stands. The views, netlists and
+parasitics inside the block are new. The partition's own pins moved with
+its new pin placement, which only the top sees. The tables below are
+release 2.2's.
 
 Every table below whose caption names a layout and a sign-off run is
 generated. ``make docs-tables`` (in ``doc/doc.mk``) writes them into
@@ -448,7 +444,8 @@ The clock pin of ``clk_core`` now takes most of the tolerance. Its last
 balancing buffer is sized per partition (``buf_4`` to ``buf_16``) to keep
 the four pins within their 0.10 ns share, and the one model then stands
 for four differently driven wires behind the pin. The tolerance of ``make
-check-views`` stays 10 ps, and 2.4 ps of it is left in release 2.0 (2.7 ps
+check-views`` stays 10 ps, and 4.7 ps of it is left in release 2.2 (5.3 ps
+measured), 2.4 ps in release 2.0 (2.7 ps
 in release 1.4, 1.6 ps in release 1.3.1). In release 1.4 the largest
 data-pin figure was at ``scan_in[2]``, which has no buffer of its own
 (2.6 ps at the slow corner), and in release 2.0 it is at ``scan_in[4]``
@@ -686,17 +683,19 @@ Known limits and open items
 * The store macros stand 1,000 um apart on the strip's north edge, not side
   by side as the architecture's plan has them, so that the die meets its
   outline goal (``runs/top-floorplan.rst``).
-* The core-clock skew across the hierarchy is 0.651 ns at the slow corner
-  and 0.359 ns at the fast one on release 2.0's layouts (0.608 and 0.365 ns
-  in release 1.4, 0.417 and 0.194 ns in release 1.3.1), read flat on
+* The core-clock skew across the hierarchy is 0.616 ns at the slow corner
+  and 0.355 ns at the fast one on release 2.2's layouts (0.651 and 0.359 ns
+  in release 2.0 and 2.1, 0.608 and 0.365 ns in release 1.4, 0.417 and
+  0.194 ns in release 1.3.1), read flat on
   sign-off's parasitics, against 0.7 ns. The stores' read clocks, moved up
   their branches ahead of their data registers since release 1.4, are the
   earliest sinks. The partitions' clock pins are balanced against the
   top's registers at the slow corner, and the last buffer at each pin takes
   the size (``sg13g2_buf_4``, ``buf_8`` or ``buf_16``) that lands it
   nearest the top's mean, and the ECO sizes the four again on the
-  extracted wires. The four pins differ by 0.065, 0.029 and 0.036 ns at
-  the slow, typical and fast corners in release 2.0, by 0.066, 0.087 and
+  extracted wires. The four pins differ by 0.091, 0.094 and 0.087 ns at
+  the slow, typical and fast corners in release 2.2, by 0.065, 0.029 and
+  0.036 ns in release 2.0 and 2.1, by 0.066, 0.087 and
   0.094 ns in release 1.4, and by 0.062, 0.056 and 0.061 ns in release
   1.3.1, against the specification's share of 0.10 ns (release 1.1 read
   0.104 ns at the fast corner, release 1.2 0.093, 0.072 and 0.063 ns,

@@ -1,6 +1,123 @@
 Parsnip-CDU release notes
 =========================
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1's RTL with three faults mended, laid out again
+at both levels with release 2.1's outlines and with every pin of the top
+where release 2.1 has it, so it replaces release 2.1 in the chip. Port
+budgets, clocks, modes and registers are unchanged.
+
+* Roads back to back for one slot. Each road holds its slot from its
+  descriptor read to its last store read, and the next road's descriptor
+  read follows at once, so seeds back to back kept a slot held in every
+  cycle. A word that restarts the slot waited at the head of the filer's
+  queue for as long as the seeds lasted, filing stopped, and the lanes lost
+  hits (with 45 roads, 39 and 40 hits in each of partitions 1 to 3). The
+  filer now reports a restart that a hold or an idle expiry holds back, a
+  cycle later, and a road seed for that slot takes no hold and is answered
+  stale, so a restart waits at most eight cycles. The waiting word is at
+  least 64 crossings newer than the slot's, so the seed's crossing has
+  left its seed window.
+* Lane deadlines. An entry that was still pending 256 or more cycles after
+  its deadline read as not due in the 9-bit cycle count until the count
+  came round again, and every hit behind it waited too, so the lanes stayed
+  full after long back-pressure. Each lane now runs a sweep that marks an
+  entry once its deadline has passed, every entry once in 16 cycles, and a
+  marked head is due. A review of every other compare of an age or a
+  deadline in a wrapping count found none that a stall can defeat inside
+  the block. The interface now bounds how long a partition's cluster
+  stream may be held (51.2 us) and asks for the same ``RETIRE_WAIT`` in
+  every partition.
+* The BX reset's copy used as data. The core side's copy of the BX reset
+  asserts at any time in the core cycle and was read directly by the hit
+  FIFO's read logic, so its flops and clock gate could see one assertion
+  at different edges: a word presented twice, or a word mixed from two
+  entries. The copy is now one flop that the BX reset clears, and a second
+  core flop outside that reset samples it before any logic uses it. The
+  two release in two core edges, as before. The constraints bound the
+  copy's route to 6.0 ns and the copy to the sample to 2.0 ns, so the
+  sample takes the assertion cleanly at the second core edge after the
+  fall, and a word can be read only at the first or the second edge, one
+  edge before the cleared write pointer can reach the read logic. Sign-off's
+  reset crossing entry names the copy's flop as its only endpoint.
+* Verification. The ``filing`` and ``filter`` runs end with a case for each
+  of the first two faults, and ``make test-fault-cases`` shows each failing
+  on release 2.1's RTL and passing only with its own mend; sign-off's
+  ``faults`` check plants both faults again in a copy and sees the bench
+  catch them. The crossing check resolves a reset's change in the step of
+  an edge at each flop and clock gate on its own, fails release 2.1 on
+  property 1, bounds reading after a BX reset to the first two core edges
+  (property 6) and proves the mended crossing
+  (``runs/crossing-reset-sample.rst``). ``tests/crossing/reset_loads.py``
+  shows that no reset synchronizer's output reaches logic other than a
+  test-mode bypass or the one sample flop.
+* Layout. The partition's bank halos grew from 15 to 20 um at their sides,
+  where one global-routing cell beside a bank's corner was a track short
+  (``runs/mends-2.1-layout.rst``). The release 2.1 ECO is no longer part of
+  the build and runs from its commit (``make release-2.1``).
+
+======================================= ================== ============== ============== ============== ==============
+Target                                  Limit              Partition      Partition      Top            Top
+                                                           2.1            2.2            2.1            2.2
+======================================= ================== ============== ============== ============== ==============
+die area (outline goal)                 1.66e6 / 9.02e6    1.633e6        1.633e6        8.886e6        8.886e6
+utilization at final                    52% +/- 2%         52.5%          52.4%          (none)         (none)
+power, whole workload, typical          11.6 / 57.3 mW     9.36 mW        9.32 mW        46.99 mW       47.068 mW
+top's own cells and store macros        10.8 mW            (none)         (none)         9.55 mW        9.793 mW
+power, hit-carrying window              (reported)         11.05 mW       10.99 mW       55.23 mW       55.30 mW
+setup slack, slow corner, OCV           0 ns or more       +1.345 ns      +0.839 ns      +0.240 ns      +0.237 ns
+hold slack, all corners                 0 ns or more       +0.085 ns      +0.031 ns      +0.066 ns      +0.072 ns
+flat setup slack (slow / fast)          0 ns or more       (in the top)   (in the top)   +0.240 /       +0.237 /
+                                                                                         +1.414 ns      +1.377 ns
+flat hold slack (slow / fast)           0 ns or more       (in the top)   (in the top)   +0.270 /       +0.187 /
+                                                                                         +0.080 ns      +0.031 ns
+core-clock skew, hierarchy (slow)       0.7 ns at most     (in the top)   (in the top)   0.651 ns       0.616 ns
+partition clock pins, all corners       0.10 ns at most    (in the top)   (in the top)   0.065 ns       0.094 ns
+seed inputs / ``road_ready`` slack      0 ns or more       (none)         (none)         +0.460 /       +0.549 /
+                                                                                         +0.583 ns      +0.469 ns
+road latency                            8 cycles at most   6              6              6              6
+road cycles per packet                  8 at most          8              8              8              8
+hits lost at full rate                  0                  0              0              0              0
+hold buffers, share of area             under 10%          1.00%          0.17%          7.99%          8.40%
+static IR drop, own grid                1.5% at most       0.070%         0.070%         0.364%         0.600%
+static IR drop, both levels             3% per rail        (in the top)   (in the top)   0.416%         0.670%
+excluded cells                          none               none           none           none           none
+cells after synthesis                   51,000 / 39,000    29,254         30,063         14,930         15,031
+line coverage                           90% at least       100.00%        100.00%        99.84%         99.84%
+branch coverage                         90% at least       98.96%         99.66%         98.87%         99.33%
+mutants caught, all                     85% at least       26 of 30       27 of 30       28 of 30       28 of 30
+mutants caught, control                 70% at least       20 of 20       20 of 20       18 of 20       18 of 20
+crossing check                          proved             8 tasks        9 tasks        (partition's)  (partition's)
+bank check                              proved             3 proofs       3 proofs       (none)         (none)
+DRC and LVS                             clean              clean          clean          clean          clean
+views against flat timing               10 ps at most      (views)        (views)        7.6 ps         5.3 ps
+======================================= ================== ============== ============== ============== ==============
+
+Release 2.1's figures are those of its release run (``runs/release-2.1.rst``).
+Release 2.2's are those of ``signoff-50`` (partition) and ``signoff-52``
+(top), the project's own checks, ``make check-views``, ``make power-window``
+and the clock table of ``scripts/doc_tables.py`` on them, and the release
+run repeats them (``runs/release-2.2.rst``). The partition's setup slack
+falls to +0.839 ns, on the copy-to-sample path against its 2.0 ns bound,
+and the lanes' worst path to +0.937 ns with the sweep's choice of
+deadlines. The partition's hold buffers fall from 1.00% to 0.17% of its
+cell area.
+
+The partition clock pins differ by 0.091, 0.094 and 0.087 ns at the slow,
+typical and fast corners. The core-clock skew across the hierarchy is
+0.616 ns at the slow corner and 0.355 ns at the fast one, and the views
+read within 5.3 ps of flat timing. Over the hit-carrying window a
+partition draws 10.99 mW and the block 55.30 mW.
+
+What is weaker: the partition's hold slack is +0.031 ns at the fast
+corner, against +0.085 ns in release 2.1, and the partition clock pins
+keep 0.006 ns of their 0.10 ns share, against 0.035 ns. The crossing
+check's stronger skew task, outside the check, fails the mended crossing
+through the entries without reset of release 2.1, which the mends do not
+change (see the README's open items).
+
 Release 2.1
 -----------
 

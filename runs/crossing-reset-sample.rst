@@ -169,10 +169,12 @@ release 2.1's entries without reset and is still in the mended crossing.
 Not checked
 -----------
 
-* The constraints do not yet bound the copy's route and the path to the
-  sample together (``constraints/cdu_partition.sdc`` still bounds the
-  copy's reset pins to one core period, and the sample's D is timed as a
-  core path). The mended crossing's proof rests on that bound.
+* The bound that the mended crossing's proof rests on, the copy's route
+  and the path to the sample within one core period, is in the
+  constraints (the copy's reset pin 6.0 ns from ``clk_bx``, the copy to
+  the sample 2.0 ns), and ``check_crossing.sh`` fails if the two no longer
+  add to one core period (seen failing with the sample's bound at 2.5 ns).
+  The proof does not read the constraints' figures themselves.
 * A flop that resolves late is taken to settle before its own loads sample
   it. A metastable ``word_valid`` seen differently by the partition's
   counters and the arrival stage, or a sample flop that has not settled by
@@ -180,3 +182,33 @@ Not checked
 * The test-mode bypass of the copy passes the BX reset straight to the
   sample's D in scan mode, where ``test_mode`` is 1, which the check does
   not cover (it holds ``test_mode`` at 0).
+
+The copy as one flop
+--------------------
+
+A review of the mend found that the sample behind a two-flop copy added a
+core edge to the release as well, so that the clear request rose at the
+fourth core edge after a BX release instead of the third, and that an idle
+expiry in the last held cycle of a restart suppressed the filer's report.
+``85b7daa`` makes the copy a reset synchronizer of one stage, with the
+sample as its second stage, and lets the filer report a restart that an
+expiry holds back. The check's model of the reset synchronizer takes the
+stage count, and the two-stage-sample mutant now edits only the sample's
+instance. ``make test-crossing`` on the work tree of ``da6bf30`` with four
+solver processes, beside two sign-off runs and CI on a loaded machine:
+
+========================= ======================================================
+Design                    Result
+========================= ======================================================
+release 1.2               FAIL, ``safety_block`` in 4 s
+release 2.0               FAIL, ``safety_block`` in 10 s (cleared entry)
+release 2.1               FAIL, ``safety_block`` in 11 s, step 99 (property 1)
+nine mutants              each FAIL in its task (sample of two stages: ``stop``
+                          in 2 s)
+``rtl/cdu_hit_cdc.sv``    PASS in 5,162 s: safety 5,161 s, open 1,857 s, burst
+                          309 s, stop 3 s, the rest under 200 s
+========================= ======================================================
+
+The safety task took 5,161 s of its 7,200 s limit under that load, against
+2,915 s on a quieter machine before. The release run repeats ``make
+check-crossing`` (``runs/release-2.2.rst``).

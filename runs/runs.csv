@@ -176,3 +176,19 @@ crossing-reset-sample-first,cdu_partition,formal,,,,,,,"capture windows on the m
 test-crossing-reset-sample,cdu_partition,formal,,,,,,,"make test-crossing on ca6cfea, three solver processes: releases 1.2, 2.0 and 2.1 (property 1, word register's reset value delivered at step 69) and nine mutants fail as required; the mended crossing proved in all nine tasks in 3,110 s (safety 3,109 s, open 2,743 s)"
 crossing-check-reset-sample,cdu_partition,formal,,,,,,,"make check-crossing on ca6cfea, two solver processes: PASS in 2,942 s (safety 2,915 s, open 2,384 s, limit 7,200 s)"
 crossing-skew,cdu_partition,formal,,,,,,,"safety_skew on the mended crossing (each flop sees each cleared output on its own): FAIL in 29 s, entry 0 loaded through its gate as the write side sees the BX reset, read at the second core edge after the fall with bad parity; listed miss"
+partition-route-19,cdu_partition,eco,-0.158,-0.16,0.085,0,0,,"mended RTL (664624e), copy-to-sample path bounded to 1.0 ns: that path misses by 0.158 ns (clock-to-output 0.37 ns, test-mode bypass, 0.34 ns setup, 0.26 ns uncertainty); the bound becomes 2.0 ns and the copy's route the core period less 2.0 ns"
+partition-route-20,cdu_partition,eco,0.702,0.00,0.074,0,0,841220,"the 2.0 ns bound, after the stage stamps learned the sourced constraints; 53% at final, hold buffers 1.09%"
+top-route-82,cdu_top,eco,0.204,0.00,0.094,0,0,,"top on partition-route-20; hold buffers 8.20%; its pins moved within their regions with the new netlist"
+signoff-46,cdu_partition,signoff,0.839,,0.031,0,0,,"partition-route-20: SIGNOFF FAIL on crossings alone, an entry of scheme other for the sample flop matched no crossing (sign-off's search ends at the copy's reset pin); the entry removed"
+signoff-47,cdu_top,signoff,,,,0,0,,"top-route-82: SIGNOFF FAIL on rtl alone, u_filer.restart_waiting, since the RTL changed under the run (85b7daa)"
+partition-grt-21,cdu_partition,grt,,,,1,,,"85b7daa: global route ends with one gcell edge a track over its adjusted capacity (capacity 19, usage 20) in the halo column at bank 2's top-right corner; side halos 15 to 20 um"
+partition-route-22,cdu_partition,eco,0.836,0.00,0.033,0,0,834433,"release 2.2: 85b7daa, side halos 20 um; global route +0.843 ns with no overflow; 52% at final, hold buffers 0.17%"
+top-route-83,cdu_top,eco,0.200,0.00,0.069,0,0,,"top on partition-route-22 with pins left to the pin rules (217 of 383 moved from release 2.1's); hold buffers 8.38%"
+signoff-48,cdu_partition,signoff,0.839,,0.031,0,0,721924,"partition-route-22: every check passes but record, whose figures moved"
+signoff-49,cdu_top,signoff,0.247,,0.067,0,0,416715,"top-route-83: every check passes but record and levels (the partition's verdict); own checks pass"
+signoff-50,cdu_partition,signoff,0.839,,0.031,0,0,721924,"release 2.2 partition (--record): SIGNOFF PASS, 30 checks, faults 1/1 (lane_wrap caught by filter), mutants 27/30 20/20, lines 100.00%, branches 99.66%, power 9.319 mW, IR 0.070%"
+signoff-51,cdu_top,signoff,0.247,,0.067,0,0,416715,"top-route-83 (--record): SIGNOFF PASS, 31 checks; own checks pass; views 5.4 ps; superseded by top-route-84 with release 2.1's pins"
+top-route-84,cdu_top,eco,0.203,0.00,0.077,0,0,,"release 2.2 top: top-route-83 with every pin at release 2.1's place (flow/cdu_top_pins.tcl); hold buffers 8.40%"
+signoff-52,cdu_top,signoff,0.237,,0.072,0,0,421583,"release 2.2 top on top-route-84 (--record): SIGNOFF PASS, 31 checks, faults 1/1 (road_hold caught by filing), mutants 28/30 18/20, lines 99.84%, branches 99.33%, power 47.068 mW; own checks pass (flat +0.237/+0.031 ns, skew 0.616 ns, hold buffers 8.40%, IR 0.670%)"
+test-crossing-one-flop-copy,cdu_partition,formal,,,,,,,"make test-crossing on da6bf30, four solver processes on a loaded machine: releases 1.2, 2.0 and 2.1 and nine mutants fail, the design proved in 5,162 s (safety 5,161 s of 7,200 s)"
+ci-dry-2.2-candidate,both,ci,,,,,,,"clean clone of 8bc2949 with an empty HOME: ci: 12 passed, 0 failed in 1,493 s"
