@@ -192,3 +192,7 @@ top-route-84,cdu_top,eco,0.203,0.00,0.077,0,0,,"release 2.2 top: top-route-83 wi
 signoff-52,cdu_top,signoff,0.237,,0.072,0,0,421583,"release 2.2 top on top-route-84 (--record): SIGNOFF PASS, 31 checks, faults 1/1 (road_hold caught by filing), mutants 28/30 18/20, lines 99.84%, branches 99.33%, power 47.068 mW; own checks pass (flat +0.237/+0.031 ns, skew 0.616 ns, hold buffers 8.40%, IR 0.670%)"
 test-crossing-one-flop-copy,cdu_partition,formal,,,,,,,"make test-crossing on da6bf30, four solver processes on a loaded machine: releases 1.2, 2.0 and 2.1 and nine mutants fail, the design proved in 5,162 s (safety 5,161 s of 7,200 s)"
 ci-dry-2.2-candidate,both,ci,,,,,,,"clean clone of 8bc2949 with an empty HOME: ci: 12 passed, 0 failed in 1,493 s"
+signoff-53,cdu_partition,signoff,0.839,,0.031,0,0,721924,"release 2.2 run, clean clone of 43ee9f9, empty HOME: partition rebuilt, SIGNOFF PASS --release, 31 checks, record 18/18, lock 2/2, faults 1/1; layout byte-identical to partition-route-22"
+signoff-54,cdu_top,signoff,0.237,,0.072,0,0,421583,"release 2.2 run: top rebuilt, SIGNOFF PASS --release, 32 checks, record 18/18, faults 1/1; own checks pass; check-views 5.3 ps; make signoff 1,691 s; layout byte-identical to top-route-84"
+ci-dry-2.2-release,both,ci,,,,,,,"clean clone of 23cf60f (records and documents after 43ee9f9) with an empty HOME: ci: 12 passed, 0 failed in 1,512 s"
+crossing-check-2.2-release,cdu_partition,formal,,,,,,,"release 2.2 run: make check-crossing on 43ee9f9 proves all nine tasks in 4,339 s (safety 4,338 s, open 3,005 s, limit 7,200 s), beside the release's sign-off runs; make check-banks 50 s"
