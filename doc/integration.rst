@@ -186,8 +186,9 @@ resets, and of the *Parsnip-CDU specification*, section Resets.
      - As above for seeds. Hits that arrive during the reset and the
        FIFO's clear handshake are dropped without being counted.
    * - BX reset alone
-     - The hit port register and the FIFO's write side are cleared, apart
-       from the entries, and the core side stops reading within two core
+     - The hit port's valid flag and the FIFO's write side are cleared,
+       apart from the data register, the entries and the entry select, and
+       the core side stops reading within two core
        edges. After the release it reads
        again only after the same clear handshake as after a core reset.
        Hits already read finish normally.

@@ -49,8 +49,9 @@ Core reset alone
   yet answered are dropped, and a packet under way ends.
 
 BX reset alone
-  The hit port register and the FIFO's write pointer are cleared. The
-  FIFO's entries have no reset and keep the words written into them. A hit
+  The hit port's valid flag and the FIFO's write pointer are cleared. The
+  port's data register and the FIFO's entries and entry select have no
+  reset, so the entries keep the words written into them. A hit
   presented at a ``clk_bx`` edge while the partition's BX domain is in
   reset, which includes the two edges after ``rst_bx_n`` rises, is ignored.
   The core side sees the BX reset through a flop of its own, which a

@@ -100,17 +100,37 @@ parity result in place of the parity bit and the ToT cut to its 5-bit
 code. A word with bad parity therefore crosses like any other, and the
 arrival stage drops and counts it.
 
-The entries (``gen_entry[*].stored``, 8 x 29 flops) have no reset from
-release 2.1 on. An entry is written before the pointer that covers it
-moves and is read only behind the synchronized pointer, so its reset value
-was never needed. It did harm at a BX reset, which reaches the entries and
-the core side's copy of the reset over two paths, each bounded but not
-ordered: a core edge between the two arrivals read a cleared entry, whose
-parity bit is 0, and counted a hit that was never sent as a parity error.
-Kept, the entry gives the word written into it (see Resets). The kit has
-no flop without a reset pin, so in the netlist these flops take their
-``RESET_B`` from tie-high cells. The write pointer, the port register and
-every other register keep their resets.
+The entries (``gen_entry[*].stored``, 8 x 29 flops) have no reset. An
+entry is written before the pointer that covers it moves and is read only
+behind the synchronized pointer, so it needs no reset value. A reset would
+do harm at a BX reset, which reaches the entries and the core side's copy
+of the reset over two paths, each bounded but not ordered: a core edge
+between the two arrivals would read a cleared entry, whose parity bit is
+0, and count a hit that was never sent as a parity error. Kept, the entry
+gives the word written into it (see Resets).
+
+An entry is loaded from the port's data register (``port_data``) at the
+entry named by the entry select (``write_slot``, 3 flops), which follows
+the low bits of the write pointer. Neither has a reset, so the write
+decision (``write``) is the one input of an entry that the BX reset
+clears. The reset's tree reaches the write side's flops at scattered
+times, so at a ``clk_bx`` edge inside that spread the decision can be
+taken from a mix of cleared and uncleared flops. The select changes only
+at ``clk_bx`` edges, so such an edge can load only the entry after the
+newest word, wholly, in part or not at all, and only with a word as it
+was sent. No pointer value that the read logic can still use covers that
+entry (see Resets), and after the clear it is written again before any
+pointer covers it. An entry selected from the write pointer itself, which
+the reset clears bit by bit, could be one still holding an unread word,
+and a data register with a reset could give it a partly cleared word.
+After a BX reset the select differs from the pointer, which the reset
+zeroed, until the clear handshake zeroes both, and nothing is read in
+that time.
+
+The kit has no flop without a reset pin, so in the netlist the entries,
+the data register and the select (267 flops) take their ``RESET_B`` from
+tie-high cells. The port's valid flag, the write pointer and every other
+register keep their resets.
 
 The read side takes a word only while ``read_phase`` is high. This flop
 is cleared by the core reset and toggles at every core edge. We count core
@@ -685,8 +705,9 @@ only place where the two domains meet. The rules are:
   again only after a clear handshake with the BX side, described below.
   Hits that arrive during the core reset and the handshake are dropped
   without being counted.
-* **BX reset alone.** The hit port register and the FIFO's write side are
-  cleared, apart from the entries. The BX reset reaches the core side
+* **BX reset alone.** The hit port's valid flag and the FIFO's write side
+  are cleared, apart from the entries, the data register and the entry
+  select. The BX reset reaches the core side
   through a flop of its own (``u_reset_sync_bx_core``, a reset
   synchronizer of one stage), which it clears at any time and which is set
   again at a ``clk_core`` edge. A second core flop outside the BX reset
@@ -704,7 +725,10 @@ only place where the two domains meet. The rules are:
   already read from the FIFO finish normally, and seeds and roads are not
   disturbed. A word can be read at the first or the second core edge after
   the fall, one edge before the cleared write pointer can reach the read
-  logic at the third. Only one of the two is a read phase, so a word still
+  logic at the third. The pointer values compared at those two edges were
+  taken before the fall, so they cover only entries written before it, and
+  the entry select keeps every write after the fall out of those entries.
+  Only one of the two is a read phase, so a word still
   in the FIFO when the reset starts is dropped, or delivered once, and
   this can happen to one word at most. For a BX reset a word becomes stale
   when ``bx_running`` falls, not when the reset falls at its source.

@@ -53,12 +53,9 @@ module cdu_hit_cdc
     .gated_clk   (clk_port)
   );
 
-  always_ff @(posedge clk_port or negedge rst_bx_n) begin
-    if (!rst_bx_n) begin
-      port_data <= '0;
-    end else begin
-      port_data <= hit_data;
-    end
+  // No reset, so that a BX reset can't change the word that an entry loads
+  always_ff @(posedge clk_port) begin
+    port_data <= hit_data;
   end
 
   // BX side: clear request from the core side
@@ -95,6 +92,7 @@ module cdu_hit_cdc
   // and is closed only while this side clears or is in reset.
   logic [3:0]           write_count;
   logic [3:0]           write_gray;
+  logic [2:0]           write_slot;
   logic                 write;
   logic [WORD_BITS-1:0] write_word;
   logic [WORD_BITS-1:0] entry [8];
@@ -115,12 +113,25 @@ module cdu_hit_cdc
     end
   end
 
+  // Entry select. It follows the pointer's low bits but has no reset, so
+  // that while a BX reset clears the write side at scattered times, only
+  // the entry that the pointer does not yet cover can be selected. After a
+  // BX reset it differs from the pointer until the clear zeroes both, and
+  // nothing is read in that time.
+  always_ff @(posedge clk_bx) begin
+    if (clear_zero) begin
+      write_slot <= '0;
+    end else if (write) begin
+      write_slot <= write_slot + 1'b1;
+    end
+  end
+
   for (genvar i = 0; i < 8; i++) begin : gen_entry
     logic clk_entry;
 
     cdu_clock_gate u_gate_entry (
       .clk         (clk_bx),
-      .enable      (write && write_count[2:0] == 3'(i)),
+      .enable      (write && write_slot == 3'(i)),
       .test_enable (scan_en),
       .gated_clk   (clk_entry)
     );
