@@ -28,6 +28,8 @@ own-checks:
 	  tools/scan_shift.sh cdu_top || status=1; \
 	tools/xcheck.sh || status=1; \
 	tools/xcheck.sh --netlist || status=1; \
+	$(PYTHON) tests/crossing/reset_spread.py cdu_partition || status=1; \
+	$(PYTHON) tests/crossing/reset_spread.py cdu_top || status=1; \
 	$(PYTHON) scripts/cell_list.py check $(BUILD)/cdu_partition/final.def \
 	  --report $(BUILD)/cdu_partition/reports/excluded_final.rpt || status=1; \
 	$(PYTHON) scripts/cell_list.py check $(BUILD)/cdu_top/final.def \
@@ -41,7 +43,7 @@ test-checks:
 	@for test in tests/test_flat_timing.sh tests/test_hold_buffers.sh tests/test_ir_split.sh \
 	  tests/test_scan_shift.sh tests/test_xcheck.sh tests/test_targets.sh tests/test_correlate.sh \
 	  tests/test_hold_classes.sh tests/test_spares.sh tests/test_views.sh tests/test_power_share.sh \
-	  tests/test_clock_period.sh; do \
+	  tests/test_clock_period.sh tests/crossing/test_reset_spread.sh; do \
 	  bash $$test || exit 1; \
 	done
 

@@ -41,6 +41,28 @@ def stubs(files, out):
     return macros
 
 
+def elaborate(level, swaps, out, tool="reset_loads"):
+    # flat netlist of a level, with swapped RTL files, and the memories that it instantiates
+    files = json.load(open(f"designs/{level}.json"))["files"]
+    for swap in swaps:
+        matches = [i for i, path in enumerate(files) if os.path.basename(path) == os.path.basename(swap)]
+        if len(matches) != 1:
+            sys.exit(f"{tool}: {swap} replaces no RTL file of {level}")
+        files[matches[0]] = swap
+
+    os.makedirs(out, exist_ok=True)
+    stub_file = os.path.join(out, f"{level}-stubs.sv")
+    netlist_file = os.path.join(out, f"{level}.json")
+    macros = stubs(files, stub_file)
+    script = (f"read_slang --top {level} --ignore-assertions --empty-blackboxes {stub_file} {' '.join(files)}; "
+              f"hierarchy -top {level}; proc; flatten; opt_clean; write_json {netlist_file}")
+    log = os.path.join(out, f"{level}.log")
+    with open(log, "w") as output:
+        if subprocess.run(["yosys", "-q", "-p", script], stdout=output, stderr=subprocess.STDOUT).returncode:
+            sys.exit(f"{tool}: FAIL (yosys did not elaborate {level}, see {log})")
+    return json.load(open(netlist_file))["modules"][level], macros
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level", choices=["cdu_partition", "cdu_top"])
@@ -48,25 +70,7 @@ def main():
     parser.add_argument("--out", default="build/reset_loads")
     args = parser.parse_args()
 
-    files = json.load(open(f"designs/{args.level}.json"))["files"]
-    for swap in args.swap:
-        matches = [i for i, path in enumerate(files) if os.path.basename(path) == os.path.basename(swap)]
-        if len(matches) != 1:
-            sys.exit(f"reset_loads: {swap} replaces no RTL file of {args.level}")
-        files[matches[0]] = swap
-
-    os.makedirs(args.out, exist_ok=True)
-    stub_file = os.path.join(args.out, f"{args.level}-stubs.sv")
-    netlist_file = os.path.join(args.out, f"{args.level}.json")
-    macros = stubs(files, stub_file)
-    script = (f"read_slang --top {args.level} --ignore-assertions --empty-blackboxes {stub_file} {' '.join(files)}; "
-              f"hierarchy -top {args.level}; proc; flatten; opt_clean; write_json {netlist_file}")
-    log = os.path.join(args.out, f"{args.level}.log")
-    with open(log, "w") as output:
-        if subprocess.run(["yosys", "-q", "-p", script], stdout=output, stderr=subprocess.STDOUT).returncode:
-            sys.exit(f"reset_loads: FAIL (yosys did not elaborate {args.level}, see {log})")
-
-    module = json.load(open(netlist_file))["modules"][args.level]
+    module, macros = elaborate(args.level, args.swap, args.out)
     cells = module["cells"]
     names = module["netnames"]
     loads = {}
