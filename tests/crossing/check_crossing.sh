@@ -8,7 +8,7 @@ cd "$(dirname "$0")/../.."
 rtl=${1:-rtl/cdu_hit_cdc.sv}
 name=${2:-check}
 shift 2 2>/dev/null || shift $#
-all_tasks="safety stop open read entry delivery burst reach reach_resets"
+all_tasks="safety safety_skew stop open read entry delivery burst reach reach_resets"
 tasks=${*:-$all_tasks}
 run=build/crossing/$name
 label=check-crossing

@@ -90,6 +90,19 @@ else
   status=1
 fi
 
+# Release 2.2's crossing selects an entry from the write pointer, which the
+# BX reset clears at scattered times. At a clk_bx edge inside that spread an
+# entry that the core side can still read loads a partly cleared port word.
+# It must fail in the skew task on property 1.
+if [ -z "$word_lines" ]; then
+  :
+elif git show 43ee9f9:rtl/cdu_hit_cdc.sv > "$scratch/release-2.2.sv"; then
+  expect release-2.2 "$scratch/release-2.2.sv" FAIL safety_skew "$word_lines"
+else
+  echo "$label: release 2.2's crossing not found in the repository"
+  status=1
+fi
+
 # acknowledge taken from clearing again
 if mutate ack-from-clearing 's/^    \.d     (clear_answer),$/    .d     (clearing),/'; then
   expect ack-from-clearing "$scratch/ack-from-clearing.sv" FAIL
@@ -126,8 +139,15 @@ if mutate pointer-one-behind 's/^      write_gray <= to_gray(write_count + 1'"'"
 fi
 
 # entry 5 never written, for the entry lemma
-if mutate entry-five-unwritten 's/^      \.enable      (write \&\& write_count\[2:0\] == 3'"'"'(i)),$/      .enable      (write \&\& write_count[2:0] == 3'"'"'(i) \&\& i != 5),/'; then
+if mutate entry-five-unwritten 's/^      \.enable      (write \&\& write_slot == 3'"'"'(i)),$/      .enable      (write \&\& write_slot == 3'"'"'(i) \&\& i != 5),/'; then
   expect entry-five-unwritten "$scratch/entry-five-unwritten.sv" FAIL entry
+fi
+
+# entry select left as it stands at the clear, so that after a BX reset,
+# which clears the pointer but not the select, words go where the read side
+# does not look
+if mutate select-not-cleared 's/^      write_slot <= '"'"'0;$/      write_slot <= write_slot;/'; then
+  expect select-not-cleared "$scratch/select-not-cleared.sv" FAIL entry
 fi
 
 # output word not loaded from entry 5, for the delivery task, since the lemmas do not look at the output word
