@@ -83,6 +83,7 @@ help:
 	@echo "make release-1.4                release 1.4 (125 MHz, two-port banks) rebuilt and signed off from its own commit in build/releases/1.4"
 	@echo "make release-2.0                release 2.0 (single-port banks) rebuilt and signed off from its own commit in build/releases/2.0"
 	@echo "make release-2.1                release 2.1 (release 2.0 with the entry-reset ECO) rebuilt and signed off from its own commit in build/releases/2.1"
+	@echo "make release-2.2                release 2.2 (release 2.1 with three faults mended) rebuilt and signed off from its own commit in build/releases/2.2"
 	@echo "make test-entry-reset           a BX reset meeting a FIFO word, copy held: release 2.0's RTL fails, the RTL in rtl/ passes"
 	@echo "make test-fault-cases           the filing and filter runs failing on release 2.1's RTL, with either fault mended alone"
 	@echo "make own-checks                 the project's own checks on the routed levels (after make signoff)"
@@ -272,7 +273,7 @@ include flow/handoff.mk
 # Releases, each rebuilt from its own commit by that commit's own targets in
 # build/releases/NAME, whose record checks compare it with its own run table.
 # Release 1.1 is release 1.0's layout with the odd-parity ECO on it.
-RELEASES := 1.0 1.1 1.2 1.3.1 1.4 2.0 2.1
+RELEASES := 1.0 1.1 1.2 1.3.1 1.4 2.0 2.1 2.2
 RELEASE_COMMIT_1.0 := b2c059d
 RELEASE_CALLS_1.0 := "signoff" "handoff"
 RELEASE_COMMIT_1.1 := 38aaa53
@@ -292,6 +293,9 @@ RELEASE_CALLS_2.0 := "signoff" "check-views"
 # (eco/entry_reset), which runs from that commit
 RELEASE_COMMIT_2.1 := 99a50ac
 RELEASE_CALLS_2.1 := "signoff" "check-views" "eco-signoff"
+# Release 2.2 is release 2.1 with three faults mended, laid out again
+RELEASE_COMMIT_2.2 := 43ee9f9
+RELEASE_CALLS_2.2 := "signoff" "check-views"
 
 .PHONY: $(addprefix release-,$(RELEASES))
 $(addprefix release-,$(RELEASES)): release-%:

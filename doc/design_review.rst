@@ -26,7 +26,9 @@ release 2.0 as built and found E1 to E5, two serious and three minor, all
 in how the fix is shown rather than in the fix. Release 2.1 as built was
 found to have three faults (M1 to M3), and their mends were reviewed the
 same way, together with every compare of an age or a deadline in a
-wrapping count, which found M4 to M7, four minor. Every
+wrapping count, which found M4 to M7, four minor. Release 2.2 as built
+was found to write a torn word into an unread hit FIFO entry at a BX
+reset (B1), and the mend's review found B2 and B3, both minor. Every
 fix is now in the *Parsnip-CDU specification*, and
 where it changes what is seen at the ports, in the *Parsnip-CDU
 interface*. No requirement was eased.
@@ -688,6 +690,40 @@ specification* that carries it.
        same wait.
      - a trial run beside the testbench; no run of the testbench
      - Filing window
+   * - B1
+     - A BX reset that reaches ``write_count[0]`` before ``port_valid`` at
+       a ``clk_bx`` edge opens entry 0's clock gate while entry 0 holds an
+       unread word, and the entry loads the partly cleared port register.
+       The read at the second core edge after the fall delivers a word
+       that was never sent (release 2.2, the crossing check's
+       ``safety_skew`` task).
+     - serious
+     - The entries are written at an entry select without reset, from a
+       data register without reset, so a reset at scattered times can only
+       turn on or off the write of the entry after the newest word.
+     - ``safety_skew`` in ``make check-crossing``, ``make test-crossing``
+       (release 2.2), ``reset_spread.py`` on both levels
+     - Hit crossing
+   * - B2
+     - A select that the clear does not zero stays out of step with the
+       write pointer after a BX reset, which zeroes the pointer alone, and
+       words go to entries that the read side does not take.
+     - minor
+     - The clear zeroes the select with the pointer, and nothing is read
+       between the BX reset and the clear.
+     - ``make test-crossing`` (the ``select-not-cleared`` mutant fails the
+       entry lemma)
+     - Hit crossing
+   * - B3
+     - A data register with its reset passes the crossing check, since the
+       one entry that a torn write can reach is never read before it is
+       written again, so nothing would keep the register without reset.
+     - minor
+     - ``reset_spread.py`` allows the entries to load only from the write
+       decision among the flops that the BX reset clears.
+     - ``tests/crossing/test_reset_spread.sh`` (the ``port-data-reset``
+       design fails)
+     - Hit crossing
 
 The first review found no fault in the SRAM read paths at the slow corner,
 the seed and road port budgets, the hold-buffer share, the IR-drop split

@@ -324,7 +324,10 @@ pending keeps the threshold it took when it entered its lane. A compare of
 two hits uses ``MAX_DRIFT`` and ``DELTA_WINDOW`` as they stand at the later
 hit's arrival, and the cluster builder uses ``MAX_DRIFT`` and
 ``RETIRE_WAIT`` as they stand when a survivor reaches it. The history word is
-``{time[10:0], tot_code[4:0]}`` of slot ``slot`` of tube ``tube``.
+``{time[10:0], tot_code[4:0]}`` of slot ``slot`` of tube ``tube``. The banks
+have no reset: a slot not written since power-up reads as the macro holds
+it, and one written while a core reset asserted may read damaged until it
+is written again.
 
 Seed port (top, west)
 ---------------------

@@ -804,10 +804,30 @@ property 1 in seconds. The design samples the copy with one core flop
 and is proved in all nine tasks, where property 6 (task ``stop``) proves
 that the read logic sees the BX reset from the third core edge after it
 falls, so that at most one word is read after the fall and the cleared
-write pointer is never used (``runs/crossing-reset-sample.rst``). A task
-outside the check (``safety_skew``) lets each flop see each cleared
-output on its own, as reset skew could show it, and fails the design
-through an entry's clock gate, a listed miss.
+write pointer is never used (``runs/crossing-reset-sample.rst``).
+
+The ``safety_skew`` task goes further and lets each flop and clock gate
+see each output that a reset clears before or after on its own, as skew
+inside one reset tree can show it. Release 2.2 fails it on property 1: at
+a ``clk_bx`` edge in the BX reset's spread, the entry gate decoded from
+the write pointer opens for an entry that still holds an unread word, and
+the entry takes a partly cleared port word, which the read after the fall
+delivers. The design writes the entries at an entry select and from a
+data register that have no reset, and the task proves properties 1 and 2
+on it. It is part of ``make check-crossing`` (``runs/crossing-entry-select.rst``).
+
+A scan of each level (``tests/crossing/reset_spread.py``) lists every
+element that a reset does not clear but that loads from flops it clears
+and is read outside it. At both levels these are the synchronizers' first
+stages, the sample of the BX reset's copy, and the hit FIFO's entries,
+entry gates and select, which may load only from the write decision. The
+scan runs with the own checks of ``make signoff``, and CI sees it fail on
+four faulty designs (``tests/crossing/README.rst``, section "State
+outside a reset"). It does not follow a memory's content past a reset: a
+history bank word written in the core reset's spread can be damaged, and
+a ``BANK_DATA`` read-back of it before it is written again returns it as
+it stands. The arrival stage and the road extractor read such words only
+behind flags that the core reset clears.
 
 Single-port history banks
 -------------------------

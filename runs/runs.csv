@@ -196,3 +196,11 @@ signoff-53,cdu_partition,signoff,0.839,,0.031,0,0,721924,"release 2.2 run, clean
 signoff-54,cdu_top,signoff,0.237,,0.072,0,0,421583,"release 2.2 run: top rebuilt, SIGNOFF PASS --release, 32 checks, record 18/18, faults 1/1; own checks pass; check-views 5.3 ps; make signoff 1,691 s; layout byte-identical to top-route-84"
 ci-dry-2.2-release,both,ci,,,,,,,"clean clone of 23cf60f (records and documents after 43ee9f9) with an empty HOME: ci: 12 passed, 0 failed in 1,512 s"
 crossing-check-2.2-release,cdu_partition,formal,,,,,,,"release 2.2 run: make check-crossing on 43ee9f9 proves all nine tasks in 4,339 s (safety 4,338 s, open 3,005 s, limit 7,200 s), beside the release's sign-off runs; make check-banks 50 s"
+partition-trial-entry-select,cdu_partition,eco,0.499,0.00,0.065,0,0,841839,"490276a's RTL but with the port data register's reset kept; sign-off --only slack,electrical: setup +0.522 ns, hold +0.083 ns; not kept, since the reset spread scan needs the register without reset"
+top-trial-entry-select,cdu_top,eco,0.031,0.00,0.098,0,0,,"top on partition-trial-entry-select; sign-off --only slack,electrical: setup +0.015 ns, hold +0.096 ns; not kept"
+crossing-skew-2.2,cdu_partition,formal,,,,,,,"safety_skew alone on release 2.2's crossing (43ee9f9): fails in 27 s on property 1, a word with bad parity in an unread entry"
+partition-route-23,cdu_partition,eco,0.863,0.00,0.086,0,0,839021,"release 2.3: 490276a, entry select and port data register without reset, release 2.2's settings; global route ends without overflow; hold buffers 0.94%"
+top-route-85,cdu_top,eco,0.184,0.00,0.102,0,0,,"release 2.3 top on partition-route-23 with release 2.1's pins; no router marker; hold buffers 7.44%"
+signoff-55,cdu_partition,signoff,0.866,,0.084,0,0,726513,"release 2.3 partition on partition-route-23 (--record): SIGNOFF PASS, 30 checks, faults 1/1 (lane_wrap caught by filter), mutants 27/30 20/20, lines 100.00%, branches 99.66%, power 9.468 mW, IR 0.069%"
+signoff-56,cdu_top,signoff,0.212,,0.104,0,0,415539,"release 2.3 top on top-route-85 (--record): SIGNOFF PASS, 31 checks, faults 1/1 (road_hold caught by filing), mutants 28/30 18/20, lines 99.84%, branches 99.33%, power 47.355 mW; own checks pass (flat +0.257/+0.069 ns, skew 0.567 ns, hold buffers 7.44%, IR 0.451%, reset spread on both levels); views 6.4 ps; window 11.17/55.65 mW"
+test-crossing-entry-select,cdu_partition,formal,,,,,,,"make test-crossing on 7c792e5, three solver processes: releases 1.2, 2.0, 2.1 and 2.2 and eleven mutants fail their tasks, the design proved in all ten tasks in 2,525 s (safety 2,524 s, safety_skew 1,144 s, open 1,789 s)"

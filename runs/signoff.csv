@@ -2,19 +2,19 @@ name,figure,value
 cdu_partition,bench_hits_lost,0
 cdu_partition,bench_road_cycles_per_packet,8
 cdu_partition,bench_road_latency_cycles,6
-cdu_partition,cell_area_um2,721924
+cdu_partition,cell_area_um2,726513
 cdu_partition,core_area_um2,1.59373e+06
 cdu_partition,die_area_um2,1.63268e+06
-cdu_partition,excepted_endpoints,13193
+cdu_partition,excepted_endpoints,13129
 cdu_partition,exceptions,11
-cdu_partition,hold_slack_ns,0.030739
+cdu_partition,hold_slack_ns,0.083931
 cdu_partition,max_delays_ns,16
 cdu_partition,period_ns,8
-cdu_partition,power_mw,9.31857
-cdu_partition,setup_slack_ns,0.839134
-cdu_partition,synth_cells,30063
-cdu_partition,timed_endpoints,41179
-cdu_partition,wire_length_um,2.14784e+06
+cdu_partition,power_mw,9.46757
+cdu_partition,setup_slack_ns,0.865872
+cdu_partition,synth_cells,30091
+cdu_partition,timed_endpoints,41127
+cdu_partition,wire_length_um,2.13162e+06
 cdu_partition_entries,bench_hits_lost,0
 cdu_partition_entries,bench_road_cycles_per_packet,8
 cdu_partition_entries,bench_road_latency_cycles,6
@@ -34,19 +34,19 @@ cdu_partition_entries,wire_length_um,2.13655e+06
 cdu_top,bench_hits_lost,0
 cdu_top,bench_road_cycles_per_packet,8
 cdu_top,bench_road_latency_cycles,6
-cdu_top,cell_area_um2,421583
+cdu_top,cell_area_um2,415539
 cdu_top,core_area_um2,8.80345e+06
 cdu_top,die_area_um2,8.88572e+06
 cdu_top,excepted_endpoints,6274
 cdu_top,exceptions,4
-cdu_top,hold_slack_ns,0.072326
+cdu_top,hold_slack_ns,0.104261
 cdu_top,max_delays_ns,8
 cdu_top,period_ns,8
-cdu_top,power_mw,47.0677
-cdu_top,setup_slack_ns,0.237372
-cdu_top,synth_cells,15031
+cdu_top,power_mw,47.3546
+cdu_top,setup_slack_ns,0.211964
+cdu_top,synth_cells,15569
 cdu_top,timed_endpoints,19939
-cdu_top,wire_length_um,2.78415e+06
+cdu_top,wire_length_um,2.65842e+06
 cdu_top_entries,bench_hits_lost,0
 cdu_top_entries,bench_road_cycles_per_packet,8
 cdu_top_entries,bench_road_latency_cycles,6
