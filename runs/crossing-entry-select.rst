@@ -36,25 +36,25 @@ Design                         Task                         Result
 ============================== ============================ ============================
 release 2.2 (``43ee9f9``)      ``safety_skew`` alone        fails in 27 s on property 1,
                                                             a word with bad parity
-release 2.2, in                ``safety_skew``              fails in 33 s on property 1,
-``make test-crossing``                                      FIRST never written
+release 2.2, in test-crossing  ``safety_skew``              fails in 33 s on property 1,
+                                                            FIRST never written
 the mend with the data         ``safety_skew`` alone        stopped unfinished after
 register's reset kept                                       10 minutes, when that variant
                                                             was dropped
 select not zeroed by the clear ``entry``                    fails in 4 s
-design, in ``make              all ten                      proved in 2,525 s, three
-test-crossing``                                             solver processes
-design, ``make check-crossing`` all ten                     see below
+design, in test-crossing       all ten                      proved in 2,525 s, three
+                                                            solver processes
+design, ``check-crossing``     all ten                      see below
 ============================== ============================ ============================
 
-The two failures of release 2.2 are two traces of one fault. Run alone,
-the task found entry 0 loaded with a partly cleared port word, delivered
-with bad parity. In ``make test-crossing`` it found entry 0 loaded with
-FIRST, which a late clear request had kept the write side from writing
-and which the gate took when it saw ``clearing`` cleared and
-``port_valid`` not yet (trace in ``tests/crossing/README.rst``, section
-"Release 2.2's crossing"). The solver's times vary between runs, since
-its restarts are timed.
+The failures of release 2.2 are traces of one fault. Run alone, the task
+found entry 0 loaded with a partly cleared port word, delivered with bad
+parity, and so does ``make test-crossing`` with the solver's schedule off
+(below, trace in ``tests/crossing/README.rst``, section "Release 2.2's
+crossing"). With the schedule on, ``make test-crossing`` found entry 0
+loaded with FIRST, which a late clear request had kept the write side
+from writing and which the gate took when it saw ``clearing`` cleared and
+``port_valid`` not yet.
 
 ``make test-crossing`` on ``7c792e5`` with three solver processes, beside
 the sign-off runs of the new layouts::
@@ -70,9 +70,35 @@ the sign-off runs of the new layouts::
 
 Releases 1.2, 2.0 and 2.1 and the ten other mutants fail their tasks as
 before. ``make check-crossing`` with four solver processes, started at the
-same time on the same files, proved nine tasks (``safety_skew`` in
-955 s, ``open`` in 2,640 s) while ``safety`` was still running after
-4,600 s. Its end is in the release record.
+same time on the same files, proved nine tasks but failed::
+
+    check-crossing: FAIL (rtl/cdu_hit_cdc.sv in 7202 s: safety TIMEOUT 7201 s, safety_skew PASS 955 s,
+      stop PASS 2 s, open PASS 2544 s, read PASS 297 s, entry PASS 13 s, delivery PASS 338 s,
+      burst PASS 336 s, reach PASS 471 s, reach_resets PASS 8 s)
+
+Solver schedule
+---------------
+
+The same ``safety`` task on the same model took 2,524 s in one run and
+reached its limit of 7,200 s in the other. The solver ran with its
+anytime schedule (``pdr -v -l`` as the formal tool starts it), which gives
+each property a time-out and comes back to it later, so the work done
+depends on the machine's load. With ``-l`` given once more in the engine
+line the schedule is off:
+
+======================== ================================ =================
+Task                     Schedule on                      Schedule off
+======================== ================================ =================
+``safety``               2,524 s; time-out at 7,200 s     1,286 s
+``safety_skew``          955 s; 1,144 s                   209 s
+======================== ================================ =================
+
+A second run of ``safety`` with the schedule off went through the same
+frames with the same clause counts as the first (stopped at frame 67
+once that was seen). An ORed single output (``orpos``) had not finished
+after 25 minutes and was stopped. Every proof task of the check now runs
+with the schedule off (``tests/crossing/crossing.sby``), and ``make
+test-crossing`` was run again on that.
 
 Reset spread scan
 -----------------
