@@ -96,9 +96,16 @@ Task                     Schedule on                      Schedule off
 A second run of ``safety`` with the schedule off went through the same
 frames with the same clause counts as the first (stopped at frame 67
 once that was seen). An ORed single output (``orpos``) had not finished
-after 25 minutes and was stopped. Every proof task of the check now runs
-with the schedule off (``tests/crossing/crossing.sby``), and ``make
-test-crossing`` was run again on that.
+after 25 minutes and was stopped. With every proof task's schedule off
+(``890e335``), ``make test-crossing`` saw all fourteen faulty designs fail
+their tasks again, release 2.2 now on the parity assertion, and the
+design's ``safety`` took 1,241 s and ``safety_skew`` 368 s there. Its
+``open`` task, though, went past frame 135, where runs with the schedule
+on had ended, and was still undecided after 4,500 s, as was the same task
+in the release run of ``890e335``. The ``open`` task has taken 1,768 s to
+3,005 s with the schedule on in every run so far, so it keeps the
+schedule (``tests/crossing/crossing.sby``), and the release run of the
+commit after that proves the check.
 
 Reset spread scan
 -----------------
