@@ -21,15 +21,15 @@ the time it was written in its library and structure headers, so its
 checksum identifies one build only. Every other view comes out byte for
 byte the same whenever the same commit is built.
 
-Release 2.2 is the product. It mends three faults of release 2.1 in the
-RTL (*Parsnip-CDU release notes*, release 2.2), so both levels are laid
-out again from the main tree. The outlines, the top's pins and the port
-timing budgets are release 2.1's: every pin of ``cdu_top`` stands where
-release 2.0 and 2.1 put it (``flow/cdu_top_pins.tcl``), so release 2.2
-replaces release 2.1 in the chip as it stands. The views, netlists and
-parasitics inside the block are new. The partition's own pins moved with
-its new pin placement, which only the top sees. The tables below are
-release 2.2's.
+Release 2.3 is the product. It is release 2.2 with the hit FIFO's
+write side mended (*Parsnip-CDU release notes*, release 2.3), laid out
+again at both levels. The outlines, the top's pins and the port timing
+budgets are release 2.1's: every pin of ``cdu_top`` stands where releases
+2.0 to 2.2 put it (``flow/cdu_top_pins.tcl``), so release 2.3 replaces
+release 2.1 or 2.2 in the chip as it stands. Port cycle behaviour, reset
+windows and registers are unchanged. The views, netlists and parasitics
+inside the block are new. The partition's own pins moved with its new pin
+placement, which only the top sees. The tables below are release 2.3's.
 
 Every table below whose caption names a layout and a sign-off run is
 generated. ``make docs-tables`` (in ``doc/doc.mk``) writes them into
@@ -445,8 +445,8 @@ The clock pin of ``clk_core`` now takes most of the tolerance. Its last
 balancing buffer is sized per partition (``buf_4`` to ``buf_16``) to keep
 the four pins within their 0.10 ns share, and the one model then stands
 for four differently driven wires behind the pin. The tolerance of ``make
-check-views`` stays 10 ps, and 4.7 ps of it is left in release 2.2 (5.3 ps
-measured), 2.4 ps in release 2.0 (2.7 ps
+check-views`` stays 10 ps, and 3.6 ps of it is left in release 2.3 (6.4 ps
+measured), 4.7 ps in release 2.2, 2.4 ps in release 2.0 (2.7 ps
 in release 1.4, 1.6 ps in release 1.3.1). In release 1.4 the largest
 data-pin figure was at ``scan_in[2]``, which has no buffer of its own
 (2.6 ps at the slow corner), and in release 2.0 it is at ``scan_in[4]``
@@ -684,8 +684,9 @@ Known limits and open items
 * The store macros stand 1,000 um apart on the strip's north edge, not side
   by side as the architecture's plan has them, so that the die meets its
   outline goal (``runs/top-floorplan.rst``).
-* The core-clock skew across the hierarchy is 0.616 ns at the slow corner
-  and 0.355 ns at the fast one on release 2.2's layouts (0.651 and 0.359 ns
+* The core-clock skew across the hierarchy is 0.567 ns at the slow corner
+  and 0.267 ns at the fast one on release 2.3's layouts (0.616 and 0.355 ns
+  in release 2.2, 0.651 and 0.359 ns
   in release 2.0 and 2.1, 0.608 and 0.365 ns in release 1.4, 0.417 and
   0.194 ns in release 1.3.1), read flat on
   sign-off's parasitics, against 0.7 ns. The stores' read clocks, moved up
@@ -694,8 +695,9 @@ Known limits and open items
   top's registers at the slow corner, and the last buffer at each pin takes
   the size (``sg13g2_buf_4``, ``buf_8`` or ``buf_16``) that lands it
   nearest the top's mean, and the ECO sizes the four again on the
-  extracted wires. The four pins differ by 0.091, 0.094 and 0.087 ns at
-  the slow, typical and fast corners in release 2.2, by 0.065, 0.029 and
+  extracted wires. The four pins differ by 0.063, 0.061 and 0.061 ns at
+  the slow, typical and fast corners in release 2.3, by 0.091, 0.094 and
+  0.087 ns in release 2.2, by 0.065, 0.029 and
   0.036 ns in release 2.0 and 2.1, by 0.066, 0.087 and
   0.094 ns in release 1.4, and by 0.062, 0.056 and 0.061 ns in release
   1.3.1, against the specification's share of 0.10 ns (release 1.1 read

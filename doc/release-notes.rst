@@ -1,6 +1,99 @@
 Parsnip-CDU release notes
 =========================
 
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2 with the hit FIFO's write side mended, laid
+out again at both levels with release 2.1's outlines and with every pin
+of the top where releases 2.1 and 2.2 have it, so it replaces either in
+the chip. Port budgets, clocks, modes, registers, port cycle behaviour
+and reset windows are unchanged.
+
+* The fault. Each entry's clock gate was decoded from the write pointer
+  (``write && write_count[2:0] == i``) and the entry loaded the port
+  register. The BX reset clears both, and its tree reaches their flops at
+  scattered times, so at a ``clk_bx`` edge inside that spread the gate of
+  an entry that still held an unread word could open and load a partly
+  cleared word, or a word that the write side had not accepted. The core
+  side reads on for two core edges after the fall, so that word could be
+  delivered, counted in ``HITS_RECEIVED`` and, with bad parity, in
+  ``PARITY_ERRORS``. Releases 2.1 and 2.2 carry the fault.
+* The change. The entries are written at an entry select of their own
+  (``write_slot``, three flops per partition, following the pointer's low
+  bits and zeroed by the clear) and from the port's data register, and
+  neither has a reset. A reset at scattered times can then only turn on or
+  off the write of the entry after the newest word, which no pointer value
+  that the read side still uses covers, and it is written again after the
+  clear before any pointer covers it. The pointer, the clear handshake and
+  the crossing's bounds are release 2.2's.
+* Verification. The crossing check's skew task, which lets every flop and
+  clock gate see each cleared output before or after on its own, is part
+  of ``make check-crossing``, fails release 2.2 and proves the design in
+  all ten tasks. ``tests/crossing/reset_spread.py`` scans both levels for
+  state that a reset does not clear but loads from logic the reset clears
+  and that is read outside it, and finds only synchronizers and the FIFO's
+  entries, entry gates and select (``runs/crossing-entry-select.rst``).
+  Every proof task but ``open`` now runs the solver with its anytime
+  schedule off, since the schedule's time-outs let one run of ``safety``
+  reach the 7,200 s limit undecided; ``safety`` now takes about 1,250 s
+  to 1,450 s.
+  The interface now says that a history bank word written while the core
+  reset asserts can read back damaged until it is written again.
+* Layout. No setting changed (``runs/entry-select-layout.rst``). ``make
+  release-2.2`` rebuilds release 2.2 from its own commit.
+
+======================================= ================== ============== ============== ============== ==============
+Target                                  Limit              Partition      Partition      Top            Top
+                                                           2.2            2.3            2.2            2.3
+======================================= ================== ============== ============== ============== ==============
+die area (outline goal)                 1.66e6 / 9.02e6    1.633e6        1.633e6        8.886e6        8.886e6
+utilization at final                    52% +/- 2%         52.4%          52.6%          (none)         (none)
+power, whole workload, typical          11.6 / 57.3 mW     9.32 mW        9.468 mW       47.068 mW      47.355 mW
+top's own cells and store macros        10.8 mW            (none)         (none)         9.793 mW       9.484 mW
+power, hit-carrying window              (reported)         10.99 mW       11.17 mW       55.30 mW       55.65 mW
+setup slack, slow corner, OCV           0 ns or more       +0.839 ns      +0.866 ns      +0.237 ns      +0.212 ns
+hold slack, all corners                 0 ns or more       +0.031 ns      +0.084 ns      +0.072 ns      +0.104 ns
+flat setup slack (slow / fast)          0 ns or more       (in the top)   (in the top)   +0.237 /       +0.257 /
+                                                                                         +1.377 ns      +1.388 ns
+flat hold slack (slow / fast)           0 ns or more       (in the top)   (in the top)   +0.187 /       +0.280 /
+                                                                                         +0.031 ns      +0.069 ns
+core-clock skew, hierarchy (slow)       0.7 ns at most     (in the top)   (in the top)   0.616 ns       0.567 ns
+partition clock pins, all corners       0.10 ns at most    (in the top)   (in the top)   0.094 ns       0.063 ns
+seed inputs / ``road_ready`` slack      0 ns or more       (none)         (none)         +0.549 /       +0.756 /
+                                                                                         +0.469 ns      +0.212 ns
+road latency                            8 cycles at most   6              6              6              6
+road cycles per packet                  8 at most          8              8              8              8
+hits lost at full rate                  0                  0              0              0              0
+hold buffers, share of area             under 10%          0.17%          0.94%          8.40%          7.44%
+static IR drop, own grid                1.5% at most       0.070%         0.069%         0.600%         0.385%
+static IR drop, both levels             3% per rail        (in the top)   (in the top)   0.670%         0.451%
+excluded cells                          none               none           none           none           none
+cells after synthesis                   51,000 / 39,000    30,063         30,091         15,031         15,569
+line coverage                           90% at least       100.00%        100.00%        99.84%         99.84%
+branch coverage                         90% at least       99.66%         99.66%         99.33%         99.33%
+mutants caught, all                     85% at least       27 of 30       27 of 30       28 of 30       28 of 30
+mutants caught, control                 70% at least       20 of 20       20 of 20       18 of 20       18 of 20
+crossing check                          proved             9 tasks        10 tasks       (partition's)  (partition's)
+bank check                              proved             3 proofs       3 proofs       (none)         (none)
+DRC and LVS                             clean              clean          clean          clean          clean
+views against flat timing               10 ps at most      (views)        (views)        5.3 ps         6.4 ps
+======================================= ================== ============== ============== ============== ==============
+
+Release 2.2's figures are those of ``signoff-50`` and ``signoff-52`` and
+their own checks. Release 2.3's are those of ``signoff-55`` (partition)
+and ``signoff-56`` (top), the project's own checks, ``make check-views``,
+``make power-window`` and the clock table of ``scripts/doc_tables.py`` on
+them, and the release run repeats them (``runs/release-2.3.rst``). The
+partition's worst setup path is still the copy-to-sample path against its
+2.0 ns bound. The top's worst is now ``road_ready`` into the road port
+(+0.212 ns, +0.469 ns in release 2.2).
+
+What is weaker: the top's setup slack at ``road_ready`` is +0.212 ns,
+against +0.469 ns, and the partition's hold buffers take 0.94% of its cell
+area, against 0.17%. The partition draws 0.15 mW more at the workload.
+The views keep 3.6 ps of their 10 ps tolerance, against 4.7 ps.
+
 Release 2.2
 -----------
 
@@ -116,7 +209,7 @@ corner, against +0.085 ns in release 2.1, and the partition clock pins
 keep 0.006 ns of their 0.10 ns share, against 0.035 ns. The crossing
 check's stronger skew task, outside the check, fails the mended crossing
 through the entries without reset of release 2.1, which the mends do not
-change (see the README's open items).
+change; release 2.3 mends it.
 
 Release 2.1
 -----------

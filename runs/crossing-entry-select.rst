@@ -101,11 +101,21 @@ after 25 minutes and was stopped. With every proof task's schedule off
 their tasks again, release 2.2 now on the parity assertion, and the
 design's ``safety`` took 1,241 s and ``safety_skew`` 368 s there. Its
 ``open`` task, though, went past frame 135, where runs with the schedule
-on had ended, and was still undecided after 4,500 s, as was the same task
-in the release run of ``890e335``. The ``open`` task has taken 1,768 s to
-3,005 s with the schedule on in every run so far, so it keeps the
-schedule (``tests/crossing/crossing.sby``), and the release run of the
-commit after that proves the check.
+on had ended, and took 5,109 s, so that ``make test-crossing`` passed in
+5,110 s::
+
+    test-crossing: design: check-crossing: PASS (rtl/cdu_hit_cdc.sv in 5110 s: safety PASS 1241 s,
+      safety_skew PASS 368 s, stop PASS 2 s, open PASS 5109 s, read PASS 129 s, entry PASS 130 s,
+      delivery PASS 131 s, burst PASS 300 s, reach PASS 128 s, reach_resets PASS 7 s)
+    test-crossing: PASS
+
+The ``open`` task has taken 1,768 s to 3,005 s with the schedule on in
+every run before, so it keeps the schedule (``cc26416``,
+``tests/crossing/crossing.sby``). The release run of ``cc26416`` proves
+all ten tasks in 1,444 s (``open`` 1,296 s, ``safety`` 1,443 s,
+``safety_skew`` 476 s, ``runs/release-2.3.rst``). The faulty designs of
+``make test-crossing`` use no ``open`` task, so their runs above stand for
+``cc26416``; the whole of ``make test-crossing`` was not run again there.
 
 Reset spread scan
 -----------------

@@ -204,3 +204,11 @@ top-route-85,cdu_top,eco,0.184,0.00,0.102,0,0,,"release 2.3 top on partition-rou
 signoff-55,cdu_partition,signoff,0.866,,0.084,0,0,726513,"release 2.3 partition on partition-route-23 (--record): SIGNOFF PASS, 30 checks, faults 1/1 (lane_wrap caught by filter), mutants 27/30 20/20, lines 100.00%, branches 99.66%, power 9.468 mW, IR 0.069%"
 signoff-56,cdu_top,signoff,0.212,,0.104,0,0,415539,"release 2.3 top on top-route-85 (--record): SIGNOFF PASS, 31 checks, faults 1/1 (road_hold caught by filing), mutants 28/30 18/20, lines 99.84%, branches 99.33%, power 47.355 mW; own checks pass (flat +0.257/+0.069 ns, skew 0.567 ns, hold buffers 7.44%, IR 0.451%, reset spread on both levels); views 6.4 ps; window 11.17/55.65 mW"
 test-crossing-entry-select,cdu_partition,formal,,,,,,,"make test-crossing on 7c792e5, three solver processes: releases 1.2, 2.0, 2.1 and 2.2 and eleven mutants fail their tasks, the design proved in all ten tasks in 2,525 s (safety 2,524 s, safety_skew 1,144 s, open 1,789 s)"
+crossing-check-entry-select,cdu_partition,formal,,,,,,,"make check-crossing on 7c792e5's files, four solver processes beside the sign-off runs: nine tasks proved, safety reached its 7,200 s limit undecided (solver's anytime schedule on)"
+test-crossing-schedule-off,cdu_partition,formal,,,,,,,"make test-crossing on 890e335 (every proof task with the solver's schedule off): fourteen faulty designs fail their tasks, release 2.2 on the parity assertion; the design proved in 5,110 s (safety 1,241 s, safety_skew 368 s, open 5,109 s)"
+release-run-8c688cb,both,signoff,0.212,,0.084,0,0,,"release run of 8c688cb: both levels SIGNOFF PASS --release in 1,615 s, views 6.4 ps, banks 45 s; crossing check stopped with safety undecided after 5,086 s when the solver's schedule was turned off"
+release-run-890e335,both,signoff,0.212,,0.084,0,0,,"release run of 890e335: both levels SIGNOFF PASS --release in 1,495 s, views 6.4 ps, banks 50 s; crossing check stopped with open undecided after 4,600 s when open got its schedule back"
+signoff-57,cdu_partition,signoff,0.866,,0.084,0,0,726513,"release 2.3 run, clean clone of cc26416, empty HOME: partition rebuilt, SIGNOFF PASS --release, 31 checks, record 18/18, lock 2/2, faults 1/1; layout byte-identical to partition-route-23"
+signoff-58,cdu_top,signoff,0.212,,0.104,0,0,415539,"release 2.3 run: top rebuilt, SIGNOFF PASS --release, 32 checks, record 18/18, faults 1/1; own checks pass; check-views 6.4 ps; make signoff 1,656 s; layout byte-identical to top-route-85"
+crossing-check-2.3-release,cdu_partition,formal,,,,,,,"release 2.3 run: make check-crossing on cc26416 proves all ten tasks in 1,445 s (safety 1,443 s, open 1,296 s, safety_skew 476 s, limit 7,200 s); make check-banks 43 s"
+ci-dry-2.3,both,ci,,,,,,,"clean clones with an empty HOME: 8c688cb ci: 12 passed, 0 failed in 1,176 s; 890e335 in 1,191 s; cc26416 in 1,386 s"
